@@ -1,0 +1,406 @@
+Syenite-BRX interface
+=====================
+
+Syenite-BRX takes complex samples and configuration packets from the RF front end on one AXI4-Stream, finds beacon
+carriers with a 512-point transform, locks a demodulator slot on each carrier, decodes its biphase-L bits and sends one
+time-tagged report per message to the payload controller on a second AXI4-Stream. This note gives everything that is
+seen at the ports, exactly enough to build the reference model and the testbench from it. The floorplan, clocking and
+derivations are in the plan.
+
+All numbers are two's complement unless a field is called unsigned. Bit 31 is the most significant bit of a word.
+
+Ports
+-----
+
+======================  =====  ======  ==========================================================
+Port                    Dir    Width   Function
+======================  =====  ======  ==========================================================
+``core_clk``            in     1       core clock, 117.5 MHz (8.51 ns)
+``core_rst_n``          in     1       core reset, active low, asserted asynchronously
+``link_clk``            in     1       output link clock, 50 MHz, asynchronous to ``core_clk``
+``link_rst_n``          in     1       link reset, active low, asserted asynchronously
+``s_axis_tdata``        in     32      input stream data (``core_clk``)
+``s_axis_tvalid``       in     1       input stream valid
+``s_axis_tready``       out    1       input stream ready
+``s_axis_tlast``        in     1       last beat of a sample word or packet
+``m_axis_tdata``        out    32      report stream data (``link_clk``)
+``m_axis_tvalid``       out    1       report stream valid
+``m_axis_tready``       in     1       report stream ready
+``m_axis_tlast``        out    1       last word of a report
+``scan_en``             in     1       scan shift enable, 0 in functional mode
+``scan_mode``           in     1       scan test mode, 0 in functional mode
+``scan_in``             in     8       scan chain inputs (chains 0 to 6 on ``core_clk``, 7 on ``link_clk``)
+``scan_out``            out    8       scan chain outputs
+======================  =====  ======  ==========================================================
+
+The parameter ``LANES`` (1 to 3, default 2) sets the number of demodulator lanes. Each lane serves 8 slots, so there are
+``8 * LANES`` slots, numbered from 0. Slot ``s`` belongs to lane ``s / 8`` and is its local slot ``s % 8``.
+
+Both streams follow AXI4-Stream: a beat transfers on a rising clock edge with ``tvalid`` and ``tready`` both high.
+``m_axis_tvalid`` never falls, and ``m_axis_tdata`` and ``m_axis_tlast`` never change, while a beat waits for
+``m_axis_tready``, except in link reset. ``s_axis_tready`` is low while the core is in reset and during the memory sweep
+that follows it, and high at all other times: the design never stalls the input stream.
+
+Arithmetic used below
+---------------------
+
+- ``sat16(v)`` clips ``v`` to the range -32768 to 32767.
+- ``rhe(v, s)`` divides ``v`` by ``2**s`` and rounds half to even: ``q = floor(v / 2**s)``, ``r = v - q * 2**s``,
+  and ``q + 1`` is returned if ``r > 2**(s-1)``, or if ``r == 2**(s-1)`` and ``q`` is odd, else ``q``.
+- ``v >>> s`` is an arithmetic right shift (floor division by ``2**s``).
+- Phase and frequency words are 24-bit unsigned and wrap modulo ``2**24``.
+- The sine table ``SINE[k] = floor(8191 * sin(2 * pi * (k + 0.5) / 1024) + 0.5)`` for ``k`` from 0 to 255 holds a
+  quarter wave of 13-bit magnitudes. For a 10-bit phase index ``m``, with ``q = m / 256`` and ``k = m % 256``,
+  ``sin(m)`` is ``SINE[k]``, ``SINE[255 - k]``, ``-SINE[k]`` or ``-SINE[255 - k]`` for ``q`` = 0, 1, 2 or 3, and
+  ``cos(m) = sin((m + 256) % 1024)``. Both are 14-bit signed values.
+- The twiddle table holds ``WR[k] = floor(32767 * cos(2 * pi * k / 512) + 0.5)`` and
+  ``WI[k] = -floor(32767 * sin(2 * pi * k / 512) + 0.5)`` for ``k`` from 0 to 255.
+- An NCO phase ``p`` addresses the sine table with ``m = p >> 14``.
+
+Input stream
+------------
+
+Sample words and packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder is idle between packets. In the idle state a beat with ``s_axis_tlast`` high is a sample word and a beat
+with ``s_axis_tlast`` low is a packet header. A packet is its header followed by exactly the number of payload beats
+that its type gives, the last of them with ``s_axis_tlast`` high.
+
+=============  ===========================================================
+Bits           Sample word
+=============  ===========================================================
+27:16          I, 12-bit signed
+11:0           Q, 12-bit signed
+31:28, 15:12   ignored
+=============  ===========================================================
+
+=====  ==============  =======  =================================================================================
+Type   Packet          Payload  Payload beats (header bits 31:24 give the type, bits 23:0 are ignored)
+=====  ==============  =======  =================================================================================
+0x01   thresholds      4        1: detection threshold, 32-bit unsigned. 2: strong threshold, 32-bit unsigned.
+                                3: bits 3:0 confirm count, 15:8 loss count, 23:16 Doppler interval.
+                                4: lock threshold, 32-bit signed.
+0x02   loop gains      1        bits 3:0 lane proportional shift ``kp``, 11:8 lane integral shift ``ki``,
+                                19:16 canceller shift ``mu``
+0x03   slot enables    1        bit ``s`` enables slot ``s`` for new claims; bits of slots that do not exist are ignored
+0x04   time load       1        new on-board time, 32-bit unsigned
+0x05   time sync       1        the front end's time, 32-bit unsigned
+0x06   bit rate        1        bits 22:0 bit-clock increment ``rate``
+=====  ==============  =======  =================================================================================
+
+A packet takes effect when its last beat is accepted. A packet whose type is not in the table, or whose beat with
+``s_axis_tlast`` high comes earlier or later than its length gives, is a dropped packet: the decoder discards beats up
+to and including the next beat with ``s_axis_tlast`` high and changes no register. The decoder starts in the same
+discarding state after the core reset, so the first beat with ``s_axis_tlast`` high after a reset is always discarded,
+even if it is a sample word. Every such discard, including the one after reset, counts one dropped packet.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ======  ===========  =====================================================================
+Register              Bits    Reset value  Use
+====================  ======  ===========  =====================================================================
+detection threshold   32      0xFFFFFFFF   a bin is over the threshold when its power is greater than this
+strong threshold      32      0xFFFFFFFF   a detection whose power is greater than this claims a tracker
+confirm count         4       3            hit count that a bin needs to be a detection
+loss count            8       8            consecutive unlocked bits that end a message (0: only 512 bits end it)
+Doppler interval      8       16           bits between Doppler entries (0: no entries)
+lock threshold        32      0            a bit is locked when its lock sum is at least this
+``kp``                4       6            lane proportional shift
+``ki``                4       12           lane integral shift
+``mu``                4       6            canceller shift
+slot enables          8*LANES all ones     slots that may be claimed
+bit-clock ``rate``    23      7311         400 b/s at 917,968.75 samples/s
+====================  ======  ===========  =====================================================================
+
+Counters
+~~~~~~~~
+
+Three 8-bit counters saturate at 255 and are cleared only by the core reset. They are reported in every report.
+
+=====================  ===============================================================================
+Counter                Counts
+=====================  ===============================================================================
+dropped samples        sample words that found the sample buffer full
+dropped packets        discards by the packet decoder, including the one after each core reset
+dropped detections     detections that found no free tracker or slot
+=====================  ===============================================================================
+
+Sample buffer and sample windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted sample word enters a two-entry buffer, or is dropped and counted if both entries are full. A free-running
+7-bit cycle counter divides time into windows of 128 core cycles. At the start of each window the oldest buffered sample,
+if any, is taken for processing. A window with an empty buffer processes nothing. Samples are numbered ``n = 0, 1, 2,
+...`` in the order they are processed after a core reset. Block ``b`` holds samples ``128 b`` to ``128 b + 127``. Frame
+number ``f`` of block ``b`` is ``(b + 1) % 4096``.
+
+On-board time and time sync
+---------------------------
+
+The on-board time ``T`` is a 32-bit counter. It is loaded by a time-load packet, and it advances by one for every sample
+word accepted on ``s_axis``, whether the sample is buffered or dropped. A sample's time tag is the value of ``T`` when
+the sample is accepted, before it advances. Beats that the packet decoder discards do not advance ``T``. ``T`` is 0
+after the core reset.
+
+A time-sync packet is checked as the time-stamp comparison of the reference document (Real-Time FPGA-based Digital
+Signal Processing and Correction for a Small Animal PET, Section IV.A): the internal time is compared with the time in
+the packet, and on a mismatch a report goes out and the internal time is reloaded with the received value. Here the
+packet carries ``V``, the time tag of the sample that the front end sends after the next one. The check compares
+``V`` with ``T + 1``, where ``T`` is the counter when the packet's last beat is accepted (the fixed offset is 1).
+When they differ, a time-sync report carries ``T + 1`` and ``V``, and ``T`` is set to ``V - 1``. When they match,
+nothing happens.
+
+Signal processing
+-----------------
+
+Processing is defined sample by sample. Every result below depends only on the order of samples and packets in the input
+stream, with the exceptions listed under "Where requests meet".
+
+Carrier canceller
+~~~~~~~~~~~~~~~~~
+
+Each of the two trackers ``t`` has an active flag, a phase ``p``, a fixed frequency ``f`` and a complex amplitude
+``(aI, aQ)`` of 16-bit values. For sample ``n`` with inputs ``(I, Q)``:
+
+1. ``xI = I * 16`` and ``xQ = Q * 16``.
+2. For each active tracker, with ``c = cos(p >> 14)`` and ``s = sin(p >> 14)``:
+   ``eI = rhe(aI * c, 13) - rhe(aQ * s, 13)`` and ``eQ = rhe(aI * s, 13) + rhe(aQ * c, 13)``.
+   An inactive tracker gives ``eI = eQ = 0``.
+3. The output is ``yI = sat16(xI - eI0 - eI1)`` and ``yQ = sat16(xQ - eQ0 - eQ1)``.
+4. For each active tracker: ``dI = rhe(yI * c, 13) + rhe(yQ * s, 13)``, ``dQ = rhe(yQ * c, 13) - rhe(yI * s, 13)``,
+   ``aI = sat16(aI + (dI >>> mu))``, ``aQ = sat16(aQ + (dQ >>> mu))``, and ``p = p + f``.
+
+A tracker claimed for bin ``k`` starts with ``p = 0``, ``f = k * 32768`` and zero amplitude, and keeps a block age that
+starts at 0. At the end of every block each active tracker's age goes up by one (saturating at 7). A tracker whose age
+is then at least 4 and whose ``max(|aI|, |aQ|)`` is below 64 is released, and it takes no part from the next sample on.
+
+Detection transform
+~~~~~~~~~~~~~~~~~~~
+
+The 512-point input of block ``b`` is ``x[i] = (yI, yQ)`` of sample ``128 b + i`` for ``i < 128`` and zero for
+``i >= 128``. The transform is a radix-2 decimation-in-time transform of nine passes on data stored in bit-reversed
+order. In pass ``s`` (0 to 8) with ``h = 2**s``, each pair of indices ``a`` and ``b = a + h`` in a group of ``2 h``,
+at position ``j`` within the group's first half, uses twiddle ``k = j * 2**(8 - s)``:
+
+- ``pI = BI * WR[k] - BQ * WI[k]`` and ``pQ = BI * WI[k] + BQ * WR[k]`` (exact),
+- ``A' = (sat16(rhe(AI * 32768 + pI, 16)), sat16(rhe(AQ * 32768 + pQ, 16)))``,
+- ``B' = (sat16(rhe(AI * 32768 - pI, 16)), sat16(rhe(AQ * 32768 - pQ, 16)))``.
+
+Every pass therefore halves its outputs with one round-half-even step. After nine passes bin ``k`` holds
+``X[k] = (XI, XQ)``, and its power is ``P[k] = XI**2 + XQ**2`` (unsigned, at most ``2**31``). Bin ``k`` is over the
+threshold when ``P[k]`` is greater than the detection threshold.
+
+Hit map
+~~~~~~~
+
+The hit map holds, for each of the 512 bins, a hit count (4 bits, unsigned) and a last hit frame (12 bits). The core
+reset writes zero to every entry. The update is the saturating read-increment-write of the on-line histogram of the
+reference document (Section IV.B), with a frame test added. An update of entry ``j`` in frame ``f``:
+
+- leaves the count as it is if the last hit frame is ``f``,
+- adds one to the count, unless it is 15, if the last hit frame is ``(f - 1) % 4096``,
+- otherwise sets the count to 1,
+
+and then sets the last hit frame to ``f``. An entry therefore gains at most one count per frame.
+
+In frame ``f`` the pass first ages entry ``f % 512``: its count becomes 0 if its last hit frame is neither ``f`` nor
+``(f - 1) % 4096``. It then visits the bins in the order ``k = 0, 1, ..., 511``. Each bin over the threshold updates the
+entries ``(k - 1) % 512``, ``k`` and ``(k + 1) % 512``, in that order. Updates to one entry can follow each other at any
+distance, and every update sees the result of every earlier one.
+
+Detections and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bin ``k`` is a detection in frame ``f`` when all of these hold (indices modulo 512):
+
+- ``P[k]`` is over the threshold,
+- the count of entry ``k`` after its updates in frame ``f`` is at least the confirm count,
+- ``P[k] >= P[k + 1]`` and ``P[k] > P[k - 1]``, so that of two equal neighbours the lower bin wins.
+
+Detections are taken in the order ``k = 1, 2, ..., 511, 0``. The allocator keeps a table with a busy flag and a bin for
+every slot and both trackers. The distance between bins ``u`` and ``v`` is ``min((u - v) % 512, (v - u) % 512)``.
+A detection within distance 4 of any busy slot or busy tracker is ignored. Otherwise:
+
+- if ``P[k]`` is greater than the strong threshold, it claims the lowest-numbered free tracker, or is dropped and
+  counted if both are busy,
+- else it claims the lowest-numbered free slot that is enabled, or is dropped and counted if there is none.
+
+A claim marks the tracker or slot busy with bin ``k`` at once, so later detections in the same frame see it. Claims from
+the transform of block ``b`` take effect at the first sample of block ``b + 2``.
+
+The table changes at the end of every block, after the block's last sample has been processed by the canceller and every
+lane, in this order: trackers age and may be released (their entries become free), every running slot's bin becomes
+``((f + 16384) >> 15) % 512`` of its current frequency, and slots freed since the previous block end become free.
+A slot whose message ends in block ``b`` is freed at the end of block ``b + 1``, provided that its report has been
+committed to the output FIFO by then, else at the first block end after the commit.
+
+Demodulator lanes
+~~~~~~~~~~~~~~~~~
+
+A slot claimed for bin ``k`` starts at the first sample of its block with phase ``p = 0``, frequency ``f = k * 32768``,
+bit clock ``acc = 0``, and every sum and count at zero. Its start time tag is the time tag of that sample. For every
+sample ``(yI, yQ)`` of the canceller, every running slot does the following, in this order:
+
+1. ``c = cos(p >> 14)``, ``s = sin(p >> 14)``.
+2. Mixer: ``zI = sat16(rhe(yI * c, 13) + rhe(yQ * s, 13))`` and ``zQ = sat16(rhe(yQ * c, 13) - rhe(yI * s, 13))``.
+3. Loop: ``e = zQ * 256`` (24-bit), ``f = f + (e >>> ki)``, then ``p = p + f + (e >>> kp)``.
+4. Half bit: ``h = acc[23]``. The data sum ``D`` gains ``zQ`` if ``h = 0`` and loses ``zQ`` if ``h = 1``.
+   The lock sum ``L`` gains ``zI``. Both are 28-bit signed and wrap.
+5. Bit clock: ``acc_next = (acc + rate) % 2**24``. The bit ends at this sample when ``h = 1`` and
+   ``acc + rate >= 2**24``. Then ``acc = acc_next``.
+6. At the end of a bit: the bit is 1 if ``D >= 0``, else 0. The bit count goes up by one and the bit is shifted into the
+   pending bits (16 bits, first bit most significant). The bit is locked if ``L``, sign-extended, is at least the lock threshold; the
+   unlocked-bit run goes to 0 on a locked bit and up by one on an unlocked bit. ``D`` and ``L`` return to 0.
+7. After a bit: every 16 bits the pending word is stored as the slot's decoded word ``bit_count / 16 - 1``. When the
+   Doppler interval ``di`` is not 0, the bit count is a multiple of ``di``, and the slot has fewer than 32 Doppler
+   entries, an entry ``(t, F)`` is stored with ``t`` = the bit count and ``F = f[23:8]`` as a 16-bit signed value.
+8. The message ends after a bit when the bit count is 512, or when the loss count is not 0 and the unlocked-bit run
+   equals it. A last partial word is stored left-aligned with zeros below. The slot stops, and its report is queued.
+
+Doppler fit
+~~~~~~~~~~~
+
+For a message with ``N`` Doppler entries ``(t_i, F_i)``, the fit forms exactly ``St = sum(t)``, ``Stt = sum(t**2)``,
+``Sf = sum(F)`` and ``Stf = sum(t * F)``, then ``den = N * Stt - St**2``. With ``N >= 2``:
+
+- drift ``= trunc((N * Stf - St * Sf) * 256 / den)``,
+- frequency ``= trunc((Sf * Stt - St * Stf) / den)``,
+
+where ``trunc`` rounds toward zero. Both are reported as 32-bit signed values. The frequency is the least-squares
+carrier frequency at bit 0 in units of ``2**8`` NCO steps (fs / 65536, about 14.0 Hz), and the drift is in 1/256 of
+that unit per bit. With ``N < 2`` the fit is skipped, the report is flagged, the drift is 0 and the frequency is the
+slot's last ``f[23:8]``, sign-extended.
+
+Reports
+-------
+
+Each report is one AXI4-Stream packet with ``m_axis_tlast`` on its last word.
+
+Message report
+~~~~~~~~~~~~~~
+
+=======  ========  ===================================================================================
+Word     Bits      Field
+=======  ========  ===================================================================================
+0        31:24     0xA1
+0        23:20     slot number
+0        19        fit skipped (fewer than two Doppler entries)
+0        18        reports lost (first report after a link reset)
+0        17        ended by loss of lock (0: ended at 512 bits)
+0        9:0       bit count ``B`` (1 to 512)
+1        31:0      start time tag
+2        31:0      frequency
+3        31:0      drift
+4        31:24     dropped samples
+4        23:16     dropped packets
+4        15:8      dropped detections
+4        5:0       number of Doppler entries ``N``
+5 ...    31:0      decoded bits, ``ceil(B / 32)`` words, first bit in bit 31 of word 5, zeros after the last bit
+=======  ========  ===================================================================================
+
+All bits not listed are 0. A report has 6 to 21 words.
+
+Time-sync report
+~~~~~~~~~~~~~~~~
+
+=======  ========  ===================================================================================
+Word     Bits      Field
+=======  ========  ===================================================================================
+0        31:24     0xA2
+0        18        reports lost (first report after a link reset)
+1        31:0      on-board time plus the offset, ``T + 1``
+2        31:0      time in the packet, ``V``
+3        31:24     dropped samples
+3        23:16     dropped packets
+3        15:8      dropped detections
+4        15:0      longest transform since the core reset, in ``core_clk`` cycles (saturates at 65535)
+=======  ========  ===================================================================================
+
+Word 4 depends on cycle timing and is not predicted by the reference model. A checker holds it to at most 16,384.
+
+Report order
+~~~~~~~~~~~~
+
+Message reports go out in the order in which their messages end. Messages that end on the same sample go out in the
+order of the lanes' slot windows: local slot 0 of lane 0, local slot 0 of lane 1, and so on up to local slot 7 of the
+last lane. Time-sync reports go out in the order of their packets. The order between a time-sync report and a message
+report is free: a checker compares each kind in order on its own. The counters in a report are those at the end of the
+sample that ended the message, or at the time-sync packet. A counter event within four sample windows after that point
+may or may not be included, so the checks keep such events apart.
+
+Output FIFO and link
+~~~~~~~~~~~~~~~~~~~~
+
+Reports pass through a 32-word packet FIFO. The link side sees a report only when its last word has been written, so
+``m_axis`` never carries part of a report while the rest is still being built. When the FIFO has no room for the next
+word, report assembly waits. ``m_axis_tvalid`` is low when the FIFO holds no committed word.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. In scan mode the
+synchronizers are bypassed.
+
+Core reset alone (``core_rst_n`` low, link running):
+
+- every core register returns to its reset value, ``s_axis_tready`` goes low, and the counters clear,
+- after the reset ends, a 512-cycle sweep writes zero to both transform memories and every hit-map entry, and
+  ``s_axis_tready`` stays low until it ends (the first beat can be accepted in the cycle after the sweep),
+- the link side keeps sending every report that was committed before the reset, with correct framing and ``tlast``,
+- the report that was being built at the reset is lost, and so are queued message ends, claims and running slots,
+- when the link side has sent the last committed word, both sides restart their pointers at zero by a request and an
+  acknowledge, and the core side writes no report word until the acknowledge,
+- the packet decoder discards beats up to and including the next beat with ``s_axis_tlast`` high (a packet cut by the
+  reset is never read as a header, and changes no register).
+
+Link reset alone (``link_rst_n`` low, core running):
+
+- ``m_axis_tvalid`` goes low at once and stays low in reset, and the FIFO is empty when the reset ends,
+- committed reports still in the FIFO are lost,
+- the core side drops the words that it has not committed, restarts the report it was building from its first word,
+  and sets the reports-lost flag in the next report that it writes,
+- no count crosses between the domains, and core processing goes on undisturbed.
+
+First access after a reset: the first beat on ``s_axis`` is accepted in the first cycle in which ``s_axis_tready`` is
+high after the core reset and sweep, and the first report word is offered on ``m_axis`` no earlier than the first
+``link_clk`` cycle after the link reset ends. A transfer offered in that first cycle is handled like any other.
+
+Where requests meet
+-------------------
+
+=========================================================  ==========================================================
+Requests                                                   Outcome
+=========================================================  ==========================================================
+Hit-map updates to one entry 1, 2, 3 or more updates       each update sees all earlier ones (forwarded), as if they
+apart                                                      were done one after the other
+Ageing and an update of the same entry in one frame        the ageing comes first
+Two detections in one frame                                in bin order 1 to 511, then 0; the first claim is marked
+                                                           before the second is judged
+Lane 0, lane 1 and a claim on the slot-state memory        lane 0 owns the even cycles, lane 1 the odd cycles; a claim
+                                                           is written by its lane in the slot's own window, so it
+                                                           never meets a write-back of that slot
+Lane writes and report or fit reads on the decoded-bits    lane writes take their cycle and a read waits; a slot's
+and Doppler memories                                       words are all written before its message ends, so a read
+                                                           never sees a partial slot
+Two lanes writing one shared memory                        lane ``2j`` writes on even cycles, lane ``2j + 1`` on odd
+                                                           cycles
+Report words and a full FIFO                               report assembly waits; no word is lost
+Empty FIFO and the link                                    ``m_axis_tvalid`` stays low
+Message ends on one sample                                 reported in slot-window order (see Report order)
+A time-sync report and a message report                    order free
+A second time-sync mismatch before the first is reported   the second replaces the first
+A slot freed and a new claim                               the freed slot is claimable from the pass of the block after
+                                                           the one in which its message ended (see Detections); the
+                                                           outcome depends on timing only if a report is not committed
+                                                           within a block, which the link's normal rate excludes
+Sample words and a full buffer                             the new sample is dropped and counted
+=========================================================  ==========================================================
+
+Throughput
+----------
+
+A transform must finish within one block (16,384 cycles at one sample per window). The longest transform since the core
+reset, from its block's last sample being written to the end of its threshold pass, is reported in word 4 of every
+time-sync report. The workload run of the testbench prints it as ``FIGURE transform_cycles N``.

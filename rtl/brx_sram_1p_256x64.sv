@@ -1,0 +1,35 @@
+// Single-port 256x64 SRAM macro with the BIST port tied off.
+module brx_sram_1p_256x64 (
+  input  logic          clk,
+  input  logic          enable,       // one access this cycle
+  input  logic          write,        // write when enabled, else read
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data     // valid the cycle after a read
+);
+
+  logic read;
+
+  assign read = enable & ~write;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ({8{1'b0}}),
+    .A_BIST_DIN  ({64{1'b0}}),
+    .A_BIST_BM   ({64{1'b0}})
+  );
+
+endmodule
