@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed before design work began by reviewers who had no part in it and saw only the requirements and
+the plan. Each fault below was shown with a failing case and fixed in the plan. The last column names the test or run
+that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hit-map read to write-back spans three cycles. Bins 100 and 101 over the threshold give updates 99, 100, 101,
+       100, 101, 102, so the second update of entry 100 read the old count and one increment was lost.
+     - high
+     - Every new update is compared with all updates in flight and takes the newest match in one cycle. No read relies
+       on a same-cycle write through the other port.
+     - Unit test of the hit map with updates to one entry 1, 2, 3 and 4 updates apart (``tests/unit``), and the
+       ``hitmap`` run against the model.
+   * - R2
+     - A 128-sample block padded to 512 points has a main lobe of 4 bins on each side. A carrier 8 to 11 dB over the
+       threshold confirmed bins k-2 and k+2, so one carrier claimed two slots with a 2-bin guard. Neighbour updates
+       also let an entry gain three counts per frame.
+     - high
+     - A detection must be a local maximum (ties to the lower bin), the guard is 4 bins around every busy slot and
+       tracker, a claim is marked at once, and an entry gains at most one count per frame.
+     - Runs ``bins`` (a carrier on a bin and one between two bins, one claim each) and ``strong`` (one tracker, no slot).
+   * - R3
+     - The FIFO storage is written on ``core_clk`` and read into the ``link_clk`` output register, but only pointers
+       and reset requests were listed as crossings. Core edge 47 (399.97 ns) and link edge 20 (400.00 ns) left 0.03 ns,
+       so all 33 bits failed setup.
+     - high
+     - The storage read is a listed crossing, qualified by the synchronized write pointer, with a one-core-period
+       maximum delay and no hold check.
+     - Sign-off crossings and timing checks in mode ``func``, judged in the first full sign-off run. The constraint is
+       in ``constraints/``.
+   * - R4
+     - A core reset alone while the link was stalled on word 10 of a 21-word report emptied the FIFO, so words 11 to 20
+       and their ``tlast`` were lost. A link reset alone left the report builder writing into cleared pointers.
+     - high
+     - Storage has no reset. On a core reset the link side sends every committed report, then both sides restart at
+       zero by request and acknowledge. On a link reset the core side drops uncommitted words, restarts the report and
+       flags the next one.
+     - Runs ``core_reset`` and ``link_reset``, each with an access in the first cycle after the reset.
+   * - R5
+     - A core reset just after a thresholds header left payload beat 1 on ``s_axis``, which the idle decoder then read
+       as a header.
+     - medium
+     - After a reset, an unknown type or a wrong length, the decoder discards beats up to and including the next
+       ``tlast`` and counts the packet.
+     - Run ``core_reset`` (a configuration packet cut by the reset changes no register).
+   * - R6
+     - The reset sweep cleared only the transform memories, so stale hit counts could confirm a detection at once. The
+       12-bit frame number wraps every 0.571 s and let a stale count pass the age test.
+     - medium
+     - The sweep also clears every hit-map entry, and each threshold pass ages entry ``f % 512``.
+     - Run ``core_reset`` (the same carrier needs the full confirm count again), the four-state reset simulation, and
+       the unit test of ageing near the frame wrap (``tests/unit``).
+   * - R7
+     - A message that never locked ended with no Doppler entry, and the fit divided 0 by 0.
+     - medium
+     - With fewer than two entries the fit is skipped, and the report is flagged with zero drift and the last
+       frequency.
+     - Run ``short_fit``.
+   * - R8
+     - Two 64-bit state words per slot and sample cannot hold the NCO, bit clock, sums, pending bits and counts.
+     - medium
+     - A lane reads and writes up to four words per slot and sample, and the specification fixes every field.
+     - Runs ``rate400`` (400 b/s over a few bits) and ``long_message`` (512 bits), against the model.
+   * - R9
+     - The band between the stacked transform memories is 416.6 x 247 um (about 103,000 um2) against about
+       119,000 um2 of transform cells, over 90% full.
+     - high
+     - The transform region runs east of the memories to 0.24 of the width, the other macros move east, and each
+       region has an area budget under 60%.
+     - Trial placement: the region densities written by ``scripts/region_density.py`` and the placement picture.
+       The congestion map at global route is judged in the first full pass.

@@ -1,0 +1,212 @@
+Syenite-BRX plan
+================
+
+Syenite-BRX is the multi-slot beacon receiver of the satellite's data-collection payload. It is hardened as one flat
+block, ``syenite_brx``, on IHP SG13G2 with a core clock of 117.5 MHz (8.51 ns), and it holds about 32,000 placed cells
+and six SRAM macros in a 4:1 strip. Samples and configuration enter on the south long edge from the RF front end's
+decimator, and reports leave on the north long edge to the payload controller on that controller's 50 MHz clock. What
+is seen at the ports is specified in the interface note (doc/interface.rst). This note gives the units, the memories,
+the clocks, the floorplan and the budgets behind them.
+
+Data flow
+---------
+
+Words enter ``brx_stream_in``, which decodes sample words and configuration packets. Configuration goes to
+``brx_config`` and ``brx_time``. A free-running 7-bit counter cuts time into windows of 128 cycles, and one buffered
+sample is processed per window.
+
+- ``brx_canceller`` subtracts up to two tracked strong carriers and passes a 16-bit sample on.
+- ``brx_fft`` writes each sample into the collect memory at its bit-reversed address. At every block boundary the two
+  transform memories swap roles and the previous block is transformed in place, then read bin by bin in the threshold
+  pass.
+- ``brx_cluster`` turns each bin over the threshold into three hit-map updates, which ``brx_hitmap`` performs with
+  forwarding, and allocates confirmed local maxima to a tracker or a slot.
+- Each ``brx_lane`` serves eight slots per sample, with slot state in the shared slot-state memory, and writes decoded
+  words and Doppler entries to the shared per-slot memories.
+- At a message end ``brx_doppler`` fits frequency and drift, and ``brx_report`` writes the report into
+  ``brx_out_fifo``, whose link side is the AXI4-Stream master on ``link_clk``.
+
+Units
+-----
+
+The planned cell counts come from the architecture. The synthesized counts are filled in from the first synthesis
+(``runs/``) and decide ``LANES``.
+
+==================================================  ==============  ==================
+Unit                                                Planned cells   Synthesized cells
+==================================================  ==============  ==================
+``brx_stream_in``, ``brx_config``, ``brx_time``     1,500           see runs/
+``brx_canceller``                                   4,000           see runs/
+``brx_fft``                                         7,000           see runs/
+``brx_hitmap``, ``brx_cluster``                     1,500           see runs/
+``brx_lane`` (each)                                 5,000           see runs/
+``brx_doppler``                                     3,000           see runs/
+``brx_report``, ``brx_out_fifo``                    3,500           see runs/
+wrappers                                            500             see runs/
+==================================================  ==============  ==================
+
+Memories
+--------
+
+=========================  ==============================  ============  =====================================
+Memory                     Kit macro                       Size (um)     Ports and sharing
+=========================  ==============================  ============  =====================================
+Transform memory 0 and 1   RM_IHPSG13_1P_512x32_c2_bm_bist 416.6 x 191.3 collect or work role, swapped per block
+Hit map                    RM_IHPSG13_2P_512x16_c2_bm_bist 402.6 x 219.8 port A reads, port B writes
+Slot state                 RM_IHPSG13_1P_256x64_c2_bm_bist 784.5 x 118.8 lane 0 even cycles, lane 1 odd cycles
+Decoded bits               RM_IHPSG13_1P_512x16_c2_bm_bist 236.8 x 191.3 lane writes, report reads
+Doppler history            RM_IHPSG13_1P_512x32_c2_bm_bist 416.6 x 191.3 lane writes, fit reads
+=========================  ==============================  ============  =====================================
+
+The per-slot memories (slot state, decoded bits, Doppler history) each serve 16 slots, so there are ``ceil(LANES / 2)``
+sets of them. At ``LANES = 2`` there are six macros with 466,077 um2 of area. Every macro sits behind a ``brx_sram_*``
+wrapper with its BIST port tied off, ``A_DLY`` (and ``B_DLY``) tied to 1 and the byte masks tied to all ones.
+
+Slot-state schedule
+~~~~~~~~~~~~~~~~~~~
+
+A lane serves its eight slots in 16-cycle slot windows, so a sample takes 8 x 16 = 128 cycles, which is exactly one
+sample window. The lanes of a set share the slot-state memory by cycle parity: lane ``2j`` uses even cycles and lane
+``2j + 1`` odd cycles. Each lane therefore has 8 memory cycles per slot window, which carry the four reads of the slot's
+state and the four write-backs. A slot's 16-word area (address ``slot * 16 + word``) uses four words. A claim is written
+by its lane in that slot's own window, so it can never meet a write-back of the same slot.
+
+The decoded-bits and Doppler memories use the same parity rule for lane writes. A slot writes one decoded word every 16
+bits and one Doppler entry every Doppler interval, so each lane needs at most two of its 64 own cycles per sample. The
+report and fit reads take every cycle in which the owning lane does not write.
+
+Timing budgets
+--------------
+
+=============================  ==================================================================================
+Path                           Budget at the slow corner (1.08 V, 125 C)
+=============================  ==================================================================================
+SRAM read to capture register  clock to output is 6.42 to 6.50 ns for the 512-word macros at a realistic clock slew
+                               and load, and 5.2 ns for the 256x64 macro. Of 8.51 ns, 0.26 ns of uncertainty, 5% of
+                               derate (0.33 ns) and about 0.2 ns of setup leave about 1.2 ns (512 words), so the
+                               capture register stands within 50 um of its pin with no logic in between
+SRAM inputs                    address and data setup is negative, but the enables need 0.31 to 0.97 ns. Hold is up
+                               to 0.91 ns (512 words) and 1.05 ns (256x64) at the slow corner, so every memory input
+                               is driven from a register and receives hold buffering in the layout
+Multipliers                    a 16x16 or 12x14 product takes two pipeline stages, and rounding has its own stage
+Twiddle and sine tables        address and data registered
+Hit-map forwarding             one cycle from the update register through the compare, select and saturating add
+                               back to the update register
+Long buses                     a bus that crosses more than 0.3 of the strip has a register at each end
+``s_axis`` inputs              3.4 ns input delay (40% of the period), first flop at the south pins
+``m_axis`` link                9.0 ns input and output delay on 20 ns (45%), flops at the north pins
+=============================  ==================================================================================
+
+Transform cycle budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+A butterfly takes two reads and two writes on the single port, so 4 cycles, and a pass of 256 butterflies takes 1,024
+cycles. Read to write-back takes at most 8 cycles, and a pass starts only after the previous pass's last write-back, so
+nine passes take 9 x (1,024 + 8) = 9,288 cycles. The threshold pass reads and clears each bin in two cycles, 1,024
+cycles in all. A bin over the threshold sends three hit-map updates at one per cycle, so each such bin stalls the pass
+by one cycle, at most 512 cycles. The worst case is therefore about 10,824 cycles plus a few cycles of pipeline fill,
+against the 16,384 cycles of a block (66%). The workload run measures the figure.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the west end and runs the length of the strip. Its tree is built as a trunk along the strip's
+centre line with buffered taps, and the tree builder works below the taps. ``link_clk`` enters on the north edge near
+the output FIFO and clocks only the FIFO's read side and the AXI4-Stream master. The two clocks are asynchronous.
+
+The crossings are the FIFO pointers and the reset requests and acknowledges, each through ``brx_sync``, and the FIFO
+storage that the link side reads. That read is qualified by the synchronized write pointer, because a word is written
+before the pointer that exposes it moves, and it is held until the read pointer frees it. Every crossing is bounded by
+a maximum delay of one core period without clock latency and has no hold check. No clock groups and no blanket false
+paths are used.
+
+Each reset is asserted asynchronously and released through ``brx_rst_sync``. In ``scan_mode`` the synchronizers are
+bypassed, so the reset ports control the registers directly.
+
+Test
+----
+
+Every register is a scan flop. There are eight chains, stitched by location: chains 0 to 6 hold ``core_clk`` registers
+and chain 7 the ``link_clk`` registers, so no chain crosses a clock, and no chain ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` behind ``brx_icg``, with ``scan_en`` on the test enable. The modes are ``func``
+(``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (both 1, with both clocks at 40 ns).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area is (cell area after synthesis + 466,077 um2) / 0.54 at a 4:1 aspect ratio. With the planned 32,000 cells
+at about 17 um2 each (544,000 um2) this is about 1,870,000 um2, or 2,735 x 684 um of core. The outline is recomputed
+from the first synthesis and frozen at RTL freeze.
+
+Macros
+~~~~~~
+
+Positions are shares of the core width from the west end. R0 puts a macro's pins on its lower edge and MX on its upper
+edge, so every pin edge faces the cell area. Each macro sits flush with its core edge, and macros stand at least 40 um
+apart. A band of at least 30 um in front of each pin edge holds only the memory's capture registers and hold buffers.
+
+======================  =====  ===============  ===========
+Macro                   Edge   x share          Orientation
+======================  =====  ===============  ===========
+Transform memory 0      south  0.000 to 0.152   MX
+Transform memory 1      north  0.000 to 0.152   R0
+Hit map                 north  0.260 to 0.407   R0
+Slot state              north  0.440 to 0.725   R0
+Doppler history         south  0.620 to 0.772   MX
+Decoded bits            north  0.760 to 0.846   R0
+======================  =====  ===============  ===========
+
+Regions
+~~~~~~~
+
+Cell regions follow the data flow from west to east. Where two regions share an x range, the north one takes the upper
+half of the core height and the south one the lower half. The budgets below are for the planned 2,735 x 684 um core and
+the planned cells at 17 um2 each. Each region must stay under 60% of its free area.
+
+===========  ==============================  ==================================  ===========  =========  =========
+Region       x share                         Units                               Free (um2)   Planned    Density
+===========  ==============================  ==================================  ===========  =========  =========
+Transform    0.000 to 0.240                  ``brx_fft``                         289,000      119,000    41%
+Detection    0.240 to 0.420, north half      ``brx_hitmap``, ``brx_cluster``     80,000       26,000     33%
+Front        0.240 to 0.440, south half      stream, config, time, canceller     187,000      94,000     50%
+Lanes        0.440 to 0.620, and 0.620 to    ``brx_lane`` x 2 (lane 0 west)      342,000      170,000    50%
+             0.725 north half
+Doppler      0.620 to 0.780, south half,     ``brx_doppler``                     111,000      51,000     46%
+             and 0.725 to 0.780 north half
+Report       0.780 to 1.000                  ``brx_report``, ``brx_out_fifo``    377,000      90,000     24%
+===========  ==============================  ==================================  ===========  =========  =========
+
+The measured densities of each placement are written by the region-density script and recorded in ``runs/``.
+
+Pins
+~~~~
+
+The ``s_axis`` pins are on the south edge from 0.28 to 0.36 of the width, next to the front region. The ``m_axis`` pins,
+``link_clk`` and ``link_rst_n`` are on the north edge from 0.86 to 0.96, next to the output FIFO. ``core_clk``,
+``core_rst_n`` and the scan pins are on the west edge.
+
+Bit slices
+~~~~~~~~~~
+
+A slice is one bit position of a datapath, placed as a band of rows in bit order. Slice ``i`` of the butterfly holds
+bit ``i`` of I and of Q of every butterfly pipeline register, and the slices fill the band between the transform
+memories. Slice ``i`` of a lane's mixer holds bit ``i`` of its sample, sine and cosine, product and NCO phase
+registers, under that lane's half of the slot-state memory. A placement script places these registers before global
+placement, and the tools place the logic around them. After routing every sliced register must lie within two rows of
+its slice.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps form the grid. The Metal5 straps cross the macros'
+Metal4 supply pins, and the TopMetal1 straps are the block's supply pins. Signals stay on Metal1 to Metal5, and nothing
+is drawn on TopMetal2. Static IR drop must stay within 3% on each supply net, fed at the TopMetal1 straps.
+
+Levels
+------
+
+The design is one flat level, so flat timing across a hierarchy does not apply: the sign-off timing of the block is
+already flat.
