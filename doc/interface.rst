@@ -107,8 +107,8 @@ confirm count         4       3            hit count that a bin needs to be a de
 loss count            8       8            consecutive unlocked bits that end a message (0: only 512 bits end it)
 Doppler interval      8       16           bits between Doppler entries (0: no entries)
 lock threshold        32      0            a bit is locked when its lock sum is at least this
-``kp``                4       6            lane proportional shift
-``ki``                4       12           lane integral shift
+``kp``                4       2            lane proportional shift
+``ki``                4       15           lane integral shift
 ``mu``                4       6            canceller shift
 slot enables          8*LANES all ones     slots that may be claimed
 bit-clock ``rate``    23      7311         400 b/s at 917,968.75 samples/s
@@ -258,6 +258,12 @@ sample ``(yI, yQ)`` of the canceller, every running slot does the following, in 
    entries, an entry ``(t, F)`` is stored with ``t`` = the bit count and ``F = f[23:8]`` as a 16-bit signed value.
 8. The message ends after a bit when the bit count is 512, or when the loss count is not 0 and the unlocked-bit run
    equals it. A last partial word is stored left-aligned with zeros below. The slot stops, and its report is queued.
+   When bit 512 is also the bit that reaches the loss count, the loss-of-lock flag is set.
+
+The lane has no bit timing recovery. Its bit clock starts at the slot's first sample, so bits are decided correctly
+only when the transmitter's bit edges fall close to the bit clock's. The sums ``D`` and ``L`` hold a full-scale signal
+over a bit only for ``rate`` of at least 4,096 (about 224 b/s). The reset gains suit the reset rate of 400 b/s.
+Faster rates are programmed with gains of their own.
 
 Doppler fit
 ~~~~~~~~~~~

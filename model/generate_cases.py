@@ -1,0 +1,616 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import sys
+from dataclasses import dataclass, field
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import brx_model as model                     # noqa: E402
+import signals                                # noqa: E402
+from signals import Burst, Carrier            # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+NO_STALL = (1 << 64) - 1
+SAMPLE_SPACING = 128                          # core cycles
+BITS_8 = 1 << 21                              # bit-clock increment for 8 samples per bit
+BITS_4 = 1 << 22
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+# PACKETS
+
+def thresholds(detection, strong, confirm, loss, interval, lock):
+    return (0x01, [detection, strong, confirm | loss << 8 | interval << 16, lock & 0xFFFFFFFF])
+
+
+def gains(kp, ki, mu):
+    return (0x02, [kp | ki << 8 | mu << 16])
+
+
+def enables(mask):
+    return (0x03, [mask])
+
+
+def time_load(value):
+    return (0x04, [value & 0xFFFFFFFF])
+
+
+def time_sync(value):
+    return (0x05, [value & 0xFFFFFFFF])
+
+
+def bit_rate(rate):
+    return (0x06, [rate])
+
+
+# STIMULUS
+
+class Stimulus:
+    """Beats with their idle gaps, sample words one spacing apart and packets between them."""
+
+    def __init__(self):
+        self.beats = []                       # (idle, tlast, tdata)
+        self.sample_beats = []                # beat index of every processed sample word
+        self.since_sample = SAMPLE_SPACING
+
+    def beat(self, tdata, tlast, idle=0):
+        self.beats.append((idle, tlast, tdata))
+        self.since_sample += idle + 1
+
+    def sample(self, word):
+        idle = max(0, SAMPLE_SPACING - self.since_sample)
+        self.sample_beats.append(len(self.beats))
+        self.beats.append((idle, 1, word))
+        self.since_sample = 1
+
+    def packet(self, kind, payload):
+        self.beat(kind << 24, 0)
+        for index, value in enumerate(payload):
+            self.beat(value, int(index == len(payload) - 1))
+
+    def cycles(self):
+        return sum(idle + 1 for idle, _, _ in self.beats)
+
+
+@dataclass
+class Segment:
+    """Samples after a core reset (or the start), with the packets that go before given samples."""
+    samples: list
+    setup: list                                # packets before the first sample
+    packets: dict = field(default_factory=dict)  # sample index -> [packets or raw beats]
+    lead: list = field(default_factory=lambda: [("throwaway",)])
+    tail: list = field(default_factory=list)    # raw beats after the last sample
+
+
+@dataclass
+class Case:
+    name: str
+    stimulus: Stimulus
+    receiver: model.Receiver
+    event_kind: int = 0
+    event_beat: int = 0
+    event_length: int = 0
+    stall_word: int = NO_STALL
+    stall_length: int = 0
+    ready_low_percent: int = 20
+    flags: int = 0
+    words_before: int = 0
+    drain: int = 20000
+
+    def expected(self):
+        lines = []
+        for report in self.receiver.reports:
+            for index, word in enumerate(report.words):
+                lines.append((int(index == len(report.words) - 1) << 32) | word)
+        return lines
+
+    def control(self):
+        values = [len(self.stimulus.beats), len(self.expected()), self.drain, self.event_kind,
+                  self.event_beat, self.event_length, self.stall_word, self.stall_length,
+                  self.ready_low_percent, self.flags, self.words_before]
+        return values + [0] * (16 - len(values))
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        stimulus = [(idle << 48) | (tlast << 32) | tdata for idle, tlast, tdata in self.stimulus.beats]
+        for filename, values in (("stimulus.hex", stimulus), ("expected.hex", self.expected()),
+                                 ("control.hex", self.control())):
+            (folder / filename).write_text("".join(f"{value:016x}\n" for value in values))
+
+
+def build(segments):
+    """Returns the stimulus and the index of the last beat of every segment but the last."""
+    stimulus = Stimulus()
+    ends = []
+    for segment in segments:
+        for item in segment.lead:
+            if item[0] == "throwaway":
+                stimulus.beat(signals.sample_word(0, 0), 1)
+            else:
+                stimulus.beat(item[1], item[2])
+        for kind, payload in segment.setup:
+            stimulus.packet(kind, payload)
+        for n, (i, q) in enumerate(segment.samples):
+            for item in segment.packets.get(n, []):
+                if item[0] == "raw":
+                    stimulus.beat(item[1], item[2])
+                else:
+                    stimulus.packet(*item)
+            stimulus.sample(signals.sample_word(i, q))
+        for _, tdata, tlast in segment.tail:
+            stimulus.beat(tdata, tlast)
+        ends.append(len(stimulus.beats) - 1)
+    return stimulus, ends[:-1]
+
+
+def run_model(stimulus, event_beat=None, reset_core=False):
+    receiver = model.Receiver()
+    words_before = None
+    for index, (_, tlast, tdata) in enumerate(stimulus.beats):
+        receiver.accept(tdata, tlast)
+        if index == event_beat:
+            words_before = sum(len(report.words) for report in receiver.reports)
+            receiver.running_at_event = [slot.number for slot in receiver.slots if slot.running]
+            receiver.samples_at_event = receiver.sample_index
+            if reset_core:
+                receiver.core_reset()
+    return receiver, words_before
+
+
+def check_common(receiver):
+    require(not receiver.conflicts(), f"counter events too close to a report: {receiver.conflicts()}")
+    require(not receiver.double_ends, "a message meets the 512-bit and the loss-of-lock end together")
+    require(receiver.config_positions == [0] * len(receiver.config_positions),
+            "configuration packets must come before the first sample")
+    positions = receiver.mismatch_positions
+    require(all(b - a >= 8 for a, b in zip(positions, positions[1:])), "time-sync mismatches too close")
+    for report in receiver.reports:
+        if report.kind == "message":
+            require(report.words[0] & 0x3FF in range(1, 513), "bit count out of range")
+
+
+def message_reports(receiver):
+    return [report for report in receiver.reports if report.kind == "message"]
+
+
+def check_bits(report, bits, name):
+    require(report.bits[:len(bits)] == bits, f"{name}: decoded bits differ from the transmitted bits")
+
+
+def claims_near(receiver, bin_position, kind=None):
+    return [claim for claim in receiver.claims
+            if model.bin_distance(claim[1], round(bin_position)) <= 1 and kind in (None, claim[2])]
+
+
+# SETTINGS
+
+def standard_setup(detection, strong=0xFFFFFFFF, confirm=3, loss=3, interval=8, lock=8000,
+                   kp=4, ki=10, mu=6, rate=BITS_8, slots=0xFFFF, time=None):
+    packets = [thresholds(detection, strong, confirm, loss, interval, lock), gains(kp, ki, mu), bit_rate(rate)]
+    packets += [enables(slots)] if slots is not None else []
+    return packets + ([time_load(time)] if time is not None else [])
+
+
+def slot_start(on_block, confirm=3):
+    """First sample of a slot claimed for a carrier that appears at the start of `on_block`."""
+    return 128 * (on_block + confirm + 1)
+
+
+# CASES
+
+def case_bins():
+    centre, between = 100.0, 228.5
+    start = slot_start(0)
+    bits_a, bits_b = signals.random_bits(40, 11), signals.random_bits(56, 12)
+    sources = [Carrier(centre, 500, bits=bits_a, rate=BITS_8, data_start=start),
+               Carrier(between, 500, bits=bits_b, rate=BITS_8, data_start=start)]
+    count = start + 8 * (56 + 3) + 128
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=21),
+                      standard_setup(detection=1_500_000))
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    require(len(receiver.claims) == 2, f"expected two claims, got {receiver.claims}")
+    require(len(claims_near(receiver, centre, "slot")) == 1, "carrier on a bin centre: not one claim")
+    require(len([c for c in receiver.claims if c[1] in (228, 229)]) == 1, "carrier between bins: not one claim")
+    require(not receiver.drops, "unexpected dropped detection")
+    reports = message_reports(receiver)
+    require(len(reports) == 2, "expected two message reports")
+    check_bits(reports[0], bits_a, "centre")
+    check_bits(reports[1], bits_b, "between")
+    require(all(report.end_kind == "loss" for report in reports), "messages must end by loss of lock")
+    return Case("bins", stimulus, receiver)
+
+
+def case_strong():
+    strong_bin, beacon_bin = 300, 44
+    start = slot_start(0)
+    bits = signals.random_bits(64, 31)
+    sources = [Carrier(strong_bin, 1200, phase=0.1),
+               Carrier(beacon_bin, 550, bits=bits, rate=BITS_8, data_start=start)]
+    count = start + 8 * (64 + 3) + 128
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=32),
+                      standard_setup(detection=2_500_000, strong=12_000_000))
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    strong_claims = claims_near(receiver, strong_bin)
+    require([c[2] for c in strong_claims] == ["tracker"], f"strong carrier: {strong_claims}")
+    require(not [c for c in receiver.claims if c[2] == "slot" and model.bin_distance(c[1], strong_bin) <= 8],
+            "a slot was claimed near the strong carrier")
+    require(len(receiver.claims) == 2 and not receiver.drops, f"unexpected claims {receiver.claims}")
+    near = [frame["power"][k] for frame in receiver.frames for k in range(512)
+            if 5 <= model.bin_distance(k, strong_bin) <= 60]
+    require(max(near) < 2_500_000, "strong carrier sidelobes reach the detection threshold")
+    reports = message_reports(receiver)
+    require(len(reports) == 1, "expected one message report")
+    check_bits(reports[0], bits, "beacon")
+    require(receiver.canceller.trackers[0].active, "tracker released")
+    return Case("strong", stimulus, receiver)
+
+
+def case_workload():
+    strong_bin, bin_a, bin_b = 316, 60, 188
+    first = slot_start(0)
+    second = slot_start(8)
+    bits_a1, bits_a2, bits_b = (signals.random_bits(48, 51), signals.random_bits(32, 52),
+                                signals.random_bits(96, 53))
+    sources = [Carrier(strong_bin, 900, phase=0.7),
+               Carrier(bin_a, 450, bits=bits_a1, rate=BITS_8, data_start=first),
+               Carrier(bin_a, 450, on=1024, bits=bits_a2, rate=BITS_8, data_start=second),
+               Carrier(bin_b, 450, bits=bits_b, rate=BITS_8, data_start=first, drift=0.6 / 768)]
+    count = second + 8 * (32 + 3) + 128
+    start_time = 0x40000000
+    packets = {n: [time_sync(start_time + n + 1)] for n in range(100, count - 200, 128)}
+    mismatch = count - 100
+    packets[mismatch] = [time_sync(start_time + mismatch + 1 + 5000)]
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=61),
+                      standard_setup(detection=1_500_000, strong=8_000_000, time=start_time), packets)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    require([c[2] for c in claims_near(receiver, strong_bin)] == ["tracker"], "strong carrier: not one tracker")
+    require([(c[2], c[3]) for c in claims_near(receiver, bin_a)] == [("slot", 0), ("slot", 0)],
+            "beacon A: expected two claims of slot 0")
+    require([(c[2], c[3]) for c in claims_near(receiver, bin_b)] == [("slot", 1)], "beacon B: not one claim")
+    require(len(receiver.claims) == 4 and not receiver.drops, f"unexpected claims {receiver.claims}")
+    reports = message_reports(receiver)
+    require([report.slot for report in reports] == [0, 1, 0], "expected messages from slots 0, 1 and 0")
+    for report, bits, name in zip(reports, (bits_a1, bits_b, bits_a2), ("A1", "B", "A2")):
+        check_bits(report, bits, name)
+    syncs = [report for report in receiver.reports if report.kind == "time_sync"]
+    require(len(syncs) == 1 and syncs[0].position > 128 * 12, "expected one time-sync report near the end")
+    return Case("workload", stimulus, receiver, flags=2)
+
+
+def case_short_fit():
+    bin_a, bin_b = 120, 248
+    start = slot_start(0)
+    bits_a, bits_b = signals.random_bits(10, 71), signals.random_bits(2, 72)
+    sources = [Carrier(bin_a, 500, bits=bits_a, rate=BITS_8, data_start=start),
+               Carrier(bin_b + 0.3, 500, bits=bits_b, rate=BITS_8, data_start=start)]
+    count = start + 8 * (10 + 3) + 128
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=73),
+                      standard_setup(detection=1_500_000))
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    reports = message_reports(receiver)
+    require(len(reports) == 2 and len(receiver.claims) == 2, "expected two claims and two messages")
+    for report, bits, entries in zip(sorted(reports, key=lambda r: r.slot), (bits_a, bits_b), (1, 0)):
+        words = report.words
+        slot = receiver.slots[report.slot]
+        check_bits(report, bits, f"slot {report.slot}")
+        require(words[0] >> 19 & 1, "fit skipped flag not set")
+        require(words[4] & 0x3F == entries, f"expected {entries} Doppler entries")
+        require(words[3] == 0, "drift must be zero when the fit is skipped")
+        require(words[2] == model.wrap_signed(slot.frequency >> 8, 16) & model.MASK32, "last frequency expected")
+    return Case("short_fit", stimulus, receiver)
+
+
+def case_long_message():
+    beacon_bin = 150
+    start = slot_start(0)
+    bits = signals.random_bits(512, 81)
+    sources = [Carrier(beacon_bin, 500, bits=bits, rate=BITS_4, data_start=start, drift=0.5 / 2048)]
+    count = start + 4 * 512 + 64
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=82),
+                      standard_setup(detection=1_500_000, interval=16, lock=5000, rate=BITS_4))
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    reports = message_reports(receiver)
+    require(len(reports) == 1 and len(receiver.claims) == 1, "expected one claim and one message")
+    words = reports[0].words
+    require(words[0] & 0x3FF == 512 and not words[0] >> 17 & 1, "message must end at 512 bits")
+    require(len(words) == 21 and words[4] & 0x3F == 32, "expected 21 words and 32 Doppler entries")
+    check_bits(reports[0], bits, "beacon")
+    return Case("long_message", stimulus, receiver)
+
+
+def case_rate400():
+    beacon_bin = 90
+    start = slot_start(0, confirm=1)
+    bits = [1]
+    sources = [Carrier(beacon_bin, 500, bits=bits, rate=7311, data_start=start)]
+    count = start + 2 * 2295 + 32
+    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=6_000_000), gains(2, 15, 6)]
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    reports = message_reports(receiver)
+    require(len(reports) == 1 and len(receiver.claims) == 1, "expected one claim and one message")
+    words = reports[0].words
+    require(words[0] & 0x3FF == 2 and words[0] >> 17 & 1, "expected two bits ended by loss of lock")
+    require(receiver.slots[0].lock_sums[0] >= 6_000_000 > receiver.slots[0].lock_sums[1], "lock sums")
+    check_bits(reports[0], bits, "beacon")
+    return Case("rate400", stimulus, receiver)
+
+
+def case_slots_full():
+    positions = [8 + 16 * i for i in range(20)]
+    strong_bins = [positions[3], positions[9], positions[15]]
+    beacon_bins = [b for b in positions if b not in strong_bins]
+    start = slot_start(0)
+    rate = 1 << 19
+    sources = []
+    for index, bin_index in enumerate(positions):
+        strong = bin_index in strong_bins
+        extra = bin_index in (strong_bins[-1], beacon_bins[-1])
+        sources.append(Carrier(bin_index, 160 if strong else 100, reference=start,
+                               off=384 if extra else start + 4 * 32))
+    count = start + 6 * 32 + 128
+    segment = Segment(signals.synthesize(sources, count, noise=2, seed=101),
+                      standard_setup(detection=80_000, strong=300_000, loss=2, lock=20000,
+                                     kp=2, ki=8, rate=rate))
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    slot_claims = [c for c in receiver.claims if c[2] == "slot"]
+    tracker_claims = [c for c in receiver.claims if c[2] == "tracker"]
+    def near(claimed, wanted):
+        return len(claimed) == len(wanted) and all(model.bin_distance(a, b) <= 1 for a, b in zip(claimed, wanted))
+
+    require(near([c[1] for c in slot_claims], beacon_bins[:16]), "slots must go to the first 16 beacons")
+    require([c[3] for c in slot_claims] == list(range(16)), "slots must be claimed in order")
+    require(near([c[1] for c in tracker_claims], strong_bins[:2]), "trackers must go to the first two strong carriers")
+    drops = sorted(receiver.drops, key=lambda drop: drop[1])
+    require(len(drops) == 2 and near([d[1] for d in drops], [strong_bins[-1], beacon_bins[-1]])
+            and [d[2] for d in drops] == ["tracker", "slot"],
+            f"expected one dropped tracker and one dropped slot detection, got {receiver.drops}")
+    reports = message_reports(receiver)
+    order = [report.slot for report in reports]
+    require(order == [s for local in range(8) for s in (local, local + 8)], f"report order {order}")
+    require(len({report.position for report in reports}) == 1, "all messages must end on one sample")
+    require(all(report.words[4] >> 8 & 0xFF == 2 for report in reports), "dropped detections must be 2")
+    return Case("slots_full", stimulus, receiver)
+
+
+def case_core_reset():
+    bin_a, bin_b = 80, 208
+    start = slot_start(0)
+    bits_a, bits_b1, bits_b2 = (signals.random_bits(24, 111), signals.random_bits(80, 112),
+                                signals.random_bits(32, 113))
+    before = [Carrier(bin_a, 500, bits=bits_a, rate=BITS_8, data_start=start),
+              Carrier(bin_b, 500, bits=bits_b1, rate=BITS_8, data_start=start)]
+    after = [Carrier(bin_b, 500, bits=bits_b2, rate=BITS_8, data_start=start)]
+    setup = standard_setup(detection=1_500_000, time=0x70000000)
+    cut = thresholds(1_500_000, 0xFFFFFFFF, 3, 3, 8, 8000)
+
+    # The packet is cut after its second payload beat. If the decoder took the third beat as a header after
+    # the reset, it would disable slot 0, and the carrier after the reset would take slot 1.
+    first = Segment(signals.synthesize(before, 760, noise=8, seed=114), setup,
+                    tail=[("raw", cut[0] << 24, 0), ("raw", cut[1][0], 0), ("raw", cut[1][1], 0)])
+    rest = [("raw", 0x03000000, 0), ("raw", 0xFFFE, 1)]
+    second = Segment(signals.synthesize(after, start + 8 * 35 + 128, noise=8, seed=115),
+                     standard_setup(detection=1_500_000, slots=None), {300: [time_sync(300 + 1 + 7)]}, lead=rest)
+    stimulus, ends = build([first, second])
+    receiver, words_before = run_model(stimulus, ends[0], reset_core=True)
+
+    check_common(receiver)
+    reports = receiver.reports
+    require(receiver.running_at_event == [1], "slot 1 must be running at the reset")
+    require([(r.kind, r.epoch, r.slot) for r in reports] == [("message", 0, 0), ("time_sync", 1, -1),
+                                                            ("message", 1, 0)], "unexpected report sequence")
+    require(760 - reports[0].position >= 16, "the first report must be committed well before the reset")
+    require(receiver.starts == [("slot", 0, bin_b, start, start + 7)], "carrier must take the full confirm count")
+    require(reports[1].words[1:3] == [301, 308], "time must restart at zero after the reset")
+    require(all(r.words[-2 if r.kind == "time_sync" else 4] >> 16 & 0xFF == 1 for r in reports[1:]),
+            "one dropped packet after the reset")
+    check_bits(reports[0], bits_a, "before")
+    check_bits(reports[2], bits_b2, "after")
+    stall_word = 3
+    require(stall_word < len(reports[0].words) - 1, "the stall must fall inside the first report")
+    return Case("core_reset", stimulus, receiver, event_kind=1, event_beat=ends[0], event_length=50,
+                stall_word=stall_word, stall_length=3000, words_before=words_before)
+
+
+def case_link_reset():
+    bins = (80, 208, 336)
+    lengths = (16, 40, 64)
+    start = slot_start(0)
+    messages = [signals.random_bits(length, 120 + index) for index, length in enumerate(lengths)]
+    sources = [Carrier(b, 450, bits=bits, rate=BITS_8, data_start=start) for b, bits in zip(bins, messages)]
+    count = start + 8 * (64 + 3) + 128
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=124), standard_setup(detection=1_500_000))
+    stimulus = build([segment])[0]
+    event_sample = 830
+    event_beat = stimulus.sample_beats[event_sample]
+    receiver, words_before = run_model(stimulus, event_beat)
+    require(receiver.samples_at_event == event_sample + 1, "event placed after the wrong beat")
+
+    check_common(receiver)
+    reports = message_reports(receiver)
+    require([r.slot for r in reports] == [0, 1, 2], "expected messages from slots 0, 1 and 2")
+    for report, bits in zip(reports, messages):
+        check_bits(report, bits, f"slot {report.slot}")
+    ends = [r.position for r in reports]
+    link_reset_samples = 4000 * 20.0 / (128 * 8.51)
+    require(ends[0] < event_sample - 64, "the first report must be sent before the link reset")
+    require(event_sample + 8 < ends[1] < event_sample + link_reset_samples - 8, "second message must end in reset")
+    require(ends[2] > event_sample + link_reset_samples + 16, "third message must end after the reset")
+    return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=4000,
+                flags=1, words_before=words_before)
+
+
+def access_distances(frame):
+    """Distance, in hit-map accesses, between consecutive accesses to one entry: {distance: (entry, frame)}."""
+    last_seen = {}
+    found = {}
+    for position, (entry, _) in enumerate(frame["accesses"]):
+        if entry in last_seen:
+            found.setdefault(position - last_seen[entry], (entry, frame["frame"]))
+        last_seen[entry] = position
+    return found
+
+
+def hitmap_sources(seed, with_bursts=True):
+    """Tone bursts that place over-threshold bins around each frame's aged entry, and two beacons.
+
+    Block b ages entry b + 1. Block 0 makes bin 0 the first bin over the threshold (distance 3 from the
+    ageing), block 1 makes bin 3 the first (distance 1), block 2 has a lone bin 0 and then bin 4 (distance 4),
+    and block 3 holds a strong tone whose first sidelobes leave single-bin gaps (distance 1 between updates).
+    """
+    generator = random.Random(seed)
+
+    def tone(bin_index, power, block):
+        return Carrier(bin_index, power ** 0.5 / 4, on=128 * block, off=128 * (block + 1),
+                       phase=generator.random())
+
+    sources = [tone(1, 2.0e6, 0), tone(4, 2.0e6, 1), tone(0, 1.12e6, 2), tone(5, 2.0e6, 2),
+               tone(100, 35e6, 3)]
+    if with_bursts:
+        sources += [Burst(190, 210, 900, 128 * 3, 128 * 5, seed=seed)]
+    return sources
+
+
+def case_hitmap():
+    beacon_early, beacon_late = 200, 330
+    bits_early, bits_late = signals.random_bits(16, 131), signals.random_bits(24, 132)
+    early_start, late_start = slot_start(5) - 256, slot_start(4)
+
+    def run(seed, with_bursts=True):
+        sources = hitmap_sources(seed, with_bursts)
+        sources += [Carrier(beacon_early, 500, on=128 * 5, bits=bits_early, rate=BITS_8, data_start=early_start),
+                    Carrier(beacon_late, 500, on=128 * 1, off=128 * 3, reference=late_start),
+                    Carrier(beacon_late, 500, on=128 * 4, bits=bits_late, rate=BITS_8, data_start=late_start)]
+        count = late_start + 8 * (24 + 3) + 128
+        segment = Segment(signals.synthesize(sources, count, noise=2, seed=133),
+                          standard_setup(detection=1_000_000, strong=0xFFFFFFFF))
+        stimulus, _ = build([segment])
+        return stimulus, run_model(stimulus)[0]
+
+    for seed in range(1, 200):
+        stimulus, receiver = run(seed)
+        distances = {}
+        for frame in receiver.frames[:4]:
+            for distance, where in access_distances(frame).items():
+                distances.setdefault(distance, where)
+        if all(d in distances for d in (1, 2, 3, 4)):
+            break
+    else:
+        raise CaseError("no tone phases give hit-map accesses 1, 2, 3 and 4 apart")
+
+    check_common(receiver)
+    require(distances[3] == (1, 1) and distances[4] == (3, 3), f"ageing distances at {distances}")
+    between_updates = access_distances({"frame": 4, "accesses": receiver.frames[3]["accesses"][1:]})
+    require(1 in between_updates, "the strong tone must give two updates one access apart")
+    require([(c[1], c[2]) for c in receiver.claims] == [(beacon_early, "slot"), (beacon_late, "slot")],
+            f"unexpected claims {receiver.claims}")
+    require([s[3] for s in receiver.starts] == [early_start, late_start], f"unexpected starts {receiver.starts}")
+    _, quiet = run(seed, with_bursts=False)
+    require(not [s for s in quiet.starts if s[2] == beacon_early and s[3] <= early_start],
+            "without the bursts the early beacon must not be claimed in time")
+    reports = message_reports(receiver)
+    check_bits(reports[0], bits_early, "early")
+    check_bits(reports[1], bits_late, "late")
+    case = Case("hitmap", stimulus, receiver)
+    case.distances = distances
+    return case
+
+
+def case_time_sync():
+    samples = signals.synthesize([], 240, noise=20, seed=41)
+    bad_type = (0x07, [1, 2])
+    long_sync = [("raw", 0x05000000, 0), ("raw", 77, 0), ("raw", 78, 1)]
+    packets = {
+        10: [time_sync(0xFFFFFF0C)],          # T + 2
+        30: [time_sync(0xFFFFFF20)],          # match
+        50: [time_sync(0x12345678)],
+        70: [time_sync(0x1234568C)],          # match
+        90: [time_load(0xFFFFFFF0)],
+        100: [time_sync(0xFFFFFFFB)],         # match
+        120: [time_sync(0x0000000F)],         # match across the wrap
+        140: [bad_type],
+        150: long_sync,
+        160: [time_sync(5)],
+        175: [time_sync(20)],                 # match
+        190: [time_load(1000), time_sync(1000)],
+        205: [time_sync(1014)],               # T, one short
+        220: [time_sync(1029)],               # match
+    }
+    segment = Segment(samples, [time_load(0xFFFFFF00)], packets)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    reports = [report.words for report in receiver.reports]
+    require(all(words[0] == 0xA2 << 24 for words in reports), "only time-sync reports expected")
+    found = [(words[1], words[2], words[3] >> 16 & 0xFF) for words in reports]
+    expected = [(0xFFFFFF0B, 0xFFFFFF0C, 1), (0xFFFFFF34, 0x12345678, 1), (0x37, 5, 3),
+                (1001, 1000, 3), (1015, 1014, 3)]
+    require(found == expected, f"time-sync reports {found} differ from {expected}")
+    return Case("time_sync", stimulus, receiver)
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "bins": case_bins,
+    "strong": case_strong,
+    "time_sync": case_time_sync,
+    "short_fit": case_short_fit,
+    "long_message": case_long_message,
+    "rate400": case_rate400,
+    "slots_full": case_slots_full,
+    "core_reset": case_core_reset,
+    "hitmap": case_hitmap,
+    "link_reset": case_link_reset,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASE_BUILDERS)
+    for name in names:
+        case = CASE_BUILDERS[name]()
+        case.write()
+        reports = case.receiver.reports
+        print(f"{name}: {len(case.stimulus.beats)} beats, {case.stimulus.cycles()} cycles, "
+              f"{len(reports)} reports, {len(case.expected())} words, claims {case.receiver.claims}")
+
+
+if __name__ == "__main__":
+    main()
