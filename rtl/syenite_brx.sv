@@ -434,6 +434,7 @@ module syenite_brx #(
     .core_rst_raw_n(core_rst_n),
     .link_rst_raw_n(link_rst_n),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .write         (fifo_write),
     .ready         (fifo_ready),
     .write_data    (fifo_data),

@@ -1,0 +1,456 @@
+// Detection side of the threshold pass: hit-map updates, local maxima and slot and tracker allocation.
+module brx_cluster #(
+  parameter int LANES = 2
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic [31:0]                      strong_threshold,
+  input  logic [3:0]                       confirm_count,
+  input  logic [8*LANES-1:0]               slot_enable,
+
+  input  logic                             pass_start,
+  input  logic                             pass_end,
+  input  logic [11:0]                      frame,
+  input  logic                             bin_valid,
+  output logic                             bin_ready,
+  input  logic [8:0]                       bin_index,
+  input  logic [31:0]                      bin_power,
+  input  logic                             bin_over,
+
+  output logic                             update_valid,
+  output logic                             update_age,
+  output logic [8:0]                       update_entry,
+  output logic [11:0]                      update_frame,
+  input  logic                             result_valid,
+  input  logic [3:0]                       result_count,
+
+  output logic                             tracker_claim_valid,
+  output logic                             tracker_claim_id,
+  output logic [8:0]                       tracker_claim_bin,
+  input  logic [1:0]                       tracker_release,
+  output logic                             slot_claim_valid,
+  output logic [$clog2(8*LANES)-1:0]       slot_claim_id,
+  output logic [8:0]                       slot_claim_bin,
+
+  input  logic [LANES-1:0]                 bin_report_valid,
+  input  logic [LANES*3-1:0]               bin_report_slot,
+  input  logic [LANES*9-1:0]               bin_report_bin,
+  input  logic                             block_end,
+  input  logic [LANES-1:0]                 end_valid,
+  input  logic [LANES*3-1:0]               end_slot,
+  input  logic                             commit_valid,
+  input  logic [$clog2(8*LANES)-1:0]       commit_slot,
+
+  output logic [7:0]                       dropped_detections
+);
+
+  localparam int SLOTS = 8 * LANES;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // PASS CONTROL
+  logic [11:0] pass_frame_q;
+  logic        age_pending_q;
+  logic        wrap_pending_q;
+  logic        zero_pending_q;
+
+  // BIN STAGE
+  // The held bin waits for its upper neighbour before its updates go out. Bin 0 is kept to close the ring after bin 511.
+  logic [31:0] held_power_q;
+  logic        held_over_q;
+  logic        held_rising_q;     // above its lower neighbour
+  logic        held_strong_q;
+  logic [31:0] first_power_q;
+  logic        first_over_q;
+  logic        first_falling_q;   // at least its upper neighbour
+  logic        first_strong_q;
+  logic        first_confirmed_q;
+
+  // UPDATE ISSUE
+  logic        job_valid_q;
+  logic [1:0]  job_step_q;
+  logic [8:0]  job_bin_q;
+  logic        job_peak_q;
+  logic        job_first_q;
+  logic        job_strong_q;
+  logic        update_valid_q;
+  logic        update_age_q;
+  logic [8:0]  update_entry_q;
+
+  // RESULT TAGS
+  // Stage 0 rides with the update registers and stage 3 lines up with the hit map's result.
+  logic [3:0]  tag_peak_q;
+  logic [3:0]  tag_first_q;
+  logic [3:0]  tag_strong_q;
+  logic [8:0]  tag_bin_q [1:3];
+
+  // ALLOCATION
+  logic             detect_valid_q;
+  logic [8:0]       detect_bin_q;
+  logic             detect_strong_q;
+  logic             guard_valid_q;
+  logic             guarded_q;
+  logic             guard_strong_q;
+  logic [8:0]       guard_bin_q;
+  logic [1:0]       tracker_busy_q;
+  logic [8:0]       tracker_bin_q [2];
+  logic [SLOTS-1:0] slot_busy_q;
+  logic [8:0]       slot_bin_q [SLOTS];
+  logic [SLOTS-1:0] slot_ended_q;
+  logic [SLOTS-1:0] slot_armed_q;
+  logic [SLOTS-1:0] slot_committed_q;
+  logic             tracker_claim_valid_q;
+  logic             tracker_claim_id_q;
+  logic             slot_claim_valid_q;
+  logic [SLOT_BITS-1:0] slot_claim_id_q;
+  logic [8:0]       claim_bin_q;
+  logic [7:0]       dropped_q;
+
+  // HANDSHAKE
+  logic issue_free;
+  logic accept;
+  logic wrap_step;
+
+  assign issue_free = !age_pending_q && (!job_valid_q || job_step_q == 2'd2);
+  assign bin_ready = issue_free && !wrap_pending_q;
+  assign accept = bin_valid && bin_ready;
+  assign wrap_step = wrap_pending_q && issue_free;
+
+  // NEIGHBOUR COMPARE
+  // One comparator serves every bin and, in the wrap step, bin 0 against bin 511.
+  logic [31:0] compare_power;
+  logic        rising;
+  logic        bin_strong;
+
+  assign compare_power = wrap_pending_q ? first_power_q : bin_power;
+  assign rising = compare_power > held_power_q;
+  assign bin_strong = bin_power > strong_threshold;
+
+  // BIN STAGE AND PASS CONTROL
+  logic new_job;
+
+  assign new_job = (accept && bin_index != 9'd0 && held_over_q) || (wrap_step && held_over_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_frame_q <= '0;
+      age_pending_q <= 1'b0;
+      wrap_pending_q <= 1'b0;
+      held_power_q <= '0;
+      held_over_q <= 1'b0;
+      held_rising_q <= 1'b0;
+      held_strong_q <= 1'b0;
+      first_power_q <= '0;
+      first_over_q <= 1'b0;
+      first_falling_q <= 1'b0;
+      first_strong_q <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        pass_frame_q <= frame;
+        age_pending_q <= 1'b1;
+      end else begin
+        age_pending_q <= 1'b0;
+      end
+
+      if (pass_end) begin
+        wrap_pending_q <= 1'b1;
+      end else if (wrap_step) begin
+        wrap_pending_q <= 1'b0;
+      end
+
+      if (accept) begin
+        held_power_q <= bin_power;
+        held_over_q <= bin_over;
+        held_rising_q <= rising;
+        held_strong_q <= bin_strong;
+        if (bin_index == 9'd0) begin
+          first_power_q <= bin_power;
+          first_over_q <= bin_over;
+          first_strong_q <= bin_strong;
+        end
+        if (bin_index == 9'd1) begin
+          first_falling_q <= !rising;
+        end
+      end
+    end
+  end
+
+  // UPDATE ISSUE
+  // The ageing of the pass goes out first and holds any job behind it.
+  logic job_middle;
+
+  assign job_middle = job_step_q == 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid_q <= 1'b0;
+      job_step_q <= '0;
+      job_bin_q <= '0;
+      job_peak_q <= 1'b0;
+      job_first_q <= 1'b0;
+      job_strong_q <= 1'b0;
+      update_valid_q <= 1'b0;
+      update_age_q <= 1'b0;
+      update_entry_q <= '0;
+      tag_peak_q[0] <= 1'b0;
+      tag_first_q[0] <= 1'b0;
+      tag_strong_q[0] <= 1'b0;
+    end else begin
+      if (age_pending_q) begin
+        update_valid_q <= 1'b1;
+        update_age_q <= 1'b1;
+        update_entry_q <= pass_frame_q[8:0];
+        tag_peak_q[0] <= 1'b0;
+        tag_first_q[0] <= 1'b0;
+        tag_strong_q[0] <= 1'b0;
+      end else if (job_valid_q) begin
+        update_valid_q <= 1'b1;
+        update_age_q <= 1'b0;
+        update_entry_q <= job_bin_q + 9'(job_step_q) - 9'd1;
+        tag_peak_q[0] <= job_peak_q && job_middle;
+        tag_first_q[0] <= job_first_q && job_middle;
+        tag_strong_q[0] <= job_strong_q;
+        job_step_q <= job_step_q + 2'd1;
+        if (job_step_q == 2'd2) begin
+          job_valid_q <= 1'b0;
+        end
+      end else begin
+        update_valid_q <= 1'b0;
+        update_age_q <= 1'b0;
+        tag_peak_q[0] <= 1'b0;
+        tag_first_q[0] <= 1'b0;
+        tag_strong_q[0] <= 1'b0;
+      end
+
+      if (new_job) begin
+        job_valid_q <= 1'b1;
+        job_step_q <= '0;
+        job_strong_q <= held_strong_q;
+        if (wrap_step) begin
+          job_bin_q <= 9'd511;
+          job_peak_q <= held_rising_q && !rising;
+          job_first_q <= 1'b0;
+        end else begin
+          job_bin_q <= bin_index - 9'd1;
+          job_peak_q <= held_rising_q && !rising && bin_index != 9'd1;
+          job_first_q <= bin_index == 9'd1;
+        end
+      end
+    end
+  end
+
+  assign update_valid = update_valid_q;
+  assign update_age = update_age_q;
+  assign update_entry = update_entry_q;
+  assign update_frame = pass_frame_q;
+
+  // RESULTS AND DETECTIONS
+  // Bin 0 is judged last, once nothing of bin 511 is still in flight.
+  logic confirmed;
+  logic found;
+  logic zero_go;
+
+  assign confirmed = result_valid && (result_count >= confirm_count);
+  assign found = tag_peak_q[3] && confirmed;
+  assign zero_go = zero_pending_q && !wrap_pending_q && !job_valid_q && !update_valid_q && !(|tag_peak_q[3:1]) &&
+                   !detect_valid_q && !guard_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_peak_q[3:1] <= '0;
+      tag_first_q[3:1] <= '0;
+      tag_strong_q[3:1] <= '0;
+      tag_bin_q[1] <= '0;
+      tag_bin_q[2] <= '0;
+      tag_bin_q[3] <= '0;
+      first_confirmed_q <= 1'b0;
+      zero_pending_q <= 1'b0;
+      detect_valid_q <= 1'b0;
+      detect_bin_q <= '0;
+      detect_strong_q <= 1'b0;
+    end else begin
+      tag_peak_q[3:1] <= tag_peak_q[2:0];
+      tag_first_q[3:1] <= tag_first_q[2:0];
+      tag_strong_q[3:1] <= tag_strong_q[2:0];
+      tag_bin_q[1] <= update_entry_q;
+      tag_bin_q[2] <= tag_bin_q[1];
+      tag_bin_q[3] <= tag_bin_q[2];
+
+      if (tag_first_q[3]) begin
+        first_confirmed_q <= confirmed;
+      end
+
+      if (wrap_step) begin
+        zero_pending_q <= first_over_q && first_falling_q && rising;
+      end else if (zero_go || pass_start) begin
+        zero_pending_q <= 1'b0;
+      end
+
+      detect_valid_q <= found || (zero_go && first_confirmed_q);
+      if (zero_go) begin
+        detect_bin_q <= 9'd0;
+        detect_strong_q <= first_strong_q;
+      end else begin
+        detect_bin_q <= tag_bin_q[3];
+        detect_strong_q <= tag_strong_q[3];
+      end
+    end
+  end
+
+  // GUARD
+  // With x = d + 4, a table bin b is within 4 of the detection d when (x - b) modulo 512 is at most 8. Split at
+  // bit 3, that is b[8:3] == x[8:3] with b[2:0] <= x[2:0], or b[8:3] == x[8:3] - 1 with b[2:0] >= x[2:0].
+  logic [8:0]       window_top;
+  logic [5:0]       window_below;
+  logic [SLOTS+1:0] near;
+
+  assign window_top = detect_bin_q + 9'd4;
+  assign window_below = window_top[8:3] - 6'd1;
+
+  function automatic logic in_guard(input logic [8:0] top, input logic [5:0] below, input logic [8:0] bin);
+    return (bin[8:3] == top[8:3] && bin[2:0] <= top[2:0]) || (bin[8:3] == below && bin[2:0] >= top[2:0]);
+  endfunction
+
+  for (genvar t = 0; t < 2; t++) begin : g_tracker_near
+    assign near[t] = tracker_busy_q[t] && in_guard(window_top, window_below, tracker_bin_q[t]);
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_near
+    assign near[s + 2] = slot_busy_q[s] && in_guard(window_top, window_below, slot_bin_q[s]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_valid_q <= 1'b0;
+      guarded_q <= 1'b0;
+      guard_strong_q <= 1'b0;
+      guard_bin_q <= '0;
+    end else begin
+      guard_valid_q <= detect_valid_q;
+      guarded_q <= |near;
+      guard_strong_q <= detect_strong_q;
+      guard_bin_q <= detect_bin_q;
+    end
+  end
+
+  // CHOICE
+  logic [SLOTS-1:0]     slot_free;
+  logic [SLOT_BITS-1:0] slot_choice;
+  logic                 allowed;
+  logic                 claim_tracker;
+  logic                 claim_slot;
+  logic                 tracker_choice;
+
+  assign slot_free = ~slot_busy_q & slot_enable;
+
+  always_comb begin
+    slot_choice = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s]) begin
+        slot_choice = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  assign allowed = guard_valid_q && !guarded_q;
+  assign tracker_choice = tracker_busy_q[0];
+  assign claim_tracker = allowed && guard_strong_q && !(&tracker_busy_q);
+  assign claim_slot = allowed && !guard_strong_q && (|slot_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_claim_valid_q <= 1'b0;
+      tracker_claim_id_q <= 1'b0;
+      slot_claim_valid_q <= 1'b0;
+      slot_claim_id_q <= '0;
+      claim_bin_q <= '0;
+      dropped_q <= '0;
+    end else begin
+      tracker_claim_valid_q <= claim_tracker;
+      slot_claim_valid_q <= claim_slot;
+      tracker_claim_id_q <= tracker_choice;
+      slot_claim_id_q <= slot_choice;
+      claim_bin_q <= guard_bin_q;
+      if (allowed && !claim_tracker && !claim_slot && dropped_q != 8'd255) begin
+        dropped_q <= dropped_q + 8'd1;
+      end
+    end
+  end
+
+  assign tracker_claim_valid = tracker_claim_valid_q;
+  assign tracker_claim_id = tracker_claim_id_q;
+  assign tracker_claim_bin = claim_bin_q;
+  assign slot_claim_valid = slot_claim_valid_q;
+  assign slot_claim_id = slot_claim_id_q;
+  assign slot_claim_bin = claim_bin_q;
+  assign dropped_detections = dropped_q;
+
+  // TRACKER TABLE
+  for (genvar t = 0; t < 2; t++) begin : g_tracker
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tracker_busy_q[t] <= 1'b0;
+        tracker_bin_q[t] <= '0;
+      end else if (claim_tracker && tracker_choice == t[0]) begin
+        tracker_busy_q[t] <= 1'b1;
+        tracker_bin_q[t] <= guard_bin_q;
+      end else if (tracker_release[t]) begin
+        tracker_busy_q[t] <= 1'b0;
+      end
+    end
+  end
+
+  // SLOT TABLE
+  // A slot is armed by the first block end after its message ends and freed at the next block end once its
+  // report is committed. A commit in the cycle of that block end counts as before it.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    localparam int LANE = s / 8;
+    localparam logic [2:0] LOCAL = 3'(s % 8);
+
+    logic reported;
+    logic ended;
+    logic committed;
+    logic claimed;
+
+    assign reported = bin_report_valid[LANE] && bin_report_slot[LANE*3 +: 3] == LOCAL;
+    assign ended = end_valid[LANE] && end_slot[LANE*3 +: 3] == LOCAL;
+    assign committed = commit_valid && commit_slot == SLOT_BITS'(s);
+    assign claimed = claim_slot && slot_choice == SLOT_BITS'(s);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_busy_q[s] <= 1'b0;
+        slot_bin_q[s] <= '0;
+        slot_ended_q[s] <= 1'b0;
+        slot_armed_q[s] <= 1'b0;
+        slot_committed_q[s] <= 1'b0;
+      end else begin
+        if (claimed) begin
+          slot_busy_q[s] <= 1'b1;
+          slot_bin_q[s] <= guard_bin_q;
+        end else if (reported) begin
+          slot_bin_q[s] <= bin_report_bin[LANE*9 +: 9];
+        end
+
+        if (ended) begin
+          slot_ended_q[s] <= 1'b1;
+          slot_armed_q[s] <= block_end;
+          slot_committed_q[s] <= committed;
+        end else if (slot_ended_q[s]) begin
+          if (committed) begin
+            slot_committed_q[s] <= 1'b1;
+          end
+          if (block_end) begin
+            if (slot_armed_q[s] && (slot_committed_q[s] || committed)) begin
+              slot_busy_q[s] <= 1'b0;
+              slot_ended_q[s] <= 1'b0;
+            end else begin
+              slot_armed_q[s] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
