@@ -93,7 +93,8 @@ A packet takes effect when its last beat is accepted. A packet whose type is not
 ``s_axis_tlast`` high comes earlier or later than its length gives, is a dropped packet: the decoder discards beats up
 to and including the next beat with ``s_axis_tlast`` high and changes no register. The decoder starts in the same
 discarding state after the core reset, so the first beat with ``s_axis_tlast`` high after a reset is always discarded,
-even if it is a sample word. Every such discard, including the one after reset, counts one dropped packet.
+even if it is a sample word. Every such discard, including the one after reset, counts one dropped packet when the
+beat that ends it is accepted.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,7 +189,8 @@ at position ``j`` within the group's first half, uses twiddle ``k = j * 2**(8 - 
 - ``A' = (sat16(rhe(AI * 32768 + pI, 16)), sat16(rhe(AQ * 32768 + pQ, 16)))``,
 - ``B' = (sat16(rhe(AI * 32768 - pI, 16)), sat16(rhe(AQ * 32768 - pQ, 16)))``.
 
-Every pass therefore halves its outputs with one round-half-even step. After nine passes bin ``k`` holds
+Every pass therefore halves its outputs with one round-half-even step. Because three quarters of the input are zero,
+each of the first two passes halves the largest magnitude, and ``sat16`` never acts in the transform. After nine passes bin ``k`` holds
 ``X[k] = (XI, XQ)``, and its power is ``P[k] = XI**2 + XQ**2`` (unsigned, at most ``2**31``). Bin ``k`` is over the
 threshold when ``P[k]`` is greater than the detection threshold.
 
@@ -203,7 +205,9 @@ reference document (Section IV.B), with a frame test added. An update of entry `
 - adds one to the count, unless it is 15, if the last hit frame is ``(f - 1) % 4096``,
 - otherwise sets the count to 1,
 
-and then sets the last hit frame to ``f``. An entry therefore gains at most one count per frame.
+and then sets the last hit frame to ``f``. An entry therefore gains at most one count per frame. An entry last hit
+exactly 4,096 frames earlier has been aged to a count of 0 and looks hit in the current frame, so a carrier that
+returns to it confirms one frame later than usual.
 
 In frame ``f`` the pass first ages entry ``f % 512``: its count becomes 0 if its last hit frame is neither ``f`` nor
 ``(f - 1) % 4096``. It then visits the bins in the order ``k = 0, 1, ..., 511``. Each bin over the threshold updates the
@@ -227,8 +231,11 @@ A detection within distance 4 of any busy slot or busy tracker is ignored. Other
   counted if both are busy,
 - else it claims the lowest-numbered free slot that is enabled, or is dropped and counted if there is none.
 
-A claim marks the tracker or slot busy with bin ``k`` at once, so later detections in the same frame see it. Claims from
-the transform of block ``b`` take effect at the first sample of block ``b + 2``.
+A claim marks the tracker or slot busy with bin ``k`` at once, so later detections in the same frame see it. A claim
+takes effect at the first sample of the first block that begins after the claim. With samples arriving once per window
+the threshold pass of block ``b`` ends inside block ``b + 1``, so its claims take effect at the first sample of block
+``b + 2``. If the input pauses for so long that block ``b + 1`` has not begun when the pass ends, they take effect at
+the first sample of block ``b + 1``.
 
 The table changes at the end of every block, after the block's last sample has been processed by the canceller and every
 lane, in this order: trackers age and may be released (their entries become free), every running slot's bin becomes
@@ -258,7 +265,7 @@ sample ``(yI, yQ)`` of the canceller, every running slot does the following, in 
    entries, an entry ``(t, F)`` is stored with ``t`` = the bit count and ``F = f[23:8]`` as a 16-bit signed value.
 8. The message ends after a bit when the bit count is 512, or when the loss count is not 0 and the unlocked-bit run
    equals it. A last partial word is stored left-aligned with zeros below. The slot stops, and its report is queued.
-   When bit 512 is also the bit that reaches the loss count, the loss-of-lock flag is set.
+   When bit 512 is also the bit that reaches the loss count, the message counts as ended at 512 bits.
 
 The lane has no bit timing recovery. Its bit clock starts at the slot's first sample, so bits are decided correctly
 only when the transmitter's bit edges fall close to the bit clock's. The sums ``D`` and ``L`` hold a full-scale signal
@@ -291,7 +298,8 @@ Message report
 Word     Bits      Field
 =======  ========  ===================================================================================
 0        31:24     0xA1
-0        23:20     slot number
+0        23:20     slot number, bits 3:0
+0        16        slot number, bit 4 (``LANES = 3`` only)
 0        19        fit skipped (fewer than two Doppler entries)
 0        18        reports lost (first report after a link reset)
 0        17        ended by loss of lock (0: ended at 512 bits)
@@ -354,7 +362,9 @@ Core reset alone (``core_rst_n`` low, link running):
 - every core register returns to its reset value, ``s_axis_tready`` goes low, and the counters clear,
 - after the reset ends, a 512-cycle sweep writes zero to both transform memories and every hit-map entry, and
   ``s_axis_tready`` stays low until it ends (the first beat can be accepted in the cycle after the sweep),
-- the link side keeps sending every report that was committed before the reset, with correct framing and ``tlast``,
+- the link side keeps sending every report that was committed before the reset, with correct framing and ``tlast``.
+  A report committed less than three ``link_clk`` cycles before the reset has not yet reached the link side and is
+  lost with the report being built,
 - the report that was being built at the reset is lost, and so are queued message ends, claims and running slots,
 - when the link side has sent the last committed word, both sides restart their pointers at zero by a request and an
   acknowledge, and the core side writes no report word until the acknowledge,
@@ -402,6 +412,13 @@ A slot freed and a new claim                               the freed slot is cla
                                                            outcome depends on timing only if a report is not committed
                                                            within a block, which the link's normal rate excludes
 Sample words and a full buffer                             the new sample is dropped and counted
+A thresholds packet during a threshold pass                bins judged before the packet use the old thresholds and
+                                                           bins after it the new ones; which bin is the first to see the
+                                                           new values is free
+A configuration packet and a sample in the buffer          a sample accepted before the packet but processed after it
+                                                           uses the new settings (the lanes take theirs when they start
+                                                           a sample); the order is free for a packet that arrives
+                                                           while a sample is in the canceller
 =========================================================  ==========================================================
 
 Throughput

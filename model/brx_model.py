@@ -366,7 +366,7 @@ class Slot:
             low_bits = self.pending_bits & ((1 << partial) - 1)
             self.words.append(low_bits << (16 - partial))
         self.running = False
-        return "loss" if lost else "full"
+        return "full" if self.bit_count == 512 else "loss"
 
 
 # DOPPLER FIT

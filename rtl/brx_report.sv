@@ -210,6 +210,10 @@ module brx_report #(
   end
 
   // WORD SELECT
+  logic [4:0] slot_wide;
+
+  assign slot_wide = 5'(fit_slot);
+
   always_comb begin
     next_word = '0;
     if (kind_q == SYNC) begin
@@ -222,7 +226,7 @@ module brx_report #(
       endcase
     end else begin
       case (index_q)
-        5'd0: next_word = {8'hA1, 4'(fit_slot), fit_skipped, lost_q, fit_lost_lock, 7'd0, fit_bit_count};
+        5'd0: next_word = {8'hA1, slot_wide[3:0], fit_skipped, lost_q, fit_lost_lock, slot_wide[4], 6'd0, fit_bit_count};
         5'd1: next_word = fit_start_tag;
         5'd2: next_word = fit_frequency;
         5'd3: next_word = fit_drift;
