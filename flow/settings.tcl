@@ -1,0 +1,76 @@
+# DESIGN
+set design_top syenite_brx
+set site CoreSite
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 4.0
+set core_margin 10.0
+set macro_channel 40.0
+set pin_band 30.0
+set macro_halo 4.0
+
+# Macro plan from the architecture's first floorplan: wrapper instance, kit macro, core edge, west end as a share of
+# the core width, orientation. R0 puts the pins on the lower edge and MX on the upper edge, so each faces the cells.
+set macro_plan {
+  {u_fft.u_mem0            RM_IHPSG13_1P_512x32_c2_bm_bist south 0.000 MX}
+  {u_fft.u_mem1            RM_IHPSG13_1P_512x32_c2_bm_bist north 0.000 R0}
+  {u_hitmap.u_mem          RM_IHPSG13_2P_512x16_c2_bm_bist north 0.260 R0}
+  {g_set[0].u_state_mem    RM_IHPSG13_1P_256x64_c2_bm_bist north 0.440 R0}
+  {g_set[0].u_doppler_mem  RM_IHPSG13_1P_512x32_c2_bm_bist south 0.620 MX}
+  {g_set[0].u_bits_mem     RM_IHPSG13_1P_512x16_c2_bm_bist north 0.760 R0}
+}
+
+# Pin plan: edge, span as shares of that edge from its west or south end, ports in the order they are laid out.
+set pin_plan {
+  {south 0.28 0.36 {s_axis_tdata[*] s_axis_tvalid s_axis_tready s_axis_tlast}}
+  {north 0.86 0.96 {m_axis_tdata[*] m_axis_tvalid m_axis_tready m_axis_tlast link_clk link_rst_n}}
+  {west  0.30 0.70 {core_clk core_rst_n scan_en scan_mode scan_in[*] scan_out[*]}}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Cell regions along the data flow, as in the plan: name, the units whose cells the region is planned for, and its
+# boxes as x and y spans in shares of the core. Where two regions share an x range, the north one has the upper half.
+set region_plan {
+  {transform {u_fft}                                   {{0.000 0.240 0.0 1.0}}}
+  {detection {u_hitmap u_cluster}                      {{0.240 0.440 0.5 1.0}}}
+  {front     {u_stream_in u_config u_time u_canceller} {{0.240 0.440 0.0 0.5}}}
+  {lanes     {g_lane}                                  {{0.440 0.620 0.0 1.0} {0.620 0.725 0.5 1.0}}}
+  {doppler   {u_doppler}                               {{0.620 0.880 0.0 0.5} {0.725 0.780 0.5 1.0}}}
+  {report    {u_report u_out_fifo}                     {{0.780 1.000 0.5 1.0} {0.880 1.000 0.0 0.5}}}
+}
+set region_density_limit 0.60
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 75.0
+set top_strap_offset 20.0
+# Metal5 runs along the Metal1 rails, so its straps sit midway between two rails, where they leave the via stacks
+# from the rails to TopMetal1 free. The pitch is 16 rows.
+set core_strap_width 1.8
+set core_strap_pitch 60.48
+set core_strap_offset 5.67
+set macro_strap_width 2.0
+set macro_strap_pitch 15.0
+set macro_strap_offset 5.0
+
+# SLICES
+# Registers that the slice script places in bit order, found by name. The bit is the last index of the name.
+set butterfly_slices {u_fft.*pipe*}
+set mixer_slices {g_lane[*].u_lane.*mix*}
+
+# GLOBAL PLACEMENT
+set place_density 0.62
+set pin_band_density 30
+
+# SCAN
+set scan_chains 8
+set scan_link_chain 7
+
+# REPAIR
+set max_wire_length 400
+set setup_margin 0.0

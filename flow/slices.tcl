@@ -1,0 +1,126 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_power_grid
+
+# BIT SLICES
+# The butterfly's and each lane's mixer registers are placed in bit order before global placement, one band of rows
+# per bit, and stay fixed while the placer puts the logic around them. A register's bit is the last index of its
+# name. A slice pattern that finds no register stops the stage.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_height [$row_site getHeight]
+set site_width [$row_site getWidth]
+set band [ord::microns_to_dbu $pin_band]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Registers whose plain name matches the pattern, as a dict from bit to instances.
+proc slice_registers {pattern} {
+  set regex [glob_regex $pattern]
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set name [plain_name $inst]
+    if {![regexp $regex $name]} continue
+    if {![regexp {\[(\d+)\][^\[\]]*$} $name -> bit]} continue
+    dict lappend slices $bit $inst
+  }
+  return $slices
+}
+
+proc macro_box {wrapper} {
+  set inst [find_instance $wrapper.u_macro]
+  if {$inst eq "NULL"} {
+    error "slices: no macro $wrapper.u_macro"
+  }
+  return [$inst getBBox]
+}
+
+# Lays the slices out from the south edge of the box upwards, each on its own rows, with its registers spread
+# evenly along them in name order.
+proc place_slices {label slices x0 y0 x1 y1} {
+  global row_height site_width row_orient report
+  set bits [lsort -integer [dict keys $slices]]
+  set rows [expr {($y1 - $y0) / $row_height}]
+  if {$rows < [llength $bits]} {
+    error "slices: $label has [llength $bits] slices but only $rows rows"
+  }
+  set band_row [expr {($y0 + $row_height - 1) / $row_height}]
+  set index 0
+  foreach bit $bits {
+    set first_row [expr {$band_row + $index * $rows / [llength $bits]}]
+    set slice_rows [expr {$band_row + ($index + 1) * $rows / [llength $bits] - $first_row}]
+    set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $slices $bit]]
+    set per_row [expr {([llength $registers] + $slice_rows - 1) / $slice_rows}]
+    set step [expr {($x1 - $x0) / $per_row}]
+    set widest [tcl::mathfunc::max {*}[lmap inst $registers {[$inst getMaster] getWidth}]]
+    if {$step < $widest} {
+      error "slices: $label bit $bit holds [llength $registers] registers, too many for its rows"
+    }
+    set position 0
+    foreach inst $registers {
+      set row [expr {$first_row + $position / $per_row}]
+      set column [expr {$position % $per_row}]
+      set x [expr {$x0 + $column * $step + ($step - [[$inst getMaster] getWidth]) / 2}]
+      set x [expr {$x / $site_width * $site_width}]
+      set y [expr {$row * $row_height}]
+      if {![dict exists $row_orient $y]} {
+        error "slices: $label bit $bit falls on no row at y [ord::dbu_to_microns $y]"
+      }
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr position
+    }
+    puts $report [format "%-24s bit %2d  rows %3d to %3d  registers %3d" $label $bit \
+      $first_row [expr {$first_row + $slice_rows - 1}] [llength $registers]]
+    incr index
+  }
+}
+
+set report [open $report_dir/4_slices.rpt w]
+
+# Butterfly: the band between the two transform memories, clear of their pin bands.
+set butterfly [slice_registers $butterfly_slices]
+if {![dict size $butterfly]} {
+  error "slices: $butterfly_slices matches no register"
+}
+set south [macro_box u_fft.u_mem0]
+set north [macro_box u_fft.u_mem1]
+place_slices butterfly $butterfly [$south xMin] [expr {[$south yMax] + $band}] [$south xMax] [expr {[$north yMin] - $band}]
+
+# Mixers: each lane under its half of its set's slot-state memory, from the pin band down to the south core edge or
+# the pin band of a south macro in the way.
+set mixers [slice_registers $mixer_slices]
+if {![dict size $mixers]} {
+  error "slices: $mixer_slices matches no register"
+}
+set lanes {}
+dict for {bit registers} $mixers {
+  foreach inst $registers {
+    regexp {^g_lane\[(\d+)\]} [plain_name $inst] -> lane
+    dict set lanes $lane $bit [concat [expr {[dict exists $lanes $lane $bit] ? [dict get $lanes $lane $bit] : {}}] [list $inst]]
+  }
+}
+dict for {lane slices} $lanes {
+  set state [macro_box "g_set\[[expr {$lane / 2}]\].u_state_mem"]
+  set half [expr {([$state xMax] - [$state xMin]) / 2}]
+  set x0 [expr {[$state xMin] + ($lane % 2) * $half}]
+  set x1 [expr {$x0 + $half}]
+  set y0 [$core yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin] && [$box xMin] < $x1 && $x0 < [$box xMax]} {
+      set y0 [expr {max($y0, [$box yMax] + $band)}]
+    }
+  }
+  place_slices "lane $lane mixer" $slices $x0 $y0 $x1 [expr {[$state yMin] - $band}]
+}
+close $report
+
+check_constrained 4_slices
+save_stage 4_slices

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+CASES = os.path.join(ROOT, "tests", "cases", "check_floorplan")
+
+
+def run_check(floorplan, placed, slices=None):
+    command = [sys.executable, CHECK, "--floorplan", floorplan, "--placed", placed]
+    if slices:
+        command += ["--slices", slices]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def expect_failure(label, floorplan, placed, message, clean_output="", slices=None):
+    code, output = run_check(floorplan, placed, slices)
+    caught = code == 1 and ("FAIL " + message) in output and ("FAIL " + message) not in clean_output
+    print("%s %s" % ("caught" if caught else "MISSED", label))
+    if not caught:
+        print(output[-2000:])
+    return caught
+
+
+def main():
+    results = []
+
+    # A small hand-written layout with one input stream pin on the north edge.
+    case = os.path.join(CASES, "wrong_edge.def")
+    results.append(expect_failure("input stream pin on the north edge", case, case,
+                                  "pins: s_axis_tdata[0] is on the north edge, the plan has south"))
+
+    # Faults put one at a time into a placed layout, where one is given. Each must bring a failure that the layout
+    # as it stands does not show.
+    if len(sys.argv) >= 3:
+        floorplan, placed = sys.argv[1], sys.argv[2]
+        slices = sys.argv[3] if len(sys.argv) > 3 else None
+        _, clean_output = run_check(floorplan, placed, slices)
+        with open(placed) as stream:
+            text = stream.read()
+        faults = [
+            ("transform memory 0 turned to R0",
+             re.sub(r"(- u_fft\.u_mem0\.u_macro RM_\S+ \+ \w+ \( \d+ \d+ \)) FS", r"\1 N", text, count=1),
+             "macros: u_fft.u_mem0.u_macro has orientation N, the plan has MX"),
+            ("scan chain 3 cut behind its input pin",
+             re.sub(r"(- scan_in\[3\] \( PIN scan_in\[3\] \)) \( \S+ \S+ \)", r"\1", text, count=1),
+             "scan: chain 3 forks or breaks after 0 flops"),
+        ]
+        if slices:
+            moved = re.search(r"- (u_fft\.pipe\S*) sg13g2_sdf\S+ \+ FIXED \( (\d+) (\d+) \)", text)
+            if moved:
+                name, x, y = moved.groups()
+                name = name.replace("\\", "")
+                faults.append(("butterfly register %s moved ten rows north" % name,
+                               text.replace(moved.group(0), moved.group(0).replace(
+                                   "( %s %s )" % (x, y), "( %s %d )" % (x, int(y) + 10 * 3780))),
+                               "slices: %s lies" % name))
+        with tempfile.TemporaryDirectory() as folder:
+            for label, faulty, message in faults:
+                if faulty == text:
+                    print("MISSED %s: the fault could not be put in" % label)
+                    results.append(False)
+                    continue
+                path = os.path.join(folder, "faulty.def")
+                with open(path, "w") as stream:
+                    stream.write(faulty)
+                results.append(expect_failure(label, floorplan, path, message, clean_output, slices))
+
+    print("%d passed, %d failed" % (results.count(True), results.count(False)))
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
