@@ -140,7 +140,7 @@ module brx_out_fifo (
   // STORAGE
   // Each row has its own clock gate, so the words need no load multiplexer.
   logic [DEPTH-1:0] row_clk;
-  logic [32:0]      storage_q [DEPTH];
+  logic [32:0]      storage [DEPTH];
 
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     brx_icg u_row_icg (
@@ -150,9 +150,13 @@ module brx_out_fifo (
       .gated_clk (row_clk[row])
     );
 
+    logic [32:0] storage_q;
+
     always_ff @(posedge row_clk[row]) begin
-      storage_q[row] <= {write_last, write_data};
+      storage_q <= {write_last, write_data};
     end
+
+    assign storage[row] = storage_q;
   end
 
   // LINK SIDE CROSSINGS
@@ -241,8 +245,8 @@ module brx_out_fifo (
       tdata_q <= '0;
     end else if (load) begin
       tvalid_q <= 1'b1;
-      tlast_q <= storage_q[read_ptr_q[4:0]][32];
-      tdata_q <= storage_q[read_ptr_q[4:0]][31:0];
+      tlast_q <= storage[read_ptr_q[4:0]][32];
+      tdata_q <= storage[read_ptr_q[4:0]][31:0];
     end else if (m_axis_tready) begin
       tvalid_q <= 1'b0;
     end
