@@ -31,7 +31,7 @@ export NETLIST := $(SYNTH_DIR)/synth.v
 export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
-.PHONY: all synth floorplan place check-floorplan picture early equivalence clean FORCE
+.PHONY: all synth floorplan place check-floorplan picture early equivalence test ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -117,6 +117,19 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/placed.v $(SY
 	rm -rf $(EQUIV_DIR)/in/stages
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(file > $@,$(call equivalence_job,$(EQUIV_DIR)))
+
+# TESTS
+# The model's own tests, the unit tests, and the sign-off groups that need only the sources.
+test:
+	python3 -m pytest -q tests/model
+	python3 tests/unit/run.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff-function
+
+# CONTINUOUS INTEGRATION
+# Everything that a landing must pass: the tests, the flow through placement with its checks, the equivalence of the
+# placed netlist with the RTL, and the early sign-off run on the placed design.
+ci: test check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)

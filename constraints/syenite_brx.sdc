@@ -121,10 +121,13 @@ set_max_delay -ignore_clock_latency $core_period -from $fifo_storage -to [get_cl
 set_false_path -hold -from $fifo_storage -to [get_clocks link_clk]
 
 # Each reset port also reaches the other domain's reset synchronizer, and in scan mode its bypass. Assertion is
-# asynchronous and release is resynchronized there, so only the delay is bounded.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_clocks link_clk]
+# asynchronous and release is resynchronized there, so only the delay is bounded: the port's own budget plus one
+# period of the capturing clock.
+set_max_delay -ignore_clock_latency [expr {$core_budget + $link_period}] -from [get_ports core_rst_n] \
+  -to [get_clocks link_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks link_clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports link_rst_n] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency [expr {$link_other_budget + $core_period}] -from [get_ports link_rst_n] \
+  -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports link_rst_n] -to [get_clocks core_clk]
 
 if {$sdc_mode eq "flow"} {
