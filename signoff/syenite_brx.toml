@@ -1,6 +1,10 @@
 include = "signoff/syenite_brx.limits.toml"
 design = "design.json"
 
+# Every tool time-out of the sign-off command is doubled for a block of this size, which also gives the mutant prover
+# about two minutes for each survivor.
+patience = 2
+
 [files]
 synth = "build/syenite_brx/synth/synth.v"
 def = "build/syenite_brx/results/final.def"
