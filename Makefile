@@ -128,8 +128,11 @@ test:
 
 # CONTINUOUS INTEGRATION
 # Everything that a landing must pass: the tests, the flow through placement with its checks, the equivalence of the
-# placed netlist with the RTL, and the early sign-off run on the placed design.
-ci: test check-floorplan equivalence early
+# placed netlist with the RTL, the early sign-off run on the placed design, and the scan flush and four-state reset
+# simulations of the placed netlist.
+ci: test check-floorplan equivalence early scan-flush four-state
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/sim.mk
