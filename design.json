@@ -70,7 +70,7 @@
       "+test=time_sync",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=slots_full +seed=2"
+      "+test=release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -456,6 +456,8 @@ class Receiver:
         # logs
         self.claims = []
         self.drops = []
+        self.ignored = []
+        self.releases = []
         self.frames = []
         self.starts = []
         self.config_positions = []
@@ -547,6 +549,7 @@ class Receiver:
         # table changes
         for index in self.canceller.end_block():
             self.tracker_busy[index] = False
+            self.releases.append((block_number, index))
         for slot in self.slots:
             if slot.running:
                 slot.bin = ((slot.frequency + 16384) >> 15) % 512
@@ -579,6 +582,7 @@ class Receiver:
 
     def allocate(self, k, power, block_number):
         if any(bin_distance(k, other) <= 4 for other in self.busy_bins()):
+            self.ignored.append((block_number, k))
             return
         effect = block_number + 2
         if power > self.config.strong_threshold:

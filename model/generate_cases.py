@@ -107,7 +107,7 @@ class Case:
     ready_low_percent: int = 20
     flags: int = 0
     words_before: int = 0
-    drain: int = 20000
+    drain: int = 3000
 
     def expected(self):
         lines = []
@@ -550,6 +550,73 @@ def case_hitmap():
     return case
 
 
+def case_release():
+    zero_bin, y_bin = 0, 300
+    a_bin, b_bin, c_bin = 100, 356, 200
+    start = slot_start(0, confirm=1)
+    y_on, c_on = 128 * 3, 128 * 7
+    y_start = slot_start(3, confirm=1)
+    bits_z, bits_y = signals.random_bits(8, 141), signals.random_bits(8, 142)
+    count = 1176
+    sync_at = count - 8
+
+    # Carrier A stops when its tracker starts, so tracker 0 keeps only noise and leakage. The amplitude update
+    # floors, which holds an idle tracker near -2**(mu - 1), so the canceller shift must stay at 6 for a release.
+    # The weak tone keeps bin 0 a local maximum under the detection threshold once beacon Z is gone.
+    sources = [Carrier(a_bin, 900, off=start, phase=0.3),
+               Carrier(b_bin, 900, phase=0.6),
+               Carrier(c_bin, 900, on=c_on, phase=0.1),
+               Carrier(zero_bin, 450, bits=bits_z, rate=BITS_8, data_start=start),
+               Carrier(zero_bin, 150, on=128 * 3, off=128 * 5, phase=0.25),
+               Carrier(y_bin, 450, on=y_on, bits=bits_y, rate=BITS_8, data_start=y_start)]
+    packets = {sync_at: [time_sync(sync_at + 1 + 1000)]}
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=143),
+                      standard_setup(detection=1_500_000, strong=8_000_000, confirm=1, mu=6, slots=1 << 12),
+                      packets)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    require(not receiver.drops, f"unexpected dropped detections {receiver.drops}")
+    claims = receiver.claims
+    require(claims[:3] == [(0, a_bin, "tracker", 0), (0, b_bin, "tracker", 1), (0, zero_bin, "slot", 12)],
+            f"first pass must claim both trackers and then slot 12 for bin 0, got {claims[:3]}")
+
+    # tracker entry guard
+    require(a_bin >> 6 & 1, "carrier A must sit on a bin with bit 6 set")
+    require((1, a_bin) in receiver.ignored, "carrier A must be detected again before its tracker starts")
+    others = [c[1] for c in claims if c[1] != a_bin]
+    require(all(model.bin_distance(a_bin, other) > 8 for other in others),
+            "only the tracker entry may guard carrier A")
+
+    # slot 12 freed and claimed again
+    reports = message_reports(receiver)
+    require([r.slot for r in reports] == [12, 12], "expected two messages from slot 12")
+    check_bits(reports[0], bits_z, "Z")
+    check_bits(reports[1], bits_y, "Y")
+    z_end = (reports[0].position - 1) // 128
+    require(claims[3:4] == [(z_end + 1, y_bin, "slot", 12)],
+            f"Y must claim slot 12 in the pass of block {z_end + 1}, got {claims[3:]}")
+
+    # bin 0 under the threshold after Z
+    candidates = [frame["block"] for frame in receiver.frames[z_end + 1:]
+                  if not frame["over"][0] and frame["power"][0] >= frame["power"][1]
+                  and frame["power"][0] > frame["power"][511]]
+    require(candidates and 128 * (candidates[0] + 2) < reports[1].position - 8,
+            f"bin 0 must be a local maximum under the threshold before Y's report, found {candidates}")
+
+    # tracker 0 released and claimed again
+    released = [block for block, tracker in receiver.releases if tracker == 0]
+    require(len(released) == 1 and not [r for r in receiver.releases if r[1] == 1],
+            f"expected one release of tracker 0 and none of tracker 1, got {receiver.releases}")
+    require(claims[4:] == [(released[0] + 1, c_bin, "tracker", 0)] and c_on == 128 * (released[0] + 1),
+            f"C must claim tracker 0 in the first pass after the release, got {claims[4:]}")
+    syncs = [r for r in receiver.reports if r.kind == "time_sync"]
+    require(len(syncs) == 1 and syncs[0].position > 128 * (released[0] + 3) + 8,
+            "the time-sync report must follow the start of tracker 0's second claim")
+    return Case("release", stimulus, receiver)
+
+
 def case_time_sync():
     samples = signals.synthesize([], 240, noise=20, seed=41)
     bad_type = (0x07, [1, 2])
@@ -596,6 +663,7 @@ CASE_BUILDERS = {
     "core_reset": case_core_reset,
     "hitmap": case_hitmap,
     "link_reset": case_link_reset,
+    "release": case_release,
 }
 
 

@@ -1,4 +1,5 @@
 import math
+import random
 
 import pytest
 
@@ -53,6 +54,38 @@ def test_twiddle_table():
     assert (model.WR[64], model.WI[64]) == (23170, -23170)
     assert (model.WR[128], model.WI[128]) == (0, -32767)
     assert (model.WR[255], model.WI[255]) == (-32765, -402)
+
+
+# CANCELLER
+
+def test_tracker_release_needs_age_4_and_amplitude_below_64():
+    canceller = model.Canceller()
+    small, large = canceller.trackers
+    small.start(100)
+    large.start(356)
+    small.amplitude_i, small.amplitude_q = 63, -63
+    large.amplitude_i, large.amplitude_q = 10, -64
+    assert [canceller.end_block() for _ in range(4)] == [[], [], [], [0]]
+    assert not small.active and large.active
+    for _ in range(6):
+        assert canceller.end_block() == []
+    assert large.age == 7 and small.age == 4
+
+
+def test_idle_tracker_settles_below_zero():
+    # The amplitude update floors, so noise alone holds an idle tracker near -2**(mu - 1).
+    generator = random.Random(1)
+    for mu, releasable in ((6, True), (8, False)):
+        canceller = model.Canceller()
+        tracker = canceller.trackers[0]
+        tracker.start(100)
+        sizes = []
+        for n in range(3000):
+            canceller.process(round(generator.gauss(0, 8)), round(generator.gauss(0, 8)), mu)
+            if n >= 1000:
+                sizes.append(max(abs(tracker.amplitude_i), abs(tracker.amplitude_q)))
+        assert (min(sizes) < 64) == releasable
+        assert abs(sum(sizes) / len(sizes) - 2 ** (mu - 1)) < 2 ** (mu - 2)
 
 
 # TRANSFORM
