@@ -352,7 +352,8 @@ def case_rate400():
     bits = [1]
     sources = [Carrier(beacon_bin, 500, bits=bits, rate=7311, data_start=start)]
     count = start + 2 * 2295 + 32
-    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=6_000_000), gains(2, 15, 6)]
+    # No gains packet: the run decodes with the reset gains, which the reset rate needs.
+    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=6_000_000)]
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)

@@ -86,8 +86,8 @@ module brx_config #(
   // LOOP GAINS
   always_ff @(posedge gains_clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_kp <= 4'd6;
-      loop_ki <= 4'd12;
+      loop_kp <= 4'd2;
+      loop_ki <= 4'd15;
       canceller_mu <= 4'd6;
     end else begin
       loop_kp <= packet_data[3:0];
