@@ -1,5 +1,5 @@
 DESIGN := syenite_brx
-LANES ?= 2
+LANES ?= 1
 THREADS ?= 8
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

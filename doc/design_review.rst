@@ -21,7 +21,9 @@ that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
      - Every new update is compared with all updates in flight and takes the newest match in one cycle. No read relies
        on a same-cycle write through the other port.
      - Unit test of the hit map with updates to one entry 1, 2, 3 and 4 updates apart (``tests/unit``), and the
-       ``hitmap`` run against the model.
+       ``hitmap`` run against the model. At the ports a lost forwarding cannot show, because a second update of an
+       entry in one frame leaves it as it is, so only the unit test, which sends updates of different frames back to
+       back, shows the forwarding itself.
    * - R2
      - A 128-sample block padded to 512 points has a main lobe of 4 bins on each side. A carrier 8 to 11 dB over the
        threshold confirmed bins k-2 and k+2, so one carrier claimed two slots with a 2-bin guard. Neighbour updates
@@ -78,5 +80,6 @@ that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
      - high
      - The transform region runs east of the memories to 0.24 of the width, the other macros move east, and each
        region has an area budget under 60%.
-     - Trial placement: the region densities written by ``scripts/region_density.py`` and the placement picture.
-       The congestion map at global route is judged in the first full pass.
+     - Trial placement (``runs/first_placement.rst``, ``runs/lanes.rst``): the region densities that
+       ``scripts/check_floorplan.py`` writes, every region under 60%, and the placement picture. The congestion map at
+       global route is judged in the first full pass.

@@ -33,8 +33,8 @@ Port                    Dir    Width   Function
 ``scan_out``            out    8       scan chain outputs
 ======================  =====  ======  ==========================================================
 
-The parameter ``LANES`` (1 to 3, default 2) sets the number of demodulator lanes. Each lane serves 8 slots, so there are
-``8 * LANES`` slots, numbered from 0. Slot ``s`` belongs to lane ``s / 8`` and is its local slot ``s % 8``.
+The parameter ``LANES`` (1 to 3, default 1) sets the number of demodulator lanes. Each lane serves 8 slots, so there are
+``8 * LANES`` slots, numbered from 0, and 8 at the default. Slot ``s`` belongs to lane ``s / 8`` and is its local slot ``s % 8``.
 
 Both streams follow AXI4-Stream: a beat transfers on a rising clock edge with ``tvalid`` and ``tready`` both high.
 ``m_axis_tvalid`` never falls, and ``m_axis_tdata`` and ``m_axis_tlast`` never change, while a beat waits for
@@ -340,9 +340,10 @@ Report order
 Message reports go out in the order in which their messages end. Messages that end on the same sample go out in the
 order of the lanes' slot windows: local slot 0 of lane 0, local slot 0 of lane 1, and so on up to local slot 7 of the
 last lane. Time-sync reports go out in the order of their packets. The order between a time-sync report and a message
-report is free: a checker compares each kind in order on its own. The counters in a report are those at the end of the
-sample that ended the message, or at the time-sync packet. A counter event within four sample windows after that point
-may or may not be included, so the checks keep such events apart.
+report is free: a checker compares each kind in order on its own. The counters in a report are sampled when its first
+word is written. That is within a few sample windows after the message ends or the time-sync packet is accepted, and
+later when fits are queued behind each other, so whether a counter event between the end of a message and the writing
+of its report is included is free. The checks keep counter events away from that stretch.
 
 Output FIFO and link
 ~~~~~~~~~~~~~~~~~~~~

@@ -29,21 +29,29 @@ sample is processed per window.
 Units
 -----
 
-The planned cell counts come from the architecture. The synthesized counts are filled in from the first synthesis
-(``runs/``) and decide ``LANES``.
+The planned cell counts come from the architecture, for two lanes. The synthesized counts are those of the first
+synthesis at the slow corner (``runs/lanes.rst``), which set ``LANES``.
 
-==================================================  ==============  ==================
-Unit                                                Planned cells   Synthesized cells
-==================================================  ==============  ==================
-``brx_stream_in``, ``brx_config``, ``brx_time``     1,500           see runs/
-``brx_canceller``                                   4,000           see runs/
-``brx_fft``                                         7,000           see runs/
-``brx_hitmap``, ``brx_cluster``                     1,500           see runs/
-``brx_lane`` (each)                                 5,000           see runs/
-``brx_doppler``                                     3,000           see runs/
-``brx_report``, ``brx_out_fifo``                    3,500           see runs/
-wrappers                                            500             see runs/
-==================================================  ==============  ==================
+==================================================  ==============  ==============  ==============
+Unit                                                Planned cells   LANES = 1       LANES = 2
+==================================================  ==============  ==============  ==============
+``brx_stream_in``, ``brx_config``, ``brx_time``     1,500           1,882           1,889
+``brx_canceller``                                   4,000           3,351           3,376
+``brx_fft``                                         7,000           5,782           5,796
+``brx_hitmap``, ``brx_cluster``                     1,500           2,055           2,692
+``brx_lane`` (each)                                 5,000           5,347           5,293
+``brx_doppler``                                     3,000           2,822           3,599
+``brx_report``, ``brx_out_fifo``                    3,500           3,758           4,178
+wrappers and top                                    500             546             1,108
+Total synthesized                                   31,000          25,543          33,218
+Placed after placement repair                                       29,223          38,209
+==================================================  ==============  ==============  ==============
+
+The specification sets ``LANES`` to come nearest 32,000 placed cells. One lane places 29,223 cells (2,777 under) and
+two lanes 38,209 (6,209 over), and three lanes synthesize to 41,238 before any repair buffer, so ``LANES`` is 1. The
+allocator and the Doppler unit shrink with the lane count because their tables and end-event queue hold one entry per
+slot. The hit map and cluster and the Doppler unit are over their planned counts at two lanes, because the plan did not
+count the allocator's guard compares for every slot and the Doppler unit's end-event queue of 65-bit records.
 
 Memories
 --------
@@ -59,7 +67,8 @@ Doppler history            RM_IHPSG13_1P_512x32_c2_bm_bist 416.6 x 191.3 lane wr
 =========================  ==============================  ============  =====================================
 
 The per-slot memories (slot state, decoded bits, Doppler history) each serve 16 slots, so there are ``ceil(LANES / 2)``
-sets of them. At ``LANES = 2`` there are six macros with 466,077 um2 of area. Every macro sits behind a ``brx_sram_*``
+sets of them. At one or two lanes there are six macros with 466,077 um2 of area. At one lane the set serves slots 0 to
+7 only, and the odd cycles of the slot-state memory are unused. Every macro sits behind a ``brx_sram_*``
 wrapper with its BIST port tied off, ``A_DLY`` (and ``B_DLY``) tied to 1 and the byte masks tied to all ones.
 
 Slot-state schedule
@@ -137,9 +146,10 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core area is (cell area after synthesis + 466,077 um2) / 0.54 at a 4:1 aspect ratio. With the planned 32,000 cells
-at about 17 um2 each (544,000 um2) this is about 1,870,000 um2, or 2,735 x 684 um of core. The outline is recomputed
-from the first synthesis and frozen at RTL freeze.
+The core area is (cell area after synthesis + 466,131 um2 of macros) / 0.54 at a 4:1 aspect ratio. The plan's 32,000
+cells at about 17 um2 each gave about 1,870,000 um2, or 2,735 x 684 um of core. The first synthesis at one lane gives
+447,759 um2 of cells, so the core is 1,692,000 um2, or 2,603 x 650 um, which the floorplan stage computes from the
+synthesized netlist. The outline is frozen at RTL freeze.
 
 Macros
 ~~~~~~
@@ -163,23 +173,24 @@ Regions
 ~~~~~~~
 
 Cell regions follow the data flow from west to east. Where two regions share an x range, the north one takes the upper
-half of the core height and the south one the lower half. The budgets below are for the planned 2,735 x 684 um core and
-the planned cells at 17 um2 each. Each region must stay under 60% of its free area.
+half of the core height and the south one the lower half. The planned area of a region is the synthesized area of its
+units, and it must stay under 60% of the region's free area (the core area less its macros). The figures below are
+those of the first placement at one lane (``runs/lanes.rst``), measured by the region-density check.
 
-===========  ==============================  ==================================  ===========  =========  =========
-Region       x share                         Units                               Free (um2)   Planned    Density
-===========  ==============================  ==================================  ===========  =========  =========
-Transform    0.000 to 0.240                  ``brx_fft``                         289,000      119,000    41%
-Detection    0.240 to 0.420, north half      ``brx_hitmap``, ``brx_cluster``     80,000       26,000     33%
-Front        0.240 to 0.440, south half      stream, config, time, canceller     187,000      94,000     50%
-Lanes        0.440 to 0.620, and 0.620 to    ``brx_lane`` x 2 (lane 0 west)      342,000      170,000    50%
-             0.725 north half
-Doppler      0.620 to 0.780, south half,     ``brx_doppler``                     111,000      51,000     46%
-             and 0.725 to 0.780 north half
-Report       0.780 to 1.000                  ``brx_report``, ``brx_out_fifo``    377,000      90,000     24%
-===========  ==============================  ==================================  ===========  =========  =========
+===========  ===========================================  ==================================  ==========  =======  =======
+Region       x share                                      Units                               Free (um2)  Planned  Density
+===========  ===========================================  ==================================  ==========  =======  =======
+Transform    0.000 to 0.240                               ``brx_fft``                         246,734     84,542   34.3%
+Detection    0.240 to 0.440, north half                   ``brx_hitmap``, ``brx_cluster``     80,751      43,718   54.1%
+Front        0.240 to 0.440, south half                   stream, config, time, canceller     169,239     97,439   57.6%
+Lanes        0.440 to 0.620, and 0.620 to 0.725 north     ``brx_lane``                        305,338     100,405  32.9%
+Doppler      0.620 to 0.880 south, 0.725 to 0.780 north   ``brx_doppler``                     171,796     76,522   44.5%
+Report       0.780 to 1.000 north, 0.880 to 1.000 south   ``brx_report``, ``brx_out_fifo``    252,403     107,623  42.6%
+===========  ===========================================  ==================================  ==========  =======  =======
 
-The measured densities of each placement are written by the region-density script and recorded in ``runs/``.
+The first placement at two lanes put the allocator at 64% of the detection region and the Doppler unit at 96% of its
+region, which then ended at 0.42 and 0.78. The detection region now reaches the slot-state memory at 0.44 and the
+Doppler region takes the south half to 0.88 from the report region, which has room to spare.
 
 Pins
 ~~~~

@@ -429,7 +429,7 @@ class Receiver:
     choices that this hides, and `conflicts` lists any that remain.
     """
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=1):
         self.lanes = lanes
         self.reports = []
         self.counter_events = []

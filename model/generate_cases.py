@@ -369,21 +369,35 @@ def case_rate400():
 
 
 def case_slots_full():
-    positions = [8 + 16 * i for i in range(20)]
-    strong_bins = [positions[3], positions[9], positions[15]]
+    positions = [8 + 16 * i for i in range(12)]
+    strong_bins = [positions[3], positions[7], positions[10]]
     beacon_bins = [b for b in positions if b not in strong_bins]
+    late_bin, extra_bin = beacon_bins[7], beacon_bins[-1]
     start = slot_start(0)
+    late_start = slot_start(1)
     rate = 1 << 19
+    stall_word, stall_length = 12, 3000
+    dropped_at = 740
+
+    # The last slot's beacon appears one block later, so its message is shorter but ends on the same sample.
+    # Three Doppler entries make the first seven fits slow enough to keep the later messages queued, and the
+    # packet dropped while the stall holds the FIFO full must not reach the last report's counter word.
     sources = []
-    for index, bin_index in enumerate(positions):
-        strong = bin_index in strong_bins
-        extra = bin_index in (strong_bins[-1], beacon_bins[-1])
-        sources.append(Carrier(bin_index, 160 if strong else 100, reference=start,
-                               off=384 if extra else start + 4 * 32))
+    for bin_index in positions:
+        on = 128 if bin_index in (late_bin, extra_bin) else 0
+        if bin_index == strong_bins[-1]:
+            off = 128 * 3
+        elif bin_index == extra_bin:
+            off = 128 * 4
+        else:
+            off = start + 4 * 32
+        amplitude = 160 if bin_index in strong_bins else 100
+        sources.append(Carrier(bin_index, amplitude, on=on, off=off, reference=start))
     count = start + 6 * 32 + 128
     segment = Segment(signals.synthesize(sources, count, noise=2, seed=101),
-                      standard_setup(detection=80_000, strong=300_000, loss=2, lock=20000,
-                                     kp=2, ki=8, rate=rate))
+                      standard_setup(detection=80_000, strong=300_000, loss=2, interval=2, lock=20000,
+                                     kp=2, ki=8, rate=rate),
+                      {dropped_at: [(0x07, [1, 2])]})
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
@@ -393,19 +407,36 @@ def case_slots_full():
     def near(claimed, wanted):
         return len(claimed) == len(wanted) and all(model.bin_distance(a, b) <= 1 for a, b in zip(claimed, wanted))
 
-    require(near([c[1] for c in slot_claims], beacon_bins[:16]), "slots must go to the first 16 beacons")
-    require([c[3] for c in slot_claims] == list(range(16)), "slots must be claimed in order")
+    require(near([c[1] for c in slot_claims], beacon_bins[:8]), "slots must go to the first 8 beacons")
+    require([c[3] for c in slot_claims] == list(range(8)), "slots must be claimed in order")
+    require([c[0] for c in slot_claims] == [2] * 7 + [3], "the last slot must be claimed one pass later")
     require(near([c[1] for c in tracker_claims], strong_bins[:2]), "trackers must go to the first two strong carriers")
     drops = sorted(receiver.drops, key=lambda drop: drop[1])
-    require(len(drops) == 2 and near([d[1] for d in drops], [strong_bins[-1], beacon_bins[-1]])
-            and [d[2] for d in drops] == ["tracker", "slot"],
-            f"expected one dropped tracker and one dropped slot detection, got {receiver.drops}")
+    require(len(drops) == 2 and near([d[1] for d in drops], [strong_bins[-1], extra_bin])
+            and [(d[0], d[2]) for d in drops] == [(2, "tracker"), (3, "slot")],
+            f"expected one dropped tracker and then one dropped slot detection, got {receiver.drops}")
+
     reports = message_reports(receiver)
     order = [report.slot for report in reports]
-    require(order == [s for local in range(8) for s in (local, local + 8)], f"report order {order}")
+    require(order == list(range(8)), f"report order {order}")
     require(len({report.position for report in reports}) == 1, "all messages must end on one sample")
-    require(all(report.words[4] >> 8 & 0xFF == 2 for report in reports), "dropped detections must be 2")
-    return Case("slots_full", stimulus, receiver)
+    require(all(report.words[4] >> 8 & 0xFFFF == 0x0102 for report in reports),
+            "every report must count one dropped packet and two dropped detections")
+    require([report.words[1] for report in reports] == [start] * 7 + [late_start],
+            "the last message must start one block after the others")
+    entries = [report.words[4] & 0x3F for report in reports]
+    require(min(entries[:7]) >= 2 and entries[7] == 1 and reports[7].words[0] >> 19 & 1,
+            f"seven fitted messages and one skipped fit expected, got entries {entries}")
+
+    # The word offered at the stall, 32 words in the FIFO and one waiting word are formed before the stall ends.
+    last_header = sum(len(report.words) for report in reports[:7])
+    formed = stall_word + 33
+    require(last_header <= formed < last_header + 4, "the stall must hold back the last report's counter word")
+    end = reports[-1].position
+    stall_samples = stall_length * 20.0 / (SAMPLE_SPACING * 8.51)
+    require(end + 16 <= dropped_at <= end + stall_samples - 8 and receiver.counters[1] == 2,
+            "the packet must be dropped inside the stall, well after the messages end")
+    return Case("slots_full", stimulus, receiver, stall_word=stall_word, stall_length=stall_length)
 
 
 def case_core_reset():
@@ -554,6 +585,7 @@ def case_hitmap():
 def case_release():
     zero_bin, y_bin = 0, 300
     a_bin, b_bin, c_bin = 100, 356, 200
+    beacon_slot = 4
     start = slot_start(0, confirm=1)
     y_on, c_on = 128 * 3, 128 * 7
     y_start = slot_start(3, confirm=1)
@@ -571,17 +603,16 @@ def case_release():
                Carrier(zero_bin, 150, on=128 * 3, off=128 * 5, phase=0.25),
                Carrier(y_bin, 450, on=y_on, bits=bits_y, rate=BITS_8, data_start=y_start)]
     packets = {sync_at: [time_sync(sync_at + 1 + 1000)]}
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=143),
-                      standard_setup(detection=1_500_000, strong=8_000_000, confirm=1, mu=6, slots=1 << 12),
-                      packets)
+    setup = standard_setup(detection=1_500_000, strong=8_000_000, confirm=1, mu=6, slots=1 << beacon_slot)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=143), setup, packets)
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
     check_common(receiver)
     require(not receiver.drops, f"unexpected dropped detections {receiver.drops}")
     claims = receiver.claims
-    require(claims[:3] == [(0, a_bin, "tracker", 0), (0, b_bin, "tracker", 1), (0, zero_bin, "slot", 12)],
-            f"first pass must claim both trackers and then slot 12 for bin 0, got {claims[:3]}")
+    require(claims[:3] == [(0, a_bin, "tracker", 0), (0, b_bin, "tracker", 1), (0, zero_bin, "slot", beacon_slot)],
+            f"first pass must claim both trackers and then slot {beacon_slot} for bin 0, got {claims[:3]}")
 
     # tracker entry guard
     require(a_bin >> 6 & 1, "carrier A must sit on a bin with bit 6 set")
@@ -590,14 +621,14 @@ def case_release():
     require(all(model.bin_distance(a_bin, other) > 8 for other in others),
             "only the tracker entry may guard carrier A")
 
-    # slot 12 freed and claimed again
+    # beacon slot freed and claimed again
     reports = message_reports(receiver)
-    require([r.slot for r in reports] == [12, 12], "expected two messages from slot 12")
+    require([r.slot for r in reports] == [beacon_slot] * 2, f"expected two messages from slot {beacon_slot}")
     check_bits(reports[0], bits_z, "Z")
     check_bits(reports[1], bits_y, "Y")
     z_end = (reports[0].position - 1) // 128
-    require(claims[3:4] == [(z_end + 1, y_bin, "slot", 12)],
-            f"Y must claim slot 12 in the pass of block {z_end + 1}, got {claims[3:]}")
+    require(claims[3:4] == [(z_end + 1, y_bin, "slot", beacon_slot)],
+            f"Y must claim slot {beacon_slot} in the pass of block {z_end + 1}, got {claims[3:]}")
 
     # bin 0 under the threshold after Z
     candidates = [frame["block"] for frame in receiver.frames[z_end + 1:]

@@ -1,6 +1,6 @@
 // Syenite-BRX beacon receiver, one flat hardened block.
 module syenite_brx #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

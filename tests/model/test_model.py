@@ -177,8 +177,19 @@ def test_frame_pass_order_and_neighbours():
 
 # LANES
 
+def test_default_is_one_lane_of_8_slots():
+    receiver = Receiver()
+    assert [slot.number for slot in receiver.slots] == list(range(8))
+    assert receiver.config.slot_enables == 0xFF
+
+    receiver.accept(0, 1)                       # thrown away after the reset
+    receiver.accept(0x03000000, 0)
+    receiver.accept(0xFF10, 1)
+    assert receiver.config.slot_enables == 0x10
+
+
 def run_bit_clock(rate, samples):
-    config = Config(16, rate=rate, loss_count=0)
+    config = Config(8, rate=rate, loss_count=0)
     slot = Slot(0)
     slot.start(0)
     ends, halves = [], []

@@ -12,7 +12,7 @@
 `endif
 
 module four_state_tb #(
-  parameter int LANES = 2                 // for the RTL only, since a netlist is built for one value
+  parameter int LANES = 1                 // for the RTL only, since a netlist is built for one value
 );
 
   localparam real CORE_PERIOD = 8.51;
