@@ -76,6 +76,8 @@ Checks
 ------
 
 - The floorplan check passed all items, and it caught each of four faults put into this layout on purpose.
+- Each stage's own checks (a constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
+  unconnected supply) were seen to stop a stage once, on inputs broken on purpose for that test.
 - The placed netlist, with the scan outputs removed and ``scan_en`` held at 0, was proved equal to the RTL.
 - The early run of the sign-off command on the placed DEF passed its constraint, crossing and exception checks in
   both modes. It notes that the hold cut at the link-up synchronizer is a false path inside one clock, which the
