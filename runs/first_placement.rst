@@ -80,8 +80,9 @@ Checks
   unconnected supply) were seen to stop a stage once, on inputs broken on purpose for that test.
 - The placed netlist, with the scan outputs removed and ``scan_en`` held at 0, was proved equal to the RTL.
 - The early run of the sign-off command on the placed DEF passed its constraint, crossing and exception checks in
-  both modes. It notes that the hold cut at the link-up synchronizer is a false path inside one clock, which the
-  constraints explain.
+  both modes. It noted that the hold cut at the link-up synchronizer was a false path inside one clock. Since that
+  synchronizer resamples a core_clk register, the constraints now leave it out of the crossings, and the early run
+  finds no exception inside one clock.
 - The same stage scripts ran in OpenROAD itself from the same netlist, to WNS -0.066 ns and TNS -0.208 ns after
   placement repair.
 
