@@ -44,3 +44,7 @@ log_file: 'equivalence.log'
 endef
 
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
+
+# LAYOUT HOOKS
+# Options that only this place-and-route tool has, which the flow's stages add to their commands.
+export FLOW_HOOKS := tools/flow_hooks.tcl
