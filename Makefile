@@ -15,6 +15,7 @@ space := $(empty) $(empty)
 comma := ,
 
 include tools/tools.mk
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/results
@@ -31,7 +32,9 @@ export NETLIST := $(SYNTH_DIR)/synth.v
 export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
-.PHONY: all synth floorplan place check-floorplan picture early equivalence test ci clean FORCE
+.PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
+  clock-skew-fault picture \
+  early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -60,12 +63,16 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_slices 5_global_place 6_scan_stitch 7_repair
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk
+STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_slices 5_global_place 6_scan_stitch 7_repair 8_cts \
+  9_global_route 10_detailed_route 11_fill 12_eco 13_finish
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk $(FLOW_HOOKS) scripts/scale_spef.py
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
 floorplan: $(RESULTS)/1_floorplan.odb
 place: $(RESULTS)/7_repair.odb
+cts: $(RESULTS)/8_cts.odb
+route: $(RESULTS)/10_detailed_route.odb
+finish: $(RESULTS)/13_finish.odb
 
 $(STAMPS)/1_floorplan: flow/floorplan.tcl flow/tracks.tcl $(FLOW_COMMON) $(SYNTH_DIR)/synth.v FORCE
 	$(update_stamp)
@@ -74,7 +81,7 @@ define stage_rules
 $(STAMPS)/$(2): $(call stage_script,$(2)) $(FLOW_COMMON) $(RESULTS)/$(1).odb FORCE
 	$$(update_stamp)
 endef
-$(foreach index,2 3 4 5 6 7,$(eval $(call stage_rules,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rules,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
 
 $(RESULTS)/%.odb: $(STAMPS)/%
 	@mkdir -p $(LOGS)
@@ -82,6 +89,36 @@ $(RESULTS)/%.odb: $(STAMPS)/%
 
 $(RESULTS)/placed.def $(RESULTS)/placed.v: $(RESULTS)/7_repair.odb
 $(RESULTS)/1_floorplan.def: $(RESULTS)/1_floorplan.odb
+$(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_global_route.segments: \
+  $(RESULTS)/9_global_route.odb
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, from a copy of the constraints without the driving cell.
+VIEW_CORNERS := slow typ fast
+FINAL := $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final.$(corner).spef)
+$(FINAL): $(RESULTS)/13_finish.odb
+
+VIEWS := $(FINAL) $(RESULTS)/final.gds $(RESULTS)/$(DESIGN).sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib)
+
+gds: $(RESULTS)/final.gds
+views: $(VIEWS)
+
+$(RESULTS)/views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	{ echo '# Generated from $(SDC) for the timing views, without set_driving_cell.'; \
+	  grep -v '^set_driving_cell' $<; } > $@
+
+$(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/13_finish.odb $(RESULTS)/views.sdc flow/views.tcl
+	SDC_FILE=$(RESULTS)/views.sdc VIEW_CORNER=$* $(call run_stage,flow/views.tcl,$(LOGS)/views_$*.log) \
+	  || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(RESULTS)/$(DESIGN).sdc: $(RESULTS)/$(DESIGN)_slow.lib
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/stream_gds.py
+	STREAM_DEF=$< STREAM_GDS=$@ $(PYTHON) scripts/stream_gds.py > $(LOGS)/stream.log 2>&1 \
+	  || { tail -20 $(LOGS)/stream.log; exit 1; }
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/placed.def $(RESULTS)/1_floorplan.def
@@ -90,14 +127,59 @@ check-floorplan: $(RESULTS)/placed.def $(RESULTS)/1_floorplan.def
 	  --density $(REPORTS)/region_density.rpt --slices $(REPORTS)/4_slices.rpt
 
 picture: $(BUILD)/placed.png
+pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png
 
-$(BUILD)/placed.png: $(RESULTS)/placed.def scripts/picture.tcl
+$(BUILD)/%.png: $(RESULTS)/%.def scripts/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
-	  openroad -no_init -threads $(THREADS) -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	  openroad -no_init -threads $(THREADS) -exit scripts/picture.tcl > $(LOGS)/picture_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_$*.log; exit 1; }
+
+$(RESULTS)/routed.def: $(RESULTS)/final.def
+	ln -sf final.def $@
+
+$(BUILD)/congestion.png: $(RESULTS)/9_global_route.segments $(RESULTS)/9_global_route.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --segments $< --def $(RESULTS)/9_global_route.def --png $@ \
+	  --report $(REPORTS)/9_global_route.usage.rpt
+
+# CHECKS OF THE ROUTED LAYOUT
+# The floorplan, pin, scan, layer and slice check on the final DEF, and the clock skew and insertion delay at each
+# corner on its extracted parasitics.
+check-layout: $(RESULTS)/final.def $(RESULTS)/1_floorplan.def
+	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def --placed $(RESULTS)/final.def \
+	  --slices $(REPORTS)/4_slices.rpt
+
+clock-skew: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_skew.$(corner).rpt) clock-skew-fault
+
+# The placed database has no tree yet, so the check must fail on it.
+clock-skew-fault: $(RESULTS)/7_repair.odb scripts/clock_skew.tcl
+	@if CLOCK_DATABASE=$< CLOCK_PARASITICS=placement CLOCK_CORNER=slow CLOCK_REPORT=$(REPORTS)/clock_skew.fault.rpt \
+	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_fault.log); then \
+	  echo "clock skew: the check passed the placed database, which has no tree"; exit 1; fi
+	@grep -q '^FAIL .*no tree above them' $(REPORTS)/clock_skew.fault.rpt || \
+	  { echo "clock skew: the placed database failed for another reason"; tail -3 $(REPORTS)/clock_skew.fault.rpt; exit 1; }
+	@echo "clock skew: caught the placed database without a tree"
+
+$(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef scripts/clock_skew.tcl FORCE
+	CLOCK_DATABASE=$< CLOCK_PARASITICS=$(RESULTS)/final.$*.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log) || { cat $@; exit 1; }
+	@tail -1 $@
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
+
+# SIGN-OFF
+# A clean build to GDS and the views, the whole sign-off run, then the project's own checks: the scan flush and the
+# four-state reset run on the final netlist, the layout check and the clock skew. Every part runs, and the target
+# fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
+	$(MAKE) -k check-layout clock-skew || status=1; \
+	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The scan outputs come off a copy of the netlist, as they come off the reference.

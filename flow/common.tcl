@@ -27,14 +27,34 @@ proc find_instance {name} {
 }
 
 # LIBRARIES
-proc read_libraries {} {
-  global kit
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in at the fast corner.
+set liberty_corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_libraries {{corners slow}} {
+  global kit liberty_corners
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach macro $::env(MACROS) {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  }
+  set options {}
+  set ::loaded_corners $corners
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    lassign [dict get $liberty_corners $corner] cell_view macro_view
+    read_liberty {*}$options $kit/sg13g2_stdcell/lib/$cell_view.lib
+    foreach macro $::env(MACROS) {
+      read_liberty {*}$options $kit/sg13g2_sram/lib/${macro}_$macro_view.lib
+    }
   }
 }
 
@@ -51,6 +71,21 @@ proc set_wire_values {} {
   set_layer_rc -via TopVia1 -resistance 0.4E-3
   set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
   set_wire_rc -clock -layers {Metal4 Metal5}
+}
+
+# TOOL OPTIONS
+# Options that only the place-and-route tool in use has come from the hook file that the make include names.
+set extra_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc tool_options {step} {
+  global extra_options
+  if {[dict exists $extra_options $step]} {
+    return [dict get $extra_options $step]
+  }
+  return {}
 }
 
 # CONSTRAINTS
@@ -77,14 +112,29 @@ proc read_constraints {} {
   }
 }
 
-proc load_stage {name {constraints 1}} {
+proc load_stage {name {constraints 1} {corners slow}} {
   global result_dir
-  read_libraries
+  read_libraries $corners
   read_db $result_dir/$name.odb
   if {$constraints} {
     read_constraints
   }
   set_wire_values
+}
+
+# From the clock tree on, the SRAMs' clock pins carry the layout's own hold margin on top of the constraints.
+proc set_sram_hold_margin {} {
+  global sram_hold_uncertainty
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+        lappend pins [plain_name $inst]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $pins]
 }
 
 proc save_stage {name} {
@@ -101,6 +151,40 @@ proc connect_supplies {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   add_global_connection -net VSS -pin_pattern {^VSS!$}
   global_connect
+}
+
+# PARASITICS
+# Routed stages are timed on extracted parasitics, from the kit's nominal rules scaled to each corner as sign-off
+# scales them.
+proc extract_corners {stage} {
+  global result_dir extraction_rules rc_scale flow_dir
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $result_dir/$stage.spef
+  foreach corner $::loaded_corners {
+    set spef $result_dir/$stage.$corner.spef
+    exec python3 $flow_dir/../scripts/scale_spef.py $result_dir/$stage.spef $spef [dict get $rc_scale $corner]
+    if {[llength $::loaded_corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+}
+
+# REPORTS
+proc report_stage {stage} {
+  global report_dir
+  report_worst_slack -max -digits 3 > $report_dir/$stage.slack.rpt
+  report_tns -digits 3 >> $report_dir/$stage.slack.rpt
+  report_worst_slack -min -digits 3 >> $report_dir/$stage.slack.rpt
+  foreach corner $::loaded_corners {
+    report_checks -path_delay min_max -corner $corner -format end -digits 3 >> $report_dir/$stage.slack.rpt
+  }
+  report_clock_skew -digits 3 > $report_dir/$stage.skew.rpt
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $report_dir/$stage.paths.rpt
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report_dir/$stage.paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.limits.rpt
+  report_design_area > $report_dir/$stage.area.rpt
 }
 
 # CHECKS

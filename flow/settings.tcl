@@ -62,6 +62,7 @@ set macro_strap_offset 5.0
 # Registers that the slice script places in bit order, found by name. The bit is the last index of the name.
 set butterfly_slices {u_fft.*pipe*}
 set mixer_slices {g_lane[*].u_lane.*mix*}
+set slice_stagger 4
 
 # GLOBAL PLACEMENT
 set place_density 0.62
@@ -74,3 +75,55 @@ set scan_link_chain 7
 # REPAIR
 set max_wire_length 400
 set setup_margin 0.0
+
+# CLOCK TREE
+# The core_clk trunk runs from the port to the middle of the strip along its centre line and splits there into two
+# branches, each of which feeds two tap points, all at equal wire length from the middle. Positions are shares of the
+# core width. Each tap point has one tap for the clock gates of its quarter and one for the other sinks, and the tree
+# builder works below the taps.
+set trunk_branches {0.25 0.75}
+set trunk_taps {0.125 0.375 0.625 0.875}
+set trunk_cell sg13g2_buf_16
+set trunk_repeat 700.0
+set tree_cluster_size 8
+set tree_cluster_diameter 60.0
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_gate_cell sg13g2_slgcp_1
+set tree_split_cell sg13g2_buf_8
+set max_clock_fanout 8
+# Buffers that balance gated against free registers, and how close the balance must come.
+set balance_cell sg13g2_buf_8
+set balance_tolerance 0.05
+set balance_limit 12
+# An SRAM may take its clock this much before the registers' mean, which its read path needs.
+set sram_clock_lead 0.15
+# scan_en has the same trunk and taps, and repair buffers below them for fanout.
+set scan_enable_cell sg13g2_buf_16
+
+# TIMING AFTER THE TREE
+set post_tree_setup_margin 0.05
+set hold_margin 0.03
+# The SRAMs ask 0.9 to 1.05 ns of hold at the slow corner. Their clock pins get 0.10 ns of hold uncertainty on top of
+# the constraints' 0.05 ns, in the layout alone, so that their inputs keep that margin after routing.
+set sram_hold_uncertainty 0.15
+
+# GLOBAL ROUTE
+# Metal2 is held back hardest, for pin access. Metal3 keeps less in reserve than the layers above, since the via
+# stacks under the TopMetal1 straps already take its tracks at every row.
+set route_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_iterations 100
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set route_setup_margin 0.0
+
+# DETAILED ROUTE
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The kit's extraction rules are nominal, and sign-off scales them by these factors at each corner.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# FILL
+# Plain fill only, because the kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin 0.02

@@ -40,9 +40,10 @@ proc macro_box {wrapper} {
 }
 
 # Lays the slices out from the south edge of the box upwards, each on its own rows, with its registers spread
-# evenly along them in name order.
+# evenly along them in name order. Successive rows are shifted by a part of the spacing, so that the registers do not
+# stand in columns, whose pins crowded Metal3 beside them at global route.
 proc place_slices {label slices x0 y0 x1 y1} {
-  global row_height site_width row_orient report
+  global row_height site_width row_orient report slice_stagger
   set bits [lsort -integer [dict keys $slices]]
   set rows [expr {($y1 - $y0) / $row_height}]
   if {$rows < [llength $bits]} {
@@ -57,6 +58,7 @@ proc place_slices {label slices x0 y0 x1 y1} {
     set per_row [expr {([llength $registers] + $slice_rows - 1) / $slice_rows}]
     set step [expr {($x1 - $x0) / $per_row}]
     set widest [tcl::mathfunc::max {*}[lmap inst $registers {[$inst getMaster] getWidth}]]
+    set stagger [expr {max(1, min($slice_stagger, $step / $widest))}]
     if {$step < $widest} {
       error "slices: $label bit $bit holds [llength $registers] registers, too many for its rows"
     }
@@ -64,7 +66,8 @@ proc place_slices {label slices x0 y0 x1 y1} {
     foreach inst $registers {
       set row [expr {$first_row + $position / $per_row}]
       set column [expr {$position % $per_row}]
-      set x [expr {$x0 + $column * $step + ($step - [[$inst getMaster] getWidth]) / 2}]
+      set shift [expr {$row % $stagger}]
+      set x [expr {$x0 + $column * $step + $shift * $step / $stagger + ($step / $stagger - [[$inst getMaster] getWidth]) / 2}]
       set x [expr {$x / $site_width * $site_width}]
       set y [expr {$row * $row_height}]
       if {![dict exists $row_orient $y]} {

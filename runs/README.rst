@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run that decided something has a record beside this file. Timing is at the slow corner (1.08 V, 125 C) with
-the functional clocks, ideal clock trees and the placement's wire estimate. Hold before the clock tree is not repaired
-and is shown only for reference.
+Every run that decided something has a record beside this file. Timing is at the slow corner (1.08 V, 125 C) with the
+functional clocks. Before the clock tree it uses ideal clocks and the placement's wire estimate, and hold is not yet
+repaired and is shown only for reference. From the clock tree on, the flow loads the slow and the fast corner
+together, and hold is the worse of the two. A routed run gives the sign-off command's figures.
 
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   Overflow  DRC    Area (um2)
@@ -11,13 +12,21 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `first_placement`_          placement repair    +0.109    0.000    -0.491      0.0996    --     1,185,441
 `lanes`_ (one lane)         placement repair    +0.907    0.000    -0.657      --        --     --
 `one_lane_placement`_       placement repair    +0.949    0.000    -0.663      --        --     1,014,791
+`clock_tree`_               clock tree          +0.443    0.000    +0.029      --        --     1,275,118
+`global_route`_             detailed route      +0.534    0.000    +0.029      5         0      not kept
+`first_route`_              sign-off            +0.850    0.000    +0.099      0         0      1,076,822
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
-Overflow is the global placer's final density overflow. DRC is counted once the design is routed. Area is the cell
-and macro area after placement repair. The run first_placement is of the two-lane design, and the others of the
+Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
+over the adjusted capacity after the last global route (none of them over the real capacity). DRC is the count of
+the router's checker, and in sign-off that of the kit's deck. Area is the cell and macro area after the last stage
+reached. The runs first_placement, clock_tree and global_route are of the two-lane design, and the others of the
 one-lane design.
 
 .. _first_placement: first_placement.rst
 .. _lanes: lanes.rst
 .. _one_lane_placement: one_lane_placement.rst
 .. _mutants: mutants.rst
+.. _clock_tree: clock_tree.rst
+.. _global_route: global_route.rst
+.. _first_route: first_route.rst

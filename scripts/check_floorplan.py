@@ -21,6 +21,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
+FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
 
 def plain(name):
@@ -217,6 +218,18 @@ def check_settings(check, settings):
                  "settings: %d scan chains, the target is %d" % (settings["scan_chains"], SCAN_CHAINS))
     check.expect(settings["scan_link_chain"] == LINK_CHAIN,
                  "settings: link_clk chain %d, the target is %d" % (settings["scan_link_chain"], LINK_CHAIN))
+
+
+def report_utilization(design, cells, core):
+    """Cells without fill, and macros, over the core area of the layout."""
+    area = 0.0
+    for component in design["components"].values():
+        if component["place"] and not FILL_CELL.match(component["master"]):
+            size = cells[component["master"]]["size"]
+            area += size[0] * size[1]
+    units = design["units"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
+    print("utilization: %.2f%% of the core in %s" % (100 * area / core_area, "cells and macros, fill left out"))
 
 
 def check_outline(check, floorplan, cells, settings):
@@ -487,7 +500,7 @@ def region_density(design, cells, settings, core, report):
     standard = []
     for instance, component in design["components"].items():
         cell = cells[component["master"]]
-        if cell["block"] or not component["place"]:
+        if cell["block"] or not component["place"] or FILL_CELL.match(component["master"]):
             continue
         x0, y0, x1, y1 = cell_box(design, cells, instance)
         standard.append((instance, cell["size"][0] * cell["size"][1], (x0 + x1) / 2, (y0 + y1) / 2))
@@ -549,6 +562,7 @@ def main():
         # The region budgets are reported, not held: the outline is sized by utilization alone.
         for message in region_density(placed, cells, settings, core, args.density):
             print("note: region " + message)
+        report_utilization(placed, cells, core)
     check_pins(check, placed, settings)
     check_layers(check, placed)
     check_scan(check, placed, cells)

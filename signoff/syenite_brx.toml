@@ -5,10 +5,14 @@ design = "design.json"
 # about two minutes for each survivor.
 patience = 2
 
+# The build folder can be changed with -D build=FOLDER, for a layout built beside the main one.
+[vars]
+build = "build/syenite_brx"
+
 [files]
-synth = "build/syenite_brx/synth/synth.v"
-def = "build/syenite_brx/results/final.def"
-gds = "build/syenite_brx/results/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/results/final.def"
+gds = "$build/results/final.gds"
 
 # The layout is made with the kit's own technology and cell views, so sign-off reads those.
 [platform]
@@ -43,3 +47,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every register for its scan twin and stitches the chains between scan_in and scan_out"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.acknowledge_q", "u_out_fifo.commit_gray_q", "u_out_fifo.read_gray_q", "u_out_fifo.request_q"]
+reason = "the FIFO pointers in Gray code and the restart request and acknowledge, each through a two-stage brx_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_out_fifo.u_core_rst_link.stage1_q", "u_out_fifo.u_core_rst_link.stage2_q"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously in the link domain and released through that domain's brx_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_out_fifo.u_link_rst_core.stage1_q", "u_out_fifo.u_link_rst_core.stage2_q"]
+modes = ["func"]
+reason = "link_rst_n is asserted asynchronously in the core domain and released through that domain's brx_rst_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.g_row[*].storage_q"]
+to = ["u_out_fifo.tdata_q", "u_out_fifo.tlast_q"]
+reason = "the link side reads a FIFO row only once the synchronized commit pointer shows it, and the row is held until the read pointer frees it"
