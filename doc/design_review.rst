@@ -39,8 +39,9 @@ that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
      - high
      - The storage read is a listed crossing, qualified by the synchronized write pointer, with a one-core-period
        maximum delay and no hold check.
-     - Sign-off crossings and timing checks in mode ``func``, judged in the first full sign-off run. The constraint is
-       in ``constraints/``.
+     - Sign-off run ``first_route``: the crossings check passes with the storage read listed as data qualified by the
+       synchronized commit pointer, and timing in mode ``func`` passes at every corner (setup +0.850 ns, hold
+       +0.099 ns). The constraint is in ``constraints/``.
    * - R4
      - A core reset alone while the link was stalled on word 10 of a 21-word report emptied the FIFO, so words 11 to 20
        and their ``tlast`` were lost. A link reset alone left the report builder writing into cleared pointers.
@@ -80,6 +81,7 @@ that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
      - high
      - The transform region runs east of the memories to 0.24 of the width, the other macros move east, and each
        region has an area budget under 60%.
-     - Trial placement (``runs/first_placement.rst``, ``runs/lanes.rst``): the region densities that
-       ``scripts/check_floorplan.py`` writes, every region under 60%, and the placement picture. The congestion map at
-       global route is judged in the first full pass.
+     - Trial placement (``runs/first_placement.rst``, ``runs/one_lane_placement.rst``): the region densities that
+       ``scripts/check_floorplan.py`` writes, every region under 60%, and the placement picture. Global route
+       (``runs/global_route.rst``): no gcell edge over the router's adjusted capacity in the last run, and the map of
+       the route's use (``doc/images/congestion.png``) shows the transform band and the lanes as the busiest areas.

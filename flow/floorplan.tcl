@@ -34,6 +34,11 @@ set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_target / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
+# From RTL freeze on the outline no longer follows the netlist.
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+}
+
 # The margins are whole sites and rows, so that the die's origin is the tracks' origin.
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]

@@ -5,35 +5,41 @@ Syenite-BRX is the multi-slot beacon receiver of a satellite data-collection pay
 on a 32-bit AXI4-Stream, finds beacon carriers with a 512-point transform, cancels up to two strong carriers, locks a
 demodulator slot on each beacon (8 slots at the default `LANES = 1`), decodes its biphase-L bits, fits its Doppler line and sends
 one time-tagged report per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. It holds about
-29,000 placed cells and six SRAM macros in a 4:1 strip of 2,603 x 650 um of core.
+32,400 placed cells and six SRAM macros in a 4:1 strip of 2,602.6 x 650.2 um of core.
 
-![Placement of syenite_brx](doc/images/placed.png)
+![Routed layout of syenite_brx](doc/images/routed.png)
 
-The picture shows the placed design (run `one_lane_placement` at commit ab95f1e, drawn by `make picture`): transform memories at the west end, the hit map,
-slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the input stream pins on
-the south edge and the output link on the north edge.
+The picture shows the routed layout (run `first_route`, drawn by `make pictures`): the transform memories at the west
+end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
+input stream pins on the south edge and the output link on the north edge. The placement alone is in
+`doc/images/placed.png` and the map of the global route's use in `doc/images/congestion.png`.
 
-**Status: not signed off.** The design is placed but not yet routed, so the sign-off command has judged only the
-sources, the bench and the constraints. `signoff/pending` and the table below list what is open.
+**Status: not signed off.** The last whole sign-off run (`first_route`) ended SIGNOFF OPEN: 28 checks pass, and the
+one open item is the mutant draw over all modules, which catches 23 of 30 mutants against the 26 required
+(`signoff/pending`, `runs/mutants.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `core_clk` and `link_clk`, slow corner with OCV | 8.51 ns and 20 ns, no negative slack | +0.949 ns at placement, ideal clocks; open until routed | `one_lane_placement` | ab95f1e |
-| Hold, slow and fast corners | no negative slack | open: repaired after the clock tree | | |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes in the early run | `one_lane_placement` | ab95f1e |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` passes in the early run | `one_lane_placement` | ab95f1e |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` passes in the early run | `one_lane_placement` | ab95f1e |
-| Static IR drop | 3% per supply net | open: judged on the routed design | | |
-| Sliced registers after routing | within two rows of their slice | 0 rows at placement; open after routing | `one_lane_placement` | ab95f1e |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` | ab95f1e |
-| Size | about 32,000 placed cells (ceiling 64,000) | 29,137 placed at one lane (38,209 at two) | `one_lane_placement`, `lanes` | ab95f1e |
-| Starting utilization | 54% at 4:1 | 54.0%, 2,602.6 x 650.2 um core | `one_lane_placement` | ab95f1e |
-| Testbench and coverage | all runs pass, 90% lines and branches | 12 of 12 runs pass, coverage passes | `make test` | ab95f1e |
-| Mutants | 26 of 30 and 14 of 20 caught | 23 of 30 (open, `signoff/pending`), 18 of 20 | `mutants` | ab95f1e |
-| Region densities | under 60% of each region's free area | 34% to 58% | `one_lane_placement` | ab95f1e |
-| DRC and LVS | no violation | open: no GDS yet | | |
+| Setup, `core_clk` and `link_clk`, slow corner with OCV | 8.51 ns and 20 ns, no negative slack | +0.850 ns (func), +16.15 ns (shift) | `first_route` | ca77702 |
+| Hold, slow, typical and fast corners | no negative slack | +0.099 ns (fast) | `first_route` | ca77702 |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `first_route` | ca77702 |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `first_route` | ca77702 |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `first_route` | ca77702 |
+| Static IR drop | 3% per supply net | 0.05% (VDD), 0.04% (VSS), fed at the TopMetal1 pins | `first_route` | ca77702 |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `first_route` | ca77702 |
+| Clock skew and insertion delay | no limit beyond the sign-off clock rules | 0.168 ns skew, 2.12 ns insertion (slow) | `first_route` | ca77702 |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` | ca77702 |
+| Size | about 32,000 placed cells (ceiling 64,000) | 32,393 placed at one lane | `first_route`, `lanes` | ca77702 |
+| Starting utilization | 54% at 4:1 | 54.0%, 2,602.6 x 650.2 um core, frozen | `one_lane_placement` | ab95f1e |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass | `first_route` | ca77702 |
+| Mutants | 26 of 30 and 14 of 20 caught | 23 of 30 (open), 18 of 20 | `mutants` | ab95f1e |
+| Equivalence, crossings, structure | proved, listed, clean | pass | `first_route` | ca77702 |
+| DRC, LVS, routing and antennas | no violation | none | `first_route` | ca77702 |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 743 and 72 flops, all flush | `first_route` | ca77702 |
+
+Power in the workload run is 21.3 mW.
 
 ## Building and testing
 
@@ -55,8 +61,13 @@ early sign-off run on the placed design. Other targets:
 | `make picture` | the placement picture |
 | `make equivalence` | the proof that the placed netlist equals the RTL |
 | `make early` | the early sign-off run on the placed DEF |
+| `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
+| `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
-Every step reruns when the content of its inputs changes. Build output goes to `build/`.
+Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
+build folder first, so give it a `BUILD` of its own when `make ci` may run beside it.
 
 ## Tools
 
@@ -74,7 +85,7 @@ It also uses Verilator, OpenROAD (for the picture), Python 3 with pytest, and th
 | `tests/` | generated cases (`tests/cases/`), model tests, unit tests and the floorplan check's own test |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan check and the picture script |
+| `scripts/` | the floorplan and layout check, the clock skew check, the scan chain reader, the GDS merge and the pictures |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -89,3 +100,15 @@ It also uses Verilator, OpenROAD (for the picture), Python 3 with pytest, and th
 - The reference model assumes that a report is committed within the block in which its message ends; the outcome of a
   later claim can depend on link timing otherwise (doc/interface.rst, Where requests meet).
 - The 28-bit lane sums wrap for bit rates below about 224 b/s with a full-scale signal.
+- A tracker's amplitude update rounds down, which holds an idle tracker's amplitude near -2^(mu-1). With a canceller
+  shift of 8 a tracker is never released, and with 7 rarely; the cases keep the reset shift of 6.
+- At one lane the odd cycles of the slot-state memory are unused, and the report-order check reduces to slot order.
+  The sharing of a memory set by two lanes was tested only by the lane's own unit bench at two lanes.
+- The testbench lets a report made before a link reset go missing, so a report lost within four cycles of its last
+  word, which the design should resend, is not caught.
+- The IR drop is fed at every TopMetal1 pin, as the plan states, so it reads very low; the chip's own bumps will give
+  more.
+- The SRAMs have no fast view at -40 C, so the fast corner uses their -55 C view. The kit's stricter antenna deck was
+  not run.
+- The clock tree is balanced on the placement's wire estimate; after routing the spread stays inside the limit, but
+  nothing balances it again on extracted wires.
