@@ -49,4 +49,4 @@ is listed in ``signoff/pending``.
 
 Each verdict of "cannot change any output" rests on reading the RTL, and for 9, 10, 15, 18 and 21 of the earlier draw
 also on patched copies of the RTL that passed every case, from zero and from all-ones starts. The prover did not
-settle any of them within its time.
+settle any of them within its limit of 20 s of CPU a survivor, which the configuration's patience does not raise.

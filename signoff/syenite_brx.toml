@@ -1,8 +1,8 @@
 include = "signoff/syenite_brx.limits.toml"
 design = "design.json"
 
-# Every tool time-out of the sign-off command is doubled for a block of this size, which also gives the mutant prover
-# about two minutes for each survivor.
+# Every tool time-out of the sign-off command is doubled for a block of this size, whose DRC run alone takes about 40
+# minutes. The mutant prover's own limit of 20 s of CPU a survivor is not changed by it.
 patience = 2
 
 # The build folder can be changed with -D build=FOLDER, for a layout built beside the main one.
