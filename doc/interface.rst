@@ -426,5 +426,5 @@ Throughput
 ----------
 
 A transform must finish within one block (16,384 cycles at one sample per window). The longest transform since the core
-reset, from its block's last sample being written to the end of its threshold pass, is reported in word 4 of every
-time-sync report. The workload run of the testbench prints it as ``FIGURE transform_cycles N``.
+reset, from the cycle in which its block's last sample reaches the transform to the end of its threshold pass, is
+reported in word 4 of every time-sync report. The workload run of the testbench prints it as ``FIGURE transform_cycles N``.

@@ -120,7 +120,14 @@ Clocks and resets
 -----------------
 
 ``core_clk`` enters at the west end and runs the length of the strip. Its tree is built as a trunk along the strip's
-centre line with buffered taps, and the tree builder works below the taps. ``link_clk`` enters on the north edge near
+centre line with buffered taps, and the tree builder works below the taps. The trunk runs from the west pin to the
+middle of the strip and splits there towards a quarter and three quarters of the width, where each branch feeds tap
+points at 0.125, 0.375, 0.625 and 0.875 of the width, all at the same wire length from the middle. Each quarter has
+two taps, one for its clock gates and one for every other sink, because gated registers sit a gate and a tree deeper
+than the others. After the tree builder, buffers ahead of early gates, taps and SRAM clock pins bring the branches
+within 0.05 ns of each other, and the SRAMs about 0.15 ns ahead of the registers, which their read paths can use. The
+first routed layout has 0.17 ns of skew and 2.1 ns of insertion delay at the slow corner (``runs/clock_tree.rst``,
+``runs/first_route.rst``). ``scan_en`` is buffered as a tree of its own from the same trunk points. ``link_clk`` enters on the north edge near
 the output FIFO and clocks only the FIFO's read side and the AXI4-Stream master. The two clocks are asynchronous.
 
 The crossings are the FIFO pointers and the reset requests and acknowledges, each through ``brx_sync``, and the FIFO
