@@ -127,7 +127,8 @@ two taps, one for its clock gates and one for every other sink, because gated re
 than the others. After the tree builder, buffers ahead of early gates, taps and SRAM clock pins bring the branches
 within 0.05 ns of each other, and the SRAMs about 0.15 ns ahead of the registers, which their read paths can use. The
 first routed layout has 0.17 ns of skew and 2.1 ns of insertion delay at the slow corner (``runs/clock_tree.rst``,
-``runs/first_route.rst``). ``scan_en`` is buffered as a tree of its own from the same trunk points. ``link_clk`` enters on the north edge near
+``runs/first_route.rst``). ``scan_en`` has a trunk of the same shape with one tap a quarter, and placement repair
+buffers below its taps. ``link_clk`` enters on the north edge near
 the output FIFO and clocks only the FIFO's read side and the AXI4-Stream master. The two clocks are asynchronous.
 
 The crossings are the FIFO pointers and the reset requests and acknowledges, each through ``brx_sync``, and the FIFO
