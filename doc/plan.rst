@@ -128,14 +128,17 @@ than the others. After the tree builder, buffers ahead of early gates, taps and 
 within 0.05 ns of each other, and the SRAMs about 0.15 ns ahead of the registers, which their read paths can use. The
 first routed layout has 0.17 ns of skew and 2.1 ns of insertion delay at the slow corner (``runs/clock_tree.rst``,
 ``runs/first_route.rst``). ``scan_en`` has a trunk of the same shape with one tap a quarter, and placement repair
-buffers below its taps. ``link_clk`` enters on the north edge near
-the output FIFO and clocks only the FIFO's read side and the AXI4-Stream master. The two clocks are asynchronous.
+buffers below its taps.
+
+``link_clk`` enters on the north edge near the output FIFO and clocks only the FIFO's read side and the AXI4-Stream
+master, through a small tree of its own at the east end. The two clocks are asynchronous.
 
 The crossings are the FIFO pointers and the reset requests and acknowledges, each through ``brx_sync``, and the FIFO
 storage that the link side reads. That read is qualified by the synchronized write pointer, because a word is written
 before the pointer that exposes it moves, and it is held until the read pointer frees it. Every crossing is bounded by
-a maximum delay of one core period without clock latency and has no hold check. No clock groups and no blanket false
-paths are used.
+a maximum delay of one core period without clock latency and has no hold check. A reset port that reaches the other
+domain's reset synchronizer is bounded by its own input budget plus one period of the capturing clock. No clock groups
+and no blanket false paths are used.
 
 Each reset is asserted asynchronously and released through ``brx_rst_sync``. In ``scan_mode`` the synchronizers are
 bypassed, so the reset ports control the registers directly.
