@@ -23,6 +23,8 @@ the router's checker, and in sign-off that of the kit's deck. Area is the cell a
 reached. The runs first_placement, clock_tree and global_route are of the two-lane design, and the others of the
 one-lane design.
 
+The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
+
 .. _first_placement: first_placement.rst
 .. _lanes: lanes.rst
 .. _one_lane_placement: one_lane_placement.rst
