@@ -79,10 +79,11 @@ Bits           Sample word
 Type   Packet          Payload  Payload beats (header bits 31:24 give the type, bits 23:0 are ignored)
 =====  ==============  =======  =================================================================================
 0x01   thresholds      4        1: detection threshold, 32-bit unsigned. 2: strong threshold, 32-bit unsigned.
-                                3: bits 3:0 confirm count, 15:8 loss count, 23:16 Doppler interval.
+                                3: bits 3:0 confirm count, 15:8 loss count, 23:16 Doppler interval,
+                                31:24 release level.
                                 4: lock threshold, 32-bit signed.
 0x02   loop gains      1        bits 3:0 lane proportional shift ``kp``, 11:8 lane integral shift ``ki``,
-                                19:16 canceller shift ``mu``
+                                19:16 canceller shift ``mu``, 27:24 bit timing shift ``kt``
 0x03   slot enables    1        bit ``s`` enables slot ``s`` for new claims; bits of slots that do not exist are ignored
 0x04   time load       1        new on-board time, 32-bit unsigned
 0x05   time sync       1        the front end's time, 32-bit unsigned
@@ -108,9 +109,11 @@ confirm count         4       3            hit count that a bin needs to be a de
 loss count            8       8            consecutive unlocked bits that end a message (0: only 512 bits end it)
 Doppler interval      8       16           bits between Doppler entries (0: no entries)
 lock threshold        32      0            a bit is locked when its lock sum is at least this
+release level         8       4            a tracker is small when its amplitude is below 16 times this
 ``kp``                4       2            lane proportional shift
 ``ki``                4       15           lane integral shift
 ``mu``                4       6            canceller shift
+``kt``                4       4            bit timing shift (0: no bit timing correction)
 slot enables          8*LANES all ones     slots that may be claimed
 bit-clock ``rate``    23      7311         400 b/s at 917,968.75 samples/s
 ====================  ======  ===========  =====================================================================
@@ -171,11 +174,18 @@ Each of the two trackers ``t`` has an active flag, a phase ``p``, a fixed freque
    An inactive tracker gives ``eI = eQ = 0``.
 3. The output is ``yI = sat16(xI - eI0 - eI1)`` and ``yQ = sat16(xQ - eQ0 - eQ1)``.
 4. For each active tracker: ``dI = rhe(yI * c, 13) + rhe(yQ * s, 13)``, ``dQ = rhe(yQ * c, 13) - rhe(yI * s, 13)``,
-   ``aI = sat16(aI + (dI >>> mu))``, ``aQ = sat16(aQ + (dQ >>> mu))``, and ``p = p + f``.
+   ``aI = sat16(aI + away(dI, mu))``, ``aQ = sat16(aQ + away(dQ, mu))``, and ``p = p + f``.
+
+Here ``away(d, mu)`` divides ``d`` by ``2**mu`` and rounds away from zero: it is ``d >>> mu`` for ``d < 0`` and
+``-((-d) >>> mu)`` otherwise. Any non-zero correlation therefore moves the amplitude by at least one, so that the
+amplitude of a carrier that has ended decays to zero at every ``mu`` instead of stopping within ``2**mu`` of it.
 
 A tracker claimed for bin ``k`` starts with ``p = 0``, ``f = k * 32768`` and zero amplitude, and keeps a block age that
 starts at 0. At the end of every block each active tracker's age goes up by one (saturating at 7). A tracker whose age
-is then at least 4 and whose ``max(|aI|, |aQ|)`` is below 64 is released, and it takes no part from the next sample on.
+is then at least 4 and whose ``max(|aI|, |aQ|)`` is below 16 times the release level is released. It takes no part
+from the next sample on, and its bin leaves the allocator's table (see Detections and allocation). The release level is
+set above the amplitude that the input noise alone leaves in a tracker, which is about ``sigma * 2**(-mu/2)`` for a
+noise of ``sigma`` per component of ``yI`` and ``yQ``.
 
 Detection transform
 ~~~~~~~~~~~~~~~~~~~
@@ -217,20 +227,40 @@ distance, and every update sees the result of every earlier one.
 Detections and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bin ``k`` is a detection in frame ``f`` when all of these hold (indices modulo 512):
+Bin ``k`` is a candidate in frame ``f`` when all of these hold (indices modulo 512):
 
 - ``P[k]`` is over the threshold,
 - the count of entry ``k`` after its updates in frame ``f`` is at least the confirm count,
 - ``P[k] >= P[k + 1]`` and ``P[k] > P[k - 1]``, so that of two equal neighbours the lower bin wins.
 
-Detections are taken in the order ``k = 1, 2, ..., 511, 0``. The allocator keeps a table with a busy flag and a bin for
-every slot and both trackers. The distance between bins ``u`` and ``v`` is ``min((u - v) % 512, (v - u) % 512)``.
-A detection within distance 4 of any busy slot or busy tracker is ignored. Otherwise:
+Neighbours are taken modulo 512 here and in the hit-map updates, so bins 511 and 0 are neighbours like any other pair,
+and a carrier between them gives one candidate. The pass judges the bins in the order ``k = 1, 2, ..., 511, 0``, which
+is the candidates' order. The first 16 candidates of a pass are listed, and any later candidate of that pass is ignored
+without being counted.
+
+The 128 samples of a block are not windowed, so a strong carrier has sidelobes that peak about 6, 10, 14 bins away and
+that can be local maxima over the threshold. A candidate that lies under the sidelobe envelope of a stronger candidate is
+masked. The level of a positive value ``v`` is ``L(v) = 8 * e + m``, where ``e`` is the position of the leading one of
+``v`` (``floor(log2(v))``) and ``m`` the three bits below it (zeros below bit 0), so ``L`` is about ``8 * log2(v)``. The
+distance between bins ``u`` and ``v`` is ``min((u - v) % 512, (v - u) % 512)``. Candidate ``c`` is masked when another
+listed candidate ``j``, at distance ``d`` from it, has
+
+- ``L(P[j]) + 16 >= L(P[c]) + 2 * L(d)``, and
+- ``L(P[j]) > L(P[c])``, or equal levels with ``j`` before ``c`` in the list.
+
+That is a power ratio of about ``d**2 / 4``, which stays above the sidelobes of a carrier anywhere between bins (at most
+``1.71 / (d - 0.5)**2`` of its peak bin). A masked candidate also masks others. Two candidates are never neighbours, so
+``d`` is at least 2. A real carrier is masked too when it is that much weaker than a stronger one near it.
+
+After the pass, the listed candidates that are not masked are the detections, taken in list order. The allocator keeps
+a table with a busy flag and a bin for every slot and both trackers. A detection within distance 4 of any busy slot or
+busy tracker is ignored, but its candidate still masks the sidelobes of that busy carrier. Otherwise:
 
 - if ``P[k]`` is greater than the strong threshold, it claims the lowest-numbered free tracker, or is dropped and
   counted if both are busy,
 - else it claims the lowest-numbered free slot that is enabled, or is dropped and counted if there is none.
 
+Whether a detection is strong is decided when its bin is judged in the pass, with the strong threshold of that moment.
 A claim marks the tracker or slot busy with bin ``k`` at once, so later detections in the same frame see it. A claim
 takes effect at the first sample of the first block that begins after the claim. With samples arriving once per window
 the threshold pass of block ``b`` ends inside block ``b + 1``, so its claims take effect at the first sample of block
@@ -247,19 +277,31 @@ Demodulator lanes
 ~~~~~~~~~~~~~~~~~
 
 A slot claimed for bin ``k`` starts at the first sample of its block with phase ``p = 0``, frequency ``f = k * 32768``,
-bit clock ``acc = 0``, and every sum and count at zero. Its start time tag is the time tag of that sample. For every
-sample ``(yI, yQ)`` of the canceller, every running slot does the following, in this order:
+bit clock ``acc = 0``, timing control ``none``, and every sum and count at zero. Its start time tag is the time tag of
+that sample. For every sample ``(yI, yQ)`` of the canceller, every running slot does the following, in this order:
 
 1. ``c = cos(p >> 14)``, ``s = sin(p >> 14)``.
 2. Mixer: ``zI = sat16(rhe(yI * c, 13) + rhe(yQ * s, 13))`` and ``zQ = sat16(rhe(yQ * c, 13) - rhe(yI * s, 13))``.
 3. Loop: ``e = zQ * 256`` (24-bit), ``f = f + (e >>> ki)``, then ``p = p + f + (e >>> kp)``.
-4. Half bit: ``h = acc[23]``. The data sum ``D`` gains ``zQ`` if ``h = 0`` and loses ``zQ`` if ``h = 1``.
-   The lock sum ``L`` gains ``zI``. Both are 28-bit signed and wrap.
-5. Bit clock: ``acc_next = (acc + rate) % 2**24``. The bit ends at this sample when ``h = 1`` and
-   ``acc + rate >= 2**24``. Then ``acc = acc_next``.
+4. Half bit: ``h = acc[23]`` and ``m = acc[23] ^ acc[22]`` (the two middle quarters of the bit). The data sum ``D``
+   gains ``zQ`` if ``h = 0`` and loses ``zQ`` if ``h = 1``. The lock sum ``L`` gains ``zI``. The centre sum ``C``
+   gains ``zQ`` if ``m = 1``. ``D`` and ``L`` are 28-bit signed, ``C`` is 27-bit signed, and all three wrap.
+5. Bit clock: the step ``u`` is ``rate``, with these exceptions. If the timing control is ``slip``, ``u = rate + 2**23``
+   and the control becomes ``none``. Else if ``h = 0``, ``u = rate + (rate >> kt)`` when the control is ``advance`` and
+   ``u = rate - (rate >> kt)`` when it is ``retard``. The bit ends at this sample when ``h = 1`` and
+   ``acc + u >= 2**24``. Then ``acc = (acc + u) % 2**24``.
 6. At the end of a bit: the bit is 1 if ``D >= 0``, else 0. The bit count goes up by one and the bit is shifted into the
-   pending bits (16 bits, first bit most significant). The bit is locked if ``L``, sign-extended, is at least the lock threshold; the
-   unlocked-bit run goes to 0 on a locked bit and up by one on an unlocked bit. ``D`` and ``L`` return to 0.
+   pending bits (16 bits, first bit most significant). The bit is locked if ``L``, sign-extended, is at least the lock
+   threshold; the unlocked-bit run goes to 0 on a locked bit and up by one on an unlocked bit. When ``kt`` is not 0,
+   the bit timing is then corrected:
+
+   - the timing error is ``e = C`` if ``D >= 0``, else ``-C``; the control becomes ``advance`` if ``e < 0``,
+     ``retard`` if ``e > 0`` and ``none`` if ``e = 0``,
+   - a bit with ``|C| > |D|`` has no mid-bit transition. On such a bit the miss count (0 to 7) goes up by 2, or, if it is
+     already 6 or more, returns to 0 and the control becomes ``slip``. On any other bit the miss count goes down by 1
+     unless it is 0.
+
+   ``D``, ``L`` and ``C`` return to 0.
 7. After a bit: every 16 bits the pending word is stored as the slot's decoded word ``bit_count / 16 - 1``. When the
    Doppler interval ``di`` is not 0, the bit count is a multiple of ``di``, and the slot has fewer than 32 Doppler
    entries, an entry ``(t, F)`` is stored with ``t`` = the bit count and ``F = f[23:8]`` as a 16-bit signed value.
@@ -267,10 +309,18 @@ sample ``(yI, yQ)`` of the canceller, every running slot does the following, in 
    equals it. A last partial word is stored left-aligned with zeros below. The slot stops, and its report is queued.
    When bit 512 is also the bit that reaches the loss count, the message counts as ended at 512 bits.
 
-The lane has no bit timing recovery. Its bit clock starts at the slot's first sample, so bits are decided correctly
-only when the transmitter's bit edges fall close to the bit clock's. The sums ``D`` and ``L`` hold a full-scale signal
-over a bit only for ``rate`` of at least 4,096 (about 224 b/s). The reset gains suit the reset rate of 400 b/s.
-Faster rates are programmed with gains of their own.
+The bit clock starts at the slot's first sample, at an arbitrary point of the transmitter's bits, and the bit timing
+correction moves it onto the transmitter's bit edges. Biphase-L has a transition in the middle of every bit, so with the
+right timing the middle quarters of a bit cancel in ``C``. A late bit clock leaves ``C`` with the sign opposite to the
+bit's first half, and the next bit's first half is then shortened by ``2**-(kt + 1)`` bit. The same transitions fix the
+half-bit ambiguity. A bit clock that is half a bit off sees its mid-bit transition only between equal bits, so about
+half of its bits have ``|C| > |D|``. The miss count then reaches the slip, which shifts the bit clock by half a bit and
+makes one bit of half length. With ``kt = 4`` the loop moves by 1/32 bit per bit, so it pulls in from any phase within
+about 25 bits and follows a bit rate that is off by up to 3%. The bits decided before it has pulled in are not
+reliable, which the message's preamble allows for.
+
+The sums ``D``, ``L`` and ``C`` hold a full-scale signal over a bit only for ``rate`` of at least 4,096 (about 224 b/s).
+The reset gains suit the reset rate of 400 b/s. Faster rates are programmed with gains of their own.
 
 Doppler fit
 ~~~~~~~~~~~
@@ -408,6 +458,12 @@ Empty FIFO and the link                                    ``m_axis_tvalid`` sta
 Message ends on one sample                                 reported in slot-window order (see Report order)
 A time-sync report and a message report                    order free
 A second time-sync mismatch before the first is reported   the second replaces the first
+A slot-enables packet and the allocation after a pass      detections allocated before the packet use the old enables
+                                                           and those after it the new ones; which detection is the
+                                                           first to see the new enables is free
+A time load or a time-sync reload during a message         the start tag keeps the time at the slot's first sample;
+                                                           Doppler entries are tagged with the bit count, so the fit
+                                                           is not changed
 A slot freed and a new claim                               the freed slot is claimable from the pass of the block after
                                                            the one in which its message ended (see Detections); the
                                                            outcome depends on timing only if a report is not committed

@@ -133,9 +133,16 @@ buffers below its taps.
 ``link_clk`` enters on the north edge near the output FIFO and clocks only the FIFO's read side and the AXI4-Stream
 master, through a small tree of its own at the east end. The two clocks are asynchronous.
 
-The crossings are the FIFO pointers and the reset requests and acknowledges, each through ``brx_sync``, and the FIFO
-storage that the link side reads. That read is qualified by the synchronized write pointer, because a word is written
-before the pointer that exposes it moves, and it is held until the read pointer frees it. Every crossing is bounded by
+The crossings are the FIFO's committed-report count and read pointer, and the reset requests and acknowledges, each
+through ``brx_sync``, and the FIFO storage that the link side reads. Both counts are in Gray code and step by one, so a
+synchronizer that samples a change sees the old or the new value and never a third. The core side therefore sends a
+count of committed reports rather than its write pointer, which would jump by a whole report at each commit. The link
+side sends words while it has sent fewer reports than were committed, and counts a report sent at the word with
+``m_axis_tlast``. That read is qualified by the synchronized report count, because a report is written before the count
+that exposes it moves, and its words are held until the read pointer frees them. The counts jump only in a reset and in
+the restart after it, when the other side ignores them: a core reset stops the link side from following the count at
+once, through the asynchronous assertion of its reset synchronizer, and the core side writes nothing until the
+restart's acknowledge. Every crossing is bounded by
 a maximum delay of one core period without clock latency and has no hold check. A reset port that reaches the other
 domain's reset synchronizer is bounded by its own input budget plus one period of the capturing clock. No clock groups
 and no blanket false paths are used.
