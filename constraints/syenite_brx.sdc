@@ -105,7 +105,8 @@ set_output_delay {*}$link_outside -max $link_other_budget [get_ports {scan_out[7
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CLOCK DOMAIN CROSSINGS
-# FIFO pointers and the restart request and acknowledge enter the other domain only at a synchronizer's first stage.
+# The committed-report count, the read pointer and the restart request and acknowledge enter the other domain only at
+# a synchronizer's first stage.
 # The bound keeps the wire to that stage short, and hold is meaningless between unrelated clocks. The link-up
 # synchronizer is left out: it resamples a core_clk register, so it keeps its ordinary checks, and the asynchronous
 # assertion that reaches it from link_rst_n is bounded with the reset ports below.
@@ -114,8 +115,8 @@ set first_stages [get_pins -hierarchical {*u_read_sync.stage1_q*/D *u_acknowledg
 set_max_delay -ignore_clock_latency $core_period -to $first_stages
 set_false_path -hold -to $first_stages
 
-# The link side reads FIFO storage only after the synchronized write pointer shows the word, which was written at least
-# two link cycles earlier and is held until the read pointer frees it.
+# The link side reads FIFO storage only after the synchronized count of committed reports shows the word's report,
+# which was written at least two link cycles earlier and is held until the read pointer frees it.
 set fifo_storage [get_cells -hierarchical {*storage_q*}]
 set_max_delay -ignore_clock_latency $core_period -from $fifo_storage -to [get_clocks link_clk]
 set_false_path -hold -from $fifo_storage -to [get_clocks link_clk]

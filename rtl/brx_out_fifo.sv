@@ -36,6 +36,19 @@ module brx_out_fifo (
     return value;
   endfunction
 
+  function automatic logic [3:0] count_to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] count_from_gray(input logic [3:0] gray);
+    logic [3:0] value;
+    value[3] = gray[3];
+    for (int bit_index = 2; bit_index >= 0; bit_index--) begin
+      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+    end
+    return value;
+  endfunction
+
   // OTHER DOMAIN'S RESETS
   logic core_link_rst_n;                  // link reset seen on core_clk
   logic link_core_rst_n;                  // core reset seen on link_clk
@@ -55,7 +68,9 @@ module brx_out_fifo (
   );
 
   // CORE SIDE CROSSINGS
-  logic [5:0] commit_gray_q;
+  // The link side learns of whole reports from a count of committed reports. A write pointer would jump by a whole
+  // report at each commit, and a synchronizer that samples a jump of several Gray bits can see a value beyond both.
+  logic [3:0] commit_gray_q;
   logic       request_q;
   logic [5:0] read_gray_q;
   logic       acknowledge_q;
@@ -90,6 +105,7 @@ module brx_out_fifo (
 
   // CORE SIDE CONTROL
   logic [5:0] write_ptr_q;
+  logic [3:0] commit_count_q;
   logic [5:0] read_ptr_core_q;
   logic [5:0] used;
   logic       running_q;
@@ -106,11 +122,13 @@ module brx_out_fifo (
   always_ff @(posedge core_clk or negedge pointer_rst_n) begin
     if (!pointer_rst_n) begin
       write_ptr_q <= '0;
+      commit_count_q <= '0;
       commit_gray_q <= '0;
     end else if (accept) begin
       write_ptr_q <= write_ptr_q + 6'd1;
       if (write_last) begin
-        commit_gray_q <= to_gray(write_ptr_q + 6'd1);
+        commit_count_q <= commit_count_q + 4'd1;
+        commit_gray_q <= count_to_gray(commit_count_q + 4'd1);
       end
     end
   end
@@ -160,11 +178,11 @@ module brx_out_fifo (
   end
 
   // LINK SIDE CROSSINGS
-  logic [5:0] commit_gray_link;
+  logic [3:0] commit_gray_link;
   logic       request_link;
 
   brx_sync #(
-    .WIDTH (6)
+    .WIDTH (4)
   ) u_commit_sync (
     .clk      (link_clk),
     .rst_n    (link_rst_n),
@@ -181,21 +199,24 @@ module brx_out_fifo (
 
   // LINK SIDE CONTROL
   logic [5:0] read_ptr_q;
-  logic [5:0] commit_view_q;              // committed pointer as the link side uses it
+  logic [3:0] commit_view_q;              // committed reports as the link side uses them
+  logic [3:0] sent_q;                     // reports whose last word has been loaded
   logic       tracking_q;
   logic       drained;
   logic       load;
+  logic       load_last;
   logic       acknowledge_rst_n;
   logic       tvalid_q;
   logic       tlast_q;
   logic [31:0] tdata_q;
 
-  assign drained = read_ptr_q == commit_view_q;
+  assign drained = sent_q == commit_view_q;
   assign load = !drained && (!tvalid_q || m_axis_tready);
+  assign load_last = storage[read_ptr_q[4:0]][32];
   assign acknowledge_rst_n = link_rst_n && link_core_rst_n;
 
   // A core reset stops the link side from following the core's pointer, which that reset has cleared. The link side
-  // sends the words below the pointer that it last saw, then restarts at zero when the core side asks.
+  // sends the reports up to the count that it last saw, then restarts at zero when the core side asks.
   always_ff @(posedge link_clk or negedge link_core_rst_n) begin
     if (!link_core_rst_n) begin
       tracking_q <= 1'b0;
@@ -219,20 +240,22 @@ module brx_out_fifo (
       read_ptr_q <= '0;
       read_gray_q <= '0;
       commit_view_q <= '0;
-    end else if (!tracking_q) begin
-      if (request_link && drained) begin
-        read_ptr_q <= '0;
-        read_gray_q <= '0;
-        commit_view_q <= '0;
-      end else if (load) begin
-        read_ptr_q <= read_ptr_q + 6'd1;
-        read_gray_q <= to_gray(read_ptr_q + 6'd1);
-      end
+      sent_q <= '0;
+    end else if (!tracking_q && request_link && drained) begin
+      read_ptr_q <= '0;
+      read_gray_q <= '0;
+      commit_view_q <= '0;
+      sent_q <= '0;
     end else begin
-      commit_view_q <= from_gray(commit_gray_link);
+      if (tracking_q) begin
+        commit_view_q <= count_from_gray(commit_gray_link);
+      end
       if (load) begin
         read_ptr_q <= read_ptr_q + 6'd1;
         read_gray_q <= to_gray(read_ptr_q + 6'd1);
+        if (load_last) begin
+          sent_q <= sent_q + 4'd1;
+        end
       end
     end
   end
@@ -245,12 +268,22 @@ module brx_out_fifo (
       tdata_q <= '0;
     end else if (load) begin
       tvalid_q <= 1'b1;
-      tlast_q <= storage[read_ptr_q[4:0]][32];
+      tlast_q <= load_last;
       tdata_q <= storage[read_ptr_q[4:0]][31:0];
     end else if (m_axis_tready) begin
       tvalid_q <= 1'b0;
     end
   end
+
+  // CHECKS
+  commit_step_check: assert property (@(posedge core_clk) disable iff (!pointer_rst_n)
+    $countones(commit_gray_q ^ $past(commit_gray_q)) <= 1)
+    else $error("brx_out_fifo: committed-report count changed more than one bit");
+
+  // The read pointer returns to zero only in the restart, while the core side waits for the acknowledge.
+  read_step_check: assert property (@(posedge link_clk) disable iff (!link_rst_n)
+    tracking_q && $past(tracking_q) |-> $countones(read_gray_q ^ $past(read_gray_q)) <= 1)
+    else $error("brx_out_fifo: read pointer changed more than one bit outside the restart");
 
   assign m_axis_tvalid = tvalid_q;
   assign m_axis_tlast = tlast_q;

@@ -52,7 +52,7 @@ reason = "the layout swaps every register for its scan twin and stitches the cha
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_out_fifo.acknowledge_q", "u_out_fifo.commit_gray_q", "u_out_fifo.read_gray_q", "u_out_fifo.request_q"]
-reason = "the FIFO pointers in Gray code and the restart request and acknowledge, each through a two-stage brx_sync"
+reason = "the committed-report count and the read pointer, in Gray code and stepping by one, and the restart request and acknowledge, each through a two-stage brx_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -71,5 +71,5 @@ reason = "link_rst_n is asserted asynchronously in the core domain and released 
 [[crossing]]
 scheme = "qualified"
 from = ["u_out_fifo.g_row[*].storage_q"]
-to = ["u_out_fifo.tdata_q", "u_out_fifo.tlast_q"]
-reason = "the link side reads a FIFO row only once the synchronized commit pointer shows it, and the row is held until the read pointer frees it"
+to = ["u_out_fifo.tdata_q", "u_out_fifo.tlast_q", "u_out_fifo.sent_q"]
+reason = "the link side reads a FIFO row only once the synchronized count of committed reports shows the report that holds it, and the row is held until the read pointer frees it"

@@ -22,6 +22,14 @@ BENCHES = {
         "rtl/brx_cluster.sv",
         "tests/unit/hitmap_wrap_tb.sv",
     ],
+    "out_fifo_tb": [
+        "tests/unit/clock_gate_model.sv",
+        "tests/unit/settling_sync.sv",
+        "rtl/brx_rst_sync.sv",
+        "rtl/brx_icg.sv",
+        "rtl/brx_out_fifo.sv",
+        "tests/unit/out_fifo_tb.sv",
+    ],
 }
 
 SRAM_MODELS = [
@@ -34,7 +42,7 @@ def run_bench(top, sources, sram_dir):
     work = BUILD / top
     work.mkdir(parents=True, exist_ok=True)
     command = [
-        "verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-DFUNCTIONAL", "--top-module", top, "-Mdir", str(work), "-o", top,
     ]
     command += [str(sram_dir / name) for name in SRAM_MODELS]
