@@ -4,6 +4,7 @@ module brx_canceller (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [3:0]  canceller_mu,
+  input  logic [7:0]  release_level,
   input  logic        sample_valid,
   input  logic [11:0] sample_i,
   input  logic [11:0] sample_q,
@@ -80,12 +81,15 @@ module brx_canceller (
   logic [15:0] amplitude_i [2];
   logic [15:0] amplitude_q [2];
   logic [2:0]  age [2];
+  logic [1:0]  small_i;
+  logic [1:0]  small_q;
 
   logic        block_start;
   logic        block_end;
   logic [1:0]  update_i;
   logic [1:0]  update_q;
   logic [15:0] updated_amplitude;
+  logic        updated_small;
   logic [1:0]  release_now;
 
   assign block_start = sample_valid && (clean_position == 7'd127);
@@ -93,13 +97,9 @@ module brx_canceller (
 
   for (genvar t = 0; t < 2; t++) begin : g_tracker
     logic [2:0] next_age;
-    logic       small_i;
-    logic       small_q;
 
     assign next_age = (age[t] == 3'd7) ? 3'd7 : age[t] + 3'd1;
-    assign small_i = (amplitude_i[t][15:6] == 10'h000) || ((amplitude_i[t][15:6] == 10'h3ff) && |amplitude_i[t][5:0]);
-    assign small_q = (amplitude_q[t][15:6] == 10'h000) || ((amplitude_q[t][15:6] == 10'h3ff) && |amplitude_q[t][5:0]);
-    assign release_now[t] = block_end && active[t] && next_age[2] && small_i && small_q;
+    assign release_now[t] = block_end && active[t] && next_age[2] && small_i[t] && small_q[t];
 
     always_ff @(posedge tracker_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -111,6 +111,8 @@ module brx_canceller (
         amplitude_i[t] <= 16'd0;
         amplitude_q[t] <= 16'd0;
         age[t] <= 3'd0;
+        small_i[t] <= 1'b0;
+        small_q[t] <= 1'b0;
       end else begin
         // A claim that meets the block start in the same cycle waits for the following block.
         if (claim_valid && (claim_id == 1'(t))) begin
@@ -130,9 +132,11 @@ module brx_canceller (
         end else begin
           if (update_i[t]) begin
             amplitude_i[t] <= updated_amplitude;
+            small_i[t] <= updated_small;
           end
           if (update_q[t]) begin
             amplitude_q[t] <= updated_amplitude;
+            small_q[t] <= updated_small;
           end
           if (busy && (step == STEP_LAST) && active[t]) begin
             phase[t] <= phase[t] + bin[t];
@@ -247,6 +251,7 @@ module brx_canceller (
   logic [15:0] first_output;
   logic [15:0] saturated;
   logic [17:0] correction;
+  logic        correction_up;
   logic [15:0] update_old;
   logic [17:0] update_sum;
 
@@ -336,9 +341,19 @@ module brx_canceller (
     endcase
   end
 
+  // The correction rounds away from zero, so a positive correlation with any bit set below mu adds one more.
   assign correction = 18'($signed(accumulator) >>> canceller_mu);
-  assign update_sum = 18'($signed(update_old) + $signed(correction));
+  assign correction_up = !accumulator[18] && |(accumulator[14:0] & ~(15'h7fff << canceller_mu));
+  assign update_sum = {{2{update_old[15]}}, update_old} + correction + 18'(correction_up);
   assign updated_amplitude = ($signed(update_sum) > 18'sd32767) ? 16'h7fff
                            : ($signed(update_sum) < -18'sd32768) ? 16'h8000 : update_sum[15:0];
+
+  // RELEASE TEST
+  // Each amplitude is judged as it is written, so one compare serves all four. Every active tracker is updated in
+  // the sample that ends a block, before the block end is seen.
+  logic signed [15:0] release_limit;
+
+  assign release_limit = {4'd0, release_level, 4'd0};
+  assign updated_small = ($signed(updated_amplitude) < release_limit) && ($signed(updated_amplitude) > -release_limit);
 
 endmodule

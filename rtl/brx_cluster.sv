@@ -1,9 +1,10 @@
-// Detection side of the threshold pass: hit-map updates, local maxima and slot and tracker allocation.
+// Detection side of the threshold pass: hit-map updates, local maxima, sidelobe masking and allocation.
 module brx_cluster #(
   parameter int LANES = 2
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic [31:0]                      strong_threshold,
   input  logic [3:0]                       confirm_count,
@@ -53,6 +54,7 @@ module brx_cluster #(
   logic        age_pending_q;
   logic        wrap_pending_q;
   logic        zero_pending_q;
+  logic        closing_q;         // pass ended, masking not yet started
 
   // BIN STAGE
   // The held bin waits for its upper neighbour before its updates go out. Bin 0 is kept to close the ring after bin 511.
@@ -73,6 +75,7 @@ module brx_cluster #(
   logic        job_peak_q;
   logic        job_first_q;
   logic        job_strong_q;
+  logic [7:0]  job_level_q;
   logic        update_valid_q;
   logic        update_age_q;
   logic [8:0]  update_entry_q;
@@ -83,11 +86,15 @@ module brx_cluster #(
   logic [3:0]  tag_first_q;
   logic [3:0]  tag_strong_q;
   logic [8:0]  tag_bin_q [1:3];
+  logic [7:0]  peak_level_q;
+
+  // CANDIDATES
+  logic        candidate_valid_q;
+  logic [8:0]  candidate_bin_q;
+  logic [7:0]  candidate_level_q;
+  logic        candidate_strong_q;
 
   // ALLOCATION
-  logic             detect_valid_q;
-  logic [8:0]       detect_bin_q;
-  logic             detect_strong_q;
   logic             guard_valid_q;
   logic             guarded_q;
   logic             guard_strong_q;
@@ -124,7 +131,7 @@ module brx_cluster #(
 
   assign compare_power = wrap_pending_q ? first_power_q : bin_power;
   assign rising = compare_power > held_power_q;
-  assign bin_strong = bin_power > strong_threshold;
+  assign bin_strong = compare_power > strong_threshold;
 
   // BIN STAGE AND PASS CONTROL
   logic new_job;
@@ -166,14 +173,40 @@ module brx_cluster #(
         if (bin_index == 9'd0) begin
           first_power_q <= bin_power;
           first_over_q <= bin_over;
-          first_strong_q <= bin_strong;
         end
         if (bin_index == 9'd1) begin
           first_falling_q <= !rising;
         end
       end
+
+      // Bin 0 is judged last, so its strong flag takes the threshold of the wrap step.
+      if (wrap_step) begin
+        first_strong_q <= bin_strong;
+      end
     end
   end
+
+  // LEVELS
+  // The level of a value is 8 times the position of its leading one plus the three bits below that one.
+  function automatic logic [7:0] level(input logic [31:0] value);
+    logic [34:0] padded;
+    logic [7:0]  result;
+    padded = {value, 3'b000};
+    result = 8'd0;
+    for (int b = 0; b < 32; b++) begin
+      if (value[b]) begin
+        result = {5'(b), padded[b +: 3]};
+      end
+    end
+    return result;
+  endfunction
+
+  // One encoder serves the bins of the pass and, once they are done, bin 0.
+  logic [31:0] level_power;
+  logic [7:0]  power_level;
+
+  assign level_power = zero_pending_q ? first_power_q : held_power_q;
+  assign power_level = level(level_power);
 
   // UPDATE ISSUE
   // The ageing of the pass goes out first and holds any job behind it.
@@ -239,21 +272,49 @@ module brx_cluster #(
     end
   end
 
+  // PEAK LEVEL
+  // Peaks reach tag stage 0 at least three cycles apart, so a level taken at stage 1 is held up to the result.
+  logic job_level_clk;
+  logic peak_level_clk;
+
+  brx_icg u_job_level_icg (
+    .clk       (clk),
+    .enable    (new_job),
+    .scan_en   (scan_en),
+    .gated_clk (job_level_clk)
+  );
+
+  brx_icg u_peak_level_icg (
+    .clk       (clk),
+    .enable    (tag_peak_q[0]),
+    .scan_en   (scan_en),
+    .gated_clk (peak_level_clk)
+  );
+
+  always_ff @(posedge job_level_clk) begin
+    job_level_q <= power_level;
+  end
+
+  always_ff @(posedge peak_level_clk) begin
+    peak_level_q <= job_level_q;
+  end
+
   assign update_valid = update_valid_q;
   assign update_age = update_age_q;
   assign update_entry = update_entry_q;
   assign update_frame = pass_frame_q;
 
-  // RESULTS AND DETECTIONS
+  // RESULTS AND CANDIDATES
   // Bin 0 is judged last, once nothing of bin 511 is still in flight.
   logic confirmed;
   logic found;
+  logic settled;
   logic zero_go;
 
   assign confirmed = result_valid && (result_count >= confirm_count);
   assign found = tag_peak_q[3] && confirmed;
-  assign zero_go = zero_pending_q && !wrap_pending_q && !job_valid_q && !update_valid_q && !(|tag_peak_q[3:1]) &&
-                   !detect_valid_q && !guard_valid_q;
+  assign settled = !wrap_pending_q && !job_valid_q && !update_valid_q && !(|tag_peak_q[3:1]) && !candidate_valid_q;
+  assign zero_go = zero_pending_q && settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,9 +326,10 @@ module brx_cluster #(
       tag_bin_q[3] <= '0;
       first_confirmed_q <= 1'b0;
       zero_pending_q <= 1'b0;
-      detect_valid_q <= 1'b0;
-      detect_bin_q <= '0;
-      detect_strong_q <= 1'b0;
+      candidate_valid_q <= 1'b0;
+      candidate_bin_q <= '0;
+      candidate_level_q <= '0;
+      candidate_strong_q <= 1'b0;
     end else begin
       tag_peak_q[3:1] <= tag_peak_q[2:0];
       tag_first_q[3:1] <= tag_first_q[2:0];
@@ -286,13 +348,198 @@ module brx_cluster #(
         zero_pending_q <= 1'b0;
       end
 
-      detect_valid_q <= found || (zero_go && first_confirmed_q);
+      candidate_valid_q <= found || (zero_go && first_confirmed_q);
       if (zero_go) begin
-        detect_bin_q <= 9'd0;
-        detect_strong_q <= first_strong_q;
+        candidate_bin_q <= 9'd0;
+        candidate_level_q <= power_level;
+        candidate_strong_q <= first_strong_q;
       end else begin
-        detect_bin_q <= tag_bin_q[3];
-        detect_strong_q <= tag_strong_q[3];
+        candidate_bin_q <= tag_bin_q[3];
+        candidate_level_q <= peak_level_q;
+        candidate_strong_q <= tag_strong_q[3];
+      end
+    end
+  end
+
+  // CANDIDATE LIST
+  // Entries are written in list order and never cleared. Only the first listed_q of them are read.
+  logic [17:0] list_entry [16];   // bin, level, strong
+  logic [4:0]  listed_q;
+  logic        append;
+  logic        mask_start;
+
+  assign append = candidate_valid_q && !listed_q[4];
+  assign mask_start = closing_q && !zero_pending_q && settled;
+
+  for (genvar e = 0; e < 16; e++) begin : g_list
+    logic        entry_clk;
+    logic [17:0] stored;
+
+    brx_icg u_icg (
+      .clk       (clk),
+      .enable    (append && (listed_q[3:0] == 4'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
+    end
+
+    assign list_entry[e] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      listed_q <= '0;
+      closing_q <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        listed_q <= '0;
+      end else if (append) begin
+        listed_q <= listed_q + 5'd1;
+      end
+
+      if (pass_end) begin
+        closing_q <= 1'b1;
+      end else if (mask_start || pass_start) begin
+        closing_q <= 1'b0;
+      end
+    end
+  end
+
+  // MASKING
+  // Each listed candidate is loaded, then every listed candidate is read and compared with it, and an unmasked one
+  // goes on to the guard. A candidate takes listed_q + 2 cycles. The read port is registered ahead of the compare.
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    SCAN,
+    FINISH
+  } mask_state_t;
+
+  mask_state_t mask_state;
+  logic [3:0]  mask_index_q;      // candidate under test
+  logic [3:0]  read_index_q;
+  logic        read_last;
+  logic        mask_last;
+  logic [17:0] read_entry;
+  logic        masked_q;
+
+  assign read_entry = list_entry[read_index_q];
+  assign read_last = (5'(read_index_q) + 5'd1 == listed_q);
+  assign mask_last = (5'(mask_index_q) + 5'd1 == listed_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_state <= IDLE;
+      mask_index_q <= '0;
+      read_index_q <= '0;
+    end else if (pass_start) begin
+      mask_state <= IDLE;
+    end else begin
+      case (mask_state)
+        IDLE: begin
+          if (mask_start && (listed_q != '0)) begin
+            mask_state <= LOAD;
+            mask_index_q <= '0;
+            read_index_q <= '0;
+          end
+        end
+        LOAD: begin
+          mask_state <= SCAN;
+          read_index_q <= '0;
+        end
+        SCAN: begin
+          if (read_last) begin
+            mask_state <= FINISH;
+          end
+          read_index_q <= read_index_q + 4'd1;
+        end
+        FINISH: begin
+          if (mask_last) begin
+            mask_state <= IDLE;
+          end else begin
+            mask_state <= LOAD;
+            mask_index_q <= mask_index_q + 4'd1;
+            read_index_q <= mask_index_q + 4'd1;
+          end
+        end
+        default: mask_state <= IDLE;
+      endcase
+    end
+  end
+
+  // The candidate register is reset because it feeds the guard every cycle. The gate stays open in reset so that
+  // a reset held low from time zero still reaches it in two-state simulation.
+  logic       current_clk;
+  logic       compare_clk;
+  logic [8:0] current_bin_q;
+  logic [7:0] current_level_q;
+  logic       current_strong_q;
+  logic       compare_valid_q;
+  logic [3:0] compare_index_q;
+  logic [8:0] compare_bin_q;
+  logic [7:0] compare_level_q;
+
+  brx_icg u_current_icg (
+    .clk       (clk),
+    .enable    ((mask_state == LOAD) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  brx_icg u_compare_icg (
+    .clk       (clk),
+    .enable    (mask_state == SCAN),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_bin_q <= '0;
+      current_level_q <= '0;
+      current_strong_q <= 1'b0;
+    end else begin
+      {current_bin_q, current_level_q, current_strong_q} <= read_entry;
+    end
+  end
+
+  always_ff @(posedge compare_clk) begin
+    compare_index_q <= read_index_q;
+    {compare_bin_q, compare_level_q} <= read_entry[17:1];
+  end
+
+  // MASK COMPARE
+  // A candidate never masks itself: the distance is 0, but the level test needs the other entry earlier.
+  logic [8:0] offset;
+  logic [8:0] distance;
+  logic [7:0] distance_level;
+  logic       stronger;
+  logic       enveloped;
+  logic       hit;
+  logic       handed;
+
+  assign offset = current_bin_q - compare_bin_q;
+  assign distance = offset[8] ? -offset : offset;
+  assign distance_level = level({23'd0, distance});
+  assign stronger = (compare_level_q > current_level_q) ||
+                    ((compare_level_q == current_level_q) && (compare_index_q < mask_index_q));
+  assign enveloped = (10'(compare_level_q) + 10'd16) >= (10'(current_level_q) + {1'b0, distance_level, 1'b0});
+  assign hit = compare_valid_q && stronger && enveloped;
+  assign handed = (mask_state == FINISH) && !masked_q && !hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid_q <= 1'b0;
+      masked_q <= 1'b0;
+    end else begin
+      compare_valid_q <= (mask_state == SCAN);
+      if (mask_state == LOAD) begin
+        masked_q <= 1'b0;
+      end else if (hit) begin
+        masked_q <= 1'b1;
       end
     end
   end
@@ -304,7 +551,7 @@ module brx_cluster #(
   logic [5:0]       window_below;
   logic [SLOTS+1:0] near;
 
-  assign window_top = detect_bin_q + 9'd4;
+  assign window_top = current_bin_q + 9'd4;
   assign window_below = window_top[8:3] - 6'd1;
 
   function automatic logic in_guard(input logic [8:0] top, input logic [5:0] below, input logic [8:0] bin);
@@ -326,10 +573,10 @@ module brx_cluster #(
       guard_strong_q <= 1'b0;
       guard_bin_q <= '0;
     end else begin
-      guard_valid_q <= detect_valid_q;
+      guard_valid_q <= handed;
       guarded_q <= |near;
-      guard_strong_q <= detect_strong_q;
-      guard_bin_q <= detect_bin_q;
+      guard_strong_q <= current_strong_q;
+      guard_bin_q <= current_bin_q;
     end
   end
 

@@ -16,9 +16,11 @@ module brx_config #(
   output logic [7:0]       loss_count,
   output logic [7:0]       doppler_interval,
   output logic [31:0]      lock_threshold,
+  output logic [7:0]       release_level,
   output logic [3:0]       loop_kp,
   output logic [3:0]       loop_ki,
   output logic [3:0]       canceller_mu,
+  output logic [3:0]       loop_kt,
   output logic [SLOTS-1:0] slot_enable,
   output logic [22:0]      bit_rate
 );
@@ -73,12 +75,14 @@ module brx_config #(
       loss_count <= 8'd8;
       doppler_interval <= 8'd16;
       lock_threshold <= 32'd0;
+      release_level <= 8'd4;
     end else begin
       detect_threshold <= packet_data[31:0];
       strong_threshold <= packet_data[63:32];
       confirm_count <= packet_data[67:64];
       loss_count <= packet_data[79:72];
       doppler_interval <= packet_data[87:80];
+      release_level <= packet_data[95:88];
       lock_threshold <= packet_data[127:96];
     end
   end
@@ -89,10 +93,12 @@ module brx_config #(
       loop_kp <= 4'd2;
       loop_ki <= 4'd15;
       canceller_mu <= 4'd6;
+      loop_kt <= 4'd4;
     end else begin
       loop_kp <= packet_data[3:0];
       loop_ki <= packet_data[11:8];
       canceller_mu <= packet_data[19:16];
+      loop_kt <= packet_data[27:24];
     end
   end
 

@@ -89,9 +89,11 @@ module syenite_brx #(
   logic [7:0]       loss_count;
   logic [7:0]       doppler_interval;
   logic [31:0]      lock_threshold;
+  logic [7:0]       release_level;
   logic [3:0]       loop_kp;
   logic [3:0]       loop_ki;
   logic [3:0]       canceller_mu;
+  logic [3:0]       loop_kt;
   logic [SLOTS-1:0] slot_enable;
   logic [22:0]      bit_rate;
 
@@ -110,9 +112,11 @@ module syenite_brx #(
     .loss_count       (loss_count),
     .doppler_interval (doppler_interval),
     .lock_threshold   (lock_threshold),
+    .release_level    (release_level),
     .loop_kp          (loop_kp),
     .loop_ki          (loop_ki),
     .canceller_mu     (canceller_mu),
+    .loop_kt          (loop_kt),
     .slot_enable      (slot_enable),
     .bit_rate         (bit_rate)
   );
@@ -150,6 +154,7 @@ module syenite_brx #(
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
     .canceller_mu        (canceller_mu),
+    .release_level       (release_level),
     .sample_valid        (sample_valid),
     .sample_i            (sample_i),
     .sample_q            (sample_q),
@@ -234,6 +239,7 @@ module syenite_brx #(
   ) u_cluster (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .strong_threshold   (strong_threshold),
     .confirm_count      (confirm_count),
     .slot_enable        (slot_enable),
@@ -297,6 +303,7 @@ module syenite_brx #(
       .window_phase      (window_phase),
       .loop_kp           (loop_kp),
       .loop_ki           (loop_ki),
+      .loop_kt           (loop_kt),
       .bit_rate          (bit_rate),
       .lock_threshold    (lock_threshold),
       .loss_count        (loss_count),

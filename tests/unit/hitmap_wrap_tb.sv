@@ -43,6 +43,7 @@ module hitmap_wrap_tb;
   ) u_cluster (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .strong_threshold    (32'hffff_ffff),
     .confirm_count       (4'd3),
     .slot_enable         ({SLOTS{1'b1}}),

@@ -17,10 +17,20 @@ BENCHES = {
     ],
     "hitmap_wrap_tb": [
         "tests/unit/hitmap_rule_pkg.sv",
+        "tests/unit/clock_gate_model.sv",
+        "rtl/brx_icg.sv",
         "rtl/brx_sram_2p_512x16.sv",
         "rtl/brx_hitmap.sv",
         "rtl/brx_cluster.sv",
         "tests/unit/hitmap_wrap_tb.sv",
+    ],
+    "cluster_mask_tb": [
+        "tests/unit/clock_gate_model.sv",
+        "rtl/brx_icg.sv",
+        "rtl/brx_sram_2p_512x16.sv",
+        "rtl/brx_hitmap.sv",
+        "rtl/brx_cluster.sv",
+        "tests/unit/cluster_mask_tb.sv",
     ],
     "out_fifo_tb": [
         "tests/unit/clock_gate_model.sv",
