@@ -11,6 +11,7 @@ module brx_lane #(
 
   input  logic [3:0]  loop_kp,
   input  logic [3:0]  loop_ki,
+  input  logic [3:0]  loop_kt,
   input  logic [22:0] bit_rate,
   input  logic [31:0] lock_threshold,
   input  logic [7:0]  loss_count,
@@ -81,6 +82,7 @@ module brx_lane #(
   logic        sample_last_q;
   logic [3:0]  kp_q;
   logic [3:0]  ki_q;
+  logic [3:0]  kt_q;
   logic [22:0] rate_q;
   logic [31:0] lock_threshold_q;
   logic [7:0]  loss_count_q;
@@ -99,6 +101,7 @@ module brx_lane #(
     sample_last_q <= (in_position == 7'd127);
     kp_q <= loop_kp;
     ki_q <= loop_ki;
+    kt_q <= loop_kt;
     rate_q <= bit_rate;
     lock_threshold_q <= lock_threshold;
     loss_count_q <= loss_count;
@@ -162,7 +165,6 @@ module brx_lane #(
   logic [2:0] head_slot_q;
   logic       tail_window_q;
   logic       tail_work_q;
-  logic       tail_claim_q;
   logic       tail_last_q;
   logic [2:0] tail_slot_q;
   logic [7:0] running_q;
@@ -184,7 +186,6 @@ module brx_lane #(
       head_slot_q <= 3'd0;
       tail_window_q <= 1'b0;
       tail_work_q <= 1'b0;
-      tail_claim_q <= 1'b0;
       tail_last_q <= 1'b0;
       tail_slot_q <= 3'd0;
     end else begin
@@ -197,7 +198,6 @@ module brx_lane #(
         head_slot_q <= next_slot;
         tail_window_q <= head_window_q;
         tail_work_q <= head_work_q;
-        tail_claim_q <= head_claim_q;
         tail_last_q <= head_last_q;
         tail_slot_q <= head_slot_q;
       end
@@ -251,7 +251,7 @@ module brx_lane #(
       request_write = 1'b1;
       case (tick_q[2:1])
         2'd3: begin
-          request_enable = tail_work_q && tail_claim_q;
+          request_enable = tail_work_q;
           request_address = {tail_slot_q, 4'd3};
           write_word = word3_next;
         end
@@ -360,11 +360,12 @@ module brx_lane #(
     end
   end
 
-  // WORD 2: LOCK SUM, UNLOCKED RUN, DOPPLER ENTRIES
+  // WORD 2: LOCK SUM, UNLOCKED RUN, DOPPLER ENTRIES, CENTRE SUM
   logic        word2_clk;
   logic [27:0] lock_sum_q;
   logic [9:0]  run_q;
   logic [5:0]  entries_q;
+  logic [19:0] centre_sum_q;
 
   brx_icg u_word2_icg (
     .clk       (clk),
@@ -378,16 +379,32 @@ module brx_lane #(
       lock_sum_q <= 28'd0;
       run_q <= 10'd0;
       entries_q <= 6'd0;
+      centre_sum_q <= 20'd0;
     end else begin
       lock_sum_q <= read_q[27:0];
       run_q <= read_q[37:28];
       entries_q <= read_q[43:38];
+      centre_sum_q <= read_q[63:44];
     end
   end
 
-  // WORD 3: START TAG
+  // WORD 3: START TAG, TIMING SUM, TIMING CONTROL, MISS COUNT
+  // Only the tag has a register of its own. The other fields are used straight from read_q, which holds word 3 from
+  // tick 8 until the next slot's first read lands on tick 2.
+  localparam logic [1:0] TIMING_NONE = 2'd0;
+  localparam logic [1:0] TIMING_ADVANCE = 2'd1;
+  localparam logic [1:0] TIMING_RETARD = 2'd2;
+  localparam logic [1:0] TIMING_SLIP = 2'd3;
+
   logic        tag_clk;
   logic [31:0] tag_q;
+  logic [20:0] timing_sum;
+  logic [1:0]  timing;
+  logic [3:0]  miss_count;
+
+  assign timing_sum = head_claim_q ? 21'd0 : read_q[52:32];
+  assign timing = head_claim_q ? TIMING_NONE : read_q[54:53];
+  assign miss_count = head_claim_q ? 4'd0 : read_q[58:55];
 
   brx_icg u_tag_icg (
     .clk       (clk),
@@ -503,9 +520,45 @@ module brx_lane #(
     end
   end
 
-  // DATA SUM
+  // DATA, TIMING AND CENTRE SUMS
+  // One adder serves D on tick 10, R on tick 11 and M on tick 13. M is not formed before tick 13 because its register
+  // feeds the tail's word 2 write-back on that tick. Bits 27:21 of the adder carry D alone.
+  logic [2:0]  eighth;
+  logic [15:0] scaled;        // zQ >>> 6
+  logic [27:0] sum_operand;
+  logic [15:0] sum_addend;
+  logic        sum_subtract;
+  logic [27:0] sum;
   logic        data_clk;
   logic [27:0] data_sum_next_q;
+  logic [20:0] timing_sum_next_q;
+  logic [19:0] centre_sum_next_q;
+
+  assign eighth = clock_q[23:21];
+  assign scaled = 16'($signed(mix_zq_q[15:6]));
+
+  always_comb begin
+    sum_operand[27:21] = data_sum_q[27:21];
+    case (tick_q)
+      4'd10: begin
+        sum_operand[20:0] = data_sum_q[20:0];
+        sum_addend = mix_zq_q;
+        sum_subtract = clock_q[23];
+      end
+      4'd11: begin
+        sum_operand[20:0] = timing_sum;
+        sum_addend = eighth[2] ? scaled : 16'd0;
+        sum_subtract = eighth[2] && !eighth[1];
+      end
+      default: begin
+        sum_operand[20:0] = 21'($signed(centre_sum_q));
+        sum_addend = (eighth == 3'd5 || eighth == 3'd6) ? scaled : 16'd0;
+        sum_subtract = 1'b0;
+      end
+    endcase
+  end
+
+  assign sum = sum_operand + (28'($signed(sum_addend)) ^ {28{sum_subtract}}) + {27'd0, sum_subtract};
 
   brx_icg u_data_icg (
     .clk       (clk),
@@ -515,7 +568,7 @@ module brx_lane #(
   );
 
   always_ff @(posedge data_clk) begin
-    data_sum_next_q <= clock_q[23] ? data_sum_q - 28'($signed(mix_zq_q)) : data_sum_q + 28'($signed(mix_zq_q));
+    data_sum_next_q <= sum;
   end
 
   // LOOP FILTER
@@ -537,6 +590,7 @@ module brx_lane #(
   always_ff @(posedge frequency_clk) begin
     frequency_next_q <= frequency_q + 24'($signed(error) >>> ki_q);
     mix_zi_q <= mix_saturated;
+    timing_sum_next_q <= sum[20:0];
   end
 
   brx_icg u_phase_icg (
@@ -550,23 +604,65 @@ module brx_lane #(
     phase_next_q <= mix_phase_q + frequency_next_q + 24'($signed(error) >>> kp_q);
   end
 
-  // LOCK SUM, BIT CLOCK
+  // BIT CLOCK
+  // The clock adder makes two passes, acc + rate on tick 12 and the timing correction on tick 13. A retard adds the
+  // complement of rate >> kt with a carry in.
+  logic        timing_enable;
+  logic [22:0] rate_shift;
+  logic [24:0] clock_operand;
+  logic [24:0] clock_addend;
+  logic        clock_carry_in;
   logic        clock_clk;
-  logic [27:0] lock_sum_next_q;
   logic [23:0] clock_next_q;
   logic        clock_carry_q;
-  logic        locked_q;
+
+  assign timing_enable = (kt_q != 4'd0);
+  assign rate_shift = rate_q >> kt_q;
+  assign clock_operand = (tick_q == 4'd12) ? {1'b0, clock_q} : {clock_carry_q, clock_next_q};
+
+  always_comb begin
+    clock_addend = 25'd0;
+    clock_carry_in = 1'b0;
+    if (tick_q == 4'd12) begin
+      clock_addend = {2'b00, rate_q};
+    end else if (!timing_enable) begin
+      clock_addend = 25'd0;
+    end else if (timing == TIMING_SLIP) begin
+      clock_addend = 25'h0800000;
+    end else if (!clock_q[23] && timing == TIMING_ADVANCE) begin
+      clock_addend = {2'b00, rate_shift};
+    end else if (!clock_q[23] && timing == TIMING_RETARD) begin
+      clock_addend = ~{2'b00, rate_shift};
+      clock_carry_in = 1'b1;
+    end
+  end
 
   brx_icg u_clock_icg (
     .clk       (clk),
-    .enable    (head_tick[13]),
+    .enable    (head_tick[12] || head_tick[13]),
     .scan_en   (scan_en),
     .gated_clk (clock_clk)
   );
 
   always_ff @(posedge clock_clk) begin
+    {clock_carry_q, clock_next_q} <= clock_operand + clock_addend + {24'd0, clock_carry_in};
+  end
+
+  // LOCK AND CENTRE SUMS
+  logic        lock_clk;
+  logic [27:0] lock_sum_next_q;
+  logic        locked_q;
+
+  brx_icg u_lock_icg (
+    .clk       (clk),
+    .enable    (head_tick[13]),
+    .scan_en   (scan_en),
+    .gated_clk (lock_clk)
+  );
+
+  always_ff @(posedge lock_clk) begin
     lock_sum_next_q <= lock_sum_q + 28'($signed(mix_zi_q));
-    {clock_carry_q, clock_next_q} <= {1'b0, clock_q} + {2'b00, rate_q};
+    centre_sum_next_q <= sum[19:0];
   end
 
   always_ff @(posedge clk) begin
@@ -602,6 +698,9 @@ module brx_lane #(
   logic [9:0]  run_next;
   logic        message_end;
   logic        entry_store;
+  logic        miss;
+  logic [1:0]  timing_next;
+  logic [3:0]  miss_next;
 
   assign bit_end = clock_q[23] && clock_carry_q;
   assign bit_value = !data_sum_next_q[27];
@@ -623,6 +722,35 @@ module brx_lane #(
                     && ((count_next == 10'd512) || ((loss_count_q != 8'd0) && (run_next == {2'b00, loss_count_q})));
   assign entry_store = bit_end && (interval_q != 8'd0) && (remainder_q == 9'd0) && !entries_q[5];
 
+  // BIT TIMING CORRECTION
+  // While kt is 0 a pending slip is not taken and stays in the control until the bit ends, which clears it.
+  assign miss = (centre_sum_next_q[19] == data_sum_next_q[27]);
+
+  always_comb begin
+    timing_next = (timing_enable && timing == TIMING_SLIP) ? TIMING_NONE : timing;
+    miss_next = miss_count;
+    if (bit_end && !timing_enable) begin
+      timing_next = TIMING_NONE;
+      miss_next = 4'd0;
+    end else if (bit_end) begin
+      if (timing_sum_next_q == 21'd0) begin
+        timing_next = TIMING_NONE;
+      end else if (timing_sum_next_q[20] == data_sum_next_q[27]) begin
+        timing_next = TIMING_ADVANCE;
+      end else begin
+        timing_next = TIMING_RETARD;
+      end
+      if (!miss) begin
+        miss_next = (miss_count == 4'd0) ? 4'd0 : miss_count - 4'd1;
+      end else if (miss_count[3]) begin
+        miss_next = 4'd0;
+        timing_next = TIMING_SLIP;
+      end else begin
+        miss_next = miss_count + 4'd4;
+      end
+    end
+  end
+
   logic        result_clk;
   logic        bit_end_q;
   logic        bits_store_q;
@@ -631,6 +759,8 @@ module brx_lane #(
   logic [15:0] pending_next_q;
   logic [9:0]  run_next_q;
   logic [5:0]  entries_next_q;
+  logic [1:0]  timing_next_q;
+  logic [3:0]  miss_next_q;
 
   brx_icg u_result_icg (
     .clk       (clk),
@@ -648,13 +778,16 @@ module brx_lane #(
     pending_next_q <= pending_next;
     run_next_q <= run_next;
     entries_next_q <= entries_q + {5'd0, entry_store};
+    timing_next_q <= timing_next;
+    miss_next_q <= miss_next;
   end
 
   // WRITE-BACK WORDS
   assign word0_next = {pending_next_q, frequency_next_q, phase_next_q};
   assign word1_next = {2'b00, count_next_q, bit_end_q ? 28'd0 : data_sum_next_q, clock_next_q};
-  assign word2_next = {20'd0, entries_next_q, run_next_q, bit_end_q ? 28'd0 : lock_sum_next_q};
-  assign word3_next = {32'd0, tag_q};
+  assign word2_next = {bit_end_q ? 20'd0 : centre_sum_next_q, entries_next_q, run_next_q,
+                       bit_end_q ? 28'd0 : lock_sum_next_q};
+  assign word3_next = {5'd0, miss_next_q, timing_next_q, bit_end_q ? 21'd0 : timing_sum_next_q, tag_q};
 
   // STORES AND EVENTS OF THE TAIL SLOT
   logic tail_tick [16];
