@@ -30,6 +30,15 @@ def trunc_div(numerator, denominator):
     return quotient if (numerator >= 0) == (denominator > 0) else -quotient
 
 
+def away(value, shift):
+    return value >> shift if value < 0 else -((-value) >> shift)
+
+
+def level(value):
+    top = value.bit_length() - 1
+    return 8 * top + (((value << 3) >> top) & 7)
+
+
 def saturate_count(value):
     return min(value + 1, 255)
 
@@ -56,9 +65,11 @@ def cosine(index):
     return sine((index + 256) % 1024)
 
 
+NCO = [(cosine(m), sine(m)) for m in range(1024)]
+
+
 def nco(phase):
-    index = phase >> 14
-    return cosine(index), sine(index)
+    return NCO[phase >> 14]
 
 
 def bit_reverse9(value):
@@ -79,9 +90,11 @@ class Config:
     loss_count: int = 8
     doppler_interval: int = 16
     lock_threshold: int = 0
+    release_level: int = 4
     kp: int = 2
     ki: int = 15
     mu: int = 6
+    kt: int = 4
     slot_enables: int = 0
     rate: int = 7311
 
@@ -95,11 +108,13 @@ class Config:
             self.confirm_count = payload[2] & 0xF
             self.loss_count = (payload[2] >> 8) & 0xFF
             self.doppler_interval = (payload[2] >> 16) & 0xFF
+            self.release_level = (payload[2] >> 24) & 0xFF
             self.lock_threshold = wrap_signed(payload[3], 32)
         elif kind == 0x02:
             self.kp = payload[0] & 0xF
             self.ki = (payload[0] >> 8) & 0xF
             self.mu = (payload[0] >> 16) & 0xF
+            self.kt = (payload[0] >> 24) & 0xF
         elif kind == 0x03:
             self.slot_enables = payload[0] & ((1 << self.slots) - 1)
         elif kind == 0x06:
@@ -193,18 +208,18 @@ class Canceller:
             c, s = table
             d_i = rhe(y_i * c, 13) + rhe(y_q * s, 13)
             d_q = rhe(y_q * c, 13) - rhe(y_i * s, 13)
-            tracker.amplitude_i = sat16(tracker.amplitude_i + (d_i >> mu))
-            tracker.amplitude_q = sat16(tracker.amplitude_q + (d_q >> mu))
+            tracker.amplitude_i = sat16(tracker.amplitude_i + away(d_i, mu))
+            tracker.amplitude_q = sat16(tracker.amplitude_q + away(d_q, mu))
             tracker.phase = (tracker.phase + tracker.frequency) & MASK24
         return y_i, y_q
 
-    def end_block(self):
+    def end_block(self, release_level=4):
         released = []
         for index, tracker in enumerate(self.trackers):
             if not tracker.active:
                 continue
             tracker.age = min(tracker.age + 1, 7)
-            if tracker.age >= 4 and max(abs(tracker.amplitude_i), abs(tracker.amplitude_q)) < 64:
+            if tracker.age >= 4 and max(abs(tracker.amplitude_i), abs(tracker.amplitude_q)) < 16 * release_level:
                 tracker.active = False
                 released.append(index)
         return released
@@ -281,6 +296,23 @@ def bin_distance(u, v):
     return min((u - v) % 512, (v - u) % 512)
 
 
+# SIDELOBE MASKING
+
+CANDIDATE_LIMIT = 16
+
+
+def masked_candidates(candidates, power):
+    """Returns a flag for every listed candidate that lies under a stronger candidate's sidelobe envelope."""
+    levels = [level(power[k]) for k in candidates]
+    flags = []
+    for c, (bin_c, level_c) in enumerate(zip(candidates, levels)):
+        flags.append(any(
+            j != c and level_j + 16 >= level_c + 2 * level(bin_distance(bin_j, bin_c))
+            and (level_j > level_c or (level_j == level_c and j < c))
+            for j, (bin_j, level_j) in enumerate(zip(candidates, levels))))
+    return flags
+
+
 # DEMODULATOR LANES
 
 @dataclass
@@ -296,6 +328,10 @@ class Slot:
     accumulator: int = 0
     data_sum: int = 0
     lock_sum: int = 0
+    timing_sum: int = 0
+    centre_sum: int = 0
+    timing: str = "none"             # none, advance, retard or slip
+    miss_count: int = 0
     bit_count: int = 0
     pending_bits: int = 0
     unlocked_run: int = 0
@@ -304,6 +340,7 @@ class Slot:
     doppler: list = field(default_factory=list)
     bits: list = field(default_factory=list)
     lock_sums: list = field(default_factory=list)
+    timings: list = field(default_factory=list)
 
     def start(self, tag):
         self.running = True
@@ -311,10 +348,12 @@ class Slot:
         self.phase = 0
         self.frequency = self.bin * 32768
         self.accumulator = 0
-        self.data_sum = self.lock_sum = 0
+        self.data_sum = self.lock_sum = self.timing_sum = self.centre_sum = 0
+        self.timing = "none"
+        self.miss_count = 0
         self.bit_count = self.pending_bits = self.unlocked_run = 0
         self.start_tag = tag
-        self.words, self.doppler, self.bits, self.lock_sums = [], [], [], []
+        self.words, self.doppler, self.bits, self.lock_sums, self.timings = [], [], [], [], []
 
     def process(self, y_i, y_q, config):
         """Runs one sample. Returns the end kind ("loss" or "full") or None."""
@@ -331,11 +370,29 @@ class Slot:
 
         # half-bit sums
         second_half = self.accumulator >> 23
+        eighth = self.accumulator >> 21
+        v = z_q >> 6
         self.data_sum = wrap_signed(self.data_sum + (-z_q if second_half else z_q), 28)
         self.lock_sum = wrap_signed(self.lock_sum + z_i, 28)
+        if eighth in (4, 5):
+            self.timing_sum = wrap_signed(self.timing_sum - v, 21)
+        elif eighth in (6, 7):
+            self.timing_sum = wrap_signed(self.timing_sum + v, 21)
+        if eighth in (5, 6):
+            self.centre_sum = wrap_signed(self.centre_sum + v, 20)
 
         # bit clock
-        total = self.accumulator + config.rate
+        step = config.rate
+        if not config.kt:
+            pass
+        elif self.timing == "slip":
+            step = config.rate + (1 << 23)
+            self.timing = "none"
+        elif not second_half and self.timing == "advance":
+            step = config.rate + (config.rate >> config.kt)
+        elif not second_half and self.timing == "retard":
+            step = config.rate - (config.rate >> config.kt)
+        total = self.accumulator + step
         self.accumulator = total & MASK24
         if not (second_half and total >> 24):
             return None
@@ -348,7 +405,24 @@ class Slot:
         self.pending_bits = ((self.pending_bits << 1) | bit) & 0xFFFF
         locked = self.lock_sum >= config.lock_threshold
         self.unlocked_run = 0 if locked else self.unlocked_run + 1
-        self.data_sum = self.lock_sum = 0
+
+        # bit timing
+        if config.kt:
+            error = self.timing_sum if self.data_sum >= 0 else -self.timing_sum
+            self.timing = "advance" if error > 0 else "retard" if error < 0 else "none"
+            if (self.centre_sum >= 0) == (self.data_sum >= 0):
+                if self.miss_count >= 8:
+                    self.miss_count = 0
+                    self.timing = "slip"
+                else:
+                    self.miss_count += 4
+            else:
+                self.miss_count = max(self.miss_count - 1, 0)
+        else:
+            self.timing = "none"
+            self.miss_count = 0
+        self.timings.append((self.timing, self.miss_count))
+        self.data_sum = self.lock_sum = self.timing_sum = self.centre_sum = 0
 
         # stores
         if self.bit_count % 16 == 0:
@@ -418,6 +492,7 @@ class Report:
     slot: int = -1
     bits: list = field(default_factory=list)
     end_kind: str = ""
+    timings: list = field(default_factory=list)
 
 
 # RECEIVER
@@ -457,6 +532,8 @@ class Receiver:
         self.claims = []
         self.drops = []
         self.ignored = []
+        self.masked = []
+        self.unlisted = []
         self.releases = []
         self.frames = []
         self.starts = []
@@ -522,7 +599,7 @@ class Receiver:
         for slot, end_kind in ended:
             words = message_report(slot, end_kind, self.counters)
             self.reports.append(Report("message", words, n + 1, self.epoch, slot.number,
-                                       list(slot.bits), end_kind))
+                                       list(slot.bits), end_kind, list(slot.timings)))
 
         self.sample_index += 1
         if self.sample_index % 128 == 0:
@@ -547,7 +624,7 @@ class Receiver:
         frame = (block_number + 1) % 4096
 
         # table changes
-        for index in self.canceller.end_block():
+        for index in self.canceller.end_block(self.config.release_level):
             self.tracker_busy[index] = False
             self.releases.append((block_number, index))
         for slot in self.slots:
@@ -567,25 +644,39 @@ class Receiver:
         self.frames.append({"block": block_number, "frame": frame, "power": power, "over": over,
                             "accesses": accesses, "counts": counts})
 
-        # detections and allocation
+        # candidates
+        listed = []
         for k in list(range(1, 512)) + [0]:
             if not over[k] or counts[k] < self.config.confirm_count:
                 continue
             if not (power[k] >= power[(k + 1) % 512] and power[k] > power[(k - 1) % 512]):
                 continue
-            self.allocate(k, power[k], block_number)
+            if len(listed) == CANDIDATE_LIMIT:
+                self.unlisted.append((block_number, k))
+                continue
+            listed.append((k, power[k] > self.config.strong_threshold))
+
+        # masking and allocation
+        masked = masked_candidates([k for k, _ in listed], power)
+        self.frames[-1]["candidates"] = [k for k, _ in listed]
+        self.frames[-1]["masked"] = [k for (k, _), flag in zip(listed, masked) if flag]
+        for (k, strong), flag in zip(listed, masked):
+            if flag:
+                self.masked.append((block_number, k))
+            else:
+                self.allocate(k, strong, block_number)
 
     def busy_bins(self):
         bins = [slot.bin for slot in self.slots if slot.busy]
         bins += [self.tracker_bin[t] for t in range(2) if self.tracker_busy[t]]
         return bins
 
-    def allocate(self, k, power, block_number):
+    def allocate(self, k, strong, block_number):
         if any(bin_distance(k, other) <= 4 for other in self.busy_bins()):
             self.ignored.append((block_number, k))
             return
         effect = block_number + 2
-        if power > self.config.strong_threshold:
+        if strong:
             free = [t for t in range(2) if not self.tracker_busy[t]]
             if not free:
                 self.drops.append((block_number, k, "tracker"))

@@ -18,6 +18,8 @@ NO_STALL = (1 << 64) - 1
 SAMPLE_SPACING = 128                          # core cycles
 BITS_8 = 1 << 21                              # bit-clock increment for 8 samples per bit
 BITS_4 = 1 << 22
+BITS_64 = 1 << 18
+PULL_IN = 40                                  # bits allowed for the bit timing to pull in at 64 samples per bit
 
 
 class CaseError(Exception):
@@ -31,12 +33,12 @@ def require(condition, message):
 
 # PACKETS
 
-def thresholds(detection, strong, confirm, loss, interval, lock):
-    return (0x01, [detection, strong, confirm | loss << 8 | interval << 16, lock & 0xFFFFFFFF])
+def thresholds(detection, strong, confirm, loss, interval, lock, release=4):
+    return (0x01, [detection, strong, confirm | loss << 8 | interval << 16 | release << 24, lock & 0xFFFFFFFF])
 
 
-def gains(kp, ki, mu):
-    return (0x02, [kp | ki << 8 | mu << 16])
+def gains(kp, ki, mu, kt=4):
+    return (0x02, [kp | ki << 8 | mu << 16 | kt << 24])
 
 
 def enables(mask):
@@ -186,8 +188,21 @@ def message_reports(receiver):
     return [report for report in receiver.reports if report.kind == "message"]
 
 
-def check_bits(report, bits, name):
-    require(report.bits[:len(bits)] == bits, f"{name}: decoded bits differ from the transmitted bits")
+def check_bits(report, bits, name, pull_in=0):
+    """Decoded bits must equal the transmitted bits from bit `pull_in` on, up to the last transmitted bit.
+
+    A beacon that starts in phase with the slot must decode from the first bit. After a pull-in the decoded
+    stream may lead or trail by a bit, because a slip makes one bit of half length.
+    """
+    decoded = report.bits
+    if not pull_in:
+        require(decoded[:len(bits)] == bits, f"{name}: decoded bits differ from the transmitted bits")
+        return 0
+    for offset in (0, 1, -1, 2, -2):
+        span = range(pull_in, len(bits) - offset)
+        if len(span) >= 8 and len(decoded) >= span.stop and all(decoded[k] == bits[k + offset] for k in span):
+            return offset
+    raise CaseError(f"{name}: decoded bits differ from the transmitted bits after {pull_in} pull-in bits")
 
 
 def claims_near(receiver, bin_position, kind=None):
@@ -197,9 +212,10 @@ def claims_near(receiver, bin_position, kind=None):
 
 # SETTINGS
 
-def standard_setup(detection, strong=0xFFFFFFFF, confirm=3, loss=3, interval=8, lock=8000,
-                   kp=4, ki=10, mu=6, rate=BITS_8, slots=0xFFFF, time=None):
-    packets = [thresholds(detection, strong, confirm, loss, interval, lock), gains(kp, ki, mu), bit_rate(rate)]
+def standard_setup(detection, strong=0xFFFFFFFF, confirm=3, loss=3, interval=8, lock=8000, release=4,
+                   kp=4, ki=10, mu=6, kt=0, rate=BITS_8, slots=0xFFFF, time=None):
+    packets = [thresholds(detection, strong, confirm, loss, interval, lock, release), gains(kp, ki, mu, kt),
+               bit_rate(rate)]
     packets += [enables(slots)] if slots is not None else []
     return packets + ([time_load(time)] if time is not None else [])
 
@@ -212,26 +228,62 @@ def slot_start(on_block, confirm=3):
 # CASES
 
 def case_bins():
-    centre, between = 100.0, 228.5
+    centre, between, below, above = 128.0, 256.5, -0.4, 0.4
+    loud, second = 374, 384
     start = slot_start(0)
     bits_a, bits_b = signals.random_bits(40, 11), signals.random_bits(56, 12)
+    bits_below, bits_above = signals.random_bits(16, 13), signals.random_bits(16, 14)
+    below_end = start + 8 * 16
+    above_on = below_end + 8 * 3 + 16
+    above_start = 128 * ((below_end + 8 * 3) // 128 + 3)
+
+    # The carrier below 0 Hz stops before the one above it begins, and the second takes over the slot of the
+    # first in the pass after its message ends, because their hits on bins 511, 0 and 1 continue. The loud tone
+    # is 20 dB over the detection threshold, so its sidelobes are candidates that only the masking stops,
+    # while the tone ten bins above it lies above that envelope and claims a slot of its own. The loud tone
+    # stops when the slots start, because it would pull the loop of its neighbour's slot.
     sources = [Carrier(centre, 500, bits=bits_a, rate=BITS_8, data_start=start),
-               Carrier(between, 500, bits=bits_b, rate=BITS_8, data_start=start)]
+               Carrier(between, 500, bits=bits_b, rate=BITS_8, data_start=start),
+               Carrier(below, 500, bits=bits_below, rate=BITS_8, data_start=start),
+               Carrier(above, 500, on=above_on, bits=bits_above, rate=BITS_8, data_start=above_start),
+               Carrier(loud, 1500, off=start, phase=0.3),
+               Carrier(second, 480, off=start + 8 * 20, phase=0.8)]
     count = start + 8 * (56 + 3) + 128
+    count = max(count, above_start + 8 * (16 + 3) + 128)
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=21),
-                      standard_setup(detection=1_500_000))
+                      standard_setup(detection=360_000))
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
     check_common(receiver)
-    require(len(receiver.claims) == 2, f"expected two claims, got {receiver.claims}")
     require(len(claims_near(receiver, centre, "slot")) == 1, "carrier on a bin centre: not one claim")
-    require(len([c for c in receiver.claims if c[1] in (228, 229)]) == 1, "carrier between bins: not one claim")
+    require(len([c for c in receiver.claims if c[1] in (256, 257)]) == 1, "carrier between bins: not one claim")
+    near_zero = [c for c in receiver.claims if model.bin_distance(c[1], 0) <= 4]
+    require(all(len([k for k in frame["candidates"] if model.bin_distance(k, 0) <= 4]) <= 1
+                for frame in receiver.frames), "a carrier near 0 Hz must give one candidate")
+    require(len(near_zero) == 2 and near_zero[1][0] > below_end // 128,
+            f"carriers either side of 0 Hz: expected one claim each, got {near_zero}")
+    require([c[1] for c in receiver.claims if model.bin_distance(c[1], loud) <= 20] == [loud, second],
+            f"loud tone and its neighbour: expected one claim each, got {receiver.claims}")
+    masked = {k for block, k in receiver.masked if model.bin_distance(k, loud) <= 16}
+    require({loud - 10, loud - 6, loud + 6} <= masked, f"loud tone sidelobes must be masked, got {sorted(masked)}")
+    require(len(receiver.claims) == 6, f"expected six claims, got {receiver.claims}")
     require(not receiver.drops, "unexpected dropped detection")
     reports = message_reports(receiver)
-    require(len(reports) == 2, "expected two message reports")
-    check_bits(reports[0], bits_a, "centre")
-    check_bits(reports[1], bits_b, "between")
+    require(len(reports) == 6, "expected six message reports")
+    between_bin = [c[1] for c in receiver.claims if c[1] in (256, 257)][0]
+    expected = {(128, start): (bits_a, "centre"), (between_bin, start): (bits_b, "between"),
+                (near_zero[0][1], start): (bits_below, "below 0 Hz"),
+                (near_zero[1][1], above_start): (bits_above, "above 0 Hz")}
+    starts = {(128 * (block + 2), slot): bin_index for block, bin_index, _, slot in receiver.claims}
+    checked = []
+    for report in reports:
+        key = (starts[(report.words[1], report.slot)], report.words[1])
+        if key in expected:
+            bits, name = expected[key]
+            check_bits(report, bits, name)
+            checked.append(name)
+    require(len(checked) == 4, f"expected four decoded beacons, got {checked}")
     require(all(report.end_kind == "loss" for report in reports), "messages must end by loss of lock")
     return Case("bins", stimulus, receiver)
 
@@ -239,12 +291,17 @@ def case_bins():
 def case_strong():
     strong_bin, beacon_bin = 300, 44
     start = slot_start(0)
-    bits = signals.random_bits(64, 31)
+    bits = signals.random_bits(72, 31)
+
+    # The beacon runs at 64 samples per bit with gains under which the carrier loop follows the modulation, so
+    # the lane sees pulses at the transitions. Its bits start a quarter bit before the slot's, which is half a
+    # bit from where the bit timing settles, so the decisions fail until the bit clock slips.
     sources = [Carrier(strong_bin, 1200, phase=0.1),
-               Carrier(beacon_bin, 550, bits=bits, rate=BITS_8, data_start=start)]
-    count = start + 8 * (64 + 3) + 128
+               Carrier(beacon_bin, 550, bits=bits, rate=BITS_64, data_start=start, bit_phase=0.25)]
+    count = start + 64 * (72 + 3) + 128
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=32),
-                      standard_setup(detection=2_500_000, strong=12_000_000))
+                      standard_setup(detection=2_500_000, strong=12_000_000, lock=100_000, kp=0, ki=15, kt=4,
+                                     rate=BITS_64))
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
@@ -259,7 +316,9 @@ def case_strong():
     require(max(near) < 2_500_000, "strong carrier sidelobes reach the detection threshold")
     reports = message_reports(receiver)
     require(len(reports) == 1, "expected one message report")
-    check_bits(reports[0], bits, "beacon")
+    check_bits(reports[0], bits, "beacon", PULL_IN)
+    controls = {control for control, _ in reports[0].timings[:PULL_IN]}
+    require({"advance", "retard", "slip"} <= controls, f"the bit timing must advance, retard and slip, got {controls}")
     require(receiver.canceller.trackers[0].active, "tracker released")
     return Case("strong", stimulus, receiver)
 
@@ -350,8 +409,11 @@ def case_rate400():
     beacon_bin = 90
     start = slot_start(0, confirm=1)
     bits = [1]
-    sources = [Carrier(beacon_bin, 500, bits=bits, rate=7311, data_start=start)]
-    count = start + 2 * 2295 + 32
+    # The bit starts a tenth of a bit after the slot. At the reset gains the carrier loop follows the
+    # modulation, so the lane sees pulses at the transitions and a bit that starts before the slot's would
+    # put its mid-bit pulse into the slot's first half.
+    sources = [Carrier(beacon_bin, 500, bits=bits, rate=7311, data_start=start + 230)]
+    count = start + 2 * 2295 + 128
     # No gains packet: the run decodes with the reset gains, which the reset rate needs.
     setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=6_000_000)]
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
@@ -583,30 +645,41 @@ def case_hitmap():
 
 
 def case_release():
-    zero_bin, y_bin = 0, 300
-    a_bin, b_bin, c_bin = 100, 356, 200
+    zero_bin, y_bin = 0, 228
+    a_bin, b_bin, c_bin, w_bin = 100, 356, 200, 358
     beacon_slot = 4
     start = slot_start(0, confirm=1)
-    y_on, c_on = 128 * 3, 128 * 7
-    y_start = slot_start(3, confirm=1)
-    bits_z, bits_y = signals.random_bits(8, 141), signals.random_bits(8, 142)
+    stop = start + 14
+    y_on, w_on, c_on = 128 * 3, 128 * 6, 128 * 6
+    y_start, w_start = slot_start(3, confirm=1), slot_start(6, confirm=1)
+    bits_z, bits_y, bits_w = signals.random_bits(8, 141), signals.random_bits(8, 142), signals.random_bits(8, 144)
     count = 1176
     sync_at = count - 8
 
-    # Carrier A stops when its tracker starts, so tracker 0 keeps only noise and leakage. The amplitude update
-    # floors, which holds an idle tracker near -2**(mu - 1), so the canceller shift must stay at 6 for a release.
+    # Carriers A and B stop 14 samples after their trackers start. At a canceller shift of 8 the
+    # away-from-zero rounding lets both decay towards the noise, where the floor rounding would hold them
+    # near -128. At age 4 both are between 64 and 80, under the release level of 5 but not under the reset
+    # level of 4. Beacon Y is 128 bins from both trackers, where its spectrum has a null, so its sidebands
+    # do not hold them up. Beacon W, two bins from B, begins after the release, because tracker 1 would take
+    # up part of it, and takes slot 4 after Y.
     # The weak tone keeps bin 0 a local maximum under the detection threshold once beacon Z is gone.
-    sources = [Carrier(a_bin, 900, off=start, phase=0.3),
-               Carrier(b_bin, 900, phase=0.6),
+    sources = [Carrier(a_bin, 900, off=stop, phase=0.3),
+               Carrier(b_bin, 900, off=stop, phase=0.6),
                Carrier(c_bin, 900, on=c_on, phase=0.1),
                Carrier(zero_bin, 450, bits=bits_z, rate=BITS_8, data_start=start),
                Carrier(zero_bin, 150, on=128 * 3, off=128 * 5, phase=0.25),
-               Carrier(y_bin, 450, on=y_on, bits=bits_y, rate=BITS_8, data_start=y_start)]
+               Carrier(y_bin, 450, on=y_on, bits=bits_y, rate=BITS_8, data_start=y_start),
+               Carrier(w_bin, 450, on=w_on, bits=bits_w, rate=BITS_8, data_start=w_start)]
     packets = {sync_at: [time_sync(sync_at + 1 + 1000)]}
-    setup = standard_setup(detection=1_500_000, strong=8_000_000, confirm=1, mu=6, slots=1 << beacon_slot)
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=143), setup, packets)
-    stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
+
+    def run(release):
+        setup = standard_setup(detection=1_500_000, strong=8_000_000, confirm=1, mu=8, release=release,
+                               slots=1 << beacon_slot)
+        segment = Segment(signals.synthesize(sources, count, noise=8, seed=143), setup, packets)
+        stimulus, _ = build([segment])
+        return stimulus, run_model(stimulus)[0]
+
+    stimulus, receiver = run(release=5)
 
     check_common(receiver)
     require(not receiver.drops, f"unexpected dropped detections {receiver.drops}")
@@ -623,9 +696,10 @@ def case_release():
 
     # beacon slot freed and claimed again
     reports = message_reports(receiver)
-    require([r.slot for r in reports] == [beacon_slot] * 2, f"expected two messages from slot {beacon_slot}")
+    require([r.slot for r in reports] == [beacon_slot] * 3, f"expected three messages from slot {beacon_slot}")
     check_bits(reports[0], bits_z, "Z")
     check_bits(reports[1], bits_y, "Y")
+    check_bits(reports[2], bits_w, "W")
     z_end = (reports[0].position - 1) // 128
     require(claims[3:4] == [(z_end + 1, y_bin, "slot", beacon_slot)],
             f"Y must claim slot {beacon_slot} in the pass of block {z_end + 1}, got {claims[3:]}")
@@ -637,12 +711,19 @@ def case_release():
     require(candidates and 128 * (candidates[0] + 2) < reports[1].position - 8,
             f"bin 0 must be a local maximum under the threshold before Y's report, found {candidates}")
 
-    # tracker 0 released and claimed again
+    # both trackers released, C and W claim
     released = [block for block, tracker in receiver.releases if tracker == 0]
-    require(len(released) == 1 and not [r for r in receiver.releases if r[1] == 1],
-            f"expected one release of tracker 0 and none of tracker 1, got {receiver.releases}")
-    require(claims[4:] == [(released[0] + 1, c_bin, "tracker", 0)] and c_on == 128 * (released[0] + 1),
-            f"C must claim tracker 0 in the first pass after the release, got {claims[4:]}")
+    require(len(released) == 1 and [r[0] for r in receiver.releases if r[1] == 1] == released,
+            f"expected one release of each tracker in the same block, got {receiver.releases}")
+    _, reset_level = run(release=4)
+    require(all(block > released[0] for block, _ in reset_level.releases),
+            "at the reset release level the trackers must be released later")
+    y_end = (reports[1].position - 1) // 128
+    require(claims[4:] == [(released[0] + 1, c_bin, "tracker", 0), (y_end + 1, w_bin, "slot", beacon_slot)]
+            and c_on == 128 * (released[0] + 1) and w_on <= 128 * (y_end + 1),
+            f"C must claim tracker 0 in the first pass after the release and W slot {beacon_slot} in the "
+            f"first pass after Y, got {claims[4:]}")
+    require(receiver.canceller.trackers[0].active, "tracker 0 must stay active while C is on")
     syncs = [r for r in receiver.reports if r.kind == "time_sync"]
     require(len(syncs) == 1 and syncs[0].position > 128 * (released[0] + 3) + 8,
             "the time-sync report must follow the start of tracker 0's second claim")
@@ -650,7 +731,11 @@ def case_release():
 
 
 def case_time_sync():
-    samples = signals.synthesize([], 240, noise=20, seed=41)
+    beacon_bin, one_second = 150, 917_969
+    start = slot_start(0, confirm=1)
+    bits = signals.random_bits(30, 42)
+    beacon = Carrier(beacon_bin, 500, bits=bits, rate=BITS_8, data_start=start, drift=0.6 / 256)
+    count = start + 8 * (30 + 3) + 64
     bad_type = (0x07, [1, 2])
     long_sync = [("raw", 0x05000000, 0), ("raw", 77, 0), ("raw", 78, 1)]
     packets = {
@@ -669,17 +754,40 @@ def case_time_sync():
         205: [time_sync(1014)],               # T, one short
         220: [time_sync(1029)],               # match
     }
-    segment = Segment(samples, [time_load(0xFFFFFF00)], packets)
-    stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
+
+    # The beacon stores a Doppler entry every 2 bits (30 data bits and 3 unlocked ones), and the reload after
+    # 8 of its 16 entries puts the time one second ahead.
+    reload_at = start + 8 * 16 + 4
+    reload = {reload_at: [time_sync(1029 + reload_at - 220 + one_second)]}
+    setup = standard_setup(detection=1_500_000, confirm=1, interval=2, slots=None) + [time_load(0xFFFFFF00)]
+
+    def run(extra):
+        segment = Segment(signals.synthesize([beacon], count, noise=20, seed=41), setup, {**packets, **extra})
+        stimulus, _ = build([segment])
+        return stimulus, run_model(stimulus)[0]
+
+    stimulus, receiver = run(reload)
+    _, steady = run({})
 
     check_common(receiver)
-    reports = [report.words for report in receiver.reports]
-    require(all(words[0] == 0xA2 << 24 for words in reports), "only time-sync reports expected")
-    found = [(words[1], words[2], words[3] >> 16 & 0xFF) for words in reports]
+    syncs = [report.words for report in receiver.reports if report.kind == "time_sync"]
+    messages = message_reports(receiver)
+    require(len(syncs) + len(messages) == len(receiver.reports) and len(messages) == 1,
+            "only time-sync reports and the beacon's message expected")
+    found = [(words[1], words[2], words[3] >> 16 & 0xFF) for words in syncs]
     expected = [(0xFFFFFF0B, 0xFFFFFF0C, 1), (0xFFFFFF34, 0x12345678, 1), (0x37, 5, 3),
-                (1001, 1000, 3), (1015, 1014, 3)]
+                (1001, 1000, 3), (1015, 1014, 3), (1029 + reload_at - 220, 1029 + reload_at - 220 + one_second, 3)]
     require(found == expected, f"time-sync reports {found} differ from {expected}")
+
+    # message across the reload
+    words = messages[0].words
+    require(words[4] & 0x3F == 16 and len(receiver.slots[0].doppler) == 16, "expected 16 Doppler entries")
+    entries_before = [t for t, _ in receiver.slots[0].doppler if 128 * (start // 128) + 8 * t < reload_at]
+    require(len(entries_before) == 8, f"the reload must fall after 8 entries, found {len(entries_before)}")
+    require(words[2:4] == message_reports(steady)[0].words[2:4] and words[3] != 0,
+            "frequency and drift must not change with the reload")
+    require(words[1] == receiver.starts[0][4] == 1028 + start - 220, "start tag must be the first sample's tag")
+    check_bits(messages[0], bits, "beacon")
     return Case("time_sync", stimulus, receiver)
 
 

@@ -5,9 +5,12 @@ from dataclasses import dataclass, field
 MODULATION_INDEX = 1.1       # rad
 
 
-def bit_clock_halves(bits, rate):
-    """Yields (bit value, second half) for every sample of a bit sequence, as a slot's bit clock sees it."""
-    accumulator = 0
+def bit_clock_halves(bits, rate, phase=0.0):
+    """Yields (bit value, second half) for every sample of a bit sequence, as a slot's bit clock sees it.
+
+    `phase` is the part of the first bit, in bits, that has gone by at the first sample.
+    """
+    accumulator = round(phase * (1 << 24)) & 0xFFFFFF
     index = 0
     while index < len(bits):
         second_half = accumulator >> 23
@@ -23,7 +26,8 @@ class Carrier:
     """A tone at a fractional bin, with biphase-L data from `data_start` on when `bits` is given.
 
     The phase is zero at `reference` (the data start when there are data), so that a slot that starts
-    there with phase 0 finds the carrier in phase.
+    there with phase 0 finds the carrier in phase. The transmitter's bit clock steps by `rate`, which may
+    differ from the receiver's, and is `bit_phase` bits into the first bit at the data start.
     """
     bin: float
     amplitude: float                 # in input LSBs
@@ -35,13 +39,14 @@ class Carrier:
     bits: list = field(default_factory=list)
     rate: int = 0
     data_start: int = -1
+    bit_phase: float = 0.0
 
     def __post_init__(self):
         self.modulation = {}
         if self.bits:
             self.reference = self.data_start
             n = self.data_start
-            for bit, second_half in bit_clock_halves(self.bits, self.rate):
+            for bit, second_half in bit_clock_halves(self.bits, self.rate, self.bit_phase):
                 sign = 1 if bit else -1
                 self.modulation[n] = sign if not second_half else -sign
                 n += 1

@@ -58,7 +58,7 @@ def test_twiddle_table():
 
 # CANCELLER
 
-def test_tracker_release_needs_age_4_and_amplitude_below_64():
+def test_tracker_release_needs_age_4_and_amplitude_below_the_release_level():
     canceller = model.Canceller()
     small, large = canceller.trackers
     small.start(100)
@@ -71,21 +71,52 @@ def test_tracker_release_needs_age_4_and_amplitude_below_64():
         assert canceller.end_block() == []
     assert large.age == 7 and small.age == 4
 
+    canceller = model.Canceller()
+    canceller.trackers[0].start(100)
+    canceller.trackers[0].amplitude_i = 79
+    assert [canceller.end_block(release_level=5) for _ in range(4)] == [[], [], [], [0]]
+    canceller.trackers[1].start(100)
+    canceller.trackers[1].amplitude_q = -80
+    assert [canceller.end_block(release_level=5) for _ in range(5)] == [[]] * 5
 
-def test_idle_tracker_settles_below_zero():
-    # The amplitude update floors, so noise alone holds an idle tracker near -2**(mu - 1).
-    generator = random.Random(1)
-    for mu, releasable in ((6, True), (8, False)):
-        canceller = model.Canceller()
-        tracker = canceller.trackers[0]
-        tracker.start(100)
-        sizes = []
-        for n in range(3000):
-            canceller.process(round(generator.gauss(0, 8)), round(generator.gauss(0, 8)), mu)
-            if n >= 1000:
-                sizes.append(max(abs(tracker.amplitude_i), abs(tracker.amplitude_q)))
-        assert (min(sizes) < 64) == releasable
-        assert abs(sum(sizes) / len(sizes) - 2 ** (mu - 1)) < 2 ** (mu - 2)
+
+@pytest.mark.parametrize("value, shift, expected", [
+    (0, 6, 0), (1, 6, 1), (64, 6, 1), (65, 6, 2), (-1, 6, -1), (-64, 6, -1), (-65, 6, -2), (7, 0, 7), (-7, 0, -7),
+])
+def test_away_rounds_away_from_zero(value, shift, expected):
+    assert model.away(value, shift) == expected
+
+
+def floor_shift(value, shift):
+    return value >> shift
+
+
+def idle_tracker_sizes(mu, seed=1):
+    generator = random.Random(seed)
+    canceller = model.Canceller()
+    tracker = canceller.trackers[0]
+    tracker.start(100)
+    tracker.amplitude_i, tracker.amplitude_q = 3000, -2000
+    sizes = []
+    for n in range(3000):
+        canceller.process(round(generator.gauss(0, 8)), round(generator.gauss(0, 8)), mu)
+        if n >= 2000:
+            sizes.append(max(abs(tracker.amplitude_i), abs(tracker.amplitude_q)))
+    return sizes
+
+
+@pytest.mark.parametrize("mu", [6, 8, 10])
+def test_idle_tracker_decays_below_the_release_level(mu):
+    sizes = idle_tracker_sizes(mu)
+    assert max(sizes) < 64
+    assert sum(sizes) / len(sizes) < 16
+
+
+def test_floor_rounding_holds_an_idle_tracker_near_minus_half_a_step(monkeypatch):
+    monkeypatch.setattr(model, "away", floor_shift)
+    sizes = idle_tracker_sizes(8)
+    assert min(sizes) >= 64
+    assert abs(sum(sizes) / len(sizes) - 2 ** 7) < 2 ** 6
 
 
 # TRANSFORM
@@ -206,6 +237,160 @@ def test_bit_clock_at_400_bits_per_second():
     assert ends == [2294, 4589]
     assert halves[:1148] == [0] * 1148 and halves[1148] == 1
     assert 16777216 / 7311 == pytest.approx(2294.8, abs=0.05)
+
+
+def test_loop_gains_and_thresholds_carry_kt_and_the_release_level():
+    receiver = Receiver()
+    assert (receiver.config.kt, receiver.config.release_level) == (4, 4)
+    receiver.accept(0, 1)
+    receiver.accept(0x02000000, 0)
+    receiver.accept(0xF70A0B03, 1)
+    receiver.accept(0x01000000, 0)
+    for word in (5, 6, 0x9C100803):
+        receiver.accept(word, 0)
+    receiver.accept(7, 1)
+    config = receiver.config
+    assert (config.kp, config.ki, config.mu, config.kt) == (3, 11, 10, 7)
+    assert (config.confirm_count, config.loss_count, config.doppler_interval, config.release_level) == (3, 8, 16, 0x9C)
+
+
+# BIT TIMING
+
+RATE_8 = 1 << 21
+RATE_16 = 1 << 20
+PULSE = 6401                   # gives zQ = 6400 and v = 100 at phase 0
+SQUARE = [PULSE] * 4 + [-PULSE] * 4
+
+
+def timing_config(kt=4, rate=RATE_8):
+    return Config(8, loss_count=0, rate=rate, kt=kt, kp=15, ki=15)
+
+
+def started_slot():
+    slot = Slot(0)
+    slot.start(0)
+    return slot
+
+
+@pytest.mark.parametrize("eighth, timing_sum, centre_sum", [
+    (0, 0, 0), (1, 0, 0), (2, 0, 0), (3, 0, 0), (4, -100, 0), (5, -100, 100), (6, 100, 100), (7, 100, 0),
+])
+def test_timing_and_centre_windows(eighth, timing_sum, centre_sum):
+    slot = started_slot()
+    for n in range(2 * eighth + 1):
+        slot.process(0, PULSE if n == 2 * eighth else 0, timing_config(rate=RATE_16))
+    assert slot.bit_count == 0
+    assert (slot.timing_sum, slot.centre_sum) == (timing_sum, centre_sum)
+
+
+@pytest.mark.parametrize("eighth, timing_sum, wrapped", [(5, -(1 << 20) + 40, (1 << 20) - 60),
+                                                         (6, (1 << 20) - 40, -(1 << 20) + 60)])
+def test_timing_and_centre_sums_wrap_at_21_and_20_bits(eighth, timing_sum, wrapped):
+    slot = started_slot()
+    slot.accumulator = eighth << 21
+    slot.timing_sum, slot.centre_sum = timing_sum, (1 << 19) - 40
+    slot.process(0, PULSE, timing_config())
+    assert (slot.timing_sum, slot.centre_sum) == (wrapped, -(1 << 19) + 60)
+
+
+def end_bit(data, timing_sum, centre_sum, miss_count=0, kt=4):
+    """Runs the last sample of a bit, with zero input, from the given sums."""
+    slot = started_slot()
+    slot.accumulator = (1 << 24) - RATE_8
+    slot.data_sum, slot.timing_sum, slot.centre_sum = data, timing_sum, centre_sum
+    slot.miss_count, slot.timing = miss_count, "advance"
+    slot.process(0, 0, timing_config(kt))
+    assert slot.bit_count == 1
+    assert (slot.data_sum, slot.timing_sum, slot.centre_sum) == (0, 0, 0)
+    return slot
+
+
+@pytest.mark.parametrize("data, timing_sum, timing", [
+    (5, 3, "advance"), (5, -3, "retard"), (-5, 3, "retard"), (-5, -3, "advance"), (0, 3, "advance"),
+    (5, 0, "none"), (-5, 0, "none"),
+])
+def test_timing_error_takes_the_sign_of_the_decision(data, timing_sum, timing):
+    centre_sum = -1 if data >= 0 else 1
+    assert end_bit(data, timing_sum, centre_sum).timings == [(timing, 0)]
+
+
+@pytest.mark.parametrize("data, centre_sum, miss", [
+    (5, 1, True), (5, 0, True), (5, -1, False), (0, 0, True), (-5, -1, True), (-5, 0, False), (-5, 1, False),
+])
+def test_a_centre_sum_with_the_sign_of_the_decision_is_a_miss(data, centre_sum, miss):
+    assert end_bit(data, 3, centre_sum, miss_count=2).miss_count == (6 if miss else 1)
+
+
+@pytest.mark.parametrize("before, miss, after, timing", [
+    (0, True, 4, "advance"), (4, True, 8, "advance"), (7, True, 11, "advance"), (8, True, 0, "slip"),
+    (11, True, 0, "slip"), (11, False, 10, "advance"), (1, False, 0, "advance"), (0, False, 0, "advance"),
+])
+def test_miss_count_rises_by_4_and_slips_from_8(before, miss, after, timing):
+    slot = end_bit(5, 3, 1 if miss else -1, miss_count=before)
+    assert slot.timings == [(timing, after)]
+
+
+def test_kt_0_clears_the_control_and_the_miss_count():
+    assert end_bit(5, 3, 1, miss_count=8, kt=0).timings == [("none", 0)]
+
+
+@pytest.mark.parametrize("timing", ["advance", "retard", "slip"])
+def test_kt_0_ignores_the_control_in_the_bit_clock(timing):
+    slot = started_slot()
+    slot.timing = timing
+    slot.process(0, 0, timing_config(kt=0))
+    assert slot.accumulator == RATE_8
+
+
+def test_advance_and_retard_change_only_the_first_half():
+    config = Config(8, loss_count=0, rate=7311, kt=4)
+    for timing, step in (("advance", 7311 + 456), ("retard", 7311 - 456), ("none", 7311)):
+        slot = started_slot()
+        slot.timing = timing
+        slot.process(0, 0, config)
+        assert slot.accumulator == step
+        slot.accumulator = 1 << 23
+        slot.process(0, 0, config)
+        assert slot.accumulator == (1 << 23) + 7311
+
+
+def run_bits(wave, slip_at=None):
+    slot = started_slot()
+    ends = []
+    for n, value in enumerate(wave):
+        if n == slip_at:
+            slot.timing = "slip"
+        count = slot.bit_count
+        slot.process(0, value, timing_config())
+        if slot.bit_count > count:
+            ends.append(n)
+    return slot, ends
+
+
+def test_bits_in_phase_need_no_correction():
+    slot, ends = run_bits(SQUARE * 4)
+    assert ends == [7, 15, 23, 31]
+    assert slot.bits == [1] * 4 and slot.timings == [("none", 0)] * 4
+
+
+def test_slip_makes_one_bit_of_half_length():
+    slot = started_slot()
+    slot.accumulator, slot.timing = RATE_8, "slip"
+    slot.process(0, 0, timing_config())
+    assert (slot.accumulator, slot.timing) == (2 * RATE_8 + (1 << 23), "none")
+
+    # The slip lands in the first half of the second bit, which then ends after 4 samples. The later bits
+    # straddle two sent bits and are decided as 0.
+    slot, ends = run_bits(SQUARE * 5, slip_at=9)
+    assert ends == [7, 11, 19, 27, 35]
+    assert slot.bits == [1, 1, 0, 0, 0]
+
+
+def test_every_bit_a_miss_slips_every_third_bit():
+    slot, ends = run_bits([0] * 48)
+    assert [miss for _, miss in slot.timings] == [4, 8, 0, 4, 8, 0, 4]
+    assert [timing for timing, _ in slot.timings] == ["none", "none", "slip"] * 2 + ["none"]
+    assert ends == [7, 15, 23, 27, 35, 43, 47]
 
 
 def test_message_word_packing():
