@@ -5,6 +5,11 @@ The plan was reviewed before design work began by reviewers who had no part in i
 the plan. Each fault below was shown with a failing case and fixed in the plan. The last column names the test or run
 that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
 
+A second review of the plan, from the requirements and the plan alone, gave R10 to R13, which held, and two cases that
+did not: a carrier between bins 511 and 0 (neighbours and the guard already work modulo 512, and bin 0 is judged after
+bin 511) and a time reload in mid-message (Doppler entries are tagged with the bit count, not the on-board time). Both
+now have model tests and parts of the bench runs ``bins`` and ``time_sync``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -85,3 +90,43 @@ that shows the fix. Runs of the testbench are named by their ``+test`` plusarg.
        ``scripts/check_floorplan.py`` writes, every region under 60%, and the placement picture. Global route
        (``runs/global_route.rst``): no gcell edge over the router's adjusted capacity in the last run, and the map of
        the route's use (``doc/images/congestion.png``) shows the transform band and the lanes as the busiest areas.
+   * - R10
+     - A slot is claimed at an arbitrary point in a bit and its bit clock only advances at the programmed rate. Half a
+       bit off, bits 1, 1, 0 arrive as + - + - - +, are paired as (- +) and (- -), and decode as 0 and noise. A rate
+       0.5% off also slips 2.5 bits in 512. The model had the same rule, so the bit-exact comparison passed.
+     - high
+     - Each lane corrects its bit clock by about 1/32 bit per bit from where the mid-bit pulse falls in a timing sum
+       over the second half, and slips half a bit when the centre of the bits shows no such pulse too often. With the
+       reset gains the carrier loop follows the modulation, so the transitions show as pulses in ``zQ``, and the loop
+       is built for that. The state fits the spare bits of the slot words.
+     - Model tests at 400 b/s with bit phases 0 to 7/8 bit and rate errors of -0.5% to +0.5% against the transmitted
+       bits, which fail with the correction off; bench run ``strong`` (a beacon at 64 samples per bit that starts half
+       a bit from where the loop settles and must slip) and ``rate400``.
+   * - R11
+     - The 128 samples are not windowed, so a carrier on bin 100, 20 dB over the threshold, has sidelobes at 90, 94,
+       106 and 110 that are local maxima over it (4.5 and 1.6 times at 6 and 10 bins). Each confirms and claims a slot,
+       90 and 94 before the carrier itself, and four such carriers fill every slot.
+     - high
+     - Local maxima become candidates, and after the pass a candidate under the envelope of a stronger one (a power
+       ratio of about d**2 / 4 at distance d, compared in a logarithmic level) is masked. Only the rest claim.
+     - Model tests (one claim for the carrier, four carriers leave slots free, a real carrier above the envelope still
+       claims), which fail with the masking off, and a bench run with such a carrier.
+   * - R12
+     - The FIFO's core side crossed its write pointer at each commit, a jump of a whole report: 0 to 21 changes five
+       Gray bits, and a synchronizer that catches it mid-change can give 31, after which the link sends ten words that
+       were never written.
+     - high
+     - The core side crosses a count of committed reports, which steps by one, and the link side ends each report at
+       ``tlast``. A core reset stops the link side from following the count at once, through the asynchronous
+       assertion of its reset synchronizer, so the order in which the pointer and the reset arrive does not matter.
+     - Unit bench ``out_fifo_tb`` with a synchronizer model whose bits settle at random (the previous FIFO sends 417
+       wrong words in it), and assertions that both crossing counts change by one bit at a time.
+   * - R13
+     - After strong carriers at bins 100 and 300 end, the trackers' amplitudes decay only to within ``2**mu`` of zero
+       because the correction is floored, so at ``mu`` of 7 or more they stay above the release level of 64 and keep
+       their bins busy: a third strong carrier gets no tracker and beacons within 4 bins are never claimed.
+     - medium
+     - The correction rounds away from zero, so the amplitude decays to zero at any ``mu``, and the release level is
+       programmed, so it can be set above what the input noise leaves in a tracker.
+     - Model test with ``mu = 8`` (fails with floor rounding) and the ``release`` bench run: both trackers are released,
+       a third strong carrier takes one and a beacon at bin 102 is decoded.

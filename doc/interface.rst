@@ -283,25 +283,27 @@ that sample. For every sample ``(yI, yQ)`` of the canceller, every running slot 
 1. ``c = cos(p >> 14)``, ``s = sin(p >> 14)``.
 2. Mixer: ``zI = sat16(rhe(yI * c, 13) + rhe(yQ * s, 13))`` and ``zQ = sat16(rhe(yQ * c, 13) - rhe(yI * s, 13))``.
 3. Loop: ``e = zQ * 256`` (24-bit), ``f = f + (e >>> ki)``, then ``p = p + f + (e >>> kp)``.
-4. Half bit: ``h = acc[23]`` and ``m = acc[23] ^ acc[22]`` (the two middle quarters of the bit). The data sum ``D``
-   gains ``zQ`` if ``h = 0`` and loses ``zQ`` if ``h = 1``. The lock sum ``L`` gains ``zI``. The centre sum ``C``
-   gains ``zQ`` if ``m = 1``. ``D`` and ``L`` are 28-bit signed, ``C`` is 27-bit signed, and all three wrap.
-5. Bit clock: the step ``u`` is ``rate``, with these exceptions. If the timing control is ``slip``, ``u = rate + 2**23``
-   and the control becomes ``none``. Else if ``h = 0``, ``u = rate + (rate >> kt)`` when the control is ``advance`` and
-   ``u = rate - (rate >> kt)`` when it is ``retard``. The bit ends at this sample when ``h = 1`` and
-   ``acc + u >= 2**24``. Then ``acc = (acc + u) % 2**24``.
+4. Half bit: ``h = acc[23]`` and ``g = acc[23:21]`` (the eighth of the bit), and ``v = zQ >>> 6``. The data sum
+   ``D`` gains ``zQ`` if ``h = 0`` and loses ``zQ`` if ``h = 1``. The lock sum ``L`` gains ``zI``. The timing sum ``R``
+   loses ``v`` if ``g`` is 4 or 5 and gains ``v`` if ``g`` is 6 or 7. The centre sum ``M`` gains ``v`` if ``g`` is 5
+   or 6. ``D`` and ``L`` are 28-bit signed, ``R`` is 21-bit signed and ``M`` is 20-bit signed, and all four wrap.
+5. Bit clock: the step ``u`` is ``rate``, with these exceptions when ``kt`` is not 0. If the timing control is
+   ``slip``, ``u = rate + 2**23`` and the control becomes ``none``. Else if ``h = 0``, ``u = rate + (rate >> kt)``
+   when the control is ``advance`` and ``u = rate - (rate >> kt)`` when it is ``retard``. The bit ends at this sample
+   when ``h = 1`` and ``acc + u >= 2**24``. Then ``acc = (acc + u) % 2**24``.
 6. At the end of a bit: the bit is 1 if ``D >= 0``, else 0. The bit count goes up by one and the bit is shifted into the
    pending bits (16 bits, first bit most significant). The bit is locked if ``L``, sign-extended, is at least the lock
-   threshold; the unlocked-bit run goes to 0 on a locked bit and up by one on an unlocked bit. When ``kt`` is not 0,
-   the bit timing is then corrected:
+   threshold; the unlocked-bit run goes to 0 on a locked bit and up by one on an unlocked bit. The bit timing is then
+   corrected:
 
-   - the timing error is ``e = C`` if ``D >= 0``, else ``-C``; the control becomes ``advance`` if ``e < 0``,
-     ``retard`` if ``e > 0`` and ``none`` if ``e = 0``,
-   - a bit with ``|C| > |D|`` has no mid-bit transition. On such a bit the miss count (0 to 7) goes up by 2, or, if it is
-     already 6 or more, returns to 0 and the control becomes ``slip``. On any other bit the miss count goes down by 1
-     unless it is 0.
+   - the timing error is ``t = R`` if ``D >= 0``, else ``-R``; the control becomes ``advance`` if ``t > 0``,
+     ``retard`` if ``t < 0`` and ``none`` if ``t = 0``,
+   - a bit whose centre sum has the sign of its decision (``M >= 0`` and ``D >= 0``, or ``M < 0`` and ``D < 0``) is a
+     miss. On a miss the miss count (0 to 11) goes up by 4, or, if it is already 8 or more, returns to 0 and the
+     control becomes ``slip``. On any other bit the miss count goes down by 1 unless it is 0,
+   - when ``kt`` is 0, the control becomes ``none`` and the miss count 0 instead.
 
-   ``D``, ``L`` and ``C`` return to 0.
+   ``D``, ``L``, ``R`` and ``M`` return to 0.
 7. After a bit: every 16 bits the pending word is stored as the slot's decoded word ``bit_count / 16 - 1``. When the
    Doppler interval ``di`` is not 0, the bit count is a multiple of ``di``, and the slot has fewer than 32 Doppler
    entries, an entry ``(t, F)`` is stored with ``t`` = the bit count and ``F = f[23:8]`` as a 16-bit signed value.
@@ -309,17 +311,30 @@ that sample. For every sample ``(yI, yQ)`` of the canceller, every running slot 
    equals it. A last partial word is stored left-aligned with zeros below. The slot stops, and its report is queued.
    When bit 512 is also the bit that reaches the loss count, the message counts as ended at 512 bits.
 
-The bit clock starts at the slot's first sample, at an arbitrary point of the transmitter's bits, and the bit timing
-correction moves it onto the transmitter's bit edges. Biphase-L has a transition in the middle of every bit, so with the
-right timing the middle quarters of a bit cancel in ``C``. A late bit clock leaves ``C`` with the sign opposite to the
-bit's first half, and the next bit's first half is then shortened by ``2**-(kt + 1)`` bit. The same transitions fix the
-half-bit ambiguity. A bit clock that is half a bit off sees its mid-bit transition only between equal bits, so about
-half of its bits have ``|C| > |D|``. The miss count then reaches the slip, which shifts the bit clock by half a bit and
-makes one bit of half length. With ``kt = 4`` the loop moves by 1/32 bit per bit, so it pulls in from any phase within
-about 25 bits and follows a bit rate that is off by up to 3%. The bits decided before it has pulled in are not
-reliable, which the message's preamble allows for.
+With the reset gains the carrier loop settles within a few tens of samples, against 1,147 samples in a half bit at
+400 b/s, so it follows the +-1.1 rad modulation. ``zQ`` then carries a short pulse at each phase transition, against the
+direction of the step: one in the middle of every bit, and one at the start of a bit that repeats the one before. A
+bit is decided right when its mid-bit pulse falls in its second half and the pulse at its start in its first half,
+that is when the bit clock runs between 0 and half a bit ahead of the transmitter's bits, and best at a quarter bit
+ahead, where the mid-bit pulse lies at three quarters of the bit.
 
-The sums ``D``, ``L`` and ``C`` hold a full-scale signal over a bit only for ``rate`` of at least 4,096 (about 224 b/s).
+The bit clock starts at the slot's first sample, at an arbitrary point of the transmitter's bits. The timing correction
+keeps the mid-bit pulse between the eighths 4 to 5 and 6 to 7 of ``R``: a pulse in the earlier pair makes ``t``
+positive, and the next bit's first half is then shortened by about ``2**-(kt + 1)`` bit, or lengthened for a pulse in
+the later pair. With the bit clock half a bit off the pulses change places: the mid-bit pulses fall in the first half, the
+decisions fail, and ``M`` holds a pulse only for the half of the bits that repeat the one before. On the others ``M``
+has no pulse and its sign is that of the integral path's slow offset, so about a quarter of all bits are misses, and
+the miss count reaches the slip, which shifts the bit clock by half a bit and makes one bit of half length. With the
+reset settings (``kt = 4``, about 1/32 bit per bit) the bits are decided right from bit 34 on at any starting phase, for
+carrier amplitudes of 1,000 to 20,000 in ``zQ``, a carrier up to half a bin off the slot's bin, and bit rates up to
+0.5% off, which the message's preamble allows for. The loop follows a rate error of up to 3%.
+
+The carrier loop follows the modulation only while it settles in a small part of a half bit. At faster bit rates with
+gains of their own that leave the modulation in ``zQ`` as levels, this correction does not apply and ``kt`` is set
+to 0. A slip at a rate of ``2**22`` or more can make a bit end late, so the correction is for rates below that.
+
+The sums ``D``, ``L``, ``R`` and ``M`` hold a full-scale signal over a bit only for ``rate`` of at least 4,096 (about
+224 b/s), or 4,233 while the bit timing retards a bit with ``kt = 4``.
 The reset gains suit the reset rate of 400 b/s. Faster rates are programmed with gains of their own.
 
 Doppler fit
@@ -471,7 +486,9 @@ A slot freed and a new claim                               the freed slot is cla
 Sample words and a full buffer                             the new sample is dropped and counted
 A thresholds packet during a threshold pass                bins judged before the packet use the old thresholds and
                                                            bins after it the new ones; which bin is the first to see the
-                                                           new values is free
+                                                           new values is free. Bin 0 is compared with the detection
+                                                           threshold at the start of the pass and with the strong
+                                                           threshold at its end, so it can see one old and one new value
 A configuration packet and a sample in the buffer          a sample accepted before the packet but processed after it
                                                            uses the new settings (the lanes take theirs when they start
                                                            a sample); the order is free for a packet that arrives
