@@ -331,7 +331,9 @@ carrier amplitudes of 1,000 to 20,000 in ``zQ``, a carrier up to half a bin off 
 
 The carrier loop follows the modulation only while it settles in a small part of a half bit. At faster bit rates with
 gains of their own that leave the modulation in ``zQ`` as levels, this correction does not apply and ``kt`` is set
-to 0. A slip at a rate of ``2**22`` or more can make a bit end late, so the correction is for rates below that.
+to 0. A slip at a rate of ``2**22`` or more can make a bit end late, so the correction is for rates below that. A
+slip that is pending when ``kt`` is written 0 and then back within one bit is taken late and can do the same, so ``kt``
+is changed between messages.
 
 The sums ``D``, ``L``, ``R`` and ``M`` hold a full-scale signal over a bit only for ``rate`` of at least 4,096 (about
 224 b/s), or 4,233 while the bit timing retards a bit with ``kt = 4``.

@@ -167,8 +167,11 @@ Outline
 The core area is (cell area after synthesis + 466,131 um2 of macros) / 0.54 at a 4:1 aspect ratio. The plan's 32,000
 cells at about 17 um2 each gave about 1,870,000 um2, or 2,735 x 684 um of core. The first synthesis at one lane gives
 447,759 um2 of cells, so the core is 1,692,000 um2, or 2,603 x 650 um, which the floorplan stage computes from the
-synthesized netlist. The outline is frozen at RTL freeze: from the first routed layout on, the floorplan stage takes
-its core of 2,602.56 x 650.16 um from the flow settings instead of from the netlist.
+synthesized netlist. The outline is frozen at RTL freeze, and the floorplan stage then takes it from the flow
+settings instead of from the netlist. It was first frozen at 2,602.56 x 650.16 um with the first routed layout. The
+fixes of the second design review (R10 to R13) added 36,100 um2 of cells, which would have put that outline at 56.2%, so
+the RTL was frozen again after them and the outline with it: 483,995 um2 of cells give 2,659.68 x 661.50 um of core at
+54.0%.
 
 Macros
 ~~~~~~

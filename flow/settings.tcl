@@ -7,8 +7,8 @@ set clock_layers Metal2-Metal5
 # FLOORPLAN
 set core_utilization 0.54
 set core_aspect 4.0
-# The outline frozen at RTL freeze, core width and height in um: the first routed layout's, 54% at 4:1.
-set frozen_core {2602.56 650.16}
+# The outline frozen at RTL freeze, core width and height in um: 54% at 4:1 for the RTL with the second review's fixes.
+set frozen_core {2659.68 661.50}
 set core_margin 10.0
 set macro_channel 40.0
 set pin_band 30.0
