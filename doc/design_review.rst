@@ -100,7 +100,7 @@ now have model tests and parts of the bench runs ``bins`` and ``time_sync``.
        reset gains the carrier loop follows the modulation, so the transitions show as pulses in ``zQ``, and the loop
        is built for that. The state fits the spare bits of the slot words.
      - Model tests at 400 b/s with bit phases 0 to 7/8 bit and rate errors of -0.5% to +0.5% against the transmitted
-       bits, which fail with the correction off; bench run ``strong`` (a beacon at 64 samples per bit that starts half
+       bits, which fail with the correction off; bench run ``strong`` (a beacon at 32 samples per bit that starts half
        a bit from where the loop settles and must slip) and ``rate400``.
    * - R11
      - The 128 samples are not windowed, so a carrier on bin 100, 20 dB over the threshold, has sidelobes at 90, 94,

@@ -18,8 +18,8 @@ NO_STALL = (1 << 64) - 1
 SAMPLE_SPACING = 128                          # core cycles
 BITS_8 = 1 << 21                              # bit-clock increment for 8 samples per bit
 BITS_4 = 1 << 22
-BITS_64 = 1 << 18
-PULL_IN = 40                                  # bits allowed for the bit timing to pull in at 64 samples per bit
+BITS_32 = 1 << 19
+STRONG_PULL_IN = 24                           # the strong case's beacon, which slips after about 13 bits
 
 
 class CaseError(Exception):
@@ -236,6 +236,12 @@ def case_bins():
     below_end = start + 8 * 16
     above_on = below_end + 8 * 3 + 16
     above_start = 128 * ((below_end + 8 * 3) // 128 + 3)
+    comb_block, comb_centres = 10, (40, 116, 192, 268, 344, 420)
+    comb_phases = (0.58, 0.11, 0.7, 0.63, 0.03, 0.17)
+    comb_on, comb_off = 128 * comb_block, 128 * (comb_block + 4)
+    full_block = comb_block + 3
+    last_bin, last_start = 496, comb_off + 256
+    bits_last = signals.random_bits(16, 15)
 
     # The carrier below 0 Hz stops before the one above it begins, and the second takes over the slot of the
     # first in the pass after its message ends, because their hits on bins 511, 0 and 1 continue. The loud tone
@@ -248,8 +254,21 @@ def case_bins():
                Carrier(above, 500, on=above_on, bits=bits_above, rate=BITS_8, data_start=above_start),
                Carrier(loud, 1500, off=start, phase=0.3),
                Carrier(second, 480, off=start + 8 * 20, phase=0.8)]
+
+    # A carrier in the 12-bit input is at most 23 dB over this threshold, where its sidelobes give no more than
+    # seven candidates, so a comb of weak tones fills the list. Once the slots above are free, six tones claim
+    # slots. A block later each gets a tone 4 bins either side, at a phase that keeps the three separate maxima, and
+    # these are ignored next to the claimed slots. In the pass of block 13 the comb gives 18 candidates, and the
+    # beacon on the highest bin comes last and goes unlisted. The comb stops when its slots start, and the beacon
+    # claims in the next pass. All bins are multiples of 4, so every block has the same spectrum, and the phases
+    # keep the sum under 1,550 in each component.
+    for centre_bin, phase in zip(comb_centres, comb_phases):
+        sources.append(Carrier(centre_bin, 220, on=comb_on, off=comb_off, phase=phase))
+        sources += [Carrier(centre_bin + offset, 205, on=comb_on + 128, off=comb_off, phase=phase + 0.31)
+                    for offset in (-4, 4)]
+    sources.append(Carrier(last_bin, 250, on=comb_on + 128, bits=bits_last, rate=BITS_8, data_start=last_start))
     count = start + 8 * (56 + 3) + 128
-    count = max(count, above_start + 8 * (16 + 3) + 128)
+    count = max(count, above_start + 8 * (16 + 3) + 128, last_start + 8 * (16 + 3) + 64)
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=21),
                       standard_setup(detection=360_000))
     stimulus, _ = build([segment])
@@ -267,10 +286,10 @@ def case_bins():
             f"loud tone and its neighbour: expected one claim each, got {receiver.claims}")
     masked = {k for block, k in receiver.masked if model.bin_distance(k, loud) <= 16}
     require({loud - 10, loud - 6, loud + 6} <= masked, f"loud tone sidelobes must be masked, got {sorted(masked)}")
-    require(len(receiver.claims) == 6, f"expected six claims, got {receiver.claims}")
+    require(len([c for c in receiver.claims if c[0] < comb_block]) == 6, f"expected six claims, got {receiver.claims}")
     require(not receiver.drops, "unexpected dropped detection")
     reports = message_reports(receiver)
-    require(len(reports) == 6, "expected six message reports")
+    require(len([r for r in reports if r.position < comb_on]) == 6, "expected six message reports")
     between_bin = [c[1] for c in receiver.claims if c[1] in (256, 257)][0]
     expected = {(128, start): (bits_a, "centre"), (between_bin, start): (bits_b, "between"),
                 (near_zero[0][1], start): (bits_below, "below 0 Hz"),
@@ -285,23 +304,49 @@ def case_bins():
             checked.append(name)
     require(len(checked) == 4, f"expected four decoded beacons, got {checked}")
     require(all(report.end_kind == "loss" for report in reports), "messages must end by loss of lock")
+
+    # full candidate list
+    comb_claims = [c for c in receiver.claims if c[0] >= comb_block]
+    require(comb_claims == [(comb_block + 2, k, "slot", slot) for slot, k in enumerate(comb_centres)]
+            + [(full_block + 1, last_bin, "slot", len(comb_centres))],
+            f"comb centres must claim in one pass and the beacon right after the comb, got {comb_claims}")
+    listed = receiver.frames[full_block]["candidates"]
+    require(len(listed) == model.CANDIDATE_LIMIT and all((full_block, k) in receiver.ignored for k in listed),
+            f"the comb must fill the list with candidates next to busy slots, got {listed}")
+    overflow = {block for block, _ in receiver.unlisted}
+    require(overflow == {full_block} and receiver.unlisted[-1] == (full_block, last_bin),
+            f"the beacon must be the last unlisted candidate of block {full_block}, got {receiver.unlisted}")
+    limit = model.CANDIDATE_LIMIT
+    model.CANDIDATE_LIMIT = 32
+    try:
+        open_list, _ = run_model(stimulus)
+    finally:
+        model.CANDIDATE_LIMIT = limit
+    require((full_block, last_bin, "slot", len(comb_centres)) in open_list.claims,
+            "with a longer list the beacon must claim in the pass that leaves it unlisted")
+    late = [r for r in reports if r.position > comb_on]
+    require([r.slot for r in late] == list(range(len(comb_centres) + 1))
+            and len({r.position for r in late[:-1]}) == 1 and late[-1].words[1] == last_start,
+            "comb slots must end together, followed by the beacon's message from the first sample of its slot")
+    check_bits(late[-1], bits_last, "last candidate")
     return Case("bins", stimulus, receiver)
 
 
 def case_strong():
     strong_bin, beacon_bin = 300, 44
     start = slot_start(0)
-    bits = signals.random_bits(72, 31)
+    bits = signals.random_bits(48, 31)
 
-    # The beacon runs at 64 samples per bit with gains under which the carrier loop follows the modulation, so
+    # The beacon runs at 32 samples per bit with gains under which the carrier loop follows the modulation, so
     # the lane sees pulses at the transitions. Its bits start a quarter bit before the slot's, which is half a
-    # bit from where the bit timing settles, so the decisions fail until the bit clock slips.
+    # bit from where the bit timing settles, so the decisions fail until the bit clock slips after about 13 bits.
+    # Its bits are checked from bit 24 on, which leaves the run short.
     sources = [Carrier(strong_bin, 1200, phase=0.1),
-               Carrier(beacon_bin, 550, bits=bits, rate=BITS_64, data_start=start, bit_phase=0.25)]
-    count = start + 64 * (72 + 3) + 128
+               Carrier(beacon_bin, 550, bits=bits, rate=BITS_32, data_start=start, bit_phase=0.25)]
+    count = start + 32 * (48 + 3) + 128
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=32),
                       standard_setup(detection=2_500_000, strong=12_000_000, lock=100_000, kp=0, ki=15, kt=4,
-                                     rate=BITS_64))
+                                     rate=BITS_32))
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
@@ -316,8 +361,8 @@ def case_strong():
     require(max(near) < 2_500_000, "strong carrier sidelobes reach the detection threshold")
     reports = message_reports(receiver)
     require(len(reports) == 1, "expected one message report")
-    check_bits(reports[0], bits, "beacon", PULL_IN)
-    controls = {control for control, _ in reports[0].timings[:PULL_IN]}
+    check_bits(reports[0], bits, "beacon", STRONG_PULL_IN)
+    controls = {control for control, _ in reports[0].timings[:STRONG_PULL_IN]}
     require({"advance", "retard", "slip"} <= controls, f"the bit timing must advance, retard and slip, got {controls}")
     require(receiver.canceller.trackers[0].active, "tracker released")
     return Case("strong", stimulus, receiver)
