@@ -197,22 +197,24 @@ Regions
 Cell regions follow the data flow from west to east. Where two regions share an x range, the north one takes the upper
 half of the core height and the south one the lower half. The planned area of a region is the synthesized area of its
 units, and it must stay under 60% of the region's free area (the core area less its macros). The figures below are
-those of the first placement at one lane (``runs/lanes.rst``), measured by the region-density check.
+those of the placement in the run ``second_freeze``, measured by the region-density check.
 
 ===========  ===========================================  ==================================  ==========  =======  =======
 Region       x share                                      Units                               Free (um2)  Planned  Density
 ===========  ===========================================  ==================================  ==========  =======  =======
-Transform    0.000 to 0.240                               ``brx_fft``                         246,734     84,542   34.3%
-Detection    0.240 to 0.440, north half                   ``brx_hitmap``, ``brx_cluster``     80,751      43,718   54.1%
-Front        0.240 to 0.440, south half                   stream, config, time, canceller     169,239     97,439   57.6%
-Lanes        0.440 to 0.620, and 0.620 to 0.725 north     ``brx_lane``                        305,338     100,405  32.9%
-Doppler      0.620 to 0.880 south, 0.725 to 0.780 north   ``brx_doppler``                     171,796     76,522   44.5%
-Report       0.780 to 1.000 north, 0.880 to 1.000 south   ``brx_report``, ``brx_out_fifo``    252,403     107,623  42.6%
+Transform    0.000 to 0.190                               ``brx_fft``                         174,842     84,658   48.4%
+Detection    0.190 to 0.440, north half                   ``brx_hitmap``, ``brx_cluster``     131,438     75,503   57.4%
+Front        0.190 to 0.440, south half                   stream, config, time, canceller     219,922     99,202   45.1%
+Lanes        0.440 to 0.620, and 0.620 to 0.725 north     ``brx_lane``                        318,981     108,458  34.0%
+Doppler      0.620 to 0.880 south, 0.725 to 0.780 north   ``brx_doppler``                     184,086     76,415   41.5%
+Report       0.780 to 1.000 north, 0.880 to 1.000 south   ``brx_report``, ``brx_out_fifo``    263,978     107,422  40.7%
 ===========  ===========================================  ==================================  ==========  =======  =======
 
 The first placement at two lanes put the allocator at 64% of the detection region and the Doppler unit at 96% of its
 region, which then ended at 0.42 and 0.78. The detection region now reaches the slot-state memory at 0.44 and the
-Doppler region takes the south half to 0.88 from the report region, which has room to spare.
+Doppler region takes the south half to 0.88 from the report region, which has room to spare. The candidate list of
+the second review's fixes nearly doubled the allocator, which put the detection region at 86%, so the detection and
+front regions now start at 0.19, where the transform region had room to give.
 
 Pins
 ~~~~

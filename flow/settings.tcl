@@ -37,9 +37,9 @@ set pin_layer_vertical Metal2
 # Cell regions along the data flow, as in the plan: name, the units whose cells the region is planned for, and its
 # boxes as x and y spans in shares of the core. Where two regions share an x range, the north one has the upper half.
 set region_plan {
-  {transform {u_fft}                                   {{0.000 0.240 0.0 1.0}}}
-  {detection {u_hitmap u_cluster}                      {{0.240 0.440 0.5 1.0}}}
-  {front     {u_stream_in u_config u_time u_canceller} {{0.240 0.440 0.0 0.5}}}
+  {transform {u_fft}                                   {{0.000 0.190 0.0 1.0}}}
+  {detection {u_hitmap u_cluster}                      {{0.190 0.440 0.5 1.0}}}
+  {front     {u_stream_in u_config u_time u_canceller} {{0.190 0.440 0.0 0.5}}}
   {lanes     {g_lane}                                  {{0.440 0.620 0.0 1.0} {0.620 0.725 0.5 1.0}}}
   {doppler   {u_doppler}                               {{0.620 0.880 0.0 0.5} {0.725 0.780 0.5 1.0}}}
   {report    {u_report u_out_fifo}                     {{0.780 1.000 0.5 1.0} {0.880 1.000 0.0 0.5}}}
