@@ -15,13 +15,16 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `clock_tree`_               clock tree          +0.443    0.000    +0.029      --        --     1,275,118
 `global_route`_             detailed route      +0.534    0.000    +0.029      5         0      not kept
 `first_route`_              sign-off            +0.850    0.000    +0.099      0         0      1,076,822
+`second_freeze`_ (trial)    placement repair    +0.409    0.000    -0.654      --        --     1,058,480
+`second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
 over the adjusted capacity after the last global route (none of them over the real capacity). DRC is the count of
 the router's checker, and in sign-off that of the kit's deck. Area is the cell and macro area after the last stage
 reached. The runs first_placement, clock_tree and global_route are of the two-lane design, and the others of the
-one-lane design.
+one-lane design. The trial of second_freeze placed the RTL with the second review's fixes on the first outline, and
+the sign-off run is on the outline frozen again for it.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
 
@@ -32,3 +35,4 @@ The lane count was chosen in `lanes`_, and the runs of the sign-off command's mu
 .. _clock_tree: clock_tree.rst
 .. _global_route: global_route.rst
 .. _first_route: first_route.rst
+.. _second_freeze: second_freeze.rst

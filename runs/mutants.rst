@@ -12,6 +12,8 @@ FIFO rows as registers, patience 2        19            17
 ``release`` added, two lanes              22            19
 One lane, cases rebuilt                   23            16
 ``slots_full`` with a stalled link        23            18
+Second review's fixes, cases rebuilt      23            17
+``bins`` fills the candidate list         24            17
 ========================================  ============  ============
 
 Keeping each FIFO row in its own register let the prover model the design at all, since the 33-bit memory with 32
@@ -20,8 +22,42 @@ entry that guards the wrong bin, a slot freed at the wrong block end, a threshol
 judged without its threshold test. The stalled link in ``slots_full`` caught an end record overwritten after its
 message ended and counters sampled live instead of at the report header.
 
-Survivors at one lane
----------------------
+Survivors after the second review's fixes
+-----------------------------------------
+
+The fixes moved part of the draw. Two earlier survivors left it (the decoded-word store's ``bit_end`` and the
+Doppler interval's reset) and two new ones came in: the release level's reset and the clock gate of entry 13 of the
+allocator's candidate list. No case filled the list, so that gate could load on the wrong cycles unseen. ``bins`` now
+ends with a comb of weak tones whose 18 candidates fill the list, so that a beacon on the last candidate bin is
+ignored until the comb stops; with the mutant, entry 13 holds the last candidate instead of the 14th, and the beacon
+claims a slot one block early, which the run catches (start tag 0x780 instead of 0x800). The control draw passes at
+17 of 20. The six survivors of the all draw are below, so the all draw stays at 24 and the check is listed in
+``signoff/pending``.
+
+======  =========================================================  ==================================================
+#       Mutant                                                     Why no run catches it
+======  =========================================================  ==================================================
+9       ``release_level`` not reset                                 no tracker runs before a thresholds packet, which
+                                                                   also loads the release level
+10      ``u_link_rst_core.stage2_q`` not reset                      moves the core's view of a link reset by one
+                                                                   cycle, inside the window that the specification
+                                                                   leaves to timing
+11      Doppler memory read enable high during writes               the fit captures its read data before a later
+                                                                   write can change the memory output
+18      ``u_request_sync.stage1_q`` not reset                       only shortens the restart handshake by one link
+                                                                   cycle when both resets overlap
+21      ``tag_first_q`` not reset                                   stale tags only write a register that is
+                                                                   rewritten before use
+22      frame bit 7 stuck at 1                                      shows only when a beacon confirms across frame
+                                                                   128, which takes a 19 s run
+======  =========================================================  ==================================================
+
+The verdicts for 10, 11, 18, 21 and 22 are those of the earlier draw below, where the same mutants were numbered 9,
+10, 18, 21 and 22. The verdict for 9 rests on reading the RTL: the detection threshold resets to all ones, so no bin
+is over it and no tracker is claimed until a thresholds packet, which writes the release level in the same cycle.
+
+Survivors at one lane, before the second review's fixes
+--------------------------------------------------------
 
 The control draw passes. The seven survivors of the all draw are below. Six cannot change any output at the ports,
 and one needs a run longer than the bench's budget of 40 s for twelve runs, so the all draw stays at 23 and the check

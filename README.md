@@ -5,41 +5,41 @@ Syenite-BRX is the multi-slot beacon receiver of a satellite data-collection pay
 on a 32-bit AXI4-Stream, finds beacon carriers with a 512-point transform, cancels up to two strong carriers, locks a
 demodulator slot on each beacon (8 slots at the default `LANES = 1`), decodes its biphase-L bits, fits its Doppler line and sends
 one time-tagged report per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. It holds about
-32,400 placed cells and six SRAM macros in a 4:1 strip of 2,602.6 x 650.2 um of core.
+34,800 placed cells and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
 
 ![Routed layout of syenite_brx](doc/images/routed.png)
 
-The picture shows the routed layout (run `first_route`, drawn by `make pictures`): the transform memories at the west
+The picture shows the routed layout (run `second_freeze`, drawn by `make pictures`): the transform memories at the west
 end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
 input stream pins on the south edge and the output link on the north edge. The placement alone is in
 `doc/images/placed.png` and the map of the global route's use in `doc/images/congestion.png`.
 
-**Status: not signed off.** The last whole sign-off run (`first_route`) ended SIGNOFF OPEN: 28 checks pass, and the
-one open item is the mutant draw over all modules, which catches 23 of 30 mutants against the 26 required
-(`signoff/pending`, `runs/mutants.rst`).
+**Status: not signed off.** The last whole sign-off run (`second_freeze`) ended SIGNOFF OPEN: 28 checks pass, and
+the one open item is the mutant draw over all modules, which catches 24 of 30 mutants with the final cases against the
+26 required (`signoff/pending`, `runs/mutants.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `core_clk` and `link_clk`, slow corner with OCV | 8.51 ns and 20 ns, no negative slack | +0.850 ns (func), +16.15 ns (shift) | `first_route` | ca77702 |
-| Hold, slow, typical and fast corners | no negative slack | +0.099 ns (fast) | `first_route` | ca77702 |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `first_route` | ca77702 |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `first_route` | ca77702 |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `first_route` | ca77702 |
-| Static IR drop | 3% per supply net | 0.05% (VDD), 0.04% (VSS), fed at the TopMetal1 pins | `first_route` | ca77702 |
-| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `first_route` | ca77702 |
-| Clock skew and insertion delay | no limit beyond the sign-off clock rules | 0.168 ns skew, 2.12 ns insertion (slow) | `first_route` | ca77702 |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` | ca77702 |
-| Size | about 32,000 placed cells (ceiling 64,000) | 32,393 placed at one lane | `first_route`, `lanes` | ca77702 |
-| Starting utilization | 54% at 4:1 | 54.0%, 2,602.6 x 650.2 um core, frozen | `one_lane_placement` | ab95f1e |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass | `first_route` | ca77702 |
-| Mutants | 26 of 30 and 14 of 20 caught | 23 of 30 (open), 18 of 20 | `mutants` | ab95f1e |
-| Equivalence, crossings, structure | proved, listed, clean | pass | `first_route` | ca77702 |
-| DRC, LVS, routing and antennas | no violation | none | `first_route` | ca77702 |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 743 and 72 flops, all flush | `first_route` | ca77702 |
+| Setup, `core_clk` and `link_clk`, slow corner with OCV | 8.51 ns and 20 ns, no negative slack | +1.017 ns (func), +14.68 ns (shift) | `second_freeze` | d99afb4 |
+| Hold, slow, typical and fast corners | no negative slack | +0.089 ns (fast) | `second_freeze` | d99afb4 |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `second_freeze` | d99afb4 |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `second_freeze` | d99afb4 |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `second_freeze` | d99afb4 |
+| Static IR drop | 3% per supply net | 0.04% (VDD), 0.08% (VSS), fed at the TopMetal1 pins | `second_freeze` | d99afb4 |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `second_freeze` | d99afb4 |
+| Clock skew and insertion delay | no limit beyond the sign-off clock rules | 0.220 ns skew, 2.11 ns insertion (slow) | `second_freeze` | d99afb4 |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` | d99afb4 |
+| Size | about 32,000 placed cells (ceiling 64,000) | 34,758 placed at one lane | `second_freeze`, `lanes` | d99afb4 |
+| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen again with the second review's fixes | `second_freeze` | d99afb4 |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass | `second_freeze`, `mutants` | 80835f3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (open), 17 of 20 | `mutants` | 80835f3 |
+| Equivalence, crossings, structure | proved, listed, clean | pass | `second_freeze` | d99afb4 |
+| DRC, LVS, routing and antennas | no violation | none | `second_freeze` | d99afb4 |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `second_freeze` | d99afb4 |
 
-Power in the workload run is 21.3 mW.
+Power in the workload run is 22.6 mW (`second_freeze`).
 
 ## Building and testing
 
@@ -93,19 +93,30 @@ It also uses Verilator, OpenROAD (for the picture), Python 3 with pytest, and th
 
 ## Known weaknesses
 
-- The lanes have no bit timing recovery: a message decodes only when the transmitter's bit edges fall near the lane's
-  bit clock, which starts at the slot's first sample. The test cases align their transmitters to it.
+- The bit timing correction is built for the reset gains, with which the carrier loop follows the modulation and
+  the transitions show as pulses. At faster bit rates with gains that leave the modulation as levels it does not
+  apply, and the cases that run there set `kt` to 0 and start their beacons in phase with the slot. At 400 b/s the
+  model pulls in by bit 34 at any phase; the bench follows the loop over many bits only at 64 samples per bit
+  (`strong`), since a bit at 400 b/s takes about 300,000 cycles.
+- The candidate list keeps the first 16 local maxima of a pass in bin order, so with more candidates a strong carrier
+  at a high bin is neither claimed nor able to mask its sidelobes. A real carrier that is weaker than about
+  `d**2 / 4` of a stronger one at `d` bins is masked with the sidelobes.
+- The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
+  that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
+  specification gives.
+- The block holds 34,758 placed cells against the specification's estimate of about 32,000. The second review's fixes
+  added about 2,400, most of them in the allocator's candidate list; one lane stays the count nearest to the estimate.
+- The lanes' 28-bit sums wrap for bit rates below about 224 b/s with a full-scale signal.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
   leaves it as it is. Forwarding is shown only by the unit test, which drives updates of different frames back to back.
 - The reference model assumes that a report is committed within the block in which its message ends; the outcome of a
   later claim can depend on link timing otherwise (doc/interface.rst, Where requests meet).
-- The 28-bit lane sums wrap for bit rates below about 224 b/s with a full-scale signal.
-- A tracker's amplitude update rounds down, which holds an idle tracker's amplitude near -2^(mu-1). With a canceller
-  shift of 8 a tracker is never released, and with 7 rarely; the cases keep the reset shift of 6.
 - At one lane the odd cycles of the slot-state memory are unused, and the report-order check reduces to slot order.
   The sharing of a memory set by two lanes was tested only by the lane's own unit bench at two lanes.
 - The testbench lets a report made before a link reset go missing, so a report lost within four cycles of its last
   word, which the design should resend, is not caught.
+- The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
+  bench; the top-level runs use fixed two-stage delays.
 - The IR drop is fed at every TopMetal1 pin, as the plan states, so it reads very low; the chip's own bumps will give
   more.
 - The SRAMs have no fast view at -40 C, so the fast corner uses their -55 C view. The kit's stricter antenna deck was
