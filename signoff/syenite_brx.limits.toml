@@ -59,3 +59,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_transform_cycles"   # FIGURE transform_cycles from the workload run
 max = 16384                         # one transform per 128-sample block
+
+# OUTLINE
+# Frozen at RTL freeze: 2,659.68 x 661.50 um of core at 54% starting utilization and 4:1, inside a die of
+# 2,679.84 x 684.18 um.
+[[goal]]
+figure = "die_area_um2"
+min = 1833000
+max = 1834000
