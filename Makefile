@@ -127,7 +127,11 @@ check-floorplan: $(RESULTS)/placed.def $(RESULTS)/1_floorplan.def
 	  --density $(REPORTS)/region_density.rpt --slices $(REPORTS)/4_slices.rpt
 
 picture: $(BUILD)/placed.png
-pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png
+pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png $(BUILD)/readme.png
+
+# The README's picture is the routed one at page width, in a palette of 64 colors to keep it small.
+$(BUILD)/readme.png: $(BUILD)/routed.png
+	convert $< -resize 1200x -colors 64 $@
 
 $(BUILD)/%.png: $(RESULTS)/%.def scripts/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
