@@ -33,7 +33,7 @@ export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
-  clock-skew-fault picture \
+  clock-skew-fault check-views check-views-fault picture \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -164,21 +164,92 @@ $(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef sc
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log) || { cat $@; exit 1; }
 	@tail -1 $@
 
+# CHECKS OF THE HAND-OFF VIEWS
+# The abstract against the pin plan, the netlist's ports and the die, and each timing view against the block's own
+# timing at its corner, every one in a session of its own. The views are read where they lie and never remade from
+# here, so that the check can read a finished build that it must not change. A report is removed ahead of its run and
+# kept when the check fails. Each session takes seconds, so one that runs for minutes has hung.
+VIEW_REPORTS := $(REPORTS)/views_abstract.rpt $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_timing.$(corner).rpt)
+VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_block.$(corner).tbl)
+VIEW_TIMEOUT := 600
+.PRECIOUS: $(VIEW_REPORTS)
+.SECONDARY: $(VIEW_TABLES)
+
+check-views: $(VIEW_REPORTS) check-views-fault
+
+$(REPORTS)/views_abstract.rpt: scripts/check_abstract.tcl FORCE
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	VIEW_LEF=$(RESULTS)/$(DESIGN).lef VIEW_NETLIST=$(RESULTS)/final.v VIEW_DEF=$(RESULTS)/final.def VIEW_REPORT=$@ \
+	  timeout $(VIEW_TIMEOUT) $(call run_stage,scripts/check_abstract.tcl,$(LOGS)/views_abstract.log) \
+	  || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
+	@tail -1 $@
+
+$(REPORTS)/views_block.%.tbl: scripts/check_timing_view.tcl FORCE
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_ROLE=block VIEW_CORNER=$* VIEW_TABLE=$@ VIEW_NETLIST=$(RESULTS)/final.v VIEW_PARASITICS=$(RESULTS)/final.$*.spef \
+	  SDC_FILE=$(RESULTS)/views.sdc \
+	  timeout $(VIEW_TIMEOUT) $(call run_stage,scripts/check_timing_view.tcl,$(LOGS)/views_block_$*.log) \
+	  || { tail -20 $(LOGS)/views_block_$*.log; exit 1; }
+
+$(REPORTS)/views_timing.%.rpt: $(REPORTS)/views_block.%.tbl FORCE
+	@rm -f $@
+	VIEW_ROLE=view VIEW_CORNER=$* VIEW_TABLE=$< VIEW_LIBERTY=$(RESULTS)/$(DESIGN)_$*.lib VIEW_REPORT=$@ \
+	  SDC_FILE=$(RESULTS)/views.sdc \
+	  timeout $(VIEW_TIMEOUT) $(call run_stage,scripts/check_timing_view.tcl,$(LOGS)/views_timing_$*.log) \
+	  || { tail -20 $(LOGS)/views_timing_$*.log; exit 1; }
+	@sed -n '/^kind/,/^$$/p' $@
+	@tail -1 $@
+
+# Three bad copies, each of which must fail for its own fault alone: the abstract with s_axis_tvalid moved to Metal3,
+# the slow view with the setup arcs of m_axis_tready 50 ps late, and the slow view without the hold arc of
+# s_axis_tvalid. $(1) report, $(2) the expected failure, $(3) what every failure must name, $(4) the fault.
+VIEW_FAULTS := $(REPORTS)/views_fault
+view_fault_verdict = grep -q '$(2)' $(1) && ! grep '^FAIL' $(1) | grep -qv '$(3)' || \
+  { echo "views: the $(4) failed for another reason"; grep '^FAIL' $(1) | head -5; exit 1; }
+
+check-views-fault: $(REPORTS)/views_block.slow.tbl scripts/check_abstract.tcl
+	@rm -rf $(VIEW_FAULTS)
+	@mkdir -p $(VIEW_FAULTS)
+	perl -pe '$$pin = 1 if /^  PIN s_axis_tvalid$$/; $$pin = 0 if /^  END s_axis_tvalid$$/; \
+	  s/^(\s+LAYER) Metal2 ;/$$1 Metal3 ;/ if $$pin' $(RESULTS)/$(DESIGN).lef > $(VIEW_FAULTS)/moved_pin.lef
+	perl -pe '$$pin = /^    pin\("m_axis_tready"\)/ if /^    pin\(/; $$arc = /setup_rising/ if /timing_type/; \
+	  s/(-?\d+\.\d+)/sprintf("%.5f", $$1 + 0.05)/ge if $$pin && $$arc && /^ *(values\()?"/' \
+	  $(RESULTS)/$(DESIGN)_slow.lib > $(VIEW_FAULTS)/shifted_arc.lib
+	perl -0pe 's/(pin\("s_axis_tvalid"\) \{.*?)\n      timing\(\) \{\n[^{}]*?hold_rising;.*?\n      \}(?=\n)/$$1/s' \
+	  $(RESULTS)/$(DESIGN)_slow.lib > $(VIEW_FAULTS)/missing_arc.lib
+	@if VIEW_LEF=$(VIEW_FAULTS)/moved_pin.lef VIEW_NETLIST=$(RESULTS)/final.v VIEW_DEF=$(RESULTS)/final.def \
+	  VIEW_REPORT=$(VIEW_FAULTS)/moved_pin.rpt \
+	  timeout $(VIEW_TIMEOUT) $(call run_stage,scripts/check_abstract.tcl,$(LOGS)/views_fault_moved_pin.log); then \
+	  echo "views: the check passed moved_pin.lef"; exit 1; fi
+	@$(call view_fault_verdict,$(VIEW_FAULTS)/moved_pin.rpt,^FAIL pin s_axis_tvalid is on Metal3,s_axis_tvalid,moved pin)
+	@for fault in shifted_arc missing_arc; do \
+	  if VIEW_ROLE=view VIEW_CORNER=slow VIEW_TABLE=$< VIEW_LIBERTY=$(VIEW_FAULTS)/$$fault.lib \
+	    VIEW_REPORT=$(VIEW_FAULTS)/$$fault.rpt SDC_FILE=$(RESULTS)/views.sdc \
+	    timeout $(VIEW_TIMEOUT) $(call run_stage,scripts/check_timing_view.tcl,$(LOGS)/views_fault_$$fault.log); then \
+	    echo "views: the check passed $$fault.lib"; exit 1; fi; \
+	done
+	@$(call view_fault_verdict,$(VIEW_FAULTS)/shifted_arc.rpt,^FAIL m_axis_tready link_clk setup rise: .*(+0.050 ns),\
+	  m_axis_tready link_clk setup,shifted arc)
+	@$(call view_fault_verdict,$(VIEW_FAULTS)/missing_arc.rpt,^FAIL s_axis_tvalid core_clk hold rise: the view has no,\
+	  s_axis_tvalid.*hold,missing arc)
+	@echo "views: caught the moved pin, the shifted arc and the missing arc"
+
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
 
 # SIGN-OFF
 # A clean build to GDS and the views, the whole sign-off run, then the project's own checks: the scan flush and the
-# four-state reset run on the final netlist, the layout check and the clock skew. Every part runs, and the target
-# fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# four-state reset run on the final netlist, the layout check, the clock skew and the check of the hand-off views.
+# Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) -k check-layout clock-skew || status=1; \
+	$(MAKE) -k check-layout clock-skew check-views || status=1; \
 	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
