@@ -63,6 +63,7 @@ early sign-off run on the placed design. Other targets:
 | `make early` | the early sign-off run on the placed DEF |
 | `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
