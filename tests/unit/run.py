@@ -40,12 +40,28 @@ BENCHES = {
         "rtl/brx_out_fifo.sv",
         "tests/unit/out_fifo_tb.sv",
     ],
+    "fft_schedule_tb": [
+        "tests/unit/clock_gate_model.sv",
+        "rtl/brx_icg.sv",
+        "rtl/brx_sram_1p_512x32.sv",
+        "rtl/brx_twiddle_rom.sv",
+        "rtl/brx_fft.sv",
+        "tests/unit/fft_schedule_tb.sv",
+    ],
 }
 
 SRAM_MODELS = [
     "RM_IHPSG13_2P_512x16_c2_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
+
+# Benches on other macros name their models here.
+BENCH_MODELS = {
+    "fft_schedule_tb": [
+        "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+        "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    ],
+}
 
 
 def run_bench(top, sources, sram_dir):
@@ -55,7 +71,7 @@ def run_bench(top, sources, sram_dir):
         "verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-DFUNCTIONAL", "--top-module", top, "-Mdir", str(work), "-o", top,
     ]
-    command += [str(sram_dir / name) for name in SRAM_MODELS]
+    command += [str(sram_dir / name) for name in BENCH_MODELS.get(top, SRAM_MODELS)]
     command += [str(ROOT / name) for name in sources]
     try:
         build = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -83,7 +99,8 @@ def main():
         print("FAIL: PDK_ROOT is not set, so the SRAM models cannot be found")
         return 1
     sram_dir = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    missing = [name for name in SRAM_MODELS if not (sram_dir / name).is_file()]
+    models = set(SRAM_MODELS).union(*BENCH_MODELS.values())
+    missing = sorted(name for name in models if not (sram_dir / name).is_file())
     if missing:
         print(f"FAIL: missing SRAM models {missing}")
         return 1
