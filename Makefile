@@ -33,7 +33,7 @@ export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
-  clock-skew-fault picture \
+  clock-skew-fault picture risks risks-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -163,6 +163,58 @@ $(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef sc
 	CLOCK_DATABASE=$< CLOCK_PARASITICS=$(RESULTS)/final.$*.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log) || { cat $@; exit 1; }
 	@tail -1 $@
+
+# KNOWN RISKS
+# The plan's five risks measured on a routed layout: the SRAM ports, the table registers and the hit map loop with
+# setup at the slow corner and hold at the fast corner, each corner in a session of its own, and the butterfly's
+# read to write-back latency in its unit bench. RISKS_LAYOUT may name the results of another build, which are only
+# read, for example RISKS_LAYOUT=build/be/results.
+RISKS_LAYOUT ?= $(RESULTS)
+RISKS_CORNERS := slow fast
+RISKS_FAULT_DIR := $(REPORTS)/known_risks_fault
+SCHEDULE_BENCH := build/unit/fft_schedule_tb/fft_schedule_tb
+
+risks: $(REPORTS)/known_risks.rpt risks-fault
+
+$(REPORTS)/known_risks.%.rpt: $(RISKS_LAYOUT)/13_finish.odb $(RISKS_LAYOUT)/final.%.spef scripts/known_risks.tcl FORCE
+	@mkdir -p $(LOGS)
+	RISKS_DATABASE=$< RISKS_PARASITICS=$(RISKS_LAYOUT)/final.$*.spef RISKS_CORNER=$* RISKS_REPORT=$@ \
+	  $(call run_stage,scripts/known_risks.tcl,$(LOGS)/known_risks_$*.log) || { grep '^FAIL' $@; exit 1; }
+	@tail -1 $@
+
+$(REPORTS)/fft_schedule.log: tests/unit/fft_schedule_tb.sv rtl/brx_fft.sv rtl/brx_twiddle_rom.sv FORCE
+	@mkdir -p $(@D)
+	python3 tests/unit/run.py fft_schedule_tb > $@ || { cat $@; exit 1; }
+
+$(REPORTS)/known_risks.rpt: $(foreach corner,$(RISKS_CORNERS),$(REPORTS)/known_risks.$(corner).rpt) \
+  $(REPORTS)/fft_schedule.log scripts/known_risks.py
+	python3 scripts/known_risks.py --slow $(REPORTS)/known_risks.slow.rpt --fast $(REPORTS)/known_risks.fast.rpt \
+	  --schedule $(REPORTS)/fft_schedule.log --output $@
+
+# Three bad inputs, each of which must fail for its own reason: a loop register under a name that the netlist
+# does not have, a latency limit of 6 cycles for the bench, and a slow-corner report without its table section.
+risks-fault: $(RISKS_LAYOUT)/13_finish.odb $(RISKS_LAYOUT)/final.slow.spef $(REPORTS)/known_risks.slow.rpt \
+  $(REPORTS)/known_risks.fast.rpt $(REPORTS)/fft_schedule.log
+	@mkdir -p $(RISKS_FAULT_DIR) $(LOGS)
+	@if RISKS_LOOP='u_hitmap.update_q*' RISKS_DATABASE=$< RISKS_PARASITICS=$(RISKS_LAYOUT)/final.slow.spef \
+	  RISKS_CORNER=slow RISKS_REPORT=$(RISKS_FAULT_DIR)/loop.rpt \
+	  $(call run_stage,scripts/known_risks.tcl,$(LOGS)/known_risks_fault.log); then \
+	  echo "known risks: a loop pattern that matches nothing passed"; exit 1; fi
+	@grep -q '^FAIL hit map loop: u_hitmap.update_q\* matches no register' $(RISKS_FAULT_DIR)/loop.rpt || \
+	  { echo "known risks: the loop pattern failed for another reason"; tail -3 $(RISKS_FAULT_DIR)/loop.rpt; exit 1; }
+	@echo "caught: $$(grep -m1 '^FAIL' $(RISKS_FAULT_DIR)/loop.rpt)"
+	@if $(SCHEDULE_BENCH) +limit=6 > $(RISKS_FAULT_DIR)/schedule.log 2>&1; then \
+	  echo "known risks: the bench passed a limit below the latency"; exit 1; fi
+	@grep -q '^FAIL butterfly read to write-back takes [0-9]* cycles, over the limit of 6' \
+	  $(RISKS_FAULT_DIR)/schedule.log || { tail -5 $(RISKS_FAULT_DIR)/schedule.log; exit 1; }
+	@echo "caught: $$(grep -m1 '^FAIL' $(RISKS_FAULT_DIR)/schedule.log)"
+	@grep -v '^TABLE REGISTERS$$' $(REPORTS)/known_risks.slow.rpt > $(RISKS_FAULT_DIR)/slow.rpt
+	@if python3 scripts/known_risks.py --slow $(RISKS_FAULT_DIR)/slow.rpt --fast $(REPORTS)/known_risks.fast.rpt \
+	  --schedule $(REPORTS)/fft_schedule.log --output $(RISKS_FAULT_DIR)/summary.rpt \
+	  > $(RISKS_FAULT_DIR)/summary.log; then echo "known risks: a report without its table section passed"; exit 1; fi
+	@grep -q '^FAIL known risks: .*no TABLE REGISTERS section' $(RISKS_FAULT_DIR)/summary.log || \
+	  { cat $(RISKS_FAULT_DIR)/summary.log; exit 1; }
+	@echo "caught: $$(cat $(RISKS_FAULT_DIR)/summary.log)"
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
