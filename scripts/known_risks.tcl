@@ -18,6 +18,8 @@ set table_groups {
   sine_index      {g_lane*.u_lane.table_index_q* g_lane*.u_lane.table_negative_q*}
   sine_value      {g_lane*.u_lane.mix_sine_q* g_lane*.u_lane.mix_cosine_q*}
 }
+# In these groups a cell that two registers with the same bit both drive is a select, which the fanout walk crosses.
+set select_groups {sine_value}
 set loop_registers [expr {[info exists ::env(RISKS_LOOP)] ? $::env(RISKS_LOOP) : {u_hitmap.write_data_q*}}]
 set loop_unit {u_hitmap.*}
 set loop_paths 20
@@ -210,8 +212,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
 # TABLE REGISTERS
 # Per group: the fanout of each register's output net, the loads that its net reaches through buffers, inverters
 # and selects, the worst slew and routed length over those nets, the register bits in its fan-out cone, and the
-# worst slack from the register and into it. A select is a cell that two registers of the group with the same bit
-# both drive, as the sine and cosine registers drive the mixer's factor select.
+# worst slack from the register and into it.
 puts $report ""
 puts $report "TABLE REGISTERS"
 puts $report [format "%-16s %4s %6s %5s %5s %7s %7s %10s %10s %9s %9s %s" group bits fanout loads bits_fed slew_ps \
@@ -238,9 +239,11 @@ foreach {group patterns} $table_groups {
       fail "$group: [get_full_name $cell] is not a register with one output and a D pin"
       continue
     }
-    set bit [expr {[regexp {\[([0-9]+)\][^\[]*$} [get_full_name $cell] -> index] ? $index : 0}]
-    foreach load [loads [[$inst findITerm [get_property $output lib_pin_name]] getNet]] {
-      dict lappend drivers $bit,[plain_name [$load getInst]] $cell
+    set bit [expr {[regexp {\[([0-9]+)\][^\[]*$} [get_full_name $cell] -> index] ? $index : ""}]
+    if {$group in $select_groups && $bit ne ""} {
+      foreach load [loads [[$inst findITerm [get_property $output lib_pin_name]] getNet]] {
+        dict lappend drivers $bit,[plain_name [$load getInst]] $cell
+      }
     }
     lappend members $cell $inst $output $input $bit
   }
