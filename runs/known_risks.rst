@@ -37,8 +37,8 @@ The 256x64 figure is the plan's 5.2 ns of clock to output taken from the period 
 SRAM read data and inputs
 -------------------------
 
-Every macro sits flush with its core edge with its pin edge facing the cells, so the read bus leaves each macro
-along one long edge and needs no turn around a corner. A band of 30 um in front of that edge holds only the capture
+Every macro sits flush with its core edge with its pin edge facing the cells, so each read bus leaves its macro
+along one long edge. A band of 30 um in front of that edge holds only the capture
 registers and hold buffers. In the RTL each read bit goes straight into a capture register (``capture0`` and
 ``capture1`` in the transform, ``capture_q`` in the hit map, ``read_q`` in each lane), and every address, data and
 enable pin is driven from a register. The clock tree stage balances the SRAM clock pins to about 0.15 ns ahead of
@@ -119,7 +119,8 @@ others.
 
 In the table below, fanout is the loads on a register's own net. Loads counts the cells that net reaches through
 buffers, inverters and the mixer's select. Bits fed counts the register bits in its fan-out cone. Slew and wire are
-the worst over those nets, with the wire summed over a register's whole tree.
+the worst over those nets, with the wire summed over a register's whole tree. Setup is at the slow corner and hold
+at the fast corner, the worst from or into the registers.
 
 ===============  ====  ======  =====  ========  =========  =========  ===============  ===============  =========
 Group            Bits  Fanout  Loads  Bits fed  Slew (ps)  Wire (um)  Setup from (ns)  Setup into (ns)  Hold (ns)
@@ -199,7 +200,7 @@ loop   112    +4.617      +0.160     9             11           ``u_hitmap.write
 unit   320    +3.164      +0.160     15            17           ``u_hitmap.calc_match_q[0]$_DFF_PP0_``
 =====  =====  ==========  =========  ============  ===========  ======================================
 
-Count is the number of paths searched, up to 20 to each bit of the update register. Cells, most is the most cells
+Count is the number of paths found, up to 20 to each bit of the update register. Cells, most is the most cells
 on any of them. The loop's worst path runs through nine cells:
 
 ::
@@ -228,8 +229,7 @@ that is missing, did not end clean, or lacks a section, row or figure. The same 
 
     caught: FAIL hit map loop: u_hitmap.update_q* matches no register
     caught: FAIL butterfly read to write-back takes 7 cycles, over the limit of 6
-    caught: FAIL known risks: build/risks_be/reports/known_risks_fault/slow.rpt: no TABLE REGISTERS section, or an
-    empty one
+    caught: FAIL known risks: build/risks_be/reports/known_risks_fault/slow.rpt: no TABLE REGISTERS section, or an empty one
 
 Not checked
 -----------
