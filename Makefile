@@ -165,7 +165,7 @@ $(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef sc
 	@tail -1 $@
 
 # KNOWN RISKS
-# The plan's five risks measured on a routed layout: the SRAM ports, the table registers and the hit map loop with
+# The design's known risks measured on a routed layout: the SRAM ports, the table registers and the hit map loop with
 # setup at the slow corner and hold at the fast corner, each corner in a session of its own, and the butterfly's
 # read to write-back latency in its unit bench. RISKS_LAYOUT may name the results of another build, which are only
 # read, for example RISKS_LAYOUT=build/be/results.
