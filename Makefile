@@ -99,7 +99,8 @@ FINAL := $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final.$(corner).spef)
 $(FINAL): $(RESULTS)/13_finish.odb
 
-VIEWS := $(FINAL) $(RESULTS)/final.gds $(RESULTS)/$(DESIGN).sdc \
+VIEW_MODES := func shift
+VIEWS := $(FINAL) $(RESULTS)/final.gds $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(corner).lib)
 
 gds: $(RESULTS)/final.gds
@@ -114,7 +115,9 @@ $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/13_finish.odb $(RESULTS)/views.sdc flow/v
 	SDC_FILE=$(RESULTS)/views.sdc VIEW_CORNER=$* $(call run_stage,flow/views.tcl,$(LOGS)/views_$*.log) \
 	  || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
-$(RESULTS)/$(DESIGN).sdc: $(RESULTS)/$(DESIGN)_slow.lib
+$(RESULTS)/$(DESIGN)_%.sdc: $(RESULTS)/13_finish.odb $(RESULTS)/views.sdc flow/view_constraints.tcl
+	SDC_FILE=$(RESULTS)/views.sdc VIEW_MODE=$* $(call run_stage,flow/view_constraints.tcl,$(LOGS)/view_constraints_$*.log) \
+	  || { tail -20 $(LOGS)/view_constraints_$*.log; exit 1; }
 
 $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/stream_gds.py
 	STREAM_DEF=$< STREAM_GDS=$@ $(PYTHON) scripts/stream_gds.py > $(LOGS)/stream.log 2>&1 \

@@ -10,6 +10,3 @@ read_constraints
 set_wire_values
 read_spef $result_dir/final.$corner.spef
 write_timing_model -library_name ${design_top}_$corner $result_dir/${design_top}_$corner.lib
-if {$corner eq "slow"} {
-  write_sdc -digits 4 $result_dir/$design_top.sdc
-}
