@@ -1,0 +1,323 @@
+Syenite-BRX integration
+=======================
+
+Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It runs ``core_clk`` at 117.5 MHz
+(8.51 ns) and sends its reports on the payload controller's ``link_clk`` at 50 MHz. The chip takes the block from this
+repository alone, by building the hand-off views with ``make views``. What each port does is specified in the
+Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX plan.
+
+The figures come from the run ``integration_be``. It reads the routed layout of commit 4814c3d, which has the same RTL
+and flow as the sign-off run ``second_freeze``, and consists of:
+
+- the sign-off command's timing, power and IR groups
+  (``signoff run signoff/syenite_brx.toml --only timing,power,ir -D build=BUILD``), which all passed,
+- the clock skew check at the slow, typical and fast corners, run as ``make clock-skew`` runs it on the final database
+  and each corner's SPEF,
+- the leakage script at the slow corner and the readers of the LEF, the final netlist, the GDS and the IR currents
+  (``scripts/leakage.tcl``, ``abstract_pins.py``, ``clock_gates.py``, ``top_layers.py``, ``supply_current.py``).
+
+Every table below names its run, so that it can be renewed from the closing run.
+
+Hand-off views
+--------------
+
+``make views`` builds the whole flow to the final database and writes every view into ``$(BUILD)/results``
+(``build/syenite_brx/results`` by default). The finish stage loads the ECO stage's database, writes the netlist, DEF
+and abstract from it, and saves it again as ``13_finish.odb``. Every other view is made from that database or from
+the finish stage's own output.
+
+==============  ==================================  ==============================================================
+View            File                                Made from
+==============  ==================================  ==============================================================
+GDS             ``final.gds``                       ``final.def``, with the kit's standard-cell GDS and the four
+                                                    SRAM GDS merged in place of their abstracts
+LEF abstract    ``syenite_brx.lef``                 the final database, in the finish stage
+Liberty         ``syenite_brx_slow.lib``,           ``13_finish.odb`` with that corner's SPEF and the functional
+                ``syenite_brx_typ.lib``,            constraints, one session a corner
+                ``syenite_brx_fast.lib``
+Netlist         ``final.v``                         the final database, in the finish stage, without fill cells
+SPEF            ``final.slow.spef``,                one extraction of the final database with the kit's nominal
+                ``final.typ.spef``,                 rules, scaled by 1.12, 1.0 and 0.88
+                ``final.fast.spef``
+SDC             ``syenite_brx.sdc``                 the slow corner's Liberty session, mode ``func``
+Placed layout   ``final.def``                       the final database, in the finish stage
+==============  ==================================  ==============================================================
+
+The Liberty sessions read a generated copy of the constraints without ``set_driving_cell`` (``views.sdc``), so the
+models carry no input driver and the chip's own drivers apply.
+
+================  =============================  ===================================
+Corner            Standard cells                 SRAMs
+================  =============================  ===================================
+slow              1.08 V, 125 C                  1.08 V, 125 C
+typ               1.20 V, 25 C                   1.20 V, 25 C
+fast              1.32 V, -40 C                  1.32 V, -55 C (no -40 C view)
+================  =============================  ===================================
+
+Note the following about the views.
+
+- The written SDC is the ``func`` mode only. ``make views`` writes no SDC for ``shift``, so the chip times shift from
+  the block's own constraints file with ``SIGNOFF_MODE=shift``.
+- The Liberty models are written in ``func`` with ``scan_en`` and ``scan_mode`` held at 0, so these two ports have no
+  arcs and scan shift cannot be timed on the models. The timing-model writer also warns that it leaves out path
+  exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block.
+- The stream log has one warning, for the DEF's placement blockages, which have no GDS layer. In run
+  ``integration_be`` the GDS holds 664 cells.
+
+Abstract
+--------
+
+The die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left corner is at (10.08, 11.34).
+Positions below are measured from the die's lower left corner, along x on the south and north edges and along y on the
+west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2 on the long edges and on Metal3 on
+the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
+
+======================  ======  =====  ======  ====  ====================  ==============
+Group                   Dir     Edge   Layer   Pins  Position (um)          Pitch (um)
+======================  ======  =====  ======  ====  ====================  ==============
+``core_clk``            input   west   Metal3  1     212.10
+``core_rst_n``          input   west   Metal3  1     225.96
+``scan_en``             input   west   Metal3  1     239.40
+``scan_mode``           input   west   Metal3  1     253.26
+``scan_in[7:0]``        input   west   Metal3  8     266.70 to 362.46       13.44 to 13.86
+``scan_out[7:0]``       output  west   Metal3  8     376.32 to 472.08       13.44 to 13.86
+``s_axis_tdata[31:0]``  input   south  Metal2  32    753.60 to 943.20       5.76 to 6.24
+``s_axis_tvalid``       input   south  Metal2  1     949.44
+``s_axis_tready``       output  south  Metal2  1     955.68
+``s_axis_tlast``        input   south  Metal2  1     961.92
+``m_axis_tdata[31:0]``  output  north  Metal2  32    2,308.32 to 2,532.96   7.20 to 7.68
+``m_axis_tvalid``       output  north  Metal2  1     2,540.16
+``m_axis_tready``       input   north  Metal2  1     2,547.36
+``m_axis_tlast``        output  north  Metal2  1     2,554.56
+``link_clk``            input   north  Metal2  1     2,561.76
+``link_rst_n``          input   north  Metal2  1     2,568.96
+======================  ======  =====  ======  ====  ====================  ==============
+
+Run ``integration_be``, printed by ``scripts/abstract_pins.py`` from the LEF. Pins are spread evenly over their span
+and then put on the layer's tracks, which is why the pitch varies by one track.
+
+The supply pins are the TopMetal1 straps of the block's grid. They run north to south over the whole core, VDD and VSS
+alternating 37.5 um apart, and every strap is a pin.
+
+====  =========  ======  ==========  ==========  ==================  ===============
+Net   Layer      Straps  Width (um)  Pitch (um)  Centres, x (um)     Extent, y (um)
+====  =========  ======  ==========  ==========  ==================  ===============
+VDD   TopMetal1  35      4.00        75.00       67.58 to 2,617.58   11.12 to 673.47
+VSS   TopMetal1  36      4.00        75.00       30.08 to 2,655.08   10.71 to 673.06
+====  =========  ======  ==========  ==========  ==================  ===============
+
+Run ``integration_be``, from the LEF as above.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole die, with one rectangle a layer, so the chip routes nothing
+across the block below TopMetal2 and reaches the signal pins only from outside the die edge. TopMetal2 is left to the
+chip. In run ``integration_be`` the merged GDS, SRAMs and kit cells included, has no shape on TopVia2 or TopMetal2
+(``scripts/top_layers.py``).
+
+Chip grid over the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR figure under Power feeds every TopMetal1 strap at the full supply, so it holds only if the chip's grid above
+delivers the supply to the straps with little drop of its own. The chip must therefore provide the following over the
+block.
+
+- TopMetal2 straps running east to west across the block, GAP um wide at a pitch of GAP um for each net.
+- TopVia2 arrays at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, of GAP cuts each.
+- A drop from the chip's supply pads to the block's TopMetal1 straps of at most GAP mV on each net at the current
+  given under Power, so that the block's total stays within the 3% that the Syenite-BRX plan (Power grid) allows.
+
+GAP: the grid's width, pitch, via count and drop are being chosen with the chip's power plan, and will be entered here
+at merge.
+
+Timing at the boundary
+----------------------
+
+The block was closed to the budgets below in mode ``func``. Each budget counts from the mean arrival of the clock at
+the block's registers on port paths, not from the clock port. The chip's registers that face the block must therefore
+take their clock edge at about that arrival, which is given for each corner below. Inputs are driven by ``sg13g2_buf_4`` and outputs are loaded with 10 fF. Setup uncertainty is 0.26 ns on
+``core_clk`` and 0.6 ns on ``link_clk``, hold uncertainty 0.05 ns, and cells and nets are derated by 5% early and late.
+
+=======================================================  ==========  ===========  ============
+Ports                                                    Clock       Input (ns)   Output (ns)
+=======================================================  ==========  ===========  ============
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``    core_clk    0 to 3.4
+``s_axis_tready``                                        core_clk                 0 to 3.4
+``m_axis_tready``                                        link_clk    0 to 9.0
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``    link_clk                 0 to 9.0
+``core_rst_n``, ``scan_in[6:0]``, ``scan_en``,           core_clk    0 to 3.404
+``scan_mode``
+``scan_out[6:0]``                                        core_clk                 0 to 3.404
+``link_rst_n``, ``scan_in[7]``                           link_clk    0 to 8.0
+``scan_out[7]``                                          link_clk                 0 to 8.0
+=======================================================  ==========  ===========  ============
+
+The figures are the minimum and maximum external delay. In mode ``shift`` both clocks run at 40 ns and every port has
+16 ns (40% of the period).
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay is the arrival at the clock pins from the clock port, with each corner's extracted wires. The
+skew is the spread of those arrivals. The last column is the mean arrival at the registers on port paths, from which
+the sign-off command counts the port budgets, and which the chip should match at its sources.
+
+==========  ======  ============  ==========  ==========  ==========  =========  ==================
+Clock       Corner  Sinks         Min (ns)    Mean (ns)   Max (ns)    Skew (ns)  Port registers (ns)
+==========  ======  ============  ==========  ==========  ==========  =========  ==================
+core_clk    slow    5,658 flops   1.998       2.111       2.351       0.220      2.153
+core_clk    typ     5,658 flops   1.250       1.315       1.476       0.138      1.374
+core_clk    fast    5,658 flops   0.831       0.873       0.988       0.097      0.941
+core_clk    slow    7 SRAM pins   1.978       2.001       2.146       0.050
+link_clk    slow    70 flops      0.515       0.519       0.554       0.008      0.522
+link_clk    typ     70 flops      0.314       0.316       0.338       0.004      0.321
+link_clk    fast    70 flops      0.203       0.205       0.220       0.003      0.211
+==========  ======  ============  ==========  ==========  ==========  =========  ==================
+
+Run ``integration_be``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
+The last column is the sign-off clocks check's mean arrival. At the slow corner the SRAMs take their clock 0.11 ns
+ahead of the registers' mean, which their read paths use (Syenite-BRX plan, Clocks and resets).
+
+In the same run every timing check passed in both modes at every corner. The boundary paths closest to their budgets
+are the scan output ``scan_out[0]`` at +3.197 ns of setup (slow) and ``m_axis_tdata[21]`` at +0.151 ns of hold
+(fast). The worst internal slacks are +1.017 ns of setup (slow) and +0.089 ns of hold (fast).
+
+Exceptions that the chip must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clocks are asynchronous, but the block uses no clock groups and no blanket false paths. Each crossing is
+bounded instead, with ``set_max_delay -ignore_clock_latency`` and no hold check. A chip-level SDC that times the block
+flat must keep these bounds, and must not declare the two clocks asynchronous by clock groups over the block, because
+that would remove them.
+
+=================================================  ===========================  ==========  =======================
+From                                               To                           Max (ns)    Reason
+=================================================  ===========================  ==========  =======================
+any                                                first stage of the read,     8.51        synchronizer inputs
+                                                   acknowledge, commit and
+                                                   request synchronizers of
+                                                   ``u_out_fifo``
+FIFO storage (``u_out_fifo.g_row[*].storage_q``)   ``link_clk``                 8.51        read qualified by the
+                                                                                            synchronized count
+``core_rst_n``                                     ``link_clk``                 23.404      reset port budget plus
+                                                                                            one ``link_clk`` period
+``link_rst_n``                                     ``core_clk``                 16.51       reset port budget plus
+                                                                                            one ``core_clk`` period
+=================================================  ===========================  ==========  =======================
+
+With the Liberty models the first two rows lie inside the block. The reset rows do not, because the models give
+``core_rst_n`` setup and hold arcs against ``link_clk`` and ``link_rst_n`` arcs against ``core_clk``. The chip must
+bound these as in the table rather than time them as synchronous paths. The modes are set by case analysis
+(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``integration_be`` the constraints hold
+12 exceptions over 246 endpoints, and the sign-off exceptions and constrained checks passed.
+
+Resets and scan
+---------------
+
+Each reset port is asserted asynchronously and released through a two-flop synchronizer of the clock that it resets.
+Each port also resets part of the output FIFO in the other domain, through a synchronizer of that domain, so every
+domain is released on its own clock's second rising edge after the port rises. Both clocks must therefore run for a
+release to take effect. The behaviour at the ports is given in the Syenite-BRX interface (Resets).
+
+==============  ========  =====================================  =========================================
+Port            Domain    Synchronizer                           What it resets
+==============  ========  =====================================  =========================================
+``core_rst_n``  core_clk  ``u_core_rst_sync``                    every core register, then a 512-cycle
+                                                                 memory sweep with ``s_axis_tready`` low
+``core_rst_n``  link_clk  ``u_out_fifo.u_core_rst_link``         the link side's tracking of the core's
+                                                                 count and its restart acknowledge
+``link_rst_n``  link_clk  ``u_link_rst_sync``                    the link side of the FIFO and ``m_axis``
+``link_rst_n``  core_clk  ``u_out_fifo.u_link_rst_core``         the core side's write pointer and
+                                                                 committed-report count
+==============  ========  =====================================  =========================================
+
+``scan_mode`` is held at 1 throughout test, in shift and in capture. It bypasses the four synchronizers, so the reset
+ports drive the register resets directly, and the tester must hold both reset ports high while it shifts. ``scan_en`` is 1
+only during shift. It selects the scan input of every flop and holds all 98 clock gates open. Both are 0 in functional
+use.
+
+Every register is a scan flop, and the chains are stitched by location. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, and no chain crosses a clock.
+
+=====  ========  =====
+Chain  Clock     Flops
+=====  ========  =====
+0      core_clk  808
+1      core_clk  808
+2      core_clk  808
+3      core_clk  809
+4      core_clk  808
+5      core_clk  808
+6      core_clk  809
+7      link_clk  70
+=====  ========  =====
+
+Run ``integration_be``, from the stitch report of the layout. The 5,728 flops equal the final netlist's scan flops.
+
+Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``integration_be`` mode
+``shift`` met setup with +14.676 ns (slow, ``core_rst_n`` to a clock gate's enable) and hold with +0.089 ns (fast).
+The scan flush of the final netlist, with both clocks at 40 ns, passed in ``second_freeze``.
+
+The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
+clock, enables, address, data and masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the byte masks to all ones. The
+memories can therefore be tested only through the functional paths, and to a pattern generator their read data is
+unknown in capture.
+
+Power
+-----
+
+The power is that of the sign-off workload run on the final netlist with extracted wires, at the typical corner
+(1.20 V, 25 C) in mode ``func``, with both clocks at their functional periods. Glitches are left out, because the
+activity comes from a simulation without cell delays.
+
+==============  ==========================  =======================
+Part            Workload, typical (mW)      Leakage, slow (mW)
+==============  ==========================  =======================
+Clock tree      8.65                        0.008
+Registers       8.96                        0.018
+Logic           1.42                        0.014
+SRAMs (six)     3.55                        0.007
+Total           22.58                       0.047
+==============  ==========================  =======================
+
+Run ``integration_be``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
+0.010 mW of leakage at the typical corner. The leakage column is ``scripts/leakage.tcl`` on the final database at the
+slow corner (1.08 V, 125 C), where leakage is highest.
+
+Of the 5,658 ``core_clk`` registers, 4,213 (74.5%) sit behind one of the 98 clock gates. The 70 ``link_clk`` registers
+are not gated, so 73.6% of all registers are gated (run ``integration_be``, ``scripts/clock_gates.py`` on the final
+netlist).
+
+==============  ===========  ======  =============  ========================  ===============
+Net             Current      Straps  Mean a strap   Most on one strap         Static drop
+==============  ===========  ======  =============  ========================  ===============
+VDD             18.82 mA     35      0.538 mA       0.945 mA (x = 667.58 um)  0.516 mV (0.04%)
+VSS             18.82 mA     36      0.523 mA       0.920 mA (x = 630.08 um)  0.974 mV (0.08%)
+==============  ===========  ======  =============  ========================  ===============
+
+Run ``integration_be``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
+``scripts/supply_current.py``, and it equals the workload power over 1.20 V. The drop is the IR check's, with every
+strap held at the supply, against the 3% limit.
+
+GAP: the current density in the block's grid, strap by strap and at the vias against the kit's limits, comes from
+other work and will be entered here at merge.
+
+GAP: the read-back of the views (the GDS, LEF, Liberty, netlist, SPEF and SDC read by the chip's own tools and checked
+against each other) comes from other work and will be entered here at merge.
+
+Not checked
+-----------
+
+- The kit's stricter antenna deck was not run. The router's antenna check on the routed wires found nothing
+  (``second_freeze``).
+- The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
+- The IR drop feeds every TopMetal1 strap at the full supply. The chip's own grid and pads will add to it, which the
+  chip's grid requirement above covers.
+- No shift-mode SDC is written with the views, and the Liberty models cannot time shift.
+- The Liberty models were not compared with the block's own timing. The writer's warning about exceptions with
+  ``-through`` or ``-to`` stands.
+- Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode, and no test patterns or fault
+  coverage were generated.
+- The workload power leaves out glitches and was taken at the typical corner only.
+- The clock tree was balanced on the placement's wire estimate and not again on extracted wires, so the skew above is
+  what the routed tree gives.
+- The abstract obstructs TopMetal1 over the whole die, straps included. Whether the chip's router accepts TopVia2 on a
+  pin inside an obstruction of the same layer was not tried.
