@@ -67,8 +67,8 @@ Note the following about the views.
 Abstract
 --------
 
-The die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left corner is at (10.08, 11.34).
-Positions below are measured from the die's lower left corner, along x on the south and north edges and along y on the
+In run ``integration_be`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
+corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south and north edges and along y on the
 west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2 on the long edges and on Metal3 on
 the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
 
@@ -110,7 +110,7 @@ Run ``integration_be``, from the LEF as above.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole die, with one rectangle a layer, so the chip routes nothing
 across the block below TopMetal2 and reaches the signal pins only from outside the die edge. TopMetal2 is left to the
-chip. In run ``integration_be`` the merged GDS, SRAMs and kit cells included, has no shape on TopVia2 or TopMetal2
+chip. In run ``integration_be`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
 (``scripts/top_layers.py``).
 
 Chip grid over the block
@@ -133,22 +133,22 @@ Timing at the boundary
 
 The block was closed to the budgets below in mode ``func``. Each budget counts from the mean arrival of the clock at
 the block's registers on port paths, not from the clock port. The chip's registers that face the block must therefore
-take their clock edge at about that arrival, which is given for each corner below. Inputs are driven by ``sg13g2_buf_4`` and outputs are loaded with 10 fF. Setup uncertainty is 0.26 ns on
-``core_clk`` and 0.6 ns on ``link_clk``, hold uncertainty 0.05 ns, and cells and nets are derated by 5% early and late.
+take their clock edge at about that arrival, which is given for each corner below. Inputs are driven by
+``sg13g2_buf_4`` and outputs are loaded with 10 fF. Setup uncertainty is 0.26 ns on ``core_clk`` and 0.6 ns on
+``link_clk``, hold uncertainty 0.05 ns, and cells and nets are derated by 5% early and late.
 
-=======================================================  ==========  ===========  ============
-Ports                                                    Clock       Input (ns)   Output (ns)
-=======================================================  ==========  ===========  ============
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``    core_clk    0 to 3.4
-``s_axis_tready``                                        core_clk                 0 to 3.4
-``m_axis_tready``                                        link_clk    0 to 9.0
-``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``    link_clk                 0 to 9.0
-``core_rst_n``, ``scan_in[6:0]``, ``scan_en``,           core_clk    0 to 3.404
-``scan_mode``
-``scan_out[6:0]``                                        core_clk                 0 to 3.404
-``link_rst_n``, ``scan_in[7]``                           link_clk    0 to 8.0
-``scan_out[7]``                                          link_clk                 0 to 8.0
-=======================================================  ==========  ===========  ============
+============================================================  ==========  ===========  ============
+Ports                                                         Clock       Input (ns)   Output (ns)
+============================================================  ==========  ===========  ============
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``         core_clk    0 to 3.4
+``s_axis_tready``                                             core_clk                 0 to 3.4
+``m_axis_tready``                                             link_clk    0 to 9.0
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``         link_clk                 0 to 9.0
+``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``  core_clk    0 to 3.404
+``scan_out[6:0]``                                             core_clk                 0 to 3.404
+``link_rst_n``, ``scan_in[7]``                                link_clk    0 to 8.0
+``scan_out[7]``                                               link_clk                 0 to 8.0
+============================================================  ==========  ===========  ============
 
 The figures are the minimum and maximum external delay. In mode ``shift`` both clocks run at 40 ns and every port has
 16 ns (40% of the period).
@@ -230,9 +230,9 @@ Port            Domain    Synchronizer                           What it resets
 ==============  ========  =====================================  =========================================
 
 ``scan_mode`` is held at 1 throughout test, in shift and in capture. It bypasses the four synchronizers, so the reset
-ports drive the register resets directly, and the tester must hold both reset ports high while it shifts. ``scan_en`` is 1
-only during shift. It selects the scan input of every flop and holds all 98 clock gates open. Both are 0 in functional
-use.
+ports drive the register resets directly, and the tester must hold both reset ports high while it shifts.
+``scan_en`` is 1 only during shift. It selects the scan input of every flop and holds all 98 clock gates open. Both
+are 0 in functional use.
 
 Every register is a scan flop, and the chains are stitched by location. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain crosses a clock.
@@ -257,9 +257,9 @@ Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 
 The scan flush of the final netlist, with both clocks at 40 ns, passed in ``second_freeze``.
 
 The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
-clock, enables, address, data and masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the byte masks to all ones. The
-memories can therefore be tested only through the functional paths, and to a pattern generator their read data is
-unknown in capture.
+clock, enables, address, data and byte masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the functional byte masks to all
+ones. The memories can therefore be tested only through the functional paths, and to a pattern generator their read
+data is unknown in capture.
 
 Power
 -----
