@@ -68,9 +68,9 @@ Abstract
 --------
 
 In run ``integration_be`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
-corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south and north edges and along y on the
-west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2 on the long edges and on Metal3 on
-the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
+corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south and
+north edges and along y on the west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2
+on the long edges and on Metal3 on the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
 
 ======================  ======  =====  ======  ====  ====================  ==============
 Group                   Dir     Edge   Layer   Pins  Position (um)          Pitch (um)
