@@ -153,12 +153,8 @@ def signal_groups(pins, size):
         if len(members) > 1:
             steps = [b - a for a, b in zip(positions, positions[1:])]
             span = "%.2f to %.2f" % (positions[0], positions[-1])
-            if sorted(bits) == bits:
-                order_note = "%d first" % bits[0]
-            elif sorted(bits, reverse=True) == bits:
-                order_note = "%d first" % bits[0]
-            else:
-                order_note = "mixed"
+            ordered = bits in (sorted(bits), sorted(bits, reverse=True))
+            order_note = "%d first" % bits[0] if ordered else "mixed"
             if max(steps) - min(steps) < 0.005:
                 pitch = "%.2f" % steps[0]
             else:
