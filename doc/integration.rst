@@ -39,7 +39,8 @@ Netlist         ``final.v``                         the final database, in the f
 SPEF            ``final.slow.spef``,                one extraction of the final database with the kit's nominal
                 ``final.typ.spef``,                 rules, scaled by 1.12, 1.0 and 0.88
                 ``final.fast.spef``
-SDC             ``syenite_brx.sdc``                 the slow corner's Liberty session, mode ``func``
+SDC             ``syenite_brx_func.sdc``,           the final database at the slow corner and the generated copy
+                ``syenite_brx_shift.sdc``           of the constraints, one session a mode
 Placed layout   ``final.def``                       the final database, in the finish stage
 ==============  ==================================  ==============================================================
 
@@ -56,8 +57,8 @@ fast              1.32 V, -40 C                  1.32 V, -55 C (no -40 C view)
 
 Note the following about the views.
 
-- The written SDC is the ``func`` mode only. ``make views`` writes no SDC for ``shift``, so the chip times shift from
-  the block's own constraints file with ``SIGNOFF_MODE=shift``.
+- Each SDC holds one mode, with the clocks propagated. ``syenite_brx_shift.sdc`` runs both clocks at 40 ns with
+  ``scan_en`` and ``scan_mode`` held at 1, as the block's own constraints do with ``SIGNOFF_MODE=shift``.
 - The Liberty models are written in ``func`` with ``scan_en`` and ``scan_mode`` held at 0, so these two ports have no
   arcs and scan shift cannot be timed on the models. The timing-model writer also warns that it leaves out path
   exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block.
@@ -300,8 +301,28 @@ strap held at the supply, against the 3% limit.
 GAP: the current density in the block's grid, strap by strap and at the vias against the kit's limits, comes from
 other work and will be entered here at merge.
 
-GAP: the read-back of the views (the GDS, LEF, Liberty, netlist, SPEF and SDC read by the chip's own tools and checked
-against each other) comes from other work and will be entered here at merge.
+Views read back
+---------------
+
+``make check-views`` reads the built views again in fresh sessions of the place-and-route tool and fails on any
+mismatch. The abstract is read with the kit's technology LEF: every port of ``final.v`` must have exactly one pin, on
+the edge, layer and span of the pin plan, with VDD and VSS on TopMetal1 alone, nothing on TopMetal2, and the size of
+the die in ``final.def``. Each Liberty view is loaded alone under a wrapper and must have every port bit with its
+direction, the two clocks, setup and hold arcs on the ``s_axis`` inputs and ``m_axis_tready``, and clock-to-output
+arcs on every output. The same port-to-port timing is then taken from the view and from the final netlist with that
+corner's SPEF, each in its own session with the views' constraints, and every arc must agree within 10 ps.
+
+=======  ======  =============  ============  ===========================  ===========================
+Corner   Arcs    Setup (ps)     Hold (ps)     Clock-to-output, late (ps)   Clock-to-output, early (ps)
+=======  ======  =============  ============  ===========================  ===========================
+slow     352     +0.01          -0.01         +1.87 (``scan_out[0]``)      -1.37 (``scan_out[6]``)
+typ      352     +0.01          +0.01         +1.13 (``scan_out[0]``)      -0.81 (``scan_out[6]``)
+fast     352     +0.01          +0.01         +0.82 (``scan_out[0]``)      -0.59 (``scan_out[0]``)
+=======  ======  =============  ============  ===========================  ===========================
+
+Run ``integration_be``, as the largest difference of view minus block at each corner. A target of its own,
+``check-views-fault``, runs the check on three bad copies (a pin moved to another layer, setup arcs shifted by 50 ps,
+a hold arc removed) and fails unless each is caught.
 
 Not checked
 -----------
@@ -311,9 +332,9 @@ Not checked
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop feeds every TopMetal1 strap at the full supply. The chip's own grid and pads will add to it, which the
   chip's grid requirement above covers.
-- No shift-mode SDC is written with the views, and the Liberty models cannot time shift.
-- The Liberty models were not compared with the block's own timing. The writer's warning about exceptions with
-  ``-through`` or ``-to`` stands.
+- The Liberty models cannot time shift, since they are written in ``func``. The writer's warning about exceptions
+  with ``-through`` or ``-to`` stands, and the view check compares the views with block timing that leaves out the
+  same exceptions.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode, and no test patterns or fault
   coverage were generated.
 - The workload power leaves out glitches and was taken at the typical corner only.
