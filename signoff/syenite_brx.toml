@@ -1,4 +1,6 @@
-include = "signoff/syenite_brx.limits.toml"
+# The feed points of the IR check are generated from the routed DEF, where the chip's TopMetal2 straps are assumed to
+# cross the block's TopMetal1 straps (make chip-feeds).
+include = ["signoff/syenite_brx.limits.toml", "signoff/syenite_brx.power.toml"]
 design = "design.json"
 
 # Every tool time-out of the sign-off command is doubled for a block of this size, whose DRC run alone takes about 40
