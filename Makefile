@@ -33,7 +33,7 @@ export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
-  clock-skew-fault picture \
+  clock-skew-fault picture chip-feeds current-density current-density-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -163,6 +163,35 @@ $(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef sc
 	CLOCK_DATABASE=$< CLOCK_PARASITICS=$(RESULTS)/final.$*.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log) || { cat $@; exit 1; }
 	@tail -1 $@
+
+# SUPPLY FEEDS AND CURRENT DENSITY
+# The IR check feeds each supply net only where the chip's TopMetal2 straps cross the block's TopMetal1 straps, so
+# the feed points are made again from the routed DEF whenever those straps move.
+FEEDS_DEF ?= $(RESULTS)/final.def
+chip-feeds:
+	python3 scripts/chip_feeds.py --def $(FEEDS_DEF) --out signoff/$(DESIGN).power.toml
+
+# The supply currents of a sign-off run against the technology LEF's limits. A copy of the run's VDD currents with
+# one segment at 1 A must fail first.
+SIGNOFF_RUN ?= $(BUILD)/signoff
+CURRENT_DEF ?= $(RESULTS)/final.def
+current-density: current-density-fault
+	@mkdir -p $(REPORTS)
+	python3 scripts/current_density.py --run $(SIGNOFF_RUN) --def $(CURRENT_DEF) \
+	  --report $(REPORTS)/current_density.rpt
+
+current-density-fault:
+	@mkdir -p $(BUILD)/current_density_fault/ir $(REPORTS)
+	awk -F, -v OFS=, 'NR == 2 { $$7 = "1.0" } 1' $(SIGNOFF_RUN)/ir/VDD.current.csv \
+	  > $(BUILD)/current_density_fault/ir/VDD.current.csv
+	cp $(SIGNOFF_RUN)/ir/VSS.current.csv $(BUILD)/current_density_fault/ir/VSS.current.csv
+	@if python3 scripts/current_density.py --run $(BUILD)/current_density_fault --def $(CURRENT_DEF) \
+	  --report $(REPORTS)/current_density.fault.rpt > /dev/null; then \
+	  echo "current density: the check passed a segment at 1 A"; exit 1; fi
+	@grep -q '^VDD .* OVER$$' $(REPORTS)/current_density.fault.rpt || \
+	  { echo "current density: the raised segment failed for another reason"; tail -3 $(REPORTS)/current_density.fault.rpt; \
+	  exit 1; }
+	@echo "current density: caught the segment at 1 A"
 
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
