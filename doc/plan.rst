@@ -237,8 +237,39 @@ Power grid
 ~~~~~~~~~~
 
 Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps form the grid. The Metal5 straps cross the macros'
-Metal4 supply pins, and the TopMetal1 straps are the block's supply pins. Signals stay on Metal1 to Metal5, and nothing
-is drawn on TopMetal2. Static IR drop must stay within 3% on each supply net, fed at the TopMetal1 straps.
+Metal4 supply pins, and the TopMetal1 straps are the block's supply pins, 4.0 um wide at a 75 um pitch for each net.
+Signals stay on Metal1 to Metal5, and nothing is drawn on TopMetal2.
+
+TopMetal2 belongs to the chip, and the block assumes the following chip grid over it:
+
+==============  =========================================================================================
+Item            Assumption
+==============  =========================================================================================
+Direction       horizontal, across the TopMetal1 straps
+Width           10 um
+Pitch           100 um for each net, with VDD and VSS alternating every 50 um
+Position        VDD at y = 50, 150 ... 650 um and VSS at y = 100, 200 ... 600 um above the die's south edge
+Connection      a TopVia2 array (2 x 5 cuts) wherever a strap crosses a TopMetal1 strap of its own net
+==============  =========================================================================================
+
+TopMetal2 is the kit's thickest metal and carries the chip's supplies in from the pad ring, so a chip team draws it
+much wider than the block's 4 um straps. A 10 um strap every 50 um takes 20% of the layer, which leaves room for the
+chip's own wiring and fill, and it still feeds each TopMetal1 strap at least every 100 um.
+
+Static IR drop must stay within 3% of the supply on each net, at the power of the workload run, with the net fed only
+where the chip grid reaches it. A script reads the x of each TopMetal1 strap of a net from the routed DEF's special
+nets, takes the y of the net's TopMetal2 straps from the table, and writes every crossing that lies on a strap into
+the sign-off configuration as a feed point of that net (``make chip-feeds``). The feed points must therefore be
+generated again whenever the TopMetal1 straps move. The drop in the TopVia2 cuts and in the chip's TopMetal2 is left
+to the chip's own budget, so every feed point is held at the supply. Where the block lands on the chip grid is not
+known yet, and the table fixes one placement. Any other one shifts every crossing along its strap by at most 50 um.
+If the drop is over the limit, the block's grid is changed and the assumption stays.
+
+Every wire and via of the same run must also carry no more than the DC current limit of its layer in the kit's
+technology LEF, in mA per um of width on a metal and in mA per cut on a via (``make current-density``). Widths and cut
+counts are taken from the supply wires and vias of the routed DEF. A segment that lies on no such wire, such as a
+cell's or a macro's own pin, is taken at the layer's minimum width, and a via that the DEF does not place is taken as
+one cut, so the ratio can only be overstated. The LEF gives no temperature for these limits.
 
 Levels
 ------
