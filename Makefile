@@ -199,15 +199,15 @@ early: $(RESULTS)/placed.def
 
 # SIGN-OFF
 # A clean build to GDS and the views, the whole sign-off run, then the project's own checks: the scan flush and the
-# four-state reset run on the final netlist, the layout check and the clock skew. Every part runs, and the target
-# fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# four-state reset run on the final netlist, the layout check, the clock skew and the current density of the IR run.
+# Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) -k check-layout clock-skew || status=1; \
+	$(MAKE) -k check-layout clock-skew current-density || status=1; \
 	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
