@@ -33,7 +33,8 @@ export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
-  clock-skew-fault check-views check-views-fault picture risks risks-fault \
+  clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
+  current-density-fault integration \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -294,13 +295,55 @@ risks-fault: $(RISKS_LAYOUT)/13_finish.odb $(RISKS_LAYOUT)/final.slow.spef $(REP
 	  { cat $(RISKS_FAULT_DIR)/summary.log; exit 1; }
 	@echo "caught: $$(cat $(RISKS_FAULT_DIR)/summary.log)"
 
+# SUPPLY FEEDS AND CURRENT DENSITY
+# The IR check feeds each supply net only where the chip's TopMetal2 straps cross the block's TopMetal1 straps, so
+# the feed points are made again from the routed DEF whenever those straps move.
+FEEDS_DEF ?= $(RESULTS)/final.def
+chip-feeds:
+	python3 scripts/chip_feeds.py --def $(FEEDS_DEF) --out signoff/$(DESIGN).power.toml
+
+# The supply currents of a sign-off run against the technology LEF's limits. A copy of the run's VDD currents with
+# one segment at 1 A must fail first.
+SIGNOFF_RUN ?= $(BUILD)/signoff
+CURRENT_DEF ?= $(RESULTS)/final.def
+current-density: current-density-fault
+	@mkdir -p $(REPORTS)
+	python3 scripts/current_density.py --run $(SIGNOFF_RUN) --def $(CURRENT_DEF) \
+	  --report $(REPORTS)/current_density.rpt
+
+current-density-fault:
+	@mkdir -p $(BUILD)/current_density_fault/ir $(REPORTS)
+	awk -F, -v OFS=, 'NR == 2 { $$7 = "1.0" } 1' $(SIGNOFF_RUN)/ir/VDD.current.csv \
+	  > $(BUILD)/current_density_fault/ir/VDD.current.csv
+	cp $(SIGNOFF_RUN)/ir/VSS.current.csv $(BUILD)/current_density_fault/ir/VSS.current.csv
+	@if python3 scripts/current_density.py --run $(BUILD)/current_density_fault --def $(CURRENT_DEF) \
+	  --report $(REPORTS)/current_density.fault.rpt > /dev/null; then \
+	  echo "current density: the check passed a segment at 1 A"; exit 1; fi
+	@grep -q '^VDD .* OVER$$' $(REPORTS)/current_density.fault.rpt || \
+	  { echo "current density: the raised segment failed for another reason"; tail -3 $(REPORTS)/current_density.fault.rpt; \
+	  exit 1; }
+	@echo "current density: caught the segment at 1 A"
+
+# FIGURES OF THE INTEGRATION NOTES
+# Leakage at the slow corner, the abstract's pins and straps, the registers behind clock gates, what the GDS draws
+# on the top layers, and the current of each supply strap in the sign-off run's IR output.
+integration: $(RESULTS)/13_finish.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(RESULTS)/$(DESIGN).lef
+	@mkdir -p $(REPORTS) $(LOGS)
+	LEAKAGE_DATABASE=$< LEAKAGE_CORNER=slow LEAKAGE_REPORT=$(REPORTS)/leakage.slow.rpt \
+	  $(call run_stage,scripts/leakage.tcl,$(LOGS)/leakage_slow.log) || { tail -5 $(LOGS)/leakage_slow.log; exit 1; }
+	python3 scripts/abstract_pins.py $(RESULTS)/$(DESIGN).lef > $(REPORTS)/abstract_pins.rpt
+	python3 scripts/clock_gates.py $(RESULTS)/final.v > $(REPORTS)/clock_gates.rpt
+	$(PYTHON) scripts/top_layers.py $(RESULTS)/final.gds > $(REPORTS)/top_layers.rpt
+	python3 scripts/supply_current.py --lef $(RESULTS)/$(DESIGN).lef --ir $(SIGNOFF_RUN)/ir > $(REPORTS)/supply_current.rpt
+
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
 
 # SIGN-OFF
 # A clean build to GDS and the views, the whole sign-off run, then the project's own checks: the scan flush and the
-# four-state reset run on the final netlist, the layout check, the clock skew and the check of the hand-off views.
+# four-state reset run on the final netlist, the layout check, the clock skew, the check of the hand-off views, the
+# current density of the IR run, and the figures of the known risks and of the integration notes.
 # Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
@@ -308,7 +351,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) -k check-layout clock-skew check-views || status=1; \
+	$(MAKE) -k check-layout clock-skew check-views current-density risks integration || status=1; \
 	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
