@@ -117,17 +117,19 @@ chip. In run ``integration_be`` the merged GDS, with the SRAMs and kit cells, ha
 Chip grid over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The IR figure under Power feeds every TopMetal1 strap at the full supply, so it holds only if the chip's grid above
-delivers the supply to the straps with little drop of its own. The chip must therefore provide the following over the
-block.
+The IR figure under Power feeds the block where the chip's TopMetal2 straps cross its TopMetal1 straps, so it holds
+only for a chip grid like the one below. The chip must provide the following over the block.
 
-- TopMetal2 straps running east to west across the block, GAP um wide at a pitch of GAP um for each net.
-- TopVia2 arrays at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, of GAP cuts each.
-- A drop from the chip's supply pads to the block's TopMetal1 straps of at most GAP mV on each net at the current
-  given under Power, so that the block's total stays within the 3% that the Syenite-BRX plan (Power grid) allows.
+- TopMetal2 straps running east to west across the block, 10 um wide at a pitch of 100 um for each net, with VDD at
+  y = 50, 150 ... 650 um and VSS at y = 100, 200 ... 600 um above the die's south edge.
+- A TopVia2 array of 2 x 5 cuts at every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net (245
+  crossings for VDD and 216 for VSS).
+- The chip's own drop, from its pads to these crossings, is the chip's to budget. The block's part is the figure
+  under Power, and the two add up against the 3% that the Syenite-BRX plan (Power grid) allows on each net.
 
-GAP: the grid's width, pitch, via count and drop are being chosen with the chip's power plan, and will be entered here
-at merge.
+The sign-off IR check feeds each net at these crossings alone, held at the supply. Where the block lands on the chip's
+grid is not known yet. A grid shifted by 50 um, with VDD and VSS swapped, gave 0.53 mV and 0.99 mV in a trial run on
+the same layout, against 0.52 mV and 0.99 mV.
 
 Timing at the boundary
 ----------------------
@@ -295,11 +297,29 @@ VSS             18.82 mA     36      0.523 mA       0.920 mA (x = 630.08 um)  0.
 ==============  ===========  ======  =============  ========================  ===============
 
 Run ``integration_be``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
-``scripts/supply_current.py``, and it equals the workload power over 1.20 V. The drop is the IR check's, with every
-strap held at the supply, against the 3% limit.
+``scripts/supply_current.py``, and it equals the workload power over 1.20 V. The drop is the IR check's, fed at the
+crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the 3% limit.
 
-GAP: the current density in the block's grid, strap by strap and at the vias against the kit's limits, comes from
-other work and will be entered here at merge.
+``make current-density`` compares the current of every supply segment and via in the IR check's output with the DC
+limits of the kit's technology LEF (mA per um of width on a metal, mA per cut on a via), and fails if any ratio is
+over 1.
+
+==========  ============  =========  =========
+Layer       Limit         VDD        VSS
+==========  ============  =========  =========
+Metal1      1 mA/um       0.229      0.282
+Via1 to 4   0.4 mA/cut    0.012      0.011
+Metal4      2 mA/um       0.073      0.044
+Metal5      2 mA/um       0.005      0.006
+TopVia1     1.4 mA/cut    0.009      0.008
+TopMetal1   15 mA/um      0.002      0.003
+==========  ============  =========  =========
+
+Run ``integration_be``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
+from the DEF's supply wires and vias. Segments with no supply shape there (cell pins on Metal1, the SRAMs' Metal4
+pins) are taken at the layer's minimum width, which can only overstate their ratio, and the Metal1 and Metal4 figures
+are such bounds. TopVia2 and TopMetal2 are the chip's: the block's whole current of about 19 mA is a fifth of what one
+2 x 5 TopVia2 array may carry. The LEF states no temperature for its limits.
 
 Views read back
 ---------------
@@ -330,8 +350,8 @@ Not checked
 - The kit's stricter antenna deck was not run. The router's antenna check on the routed wires found nothing
   (``second_freeze``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
-- The IR drop feeds every TopMetal1 strap at the full supply. The chip's own grid and pads will add to it, which the
-  chip's grid requirement above covers.
+- The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
+  chip's TopMetal2 and from its pads is the chip's, and adds to the block's.
 - The Liberty models cannot time shift, since they are written in ``func``. The writer's warning about exceptions
   with ``-through`` or ``-to`` stands, and the view check compares the views with block timing that leaves out the
   same exceptions.
