@@ -100,23 +100,23 @@ beat that ends it is accepted.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-====================  ======  ===========  =====================================================================
-Register              Bits    Reset value  Use
-====================  ======  ===========  =====================================================================
-detection threshold   32      0xFFFFFFFF   a bin is over the threshold when its power is greater than this
-strong threshold      32      0xFFFFFFFF   a detection whose power is greater than this claims a tracker
-confirm count         4       3            hit count that a bin needs to be a detection
-loss count            8       8            consecutive unlocked bits that end a message (0: only 512 bits end it)
-Doppler interval      8       16           bits between Doppler entries (0: no entries)
-lock threshold        32      0            a bit is locked when its lock sum is at least this
-release level         8       4            a tracker is small when its amplitude is below 16 times this
-``kp``                4       2            lane proportional shift
-``ki``                4       15           lane integral shift
-``mu``                4       6            canceller shift
-``kt``                4       4            bit timing shift (0: no bit timing correction)
-slot enables          8*LANES all ones     slots that may be claimed
-bit-clock ``rate``    23      7311         400 b/s at 917,968.75 samples/s
-====================  ======  ===========  =====================================================================
+====================  =======  ===========  =====================================================================
+Register              Bits     Reset value  Use
+====================  =======  ===========  =====================================================================
+detection threshold   32       0xFFFFFFFF   a bin is over the threshold when its power is greater than this
+strong threshold      32       0xFFFFFFFF   a detection whose power is greater than this claims a tracker
+confirm count         4        3            hit count that a bin needs to be a detection
+loss count            8        8            consecutive unlocked bits that end a message (0: only 512 bits end it)
+Doppler interval      8        16           bits between Doppler entries (0: no entries)
+lock threshold        32       0            a bit is locked when its lock sum is at least this
+release level         8        4            a tracker is small when its amplitude is below 16 times this
+``kp``                4        2            lane proportional shift
+``ki``                4        15           lane integral shift
+``mu``                4        6            canceller shift
+``kt``                4        4            bit timing shift (0: no bit timing correction)
+slot enables          8*LANES  all ones     slots that may be claimed
+bit-clock ``rate``    23       7311         400 b/s at 917,968.75 samples/s
+====================  =======  ===========  =====================================================================
 
 Counters
 ~~~~~~~~

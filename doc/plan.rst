@@ -56,15 +56,15 @@ count the allocator's guard compares for every slot and the Doppler unit's end-e
 Memories
 --------
 
-=========================  ==============================  ============  =====================================
-Memory                     Kit macro                       Size (um)     Ports and sharing
-=========================  ==============================  ============  =====================================
-Transform memory 0 and 1   RM_IHPSG13_1P_512x32_c2_bm_bist 416.6 x 191.3 collect or work role, swapped per block
-Hit map                    RM_IHPSG13_2P_512x16_c2_bm_bist 402.6 x 219.8 port A reads, port B writes
-Slot state                 RM_IHPSG13_1P_256x64_c2_bm_bist 784.5 x 118.8 lane 0 even cycles, lane 1 odd cycles
-Decoded bits               RM_IHPSG13_1P_512x16_c2_bm_bist 236.8 x 191.3 lane writes, report reads
-Doppler history            RM_IHPSG13_1P_512x32_c2_bm_bist 416.6 x 191.3 lane writes, fit reads
-=========================  ==============================  ============  =====================================
+=========================  ===============================  =============  =====================================
+Memory                     Kit macro                        Size (um)      Ports and sharing
+=========================  ===============================  =============  =====================================
+Transform memory 0 and 1   RM_IHPSG13_1P_512x32_c2_bm_bist  416.6 x 191.3  collect or work role, swapped per block
+Hit map                    RM_IHPSG13_2P_512x16_c2_bm_bist  402.6 x 219.8  port A reads, port B writes
+Slot state                 RM_IHPSG13_1P_256x64_c2_bm_bist  784.5 x 118.8  lane 0 even cycles, lane 1 odd cycles
+Decoded bits               RM_IHPSG13_1P_512x16_c2_bm_bist  236.8 x 191.3  lane writes, report reads
+Doppler history            RM_IHPSG13_1P_512x32_c2_bm_bist  416.6 x 191.3  lane writes, fit reads
+=========================  ===============================  =============  =====================================
 
 The per-slot memories (slot state, decoded bits, Doppler history) each serve 16 slots, so there are ``ceil(LANES / 2)``
 sets of them. At one or two lanes there are six macros with 466,077 um2 of area. At one lane the set serves slots 0 to
