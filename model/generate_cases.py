@@ -691,7 +691,7 @@ def case_hitmap():
 
 def case_release():
     zero_bin, y_bin = 0, 228
-    a_bin, b_bin, c_bin, w_bin = 100, 356, 200, 358
+    a_bin, b_bin, c_bin, d_bin, w_bin = 100, 356, 200, 486, 358
     beacon_slot = 4
     start = slot_start(0, confirm=1)
     stop = start + 14
@@ -706,11 +706,14 @@ def case_release():
     # near -128. At age 4 both are between 64 and 80, under the release level of 5 but not under the reset
     # level of 4. Beacon Y is 128 bins from both trackers, where its spectrum has a null, so its sidebands
     # do not hold them up. Beacon W, two bins from B, begins after the release, because tracker 1 would take
-    # up part of it, and takes slot 4 after Y.
+    # up part of it, and takes slot 4 after Y. Carriers C and D come on together after the release and need
+    # both trackers, so a tracker that is never released leaves D dropped in every later pass. D is 128 bins
+    # from W and turns twice in each of W's bits, so it adds nothing to W's sums before its tracker starts.
     # The weak tone keeps bin 0 a local maximum under the detection threshold once beacon Z is gone.
     sources = [Carrier(a_bin, 900, off=stop, phase=0.3),
                Carrier(b_bin, 900, off=stop, phase=0.6),
                Carrier(c_bin, 900, on=c_on, phase=0.1),
+               Carrier(d_bin, 800, on=c_on, phase=0.45),
                Carrier(zero_bin, 450, bits=bits_z, rate=BITS_8, data_start=start),
                Carrier(zero_bin, 150, on=128 * 3, off=128 * 5, phase=0.25),
                Carrier(y_bin, 450, on=y_on, bits=bits_y, rate=BITS_8, data_start=y_start),
@@ -756,7 +759,7 @@ def case_release():
     require(candidates and 128 * (candidates[0] + 2) < reports[1].position - 8,
             f"bin 0 must be a local maximum under the threshold before Y's report, found {candidates}")
 
-    # both trackers released, C and W claim
+    # both trackers released, C, D and W claim
     released = [block for block, tracker in receiver.releases if tracker == 0]
     require(len(released) == 1 and [r[0] for r in receiver.releases if r[1] == 1] == released,
             f"expected one release of each tracker in the same block, got {receiver.releases}")
@@ -764,11 +767,33 @@ def case_release():
     require(all(block > released[0] for block, _ in reset_level.releases),
             "at the reset release level the trackers must be released later")
     y_end = (reports[1].position - 1) // 128
-    require(claims[4:] == [(released[0] + 1, c_bin, "tracker", 0), (y_end + 1, w_bin, "slot", beacon_slot)]
-            and c_on == 128 * (released[0] + 1) and w_on <= 128 * (y_end + 1),
-            f"C must claim tracker 0 in the first pass after the release and W slot {beacon_slot} in the "
-            f"first pass after Y, got {claims[4:]}")
-    require(receiver.canceller.trackers[0].active, "tracker 0 must stay active while C is on")
+    later = [(released[0] + 1, c_bin, "tracker", 0), (y_end + 1, w_bin, "slot", beacon_slot),
+             (released[0] + 1, d_bin, "tracker", 1)]
+    require(sorted(claims[4:]) == sorted(later) and c_on == 128 * (released[0] + 1) and w_on <= 128 * (y_end + 1),
+            f"C and D must claim trackers 0 and 1 in the first pass after the release and W slot {beacon_slot} "
+            f"in the first pass after Y, got {claims[4:]}")
+    require(all(tracker.active for tracker in receiver.canceller.trackers),
+            "both trackers must stay active while C and D are on")
+
+    # tracker 0 held
+    release_trackers = model.Canceller.end_block
+
+    def hold_tracker_0(canceller, release_level=4):
+        released_now = release_trackers(canceller, release_level)
+        if 0 in released_now:
+            canceller.trackers[0].active = True
+            released_now.remove(0)
+        return released_now
+
+    model.Canceller.end_block = hold_tracker_0
+    try:
+        _, held = run(release=5)
+    finally:
+        model.Canceller.end_block = release_trackers
+    held_drops = {(block, bin_index) for block, bin_index, _ in held.drops}
+    require({(block, d_bin) for block in range(released[0] + 1, count // 128)} <= held_drops
+            and [r.words for r in held.reports] != [r.words for r in receiver.reports],
+            f"with tracker 0 held, D must be dropped in every later pass and change the reports, got {held.drops}")
     syncs = [r for r in receiver.reports if r.kind == "time_sync"]
     require(len(syncs) == 1 and syncs[0].position > 128 * (released[0] + 3) + 8,
             "the time-sync report must follow the start of tracker 0's second claim")
