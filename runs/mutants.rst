@@ -14,6 +14,7 @@ One lane, cases rebuilt                   23            16
 ``slots_full`` with a stalled link        23            18
 Second review's fixes, cases rebuilt      23            17
 ``bins`` fills the candidate list         24            17
+``release`` claims both trackers again    24            18
 ========================================  ============  ============
 
 Keeping each FIFO row in its own register let the prover model the design at all, since the 33-bit memory with 32
@@ -21,6 +22,103 @@ write clocks had stopped it. The ``release`` case caught five survivors: a track
 entry that guards the wrong bin, a slot freed at the wrong block end, a threshold-pass job that never ends, and bin 0
 judged without its threshold test. The stalled link in ``slots_full`` caught an end record overwritten after its
 message ended and counters sampled live instead of at the report header.
+
+Survivors against the specification
+-----------------------------------
+
+We took each survivor of the all draw that a case could reach (9, 10, 11, 18 and 21) back to the interface
+specification and asked whether it fixes an outcome at the ports that the mutant changes. None of them does. Three
+cannot change any output, and two change one only where the specification leaves the outcome open. Survivor 22 needs
+a run longer than the budget and was not taken up here. The figures are from ``signoff run signoff/syenite_brx.toml
+--only design,bench,coverage,mutants -j 4`` on this round's cases.
+
+The control draw had three survivors, and one of them had a test to answer it. Survivor 100 holds bit 1 of tracker
+0's age at zero in the age adder, so the age never reaches 4 and tracker 0 is never released. ``release`` released
+both trackers but then claimed only one of them, with carrier C, which took whichever was free, so no output changed.
+A fourth strong carrier (D, bin 486, amplitude 800) now comes on with C and needs the second tracker in the same
+pass. With tracker 0 held, D is dropped in every later pass, and the dropped-detection counter of beacon W's report
+and of the time-sync report no longer matches. The generator runs the model once more with tracker 0 held and checks
+this. D lies 128 bins from W, so it turns twice in each of W's bits and leaves W's bits and end unchanged.
+The case keeps its length of 150,413 ``core_clk`` cycles. A patched copy of the RTL with this mutant fails
+``release`` in W's report, whose frequency and dropped-detection count differ, and every case passes without it, from
+zero and from random starts.
+
+======  ======================================  ============  ====================================================
+#       Mutant                                  Verdict       Cause
+======  ======================================  ============  ====================================================
+9       ``release_level`` not reset             no output     no tracker can run with the reset thresholds, and the
+                                                              packet that lowers them also writes the level
+10      ``u_link_rst_core.stage2_q`` not reset  free          the core side takes a link reset one ``core_clk``
+                                                              cycle later, which decides only whether a report
+                                                              written just before it is written again
+11      Doppler memory read enable high         no output     the extra read only passes the written word to the
+        during writes                                         memory output, which no reader uses in that cycle
+18      ``u_request_sync.stage1_q`` not reset   free          the restart handshake ends one ``link_clk`` cycle
+                                                              earlier when a link reset ends inside it
+21      ``tag_first_q`` not reset               no output     cleared on the first clock edge of every reset
+97      settle test of the report inverted      free          as 10, for a report written up to two ``core_clk``
+        (control)                                             cycles before a link reset
+106     ``u_core_rst_link.stage2_q`` not reset  free          the link side stops taking commits one ``link_clk``
+        (control)                                             cycle later after a core reset
+======  ======================================  ============  ====================================================
+
+9
+  The detection threshold resets to all ones, and a bin's power is at most ``2**31``, so no bin is over the threshold
+  and no tracker is claimed until a thresholds packet arrives (Syenite-BRX interface, sections Configuration registers
+  and Detection transform). That packet carries the release level in its third payload beat and takes effect as a
+  whole when its last beat is accepted, and a cut packet changes no register (section Sample words and packets). A
+  core reset brings the thresholds back to all ones (section Resets), so the reset value of the release level is never
+  used by any sequence of inputs. This rests on the specification, and the RTL follows it.
+
+10
+  The specification lets committed reports be lost in a link reset and has the core side restart the report it was
+  building (section Resets, Link reset alone). The time at which a report is written is not fixed at the ports, since
+  it follows the message end by a few sample windows or more (section Report order). With the mutant the core side
+  sees the reset one cycle later, and the only change is to a report whose last word was written one to two
+  ``core_clk`` cycles before the reset. The design writes that report again after the reset, and the mutant lets it go
+  with the other committed reports. No port can tell these apart, since both look like a report made just before the
+  reset. This rests on the RTL and on patched copies run in a probe bench of our own, which plays the ``link_reset``
+  stimulus with ``m_axis_tready`` high and moves a 40-cycle link reset in 1 ns steps around the commit of the second
+  report (at 938,998 ns). The word streams differ only for resets 9 to 16 ns after that commit, where the design sends
+  21 words and the mutant 14. A second sweep on ``bins``, around a later report, gives the same window.
+
+11
+  The mutant raises the read enable of the Doppler memory during lane writes, so the written word also appears at the
+  memory output. The fit's read is granted only in a cycle without a lane write. The memory output is captured at the
+  end of the next cycle and used in the cycle after that, and a write in either cycle changes the output only after
+  that capture. The specification sees none of this, because the memory is not at the ports, and its rule that lane
+  writes take their cycle and a read waits still holds (section Where requests meet). This rests on the RTL, and a
+  patched copy that changes only this memory passes every case from zero and from random starts.
+
+18
+  Stage 1 of the request synchronizer keeps sampling the request while the link reset is held, so when a link reset
+  ends during the restart handshake that follows a core reset, the link side sees the request one ``link_clk`` cycle
+  sooner. The specification fixes the handshake's order but not its length (section Resets, Core reset alone), and a
+  report written one cycle earlier has the same words (section Report order). A probe run with a core reset of 10
+  cycles and a 3-cycle link reset moved in 1 ns steps from 40 ns before to 200 ns after it gave identical words at
+  identical times, and the handshake ended 17 to 26 ns earlier wherever the link reset covered it. No case can have
+  both resets, because a run has one reset event.
+
+21
+  The mutated bit (``tag_first_q[0]``) is loaded every cycle from the pass registers, which are all in reset, so it is
+  zero after the first ``core_clk`` edge of any reset. The core reset synchronizer holds the internal reset for at
+  least two edges, so the design and the mutant are identical from then on. This rests on the RTL, and patched copies
+  pass every case from zero and from random starts.
+
+97 and 106
+  Survivor 97 removes the four settling cycles after a report's last word, so a link reset that begins up to a cycle
+  before that word, or up to two cycles after it, loses the report instead of writing it again (probe sweeps on
+  ``link_reset`` and ``bins``). For a reset that begins just before the last word the specification has the report
+  written again, but no port can tell that report from one committed just before the reset, which may be lost.
+  Survivor 106 lets the link side take one more commit after a core reset, so a report committed 35 to 54 ns before
+  the reset is still sent (probe sweep on ``link_reset``). That is inside the three ``link_clk`` cycles within which
+  the specification counts such a report as lost, but the cycles are counted from the commit, which no port fixes, so
+  no case can place a report there. Both change only which report near a reset is lost, as 10 does, and the control
+  draw passes without them.
+
+The all draw stays at 24 of 30 and the check stays in ``signoff/pending``. The control draw is 18 of 20. The twelve
+runs took 49 s together in this round's bench check, on a machine shared with other jobs, against 35.8 s when idle.
+``release`` kept its length and took 3.1 s of that.
 
 Survivors after the second review's fixes
 -----------------------------------------
