@@ -116,9 +116,9 @@ zero and from random starts.
   no case can place a report there. Both change only which report near a reset is lost, as 10 does, and the control
   draw passes without them.
 
-The all draw stays at 24 of 30 and the check stays in ``signoff/pending``. The control draw is 18 of 20. The twelve
-runs took 49 s together in this round's bench check, on a machine shared with other jobs, against 35.8 s when idle.
-``release`` kept its length and took 3.1 s of that.
+The all draw stays at 24 of 30 and the check stays in ``signoff/pending``. The control draw is 18 of 20, in both of
+this round's runs. The twelve runs took 49 s and 60 s together in their bench checks, on a machine shared with other
+jobs, against 35.8 s when idle. ``release`` kept its length and took 3.1 s in the first.
 
 Survivors after the second review's fixes
 -----------------------------------------
