@@ -135,18 +135,18 @@ claims a slot one block early, which the run catches (start tag 0x780 instead of
 ======  =========================================================  ==================================================
 #       Mutant                                                     Why no run catches it
 ======  =========================================================  ==================================================
-9       ``release_level`` not reset                                 no tracker runs before a thresholds packet, which
+9       ``release_level`` not reset                                no tracker runs before a thresholds packet, which
                                                                    also loads the release level
-10      ``u_link_rst_core.stage2_q`` not reset                      moves the core's view of a link reset by one
+10      ``u_link_rst_core.stage2_q`` not reset                     moves the core's view of a link reset by one
                                                                    cycle, inside the window that the specification
                                                                    leaves to timing
-11      Doppler memory read enable high during writes               the fit captures its read data before a later
+11      Doppler memory read enable high during writes              the fit captures its read data before a later
                                                                    write can change the memory output
-18      ``u_request_sync.stage1_q`` not reset                       only shortens the restart handshake by one link
+18      ``u_request_sync.stage1_q`` not reset                      only shortens the restart handshake by one link
                                                                    cycle when both resets overlap
-21      ``tag_first_q`` not reset                                   stale tags only write a register that is
+21      ``tag_first_q`` not reset                                  stale tags only write a register that is
                                                                    rewritten before use
-22      frame bit 7 stuck at 1                                      shows only when a beacon confirms across frame
+22      frame bit 7 stuck at 1                                     shows only when a beacon confirms across frame
                                                                    128, which takes a 19 s run
 ======  =========================================================  ==================================================
 
@@ -164,20 +164,20 @@ is listed in ``signoff/pending``.
 ======  =========================================================  ==================================================
 #       Mutant                                                     Why no run catches it
 ======  =========================================================  ==================================================
-5       lane ``bit_end`` stuck at 1 in the decoded-word store       every extra write goes to the word that the slot
+5       lane ``bit_end`` stuck at 1 in the decoded-word store      every extra write goes to the word that the slot
                                                                    writes next, which is rewritten before the end
-9       ``u_link_rst_core.stage2_q`` not reset                      moves the core's view of a link reset by one
+9       ``u_link_rst_core.stage2_q`` not reset                     moves the core's view of a link reset by one
                                                                    cycle, inside the window that the specification
                                                                    leaves to timing
-10      Doppler memory read enable high during writes               the fit captures its read data before a later
+10      Doppler memory read enable high during writes              the fit captures its read data before a later
                                                                    write can change the memory output
-11      ``doppler_interval`` not reset                              no slot runs before a thresholds packet, which
+11      ``doppler_interval`` not reset                             no slot runs before a thresholds packet, which
                                                                    also loads the interval
-18      ``u_request_sync.stage1_q`` not reset                       only shortens the restart handshake by one link
+18      ``u_request_sync.stage1_q`` not reset                      only shortens the restart handshake by one link
                                                                    cycle when both resets overlap
-21      ``tag_first_q`` not reset                                   stale tags only write a register that is
+21      ``tag_first_q`` not reset                                  stale tags only write a register that is
                                                                    rewritten before use
-22      frame bit 7 stuck at 1                                      shows only when a beacon confirms across frame
+22      frame bit 7 stuck at 1                                     shows only when a beacon confirms across frame
                                                                    128, which takes a 19 s run
 ======  =========================================================  ==================================================
 
