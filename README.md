@@ -7,16 +7,15 @@ demodulator slot on each beacon (8 slots at the default `LANES = 1`), decodes it
 one time-tagged report per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. It holds about
 34,800 placed cells and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
 
-![Routed layout of syenite_brx](doc/images/routed.png)
+![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout (run `second_freeze`, drawn by `make pictures`): the transform memories at the west
+The picture shows the routed layout (run `RUN`, drawn by `make pictures`): the transform memories at the west
 end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
-input stream pins on the south edge and the output link on the north edge. The placement alone is in
-`doc/images/placed.png` and the map of the global route's use in `doc/images/congestion.png`.
+input stream pins on the south edge and the output link on the north edge. The full-size routed picture is
+`doc/images/routed.png`, the placement alone is in `doc/images/placed.png` and the map of the global route's use in
+`doc/images/congestion.png`.
 
-**Status: not signed off.** The last whole sign-off run (`second_freeze`) ended SIGNOFF OPEN: 28 checks pass, and
-the one open item is the mutant draw over all modules, which catches 24 of 30 mutants with the final cases against the
-26 required (`signoff/pending`, `runs/mutants.rst`).
+STATUS
 
 ## Targets
 
@@ -62,9 +61,13 @@ early sign-off run on the placed design. Other targets:
 | `make equivalence` | the proof that the placed netlist equals the RTL |
 | `make early` | the early sign-off run on the placed DEF |
 | `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
 | `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
+| `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
+| `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
+| `make risks` | the design's known risks measured on the routed layout (`runs/known_risks.rst`) |
+| `make integration` | the figures of the integration notes that the sign-off command does not give |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
@@ -74,7 +77,8 @@ build folder first, so give it a `BUILD` of its own when `make ci` may run besid
 
 The project needs the sign-off command `signoff`, which judges what the project builds, and the team's synthesis,
 place-and-route, simulation and equivalence tools, which `tools/README.rst` names with their versions and steps.
-It also uses Verilator, OpenROAD (for the picture), Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+It also uses Verilator, OpenROAD and ImageMagick (for the pictures), KLayout's Python module (for the GDS merge),
+Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -86,9 +90,9 @@ It also uses Verilator, OpenROAD (for the picture), Python 3 with pytest, and th
 | `tests/` | generated cases (`tests/cases/`), model tests, unit tests and the floorplan check's own test |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan and layout check, the clock skew check, the scan chain reader, the GDS merge and the pictures |
+| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the scan chain reader, the GDS merge and the pictures |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's own tools |
 
@@ -118,8 +122,10 @@ It also uses Verilator, OpenROAD (for the picture), Python 3 with pytest, and th
   word, which the design should resend, is not caught.
 - The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
   bench; the top-level runs use fixed two-stage delays.
-- The IR drop is fed at every TopMetal1 pin, as the plan states, so it reads very low; the chip's own bumps will give
-  more.
+- The IR drop is fed where an assumed chip grid of TopMetal2 straps crosses the block's TopMetal1 straps (the plan's
+  Power grid), with every feed point held at the supply. The drop in TopVia2, in the chip's TopMetal2 and from its
+  pads is the chip's, and adds to the block's. The chip must provide that grid or a denser one (the integration
+  notes' Chip grid over the block).
 - The SRAMs have no fast view at -40 C, so the fast corner uses their -55 C view. The kit's stricter antenna deck was
   not run.
 - The clock tree is balanced on the placement's wire estimate; after routing the spread stays inside the limit, but
