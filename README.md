@@ -9,13 +9,15 @@ one time-tagged report per message on a second AXI4-Stream, on the payload contr
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout (run `RUN`, drawn by `make pictures`): the transform memories at the west
+The picture shows the routed layout (run `second_freeze`, drawn by `make pictures`): the transform memories at the west
 end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
 input stream pins on the south edge and the output link on the north edge. The full-size routed picture is
 `doc/images/routed.png`, the placement alone is in `doc/images/placed.png` and the map of the global route's use in
 `doc/images/congestion.png`.
 
-STATUS
+**Status: not signed off.** The last whole sign-off run (`second_freeze`) ended SIGNOFF OPEN: 28 checks pass, and
+the one open item is the mutant draw over all modules, which catches 24 of 30 mutants with the final cases against the
+26 required (`signoff/pending`, `runs/mutants.rst`).
 
 ## Targets
 
