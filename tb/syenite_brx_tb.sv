@@ -3,7 +3,7 @@
 module syenite_brx_tb;
 
   localparam real LINK_PERIOD = 20.0;
-  localparam real DRIVE_DELAY = 1.0;
+  localparam int  STATED_HALF_PS = 4255;   // half of the stated core_clk period of 8.51 ns
   localparam int  CORE_RESET_CYCLES = 32;
   localparam int  LINK_RESET_CYCLES = 4;
   localparam int  SWEEP_CYCLES = 512;
@@ -260,18 +260,6 @@ module syenite_brx_tb;
              test_name, beat_count, word_count, message_start.size(), sync_start.size(), event_kind, seed);
   endtask
 
-  // WATCHDOG
-  initial begin : watchdog
-    int budget;
-
-    wait (case_ready);
-    budget = 4 * beat_count + drain_cycles + DRAIN_EXTENSION + 4 * (SWEEP_CYCLES + SWEEP_SLACK)
-           + 2 * CORE_RESET_CYCLES + 3 * event_length + 10000;
-    foreach (stimulus[i]) budget += int'(stimulus[i][63:48]);
-    repeat (budget) @(posedge core_clk);
-    fail($sformatf("watchdog: run not finished after %0d core cycles", budget));
-  end
-
   // SAMPLE BUFFER BOUND
   // The bench does not know the phase of the 128-cycle window, nor the order of a take and an accept in one cycle,
   // so it keeps the largest possible fill for every phase. Only takes strictly between two samples are credited,
@@ -352,18 +340,49 @@ module syenite_brx_tb;
   bit     link_checks_on = 1'b0;
   bit     event_started  = 1'b0;
 
-  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  // WATCHDOG
+  // The cycle counter also checks the budget, so that no process has to wake on every edge for it.
+  longint watchdog_limit = -1;
 
-  // The bench changes its inputs a little after the active edge and never on it. A process that resumes on an
-  // edge can otherwise have its nonblocking writes seen by clocked logic of the same edge in Verilator.
+  initial begin : watchdog
+    int budget;
+
+    wait (case_ready);
+    budget = 4 * beat_count + drain_cycles + DRAIN_EXTENSION + 4 * (SWEEP_CYCLES + SWEEP_SLACK)
+           + 2 * CORE_RESET_CYCLES + 3 * event_length + 10000;
+    foreach (stimulus[i]) budget += int'(stimulus[i][63:48]);
+    watchdog_limit = core_cycle + budget;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (core_cycle == watchdog_limit)
+      fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog_limit));
+  end
+
+  // The bench changes its inputs on the falling edge and never on the active one. A process that resumes on an
+  // active edge can otherwise have its nonblocking writes seen by clocked logic of the same edge in Verilator.
+  // The falling edge is a time step anyway, where a separate drive delay would add one to every cycle.
   task automatic core_tick();
-    @(posedge core_clk);
-    #(DRIVE_DELAY);
+    @(negedge core_clk);
   endtask
 
   task automatic link_tick();
-    @(posedge link_clk);
-    #(DRIVE_DELAY);
+    @(negedge link_clk);
+  endtask
+
+  // Every delay in the bench is a constant. A delay computed at run time might be zero, and Verilator then
+  // evaluates the whole design in its active region, which nearly doubles the run time. The stated period takes
+  // one delay for each half cycle, and any other period is built from steps of 1 ns, 100 ps, 10 ps and 1 ps.
+  task automatic half_core_period(int half_ps);
+    if (half_ps == STATED_HALF_PS) begin
+      #(STATED_HALF_PS * 1ps);
+    end else begin
+      repeat (half_ps / 1000) #1ns;
+      repeat (half_ps / 100 % 10) #100ps;
+      repeat (half_ps / 10 % 10) #10ps;
+      repeat (half_ps % 10) #1ps;
+    end
   endtask
 
   task automatic link_reset(int cycles);
@@ -407,7 +426,13 @@ module syenite_brx_tb;
     clear_buffer_bound();
 
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        int half_ps = int'(core_period * 500.0);
+        forever begin
+          half_core_period(half_ps);
+          core_clk = ~core_clk;
+        end
+      end
       begin
         #3.0;
         forever #(LINK_PERIOD / 2.0) link_clk = ~link_clk;
