@@ -451,27 +451,42 @@ def case_long_message():
 
 
 def case_rate400():
-    beacon_bin = 90
-    start = slot_start(0, confirm=1)
+    beacon_bin, crossing_bin = 90, 300
+    beacon_block, crossing_block = 90, 125
+    start = slot_start(beacon_block)
     bits = [1]
     # The bit starts a tenth of a bit after the slot. At the reset gains the carrier loop follows the
     # modulation, so the lane sees pulses at the transitions and a bit that starts before the slot's would
     # put its mid-bit pulse into the slot's first half.
-    sources = [Carrier(beacon_bin, 500, bits=bits, rate=7311, data_start=start + 230)]
+    # A second carrier is over the threshold in blocks 125 to 127, frames 126 to 128, so its hit count
+    # reaches the confirm count across frame 128. Only slot 0 is enabled, and the beacon holds it until after
+    # that pass, so the detection is dropped and counted in the beacon's report. The beacon comes late enough
+    # for its message to end after the count.
+    sources = [Carrier(beacon_bin, 500, on=128 * beacon_block, bits=bits, rate=7311, data_start=start + 230),
+               Carrier(crossing_bin, 500, on=128 * crossing_block, off=128 * (crossing_block + 3), phase=0.4)]
     count = start + 2 * 2295 + 128
     # No gains packet: the run decodes with the reset gains, which the reset rate needs.
-    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=6_000_000)]
+    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=3, loss=1, interval=16, lock=6_000_000), enables(1)]
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
     check_common(receiver)
     reports = message_reports(receiver)
-    require(len(reports) == 1 and len(receiver.claims) == 1, "expected one claim and one message")
+    require(len(reports) == 1 and receiver.claims == [(beacon_block + 2, beacon_bin, "slot", 0)],
+            f"expected one claim and one message, got {receiver.claims}")
     words = reports[0].words
     require(words[0] & 0x3FF == 2 and words[0] >> 17 & 1, "expected two bits ended by loss of lock")
     require(receiver.slots[0].lock_sums[0] >= 6_000_000 > receiver.slots[0].lock_sums[1], "lock sums")
     check_bits(reports[0], bits, "beacon")
+
+    # frame 128
+    crossing_frames = [frame["frame"] for frame in receiver.frames if frame["over"][crossing_bin]]
+    require(crossing_frames == [126, 127, 128], f"the crossing carrier must hit frames 126 to 128, got {crossing_frames}")
+    require(receiver.drops == [(127, crossing_bin, "slot")],
+            f"the crossing carrier must be dropped once, in frame 128, got {receiver.drops}")
+    require(words[4] >> 8 & 0xFF == 1, "the report must count the dropped detection")
+    require(reports[0].position > 128 * 129 + 8, "the message must end after the drop is counted")
     return Case("rate400", stimulus, receiver)
 
 
