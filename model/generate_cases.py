@@ -109,6 +109,7 @@ class Case:
     ready_low_percent: int = 20
     flags: int = 0
     words_before: int = 0
+    early_words: int = 0
     drain: int = 3000
 
     def expected(self):
@@ -121,7 +122,7 @@ class Case:
     def control(self):
         values = [len(self.stimulus.beats), len(self.expected()), self.drain, self.event_kind,
                   self.event_beat, self.event_length, self.stall_word, self.stall_length,
-                  self.ready_low_percent, self.flags, self.words_before]
+                  self.ready_low_percent, self.flags, self.words_before, self.early_words]
         return values + [0] * (16 - len(values))
 
     def write(self):
@@ -601,31 +602,52 @@ def case_core_reset():
 
 
 def case_link_reset():
-    bins = (80, 208, 336)
-    lengths = (16, 40, 64)
-    start = slot_start(0)
-    messages = [signals.random_bits(length, 120 + index) for index, length in enumerate(lengths)]
-    sources = [Carrier(b, 450, bits=bits, rate=BITS_8, data_start=start) for b, bits in zip(bins, messages)]
-    count = start + 8 * (64 + 3) + 128
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=124), standard_setup(detection=1_500_000))
+    # in FIFO order: bin, block the carrier comes on, bits with the unlocked ones (6, 7, 7, 7, 7, 8, 8, 8 words)
+    beacons = ((32, 0, 20), (160, 0, 33), (288, 0, 34), (416, 0, 35),
+               (96, 6, 40), (224, 6, 65), (352, 6, 66), (480, 6, 87))
+    loss = 3
+    stall_word, event_sample, reset_cycles = 8, 1940, 4000
+    messages = [signals.random_bits(count - loss, 120 + index) for index, (_, _, count) in enumerate(beacons)]
+    starts = [slot_start(block) for _, block, _ in beacons]
+
+    # The first report is taken whole, and the link stalls inside the second. The FIFO and the output register
+    # then hold the words up to the end of the fifth report and the first seven words of the sixth, which waits
+    # for room for its last word. The stall would last twice as long as it takes to reach the link reset, which
+    # comes a block after the seventh message ends, ends the stall and must send the sixth report again, in full
+    # and flagged. The last message ends during the reset. Beacons
+    # that overlap are 128 bins apart, so that each one's tone turns by whole cycles over a bit in another's lane.
+    sources = [Carrier(b, 450, on=128 * block, bits=bits, rate=BITS_8, data_start=begin)
+               for (b, block, _), bits, begin in zip(beacons, messages, starts)]
+    count = max(begin + 8 * (total + 2) for begin, (_, _, total) in zip(starts, beacons)) + 128
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=124),
+                      standard_setup(detection=1_500_000, loss=loss))
     stimulus = build([segment])[0]
-    event_sample = 830
     event_beat = stimulus.sample_beats[event_sample]
     receiver, words_before = run_model(stimulus, event_beat)
     require(receiver.samples_at_event == event_sample + 1, "event placed after the wrong beat")
 
     check_common(receiver)
     reports = message_reports(receiver)
-    require([r.slot for r in reports] == [0, 1, 2], "expected messages from slots 0, 1 and 2")
-    for report, bits in zip(reports, messages):
+    require(len(reports) == len(beacons), f"expected {len(beacons)} messages, got {len(reports)}")
+    for report, bits, begin in zip(reports, messages, starts):
+        require(report.words[1] == begin, f"report starts at {report.words[1]}, expected {begin}")
         check_bits(report, bits, f"slot {report.slot}")
+    lengths = [len(r.words) for r in reports]
+    require(lengths == [6, 7, 7, 7, 7, 8, 8, 8], f"report lengths {lengths}")
     ends = [r.position for r in reports]
-    link_reset_samples = 4000 * 20.0 / (128 * 8.51)
-    require(ends[0] < event_sample - 64, "the first report must be sent before the link reset")
-    require(event_sample + 8 < ends[1] < event_sample + link_reset_samples - 8, "second message must end in reset")
-    require(ends[2] > event_sample + link_reset_samples + 16, "third message must end after the reset")
-    return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=4000,
-                flags=1, words_before=words_before)
+    reset_samples = reset_cycles * 20.0 / (SAMPLE_SPACING * 8.51)
+    require(ends[1] - ends[0] >= 64, "the first report must be taken before the stall")
+    require(ends[6] <= event_sample - 128, "the seventh message must end a block before the link reset")
+    require(event_sample + 8 < ends[7] < event_sample + reset_samples - 8, "the last message must end in the reset")
+    stall_length = round(2 * (event_sample - ends[1]) * SAMPLE_SPACING * 8.51 / 20.0)
+
+    # FIFO fill at the reset: the output register and 32 words from the stall word on
+    held = [sum(lengths[:k + 1]) - stall_word for k in range(len(lengths))]
+    require(held[4] <= 33 < held[5] == 34, f"the sixth report must wait for its last word, held {held}")
+    early = sum(len(r.words) for r in reports if r.position <= event_sample - 128)
+    require(early == words_before == sum(lengths[:7]), "the first seven reports must be made well before the reset")
+    return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=reset_cycles,
+                stall_word=stall_word, stall_length=stall_length, flags=1, words_before=words_before, early_words=early)
 
 
 def access_distances(frame):

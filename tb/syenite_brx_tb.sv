@@ -12,7 +12,8 @@ module syenite_brx_tb;
   localparam int  LINK_GRACE = 4;          // link cycles of m_axis_tready high after a link reset
   localparam int  DRAIN_EXTENSION = 20000; // core cycles allowed past the drain for reports still owed
   localparam int  TRANSFORM_LIMIT = 16384;
-  localparam int  LOST_WORDS_LIMIT = 34;   // 32-word FIFO, output register and one read in flight
+  localparam int  FIFO_WORDS = 32;
+  localparam int  SETTLED_CYCLES = 3;      // link cycles after which the core side knows of the last read
 
   // CLOCKS, RESETS AND PORTS
   real core_period;
@@ -94,6 +95,8 @@ module syenite_brx_tb;
   bit reports_may_be_lost;
   bit workload;
   int pre_event_words;
+  int early_words;
+  bit lost_kind_sync;      // kind of the reports that a link reset may lose
   bit case_ready = 1'b0;
 
   int message_start [$];
@@ -180,6 +183,26 @@ module syenite_brx_tb;
     if (start != word_count) fail("expected.hex ends inside a report");
   endfunction
 
+  // The link reset rule takes the expected order as the FIFO order, which holds only within one kind.
+  function automatic void check_link_reset_case();
+    bit boundary_pre = (pre_event_words == word_count);
+    bit boundary_early = (early_words == word_count);
+    int kinds = 0;
+    foreach (message_start[i]) begin
+      if (message_start[i] == pre_event_words) boundary_pre = 1'b1;
+      if (message_start[i] == early_words) boundary_early = 1'b1;
+    end
+    foreach (sync_start[i]) begin
+      if (sync_start[i] == pre_event_words) boundary_pre = 1'b1;
+      if (sync_start[i] == early_words) boundary_early = 1'b1;
+    end
+    if (!boundary_pre || !boundary_early) fail("control.hex: words before the event end inside a report");
+    if (message_start.size() > 0 && message_start[0] < pre_event_words) kinds++;
+    if (sync_start.size() > 0 && sync_start[0] < pre_event_words) kinds++;
+    if (kinds > 1) fail("control.hex: a link reset case must make reports of one kind before its event");
+    lost_kind_sync = sync_start.size() > 0 && sync_start[0] < pre_event_words;
+  endfunction
+
   task automatic load_case();
     bit ok;
 
@@ -202,7 +225,7 @@ module syenite_brx_tb;
         return;
       end
     end
-    for (int i = 11; i < 16; i++) begin
+    for (int i = 12; i < 16; i++) begin
       if (control[i] != '0) begin
         fail($sformatf("control.hex line %0d: reserved line not zero", i));
         return;
@@ -221,6 +244,7 @@ module syenite_brx_tb;
     reports_may_be_lost = control[9][0];
     workload            = control[9][1];
     pre_event_words     = int'(control[10]);
+    early_words         = int'(control[11]);
 
     if (control[6][63:32] != '0 && control[6] != '1) fail("control.hex line 6: stall index out of range");
     if (event_kind > 2) fail($sformatf("control.hex: unknown event kind %0d", event_kind));
@@ -231,7 +255,9 @@ module syenite_brx_tb;
     if (stall_word >= word_count) fail("control.hex: stall index past the expected words");
     if (pre_event_words > word_count) fail("control.hex: more words before the event than expected");
     if (event_kind == 0 && pre_event_words != 0) fail("control.hex: words before an event in a run without one");
-    if (reports_may_be_lost && event_kind == 0) fail("control.hex: reports may be lost but there is no event");
+    if (reports_may_be_lost && event_kind != 2) fail("control.hex: reports may be lost but there is no link reset");
+    if (early_words > pre_event_words) fail("control.hex: more early words than words before the event");
+    if (!reports_may_be_lost && early_words != 0) fail("control.hex: early words in a run without a link reset");
 
     load_words("stimulus.hex", ok);
     if (!ok) return;
@@ -255,6 +281,7 @@ module syenite_brx_tb;
       return;
     end
     split_expected();
+    if (reports_may_be_lost) check_link_reset_case();
 
     $display("test %s: %0d beats, %0d expected words (%0d message and %0d time-sync reports), event %0d, seed %0d",
              test_name, beat_count, word_count, message_start.size(), sync_start.size(), event_kind, seed);
@@ -315,22 +342,24 @@ module syenite_brx_tb;
   int sync_next         = 0;
   int message_count     = 0;
   int sync_count        = 0;
-  bit message_resynced  = 1'b0;
-  bit sync_resynced     = 1'b0;
   bit lost_flag_checked = 1'b0;
-  int words_lost        = 0;  // skipped report words, less those received before the link reset
   int transform_cycles  = -1;
+  int held_cycles       = 0;  // link cycles in which the offered word has waited for tready
+
+  // LINK RESET PLAN
+  // Made when the link reset begins. Of the expected reports of the lost kind from lost_first on, at least
+  // lost_min and at most lost_max are lost, and the first one after the reset is the next.
+  bit reset_planned = 1'b0;
+  bit lost_resolved = 1'b0;
+  int lost_first    = 0;
+  int lost_min      = 0;
+  int lost_max      = 0;
 
   function automatic int required_outstanding();
     int count = 0;
     count += message_start.size() - message_next;
     count += sync_start.size() - sync_next;
-    if (reports_may_be_lost) begin
-      if (!message_resynced)
-        for (int i = message_next; i < message_start.size(); i++) if (message_start[i] < pre_event_words) count--;
-      if (!sync_resynced)
-        for (int i = sync_next; i < sync_start.size(); i++) if (sync_start[i] < pre_event_words) count--;
-    end
+    if (reset_planned && !lost_resolved) count -= lost_max;
     return count;
   endfunction
 
@@ -387,6 +416,7 @@ module syenite_brx_tb;
 
   task automatic link_reset(int cycles);
     link_tick();
+    if (reports_may_be_lost) plan_link_reset(m_axis_tvalid === 1'b1, held_cycles >= SETTLED_CYCLES);
     link_rst_n = 1'b0;
     event_started = 1'b1;
     $display("link reset at %0.3f ns after beat %0d, %0d link cycles", $realtime, event_beat, cycles);
@@ -615,16 +645,63 @@ module syenite_brx_tb;
                      dropped_samples));
   endfunction
 
+  // The reports still owed at a link reset are lost as a run in FIFO order, from the first one not fully received.
+  // A report counts as committed when a word of it was seen at the port, or when it was made well before the event
+  // and fits the FIFO's room. It can be lost only if it was made before the event and fits the words that the link
+  // side can hold: the FIFO, the output register and, unless the offered word has waited, one read in flight.
+  function automatic void plan_link_reset(bit offered, bit held);
+    int total      = lost_kind_sync ? sync_start.size() : message_start.size();
+    int capacity   = FIFO_WORDS + 1 + (held ? 0 : 1);
+    int room       = FIFO_WORDS + (offered ? 1 : 0);
+    int unreceived = -report_words.size();
+    bit may        = 1'b1;
+    bit must       = 1'b1;
+    int start;
+    string kind;
+
+    lost_first = lost_kind_sync ? sync_next : message_next;
+    if (lost_first >= total && (offered || report_words.size() > 0)) begin
+      fail("a report word is at the port at the link reset, but no report of that kind is owed");
+      return;
+    end
+    if (report_words.size() > 0) begin
+      start = lost_kind_sync ? sync_start[lost_first] : message_start[lost_first];
+      foreach (report_words[i])
+        if (report_words[i] !== expected[start + i][31:0])
+          fail($sformatf("word %0d received before the link reset is %08h, expected %08h", i, report_words[i],
+                         expected[start + i][31:0]));
+    end
+
+    for (int i = lost_first; i < total && may; i++) begin
+      start = lost_kind_sync ? sync_start[i] : message_start[i];
+      unreceived += lost_kind_sync ? sync_length[i] : message_length[i];
+      may = start < pre_event_words && unreceived <= capacity;
+      must = must && ((i == lost_first && (offered || report_words.size() > 0))
+                      || (start < early_words && unreceived <= room));
+      if (must && !may)
+        fail($sformatf("expected report %0d is committed at the link reset but cannot have been, so the case is wrong",
+                       i));
+      if (may) lost_max++;
+      if (must) lost_min++;
+    end
+    reset_planned = 1'b1;
+    kind = lost_kind_sync ? "time-sync" : "message";
+    $display("link reset: %0d words received, %0d of a report in transfer, word offered %0d, held %0d cycles",
+             words_received, report_words.size(), offered, held_cycles);
+    $display("link reset: %0d to %0d %s reports from expected report %0d on may be lost", lost_min, lost_max, kind,
+             lost_first);
+  endfunction
+
   function automatic void check_report();
     bit          sync    = (report_words[0][31:24] == 8'hA2);
     string       kind    = sync ? "time-sync" : "message";
     int          number  = sync ? sync_count : message_count;
     int          next    = sync ? sync_next : message_next;
     int          total   = sync ? sync_start.size() : message_start.size();
-    bit          resynced = sync ? sync_resynced : message_resynced;
     bit          after   = event_started;
     bit          lost_expected;
     int          found   = -1;
+    int          matched = -1;
     int          start;
     int          length;
 
@@ -639,27 +716,28 @@ module syenite_brx_tb;
       lost_flag_checked = 1'b1;
     end
 
-    // After a link reset each kind may skip, once, reports that were committed before the reset.
-    if (reports_may_be_lost && after && !resynced) begin
-      for (int i = next; i < total && found < 0; i++) begin
+    if (reset_planned && !lost_resolved && sync == lost_kind_sync) begin
+      lost_resolved = 1'b1;
+      for (int i = next; i < total && matched < 0; i++) begin
         start  = sync ? sync_start[i] : message_start[i];
         length = sync ? sync_length[i] : message_length[i];
-        if (words_match(start, length, lost_expected, 1'b0)) found = i;
-        else if (start >= pre_event_words) break;
+        if (words_match(start, length, lost_expected, 1'b0)) matched = i;
       end
-      if (sync) sync_resynced = 1'b1;
-      else message_resynced = 1'b1;
-      if (found < 0) begin
-        fail($sformatf("%s report %0d after the link reset matches no expected report it may follow on from",
-                       kind, number));
+      if (matched < lost_first + lost_min || matched > lost_first + lost_max) begin
+        if (matched < 0) begin
+          start  = sync ? sync_start[next + lost_min] : message_start[next + lost_min];
+          length = sync ? sync_length[next + lost_min] : message_length[next + lost_min];
+          if (next + lost_min < total) show_report(start, length);
+          fail($sformatf("%s report %0d after the link reset matches no expected report", kind, number));
+        end else begin
+          fail($sformatf("%s report %0d after the link reset is expected report %0d, but only %0d to %0d from %0d %s",
+                         kind, number, matched, lost_min, lost_max, lost_first, "may be lost"));
+        end
         return;
       end
-      if (found > next) begin
-        $display("%0d %s report(s) lost in the link reset, resuming at expected report %0d", found - next, kind, found);
-        for (int i = next; i < found; i++) words_lost += sync ? sync_length[i] : message_length[i];
-        if (words_lost > LOST_WORDS_LIMIT)
-          fail($sformatf("%0d report words lost in the link reset, more than the output FIFO holds", words_lost));
-      end
+      found = matched;
+      if (found > next) $display("%0d %s report(s) lost in the link reset, resuming at expected report %0d",
+                                 found - next, kind, found);
     end else begin
       if (next >= total) begin
         fail($sformatf("unexpected %s report %0d (header %08h)", kind, number, report_words[0]));
@@ -709,14 +787,15 @@ module syenite_brx_tb;
 
       if (!link_rst_n) begin
         if (link_checks_on && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low in link reset");
-        if (report_words.size() > 0) begin
+        if (report_words.size() > 0)
           $display("link reset drops %0d words of a report in transfer", report_words.size());
-          words_lost -= report_words.size();
-        end
         report_words.delete();
         grace_left <= LINK_GRACE;
+        held_cycles <= 0;
+        if (stall_state == 1) stall_state <= 2;
       end else begin
         if (grace_left > 0) grace_left <= grace_left - 1;
+        held_cycles <= (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1) ? held_cycles + 1 : 0;
 
         if (stall_state == 0 && words_received == stall_word && m_axis_tvalid === 1'b1) begin
           $display("link stall at word %0d for %0d link cycles, at %0.3f ns", stall_word, stall_length, $realtime);
