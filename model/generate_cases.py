@@ -19,6 +19,7 @@ SAMPLE_SPACING = 128                          # core cycles
 BITS_8 = 1 << 21                              # bit-clock increment for 8 samples per bit
 BITS_4 = 1 << 22
 BITS_32 = 1 << 19
+BITS_2 = (1 << 23) - 1                        # the largest rate, a bit every two samples
 STRONG_PULL_IN = 24                           # the strong case's beacon, which slips after about 13 bits
 
 
@@ -434,10 +435,10 @@ def case_long_message():
     beacon_bin = 150
     start = slot_start(0)
     bits = signals.random_bits(512, 81)
-    sources = [Carrier(beacon_bin, 500, bits=bits, rate=BITS_4, data_start=start, drift=0.5 / 2048)]
-    count = start + 4 * 512 + 64
+    sources = [Carrier(beacon_bin, 500, bits=bits, rate=BITS_2, data_start=start, drift=0.5 / 1024)]
+    count = start + 2 * 512 + 64
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=82),
-                      standard_setup(detection=1_500_000, interval=16, lock=5000, rate=BITS_4))
+                      standard_setup(detection=1_500_000, interval=16, lock=2500, rate=BITS_2))
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
@@ -465,7 +466,7 @@ def case_rate400():
     # for its message to end after the count.
     sources = [Carrier(beacon_bin, 500, on=128 * beacon_block, bits=bits, rate=7311, data_start=start + 230),
                Carrier(crossing_bin, 500, on=128 * crossing_block, off=128 * (crossing_block + 3), phase=0.4)]
-    count = start + 2 * 2295 + 128
+    count = start + 2 * 2295 + 32
     # No gains packet: the run decodes with the reset gains, which the reset rate needs.
     setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=3, loss=1, interval=16, lock=6_000_000), enables(1)]
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
@@ -602,25 +603,26 @@ def case_core_reset():
 
 
 def case_link_reset():
-    # in FIFO order: bin, block the carrier comes on, bits with the unlocked ones (6, 7, 7, 7, 7, 8, 8, 8 words)
-    beacons = ((32, 0, 20), (160, 0, 33), (288, 0, 34), (416, 0, 35),
-               (96, 6, 40), (224, 6, 65), (352, 6, 66), (480, 6, 87))
-    loss = 3
-    stall_word, event_sample, reset_cycles = 8, 1940, 4000
+    # in FIFO order: bin, block the carrier comes on, bits with the unlocked ones (seven 6-word reports, one of 7)
+    beacons = ((32, 0, 12), (160, 0, 24), (288, 0, 28), (416, 0, 32),
+               (96, 4, 20), (224, 4, 24), (352, 4, 28), (480, 4, 49))
+    loss, confirm = 3, 1
+    stall_word, event_sample, reset_cycles = 8, 1130, 4000
     messages = [signals.random_bits(count - loss, 120 + index) for index, (_, _, count) in enumerate(beacons)]
-    starts = [slot_start(block) for _, block, _ in beacons]
+    starts = [slot_start(block, confirm) for _, block, _ in beacons]
 
-    # The first report is taken whole, and the link stalls inside the second. The FIFO and the output register
-    # then hold the words up to the end of the fifth report and the first seven words of the sixth, which waits
-    # for room for its last word. The stall would last twice as long as it takes to reach the link reset, which
-    # comes a block after the seventh message ends, ends the stall and must send the sixth report again, in full
-    # and flagged. The last message ends during the reset. Beacons
-    # that overlap are 128 bins apart, so that each one's tone turns by whole cycles over a bit in another's lane.
+    # The first report is taken whole, and the link stalls inside the second. The output register and the FIFO
+    # then hold the rest of it, the next four reports and five words of the seventh, which waits for room for
+    # its last word. The stall would last twice as long as it takes to reach the link reset, which comes a block
+    # after the seventh message ends, ends the stall and must send the seventh report again, in full and
+    # flagged. The last message ends during the reset. Beacons that overlap are 128 bins apart, so that each
+    # one's tone turns by whole cycles over a bit in another's lane, and the second group, 64 bins from the
+    # first, comes on once the first has stopped.
     sources = [Carrier(b, 450, on=128 * block, bits=bits, rate=BITS_8, data_start=begin)
                for (b, block, _), bits, begin in zip(beacons, messages, starts)]
     count = max(begin + 8 * (total + 2) for begin, (_, _, total) in zip(starts, beacons)) + 128
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=124),
-                      standard_setup(detection=1_500_000, loss=loss))
+                      standard_setup(detection=1_500_000, confirm=confirm, loss=loss))
     stimulus = build([segment])[0]
     event_beat = stimulus.sample_beats[event_sample]
     receiver, words_before = run_model(stimulus, event_beat)
@@ -633,7 +635,7 @@ def case_link_reset():
         require(report.words[1] == begin, f"report starts at {report.words[1]}, expected {begin}")
         check_bits(report, bits, f"slot {report.slot}")
     lengths = [len(r.words) for r in reports]
-    require(lengths == [6, 7, 7, 7, 7, 8, 8, 8], f"report lengths {lengths}")
+    require(lengths == [6] * 7 + [7], f"report lengths {lengths}")
     ends = [r.position for r in reports]
     reset_samples = reset_cycles * 20.0 / (SAMPLE_SPACING * 8.51)
     require(ends[1] - ends[0] >= 64, "the first report must be taken before the stall")
@@ -643,7 +645,7 @@ def case_link_reset():
 
     # FIFO fill at the reset: the output register and 32 words from the stall word on
     held = [sum(lengths[:k + 1]) - stall_word for k in range(len(lengths))]
-    require(held[4] <= 33 < held[5] == 34, f"the sixth report must wait for its last word, held {held}")
+    require(held[5] <= 33 < held[6] == 34, f"the seventh report must wait for its last word, held {held}")
     early = sum(len(r.words) for r in reports if r.position <= event_sample - 128)
     require(early == words_before == sum(lengths[:7]), "the first seven reports must be made well before the reset")
     return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=reset_cycles,
