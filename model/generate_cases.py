@@ -19,6 +19,7 @@ SAMPLE_SPACING = 128                          # core cycles
 BITS_8 = 1 << 21                              # bit-clock increment for 8 samples per bit
 BITS_4 = 1 << 22
 BITS_32 = 1 << 19
+BITS_2 = (1 << 23) - 1                        # the largest rate, a bit every two samples
 STRONG_PULL_IN = 24                           # the strong case's beacon, which slips after about 13 bits
 
 
@@ -109,6 +110,7 @@ class Case:
     ready_low_percent: int = 20
     flags: int = 0
     words_before: int = 0
+    early_words: int = 0
     drain: int = 3000
 
     def expected(self):
@@ -121,7 +123,7 @@ class Case:
     def control(self):
         values = [len(self.stimulus.beats), len(self.expected()), self.drain, self.event_kind,
                   self.event_beat, self.event_length, self.stall_word, self.stall_length,
-                  self.ready_low_percent, self.flags, self.words_before]
+                  self.ready_low_percent, self.flags, self.words_before, self.early_words]
         return values + [0] * (16 - len(values))
 
     def write(self):
@@ -433,10 +435,10 @@ def case_long_message():
     beacon_bin = 150
     start = slot_start(0)
     bits = signals.random_bits(512, 81)
-    sources = [Carrier(beacon_bin, 500, bits=bits, rate=BITS_4, data_start=start, drift=0.5 / 2048)]
-    count = start + 4 * 512 + 64
+    sources = [Carrier(beacon_bin, 500, bits=bits, rate=BITS_2, data_start=start, drift=0.5 / 1024)]
+    count = start + 2 * 512 + 64
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=82),
-                      standard_setup(detection=1_500_000, interval=16, lock=5000, rate=BITS_4))
+                      standard_setup(detection=1_500_000, interval=16, lock=2500, rate=BITS_2))
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
@@ -451,27 +453,42 @@ def case_long_message():
 
 
 def case_rate400():
-    beacon_bin = 90
-    start = slot_start(0, confirm=1)
+    beacon_bin, crossing_bin = 90, 300
+    beacon_block, crossing_block = 90, 125
+    start = slot_start(beacon_block)
     bits = [1]
     # The bit starts a tenth of a bit after the slot. At the reset gains the carrier loop follows the
     # modulation, so the lane sees pulses at the transitions and a bit that starts before the slot's would
     # put its mid-bit pulse into the slot's first half.
-    sources = [Carrier(beacon_bin, 500, bits=bits, rate=7311, data_start=start + 230)]
-    count = start + 2 * 2295 + 128
+    # A second carrier is over the threshold in blocks 125 to 127, frames 126 to 128, so its hit count
+    # reaches the confirm count across frame 128. Only slot 0 is enabled, and the beacon holds it until after
+    # that pass, so the detection is dropped and counted in the beacon's report. The beacon comes late enough
+    # for its message to end after the count.
+    sources = [Carrier(beacon_bin, 500, on=128 * beacon_block, bits=bits, rate=7311, data_start=start + 230),
+               Carrier(crossing_bin, 500, on=128 * crossing_block, off=128 * (crossing_block + 3), phase=0.4)]
+    count = start + 2 * 2295 + 32
     # No gains packet: the run decodes with the reset gains, which the reset rate needs.
-    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=6_000_000)]
+    setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=3, loss=1, interval=16, lock=6_000_000), enables(1)]
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
     check_common(receiver)
     reports = message_reports(receiver)
-    require(len(reports) == 1 and len(receiver.claims) == 1, "expected one claim and one message")
+    require(len(reports) == 1 and receiver.claims == [(beacon_block + 2, beacon_bin, "slot", 0)],
+            f"expected one claim and one message, got {receiver.claims}")
     words = reports[0].words
     require(words[0] & 0x3FF == 2 and words[0] >> 17 & 1, "expected two bits ended by loss of lock")
     require(receiver.slots[0].lock_sums[0] >= 6_000_000 > receiver.slots[0].lock_sums[1], "lock sums")
     check_bits(reports[0], bits, "beacon")
+
+    # frame 128
+    crossing_frames = [frame["frame"] for frame in receiver.frames if frame["over"][crossing_bin]]
+    require(crossing_frames == [126, 127, 128], f"the crossing carrier must hit frames 126 to 128, got {crossing_frames}")
+    require(receiver.drops == [(127, crossing_bin, "slot")],
+            f"the crossing carrier must be dropped once, in frame 128, got {receiver.drops}")
+    require(words[4] >> 8 & 0xFF == 1, "the report must count the dropped detection")
+    require(reports[0].position > 128 * 129 + 8, "the message must end after the drop is counted")
     return Case("rate400", stimulus, receiver)
 
 
@@ -586,31 +603,53 @@ def case_core_reset():
 
 
 def case_link_reset():
-    bins = (80, 208, 336)
-    lengths = (16, 40, 64)
-    start = slot_start(0)
-    messages = [signals.random_bits(length, 120 + index) for index, length in enumerate(lengths)]
-    sources = [Carrier(b, 450, bits=bits, rate=BITS_8, data_start=start) for b, bits in zip(bins, messages)]
-    count = start + 8 * (64 + 3) + 128
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=124), standard_setup(detection=1_500_000))
+    # in FIFO order: bin, block the carrier comes on, bits with the unlocked ones (seven 6-word reports, one of 7)
+    beacons = ((32, 0, 12), (160, 0, 24), (288, 0, 28), (416, 0, 32),
+               (96, 4, 20), (224, 4, 24), (352, 4, 28), (480, 4, 49))
+    loss, confirm = 3, 1
+    stall_word, event_sample, reset_cycles = 8, 1130, 4000
+    messages = [signals.random_bits(count - loss, 120 + index) for index, (_, _, count) in enumerate(beacons)]
+    starts = [slot_start(block, confirm) for _, block, _ in beacons]
+
+    # The first report is taken whole, and the link stalls inside the second. The output register and the FIFO
+    # then hold the rest of it, the next four reports and five words of the seventh, which waits for room for
+    # its last word. The stall would last twice as long as it takes to reach the link reset, which comes a block
+    # after the seventh message ends, ends the stall and must send the seventh report again, in full and
+    # flagged. The last message ends during the reset. Beacons that overlap are 128 bins apart, so that each
+    # one's tone turns by whole cycles over a bit in another's lane, and the second group, 64 bins from the
+    # first, comes on once the first has stopped.
+    sources = [Carrier(b, 450, on=128 * block, bits=bits, rate=BITS_8, data_start=begin)
+               for (b, block, _), bits, begin in zip(beacons, messages, starts)]
+    count = max(begin + 8 * (total + 2) for begin, (_, _, total) in zip(starts, beacons)) + 128
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=124),
+                      standard_setup(detection=1_500_000, confirm=confirm, loss=loss))
     stimulus = build([segment])[0]
-    event_sample = 830
     event_beat = stimulus.sample_beats[event_sample]
     receiver, words_before = run_model(stimulus, event_beat)
     require(receiver.samples_at_event == event_sample + 1, "event placed after the wrong beat")
 
     check_common(receiver)
     reports = message_reports(receiver)
-    require([r.slot for r in reports] == [0, 1, 2], "expected messages from slots 0, 1 and 2")
-    for report, bits in zip(reports, messages):
+    require(len(reports) == len(beacons), f"expected {len(beacons)} messages, got {len(reports)}")
+    for report, bits, begin in zip(reports, messages, starts):
+        require(report.words[1] == begin, f"report starts at {report.words[1]}, expected {begin}")
         check_bits(report, bits, f"slot {report.slot}")
+    lengths = [len(r.words) for r in reports]
+    require(lengths == [6] * 7 + [7], f"report lengths {lengths}")
     ends = [r.position for r in reports]
-    link_reset_samples = 4000 * 20.0 / (128 * 8.51)
-    require(ends[0] < event_sample - 64, "the first report must be sent before the link reset")
-    require(event_sample + 8 < ends[1] < event_sample + link_reset_samples - 8, "second message must end in reset")
-    require(ends[2] > event_sample + link_reset_samples + 16, "third message must end after the reset")
-    return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=4000,
-                flags=1, words_before=words_before)
+    reset_samples = reset_cycles * 20.0 / (SAMPLE_SPACING * 8.51)
+    require(ends[1] - ends[0] >= 64, "the first report must be taken before the stall")
+    require(ends[6] <= event_sample - 128, "the seventh message must end a block before the link reset")
+    require(event_sample + 8 < ends[7] < event_sample + reset_samples - 8, "the last message must end in the reset")
+    stall_length = round(2 * (event_sample - ends[1]) * SAMPLE_SPACING * 8.51 / 20.0)
+
+    # FIFO fill at the reset: the output register and 32 words from the stall word on
+    held = [sum(lengths[:k + 1]) - stall_word for k in range(len(lengths))]
+    require(held[5] <= 33 < held[6] == 34, f"the seventh report must wait for its last word, held {held}")
+    early = sum(len(r.words) for r in reports if r.position <= event_sample - 128)
+    require(early == words_before == sum(lengths[:7]), "the first seven reports must be made well before the reset")
+    return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=reset_cycles,
+                stall_word=stall_word, stall_length=stall_length, flags=1, words_before=words_before, early_words=early)
 
 
 def access_distances(frame):
