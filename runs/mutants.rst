@@ -15,6 +15,7 @@ One lane, cases rebuilt                   23            16
 Second review's fixes, cases rebuilt      23            17
 ``bins`` fills the candidate list         24            17
 ``release`` claims both trackers again    24            18
+``rate400`` across frame 128              25            18
 ========================================  ============  ============
 
 Keeping each FIFO row in its own register let the prover model the design at all, since the 33-bit memory with 32
@@ -23,13 +24,36 @@ entry that guards the wrong bin, a slot freed at the wrong block end, a threshol
 judged without its threshold test. The stalled link in ``slots_full`` caught an end record overwritten after its
 message ended and counters sampled live instead of at the report header.
 
+A run across frame 128
+----------------------
+
+Survivor 22 holds bit 7 of the frame number of a threshold pass at 1 (``u_cluster.pass_frame_q[7]``). Frames 0 to 127
+then read as 128 to 255, which the hit map's frame test cannot tell apart until a count runs across frame 128, where
+frame 127 reads 255 and the step to 128 looks like a gap. Frame 128 begins 2.1 million ``core_clk`` cycles after the
+core reset, and the twelve runs spanned only 2.8 million cycles in all.
+
+The bench first had to get cheaper per cycle. It now drives its inputs on the falling edge, and every delay in it is a
+constant, so a core cycle costs 0.58 of what it did (tb/README.rst, Run time). ``rate400`` then runs to 2.13 million
+cycles with only slot 0 enabled: its beacon holds the slot while a second carrier is over the threshold in blocks 125
+to 127, so that carrier confirms across frame 128 and its detection is dropped, and the beacon's report counts the
+drop. With the mutant the count restarts at frame 128, the carrier never confirms, and the report's dropped-detection
+count reads 0 instead of 1. A patched copy of the RTL fails ``rate400`` at word 4 of that report (``00010000`` against
+``00010100``), and the draw on the final cases catches the mutant in ``rate400``. The all draw is 25 of 30, one short
+of the bar, and its survivors are 9, 10, 11, 18 and 21, whose verdicts stand below.
+
+The twelve runs now span 4.18 million cycles. The sign-off group ``bench`` gives their time in all as 46 s of CPU on
+this machine (commit 5ffa910), against the 40 s that it allows before it notes that gate simulation and the mutant
+check become slow. The same runs of the former bench took 56 s on this machine and 35.8 s on an idle one earlier, so
+the machine was slower, but the figure that sign-off measures is over 40 s. ``rate400`` alone takes about half of it,
+and cannot be shorter than frame 128.
+
 Survivors against the specification
 -----------------------------------
 
 We took each survivor of the all draw that a case could reach (9, 10, 11, 18 and 21) back to the interface
 specification and asked whether it fixes an outcome at the ports that the mutant changes. None of them does. Three
-cannot change any output, and two change one only where the specification leaves the outcome open. Survivor 22 needs
-a run longer than the budget and was not taken up here. The figures are from ``signoff run signoff/syenite_brx.toml
+cannot change any output, and two change one only where the specification leaves the outcome open. Survivor 22 is
+answered by the run across frame 128 above. The figures are from ``signoff run signoff/syenite_brx.toml
 --only design,bench,coverage,mutants -j 4`` on this round's cases.
 
 The control draw had three survivors, and one of them had a test to answer it. Survivor 100 holds bit 1 of tracker

@@ -120,8 +120,10 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   later claim can depend on link timing otherwise (doc/interface.rst, Where requests meet).
 - At one lane the odd cycles of the slot-state memory are unused, and the report-order check reduces to slot order.
   The sharing of a memory set by two lanes was tested only by the lane's own unit bench at two lanes.
-- The testbench lets a report made before a link reset go missing, so a report lost within four cycles of its last
-  word, which the design should resend, is not caught.
+- At a link reset the testbench bounds the reports that may be lost by the FIFO's room and by what it has seen at the
+  port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
+  before the reset may still go missing unseen, because at the ports it looks like one committed just before the
+  reset, and the rule needs the reports made before the reset to be of one kind (tb/README.rst, Link reset runs).
 - The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
   bench; the top-level runs use fixed two-stage delays.
 - The IR drop is fed where an assumed chip grid of TopMetal2 straps crosses the block's TopMetal1 straps (the plan's
