@@ -34,7 +34,7 @@ export REPORT_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
-  current-density-fault integration \
+  current-density-fault integration chip-grid-trial chip-grid-trial-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -336,6 +336,30 @@ integration: $(RESULTS)/13_finish.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(
 	$(PYTHON) scripts/top_layers.py $(RESULTS)/final.gds > $(REPORTS)/top_layers.rpt
 	python3 scripts/supply_current.py --lef $(RESULTS)/$(DESIGN).lef --ir $(SIGNOFF_RUN)/ir > $(REPORTS)/supply_current.rpt
 
+# CHIP GRID TRIAL
+# A top that holds the block alone builds the chip's assumed TopMetal2 grid over it, and every TopMetal1 pin strap
+# must take a TopVia2 from each TopMetal2 strap of its net, although the abstract obstructs TopMetal1. A copy of the
+# abstract whose VDD straps lie on Metal5 must fail first.
+TRIAL_DIR := $(REPORTS)/chip_grid_trial
+
+chip-grid-trial: $(RESULTS)/$(DESIGN).lef scripts/chip_grid_trial.tcl chip-grid-trial-fault
+	@mkdir -p $(TRIAL_DIR) $(LOGS)
+	TRIAL_LEF=$< TRIAL_REPORT=$(TRIAL_DIR)/trial.rpt \
+	  $(call run_stage,scripts/chip_grid_trial.tcl,$(LOGS)/chip_grid_trial.log) || { cat $(TRIAL_DIR)/trial.rpt; exit 1; }
+	@cat $(TRIAL_DIR)/trial.rpt
+
+chip-grid-trial-fault: $(RESULTS)/$(DESIGN).lef scripts/chip_grid_trial.tcl
+	@mkdir -p $(TRIAL_DIR)/fault $(LOGS)
+	perl -pe '$$pin = 1 if /^  PIN VDD$$/; $$pin = 0 if /^  END VDD$$/; s/LAYER TopMetal1 ;/LAYER Metal5 ;/ if $$pin' \
+	  $< > $(TRIAL_DIR)/fault/moved_supply.lef
+	@if TRIAL_LEF=$(TRIAL_DIR)/fault/moved_supply.lef TRIAL_REPORT=$(TRIAL_DIR)/fault/trial.rpt \
+	  $(call run_stage,scripts/chip_grid_trial.tcl,$(LOGS)/chip_grid_trial_fault.log); then \
+	  echo "chip grid trial: the check passed VDD straps on Metal5"; exit 1; fi
+	@grep -q '^FAIL chip grid trial: the grid could not be built (PDN-0006)' $(TRIAL_DIR)/fault/trial.rpt && \
+	  grep -q 'VDD on Metal5 is blocked' $(LOGS)/chip_grid_trial_fault.log || { echo "chip grid trial: the moved straps failed for another reason"; \
+	  tail -3 $(TRIAL_DIR)/fault/trial.rpt; exit 1; }
+	@echo "chip grid trial: caught the VDD straps on Metal5"
+
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
@@ -351,7 +375,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) -k check-layout clock-skew check-views current-density risks integration || status=1; \
+	$(MAKE) -k check-layout clock-skew check-views current-density risks integration chip-grid-trial || status=1; \
 	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
