@@ -86,10 +86,11 @@ now have model tests and parts of the bench runs ``bins`` and ``time_sync``.
      - high
      - The transform region runs east of the memories to 0.24 of the width, the other macros move east, and each
        region has an area budget under 60%.
-     - Trial placement (``runs/first_placement.rst``, ``runs/one_lane_placement.rst``): the region densities that
-       ``scripts/check_floorplan.py`` writes, every region under 60%, and the placement picture. Global route
-       (``runs/global_route.rst``): no gcell edge over the router's adjusted capacity in the last run, and the map of
-       the route's use (``doc/images/congestion.png``) shows the transform band and the lanes as the busiest areas.
+     - Trial placement (run records First placement of the full RTL and Placement at one lane): the region
+       densities that ``scripts/check_floorplan.py`` writes, every region under 60%, and the placement picture.
+       Global route (run record Global route capacity on Metal3): no gcell edge over the router's adjusted capacity
+       in the last run, and the map of the route's use (``doc/images/congestion.png``) shows the transform band and
+       the lanes as the busiest areas.
    * - R10
      - A slot is claimed at an arbitrary point in a bit and its bit clock only advances at the programmed rate. Half a
        bit off, bits 1, 1, 0 arrive as + - + - - +, are paired as (- +) and (- -), and decode as 0 and noise. A rate

@@ -6,17 +6,17 @@ Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It ru
 repository alone, by building the hand-off views with ``make views``. What each port does is specified in the
 Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX plan.
 
-The figures come from the run ``integration_be``. It reads the routed layout of commit 4814c3d, which has the same RTL
-and flow as the sign-off run ``second_freeze``, and consists of:
+The figures come from the run ``release_1_0``, which is ``make signoff`` on a clean checkout of commit 42a188a. It
+builds the layout and the views, runs the whole sign-off, and then the project's own checks on the result, among them:
 
-- the sign-off command's timing, power and IR groups
-  (``signoff run signoff/syenite_brx.toml --only timing,power,ir -D build=BUILD``), which all passed,
-- the clock skew check at the slow, typical and fast corners, run as ``make clock-skew`` runs it on the final database
-  and each corner's SPEF,
+- the clock skew check at the slow, typical and fast corners, on the final database and each corner's SPEF,
+- the read-back of the views (``make check-views``), the current density of the IR run (``make current-density``)
+  and the chip grid trial (``make chip-grid-trial``),
 - the leakage script at the slow corner and the readers of the LEF, the final netlist, the GDS and the IR currents
-  (``scripts/leakage.tcl``, ``abstract_pins.py``, ``clock_gates.py``, ``top_layers.py``, ``supply_current.py``).
+  (``make integration``: ``scripts/leakage.tcl``, ``abstract_pins.py``, ``clock_gates.py``, ``top_layers.py``,
+  ``supply_current.py``).
 
-Every table below names its run, so that it can be renewed from the closing run.
+Every table below names its run.
 
 Hand-off views
 --------------
@@ -63,12 +63,12 @@ Note the following about the views.
   arcs and scan shift cannot be timed on the models. The timing-model writer also warns that it leaves out path
   exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block.
 - The stream log has one warning, for the DEF's placement blockages, which have no GDS layer. In run
-  ``integration_be`` the GDS holds 664 cells.
+  ``release_1_0`` the GDS holds 664 cells.
 
 Abstract
 --------
 
-In run ``integration_be`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
+In run ``release_1_0`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
 corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south and
 north edges and along y on the west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2
 on the long edges and on Metal3 on the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
@@ -94,7 +94,7 @@ Group                   Dir     Edge   Layer   Pins  Position (um)          Pitc
 ``link_rst_n``          input   north  Metal2  1     2,568.96
 ======================  ======  =====  ======  ====  ====================  ==============
 
-Run ``integration_be``, printed by ``scripts/abstract_pins.py`` from the LEF. Pins are spread evenly over their span
+Run ``release_1_0``, printed by ``scripts/abstract_pins.py`` from the LEF. Pins are spread evenly over their span
 and then put on the layer's tracks, which is why the pitch varies by one track.
 
 The supply pins are the TopMetal1 straps of the block's grid. They run north to south over the whole core, VDD and VSS
@@ -107,11 +107,11 @@ VDD   TopMetal1  35      4.00        75.00       67.58 to 2,617.58   11.12 to 67
 VSS   TopMetal1  36      4.00        75.00       30.08 to 2,655.08   10.71 to 673.06
 ====  =========  ======  ==========  ==========  ==================  ===============
 
-Run ``integration_be``, from the LEF as above.
+Run ``release_1_0``, from the LEF as above.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole die, with one rectangle a layer, so the chip routes nothing
 across the block below TopMetal2 and reaches the signal pins only from outside the die edge. TopMetal2 is left to the
-chip. In run ``integration_be`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
+chip. In run ``release_1_0`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
 (``scripts/top_layers.py``).
 
 Chip grid over the block
@@ -126,6 +126,12 @@ only for a chip grid like the one below. The chip must provide the following ove
   crossings for VDD and 216 for VSS).
 - The chip's own drop, from its pads to these crossings, is the chip's to budget. The block's part is the figure
   under Power, and the two add up against the 3% that the Syenite-BRX plan (Power grid) allows on each net.
+
+The abstract obstructs TopMetal1 over the whole die, pin straps included. ``make chip-grid-trial`` places the
+abstract alone in a top of its size, builds this grid over it with the power grid generator and counts the TopVia2
+arrays. In run ``release_1_0`` every TopMetal1 pin strap took one from each TopMetal2 strap of its net (245 on VDD,
+216 on VSS), so the obstruction does not keep the grid off the pins. The same trial with the VDD pins moved to
+Metal5 stops with PDN-0006 (VDD on Metal5 is blocked by obstructions on TopMetal1), which the target checks first.
 
 The sign-off IR check feeds each net at these crossings alone, held at the supply. Where the block lands on the chip's
 grid is not known yet. A grid shifted by 50 um, with VDD and VSS swapped, gave 0.53 mV and 0.99 mV in a trial run on
@@ -175,7 +181,7 @@ link_clk    typ     70 flops      0.314       0.316       0.338       0.004     
 link_clk    fast    70 flops      0.203       0.205       0.220       0.003      0.211
 ==========  ======  ============  ==========  ==========  ==========  =========  ==================
 
-Run ``integration_be``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
+Run ``release_1_0``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
 The last column is the sign-off clocks check's mean arrival. At the slow corner the SRAMs take their clock 0.11 ns
 ahead of the registers' mean, which their read paths use (Syenite-BRX plan, Clocks and resets).
 
@@ -209,7 +215,7 @@ FIFO storage (``u_out_fifo.g_row[*].storage_q``)   ``link_clk``                 
 With the Liberty models the first two rows lie inside the block. The reset rows do not, because the models give
 ``core_rst_n`` setup and hold arcs against ``link_clk`` and ``link_rst_n`` arcs against ``core_clk``. The chip must
 bound these as in the table rather than time them as synchronous paths. The modes are set by case analysis
-(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``integration_be`` the constraints hold
+(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_0`` the constraints hold
 12 exceptions over 246 endpoints, and the sign-off exceptions and constrained checks passed.
 
 Resets and scan
@@ -253,11 +259,11 @@ Chain  Clock     Flops
 7      link_clk  70
 =====  ========  =====
 
-Run ``integration_be``, from the stitch report of the layout. The 5,728 flops equal the final netlist's scan flops.
+Run ``release_1_0``, from the stitch report of the layout. The 5,728 flops equal the final netlist's scan flops.
 
-Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``integration_be`` mode
+Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``release_1_0`` mode
 ``shift`` met setup with +14.676 ns (slow, ``core_rst_n`` to a clock gate's enable) and hold with +0.089 ns (fast).
-The scan flush of the final netlist, with both clocks at 40 ns, passed in ``second_freeze``.
+The scan flush of the final netlist, with both clocks at 40 ns, passed in ``release_1_0``.
 
 The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
 clock, enables, address, data and byte masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the functional byte masks to all
@@ -281,12 +287,12 @@ SRAMs (six)     3.55                        0.007
 Total           22.58                       0.047
 ==============  ==========================  =======================
 
-Run ``integration_be``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
+Run ``release_1_0``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
 0.010 mW of leakage at the typical corner. The leakage column is ``scripts/leakage.tcl`` on the final database at the
 slow corner (1.08 V, 125 C), where leakage is highest.
 
 Of the 5,658 ``core_clk`` registers, 4,213 (74.5%) sit behind one of the 98 clock gates. The 70 ``link_clk`` registers
-are not gated, so 73.6% of all registers are gated (run ``integration_be``, ``scripts/clock_gates.py`` on the final
+are not gated, so 73.6% of all registers are gated (run ``release_1_0``, ``scripts/clock_gates.py`` on the final
 netlist).
 
 ==============  ===========  ======  =============  ========================  ===============
@@ -296,7 +302,7 @@ VDD             18.82 mA     35      0.538 mA       0.945 mA (x = 667.58 um)  0.
 VSS             18.82 mA     36      0.523 mA       0.920 mA (x = 630.08 um)  0.974 mV (0.08%)
 ==============  ===========  ======  =============  ========================  ===============
 
-Run ``integration_be``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
+Run ``release_1_0``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
 ``scripts/supply_current.py``, and it equals the workload power over 1.20 V. The drop is the IR check's, fed at the
 crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the 3% limit.
 
@@ -315,7 +321,7 @@ TopVia1     1.4 mA/cut    0.009      0.008
 TopMetal1   15 mA/um      0.002      0.003
 ==========  ============  =========  =========
 
-Run ``integration_be``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
+Run ``release_1_0``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
 from the DEF's supply wires and vias. Segments with no supply shape there (cell pins on Metal1, the SRAMs' Metal4
 pins) are taken at the layer's minimum width, which can only overstate their ratio, and the Metal1 and Metal4 figures
 are such bounds. TopVia2 and TopMetal2 are the chip's: the block's whole current of about 19 mA is a fifth of what one
@@ -340,7 +346,7 @@ typ      352     +0.01          +0.01         +1.13 (``scan_out[0]``)      -0.81
 fast     352     +0.01          +0.01         +0.82 (``scan_out[0]``)      -0.59 (``scan_out[0]``)
 =======  ======  =============  ============  ===========================  ===========================
 
-Run ``integration_be``, as the largest difference of view minus block at each corner. A target of its own,
+Run ``release_1_0``, as the largest difference of view minus block at each corner. A target of its own,
 ``check-views-fault``, runs the check on three bad copies (a pin moved to another layer, setup arcs shifted by 50 ps,
 a hold arc removed) and fails unless each is caught.
 
@@ -348,7 +354,7 @@ Not checked
 -----------
 
 - The kit's stricter antenna deck was not run. The router's antenna check on the routed wires found nothing
-  (``second_freeze``).
+  (``release_1_0``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
   chip's TopMetal2 and from its pads is the chip's, and adds to the block's.
@@ -360,5 +366,3 @@ Not checked
 - The workload power leaves out glitches and was taken at the typical corner only.
 - The clock tree was balanced on the placement's wire estimate and not again on extracted wires, so the skew above is
   what the routed tree gives.
-- The abstract obstructs TopMetal1 over the whole die, straps included. Whether the chip's router accepts TopVia2 on a
-  pin inside an obstruction of the same layer was not tried.

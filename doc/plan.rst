@@ -5,7 +5,7 @@ Syenite-BRX is the multi-slot beacon receiver of the satellite's data-collection
 block, ``syenite_brx``, on IHP SG13G2 with a core clock of 117.5 MHz (8.51 ns), and it holds about 32,000 placed cells
 and six SRAM macros in a 4:1 strip. Samples and configuration enter on the south long edge from the RF front end's
 decimator, and reports leave on the north long edge to the payload controller on that controller's 50 MHz clock. What
-is seen at the ports is specified in the interface note (doc/interface.rst). This note gives the units, the memories,
+is seen at the ports is specified in the Syenite-BRX interface. This note gives the units, the memories,
 the clocks, the floorplan and the budgets behind them.
 
 Data flow
@@ -30,7 +30,7 @@ Units
 -----
 
 The planned cell counts come from the architecture, for two lanes. The synthesized counts are those of the first
-synthesis at the slow corner (``runs/lanes.rst``), which set ``LANES``.
+synthesis at the slow corner (run record Lane count from the first synthesis), which set ``LANES``.
 
 ==================================================  ==============  ==============  ==============
 Unit                                                Planned cells   LANES = 1       LANES = 2
@@ -126,9 +126,9 @@ points at 0.125, 0.375, 0.625 and 0.875 of the width, all at the same wire lengt
 two taps, one for its clock gates and one for every other sink, because gated registers sit a gate and a tree deeper
 than the others. After the tree builder, buffers ahead of early gates, taps and SRAM clock pins bring the branches
 within 0.05 ns of each other, and the SRAMs about 0.15 ns ahead of the registers, which their read paths can use. The
-first routed layout has 0.17 ns of skew and 2.1 ns of insertion delay at the slow corner (``runs/clock_tree.rst``,
-``runs/first_route.rst``). ``scan_en`` has a trunk of the same shape with one tap a quarter, and placement repair
-buffers below its taps.
+first routed layout has 0.17 ns of skew and 2.1 ns of insertion delay at the slow corner (run records Clock tree
+with balanced gated branches and Routed layout and sign-off run). ``scan_en`` has a trunk of the same shape with one
+tap a quarter, and placement repair buffers below its taps.
 
 ``link_clk`` enters on the north edge near the output FIFO and clocks only the FIFO's read side and the AXI4-Stream
 master, through a small tree of its own at the east end. The two clocks are asynchronous.

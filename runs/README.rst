@@ -17,6 +17,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `first_route`_              sign-off            +0.850    0.000    +0.099      0         0      1,076,822
 `second_freeze`_ (trial)    placement repair    +0.409    0.000    -0.654      --        --     1,058,480
 `second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
+`release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -26,7 +27,11 @@ reached. The runs first_placement, clock_tree and global_route are of the two-la
 one-lane design. The trial of second_freeze placed the RTL with the second review's fixes on the first outline, and
 the sign-off run is on the outline frozen again for it.
 
+The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
+testbench, IR feed points and checks.
+
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
+The design's known risks are measured on the layout of release_1_0 in `known_risks`_.
 
 .. _first_placement: first_placement.rst
 .. _lanes: lanes.rst
@@ -36,3 +41,5 @@ The lane count was chosen in `lanes`_, and the runs of the sign-off command's mu
 .. _global_route: global_route.rst
 .. _first_route: first_route.rst
 .. _second_freeze: second_freeze.rst
+.. _release_1_0: release_1_0.rst
+.. _known_risks: known_risks.rst

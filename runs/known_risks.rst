@@ -7,18 +7,19 @@ macros). The twiddle and sine tables fan out across every bit. A 512-word read l
 wire to its register. Butterfly read to write-back must stay within the 8 cycles that the in-place schedule budgets
 between passes. The hit map takes one update per cycle, so its forwarding loop closes in a single cycle.
 
-We measured all five on the routed layout of commit 4814c3d in the run ``risks_be``:
+We measured all five on the routed layout of the run ``release_1_0`` (``make signoff`` at commit 42a188a), which
+runs this among the project's own checks:
 
 ::
 
-    make risks BUILD=build/risks_be RISKS_LAYOUT=build/be/results THREADS=2
+    make risks
 
 The run reads the finish database and the flow's extracted parasitics and times one corner a session, setup at the
 slow corner (1.08 V, 125 C) and hold at the fast corner, with the functional constraints as sign-off reads them. The
-latency comes from a unit bench of the transform. Every figure below is from ``risks_be``, and all five risks hold.
+latency comes from a unit bench of the transform. Every figure below is from ``release_1_0``, and all five risks hold.
 
 ==================================  ===========================================  ====================================
-Risk                                Budget (Syenite-BRX plan, Timing budgets)    Measured in ``risks_be``
+Risk                                Budget (Syenite-BRX plan, Timing budgets)    Measured in ``release_1_0``
 ==================================  ===========================================  ====================================
 512-word read to capture register   about 1.2 ns, register within 50 um, no      +1.108 to +1.357 ns, no cell
                                     logic                                        between, loads up to 119.5 um away
@@ -223,13 +224,13 @@ paths in full beside them, the bench's log in ``fft_schedule.log``, and ``known_
 they stand here, ready to copy. The per-corner script fails when a group of registers or a macro's pin class is
 empty, when a net has no routed wire, or when a path or slack cannot be found. The joining script fails on a report
 that is missing, did not end clean, or lacks a section, row or figure. The same target runs three bad inputs, and in
-``risks_be`` each failed for its own reason:
+``release_1_0`` each failed for its own reason:
 
 ::
 
     caught: FAIL hit map loop: u_hitmap.update_q* matches no register
     caught: FAIL butterfly read to write-back takes 7 cycles, over the limit of 6
-    caught: FAIL known risks: build/risks_be/reports/known_risks_fault/slow.rpt: no TABLE REGISTERS section, or an empty one
+    caught: FAIL known risks: build/syenite_brx/reports/known_risks_fault/slow.rpt: no TABLE REGISTERS section, or an empty one
 
 Not checked
 -----------

@@ -33,7 +33,7 @@ frame 127 reads 255 and the step to 128 looks like a gap. Frame 128 begins 2.1 m
 core reset, and the twelve runs spanned only 2.8 million cycles in all.
 
 The bench first had to get cheaper per cycle. It now drives its inputs on the falling edge, and every delay in it is a
-constant, so a core cycle costs 0.58 of what it did (tb/README.rst, Run time). ``rate400`` then runs to 2.13 million
+constant, so a core cycle costs 0.58 of what it did (Syenite-BRX testbench, Run time). ``rate400`` then runs to 2.13 million
 cycles with only slot 0 enabled: its beacon holds the slot while a second carrier is over the threshold in blocks 125
 to 127, so that carrier confirms across frame 128 and its detection is dropped, and the beacon's report counts the
 drop. With the mutant the count restarts at frame 128, the carrier never confirms, and the report's dropped-detection

@@ -9,38 +9,46 @@ one time-tagged report per message on a second AXI4-Stream, on the payload contr
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout (run `second_freeze`, drawn by `make pictures`): the transform memories at the west
+The picture shows the routed layout (run `release_1_0`, drawn by `make pictures`): the transform memories at the west
 end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
 input stream pins on the south edge and the output link on the north edge. The full-size routed picture is
 `doc/images/routed.png`, the placement alone is in `doc/images/placed.png` and the map of the global route's use in
 `doc/images/congestion.png`.
 
-**Status: not signed off.** The last whole sign-off run (`second_freeze`) ended SIGNOFF OPEN: 28 checks pass, and
-the one open item is the mutant draw over all modules, which catches 24 of 30 mutants with the final cases against the
-26 required (`signoff/pending`, `runs/mutants.rst`).
+**Release 1.0, not signed off.** The figures below come from the run `release_1_0`: `make signoff` on a clean checkout
+of commit 42a188a (run record *Release 1.0 sign-off run* and `runs/signoff.csv`). It ended SIGNOFF OPEN. 28 checks pass, among them
+timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence, crossings, the bench, coverage
+and gate simulation, and every project check after it passed. The one open item is the mutant draw over all modules,
+which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of the five survivors, three cannot change
+an output at the ports and two change one only where the interface specification leaves the outcome free
+(run record *Mutant check*). What the release holds and where each view is built is in the *Release 1.0* note, and
+what the chip needs from the block in the *Syenite-BRX integration* notes, both in `doc/`.
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, `core_clk` and `link_clk`, slow corner with OCV | 8.51 ns and 20 ns, no negative slack | +1.017 ns (func), +14.68 ns (shift) | `second_freeze` | d99afb4 |
-| Hold, slow, typical and fast corners | no negative slack | +0.089 ns (fast) | `second_freeze` | d99afb4 |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `second_freeze` | d99afb4 |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `second_freeze` | d99afb4 |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `second_freeze` | d99afb4 |
-| Static IR drop | 3% per supply net | 0.04% (VDD), 0.08% (VSS), fed at the TopMetal1 pins | `second_freeze` | d99afb4 |
-| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `second_freeze` | d99afb4 |
-| Clock skew and insertion delay | no limit beyond the sign-off clock rules | 0.220 ns skew, 2.11 ns insertion (slow) | `second_freeze` | d99afb4 |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` | d99afb4 |
-| Size | about 32,000 placed cells (ceiling 64,000) | 34,758 placed at one lane | `second_freeze`, `lanes` | d99afb4 |
-| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen again with the second review's fixes | `second_freeze` | d99afb4 |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass | `second_freeze`, `mutants` | 80835f3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (open), 17 of 20 | `mutants` | 80835f3 |
-| Equivalence, crossings, structure | proved, listed, clean | pass | `second_freeze` | d99afb4 |
-| DRC, LVS, routing and antennas | no violation | none | `second_freeze` | d99afb4 |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `second_freeze` | d99afb4 |
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.017 ns (func), +13.995 ns (shift) | `release_1_0` | 42a188a |
+| Hold, slow, typical and fast corners | no negative slack | +0.089 ns (fast) | `release_1_0` | 42a188a |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `release_1_0` | 42a188a |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `release_1_0` | 42a188a |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `release_1_0` | 42a188a |
+| Static IR drop | 3% per supply net | 0.043% (VDD), 0.082% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `release_1_0` | 42a188a |
+| Supply current density | DC limits of the technology LEF | worst ratio 0.28 (Metal1, taken at minimum width) | `release_1_0` | 42a188a |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `release_1_0` | 42a188a |
+| Clock skew and insertion delay | no limit beyond the sign-off clock rules | 0.220 ns skew, 2.11 ns insertion (slow) | `release_1_0` | 42a188a |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `release_1_0` | 42a188a |
+| Size | about 32,000 placed cells (ceiling 64,000) | 34,758 placed at one lane | `release_1_0`, `lanes` | 42a188a |
+| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen with the second review's fixes | `release_1_0` | 42a188a |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.5% lines and 99.1% branches | `release_1_0` | 42a188a |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), CONTROL of 20 | `release_1_0` | 42a188a |
+| Equivalence | proved | final netlist equal to synthesis, every register proved; against the RTL, 131 of 18,227 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_0` | 42a188a |
+| Crossings and structure | listed, clean | pass | `release_1_0` | 42a188a |
+| DRC, LVS, routing and antennas | no violation | none | `release_1_0` | 42a188a |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_0` | 42a188a |
+| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 2 ps | `release_1_0` | 42a188a |
 
-Power in the workload run is 22.6 mW (`second_freeze`).
+Power in the workload run is 22.6 mW (`release_1_0`).
 
 ## Building and testing
 
@@ -68,7 +76,7 @@ early sign-off run on the placed design. Other targets:
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
 | `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
 | `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
-| `make risks` | the design's known risks measured on the routed layout (`runs/known_risks.rst`) |
+| `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
 | `make integration` | the figures of the integration notes that the sign-off command does not give |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
@@ -78,7 +86,7 @@ build folder first, so give it a `BUILD` of its own when `make ci` may run besid
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges what the project builds, and the team's synthesis,
-place-and-route, simulation and equivalence tools, which `tools/README.rst` names with their versions and steps.
+place-and-route, simulation and equivalence tools, which the *Tools* note in `tools/` names with their versions and steps.
 It also uses Verilator, OpenROAD and ImageMagick (for the pictures), KLayout's Python module (for the GDS merge),
 Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -117,13 +125,13 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
   leaves it as it is. Forwarding is shown only by the unit test, which drives updates of different frames back to back.
 - The reference model assumes that a report is committed within the block in which its message ends; the outcome of a
-  later claim can depend on link timing otherwise (doc/interface.rst, Where requests meet).
+  later claim can depend on link timing otherwise (Syenite-BRX interface, Where requests meet).
 - At one lane the odd cycles of the slot-state memory are unused, and the report-order check reduces to slot order.
   The sharing of a memory set by two lanes was tested only by the lane's own unit bench at two lanes.
 - At a link reset the testbench bounds the reports that may be lost by the FIFO's room and by what it has seen at the
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
-  reset, and the rule needs the reports made before the reset to be of one kind (tb/README.rst, Link reset runs).
+  reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
 - The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
   bench; the top-level runs use fixed two-stage delays.
 - The IR drop is fed where an assumed chip grid of TopMetal2 straps crosses the block's TopMetal1 straps (the plan's
