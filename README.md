@@ -41,7 +41,7 @@ what the chip needs from the block in the *Syenite-BRX integration* notes, both 
 | Size | about 32,000 placed cells (ceiling 64,000) | 34,758 placed at one lane | `release_1_0`, `lanes` | 42a188a |
 | Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen with the second review's fixes | `release_1_0` | 42a188a |
 | Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.5% lines and 99.1% branches | `release_1_0` | 42a188a |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), CONTROL of 20 | `release_1_0` | 42a188a |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `release_1_0` | 42a188a |
 | Equivalence | proved | final netlist equal to synthesis, every register proved; against the RTL, 131 of 18,227 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_0` | 42a188a |
 | Crossings and structure | listed, clean | pass | `release_1_0` | 42a188a |
 | DRC, LVS, routing and antennas | no violation | none | `release_1_0` | 42a188a |
