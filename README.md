@@ -132,6 +132,10 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
+- The bench's twelve runs took 49 s in all in the sign-off group `bench` of `release_1_0`, against the 40 s over
+  which the sign-off command notes that gate simulation and the mutant check become slow. `rate400` takes about 25 s
+  of it, because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number, and most of
+  the rest of a cycle's cost lies in the simulator's evaluation of the 98 gated clocks.
 - The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
   bench; the top-level runs use fixed two-stage delays.
 - The IR drop is fed where an assumed chip grid of TopMetal2 straps crosses the block's TopMetal1 straps (the plan's
