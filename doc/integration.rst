@@ -135,7 +135,7 @@ Metal5 stops with PDN-0006 (VDD on Metal5 is blocked by obstructions on TopMetal
 
 The sign-off IR check feeds each net at these crossings alone, held at the supply. Where the block lands on the chip's
 grid is not known yet. A grid shifted by 50 um, with VDD and VSS swapped, gave 0.53 mV and 0.99 mV in a trial run on
-the same layout, against 0.52 mV and 0.99 mV.
+the same layout, against 0.52 mV and 0.99 mV in ``release_1_0``.
 
 Timing at the boundary
 ----------------------
@@ -298,13 +298,14 @@ netlist).
 ==============  ===========  ======  =============  ========================  ===============
 Net             Current      Straps  Mean a strap   Most on one strap         Static drop
 ==============  ===========  ======  =============  ========================  ===============
-VDD             18.82 mA     35      0.538 mA       0.945 mA (x = 667.58 um)  0.516 mV (0.04%)
-VSS             18.82 mA     36      0.523 mA       0.920 mA (x = 630.08 um)  0.974 mV (0.08%)
+VDD             18.86 mA     35      0.539 mA       0.940 mA (x = 667.58 um)  0.520 mV (0.043%)
+VSS             18.91 mA     36      0.525 mA       0.918 mA (x = 630.08 um)  0.985 mV (0.082%)
 ==============  ===========  ======  =============  ========================  ===============
 
 Run ``release_1_0``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
-``scripts/supply_current.py``, and it equals the workload power over 1.20 V. The drop is the IR check's, fed at the
-crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the 3% limit.
+``scripts/supply_current.py``, and it is close to the workload power over 1.20 V (18.82 mA). The drop is the IR
+check's, fed at the crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the
+3% limit.
 
 ``make current-density`` compares the current of every supply segment and via in the IR check's output with the DC
 limits of the kit's technology LEF (mA per um of width on a metal, mA per cut on a via), and fails if any ratio is
