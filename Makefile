@@ -159,7 +159,7 @@ check-layout: $(RESULTS)/final.def $(RESULTS)/1_floorplan.def
 clock-skew: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_skew.$(corner).rpt) clock-skew-fault
 
 # The placed database has no tree yet, so the check must fail on it.
-clock-skew-fault: $(RESULTS)/7_repair.odb scripts/clock_skew.tcl
+clock-skew-fault: $(RESULTS)/7_repair.odb scripts/clock_skew.tcl scripts/check_verdict.tcl
 	@if CLOCK_DATABASE=$< CLOCK_PARASITICS=placement CLOCK_CORNER=slow CLOCK_REPORT=$(REPORTS)/clock_skew.fault.rpt \
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_fault.log); then \
 	  echo "clock skew: the check passed the placed database, which has no tree"; exit 1; fi
@@ -167,7 +167,8 @@ clock-skew-fault: $(RESULTS)/7_repair.odb scripts/clock_skew.tcl
 	  { echo "clock skew: the placed database failed for another reason"; tail -3 $(REPORTS)/clock_skew.fault.rpt; exit 1; }
 	@echo "clock skew: caught the placed database without a tree"
 
-$(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef scripts/clock_skew.tcl FORCE
+$(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef scripts/clock_skew.tcl \
+  scripts/check_verdict.tcl FORCE
 	CLOCK_DATABASE=$< CLOCK_PARASITICS=$(RESULTS)/final.$*.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log) || { cat $@; exit 1; }
 	@tail -1 $@
@@ -185,7 +186,7 @@ VIEW_TIMEOUT := 600
 
 check-views: $(VIEW_REPORTS) check-views-fault
 
-$(REPORTS)/views_abstract.rpt: scripts/check_abstract.tcl FORCE
+$(REPORTS)/views_abstract.rpt: scripts/check_abstract.tcl scripts/check_verdict.tcl FORCE
 	@mkdir -p $(@D) $(LOGS)
 	@rm -f $@
 	VIEW_LEF=$(RESULTS)/$(DESIGN).lef VIEW_NETLIST=$(RESULTS)/final.v VIEW_DEF=$(RESULTS)/final.def VIEW_REPORT=$@ \
@@ -193,7 +194,7 @@ $(REPORTS)/views_abstract.rpt: scripts/check_abstract.tcl FORCE
 	  || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
 	@tail -1 $@
 
-$(REPORTS)/views_block.%.tbl: scripts/check_timing_view.tcl FORCE
+$(REPORTS)/views_block.%.tbl: scripts/check_timing_view.tcl scripts/check_verdict.tcl FORCE
 	@mkdir -p $(@D) $(LOGS)
 	VIEW_ROLE=block VIEW_CORNER=$* VIEW_TABLE=$@ VIEW_NETLIST=$(RESULTS)/final.v VIEW_PARASITICS=$(RESULTS)/final.$*.spef \
 	  SDC_FILE=$(RESULTS)/views.sdc \
@@ -216,7 +217,7 @@ VIEW_FAULTS := $(REPORTS)/views_fault
 view_fault_verdict = grep -q '$(2)' $(1) && ! grep '^FAIL' $(1) | grep -qv '$(3)' || \
   { echo "views: the $(4) failed for another reason"; grep '^FAIL' $(1) | head -5; exit 1; }
 
-check-views-fault: $(REPORTS)/views_block.slow.tbl scripts/check_abstract.tcl
+check-views-fault: $(REPORTS)/views_block.slow.tbl scripts/check_abstract.tcl scripts/check_verdict.tcl
 	@rm -rf $(VIEW_FAULTS)
 	@mkdir -p $(VIEW_FAULTS)
 	perl -pe '$$pin = 1 if /^  PIN s_axis_tvalid$$/; $$pin = 0 if /^  END s_axis_tvalid$$/; \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] check_verdict.tcl]
 
 # INPUTS
 set abstract_file $::env(VIEW_LEF)
@@ -11,18 +12,6 @@ set supply_layer TopMetal1
 set forbidden_layer TopMetal2
 # A pin's centre may lie this share of its edge outside the planned span, for the snap to the edge layer's tracks.
 set span_slack 0.002
-
-set failures {}
-set passes 0
-proc expect {condition message} {
-  global failures passes
-  if {[uplevel 1 [list expr $condition]]} {
-    incr passes
-    return 1
-  }
-  lappend failures $message
-  return 0
-}
 
 # NETLIST PORTS
 read_libraries slow
@@ -185,15 +174,4 @@ dict for {name count} $supply_shapes {
 puts $report "obstructions on: [join $obstruction_layers {, }]"
 puts $report ""
 puts $report "from and to: the pins' centres as shares of their edge, from its west or south end."
-foreach message $failures {
-  puts $report "FAIL $message"
-}
-puts $report "$passes passed, [llength $failures] failed"
-close $report
-foreach message [lrange $failures 0 19] {
-  puts "FAIL $message"
-}
-puts "abstract: $passes passed, [llength $failures] failed"
-if {[llength $failures]} {
-  exit 1
-}
+finish_check $report abstract

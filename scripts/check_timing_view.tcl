@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] check_verdict.tcl]
 
 # INPUTS
 set role $::env(VIEW_ROLE)
@@ -139,18 +140,6 @@ if {$role eq "block"} {
 # VIEW
 # The Liberty view alone, under a top that only instantiates it, in the same context as the block: the clocks at their
 # ports, and the derates and output load of the constraints.
-set failures {}
-set passes 0
-proc expect {condition message} {
-  global failures passes
-  if {[uplevel 1 [list expr $condition]]} {
-    incr passes
-    return 1
-  }
-  lappend failures $message
-  return 0
-}
-
 set block_ports {}
 set block_clocks {}
 set block_arcs {}
@@ -349,15 +338,4 @@ if {!$ports_failed} {
   puts $report "output_max and output_min: the latest and earliest arrival at the port after the clock's edge, at"
   puts $report "the constraints' load."
 }
-foreach message $failures {
-  puts $report "FAIL $message"
-}
-puts $report "$passes passed, [llength $failures] failed"
-close $report
-foreach message [lrange $failures 0 19] {
-  puts "FAIL $message"
-}
-puts "timing view ($corner): $passes passed, [llength $failures] failed"
-if {[llength $failures]} {
-  exit 1
-}
+finish_check $report "timing view ($corner)"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] check_verdict.tcl]
 
 # INPUTS
 set database $::env(CLOCK_DATABASE)
@@ -29,17 +30,6 @@ switch -glob $parasitics {
   placement { estimate_parasitics -placement }
   *.spef { read_spef $parasitics }
   default { error "CLOCK_PARASITICS is placement or a SPEF file, not $parasitics" }
-}
-
-set failures {}
-set passes 0
-proc expect {condition message} {
-  global failures passes
-  if {[uplevel 1 [list expr $condition]]} {
-    incr passes
-  } else {
-    lappend failures $message
-  }
 }
 
 proc largest {values} {
@@ -123,15 +113,4 @@ foreach clock [all_clocks] {
 puts $report ""
 puts $report "insertion delay: min, mean and max arrival at the clock pins. skew: spread of the arrivals. off: the"
 puts $report "largest distance from the mean arrival of the clock's registers."
-foreach message $failures {
-  puts $report "FAIL $message"
-}
-puts $report "$passes passed, [llength $failures] failed"
-close $report
-foreach message $failures {
-  puts "FAIL $message"
-}
-puts "clock skew ($corner): $passes passed, [llength $failures] failed"
-if {[llength $failures]} {
-  exit 1
-}
+finish_check $report "clock skew ($corner)"
