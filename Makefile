@@ -34,7 +34,7 @@ export REPORT_DIR := $(REPORTS)
 
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
-  current-density-fault integration chip-grid-trial chip-grid-trial-fault \
+  current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -335,6 +335,56 @@ integration: $(RESULTS)/13_finish.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(
 	python3 scripts/clock_gates.py $(RESULTS)/final.v > $(REPORTS)/clock_gates.rpt
 	$(PYTHON) scripts/top_layers.py $(RESULTS)/final.gds > $(REPORTS)/top_layers.rpt
 	python3 scripts/supply_current.py --lef $(RESULTS)/$(DESIGN).lef --ir $(SIGNOFF_RUN)/ir > $(REPORTS)/supply_current.rpt
+
+# POWER BREAKDOWN
+# Where the workload power of a sign-off run goes. The clock networks are traced in the final database and joined with
+# the run's power table, its activity and its figures, for example POWER_RUN=build/so-power. The database and the run
+# are read where they lie and never remade from here. A report is removed ahead of its run and kept when the check
+# fails.
+POWER_RUN ?= $(BUILD)/signoff
+POWER_DATABASE ?= $(RESULTS)/13_finish.odb
+POWER_TREE := $(REPORTS)/power_tree.rpt
+POWER_FAULT_DIR := $(REPORTS)/power_breakdown_fault
+.PRECIOUS: $(REPORTS)/power_breakdown.rpt
+power_breakdown = python3 scripts/power_breakdown.py --tree $(POWER_TREE) --figures $(POWER_RUN)/report.json \
+  --instances $(1) --activity $(2) --output $(3)
+
+power-breakdown: $(REPORTS)/power_breakdown.rpt
+
+$(POWER_TREE): scripts/power_tree.tcl FORCE
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	POWER_DATABASE=$(POWER_DATABASE) POWER_TREE=$@ $(call run_stage,scripts/power_tree.tcl,$(LOGS)/power_tree.log) \
+	  || { tail -5 $(LOGS)/power_tree.log; exit 1; }
+
+$(REPORTS)/power_breakdown.rpt: $(POWER_TREE) scripts/power_breakdown.py FORCE
+	@rm -f $@
+	$(call power_breakdown,$(POWER_RUN)/power/instances.tsv,$(POWER_RUN)/activity/activity.tcl,$@)
+
+# Two bad copies, each of which must fail for its own reason: the power table with its last row cut short, and the
+# activity without the enable of the first gate in the tree's table.
+power_fault_pin = $(shell awk -F'\t' '/^section gates$$/ { getline; getline; print $$1 "." $$5; exit }' $(POWER_TREE))
+
+power-breakdown-fault: $(POWER_TREE)
+	@test -n '$(power_fault_pin)' || { echo "power breakdown: $(POWER_TREE) lists no gate"; exit 1; }
+	@rm -rf $(POWER_FAULT_DIR)
+	@mkdir -p $(POWER_FAULT_DIR)
+	sed '$$s/\t[^\t]*\t[^\t]*$$//' $(POWER_RUN)/power/instances.tsv > $(POWER_FAULT_DIR)/cut_row.tsv
+	grep -vF 'activity($(subst ],\],$(subst [,\[,$(power_fault_pin))))"' $(POWER_RUN)/activity/activity.tcl \
+	  > $(POWER_FAULT_DIR)/no_enable.tcl
+	@if $(call power_breakdown,$(POWER_FAULT_DIR)/cut_row.tsv,$(POWER_RUN)/activity/activity.tcl,\
+	  $(POWER_FAULT_DIR)/cut_row.rpt) > $(POWER_FAULT_DIR)/cut_row.log; then \
+	  echo "power breakdown: passed a power table with a row cut short"; exit 1; fi
+	@grep -q '^FAIL power breakdown: .*cut_row.tsv line [0-9]*: cannot read' $(POWER_FAULT_DIR)/cut_row.log || \
+	  { echo "power breakdown: the cut row failed for another reason"; cat $(POWER_FAULT_DIR)/cut_row.log; exit 1; }
+	@echo "caught: $$(cat $(POWER_FAULT_DIR)/cut_row.log)"
+	@if $(call power_breakdown,$(POWER_RUN)/power/instances.tsv,$(POWER_FAULT_DIR)/no_enable.tcl,\
+	  $(POWER_FAULT_DIR)/no_enable.rpt) > $(POWER_FAULT_DIR)/no_enable.log; then \
+	  echo "power breakdown: passed an activity without the enable $(power_fault_pin)"; exit 1; fi
+	@grep -qF 'FAIL power breakdown: no activity for $(power_fault_pin)' $(POWER_FAULT_DIR)/no_enable.log || \
+	  { echo "power breakdown: the missing enable failed for another reason"; cat $(POWER_FAULT_DIR)/no_enable.log; \
+	  exit 1; }
+	@echo "caught: $$(cat $(POWER_FAULT_DIR)/no_enable.log)"
 
 # CHIP GRID TRIAL
 # A top that holds the block alone builds the chip's assumed TopMetal2 grid over it, and every TopMetal1 pin strap

@@ -78,6 +78,8 @@ early sign-off run on the placed design. Other targets:
 | `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
 | `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
 | `make integration` | the figures of the integration notes that the sign-off command does not give |
+| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default `build/syenite_brx/signoff`, and `POWER_DATABASE`, default the final database) |
+| `make power-breakdown-fault` | the power breakdown on a power table with a row cut short and on an activity without a gate's enable, each of which must fail |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
