@@ -48,11 +48,15 @@ def unit_of(name):
 
 
 # INPUTS
-def read_tree(path):
+def read_lines(path):
     try:
-        lines = open(path).read().splitlines()
+        return open(path).read().splitlines()
     except OSError as error:
         raise Failure(f"{path}: {error.strerror}")
+
+
+def read_tree(path):
+    lines = read_lines(path)
     sections = {}
     index = 0
     while index < len(lines):
@@ -85,10 +89,7 @@ def read_tree(path):
 
 def read_power(path):
     power = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise Failure(f"{path}: {error.strerror}")
+    lines = read_lines(path)
     if not lines or lines[0].split("\t") != POWER_HEADER:
         raise Failure(f"{path}: not a power table with the columns {' '.join(POWER_HEADER)}")
     for number, line in enumerate(lines[1:], 2):
@@ -108,10 +109,7 @@ def read_power(path):
 # The table's keys are Tcl words in double quotes. The lines that follow it apply the table and are not read.
 def read_activity(path):
     activity = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise Failure(f"{path}: {error.strerror}")
+    lines = read_lines(path)
     code = False
     for number, line in enumerate(lines, 1):
         if not line.startswith('set "::so::activity('):
