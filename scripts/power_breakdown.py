@@ -388,6 +388,9 @@ def register_section(report, design):
                     "on no gate takes every clock edge. The middle columns count registers by changes per cycle."],
                    ["unit", "registers", "median uW", "mean changes", *[label for edge, label in TOGGLE_BINS],
                     "power mW"], rows + more, amounts + watts)
+    rare = [name for name in ungated if design.changes(name) <= RARE]
+    report.lines += ["", f"{len(rare)} registers on no gate change in at most 1 of {round(1 / RARE)} cycles and take "
+                     f"{mw(design.watts(rare))} mW."]
     groups = defaultdict(list)
     for name in ungated:
         groups[re.sub(r"\$.*", "", re.sub(r"\[\d+\]", "[]", name))].append(name)
