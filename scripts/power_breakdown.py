@@ -423,22 +423,25 @@ def tree_section(report, design):
         by_role[cell["role"]].append(name)
         by_level[(cell["role"], int(cell["level"]))].append(name)
         by_name[name_group(name)].append(name)
+    def row(label, level, names):
+        gated = [name for name in names if design.cells[name]["gate"] != "-"]
+        return [label, level, len(names), masters_of(design, names), mw(design.watts(gated)), mw(design.watts(names))]
+
     rows = []
     for role in ROLES:
-        names = by_role[role]
-        rows.append([role, "", len(names), masters_of(design, names), mw(design.watts(names))])
+        rows.append(row(role, "", by_role[role]))
         for key in sorted(key for key in by_level if key[0] == role):
-            rows.append(["", key[1], len(by_level[key]), masters_of(design, by_level[key]),
-                         mw(design.watts(by_level[key]))])
+            rows.append(row("", key[1], by_level[key]))
     amounts = [design.watts(by_role[role]) for role in ROLES]
-    more, watts = part_rows(design, ["registers", "logic", "SRAMs"], 5)
+    more, watts = part_rows(design, ["registers", "logic", "SRAMs"], 6)
     report.section("CLOCK TREE BY ROLE AND LEVEL",
                    ["Roles come from the structure. trunk: gates and ungated clock pins below. tap: the first buffer",
                     "under the trunk and, on a gate tap, those above the gate feeds. balance: a buffer with a single",
                     "clock load within 50 um. gate_feed: its loads past balance buffers are all gates. gated_tree:",
                     "below a gate. tree: other buffers on no gate. leaf: drives register or SRAM clock pins.",
-                    "Level: cells from the clock port, the first buffer being 1."],
-                   ["role", "level", "cells", "masters", "power mW"], rows + more, amounts + watts)
+                    "Level: cells from the clock port, the first buffer being 1. Below gates: the part of the power",
+                    "drawn by cells with a gate above them."],
+                   ["role", "level", "cells", "masters", "below gates mW", "power mW"], rows + more, amounts + watts)
     rows = []
     for group in sorted(by_name, key=lambda group: -design.watts(by_name[group])):
         names = by_name[group]
