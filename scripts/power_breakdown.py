@@ -351,7 +351,27 @@ def gate_section(report, design):
     report.lines += ["", "The same gates by the duty of their enable:", ""]
     report.lines += table(["enable duty", "gates", "registers", "padding mW", "gates mW", "tree mW", "registers mW",
                            "power mW"], rows)
+    rows = []
+    for gate in sorted(figures, key=lambda gate: -figures[gate]["power"]):
+        if figures[gate]["duty"] < OPEN_GATE:
+            continue
+        groups = defaultdict(list)
+        for name, register in design.registers.items():
+            if register["gate"] == gate:
+                groups[group_of(name)].append(name)
+        for group in sorted(groups, key=lambda group: -design.watts(groups[group])):
+            names = groups[group]
+            rows.append([gate, group, len(names), f"{statistics.mean(design.changes(name) for name in names):.4f}",
+                         mw(design.watts(names))])
+            gate = ""
+    report.lines += ["", f"The registers behind the gates that are open in at least {100 * OPEN_GATE:.0f}% of cycles, "
+                     "by name without bit indices:", ""]
+    report.lines += table(["gate", "registers", "count", "mean changes", "power mW"], rows)
     return figures
+
+
+def group_of(register):
+    return re.sub(r"\$.*", "", re.sub(r"\[\d+\]", "[]", register))
 
 
 def histogram(values):
@@ -393,7 +413,7 @@ def register_section(report, design):
                      f"{mw(design.watts(rare))} mW."]
     groups = defaultdict(list)
     for name in ungated:
-        groups[re.sub(r"\$.*", "", re.sub(r"\[\d+\]", "[]", name))].append(name)
+        groups[group_of(name)].append(name)
     rows = [register_row(design, group, groups[group])
             for group in sorted(groups, key=lambda group: -design.watts(groups[group]))[:GROUPS_LISTED]]
     report.lines += ["", f"The {GROUPS_LISTED} largest groups of registers on no gate, by name without bit indices:", ""]
