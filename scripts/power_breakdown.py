@@ -416,7 +416,8 @@ def register_section(report, design):
         groups[group_of(name)].append(name)
     rows = [register_row(design, group, groups[group])
             for group in sorted(groups, key=lambda group: -design.watts(groups[group]))[:GROUPS_LISTED]]
-    report.lines += ["", f"The {GROUPS_LISTED} largest groups of registers on no gate, by name without bit indices:", ""]
+    report.lines += ["", f"The {GROUPS_LISTED} largest groups of registers on no gate, by name without bit indices:",
+                     ""]
     report.lines += table(["registers", "count", "median uW", "mean changes", *[label for edge, label in TOGGLE_BINS],
                            "power mW"], rows)
     return by_unit

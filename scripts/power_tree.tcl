@@ -42,7 +42,8 @@ proc is_buffer {master} {
   global buffer_masters
   if {![dict exists $buffer_masters $master]} {
     set cell [lindex [get_lib_cells */$master] 0]
-    dict set buffer_masters $master [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    dict set buffer_masters $master [expr {$cell ne ""
+      && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
   }
   dict get $buffer_masters $master
 }
