@@ -18,6 +18,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `second_freeze`_ (trial)    placement repair    +0.409    0.000    -0.654      --        --     1,058,480
 `second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 `release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
+`power_1_0`_                release_1_0 read    --        --       --          --        --     --
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -31,7 +32,9 @@ The run release_1_0 is the same layout as second_freeze, built again from a clea
 testbench, IR feed points and checks.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
-The design's known risks are measured on the layout of release_1_0 in `known_risks`_.
+The design's known risks are measured on the layout of release_1_0 in `known_risks`_. Where the 22.58 mW of
+release_1_0's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM, is recorded in
+`power_1_0`_, which reads that run's sign-off output and builds no layout of its own.
 
 .. _first_placement: first_placement.rst
 .. _lanes: lanes.rst
@@ -43,3 +46,4 @@ The design's known risks are measured on the layout of release_1_0 in `known_ris
 .. _second_freeze: second_freeze.rst
 .. _release_1_0: release_1_0.rst
 .. _known_risks: known_risks.rst
+.. _power_1_0: power_1_0.rst
