@@ -48,7 +48,7 @@ what the chip needs from the block in the *Syenite-BRX integration* notes, both 
 | Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_0` | 42a188a |
 | Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 2 ps | `release_1_0` | 42a188a |
 
-Power in the workload run is 22.6 mW (`release_1_0`).
+Power in the workload run is 22.6 mW (`release_1_0`), and where it goes is in the run record *Where the power goes in release 1.0*.
 
 ## Building and testing
 
@@ -102,7 +102,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/` | generated cases (`tests/cases/`), model tests, unit tests and the floorplan check's own test |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the scan chain reader, the GDS merge and the pictures |
+| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the scan chain reader, the GDS merge and the pictures |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
