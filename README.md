@@ -48,7 +48,7 @@ what the chip needs from the block in the *Syenite-BRX integration* notes, both 
 | Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_0` | 42a188a |
 | Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 2 ps | `release_1_0` | 42a188a |
 
-Power in the workload run is 22.6 mW (`release_1_0`).
+Power in the workload run is 22.6 mW (`release_1_0`), and where it goes is in the run record *Where the power goes in release 1.0*.
 
 ## Building and testing
 
@@ -78,6 +78,8 @@ early sign-off run on the placed design. Other targets:
 | `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
 | `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
 | `make integration` | the figures of the integration notes that the sign-off command does not give |
+| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default `build/syenite_brx/signoff`, and `POWER_DATABASE`, default the final database) |
+| `make power-breakdown-fault` | the power breakdown on a power table with a row cut short and on an activity without a gate's enable, each of which must fail |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
@@ -100,7 +102,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/` | generated cases (`tests/cases/`), model tests, unit tests and the floorplan check's own test |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the scan chain reader, the GDS merge and the pictures |
+| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the scan chain reader, the GDS merge and the pictures |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
