@@ -16,21 +16,34 @@ foreach row [$block getRows] {
 # One trunk buffer on the nearest site of the row under (x, y), driven by the given net. Its output net takes the
 # name with _out, since a cell and a net of one name clash in the Verilog netlist.
 proc trunk_buffer {name master_name x y input} {
-  global block site_width row_height row_orient
+  global block
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set y [expr {round(double($y) / $row_height) * $row_height}]
-  while {![dict exists $row_orient $y]} {
-    set y [expr {$y - $row_height}]
-  }
-  set x [expr {round((double($x) - [$master getWidth] / 2.0) / $site_width) * $site_width}]
-  $inst setOrient [dict get $row_orient $y]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  place_on_row $inst $x $y
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm X] connect $output
   return $output
+}
+
+# Puts a cell on the nearest site of the row under (x, y), in the row's orientation.
+proc place_on_row {inst x y} {
+  global site_width row_height row_orient
+  set y [expr {round(double($y) / $row_height) * $row_height}]
+  while {![dict exists $row_orient $y]} {
+    set y [expr {$y - $row_height}]
+  }
+  set x [expr {round((double($x) - [[$inst getMaster] getWidth] / 2.0) / $site_width) * $site_width}]
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc loads_of {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set iterm
+  }
 }
 
 # Buffers from one point to another, no further apart than the repeat distance, the last one at the far point.
@@ -91,10 +104,13 @@ proc quarter_of {inst} {
   expr {min([llength $trunk_taps] - 1, max(0, $index))}
 }
 
-# Moves each load to the tap of its quarter of the strip.
+# Moves each load to the tap of its quarter of the strip, and keeps the quarter that each load was given.
+set tap_quarter {}
 proc spread_to_taps {sinks taps} {
   foreach iterm $sinks {
-    set tap [lindex $taps [quarter_of [$iterm getInst]]]
+    set quarter [quarter_of [$iterm getInst]]
+    dict set ::tap_quarter [$iterm getInst] $quarter
+    set tap [lindex $taps $quarter]
     $iterm disconnect
     $iterm connect $tap
   }
@@ -103,6 +119,25 @@ proc spread_to_taps {sinks taps} {
 proc is_clock_gate {inst} {
   expr {[[$inst getMaster] getName] eq $::clock_gate_cell}
 }
+
+# CLOCK GATES AT THEIR SINKS
+# Each gate moves to the centre of the clock pins that it drives, so that its tree starts among its registers and
+# only its own input wire crosses the distance from the tap.
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set x 0
+  set y 0
+  set sinks [loads_of [[$inst findITerm GCLK] getNet]]
+  if {![llength $sinks]} continue
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  place_on_row $inst [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+detailed_placement
+
 
 # CORE_CLK TRUNK
 # Each quarter has a tap for its clock gates and one for the rest, so that the gated registers, which sit a gate
@@ -196,12 +231,6 @@ proc driver_of {net} {
   error "cts: net [$net getName] has no driver"
 }
 
-proc loads_of {net} {
-  lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set iterm
-  }
-}
 
 proc split_fanout {net limit} {
   global tree_split_cell trunk_cells
@@ -236,7 +265,7 @@ set clock_trunk_cells [concat $clock_trunk_cells $trunk_cells]
 # BALANCE
 # Clock pins that the trees leave early get buffers ahead of them. First each gate, up to the latest gated group of
 # its quarter, then every tap, up to the latest group of registers on any tap, then each SRAM, up to the lead that its
-# read path is allowed. A buffer that overshoots is taken out again.
+# read path is allowed against its capture registers. A buffer that overshoots is taken out again.
 set_propagated_clock [all_clocks]
 
 proc sinks_below {net} {
@@ -287,20 +316,69 @@ proc align {iterm pins target label} {
   return [list $now $added]
 }
 
+# A gated group that the tree leaves early gets its delay after the gate, where it switches only while the gate is
+# open, from small cells: each step takes the first cell of the list that brings the group nearer its target. The
+# cell next to the loads is a buffer wherever the gate drives clock pins of registers straight, for their slew.
+proc align_after {gate pins target label} {
+  global gate_balance_cells gate_balance_last balance_tolerance balance_limit block clock_trunk_cells
+  set now [mean_arrival $pins]
+  set added 0
+  set output [$gate findITerm GCLK]
+  set box [$gate getBBox]
+  while {$target - $now > $balance_tolerance && $added < $balance_limit} {
+    set downstream [$output getNet]
+    set cells $gate_balance_cells
+    if {$added == 0 && [llength [lmap iterm [loads_of $downstream] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      set iterm
+    }]]} {
+      set cells [list $gate_balance_last]
+    }
+    set placed 0
+    foreach cell $cells {
+      set name clock_balance_${label}_$added
+      set upstream [odb::dbNet_create $block ${name}_in]
+      $output disconnect
+      $output connect $upstream
+      set y [expr {[$box yMax] + ($added % 4) * $::row_height}]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      place_on_row $inst [$box xCenter] $y
+      [$inst findITerm A] connect $upstream
+      set driven [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+      $driven connect $downstream
+      set next [mean_arrival $pins]
+      if {$next - $target <= $balance_tolerance && abs($target - $next) < abs($target - $now)} {
+        lappend clock_trunk_cells $inst
+        set now $next
+        set placed 1
+        break
+      }
+      $driven disconnect
+      odb::dbInst_destroy $inst
+      $output disconnect
+      $output connect $downstream
+      odb::dbNet_destroy $upstream
+    }
+    if {!$placed} break
+    incr added
+  }
+  return [list $now $added]
+}
+
 set balance_report [open $report_dir/8_cts.balance.rpt w]
 puts $balance_report [format "%-52s %9s %9s %8s" "clock pin or tap" "target" "after" buffers]
 set gate_groups {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
-    dict set gate_groups [quarter_of $inst] $inst [sinks_below [[$inst findITerm GCLK] getNet]]
+    dict set gate_groups [dict get $tap_quarter $inst] $inst [sinks_below [[$inst findITerm GCLK] getNet]]
   }
 }
 set gate_index 0
 dict for {quarter groups} $gate_groups {
   set target [tcl::mathfunc::max {*}[lmap {inst pins} $groups {mean_arrival $pins}]]
   dict for {inst pins} $groups {
-    lassign [align [$inst findITerm CLK] $pins $target gate$gate_index] after added
-    puts $balance_report [format "%-52s %9.3f %9.3f %8d" [plain_name $inst]/CLK $target $after $added]
+    lassign [align_after $inst $pins $target gate$gate_index] after added
+    puts $balance_report [format "%-52s %9.3f %9.3f %8d" [plain_name $inst]/GCLK $target $after $added]
     incr gate_index
   }
 }
@@ -326,21 +404,35 @@ dict for {tap pins} $tap_groups {
   incr tap_index
 }
 
-set all_pins {}
-foreach tap [dict get $clock_taps registers] {
-  foreach pin [sinks_below $tap] {
-    if {![[[find_instance [file dirname $pin]] getMaster] isBlock]} {
-      lappend all_pins $pin
+# Each SRAM's clock is set against its own capture registers, which stand in front of its pins, so that the lead
+# holds at the register that takes each read bit.
+proc capture_clock_pins {net} {
+  set pins {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      lappend pins {*}[capture_clock_pins [[$inst findITerm X] getNet]]
+    } elseif {[$master isSequential]} {
+      lappend pins [plain_name $inst]/CLK
     }
   }
+  return $pins
 }
-dict for {quarter groups} $gate_groups {
-  lappend all_pins {*}[concat {*}[dict values $groups]]
-}
-set target [expr {[mean_arrival $all_pins] - $sram_clock_lead}]
+
 set macro_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend captures {*}[capture_clock_pins [$iterm getNet]]
+    }
+  }
+  if {![llength $captures]} {
+    error "cts: [plain_name $inst] drives no capture register"
+  }
+  set target [expr {[mean_arrival [lsort -unique $captures]] - $sram_clock_lead}]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
     set pin [plain_name $inst]/[[$iterm getMTerm] getName]

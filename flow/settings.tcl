@@ -65,6 +65,8 @@ set macro_strap_offset 5.0
 set butterfly_slices {u_fft.*pipe*}
 set mixer_slices {g_lane[*].u_lane.*mix*}
 set slice_stagger 4
+# Rows of the pin band in front of each macro that its capture registers may take, nearest the macro first.
+set capture_rows 3
 
 # GLOBAL PLACEMENT
 set place_density 0.62
@@ -88,16 +90,20 @@ set trunk_taps {0.125 0.375 0.625 0.875}
 set trunk_cell sg13g2_buf_16
 set trunk_repeat 700.0
 set tree_cluster_size 8
-set tree_cluster_diameter 60.0
-set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_diameter 150.0
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_gate_cell sg13g2_slgcp_1
 set tree_split_cell sg13g2_buf_8
 set max_clock_fanout 8
-# Buffers that balance gated against free registers, and how close the balance must come.
+# Cells that balance gated groups against each other after their gates, the longest delay first, the cell that
+# drives registers straight, the buffers that balance each tap against the others, and how close the balance must
+# come.
+set gate_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set gate_balance_last sg13g2_buf_4
 set balance_cell sg13g2_buf_8
-set balance_tolerance 0.05
+set balance_tolerance 0.025
 set balance_limit 12
-# An SRAM may take its clock this much before the registers' mean, which its read path needs.
+# An SRAM may take its clock this much before the mean of its own capture registers, which its read path needs.
 set sram_clock_lead 0.15
 # scan_en has the same trunk and taps, and repair buffers below them for fanout.
 set scan_enable_cell sg13g2_buf_16

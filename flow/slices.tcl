@@ -123,6 +123,122 @@ dict for {lane slices} $lanes {
   }
   place_slices "lane $lane mixer" $slices $x0 $y0 $x1 [expr {[$state yMin] - $band}]
 }
+# CAPTURE REGISTERS
+# Each register that a macro's read bit drives goes into the band in front of the macro's pin edge, as near to its pin
+# as the rows allow: the row next to the macro first, further rows where that is taken. They stay fixed, as the slices
+# do.
+proc capture_registers {macro} {
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [[$iterm getBBox] xCenter]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![[$inst getMaster] isSequential]} continue
+      lappend captures [list $pin $inst]
+    }
+  }
+  return [lsort -integer -index 0 $captures]
+}
+
+# The band's partial blockage is laid again around the fixed capture registers, which may not stand under it: whole
+# across the band outside the capture rows, and in each capture row only between the registers.
+proc rebuild_band {macro rows captures} {
+  global row_height block pin_band_density
+  set box [$macro getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] == [$box xMin] && [$area xMax] == [$box xMax] &&
+        ([$area yMin] == [$box yMax] || [$area yMax] == [$box yMin])} {
+      set y0 [$area yMin]
+      set y1 [$area yMax]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  if {![info exists y0]} {
+    error "slices: no pin band in front of [plain_name $macro]"
+  }
+  set spans {}
+  set bottom $y0
+  foreach y [lsort -integer $rows] {
+    lappend spans [list $bottom $y {}]
+    set taken {}
+    foreach inst $captures {
+      set cell [$inst getBBox]
+      if {[$cell yMin] == $y} {
+        lappend taken [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    lappend spans [list $y [expr {$y + $row_height}] [lsort -integer -index 0 $taken]]
+    set bottom [expr {$y + $row_height}]
+  }
+  lappend spans [list $bottom $y1 {}]
+  foreach span $spans {
+    lassign $span low high taken
+    if {$high <= $low} continue
+    set x [$box xMin]
+    foreach interval [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+      lassign $interval start end
+      if {$start > $x} {
+        set part [odb::dbBlockage_create $block $x $low [expr {min($start, [$box xMax])}] $high]
+        $part setMaxDensity $pin_band_density
+      }
+      set x [expr {max($x, $end)}]
+    }
+  }
+}
+
+proc place_captures {macro} {
+  global row_height site_width row_orient report capture_rows core
+  set box [$macro getBBox]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  if {[$box yMin] == [$core yMin]} {
+    set first [expr {([$box yMax] + $halo + $row_height - 1) / $row_height}]
+    set rows {}
+    for {set index 0} {$index < $capture_rows} {incr index} { lappend rows [expr {($first + $index) * $row_height}] }
+  } else {
+    set last [expr {([$box yMin] - $halo) / $row_height - 1}]
+    set rows {}
+    for {set index 0} {$index < $capture_rows} {incr index} { lappend rows [expr {($last - $index) * $row_height}] }
+  }
+  set free {}
+  foreach y $rows {
+    if {![dict exists $row_orient $y]} {
+      error "slices: the capture band of [plain_name $macro] falls on no row at y [ord::dbu_to_microns $y]"
+    }
+    dict set free $y [$core xMin]
+  }
+  set worst 0
+  set captures [capture_registers $macro]
+  foreach capture $captures {
+    lassign $capture pin inst
+    set width [[$inst getMaster] getWidth]
+    set want [expr {($pin - $width / 2) / $site_width * $site_width}]
+    set best {}
+    foreach y $rows {
+      set x [expr {max($want, [dict get $free $y])}]
+      set cost [expr {abs($x - $want) + abs($y - [lindex $rows 0])}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $x $y]
+      }
+    }
+    lassign $best cost x y
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set free $y [expr {$x + $width}]
+    set worst [expr {max($worst, $cost)}]
+  }
+  rebuild_band $macro $rows [lmap capture $captures {lindex $capture 1}]
+  puts $report [format "%-24s capture registers %3d  farthest from its pin %6.1f um" [plain_name $macro] \
+    [llength $captures] [ord::dbu_to_microns $worst]]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    place_captures $inst
+  }
+}
 close $report
 
 check_constrained 4_slices
