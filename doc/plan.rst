@@ -124,10 +124,15 @@ centre line with buffered taps, and the tree builder works below the taps. The t
 middle of the strip and splits there towards a quarter and three quarters of the width, where each branch feeds tap
 points at 0.125, 0.375, 0.625 and 0.875 of the width, all at the same wire length from the middle. Each quarter has
 two taps, one for its clock gates and one for every other sink, because gated registers sit a gate and a tree deeper
-than the others. After the tree builder, buffers ahead of early gates, taps and SRAM clock pins bring the branches
-within 0.05 ns of each other, and the SRAMs about 0.15 ns ahead of the registers, which their read paths can use. The
-first routed layout has 0.17 ns of skew and 2.1 ns of insertion delay at the slow corner (run records Clock tree
-with balanced gated branches and Routed layout and sign-off run). ``scan_en`` has a trunk of the same shape with one
+than the others. Before the trunk is built, each clock gate moves to the centre of the registers that it clocks, so
+that its tree starts among them. The tree builder clusters leaves of up to 8 sinks within 150 um, from buf_2 to buf_8.
+After it, the branches are brought within 0.025 ns of each other: a gated group that arrives early gets delay cells
+and small buffers after its gate, where they switch only while the gate is open, rather than buffers ahead of it,
+which switched on every edge; the taps get buffers ahead of them; and each SRAM's clock is set about 0.15 ns ahead of
+its own capture registers, which its read path can use. The first routed layout had 0.17 ns of skew and 2.1 ns of
+insertion delay at the slow corner with buffers ahead of the gates (run records Clock tree with balanced gated
+branches and Routed layout and sign-off run); the balance after the gates and what it saves are in the run record
+Release 1.1 sign-off run. ``scan_en`` has a trunk of the same shape with one
 tap a quarter, and placement repair buffers below its taps.
 
 ``link_clk`` enters on the north edge near the output FIFO and clocks only the FIFO's read side and the AXI4-Stream
@@ -179,6 +184,8 @@ Macros
 Positions are shares of the core width from the west end. R0 puts a macro's pins on its lower edge and MX on its upper
 edge, so every pin edge faces the cell area. Each macro sits flush with its core edge, and macros stand at least 40 um
 apart. A band of at least 30 um in front of each pin edge holds only the memory's capture registers and hold buffers.
+Each register that a read bit drives is fixed, before global placement, in the first three rows of the band, as near
+its pin as those rows allow, and the band's partial blockage is laid around these registers.
 
 ======================  =====  ===============  ===========
 Macro                   Edge   x share          Orientation
