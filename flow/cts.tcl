@@ -260,6 +260,8 @@ set trunk_cells {}
 foreach net [concat [dict get $clock_taps registers] [dict get $clock_taps gates]] {
   split_fanout $net $max_clock_fanout
 }
+# link_clk's tree may start with more leaves than the fanout limit straight at the port.
+split_fanout [$block findNet link_clk] $max_clock_fanout
 set clock_trunk_cells [concat $clock_trunk_cells $trunk_cells]
 
 # BALANCE
