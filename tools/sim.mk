@@ -40,7 +40,7 @@ timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --t
 endef
 
 .PHONY: scan-flush scan-flush-netlist scan-flush-fault four-state four-state-rtl four-state-netlist \
-  four-state-fault four-state-sweep-fault netlist-input
+  four-state-fault four-state-sweep-fault netlist-input workload-activity
 
 netlist-input: $(SIM_NETLIST_RULE)
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
@@ -128,3 +128,44 @@ four-state-sweep-fault:
 	python3 tests/netlist/inject_fault.py unswept-hit-map --output $(SWEEP_FAULT_DIR)/rtl $(DESIGN_FILES)
 	$(call rtl_sim,four_state_tb,$(SWEEP_FAULT_SOURCES),$(SWEEP_FAULT_DIR))
 	$(call four_state_caught,$(SWEEP_FAULT_DIR),after the sweep: [1-9][0-9]* unknown memory words)
+
+# WORKLOAD ACTIVITY
+# The bench runs its workload case as sign-off runs it, compiled by the simulator's Verilator front end, and the
+# harness writes one SAIF of the design under test over the whole run. The SRAMs take the kit's functional views and
+# the clock gates the unit benches' model. The run is made again only when the content of the RTL, the bench, the
+# case or these commands changes.
+ACTIVITY_DIR := $(BUILD)/activity
+ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
+ACTIVITY_CASE := workload
+ACTIVITY_SCOPE = $(BENCH_TOP).dut
+ACTIVITY_MODELS := $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
+  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/unit/clock_gate_model.sv
+SIM_VERSION := $(shell $(SIM_TOOL) --version 2>&1 | head -1)
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; \
+  print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
+
+workload-activity: $(ACTIVITY_SAIF)
+
+$(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
+$(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
+  tests/unit/clock_gate_model.sv tools/saif_bench.cpp tools/sim.mk design.json FORCE
+	$(update_stamp)
+
+$(ACTIVITY_SAIF): $(STAMPS)/workload_activity
+	@rm -rf $(ACTIVITY_DIR)
+	@mkdir -p $(ACTIVITY_DIR)
+	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
+	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --trace-saif --prefix Vworkload --top-module $(BENCH_TOP) \
+	  -Mdir $(ACTIVITY_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/saif_bench.cpp \
+	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
+	timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
+	  +period_ns=$(BENCH_PERIOD) +saif_file=$@.part +saif_scope=$(ACTIVITY_SCOPE) > $(ACTIVITY_DIR)/run.log 2>&1 \
+	  || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/run.log \
+	  || { tail -20 $(ACTIVITY_DIR)/run.log; echo "workload activity: the bench did not pass"; exit 1; }
+	@mv $@.part $@
+	@grep -E '^(test|FIGURE|BENCH)' $(ACTIVITY_DIR)/run.log
