@@ -1,0 +1,2 @@
+read_db $::env(STAGE_DATABASE)
+write_def $::env(STAGE_DEF)
