@@ -217,6 +217,36 @@ if {$count(register) == 0} {
   }
 }
 
+# ZERO-DELAY CEILING
+# The workload ran without delays, so a net changes at most once a cycle, and the sign-off's gate-level activity is
+# counted the same way. The engine adds up the densities of a gate's inputs, which in adders and multipliers climbs
+# far past that. Each propagated output is therefore held to 2 min(duty, 1 - duty) changes per cycle of the fastest
+# clock, and the engine propagates on from there. Clock nets keep their own activity.
+set ceilings {}
+set quiet_outputs 0
+if {![llength $failures]} {
+  set fastest [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+  foreach inst [get_cells *] {
+    set memory [get_property $inst is_memory]
+    foreach pin [get_pins -of_objects $inst -filter {direction == output}] {
+      lassign [get_property $pin activity] density duty origin
+      if {$memory && $origin ne "user"} {
+        incr quiet_outputs
+      }
+      if {$origin ne "propagated" || [llength [get_property $pin clocks]]} continue
+      set ceiling [expr {2.0 * min($duty, 1.0 - $duty) / $fastest}]
+      if {1e-9 * $density > $ceiling} {
+        lappend ceilings [list $pin $ceiling $duty]
+      }
+    }
+  }
+  foreach entry $ceilings {
+    lassign $entry pin density duty
+    set_power_activity -pins $pin -density $density -duty $duty
+    set held([get_full_name $pin]) 1
+  }
+}
+
 # POWER BY INSTANCE
 # An instance is in the clock tree when one of its outputs carries a clock, which takes in the clock gates and the
 # tree's buffers. Of the rest, the SRAMs and the registers are parts of their own, and every other cell is logic. A
@@ -240,7 +270,7 @@ if {![llength $failures]} {
     foreach pin [get_pins -of_objects $inst] {
       if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
       incr pins_counted
-      if {[lindex [get_property $pin activity] 2] eq "user"} {
+      if {[lindex [get_property $pin activity] 2] eq "user" && ![info exists held([get_full_name $pin])]} {
         incr pins_annotated
       }
       if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]]} {
@@ -328,6 +358,12 @@ foreach kind $kinds {
     [expr {$count($kind) - [llength $unmapped($kind)]}] [llength $unmapped($kind)]]
 }
 puts $report "$inverted_count registers set at reset hold their bit inverted"
+if {[llength $ceilings]} {
+  puts $report "[llength $ceilings] propagated outputs held to the zero-delay ceiling"
+}
+if {$quiet_outputs} {
+  puts $report "$quiet_outputs SRAM outputs keep no activity, because this timing engine gives a memory's outputs none"
+}
 if {$pins_counted} {
   puts $report [format "annotated %d of %d cell pins (%.1f%%), and the timing engine propagated the rest" \
     $pins_annotated $pins_counted [expr {100.0 * $pins_annotated / $pins_counted}]]
