@@ -360,71 +360,6 @@ chip-grid-trial-fault: $(RESULTS)/$(DESIGN).lef scripts/chip_grid_trial.tcl
 	  tail -3 $(TRIAL_DIR)/fault/trial.rpt; exit 1; }
 	@echo "chip grid trial: caught the VDD straps on Metal5"
 
-# POWER ESTIMATE
-# The workload's activity from the RTL bench on a stage's layout, at the typical corner: by default the clock tree
-# stage with the placement's wire estimate, and the final layout with its typical SPEF. OpenROAD reads the stage as
-# DEF and prices it, because the sign-off's power group uses OpenROAD's power engine, and the place-and-route tool's
-# own counts half the clock pin energy of a flop (run record Power estimate at the clock tree). The estimate takes
-# one to three minutes, so one that runs for fifteen has hung.
-STAGE ?= 8_cts
-POWER_DIR := $(BUILD)/power_estimate
-POWER_TIMEOUT := 900
-power_parasitics = $(if $(filter 13_finish,$(1)),$(RESULTS)/final.typ.spef,placement)
-
-# $(1) DEF, $(2) parasitics, $(3) SAIF, $(4) path of the report and table without their suffix.
-define power_estimate
-POWER_DATABASE=$(1) POWER_PARASITICS=$(2) POWER_ACTIVITY=$(3) POWER_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE)) \
-  POWER_REPORT=$(4).rpt POWER_TABLE=$(4).tsv timeout $(POWER_TIMEOUT) \
-  openroad -exit -no_init -threads $(THREADS) -log $(LOGS)/$(notdir $(4)).log scripts/power_estimate.tcl > /dev/null
-endef
-
-power-estimate: $(REPORTS)/power_estimate.$(STAGE).rpt
-
-$(POWER_DIR)/%.def: $(RESULTS)/%.odb scripts/stage_def.tcl
-	@mkdir -p $(@D) $(LOGS)
-	STAGE_DATABASE=$< STAGE_DEF=$@ $(call run_stage,scripts/stage_def.tcl,$(LOGS)/stage_def_$*.log) \
-	  || { tail -5 $(LOGS)/stage_def_$*.log; exit 1; }
-
-$(REPORTS)/power_estimate.13_finish.rpt: $(RESULTS)/final.typ.spef
-
-$(REPORTS)/power_estimate.%.rpt: $(POWER_DIR)/%.def $(ACTIVITY_SAIF) scripts/power_estimate.tcl $(FLOW_COMMON)
-	@mkdir -p $(@D) $(LOGS)
-	@rm -f $@
-	$(call power_estimate,$<,$(call power_parasitics,$*),$(ACTIVITY_SAIF),$(basename $@)) \
-	  || { tail -5 $(LOGS)/$(notdir $(basename $@)).log; grep '^FAIL' $@; exit 1; }
-	@sed -n '/^PARTS$$/,/^internal/p' $@
-	@tail -1 $@
-
-# Two bad copies of the workload's SAIF, each of which must fail for its own fault alone: one without the bits of
-# the transform's power queue, which leaves more than 1% of the registers unmapped, and one whose duration is
-# doubled, as if the clocks had run at half their rate.
-POWER_FAULT_DIR := $(POWER_DIR)/fault
-POWER_FAULT_SIGNAL := queue_power
-UNMAPPED_FAULT := $(POWER_FAULT_DIR)/power_estimate_fault_unmapped
-SLOW_FAULT := $(POWER_FAULT_DIR)/power_estimate_fault_slow
-
-power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_estimate.tcl
-	@rm -rf $(POWER_FAULT_DIR)
-	@mkdir -p $(POWER_FAULT_DIR) $(LOGS)
-	grep -v '^ *($(POWER_FAULT_SIGNAL)\[' $(ACTIVITY_SAIF) > $(UNMAPPED_FAULT).saif
-	perl -pe 's/^\(DURATION (\d+)\)/"(DURATION " . 2 * $$1 . ")"/e' $(ACTIVITY_SAIF) > $(SLOW_FAULT).saif
-	@if $(call power_estimate,$<,$(call power_parasitics,$(STAGE)),$(UNMAPPED_FAULT).saif,$(UNMAPPED_FAULT)); then \
-	  echo "power estimate: a SAIF without $(POWER_FAULT_SIGNAL) passed"; exit 1; fi
-	@removed=$$(grep -c '^ *($(POWER_FAULT_SIGNAL)\[' $(ACTIVITY_SAIF)); \
-	grep -q "^FAIL $$removed of [0-9]* registers .* have no bit in the workload activity" $(UNMAPPED_FAULT).rpt \
-	  && test "$$(grep -c '^FAIL' $(UNMAPPED_FAULT).rpt)" = 2 \
-	  && ! sed -n '/^UNMAPPED REGISTERS$$/,/^$$/p' $(UNMAPPED_FAULT).rpt \
-	    | grep -v '^UNMAPPED\|^$$\|\.$(POWER_FAULT_SIGNAL)\[' | grep -q . \
-	  || { echo "power estimate: the SAIF without $(POWER_FAULT_SIGNAL) failed for another reason"; \
-	    grep '^FAIL' $(UNMAPPED_FAULT).rpt; exit 1; }
-	@echo "caught: $$(grep -m1 '^FAIL' $(UNMAPPED_FAULT).rpt)"
-	@if $(call power_estimate,$<,$(call power_parasitics,$(STAGE)),$(SLOW_FAULT).saif,$(SLOW_FAULT)); then \
-	  echo "power estimate: a SAIF of clocks at half their rate passed"; exit 1; fi
-	@grep -q '^FAIL clock port core_clk ran at 17.020 ns in the workload' $(SLOW_FAULT).rpt \
-	  && ! grep '^FAIL' $(SLOW_FAULT).rpt | grep -v 'ran at .* in the workload\|^FAIL power estimate' | grep -q . \
-	  || { echo "power estimate: the slow SAIF failed for another reason"; grep '^FAIL' $(SLOW_FAULT).rpt; exit 1; }
-	@echo "caught: $$(grep -m1 '^FAIL' $(SLOW_FAULT).rpt)"
-
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
@@ -480,3 +415,69 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/sim.mk
+
+# POWER ESTIMATE
+# The workload's activity from the RTL bench on a stage's layout, at the typical corner: by default the clock tree
+# stage with the placement's wire estimate, and the final layout with its typical SPEF. OpenROAD reads the stage as
+# DEF and prices it, because the sign-off's power group uses OpenROAD's power engine, and the place-and-route tool's
+# own counts half the clock pin energy of a flop (run record Power estimate at the clock tree). The estimate takes
+# one to three minutes, so one that runs for fifteen has hung. It follows the simulation's include, whose SAIF it
+# reads.
+STAGE ?= 8_cts
+POWER_DIR := $(BUILD)/power_estimate
+POWER_TIMEOUT := 900
+power_parasitics = $(if $(filter 13_finish,$(1)),$(RESULTS)/final.typ.spef,placement)
+
+# $(1) DEF, $(2) parasitics, $(3) SAIF, $(4) path of the report and table without their suffix.
+define power_estimate
+POWER_DATABASE=$(1) POWER_PARASITICS=$(2) POWER_ACTIVITY=$(3) POWER_SCOPE=$(subst .,/,$(ACTIVITY_SCOPE)) \
+  POWER_REPORT=$(4).rpt POWER_TABLE=$(4).tsv timeout $(POWER_TIMEOUT) \
+  openroad -exit -no_init -threads $(THREADS) scripts/power_estimate.tcl > $(LOGS)/$(notdir $(4)).log 2>&1
+endef
+
+power-estimate: $(REPORTS)/power_estimate.$(STAGE).rpt
+
+$(POWER_DIR)/%.def: $(RESULTS)/%.odb scripts/stage_def.tcl
+	@mkdir -p $(@D) $(LOGS)
+	STAGE_DATABASE=$< STAGE_DEF=$@ $(call run_stage,scripts/stage_def.tcl,$(LOGS)/stage_def_$*.log) \
+	  || { tail -5 $(LOGS)/stage_def_$*.log; exit 1; }
+
+$(REPORTS)/power_estimate.13_finish.rpt: $(RESULTS)/final.typ.spef
+
+$(REPORTS)/power_estimate.%.rpt: $(POWER_DIR)/%.def $(ACTIVITY_SAIF) scripts/power_estimate.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	$(call power_estimate,$<,$(call power_parasitics,$*),$(ACTIVITY_SAIF),$(basename $@)) \
+	  || { tail -5 $(LOGS)/$(notdir $(basename $@)).log; grep -s '^FAIL' $@; exit 1; }
+	@sed -n '/^PARTS$$/,/^internal/p' $@
+	@tail -1 $@
+
+# Two bad copies of the workload's SAIF, each of which must fail for its own fault alone: one without the bits of
+# the transform's power queue, which leaves more than 1% of the registers unmapped, and one whose duration is
+# doubled, as if the clocks had run at half their rate.
+POWER_FAULT_DIR := $(POWER_DIR)/fault
+POWER_FAULT_SIGNAL := queue_power
+UNMAPPED_FAULT := $(POWER_FAULT_DIR)/power_estimate_fault_unmapped
+SLOW_FAULT := $(POWER_FAULT_DIR)/power_estimate_fault_slow
+
+power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_estimate.tcl
+	@rm -rf $(POWER_FAULT_DIR)
+	@mkdir -p $(POWER_FAULT_DIR) $(LOGS)
+	grep -v '^ *($(POWER_FAULT_SIGNAL)\[' $(ACTIVITY_SAIF) > $(UNMAPPED_FAULT).saif
+	perl -pe 's/^\(DURATION (\d+)\)/"(DURATION " . 2 * $$1 . ")"/e' $(ACTIVITY_SAIF) > $(SLOW_FAULT).saif
+	@if $(call power_estimate,$<,$(call power_parasitics,$(STAGE)),$(UNMAPPED_FAULT).saif,$(UNMAPPED_FAULT)); then \
+	  echo "power estimate: a SAIF without $(POWER_FAULT_SIGNAL) passed"; exit 1; fi
+	@removed=$$(grep -c '^ *($(POWER_FAULT_SIGNAL)\[' $(ACTIVITY_SAIF)); \
+	grep -q "^FAIL $$removed of [0-9]* registers .* have no bit in the workload activity" $(UNMAPPED_FAULT).rpt \
+	  && test "$$(grep -c '^FAIL' $(UNMAPPED_FAULT).rpt)" = 2 \
+	  && ! sed -n '/^UNMAPPED REGISTERS$$/,/^$$/p' $(UNMAPPED_FAULT).rpt \
+	    | grep -v '^UNMAPPED\|^$$\|\.$(POWER_FAULT_SIGNAL)\[' | grep -q . \
+	  || { echo "power estimate: the SAIF without $(POWER_FAULT_SIGNAL) failed for another reason"; \
+	    grep '^FAIL' $(UNMAPPED_FAULT).rpt; exit 1; }
+	@echo "caught: $$(grep -m1 '^FAIL' $(UNMAPPED_FAULT).rpt)"
+	@if $(call power_estimate,$<,$(call power_parasitics,$(STAGE)),$(SLOW_FAULT).saif,$(SLOW_FAULT)); then \
+	  echo "power estimate: a SAIF of clocks at half their rate passed"; exit 1; fi
+	@grep -q '^FAIL clock port core_clk ran at 17.020 ns in the workload' $(SLOW_FAULT).rpt \
+	  && ! grep '^FAIL' $(SLOW_FAULT).rpt | grep -v 'ran at .* in the workload\|^FAIL power estimate' | grep -q . \
+	  || { echo "power estimate: the slow SAIF failed for another reason"; grep '^FAIL' $(SLOW_FAULT).rpt; exit 1; }
+	@echo "caught: $$(grep -m1 '^FAIL' $(SLOW_FAULT).rpt)"
