@@ -8,13 +8,6 @@ set scope $::env(POWER_SCOPE)
 set report_file $::env(POWER_REPORT)
 set table_file $::env(POWER_TABLE)
 
-# LIMITS
-# More than this share of registers without an RTL bit fails the estimate, because their outputs would fall back to
-# the timing engine's default activity.
-set unmapped_limit 0.01
-# The workload's clocks must run at the constrained periods, or every density in the file is scaled wrongly.
-set period_tolerance 0.01
-
 set failures {}
 proc fail {message} {
   global failures
@@ -80,6 +73,7 @@ if {![dict size $activity]} {
 }
 
 # DESIGN
+# The router reads the stage's database, and OpenROAD, which cannot, its DEF.
 read_libraries typ
 switch -glob $database {
   *.odb { read_db $database }
@@ -90,14 +84,18 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_constraints
 set_wire_values
-switch -glob $parasitics {
-  placement { estimate_parasitics -placement }
-  *.spef { read_spef $parasitics }
-  default { error "POWER_PARASITICS is placement or a SPEF file, not $parasitics" }
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} elseif {[string match *.spef $parasitics]} {
+  read_spef $parasitics
+} else {
+  error "POWER_PARASITICS is placement or a SPEF file, not $parasitics"
 }
 
 # CLOCK PERIODS
-# The clocks keep the constraints' own activity. The workload's clock ports are only held against it.
+# The clocks keep the constraints' own activity. The workload's clock ports are only held against it, because at
+# another period every density in the file would be scaled wrongly.
+set period_tolerance 0.01
 set clock_ports {}
 set clock_rows {}
 foreach clock [all_clocks] {
@@ -207,6 +205,9 @@ foreach inst [get_cells *] {
   }
 }
 
+# More than this share of registers without an RTL bit fails the estimate, because their outputs would fall back to
+# the timing engine's default activity.
+set unmapped_limit 0.01
 if {$count(register) == 0} {
   fail "the database holds no register"
 } else {
