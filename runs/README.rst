@@ -18,6 +18,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `second_freeze`_ (trial)    placement repair    +0.409    0.000    -0.654      --        --     1,058,480
 `second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 `release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
+`power_estimate`_           clock tree, final   --        --       --          --        --     --
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -29,6 +30,10 @@ the sign-off run is on the outline frozen again for it.
 
 The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
 testbench, IR feed points and checks.
+
+The run power_estimate prices the layouts of release_1_0 at the clock tree and the final stage with the RTL
+bench's activity, and calibrates the project's power estimate against the sign-off figure. It makes no layout of its
+own.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
 The design's known risks are measured on the layout of release_1_0 in `known_risks`_.
@@ -43,3 +48,4 @@ The design's known risks are measured on the layout of release_1_0 in `known_ris
 .. _second_freeze: second_freeze.rst
 .. _release_1_0: release_1_0.rst
 .. _known_risks: known_risks.rst
+.. _power_estimate: power_estimate.rst
