@@ -40,7 +40,7 @@ timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --t
 endef
 
 .PHONY: scan-flush scan-flush-netlist scan-flush-fault four-state four-state-rtl four-state-netlist \
-  four-state-fault four-state-sweep-fault netlist-input workload-activity
+  four-state-fault four-state-sweep-fault netlist-input workload-activity workload-activity-fault
 
 netlist-input: $(SIM_NETLIST_RULE)
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
@@ -147,6 +147,9 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 BENCH_PERIOD = $(shell python3 -c 'import json; \
   print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
 
+# The bench ends a failed run with $finish and exit code 0 as it ends a passed one, so the verdict reads its log.
+workload_verdict = grep -q '^BENCH PASS' $(1)
+
 workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
@@ -165,7 +168,18 @@ $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
 	timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
 	  +period_ns=$(BENCH_PERIOD) +saif_file=$@.part +saif_scope=$(ACTIVITY_SCOPE) > $(ACTIVITY_DIR)/run.log 2>&1 \
 	  || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
-	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/run.log \
+	@$(call workload_verdict,$(ACTIVITY_DIR)/run.log) \
 	  || { tail -20 $(ACTIVITY_DIR)/run.log; echo "workload activity: the bench did not pass"; exit 1; }
 	@mv $@.part $@
 	@grep -E '^(test|FIGURE|BENCH)' $(ACTIVITY_DIR)/run.log
+
+# A run of the compiled bench on a case that does not exist must fail the verdict.
+workload-activity-fault: $(ACTIVITY_SAIF)
+	-timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=no_such_case \
+	  +period_ns=$(BENCH_PERIOD) +saif_file=$(ACTIVITY_DIR)/fault.saif +saif_scope=$(ACTIVITY_SCOPE) \
+	  > $(ACTIVITY_DIR)/fault.log 2>&1
+	@if $(call workload_verdict,$(ACTIVITY_DIR)/fault.log); then \
+	  echo "workload activity: the verdict passed a bench run on a missing case"; exit 1; fi
+	@grep -q '^BENCH FAIL: cannot open tests/cases/no_such_case/control.hex' $(ACTIVITY_DIR)/fault.log \
+	  || { tail -5 $(ACTIVITY_DIR)/fault.log; echo "workload activity: the missing case failed for another reason"; exit 1; }
+	@echo "caught: $$(grep -m1 '^BENCH FAIL' $(ACTIVITY_DIR)/fault.log)"
