@@ -454,13 +454,13 @@ $(REPORTS)/power_estimate.%.rpt: $(POWER_DIR)/%.def $(ACTIVITY_SAIF) scripts/pow
 
 # Two bad copies of the workload's SAIF, each of which must fail for its own fault alone: one without the bits of
 # the transform's power queue, which leaves more than 1% of the registers unmapped, and one whose duration is
-# doubled, as if the clocks had run at half their rate.
+# doubled, as if the clocks had run at half their rate. The workload run's own verdict is tried first.
 POWER_FAULT_DIR := $(POWER_DIR)/fault
 POWER_FAULT_SIGNAL := queue_power
 UNMAPPED_FAULT := $(POWER_FAULT_DIR)/power_estimate_fault_unmapped
 SLOW_FAULT := $(POWER_FAULT_DIR)/power_estimate_fault_slow
 
-power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_estimate.tcl
+power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_estimate.tcl workload-activity-fault
 	@rm -rf $(POWER_FAULT_DIR)
 	@mkdir -p $(POWER_FAULT_DIR) $(LOGS)
 	grep -v '^ *($(POWER_FAULT_SIGNAL)\[' $(ACTIVITY_SAIF) > $(UNMAPPED_FAULT).saif

@@ -79,7 +79,7 @@ early sign-off run on the placed design. Other targets:
 | `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
 | `make integration` | the figures of the integration notes that the sign-off command does not give |
 | `make power-estimate` | the workload's power by part and by unit at a layout stage (`STAGE=8_cts` by default, `STAGE=13_finish` for the final layout) from the RTL bench's activity, with a table by instance (run record *Power estimate at the clock tree*) |
-| `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, each of which must fail |
+| `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
