@@ -158,15 +158,17 @@ memory itself would take it.
 Fault runs and run time
 -----------------------
 
-``make power-estimate-fault`` feeds the estimate two bad copies of the SAIF, and each fails for its own fault alone:
+``make power-estimate-fault`` first runs the compiled bench on a case that does not exist, whose run the workload's
+verdict must refuse, and then feeds the estimate two bad copies of the SAIF. Each fails for its own fault alone:
 
 ::
 
+    caught: BENCH FAIL: cannot open tests/cases/no_such_case/control.hex
     caught: FAIL 128 of 5728 registers (2.2%) have no bit in the workload activity, over the limit of 1%
     caught: FAIL clock port core_clk ran at 17.020 ns in the workload, and the constraints give 8.510 ns
 
 From an empty build folder, ``make power-estimate`` takes 95 s with 4 threads (35 s of the bench, the stage's DEF
-and about 60 s of OpenROAD), ``make power-estimate-fault`` 47 s and the final layout's estimate 108 s. The bench is
+and about 60 s of OpenROAD), ``make power-estimate-fault`` 48 s and the final layout's estimate 108 s. The bench is
 run again only when the RTL, the bench, the case or the simulation's commands change.
 
 Not checked
