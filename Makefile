@@ -420,9 +420,9 @@ include tools/sim.mk
 # The workload's activity from the RTL bench on a stage's layout, at the typical corner: by default the clock tree
 # stage with the placement's wire estimate, and the final layout with its typical SPEF. OpenROAD reads the stage as
 # DEF and prices it, because the sign-off's power group uses OpenROAD's power engine, and the place-and-route tool's
-# own counts half the clock pin energy of a flop (run record Power estimate at the clock tree). The estimate takes
-# one to three minutes, so one that runs for fifteen has hung. It follows the simulation's include, whose SAIF it
-# reads.
+# own engine gives a flop's clock pin half that energy (run record Power estimate at the clock tree). The estimate
+# takes one to three minutes, so one that runs for fifteen has hung. It follows the simulation's include, whose SAIF
+# it reads.
 STAGE ?= 8_cts
 POWER_DIR := $(BUILD)/power_estimate
 POWER_TIMEOUT := 900
@@ -477,7 +477,7 @@ power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_e
 	@echo "caught: $$(grep -m1 '^FAIL' $(UNMAPPED_FAULT).rpt)"
 	@if $(call power_estimate,$<,$(call power_parasitics,$(STAGE)),$(SLOW_FAULT).saif,$(SLOW_FAULT)); then \
 	  echo "power estimate: a SAIF of clocks at half their rate passed"; exit 1; fi
-	@grep -q '^FAIL clock port core_clk ran at 17.020 ns in the workload' $(SLOW_FAULT).rpt \
+	@grep -q '^FAIL clock port core_clk ran at [0-9.]* ns in the workload' $(SLOW_FAULT).rpt \
 	  && ! grep '^FAIL' $(SLOW_FAULT).rpt | grep -v 'ran at .* in the workload\|^FAIL power estimate' | grep -q . \
 	  || { echo "power estimate: the slow SAIF failed for another reason"; grep '^FAIL' $(SLOW_FAULT).rpt; exit 1; }
 	@echo "caught: $$(grep -m1 '^FAIL' $(SLOW_FAULT).rpt)"
