@@ -19,6 +19,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 `release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 `power_1_0`_                release_1_0 read    --        --       --          --        --     --
+`power_estimate`_           clock tree, final   --        --       --          --        --     --
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -30,6 +31,10 @@ the sign-off run is on the outline frozen again for it.
 
 The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
 testbench, IR feed points and checks.
+
+The run power_estimate prices the layouts of release_1_0 at the clock tree and the final stage with the RTL
+bench's activity, and calibrates the project's power estimate against the sign-off figure. It makes no layout of its
+own.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
 The design's known risks are measured on the layout of release_1_0 in `known_risks`_. Where the 22.58 mW of
@@ -47,3 +52,4 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _release_1_0: release_1_0.rst
 .. _known_risks: known_risks.rst
 .. _power_1_0: power_1_0.rst
+.. _power_estimate: power_estimate.rst
