@@ -20,6 +20,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 `power_1_0`_                release_1_0 read    --        --       --          --        --     --
 `power_estimate`_           clock tree, final   --        --       --          --        --     --
+`tree_trials`_ (t25)        ECO stage           +0.949    0.000    +0.084      --        --     --
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -31,6 +32,9 @@ the sign-off run is on the outline frozen again for it.
 
 The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
 testbench, IR feed points and checks.
+
+The runs of tree_trials change the clock tree stage alone on release 1.0's RTL and placement, and judge each change
+by the power estimate at that stage; the row gives the chosen one's flow timing after the ECO stage.
 
 The run power_estimate prices the layouts of release_1_0 at the clock tree and the final stage with the RTL
 bench's activity, and calibrates the project's power estimate against the sign-off figure. It makes no layout of its
@@ -53,3 +57,4 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _known_risks: known_risks.rst
 .. _power_1_0: power_1_0.rst
 .. _power_estimate: power_estimate.rst
+.. _tree_trials: tree_trials.rst
