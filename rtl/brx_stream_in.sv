@@ -2,6 +2,7 @@
 module brx_stream_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [31:0]  s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -39,16 +40,35 @@ module brx_stream_in (
   logic        beat_valid_q;
   logic        beat_last_q;
   logic [31:0] beat_data_q;
+  logic        beat_taken;
+  logic        beat_clk;
+
+  assign beat_taken = s_axis_tvalid && ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       beat_valid_q <= 1'b0;
+    end else begin
+      ready_q <= !sweep_busy;
+      beat_valid_q <= beat_taken;
+    end
+  end
+
+  // Every gate of this unit stays open in reset, because in two-state simulation a reset that is low from time
+  // zero acts only on a clock edge. The beat registers are read only while beat_valid_q is high.
+  brx_icg u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_taken || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_last_q <= 1'b0;
       beat_data_q <= '0;
     end else begin
-      ready_q <= !sweep_busy;
-      beat_valid_q <= s_axis_tvalid && ready_q;
       beat_last_q <= s_axis_tlast;
       beat_data_q <= s_axis_tdata;
     end
@@ -64,24 +84,34 @@ module brx_stream_in (
   logic [2:0]    header_type;
   logic          header_known;
   logic          final_index;
+  logic          last_sample;             // the beat ends a sample word
+  logic          last_packet;             // the beat ends a whole packet
   logic          packet_end;
-  logic          packet_drop;
+  logic          decoder_clk;
 
   assign header_type = beat_data_q[26:24];
   assign header_known = (beat_data_q[31:27] == 5'd0) && (header_type != 3'd0) && (header_type != 3'd7);
   assign final_index = (type_q == TYPE_THRESHOLDS) ? (index_q == 2'd3) : (index_q == 2'd0);
 
-  assign sample_accept = beat_valid_q && beat_last_q && (state_q == IDLE);
-  assign packet_end = beat_valid_q && beat_last_q && (state_q == PAYLOAD) && final_index;
-  assign packet_drop = beat_valid_q && beat_last_q && !sample_accept && !packet_end;
+  assign last_sample = beat_last_q && (state_q == IDLE);
+  assign last_packet = beat_last_q && (state_q == PAYLOAD) && final_index;
+  assign sample_accept = beat_valid_q && last_sample;
+  assign packet_end = beat_valid_q && last_packet;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_icg u_decoder_gate (
+    .clk       (clk),
+    .enable    (beat_valid_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (decoder_clk)
+  );
+
+  always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= DISCARD;
       type_q <= '0;
       index_q <= '0;
       payload_q <= '0;
-    end else if (beat_valid_q) begin
+    end else begin
       case (state_q)
         IDLE: begin
           if (!beat_last_q) begin
@@ -136,50 +166,84 @@ module brx_stream_in (
   logic [55:0] incoming;
   logic        take;
   logic        buffer_full;
+  logic        store;
+  logic        store_entry0;
+  logic        store_entry1;
+  logic        entry0_clk;
+  logic        entry1_clk;
 
   assign incoming = {time_now, beat_data_q[27:16], beat_data_q[11:0]};
   assign take = (phase_q == 7'd127) && (count_q != 2'd0);
   assign buffer_full = (count_q == 2'd2) && !take;
+  assign store = sample_accept && !buffer_full;
+  assign store_entry0 = store && (count_q == 2'd0 || (count_q == 2'd1 && take));
+  assign store_entry1 = store && !store_entry0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
+    end else if (store && !take) begin
+      count_q <= count_q + 2'd1;
+    end else if (take && !store) begin
+      count_q <= count_q - 2'd1;
+    end
+  end
+
+  brx_icg u_entry0_gate (
+    .clk       (clk),
+    .enable    (take || store_entry0 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (entry0_clk)
+  );
+
+  brx_icg u_entry1_gate (
+    .clk       (clk),
+    .enable    (store_entry1 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry0_q <= '0;
+    end else begin
+      entry0_q <= store_entry0 ? incoming : entry1_q;
+    end
+  end
+
+  always_ff @(posedge entry1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry1_q <= '0;
     end else begin
-      if (take) begin
-        entry0_q <= entry1_q;
-      end
-
-      if (sample_accept && !buffer_full) begin
-        if (count_q == 2'd0 || (count_q == 2'd1 && take)) begin
-          entry0_q <= incoming;
-        end else begin
-          entry1_q <= incoming;
-        end
-      end
-
-      if (sample_accept && !buffer_full && !take) begin
-        count_q <= count_q + 2'd1;
-      end else if (take && !(sample_accept && !buffer_full)) begin
-        count_q <= count_q - 2'd1;
-      end
+      entry1_q <= incoming;
     end
   end
 
   // SAMPLE OUTPUT
   logic        sample_valid_q;
   logic [55:0] sample_word_q;
+  logic        sample_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid_q <= 1'b0;
-      sample_word_q <= '0;
     end else begin
       sample_valid_q <= take;
-      if (take) begin
-        sample_word_q <= entry0_q;
-      end
+    end
+  end
+
+  brx_icg u_sample_gate (
+    .clk       (clk),
+    .enable    (take || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_word_q <= '0;
+    end else begin
+      sample_word_q <= entry0_q;
     end
   end
 
@@ -189,18 +253,19 @@ module brx_stream_in (
   assign sample_q = sample_word_q[11:0];
 
   // DROP COUNTERS
+  // A drop is counted only on a valid beat, so the counters share the decoder's gate.
   logic [7:0] dropped_samples_q;
   logic [7:0] dropped_packets_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_samples_q <= '0;
       dropped_packets_q <= '0;
     end else begin
-      if (sample_accept && buffer_full && dropped_samples_q != 8'hFF) begin
+      if (last_sample && buffer_full && dropped_samples_q != 8'hFF) begin
         dropped_samples_q <= dropped_samples_q + 8'd1;
       end
-      if (packet_drop && dropped_packets_q != 8'hFF) begin
+      if (beat_last_q && !last_sample && !last_packet && dropped_packets_q != 8'hFF) begin
         dropped_packets_q <= dropped_packets_q + 8'd1;
       end
     end

@@ -64,6 +64,7 @@ module syenite_brx #(
   brx_stream_in u_stream_in (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
