@@ -2,6 +2,7 @@
 module brx_time (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         packet_valid,
   input  logic [2:0]   packet_type,
@@ -21,22 +22,36 @@ module brx_time (
   logic [31:0] time_next;
   logic [31:0] received;
   logic        load;
+  logic        sync;
   logic        mismatch;
+  logic        time_clk;
+  logic        sync_clk;
 
   assign time_next = time_q + 32'd1;
   assign received = packet_data[31:0];
   assign load = packet_valid && packet_type == TYPE_TIME_LOAD;
-  assign mismatch = packet_valid && packet_type == TYPE_TIME_SYNC && received != time_next;
+  assign sync = packet_valid && packet_type == TYPE_TIME_SYNC;
+  assign mismatch = sync && received != time_next;
 
   // ON-BOARD TIME
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both gates stay open in reset, because in two-state simulation a reset that is low from time zero acts only on a
+  // clock edge. Every sync packet loads received - 1, which is the time already held when the sync matches, so the
+  // gate needs no compare.
+  brx_icg u_time_gate (
+    .clk       (clk),
+    .enable    (load || sync || sample_accept || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
       time_q <= '0;
     end else if (load) begin
       time_q <= received;
-    end else if (mismatch) begin
+    end else if (sync) begin
       time_q <= received - 32'd1;
-    end else if (sample_accept) begin
+    end else begin
       time_q <= time_next;
     end
   end
@@ -48,14 +63,25 @@ module brx_time (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_report_valid <= 1'b0;
+    end else begin
+      sync_report_valid <= mismatch;
+    end
+  end
+
+  brx_icg u_sync_gate (
+    .clk       (clk),
+    .enable    (mismatch || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sync_clk)
+  );
+
+  always_ff @(posedge sync_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sync_expected <= '0;
       sync_received <= '0;
     end else begin
-      sync_report_valid <= mismatch;
-      if (mismatch) begin
-        sync_expected <= time_next;
-        sync_received <= received;
-      end
+      sync_expected <= time_next;
+      sync_received <= received;
     end
   end
 

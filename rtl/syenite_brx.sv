@@ -129,6 +129,7 @@ module syenite_brx #(
   brx_time u_time (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .packet_valid      (packet_valid),
     .packet_type       (packet_type),
     .packet_data       (packet_data),
