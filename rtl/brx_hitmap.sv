@@ -2,6 +2,7 @@
 module brx_hitmap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        update_valid,
   input  logic        update_age,
@@ -46,11 +47,25 @@ module brx_hitmap (
   // An update three apart is written on the same edge as this one's read, which the macro does not forward.
   logic [2:0] match;
 
+  // PIPELINE GATE
+  // The gate is open while an update is in any stage or a write is pending, and the sweep holds write_enable_q high
+  // throughout. When it closes, every valid and enable register already holds zero, and an idle stage's data is
+  // never read. It also stays open in reset, because in two-state simulation a reset that is low from time zero acts
+  // only on a clock edge.
+  logic pipeline_clk;
+
+  brx_icg u_pipeline_gate (
+    .clk       (clk),
+    .enable    (update_valid || read_valid_q || calc_valid_q || write_enable_q || landing_valid_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
+
   assign match[0] = calc_valid_q && (calc_entry_q == read_entry_q);
   assign match[1] = write_valid_q && (write_entry_q == read_entry_q);
   assign match[2] = landing_valid_q && (landing_entry_q == read_entry_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
       read_age_q <= 1'b0;
@@ -124,7 +139,7 @@ module brx_hitmap (
 
   // WRITE STAGE
   // The sweep steps the write address register itself, so entry 0 is written while the reset is still low.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy_q <= 1'b1;
       write_enable_q <= 1'b1;

@@ -215,6 +215,7 @@ module syenite_brx #(
   brx_hitmap u_hitmap (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .update_valid (update_valid),
     .update_age   (update_age),
     .update_entry (update_entry),

@@ -86,6 +86,7 @@ module cluster_mask_tb;
   brx_hitmap u_hitmap (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .update_valid (update_valid),
     .update_age   (update_age),
     .update_entry (update_entry),

@@ -13,6 +13,7 @@ module hitmap_forward_tb;
   brx_hitmap dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .update_valid (update_valid),
     .update_age   (update_age),
     .update_entry (update_entry),
@@ -96,17 +97,18 @@ module hitmap_forward_tb;
   end
 
   // STIMULUS
+  // Inputs change on the falling edge, away from the edge of the hit map's gated clock.
   task automatic issue(input int entry, input int frame, input bit age);
     update_valid <= 1'b1;
     update_age <= age;
     update_entry <= 9'(entry);
     update_frame <= 12'(frame);
-    @(posedge clk);
+    @(negedge clk);
   endtask
 
   task automatic idle(input int cycles);
     update_valid <= 1'b0;
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) @(negedge clk);
   endtask
 
   // Ops on one target entry: growth, a repeat in one frame, ageing that clears and keeps, then saturation.
@@ -183,9 +185,9 @@ module hitmap_forward_tb;
     clear_model();
 
     // RESET
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (520) @(posedge clk);
+    repeat (520) @(negedge clk);
 
     // SWEEP
     for (int entry = 0; entry < 512; entry++) begin
@@ -212,13 +214,13 @@ module hitmap_forward_tb;
     // SECOND RESET IN TRAFFIC
     update_valid <= 1'b1;
     update_entry <= 9'd21;
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     update_valid <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     clear_model();
     rst_n <= 1'b1;
-    repeat (520) @(posedge clk);
+    repeat (520) @(negedge clk);
     random_ops(5000, 2);
 
     $display("updates %0d, results checked %0d", updates, checks);

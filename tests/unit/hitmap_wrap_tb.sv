@@ -82,6 +82,7 @@ module hitmap_wrap_tb;
   brx_hitmap u_hitmap (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .update_valid (update_valid),
     .update_age   (update_age),
     .update_entry (update_entry),

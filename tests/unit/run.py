@@ -11,6 +11,8 @@ BUILD = ROOT / "build" / "unit"
 BENCHES = {
     "hitmap_forward_tb": [
         "tests/unit/hitmap_rule_pkg.sv",
+        "tests/unit/clock_gate_model.sv",
+        "rtl/brx_icg.sv",
         "rtl/brx_sram_2p_512x16.sv",
         "rtl/brx_hitmap.sv",
         "tests/unit/hitmap_forward_tb.sv",
