@@ -99,8 +99,6 @@ module brx_report #(
       settle_q <= '0;
       done_q <= 1'b0;
       word_valid_q <= 1'b0;
-      word_last_q <= 1'b0;
-      word_q <= '0;
     end else begin
       done_q <= 1'b0;
 
@@ -126,8 +124,6 @@ module brx_report #(
         end
       end else begin
         if (form) begin
-          word_q <= next_word;
-          word_last_q <= (index_q == last_index);
           word_valid_q <= 1'b1;
           index_q <= index_q + 5'd1;
           formed_all_q <= (index_q == last_index);
@@ -236,10 +232,32 @@ module brx_report #(
     end
   end
 
+  // WORD REGISTER
+  // The gate stays open in reset, as the snapshot gates do.
+  logic word_clk;
+
+  brx_icg u_word_gate (
+    .clk       (clk),
+    .enable    (form || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_last_q <= 1'b0;
+      word_q <= '0;
+    end else begin
+      word_q <= next_word;
+      word_last_q <= (index_q == last_index);
+    end
+  end
+
   // DECODED BITS READER
   // Two 16-bit reads make one report word. A read is held until its set grants it, and its data is captured two
-  // cycles after the grant. A half word that the lane never wrote is replaced by zeros.
-  logic             fetching;
+  // cycles after the grant. A half word that the lane never wrote is replaced by zeros. The reader runs only in a
+  // message report, and it is cleared while the report settles or restarts, before the kind changes.
+  logic             fetch_clk;
   logic [3:0]       fetch_word_q;
   logic             fetch_busy_q;
   logic             read_low_q;
@@ -254,13 +272,19 @@ module brx_report #(
   logic [3:0]       slot_row;
   int unsigned      slot_set;
 
-  assign fetching = (kind_q == MESSAGE) && !settling_q && !fifo_restart;
   assign granted = |(read_q & bits_read_grant);
   assign low_needed = 11'(fit_bit_count) > {2'd0, fetch_word_q, 5'd16};
   assign slot_row = 4'(32'(fit_slot) % 16);
   assign slot_set = 32'(fit_slot) / 16;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_icg u_fetch_gate (
+    .clk       (clk),
+    .enable    ((kind_q == MESSAGE) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_word_q <= '0;
       fetch_busy_q <= 1'b0;
@@ -271,7 +295,7 @@ module brx_report #(
       arrive2_q <= '0;
       bits_full_q <= 1'b0;
       bits_word_q <= '0;
-    end else if (!fetching) begin
+    end else if (settling_q || fifo_restart) begin
       fetch_word_q <= '0;
       fetch_busy_q <= 1'b0;
       read_low_q <= 1'b0;
@@ -321,7 +345,7 @@ module brx_report #(
 
   // One capture register per set stands at the memory with nothing in front of it.
   for (genvar set = 0; set < SETS; set++) begin : g_capture
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
       if (!rst_n) begin
         capture_q[set] <= '0;
       end else begin
