@@ -112,6 +112,7 @@ module brx_out_fifo (
   logic       link_up_prev_q;
   logic       accept;
   logic       pointer_rst_n;
+  logic       write_clk;
 
   assign pointer_rst_n = core_rst_n && core_link_rst_n;
   assign used = write_ptr_q - read_ptr_core_q;
@@ -119,12 +120,22 @@ module brx_out_fifo (
   assign accept = write && ready;
   assign restart = link_up_prev_q && !link_up;
 
-  always_ff @(posedge core_clk or negedge pointer_rst_n) begin
+  // The write gate opens for each accepted word and clocks the pointers and the row gates. It also stays open in
+  // reset, because in two-state simulation a reset that is low from time zero acts only on a clock edge. Row 0 then
+  // takes the idle write data, which no count exposes.
+  brx_icg u_write_gate (
+    .clk       (core_clk),
+    .enable    (accept || !pointer_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge pointer_rst_n) begin
     if (!pointer_rst_n) begin
       write_ptr_q <= '0;
       commit_count_q <= '0;
       commit_gray_q <= '0;
-    end else if (accept) begin
+    end else begin
       write_ptr_q <= write_ptr_q + 6'd1;
       if (write_last) begin
         commit_count_q <= commit_count_q + 4'd1;
@@ -156,14 +167,14 @@ module brx_out_fifo (
   end
 
   // STORAGE
-  // Each row has its own clock gate, so the words need no load multiplexer.
+  // Each row has its own clock gate below the write gate, so the words need no load multiplexer.
   logic [DEPTH-1:0] row_clk;
   logic [32:0]      storage [DEPTH];
 
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     brx_icg u_row_icg (
-      .clk       (core_clk),
-      .enable    (accept && write_ptr_q[4:0] == 5'(row)),
+      .clk       (write_clk),
+      .enable    (write_ptr_q[4:0] == 5'(row)),
       .scan_en   (scan_en),
       .gated_clk (row_clk[row])
     );
@@ -209,6 +220,7 @@ module brx_out_fifo (
   logic       tvalid_q;
   logic       tlast_q;
   logic [31:0] tdata_q;
+  logic       load_clk;
 
   assign drained = sent_q == commit_view_q;
   assign load = !drained && (!tvalid_q || m_axis_tready);
@@ -264,14 +276,28 @@ module brx_out_fifo (
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       tvalid_q <= 1'b0;
-      tlast_q <= 1'b0;
-      tdata_q <= '0;
     end else if (load) begin
       tvalid_q <= 1'b1;
-      tlast_q <= load_last;
-      tdata_q <= storage[read_ptr_q[4:0]][31:0];
     end else if (m_axis_tready) begin
       tvalid_q <= 1'b0;
+    end
+  end
+
+  // The word registers take a clock only when a word is loaded, and in reset.
+  brx_icg u_load_gate (
+    .clk       (link_clk),
+    .enable    (load || !link_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      tlast_q <= 1'b0;
+      tdata_q <= '0;
+    end else begin
+      tlast_q <= load_last;
+      tdata_q <= storage[read_ptr_q[4:0]][31:0];
     end
   end
 
