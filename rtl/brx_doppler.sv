@@ -37,6 +37,19 @@ module brx_doppler #(
   localparam int SET_BITS = (SETS > 1) ? $clog2(SETS) : 1;
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
+  // QUEUE GATE
+  // The queue and the records change only when a message ends or the head is taken, and in reset, because in
+  // two-state simulation a reset that is low from time zero acts only on a clock edge.
+  logic queue_clk;
+  logic pop;
+
+  brx_icg u_queue_gate (
+    .clk       (clk),
+    .enable    ((|end_valid) || pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
   // END RECORDS
   // A slot has at most one message waiting, so each record is written only by its own lane and needs no input mux.
   logic [64:0] record [SLOTS];   // lost lock, frequency, entries, bit count, start tag
@@ -52,7 +65,7 @@ module brx_doppler #(
     assign record_enable = end_valid[LANE] && (end_slot[LANE*3 +: 3] == 3'(LOCAL));
 
     brx_icg u_icg (
-      .clk       (clk),
+      .clk       (queue_clk),
       .enable    (record_enable),
       .scan_en   (scan_en),
       .gated_clk (record_clk)
@@ -74,7 +87,6 @@ module brx_doppler #(
   logic [COUNT_BITS-1:0] queued;
   logic [SLOT_BITS-1:0]  write_position [LANES];
   logic [COUNT_BITS-1:0] write_count [LANES+1];
-  logic                  pop;
 
   function automatic logic [SLOT_BITS-1:0] wrap_add(input logic [SLOT_BITS-1:0] base, input logic [COUNT_BITS-1:0] step);
     logic [SLOT_BITS:0] sum;
@@ -91,7 +103,7 @@ module brx_doppler #(
     assign write_position[lane] = wrap_add(write_pointer, write_count[lane]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (end_valid[lane]) begin
         order[write_position[lane]] <= SLOT_BITS'({lane[7:0], end_slot[lane*3 +: 3]});
@@ -99,7 +111,7 @@ module brx_doppler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -224,7 +236,8 @@ module brx_doppler #(
   end
 
   // CLOCK GATES
-  // Each register group of the fit has its own gate, so that holding a value needs no feedback mux.
+  // Each register group of the fit has its own gate, so that holding a value needs no feedback mux. The groups' gates
+  // sit below the fit gate, which is closed between fits.
   logic entry_phase;
   logic term_phase;
   logic fit_enable;
@@ -249,35 +262,35 @@ module brx_doppler #(
   );
 
   brx_icg u_entry_icg (
-    .clk       (clk),
+    .clk       (fit_clk),
     .enable    (entry_phase),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
 
   brx_icg u_term_icg (
-    .clk       (clk),
+    .clk       (fit_clk),
     .enable    (term_phase),
     .scan_en   (scan_en),
     .gated_clk (term_clk)
   );
 
   brx_icg u_accumulator_icg (
-    .clk       (clk),
+    .clk       (fit_clk),
     .enable    (term_phase || (state == MAGNITUDE) || (state == DIVIDE) || (state == SIGN)),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );
 
   brx_icg u_denominator_icg (
-    .clk       (clk),
+    .clk       (fit_clk),
     .enable    ((state == TERM_LOAD) && (term == 3'd2)),
     .scan_en   (scan_en),
     .gated_clk (denominator_clk)
   );
 
   brx_icg u_drift_icg (
-    .clk       (clk),
+    .clk       (fit_clk),
     .enable    ((state == TERM_LOAD) && (term == 3'd4)),
     .scan_en   (scan_en),
     .gated_clk (drift_clk)
@@ -287,12 +300,14 @@ module brx_doppler #(
   logic [SETS-1:0] read_request;
   logic [8:0]      read_address;
 
+  // No read is requested after the last entry, so the memory is enabled only for the reads that the fit uses.
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= '0;
       read_address <= 9'd0;
     end else begin
-      if ((state == CLEAR) || ((state == ENTRY_MULTIPLY) && (entry_multiplier[9:1] == 9'd0))) begin
+      if ((state == CLEAR) || ((state == ENTRY_MULTIPLY) && (entry_multiplier[9:1] == 9'd0)
+                               && (counter != head_entries))) begin
         read_request <= SETS'(1) << head_set;
         read_address <= {4'(head_slot), (state == CLEAR) ? 5'd0 : counter[4:0]};
       end else if ((state == READ) && read_granted) begin
