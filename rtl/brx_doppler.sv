@@ -38,8 +38,8 @@ module brx_doppler #(
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
   // QUEUE GATE
-  // The queue and the records change only when a message ends or the head is taken, and in reset, because in
-  // two-state simulation a reset that is low from time zero acts only on a clock edge.
+  // The queue changes only when a message ends or the head is taken, and in reset, because in two-state simulation a
+  // reset that is low from time zero acts only on a clock edge.
   logic queue_clk;
   logic pop;
 
@@ -65,7 +65,7 @@ module brx_doppler #(
     assign record_enable = end_valid[LANE] && (end_slot[LANE*3 +: 3] == 3'(LOCAL));
 
     brx_icg u_icg (
-      .clk       (queue_clk),
+      .clk       (clk),
       .enable    (record_enable),
       .scan_en   (scan_en),
       .gated_clk (record_clk)
@@ -236,8 +236,7 @@ module brx_doppler #(
   end
 
   // CLOCK GATES
-  // Each register group of the fit has its own gate, so that holding a value needs no feedback mux. The groups' gates
-  // sit below the fit gate, which is closed between fits.
+  // Each register group of the fit has its own gate, so that holding a value needs no feedback mux.
   logic entry_phase;
   logic term_phase;
   logic fit_enable;
@@ -262,35 +261,35 @@ module brx_doppler #(
   );
 
   brx_icg u_entry_icg (
-    .clk       (fit_clk),
+    .clk       (clk),
     .enable    (entry_phase),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
 
   brx_icg u_term_icg (
-    .clk       (fit_clk),
+    .clk       (clk),
     .enable    (term_phase),
     .scan_en   (scan_en),
     .gated_clk (term_clk)
   );
 
   brx_icg u_accumulator_icg (
-    .clk       (fit_clk),
+    .clk       (clk),
     .enable    (term_phase || (state == MAGNITUDE) || (state == DIVIDE) || (state == SIGN)),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );
 
   brx_icg u_denominator_icg (
-    .clk       (fit_clk),
+    .clk       (clk),
     .enable    ((state == TERM_LOAD) && (term == 3'd2)),
     .scan_en   (scan_en),
     .gated_clk (denominator_clk)
   );
 
   brx_icg u_drift_icg (
-    .clk       (fit_clk),
+    .clk       (clk),
     .enable    ((state == TERM_LOAD) && (term == 3'd4)),
     .scan_en   (scan_en),
     .gated_clk (drift_clk)

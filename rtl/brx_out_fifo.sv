@@ -120,9 +120,8 @@ module brx_out_fifo (
   assign accept = write && ready;
   assign restart = link_up_prev_q && !link_up;
 
-  // The write gate opens for each accepted word and clocks the pointers and the row gates. It also stays open in
-  // reset, because in two-state simulation a reset that is low from time zero acts only on a clock edge. Row 0 then
-  // takes the idle write data, which no count exposes.
+  // The pointers' gate opens for each accepted word. It also stays open in reset, because in two-state simulation a
+  // reset that is low from time zero acts only on a clock edge.
   brx_icg u_write_gate (
     .clk       (core_clk),
     .enable    (accept || !pointer_rst_n),
@@ -167,14 +166,14 @@ module brx_out_fifo (
   end
 
   // STORAGE
-  // Each row has its own clock gate below the write gate, so the words need no load multiplexer.
+  // Each row has its own clock gate, so the words need no load multiplexer.
   logic [DEPTH-1:0] row_clk;
   logic [32:0]      storage [DEPTH];
 
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     brx_icg u_row_icg (
-      .clk       (write_clk),
-      .enable    (write_ptr_q[4:0] == 5'(row)),
+      .clk       (core_clk),
+      .enable    (accept && write_ptr_q[4:0] == 5'(row)),
       .scan_en   (scan_en),
       .gated_clk (row_clk[row])
     );
@@ -220,7 +219,6 @@ module brx_out_fifo (
   logic       tvalid_q;
   logic       tlast_q;
   logic [31:0] tdata_q;
-  logic       load_clk;
 
   assign drained = sent_q == commit_view_q;
   assign load = !drained && (!tvalid_q || m_axis_tready);
@@ -276,28 +274,14 @@ module brx_out_fifo (
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       tvalid_q <= 1'b0;
-    end else if (load) begin
-      tvalid_q <= 1'b1;
-    end else if (m_axis_tready) begin
-      tvalid_q <= 1'b0;
-    end
-  end
-
-  // The word registers take a clock only when a word is loaded, and in reset.
-  brx_icg u_load_gate (
-    .clk       (link_clk),
-    .enable    (load || !link_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (load_clk)
-  );
-
-  always_ff @(posedge load_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
       tlast_q <= 1'b0;
       tdata_q <= '0;
-    end else begin
+    end else if (load) begin
+      tvalid_q <= 1'b1;
       tlast_q <= load_last;
       tdata_q <= storage[read_ptr_q[4:0]][31:0];
+    end else if (m_axis_tready) begin
+      tvalid_q <= 1'b0;
     end
   end
 
