@@ -18,8 +18,7 @@ module brx_time (
   localparam logic [2:0] TYPE_TIME_LOAD = 3'd4;
   localparam logic [2:0] TYPE_TIME_SYNC = 3'd5;
 
-  logic [31:0] time_q;
-  logic [31:0] time_next;
+  logic [31:0] time_next_q;               // on-board time plus one
   logic [31:0] received;
   logic        load;
   logic        sync;
@@ -27,16 +26,16 @@ module brx_time (
   logic        time_clk;
   logic        sync_clk;
 
-  assign time_next = time_q + 32'd1;
   assign received = packet_data[31:0];
   assign load = packet_valid && packet_type == TYPE_TIME_LOAD;
   assign sync = packet_valid && packet_type == TYPE_TIME_SYNC;
-  assign mismatch = sync && received != time_next;
+  assign mismatch = sync && received != time_next_q;
 
   // ON-BOARD TIME
-  // Both gates stay open in reset, because in two-state simulation a reset that is low from time zero acts only on a
-  // clock edge. Every sync packet loads received - 1, which is the time already held when the sync matches, so the
-  // gate needs no compare.
+  // The counter holds the time plus one, so that a sync compares the received time with a register, and the sync
+  // gate's enable stays shallow. Every sync packet loads the received time, which is the value already held when the
+  // sync matches, so the time gate needs no compare. Both gates stay open in reset, because in two-state simulation a
+  // reset that is low from time zero acts only on a clock edge.
   brx_icg u_time_gate (
     .clk       (clk),
     .enable    (load || sync || sample_accept || !rst_n),
@@ -46,17 +45,15 @@ module brx_time (
 
   always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_q <= '0;
-    end else if (load) begin
-      time_q <= received;
+      time_next_q <= 32'd1;
     end else if (sync) begin
-      time_q <= received - 32'd1;
+      time_next_q <= received;
     end else begin
-      time_q <= time_next;
+      time_next_q <= (load ? received : time_next_q) + 32'd1;
     end
   end
 
-  assign time_now = time_q;
+  assign time_now = time_next_q - 32'd1;
 
   // SYNC REPORT
   // The values hold until the next mismatch, because the report unit copies them only when it starts the report.
@@ -80,7 +77,7 @@ module brx_time (
       sync_expected <= '0;
       sync_received <= '0;
     end else begin
-      sync_expected <= time_next;
+      sync_expected <= time_next_q;
       sync_received <= received;
     end
   end
