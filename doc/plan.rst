@@ -158,37 +158,38 @@ which the group changes. The group's block then has no hold branch and does not 
 keeps only its other conditions, such as a clear or a select. A gate holds at least about eight registers, and its
 enable comes from registers or shallow logic, because the gate sits about 1 ns earlier in the tree than its
 registers. A gate in front of registers with an asynchronous reset is also open while the reset is low, because in
-two-state simulation a reset that is low from time zero acts only on a clock edge. Where several gates can open only
-under a common condition, they hang below a gate of that condition, so that the tree below it stops as well. Those
-registers sit two gates deep.
+two-state simulation a reset that is low from time zero acts only on a clock edge. Every gate is clocked by
+``core_clk`` itself. The clock tree stage balances each gate of a quarter to the latest registers behind any gate,
+so a gate below another gate would have every other gate padded to its depth, and a gate on ``link_clk`` would be
+padded to the depth of the ``core_clk`` gates (run record Clock gating of the input, report and Doppler units).
 
 The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
 
-===================================  ===============================================  ==========================================
-Gate                                 Open when                                        Registers
-===================================  ===============================================  ==========================================
-``u_stream_in.u_beat_gate``          a beat is taken                                  the beat's data and last flag
-``u_stream_in.u_decoder_gate``       the taken beat is in the input register          decoder state, payload, drop counters
-``u_stream_in.u_entry0_gate``        a sample leaves the buffer or is stored in       the buffer's oldest entry
-                                     entry 0
-``u_stream_in.u_entry1_gate``        a sample is stored in entry 1                    the buffer's second entry
-``u_stream_in.u_sample_gate``        a sample leaves the buffer                       the sample output
-``u_config`` (four gates)            a packet of the gate's type ends                 that packet's registers
-``u_time.u_time_gate``               a sample, a time load or a time sync             the on-board time
-``u_time.u_sync_gate``               a time sync that does not match                  the expected and received times
-``u_hitmap.u_pipeline_gate``         an update is at the input or in a stage, or a    the whole update pipeline
-                                     write is pending
-``u_report.u_word_gate``             a report word is formed                          the word and its last flag
-``u_report.u_fetch_gate``            the report is a message                          the decoded-bits reader and its capture
-``u_report`` (two gates)             a sync report starts, a report header is formed  the sync values and the counters
-``u_out_fifo.u_write_gate``          a word is accepted                               the write pointer, the commit count and
-                                                                                      the 32 row gates below it
-``u_out_fifo.u_load_gate``           a word is loaded (``link_clk``)                  the stream word and last flag
-``u_doppler.u_queue_gate``           a message ends or the head is taken              the order queue and the 8 record gates
-                                                                                      below it
-``u_doppler.u_fit_icg``              a fit runs                                       the fit's control and the 5 group gates
-                                                                                      below it
-===================================  ===============================================  ==========================================
+================================  ==========================================  ========================================
+Gate                              Open when                                   Registers
+================================  ==========================================  ========================================
+``u_stream_in.u_beat_gate``       a beat is taken                             the beat's data and last flag
+``u_stream_in.u_decoder_gate``    the taken beat is in the input register     decoder state, payload, drop counters
+``u_stream_in.u_entry0_gate``     a sample leaves the buffer or is stored in  the buffer's oldest entry
+                                  entry 0
+``u_stream_in.u_entry1_gate``     a sample is stored in entry 1               the buffer's second entry
+``u_stream_in.u_sample_gate``     a sample leaves the buffer                  the sample output
+``u_config`` (four gates)         a packet of the gate's type ends            that packet's registers
+``u_time.u_time_gate``            a sample, a time load or a time sync        the on-board time plus one
+``u_time.u_sync_gate``            a time sync that does not match             the expected and received times
+``u_hitmap.u_pipeline_gate``      an update is at the input or in a stage,    the whole update pipeline
+                                  or a write is pending
+``u_report.u_word_gate``          a report word is formed                     the word and its last flag
+``u_report.u_fetch_gate``         the report is a message                     the decoded-bits reader and its capture
+``u_report`` (two gates)          a sync report starts, a report header is    the sync values and the counters
+                                  formed
+``u_out_fifo.u_write_gate``       a word is accepted                          the write pointer and the commit count
+``u_out_fifo`` (32 gates)         a word is accepted into the row             that row
+``u_doppler.u_queue_gate``        a message ends or the head is taken         the order queue, its pointers and count
+``u_doppler`` (8 gates)           a message of the record's slot ends         that slot's end record
+``u_doppler.u_fit_icg``           a fit runs                                  the fit's control
+``u_doppler`` (5 gates)           the fit is in the group's states            the fit's sums, terms and results
+================================  ==========================================  ========================================
 
 The memories of these units are enabled only for an access. The hit map's addresses and write data come from
 pipeline registers that change only with an update, and the read addresses of the decoded-bits and Doppler memories

@@ -18,6 +18,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `second_freeze`_ (trial)    placement repair    +0.409    0.000    -0.654      --        --     1,058,480
 `second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
 `release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
+`front_gating`_             finish, power       +0.682    0.000    +0.084      1         0      1,131,981
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -28,7 +29,8 @@ one-lane design. The trial of second_freeze placed the RTL with the second revie
 the sign-off run is on the outline frozen again for it.
 
 The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
-testbench, IR feed points and checks.
+testbench, IR feed points and checks. Only the sign-off power group ran on front_gating, so its figures are the
+flow's own, with the router's checker for DRC.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
 The design's known risks are measured on the layout of release_1_0 in `known_risks`_.
@@ -42,4 +44,5 @@ The design's known risks are measured on the layout of release_1_0 in `known_ris
 .. _first_route: first_route.rst
 .. _second_freeze: second_freeze.rst
 .. _release_1_0: release_1_0.rst
+.. _front_gating: front_gating.rst
 .. _known_risks: known_risks.rst
