@@ -112,6 +112,7 @@ module brx_out_fifo (
   logic       link_up_prev_q;
   logic       accept;
   logic       pointer_rst_n;
+  logic       write_clk;
 
   assign pointer_rst_n = core_rst_n && core_link_rst_n;
   assign used = write_ptr_q - read_ptr_core_q;
@@ -119,12 +120,21 @@ module brx_out_fifo (
   assign accept = write && ready;
   assign restart = link_up_prev_q && !link_up;
 
-  always_ff @(posedge core_clk or negedge pointer_rst_n) begin
+  // The pointers' gate opens for each accepted word. It also stays open in reset, because in two-state simulation a
+  // reset that is low from time zero acts only on a clock edge.
+  brx_icg u_write_gate (
+    .clk       (core_clk),
+    .enable    (accept || !pointer_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge pointer_rst_n) begin
     if (!pointer_rst_n) begin
       write_ptr_q <= '0;
       commit_count_q <= '0;
       commit_gray_q <= '0;
-    end else if (accept) begin
+    end else begin
       write_ptr_q <= write_ptr_q + 6'd1;
       if (write_last) begin
         commit_count_q <= commit_count_q + 4'd1;

@@ -64,6 +64,7 @@ module syenite_brx #(
   brx_stream_in u_stream_in (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
@@ -128,6 +129,7 @@ module syenite_brx #(
   brx_time u_time (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .packet_valid      (packet_valid),
     .packet_type       (packet_type),
     .packet_data       (packet_data),
@@ -213,6 +215,7 @@ module syenite_brx #(
   brx_hitmap u_hitmap (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .update_valid (update_valid),
     .update_age   (update_age),
     .update_entry (update_entry),

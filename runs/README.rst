@@ -21,6 +21,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `power_1_0`_                release_1_0 read    --        --       --          --        --     --
 `power_estimate`_           clock tree, final   --        --       --          --        --     --
 `tree_trials`_ (t25)        ECO stage           +0.949    0.000    +0.084      --        --     --
+`front_gating`_             finish, power       +0.682    0.000    +0.084      1         0      1,131,981
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -31,7 +32,8 @@ one-lane design. The trial of second_freeze placed the RTL with the second revie
 the sign-off run is on the outline frozen again for it.
 
 The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
-testbench, IR feed points and checks.
+testbench, IR feed points and checks. Only the sign-off power group ran on front_gating, so its figures are the
+flow's own, with the router's checker for DRC.
 
 The runs of tree_trials change the clock tree stage alone on release 1.0's RTL and placement, and judge each change
 by the power estimate at that stage; the row gives the chosen one's flow timing after the ECO stage.
@@ -54,6 +56,7 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _first_route: first_route.rst
 .. _second_freeze: second_freeze.rst
 .. _release_1_0: release_1_0.rst
+.. _front_gating: front_gating.rst
 .. _known_risks: known_risks.rst
 .. _power_1_0: power_1_0.rst
 .. _power_estimate: power_estimate.rst
