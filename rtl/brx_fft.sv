@@ -42,6 +42,7 @@ module brx_fft (
 
   logic        block_end;
   logic        engine_busy;
+  logic        engine_active;
   logic        pass_done;
   logic        issue;
   logic        pop;
@@ -55,7 +56,23 @@ module brx_fft (
   assign last_pop = pop && (bin_index == 9'd511);
   assign sweep_busy = (state == SWEEP);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ENGINE CLOCK
+  // The engine's registers take an edge only while it sweeps, transforms or reads the bins, and in the cycles of
+  // the block end and of the pass end. The gate stays open in reset so that a reset held low from time zero still
+  // reaches these registers in two-state simulation, where an asynchronous reset acts only on a clock edge or a
+  // falling reset.
+  logic engine_clk;
+
+  assign engine_active = (state != IDLE) || block_end || pass_end;
+
+  brx_icg u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_active || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SWEEP;
       stage <= '0;
@@ -98,33 +115,44 @@ module brx_fft (
     end
   end
 
-  // ROLES, FRAME AND PASS MARKERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // PASS MARKERS AND TRANSFORM CYCLES
+  // The count also runs in the sweep and in the cycle of the pass end, which is harmless because it restarts at
+  // every block end and is only read at the pass end.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_start <= 1'b0;
+      pass_end <= 1'b0;
+      transform_cycles <= '0;
+    end else begin
+      pass_start <= (state == BUTTERFLY) && pass_done && (stage == 4'd8);
+      pass_end <= (state == THRESHOLD) && last_pop;
+      if (block_end) begin
+        transform_cycles <= 16'd1;
+      end else if (transform_cycles != 16'hffff) begin
+        transform_cycles <= transform_cycles + 16'd1;
+      end
+    end
+  end
+
+  // ROLES, FRAME AND TRANSFORM FIGURE
+  logic block_clk;
+
+  brx_icg u_block_gate (
+    .clk       (engine_clk),
+    .enable    (block_end || pass_end || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       collect_select <= 1'b0;
       frame <= '0;
-      pass_start <= 1'b0;
-      pass_end <= 1'b0;
+      transform_cycles_max <= '0;
     end else begin
       if (block_end) begin
         collect_select <= !collect_select;
         frame <= frame + 12'd1;
-      end
-      pass_start <= (state == BUTTERFLY) && pass_done && (stage == 4'd8);
-      pass_end <= (state == THRESHOLD) && last_pop;
-    end
-  end
-
-  // TRANSFORM CYCLE FIGURE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      transform_cycles <= '0;
-      transform_cycles_max <= '0;
-    end else begin
-      if (block_end) begin
-        transform_cycles <= 16'd1;
-      end else if (engine_busy && (transform_cycles != 16'hffff)) begin
-        transform_cycles <= transform_cycles + 16'd1;
       end
       if (pass_end && (transform_cycles > transform_cycles_max)) begin
         transform_cycles_max <= transform_cycles;
@@ -192,41 +220,57 @@ module brx_fft (
   end
 
   // MEMORY INPUT REGISTERS
-  // The sweep writes both memories, a sample goes to the collect memory and the engine owns the other one.
+  // The sweep writes both memories, a sample goes to the collect memory and the engine owns the other one. Address
+  // and data load only for an access, and the write enable is low between accesses, so the macro's inputs stay
+  // still while it is idle.
   logic [8:0]  in_address;
   logic [1:0]  mem_enable;
   logic [1:0]  mem_write;
-  logic [8:0]  mem_address [2];
-  logic [31:0] mem_write_data [2];
   logic [31:0] mem_read_data [2];
 
   assign in_address = {in_position[0], in_position[1], in_position[2], in_position[3], in_position[4],
                        in_position[5], in_position[6], 2'b00};
 
   for (genvar m = 0; m < 2; m++) begin : g_mem
+    logic        collect;
+    logic        request;
+    logic        input_clk;
+    logic [8:0]  mem_address;
+    logic [31:0] mem_write_data;
+
+    assign collect = (collect_select == 1'(m));
+    assign request = (state == SWEEP) || (in_valid && collect) || (!collect && work_enable);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mem_enable[m] <= 1'b0;
         mem_write[m] <= 1'b0;
-        mem_address[m] <= '0;
-        mem_write_data[m] <= '0;
-      end else if (state == SWEEP) begin
-        mem_enable[m] <= 1'b1;
-        mem_write[m] <= 1'b1;
-        mem_address[m] <= walk_index[8:0];
-        mem_write_data[m] <= '0;
-      end else if (in_valid && (collect_select == 1'(m))) begin
-        mem_enable[m] <= 1'b1;
-        mem_write[m] <= 1'b1;
-        mem_address[m] <= in_address;
-        mem_write_data[m] <= {in_i, in_q};
-      end else if (collect_select != 1'(m)) begin
-        mem_enable[m] <= work_enable;
-        mem_write[m] <= work_write;
-        mem_address[m] <= work_address;
-        mem_write_data[m] <= work_data;
       end else begin
-        mem_enable[m] <= 1'b0;
+        mem_enable[m] <= request;
+        mem_write[m] <= request && ((state == SWEEP) || collect || work_write);
+      end
+    end
+
+    brx_icg u_input_gate (
+      .clk       (clk),
+      .enable    (request || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mem_address <= '0;
+        mem_write_data <= '0;
+      end else if (state == SWEEP) begin
+        mem_address <= walk_index[8:0];
+        mem_write_data <= '0;
+      end else if (collect) begin
+        mem_address <= in_address;
+        mem_write_data <= {in_i, in_q};
+      end else begin
+        mem_address <= work_address;
+        mem_write_data <= work_data;
       end
     end
   end
@@ -235,8 +279,8 @@ module brx_fft (
     .clk        (clk),
     .enable     (mem_enable[0]),
     .write      (mem_write[0]),
-    .address    (mem_address[0]),
-    .write_data (mem_write_data[0]),
+    .address    (g_mem[0].mem_address),
+    .write_data (g_mem[0].mem_write_data),
     .read_data  (mem_read_data[0])
   );
 
@@ -244,37 +288,18 @@ module brx_fft (
     .clk        (clk),
     .enable     (mem_enable[1]),
     .write      (mem_write[1]),
-    .address    (mem_address[1]),
-    .write_data (mem_write_data[1]),
+    .address    (g_mem[1].mem_address),
+    .write_data (g_mem[1].mem_write_data),
     .read_data  (mem_read_data[1])
   );
 
-  // PIPELINE CLOCKS
-  // The capture registers skip the edge after phase 3, so that B stays in them for both product cycles
-  // and A for both rounding cycles. The read data of the memory holds A until the next read.
-  logic pipe_clk;
-  logic capture_clk;
-  logic capture_enable;
-
-  assign capture_enable = engine_busy && !((state == BUTTERFLY) && (phase == 2'd3));
-
-  // The gate stays open in reset so that a reset held low from time zero still reaches these registers in
-  // two-state simulation, where an asynchronous reset acts only on a clock edge or a falling reset.
-  brx_icg u_pipe_gate (
-    .clk       (clk),
-    .enable    (engine_busy || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (pipe_clk)
-  );
-
-  brx_icg u_capture_gate (
-    .clk       (clk),
-    .enable    (capture_enable),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clk)
-  );
-
   // READ CAPTURE
+  // The capture registers skip the edge after phase 3, so that B stays in them for both product cycles
+  // and A for both rounding cycles. The read data of the memory holds A until the next read. Only the work
+  // memory is read, so only its capture register takes the edge.
+  logic        capture_enable;
+  logic        capture0_clk;
+  logic        capture1_clk;
   logic [31:0] capture0;
   logic [31:0] capture1;
   logic        select_capture0;
@@ -282,13 +307,32 @@ module brx_fft (
   logic [15:0] work_i;
   logic [15:0] work_q;
 
-  always_ff @(posedge capture_clk) begin
+  assign capture_enable = engine_busy && !((state == BUTTERFLY) && (phase == 2'd3));
+
+  brx_icg u_capture0_gate (
+    .clk       (clk),
+    .enable    (capture_enable && collect_select),
+    .scan_en   (scan_en),
+    .gated_clk (capture0_clk)
+  );
+
+  brx_icg u_capture1_gate (
+    .clk       (clk),
+    .enable    (capture_enable && !collect_select),
+    .scan_en   (scan_en),
+    .gated_clk (capture1_clk)
+  );
+
+  always_ff @(posedge capture0_clk) begin
     capture0 <= mem_read_data[0];
+  end
+
+  always_ff @(posedge capture1_clk) begin
     capture1 <= mem_read_data[1];
   end
 
   // Role copies one cycle late, so that the operand select has a light load of its own.
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge engine_clk) begin
     select_capture0 <= collect_select;
     select_capture1 <= !collect_select;
   end
@@ -311,7 +355,7 @@ module brx_fft (
     .imag_part (table_imag)
   );
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (phase == 2'd1) begin
       twiddle_address <= twiddle_index;
     end
@@ -334,7 +378,7 @@ module brx_fft (
   logic [23:0] pipe_product_q_low;
   logic [23:0] pipe_product_q_high;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge engine_clk) begin
     pipe_product_i_low <= 24'($signed(work_i) * $signed({1'b0, pipe_weight_i[7:0]}));
     pipe_product_i_high <= 24'($signed(work_i) * $signed(pipe_weight_i[15:8]));
     pipe_product_q_low <= 24'($signed(work_q) * $signed({1'b0, pipe_weight_q[7:0]}));
@@ -344,7 +388,7 @@ module brx_fft (
   // PRODUCTS, SECOND STAGE
   logic [31:0] pipe_sum;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge engine_clk) begin
     pipe_sum <= {pipe_product_i_high, 8'd0} + {{8{pipe_product_i_low[23]}}, pipe_product_i_low} +
                 {pipe_product_q_high, 8'd0} + {{8{pipe_product_q_low[23]}}, pipe_product_q_low};
   end
@@ -370,7 +414,7 @@ module brx_fft (
   assign round_plus = halve(round_sum);
   assign round_minus = halve(round_difference);
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge engine_clk) begin
     if (phase == 2'd1) begin
       pipe_round_a_i <= round_plus;
       pipe_round_b_i <= round_minus;
@@ -391,7 +435,7 @@ module brx_fft (
   assign push = token[5];
   assign power_over = pipe_sum > detect_threshold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       token <= '0;
       outstanding <= '0;
@@ -409,6 +453,15 @@ module brx_fft (
     end
   end
 
+  logic queue_clk;
+
+  brx_icg u_queue_gate (
+    .clk       (engine_clk),
+    .enable    (push || pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
   logic [31:0] kept_power [QUEUE_DEPTH];
   logic        kept_over [QUEUE_DEPTH];
   logic        kept_valid [QUEUE_DEPTH];
@@ -424,7 +477,7 @@ module brx_fft (
     kept_valid[QUEUE_DEPTH - 1] = queue_valid[QUEUE_DEPTH - 1] && !pop;
   end
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         queue_power[e] <= '0;
