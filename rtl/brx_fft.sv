@@ -138,7 +138,7 @@ module brx_fft (
   logic block_clk;
 
   brx_icg u_block_gate (
-    .clk       (engine_clk),
+    .clk       (clk),
     .enable    (block_end || pass_end || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (block_clk)
@@ -456,7 +456,7 @@ module brx_fft (
   logic queue_clk;
 
   brx_icg u_queue_gate (
-    .clk       (engine_clk),
+    .clk       (clk),
     .enable    (push || pop || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
