@@ -50,6 +50,7 @@ module brx_cluster #(
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   // PASS CONTROL
+  logic        pass_open_q;       // from the pass start to the pass end
   logic [11:0] pass_frame_q;
   logic        age_pending_q;
   logic        wrap_pending_q;
@@ -113,6 +114,30 @@ module brx_cluster #(
   logic [8:0]       claim_bin_q;
   logic [7:0]       dropped_q;
 
+  // CLOCKS
+  // The pass registers take an edge from the pass start until the last claim of the pass has gone out, and the
+  // tables only for a claim, a release, a report or end of a slot, a commit or a block end. The pass gate stays open
+  // in reset so that a reset held low from time zero still reaches these registers in two-state simulation, where
+  // an asynchronous reset acts only on a clock edge or a falling reset.
+  logic pass_active;
+  logic pass_clk;
+  logic table_event;
+  logic table_clk;
+
+  brx_icg u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_active || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  brx_icg u_table_gate (
+    .clk       (clk),
+    .enable    (table_event || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
   // HANDSHAKE
   logic issue_free;
   logic accept;
@@ -138,8 +163,9 @@ module brx_cluster #(
 
   assign new_job = (accept && bin_index != 9'd0 && held_over_q) || (wrap_step && held_over_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pass_open_q <= 1'b0;
       pass_frame_q <= '0;
       age_pending_q <= 1'b0;
       wrap_pending_q <= 1'b0;
@@ -153,6 +179,7 @@ module brx_cluster #(
       first_strong_q <= 1'b0;
     end else begin
       if (pass_start) begin
+        pass_open_q <= 1'b1;
         pass_frame_q <= frame;
         age_pending_q <= 1'b1;
       end else begin
@@ -160,6 +187,7 @@ module brx_cluster #(
       end
 
       if (pass_end) begin
+        pass_open_q <= 1'b0;
         wrap_pending_q <= 1'b1;
       end else if (wrap_step) begin
         wrap_pending_q <= 1'b0;
@@ -214,7 +242,7 @@ module brx_cluster #(
 
   assign job_middle = job_step_q == 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid_q <= 1'b0;
       job_step_q <= '0;
@@ -316,7 +344,7 @@ module brx_cluster #(
   assign settled = !wrap_pending_q && !job_valid_q && !update_valid_q && !(|tag_peak_q[3:1]) && !candidate_valid_q;
   assign zero_go = zero_pending_q && settled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_peak_q[3:1] <= '0;
       tag_first_q[3:1] <= '0;
@@ -389,7 +417,7 @@ module brx_cluster #(
     assign list_entry[e] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       listed_q <= '0;
       closing_q <= 1'b0;
@@ -430,7 +458,7 @@ module brx_cluster #(
   assign read_last = (5'(read_index_q) + 5'd1 == listed_q);
   assign mask_last = (5'(mask_index_q) + 5'd1 == listed_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_state <= IDLE;
       mask_index_q <= '0;
@@ -530,7 +558,7 @@ module brx_cluster #(
   assign hit = compare_valid_q && stronger && enveloped;
   assign handed = (mask_state == FINISH) && !masked_q && !hit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_valid_q <= 1'b0;
       masked_q <= 1'b0;
@@ -566,7 +594,7 @@ module brx_cluster #(
     assign near[s + 2] = slot_busy_q[s] && in_guard(window_top, window_below, slot_bin_q[s]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_valid_q <= 1'b0;
       guarded_q <= 1'b0;
@@ -604,7 +632,7 @@ module brx_cluster #(
   assign claim_tracker = allowed && guard_strong_q && !(&tracker_busy_q);
   assign claim_slot = allowed && !guard_strong_q && (|slot_free);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       tracker_claim_valid_q <= 1'b0;
       tracker_claim_id_q <= 1'b0;
@@ -624,6 +652,11 @@ module brx_cluster #(
     end
   end
 
+  assign pass_active = pass_start || pass_open_q || closing_q || (mask_state != IDLE) || guard_valid_q ||
+                       tracker_claim_valid_q || slot_claim_valid_q;
+  assign table_event = guard_valid_q || (|tracker_release) || (|bin_report_valid) || (|end_valid) || commit_valid ||
+                       block_end;
+
   assign tracker_claim_valid = tracker_claim_valid_q;
   assign tracker_claim_id = tracker_claim_id_q;
   assign tracker_claim_bin = claim_bin_q;
@@ -634,7 +667,7 @@ module brx_cluster #(
 
   // TRACKER TABLE
   for (genvar t = 0; t < 2; t++) begin : g_tracker
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge table_clk or negedge rst_n) begin
       if (!rst_n) begin
         tracker_busy_q[t] <= 1'b0;
         tracker_bin_q[t] <= '0;
@@ -664,7 +697,7 @@ module brx_cluster #(
     assign committed = commit_valid && commit_slot == SLOT_BITS'(s);
     assign claimed = claim_slot && slot_choice == SLOT_BITS'(s);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge table_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_busy_q[s] <= 1'b0;
         slot_bin_q[s] <= '0;
