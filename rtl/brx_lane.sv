@@ -75,7 +75,8 @@ module brx_lane #(
 
   // Sample and configuration, held for the whole sample
   // The configuration is sampled with the sample, so that a packet that arrives while a sample is being processed
-  // takes effect for all slots from the next sample on.
+  // takes effect for all slots from the next sample on. The gate stays open in reset for the claims to apply, which
+  // are reset: a reset held low from time zero reaches them in two-state simulation only on a clock edge.
   logic        sample_clk;
   logic [15:0] mix_sample_i_q;
   logic [15:0] mix_sample_q_q;
@@ -90,7 +91,7 @@ module brx_lane #(
 
   brx_icg u_sample_icg (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
@@ -109,6 +110,7 @@ module brx_lane #(
   end
 
   // CLAIMS
+  logic       claim_clk;
   logic [7:0] claim_pending_q;
   logic [7:0] apply_now;
   logic [7:0] apply_q;
@@ -116,32 +118,29 @@ module brx_lane #(
 
   assign apply_now = (in_position == 7'd0) ? claim_pending_q : 8'h00;
 
-  for (genvar slot = 0; slot < 8; slot++) begin : g_claim
-    logic       claim_clk;
-    logic [8:0] bin_q;
+  brx_icg u_claim_gate (
+    .clk       (clk),
+    .enable    (claim_valid),
+    .scan_en   (scan_en),
+    .gated_clk (claim_clk)
+  );
 
-    brx_icg u_claim_icg (
-      .clk       (clk),
-      .enable    (claim_valid && (claim_slot == 3'(slot))),
-      .scan_en   (scan_en),
-      .gated_clk (claim_clk)
-    );
+  always_ff @(posedge claim_clk) begin
+    claim_bin_q[claim_slot] <= claim_bin;
+  end
 
-    always_ff @(posedge claim_clk) begin
-      bin_q <= claim_bin;
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_q <= 8'h00;
+    end else begin
+      apply_q <= apply_now;
     end
-
-    assign claim_bin_q[slot] = bin_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_pending_q <= 8'h00;
-      apply_q <= 8'h00;
     end else begin
-      if (start) begin
-        apply_q <= apply_now;
-      end
       claim_pending_q <= (claim_pending_q & ~(start ? apply_now : 8'h00))
                        | (claim_valid ? (8'h01 << claim_slot) : 8'h00);
     end
@@ -213,6 +212,20 @@ module brx_lane #(
     end
   end
 
+  // SLOT WORK CLOCK
+  // The head slot's working registers and the tail slot's events take an edge only while one of the two slots
+  // works. The state memory's request registers stay on the clock, because the first read of a working slot is set
+  // up in the last tick of a window in which neither slot may work. The gate stays open in reset so that a reset
+  // held low from time zero still reaches the event registers in two-state simulation.
+  logic work_clk;
+
+  brx_icg u_work_gate (
+    .clk       (clk),
+    .enable    (head_work_q || tail_work_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
   // Clock enables of the head slot, one per tick that loads a group of registers
   logic head_tick [16];
 
@@ -274,6 +287,7 @@ module brx_lane #(
     end
   end
 
+  // The address holds and the write enable is low between accesses, so that the memory's inputs stay still.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_enable <= 1'b0;
@@ -282,8 +296,10 @@ module brx_lane #(
       read_wait_q <= 1'b0;
     end else begin
       state_enable <= request_enable;
-      state_write <= request_write;
-      state_address <= request_address;
+      state_write <= request_enable && request_write;
+      if (request_enable) begin
+        state_address <= request_address;
+      end
       read_wait_q <= state_enable && !state_write;
     end
   end
@@ -435,7 +451,7 @@ module brx_lane #(
 
   assign table_value = table_negative_q ? -{1'b0, table_magnitude} : {1'b0, table_magnitude};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (tick_q == 4'd3) begin
       table_index_q <= table_phase[8] ? ~table_phase[7:0] : table_phase[7:0];
       table_negative_q <= table_phase[9];
@@ -467,7 +483,7 @@ module brx_lane #(
   logic [16:0] mix_round_q;
   logic [16:0] mix_round_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     factor_in_phase_q <= (tick_q == 4'd4 || tick_q == 4'd7);
     factor_sine_q <= (tick_q == 4'd4 || tick_q == 4'd6);
   end
@@ -514,7 +530,7 @@ module brx_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (head_tick[9]) begin
       mix_zq_q <= mix_saturated;
     end
@@ -665,7 +681,7 @@ module brx_lane #(
     centre_sum_next_q <= sum[19:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (head_tick[14]) begin
       locked_q <= $signed({{4{lock_sum_next_q[27]}}, lock_sum_next_q}) >= $signed(lock_threshold_q);
     end
@@ -679,7 +695,7 @@ module brx_lane #(
 
   assign trial = {remainder_q, dividend_q[9]} - {2'b00, interval_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (head_tick[4]) begin
       dividend_q <= (head_claim_q ? 10'd0 : read_q[61:52]) + 10'd1;
       remainder_q <= 9'd0;
@@ -796,23 +812,31 @@ module brx_lane #(
     assign tail_tick[t] = tail_work_q && (tick_q == 4'(t));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each event is cleared on the next tick of the same tail window. The block end is marked in slot 7's window
+  // whether that slot works or not.
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_report_valid <= 1'b0;
       bits_write <= 1'b0;
       entry_write <= 1'b0;
       end_valid <= 1'b0;
-      block_end <= 1'b0;
     end else begin
       bin_report_valid <= tail_tick[0] && tail_last_q && !message_end_q;
       bits_write <= tail_tick[1] && bits_store_q;
       entry_write <= tail_tick[1] && entry_store_q;
       end_valid <= tail_tick[2] && message_end_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_end <= 1'b0;
+    end else begin
       block_end <= tail_window_q && (tail_slot_q == 3'd7) && tail_last_q && (tick_q == 4'd5);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (tail_tick[0]) begin
       bin_report_slot <= tail_slot_q;
       bin_report_bin <= frequency_next_q[23:15] + {8'd0, frequency_next_q[14]};
