@@ -26,24 +26,9 @@ module brx_canceller (
   localparam logic [4:0] STEP_Y_Q = 5'd13;
   localparam logic [4:0] STEP_LAST = 5'd27;
 
-  // SEQUENCER
+  // CLOCK GATES
   logic       busy;
   logic [4:0] step;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      step <= 5'd0;
-    end else if (sample_valid) begin
-      busy <= 1'b1;
-      step <= 5'd0;
-    end else if (busy) begin
-      busy <= (step != STEP_LAST);
-      step <= step + 5'd1;
-    end
-  end
-
-  // CLOCK GATES
   logic [1:0] active;
   logic [1:0] pending;
   logic       tracker_busy;
@@ -72,9 +57,26 @@ module brx_canceller (
     .gated_clk (datapath_clk)
   );
 
+  // SEQUENCER
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= 5'd0;
+    end else if (sample_valid) begin
+      busy <= 1'b1;
+      step <= 5'd0;
+    end else begin
+      busy <= (step != STEP_LAST);
+      step <= step + 5'd1;
+    end
+  end
+
   // TRACKER STATE
   // Frequencies are whole bins (k * 2**15) and phases start at 0, so NCO bits 14:0 are always zero and only
-  // bits 23:15 are kept.
+  // bits 23:15 are kept. The state changes only on a claim, at a block start, on the four amplitude updates and
+  // on the last step of a sample, so it has a gate of its own.
+  logic        state_enable;
+  logic        state_clk;
   logic [8:0]  pending_bin [2];
   logic [8:0]  phase [2];
   logic [8:0]  bin [2];
@@ -94,6 +96,14 @@ module brx_canceller (
 
   assign block_start = sample_valid && (clean_position == 7'd127);
   assign block_end = busy && (step == STEP_LAST) && (clean_position == 7'd127);
+  assign state_enable = claim_valid || block_start || (|update_i) || (|update_q) || (busy && (step == STEP_LAST));
+
+  brx_icg u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
 
   for (genvar t = 0; t < 2; t++) begin : g_tracker
     logic [2:0] next_age;
@@ -101,7 +111,7 @@ module brx_canceller (
     assign next_age = (age[t] == 3'd7) ? 3'd7 : age[t] + 3'd1;
     assign release_now[t] = block_end && active[t] && next_age[2] && small_i[t] && small_q[t];
 
-    always_ff @(posedge tracker_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[t] <= 1'b0;
         pending_bin[t] <= 9'd0;
@@ -296,32 +306,40 @@ module brx_canceller (
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= 19'd0;
+      clean_valid <= 1'b0;
+    end else begin
+      if (accumulate) begin
+        accumulator <= base + term;
+      end
+      clean_valid <= busy && (step == STEP_Y_Q);
+    end
+  end
+
+  // OUTPUTS
+  // The output registers take the edges of the two output steps alone.
+  logic output_clk;
+
+  brx_icg u_output_gate (
+    .clk       (clk),
+    .enable    ((busy && ((step == STEP_Y_I) || (step == STEP_Y_Q))) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_output <= 16'd0;
       clean_i <= 16'd0;
       clean_q <= 16'd0;
       clean_tag <= 32'd0;
       clean_position <= 7'd127;  // so that the first sample after reset is position 0
+    end else if (step == STEP_Y_I) begin
+      first_output <= saturated;
     end else begin
-      if (accumulate) begin
-        accumulator <= base + term;
-      end
-      if (busy && (step == STEP_Y_I)) begin
-        first_output <= saturated;
-      end
-      if (busy && (step == STEP_Y_Q)) begin
-        clean_i <= first_output;
-        clean_q <= saturated;
-        clean_tag <= sample_tag;
-        clean_position <= clean_position + 7'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clean_valid <= 1'b0;
-    end else begin
-      clean_valid <= busy && (step == STEP_Y_Q);
+      clean_i <= first_output;
+      clean_q <= saturated;
+      clean_tag <= sample_tag;
+      clean_position <= clean_position + 7'd1;
     end
   end
 
