@@ -137,15 +137,6 @@ module brx_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      claim_pending_q <= 8'h00;
-    end else begin
-      claim_pending_q <= (claim_pending_q & ~(start ? apply_now : 8'h00))
-                       | (claim_valid ? (8'h01 << claim_slot) : 8'h00);
-    end
-  end
-
   // SLOT WINDOWS
   // The head slot is in the first window of its schedule (ticks 0 to 15) and the tail slot, the one before it, in the
   // second (its write-backs, stores and events). The tail uses the head registers directly, so a register loaded on
@@ -178,6 +169,28 @@ module brx_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_q <= 4'd0;
+    end else begin
+      tick_q <= start ? 4'd0 : tick_q + 4'd1;
+    end
+  end
+
+  // The windows, the claims and the running slots change only at a window boundary, on a claim and when a message
+  // end frees its slot. The gate stays open in reset so that a reset held low from time zero reaches them in
+  // two-state simulation.
+  logic running_end;
+  logic schedule_clk;
+
+  assign running_end = tail_work_q && message_end_q && (tick_q == 4'd0);
+
+  brx_icg u_schedule_gate (
+    .clk       (clk),
+    .enable    (boundary || claim_valid || running_end || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_window_q <= 1'b0;
       head_work_q <= 1'b0;
       head_claim_q <= 1'b0;
@@ -187,28 +200,27 @@ module brx_lane #(
       tail_work_q <= 1'b0;
       tail_last_q <= 1'b0;
       tail_slot_q <= 3'd0;
-    end else begin
-      tick_q <= start ? 4'd0 : tick_q + 4'd1;
-      if (boundary) begin
-        head_window_q <= next_window;
-        head_work_q <= next_work;
-        head_claim_q <= next_claim;
-        head_last_q <= start ? (in_position == 7'd127) : sample_last_q;
-        head_slot_q <= next_slot;
-        tail_window_q <= head_window_q;
-        tail_work_q <= head_work_q;
-        tail_last_q <= head_last_q;
-        tail_slot_q <= head_slot_q;
-      end
+    end else if (boundary) begin
+      head_window_q <= next_window;
+      head_work_q <= next_work;
+      head_claim_q <= next_claim;
+      head_last_q <= start ? (in_position == 7'd127) : sample_last_q;
+      head_slot_q <= next_slot;
+      tail_window_q <= head_window_q;
+      tail_work_q <= head_work_q;
+      tail_last_q <= head_last_q;
+      tail_slot_q <= head_slot_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
+      claim_pending_q <= 8'h00;
       running_q <= 8'h00;
     end else begin
-      running_q <= (running_q & ~((tail_work_q && message_end_q && (tick_q == 4'd0)) ? (8'h01 << tail_slot_q) : 8'h00))
-                 | (start ? apply_now : 8'h00);
+      claim_pending_q <= (claim_pending_q & ~(start ? apply_now : 8'h00))
+                       | (claim_valid ? (8'h01 << claim_slot) : 8'h00);
+      running_q <= (running_q & ~(running_end ? (8'h01 << tail_slot_q) : 8'h00)) | (start ? apply_now : 8'h00);
     end
   end
 
