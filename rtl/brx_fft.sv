@@ -372,13 +372,22 @@ module brx_fft (
   end
 
   // PRODUCTS, FIRST STAGE
-  // Each 16x16 product is split into the low and high bytes of its weight.
+  // Each 16x16 product is split into the low and high bytes of its weight. A butterfly uses only the products
+  // taken at the ends of phases 3 and 0, B with each weight pair, while the threshold pass uses every one.
+  logic        product_clk;
   logic [23:0] pipe_product_i_low;
   logic [23:0] pipe_product_i_high;
   logic [23:0] pipe_product_q_low;
   logic [23:0] pipe_product_q_high;
 
-  always_ff @(posedge engine_clk) begin
+  brx_icg u_product_gate (
+    .clk       (clk),
+    .enable    ((state == THRESHOLD) || ((state == BUTTERFLY) && (phase[0] == phase[1]))),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     pipe_product_i_low <= 24'($signed(work_i) * $signed({1'b0, pipe_weight_i[7:0]}));
     pipe_product_i_high <= 24'($signed(work_i) * $signed(pipe_weight_i[15:8]));
     pipe_product_q_low <= 24'($signed(work_q) * $signed({1'b0, pipe_weight_q[7:0]}));
@@ -414,12 +423,20 @@ module brx_fft (
   assign round_plus = halve(round_sum);
   assign round_minus = halve(round_difference);
 
-  always_ff @(posedge engine_clk) begin
-    if (phase == 2'd1) begin
+  logic round_clk;
+
+  brx_icg u_round_gate (
+    .clk       (clk),
+    .enable    ((state == BUTTERFLY) && (phase[0] != phase[1])),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    if (phase[0]) begin
       pipe_round_a_i <= round_plus;
       pipe_round_b_i <= round_minus;
-    end
-    if (phase == 2'd2) begin
+    end else begin
       pipe_round_b_q <= round_minus;
     end
   end
