@@ -302,13 +302,29 @@ module brx_cluster #(
 
   // PEAK LEVEL
   // Peaks reach tag stage 0 at least three cycles apart, so a level taken at stage 1 is held up to the result.
-  always_ff @(posedge pass_clk) begin
-    if (new_job) begin
-      job_level_q <= power_level;
-    end
-    if (tag_peak_q[0]) begin
-      peak_level_q <= job_level_q;
-    end
+  logic job_level_clk;
+  logic peak_level_clk;
+
+  brx_icg u_job_level_icg (
+    .clk       (clk),
+    .enable    (new_job),
+    .scan_en   (scan_en),
+    .gated_clk (job_level_clk)
+  );
+
+  brx_icg u_peak_level_icg (
+    .clk       (clk),
+    .enable    (tag_peak_q[0]),
+    .scan_en   (scan_en),
+    .gated_clk (peak_level_clk)
+  );
+
+  always_ff @(posedge job_level_clk) begin
+    job_level_q <= power_level;
+  end
+
+  always_ff @(posedge peak_level_clk) begin
+    peak_level_q <= job_level_q;
   end
 
   assign update_valid = update_valid_q;
@@ -379,20 +395,26 @@ module brx_cluster #(
   logic [4:0]  listed_q;
   logic        append;
   logic        mask_start;
-  logic        list_clk;
 
   assign append = candidate_valid_q && !listed_q[4];
   assign mask_start = closing_q && !zero_pending_q && settled;
 
-  brx_icg u_list_gate (
-    .clk       (clk),
-    .enable    (append),
-    .scan_en   (scan_en),
-    .gated_clk (list_clk)
-  );
+  for (genvar e = 0; e < 16; e++) begin : g_list
+    logic        entry_clk;
+    logic [17:0] stored;
 
-  always_ff @(posedge list_clk) begin
-    list_entry[listed_q[3:0]] <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
+    brx_icg u_icg (
+      .clk       (clk),
+      .enable    (append && (listed_q[3:0] == 4'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
+    end
+
+    assign list_entry[e] = stored;
   end
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
@@ -476,7 +498,10 @@ module brx_cluster #(
     end
   end
 
-  // The candidate register is reset because it feeds the guard every cycle.
+  // The candidate register is reset because it feeds the guard every cycle. The gate stays open in reset so that
+  // a reset held low from time zero still reaches it in two-state simulation.
+  logic       current_clk;
+  logic       compare_clk;
   logic [8:0] current_bin_q;
   logic [7:0] current_level_q;
   logic       current_strong_q;
@@ -485,21 +510,33 @@ module brx_cluster #(
   logic [8:0] compare_bin_q;
   logic [7:0] compare_level_q;
 
-  always_ff @(posedge pass_clk or negedge rst_n) begin
+  brx_icg u_current_icg (
+    .clk       (clk),
+    .enable    ((mask_state == LOAD) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  brx_icg u_compare_icg (
+    .clk       (clk),
+    .enable    (mask_state == SCAN),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_bin_q <= '0;
       current_level_q <= '0;
       current_strong_q <= 1'b0;
-    end else if (mask_state == LOAD) begin
+    end else begin
       {current_bin_q, current_level_q, current_strong_q} <= read_entry;
     end
   end
 
-  always_ff @(posedge pass_clk) begin
-    if (mask_state == SCAN) begin
-      compare_index_q <= read_index_q;
-      {compare_bin_q, compare_level_q} <= read_entry[17:1];
-    end
+  always_ff @(posedge compare_clk) begin
+    compare_index_q <= read_index_q;
+    {compare_bin_q, compare_level_q} <= read_entry[17:1];
   end
 
   // MASK COMPARE
