@@ -110,7 +110,6 @@ module brx_lane #(
   end
 
   // CLAIMS
-  logic       claim_clk;
   logic [7:0] claim_pending_q;
   logic [7:0] apply_now;
   logic [7:0] apply_q;
@@ -118,15 +117,22 @@ module brx_lane #(
 
   assign apply_now = (in_position == 7'd0) ? claim_pending_q : 8'h00;
 
-  brx_icg u_claim_gate (
-    .clk       (clk),
-    .enable    (claim_valid),
-    .scan_en   (scan_en),
-    .gated_clk (claim_clk)
-  );
+  for (genvar slot = 0; slot < 8; slot++) begin : g_claim
+    logic       claim_clk;
+    logic [8:0] bin_q;
 
-  always_ff @(posedge claim_clk) begin
-    claim_bin_q[claim_slot] <= claim_bin;
+    brx_icg u_claim_icg (
+      .clk       (clk),
+      .enable    (claim_valid && (claim_slot == 3'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (claim_clk)
+    );
+
+    always_ff @(posedge claim_clk) begin
+      bin_q <= claim_bin;
+    end
+
+    assign claim_bin_q[slot] = bin_q;
   end
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
