@@ -390,31 +390,30 @@ module brx_cluster #(
   end
 
   // CANDIDATE LIST
-  // Entries are written in list order and never cleared. Only the first listed_q of them are read.
+  // Each append enters at place 0 and moves every entry down one place, so that the list needs one gate and no
+  // write select. The candidate listed k-th then stands at place listed_q - 1 - k. Entries are never cleared, and
+  // only the first listed_q of them are read.
   logic [17:0] list_entry [16];   // bin, level, strong
   logic [4:0]  listed_q;
   logic        append;
   logic        mask_start;
+  logic        list_clk;
 
   assign append = candidate_valid_q && !listed_q[4];
   assign mask_start = closing_q && !zero_pending_q && settled;
 
-  for (genvar e = 0; e < 16; e++) begin : g_list
-    logic        entry_clk;
-    logic [17:0] stored;
+  brx_icg u_list_gate (
+    .clk       (clk),
+    .enable    (append),
+    .scan_en   (scan_en),
+    .gated_clk (list_clk)
+  );
 
-    brx_icg u_icg (
-      .clk       (clk),
-      .enable    (append && (listed_q[3:0] == 4'(e))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
+  always_ff @(posedge list_clk) begin
+    list_entry[0] <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
+    for (int e = 1; e < 16; e++) begin
+      list_entry[e] <= list_entry[e - 1];
     end
-
-    assign list_entry[e] = stored;
   end
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
@@ -454,7 +453,7 @@ module brx_cluster #(
   logic [17:0] read_entry;
   logic        masked_q;
 
-  assign read_entry = list_entry[read_index_q];
+  assign read_entry = list_entry[listed_q[3:0] - 4'd1 - read_index_q];
   assign read_last = (5'(read_index_q) + 5'd1 == listed_q);
   assign mask_last = (5'(mask_index_q) + 5'd1 == listed_q);
 
