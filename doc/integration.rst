@@ -240,7 +240,7 @@ Port            Domain    Synchronizer                           What it resets
 
 ``scan_mode`` is held at 1 throughout test, in shift and in capture. It bypasses the four synchronizers, so the reset
 ports drive the register resets directly, and the tester must hold both reset ports high while it shifts.
-``scan_en`` is 1 only during shift. It selects the scan input of every flop and holds all 98 clock gates open. Both
+``scan_en`` is 1 only during shift. It selects the scan input of every flop and holds every clock gate open. Both
 are 0 in functional use.
 
 Every register is a scan flop, and the chains are stitched by location. Chain ``i`` runs from ``scan_in[i]`` to

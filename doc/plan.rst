@@ -150,6 +150,58 @@ and no blanket false paths are used.
 Each reset is asserted asynchronously and released through ``brx_rst_sync``. In ``scan_mode`` the synchronizers are
 bypassed, so the reset ports control the registers directly.
 
+Clock gates
+~~~~~~~~~~~
+
+In the workload a register that takes every edge draws 4 to 5 uW, and one behind a gate that is mostly closed under
+0.1 uW (run ``release_1_0``). A group of at least about eight registers that hold their value in most cycles therefore
+has a ``brx_icg`` of its own. The gate opens only in the cycles in which its group changes, and the group's code keeps
+only the conditions that tell those cycles apart. The enable is sampled at the gate, about 1 ns earlier in the tree than
+the registers see their edge, so it comes from registers or shallow logic. A gate whose group holds registers with an
+asynchronous reset is also open while the reset is asserted, because in two-state simulation a reset held low from time
+zero acts only on a clock edge.
+
+Every gate takes ``core_clk`` directly. A gate behind another gate puts its registers a gate and a tree later than the
+other groups, and the balance then delays every other group and tap of that quarter up to them. Without enable flops a
+write select costs a hold multiplexer for every bit, so a register file that is written an entry at a time keeps a gate
+per entry (the lane's claims) or shifts behind one gate (the allocator's candidate list).
+
+===================  ===========================  ===========================================================  =========
+Unit                 Gate                         Open in                                                      Registers
+===================  ===========================  ===========================================================  =========
+``brx_canceller``    ``u_tracker_icg``            a claim, and each sample step while a tracker is busy        130
+                     ``u_state_gate``             a claim, a block start, the four amplitude updates and the   132
+                                                  last step of a sample
+                     ``u_datapath_icg``           a sample and its steps                                       26
+                     ``u_output_gate``            the two output steps of a sample                             87
+``brx_fft``          ``u_engine_gate``            the sweep, the transform, the threshold pass, a block end    137
+                                                  and a pass end
+                     ``u_product_gate``           butterfly phases 3 and 0, and the threshold pass             96
+                     ``u_round_gate``             butterfly phases 1 and 2                                     48
+                     ``u_queue_gate``             a push or a pop of the bin queue                             136
+                     ``u_block_gate``             a block end or a pass end                                    29
+                     ``g_mem[m].u_input_gate``    an access of memory ``m``                                    41 each
+                     ``u_capture0_gate``,         a transform cycle in which memory 0 (1) is the work memory,  32 each
+                     ``u_capture1_gate``          except after phase 3
+``brx_cluster``      ``u_pass_gate``              from the pass start until the last claim of the pass         224
+                     ``u_table_gate``             a guard result, a release, a bin report, a message end, a    124
+                                                  commit or a block end
+                     ``u_list_gate``              an append to the candidate list, which shifts                288
+                     four more                    the job and peak levels, the candidate under test and the    55
+                                                  compared entry, each on its own step
+``brx_lane``         ``u_sample_icg``             a sample start                                               124
+                     ``u_schedule_gate``          a window boundary, a claim and a message end that frees a    29
+                                                  slot
+                     ``u_work_gate``              a window in which the head or the tail slot works            91
+                     ``g_claim[s].u_claim_icg``   a claim for slot ``s``                                       9 each
+                     thirteen more                the tick of the head's or the tail's window that loads the   696
+                                                  group (state words, products, loop and result registers,
+                                                  write-back data, read capture)
+===================  ===========================  ===========================================================  =========
+
+The transform memories and the slot-state memory are enabled only for an access. Their address and data registers
+load only then, and their write enable is low between accesses, so the macros' inputs stay still while they are idle.
+
 Test
 ----
 
