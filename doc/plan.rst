@@ -155,24 +155,14 @@ and no blanket false paths are used.
 Each reset is asserted asynchronously and released through ``brx_rst_sync``. In ``scan_mode`` the synchronizers are
 bypassed, so the reset ports control the registers directly.
 
-Clock gating
-~~~~~~~~~~~~
-
-A group of registers that holds its value in most cycles sits behind a ``brx_icg`` whose enable is the condition under
-which the group changes. The group's block then has no hold branch and does not test that condition again, and it
-keeps only its other conditions, such as a clear or a select. A gate holds at least about eight registers, and its
-enable comes from registers or shallow logic, because the gate sits about 1 ns earlier in the tree than its
-registers. A gate in front of registers with an asynchronous reset is also open while the reset is low, because in
-two-state simulation a reset that is low from time zero acts only on a clock edge. Every gate is clocked by
-``core_clk`` itself. The clock tree stage balances each gate of a quarter to the latest registers behind any gate,
-so a gate below another gate would have every other gate padded to its depth, and a gate on ``link_clk`` would be
-padded to the depth of the ``core_clk`` gates (run record Clock gating of the input, report and Doppler units).
-
-The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
-
-================================  ==========================================  ========================================
 Gate                              Open when                                   Registers
-================================  ==========================================  ========================================
+=============The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
+
+================================  ==========================================  =================================
+
+The gates of the canceller, transform, allocator and lane are these:
+
+===================  ==========================================  ========================================
 ``u_stream_in.u_beat_gate``       a beat is taken                             the beat's data and last flag
 ``u_stream_in.u_decoder_gate``    the taken beat is in the input register     decoder state, payload, drop counters
 ``u_stream_in.u_entry0_gate``     a sample leaves the buffer or is stored in  the buffer's oldest entry
@@ -201,6 +191,58 @@ pipeline registers that change only with an update, and the read addresses of th
 are registers that change only ahead of a read. The lanes' write data to those two memories changes with the slot in
 turn, about twenty times as often as a write. At under 0.1 pJ a transition of an idle data pin that costs below
 0.3 uW for the Doppler memory (run ``release_1_0``), so it is not isolated.
+=======
+Clock gates
+~~~~~~~~~~~
+
+In the workload a register that takes every edge draws 4 to 5 uW, and one behind a gate that is mostly closed under
+0.1 uW (run ``release_1_0``). A group of at least about eight registers that hold their value in most cycles therefore
+has a ``brx_icg`` of its own. The gate opens only in the cycles in which its group changes, and the group's code keeps
+only the conditions that tell those cycles apart. The enable is sampled at the gate, about 1 ns earlier in the tree than
+the registers see their edge, so it comes from registers or shallow logic. A gate whose group holds registers with an
+asynchronous reset is also open while the reset is asserted, because in two-state simulation a reset held low from time
+zero acts only on a clock edge.
+
+Every gate takes ``core_clk`` directly. A gate behind another gate puts its registers a gate and a tree later than the
+other groups, and the balance then delays every other group and tap of that quarter up to them. Without enable flops a
+write select costs a hold multiplexer for every bit, so a register file that is written an entry at a time keeps a gate
+per entry (the lane's claims) or shifts behind one gate (the allocator's candidate list).
+
+===================  ===========================  ===========================================================  =========
+Unit                 Gate                         Open in                                                      Registers
+===================  ===========================  ===========================================================  =========
+``brx_canceller``    ``u_tracker_icg``            a claim, and each sample step while a tracker is busy        130
+                     ``u_state_gate``             a claim, a block start, the four amplitude updates and the   132
+                                                  last step of a sample
+                     ``u_datapath_icg``           a sample and its steps                                       26
+                     ``u_output_gate``            the two output steps of a sample                             87
+``brx_fft``          ``u_engine_gate``            the sweep, the transform, the threshold pass, a block end    137
+                                                  and a pass end
+                     ``u_product_gate``           butterfly phases 3 and 0, and the threshold pass             96
+                     ``u_round_gate``             butterfly phases 1 and 2                                     48
+                     ``u_queue_gate``             a push or a pop of the bin queue                             136
+                     ``u_block_gate``             a block end or a pass end                                    29
+                     ``g_mem[m].u_input_gate``    an access of memory ``m``                                    41 each
+                     ``u_capture0_gate``,         a transform cycle in which memory 0 (1) is the work memory,  32 each
+                     ``u_capture1_gate``          except after phase 3
+``brx_cluster``      ``u_pass_gate``              from the pass start until the last claim of the pass         224
+                     ``u_table_gate``             a guard result, a release, a bin report, a message end, a    124
+                                                  commit or a block end
+                     ``u_list_gate``              an append to the candidate list, which shifts                288
+                     four more                    the job and peak levels, the candidate under test and the    55
+                                                  compared entry, each on its own step
+``brx_lane``         ``u_sample_icg``             a sample start                                               124
+                     ``u_schedule_gate``          a window boundary, a claim and a message end that frees a    29
+                                                  slot
+                     ``u_work_gate``              a window in which the head or the tail slot works            91
+                     ``g_claim[s].u_claim_icg``   a claim for slot ``s``                                       9 each
+                     thirteen more                the tick of the head's or the tail's window that loads the   696
+                                                  group (state words, products, loop and result registers,
+                                                  write-back data, read capture)
+===================  ===========================  ===========================================================  =========
+
+The transform memories and the slot-state memory are enabled only for an access. Their address and data registers
+load only then, and their write enable is low between accesses, so the macros' inputs stay still while they are idle.
 
 Test
 ----

@@ -75,7 +75,8 @@ module brx_lane #(
 
   // Sample and configuration, held for the whole sample
   // The configuration is sampled with the sample, so that a packet that arrives while a sample is being processed
-  // takes effect for all slots from the next sample on.
+  // takes effect for all slots from the next sample on. The gate stays open in reset for the claims to apply, which
+  // are reset: a reset held low from time zero reaches them in two-state simulation only on a clock edge.
   logic        sample_clk;
   logic [15:0] mix_sample_i_q;
   logic [15:0] mix_sample_q_q;
@@ -90,7 +91,7 @@ module brx_lane #(
 
   brx_icg u_sample_icg (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
@@ -134,16 +135,11 @@ module brx_lane #(
     assign claim_bin_q[slot] = bin_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
-      claim_pending_q <= 8'h00;
       apply_q <= 8'h00;
     end else begin
-      if (start) begin
-        apply_q <= apply_now;
-      end
-      claim_pending_q <= (claim_pending_q & ~(start ? apply_now : 8'h00))
-                       | (claim_valid ? (8'h01 << claim_slot) : 8'h00);
+      apply_q <= apply_now;
     end
   end
 
@@ -179,6 +175,28 @@ module brx_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_q <= 4'd0;
+    end else begin
+      tick_q <= start ? 4'd0 : tick_q + 4'd1;
+    end
+  end
+
+  // The windows, the claims and the running slots change only at a window boundary, on a claim and when a message
+  // end frees its slot. The gate stays open in reset so that a reset held low from time zero reaches them in
+  // two-state simulation.
+  logic running_end;
+  logic schedule_clk;
+
+  assign running_end = tail_work_q && message_end_q && (tick_q == 4'd0);
+
+  brx_icg u_schedule_gate (
+    .clk       (clk),
+    .enable    (boundary || claim_valid || running_end || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_window_q <= 1'b0;
       head_work_q <= 1'b0;
       head_claim_q <= 1'b0;
@@ -188,30 +206,43 @@ module brx_lane #(
       tail_work_q <= 1'b0;
       tail_last_q <= 1'b0;
       tail_slot_q <= 3'd0;
-    end else begin
-      tick_q <= start ? 4'd0 : tick_q + 4'd1;
-      if (boundary) begin
-        head_window_q <= next_window;
-        head_work_q <= next_work;
-        head_claim_q <= next_claim;
-        head_last_q <= start ? (in_position == 7'd127) : sample_last_q;
-        head_slot_q <= next_slot;
-        tail_window_q <= head_window_q;
-        tail_work_q <= head_work_q;
-        tail_last_q <= head_last_q;
-        tail_slot_q <= head_slot_q;
-      end
+    end else if (boundary) begin
+      head_window_q <= next_window;
+      head_work_q <= next_work;
+      head_claim_q <= next_claim;
+      head_last_q <= start ? (in_position == 7'd127) : sample_last_q;
+      head_slot_q <= next_slot;
+      tail_window_q <= head_window_q;
+      tail_work_q <= head_work_q;
+      tail_last_q <= head_last_q;
+      tail_slot_q <= head_slot_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
+      claim_pending_q <= 8'h00;
       running_q <= 8'h00;
     end else begin
-      running_q <= (running_q & ~((tail_work_q && message_end_q && (tick_q == 4'd0)) ? (8'h01 << tail_slot_q) : 8'h00))
-                 | (start ? apply_now : 8'h00);
+      claim_pending_q <= (claim_pending_q & ~(start ? apply_now : 8'h00))
+                       | (claim_valid ? (8'h01 << claim_slot) : 8'h00);
+      running_q <= (running_q & ~(running_end ? (8'h01 << tail_slot_q) : 8'h00)) | (start ? apply_now : 8'h00);
     end
   end
+
+  // SLOT WORK CLOCK
+  // The head slot's working registers and the tail slot's events take an edge only while one of the two slots
+  // works. The state memory's request registers stay on the clock, because the first read of a working slot is set
+  // up in the last tick of a window in which neither slot may work. The gate stays open in reset so that a reset
+  // held low from time zero still reaches the event registers in two-state simulation.
+  logic work_clk;
+
+  brx_icg u_work_gate (
+    .clk       (clk),
+    .enable    (head_work_q || tail_work_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
 
   // Clock enables of the head slot, one per tick that loads a group of registers
   logic head_tick [16];
@@ -274,6 +305,7 @@ module brx_lane #(
     end
   end
 
+  // The address holds and the write enable is low between accesses, so that the memory's inputs stay still.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_enable <= 1'b0;
@@ -282,8 +314,10 @@ module brx_lane #(
       read_wait_q <= 1'b0;
     end else begin
       state_enable <= request_enable;
-      state_write <= request_write;
-      state_address <= request_address;
+      state_write <= request_enable && request_write;
+      if (request_enable) begin
+        state_address <= request_address;
+      end
       read_wait_q <= state_enable && !state_write;
     end
   end
@@ -435,7 +469,7 @@ module brx_lane #(
 
   assign table_value = table_negative_q ? -{1'b0, table_magnitude} : {1'b0, table_magnitude};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (tick_q == 4'd3) begin
       table_index_q <= table_phase[8] ? ~table_phase[7:0] : table_phase[7:0];
       table_negative_q <= table_phase[9];
@@ -467,7 +501,7 @@ module brx_lane #(
   logic [16:0] mix_round_q;
   logic [16:0] mix_round_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     factor_in_phase_q <= (tick_q == 4'd4 || tick_q == 4'd7);
     factor_sine_q <= (tick_q == 4'd4 || tick_q == 4'd6);
   end
@@ -514,7 +548,7 @@ module brx_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (head_tick[9]) begin
       mix_zq_q <= mix_saturated;
     end
@@ -665,7 +699,7 @@ module brx_lane #(
     centre_sum_next_q <= sum[19:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (head_tick[14]) begin
       locked_q <= $signed({{4{lock_sum_next_q[27]}}, lock_sum_next_q}) >= $signed(lock_threshold_q);
     end
@@ -679,7 +713,7 @@ module brx_lane #(
 
   assign trial = {remainder_q, dividend_q[9]} - {2'b00, interval_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (head_tick[4]) begin
       dividend_q <= (head_claim_q ? 10'd0 : read_q[61:52]) + 10'd1;
       remainder_q <= 9'd0;
@@ -796,23 +830,31 @@ module brx_lane #(
     assign tail_tick[t] = tail_work_q && (tick_q == 4'(t));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each event is cleared on the next tick of the same tail window. The block end is marked in slot 7's window
+  // whether that slot works or not.
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_report_valid <= 1'b0;
       bits_write <= 1'b0;
       entry_write <= 1'b0;
       end_valid <= 1'b0;
-      block_end <= 1'b0;
     end else begin
       bin_report_valid <= tail_tick[0] && tail_last_q && !message_end_q;
       bits_write <= tail_tick[1] && bits_store_q;
       entry_write <= tail_tick[1] && entry_store_q;
       end_valid <= tail_tick[2] && message_end_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_end <= 1'b0;
+    end else begin
       block_end <= tail_window_q && (tail_slot_q == 3'd7) && tail_last_q && (tick_q == 4'd5);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (tail_tick[0]) begin
       bin_report_slot <= tail_slot_q;
       bin_report_bin <= frequency_next_q[23:15] + {8'd0, frequency_next_q[14]};
