@@ -155,14 +155,27 @@ and no blanket false paths are used.
 Each reset is asserted asynchronously and released through ``brx_rst_sync``. In ``scan_mode`` the synchronizers are
 bypassed, so the reset ports control the registers directly.
 
+Clock gates
+~~~~~~~~~~~
+
+In the workload a register that takes every edge draws 4 to 5 uW, and one behind a gate that is mostly closed under
+0.1 uW (run ``release_1_0``). A group of at least about eight registers that hold their value in most cycles therefore
+has a ``brx_icg`` of its own. The gate opens only in the cycles in which its group changes, and the group's code keeps
+only the conditions that tell those cycles apart. The enable is sampled at the gate, about 1 ns earlier in the tree than
+the registers see their edge, so it comes from registers or shallow logic. A gate whose group holds registers with an
+asynchronous reset is also open while the reset is asserted, because in two-state simulation a reset held low from time
+zero acts only on a clock edge.
+
+Every gate takes ``core_clk`` directly. A gate behind another gate puts its registers a gate and a tree later than the
+other groups, and the balance then delays every other group and tap of that quarter up to them. Without enable flops a
+write select costs a hold multiplexer for every bit, so a register file that is written an entry at a time keeps a gate
+per entry (the lane's claims) or shifts behind one gate (the allocator's candidate list).
+
+The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
+
+================================  ==========================================  ========================================
 Gate                              Open when                                   Registers
-=============The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
-
-================================  ==========================================  =================================
-
-The gates of the canceller, transform, allocator and lane are these:
-
-===================  ==========================================  ========================================
+================================  ==========================================  ========================================
 ``u_stream_in.u_beat_gate``       a beat is taken                             the beat's data and last flag
 ``u_stream_in.u_decoder_gate``    the taken beat is in the input register     decoder state, payload, drop counters
 ``u_stream_in.u_entry0_gate``     a sample leaves the buffer or is stored in  the buffer's oldest entry
@@ -191,22 +204,8 @@ pipeline registers that change only with an update, and the read addresses of th
 are registers that change only ahead of a read. The lanes' write data to those two memories changes with the slot in
 turn, about twenty times as often as a write. At under 0.1 pJ a transition of an idle data pin that costs below
 0.3 uW for the Doppler memory (run ``release_1_0``), so it is not isolated.
-=======
-Clock gates
-~~~~~~~~~~~
 
-In the workload a register that takes every edge draws 4 to 5 uW, and one behind a gate that is mostly closed under
-0.1 uW (run ``release_1_0``). A group of at least about eight registers that hold their value in most cycles therefore
-has a ``brx_icg`` of its own. The gate opens only in the cycles in which its group changes, and the group's code keeps
-only the conditions that tell those cycles apart. The enable is sampled at the gate, about 1 ns earlier in the tree than
-the registers see their edge, so it comes from registers or shallow logic. A gate whose group holds registers with an
-asynchronous reset is also open while the reset is asserted, because in two-state simulation a reset held low from time
-zero acts only on a clock edge.
-
-Every gate takes ``core_clk`` directly. A gate behind another gate puts its registers a gate and a tree later than the
-other groups, and the balance then delays every other group and tap of that quarter up to them. Without enable flops a
-write select costs a hold multiplexer for every bit, so a register file that is written an entry at a time keeps a gate
-per entry (the lane's claims) or shifts behind one gate (the allocator's candidate list).
+The gates of the canceller, transform, allocator and lane are these:
 
 ===================  ===========================  ===========================================================  =========
 Unit                 Gate                         Open in                                                      Registers
