@@ -20,6 +20,12 @@ gds = "$build/results/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# GOALS
+# Release 1.1 draws at most 18.0 mW in the sign-off workload, 20% below release 1.0's 22.58 mW (run release_1_0).
+[[goal]]
+figure = "power_mw"
+max = 18.0
+
 # MODES
 # One constraints file serves both modes and reads the mode from SIGNOFF_MODE.
 [[mode]]
