@@ -302,29 +302,13 @@ module brx_cluster #(
 
   // PEAK LEVEL
   // Peaks reach tag stage 0 at least three cycles apart, so a level taken at stage 1 is held up to the result.
-  logic job_level_clk;
-  logic peak_level_clk;
-
-  brx_icg u_job_level_icg (
-    .clk       (clk),
-    .enable    (new_job),
-    .scan_en   (scan_en),
-    .gated_clk (job_level_clk)
-  );
-
-  brx_icg u_peak_level_icg (
-    .clk       (clk),
-    .enable    (tag_peak_q[0]),
-    .scan_en   (scan_en),
-    .gated_clk (peak_level_clk)
-  );
-
-  always_ff @(posedge job_level_clk) begin
-    job_level_q <= power_level;
-  end
-
-  always_ff @(posedge peak_level_clk) begin
-    peak_level_q <= job_level_q;
+  always_ff @(posedge pass_clk) begin
+    if (new_job) begin
+      job_level_q <= power_level;
+    end
+    if (tag_peak_q[0]) begin
+      peak_level_q <= job_level_q;
+    end
   end
 
   assign update_valid = update_valid_q;
@@ -497,10 +481,7 @@ module brx_cluster #(
     end
   end
 
-  // The candidate register is reset because it feeds the guard every cycle. The gate stays open in reset so that
-  // a reset held low from time zero still reaches it in two-state simulation.
-  logic       current_clk;
-  logic       compare_clk;
+  // The candidate register is reset because it feeds the guard every cycle.
   logic [8:0] current_bin_q;
   logic [7:0] current_level_q;
   logic       current_strong_q;
@@ -509,33 +490,21 @@ module brx_cluster #(
   logic [8:0] compare_bin_q;
   logic [7:0] compare_level_q;
 
-  brx_icg u_current_icg (
-    .clk       (clk),
-    .enable    ((mask_state == LOAD) || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (current_clk)
-  );
-
-  brx_icg u_compare_icg (
-    .clk       (clk),
-    .enable    (mask_state == SCAN),
-    .scan_en   (scan_en),
-    .gated_clk (compare_clk)
-  );
-
-  always_ff @(posedge current_clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_bin_q <= '0;
       current_level_q <= '0;
       current_strong_q <= 1'b0;
-    end else begin
+    end else if (mask_state == LOAD) begin
       {current_bin_q, current_level_q, current_strong_q} <= read_entry;
     end
   end
 
-  always_ff @(posedge compare_clk) begin
-    compare_index_q <= read_index_q;
-    {compare_bin_q, compare_level_q} <= read_entry[17:1];
+  always_ff @(posedge pass_clk) begin
+    if (mask_state == SCAN) begin
+      compare_index_q <= read_index_q;
+      {compare_bin_q, compare_level_q} <= read_entry[17:1];
+    end
   end
 
   // MASK COMPARE
