@@ -80,6 +80,25 @@ has more than 2.2 ns.
 The clock tree and its balance buffers vary from layout to layout: the last two runs differ only in ``u_time``, yet
 they differ there by 0.75 mW. The units' own gain, 4.46 mW with the Doppler memory, is the same in both.
 
+With the tree stage that balances after the gates
+--------------------------------------------------
+
+The tree stage of e753c23 on main puts a gated group's balance delay after its gate instead of ahead of it. We laid
+out e753c23 as it is and merged with the commits of this record (800842c), and ran the power group on both. The only
+conflict of that merge is the runs table, where both rows stay.
+
+==============================  =======  ======  =========  =====  =====  ========  ========
+Layout                          Total    Clock   Registers  Logic  SRAMs  WNS (ns)  Hold (ns)
+==============================  =======  ======  =========  =====  =====  ========  ========
+e753c23                         19.20    5.29    8.95       1.41   3.54   +0.949    +0.084
+e753c23 with 800842c            13.69    4.24    5.66       1.44   2.35   +0.994    +0.090
+==============================  =======  ======  =========  =====  =====  ========  ========
+
+The gating saves 5.51 mW there: 4.46 mW in its units and the Doppler memory, and 1.07 mW in the clock tree, less
+0.02 mW more in the other units. With the gates below gates and the ``link_clk`` gate put back, the same merge fails
+setup by 0.617 ns (TNS -37.6 ns), because the gates two deep set a tap target of 4.77 ns, so that structure stays
+out.
+
 Function and checks
 -------------------
 
