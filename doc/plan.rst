@@ -159,9 +159,9 @@ keeps only its other conditions, such as a clear or a select. A gate holds at le
 enable comes from registers or shallow logic, because the gate sits about 1 ns earlier in the tree than its
 registers. A gate in front of registers with an asynchronous reset is also open while the reset is low, because in
 two-state simulation a reset that is low from time zero acts only on a clock edge. Every gate is clocked by
-``core_clk`` itself. The clock tree stage balances each gate of a quarter to the latest registers behind any gate,
-so a gate below another gate would have every other gate padded to its depth, and a gate on ``link_clk`` would be
-padded to the depth of the ``core_clk`` gates (run record Clock gating of the input, report and Doppler units).
+``core_clk`` itself. The clock tree stage balances every gated group and every tap to the latest registers, so
+registers two gates deep would set that target for all the others, and a gate on ``link_clk`` was balanced to the
+``core_clk`` gates (run record Clock gating of the input, report and Doppler units).
 
 The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
 
