@@ -67,6 +67,8 @@ set mixer_slices {g_lane[*].u_lane.*mix*}
 set slice_stagger 4
 # Rows of the pin band in front of each macro that its capture registers may take, nearest the macro first.
 set capture_rows 3
+# Gaps between capture registers narrower than this stay open for the filler cells.
+set capture_gap 10.0
 
 # GLOBAL PLACEMENT
 set place_density 0.62

@@ -142,10 +142,13 @@ proc capture_registers {macro} {
 }
 
 # The band's partial blockage is laid again around the fixed capture registers, which may not stand under it: whole
-# across the band outside the capture rows, and in each capture row only between the registers.
+# across the band outside the capture rows, and in each capture row only over gaps between the registers that are
+# at least capture_gap wide. The fill stage puts no filler under a partial blockage, so a narrower gap is left open
+# for it, and no well or implant edge stands unfilled a site or two from a register.
 proc rebuild_band {macro rows captures} {
-  global row_height block pin_band_density
+  global row_height block pin_band_density capture_gap
   set box [$macro getBBox]
+  set min_gap [ord::microns_to_dbu $capture_gap]
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     if {[$area xMin] == [$box xMin] && [$area xMax] == [$box xMax] &&
@@ -179,7 +182,7 @@ proc rebuild_band {macro rows captures} {
     set x [$box xMin]
     foreach interval [concat $taken [list [list [$box xMax] [$box xMax]]]] {
       lassign $interval start end
-      if {$start > $x} {
+      if {$start - $x >= $min_gap || ($start > $x && ![llength $taken])} {
         set part [odb::dbBlockage_create $block $x $low [expr {min($start, [$box xMax])}] $high]
         $part setMaxDensity $pin_band_density
       }

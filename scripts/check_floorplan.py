@@ -19,7 +19,7 @@ FORBIDDEN_LAYER = "TopMetal2"
 ORIENT_DEF = {"R0": "N", "MX": "FS"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
-CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
@@ -280,10 +280,16 @@ def check_macros(check, design, cells, settings, core):
             name, box[0] / units, target / units))
         check.expect(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3],
                      "macros: %s lies outside the core" % name)
+        # The band may be laid in pieces around the capture registers: its depth is the farthest edge of a piece
+        # that spans the macro's width, counted from the macro's pin edge, and a piece must start at that edge.
+        reach = (PIN_BAND_UM + 10) * units
         band = [blockage for blockage in design["blockages"] if blockage["partial"] is not None and
                 blockage["rect"][0] <= box[0] and blockage["rect"][2] >= box[2] and
-                (blockage["rect"][1] == box[3] if edge == "south" else blockage["rect"][3] == box[1])]
-        depth = max([abs(b["rect"][3] - b["rect"][1]) for b in band], default=0) / units
+                (box[3] <= blockage["rect"][1] <= box[3] + reach if edge == "south" else
+                 box[1] - reach <= blockage["rect"][3] <= box[1])]
+        at_edge = any(b["rect"][1] == box[3] if edge == "south" else b["rect"][3] == box[1] for b in band)
+        depth = max([b["rect"][3] - box[3] if edge == "south" else box[1] - b["rect"][1] for b in band],
+                    default=0) / units if at_edge else 0
         check.expect(depth >= PIN_BAND_UM, "macros: %s has a pin band of %.1f um, under %.0f um" % (
             name, depth, PIN_BAND_UM))
     for name, component in design["components"].items():

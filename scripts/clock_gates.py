@@ -8,8 +8,8 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", re.MULTILINE)
 CLOCK_GATE = "sg13g2_slgcp_1"
 REGISTER = re.compile(r"^sg13g2_s?dfr")
-# Cells that pass a clock on unchanged in sense: buffers, and inverters in pairs.
-PASSING = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+# Cells that pass a clock on unchanged in sense: buffers and delay cells, and inverters in pairs.
+PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
 
