@@ -16,6 +16,7 @@ Second review's fixes, cases rebuilt      23            17
 ``bins`` fills the candidate list         24            17
 ``release`` claims both trackers again    24            18
 ``rate400`` across frame 128              25            18
+Release 1.1 clock gates                   25            18
 ========================================  ============  ============
 
 Keeping each FIFO row in its own register let the prover model the design at all, since the 33-bit memory with 32
@@ -23,6 +24,140 @@ write clocks had stopped it. The ``release`` case caught five survivors: a track
 entry that guards the wrong bin, a slot freed at the wrong block end, a threshold-pass job that never ends, and bin 0
 judged without its threshold test. The stalled link in ``slots_full`` caught an end record overwritten after its
 message ended and counters sampled live instead of at the report header.
+
+Release 1.1 clock gates
+-----------------------
+
+The clock gates that release 1.1 adds to most units moved the draw, whose mutation points follow the RTL. On commit
+4f3e121 the sign-off group ``mutants`` (integration run ``so-mut``) catches 25 of 30 over all modules, one short of the
+26 needed, and 18 of 20 in control logic (14 needed), with control mutant 102 proved equivalent. Release 1.0's survivor
+21 (``tag_first_q`` not reset) and mutant 22 (frame bit 7, for which ``rate400`` runs past frame 128) are no longer
+drawn. Survivors 9, 10, 11, 18 and 97 keep their numbers, and two numbers are new:
+
+- Survivor 0 holds ``u_cluster.pass_open_q`` at 1 in its hold path. The register is new in release 1.1 and serves only
+  the allocator's pass gate.
+- Control survivor 110 (``u_out_fifo.u_core_rst_link.stage2_q`` never reset) is the same change as release 1.0's control
+  survivor 106. The other control mutants moved, so it was drawn under another number, and its verdict below is checked
+  again on the 1.1 RTL.
+
+======  ===================================================  ============  ==========================================
+#       Mutant                                               Verdict       Cause
+======  ===================================================  ============  ==========================================
+0       ``pass_open_q`` stuck at 1 at the pass start         no output     the pass gate stays open between passes,
+                                                                           where every pass register holds or loads
+                                                                           only what no reader takes
+9       ``release_level`` not reset                          no output     as in release 1.0
+10      ``u_link_rst_core.stage2_q`` not reset               free          as in release 1.0
+11      Doppler memory read enable high during writes        no output     as in release 1.0
+18      ``u_request_sync.stage1_q`` not reset                free          as in release 1.0
+97      settle test of the report inverted (control)         free          as in release 1.0, and reports that
+                                                                           queue go out earlier
+110     ``u_core_rst_link.stage2_q`` not reset (control)     free          release 1.0's 106, the mirror of 10
+======  ===================================================  ============  ==========================================
+
+We checked every survivor with a patched copy of the RTL, kept outside the repository, in which the change is made as
+the draw's netlist makes it. A lost reset holds the register's reset pin inactive, and an inverted test is inverted for
+every use. A lockstep probe of our own runs the locked testbench on the design while the patched copy takes the same
+inputs, and compares the output ports of both at every edge of either clock. For the reset survivors a second probe adds
+a reset to a pair of copies at a chosen time, with ``m_axis_tready`` high, while a clean copy serves the bench. The
+probe was seen to fail on the caught control mutant 108 (``pass_open_q`` stuck at 0), whose reports differ in
+``time_sync``.
+
+0
+  ``pass_open_q`` drives nothing but the enable of the allocator's pass gate ``u_pass_gate``. With the mutant the
+  register is set on every edge of the pass clock except that of the pass end, and since ``closing_q`` keeps the gate
+  open after the pass end, the gate stays open in every cycle from the first pass start on. The mutant therefore only
+  adds edges in cycles in which the design stops the pass clock. In such a cycle nothing of a pass is in flight, because
+  the pass closes only once the wrap step, the jobs, the updates, the peak tags and the candidate have settled and the
+  masking, the guard and the claims are over, and the transform sends no bin or pass end outside a pass. Every pass
+  register then either keeps its value under its own logic, or loads on every edge a value that is read only together
+  with a valid bit loaded on the same edge. Those are the result tags' bins and strong flags, the candidate,
+  ``guarded_q``, and the claim numbers and bin, which the canceller and the lanes take only with their claim valid. The
+  next pass start reaches both designs alike, so every value that is used is the same.
+
+  The mutant changes power and not function. A clock gate must never change function, so no test at the ports can catch
+  a gate that only opens more often, and the testbench is locked for this release. It stays a survivor with this cause.
+  The patched copy passes the bench group (``signoff run signoff/syenite_brx.toml --only lock,design,bench -j 4``, 16 of
+  16 items). In the lockstep probe no port differs in any of the twelve cases, from zero and from random starts, and at
+  the allocator's outputs only the claim numbers differ, in cycles without a valid claim (18,234 cycles of
+  ``workload``).
+
+  ==========  ===============================  =======
+  Copy        Pass gate open in ``workload``   Share
+  ==========  ===============================  =======
+  design      14,603 of 252,266 cycles         5.8%
+  mutant      226,102 of 252,266 cycles        89.6%
+  ==========  ===============================  =======
+
+  The power breakdown of the integration's sign-off run ``so-trial`` (RTL of commit 4f3e121, 7.24 mW) gives the pass
+  gate's tree and registers 0.118 mW at an enable duty of 0.058. At the mutant's duty that is about 1.8 mW, or 1.7 mW
+  more. No power run was made with the mutant, and only a power figure could show it.
+
+9
+  ``brx_config`` and the packet rules have not changed. The thresholds gate opens only at the last beat of a whole
+  thresholds packet, and a cut or long packet ends without it. The allocator's strong test is still a 32-bit compare
+  with ``strong_threshold``, so with its reset value of all ones no candidate is strong and no tracker is claimed. The
+  canceller, now on gated clocks, reads the release level only in the release test. A tracker is released at a block end
+  only once its age has passed three, and the updates of the sample that ends the block rewrite its small flags first,
+  so the level it uses is always the packet's. In the lockstep probe the mutant's release level differs for the first
+  553 core cycles of ``workload``, and no port differs in any case from zero or from random starts.
+
+10
+  The FIFO's write pointers now take a gated clock that opens for an accepted word or in reset (``u_write_gate``), with
+  the same asynchronous reset as before, so the mutant still moves the core side's view of a link reset one ``core_clk``
+  edge later. We moved a 40-cycle link reset in 1 ns steps from 30 ns before to 60 ns after the write of a report's last
+  word in ``link_reset``. The ports differ only for resets that begin 9 to 17 ns after that write, where the design
+  writes the 6-word report again and the mutant lets it go with the committed reports. The window is the same around the
+  second and the fifth report (494,316 ns and 1,016,932 ns), and the verdict of release 1.0 stands.
+
+11
+  The fit now requests no read after the last entry, and its read request, address and capture registers moved to the
+  fit's gate, which is open from the clear step to the end of the division. A read is still granted only in a cycle
+  without a lane write. The capture register takes the memory output on every edge of the fit clock, but the entry is
+  read only in the load step, two cycles after the grant, from the value captured at the end of the cycle after the
+  grant. A lane write in that cycle changes the memory output only after the capture, as in release 1.0. The mutant
+  raises the read enable in 22 core cycles of ``workload``, and no port differs in any case from zero or from random
+  starts.
+
+18
+  The request synchronizer and the restart handshake have not changed. A 10-cycle core reset at 700,000 ns in
+  ``link_reset`` with a 3-cycle link reset moved in 1 ns steps from 40 ns before to 200 ns after its start gave no
+  difference at the ports. The handshake ended 17 to 26 ns earlier with the mutant for link resets that begin 14 to 152
+  ns after the core reset, as in release 1.0. With resets this short the first report after the core reset comes long
+  after the handshake, and a report that waits for a longer handshake is only written one cycle earlier, with the same
+  words (section Report order).
+
+97
+  The draw inverts the settle test for all its uses, so a report settles in one cycle instead of four. A link reset that
+  begins 1 to 17 ns after the write of a report's last word loses that report with the mutant, where the design writes
+  it again (probe sweep on ``link_reset``). The lockstep runs show one more effect, which the release 1.0 record does
+  not give. Where reports queue behind each other, in ``slots_full`` and ``link_reset``, the mutant's reports leave up
+  to 100 ns earlier, with the same words in the same order. The specification does not fix when a report is written
+  (section Report order), so the verdict stays free.
+
+110
+  Survivor 10 delays the core side's view of a link reset, and this one delays the link side's view of a core reset by
+  one ``link_clk`` edge, so the link side follows the committed-report count one cycle longer. We moved a 10-cycle core
+  reset in 1 ns steps from 20 ns before to 140 ns after the write of the second report's last word in ``link_reset``.
+  The ports differ only for resets that begin 37 to 56 ns after that write, where the design loses the report and the
+  mutant still sends it (release 1.0 gave 35 to 54 ns). The specification counts a report committed less than three
+  ``link_clk`` cycles before a core reset as lost (section Resets, Core reset alone), and the mutant sends some of
+  those. The design itself still sends a report committed 57 to 59 ns before the reset, so even its own edge is not
+  exactly three cycles but moves with the phase of the two clocks. The commit follows the message end by a time that no
+  port fixes (section Report order), so a checker at the ports cannot place a report inside those three cycles, and it
+  must take either outcome for a report whose message ended near the reset. As for 10 and 18, the mutant only changes an
+  outcome that the specification leaves free at the ports.
+
+Of the five survivors of the all draw, three cannot change an output at the ports (0, 9 and 11) and two change one only
+where the interface specification leaves the outcome free (10 and 18). The reason given in ``signoff/pending`` therefore
+still holds, and the row stays as it is. The prover settled none of the seven survivors within its limit of 20 s of CPU
+a survivor, and the probes cover the twelve cases and the sweeps above, so each "no output" verdict rests on reading the
+RTL.
+
+The mutant group took 657 s, against 1,552 s in ``release_1_0``. In the sign-off group ``bench`` the twelve runs took 45
+to 55 s in all in this round (integration runs ``so-fn`` and ``so-bench``, 45 and 50 s, and our run of the group on
+commit 4f3e121, 55 s), over the 40 s above which the command notes that gate simulation and the mutant check become
+slow. ``rate400`` took 28.5 s of CPU of it in our run.
 
 A run across frame 128
 ----------------------
