@@ -22,6 +22,8 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `power_estimate`_           clock tree, final   --        --       --          --        --     --
 `tree_trials`_ (t25)        ECO stage           +0.949    0.000    +0.084      --        --     --
 `front_gating`_             finish, power       +0.682    0.000    +0.084      1         0      1,131,981
+`release_1_1`_ (first)      sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
+`release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -37,6 +39,9 @@ flow's own, with the router's checker for DRC.
 
 The runs of tree_trials change the clock tree stage alone on release 1.0's RTL and placement, and judge each change
 by the power estimate at that stage; the row gives the chosen one's flow timing after the ECO stage.
+
+The run release_1_1 is the release of the clock-gated design, made from a clean checkout like release_1_0; its first
+attempt on the commit before failed DRC in the capture rows, and its record gives both.
 
 The run power_estimate prices the layouts of release_1_0 at the clock tree and the final stage with the RTL
 bench's activity, and calibrates the project's power estimate against the sign-off figure. It makes no layout of its
@@ -61,3 +66,4 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _power_1_0: power_1_0.rst
 .. _power_estimate: power_estimate.rst
 .. _tree_trials: tree_trials.rst
+.. _release_1_1: release_1_1.rst
