@@ -5,50 +5,55 @@ Syenite-BRX is the multi-slot beacon receiver of a satellite data-collection pay
 on a 32-bit AXI4-Stream, finds beacon carriers with a 512-point transform, cancels up to two strong carriers, locks a
 demodulator slot on each beacon (8 slots at the default `LANES = 1`), decodes its biphase-L bits, fits its Doppler line and sends
 one time-tagged report per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. It holds about
-34,800 placed cells and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
+33,500 placed cells and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout (run `release_1_0`, drawn by `make pictures`): the transform memories at the west
+The picture shows the routed layout (run `release_1_1`, drawn by `make pictures`): the transform memories at the west
 end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
 input stream pins on the south edge and the output link on the north edge. The full-size routed picture is
 `doc/images/routed.png`, the placement alone is in `doc/images/placed.png` and the map of the global route's use in
 `doc/images/congestion.png`.
 
-**Release 1.0, not signed off.** The figures below come from the run `release_1_0`: `make signoff` on a clean checkout
-of commit 42a188a (run record *Release 1.0 sign-off run* and `runs/signoff.csv`). It ended SIGNOFF OPEN. 28 checks pass, among them
-timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence, crossings, the bench, coverage
-and gate simulation, and every project check after it passed. The one open item is the mutant draw over all modules,
-which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of the five survivors, three cannot change
-an output at the ports and two change one only where the interface specification leaves the outcome free
-(run record *Mutant check*). What the release holds and where each view is built is in the *Release 1.0* note, and
-what the chip needs from the block in the *Syenite-BRX integration* notes, both in `doc/`.
+**Release 1.1, not signed off.** The figures below come from the run `release_1_1`: `make signoff` on a clean checkout
+of commit 71365d3 (run record *Release 1.1 sign-off run* and `runs/signoff.csv`). It ended SIGNOFF OPEN. 28 checks
+pass, among them timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence, crossings,
+the bench, coverage, gate simulation and the power goal, and every project check after it passed. Release 1.1 draws
+7.37 mW in the sign-off workload against 22.58 mW in release 1.0, at the same function, ports, outline and clock, with
+104 RTL clock gates, a clock tree balanced after its gates and memories enabled only for an access (run records *Where
+the power goes in release 1.0*, *Clock tree trials for release 1.1* and *Release 1.1 sign-off run*). The one open item
+is the mutant draw over all modules, which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of
+the five survivors, three cannot change an output at the ports and two change one only where the interface
+specification leaves the outcome free (run record *Mutant check*). What each release holds and where each view is
+built is in the *Release 1.1* and *Release 1.0* notes, and what the chip needs from the block in the *Syenite-BRX
+integration* notes, both in `doc/`. Release 1.0 stays buildable from commit 42a188a (run `release_1_0`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.017 ns (func), +13.995 ns (shift) | `release_1_0` | 42a188a |
-| Hold, slow, typical and fast corners | no negative slack | +0.089 ns (fast) | `release_1_0` | 42a188a |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `release_1_0` | 42a188a |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `release_1_0` | 42a188a |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `release_1_0` | 42a188a |
-| Static IR drop | 3% per supply net | 0.043% (VDD), 0.082% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `release_1_0` | 42a188a |
-| Supply current density | DC limits of the technology LEF | worst ratio 0.28 (Metal1, taken at minimum width) | `release_1_0` | 42a188a |
-| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `release_1_0` | 42a188a |
-| Clock skew and insertion delay | no limit beyond the sign-off clock rules | 0.220 ns skew, 2.11 ns insertion (slow) | `release_1_0` | 42a188a |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `release_1_0` | 42a188a |
-| Size | about 32,000 placed cells (ceiling 64,000) | 34,758 placed at one lane | `release_1_0`, `lanes` | 42a188a |
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.090 ns (func), +15.982 ns (shift) | `release_1_1` | 71365d3 |
+| Hold, slow, typical and fast corners | no negative slack | +0.097 ns (fast) | `release_1_1` | 71365d3 |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `release_1_1` | 71365d3 |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `release_1_1` | 71365d3 |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `release_1_1` | 71365d3 |
+| Static IR drop | 3% per supply net | 0.057% (VDD), 0.028% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `release_1_1` | 71365d3 |
+| Supply current density | DC limits of the technology LEF | worst ratio 0.21 (Metal1, taken at minimum width) | `release_1_1` | 71365d3 |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `release_1_1` | 71365d3 |
+| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.161 ns skew, 2.07 ns insertion (slow) | `release_1_1` | 71365d3 |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `release_1_1` | 71365d3 |
+| Size | about 32,000 placed cells (ceiling 64,000) | 33,530 placed at one lane | `release_1_1`, `lanes` | 71365d3 |
 | Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen with the second review's fixes | `release_1_0` | 42a188a |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.5% lines and 99.1% branches | `release_1_0` | 42a188a |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `release_1_0` | 42a188a |
-| Equivalence | proved | final netlist equal to synthesis, every register proved; against the RTL, 131 of 18,227 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_0` | 42a188a |
-| Crossings and structure | listed, clean | pass | `release_1_0` | 42a188a |
-| DRC, LVS, routing and antennas | no violation | none | `release_1_0` | 42a188a |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_0` | 42a188a |
-| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 2 ps | `release_1_0` | 42a188a |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.0% branches | `release_1_1` | 71365d3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `release_1_1` | 71365d3 |
+| Equivalence | proved | final netlist equal to synthesis, every register proved; against the RTL, 127 of 18,230 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_1` | 71365d3 |
+| Crossings and structure | listed, clean | pass | `release_1_1` | 71365d3 |
+| DRC, LVS, routing and antennas | no violation | none | `release_1_1` | 71365d3 |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_1` | 71365d3 |
+| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `release_1_1` | 71365d3 |
+| Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 7.37 mW, typical corner, in the sign-off workload; `goals` passes | `release_1_1` | 71365d3 |
 
-Power in the workload run is 22.6 mW (`release_1_0`), and where it goes is in the run record *Where the power goes in release 1.0*.
+The starting utilization was set when the outline was frozen, before release 1.0, and the outline has not changed since.
 
 ## Building and testing
 
@@ -123,8 +128,9 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
-- The block holds 34,758 placed cells against the specification's estimate of about 32,000. The second review's fixes
-  added about 2,400, most of them in the allocator's candidate list; one lane stays the count nearest to the estimate.
+- The block holds 33,530 placed cells in release 1.1 (34,758 in release 1.0) against the specification's estimate of
+  about 32,000. The second review's fixes added about 2,400, most of them in the allocator's candidate list; one lane
+  stays the count nearest to the estimate.
 - The lanes' 28-bit sums wrap for bit rates below about 224 b/s with a full-scale signal.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
   leaves it as it is. Forwarding is shown only by the unit test, which drives updates of different frames back to back.
@@ -136,10 +142,11 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
-- The bench's twelve runs took 49 s in all in the sign-off group `bench` of `release_1_0`, against the 40 s over
-  which the sign-off command notes that gate simulation and the mutant check become slow. `rate400` takes about 25 s
-  of it, because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number, and most of
-  the rest of a cycle's cost lies in the simulator's evaluation of the 98 gated clocks.
+- The bench's twelve runs took 39.7 s in all in the sign-off group `bench` of `release_1_1` (48.7 s in
+  `release_1_0`), just under the 40 s over which the sign-off command notes that gate simulation and the mutant check
+  become slow, and 45 to 55 s in other runs of the same bench on a busier machine. `rate400` takes about half of it,
+  because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number, and most of the rest
+  of a cycle's cost lies in the simulator's evaluation of the gated clocks (104 in release 1.1).
 - The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
   bench; the top-level runs use fixed two-stage delays.
 - The IR drop is fed where an assumed chip grid of TopMetal2 straps crosses the block's TopMetal1 straps (the plan's
@@ -149,4 +156,21 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The SRAMs have no fast view at -40 C, so the fast corner uses their -55 C view. The kit's stricter antenna deck was
   not run.
 - The clock tree is balanced on the placement's wire estimate; after routing the spread stays inside the limit, but
-  nothing balances it again on extracted wires.
+  nothing balances it again on extracted wires. The estimate reads about 0.4 ns more insertion delay than the routed
+  layout has, and gated groups shift against each other by up to 0.1 ns (run record *Clock tree trials for release
+  1.1*).
+- A clock gate held open changes no output: every gated register holds by its own logic or is read only with a valid
+  bit. The bench therefore cannot see a fault that only opens a gate, which would show only as power; survivor 0 of
+  release 1.1's mutant draw is such a fault (run record *Mutant check*).
+- Every clock gate takes `core_clk` directly, and none is on `link_clk`: the clock tree stage balances gates on the
+  taps of `core_clk` only, and a gate below a gate or on `link_clk` put its registers far off the others' arrival in
+  trials. Gates above finer ones, which would stop more of the tree, were left out for that reason.
+- The sign-off power group takes each memory's enable, write and read pins as independent, while the wrappers drive
+  read as enable and not write, so by the memories' own access energies they draw more than its figure (in release
+  1.0's workload about 1.9 mW more; run record *Power estimate at the clock tree*). The project's power estimate
+  reads logic about 2.7 times high. Neither changes whether the 18.0 mW goal is met.
+- The lanes' write data to the Doppler and decoded-bits memories changes with the slot in turn while those memories
+  are idle, at under 0.3 uW; it is not isolated.
+- A report committed 57 to 59 ns before a core reset is still sent, while the interface specification's Resets section
+  says that a report committed less than three `link_clk` cycles (60 ns) before it is lost (found while answering a
+  mutant, run record *Mutant check*). At that edge the design and the specification's stated bound differ by about one cycle; the bench does not test it.
