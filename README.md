@@ -25,8 +25,8 @@ the power goes in release 1.0*, *Clock tree trials for release 1.1* and *Release
 is the mutant draw over all modules, which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of
 the five survivors, three cannot change an output at the ports and two change one only where the interface
 specification leaves the outcome free (run record *Mutant check*). What each release holds and where each view is
-built is in the *Release 1.1* and *Release 1.0* notes, and what the chip needs from the block in the *Syenite-BRX
-integration* notes, both in `doc/`. Release 1.0 stays buildable from commit 42a188a (run `release_1_0`).
+built is in the *Releases* note (sections Release 1.1 and Release 1.0), and what the chip needs from the block in the
+*Syenite-BRX integration* notes, both in `doc/`. Release 1.0 stays buildable from commit 42a188a (run `release_1_0`).
 
 ## Targets
 
