@@ -6,7 +6,7 @@ Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It ru
 repository alone, by building the hand-off views with ``make views``. What each port does is specified in the
 Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX plan.
 
-The figures come from the run ``release_1_0``, which is ``make signoff`` on a clean checkout of commit 42a188a. It
+The figures come from the run ``release_1_1``, which is ``make signoff`` on a clean checkout of commit 71365d3. It
 builds the layout and the views, runs the whole sign-off, and then the project's own checks on the result, among them:
 
 - the clock skew check at the slow, typical and fast corners, on the final database and each corner's SPEF,
@@ -16,7 +16,9 @@ builds the layout and the views, runs the whole sign-off, and then the project's
   (``make integration``: ``scripts/leakage.tcl``, ``abstract_pins.py``, ``clock_gates.py``, ``top_layers.py``,
   ``supply_current.py``).
 
-Every table below names its run.
+Every table below names its run. A figure that has not changed since release 1.0 (run ``release_1_0``, commit
+42a188a) was measured again in ``release_1_1`` and is given as that run's. Figures of ``release_1_0`` remain only
+where the text compares the two releases or where ``release_1_1`` did not repeat a trial.
 
 Hand-off views
 --------------
@@ -63,12 +65,12 @@ Note the following about the views.
   arcs and scan shift cannot be timed on the models. The timing-model writer also warns that it leaves out path
   exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block.
 - The stream log has one warning, for the DEF's placement blockages, which have no GDS layer. In run
-  ``release_1_0`` the GDS holds 664 cells.
+  ``release_1_1`` the GDS holds 665 cells.
 
 Abstract
 --------
 
-In run ``release_1_0`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
+In run ``release_1_1`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
 corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south and
 north edges and along y on the west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2
 on the long edges and on Metal3 on the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
@@ -94,8 +96,8 @@ Group                   Dir     Edge   Layer   Pins  Position (um)          Pitc
 ``link_rst_n``          input   north  Metal2  1     2,568.96
 ======================  ======  =====  ======  ====  ====================  ==============
 
-Run ``release_1_0``, printed by ``scripts/abstract_pins.py`` from the LEF. Pins are spread evenly over their span
-and then put on the layer's tracks, which is why the pitch varies by one track.
+Run ``release_1_1``, printed by ``scripts/abstract_pins.py`` from the LEF, and the same as in ``release_1_0``. Pins
+are spread evenly over their span and then put on the layer's tracks, which is why the pitch varies by one track.
 
 The supply pins are the TopMetal1 straps of the block's grid. They run north to south over the whole core, VDD and VSS
 alternating 37.5 um apart, and every strap is a pin.
@@ -107,11 +109,11 @@ VDD   TopMetal1  35      4.00        75.00       67.58 to 2,617.58   11.12 to 67
 VSS   TopMetal1  36      4.00        75.00       30.08 to 2,655.08   10.71 to 673.06
 ====  =========  ======  ==========  ==========  ==================  ===============
 
-Run ``release_1_0``, from the LEF as above.
+Run ``release_1_1``, from the LEF as above.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole die, with one rectangle a layer, so the chip routes nothing
 across the block below TopMetal2 and reaches the signal pins only from outside the die edge. TopMetal2 is left to the
-chip. In run ``release_1_0`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
+chip. In run ``release_1_1`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
 (``scripts/top_layers.py``).
 
 Chip grid over the block
@@ -129,13 +131,14 @@ only for a chip grid like the one below. The chip must provide the following ove
 
 The abstract obstructs TopMetal1 over the whole die, pin straps included. ``make chip-grid-trial`` places the
 abstract alone in a top of its size, builds this grid over it with the power grid generator and counts the TopVia2
-arrays. In run ``release_1_0`` every TopMetal1 pin strap took one from each TopMetal2 strap of its net (245 on VDD,
+arrays. In run ``release_1_1`` every TopMetal1 pin strap took one from each TopMetal2 strap of its net (245 on VDD,
 216 on VSS), so the obstruction does not keep the grid off the pins. The same trial with the VDD pins moved to
 Metal5 stops with PDN-0006 (VDD on Metal5 is blocked by obstructions on TopMetal1), which the target checks first.
 
 The sign-off IR check feeds each net at these crossings alone, held at the supply. Where the block lands on the chip's
-grid is not known yet. A grid shifted by 50 um, with VDD and VSS swapped, gave 0.53 mV and 0.99 mV in a trial run on
-the same layout, against 0.52 mV and 0.99 mV in ``release_1_0``.
+grid is not known yet. On the layout of ``release_1_0``, a grid shifted by 50 um, with VDD and VSS swapped, gave
+0.53 mV and 0.99 mV in a trial run, against 0.52 mV and 0.99 mV with the grid above. The trial was not repeated on
+``release_1_1``, whose drop with the grid above is 0.68 mV and 0.34 mV.
 
 Timing at the boundary
 ----------------------
@@ -169,25 +172,28 @@ The insertion delay is the arrival at the clock pins from the clock port, with e
 skew is the spread of those arrivals. The last column is the mean arrival at the registers on port paths, from which
 the sign-off command counts the port budgets, and which the chip should match at its sources.
 
-==========  ======  ============  ==========  ==========  ==========  =========  ==================
+==========  ======  ============  ==========  ==========  ==========  =========  ===================
 Clock       Corner  Sinks         Min (ns)    Mean (ns)   Max (ns)    Skew (ns)  Port registers (ns)
-==========  ======  ============  ==========  ==========  ==========  =========  ==================
-core_clk    slow    5,658 flops   1.998       2.111       2.351       0.220      2.153
-core_clk    typ     5,658 flops   1.250       1.315       1.476       0.138      1.374
-core_clk    fast    5,658 flops   0.831       0.873       0.988       0.097      0.941
-core_clk    slow    7 SRAM pins   1.978       2.001       2.146       0.050
-link_clk    slow    70 flops      0.515       0.519       0.554       0.008      0.522
-link_clk    typ     70 flops      0.314       0.316       0.338       0.004      0.321
-link_clk    fast    70 flops      0.203       0.205       0.220       0.003      0.211
-==========  ======  ============  ==========  ==========  ==========  =========  ==================
+==========  ======  ============  ==========  ==========  ==========  =========  ===================
+core_clk    slow    5,659 flops   1.978       2.069       2.271       0.161      2.105
+core_clk    typ     5,659 flops   1.229       1.285       1.420       0.103      1.336
+core_clk    fast    5,659 flops   0.804       0.846       0.943       0.083      0.906
+core_clk    slow    7 SRAM pins   1.983       2.007       2.153       0.052
+link_clk    slow    70 flops      0.458       0.460       0.493       0.006      0.461
+link_clk    typ     70 flops      0.283       0.284       0.305       0.003      0.288
+link_clk    fast    70 flops      0.186       0.188       0.201       0.002      0.193
+==========  ======  ============  ==========  ==========  ==========  =========  ===================
 
-Run ``release_1_0``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
-The last column is the sign-off clocks check's mean arrival. At the slow corner the SRAMs take their clock 0.11 ns
-ahead of the registers' mean, which their read paths use (Syenite-BRX plan, Clocks and resets).
+Run ``release_1_1``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
+The last column is the sign-off clocks check's mean arrival. At the slow corner the SRAMs take their clock 0.06 ns
+ahead of the registers' mean (0.11 ns in ``release_1_0``), because the clock tree stage now sets each SRAM's clock
+against its own capture registers rather than against all registers (Syenite-BRX plan, Clocks and resets). How
+far each SRAM's clock is ahead of its capture registers is in the run record Known risks on the final layout.
 
 In the same run every timing check passed in both modes at every corner. The boundary paths closest to their budgets
-are the scan output ``scan_out[0]`` at +3.197 ns of setup (slow) and ``m_axis_tdata[21]`` at +0.151 ns of hold
-(fast). The worst internal slacks are +1.017 ns of setup (slow) and +0.089 ns of hold (fast).
+are the input ``s_axis_tvalid`` at +2.822 ns of setup (slow), into the enable of the input unit's beat gate
+(``u_stream_in.u_beat_gate``), and ``s_axis_tdata[10]`` at +0.100 ns of hold (fast). The worst internal slacks are
++1.090 ns of setup (slow), on a read of transform memory 1, and +0.097 ns of hold (fast).
 
 Exceptions that the chip must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,8 +221,8 @@ FIFO storage (``u_out_fifo.g_row[*].storage_q``)   ``link_clk``                 
 With the Liberty models the first two rows lie inside the block. The reset rows do not, because the models give
 ``core_rst_n`` setup and hold arcs against ``link_clk`` and ``link_rst_n`` arcs against ``core_clk``. The chip must
 bound these as in the table rather than time them as synchronous paths. The modes are set by case analysis
-(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_0`` the constraints hold
-12 exceptions over 246 endpoints, and the sign-off exceptions and constrained checks passed.
+(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_1`` the constraints hold
+12 exceptions over 248 endpoints, and the sign-off exceptions and constrained checks passed.
 
 Resets and scan
 ---------------
@@ -251,19 +257,19 @@ Chain  Clock     Flops
 =====  ========  =====
 0      core_clk  808
 1      core_clk  808
-2      core_clk  808
-3      core_clk  809
-4      core_clk  808
+2      core_clk  809
+3      core_clk  808
+4      core_clk  809
 5      core_clk  808
 6      core_clk  809
 7      link_clk  70
 =====  ========  =====
 
-Run ``release_1_0``, from the stitch report of the layout. The 5,728 flops equal the final netlist's scan flops.
+Run ``release_1_1``, from the stitch report of the layout. The 5,729 flops equal the final netlist's scan flops.
 
-Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``release_1_0`` mode
-``shift`` met setup with +14.676 ns (slow, ``core_rst_n`` to a clock gate's enable) and hold with +0.089 ns (fast).
-The scan flush of the final netlist, with both clocks at 40 ns, passed in ``release_1_0``.
+Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``release_1_1``
+mode ``shift`` met setup with +15.982 ns (slow, ``core_rst_n`` to a clock gate's enable) and hold with
++0.098 ns (fast). The scan flush of the final netlist, with both clocks at 40 ns, passed in ``release_1_1``.
 
 The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
 clock, enables, address, data and byte masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the functional byte masks to all
@@ -280,32 +286,41 @@ activity comes from a simulation without cell delays.
 ==============  ==========================  =======================
 Part            Workload, typical (mW)      Leakage, slow (mW)
 ==============  ==========================  =======================
-Clock tree      8.65                        0.008
-Registers       8.96                        0.018
-Logic           1.42                        0.014
-SRAMs (six)     3.55                        0.007
-Total           22.58                       0.047
+Clock tree      2.93                        0.005
+Registers       2.30                        0.018
+Logic           1.26                        0.014
+SRAMs (six)     0.88                        0.007
+Total           7.37                        0.044
 ==============  ==========================  =======================
 
-Run ``release_1_0``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
-0.010 mW of leakage at the typical corner. The leakage column is ``scripts/leakage.tcl`` on the final database at the
-slow corner (1.08 V, 125 C), where leakage is highest.
+Run ``release_1_1``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
+0.009 mW of leakage at the typical corner. The leakage column is ``scripts/leakage.tcl`` on the final database at
+the slow corner (1.08 V, 125 C), where leakage is highest.
 
-Of the 5,658 ``core_clk`` registers, 4,213 (74.5%) sit behind one of the 98 clock gates. The 70 ``link_clk`` registers
-are not gated, so 73.6% of all registers are gated (run ``release_1_0``, ``scripts/clock_gates.py`` on the final
-netlist).
+Of the 5,659 ``core_clk`` registers, 5,573 (98.5%) sit behind one of the 104 clock gates. The 70 ``link_clk``
+registers are not gated, so 97.3% of all registers are gated (run ``release_1_1``, ``scripts/clock_gates.py`` on the
+final netlist).
 
-==============  ===========  ======  =============  ========================  ===============
+Every one of the 104 gates is an ``sg13g2_slgcp_1`` that takes ``core_clk`` from the tree directly, so no gate sits
+below another and none is on ``link_clk``. Each has ``scan_en`` on its test enable, so shift opens every gate and the
+tester needs no other control for them. In the workload the block draws 7.37 mW against 22.58 mW in ``release_1_0``,
+and its current falls from about 18.9 mA to 6.2 mA on each supply net. Because a gate opens only in the cycles in
+which its registers change, the current follows the traffic more closely than it did, and these figures hold for
+the sign-off workload.
+
+==============  ===========  ======  =============  ========================  =================
 Net             Current      Straps  Mean a strap   Most on one strap         Static drop
-==============  ===========  ======  =============  ========================  ===============
-VDD             18.86 mA     35      0.539 mA       0.940 mA (x = 667.58 um)  0.520 mV (0.043%)
-VSS             18.91 mA     36      0.525 mA       0.918 mA (x = 630.08 um)  0.985 mV (0.082%)
-==============  ===========  ======  =============  ========================  ===============
+==============  ===========  ======  =============  ========================  =================
+VDD             6.16 mA      35      0.176 mA       0.597 mA (x = 292.58 um)  0.681 mV (0.057%)
+VSS             6.17 mA      36      0.171 mA       0.554 mA (x = 330.08 um)  0.339 mV (0.028%)
+==============  ===========  ======  =============  ========================  =================
 
-Run ``release_1_0``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
-``scripts/supply_current.py``, and it is close to the workload power over 1.20 V (18.82 mA). The drop is the IR
+Run ``release_1_1``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
+``scripts/supply_current.py``, and it is close to the workload power over 1.20 V (6.14 mA). The drop is the IR
 check's, fed at the crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the
-3% limit.
+3% limit. The VDD drop is higher than the 0.520 mV of ``release_1_0`` although the current is a third. The drop is
+local: its worst point is the balance buffer ahead of a clock tap (``clock_balance_tap1_0``, at (326.36, 348.21) um),
+which switches on every edge, and the strap at x = 292.58 um beside it carries the most current of any.
 
 ``make current-density`` compares the current of every supply segment and via in the IR check's output with the DC
 limits of the kit's technology LEF (mA per um of width on a metal, mA per cut on a via), and fails if any ratio is
@@ -314,19 +329,20 @@ over 1.
 ==========  ============  =========  =========
 Layer       Limit         VDD        VSS
 ==========  ============  =========  =========
-Metal1      1 mA/um       0.229      0.282
-Via1 to 4   0.4 mA/cut    0.012      0.011
-Metal4      2 mA/um       0.073      0.044
-Metal5      2 mA/um       0.005      0.006
-TopVia1     1.4 mA/cut    0.009      0.008
-TopMetal1   15 mA/um      0.002      0.003
+Metal1      1 mA/um       0.205      0.187
+Via1 to 4   0.4 mA/cut    0.013      0.010
+Metal4      2 mA/um       0.029      0.017
+Metal5      2 mA/um       0.002      0.002
+TopVia1     1.4 mA/cut    0.010      0.006
+TopMetal1   15 mA/um      0.002      0.002
 ==========  ============  =========  =========
 
-Run ``release_1_0``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
+Run ``release_1_1``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
 from the DEF's supply wires and vias. Segments with no supply shape there (cell pins on Metal1, the SRAMs' Metal4
 pins) are taken at the layer's minimum width, which can only overstate their ratio, and the Metal1 and Metal4 figures
-are such bounds. TopVia2 and TopMetal2 are the chip's: the block's whole current of about 19 mA is a fifth of what one
-2 x 5 TopVia2 array may carry. The LEF states no temperature for its limits.
+are such bounds. The VSS figure for Via1 to 4 is one Via1 cut at (30.08, 207.90) um that the DEF does not hold, so
+it is taken at one cut. TopVia2 and TopMetal2 are the chip's: the block's whole current of about 6 mA is about a
+sixteenth of what one 2 x 5 TopVia2 array may carry. The LEF states no temperature for its limits.
 
 Views read back
 ---------------
@@ -342,12 +358,12 @@ corner's SPEF, each in its own session with the views' constraints, and every ar
 =======  ======  =============  ============  ===========================  ===========================
 Corner   Arcs    Setup (ps)     Hold (ps)     Clock-to-output, late (ps)   Clock-to-output, early (ps)
 =======  ======  =============  ============  ===========================  ===========================
-slow     352     +0.01          -0.01         +1.87 (``scan_out[0]``)      -1.37 (``scan_out[6]``)
-typ      352     +0.01          +0.01         +1.13 (``scan_out[0]``)      -0.81 (``scan_out[6]``)
-fast     352     +0.01          +0.01         +0.82 (``scan_out[0]``)      -0.59 (``scan_out[0]``)
+slow     352     +0.01          +0.01         +2.44 (``scan_out[7]``)      -1.67 (``scan_out[7]``)
+typ      352     -0.01          +0.01         +1.47 (``scan_out[7]``)      -0.94 (``scan_out[7]``)
+fast     352     +0.01          +0.01         +0.75 (``scan_out[7]``)      -0.44 (``scan_out[7]``)
 =======  ======  =============  ============  ===========================  ===========================
 
-Run ``release_1_0``, as the largest difference of view minus block at each corner. A target of its own,
+Run ``release_1_1``, as the largest difference of view minus block at each corner. A target of its own,
 ``check-views-fault``, runs the check on three bad copies (a pin moved to another layer, setup arcs shifted by 50 ps,
 a hold arc removed) and fails unless each is caught.
 
@@ -355,7 +371,7 @@ Not checked
 -----------
 
 - The kit's stricter antenna deck was not run. The router's antenna check on the routed wires found nothing
-  (``release_1_0``).
+  (``release_1_1``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
   chip's TopMetal2 and from its pads is the chip's, and adds to the block's.
@@ -364,6 +380,7 @@ Not checked
   same exceptions.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode, and no test patterns or fault
   coverage were generated.
-- The workload power leaves out glitches and was taken at the typical corner only.
+- The workload power leaves out glitches and was taken at the typical corner only. Power in shift, where
+  ``scan_en`` holds every clock gate open, was not estimated.
 - The clock tree was balanced on the placement's wire estimate and not again on extracted wires, so the skew above is
   what the routed tree gives.
