@@ -128,8 +128,12 @@ than the others. Before the trunk is built, each clock gate moves to the centre 
 that its tree starts among them. The tree builder clusters leaves of up to 8 sinks within 150 um, from buf_2 to buf_8.
 After it, the branches are brought within 0.025 ns of each other: a gated group that arrives early gets delay cells
 and small buffers after its gate, where they switch only while the gate is open, rather than buffers ahead of it,
-which switched on every edge; the taps get buffers ahead of them; and each SRAM's clock is set about 0.15 ns ahead of
-its own capture registers, which its read path can use. The first routed layout had 0.17 ns of skew and 2.1 ns of
+which switched on every edge; the taps get buffers ahead of them; and each SRAM's clock is aimed 0.15 ns ahead of
+its own capture registers, for its read path. The stage can only add delay ahead of a macro, and in the release 1.1
+layout no SRAM took any: at the tree stage each leads its capture registers by only 0.04 to 0.08 ns, and after
+routing none leads its worst capture register in the timing check (-0.065 to -0.122 ns with the derates). Every read
+path still keeps at least 1.07 ns, so the read budget below holds without the lead (run record Known risks on the
+final layout, Clock of each SRAM). The first routed layout had 0.17 ns of skew and 2.1 ns of
 insertion delay at the slow corner with buffers ahead of the gates (run records Clock tree with balanced gated
 branches and Routed layout and sign-off run); the balance after the gates and what it saves are in the run record
 Release 1.1 sign-off run. ``scan_en`` has a trunk of the same shape with one

@@ -48,7 +48,7 @@ bench's activity, and calibrates the project's power estimate against the sign-o
 own.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
-The design's known risks are measured on the layout of release_1_0 in `known_risks`_. Where the 22.58 mW of
+The design's known risks are measured on the layout of release_1_1, against release_1_0's, in `known_risks`_. Where the 22.58 mW of
 release_1_0's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM, is recorded in
 `power_1_0`_, which reads that run's sign-off output and builds no layout of its own.
 
