@@ -159,6 +159,9 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   nothing balances it again on extracted wires. The estimate reads about 0.4 ns more insertion delay than the routed
   layout has, and gated groups shift against each other by up to 0.1 ns (run record *Clock tree trials for release
   1.1*).
+- The clock tree stage aims each SRAM's clock 0.15 ns ahead of its own capture registers but can only delay it, and
+  in release 1.1 no SRAM clock leads its worst capture register after routing (-0.065 to -0.122 ns in the timing
+  check). The read paths keep at least 1.07 ns without the lead (run record *Known risks on the final layout*).
 - A clock gate held open changes no output: every gated register holds by its own logic or is read only with a valid
   bit. The bench therefore cannot see a fault that only opens a gate, which would show only as power; survivor 0 of
   release 1.1's mutant draw is such a fault (run record *Mutant check*).
