@@ -40,7 +40,7 @@ timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --t
 endef
 
 .PHONY: scan-flush scan-flush-netlist scan-flush-fault four-state four-state-rtl four-state-netlist \
-  four-state-fault four-state-sweep-fault netlist-input workload-activity workload-activity-fault
+  four-state-fault four-state-sweep-fault netlist-input workload-activity workload-activity-fault sram-access-trace
 
 netlist-input: $(SIM_NETLIST_RULE)
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
@@ -183,3 +183,33 @@ workload-activity-fault: $(ACTIVITY_SAIF)
 	@grep -q '^BENCH FAIL: cannot open tests/cases/no_such_case/control.hex' $(ACTIVITY_DIR)/fault.log \
 	  || { tail -5 $(ACTIVITY_DIR)/fault.log; echo "workload activity: the missing case failed for another reason"; exit 1; }
 	@echo "caught: $$(grep -m1 '^BENCH FAIL' $(ACTIVITY_DIR)/fault.log)"
+
+# SRAM ACCESS TRACE
+# The workload run once more, with a VCD of the SRAM macros' own pins in place of the SAIF, from which each memory's
+# reads and writes are counted. SRAM_INSTANCES names the macros below the design under test.
+ACCESS_DIR := $(BUILD)/sram_access
+ACCESS_VCD := $(ACCESS_DIR)/workload.vcd
+ACCESS_SCOPES = $(subst $(space),$(comma),$(foreach instance,$(SRAM_INSTANCES),$(ACTIVITY_SCOPE).$(instance)))
+
+sram-access-trace: $(ACCESS_VCD)
+
+$(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
+$(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
+  tests/unit/clock_gate_model.sv tools/vcd_bench.cpp tools/sim.mk design.json FORCE
+	$(update_stamp)
+
+$(ACCESS_VCD): $(STAMPS)/sram_access
+	@rm -rf $(ACCESS_DIR)
+	@mkdir -p $(ACCESS_DIR)
+	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
+	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --trace-vcd --prefix Vaccess --top-module $(BENCH_TOP) \
+	  -Mdir $(ACCESS_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/vcd_bench.cpp \
+	  > $(ACCESS_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_DIR)/build.log; exit 1; }
+	timeout $(SIM_TIMEOUT) $(ACCESS_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
+	  +period_ns=$(BENCH_PERIOD) +vcd_file=$@.part +vcd_scopes=$(ACCESS_SCOPES) > $(ACCESS_DIR)/run.log 2>&1 \
+	  || { tail -20 $(ACCESS_DIR)/run.log; exit 1; }
+	@$(call workload_verdict,$(ACCESS_DIR)/run.log) \
+	  || { tail -20 $(ACCESS_DIR)/run.log; echo "sram access trace: the bench did not pass"; exit 1; }
+	@mv $@.part $@
+	@grep -E '^(test|FIGURE|BENCH)' $(ACCESS_DIR)/run.log
