@@ -35,7 +35,7 @@ export REPORT_DIR := $(REPORTS)
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
-  power-estimate power-estimate-fault \
+  power-estimate power-estimate-fault sram-power sram-power-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -533,3 +533,54 @@ power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_e
 	  && ! grep '^FAIL' $(SLOW_FAULT).rpt | grep -v 'ran at .* in the workload\|^FAIL power estimate' | grep -q . \
 	  || { echo "power estimate: the slow SAIF failed for another reason"; grep '^FAIL' $(SLOW_FAULT).rpt; exit 1; }
 	@echo "caught: $$(grep -m1 '^FAIL' $(SLOW_FAULT).rpt)"
+
+# SRAM ACCESS POWER
+# The power engine weighs an SRAM's clock energy by the product of its enable pins' duties, so a read or write counts
+# far less often than the memory makes it. The reads and writes of each macro are counted in the workload run and
+# priced at the typical Liberty energies, and what the engine gave the clock pins in the sign-off run POWER_RUN is
+# taken off. The rest goes to signoff/$(DESIGN).sram.toml as the macros' added power. POWER_RUN_NAME names that run
+# in the file (run record SRAM access power).
+SRAM_INSTANCES := u_fft.u_mem0.u_macro u_fft.u_mem1.u_macro u_hitmap.u_mem.u_macro g_set[0].u_state_mem.u_macro \
+  g_set[0].u_bits_mem.u_macro g_set[0].u_doppler_mem.u_macro
+LIBERTY_TYP_SRAM := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_RUN_NAME ?= $(POWER_RUN)
+SRAM_COUNTS := $(ACCESS_DIR)/counts.tsv
+SRAM_FAULT_DIR := $(ACCESS_DIR)/fault
+SRAM_FAULT_INSTANCE := u_fft.u_mem1.u_macro
+SRAM_FAULT_PIN := u_fft.u_mem0.u_macro.A_REN
+
+# $(1) counts, $(2) activity, $(3) TOML, $(4) report.
+sram_price = python3 scripts/sram_access.py price --counts $(1) --instances $(POWER_RUN)/power/instances.tsv \
+  --activity $(2) --figures $(POWER_RUN)/report.json --run-name '$(POWER_RUN_NAME)' \
+  $(foreach lib,$(LIBERTY_TYP_SRAM),--liberty $(lib)) --output $(3) --report $(4)
+
+$(SRAM_COUNTS): $(ACCESS_VCD) scripts/sram_access.py
+	python3 scripts/sram_access.py count --vcd $< --scope $(ACTIVITY_SCOPE) --output $@ $(SRAM_INSTANCES)
+
+sram-power: $(SRAM_COUNTS) sram-power-fault
+	@mkdir -p $(REPORTS)
+	$(call sram_price,$(SRAM_COUNTS),$(POWER_RUN)/activity/activity.tcl,signoff/$(DESIGN).sram.toml,\
+	  $(REPORTS)/sram_power.rpt)
+
+# Two bad inputs, each of which must fail for its own reason: the counts without one memory, and the sign-off
+# activity without one memory's read enable.
+sram-power-fault: $(SRAM_COUNTS)
+	@rm -rf $(SRAM_FAULT_DIR)
+	@mkdir -p $(SRAM_FAULT_DIR)
+	grep -vF '$(SRAM_FAULT_INSTANCE)' $(SRAM_COUNTS) > $(SRAM_FAULT_DIR)/missing_memory.tsv
+	grep -vF 'activity($(subst ],\],$(subst [,\[,$(SRAM_FAULT_PIN))))"' $(POWER_RUN)/activity/activity.tcl \
+	  > $(SRAM_FAULT_DIR)/no_read_enable.tcl
+	@if $(call sram_price,$(SRAM_FAULT_DIR)/missing_memory.tsv,$(POWER_RUN)/activity/activity.tcl,\
+	  $(SRAM_FAULT_DIR)/missing_memory.toml,$(SRAM_FAULT_DIR)/missing_memory.rpt) > $(SRAM_FAULT_DIR)/missing_memory.log; \
+	  then echo "sram power: passed counts without $(SRAM_FAULT_INSTANCE)"; exit 1; fi
+	@grep -qF 'FAIL sram access power: $(SRAM_FAULT_DIR)/missing_memory.tsv: no accesses counted for $(SRAM_FAULT_INSTANCE) port A' \
+	  $(SRAM_FAULT_DIR)/missing_memory.log || { echo "sram power: the missing memory failed for another reason"; \
+	  cat $(SRAM_FAULT_DIR)/missing_memory.log; exit 1; }
+	@echo "caught: $$(cat $(SRAM_FAULT_DIR)/missing_memory.log)"
+	@if $(call sram_price,$(SRAM_COUNTS),$(SRAM_FAULT_DIR)/no_read_enable.tcl,$(SRAM_FAULT_DIR)/no_read_enable.toml,\
+	  $(SRAM_FAULT_DIR)/no_read_enable.rpt) > $(SRAM_FAULT_DIR)/no_read_enable.log; \
+	  then echo "sram power: passed an activity without $(SRAM_FAULT_PIN)"; exit 1; fi
+	@grep -qF 'FAIL sram access power: no activity for $(SRAM_FAULT_PIN)' $(SRAM_FAULT_DIR)/no_read_enable.log \
+	  || { echo "sram power: the missing read enable failed for another reason"; \
+	  cat $(SRAM_FAULT_DIR)/no_read_enable.log; exit 1; }
+	@echo "caught: $$(cat $(SRAM_FAULT_DIR)/no_read_enable.log)"
