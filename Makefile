@@ -343,13 +343,15 @@ integration: $(RESULTS)/13_finish.odb $(RESULTS)/final.v $(RESULTS)/final.gds $(
 # the run's power table, its activity and its figures, for example POWER_RUN=build/so-power. The database and the run
 # are read where they lie and never remade from here. A report is removed ahead of its run and kept when the check
 # fails.
+# The SRAM access power that the run added (POWER_ADDED, empty for a run made without it) goes onto the macros.
 POWER_RUN ?= $(BUILD)/signoff
 POWER_DATABASE ?= $(RESULTS)/13_finish.odb
 POWER_TREE := $(REPORTS)/power_tree.rpt
 POWER_FAULT_DIR := $(REPORTS)/power_breakdown_fault
+POWER_ADDED ?= signoff/$(DESIGN).sram.toml
 .PRECIOUS: $(REPORTS)/power_breakdown.rpt
 power_breakdown = python3 scripts/power_breakdown.py --tree $(POWER_TREE) --figures $(POWER_RUN)/report.json \
-  --instances $(1) --activity $(2) --output $(3)
+  --instances $(1) --activity $(2) --output $(3) $(if $(POWER_ADDED),--added $(POWER_ADDED))
 
 power-breakdown: $(REPORTS)/power_breakdown.rpt
 

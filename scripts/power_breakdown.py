@@ -5,6 +5,7 @@ import math
 import re
 import statistics
 import sys
+import tomllib
 from collections import Counter, defaultdict
 
 TREE_SECTIONS = {
@@ -104,6 +105,27 @@ def read_power(path):
             raise Failure(f"{path} line {number}: {fields[0]} is listed twice")
         power[fields[0]] = (fields[1], *values)
     return power
+
+
+# The sign-off run adds the SRAMs' access power per macro to its figures only, so it goes onto each instance's
+# internal power here, for the rows to add up to the run's total.
+def add_macro_power(path, power):
+    try:
+        added = tomllib.load(open(path, "rb")).get("power", {}).get("macro_mw", {})
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"{path}: {error}")
+    total = 0.0
+    for cell, milliwatts in added.items():
+        names = [name for name, row in power.items() if row[0] == cell]
+        if not names:
+            raise Failure(f"{path}: the power table has no instance of {cell}")
+        for name in names:
+            row = power[name]
+            power[name] = (cell, row[1] + milliwatts / 1e3, *row[2:4], row[4] + milliwatts / 1e3)
+            total += milliwatts
+    return total
 
 
 # The table's keys are Tcl words in double quotes. The lines that follow it apply the table and are not read.
@@ -597,11 +619,13 @@ def main():
     parser.add_argument("--activity", required=True)
     parser.add_argument("--figures", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--added")
     arguments = parser.parse_args()
 
     try:
         tree = read_tree(arguments.tree)
         power = read_power(arguments.instances)
+        added = add_macro_power(arguments.added, power) if arguments.added else 0.0
         activity = read_activity(arguments.activity)
         figures = read_figures(arguments.figures)
         design = Design(tree, power, activity)
@@ -616,6 +640,8 @@ def main():
                         f"sign-off total {figures['power_mw']:.3f} mW, power table {total:.3f} mW, "
                         f"{len(design.cells)} clock cells, {len(design.gates)} gates, {len(design.registers)} "
                         f"registers, {len(design.srams)} SRAMs"]
+        if arguments.added:
+            report.lines.append(f"SRAM access power added from {arguments.added}: {added:.3f} mW")
         if design.others:
             report.lines.append(f"{len(design.others)} clock loads are neither clock pins nor clock cells and count "
                                 f"as logic: {', '.join(row['pin'] for row in design.others[:5])}")
