@@ -154,7 +154,7 @@ workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
 $(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
-  tests/unit/clock_gate_model.sv tools/saif_bench.cpp tools/sim.mk design.json FORCE
+  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk design.json FORCE
 	$(update_stamp)
 
 $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
@@ -163,10 +163,10 @@ $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
 	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
 	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	  --x-initial unique --x-assign unique --trace-saif --prefix Vworkload --top-module $(BENCH_TOP) \
-	  -Mdir $(ACTIVITY_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/saif_bench.cpp \
+	  -Mdir $(ACTIVITY_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/trace_bench.cpp \
 	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
 	timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
-	  +period_ns=$(BENCH_PERIOD) +saif_file=$@.part +saif_scope=$(ACTIVITY_SCOPE) > $(ACTIVITY_DIR)/run.log 2>&1 \
+	  +period_ns=$(BENCH_PERIOD) +trace_file=$@.part +trace_scopes=$(ACTIVITY_SCOPE) > $(ACTIVITY_DIR)/run.log 2>&1 \
 	  || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
 	@$(call workload_verdict,$(ACTIVITY_DIR)/run.log) \
 	  || { tail -20 $(ACTIVITY_DIR)/run.log; echo "workload activity: the bench did not pass"; exit 1; }
@@ -176,7 +176,7 @@ $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
 # A run of the compiled bench on a case that does not exist must fail the verdict.
 workload-activity-fault: $(ACTIVITY_SAIF)
 	-timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=no_such_case \
-	  +period_ns=$(BENCH_PERIOD) +saif_file=$(ACTIVITY_DIR)/fault.saif +saif_scope=$(ACTIVITY_SCOPE) \
+	  +period_ns=$(BENCH_PERIOD) +trace_file=$(ACTIVITY_DIR)/fault.saif +trace_scopes=$(ACTIVITY_SCOPE) \
 	  > $(ACTIVITY_DIR)/fault.log 2>&1
 	@if $(call workload_verdict,$(ACTIVITY_DIR)/fault.log); then \
 	  echo "workload activity: the verdict passed a bench run on a missing case"; exit 1; fi
@@ -195,7 +195,7 @@ sram-access-trace: $(ACCESS_VCD)
 
 $(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
 $(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
-  tests/unit/clock_gate_model.sv tools/vcd_bench.cpp tools/sim.mk design.json FORCE
+  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk design.json FORCE
 	$(update_stamp)
 
 $(ACCESS_VCD): $(STAMPS)/sram_access
@@ -203,11 +203,11 @@ $(ACCESS_VCD): $(STAMPS)/sram_access
 	@mkdir -p $(ACCESS_DIR)
 	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
 	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --trace-vcd --prefix Vaccess --top-module $(BENCH_TOP) \
-	  -Mdir $(ACCESS_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/vcd_bench.cpp \
+	  --x-initial unique --x-assign unique --trace-vcd --prefix Vworkload --top-module $(BENCH_TOP) \
+	  -Mdir $(ACCESS_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/trace_bench.cpp \
 	  > $(ACCESS_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_DIR)/build.log; exit 1; }
 	timeout $(SIM_TIMEOUT) $(ACCESS_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
-	  +period_ns=$(BENCH_PERIOD) +vcd_file=$@.part +vcd_scopes=$(ACCESS_SCOPES) > $(ACCESS_DIR)/run.log 2>&1 \
+	  +period_ns=$(BENCH_PERIOD) +trace_file=$@.part +trace_scopes=$(ACCESS_SCOPES) > $(ACCESS_DIR)/run.log 2>&1 \
 	  || { tail -20 $(ACCESS_DIR)/run.log; exit 1; }
 	@$(call workload_verdict,$(ACCESS_DIR)/run.log) \
 	  || { tail -20 $(ACCESS_DIR)/run.log; echo "sram access trace: the bench did not pass"; exit 1; }

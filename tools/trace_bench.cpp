@@ -1,9 +1,16 @@
 #include <memory>
+#include <sstream>
 #include <string>
 
 #include "verilated.h"
-#include "verilated_saif_c.h"
 #include "Vworkload.h"
+#if VM_TRACE_VCD
+#include "verilated_vcd_c.h"
+using Trace = VerilatedVcdC;
+#else
+#include "verilated_saif_c.h"
+using Trace = VerilatedSaifC;
+#endif
 
 static std::string plusarg(VerilatedContext& context, const std::string& name) {
     const std::string found = context.commandArgsPlusMatch(name.c_str());
@@ -14,17 +21,20 @@ int main(int argc, char** argv) {
     const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
     context->commandArgs(argc, argv);
     context->traceEverOn(true);
-    const std::string file = plusarg(*context, "saif_file");
-    const std::string scope = plusarg(*context, "saif_scope");
-    if (file.empty() || scope.empty()) {
-        VL_PRINTF("saif bench: +saif_file=PATH and +saif_scope=SCOPE are both needed\n");
+    const std::string file = plusarg(*context, "trace_file");
+    const std::string scopes = plusarg(*context, "trace_scopes");
+    if (file.empty() || scopes.empty()) {
+        VL_PRINTF("trace bench: +trace_file=PATH and +trace_scopes=SCOPE,SCOPE,... are both needed\n");
         return 2;
     }
 
+    // The SAIF takes every signal, which level 0 gives whatever the scope. The VCD takes only the signals of each
+    // scope itself, so that a whole workload stays small.
     const std::unique_ptr<Vworkload> top{new Vworkload{context.get(), ""}};
-    VerilatedSaifC trace;
+    Trace trace;
     top->trace(&trace, 99);
-    trace.dumpvars(0, scope);
+    std::istringstream list{scopes};
+    for (std::string scope; std::getline(list, scope, ',');) trace.dumpvars(VM_TRACE_VCD ? 1 : 0, scope);
     trace.open(file.c_str());
 
     while (!context->gotFinish()) {
