@@ -150,6 +150,23 @@ BENCH_PERIOD = $(shell python3 -c 'import json; \
 # The bench ends a failed run with $finish and exit code 0 as it ends a passed one, so the verdict reads its log.
 workload_verdict = grep -q '^BENCH PASS' $(1)
 
+# $(1) trace format, $(2) folder, $(3) scopes, $(4) name in the message. The trace goes to the rule's target.
+define workload_trace
+@rm -rf $(2)
+@mkdir -p $(2)
+timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
+  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique --trace-$(1) --prefix Vworkload --top-module $(BENCH_TOP) \
+  -Mdir $(2)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/trace_bench.cpp \
+  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+timeout $(SIM_TIMEOUT) $(2)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
+  +period_ns=$(BENCH_PERIOD) +trace_file=$@.part +trace_scopes=$(3) > $(2)/run.log 2>&1 \
+  || { tail -20 $(2)/run.log; exit 1; }
+@$(call workload_verdict,$(2)/run.log) || { tail -20 $(2)/run.log; echo "$(4): the bench did not pass"; exit 1; }
+@mv $@.part $@
+@grep -E '^(test|FIGURE|BENCH)' $(2)/run.log
+endef
+
 workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
@@ -158,20 +175,7 @@ $(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cas
 	$(update_stamp)
 
 $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
-	@rm -rf $(ACTIVITY_DIR)
-	@mkdir -p $(ACTIVITY_DIR)
-	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
-	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --trace-saif --prefix Vworkload --top-module $(BENCH_TOP) \
-	  -Mdir $(ACTIVITY_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/trace_bench.cpp \
-	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
-	timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
-	  +period_ns=$(BENCH_PERIOD) +trace_file=$@.part +trace_scopes=$(ACTIVITY_SCOPE) > $(ACTIVITY_DIR)/run.log 2>&1 \
-	  || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
-	@$(call workload_verdict,$(ACTIVITY_DIR)/run.log) \
-	  || { tail -20 $(ACTIVITY_DIR)/run.log; echo "workload activity: the bench did not pass"; exit 1; }
-	@mv $@.part $@
-	@grep -E '^(test|FIGURE|BENCH)' $(ACTIVITY_DIR)/run.log
+	$(call workload_trace,saif,$(ACTIVITY_DIR),$(ACTIVITY_SCOPE),workload activity)
 
 # A run of the compiled bench on a case that does not exist must fail the verdict.
 workload-activity-fault: $(ACTIVITY_SAIF)
@@ -199,17 +203,4 @@ $(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(A
 	$(update_stamp)
 
 $(ACCESS_VCD): $(STAMPS)/sram_access
-	@rm -rf $(ACCESS_DIR)
-	@mkdir -p $(ACCESS_DIR)
-	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
-	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --trace-vcd --prefix Vworkload --top-module $(BENCH_TOP) \
-	  -Mdir $(ACCESS_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/trace_bench.cpp \
-	  > $(ACCESS_DIR)/build.log 2>&1 || { tail -20 $(ACCESS_DIR)/build.log; exit 1; }
-	timeout $(SIM_TIMEOUT) $(ACCESS_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
-	  +period_ns=$(BENCH_PERIOD) +trace_file=$@.part +trace_scopes=$(ACCESS_SCOPES) > $(ACCESS_DIR)/run.log 2>&1 \
-	  || { tail -20 $(ACCESS_DIR)/run.log; exit 1; }
-	@$(call workload_verdict,$(ACCESS_DIR)/run.log) \
-	  || { tail -20 $(ACCESS_DIR)/run.log; echo "sram access trace: the bench did not pass"; exit 1; }
-	@mv $@.part $@
-	@grep -E '^(test|FIGURE|BENCH)' $(ACCESS_DIR)/run.log
+	$(call workload_trace,vcd,$(ACCESS_DIR),$(ACCESS_SCOPES),sram access trace)
