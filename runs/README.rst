@@ -24,6 +24,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `front_gating`_             finish, power       +0.682    0.000    +0.084      1         0      1,131,981
 `release_1_1`_ (first)      sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
 `release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
+`sram_access_power`_        release_1_1 read    --        --       --          --        --     --
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -52,6 +53,10 @@ The design's known risks are measured on the layout of release_1_1, against rele
 release_1_0's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM, is recorded in
 `power_1_0`_, which reads that run's sign-off output and builds no layout of its own.
 
+The run sram_access_power counts the SRAMs' reads and writes in the workload and adds the access power that the
+sign-off power group leaves out of release_1_1's figure. It reads that run's sign-off output and layout and builds
+neither.
+
 .. _first_placement: first_placement.rst
 .. _lanes: lanes.rst
 .. _one_lane_placement: one_lane_placement.rst
@@ -67,3 +72,4 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _power_estimate: power_estimate.rst
 .. _tree_trials: tree_trials.rst
 .. _release_1_1: release_1_1.rst
+.. _sram_access_power: sram_access_power.rst

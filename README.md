@@ -83,8 +83,10 @@ early sign-off run on the placed design. Other targets:
 | `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
 | `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
 | `make integration` | the figures of the integration notes that the sign-off command does not give |
-| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default `build/syenite_brx/signoff`, and `POWER_DATABASE`, default the final database) |
+| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default `build/syenite_brx/signoff`, `POWER_DATABASE`, default the final database, and `POWER_ADDED`, the SRAM access power that the run added, empty for a run without it) |
 | `make power-breakdown-fault` | the power breakdown on a power table with a row cut short and on an activity without a gate's enable, each of which must fail |
+| `make sram-power` | the SRAMs' reads and writes in the workload, priced at their typical Liberty energies less what the sign-off run `POWER_RUN` gave their clock pins, as the added power of each macro in `signoff/syenite_brx.sram.toml` (run record *SRAM access power*) |
+| `make sram-power-fault` | the SRAM access power on counts without one memory and on an activity without one read enable, each of which must fail |
 | `make power-estimate` | the workload's power by part and by unit at a layout stage (`STAGE=8_cts` by default, `STAGE=13_finish` for the final layout) from the RTL bench's activity, with a table by instance (run record *Power estimate at the clock tree*) |
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
@@ -109,7 +111,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/` | generated cases (`tests/cases/`), model tests, unit tests and the floorplan check's own test |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the scan chain reader, the GDS merge and the pictures |
+| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the SRAM access power, the scan chain reader, the GDS merge and the pictures |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -169,9 +171,13 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   taps of `core_clk` only, and a gate below a gate or on `link_clk` put its registers far off the others' arrival in
   trials. Gates above finer ones, which would stop more of the tree, were left out for that reason.
 - The sign-off power group takes each memory's enable, write and read pins as independent, while the wrappers drive
-  read as enable and not write, so by the memories' own access energies they draw more than its figure (in release
-  1.0's workload about 1.9 mW more; run record *Power estimate at the clock tree*). The project's power estimate
-  reads logic about 2.7 times high. Neither changes whether the 18.0 mW goal is met.
+  read as enable and not write, so it counts far fewer accesses than the memories make. The missing part now comes
+  from the workload's reads and writes at the Liberty energies, added per macro in the generated
+  `signoff/syenite_brx.sram.toml` (`make sram-power`): 2.27 mW on release 1.1, which then draws 9.64 mW. The value
+  is shared evenly over the three 512x32 instances, so by unit the Doppler memory reads 0.66 mW high and the
+  transform memories as much low, and the file must be made again from the last sign-off run after a change of RTL
+  or workload (run record *SRAM access power*). The project's power estimate reads logic about 2.7 times high.
+  Neither changes whether the 18.0 mW goal is met.
 - The lanes' write data to the Doppler and decoded-bits memories changes with the slot in turn while those memories
   are idle, at under 0.3 uW; it is not isolated.
 - A report committed 57 to 59 ns before a core reset is still sent, while the interface specification's Resets section
