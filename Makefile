@@ -35,7 +35,7 @@ export REPORT_DIR := $(REPORTS)
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
-  power-estimate power-estimate-fault \
+  power-estimate power-estimate-fault reset-sweep reset-sweep-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -412,6 +412,29 @@ chip-grid-trial-fault: $(RESULTS)/$(DESIGN).lef scripts/chip_grid_trial.tcl
 	  tail -3 $(TRIAL_DIR)/fault/trial.rpt; exit 1; }
 	@echo "chip grid trial: caught the VDD straps on Metal5"
 
+# RESET COMMIT SWEEP
+# A report committed t ns before a core reset, for t from 30 to 70 ns and every phase of link_clk against the commit
+# in 0.5 ns steps, on the FIFO's RTL. The bench fails unless every report is lost below 40 ns and sent from 60 ns, and
+# unless both bounds are reached.
+RESET_SWEEP_DIR := $(BUILD)/reset_sweep
+
+reset-sweep: reset-sweep-fault
+	@mkdir -p $(RESET_SWEEP_DIR)
+	python3 tests/unit/run.py reset_commit_tb > $(RESET_SWEEP_DIR)/sweep.log || { cat $(RESET_SWEEP_DIR)/sweep.log; exit 1; }
+	@grep -E '^  (largest|PASS)' $(RESET_SWEEP_DIR)/sweep.log
+
+# The bound that the interface specification gave before, every report committed less than 60 ns before the reset
+# lost, must fail on the reports that the design still sends.
+reset-sweep-fault:
+	@mkdir -p $(RESET_SWEEP_DIR)
+	@if python3 tests/unit/run.py reset_commit_tb +lost_below_ns=60 > $(RESET_SWEEP_DIR)/fault.log; then \
+	  echo "reset sweep: passed a bound of 60 ns below which every report is lost"; exit 1; fi
+	@grep -qE '^  ERROR sent at [0-9.]+ ns, phase [0-9.]+ ns, below the bound of 60.00 ns' $(RESET_SWEEP_DIR)/fault.log \
+	  && ! grep '^  ERROR' $(RESET_SWEEP_DIR)/fault.log | grep -qv 'below the bound of 60.00 ns' \
+	  && grep -q '^FAIL reset_commit_tb' $(RESET_SWEEP_DIR)/fault.log \
+	  || { tail -5 $(RESET_SWEEP_DIR)/fault.log; echo "reset sweep: the bound of 60 ns failed for another reason"; exit 1; }
+	@echo "caught: $$(grep -m1 'ERROR sent at' $(RESET_SWEEP_DIR)/fault.log | sed 's/^ *//')"
+
 # SIGN-OFF BEFORE ROUTING
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/placed.def
@@ -451,7 +474,7 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/placed.v $(SY
 
 # TESTS
 # The model's own tests, the unit tests, and the sign-off groups that need only the sources.
-test:
+test: reset-sweep-fault
 	python3 -m pytest -q tests/model
 	python3 tests/unit/run.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \

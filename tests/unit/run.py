@@ -42,6 +42,14 @@ BENCHES = {
         "rtl/brx_out_fifo.sv",
         "tests/unit/out_fifo_tb.sv",
     ],
+    "reset_commit_tb": [
+        "tests/unit/clock_gate_model.sv",
+        "rtl/brx_sync.sv",
+        "rtl/brx_rst_sync.sv",
+        "rtl/brx_icg.sv",
+        "rtl/brx_out_fifo.sv",
+        "tests/unit/reset_commit_tb.sv",
+    ],
     "fft_schedule_tb": [
         "tests/unit/clock_gate_model.sv",
         "rtl/brx_icg.sv",
@@ -66,7 +74,7 @@ BENCH_MODELS = {
 }
 
 
-def run_bench(top, sources, sram_dir):
+def run_bench(top, sources, sram_dir, plusargs):
     work = BUILD / top
     work.mkdir(parents=True, exist_ok=True)
     command = [
@@ -84,7 +92,7 @@ def run_bench(top, sources, sram_dir):
         return False, "build failed"
 
     try:
-        result = subprocess.run([str(work / top)], cwd=ROOT, capture_output=True, text=True, timeout=300)
+        result = subprocess.run([str(work / top)] + plusargs, cwd=ROOT, capture_output=True, text=True, timeout=300)
     except subprocess.TimeoutExpired:
         return False, "timed out"
     (work / "run.log").write_text(result.stdout + result.stderr)
@@ -107,7 +115,9 @@ def main():
         print(f"FAIL: missing SRAM models {missing}")
         return 1
 
-    selected = sys.argv[1:] or list(BENCHES)
+    # Arguments that start with "+" go to every selected bench at run time.
+    plusargs = [argument for argument in sys.argv[1:] if argument.startswith("+")]
+    selected = [argument for argument in sys.argv[1:] if not argument.startswith("+")] or list(BENCHES)
     failures = 0
     for top in selected:
         if top not in BENCHES:
@@ -115,7 +125,7 @@ def main():
             failures += 1
             continue
         print(f"{top}:")
-        passed, detail = run_bench(top, BENCHES[top], sram_dir)
+        passed, detail = run_bench(top, BENCHES[top], sram_dir, plusargs)
         print(f"{'PASS' if passed else 'FAIL'} {top} ({detail})")
         failures += not passed
     return 1 if failures else 0
