@@ -128,6 +128,7 @@ module reset_commit_tb;
   task automatic run_trial(input realtime phase, input realtime interval, output bit sent);
     realtime commit_time;
     int      waited;
+    int      idle;                           // link cycles without a word
 
     @(negedge core_clk);
     commit_time = $realtime + CORE_PERIOD / 2.0 + LEAD_CYCLES * CORE_PERIOD;
@@ -157,9 +158,14 @@ module reset_commit_tb;
       @(negedge core_clk);
       waited++;
     end
-    repeat (4) @(negedge link_clk);
+    idle = 0;
+    while (idle < 4 && waited < 2000) begin
+      @(negedge link_clk);
+      idle = tvalid ? 0 : idle + 1;
+      waited++;
+    end
 
-    if (!ready) begin
+    if (!ready || idle < 4) begin
       $display("ERROR trial %0d: the FIFO did not restart after the core reset", trial);
       errors++;
     end
