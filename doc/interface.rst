@@ -430,9 +430,11 @@ Core reset alone (``core_rst_n`` low, link running):
 - every core register returns to its reset value, ``s_axis_tready`` goes low, and the counters clear,
 - after the reset ends, a 512-cycle sweep writes zero to both transform memories and every hit-map entry, and
   ``s_axis_tready`` stays low until it ends (the first beat can be accepted in the cycle after the sweep),
-- the link side keeps sending every report that was committed before the reset, with correct framing and ``tlast``.
-  A report committed less than three ``link_clk`` cycles before the reset has not yet reached the link side and is
-  lost with the report being built,
+- the link side keeps sending every report that was committed at least three ``link_clk`` cycles (60 ns) before the
+  reset, with correct framing and ``tlast``. A commit reaches the link side at the third rising edge of ``link_clk``
+  after it, so a report committed less than two cycles (40 ns) before the reset is always lost with the report being
+  built. A report committed two to three cycles (40 to 60 ns) before the reset is either sent whole or lost, depending
+  on the phase of the two clocks,
 - the report that was being built at the reset is lost, and so are queued message ends, claims and running slots,
 - when the link side has sent the last committed word, both sides restart their pointers at zero by a request and an
   acknowledge, and the core side writes no report word until the acknowledge,
