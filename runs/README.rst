@@ -48,6 +48,8 @@ bench's activity, and calibrates the project's power estimate against the sign-o
 own.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
+Where a report committed just before a core reset is sent or lost, over the phase of the two clocks, is measured on the
+FIFO's RTL in `reset_commit_sweep`_, which makes no layout.
 The design's known risks are measured on the layout of release_1_1, against release_1_0's, in `known_risks`_. Where the 22.58 mW of
 release_1_0's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM, is recorded in
 `power_1_0`_, which reads that run's sign-off output and builds no layout of its own.
@@ -67,3 +69,4 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _power_estimate: power_estimate.rst
 .. _tree_trials: tree_trials.rst
 .. _release_1_1: release_1_1.rst
+.. _reset_commit_sweep: reset_commit_sweep.rst
