@@ -68,7 +68,7 @@ early sign-off run on the placed design. Other targets:
 
 | Target | What it makes |
 |---|---|
-| `make test` | model tests, unit tests and the sign-off function groups |
+| `make test` | model tests, unit tests, the reset sweep's fault run and the sign-off function groups |
 | `make synth` | the synthesized netlist and the cell counts by unit |
 | `make place` | every layout stage through placement repair, each saving its own database |
 | `make check-floorplan` | the floorplan, pin, scan and slice check and the region densities |
@@ -87,6 +87,8 @@ early sign-off run on the placed design. Other targets:
 | `make power-breakdown-fault` | the power breakdown on a power table with a row cut short and on an activity without a gate's enable, each of which must fail |
 | `make power-estimate` | the workload's power by part and by unit at a layout stage (`STAGE=8_cts` by default, `STAGE=13_finish` for the final layout) from the RTL bench's activity, with a table by instance (run record *Power estimate at the clock tree*) |
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
+| `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
+| `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
@@ -174,6 +176,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   reads logic about 2.7 times high. Neither changes whether the 18.0 mW goal is met.
 - The lanes' write data to the Doppler and decoded-bits memories changes with the slot in turn while those memories
   are idle, at under 0.3 uW; it is not isolated.
-- A report committed 57 to 59 ns before a core reset is still sent, while the interface specification's Resets section
-  says that a report committed less than three `link_clk` cycles (60 ns) before it is lost (found while answering a
-  mutant, run record *Mutant check*). At that edge the design and the specification's stated bound differ by about one cycle; the bench does not test it.
+- A report committed two to three `link_clk` cycles (40 to 60 ns) before a core reset is sent or lost depending on the
+  phase of the two clocks, as the interface specification's Resets section states. The bounds are shown only by the
+  FIFO's RTL in its own unit bench (run record *Report committed before a core reset*), without the layout's path
+  delays, which move both bounds and were not measured. The testbench places no report near a core reset.
