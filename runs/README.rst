@@ -56,8 +56,8 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 `power_1_0`_, which reads that run's sign-off output and builds no layout of its own.
 
 The run sram_access_power counts the SRAMs' reads and writes in the workload and adds the access power that the
-sign-off power group leaves out of release_1_1's figure. It reads that run's sign-off output and layout and builds
-neither.
+sign-off power group leaves out of release_1_1's figure. It reads that run's sign-off output and builds no layout
+of its own.
 
 .. _first_placement: first_placement.rst
 .. _lanes: lanes.rst
