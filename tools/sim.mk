@@ -40,7 +40,7 @@ timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --t
 endef
 
 .PHONY: scan-flush scan-flush-netlist scan-flush-fault four-state four-state-rtl four-state-netlist \
-  four-state-fault four-state-sweep-fault netlist-input workload-activity workload-activity-fault
+  four-state-fault four-state-sweep-fault netlist-input workload-activity workload-activity-fault sram-access-trace
 
 netlist-input: $(SIM_NETLIST_RULE)
 	@test -f $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }
@@ -150,36 +150,57 @@ BENCH_PERIOD = $(shell python3 -c 'import json; \
 # The bench ends a failed run with $finish and exit code 0 as it ends a passed one, so the verdict reads its log.
 workload_verdict = grep -q '^BENCH PASS' $(1)
 
+# $(1) trace format, $(2) folder, $(3) scopes, $(4) name in the message. The trace goes to the rule's target.
+define workload_trace
+@rm -rf $(2)
+@mkdir -p $(2)
+timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
+  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique --trace-$(1) --prefix Vworkload --top-module $(BENCH_TOP) \
+  -Mdir $(2)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/trace_bench.cpp \
+  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+timeout $(SIM_TIMEOUT) $(2)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
+  +period_ns=$(BENCH_PERIOD) +trace_file=$@.part +trace_scopes=$(3) > $(2)/run.log 2>&1 \
+  || { tail -20 $(2)/run.log; exit 1; }
+@$(call workload_verdict,$(2)/run.log) || { tail -20 $(2)/run.log; echo "$(4): the bench did not pass"; exit 1; }
+@mv $@.part $@
+@grep -E '^(test|FIGURE|BENCH)' $(2)/run.log
+endef
+
 workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
 $(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
-  tests/unit/clock_gate_model.sv tools/saif_bench.cpp tools/sim.mk design.json FORCE
+  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk design.json FORCE
 	$(update_stamp)
 
 $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
-	@rm -rf $(ACTIVITY_DIR)
-	@mkdir -p $(ACTIVITY_DIR)
-	timeout $(SIM_TIMEOUT) $(SIM_TOOL) verilate --cc --exe --build -j $(SIM_THREADS) --threads $(SIM_THREADS) \
-	  --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --trace-saif --prefix Vworkload --top-module $(BENCH_TOP) \
-	  -Mdir $(ACTIVITY_DIR)/obj -o workload $(ACTIVITY_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tools/saif_bench.cpp \
-	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
-	timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=$(ACTIVITY_CASE) \
-	  +period_ns=$(BENCH_PERIOD) +saif_file=$@.part +saif_scope=$(ACTIVITY_SCOPE) > $(ACTIVITY_DIR)/run.log 2>&1 \
-	  || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
-	@$(call workload_verdict,$(ACTIVITY_DIR)/run.log) \
-	  || { tail -20 $(ACTIVITY_DIR)/run.log; echo "workload activity: the bench did not pass"; exit 1; }
-	@mv $@.part $@
-	@grep -E '^(test|FIGURE|BENCH)' $(ACTIVITY_DIR)/run.log
+	$(call workload_trace,saif,$(ACTIVITY_DIR),$(ACTIVITY_SCOPE),workload activity)
 
 # A run of the compiled bench on a case that does not exist must fail the verdict.
 workload-activity-fault: $(ACTIVITY_SAIF)
 	-timeout $(SIM_TIMEOUT) $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=no_such_case \
-	  +period_ns=$(BENCH_PERIOD) +saif_file=$(ACTIVITY_DIR)/fault.saif +saif_scope=$(ACTIVITY_SCOPE) \
+	  +period_ns=$(BENCH_PERIOD) +trace_file=$(ACTIVITY_DIR)/fault.saif +trace_scopes=$(ACTIVITY_SCOPE) \
 	  > $(ACTIVITY_DIR)/fault.log 2>&1
 	@if $(call workload_verdict,$(ACTIVITY_DIR)/fault.log); then \
 	  echo "workload activity: the verdict passed a bench run on a missing case"; exit 1; fi
 	@grep -q '^BENCH FAIL: cannot open tests/cases/no_such_case/control.hex' $(ACTIVITY_DIR)/fault.log \
 	  || { tail -5 $(ACTIVITY_DIR)/fault.log; echo "workload activity: the missing case failed for another reason"; exit 1; }
 	@echo "caught: $$(grep -m1 '^BENCH FAIL' $(ACTIVITY_DIR)/fault.log)"
+
+# SRAM ACCESS TRACE
+# The workload run once more, with a VCD of the SRAM macros' own pins in place of the SAIF, from which each memory's
+# reads and writes are counted. SRAM_INSTANCES names the macros below the design under test.
+ACCESS_DIR := $(BUILD)/sram_access
+ACCESS_VCD := $(ACCESS_DIR)/workload.vcd
+ACCESS_SCOPES = $(subst $(space),$(comma),$(foreach instance,$(SRAM_INSTANCES),$(ACTIVITY_SCOPE).$(instance)))
+
+sram-access-trace: $(ACCESS_VCD)
+
+$(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
+$(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
+  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk design.json FORCE
+	$(update_stamp)
+
+$(ACCESS_VCD): $(STAMPS)/sram_access
+	$(call workload_trace,vcd,$(ACCESS_DIR),$(ACCESS_SCOPES),sram access trace)
