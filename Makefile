@@ -65,7 +65,7 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_slices 5_global_place 6_scan_stitch 7_repair 8_cts \
+STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_slices 5_global_place 6_scan_stitch 6b_spares 7_repair 8_cts \
   9_global_route 10_detailed_route 11_fill 12_eco 13_finish
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk $(FLOW_HOOKS) scripts/scale_spef.py
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
@@ -83,7 +83,7 @@ define stage_rules
 $(STAMPS)/$(2): $(call stage_script,$(2)) $(FLOW_COMMON) $(RESULTS)/$(1).odb FORCE
 	$$(update_stamp)
 endef
-$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rules,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14,$(eval $(call stage_rules,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
 
 $(RESULTS)/%.odb: $(STAMPS)/%
 	@mkdir -p $(LOGS)

@@ -195,6 +195,13 @@ proc check_constrained {stage} {
   set stream [open $report]
   set text [string trim [read $stream]]
   close $stream
+
+  # Spare flops have their clock tied low, so check_setup lists them as unclocked. Their clock pins are taken off,
+  # together with the count line when they are all it counts.
+  set spare_clocks [regexp -all -line {^\s+spare_g\d+_\w+/CLK$} $text]
+  regsub -all -line {^\s+spare_g\d+_\w+/CLK\n?} $text {} text
+  regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins\\.\n?" $text {} text
+  set text [string trim $text]
   if {$text ne ""} {
     error "$stage: constraints leave gaps, see $report:\n[string range $text 0 2000]"
   }
@@ -256,6 +263,78 @@ proc check_supplies {stage} {
   foreach net {VDD VSS} {
     if {[check_power_grid -net $net -error_file $report_dir/$stage.$net.rpt] != 1} {
       error "$stage: the $net grid leaves shapes or cells unconnected, see $report_dir/$stage.$net.rpt"
+    }
+  }
+}
+
+# Every spare group holds the settings' mix and its ties, every spare input sits on a tie of its own group, no tie
+# has more than spare_tie_fanout loads, and no output is connected. Gates and ties are dont_touch and flops are not,
+# and once legalized every spare is fixed.
+proc check_spares {stage {fixed 1}} {
+  global spare_mix spare_tie spare_tie_fanout spare_groups
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(g\d+)_(\w+)_(\d+)$} [$inst getName] -> group kind]} {
+      dict lappend groups $group $inst
+    }
+  }
+  if {[dict size $groups] != $spare_groups} {
+    error "$stage: [dict size $groups] spare groups, the settings have $spare_groups"
+  }
+  dict for {group cells} $groups {
+    set counts {}
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      if {![string match spare_${group}_[string range $master 7 end]_* $name]} {
+        error "$stage: spare $name is a $master"
+      }
+      dict incr counts $master
+      if {$fixed && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        error "$stage: spare $name is [$inst getPlacementStatus], not fixed"
+      }
+      if {[$inst isDoNotTouch] == [[$inst getMaster] isSequential]} {
+        error "$stage: spare $name has dont_touch [$inst isDoNotTouch]"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {$master eq $spare_tie} {
+            if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+              error "$stage: spare tie $name drives [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}] inputs"
+            }
+            foreach load [$net getITerms] {
+              if {![string match spare_${group}_* [[$load getInst] getName]]} {
+                error "$stage: spare tie $name drives [[$load getInst] getName]"
+              }
+            }
+          } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            error "$stage: spare $name/[$mterm getName] is connected to [$net getName]"
+          }
+          continue
+        }
+        set tie {}
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+              set tie [[$driver getInst] getName]
+            }
+          }
+        }
+        if {![string match spare_${group}_[string range $spare_tie 7 end]_* $tie]} {
+          error "$stage: spare input $name/[$mterm getName] is not tied in its own group"
+        }
+      }
+    }
+    if {![dict exists $counts $spare_tie]} {
+      error "$stage: spare group $group has no tie"
+    }
+    set ties [dict get $counts $spare_tie]
+    dict unset counts $spare_tie
+    if {[lsort -stride 2 $counts] ne [lsort -stride 2 $spare_mix]} {
+      error "$stage: spare group $group holds $counts and $ties ties, the settings have $spare_mix"
     }
   }
 }

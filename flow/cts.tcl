@@ -479,6 +479,7 @@ estimate_parasitics -placement
 report_stage 8_cts
 
 check_macros 8_cts
+check_spares 8_cts
 check_supplies 8_cts
 check_constrained 8_cts
 save_stage 8_cts

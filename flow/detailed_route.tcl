@@ -13,6 +13,7 @@ connect_supplies
 
 # The database is written before extraction, which drops the router's patches.
 check_macros 10_detailed_route
+check_spares 10_detailed_route
 check_supplies 10_detailed_route
 save_stage 10_detailed_route
 

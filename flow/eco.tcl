@@ -54,6 +54,7 @@ puts $report "cells without fill: $cells_before before the repair, [cell_count] 
 close $report
 
 check_macros 12_eco
+check_spares 12_eco
 check_supplies 12_eco
 save_stage 12_eco
 

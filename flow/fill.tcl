@@ -8,5 +8,6 @@ connect_supplies
 check_placement -verbose
 
 check_macros 11_fill
+check_spares 11_fill
 check_supplies 11_fill
 save_stage 11_fill

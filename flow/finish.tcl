@@ -7,6 +7,7 @@ write_def $result_dir/final.def
 write_verilog -remove_cells $fill_cells $result_dir/final.v
 write_abstract_lef -bloat_occupied_layers $result_dir/$design_top.lef
 check_macros 13_finish
+check_spares 13_finish
 check_supplies 13_finish
 save_stage 13_finish
 

@@ -32,6 +32,7 @@ estimate_parasitics -global_routing
 report_stage 9_global_route
 
 check_macros 9_global_route
+check_spares 9_global_route
 check_supplies 9_global_route
 check_constrained 9_global_route
 save_stage 9_global_route

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 6_scan_stitch
+load_stage 6b_spares
 
 # DESIGN RULES
 # Slew, capacitance and fanout first, with long wires cut, then setup at the placement's wire estimate.
@@ -31,10 +31,16 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
 # LEGALIZATION
+# The spares are fixed where legalization puts them, so that no later stage moves them.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # REPORTS
 estimate_parasitics -placement
@@ -46,6 +52,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_design_area > $report_dir/7_repair.area.rpt
 
 check_macros 7_repair
+check_spares 7_repair
 check_supplies 7_repair
 check_constrained 7_repair
 save_stage 7_repair

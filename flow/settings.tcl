@@ -78,6 +78,28 @@ set pin_band_density 30
 set scan_chains 8
 set scan_link_chain 7
 
+# SPARE CELLS
+# One group of the mix below stands in each tile of the grid that holds at least spare_min_cells logic cells clear of
+# macros, pin bands and slices, and the control units get further groups at the centres of their cells. Each spare input is tied
+# to a tie cell of its own group, at most spare_tie_fanout inputs to a tie, which is the kit's fanout limit.
+set spare_mix {
+  sg13g2_inv_1    2
+  sg13g2_nand2_1  2
+  sg13g2_nor2_1   2
+  sg13g2_a21oi_1  2
+  sg13g2_xor2_1   1
+  sg13g2_mux2_1   1
+  sg13g2_dfrbp_1  1
+  sg13g2_buf_2    1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_pitch {150.0 132.3}
+set spare_min_cells 200
+set spare_clearance 20.0
+set spare_units {u_cluster 3 u_report 2 g_lane 2 u_config 1 u_out_fifo 2}
+set spare_groups 44
+
 # REPAIR
 set max_wire_length 400
 set setup_margin 0.0
