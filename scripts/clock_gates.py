@@ -10,6 +10,8 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 REGISTER = re.compile(r"^sg13g2_s?dfr")
 # Cells that pass a clock on unchanged in sense: buffers and delay cells, and inverters in pairs.
 PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE = re.compile(r"^spare_g\d+_")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
 
@@ -58,6 +60,7 @@ def main():
     # Walk back from each register's clock pin to its port, noting the first clock gate on the way.
     counts = {}
     gates = 0
+    spares = 0
     for cell, name, connections in instances:
         if cell == CLOCK_GATE:
             gates += 1
@@ -66,6 +69,10 @@ def main():
         net = connections.get("CLK")
         if not net:
             fail("register %s has no clock" % name)
+        # A spare flop's clock is tied low until a metal fix takes it.
+        if SPARE.match(name) and net in drivers and TIE.match(drivers[net][0]):
+            spares += 1
+            continue
         gated = False
         inversions = 0
         for _ in range(64):
@@ -101,6 +108,7 @@ def main():
         total[1] += gated
         print("%-10s %9d %9d %6.1f%%" % (port, registers, gated, 100.0 * gated / registers))
     print("%-10s %9d %9d %6.1f%%" % ("all", total[0], total[1], 100.0 * total[1] / total[0]))
+    print("spare flops with a tied clock, left out: %d" % spares)
 
 
 if __name__ == "__main__":

@@ -160,6 +160,13 @@ foreach port [all_inputs] {
 foreach inst [all_registers -cells -edge_triggered] {
   if {[get_property $inst is_memory]} continue
   set name [plain $inst]
+  # A spare flop holds 0 with its clock tied low. It is no register of the design and has no RTL bit.
+  if {[regexp {^spare_g\d+_} $name]} {
+    foreach pin [get_pins -of_objects $inst -filter {direction == output}] {
+      set_power_activity -pins $pin -density 0 -duty 0
+    }
+    continue
+  }
   set is_register($name) 1
   incr count(register)
   lassign [split $name $] bit type
