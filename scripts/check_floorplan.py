@@ -22,6 +22,12 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+SPARE_GROUPS = 44
+SPARE_MIX = {"sg13g2_inv_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 2, "sg13g2_xor2_1": 1,
+             "sg13g2_mux2_1": 1, "sg13g2_dfrbp_1": 1, "sg13g2_buf_2": 1}
+SPARE_TIE = "sg13g2_tielo"
+SPARE_TIE_FANOUT = 8
+SPARE_NAME = re.compile(r"^spare_(g\d+)_(\w+)_(\d+)$")
 
 
 def plain(name):
@@ -51,6 +57,10 @@ def read_settings(path):
         "mixer_slices": value("mixer_slices"),
         "region_density_limit": float(value("region_density_limit")),
         "macro_plan": table("macro_plan"),
+        "spare_groups": int(value("spare_groups")),
+        "spare_mix": {cell: int(count) for cell, count in zip(*[iter(tcl.splitlist(value("spare_mix")))] * 2)},
+        "spare_tie": value("spare_tie"),
+        "spare_tie_fanout": int(value("spare_tie_fanout")),
         "pin_plan": [row[:3] + [list(tcl.splitlist(row[3]))] for row in table("pin_plan")],
         "region_plan": [(row[0], list(tcl.splitlist(row[1])),
                          [[float(share) for share in tcl.splitlist(box)] for box in tcl.splitlist(row[2])])
@@ -218,6 +228,9 @@ def check_settings(check, settings):
                  "settings: %d scan chains, the target is %d" % (settings["scan_chains"], SCAN_CHAINS))
     check.expect(settings["scan_link_chain"] == LINK_CHAIN,
                  "settings: link_clk chain %d, the target is %d" % (settings["scan_link_chain"], LINK_CHAIN))
+    check.expect(settings["spare_groups"] == SPARE_GROUPS and settings["spare_mix"] == SPARE_MIX and
+                 settings["spare_tie"] == SPARE_TIE and settings["spare_tie_fanout"] == SPARE_TIE_FANOUT,
+                 "settings: the spare groups, mix or ties differ from the plan")
 
 
 def report_utilization(design, cells, core):
@@ -455,6 +468,107 @@ def check_scan(check, design, cells):
         len(missing), ", ".join(sorted(missing)[:3])))
 
 
+def slice_boxes(design, cells, settings):
+    """The area of each slice's registers: the butterfly's, and each lane's mixer."""
+    butterfly = glob_regex(settings["butterfly_slices"])
+    mixer = glob_regex(settings["mixer_slices"])
+    boxes = {}
+    for name, component in design["components"].items():
+        if not component["place"] or not SCAN_FLOP.match(component["master"]):
+            continue
+        if butterfly.match(name):
+            label = "butterfly"
+        elif mixer.match(name):
+            label = "lane %s mixer" % re.match(r"^g_lane\[(\d+)\]", name).group(1)
+        else:
+            continue
+        box = cell_box(design, cells, name)
+        old = boxes.get(label, box)
+        boxes[label] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    return boxes
+
+
+def band_boxes(design, cells, settings):
+    """The pin band in front of each macro's pin edge."""
+    depth = round(settings["pin_band"] * design["units"])
+    boxes = {}
+    for wrapper, _, edge, _, _ in settings["macro_plan"]:
+        name = wrapper + ".u_macro"
+        if name not in design["components"] or not design["components"][name]["place"]:
+            continue
+        x0, y0, x1, y1 = cell_box(design, cells, name)
+        boxes["pin band of " + name] = (x0, y1, x1, y1 + depth) if edge == "south" else (x0, y0 - depth, x1, y0)
+    return boxes
+
+
+def check_spares(check, design, cells, settings):
+    """Spare groups by kind against the plan, their ties, and their places clear of pin bands and slices."""
+    groups = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    check.expect(len(groups) == SPARE_GROUPS, "spares: %d groups, the plan has %d" % (len(groups), SPARE_GROUPS))
+
+    drivers = {}
+    loads = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN" or instance not in design["components"]:
+                continue
+            direction = cells[design["components"][instance]["master"]]["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                drivers[net] = instance
+            else:
+                loads.setdefault(net, []).append(instance)
+    pin_net = {(instance, pin): net for net, connections in design["nets"].items() for instance, pin in connections}
+
+    keep_out = dict(slice_boxes(design, cells, settings))
+    keep_out.update(band_boxes(design, cells, settings))
+    kinds = {}
+    for group in sorted(groups):
+        counts = {}
+        inputs = 0
+        for name in groups[group]:
+            component = design["components"][name]
+            master = component["master"]
+            counts[master] = counts.get(master, 0) + 1
+            kinds[master] = kinds.get(master, 0) + 1
+            check.expect(SPARE_NAME.match(name).group(2) == master[len("sg13g2_"):],
+                         "spares: %s is a %s" % (name, master))
+            if not check.expect(component["place"] and component["place"][0] == "FIXED", "spares: %s is not fixed" % name):
+                continue
+            box = cell_box(design, cells, name)
+            for label, area in keep_out.items():
+                check.expect(box[2] <= area[0] or area[2] <= box[0] or box[3] <= area[1] or area[3] <= box[1],
+                             "spares: %s lies in the %s" % (name, label))
+            if master == SPARE_TIE:
+                net = next((net for (instance, _), net in pin_net.items() if instance == name), None)
+                fanout = len(loads.get(net, []))
+                check.expect(0 < fanout <= SPARE_TIE_FANOUT, "spares: %s drives %d inputs" % (name, fanout))
+                continue
+            for pin, direction in cells[master]["pins"].items():
+                if direction == "INPUT" and pin not in ("VDD", "VSS"):
+                    inputs += 1
+                    tie = drivers.get(pin_net.get((name, pin)), "")
+                    check.expect(tie.startswith("spare_%s_%s_" % (group, SPARE_TIE[len("sg13g2_"):])),
+                                 "spares: %s/%s is not tied in its own group" % (name, pin))
+                elif direction == "OUTPUT" and (name, pin) in pin_net:
+                    check.expect(len(design["nets"][pin_net[(name, pin)]]) == 1,
+                                 "spares: %s/%s is connected" % (name, pin))
+        ties = counts.pop(SPARE_TIE, 0)
+        for master, count in sorted(SPARE_MIX.items()):
+            check.expect(counts.get(master, 0) == count, "spares: group %s holds %d %s, the plan has %d" % (
+                group, counts.get(master, 0), master, count))
+        check.expect(set(counts) <= set(SPARE_MIX), "spares: group %s holds %s" % (
+            group, ", ".join(sorted(set(counts) - set(SPARE_MIX)))))
+        check.expect(ties == -(-inputs // SPARE_TIE_FANOUT), "spares: group %s has %d ties for %d inputs" % (
+            group, ties, inputs))
+    area = sum(count * cells[master]["size"][0] * cells[master]["size"][1] for master, count in kinds.items())
+    print("spares: %d groups, %d cells, %.1f um2 (%s)" % (len(groups), sum(kinds.values()), area, ", ".join(
+        "%d %s" % (kinds[master], master) for master in sorted(kinds))))
+
+
 def glob_regex(pattern):
     return re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
 
@@ -572,6 +686,7 @@ def main():
     check_pins(check, placed, settings)
     check_layers(check, placed)
     check_scan(check, placed, cells)
+    check_spares(check, placed, cells, settings)
     if args.slices:
         check_slices(check, placed, cells, settings, args.slices)
 

@@ -61,6 +61,20 @@ def main():
                                text.replace(moved.group(0), moved.group(0).replace(
                                    "( %s %s )" % (x, y), "( %s %d )" % (x, int(y) + 10 * 3780))),
                                "slices: %s lies" % name))
+        # One spare taken out with its connections, and one moved onto a capture register in a pin band.
+        missing = "spare_g05_nand2_1_1"
+        without = re.sub(r"^ *- %s sg13g2_nand2_1 .*;\n" % missing, "", text, count=1, flags=re.MULTILINE)
+        without = re.sub(r" \( %s \w+ \)" % missing, "", without)
+        faults.append(("spare %s taken out" % missing, without,
+                       "spares: group g05 holds 1 sg13g2_nand2_1, the plan has 2"))
+        capture = re.search(r"- g_lane\\\[0\\\]\.u_lane\.read_q\S+ sg13g2_sdf\S+ \+ FIXED \( (\d+) (\d+) \)", text)
+        spare = re.search(r"(- spare_g00_inv_1_0 sg13g2_inv_1 \+ FIXED \( )\d+ \d+( \))", text)
+        if capture and spare:
+            faults.append(("spare spare_g00_inv_1_0 moved into a pin band",
+                           text.replace(spare.group(0), spare.group(1) + "%s %s" % capture.groups() + spare.group(2)),
+                           "spares: spare_g00_inv_1_0 lies in the pin band of g_set[0].u_state_mem.u_macro"))
+        else:
+            faults.append(("spare moved into a pin band", text, ""))
         with tempfile.TemporaryDirectory() as folder:
             for label, faulty, message in faults:
                 if faulty == text:
