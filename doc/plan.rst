@@ -370,6 +370,92 @@ counts are taken from the supply wires and vias of the routed DEF. A segment tha
 cell's or a macro's own pin, is taken at the layer's minimum width, and a via that the DEF does not place is taken as
 one cut, so the ratio can only be overstated. The LEF gives no temperature for these limits.
 
+Spare cells
+-----------
+
+The block must take a logic fix after its base masks are made, by a change of the metal layers alone, so the base
+layout carries groups of spare cells. The mix, the count and the places below follow from the logic's makeup. The
+figures are those of the run ``spares`` (the build of this plan's flow in ``build/syenite_brx``): the cell kinds of the
+synthesized netlist by unit, printed by ``scripts/cell_kinds.py``, and the standard-cell area of the spare stage's
+report.
+
+============  =====  ========  =======  ==============  ==============  ========  =====
+Unit          Cells  Inverter  Nand or  And-or-invert   Exclusive-or    Flop      Buffer
+                               nor, 2
+============  =====  ========  =======  ==============  ==============  ========  =====
+u_cluster     3,055  15.3%     13.1%    31.3%           3.9%            22.6%     4.0%
+u_report      1,137  8.4%      13.5%    36.0%           0.9%            18.2%     7.3%
+g_lane[0]     5,892  9.2%      26.2%    24.8%           9.7%            17.4%     2.4%
+u_config      218    17.0%     0.5%     0.9%            0.0%            78.4%     0.0%
+u_out_fifo    2,538  2.4%      4.8%     22.9%           1.0%            45.9%     12.3%
+u_canceller   3,464  10.6%     24.9%    31.5%           7.6%            10.9%     4.3%
+u_fft         5,838  10.1%     25.7%    32.3%           7.8%            10.2%     5.0%
+u_doppler     2,818  8.1%      18.2%    16.9%           10.9%           32.9%     2.7%
+============  =====  ========  =======  ==============  ==============  ========  =====
+
+Synthesis maps no multiplexer cell. Its selects are built from and-or-invert cells.
+
+Mix
+~~~
+
+Every group holds the same mix, chosen for fixes in general rather than for one unit:
+
+- two ``sg13g2_inv_1``, because the commonest fix turns the sense of an enable or a condition, and inverters are 8 to
+  17% of the control units' cells,
+- two ``sg13g2_nand2_1`` and two ``sg13g2_nor2_1``, to qualify an enable or add one term to a condition,
+- two ``sg13g2_a21oi_1``, because the next-state and select equations of the allocator, the report unit and the
+  lanes are made of and-or-invert cells (23 to 36%), and a missing term of such an equation takes one,
+- one ``sg13g2_xor2_1``, for a compare, a counter bit or a Gray-code step, which the lanes and the Doppler unit use
+  most (about 10%),
+- one ``sg13g2_mux2_1``, the one-cell fix for a register that must hold or take another source,
+- one ``sg13g2_dfrbp_1``, for a missing pipeline stage, a delayed flag or a state bit. Every register of the design
+  has an asynchronous reset, so the spare has one, and its two outputs give both senses without an inverter,
+- one ``sg13g2_buf_2``, to drive a net that a fix makes longer or to add hold delay.
+
+The 14 cells have 25 inputs, which go to four ``sg13g2_tielo`` of the group, six or seven to a tie, within the kit's
+fanout limit of 8. A group is 181.4 um2. All inputs are tied low, so the spare flop holds 0 with its reset asserted
+and its clock at rest.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The groups sit on a grid of 150 x 132.3 um tiles over the core (17 by 5). A tile takes a group if at least 200 placed
+logic cells lie in it outside the keep-out areas, and the group goes to the free logic cell nearest the tile centre.
+This gives 34 groups. The keep-out areas are the macros, the pin bands and the slices of the butterfly and the lane's
+mixer, each widened by 20 um, which is half a group's width and room for legalization. At 8 um, legalization
+pushed seven spares of three groups into the slices. The pin bands belong to the capture
+registers and the hold buffers, and a sliced register must stay within two rows of its slice.
+
+The control units have further groups at the centres of their cells. Their logic is where a specification question
+most likely turns into a fix, and their flops and and-or-invert cells are the densest. A unit's cells are cut into
+parts of equal count along x, and a group goes to the free cell of each part nearest the part's centroid.
+
+============  ======  ==================================================================================
+Unit          Groups  Reason
+============  ======  ==================================================================================
+u_cluster     3       allocator state, candidate list and table control, 3,055 cells over the detection
+                      region
+u_report      2       report sequencing and header fields
+g_lane        2       slot scheduling and claims, the largest unit with 5,892 cells
+u_config      1       packet fields, 78% flops, so a fix is most likely a register field
+u_out_fifo    2       pointers and commit count, 46% flops
+============  ======  ==================================================================================
+
+The canceller, the transform and the Doppler unit get the grid's groups only, because their cells are mostly
+datapath, where a fix rarely fits in a few gates. In run ``spares`` the 44 groups hold 704 cells and 7,983 um2,
+1.38% of the 579,576 um2 of standard cells placed before them.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+The spare stage comes after global placement and scan stitching and before placement repair, whose detailed
+placement legalizes the spares with the rest. Each spare is fixed where that leaves it, gates and ties are
+dont_touch, and every stage from placement repair on checks each group's cells, ties, fanout and open outputs and
+stops on any change. The spare flops are not dont_touch, because the tree builder stops on a dont_touch flop, so
+their fixed places and that check keep them. Their clock is tied, so the tree does not balance them and they draw no
+clock power, and they are added after stitching, so no scan chain holds them. The flow's constraint check would list
+their clock pins as unclocked, and takes exactly those pins off its report.
+
 Levels
 ------
 
