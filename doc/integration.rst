@@ -249,7 +249,7 @@ ports drive the register resets directly, and the tester must hold both reset po
 ``scan_en`` is 1 only during shift. It selects the scan input of every flop and holds every clock gate open. Both
 are 0 in functional use.
 
-Every register is a scan flop, and the chains are stitched by location. Chain ``i`` runs from ``scan_in[i]`` to
+Every register of the design is a scan flop, and the chains are stitched by location. The spare flops are not. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain crosses a clock.
 
 =====  ========  =====
@@ -343,6 +343,42 @@ pins) are taken at the layer's minimum width, which can only overstate their rat
 are such bounds. The VSS figure for Via1 to 4 is one Via1 cut at (30.08, 207.90) um that the DEF does not hold, so
 it is taken at one cut. TopVia2 and TopMetal2 are the chip's: the block's whole current of about 6 mA is about a
 sixteenth of what one 2 x 5 TopVia2 array may carry. The LEF states no temperature for its limits.
+
+Spare cells
+-----------
+
+The base layout holds 44 groups of spare cells for a fix in metal alone. A group sits on a grid of 150 x 132.3 um
+tiles wherever the tile holds logic, and the allocator, the report unit, the lane, the configuration unit and the
+output FIFO have further groups among their own cells. None lies in a pin band or on a slice's rows. Where each group
+is and why is in the Syenite-BRX plan, section Spare cells.
+
+===================  =====  =====================================================================
+Cell                 Count  Instance name
+===================  =====  =====================================================================
+``sg13g2_inv_1``     2      ``spare_gNN_inv_1_0``, ``spare_gNN_inv_1_1``
+``sg13g2_nand2_1``   2      ``spare_gNN_nand2_1_0``, ``spare_gNN_nand2_1_1``
+``sg13g2_nor2_1``    2      ``spare_gNN_nor2_1_0``, ``spare_gNN_nor2_1_1``
+``sg13g2_a21oi_1``   2      ``spare_gNN_a21oi_1_0``, ``spare_gNN_a21oi_1_1``
+``sg13g2_xor2_1``    1      ``spare_gNN_xor2_1_0``
+``sg13g2_mux2_1``    1      ``spare_gNN_mux2_1_0``
+``sg13g2_dfrbp_1``   1      ``spare_gNN_dfrbp_1_0``
+``sg13g2_buf_2``     1      ``spare_gNN_buf_2_0``
+``sg13g2_tielo``     4      ``spare_gNN_tielo_0`` to ``spare_gNN_tielo_3``
+===================  =====  =====================================================================
+
+Groups are numbered ``g00`` to ``g43``: the grid's first, row by row from the south and west to east in a row, then
+the units'. Every spare input is tied low by a tie cell of its own group, on the net ``spare_gNN_tielo_K_out``, and
+every output is open. The spare flop has its clock, data and reset tied low, so it holds 0, takes no clock and is on no scan chain.
+In run ``spares`` the 704 spare cells take 7,983 um2, 1.38% of the standard-cell area.
+
+The spares are found by name in the final database or DEF, for example ``get_cells spare_g07_*`` for one group or
+``get_cells spare_*_nand2_1_*`` for every spare of one kind, with their place from the DEF. A metal-only change
+takes the nearest free spare of the right kind to the logic it changes, disconnects its inputs from the tie net and
+connects them to the functional nets, and connects its output to the loads, which leave their old driver. A spare
+flop takes ``core_clk`` from the leaf buffer of the tree nearest to it and its reset from the unit's reset, and the
+change is then timed with the clock tree as it stands, since no tree is rebuilt in metal alone. The tie cells stay
+in place and serve as constants for the change. The spares are fixed and marked dont_touch (gates and ties) in the
+database, so a change made in the place-and-route tool must lift dont_touch on a spare before it connects it.
 
 Views read back
 ---------------

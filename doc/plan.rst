@@ -250,7 +250,7 @@ load only then, and their write enable is low between accesses, so the macros' i
 Test
 ----
 
-Every register is a scan flop. There are eight chains, stitched by location: chains 0 to 6 hold ``core_clk`` registers
+Every register of the design is a scan flop, and the spare flops are on no chain. There are eight chains, stitched by location: chains 0 to 6 hold ``core_clk`` registers
 and chain 7 the ``link_clk`` registers, so no chain crosses a clock, and no chain ends on a synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1`` behind ``brx_icg``, with ``scan_en`` on the test enable. The modes are ``func``
 (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift`` (both 1, with both clocks at 40 ns).
