@@ -468,6 +468,14 @@ def check_scan(check, design, cells):
         len(missing), ", ".join(sorted(missing)[:3])))
 
 
+def slice_label(name, butterfly, mixer):
+    if butterfly.match(name):
+        return "butterfly"
+    if mixer.match(name):
+        return "lane %s mixer" % re.match(r"^g_lane\[(\d+)\]", name).group(1)
+    return None
+
+
 def slice_boxes(design, cells, settings):
     """The area of each slice's registers: the butterfly's, and each lane's mixer."""
     butterfly = glob_regex(settings["butterfly_slices"])
@@ -476,11 +484,8 @@ def slice_boxes(design, cells, settings):
     for name, component in design["components"].items():
         if not component["place"] or not SCAN_FLOP.match(component["master"]):
             continue
-        if butterfly.match(name):
-            label = "butterfly"
-        elif mixer.match(name):
-            label = "lane %s mixer" % re.match(r"^g_lane\[(\d+)\]", name).group(1)
-        else:
+        label = slice_label(name, butterfly, mixer)
+        if not label:
             continue
         box = cell_box(design, cells, name)
         old = boxes.get(label, box)
@@ -592,11 +597,8 @@ def check_slices(check, design, cells, settings, report):
         bit = re.search(r"\[(\d+)\][^\[\]]*$", name)
         if not bit or not component["place"] or not SCAN_FLOP.match(component["master"]):
             continue
-        if butterfly.match(name):
-            label = "butterfly"
-        elif mixer.match(name):
-            label = "lane %s mixer" % re.match(r"^g_lane\[(\d+)\]", name).group(1)
-        else:
+        label = slice_label(name, butterfly, mixer)
+        if not label:
             continue
         span = rows.get((label, int(bit.group(1))))
         if not check.expect(span is not None, "slices: %s has no slice in %s" % (name, report)):
