@@ -12,7 +12,7 @@ REGISTER = re.compile(r"^sg13g2_s?dfr")
 PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 SPARE = re.compile(r"^spare_g\d+_")
-OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK"}
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
 
 
 def fail(message):
