@@ -24,6 +24,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `front_gating`_             finish, power       +0.682    0.000    +0.084      1         0      1,131,981
 `release_1_1`_ (first)      sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
 `release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
+`spares`_                    sign-off, partial   +1.166    0.000    +0.103      2         --     1,109,113
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -67,3 +68,4 @@ release_1_0's workload power goes, by part, unit, clock gate, register, clock tr
 .. _power_estimate: power_estimate.rst
 .. _tree_trials: tree_trials.rst
 .. _release_1_1: release_1_1.rst
+.. _spares: spares.rst
