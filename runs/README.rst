@@ -25,6 +25,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `release_1_1`_ (first)      sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
 `release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
 `sram_access_power`_        release_1_1 read    --        --       --          --        --     --
+`spares`_                   sign-off, partial   +1.166    0.000    +0.103      2         --     1,109,113
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -76,3 +77,4 @@ of its own.
 .. _release_1_1: release_1_1.rst
 .. _sram_access_power: sram_access_power.rst
 .. _reset_commit_sweep: reset_commit_sweep.rst
+.. _spares: spares.rst
