@@ -137,3 +137,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_setup_margin 0.02
+
+# METAL-ONLY CHANGE
+# The changed nets are routed on Metal2 and Metal3, and reach their pins on Metal1. Routing on Metal1 itself left
+# spacing faults between the pins of abutting spares.
+set eco_route_layers {Metal1 Metal3}
