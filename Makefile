@@ -35,7 +35,7 @@ export REPORT_DIR := $(REPORTS)
 .PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
-  power-estimate power-estimate-fault \
+  power-estimate power-estimate-fault eco-base eco-base-pack eco-base-fault eco-check eco-check-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -93,6 +93,113 @@ $(RESULTS)/placed.def $(RESULTS)/placed.v: $(RESULTS)/7_repair.odb
 $(RESULTS)/1_floorplan.def: $(RESULTS)/1_floorplan.odb
 $(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_global_route.segments: \
   $(RESULTS)/9_global_route.odb
+
+# METAL-ONLY CHANGE
+# With ECO_PATCH set, the final database comes from the base layout and the patch, not from the layout stages. The
+# patch takes spares and moves pins, the patch check compares the result with the base, only the changed nets are
+# routed, on the layers in ECO_LAYERS, and the last stage writes the same products as the full flow.
+ECO_PATCH ?=
+ECO_BASE_DIR ?= eco/base
+ECO_DIR := $(BUILD)/eco
+ECO_BASE := $(ECO_DIR)/base.def
+ECO_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
+ECO_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)/eco_patch.def \
+  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
+
+# The base is the release run's final DEF, kept compressed with the SHA-256 of the DEF itself, because the masks are
+# made from that database and no later kit or tool may change it. $(1) folder of the two files, $(2) DEF to write.
+define unpack_base
+@mkdir -p $(dir $(2))
+xz -dc $(1)/$(DESIGN).def.xz > $(2).part
+@expected=$$(cut -d' ' -f1 $(1)/$(DESIGN).def.sha256); actual=$$(sha256sum < $(2).part | cut -d' ' -f1); \
+  if [ "$$actual" != "$$expected" ]; then \
+    echo "FAIL eco base: $(1)/$(DESIGN).def.xz unpacks to SHA-256 $$actual, the record has $$expected"; exit 1; fi
+mv $(2).part $(2)
+endef
+
+eco-base: $(ECO_BASE)
+
+$(ECO_BASE): $(ECO_BASE_DIR)/$(DESIGN).def.xz $(ECO_BASE_DIR)/$(DESIGN).def.sha256
+	$(call unpack_base,$(ECO_BASE_DIR),$@)
+
+# Packs a release's final DEF as the base, for example ECO_RELEASE_DEF=build/release/results/final.def.
+eco-base-pack:
+	@test -f '$(ECO_RELEASE_DEF)' || { echo "FAIL eco base: ECO_RELEASE_DEF names no DEF"; exit 1; }
+	@mkdir -p $(ECO_BASE_DIR)
+	sha256sum < $(ECO_RELEASE_DEF) | sed 's/-$$/$(DESIGN).def/' > $(ECO_BASE_DIR)/$(DESIGN).def.sha256
+	xz -9 -c $(ECO_RELEASE_DEF) > $(ECO_BASE_DIR)/$(DESIGN).def.xz
+
+# A copy of the base with one cell moved by a site must fail on its checksum.
+eco-base-fault: $(ECO_BASE)
+	@rm -rf $(ECO_DIR)/base_fault
+	@mkdir -p $(ECO_DIR)/base_fault
+	perl -pe '$$moved = s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 480) . " "/e if !$$moved' $(ECO_BASE) \
+	  | xz -c > $(ECO_DIR)/base_fault/$(DESIGN).def.xz
+	cp $(ECO_BASE_DIR)/$(DESIGN).def.sha256 $(ECO_DIR)/base_fault/
+	@if $(MAKE) --no-print-directory -s ECO_BASE_DIR=$(ECO_DIR)/base_fault $(ECO_DIR)/base_fault/base.def \
+	  ECO_BASE=$(ECO_DIR)/base_fault/base.def > $(ECO_DIR)/base_fault/unpack.log 2>&1; then \
+	  echo "eco base: a copy with a moved cell passed its checksum"; exit 1; fi
+	@grep -q '^FAIL eco base: .* unpacks to SHA-256 [0-9a-f]*, the record has [0-9a-f]*$$' \
+	  $(ECO_DIR)/base_fault/unpack.log || { echo "eco base: the bad copy failed for another reason"; \
+	  cat $(ECO_DIR)/base_fault/unpack.log; exit 1; }
+	@echo "caught: $$(grep '^FAIL' $(ECO_DIR)/base_fault/unpack.log)"
+
+# PATCH AND ITS CHECK
+$(STAMPS)/eco_patch: flow/eco_patch.tcl flow/spares.tcl $(FLOW_COMMON) $(ECO_BASE) $(ECO_PATCH) FORCE
+	$(update_stamp)
+
+$(RESULTS)/eco_patch.def $(RESULTS)/eco_patch.record $(RESULTS)/eco_patch.nets &: $(STAMPS)/eco_patch
+	@test -n '$(ECO_PATCH)' || { echo "FAIL eco patch: ECO_PATCH names no patch"; exit 1; }
+	@mkdir -p $(LOGS)
+	ECO_BASE_DEF=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) $(call run_stage,flow/eco_patch.tcl,$(LOGS)/eco_patch.log) \
+	  || { tail -20 $(LOGS)/eco_patch.log; exit 1; }
+
+eco-check: $(STAMPS)/eco_check
+
+$(STAMPS)/eco_check: $(RESULTS)/eco_patch.def scripts/eco_check.py
+	$(call eco_check,$(RESULTS),$(REPORTS)/eco_check.rpt)
+	@touch $@
+
+# One patch with every fault that the check knows: a spare taken twice, a spare of another kind, a spare input taken
+# off its tie and left open, and a base cell moved, one added and one removed.
+ECO_FAULT_DIR := $(ECO_DIR)/check_fault
+eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/spares.tcl tests/eco/bad_patch.tcl scripts/eco_check.py
+	@rm -rf $(ECO_FAULT_DIR)
+	@mkdir -p $(ECO_FAULT_DIR) $(LOGS)
+	ECO_BASE_DEF=$(ECO_BASE) ECO_PATCH=tests/eco/bad_patch.tcl RESULT_DIR=$(ECO_FAULT_DIR) \
+	  REPORT_DIR=$(ECO_FAULT_DIR) $(call run_stage,flow/eco_patch.tcl,$(LOGS)/eco_check_fault.log) \
+	  || { tail -20 $(LOGS)/eco_check_fault.log; exit 1; }
+	@if $(call eco_check,$(ECO_FAULT_DIR),$(ECO_FAULT_DIR)/eco_check.rpt) > /dev/null; then \
+	  echo "eco check: the bad patch passed"; exit 1; fi
+	@report=$(ECO_FAULT_DIR)/eco_check.rpt; \
+	for pattern in '^FAIL spare spare_g[0-9]*_nand2_[0-9]* is taken 2 times$$' \
+	  '^FAIL spare spare_g[0-9]*_a21oi_[0-9]* is a sg13g2_a21oi_[0-9]*, not a nand2$$' \
+	  '^FAIL input spare_g[0-9]*_nand2_[0-9]*/A is open$$' '^FAIL cell .* is moved from ([0-9 -]*) [NSEFW]* to (' \
+	  '^FAIL cell eco_fault_added (sg13g2_fill_1) is added at' '^FAIL cell .* (sg13g2_fill_[0-9]*) is removed$$'; do \
+	  grep -q "$$pattern" $$report || { echo "eco check: no line $$pattern"; grep '^FAIL' $$report; exit 1; }; \
+	done; \
+	grep -q '^FAIL eco patch check: 6 faults$$' $$report || { echo "eco check: the bad patch failed for other reasons too"; \
+	  grep '^FAIL' $$report; exit 1; }
+	@grep '^FAIL' $(ECO_FAULT_DIR)/eco_check.rpt | sed 's/^/caught: /'
+
+# ROUTE AND FINAL STAGE
+# The changed nets are routed in a session of their own, and their wiring is spliced into the patched DEF. The final
+# stage reads that, and its change report must show no cell changed and no layer outside ECO_LAYERS.
+$(RESULTS)/eco_route.def: $(STAMPS)/eco_check flow/eco_route.tcl scripts/eco_splice.py
+	ECO_ROUTE_DEF=$(RESULTS)/eco_patch.def ECO_ROUTE_NETS=$(RESULTS)/eco_patch.nets \
+	  ECO_ROUTE_SCRATCH=$(RESULTS)/eco_route.scratch.def $(call run_stage,flow/eco_route.tcl,$(LOGS)/eco_route.log) \
+	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
+	python3 scripts/eco_splice.py --def $(RESULTS)/eco_patch.def --routed $(RESULTS)/eco_route.scratch.def \
+	  --nets $(RESULTS)/eco_patch.nets --out $@
+
+ifneq ($(ECO_PATCH),)
+$(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON)
+	$(call run_stage,flow/eco_finish.tcl,$(LOGS)/13_finish.log) || { tail -20 $(LOGS)/13_finish.log; exit 1; }
+	python3 scripts/eco_check.py layout --base $(ECO_BASE) --final $(RESULTS)/final.def --layers $(ECO_LAYERS) \
+	  --lef $(ECO_LEFS) --report $(REPORTS)/13_finish.changes.rpt
+endif
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, from a copy of the constraints without the driving cell.
