@@ -106,7 +106,7 @@ ECO_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
 ECO_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)/eco_patch.def \
-  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
+  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --report $(2)
 
 # The base is the release run's final DEF, kept compressed with the SHA-256 of the DEF itself, because the masks are
 # made from that database and no later kit or tool may change it. $(1) folder of the two files, $(2) DEF to write.
@@ -163,7 +163,7 @@ $(STAMPS)/eco_check: $(RESULTS)/eco_patch.def scripts/eco_check.py
 	@touch $@
 
 # One patch with every fault that the check knows: a spare taken twice, a spare of another kind, a spare input taken
-# off its tie and left open, and a base cell moved, one added and one removed.
+# off its tie and left open, a load moved off a net wired on Metal4, and a base cell moved, one added and one removed.
 ECO_FAULT_DIR := $(ECO_DIR)/check_fault
 eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/spares.tcl tests/eco/bad_patch.tcl scripts/eco_check.py
 	@rm -rf $(ECO_FAULT_DIR)
@@ -177,10 +177,11 @@ eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/spares.tcl tests/eco/bad_pa
 	for pattern in '^FAIL spare spare_g[0-9]*_nand2_[0-9]* is taken 2 times$$' \
 	  '^FAIL spare spare_g[0-9]*_a21oi_[0-9]* is a sg13g2_a21oi_[0-9]*, not a nand2$$' \
 	  '^FAIL input spare_g[0-9]*_nand2_[0-9]*/A is open$$' '^FAIL cell .* is moved from ([0-9 -]*) [NSEFW]* to (' \
-	  '^FAIL cell eco_fault_added (sg13g2_fill_1) is added at' '^FAIL cell .* (sg13g2_fill_[0-9]*) is removed$$'; do \
+	  '^FAIL cell eco_fault_added (sg13g2_fill_1) is added at' '^FAIL cell .* (sg13g2_fill_[0-9]*) is removed$$' \
+	  '^FAIL net .* is wired on .*Metal4.* in the base, which rerouting it would change$$'; do \
 	  grep -q "$$pattern" $$report || { echo "eco check: no line $$pattern"; grep '^FAIL' $$report; exit 1; }; \
 	done; \
-	grep -q '^FAIL eco patch check: 6 faults$$' $$report || { echo "eco check: the bad patch failed for other reasons too"; \
+	grep -q '^FAIL eco patch check: 7 faults$$' $$report || { echo "eco check: the bad patch failed for other reasons too"; \
 	  grep '^FAIL' $$report; exit 1; }
 	@grep '^FAIL' $(ECO_FAULT_DIR)/eco_check.rpt | sed 's/^/caught: /'
 

@@ -41,7 +41,8 @@ of the right kind first, as ``spares_near`` lists them.
 2. The patch check (``scripts/eco_check.py patch``, ``make eco-check``) compares the patched DEF with the base. It
    fails on a spare taken twice, a spare whose master is not of the kind named, a spare used in the base already, a
    spare whose pins change without a ``take_spare``, any open input of any cell, and any base cell moved, added,
-   removed or resized. A net whose pins changed must be on the list to route.
+   removed or resized. A net whose pins changed must be on the list to route, and must have no base wiring on a
+   layer that the change may not alter, since the route stage routes it again whole.
 3. The route stage reads the patched DEF in a session of its own. Every net that did not change becomes a special
    net whose wires and vias are special wires, which the router never moves. The changed nets lose their wires and
    are routed again on Metal1 to Metal3, and their wiring alone is spliced into the patched DEF. The stage fails on any
@@ -61,8 +62,9 @@ spare flop that takes the clock adds a sink to the tree and must be listed under
 
 Two targets show each check failing. ``make eco-base-fault`` packs a copy of the base with one cell moved by a site
 and expects the checksum failure. ``make eco-check-fault`` applies ``tests/eco/bad_patch.tcl``, which takes a nand2
-spare twice, claims an a21oi spare as a nand2, leaves a spare input open after taking it off its tie, moves a filler,
-removes one and adds one, and expects exactly these six failures.
+spare twice, claims an a21oi spare as a nand2, leaves a spare input open after taking it off its tie, moves a load
+off the first net that the base wires on Metal4 (``core_clk`` in the trial), moves a filler, removes one and adds one,
+and expects exactly these seven failures.
 
 Trial on release 1.1
 --------------------
@@ -148,8 +150,9 @@ What is not covered
 -------------------
 
 - A changed net is routed again whole. Where its base wiring reaches Metal4 or above, the new route on Metal1 to
-  Metal3 changes a held layer, and the layout check fails it. A partial rip-up that keeps a net's upper wires is not
-  written. The trial's nets lay on Metal1 to Metal3 in the base.
+  Metal3 would change a held layer, so the patch check fails it before routing. A partial rip-up that keeps a net's
+  upper wires is not written. The trial's nets lay on Metal1 to Metal3 in the base, but a change to a long net of the
+  base needs that rip-up or a spare that takes the net's load off at its far end.
 - An antenna fault on a changed net cannot take a diode, since that adds a cell. The final stage stops on it, and the
   trial had none.
 - Sign-off ran only ``frozen`` and ``routing``. Equivalence needs the synthesized netlist of the changed RTL in the

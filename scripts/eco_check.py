@@ -154,8 +154,8 @@ def pin_nets(design):
 
 
 def check_patch(arguments):
-    inputs, _, _ = read_lef(arguments.lef)
-    base = read_def(arguments.base, False)
+    inputs, vias, metals = read_lef(arguments.lef)
+    base = read_def(arguments.base, True)
     patched = read_def(arguments.patched, False)
     faults, figures = compare_cells(base, patched)
     notes = []
@@ -210,9 +210,14 @@ def check_patch(arguments):
                      if base["nets"].get(net) != patched["nets"].get(net) and net in patched["nets"])
     with open(arguments.nets) as stream:
         listed = {line.strip() for line in stream if line.strip()}
+    vias.update(base["vias"])
+    allowed = set(arguments.layers)
     for net in changed:
         if net not in listed:
             faults.append("net %s changed its pins but is not on the list to route" % net)
+        held = sorted(set(layered(base["wiring"].get(net, ""), vias, metals)) - allowed)
+        if held:
+            faults.append("net %s is wired on %s in the base, which rerouting it would change" % (net, " ".join(held)))
     for net in sorted(set(base["nets"]) - set(patched["nets"])):
         faults.append("net %s is removed" % net)
     notes += ["net %s changed: %d pins before, %d after" % (net, len(base["nets"].get(net, [])),
@@ -319,6 +324,7 @@ patch.add_argument("--base", required=True)
 patch.add_argument("--patched", required=True)
 patch.add_argument("--record", required=True)
 patch.add_argument("--nets", required=True)
+patch.add_argument("--layers", nargs="+", required=True, help="layers that the change may alter")
 layout = commands.add_parser("layout", help="a routed DEF after the change")
 layout.add_argument("--base", required=True)
 layout.add_argument("--final", required=True)
