@@ -36,6 +36,7 @@ export REPORT_DIR := $(REPORTS)
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault eco-base eco-base-pack eco-base-fault eco-check eco-check-fault \
+  eco-layout-fault \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -106,7 +107,7 @@ ECO_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
 ECO_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)/eco_patch.def \
-  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --report $(2)
+  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
 
 # The base is the release run's final DEF, kept compressed with the SHA-256 of the DEF itself, because the masks are
 # made from that database and no later kit or tool may change it. $(1) folder of the two files, $(2) DEF to write.
@@ -158,12 +159,12 @@ $(RESULTS)/eco_patch.def $(RESULTS)/eco_patch.record $(RESULTS)/eco_patch.nets &
 
 eco-check: $(STAMPS)/eco_check
 
-$(STAMPS)/eco_check: $(RESULTS)/eco_patch.def scripts/eco_check.py
+$(STAMPS)/eco_check: $(RESULTS)/eco_patch.def scripts/eco_check.py scripts/eco_def.py
 	$(call eco_check,$(RESULTS),$(REPORTS)/eco_check.rpt)
 	@touch $@
 
 # One patch with every fault that the check knows: a spare taken twice, a spare of another kind, a spare input taken
-# off its tie and left open, a load moved off a net wired on Metal4, and a base cell moved, one added and one removed.
+# off its tie and left open, and a base cell moved, one added and one removed.
 ECO_FAULT_DIR := $(ECO_DIR)/check_fault
 eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/spares.tcl tests/eco/bad_patch.tcl scripts/eco_check.py
 	@rm -rf $(ECO_FAULT_DIR)
@@ -177,23 +178,44 @@ eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/spares.tcl tests/eco/bad_pa
 	for pattern in '^FAIL spare spare_g[0-9]*_nand2_[0-9]* is taken 2 times$$' \
 	  '^FAIL spare spare_g[0-9]*_a21oi_[0-9]* is a sg13g2_a21oi_[0-9]*, not a nand2$$' \
 	  '^FAIL input spare_g[0-9]*_nand2_[0-9]*/A is open$$' '^FAIL cell .* is moved from ([0-9 -]*) [NSEFW]* to (' \
-	  '^FAIL cell eco_fault_added (sg13g2_fill_1) is added at' '^FAIL cell .* (sg13g2_fill_[0-9]*) is removed$$' \
-	  '^FAIL net .* is wired on .*Metal4.* in the base, which rerouting it would change$$'; do \
+	  '^FAIL cell eco_fault_added (sg13g2_fill_1) is added at' '^FAIL cell .* (sg13g2_fill_[0-9]*) is removed$$'; do \
 	  grep -q "$$pattern" $$report || { echo "eco check: no line $$pattern"; grep '^FAIL' $$report; exit 1; }; \
 	done; \
-	grep -q '^FAIL eco patch check: 7 faults$$' $$report || { echo "eco check: the bad patch failed for other reasons too"; \
+	grep -q '^FAIL eco patch check: 6 faults$$' $$report || { echo "eco check: the bad patch failed for other reasons too"; \
 	  grep '^FAIL' $$report; exit 1; }
 	@grep '^FAIL' $(ECO_FAULT_DIR)/eco_check.rpt | sed 's/^/caught: /'
 
 # ROUTE AND FINAL STAGE
-# The changed nets are routed in a session of their own, and their wiring is spliced into the patched DEF. The final
-# stage reads that, and its change report must show no cell changed and no layer outside ECO_LAYERS.
-$(RESULTS)/eco_route.def: $(STAMPS)/eco_check flow/eco_route.tcl scripts/eco_splice.py
-	ECO_ROUTE_DEF=$(RESULTS)/eco_patch.def ECO_ROUTE_NETS=$(RESULTS)/eco_patch.nets \
+# A changed net that reaches a held layer keeps its base wiring, trimmed off the pins it lost, and the others are
+# routed again whole. The route runs in a session of its own, and the changed nets' wiring is spliced into the patched
+# DEF. The final stage reads that, and its change report must show no cell changed and no layer outside ECO_LAYERS.
+$(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan &: $(STAMPS)/eco_check scripts/eco_trim.py scripts/eco_def.py
+	python3 scripts/eco_trim.py --base $(ECO_BASE) --patched $(RESULTS)/eco_patch.def --nets $(RESULTS)/eco_patch.nets \
+	  --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --out $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan
+
+$(RESULTS)/eco_route.def: $(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan flow/eco_route.tcl scripts/eco_splice.py
+	ECO_ROUTE_DEF=$(RESULTS)/eco_trim.def ECO_ROUTE_PLAN=$(RESULTS)/eco_route.plan \
 	  ECO_ROUTE_SCRATCH=$(RESULTS)/eco_route.scratch.def $(call run_stage,flow/eco_route.tcl,$(LOGS)/eco_route.log) \
 	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
 	python3 scripts/eco_splice.py --def $(RESULTS)/eco_patch.def --routed $(RESULTS)/eco_route.scratch.def \
-	  --nets $(RESULTS)/eco_patch.nets --out $@
+	  --trimmed $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan --out $@
+
+# A copy of the final DEF with one Metal4 segment moved by a track and one inverter resized must fail on both.
+ECO_LAYOUT_FAULT := $(ECO_DIR)/layout_fault
+eco-layout-fault: $(RESULTS)/final.def $(ECO_BASE) scripts/eco_check.py scripts/eco_def.py
+	@rm -rf $(ECO_LAYOUT_FAULT)
+	@mkdir -p $(ECO_LAYOUT_FAULT)
+	perl -pe '$$moved = s/NEW Metal4 \( (\d+) (\d+) \)/"NEW Metal4 ( " . ($$1 + 480) . " $$2 )"/e if !$$moved' $< \
+	  | perl -pe '$$resized = s/ sg13g2_inv_1 \+ / sg13g2_inv_2 + / if !$$resized' > $(ECO_LAYOUT_FAULT)/final.def
+	@if python3 scripts/eco_check.py layout --base $(ECO_BASE) --final $(ECO_LAYOUT_FAULT)/final.def \
+	  --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --report $(ECO_LAYOUT_FAULT)/changes.rpt > /dev/null; then \
+	  echo "eco layout check: the bad copy passed"; exit 1; fi
+	@report=$(ECO_LAYOUT_FAULT)/changes.rpt; \
+	grep -q '^FAIL net .* changes the held layers .*Metal4' $$report && \
+	  grep -q '^FAIL cell .* is resized from sg13g2_inv_1 to sg13g2_inv_2$$' $$report && \
+	  grep -q '^FAIL eco layout check: 2 faults$$' $$report || \
+	  { echo "eco layout check: the bad copy failed for another reason"; grep '^FAIL' $$report; exit 1; }
+	@grep '^FAIL' $(ECO_LAYOUT_FAULT)/changes.rpt | sed 's/^/caught: /'
 
 ifneq ($(ECO_PATCH),)
 $(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON)

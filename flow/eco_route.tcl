@@ -3,29 +3,55 @@ read_libraries
 read_def $::env(ECO_ROUTE_DEF)
 set block [ord::get_db_block]
 
-set stream [open $::env(ECO_ROUTE_NETS)]
-set changed [split [string trim [read $stream]] \n]
+# PLAN
+# A kept net stays a routed net with its wiring on the change's layers. Its wiring on held layers comes in on a net of
+# its own without pins, and becomes special wiring of the kept net below.
+set rerouted {}
+set kept {}
+set owners {}
+set stream [open $::env(ECO_ROUTE_PLAN)]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign [split $line " "] action net hold
+  switch $action {
+    route {
+      lappend rerouted $net
+    }
+    keep {
+      lappend kept $net
+      dict set owners $hold [$block findNet $net]
+    }
+    default {
+      error "eco route: cannot read the plan line '$line'"
+    }
+  }
+}
 close $stream
 
 # HELD WIRES
 # The router moves wires of other nets to make way, even fixed ones, so in this session every other net becomes a
-# special net whose wires are special wires, which it never touches. Only the changed nets are routed, and only
-# their wiring is taken from here.
+# special net whose wires are special wires, which it never touches. Only the changed nets are routed, and only their
+# wiring is taken from here.
 set held {}
 set shapes 0
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
   set wire [$net getWire]
-  if {[$net getName] in $changed} {
+  if {$name in $kept} continue
+  if {$name in $rerouted} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     continue
   }
   if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net FIXED]
+    set owner $net
+    if {[dict exists $owners $name]} {
+      set owner [dict get $owners $name]
+    }
+    set special [odb::dbSWire_create $owner FIXED]
     lappend held $special
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -46,7 +72,11 @@ foreach net [$block getNets] {
   }
   $net setSpecial
 }
-puts "eco route: [llength $held] wired nets held with $shapes shapes, [llength $changed] nets to route"
+foreach hold [dict keys $owners] {
+  odb::dbNet_destroy [$block findNet $hold]
+}
+puts "eco route: [llength $held] wired nets held with $shapes shapes, [llength $rerouted] nets to route again,\
+  [llength $kept] to join on their kept wiring"
 
 # ROUTE
 lassign $eco_route_layers bottom_layer top_layer

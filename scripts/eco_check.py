@@ -3,119 +3,10 @@ import collections
 import re
 import sys
 
+from eco_def import DefError, layered, read_def, read_lef
+
 SPARE = re.compile(r"^spare_g\d+_")
 TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
-
-
-class DefError(Exception):
-    pass
-
-
-# DEF AND LEF READING
-def statements(lines, path, section):
-    """Yields each statement of a DEF section as one string, from '-' to ';'."""
-    current = None
-    for number, line in lines:
-        if line.startswith("END " + section):
-            if current is not None:
-                raise DefError("%s line %d: %s ends inside a statement" % (path, number, section))
-            return
-        text = line.strip()
-        if current is None:
-            if not text.startswith("- "):
-                raise DefError("%s line %d: cannot read '%s' in %s" % (path, number, text[:60], section))
-            current = text
-        else:
-            current += " " + text
-        if text.endswith(";"):
-            yield current
-            current = None
-    raise DefError("%s: no END %s" % (path, section))
-
-
-def read_def(path, wiring):
-    design = {"components": {}, "nets": {}, "wiring": {}, "special": {}, "vias": {}}
-    with open(path) as stream:
-        lines = enumerate(stream, 1)
-        for number, line in lines:
-            word = line.split(None, 1)[0] if line.strip() else ""
-            if word == "COMPONENTS":
-                for text in statements(lines, path, "COMPONENTS"):
-                    match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
-                    if not match:
-                        if "UNPLACED" in text:
-                            name, master = text.split()[1:3]
-                            design["components"][name] = (master, None)
-                            continue
-                        raise DefError("%s: cannot read the component '%s'" % (path, text[:80]))
-                    name, master, _, x, y, orient = match.groups()
-                    design["components"][name] = (master, (int(x), int(y), orient))
-            elif word == "NETS":
-                for text in statements(lines, path, "NETS"):
-                    name = text.split()[1]
-                    body = text.partition(" + ")[0]
-                    design["nets"][name] = sorted(re.findall(r"\( (\S+) (\S+) \)", body))
-                    if wiring:
-                        parts = re.findall(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) (.*?)(?= \+ | ;$|;$)", text)
-                        design["wiring"][name] = " NEW ".join(parts)
-            elif word == "SPECIALNETS" and wiring:
-                for text in statements(lines, path, "SPECIALNETS"):
-                    design["special"][text.split()[1]] = " ".join(text.split())
-            elif word == "VIAS" and wiring:
-                for text in statements(lines, path, "VIAS"):
-                    name = text.split()[1]
-                    layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
-                    if layers:
-                        design["vias"][name] = layers.groups()
-                    else:
-                        design["vias"][name] = tuple(sorted(set(re.findall(r"\+ RECT (\S+)", text))))
-    for section in ("components", "nets"):
-        if not design[section]:
-            raise DefError("%s has no %s" % (path, section.upper()))
-    return design
-
-
-def read_lef(paths):
-    """Input pins of each master, the layers of each via and the routing layers."""
-    inputs, vias, metals = collections.defaultdict(set), {}, set()
-    for path in paths:
-        macro = pin = via = layer = None
-        direction = use = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    inputs[macro]
-                elif words[0] == "LAYER" and len(words) == 2 and macro is None and via is None:
-                    layer = words[1]
-                elif layer and words[:2] == ["TYPE", "ROUTING"]:
-                    metals.add(layer)
-                elif layer and words[:2] == ["END", layer]:
-                    layer = None
-                elif words[0].upper() == "VIA" and len(words) > 1 and macro is None:
-                    via = words[1]
-                    vias[via] = []
-                elif via and words[0] == "LAYER":
-                    vias[via].append(words[1])
-                elif via and words[:2] == ["END", via]:
-                    vias[via] = tuple(vias[via])
-                    via = None
-                elif macro and words[0] == "PIN":
-                    pin, direction, use = words[1], None, "SIGNAL"
-                elif pin and words[0] == "DIRECTION":
-                    direction = words[1]
-                elif pin and words[0] == "USE":
-                    use = words[1]
-                elif pin and words[:2] == ["END", pin]:
-                    if direction == "INPUT" and use not in ("POWER", "GROUND"):
-                        inputs[macro].add(pin)
-                    pin = None
-                elif macro and words[:2] == ["END", macro]:
-                    macro = None
-    return inputs, vias, metals
 
 
 # CELLS
@@ -154,8 +45,8 @@ def pin_nets(design):
 
 
 def check_patch(arguments):
-    inputs, vias, metals = read_lef(arguments.lef)
-    base = read_def(arguments.base, True)
+    inputs = read_lef(arguments.lef)["inputs"]
+    base = read_def(arguments.base, False)
     patched = read_def(arguments.patched, False)
     faults, figures = compare_cells(base, patched)
     notes = []
@@ -210,14 +101,9 @@ def check_patch(arguments):
                      if base["nets"].get(net) != patched["nets"].get(net) and net in patched["nets"])
     with open(arguments.nets) as stream:
         listed = {line.strip() for line in stream if line.strip()}
-    vias.update(base["vias"])
-    allowed = set(arguments.layers)
     for net in changed:
         if net not in listed:
             faults.append("net %s changed its pins but is not on the list to route" % net)
-        held = sorted(set(layered(base["wiring"].get(net, ""), vias, metals)) - allowed)
-        if held:
-            faults.append("net %s is wired on %s in the base, which rerouting it would change" % (net, " ".join(held)))
     for net in sorted(set(base["nets"]) - set(patched["nets"])):
         faults.append("net %s is removed" % net)
     notes += ["net %s changed: %d pins before, %d after" % (net, len(base["nets"].get(net, [])),
@@ -228,62 +114,9 @@ def check_patch(arguments):
 
 
 # LAYOUT
-def path_elements(routing, vias, metals):
-    """Splits a net's wiring into wire segments, vias and patches, each with the layers that it draws on."""
-    elements = []
-    for path in routing.split(" NEW "):
-        tokens = path.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
-        if not tokens:
-            continue
-        layer, index, point = tokens[0], 1, None
-        while index < len(tokens):
-            token = tokens[index]
-            if token == "(":
-                end = tokens.index(")", index)
-                values = tokens[index + 1:end]
-                index = end + 1
-                x = point[0] if values[0] == "*" else int(values[0])
-                y = point[1] if values[1] == "*" else int(values[1])
-                new = (x, y) + tuple(values[2:])
-                if point is not None and (x, y) != point[:2]:
-                    elements.append(((layer,), ("wire", layer) + tuple(sorted([point, new]))))
-                point = new
-            elif token == "RECT":
-                end = tokens.index(")", index)
-                elements.append(((layer,), ("rect", layer, point[:2], tuple(tokens[index + 2:end]))))
-                index = end + 1
-            elif token == "VIRTUAL":
-                end = tokens.index(")", index)
-                values = tokens[index + 2:end]
-                x = point[0] if values[0] == "*" else int(values[0])
-                y = point[1] if values[1] == "*" else int(values[1])
-                point = (x, y)
-                index = end + 1
-            elif token in ("MASK", "TAPERRULE", "STYLE"):
-                index += 2
-            elif token == "TAPER":
-                index += 1
-            elif token in vias:
-                elements.append((vias[token], ("via", token, point[:2])))
-                others = [name for name in vias[token] if name in metals and name != layer]
-                if len(others) == 1:
-                    layer = others[0]
-                index += 1
-            else:
-                raise DefError("cannot read '%s' in the wiring '%s'" % (token, path.strip()[:80]))
-    return elements
-
-
-def layered(routing, vias, metals):
-    result = collections.defaultdict(collections.Counter)
-    for layers, element in path_elements(routing, vias, metals):
-        for layer in layers:
-            result[layer][element] += 1
-    return result
-
-
 def check_layout(arguments):
-    _, vias, metals = read_lef(arguments.lef)
+    lef = read_lef(arguments.lef)
+    vias, metals = lef["vias"], lef["metals"]
     base = read_def(arguments.base, True)
     final = read_def(arguments.final, True)
     vias.update(base["vias"])
@@ -324,7 +157,6 @@ patch.add_argument("--base", required=True)
 patch.add_argument("--patched", required=True)
 patch.add_argument("--record", required=True)
 patch.add_argument("--nets", required=True)
-patch.add_argument("--layers", nargs="+", required=True, help="layers that the change may alter")
 layout = commands.add_parser("layout", help="a routed DEF after the change")
 layout.add_argument("--base", required=True)
 layout.add_argument("--final", required=True)

@@ -1,33 +1,11 @@
 # BAD SPARE USE
-# The spares and the net are found by query, so the patch fits any base that has nand2 and a21oi spares.
+# The spares are found by query, so the patch fits any base that has nand2 and a21oi spares.
 set nand [lindex [spares_near {0 0} nand2 1] 0 0]
 set a21oi [lindex [spares_near {0 0} a21oi 1] 0 0]
 take_spare $nand nand2
 take_spare $nand nand2
 take_spare $a21oi nand2
 disconnect $nand/A
-
-# A LOAD MOVED OFF A NET WIRED ON METAL4
-set tie [[[find_instance $nand] findITerm B] getNet]
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-set load {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $iterator begin [$net getWire]
-  while {$load eq "" && [$iterator next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal4"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set load [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
-          break
-        }
-      }
-    }
-  }
-  if {$load ne ""} break
-}
-reconnect $load [$tie getName]
 
 # BASE CELLS MOVED, ADDED AND REMOVED
 set block [ord::get_db_block]
