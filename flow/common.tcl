@@ -171,6 +171,24 @@ proc extract_corners {stage} {
   }
 }
 
+# FINAL STAGE
+# The final DEF, netlist, abstract and database, and the parasitics of each corner, under the names that the views
+# and sign-off read.
+proc write_final_stage {} {
+  global result_dir fill_cells design_top flow_dir rc_scale
+  write_def $result_dir/final.def
+  write_verilog -remove_cells $fill_cells $result_dir/final.v
+  write_abstract_lef -bloat_occupied_layers $result_dir/$design_top.lef
+  check_macros 13_finish
+  check_supplies 13_finish
+  save_stage 13_finish
+  extract_corners final
+  exec python3 $flow_dir/../scripts/scale_spef.py $result_dir/final.spef $result_dir/final.typ.spef \
+    [dict get $rc_scale typ]
+  report_stage 13_finish
+  check_constrained 13_finish
+}
+
 # REPORTS
 proc report_stage {stage} {
   global report_dir
@@ -188,6 +206,15 @@ proc report_stage {stage} {
 }
 
 # CHECKS
+proc check_empty {report message} {
+  set stream [open $report]
+  set text [string trim [read $stream]]
+  close $stream
+  if {$text ne ""} {
+    error "$message, see $report"
+  }
+}
+
 proc check_constrained {stage} {
   global report_dir
   set report $report_dir/$stage.check_setup.rpt

@@ -39,12 +39,7 @@ connect_supplies
 check_placement -verbose
 
 # This is the last stage that routes, so it stops on any router violation or antenna fault that is left.
-set stream [open $report_dir/12_eco.drc.rpt]
-set violations [string trim [read $stream]]
-close $stream
-if {$violations ne ""} {
-  error "eco: the router left violations, see $report_dir/12_eco.drc.rpt"
-}
+check_empty $report_dir/12_eco.drc.rpt "eco: the router left violations"
 if {[check_antennas -report_file $report_dir/12_eco.antenna.rpt] > 0} {
   error "eco: antenna faults are left, see $report_dir/12_eco.antenna.rpt"
 }

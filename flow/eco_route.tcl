@@ -84,12 +84,7 @@ set_routing_layers -signal $bottom_layer-$top_layer
 global_route -congestion_report_file $report_dir/eco_route.congestion.rpt
 detailed_route -output_drc $report_dir/eco_route.drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1 {*}[tool_options detailed_route]
-set stream [open $report_dir/eco_route.drc.rpt]
-set violations [string trim [read $stream]]
-close $stream
-if {$violations ne ""} {
-  error "eco route: the router left violations, see $report_dir/eco_route.drc.rpt"
-}
+check_empty $report_dir/eco_route.drc.rpt "eco route: the router left violations"
 
 # CHANGED NETS
 # The held wires come out again before the DEF is written, since they hold odd rectangles that a special net cannot
