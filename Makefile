@@ -193,7 +193,8 @@ $(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan &: $(STAMPS)/eco_check scripts
 	python3 scripts/eco_trim.py --base $(ECO_BASE) --patched $(RESULTS)/eco_patch.def --nets $(RESULTS)/eco_patch.nets \
 	  --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --out $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan
 
-$(RESULTS)/eco_route.def: $(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan flow/eco_route.tcl scripts/eco_splice.py
+$(RESULTS)/eco_route.def: $(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan flow/eco_route.tcl $(FLOW_COMMON) \
+  scripts/eco_splice.py scripts/eco_def.py
 	ECO_ROUTE_DEF=$(RESULTS)/eco_trim.def ECO_ROUTE_PLAN=$(RESULTS)/eco_route.plan \
 	  ECO_ROUTE_SCRATCH=$(RESULTS)/eco_route.scratch.def $(call run_stage,flow/eco_route.tcl,$(LOGS)/eco_route.log) \
 	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
@@ -218,7 +219,7 @@ eco-layout-fault: $(RESULTS)/final.def $(ECO_BASE) scripts/eco_check.py scripts/
 	@grep '^FAIL' $(ECO_LAYOUT_FAULT)/changes.rpt | sed 's/^/caught: /'
 
 ifneq ($(ECO_PATCH),)
-$(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON)
+$(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON) scripts/eco_check.py
 	$(call run_stage,flow/eco_finish.tcl,$(LOGS)/13_finish.log) || { tail -20 $(LOGS)/13_finish.log; exit 1; }
 	python3 scripts/eco_check.py layout --base $(ECO_BASE) --final $(RESULTS)/final.def --layers $(ECO_LAYERS) \
 	  --lef $(ECO_LEFS) --report $(REPORTS)/13_finish.changes.rpt

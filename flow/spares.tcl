@@ -122,8 +122,12 @@ proc reconnect {path net_name} {
 }
 
 # FREE SPARES
-# A spare is free while no output is connected and every input sits on a tie cell.
+# A spare is free while no output is connected, every input sits on a tie cell and the patch has not taken it.
 proc spare_is_free {inst} {
+  global change_record
+  if {[lsearch -glob $change_record "take [plain_name $inst] *"] >= 0} {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
