@@ -25,6 +25,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `release_1_1`_ (first)      sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
 `release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
 `eco_flow`_ (eco_trial)     metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
+`eco_flow`_ (eco_trial2)    metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -53,8 +54,8 @@ The design's known risks are measured on the layout of release_1_1, against rele
 release_1_0's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM, is recorded in
 `power_1_0`_, which reads that run's sign-off output and builds no layout of its own.
 
-The run eco_trial is a metal-only change on release_1_1's layout with stand-in spares, made to try the flow for
-release 1.2.1; its figures are the flow's own, and only the sign-off groups frozen and routing ran on it.
+The runs eco_trial and eco_trial2 are metal-only changes on release_1_1's layout with stand-in spares, made to try the
+flow for release 1.2.1; their figures are the flow's own, and only the sign-off groups frozen and routing ran on them.
 
 .. _first_placement: first_placement.rst
 .. _eco_flow: eco_flow.rst

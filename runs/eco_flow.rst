@@ -5,7 +5,7 @@ Release 1.2 carries groups of spare cells in its base layout, and release 1.2.1 
 on that base. The masks of the base are made from its final DEF, so the change must leave every cell, every via from
 Via3 up and every wire on Metal4, Metal5 and TopMetal1 exactly as the base has them. We built the flow that takes the
 base and a patch and gives such a layout, with the same final products as the full flow, and tried it on the release
-1.1 layout with stand-in spares (run ``eco_trial``).
+1.1 layout with stand-in spares (runs ``eco_trial`` and ``eco_trial2``).
 
 How the flow works
 ------------------
@@ -41,13 +41,16 @@ of the right kind first, as ``spares_near`` lists them.
 2. The patch check (``scripts/eco_check.py patch``, ``make eco-check``) compares the patched DEF with the base. It
    fails on a spare taken twice, a spare whose master is not of the kind named, a spare used in the base already, a
    spare whose pins change without a ``take_spare``, any open input of any cell, and any base cell moved, added,
-   removed or resized. A net whose pins changed must be on the list to route, and must have no base wiring on a
-   layer that the change may not alter, since the route stage routes it again whole.
-3. The route stage reads the patched DEF in a session of its own. Every net that did not change becomes a special
-   net whose wires and vias are special wires, which the router never moves. The changed nets lose their wires and
-   are routed again on Metal1 to Metal3, and their wiring alone is spliced into the patched DEF. The stage fails on any
-   violation that the router leaves.
-4. The final stage reads the spliced DEF, runs the router's own check and ``check_antennas``, writes ``final.def``,
+   removed or resized. A net whose pins changed must be on the list to route.
+3. The trim step (``scripts/eco_trim.py``) plans each changed net. A net that the base wires on Metal1 to Metal3
+   alone is routed again whole. A net that reaches Metal4 or above keeps its base wiring, less the paths that touch a
+   pin it lost, and the router joins its new pins on Metal1 to Metal3. Its paths on the held layers stay exactly as
+   they are. A lost pin that its net reaches on a held layer stops the flow.
+4. The route stage reads the trimmed DEF in a session of its own. Every net that did not change becomes a special
+   net whose wires and vias are special wires, which the router never moves, and so do the held paths of a kept net.
+   The changed nets are routed on Metal1 to Metal3, and their wiring alone is spliced into the patched DEF, with the
+   held paths of each kept net. The stage fails on any violation that the router leaves.
+5. The final stage reads the spliced DEF, runs the router's own check and ``check_antennas``, writes ``final.def``,
    ``final.v``, ``syenite_brx.lef`` and ``13_finish.odb``, extracts each corner as the full flow's finish does and
    writes its timing reports. The layout check (``scripts/eco_check.py layout``) then compares ``final.def`` with
    the base and writes ``reports/13_finish.changes.rpt``. It lists cells added, removed, resized and moved, the nets
@@ -60,11 +63,11 @@ base, keeps ports, pins, pin order, outline, base layers and the clock tree, and
 Via3, Via4 and TopVia1. It is added to the include list of ``signoff/syenite_brx.toml`` for a metal-only release. A
 spare flop that takes the clock adds a sink to the tree and must be listed under ``except`` with its reason.
 
-Two targets show each check failing. ``make eco-base-fault`` packs a copy of the base with one cell moved by a site
-and expects the checksum failure. ``make eco-check-fault`` applies ``tests/eco/bad_patch.tcl``, which takes a nand2
-spare twice, claims an a21oi spare as a nand2, leaves a spare input open after taking it off its tie, moves a load
-off the first net that the base wires on Metal4 (``core_clk`` in the trial), moves a filler, removes one and adds one,
-and expects exactly these seven failures.
+Three targets show each check failing. ``make eco-base-fault`` packs a copy of the base with one cell moved by a
+site and expects the checksum failure. ``make eco-check-fault`` applies ``tests/eco/bad_patch.tcl``, which takes a
+nand2 spare twice, claims an a21oi spare as a nand2, leaves a spare input open after taking it off its tie, moves a
+filler, removes one and adds one, and expects exactly these six failures. ``make eco-layout-fault`` moves one Metal4
+segment of the final DEF by a track and resizes one inverter, and expects the layout check to fail on both.
 
 Trial on release 1.1
 --------------------
@@ -75,8 +78,10 @@ a tie-low cell, two ``sg13g2_nand2_1``, one ``sg13g2_a21oi_1`` and one ``sg13g2_
 width. Their inputs were tied to their group's tie cell, and the four tie nets were routed by the route stage itself.
 The release 1.1 DEF with these groups was packed by ``make eco-base-pack`` and used through ``ECO_BASE_DIR``.
 
-The trial patch gates one input of a nand2 in lane 0's mixer: ``_06291_/A`` takes ``_01464_ AND _01462_`` in place of
-``_01464_``. ``spares_near`` gave ``spare_g01_nand2_1`` (22.5 um) and ``spare_g01_inv_0`` (18.4 um) as the nearest.
+Two patches were tried on it, each from an empty build folder with ``make views``. Both gate one input of a cell in
+lane 0's mixer through a nand2 and an inverter, and ``spares_near`` gave ``spare_g01_nand2_1`` and
+``spare_g01_inv_0`` as the nearest free spares of their kinds (22.5 um and 18.4 um from ``_06291_``). The run
+``eco_trial`` (build ``build/syenite_brx``) moves ``_06291_/A`` from ``_01464_`` to ``_01464_ AND _01462_``:
 
 ::
 
@@ -92,9 +97,17 @@ The trial patch gates one input of a nand2 in lane 0's mixer: ``_06291_/A`` take
     connect spare_g01_inv_0/Y eco_gate
     reconnect g_lane[0].u_lane._06291_/A eco_gate
 
-From an empty build folder, ``make views`` with this patch took 58 s on 4 threads: 1 s to unpack the base, 1 s for
-the patch, 10 s for the check and the route (3.8 s of it detailed routing), 17 s for the final stage with its
-extraction and 28 s for the layout check, the GDS and the views. The patch check and the layout check passed:
+The run ``eco_trial2`` (build ``build/eco_trial2``) does the same for ``_06290_/A``, which it moves from
+``mix_partial_low_q[22]`` to ``mix_partial_low_q[22] AND _01461_``. That register output is a seven-pin net with 10.1
+um of Metal4 in the base, so it loses one load and gains one while its Metal4 must stay as it is. The trim step kept
+it and took off one path at the lost pin:
+
+::
+
+    eco trim: keep g_lane\[0\].u_lane.mix_partial_low_q\[22\] eco_hold_1, 1 paths off lost pins
+    eco route: 33765 wired nets held with 587476 shapes, 4 nets to route again, 1 to join on their kept wiring
+
+Both passed the patch check and the layout check, with the same figures:
 
 ::
 
@@ -110,29 +123,54 @@ extraction and 28 s for the layout check, the GDS and the views. The patch check
     nets_rerouted 5
     PASS eco layout check
 
-The five nets and their wire length in the base and after the change, from the DEF paths:
+The changed nets and their wire length in the base and after the change, from the DEF paths:
 
-=================================  ==============  ===========================  ======================
-Net                                Base (um)       After (um)                   Layers after
-=================================  ==============  ===========================  ======================
-``eco_gate``                       --              19.7                         Metal1 to Metal3
-``eco_gate_n``                     --              4.2                          Metal2, Metal3
-``g_lane[0].u_lane._01462_``       10.6            37.3                         Metal2, Metal3
-``g_lane[0].u_lane._01464_``       4.8             27.7                         Metal1 to Metal3
-``spare_g01_tie``                  8.5             7.9                          Metal2, Metal3
-=================================  ==============  ===========================  ======================
+==========  =================================  =========  ==========  ====================================
+Run         Net                                Base (um)  After (um)  Layers after
+==========  =================================  =========  ==========  ====================================
+eco_trial   ``eco_gate``                       --         19.7        Metal1 to Metal3
+eco_trial   ``eco_gate_n``                     --         4.2         Metal2, Metal3
+eco_trial   ``_01462_``                        10.6       37.3        Metal2, Metal3
+eco_trial   ``_01464_``                        4.8        27.7        Metal1 to Metal3
+eco_trial   ``spare_g01_tie``                  8.5        7.9         Metal2, Metal3
+eco_trial2  ``eco_and``                        --         22.0        Metal2, Metal3
+eco_trial2  ``eco_and_n``                      --         4.2         Metal2, Metal3
+eco_trial2  ``_01461_``                        14.6       36.5        Metal1 to Metal3
+eco_trial2  ``mix_partial_low_q[22]``          66.8       90.6        Metal1 to Metal4 (Metal4 as base)
+eco_trial2  ``spare_g01_tie``                  8.5        7.9         Metal2, Metal3
+==========  =================================  =========  ==========  ====================================
 
-The router's check found no violation and ``check_antennas`` no fault. The route left no wire of another net
-changed, and the spliced DEF and the final DEF are the same file byte for byte. The flow's worst setup and hold slack
-stayed at +0.803 ns and +0.051 ns, as in release 1.1's finish stage, since the gated path is not among the worst. The
-design area of the stage report rose from 1,102,746 to 1,102,891 um2 by the 20 stand-in spares, since it does not
-count filler cells.
+The kept net grew by 23.8 um on Metal1 to Metal3, and its 10.1 um of Metal4 with its vias are those of the base.
+About 14 um of that growth is a second connection on Metal2 and Metal3 between two points that its Metal4 already
+joins, because the router cannot join pins through wires that it holds.
 
-We ran the sign-off groups ``frozen`` and ``routing`` on the trial with a copy of the configuration that includes the
-frozen table (``signoff run ... -D build=build/syenite_brx --only frozen,routing -j 4 --out build/so-trial``, 4 min
-25 s). Both passed: all twelve items of ``frozen`` with no change (ports, pins, pin order, outline, base layers,
-clock tree, and each of the six held layers), with ``nets_rerouted`` at 5 and no cell added, removed, resized or
-moved, and ``routing`` with no open, short or rule violation among 33,792 signal nets.
+The times on 4 threads, taken from the build folders' file times:
+
+==================================================  =========  ==========
+Step                                                eco_trial  eco_trial2
+==================================================  =========  ==========
+base unpacked and patch applied                     2 s        1 s
+patch check and trim                                11 s       22 s
+route of the changed nets (detailed route)          5 s (3.8)  6 s (3.6)
+final stage with checks and extraction              18 s       19 s
+layout check, GDS and views                         24 s       26 s
+whole ``make views``                                60 s       75 s
+==================================================  =========  ==========
+
+The same two builds took 69 s and 55 s in an earlier pass with the same products, so the spread comes from the
+machine's other work.
+
+The router's check found no violation and ``check_antennas`` no fault in either. The flow's worst setup and hold
+slack stayed at +0.803 ns and +0.051 ns, as in release 1.1's finish stage, since neither gated path is among the
+worst. The design area of the stage report rose from 1,102,746 to 1,102,891 um2 by the 20 stand-in spares, since it
+does not count filler cells.
+
+We ran the sign-off groups ``frozen`` and ``routing`` on both trials with a copy of the configuration that includes
+the frozen table (``signoff run ... -D build=BUILD --only frozen,routing -j 4 --out build/so-trial``, and
+``build/so-trial2``, 5 to 6 min each). Both passed in both: all twelve items of ``frozen`` with no change (ports,
+pins, pin order, outline, base layers, clock tree, and each of the six held layers), with ``nets_rerouted`` at 5 and
+no cell added, removed, resized or moved, and ``routing`` with no open, short or rule violation among 33,792 signal
+nets.
 
 What failed on the way
 ----------------------
@@ -146,18 +184,24 @@ of Metal1 and Metal2 wires, routed cleanly in under 4 s. In release 1.2 the spar
 router leaves room at their pins, but a spare under crowded Metal2 can still be hard to reach, and the patch may then
 name the next spare of the kind.
 
+Before the trim step, a changed net with Metal4 in its base could only be refused, since routing it again whole
+would have changed Metal4. A first way to keep such a net gave its new pins and its nearest kept pin to a bridge net
+that carried the base wiring as special wires. On ``eco_trial2`` the router then reported five shorts between those
+wires and the net's other pins and five minimum-area faults on its lone Metal1 patches, and gave up after 210 s. The
+kept net now stays under its own name with its lower wiring as ordinary wiring, which routed clean in 3.2 s.
+
 What is not covered
 -------------------
 
-- A changed net is routed again whole. Where its base wiring reaches Metal4 or above, the new route on Metal1 to
-  Metal3 would change a held layer, so the patch check fails it before routing. A partial rip-up that keeps a net's
-  upper wires is not written. The trial's nets lay on Metal1 to Metal3 in the base, but a change to a long net of the
-  base needs that rip-up or a spare that takes the net's load off at its far end.
+- A kept net may keep a dead end where a lost pin was, and may get a second connection below its held layers, as in
+  ``eco_trial2``. Both are legal and were clean in sign-off's routing group, but they add wire to the net. A lost
+  pin that its net reaches on a held layer (a macro pin above Metal3, for example) stops the flow, and the trim step
+  refuses a change of a port's net.
 - An antenna fault on a changed net cannot take a diode, since that adds a cell. The final stage stops on it, and the
   trial had none.
 - Sign-off ran only ``frozen`` and ``routing``. Equivalence needs the synthesized netlist of the changed RTL in the
   build, which the metal-only path does not make, and the layout check of the full flow reads ``1_floorplan.def`` and
   ``4_slices.rpt``, which only the layout stages write.
-- ``eco-base-fault`` and ``eco-check-fault`` need a committed base, so they are not yet part of ``make ci``. They were
-  run on the trial base.
+- ``eco-base-fault``, ``eco-check-fault`` and ``eco-layout-fault`` need a committed base, so they are not yet part
+  of ``make ci``. They were run on the trial base.
 - No patch takes a spare flop, so the ``except`` entry of the frozen table is untried.
