@@ -89,7 +89,7 @@ early sign-off run on the placed design. Other targets:
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make views ECO_PATCH=eco/patches/NAME.tcl` | a metal-only change: the base layout from `eco/base/` with the patch, its nets routed on Metal1 to Metal3 with every other wire held, and the same final products (run record *Metal-only change flow*) |
 | `make eco-base`, `make eco-check` | the base layout unpacked and checked against its SHA-256, and the patch checked against the base before routing |
-| `make eco-base-fault eco-check-fault` | a base copy with a moved cell, and a patch with every fault that the patch check knows, each of which must fail |
+| `make eco-base-fault eco-check-fault eco-layout-fault` | a base copy with a moved cell, a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail |
 | `make eco-base-pack` | the base files in `eco/base/` from a release's final DEF (`ECO_RELEASE_DEF`) |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
