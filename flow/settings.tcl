@@ -139,6 +139,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.02
 
 # METAL-ONLY CHANGE
-# The changed nets are routed on Metal2 and Metal3, and reach their pins on Metal1. Routing on Metal1 itself left
-# spacing faults between the pins of abutting spares.
+# The changed nets are routed from Metal1 up, because from Metal2 up a pin under the held Metal2 wires of other nets
+# can have no way in.
 set eco_route_layers {Metal1 Metal3}
