@@ -148,7 +148,7 @@ eco-base-fault: $(ECO_BASE)
 	@echo "caught: $$(grep '^FAIL' $(ECO_DIR)/base_fault/unpack.log)"
 
 # PATCH AND ITS CHECK
-$(STAMPS)/eco_patch: flow/eco_patch.tcl flow/spares.tcl $(FLOW_COMMON) $(ECO_BASE) $(ECO_PATCH) FORCE
+$(STAMPS)/eco_patch: flow/eco_patch.tcl flow/eco_spares.tcl $(FLOW_COMMON) $(ECO_BASE) $(ECO_PATCH) FORCE
 	$(update_stamp)
 
 $(RESULTS)/eco_patch.def $(RESULTS)/eco_patch.record $(RESULTS)/eco_patch.nets &: $(STAMPS)/eco_patch
@@ -166,7 +166,7 @@ $(STAMPS)/eco_check: $(RESULTS)/eco_patch.def scripts/eco_check.py scripts/eco_d
 # One patch with every fault that the check knows: a spare taken twice, a spare of another kind, a spare input taken
 # off its tie and left open, and a base cell moved, one added and one removed.
 ECO_FAULT_DIR := $(ECO_DIR)/check_fault
-eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/spares.tcl tests/eco/bad_patch.tcl scripts/eco_check.py
+eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/eco_spares.tcl tests/eco/bad_patch.tcl scripts/eco_check.py
 	@rm -rf $(ECO_FAULT_DIR)
 	@mkdir -p $(ECO_FAULT_DIR) $(LOGS)
 	ECO_BASE_DEF=$(ECO_BASE) ECO_PATCH=tests/eco/bad_patch.tcl RESULT_DIR=$(ECO_FAULT_DIR) \

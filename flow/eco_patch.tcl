@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/spares.tcl
+source $flow_dir/eco_spares.tcl
 read_libraries
 read_def $::env(ECO_BASE_DEF)
 
