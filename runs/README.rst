@@ -26,6 +26,8 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
 `sram_access_power`_        release_1_1 read    --        --       --          --        --     --
 `spares`_                   sign-off, partial   +1.166    0.000    +0.103      2         --     1,109,113
+`eco_flow`_ (eco_trial)     metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
+`eco_flow`_ (eco_trial2)    metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -60,7 +62,11 @@ The run sram_access_power counts the SRAMs' reads and writes in the workload and
 sign-off power group leaves out of release_1_1's figure. It reads that run's sign-off output and builds no layout
 of its own.
 
+The runs eco_trial and eco_trial2 are metal-only changes on release_1_1's layout with stand-in spares, made to try the
+flow for release 1.2.1; their figures are the flow's own, and only the sign-off groups frozen and routing ran on them.
+
 .. _first_placement: first_placement.rst
+.. _eco_flow: eco_flow.rst
 .. _lanes: lanes.rst
 .. _one_lane_placement: one_lane_placement.rst
 .. _mutants: mutants.rst
