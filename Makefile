@@ -110,27 +110,42 @@ eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)
   --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
 
 # The base is the release run's final DEF, kept compressed with the SHA-256 of the DEF itself, because the masks are
-# made from that database and no later kit or tool may change it. $(1) folder of the two files, $(2) DEF to write.
+# made from that database and no later kit or tool may change it. The floorplan DEF and the slice report of the same
+# run come with it, since the layout check holds the changed layout to them. $(1) folder of the files, $(2) name of
+# the file, $(3) file to write.
 define unpack_base
-@mkdir -p $(dir $(2))
-xz -dc $(1)/$(DESIGN).def.xz > $(2).part
-@expected=$$(cut -d' ' -f1 $(1)/$(DESIGN).def.sha256); actual=$$(sha256sum < $(2).part | cut -d' ' -f1); \
+@mkdir -p $(dir $(3))
+xz -dc $(1)/$(2).xz > $(3).part
+@expected=$$(cut -d' ' -f1 $(1)/$(2).sha256); actual=$$(sha256sum < $(3).part | cut -d' ' -f1); \
   if [ "$$actual" != "$$expected" ]; then \
-    echo "FAIL eco base: $(1)/$(DESIGN).def.xz unpacks to SHA-256 $$actual, the record has $$expected"; exit 1; fi
-mv $(2).part $(2)
+    echo "FAIL eco base: $(1)/$(2).xz unpacks to SHA-256 $$actual, the record has $$expected"; exit 1; fi
+mv $(3).part $(3)
 endef
 
-eco-base: $(ECO_BASE)
+ECO_BASE_FLOORPLAN := $(ECO_DIR)/base_floorplan.def
+ECO_BASE_SLICES := $(ECO_DIR)/base_slices.rpt
+eco-base: $(ECO_BASE) $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES)
 
 $(ECO_BASE): $(ECO_BASE_DIR)/$(DESIGN).def.xz $(ECO_BASE_DIR)/$(DESIGN).def.sha256
-	$(call unpack_base,$(ECO_BASE_DIR),$@)
+	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).def,$@)
 
-# Packs a release's final DEF as the base, for example ECO_RELEASE_DEF=build/release/results/final.def.
+$(ECO_BASE_FLOORPLAN): $(ECO_BASE_DIR)/$(DESIGN).floorplan.def.xz $(ECO_BASE_DIR)/$(DESIGN).floorplan.def.sha256
+	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).floorplan.def,$@)
+
+$(ECO_BASE_SLICES): $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.xz $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.sha256
+	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).slices.rpt,$@)
+
+# Packs a release's layout as the base, for example ECO_RELEASE_BUILD=build/release/syenite_brx.
 eco-base-pack:
-	@test -f '$(ECO_RELEASE_DEF)' || { echo "FAIL eco base: ECO_RELEASE_DEF names no DEF"; exit 1; }
+	@test -f '$(ECO_RELEASE_BUILD)/results/final.def' || { echo "FAIL eco base: ECO_RELEASE_BUILD holds no final DEF"; \
+	  exit 1; }
 	@mkdir -p $(ECO_BASE_DIR)
-	sha256sum < $(ECO_RELEASE_DEF) | sed 's/-$$/$(DESIGN).def/' > $(ECO_BASE_DIR)/$(DESIGN).def.sha256
-	xz -9 -c $(ECO_RELEASE_DEF) > $(ECO_BASE_DIR)/$(DESIGN).def.xz
+	for pair in final.def:$(DESIGN).def 1_floorplan.def:$(DESIGN).floorplan.def; do \
+	  sha256sum < $(ECO_RELEASE_BUILD)/results/$${pair%%:*} | sed "s/-\$$/$${pair#*:}/" > $(ECO_BASE_DIR)/$${pair#*:}.sha256; \
+	  xz -9 -c $(ECO_RELEASE_BUILD)/results/$${pair%%:*} > $(ECO_BASE_DIR)/$${pair#*:}.xz; done
+	sha256sum < $(ECO_RELEASE_BUILD)/reports/4_slices.rpt | sed 's/-$$/$(DESIGN).slices.rpt/' \
+	  > $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.sha256
+	xz -9 -c $(ECO_RELEASE_BUILD)/reports/4_slices.rpt > $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.xz
 
 # A copy of the base with one cell moved by a site must fail on its checksum.
 eco-base-fault: $(ECO_BASE)
@@ -284,14 +299,31 @@ $(BUILD)/congestion.png: $(RESULTS)/9_global_route.segments $(RESULTS)/9_global_
 # CHECKS OF THE ROUTED LAYOUT
 # The floorplan, pin, scan, layer and slice check on the final DEF, and the clock skew and insertion delay at each
 # corner on its extracted parasitics.
+# A metal-only change is held to the base's floorplan and slices, and the spares that its patch took are let off
+# their ties.
+ifeq ($(ECO_PATCH),)
 check-layout: $(RESULTS)/final.def $(RESULTS)/1_floorplan.def
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def --placed $(RESULTS)/final.def \
 	  --slices $(REPORTS)/4_slices.rpt
+else
+check-layout: $(RESULTS)/final.def $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES)
+	python3 scripts/check_floorplan.py --floorplan $(ECO_BASE_FLOORPLAN) --placed $(RESULTS)/final.def \
+	  --slices $(ECO_BASE_SLICES) --taken $(RESULTS)/eco_patch.record
+endif
 
 clock-skew: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_skew.$(corner).rpt) clock-skew-fault
 
-# The placed database has no tree yet, so the check must fail on it.
-clock-skew-fault: $(RESULTS)/7_repair.odb scripts/clock_skew.tcl scripts/check_verdict.tcl
+# The placed database has no tree yet, so the check must fail on it. A metal-only change has no placement stage of
+# its own, so the RTL is placed in a build of its own for it.
+ifeq ($(ECO_PATCH),)
+CLOCK_FAULT_DATABASE := $(RESULTS)/7_repair.odb
+else
+CLOCK_FAULT_DATABASE := $(BUILD)/placement/results/7_repair.odb
+$(CLOCK_FAULT_DATABASE): FORCE
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/placement ECO_PATCH= place
+endif
+
+clock-skew-fault: $(CLOCK_FAULT_DATABASE) scripts/clock_skew.tcl scripts/check_verdict.tcl
 	@if CLOCK_DATABASE=$< CLOCK_PARASITICS=placement CLOCK_CORNER=slow CLOCK_REPORT=$(REPORTS)/clock_skew.fault.rpt \
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_fault.log); then \
 	  echo "clock skew: the check passed the placed database, which has no tree"; exit 1; fi
@@ -579,7 +611,7 @@ early: $(RESULTS)/placed.def
 # Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) views
+	$(MAKE) synth views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \

@@ -506,8 +506,26 @@ def band_boxes(design, cells, settings):
     return boxes
 
 
-def check_spares(check, design, cells, settings):
-    """Spare groups by kind against the plan, their ties, and their places clear of pin bands and slices."""
+def read_taken(path):
+    """Spares that a metal-only change took, from its change record ('take NAME KIND MASTER')."""
+    taken = set()
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0] != "take":
+                continue
+            if len(fields) != 4 or not SPARE_NAME.match(fields[1]):
+                raise SystemExit("FAIL %s line %d: cannot read %r" % (path, number, line.rstrip()))
+            taken.add(fields[1])
+    return taken
+
+
+def check_spares(check, design, cells, settings, taken=frozenset()):
+    """Spare groups by kind against the plan, their ties, and their places clear of pin bands and slices. A spare
+    that a metal-only change took keeps its kind and place, and is let off its tie and open output."""
+    check.expect(all(name in design["components"] for name in taken),
+                 "spares: the change record takes %s, which the layout lacks" % ", ".join(
+                     sorted(name for name in taken if name not in design["components"])))
     groups = {}
     for name, component in design["components"].items():
         match = SPARE_NAME.match(name)
@@ -550,7 +568,13 @@ def check_spares(check, design, cells, settings):
             if master == SPARE_TIE:
                 net = next((net for (instance, _), net in pin_net.items() if instance == name), None)
                 fanout = len(loads.get(net, []))
-                check.expect(0 < fanout <= SPARE_TIE_FANOUT, "spares: %s drives %d inputs" % (name, fanout))
+                group_taken = any(other in taken for other in groups[group])
+                check.expect((0 < fanout or group_taken) and fanout <= SPARE_TIE_FANOUT,
+                             "spares: %s drives %d inputs" % (name, fanout))
+                continue
+            if name in taken:
+                inputs += sum(1 for pin, direction in cells[master]["pins"].items()
+                              if direction == "INPUT" and pin not in ("VDD", "VSS"))
                 continue
             for pin, direction in cells[master]["pins"].items():
                 if direction == "INPUT" and pin not in ("VDD", "VSS"):
@@ -570,8 +594,8 @@ def check_spares(check, design, cells, settings):
         check.expect(ties == -(-inputs // SPARE_TIE_FANOUT), "spares: group %s has %d ties for %d inputs" % (
             group, ties, inputs))
     area = sum(count * cells[master]["size"][0] * cells[master]["size"][1] for master, count in kinds.items())
-    print("spares: %d groups, %d cells, %.1f um2 (%s)" % (len(groups), sum(kinds.values()), area, ", ".join(
-        "%d %s" % (kinds[master], master) for master in sorted(kinds))))
+    print("spares: %d groups, %d cells, %.1f um2 (%s), %d taken" % (len(groups), sum(kinds.values()), area, ", ".join(
+        "%d %s" % (kinds[master], master) for master in sorted(kinds)), len(taken)))
 
 
 def glob_regex(pattern):
@@ -666,6 +690,7 @@ def main():
     parser.add_argument("--density", help="file for the region-density report")
     parser.add_argument("--slices", help="slice report of the slice stage; each sliced register is held to it")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the kit's cells and SRAMs")
+    parser.add_argument("--taken", help="change record of a metal-only change, whose taken spares leave their ties")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -688,7 +713,7 @@ def main():
     check_pins(check, placed, settings)
     check_layers(check, placed)
     check_scan(check, placed, cells)
-    check_spares(check, placed, cells, settings)
+    check_spares(check, placed, cells, settings, read_taken(args.taken) if args.taken else frozenset())
     if args.slices:
         check_slices(check, placed, cells, settings, args.slices)
 
