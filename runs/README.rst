@@ -28,6 +28,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `spares`_                   sign-off, partial   +1.166    0.000    +0.103      2         --     1,109,113
 `eco_flow`_ (eco_trial)     metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
 `eco_flow`_ (eco_trial2)    metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
+`release_1_2`_              sign-off            +1.166    0.000    +0.103      2         0      1,109,113
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -81,6 +82,7 @@ flow for release 1.2.1; their figures are the flow's own, and only the sign-off 
 .. _power_estimate: power_estimate.rst
 .. _tree_trials: tree_trials.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
 .. _sram_access_power: sram_access_power.rst
 .. _reset_commit_sweep: reset_commit_sweep.rst
 .. _spares: spares.rst

@@ -1,15 +1,15 @@
 name,figure,value
 syenite_brx,bench_transform_cycles,10295
-syenite_brx,cell_area_um2,636615
+syenite_brx,cell_area_um2,642982
 syenite_brx,core_area_um2,1.75938e+06
 syenite_brx,die_area_um2,1.83349e+06
 syenite_brx,excepted_endpoints,248
 syenite_brx,exceptions,12
-syenite_brx,hold_slack_ns,0.097495
+syenite_brx,hold_slack_ns,0.102844
 syenite_brx,max_delays_ns,144.424
 syenite_brx,period_ns,8.51
-syenite_brx,power_mw,7.37001
-syenite_brx,setup_slack_ns,1.09013
+syenite_brx,power_mw,9.57449
+syenite_brx,setup_slack_ns,1.16577
 syenite_brx,synth_cells,27072
 syenite_brx,timed_endpoints,27866
-syenite_brx,wire_length_um,1.79235e+06
+syenite_brx,wire_length_um,1.79978e+06
