@@ -131,8 +131,9 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   model pulls in by bit 34 at any phase; the bench follows the loop over many bits only at 64 samples per bit
   (`strong`), since a bit at 400 b/s takes about 300,000 cycles.
 - The candidate list keeps the first 16 local maxima of a pass in bin order, so with more candidates a strong carrier
-  at a high bin is neither claimed nor able to mask its sidelobes. A real carrier that is weaker than about
-  `d**2 / 4` of a stronger one at `d` bins is masked with the sidelobes.
+  at a high bin is neither claimed nor able to mask its sidelobes. Since release 1.2.1 each candidate left out of
+  the list counts as a dropped detection, so the payload controller sees that a pass lost carriers, but not which.
+  A real carrier that is weaker than about `d**2 / 4` of a stronger one at `d` bins is masked with the sidelobes.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
