@@ -26,8 +26,9 @@ except (DefError, OSError) as error:
 names = {name for name, _ in statements}
 
 # PLAN
-# A net routed again takes its whole statement from the route. A kept net takes its wiring on the change's layers
-# from the route and its paths on held layers from the trimmed DEF, where they stand on a net of their own.
+# A net routed again takes its whole statement from the route. A kept net keeps its patched pins, and takes the
+# wiring to its new pins from the route and its base paths from the trimmed DEF, where they stand on a net of their
+# own.
 replaced = {}
 with open(arguments.plan) as stream:
     for line in stream:
@@ -44,7 +45,8 @@ with open(arguments.plan) as stream:
                 fail("net %s has no wiring in %s" % (net, arguments.routed))
             replaced[net] = routed[net]
         elif words[0] == "keep" and words[2] in trimmed:
-            replaced[net] = with_wiring(routed[net], routing_paths(trimmed[words[2]]) + routing_paths(routed[net]))
+            patched_text = dict(statements)[net]
+            replaced[net] = with_wiring(patched_text, routing_paths(trimmed[words[2]]) + routing_paths(routed[net]))
         else:
             fail("cannot read the plan line '%s'" % line.strip())
 

@@ -17,10 +17,10 @@ arguments = parser.parse_args()
 
 
 # A net that the base wires on the change's layers alone is routed again whole. A net that reaches a held layer keeps
-# its base wiring, less the paths that touch a pin it lost, and the router joins its pins again on the change's layers.
-# Its paths on held layers go to a net of their own, without pins, which the route holds as that net's special wires.
-# The trimmed wiring may leave a dead end where a lost pin was, and a pin that the held layers joined before may be
-# joined again below them.
+# its base wiring, less the paths that touch a pin it lost, and the router joins the pins it gains on the change's
+# layers. Its kept paths go to a net of their own, without pins, which the route holds as that net's special wires:
+# the router neither moves them nor joins to them, and kept wiring given to it as the net's own was torn up, which
+# left the held vias with bare landings. The trimmed wiring may leave a dead end where a lost pin was.
 def plan_net(net):
     wiring = patched["wiring"].get(net, "")
     if not wiring or set(layered(wiring, vias, metals)) <= allowed:
@@ -44,9 +44,58 @@ def plan_net(net):
         else:
             held.append(path)
     hold = "eco_hold_%d" % (len(holds) + 1)
-    trimmed[net] = kept
-    holds[hold] = held
-    return "keep %s %s" % (net, hold), removed
+    trimmed[net] = []
+    holds[hold] = held + kept
+    return " ".join(["keep", net, hold] + route_pins(net, before, after, held + kept)), removed
+
+
+# The pins that a kept net gains are routed to an anchor on its base wiring: a short piece of a straight Metal2 or
+# Metal3 wire nearest to them, clear of the wire's ends where its vias stand. The route joins the anchor as a pin, so
+# the new wiring stays short and meets the old wiring along a wire, not at a via or a cell pin.
+ANCHOR_LAYERS = ("Metal2", "Metal3")
+ANCHOR_CLEARANCE = 1.0   # um from either end of the wire
+ANCHOR_LENGTH = 0.4      # um
+
+
+def route_pins(net, before, after, paths):
+    gained = sorted(after - before)
+    if not gained:
+        return []
+    if any(inst == "PIN" for inst, _ in gained):
+        raise DefError("net %s gains a port, which only a full route can take" % net)
+    centres = [centre(patched, inst, pin) for inst, pin in gained]
+    x = sum(point[0] for point in centres) / len(centres)
+    y = sum(point[1] for point in centres) / len(centres)
+    clearance, length = ANCHOR_CLEARANCE * units, ANCHOR_LENGTH * units
+    best = None
+    for path in paths:
+        for _, element in path_elements(path, vias, metals):
+            if element[0] != "wire" or element[1] not in ANCHOR_LAYERS:
+                continue
+            layer, start, end = element[1:]
+            axis = 0 if start[1] == end[1] else 1
+            low, high = start[axis] + clearance, end[axis] - clearance - length
+            if high < low:
+                continue
+            target = (x, y)[axis] - length / 2
+            position = int(min(max(target, low), high))
+            point = [start[0], start[1]]
+            point[axis] = position + length / 2
+            distance = abs(point[0] - x) + abs(point[1] - y)
+            if best is None or distance < best[0]:
+                half = lef["widths"][layer] * units / 2
+                box = [start[0] - half, start[1] - half, start[0] + half, start[1] + half]
+                box[axis], box[axis + 2] = position, position + length
+                best = (distance, layer, [int(value) for value in box])
+    if best is None:
+        raise DefError("net %s has no straight Metal2 or Metal3 wire to join its new pins to" % net)
+    _, layer, box = best
+    return ["anchor:%s:%s" % (layer, ",".join(str(value) for value in box))] + ["%s/%s" % pin for pin in gained]
+
+
+def centre(design, inst, pin):
+    _, box = pin_shapes(design, lef, inst, pin)[0]
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
 try:
