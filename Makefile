@@ -99,7 +99,8 @@ $(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_globa
 # With ECO_PATCH set, the final database comes from the base layout and the patch, not from the layout stages. The
 # patch takes spares and moves pins, the patch check compares the result with the base, only the changed nets are
 # routed, on the layers in ECO_LAYERS, and the last stage writes the same products as the full flow.
-ECO_PATCH ?=
+# Release 1.2.1 is release 1.2's base with this patch. ECO_PATCH= builds the whole layout from the RTL instead.
+ECO_PATCH ?= eco/patches/overflow_count.tcl
 ECO_BASE_DIR ?= eco/base
 ECO_DIR := $(BUILD)/eco
 ECO_BASE := $(ECO_DIR)/base.def
@@ -190,9 +191,9 @@ eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/eco_spares.tcl tests/eco/ba
 	@if $(call eco_check,$(ECO_FAULT_DIR),$(ECO_FAULT_DIR)/eco_check.rpt) > /dev/null; then \
 	  echo "eco check: the bad patch passed"; exit 1; fi
 	@report=$(ECO_FAULT_DIR)/eco_check.rpt; \
-	for pattern in '^FAIL spare spare_g[0-9]*_nand2_[0-9]* is taken 2 times$$' \
-	  '^FAIL spare spare_g[0-9]*_a21oi_[0-9]* is a sg13g2_a21oi_[0-9]*, not a nand2$$' \
-	  '^FAIL input spare_g[0-9]*_nand2_[0-9]*/A is open$$' '^FAIL cell .* is moved from ([0-9 -]*) [NSEFW]* to (' \
+	for pattern in '^FAIL spare spare_g[0-9]*_nand2_[0-9_]* is taken 2 times$$' \
+	  '^FAIL spare spare_g[0-9]*_a21oi_[0-9_]* is a sg13g2_a21oi_[0-9]*, not a nand2$$' \
+	  '^FAIL input spare_g[0-9]*_nand2_[0-9_]*/A is open$$' '^FAIL cell .* is moved from ([0-9 -]*) [NSEFW]* to (' \
 	  '^FAIL cell eco_fault_added (sg13g2_fill_1) is added at' '^FAIL cell .* (sg13g2_fill_[0-9]*) is removed$$'; do \
 	  grep -q "$$pattern" $$report || { echo "eco check: no line $$pattern"; grep '^FAIL' $$report; exit 1; }; \
 	done; \
@@ -647,9 +648,9 @@ test: reset-sweep-fault
 
 # CONTINUOUS INTEGRATION
 # Everything that a landing must pass: the tests, the flow through placement with its checks, the equivalence of the
-# placed netlist with the RTL, the early sign-off run on the placed design, and the scan flush and four-state reset
-# simulations of the placed netlist.
-ci: test check-floorplan equivalence early scan-flush four-state
+# placed netlist with the RTL, the early sign-off run on the placed design, the scan flush and four-state reset
+# simulations of the placed netlist, and the metal-only change on the base with its checks and their bad inputs.
+ci: test check-floorplan equivalence early scan-flush four-state eco-base-fault eco-check-fault eco-layout-fault check-layout
 
 clean:
 	rm -rf $(BUILD)
