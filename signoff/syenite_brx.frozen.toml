@@ -1,6 +1,7 @@
 # METAL-ONLY CHANGE
-# A change by metal alone is judged against the base layout that the masks were made from. Add this file to the
-# include list of syenite_brx.toml for such a release. The change may draw on Metal1 to Metal3 and Via1 and Via2.
+# A change by metal alone is judged against the base layout that the masks were made from, release 1.2's for release
+# 1.2.1. The change may draw on Metal1 to Metal3 and Via1 and Via2. A full layout from the RTL (ECO_PATCH=) is judged
+# without this file.
 [frozen]
 start = "$build/eco/base.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]

@@ -1,7 +1,8 @@
 # The feed points of the IR check are generated from the routed DEF, where the chip's TopMetal2 straps are assumed to
 # cross the block's TopMetal1 straps (make chip-feeds). The SRAMs' access power that the power engine leaves out is
 # generated from the workload's reads and writes (make sram-power).
-include = ["signoff/syenite_brx.limits.toml", "signoff/syenite_brx.power.toml", "signoff/syenite_brx.sram.toml"]
+include = ["signoff/syenite_brx.limits.toml", "signoff/syenite_brx.power.toml", "signoff/syenite_brx.sram.toml",
+  "signoff/syenite_brx.frozen.toml"]
 design = "design.json"
 
 # Every tool time-out of the sign-off command is doubled for a block of this size, whose DRC run alone takes about 40
