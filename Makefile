@@ -321,7 +321,7 @@ CLOCK_FAULT_DATABASE := $(RESULTS)/7_repair.odb
 else
 CLOCK_FAULT_DATABASE := $(BUILD)/placement/results/7_repair.odb
 $(CLOCK_FAULT_DATABASE): FORCE
-	$(MAKE) --no-print-directory BUILD=$(BUILD)/placement ECO_PATCH= place
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/placement ECO_PATCH= NETLIST=$(BUILD)/placement/synth/synth.v place
 endif
 
 clock-skew-fault: $(CLOCK_FAULT_DATABASE) scripts/clock_skew.tcl scripts/check_verdict.tcl
