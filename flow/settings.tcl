@@ -79,8 +79,8 @@ set scan_chains 8
 set scan_link_chain 7
 
 # SPARE CELLS
-# One group of the mix below stands in each tile of the grid that holds at least spare_min_cells logic cells clear of
-# macros, pin bands and slices, and the control units get further groups at the centres of their cells. Each spare input is tied
+# One group of the mix below stands in each listed tile of the grid, at the logic cell clear of macros, pin bands and
+# slices nearest the tile's centre, and the control units get further groups at the centres of their cells. Each spare input is tied
 # to a tie cell of its own group, at most spare_tie_fanout inputs to a tie, which is the kit's fanout limit.
 set spare_mix {
   sg13g2_inv_1    2
@@ -95,7 +95,12 @@ set spare_mix {
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set spare_pitch {150.0 132.3}
-set spare_min_cells 200
+# The grid tiles that hold a group are those that held at least 200 logic cells in release 1.2. They are fixed, so
+# that a later RTL, whose placement moves a little, gets the same 44 groups.
+set spare_tiles {
+  4,0 5,0 6,0 14,0 3,1 4,1 5,1 6,1 7,1 14,1 15,1 16,1 3,2 4,2 5,2 6,2 7,2 10,2 11,2 12,2 13,2 14,2 15,2 16,2
+  3,3 4,3 10,3 11,3 12,3 13,3 15,3 16,3 15,4 16,4
+}
 set spare_clearance 20.0
 set spare_units {u_cluster 3 u_report 2 g_lane 2 u_config 1 u_out_fifo 2}
 set spare_groups 44

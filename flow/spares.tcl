@@ -100,26 +100,27 @@ proc nearest_free {cells x y} {
 }
 
 # GROUP SITES
-# A grid tile that holds at least spare_min_cells logic cells outside the keep-out areas takes a group at the free
-# cell nearest its centre. Each control unit's cells are then cut into parts of equal count along x, and a group goes
-# to the free cell of the part nearest the part's centroid.
+# Each listed grid tile takes a group at the free logic cell nearest its centre, within the tile where it holds one.
+# Each control unit's cells are then cut into parts of equal count along x, and a group goes to the free cell of the
+# part nearest the part's centroid.
 set sites {}
 lassign [lmap pitch $spare_pitch {ord::microns_to_dbu $pitch}] pitch_x pitch_y
-set columns [expr {int([$core dx] / $pitch_x)}]
-set rows [expr {int([$core dy] / $pitch_y)}]
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x0 [expr {[$core xMin] + $column * $pitch_x}]
-    set y0 [expr {[$core yMin] + $row * $pitch_y}]
-    set tile_cells [lmap cell $logic {
-      lassign $cell name x y
-      if {$x < $x0 || $x >= $x0 + $pitch_x || $y < $y0 || $y >= $y0 + $pitch_y || ![is_free $x $y]} continue
-      set cell
-    }]
-    if {[llength $tile_cells] < $spare_min_cells} continue
-    set site [nearest_free $tile_cells [expr {$x0 + $pitch_x / 2}] [expr {$y0 + $pitch_y / 2}]]
-    lappend sites [list "grid $column,$row" {*}$site]
+foreach tile $spare_tiles {
+  lassign [split $tile ,] column row
+  set x0 [expr {[$core xMin] + $column * $pitch_x}]
+  set y0 [expr {[$core yMin] + $row * $pitch_y}]
+  set tile_cells [lmap cell $logic {
+    lassign $cell name x y
+    if {$x < $x0 || $x >= $x0 + $pitch_x || $y < $y0 || $y >= $y0 + $pitch_y} continue
+    set cell
+  }]
+  set centre_x [expr {$x0 + $pitch_x / 2}]
+  set centre_y [expr {$y0 + $pitch_y / 2}]
+  set site [nearest_free $tile_cells $centre_x $centre_y]
+  if {$site eq ""} {
+    set site [nearest_free $logic $centre_x $centre_y]
   }
+  lappend sites [list "grid $column,$row" {*}$site]
 }
 
 foreach {unit parts} $spare_units {
