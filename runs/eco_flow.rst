@@ -1,11 +1,12 @@
 Metal-only change flow
 ======================
 
-Release 1.2 carries groups of spare cells in its base layout, and release 1.2.1 will change a function by metal alone
-on that base. The masks of the base are made from its final DEF, so the change must leave every cell, every via from
+Release 1.2 carries groups of spare cells in its base layout, and release 1.2.1 changes a function by metal alone on
+that base. The masks of the base are made from its final DEF, so the change must leave every cell, every via from
 Via3 up and every wire on Metal4, Metal5 and TopMetal1 exactly as the base has them. We built the flow that takes the
-base and a patch and gives such a layout, with the same final products as the full flow, and tried it on the release
-1.1 layout with stand-in spares (runs ``eco_trial`` and ``eco_trial2``).
+base and a patch and gives such a layout, with the same final products as the full flow, tried it on the release 1.1
+layout with stand-in spares (runs ``eco_trial`` and ``eco_trial2``), and made release 1.2.1's change with it on the
+release 1.2 base (run ``eco_1_2_1``).
 
 How the flow works
 ------------------
@@ -14,7 +15,9 @@ The base is the release run's final DEF, kept in ``eco/base/`` as ``syenite_brx.
 ``syenite_brx.def.sha256``, the SHA-256 of the DEF itself. It is committed rather than rebuilt, because a later kit or
 tool must not change the database that the masks came from, and because a patch can then be checked in minutes.
 ``make eco-base`` unpacks it into ``build/syenite_brx/eco/base.def`` and fails when the checksum differs from the
-record. ``make eco-base-pack ECO_RELEASE_DEF=PATH`` writes both files from a release's final DEF.
+record. The floorplan DEF and the slice report of the same run come with it in the same way, since the layout check
+holds the changed layout to them. ``make eco-base-pack ECO_RELEASE_BUILD=PATH`` writes the files from a release's
+build.
 
 A patch is a Tcl file of the calls below, which name every spare taken and every connection made. No tool computes
 the change of function. The calls find cells, pins and nets by query in the database, and each is kept in a change
@@ -44,12 +47,16 @@ of the right kind first, as ``spares_near`` lists them.
    removed or resized. A net whose pins changed must be on the list to route.
 3. The trim step (``scripts/eco_trim.py``) plans each changed net. A net that the base wires on Metal1 to Metal3
    alone is routed again whole. A net that reaches Metal4 or above keeps its base wiring, less the paths that touch a
-   pin it lost, and the router joins its new pins on Metal1 to Metal3. Its paths on the held layers stay exactly as
-   they are. A lost pin that its net reaches on a held layer stops the flow.
+   pin it lost, and only the pins that it gains are routed, to an anchor: a 0.4 um piece of one of its straight
+   Metal2 or Metal3 wires, at least 1 um from the wire's ends, nearest to the new pins. A lost pin that its net
+   reaches on a held layer stops the flow.
 4. The route stage reads the trimmed DEF in a session of its own. Every net that did not change becomes a special
-   net whose wires and vias are special wires, which the router never moves, and so do the held paths of a kept net.
-   The changed nets are routed on Metal1 to Metal3, and their wiring alone is spliced into the patched DEF, with the
-   held paths of each kept net. The stage fails on any violation that the router leaves.
+   net whose wires and vias are special wires, which the router never moves, and so does all the kept wiring of a
+   kept net. A kept net keeps only its new pins in this session, and its anchor becomes a pin of its own. The
+   changed nets are routed on Metal1 to Metal3, and their wiring alone is spliced into the patched DEF, with the kept
+   wiring of each kept net. The router's markers in this session are reported but do not stop it, because a held
+   wire of a kept net is not merged with the net's own wiring there, and pins taken off a kept net read as shorts.
+   The final stage judges the spliced layout.
 5. The final stage reads the spliced DEF, runs the router's own check and ``check_antennas``, writes ``final.def``,
    ``final.v``, ``syenite_brx.lef`` and ``13_finish.odb``, extracts each corner as the full flow's finish does and
    writes its timing reports. The layout check (``scripts/eco_check.py layout``) then compares ``final.def`` with
@@ -60,7 +67,9 @@ of the right kind first, as ``spares_near`` lists them.
 The GDS, timing views and constraints then follow from ``13_finish.odb`` and ``final.def`` by the full flow's own
 rules. For sign-off, ``signoff/syenite_brx.frozen.toml`` holds the ``[frozen]`` table: it starts from the unpacked
 base, keeps ports, pins, pin order, outline, base layers and the clock tree, and holds Metal4, Metal5, TopMetal1,
-Via3, Via4 and TopVia1. It is added to the include list of ``signoff/syenite_brx.toml`` for a metal-only release. A
+Via3, Via4 and TopVia1. It is in the include list of ``signoff/syenite_brx.toml`` for release 1.2.1. The Makefile's ``ECO_PATCH`` names
+release 1.2.1's patch by default, so ``make views`` and ``make signoff`` build the changed layout, and ``ECO_PATCH=``
+builds the whole layout from the RTL. A
 spare flop that takes the clock adds a sink to the tree and must be listed under ``except`` with its reason.
 
 Three targets show each check failing. ``make eco-base-fault`` packs a copy of the base with one cell moved by a
@@ -190,18 +199,82 @@ that carried the base wiring as special wires. On ``eco_trial2`` the router then
 wires and the net's other pins and five minimum-area faults on its lone Metal1 patches, and gave up after 210 s. The
 kept net now stays under its own name with its lower wiring as ordinary wiring, which routed clean in 3.2 s.
 
+Release 1.2.1 on the release 1.2 base
+-------------------------------------
+
+The run ``eco_1_2_1`` is ``make views`` with ``eco/patches/overflow_count.tcl`` on the release 1.2 base, in
+``build/syenite_brx`` of the main checkout at commit a58ee4a, with ``signoff run ... --only
+logic,routing,timing,placement`` on it. The release run ``release_1_2_1`` repeats it from a clean checkout (run
+record Release 1.2.1 sign-off run).
+
+The RTL change makes the dropped-detections counter step also for a candidate that finds the list of sixteen full.
+In the base netlist the counter's step enable is ``u_cluster._0137_``, the NOR of ``_0133_`` and ``_0136_``, which
+block a step, and ``net7234`` is "the counter is below 255". The patch adds ``overflow = candidate_valid_q AND
+listed_q[4]`` and feeds the NOR ``_0133_ AND NOT (overflow AND net7234)`` and ``_0136_ AND NOT (overflow AND
+net7234)``, so that the step becomes ``_0137_ OR (overflow AND net7234)``. It takes six spares:
+
+===========================  ======  =================================================
+Spare                        Kind    Function
+===========================  ======  =================================================
+``spare_g13_nand2_1_1``      nand2   NOT (candidate_valid_q AND listed_q[4])
+``spare_g13_inv_1_1``        inv     overflow
+``spare_g36_inv_1_1``        inv     NOT _0133_
+``spare_g16_a21oi_1_1``      a21oi   new first input of the enable's NOR
+``spare_g36_inv_1_0``        inv     NOT _0136_
+``spare_g36_a21oi_1_0``      a21oi   new second input of the enable's NOR
+===========================  ======  =================================================
+
+Each is the nearest free spare of its kind by ``spares_near``, the first two to the candidate and list-count
+registers and the others to the enable's NOR ``u_cluster._2493_``, except one. The nearest a21oi,
+``spare_g36_a21oi_1_1``, was passed over after two routes: any net on its A2 pin came within Metal1 spacing of the tie
+wiring of the spare beside it, and the router left that fault in place. ``_0133_`` and ``_0136_`` lose a pin, and both
+are wired on Metal1 and Metal2 alone. ``candidate_valid_q`` and ``net7234`` reach Metal4 and Metal5 in the base, so they
+keep their wiring and gain pins only.
+
+::
+
+    spares_taken 6
+    nets_changed 16
+    PASS eco patch check
+
+    layers changed: Metal1 (16 nets) Metal2 (16 nets) Metal3 (16 nets) Via1 (16 nets) Via2 (16 nets)
+    cells_added 0
+    cells_removed 0
+    cells_resized 0
+    cells_moved 0
+    nets_rerouted 16
+    PASS eco layout check
+
+The 16 nets are the six new ones, the two kept nets, ``listed_q[4]``, ``_0133_`` and ``_0136_``, and the five tie
+nets whose loads the patch took. The detailed route of the changed nets took 11 s. The sign-off groups on the result
+passed: ``frozen`` (12 items, 16 nets rerouted, no cell added, removed, resized or moved), ``equiv`` against the new
+RTL's synthesis, ``rtl``, ``routing`` with no violation, ``structure``, ``crossings``, ``placement`` and every timing
+check. Setup at the slow corner is +1.166 ns and hold at the fast corner +0.103 ns, as in release 1.2, since the new
+path from the candidate register to the counter is far from the worst.
+
+The first three routes failed, and each failure changed the flow:
+
+- With the kept net's wiring on Metal1 to Metal3 given to the router as the net's own, the router tore it up and
+  routed the pins again, and the vias from Metal4 were left with bare Metal3 landings (four minimum-area faults on
+  ``candidate_valid_q`` and ``_0137_``). All kept wiring is now held.
+- With all the wiring held and every pin of a kept net routed again, the router built a second tree between the
+  pins, 530 um long for ``_0126_``, with a Metal1 spacing fault beside its buffer ``max_length7234``. A kept net now routes only
+  its new pins. Joining them to the nearest kept pin gave a via-on-via fault ("Cut Short") at that pin, so they now
+  join an anchor along a Metal2 or Metal3 wire. The patch also took ``net7234``, a buffered copy of ``_0126_`` next to
+  the NOR, in place of ``_0126_``.
+- A first patch moved the counter's enable buffer off ``_0137_``, a kept net. Its lost pin left a Metal4 and Metal5
+  dead end with a bare via landing, so the patch now changes the two inputs of the NOR, whose nets lie on Metal1 and
+  Metal2.
+
 What is not covered
 -------------------
 
-- A kept net may keep a dead end where a lost pin was, and may get a second connection below its held layers, as in
-  ``eco_trial2``. Both are legal and were clean in sign-off's routing group, but they add wire to the net. A lost
-  pin that its net reaches on a held layer (a macro pin above Metal3, for example) stops the flow, and the trim step
-  refuses a change of a port's net.
-- An antenna fault on a changed net cannot take a diode, since that adds a cell. The final stage stops on it, and the
-  trial had none.
-- Sign-off ran only ``frozen`` and ``routing``. Equivalence needs the synthesized netlist of the changed RTL in the
-  build, which the metal-only path does not make, and the layout check of the full flow reads ``1_floorplan.def`` and
-  ``4_slices.rpt``, which only the layout stages write.
-- ``eco-base-fault``, ``eco-check-fault`` and ``eco-layout-fault`` need a committed base, so they are not yet part
-  of ``make ci``. They were run on the trial base.
+- A kept net that loses a pin keeps a dead end where that pin was, which can leave a bare via landing from the held
+  layers; the final stage's check stops the flow on it, as in the first patch above. A lost pin that its net reaches
+  on a held layer (a macro pin above Metal3, for example) stops the flow, and the trim step refuses a change of a
+  port's net.
+- An antenna fault on a changed net cannot take a diode, since that adds a cell. The final stage stops on it, and
+  neither the trials nor release 1.2.1 had one.
+- The route stage's own markers are not judged, since they include artefacts of the held wiring. The final stage's
+  check on the spliced layout and the sign-off routing group judge the result.
 - No patch takes a spare flop, so the ``except`` entry of the frozen table is untried.

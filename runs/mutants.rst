@@ -17,6 +17,7 @@ Second review's fixes, cases rebuilt      23            17
 ``release`` claims both trackers again    24            18
 ``rate400`` across frame 128              25            18
 Release 1.1 clock gates                   25            18
+Release 1.2.1 unlisted candidates         25            18
 ========================================  ============  ============
 
 Keeping each FIFO row in its own register let the prover model the design at all, since the 33-bit memory with 32
@@ -24,6 +25,21 @@ write clocks had stopped it. The ``release`` case caught five survivors: a track
 entry that guards the wrong bin, a slot freed at the wrong block end, a threshold-pass job that never ends, and bin 0
 judged without its threshold test. The stalled link in ``slots_full`` caught an end record overwritten after its
 message ended and counters sampled live instead of at the report header.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 lets the dropped-detections counter also count a candidate that finds the list of sixteen full, and its
+cases changed with it: ``bins`` now expects its three unlisted candidates in the count, and ``rate400`` drives the
+counter to saturation. The sign-off group ``mutants`` on commit 6e6c843 (run ``mut121``, ``signoff run ... --only
+mutants -j 6``) drew the same 52 mutants as ``release_1_2``, six of them two lines lower in ``brx_cluster.sv``, with
+the same verdicts: 25 of 30 over all modules, with survivors 0, 9, 10, 11 and 18, and 18 of 20 in control logic, with
+survivors 97 and 110. The changed line of ``brx_cluster.sv`` carries no drawn mutant, so no survivor is new and the
+verdicts below stand.
+
+The reset commit sweep (run record Report committed before a core reset) fails on control survivor 110 with 611
+errors, since that change sends reports committed down to 20 ns before a core reset. The sweep is a unit bench, and
+the sign-off command counts only the testbench at a release, so the survivor stays.
 
 Release 1.1 clock gates
 -----------------------
