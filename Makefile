@@ -111,9 +111,9 @@ eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)
   --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
 
 # The base is the release run's final DEF, kept compressed with the SHA-256 of the DEF itself, because the masks are
-# made from that database and no later kit or tool may change it. The floorplan DEF and the slice report of the same
-# run come with it, since the layout check holds the changed layout to them. $(1) folder of the files, $(2) name of
-# the file, $(3) file to write.
+# made from that database and no later kit or tool may change it. The floorplan DEF, the slice report and the scan
+# stitch report of the same run come with it, since the layout check and the scan flush hold the changed layout to
+# them. $(1) folder of the files, $(2) name of the file, $(3) file to write.
 define unpack_base
 @mkdir -p $(dir $(3))
 xz -dc $(1)/$(2).xz > $(3).part
@@ -125,7 +125,8 @@ endef
 
 ECO_BASE_FLOORPLAN := $(ECO_DIR)/base_floorplan.def
 ECO_BASE_SLICES := $(ECO_DIR)/base_slices.rpt
-eco-base: $(ECO_BASE) $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES)
+ECO_BASE_STITCH := $(ECO_DIR)/base_stitch.rpt
+eco-base: $(ECO_BASE) $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES) $(ECO_BASE_STITCH)
 
 $(ECO_BASE): $(ECO_BASE_DIR)/$(DESIGN).def.xz $(ECO_BASE_DIR)/$(DESIGN).def.sha256
 	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).def,$@)
@@ -136,6 +137,18 @@ $(ECO_BASE_FLOORPLAN): $(ECO_BASE_DIR)/$(DESIGN).floorplan.def.xz $(ECO_BASE_DIR
 $(ECO_BASE_SLICES): $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.xz $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.sha256
 	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).slices.rpt,$@)
 
+$(ECO_BASE_STITCH): $(ECO_BASE_DIR)/$(DESIGN).stitch.rpt.xz $(ECO_BASE_DIR)/$(DESIGN).stitch.rpt.sha256
+	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).stitch.rpt,$@)
+
+# A metal-only change keeps the base's scan chains, so the scan flush of its final netlist reads the base's stitch
+# report.
+ifneq ($(ECO_PATCH),)
+ifeq ($(NETLIST),$(RESULTS)/final.v)
+STITCH_REPORT := $(ECO_BASE_STITCH)
+netlist-input: $(ECO_BASE_STITCH)
+endif
+endif
+
 # Packs a release's layout as the base, for example ECO_RELEASE_BUILD=build/release/syenite_brx.
 eco-base-pack:
 	@test -f '$(ECO_RELEASE_BUILD)/results/final.def' || { echo "FAIL eco base: ECO_RELEASE_BUILD holds no final DEF"; \
@@ -144,9 +157,9 @@ eco-base-pack:
 	for pair in final.def:$(DESIGN).def 1_floorplan.def:$(DESIGN).floorplan.def; do \
 	  sha256sum < $(ECO_RELEASE_BUILD)/results/$${pair%%:*} | sed "s/-\$$/$${pair#*:}/" > $(ECO_BASE_DIR)/$${pair#*:}.sha256; \
 	  xz -9 -c $(ECO_RELEASE_BUILD)/results/$${pair%%:*} > $(ECO_BASE_DIR)/$${pair#*:}.xz; done
-	sha256sum < $(ECO_RELEASE_BUILD)/reports/4_slices.rpt | sed 's/-$$/$(DESIGN).slices.rpt/' \
-	  > $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.sha256
-	xz -9 -c $(ECO_RELEASE_BUILD)/reports/4_slices.rpt > $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.xz
+	for pair in 4_slices.rpt:$(DESIGN).slices.rpt 6_scan_stitch.rpt:$(DESIGN).stitch.rpt; do \
+	  sha256sum < $(ECO_RELEASE_BUILD)/reports/$${pair%%:*} | sed "s/-\$$/$${pair#*:}/" > $(ECO_BASE_DIR)/$${pair#*:}.sha256; \
+	  xz -9 -c $(ECO_RELEASE_BUILD)/reports/$${pair%%:*} > $(ECO_BASE_DIR)/$${pair#*:}.xz; done
 
 # A copy of the base with one cell moved by a site must fail on its checksum.
 eco-base-fault: $(ECO_BASE)
