@@ -149,17 +149,21 @@ netlist-input: $(ECO_BASE_STITCH)
 endif
 endif
 
-# Packs a release's layout as the base, for example ECO_RELEASE_BUILD=build/release/syenite_brx.
+# Packs a release's layout as the base, for example ECO_RELEASE_BUILD=build/release/syenite_brx. A release that was
+# itself a metal-only change has no floorplan, slice or stitch stage, and passes on those of its own base.
 eco-base-pack:
 	@test -f '$(ECO_RELEASE_BUILD)/results/final.def' || { echo "FAIL eco base: ECO_RELEASE_BUILD holds no final DEF"; \
 	  exit 1; }
 	@mkdir -p $(ECO_BASE_DIR)
-	for pair in final.def:$(DESIGN).def 1_floorplan.def:$(DESIGN).floorplan.def; do \
-	  sha256sum < $(ECO_RELEASE_BUILD)/results/$${pair%%:*} | sed "s/-\$$/$${pair#*:}/" > $(ECO_BASE_DIR)/$${pair#*:}.sha256; \
-	  xz -9 -c $(ECO_RELEASE_BUILD)/results/$${pair%%:*} > $(ECO_BASE_DIR)/$${pair#*:}.xz; done
-	for pair in 4_slices.rpt:$(DESIGN).slices.rpt 6_scan_stitch.rpt:$(DESIGN).stitch.rpt; do \
-	  sha256sum < $(ECO_RELEASE_BUILD)/reports/$${pair%%:*} | sed "s/-\$$/$${pair#*:}/" > $(ECO_BASE_DIR)/$${pair#*:}.sha256; \
-	  xz -9 -c $(ECO_RELEASE_BUILD)/reports/$${pair%%:*} > $(ECO_BASE_DIR)/$${pair#*:}.xz; done
+	for entry in results/final.def:results/final.def:$(DESIGN).def \
+	  results/1_floorplan.def:eco/base_floorplan.def:$(DESIGN).floorplan.def \
+	  reports/4_slices.rpt:eco/base_slices.rpt:$(DESIGN).slices.rpt \
+	  reports/6_scan_stitch.rpt:eco/base_stitch.rpt:$(DESIGN).stitch.rpt; do \
+	  own=$${entry%%:*}; rest=$${entry#*:}; inherited=$${rest%%:*}; name=$${rest#*:}; source=$(ECO_RELEASE_BUILD)/$$own; \
+	  test -f $$source || source=$(ECO_RELEASE_BUILD)/$$inherited; \
+	  test -f $$source || { echo "FAIL eco base: $(ECO_RELEASE_BUILD) holds neither $$own nor $$inherited"; exit 1; }; \
+	  sha256sum < $$source | sed "s/-\$$/$$name/" > $(ECO_BASE_DIR)/$$name.sha256; \
+	  xz -9 -c $$source > $(ECO_BASE_DIR)/$$name.xz; done
 
 # A copy of the base with one cell moved by a site must fail on its checksum.
 eco-base-fault: $(ECO_BASE)

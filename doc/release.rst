@@ -3,6 +3,34 @@ Releases
 
 This note lists each release of Syenite-BRX, the newest first.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of Syenite-BRX is release 1.2's layout changed by metal alone, so that the dropped-detections counter
+also counts each candidate that finds the list of sixteen full, saturating at 255 (the interface specification's
+Counters). Ports, pin plan, outline, clocks, cells and their places, and every mask from Via3 up are those of release
+1.2. Its figures come from the run ``release_1_2_1`` of the sign-off command at commit 6afe4f5, made by ``make signoff``
+from a clean checkout (run record Release 1.2.1 sign-off run).
+
+What changed from release 1.2:
+
+- Specification, RTL, model, cases and testbench: the counter's new definition and a two-line change of
+  ``brx_cluster``. ``bins`` and ``rate400`` changed with it, and the other ten cases are unchanged.
+- Layout: the patch ``eco/patches/overflow_count.tcl`` takes six spare cells and reroutes 16 nets on Metal1 to Metal3,
+  Via1 and Via2, on the base kept in ``eco/base`` (run record Metal-only change flow). ``make views`` builds release
+  1.2.1 this way, and ``make views ECO_PATCH=`` builds a whole layout from the RTL instead.
+- Sign-off: the ``[frozen]`` table holds the layout to release 1.2's final DEF, and passes.
+
+Status
+~~~~~~
+
+The block is not signed off. In ``release_1_2_1`` the sign-off command passed 29 checks, release 1.2's 28 and
+``frozen``, and left the mutant draw over all modules open at 25 of 30 against 26. Every project check that ``make
+signoff`` runs after the sign-off command passed.
+
+Release 1.2 stays buildable: ``make signoff`` on a clean checkout of commit 35811df rebuilds it, and its run is
+``release_1_2``.
+
 Release 1.2
 -----------
 

@@ -29,6 +29,9 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `eco_flow`_ (eco_trial)     metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
 `eco_flow`_ (eco_trial2)    metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
 `release_1_2`_              sign-off            +1.166    0.000    +0.103      2         0      1,109,113
+`eco_flow`_ (eco_1_2_1)     metal-only change   +1.166    0.000    +0.103      --        0      1,109,113
+`release_1_2_1`_ (first)    sign-off, failed    +1.166    0.000    +0.103      --        0      1,109,113
+`release_1_2_1`_            sign-off            +1.166    0.000    +0.103      --        0      1,109,113
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -66,6 +69,11 @@ of its own.
 The runs eco_trial and eco_trial2 are metal-only changes on release_1_1's layout with stand-in spares, made to try the
 flow for release 1.2.1; their figures are the flow's own, and only the sign-off groups frozen and routing ran on them.
 
+The run eco_1_2_1 is release 1.2.1's patch on the release 1.2 base, with the sign-off groups logic, routing, timing
+and placement. A metal-only change runs no global route, so it has no overflow figure. The first release 1.2.1 run
+passed the sign-off command and stopped in the project's scan flush, which found no stitch report in a layout that has
+no stitch stage (run record Release 1.2.1 sign-off run).
+
 .. _first_placement: first_placement.rst
 .. _eco_flow: eco_flow.rst
 .. _lanes: lanes.rst
@@ -83,6 +91,7 @@ flow for release 1.2.1; their figures are the flow's own, and only the sign-off 
 .. _tree_trials: tree_trials.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_2_1: release_1_2_1.rst
 .. _sram_access_power: sram_access_power.rst
 .. _reset_commit_sweep: reset_commit_sweep.rst
 .. _spares: spares.rst

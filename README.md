@@ -9,49 +9,56 @@ one time-tagged report per message on a second AXI4-Stream, on the payload contr
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout (run `release_1_1`, drawn by `make pictures`): the transform memories at the west
-end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the
-input stream pins on the south edge and the output link on the north edge. The full-size routed picture is
-`doc/images/routed.png`, the placement alone is in `doc/images/placed.png` and the map of the global route's use in
-`doc/images/congestion.png`.
+The picture shows the routed layout of release 1.2.1 (run `release_1_2_1`, drawn by `make pictures`): the transform
+memories at the west end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on
+the south edge, the input stream pins on the south edge and the output link on the north edge. The full-size routed
+picture is `doc/images/routed.png`. The placement alone (`doc/images/placed.png`) and the map of the global route's use
+(`doc/images/congestion.png`) are those of release 1.2's base layout (run `release_1_2`), which release 1.2.1 keeps.
 
-**Release 1.1, not signed off.** The figures below come from the run `release_1_1`: `make signoff` on a clean checkout
-of commit 71365d3 (run record *Release 1.1 sign-off run* and `runs/signoff.csv`). It ended SIGNOFF OPEN. 28 checks
-pass, among them timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence, crossings,
-the bench, coverage, gate simulation and the power goal, and every project check after it passed. Release 1.1 draws
-7.37 mW in the sign-off workload against 22.58 mW in release 1.0, at the same function, ports, outline and clock, with
-104 RTL clock gates, a clock tree balanced after its gates and memories enabled only for an access (run records *Where
-the power goes in release 1.0*, *Clock tree trials for release 1.1* and *Release 1.1 sign-off run*). The one open item
-is the mutant draw over all modules, which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of
-the five survivors, three cannot change an output at the ports and two change one only where the interface
-specification leaves the outcome free (run record *Mutant check*). What each release holds and where each view is
-built is in the *Releases* note (sections Release 1.1 and Release 1.0), and what the chip needs from the block in the
-*Syenite-BRX integration* notes, both in `doc/`. Release 1.0 stays buildable from commit 42a188a (run `release_1_0`).
+**Release 1.2.1, not signed off.** The figures below come from the run `release_1_2_1`: `make signoff` on a clean
+checkout of commit 6afe4f5 (run record *Release 1.2.1 sign-off run* and `runs/signoff.csv`). It ended SIGNOFF OPEN.
+29 checks pass, among them timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence,
+crossings, the bench, coverage, gate simulation, the power goal and the frozen check against release 1.2, and every
+project check after it passed. The one open item is the mutant draw over all modules, which catches 25 of 30 mutants
+against the 26 required (`signoff/pending`). Of the five survivors, three cannot change an output at the ports and two
+change one only where the interface specification leaves the outcome free (run record *Mutant check*).
+
+Release 1.2 put 704 spare cells in 44 groups into the base layout (the plan's Spare cells; run `release_1_2`, commit
+35811df). Release 1.2.1 is the first change made on it by metal alone: the dropped-detections counter now also counts
+each candidate that finds the list of sixteen full, and the layout is release 1.2's with six spares taken and 16 nets
+rerouted on Metal1 to Metal3, every cell and every mask from Via3 up unchanged (run record *Metal-only change flow*).
+The sign-off power figure now carries the SRAMs' access energy that the power engine leaves out, so release 1.2.1
+reads 9.57 mW where release 1.1 read 7.37 mW on the old basis and 9.64 mW on the new one (run record *SRAM access
+power*). What each release holds and where each view is built is in the *Releases* note, and what the chip needs from
+the block in the *Syenite-BRX integration* notes, both in `doc/`. Releases 1.2, 1.1 and 1.0 stay buildable from
+commits 35811df, 71365d3 and 42a188a (runs `release_1_2`, `release_1_1` and `release_1_0`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.090 ns (func), +15.982 ns (shift) | `release_1_1` | 71365d3 |
-| Hold, slow, typical and fast corners | no negative slack | +0.097 ns (fast) | `release_1_1` | 71365d3 |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `release_1_1` | 71365d3 |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `release_1_1` | 71365d3 |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `release_1_1` | 71365d3 |
-| Static IR drop | 3% per supply net | 0.057% (VDD), 0.028% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `release_1_1` | 71365d3 |
-| Supply current density | DC limits of the technology LEF | worst ratio 0.21 (Metal1, taken at minimum width) | `release_1_1` | 71365d3 |
-| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `release_1_1` | 71365d3 |
-| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.161 ns skew, 2.07 ns insertion (slow) | `release_1_1` | 71365d3 |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `release_1_1` | 71365d3 |
-| Size | about 32,000 placed cells (ceiling 64,000) | 33,530 placed at one lane | `release_1_1`, `lanes` | 71365d3 |
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.166 ns (func), +14.613 ns (shift) | `release_1_2_1` | 6afe4f5 |
+| Hold, slow, typical and fast corners | no negative slack | +0.103 ns (fast) | `release_1_2_1` | 6afe4f5 |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `release_1_2_1` | 6afe4f5 |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `release_1_2_1` | 6afe4f5 |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `release_1_2_1` | 6afe4f5 |
+| Static IR drop | 3% per supply net | 0.043% (VDD), 0.023% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `release_1_2_1` | 6afe4f5 |
+| Supply current density | DC limits of the technology LEF | worst ratio 0.20 (Metal1, taken at minimum width) | `release_1_2_1` | 6afe4f5 |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `release_1_2_1` | 6afe4f5 |
+| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.203 ns skew, 2.03 ns insertion (slow) | `release_1_2_1` | 6afe4f5 |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `release_1_2_1` | 6afe4f5 |
+| Size | about 32,000 placed cells (ceiling 64,000) | 34,143 placed at one lane, 704 of them spares | `release_1_2_1` | 6afe4f5 |
 | Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen with the second review's fixes | `release_1_0` | 42a188a |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.0% branches | `release_1_1` | 71365d3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `release_1_1` | 71365d3 |
-| Equivalence | proved | final netlist equal to synthesis, every register proved; against the RTL, 127 of 18,230 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_1` | 71365d3 |
-| Crossings and structure | listed, clean | pass | `release_1_1` | 71365d3 |
-| DRC, LVS, routing and antennas | no violation | none | `release_1_1` | 71365d3 |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_1` | 71365d3 |
-| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `release_1_1` | 71365d3 |
-| Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 7.37 mW, typical corner, in the sign-off workload; `goals` passes | `release_1_1` | 71365d3 |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.0% branches | `release_1_2_1` | 6afe4f5 |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `release_1_2_1` | 6afe4f5 |
+| Equivalence | proved | patched netlist equal to the new RTL's synthesis, every register proved; against the RTL, 128 of 18,230 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_2_1` | 6afe4f5 |
+| Crossings and structure | listed, clean | pass | `release_1_2_1` | 6afe4f5 |
+| DRC, LVS, routing and antennas | no violation | none | `release_1_2_1` | 6afe4f5 |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_2_1` | 6afe4f5 |
+| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `release_1_2_1` | 6afe4f5 |
+| Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 9.57 mW, typical corner, in the sign-off workload with the SRAMs' access power; `goals` passes | `release_1_2_1` | 6afe4f5 |
+| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic, none in the pin bands or slices | 44 groups of 16 cells (704), 7,983 um2, 1.38%; counted by group and kind in the layout check; 698 free after release 1.2.1 | `release_1_2` and `release_1_2_1` | 6afe4f5 |
+| Metal-only change | base layers of release 1.2 kept, changes on Metal1 to Metal3 and Via1 to Via2 | Metal1, Metal2, Metal3, Via1 and Via2 changed; 6 spares taken, 16 nets rerouted, no cell added, removed, resized or moved; `frozen` passes against release 1.2's final DEF | `release_1_2_1` | 6afe4f5 |
 
 The starting utilization was set when the outline was frozen, before release 1.0, and the outline has not changed since.
 
@@ -63,8 +70,9 @@ The test command, which continuous integration runs, is
 
 It runs the reference model's tests, the unit tests, the sign-off groups that need only the sources
 (`signoff run signoff/syenite_brx.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout stages
-through placement repair, the floorplan and scan check, the equivalence of the placed netlist with the RTL, and the
-early sign-off run on the placed design. Other targets:
+through placement repair, the floorplan and scan check, the equivalence of the placed netlist with the RTL, the
+early sign-off run on the placed design, and release 1.2.1's metal-only change on the release 1.2 base with the layout
+check and the bad inputs of the base, patch and final layout checks. Other targets:
 
 | Target | What it makes |
 |---|---|
@@ -75,8 +83,8 @@ early sign-off run on the placed design. Other targets:
 | `make picture` | the placement picture |
 | `make equivalence` | the proof that the placed netlist equals the RTL |
 | `make early` | the early sign-off run on the placed DEF |
-| `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
+| `make route`, `make finish ECO_PATCH=` | the clock tree, global and detailed routing, fill, the ECO stage and the final database of a whole layout (`make finish` alone gives release 1.2.1's final database) |
+| `make views ECO_PATCH=` | the hand-off views of a whole layout from the RTL: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
 | `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
 | `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
@@ -91,10 +99,10 @@ early sign-off run on the placed design. Other targets:
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
 | `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
-| `make views ECO_PATCH=eco/patches/NAME.tcl` | a metal-only change: the base layout from `eco/base/` with the patch, its nets routed on Metal1 to Metal3 with every other wire held, and the same final products (run record *Metal-only change flow*) |
+| `make views` | release 1.2.1: the base layout from `eco/base/` with the patch named by `ECO_PATCH` (by default `eco/patches/overflow_count.tcl`), its changed nets routed on Metal1 to Metal3 with every other wire held, and the same final products as the full flow (run record *Metal-only change flow*); `make views ECO_PATCH=` builds the whole layout from the RTL |
 | `make eco-base`, `make eco-check` | the base layout unpacked and checked against its SHA-256, and the patch checked against the base before routing |
 | `make eco-base-fault eco-check-fault eco-layout-fault` | a base copy with a moved cell, a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail |
-| `make eco-base-pack` | the base files in `eco/base/` from a release's final DEF (`ECO_RELEASE_DEF`) |
+| `make eco-base-pack` | the base files in `eco/base/` from a release's build (`ECO_RELEASE_BUILD`): its final DEF, floorplan DEF, slice report and scan stitch report with their SHA-256 |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
@@ -137,8 +145,8 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
-- The block holds 33,530 placed cells in release 1.1 (34,758 in release 1.0) against the specification's estimate of
-  about 32,000. The second review's fixes added about 2,400, most of them in the allocator's candidate list; one lane
+- The block holds 34,143 placed cells in release 1.2.1, 704 of them spares (33,530 in release 1.1 and 34,758 in
+  release 1.0), against the specification's estimate of about 32,000. The second review's fixes added about 2,400, most of them in the allocator's candidate list; one lane
   stays the count nearest to the estimate.
 - The lanes' 28-bit sums wrap for bit rates below about 224 b/s with a full-scale signal.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
@@ -151,11 +159,12 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
-- The bench's twelve runs took 39.7 s in all in the sign-off group `bench` of `release_1_1` (48.7 s in
-  `release_1_0`), just under the 40 s over which the sign-off command notes that gate simulation and the mutant check
-  become slow, and 45 to 55 s in other runs of the same bench on a busier machine. `rate400` takes about half of it,
-  because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number, and most of the rest
-  of a cycle's cost lies in the simulator's evaluation of the gated clocks (104 in release 1.1).
+- The bench's twelve runs took BENCHTIME s in all in the sign-off group `bench` of `release_1_2_1`, 42.3 s in
+  `release_1_2` and 39.7 s in `release_1_1`, over the 40 s past which the sign-off command notes that gate simulation
+  and the mutant check become slow; the time varies with the machine's other work. `rate400` takes about half of it,
+  because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number and, since release
+  1.2.1, then fills the candidate list until the dropped-detections counter saturates. Most of the rest of a cycle's
+  cost lies in the simulator's evaluation of the 104 gated clocks.
 - The FIFO's crossing counts are shown safe against synchronizers that settle bit by bit only in the FIFO's unit
   bench; the top-level runs use fixed two-stage delays.
 - The IR drop is fed where an assumed chip grid of TopMetal2 straps crosses the block's TopMetal1 straps (the plan's
@@ -191,3 +200,15 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   phase of the two clocks, as the interface specification's Resets section states. The bounds are shown only by the
   FIFO's RTL in its own unit bench (run record *Report committed before a core reset*), without the layout's path
   delays, which move both bounds and were not measured. The testbench places no report near a core reset.
+- A metal-only change keeps every wire of a net that reaches Metal4 or above and routes only the pins that the net
+  gains, to an anchor on one of its Metal2 or Metal3 wires, so such a net can carry a second path below its held
+  layers. A net of that kind that loses a pin keeps a dead end, which can leave a via from Metal4 with a bare landing;
+  release 1.2.1's patch changes no such net's pins except by adding them. A change that needs a new cell, a diode
+  against an antenna fault or a port's net cannot be made this way (run record *Metal-only change flow*).
+- The nearest free a21oi to release 1.2.1's change could not be routed to, because its A2 pin comes within Metal1
+  spacing of the tie wiring of the spare beside it; the patch took the next one, 21 um further. Other spares of the
+  same group may be as hard to reach.
+- The grid tiles that take spare groups are listed in the settings as release 1.2 found them, so a whole layout from a
+  later RTL places its 44 groups in the same tiles whatever its logic density there.
+- The SRAM access power in `signoff/syenite_brx.sram.toml` was made from the run `release_1_1`; release 1.2.1 changes
+  no memory access, and the file was not made again.
