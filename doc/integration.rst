@@ -6,9 +6,15 @@ Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It ru
 repository alone, by building the hand-off views with ``make views``. What each port does is specified in the
 Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX plan.
 
-The figures come from the run ``release_1_1``, which is ``make signoff`` on a clean checkout of commit 71365d3. It
-builds the layout and the views, runs the whole sign-off, and then the project's own checks on the result, among them:
+The figures come from the run ``release_1_2_1``, which is ``make signoff`` on a clean checkout of commit 6afe4f5.
+Release 1.2.1 is the base layout of release 1.2 (run ``release_1_2``, commit 35811df) changed by metal alone. Six
+spare cells are taken and 16 nets are routed again on Metal1 to Metal3, so that the dropped-detections counter also
+counts the candidates that find the list of sixteen full, as the Syenite-BRX interface (Counters) defines it. Every
+cell, the ports, the pins, the outline, the clock tree and every layer from Via3 up are those of the base, and the
+sign-off run holds the layout to it (run record Metal-only change flow). The run builds the changed layout and the
+views, runs the whole sign-off, and then the project's own checks on the result, among them:
 
+- the layout check of the changed layout against the base (``make check-layout``),
 - the clock skew check at the slow, typical and fast corners, on the final database and each corner's SPEF,
 - the read-back of the views (``make check-views``), the current density of the IR run (``make current-density``)
   and the chip grid trial (``make chip-grid-trial``),
@@ -16,34 +22,41 @@ builds the layout and the views, runs the whole sign-off, and then the project's
   (``make integration``: ``scripts/leakage.tcl``, ``abstract_pins.py``, ``clock_gates.py``, ``top_layers.py``,
   ``supply_current.py``).
 
-Every table below names its run. A figure that has not changed since release 1.0 (run ``release_1_0``, commit
-42a188a) was measured again in ``release_1_1`` and is given as that run's. Figures of ``release_1_0`` remain only
-where the text compares the two releases or where ``release_1_1`` did not repeat a trial.
+Every table below names its run, and every figure was measured again in ``release_1_2_1``. Where a figure is the same as
+in release 1.1 (run ``release_1_1``, commit 71365d3) the text says so, and where it changed, the figure of
+``release_1_1`` is given beside the new one when the change is notable. Most of the changes came with release 1.2, which
+placed the spare cells and added the SRAM access power to the sign-off power, and the figures of ``release_1_2_1`` match
+those of ``release_1_2`` within one in the last digit given here. Figures of release 1.0 (run ``release_1_0``, commit
+42a188a) remain only where the text compares releases or where no later run repeated a trial.
 
 Hand-off views
 --------------
 
-``make views`` builds the whole flow to the final database and writes every view into ``$(BUILD)/results``
-(``build/syenite_brx/results`` by default). The finish stage loads the ECO stage's database, writes the netlist, DEF
-and abstract from it, and saves it again as ``13_finish.odb``. Every other view is made from that database or from
-the finish stage's own output.
+``make views`` builds the final database and writes every view into ``$(BUILD)/results``
+(``build/syenite_brx/results`` by default). For release 1.2.1 the final database comes from the metal-only change
+flow. The base layout in ``eco/base`` is unpacked and checked against its SHA-256, the patch that ``ECO_PATCH``
+names (release 1.2.1's by default) takes its spares, the changed nets are routed on Metal1 to Metal3 with every other
+wire held, and the final stage reads the routed DEF, writes the netlist, DEF and abstract, and saves the database as
+``13_finish.odb``. Every other view is made from that database or from the final stage's own output, as in a full
+build. ``make views ECO_PATCH=`` builds the whole flow from the RTL instead, which gives a new layout and not that of
+release 1.2.1.
 
 ==============  ==================================  ==============================================================
 View            File                                Made from
 ==============  ==================================  ==============================================================
 GDS             ``final.gds``                       ``final.def``, with the kit's standard-cell GDS and the four
                                                     SRAM GDS merged in place of their abstracts
-LEF abstract    ``syenite_brx.lef``                 the final database, in the finish stage
+LEF abstract    ``syenite_brx.lef``                 the final database, in the final stage
 Liberty         ``syenite_brx_slow.lib``,           ``13_finish.odb`` with that corner's SPEF and the functional
                 ``syenite_brx_typ.lib``,            constraints, one session a corner
                 ``syenite_brx_fast.lib``
-Netlist         ``final.v``                         the final database, in the finish stage, without fill cells
+Netlist         ``final.v``                         the final database, in the final stage, without fill cells
 SPEF            ``final.slow.spef``,                one extraction of the final database with the kit's nominal
                 ``final.typ.spef``,                 rules, scaled by 1.12, 1.0 and 0.88
                 ``final.fast.spef``
 SDC             ``syenite_brx_func.sdc``,           the final database at the slow corner and the generated copy
                 ``syenite_brx_shift.sdc``           of the constraints, one session a mode
-Placed layout   ``final.def``                       the final database, in the finish stage
+Placed layout   ``final.def``                       the final database, in the final stage
 ==============  ==================================  ==============================================================
 
 The Liberty sessions read a generated copy of the constraints without ``set_driving_cell`` (``views.sdc``), so the
@@ -65,12 +78,12 @@ Note the following about the views.
   arcs and scan shift cannot be timed on the models. The timing-model writer also warns that it leaves out path
   exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block.
 - The stream log has one warning, for the DEF's placement blockages, which have no GDS layer. In run
-  ``release_1_1`` the GDS holds 665 cells.
+  ``release_1_2_1`` the GDS holds 665 cells, as in ``release_1_1``.
 
 Abstract
 --------
 
-In run ``release_1_1`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
+In run ``release_1_2_1`` the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower left
 corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south and
 north edges and along y on the west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2
 on the long edges and on Metal3 on the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
@@ -96,7 +109,7 @@ Group                   Dir     Edge   Layer   Pins  Position (um)          Pitc
 ``link_rst_n``          input   north  Metal2  1     2,568.96
 ======================  ======  =====  ======  ====  ====================  ==============
 
-Run ``release_1_1``, printed by ``scripts/abstract_pins.py`` from the LEF, and the same as in ``release_1_0``. Pins
+Run ``release_1_2_1``, printed by ``scripts/abstract_pins.py`` from the LEF, and the same as in ``release_1_1``. Pins
 are spread evenly over their span and then put on the layer's tracks, which is why the pitch varies by one track.
 
 The supply pins are the TopMetal1 straps of the block's grid. They run north to south over the whole core, VDD and VSS
@@ -109,11 +122,11 @@ VDD   TopMetal1  35      4.00        75.00       67.58 to 2,617.58   11.12 to 67
 VSS   TopMetal1  36      4.00        75.00       30.08 to 2,655.08   10.71 to 673.06
 ====  =========  ======  ==========  ==========  ==================  ===============
 
-Run ``release_1_1``, from the LEF as above.
+Run ``release_1_2_1``, from the LEF as above, and the same as in ``release_1_1``.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole die, with one rectangle a layer, so the chip routes nothing
 across the block below TopMetal2 and reaches the signal pins only from outside the die edge. TopMetal2 is left to the
-chip. In run ``release_1_1`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
+chip. In run ``release_1_2_1`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
 (``scripts/top_layers.py``).
 
 Chip grid over the block
@@ -131,14 +144,14 @@ only for a chip grid like the one below. The chip must provide the following ove
 
 The abstract obstructs TopMetal1 over the whole die, pin straps included. ``make chip-grid-trial`` places the
 abstract alone in a top of its size, builds this grid over it with the power grid generator and counts the TopVia2
-arrays. In run ``release_1_1`` every TopMetal1 pin strap took one from each TopMetal2 strap of its net (245 on VDD,
+arrays. In run ``release_1_2_1`` every TopMetal1 pin strap took one from each TopMetal2 strap of its net (245 on VDD,
 216 on VSS), so the obstruction does not keep the grid off the pins. The same trial with the VDD pins moved to
 Metal5 stops with PDN-0006 (VDD on Metal5 is blocked by obstructions on TopMetal1), which the target checks first.
 
 The sign-off IR check feeds each net at these crossings alone, held at the supply. Where the block lands on the chip's
 grid is not known yet. On the layout of ``release_1_0``, a grid shifted by 50 um, with VDD and VSS swapped, gave
 0.53 mV and 0.99 mV in a trial run, against 0.52 mV and 0.99 mV with the grid above. The trial was not repeated on
-``release_1_1``, whose drop with the grid above is 0.68 mV and 0.34 mV.
+a later release. The drop of ``release_1_2_1`` with the grid above is 0.52 mV and 0.28 mV.
 
 Timing at the boundary
 ----------------------
@@ -175,25 +188,36 @@ the sign-off command counts the port budgets, and which the chip should match at
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
 Clock       Corner  Sinks         Min (ns)    Mean (ns)   Max (ns)    Skew (ns)  Port registers (ns)
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
-core_clk    slow    5,659 flops   1.978       2.069       2.271       0.161      2.105
-core_clk    typ     5,659 flops   1.229       1.285       1.420       0.103      1.336
-core_clk    fast    5,659 flops   0.804       0.846       0.943       0.083      0.906
-core_clk    slow    7 SRAM pins   1.983       2.007       2.153       0.052
-link_clk    slow    70 flops      0.458       0.460       0.493       0.006      0.461
-link_clk    typ     70 flops      0.283       0.284       0.305       0.003      0.288
-link_clk    fast    70 flops      0.186       0.188       0.201       0.002      0.193
+core_clk    slow    5,659 flops   1.936       2.026       2.268       0.203      2.081
+core_clk    typ     5,659 flops   1.205       1.259       1.408       0.119      1.330
+core_clk    fast    5,659 flops   0.795       0.828       0.927       0.076      0.907
+core_clk    slow    7 SRAM pins   1.918       1.939       2.072       0.041
+link_clk    slow    70 flops      0.380       0.383       0.411       0.005      0.384
+link_clk    typ     70 flops      0.236       0.238       0.257       0.004      0.241
+link_clk    fast    70 flops      0.154       0.155       0.168       0.003      0.160
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
 
-Run ``release_1_1``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
-The last column is the sign-off clocks check's mean arrival. At the slow corner the SRAMs take their clock 0.06 ns
-ahead of the registers' mean (0.11 ns in ``release_1_0``), because the clock tree stage now sets each SRAM's clock
-against its own capture registers rather than against all registers (Syenite-BRX plan, Clocks and resets). How
-far each SRAM's clock is ahead of its capture registers is in the run record Known risks on the final layout.
+Run ``release_1_2_1``. The columns up to the skew are the clock skew check's reports, which passed at every corner.
+The last column is the sign-off clocks check's mean arrival. The tree is that of the base, which the sign-off run
+found unchanged. Skew at the slow corner is 0.203 ns against 0.161 ns in ``release_1_1``, still within release 1.0's
+0.220 ns, and the mean insertion delay fell from 2.069 to 2.026 ns. Both moved with the placement of release 1.2,
+which placed the spares, and the cause of the rise in skew was not traced (run record Release 1.2 sign-off run). The
+spare flops are not sinks, because their clock pins are tied. At the slow corner the SRAMs take their clock 0.09 ns
+ahead of the registers' mean (0.06 ns in ``release_1_1`` and 0.11 ns in ``release_1_0``), because the clock tree
+stage sets each SRAM's clock against its own capture registers rather than against all registers (Syenite-BRX plan,
+Clocks and resets). How far each SRAM's clock is ahead of its capture registers is in the run record Known risks on
+the final layout.
 
-In the same run every timing check passed in both modes at every corner. The boundary paths closest to their budgets
-are the input ``s_axis_tvalid`` at +2.822 ns of setup (slow), into the enable of the input unit's beat gate
-(``u_stream_in.u_beat_gate``), and ``s_axis_tdata[10]`` at +0.100 ns of hold (fast). The worst internal slacks are
-+1.090 ns of setup (slow), on a read of transform memory 1, and +0.097 ns of hold (fast).
+In the same run every timing check passed in both modes at every corner. The sign-off timing report keeps the worst
+path into each endpoint, and of these the boundary paths closest to their budgets are the input ``scan_in[0]`` at
++3.317 ns of setup (slow), into a scan input of the allocator's candidate list, and ``m_axis_tready`` at +0.164 ns of
+hold (fast), into the output FIFO's valid register. Of the ``s_axis`` inputs, ``s_axis_tdata[10]`` has +3.425 ns of
+setup (slow) and ``s_axis_tdata[4]`` +0.178 ns of hold (fast), where ``s_axis_tdata[10]`` had +0.100 ns of hold in
+``release_1_1``. The closest setup of ``release_1_1`` was ``s_axis_tvalid`` at +2.822 ns (slow), into the enable of
+the input unit's beat gate (``u_stream_in.u_beat_gate``). At the slow corner the report now keeps a path from the core
+reset synchronizer into that enable, at +2.712 ns, in its place, and ``s_axis_tvalid`` has +3.598 ns into it at the
+typical corner and +4.044 ns at the fast one. The worst internal slacks are +1.166 ns of setup (slow), on a read of
+transform memory 0, and +0.103 ns of hold (fast), against +1.090 ns and +0.097 ns in ``release_1_1``.
 
 Exceptions that the chip must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,8 +245,9 @@ FIFO storage (``u_out_fifo.g_row[*].storage_q``)   ``link_clk``                 
 With the Liberty models the first two rows lie inside the block. The reset rows do not, because the models give
 ``core_rst_n`` setup and hold arcs against ``link_clk`` and ``link_rst_n`` arcs against ``core_clk``. The chip must
 bound these as in the table rather than time them as synchronous paths. The modes are set by case analysis
-(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_1`` the constraints hold
-12 exceptions over 248 endpoints, and the sign-off exceptions and constrained checks passed.
+(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_2_1`` the constraints
+hold 12 exceptions over 248 endpoints, as in ``release_1_1``, and the sign-off exceptions and constrained checks
+passed.
 
 Resets and scan
 ---------------
@@ -230,7 +255,8 @@ Resets and scan
 Each reset port is asserted asynchronously and released through a two-flop synchronizer of the clock that it resets.
 Each port also resets part of the output FIFO in the other domain, through a synchronizer of that domain, so every
 domain is released on its own clock's second rising edge after the port rises. Both clocks must therefore run for a
-release to take effect. The behaviour at the ports is given in the Syenite-BRX interface (Resets).
+release to take effect. The behaviour at the ports, including which reports committed just before a core reset are
+still sent, is given in the Syenite-BRX interface (Resets).
 
 ==============  ========  =====================================  =========================================
 Port            Domain    Synchronizer                           What it resets
@@ -249,8 +275,8 @@ ports drive the register resets directly, and the tester must hold both reset po
 ``scan_en`` is 1 only during shift. It selects the scan input of every flop and holds every clock gate open. Both
 are 0 in functional use.
 
-Every register of the design is a scan flop, and the chains are stitched by location. The spare flops are not. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``, and no chain crosses a clock.
+Every register of the design is a scan flop, and the chains are stitched by location. The spare flops are not on
+any chain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock.
 
 =====  ========  =====
 Chain  Clock     Flops
@@ -265,11 +291,14 @@ Chain  Clock     Flops
 7      link_clk  70
 =====  ========  =====
 
-Run ``release_1_1``, from the stitch report of the layout. The 5,729 flops equal the final netlist's scan flops.
+Run ``release_1_2_1``, traced through the final DEF by the layout check, and the same as in ``release_1_1``. The
+5,729 flops equal the final netlist's scan flops. The metal-only change stitches nothing, so its netlist carries the
+chains of the base, and the base keeps release 1.2's stitch report for the scan flush.
 
-Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``release_1_1``
-mode ``shift`` met setup with +15.982 ns (slow, ``core_rst_n`` to a clock gate's enable) and hold with
-+0.098 ns (fast). The scan flush of the final netlist, with both clocks at 40 ns, passed in ``release_1_1``.
+Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``release_1_2_1`` mode
+``shift`` met setup with +14.613 ns (slow, ``core_rst_n`` to the enable of the allocator's pass gate) and hold with
++0.103 ns (fast), against +15.982 ns and +0.098 ns in ``release_1_1``. The scan flush of the final netlist, with both
+clocks at 40 ns, passed in ``release_1_1``. Its result for release 1.2.1 is not among these figures (Not checked).
 
 The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
 clock, enables, address, data and byte masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the functional byte masks to all
@@ -281,46 +310,53 @@ Power
 
 The power is that of the sign-off workload run on the final netlist with extracted wires, at the typical corner
 (1.20 V, 25 C) in mode ``func``, with both clocks at their functional periods. Glitches are left out, because the
-activity comes from a simulation without cell delays.
+activity comes from a simulation without cell delays. The power engine counts far fewer SRAM accesses than the
+memories make, so the sign-off power group adds each macro's access power from the workload's reads and writes at
+their Liberty energies, through ``power.macro_mw`` in ``signoff/syenite_brx.sram.toml`` (run record SRAM access
+power). That adds 2.27 mW over the six instances.
 
 ==============  ==========================  =======================
 Part            Workload, typical (mW)      Leakage, slow (mW)
 ==============  ==========================  =======================
-Clock tree      2.93                        0.005
-Registers       2.30                        0.018
-Logic           1.26                        0.014
-SRAMs (six)     0.88                        0.007
-Total           7.37                        0.044
+Clock tree      2.87                        0.005
+Registers       2.30                        0.019
+Logic           1.25                        0.014
+SRAMs (six)     3.16                        0.007
+Total           9.57                        0.044
 ==============  ==========================  =======================
 
-Run ``release_1_1``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
-0.009 mW of leakage at the typical corner. The leakage column is ``scripts/leakage.tcl`` on the final database at
-the slow corner (1.08 V, 125 C), where leakage is highest.
+Run ``release_1_2_1``. The workload column is the sign-off power group's, over 2.147 ms of workload, and includes
+0.009 mW of leakage at the typical corner and the 2.27 mW of SRAM access power, all of it in the SRAM row. Without
+that part the block draws 7.30 mW, against 7.37 mW in ``release_1_1`` on the same basis (9.64 mW with it). The
+leakage column is ``scripts/leakage.tcl`` on the final database at the slow corner (1.08 V, 125 C), where leakage is
+highest, and is the same as in ``release_1_1`` to within 0.001 mW.
 
 Of the 5,659 ``core_clk`` registers, 5,573 (98.5%) sit behind one of the 104 clock gates. The 70 ``link_clk``
-registers are not gated, so 97.3% of all registers are gated (run ``release_1_1``, ``scripts/clock_gates.py`` on the
-final netlist).
+registers are not gated, so 97.3% of all registers are gated (run ``release_1_2_1``, ``scripts/clock_gates.py`` on
+the final netlist, the same as in ``release_1_1``). The 44 spare flops, whose clocks are tied, are left out.
 
 Every one of the 104 gates is an ``sg13g2_slgcp_1`` that takes ``core_clk`` from the tree directly, so no gate sits
 below another and none is on ``link_clk``. Each has ``scan_en`` on its test enable, so shift opens every gate and the
-tester needs no other control for them. In the workload the block draws 7.37 mW against 22.58 mW in ``release_1_0``,
-and its current falls from about 18.9 mA to 6.2 mA on each supply net. Because a gate opens only in the cycles in
-which its registers change, the current follows the traffic more closely than it did, and these figures hold for
-the sign-off workload.
+tester needs no other control for them. Without the SRAM access power, which the figure of ``release_1_0`` also
+leaves out, the block draws 7.30 mW in the workload against 22.58 mW in ``release_1_0``. Because a gate opens only in
+the cycles in which its registers change, the current follows the traffic more closely than it did, and these
+figures hold for the sign-off workload.
 
 ==============  ===========  ======  =============  ========================  =================
 Net             Current      Straps  Mean a strap   Most on one strap         Static drop
 ==============  ===========  ======  =============  ========================  =================
-VDD             6.16 mA      35      0.176 mA       0.597 mA (x = 292.58 um)  0.681 mV (0.057%)
-VSS             6.17 mA      36      0.171 mA       0.554 mA (x = 330.08 um)  0.339 mV (0.028%)
+VDD             8.00 mA      35      0.228 mA       0.807 mA (x = 217.58 um)  0.521 mV (0.043%)
+VSS             8.00 mA      36      0.222 mA       0.732 mA (x = 330.08 um)  0.280 mV (0.023%)
 ==============  ===========  ======  =============  ========================  =================
 
-Run ``release_1_1``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
-``scripts/supply_current.py``, and it is close to the workload power over 1.20 V (6.14 mA). The drop is the IR
-check's, fed at the crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the
-3% limit. The VDD drop is higher than the 0.520 mV of ``release_1_0`` although the current is a third. The drop is
-local: its worst point is the balance buffer ahead of a clock tap (``clock_balance_tap1_0``, at (326.36, 348.21) um),
-which switches on every edge, and the strap at x = 292.58 um beside it carries the most current of any.
+Run ``release_1_2_1``. The current is the sign-off IR check's, summed over the vias under each TopMetal1 strap by
+``scripts/supply_current.py``, and it is close to the workload power with the SRAM access part over 1.20 V
+(7.98 mA). It is about 6.2 mA in ``release_1_1``, whose IR check had no SRAM access power. The drop is the IR check's,
+fed at the crossings of the assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the 3%
+limit. The drop is local. The worst point on VDD is the root buffer of the clock trunk (``clock_trunk_root``, at
+(16.08, 241.41) um), which switches on every edge and sits west of the first VDD strap, and on VSS a balance buffer
+ahead of a clock tap (``clock_balance_tap0_0``, at (351.32, 359.40) um). In ``release_1_1`` the VDD drop was
+0.681 mV, at the balance buffer ahead of another tap.
 
 ``make current-density`` compares the current of every supply segment and via in the IR check's output with the DC
 limits of the kit's technology LEF (mA per um of width on a metal, mA per cut on a via), and fails if any ratio is
@@ -329,20 +365,20 @@ over 1.
 ==========  ============  =========  =========
 Layer       Limit         VDD        VSS
 ==========  ============  =========  =========
-Metal1      1 mA/um       0.205      0.187
-Via1 to 4   0.4 mA/cut    0.013      0.010
-Metal4      2 mA/um       0.029      0.017
-Metal5      2 mA/um       0.002      0.002
-TopVia1     1.4 mA/cut    0.010      0.006
+Metal1      1 mA/um       0.199      0.163
+Via1 to 4   0.4 mA/cut    0.007      0.010
+Metal4      2 mA/um       0.069      0.041
+Metal5      2 mA/um       0.004      0.004
+TopVia1     1.4 mA/cut    0.005      0.005
 TopMetal1   15 mA/um      0.002      0.002
 ==========  ============  =========  =========
 
-Run ``release_1_1``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
+Run ``release_1_2_1``, as the worst ratio of current to limit on each layer. The check takes widths and cut counts
 from the DEF's supply wires and vias. Segments with no supply shape there (cell pins on Metal1, the SRAMs' Metal4
 pins) are taken at the layer's minimum width, which can only overstate their ratio, and the Metal1 and Metal4 figures
 are such bounds. The VSS figure for Via1 to 4 is one Via1 cut at (30.08, 207.90) um that the DEF does not hold, so
-it is taken at one cut. TopVia2 and TopMetal2 are the chip's: the block's whole current of about 6 mA is about a
-sixteenth of what one 2 x 5 TopVia2 array may carry. The LEF states no temperature for its limits.
+it is taken at one cut. TopVia2 and TopMetal2 are the chip's. The block's whole current of 8 mA is about a twelfth
+of what one 2 x 5 TopVia2 array may carry (10 mA a cut). The LEF states no temperature for its limits.
 
 Spare cells
 -----------
@@ -368,17 +404,55 @@ Cell                 Count  Instance name
 
 Groups are numbered ``g00`` to ``g43``: the grid's first, row by row from the south and west to east in a row, then
 the units'. Every spare input is tied low by a tie cell of its own group, on the net ``spare_gNN_tielo_K_out``, and
-every output is open. The spare flop has its clock, data and reset tied low, so it holds 0, takes no clock and is on no scan chain.
-In run ``spares`` the 704 spare cells take 7,983 um2, 1.38% of the standard-cell area.
+every output is open. The spare flop has its clock, data and reset tied low, so it holds 0, takes no clock and is on
+no scan chain. In run ``release_1_2_1`` the 704 spare cells take 7,983 um2, 1.24% of the standard-cell area, and the
+layout check counts them by group and kind.
 
 The spares are found by name in the final database or DEF, for example ``get_cells spare_g07_*`` for one group or
-``get_cells spare_*_nand2_1_*`` for every spare of one kind, with their place from the DEF. A metal-only change
-takes the nearest free spare of the right kind to the logic it changes, disconnects its inputs from the tie net and
-connects them to the functional nets, and connects its output to the loads, which leave their old driver. A spare
-flop takes ``core_clk`` from the leaf buffer of the tree nearest to it and its reset from the unit's reset, and the
-change is then timed with the clock tree as it stands, since no tree is rebuilt in metal alone. The tie cells stay
-in place and serve as constants for the change. The spares are fixed and marked dont_touch (gates and ties) in the
-database, so a change made in the place-and-route tool must lift dont_touch on a spare before it connects it.
+``get_cells spare_*_nand2_1_*`` for every spare of one kind, with their place from the DEF. In a patch of the
+metal-only change flow, ``spares_near`` lists the nearest free spares of a kind to an instance or a point, with their
+distance. A spare is free while its outputs are open and every input sits on its tie.
+
+Release 1.2.1 took the six spares below, the nearest free ones of their kinds to the allocator's candidate and
+list-count registers and to the enable of its dropped-detections counter, except that the nearest ``a21oi`` was
+passed over for a Metal1 spacing fault that the router left beside it (run record Metal-only change flow). The place
+is the cell's lower left corner in the DEF.
+
+=========================  ==================  ================================================================
+Spare                      Place (um)          Use
+=========================  ==================  ================================================================
+``spare_g13_nand2_1_1``    (672.96, 340.20)    NAND of ``candidate_valid_q`` and ``listed_q[4]``
+``spare_g13_inv_1_1``      (669.60, 340.20)    a candidate that finds the list of sixteen full
+``spare_g36_inv_1_1``      (1,155.84, 427.14)  inverts the first input of the counter enable's NOR
+``spare_g16_a21oi_1_1``    (1,131.36, 336.42)  new first input of that NOR
+``spare_g36_inv_1_0``      (1,151.52, 427.14)  inverts the second input of that NOR
+``spare_g36_a21oi_1_0``    (1,164.96, 427.14)  new second input of that NOR
+=========================  ==================  ================================================================
+
+Run ``release_1_2_1``, from the final DEF. The other 522 gates, buffers and flops stay on their ties: 85 inverters,
+87 ``nand2``, 88 ``nor2``, 86 ``a21oi`` and 44 each of ``xor2``, ``mux2``, flop and buffer.
+
+A later fix, for the chip or for a release, is made the same way. A patch in ``eco/patches`` names every spare that
+it takes and every connection that it makes, and ``make views ECO_PATCH=eco/patches/NAME.tcl`` builds it on the base
+in ``eco/base``, which holds release 1.2's final DEF, floorplan DEF, slice report and stitch report with the SHA-256
+of each. The patch check refuses a spare taken twice, taken as the wrong kind or already used in the base. The changed
+nets are routed on Metal1 to Metal3 with every other wire held, and the layout check fails on any change of a cell
+or of a layer above Via2. Sign-off then holds the result to the base with the frozen table
+(``signoff/syenite_brx.frozen.toml``), which keeps the ports, pins, outline and clock tree and every layer from Via3
+up.
+
+A spare's inputs leave the tie net for the functional nets, and its output drives the loads, which leave their old
+driver. The tie cells stay in place and serve as constants for the change. A spare flop takes ``core_clk`` from the
+leaf buffer of the tree nearest to it and its reset from the unit's reset. It adds a sink to a tree that is not
+rebuilt in metal alone, so the change is timed with the tree as it stands, and the flop must be named under
+``except`` in the frozen table with its reason. No change has taken a spare flop yet. The spares are fixed, and the
+gates and ties are marked dont_touch in a full build's database, so a change made there by hand in the
+place-and-route tool must lift dont_touch on a spare before it connects it.
+
+The base in ``eco/base`` is that of release 1.2, and a patch on it does not carry release 1.2.1's change. A fix on
+top of release 1.2.1 must start from release 1.2.1's final DEF, in which the patch check also finds the six spares
+above in use. ``make eco-base-pack`` takes the DEF and the three reports from one full build, and a metal-only build
+makes no floorplan DEF, slice report or stitch report of its own, so the target cannot pack such a base as it stands.
 
 Views read back
 ---------------
@@ -394,20 +468,20 @@ corner's SPEF, each in its own session with the views' constraints, and every ar
 =======  ======  =============  ============  ===========================  ===========================
 Corner   Arcs    Setup (ps)     Hold (ps)     Clock-to-output, late (ps)   Clock-to-output, early (ps)
 =======  ======  =============  ============  ===========================  ===========================
-slow     352     +0.01          +0.01         +2.44 (``scan_out[7]``)      -1.67 (``scan_out[7]``)
-typ      352     -0.01          +0.01         +1.47 (``scan_out[7]``)      -0.94 (``scan_out[7]``)
-fast     352     +0.01          +0.01         +0.75 (``scan_out[7]``)      -0.44 (``scan_out[7]``)
+slow     352     -0.01          +0.01         +2.72 (``scan_out[7]``)      -1.67 (``scan_out[7]``)
+typ      352     -0.01          +0.01         +1.84 (``scan_out[7]``)      -0.93 (``scan_out[7]``)
+fast     352     +0.01          -0.01         +1.02 (``scan_out[7]``)      -0.44 (``scan_out[4]``)
 =======  ======  =============  ============  ===========================  ===========================
 
-Run ``release_1_1``, as the largest difference of view minus block at each corner. A target of its own,
-``check-views-fault``, runs the check on three bad copies (a pin moved to another layer, setup arcs shifted by 50 ps,
-a hold arc removed) and fails unless each is caught.
+Run ``release_1_2_1``, as the largest difference of view minus block at each corner, within 0.4 ps of ``release_1_1`` on
+every row. A target of its own, ``check-views-fault``, runs the check on three bad copies (a pin moved to another layer,
+setup arcs shifted by 50 ps, a hold arc removed) and fails unless each is caught.
 
 Not checked
 -----------
 
 - The kit's stricter antenna deck was not run. The router's antenna check on the routed wires found nothing
-  (``release_1_1``).
+  (``release_1_2_1``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
   chip's TopMetal2 and from its pads is the chip's, and adds to the block's.
@@ -418,5 +492,14 @@ Not checked
   coverage were generated.
 - The workload power leaves out glitches and was taken at the typical corner only. Power in shift, where
   ``scan_en`` holds every clock gate open, was not estimated.
+- The SRAM access power is a fixed figure for each macro, made from the workload on the sign-off run of
+  ``release_1_1`` and shared evenly over the three instances of the 512x32 macro, so by unit the Doppler memory reads
+  high and the transform memories low (run record SRAM access power). It was not made again for release 1.2.1.
 - The clock tree was balanced on the placement's wire estimate and not again on extracted wires, so the skew above is
   what the routed tree gives.
+- The figures of ``release_1_2_1`` come from its first build, at commit 6aaedae, which made the same layout and ran
+  the whole sign-off and every project check named above. Its scan flush and four-state reset simulation of the
+  final netlist stopped because the metal-only change had no stitch report, which the base has carried since. Their
+  result for release 1.2.1 is not given here.
+- The shifted chip grid was tried on ``release_1_0`` only (Chip grid over the block).
+- A later fix on release 1.2.1 needs a base that ``make eco-base-pack`` cannot yet make (Spare cells).
