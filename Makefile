@@ -296,7 +296,12 @@ check-floorplan: $(RESULTS)/placed.def $(RESULTS)/1_floorplan.def
 	  --density $(REPORTS)/region_density.rpt --slices $(REPORTS)/4_slices.rpt
 
 picture: $(BUILD)/placed.png
+# A metal-only change has no placement or global route of its own, so only its routed pictures are drawn.
+ifeq ($(ECO_PATCH),)
 pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png $(BUILD)/readme.png
+else
+pictures: $(BUILD)/routed.png $(BUILD)/readme.png
+endif
 
 # The README's picture is the routed one at page width, in a palette of 64 colors to keep it small.
 $(BUILD)/readme.png: $(BUILD)/routed.png
