@@ -298,7 +298,7 @@ chains of the base, and the base keeps release 1.2's stitch report for the scan 
 Shift runs both clocks at 25 MHz (40 ns), so a full load of 809 bits takes 32.4 us. In run ``release_1_2_1`` mode
 ``shift`` met setup with +14.613 ns (slow, ``core_rst_n`` to the enable of the allocator's pass gate) and hold with
 +0.103 ns (fast), against +15.982 ns and +0.098 ns in ``release_1_1``. The scan flush of the final netlist, with both
-clocks at 40 ns, passed in ``release_1_1``. Its result for release 1.2.1 is not among these figures (Not checked).
+clocks at 40 ns, passed in ``release_1_2_1``, with the base's stitch report.
 
 The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
 clock, enables, address, data and byte masks to 0, ``A_DLY`` (and ``B_DLY``) to 1, and the functional byte masks to all
@@ -451,8 +451,8 @@ place-and-route tool must lift dont_touch on a spare before it connects it.
 
 The base in ``eco/base`` is that of release 1.2, and a patch on it does not carry release 1.2.1's change. A fix on
 top of release 1.2.1 must start from release 1.2.1's final DEF, in which the patch check also finds the six spares
-above in use. ``make eco-base-pack`` takes the DEF and the three reports from one full build, and a metal-only build
-makes no floorplan DEF, slice report or stitch report of its own, so the target cannot pack such a base as it stands.
+above in use. ``make eco-base-pack ECO_RELEASE_BUILD=...`` packs release 1.2.1's build as such a base: a metal-only
+build makes no floorplan DEF, slice report or stitch report of its own, so the target passes on those of its base.
 
 Views read back
 ---------------
@@ -497,9 +497,8 @@ Not checked
   high and the transform memories low (run record SRAM access power). It was not made again for release 1.2.1.
 - The clock tree was balanced on the placement's wire estimate and not again on extracted wires, so the skew above is
   what the routed tree gives.
-- The figures of ``release_1_2_1`` come from its first build, at commit 6aaedae, which made the same layout and ran
-  the whole sign-off and every project check named above. Its scan flush and four-state reset simulation of the
-  final netlist stopped because the metal-only change had no stitch report, which the base has carried since. Their
-  result for release 1.2.1 is not given here.
+- The figures of ``release_1_2_1`` were read from the build of its first attempt, at commit 6aaedae, which made the
+  same layout and whose scan flush stopped for want of a stitch report (run record Release 1.2.1 sign-off run). The
+  release run at 6afe4f5 gave the same sign-off figures, and its scan flush and four-state runs of the final netlist
+  passed.
 - The shifted chip grid was tried on ``release_1_0`` only (Chip grid over the block).
-- A later fix on release 1.2.1 needs a base that ``make eco-base-pack`` cannot yet make (Spare cells).

@@ -412,7 +412,7 @@ Every group holds the same mix, chosen for fixes in general rather than for one 
   has an asynchronous reset, so the spare has one, and its two outputs give both senses without an inverter,
 - one ``sg13g2_buf_2``, to drive a net that a fix makes longer or to add hold delay.
 
-The 14 cells have 25 inputs, which go to four ``sg13g2_tielo`` of the group, six or seven to a tie, within the kit's
+The 12 cells have 25 inputs, which go to four ``sg13g2_tielo`` of the group, six or seven to a tie, within the kit's
 fanout limit of 8. A group is 181.4 um2. All inputs are tied low, so the spare flop holds 0 with its reset asserted
 and its clock at rest.
 

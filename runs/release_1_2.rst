@@ -8,10 +8,10 @@ the project's own checks. It renewed ``runs/signoff.csv``.
 Release 1.2 is release 1.1 with spare cells in its base layout, so that a later logic fix can be made by changing
 metal alone. The RTL, the testbench, its cases and the constraints are those of release 1.1. What changed:
 
-- The layout stage ``6b_spares`` puts 44 groups of spare cells over the logic after global placement (the plan's
-  Spare cells). Each group holds two each of ``inv_1``, ``nand2_1``, ``nor2_1`` and ``a21oi_1``, one each of
-  ``xor2_1``, ``mux2_1``, ``dfrbp_1`` and ``buf_2``, and four ``tielo`` cells that tie every spare input. The 704
-  spare cells take 7,983 um2, 1.38% of the standard-cell area at that stage (run record Spare cells).
+- The layout stage ``6b_spares`` puts 44 groups of spare cells over the logic after global placement (the plan's Spare
+  cells). Each group holds two each of ``inv_1``, ``nand2_1``, ``nor2_1`` and ``a21oi_1``, one each of ``xor2_1``,
+  ``mux2_1``, ``dfrbp_1`` and ``buf_2``, and four ``tielo`` cells that tie every spare input. The 704 spare cells
+  take 7,983 um2, 1.38% of the standard-cell area at that stage (run record Spare cells in the base layout).
 - The sign-off power group adds the SRAMs' access energy that its engine leaves out, 2.27 mW in the workload, through
   ``power.macro_mw`` (run record SRAM access power). Release 1.1 reads 9.64 mW on that basis, against the 7.37 mW
   that its own run signed.

@@ -78,14 +78,14 @@ Hold slack, fast (ns)                         +0.103              +0.103
 Clock skew and mean insertion, slow (ns)      0.203 and 2.026     0.203 and 2.026
 IR drop, worst net (mV)                       0.521               0.521
 Placed cells, no fill                         34,143              34,143
-Spares free                                   704 (44 groups)     698
+Spare gates free (ties not counted)           528                 522
 Cell area (um2)                               642,982             642,982
 Wire length (mm)                              1,799.8             1,801.4
 Metal1, Metal2, Metal3 (mm)                   42.0, 482.8, 687.8  42.0, 483.5, 688.9
 Metal4, Metal5 (mm)                           302.1, 285.0        302.1, 285.0
 Synthesized cells (files.synth)               27,072              27,067
 Mutants, all and control draws                25 and 18           25 and 18
-Bench, twelve runs (s)                        42.3                BENCHTIME
+Bench, twelve runs (s)                        42.3                42.7
 DRC, LVS, routing, antennas                   clean               clean
 ============================================  ==================  ==================
 

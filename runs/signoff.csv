@@ -8,8 +8,8 @@ syenite_brx,exceptions,12
 syenite_brx,hold_slack_ns,0.102844
 syenite_brx,max_delays_ns,144.424
 syenite_brx,period_ns,8.51
-syenite_brx,power_mw,9.57449
+syenite_brx,power_mw,9.57451
 syenite_brx,setup_slack_ns,1.16577
-syenite_brx,synth_cells,27072
+syenite_brx,synth_cells,27067
 syenite_brx,timed_endpoints,27866
-syenite_brx,wire_length_um,1.79978e+06
+syenite_brx,wire_length_um,1.80143e+06

@@ -6,7 +6,7 @@ The run ``spares`` is ``make views THREADS=4`` on the flow of commit cf01a67, wh
 ``signoff run signoff/syenite_brx.toml -D build=build/syenite_brx --only logic,timing,layout -j 4``. The RTL,
 testbench and constraints are those of release 1.1, so the run is compared with ``release_1_1``.
 
-The stage puts 44 groups of 16 cells (14 spares and their four ties) on the placed logic, 34 on the grid and 10 at
+The stage puts 44 groups of 16 cells (12 spares and their four ties) on the placed logic, 34 on the grid and 10 at
 the control units, as the plan's section Spare cells derives them. A first build with the keep-out areas widened by
 8 um failed the layout check, because legalization pushed seven spares of three groups into the slices:
 

@@ -9,7 +9,7 @@ one time-tagged report per message on a second AXI4-Stream, on the payload contr
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout of release 1.2.1 (run `release_1_2_1`, drawn by `make pictures`): the transform
+The picture shows the routed layout of release 1.2.1 (run `release_1_2_1`, drawn by `scripts/picture.tcl`): the transform
 memories at the west end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on
 the south edge, the input stream pins on the south edge and the output link on the north edge. The full-size routed
 picture is `doc/images/routed.png`. The placement alone (`doc/images/placed.png`) and the map of the global route's use
@@ -57,7 +57,7 @@ commits 35811df, 71365d3 and 42a188a (runs `release_1_2`, `release_1_1` and `rel
 | Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_2_1` | 6afe4f5 |
 | Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `release_1_2_1` | 6afe4f5 |
 | Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 9.57 mW, typical corner, in the sign-off workload with the SRAMs' access power; `goals` passes | `release_1_2_1` | 6afe4f5 |
-| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic, none in the pin bands or slices | 44 groups of 16 cells (704), 7,983 um2, 1.38%; counted by group and kind in the layout check; 698 free after release 1.2.1 | `release_1_2` and `release_1_2_1` | 6afe4f5 |
+| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic, none in the pin bands or slices | 44 groups of 16 cells (704), 7,983 um2, 1.38%; counted by group and kind in the layout check; 522 of the 528 spare gates free after release 1.2.1 | `release_1_2` and `release_1_2_1` | 6afe4f5 |
 | Metal-only change | base layers of release 1.2 kept, changes on Metal1 to Metal3 and Via1 to Via2 | Metal1, Metal2, Metal3, Via1 and Via2 changed; 6 spares taken, 16 nets rerouted, no cell added, removed, resized or moved; `frozen` passes against release 1.2's final DEF | `release_1_2_1` | 6afe4f5 |
 
 The starting utilization was set when the outline was frozen, before release 1.0, and the outline has not changed since.
@@ -102,8 +102,8 @@ check and the bad inputs of the base, patch and final layout checks. Other targe
 | `make views` | release 1.2.1: the base layout from `eco/base/` with the patch named by `ECO_PATCH` (by default `eco/patches/overflow_count.tcl`), its changed nets routed on Metal1 to Metal3 with every other wire held, and the same final products as the full flow (run record *Metal-only change flow*); `make views ECO_PATCH=` builds the whole layout from the RTL |
 | `make eco-base`, `make eco-check` | the base layout unpacked and checked against its SHA-256, and the patch checked against the base before routing |
 | `make eco-base-fault eco-check-fault eco-layout-fault` | a base copy with a moved cell, a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail |
-| `make eco-base-pack` | the base files in `eco/base/` from a release's build (`ECO_RELEASE_BUILD`): its final DEF, floorplan DEF, slice report and scan stitch report with their SHA-256 |
-| `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about 45 minutes) |
+| `make eco-base-pack` | the base files in `eco/base/` from a release's build (`ECO_RELEASE_BUILD`): its final DEF, floorplan DEF, slice report and scan stitch report with their SHA-256; a metal-only release passes on those of its own base |
+| `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about an hour) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
 build folder first, so give it a `BUILD` of its own when `make ci` may run beside it.
@@ -159,7 +159,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
-- The bench's twelve runs took BENCHTIME s in all in the sign-off group `bench` of `release_1_2_1`, 42.3 s in
+- The bench's twelve runs took 42.7 s in all in the sign-off group `bench` of `release_1_2_1` (56.0 s in its first attempt, beside another run), 42.3 s in
   `release_1_2` and 39.7 s in `release_1_1`, over the 40 s past which the sign-off command notes that gate simulation
   and the mutant check become slow; the time varies with the machine's other work. `rate400` takes about half of it,
   because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number and, since release
