@@ -5,7 +5,7 @@ Syenite-BRX is the multi-slot beacon receiver of a satellite data-collection pay
 on a 32-bit AXI4-Stream, finds beacon carriers with a 512-point transform, cancels up to two strong carriers, locks a
 demodulator slot on each beacon (8 slots at the default `LANES = 1`), decodes its biphase-L bits, fits its Doppler line and sends
 one time-tagged report per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. It holds about
-33,500 placed cells and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
+34,100 placed cells, 704 of them spares, and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
