@@ -1,8 +1,21 @@
 DESIGN := syenite_brx
 LANES ?= 1
 THREADS ?= 8
+
+# A change by metal alone (ECO) is built from a patched copy of the sources in a build of its own, on the frozen
+# design's layout in BASE_BUILD (see METAL-ONLY CHANGE).
+ECO ?=
+ifeq ($(ECO),)
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+DESIGN_JSON := design.json
+else
+BUILD ?= build/$(ECO)
+BASE_BUILD ?= build/$(DESIGN)
+ECO_COPY := $(BUILD)/source
+RTL_FILES := $(addprefix $(ECO_COPY)/,$(sort $(wildcard rtl/*.sv)))
+DESIGN_JSON := $(ECO_COPY)/design.json
+endif
 SDC := constraints/$(DESIGN).sdc
 MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -36,7 +49,7 @@ export REPORT_DIR := $(REPORTS)
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault sram-power sram-power-fault reset-sweep reset-sweep-fault \
-  eco-base eco-base-pack eco-base-fault eco-check eco-check-fault eco-layout-fault \
+  base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks \
   early equivalence test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -95,97 +108,102 @@ $(RESULTS)/1_floorplan.def: $(RESULTS)/1_floorplan.odb
 $(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_global_route.segments: \
   $(RESULTS)/9_global_route.odb
 
+# FROZEN BASE
+# Release 1.2's masks were made from its final database, so a layout built from these sources must give that file
+# again. eco/base/release_1_2.sha256 holds the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch
+# report from the release run release_1_2 (commit 35811df), and base-check compares the build with them.
+BASE_SUMS := eco/base/release_1_2.sha256
+BASE_FILES := results/final.def results/1_floorplan.def reports/4_slices.rpt reports/6_scan_stitch.rpt
+BASE_FAULT_DIR := $(BUILD)/base_fault
+
+$(REPORTS)/4_slices.rpt: $(RESULTS)/4_slices.odb
+$(REPORTS)/6_scan_stitch.rpt: $(RESULTS)/6_scan_stitch.odb
+
+base-check: $(addprefix $(BUILD)/,$(BASE_FILES)) $(BASE_SUMS) scripts/check_base.py
+	python3 scripts/check_base.py --sums $(BASE_SUMS) --build $(BUILD) --report $(REPORTS)/base_check.rpt
+
+# A copy of the build with one cell of the final DEF moved by a site must fail on that file alone.
+base-check-fault: $(addprefix $(BUILD)/,$(BASE_FILES)) $(BASE_SUMS) scripts/check_base.py
+	@rm -rf $(BASE_FAULT_DIR)
+	@mkdir -p $(BASE_FAULT_DIR)/results $(BASE_FAULT_DIR)/reports
+	for path in $(BASE_FILES); do cp $(BUILD)/$$path $(BASE_FAULT_DIR)/$$path; done
+	perl -pi -e '$$moved = s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 480) . " "/e if !$$moved' \
+	  $(BASE_FAULT_DIR)/results/final.def
+	@if python3 scripts/check_base.py --sums $(BASE_SUMS) --build $(BASE_FAULT_DIR) \
+	  --report $(BASE_FAULT_DIR)/base_check.rpt > /dev/null; then \
+	  echo "base check: a build with a moved cell passed"; exit 1; fi
+	@grep -q '^FAIL base: $(BASE_FAULT_DIR)/results/final.def has SHA-256 [0-9a-f]*, the record has [0-9a-f]*$$' \
+	  $(BASE_FAULT_DIR)/base_check.rpt && grep -q '^FAIL base check: 1 faults$$' $(BASE_FAULT_DIR)/base_check.rpt \
+	  || { echo "base check: the moved cell failed for another reason"; grep '^FAIL' $(BASE_FAULT_DIR)/base_check.rpt; \
+	  exit 1; }
+	@echo "caught: $$(grep -m1 '^FAIL' $(BASE_FAULT_DIR)/base_check.rpt)"
+
 # METAL-ONLY CHANGE
-# With ECO_PATCH set, the final database comes from the base layout and the patch, not from the layout stages. The
-# patch takes spares and moves pins, the patch check compares the result with the base, only the changed nets are
-# routed, on the layers in ECO_LAYERS, and the last stage writes the same products as the full flow.
-# Release 1.2.1 is release 1.2's base with this patch. ECO_PATCH= builds the whole layout from the RTL instead.
-ECO_PATCH ?= eco/patches/overflow_count.tcl
-ECO_BASE_DIR ?= eco/base
+# A change by metal alone is a folder under eco/ with the layout patch (layout.tcl), the patches of the RTL and the
+# tests (*.patch, applied in name order) and change.mk, which names the cases that the copy's generator writes again.
+# With ECO set, make applies the patches to a copy of the frozen sources in $(BUILD)/source and synthesizes the copy,
+# and the final database comes from the frozen design's layout in BASE_BUILD and the layout patch, not from the layout
+# stages. The patch takes spares and moves pins, the patch check compares the result with the base, only the changed
+# nets are routed, on the layers in ECO_LAYERS, and the last stage writes the same products as the full flow.
+# From the frozen design's build, make eco-TARGET checks the base and makes TARGET for ECO_CHANGE in ECO_BUILD.
+ECO_CHANGE ?= overflow_count
+ECO_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/$(ECO_CHANGE)
+eco_make = $(MAKE) --no-print-directory ECO=$(ECO_CHANGE) BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
+
+ifeq ($(ECO),)
+eco-check eco-check-fault eco-layout-fault: base-check
+	$(eco_make) $@
+
+eco-%: base-check
+	$(eco_make) $*
+else
+ECO_SOURCE := eco/$(ECO)
+include $(ECO_SOURCE)/change.mk
+ECO_PATCH := $(ECO_SOURCE)/layout.tcl
+ECO_SOURCE_PATCHES := $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 ECO_DIR := $(BUILD)/eco
-ECO_BASE := $(ECO_DIR)/base.def
+ECO_BASE := $(BASE_BUILD)/results/final.def
+ECO_BASE_FLOORPLAN := $(BASE_BUILD)/results/1_floorplan.def
+ECO_BASE_SLICES := $(BASE_BUILD)/reports/4_slices.rpt
+ECO_BASE_STITCH := $(BASE_BUILD)/reports/6_scan_stitch.rpt
 ECO_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
 ECO_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)/eco_patch.def \
   --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
 
-# The base is the release run's final DEF, kept compressed with the SHA-256 of the DEF itself, because the masks are
-# made from that database and no later kit or tool may change it. The floorplan DEF, the slice report and the scan
-# stitch report of the same run come with it, since the layout check and the scan flush hold the changed layout to
-# them. $(1) folder of the files, $(2) name of the file, $(3) file to write.
-define unpack_base
-@mkdir -p $(dir $(3))
-xz -dc $(1)/$(2).xz > $(3).part
-@expected=$$(cut -d' ' -f1 $(1)/$(2).sha256); actual=$$(sha256sum < $(3).part | cut -d' ' -f1); \
-  if [ "$$actual" != "$$expected" ]; then \
-    echo "FAIL eco base: $(1)/$(2).xz unpacks to SHA-256 $$actual, the record has $$expected"; exit 1; fi
-mv $(3).part $(3)
-endef
+# The base is only read here. make eco-TARGET builds it and checks it first.
+$(ECO_BASE) $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES) $(ECO_BASE_STITCH):
+	@echo "FAIL eco: $@ is missing; make eco-TARGET builds and checks the base"; exit 1
 
-ECO_BASE_FLOORPLAN := $(ECO_DIR)/base_floorplan.def
-ECO_BASE_SLICES := $(ECO_DIR)/base_slices.rpt
-ECO_BASE_STITCH := $(ECO_DIR)/base_stitch.rpt
-eco-base: $(ECO_BASE) $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES) $(ECO_BASE_STITCH)
+# PATCHED SOURCES
+# The copy is made again when the content of the frozen sources, the patches or the script changes.
+ECO_COPY_INPUTS := $(shell find rtl tb model tests design.json -type f -not -path '*/__pycache__/*' \
+  -not -path '*/.pytest_cache/*' | sort)
 
-$(ECO_BASE): $(ECO_BASE_DIR)/$(DESIGN).def.xz $(ECO_BASE_DIR)/$(DESIGN).def.sha256
-	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).def,$@)
+$(STAMPS)/eco_source: $(ECO_COPY_INPUTS) $(ECO_SOURCE_PATCHES) $(ECO_SOURCE)/change.mk scripts/eco_source.py FORCE
+	$(update_stamp)
 
-$(ECO_BASE_FLOORPLAN): $(ECO_BASE_DIR)/$(DESIGN).floorplan.def.xz $(ECO_BASE_DIR)/$(DESIGN).floorplan.def.sha256
-	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).floorplan.def,$@)
+$(DESIGN_JSON): $(STAMPS)/eco_source
+	@mkdir -p $(LOGS)
+	python3 scripts/eco_source.py --out $(ECO_COPY) $(foreach patch,$(ECO_SOURCE_PATCHES),--patch $(patch)) \
+	  --cases $(ECO_CASES) > $(LOGS)/eco_source.log 2>&1 || { tail -20 $(LOGS)/eco_source.log; exit 1; }
+	@tail -1 $(LOGS)/eco_source.log
 
-$(ECO_BASE_SLICES): $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.xz $(ECO_BASE_DIR)/$(DESIGN).slices.rpt.sha256
-	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).slices.rpt,$@)
-
-$(ECO_BASE_STITCH): $(ECO_BASE_DIR)/$(DESIGN).stitch.rpt.xz $(ECO_BASE_DIR)/$(DESIGN).stitch.rpt.sha256
-	$(call unpack_base,$(ECO_BASE_DIR),$(DESIGN).stitch.rpt,$@)
+$(RTL_FILES): $(DESIGN_JSON) ;
 
 # A metal-only change keeps the base's scan chains, so the scan flush of its final netlist reads the base's stitch
 # report.
-ifneq ($(ECO_PATCH),)
 ifeq ($(NETLIST),$(RESULTS)/final.v)
 STITCH_REPORT := $(ECO_BASE_STITCH)
 netlist-input: $(ECO_BASE_STITCH)
 endif
-endif
-
-# Packs a release's layout as the base, for example ECO_RELEASE_BUILD=build/release/syenite_brx. A release that was
-# itself a metal-only change has no floorplan, slice or stitch stage, and passes on those of its own base.
-eco-base-pack:
-	@test -f '$(ECO_RELEASE_BUILD)/results/final.def' || { echo "FAIL eco base: ECO_RELEASE_BUILD holds no final DEF"; \
-	  exit 1; }
-	@mkdir -p $(ECO_BASE_DIR)
-	for entry in results/final.def:results/final.def:$(DESIGN).def \
-	  results/1_floorplan.def:eco/base_floorplan.def:$(DESIGN).floorplan.def \
-	  reports/4_slices.rpt:eco/base_slices.rpt:$(DESIGN).slices.rpt \
-	  reports/6_scan_stitch.rpt:eco/base_stitch.rpt:$(DESIGN).stitch.rpt; do \
-	  own=$${entry%%:*}; rest=$${entry#*:}; inherited=$${rest%%:*}; name=$${rest#*:}; source=$(ECO_RELEASE_BUILD)/$$own; \
-	  test -f $$source || source=$(ECO_RELEASE_BUILD)/$$inherited; \
-	  test -f $$source || { echo "FAIL eco base: $(ECO_RELEASE_BUILD) holds neither $$own nor $$inherited"; exit 1; }; \
-	  sha256sum < $$source | sed "s/-\$$/$$name/" > $(ECO_BASE_DIR)/$$name.sha256; \
-	  xz -9 -c $$source > $(ECO_BASE_DIR)/$$name.xz; done
-
-# A copy of the base with one cell moved by a site must fail on its checksum.
-eco-base-fault: $(ECO_BASE)
-	@rm -rf $(ECO_DIR)/base_fault
-	@mkdir -p $(ECO_DIR)/base_fault
-	perl -pe '$$moved = s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 480) . " "/e if !$$moved' $(ECO_BASE) \
-	  | xz -c > $(ECO_DIR)/base_fault/$(DESIGN).def.xz
-	cp $(ECO_BASE_DIR)/$(DESIGN).def.sha256 $(ECO_DIR)/base_fault/
-	@if $(MAKE) --no-print-directory -s ECO_BASE_DIR=$(ECO_DIR)/base_fault $(ECO_DIR)/base_fault/base.def \
-	  ECO_BASE=$(ECO_DIR)/base_fault/base.def > $(ECO_DIR)/base_fault/unpack.log 2>&1; then \
-	  echo "eco base: a copy with a moved cell passed its checksum"; exit 1; fi
-	@grep -q '^FAIL eco base: .* unpacks to SHA-256 [0-9a-f]*, the record has [0-9a-f]*$$' \
-	  $(ECO_DIR)/base_fault/unpack.log || { echo "eco base: the bad copy failed for another reason"; \
-	  cat $(ECO_DIR)/base_fault/unpack.log; exit 1; }
-	@echo "caught: $$(grep '^FAIL' $(ECO_DIR)/base_fault/unpack.log)"
 
 # PATCH AND ITS CHECK
 $(STAMPS)/eco_patch: flow/eco_patch.tcl flow/eco_spares.tcl $(FLOW_COMMON) $(ECO_BASE) $(ECO_PATCH) FORCE
 	$(update_stamp)
 
 $(RESULTS)/eco_patch.def $(RESULTS)/eco_patch.record $(RESULTS)/eco_patch.nets &: $(STAMPS)/eco_patch
-	@test -n '$(ECO_PATCH)' || { echo "FAIL eco patch: ECO_PATCH names no patch"; exit 1; }
 	@mkdir -p $(LOGS)
 	ECO_BASE_DEF=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) $(call run_stage,flow/eco_patch.tcl,$(LOGS)/eco_patch.log) \
 	  || { tail -20 $(LOGS)/eco_patch.log; exit 1; }
@@ -251,7 +269,6 @@ eco-layout-fault: $(RESULTS)/final.def $(ECO_BASE) scripts/eco_check.py scripts/
 	  { echo "eco layout check: the bad copy failed for another reason"; grep '^FAIL' $$report; exit 1; }
 	@grep '^FAIL' $(ECO_LAYOUT_FAULT)/changes.rpt | sed 's/^/caught: /'
 
-ifneq ($(ECO_PATCH),)
 $(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON) scripts/eco_check.py
 	$(call run_stage,flow/eco_finish.tcl,$(LOGS)/13_finish.log) || { tail -20 $(LOGS)/13_finish.log; exit 1; }
 	python3 scripts/eco_check.py layout --base $(ECO_BASE) --final $(RESULTS)/final.def --layers $(ECO_LAYERS) \
@@ -297,7 +314,7 @@ check-floorplan: $(RESULTS)/placed.def $(RESULTS)/1_floorplan.def
 
 picture: $(BUILD)/placed.png
 # A metal-only change has no placement or global route of its own, so only its routed pictures are drawn.
-ifeq ($(ECO_PATCH),)
+ifeq ($(ECO),)
 pictures: $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png $(BUILD)/readme.png
 else
 pictures: $(BUILD)/routed.png $(BUILD)/readme.png
@@ -324,7 +341,7 @@ $(BUILD)/congestion.png: $(RESULTS)/9_global_route.segments $(RESULTS)/9_global_
 # corner on its extracted parasitics.
 # A metal-only change is held to the base's floorplan and slices, and the spares that its patch took are let off
 # their ties.
-ifeq ($(ECO_PATCH),)
+ifeq ($(ECO),)
 check-layout: $(RESULTS)/final.def $(RESULTS)/1_floorplan.def
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def --placed $(RESULTS)/final.def \
 	  --slices $(REPORTS)/4_slices.rpt
@@ -337,13 +354,11 @@ endif
 clock-skew: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_skew.$(corner).rpt) clock-skew-fault
 
 # The placed database has no tree yet, so the check must fail on it. A metal-only change has no placement stage of
-# its own, so the RTL is placed in a build of its own for it.
-ifeq ($(ECO_PATCH),)
+# its own and takes its base's.
+ifeq ($(ECO),)
 CLOCK_FAULT_DATABASE := $(RESULTS)/7_repair.odb
 else
-CLOCK_FAULT_DATABASE := $(BUILD)/placement/results/7_repair.odb
-$(CLOCK_FAULT_DATABASE): FORCE
-	$(MAKE) --no-print-directory BUILD=$(BUILD)/placement ECO_PATCH= NETLIST=$(BUILD)/placement/synth/synth.v place
+CLOCK_FAULT_DATABASE := $(BASE_BUILD)/results/7_repair.odb
 endif
 
 clock-skew-fault: $(CLOCK_FAULT_DATABASE) scripts/clock_skew.tcl scripts/check_verdict.tcl
@@ -630,13 +645,25 @@ early: $(RESULTS)/placed.def
 # SIGN-OFF
 # A clean build to GDS and the views, the whole sign-off run, then the project's own checks: the scan flush and the
 # four-state reset run on the final netlist, the layout check, the clock skew, the check of the hand-off views, the
-# current density of the IR run, and the figures of the known risks and of the integration notes.
-# Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# current density of the IR run, and the figures of the known risks and of the integration notes. The frozen design
+# (release 1.2) is built, checked against its recorded base and signed first, then the change on it (release 1.2.1)
+# with its own configuration. Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record
+# renews both configurations' rows of runs/signoff.csv.
+SIGNOFF_CONFIG := signoff/$(if $(ECO),$(ECO),$(DESIGN)).toml
+SIGNOFF_VARS := -D build=$(BUILD) $(if $(ECO),-D base=$(BASE_BUILD))
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) synth views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) base-check || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	{ $(eco_make) synth views && $(eco_make) signoff-checks; } || status=1; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) -k check-layout clock-skew check-views current-density risks integration chip-grid-trial || status=1; \
 	exit $$status
@@ -661,18 +688,34 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/placed.v $(SY
 	$(file > $@,$(call equivalence_job,$(EQUIV_DIR)))
 
 # TESTS
-# The model's own tests, the unit tests, and the sign-off groups that need only the sources.
+# The model's own tests, the unit tests, and the sign-off groups that need only the sources. A change runs them on
+# its patched copy, with its own configuration.
+ifeq ($(ECO),)
 test: reset-sweep-fault
 	python3 -m pytest -q tests/model
 	python3 tests/unit/run.py
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff-function
+else
+ECO_GROUPS ?= lock,design,bench,coverage,mutants
+test: $(DESIGN_JSON)
+	cd $(ECO_COPY) && python3 -m pytest -q -p no:cacheprovider tests/model
+	cd $(ECO_COPY) && python3 tests/unit/run.py $(ECO_UNIT_BENCHES)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(ECO_GROUPS) -j $(THREADS) --out $(BUILD)/signoff-function
+endif
 
 # CONTINUOUS INTEGRATION
-# Everything that a landing must pass: the tests, the flow through placement with its checks, the equivalence of the
-# placed netlist with the RTL, the early sign-off run on the placed design, the scan flush and four-state reset
-# simulations of the placed netlist, and the metal-only change on the base with its checks and their bad inputs.
-ci: test check-floorplan equivalence early scan-flush four-state eco-base-fault eco-check-fault eco-layout-fault check-layout
+# Everything that a landing must pass. For the frozen design: the tests, the whole layout with its checks and the
+# check of its base against release 1.2's, the equivalence of the placed netlist with the RTL, the early sign-off run
+# on the placed design, and the scan flush and four-state reset simulations of the placed netlist. For the change:
+# its tests on the patched copy, the patch check, its routed layout with the layout check, and the bad inputs of both.
+ifeq ($(ECO),)
+ci: test check-floorplan equivalence early scan-flush four-state base-check base-check-fault check-layout eco-ci
+else
+# The change's mutant draw takes about five minutes, so CI leaves it to make signoff.
+ci: ECO_GROUPS := lock,design,bench,coverage
+ci: test eco-check-fault check-layout eco-layout-fault
+endif
 
 clean:
 	rm -rf $(BUILD)

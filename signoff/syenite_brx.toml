@@ -1,8 +1,9 @@
 # The feed points of the IR check are generated from the routed DEF, where the chip's TopMetal2 straps are assumed to
 # cross the block's TopMetal1 straps (make chip-feeds). The SRAMs' access power that the power engine leaves out is
-# generated from the workload's reads and writes (make sram-power).
+# generated from the workload's reads and writes (make sram-power). The block's modes, macros, scan and crossings
+# are shared with the configuration of each change by metal alone.
 include = ["signoff/syenite_brx.limits.toml", "signoff/syenite_brx.power.toml", "signoff/syenite_brx.sram.toml",
-  "signoff/syenite_brx.frozen.toml"]
+  "signoff/syenite_brx.block.toml"]
 design = "design.json"
 
 # Every tool time-out of the sign-off command is doubled for a block of this size, whose DRC run alone takes about 40
@@ -18,68 +19,8 @@ synth = "$build/synth/synth.v"
 def = "$build/results/final.def"
 gds = "$build/results/final.gds"
 
-# The layout is made with the kit's own technology and cell views, so sign-off reads those.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
 # GOALS
 # Release 1.1 draws at most 18.0 mW in the sign-off workload, 20% below release 1.0's 22.58 mW (run release_1_0).
 [[goal]]
 figure = "power_mw"
 max = 18.0
-
-# MODES
-# One constraints file serves both modes and reads the mode from SIGNOFF_MODE.
-[[mode]]
-name = "func"
-sdc = ["constraints/syenite_brx.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/syenite_brx.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every register for its scan twin and stitches the chains between scan_in and scan_out"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_out_fifo.acknowledge_q", "u_out_fifo.commit_gray_q", "u_out_fifo.read_gray_q", "u_out_fifo.request_q"]
-reason = "the committed-report count and the read pointer, in Gray code and stepping by one, and the restart request and acknowledge, each through a two-stage brx_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_out_fifo.u_core_rst_link.stage1_q", "u_out_fifo.u_core_rst_link.stage2_q"]
-modes = ["func"]
-reason = "core_rst_n is asserted asynchronously in the link domain and released through that domain's brx_rst_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["link_rst_n"]
-to = ["u_out_fifo.u_link_rst_core.stage1_q", "u_out_fifo.u_link_rst_core.stage2_q"]
-modes = ["func"]
-reason = "link_rst_n is asserted asynchronously in the core domain and released through that domain's brx_rst_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_out_fifo.g_row[*].storage_q"]
-to = ["u_out_fifo.tdata_q", "u_out_fifo.tlast_q", "u_out_fifo.sent_q"]
-reason = "the link side reads a FIFO row only once the synchronized count of committed reports shows the report that holds it, and the row is held until the read pointer frees it"
