@@ -23,7 +23,7 @@ SIM_MODELS := -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g
   $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Both runs start from unknown values. $(1) top, $(2) sources, $(3) work folder. The exit code is kept in the
 # folder, for the verdict to read with the log.
@@ -102,8 +102,8 @@ define four_state_caught
 @echo "caught: $$(grep -m1 -E '$(2)' $(1)/sim.log)"
 endef
 
-four-state-rtl:
-	@test -n "$(DESIGN_FILES)" || { echo "no design files in design.json"; exit 1; }
+four-state-rtl: $(DESIGN_JSON)
+	@test -n "$(DESIGN_FILES)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
 	$(call rtl_sim,four_state_tb,tests/netlist/four_state_tb.sv $(DESIGN_FILES),$(FOUR_STATE_RTL_DIR))
 	$(call four_state_verdict,$(FOUR_STATE_RTL_DIR))
 
@@ -122,8 +122,8 @@ four-state-fault: netlist-input
 # A copy of the RTL whose sweep skips the hit map.
 SWEEP_FAULT_SOURCES = tests/netlist/four_state_tb.sv $(addprefix $(SWEEP_FAULT_DIR)/rtl/,$(notdir $(DESIGN_FILES)))
 
-four-state-sweep-fault:
-	@test -n "$(DESIGN_FILES)" || { echo "no design files in design.json"; exit 1; }
+four-state-sweep-fault: $(DESIGN_JSON)
+	@test -n "$(DESIGN_FILES)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(SWEEP_FAULT_DIR)
 	python3 tests/netlist/inject_fault.py unswept-hit-map --output $(SWEEP_FAULT_DIR)/rtl $(DESIGN_FILES)
 	$(call rtl_sim,four_state_tb,$(SWEEP_FAULT_SOURCES),$(SWEEP_FAULT_DIR))
@@ -142,10 +142,10 @@ ACTIVITY_MODELS := $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/unit/clock_gate_model.sv
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>&1 | head -1)
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_PERIOD = $(shell python3 -c 'import json; \
-  print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
+  print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"))')
 
 # The bench ends a failed run with $finish and exit code 0 as it ends a passed one, so the verdict reads its log.
 workload_verdict = grep -q '^BENCH PASS' $(1)
@@ -171,7 +171,7 @@ workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
 $(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
-  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk design.json FORCE
+  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
 $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
@@ -199,7 +199,7 @@ sram-access-trace: $(ACCESS_VCD)
 
 $(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
 $(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
-  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk design.json FORCE
+  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
 $(ACCESS_VCD): $(STAMPS)/sram_access
