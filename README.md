@@ -68,11 +68,16 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the reference model's tests, the unit tests, the sign-off groups that need only the sources
-(`signoff run signoff/syenite_brx.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout stages
-through placement repair, the floorplan and scan check, the equivalence of the placed netlist with the RTL, the
-early sign-off run on the placed design, and release 1.2.1's metal-only change on the release 1.2 base with the layout
-check and the bad inputs of the base, patch and final layout checks. Other targets:
+It runs two parts. For release 1.2, the frozen design, it runs the reference model's tests, the unit tests, the
+sign-off groups that need only the sources (`signoff run signoff/syenite_brx.toml --only
+lock,design,bench,coverage,mutants`), synthesis and the whole layout, the floorplan and scan check on the placed
+design and the layout check on the routed one, the check of the rebuilt base against release 1.2's recorded SHA-256
+and its bad input, the equivalence of the placed netlist with the RTL, the early sign-off run on the placed design,
+and the scan flush and four-state reset runs of the placed netlist. For release 1.2.1, the change `overflow_count` on
+that base, it runs the patched copy's model tests and the unit benches of the changed module, the sign-off groups that
+need only the sources with the change's own configuration (`signoff run signoff/overflow_count.toml --only
+lock,design,bench,coverage`, its mutant draw being left to `make signoff` for time), the patch check and its bad
+input, and the routed layout with the layout check and its bad input. Other targets:
 
 | Target | What it makes |
 |---|---|
@@ -83,8 +88,13 @@ check and the bad inputs of the base, patch and final layout checks. Other targe
 | `make picture` | the placement picture |
 | `make equivalence` | the proof that the placed netlist equals the RTL |
 | `make early` | the early sign-off run on the placed DEF |
-| `make route`, `make finish ECO_PATCH=` | the clock tree, global and detailed routing, fill, the ECO stage and the final database of a whole layout (`make finish` alone gives release 1.2.1's final database) |
-| `make views ECO_PATCH=` | the hand-off views of a whole layout from the RTL: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
+| `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database of release 1.2 |
+| `make views` | release 1.2's hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
+| `make base-check` | the rebuilt layout of release 1.2 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
+| `make base-check-fault` | the same check on a copy with one cell moved, which must fail |
+| `make eco-TARGET` | release 1.2.1: the base built and checked, then `TARGET` for the change in `eco/overflow_count/`, built in `build/overflow_count`. `make eco-views` applies the RTL and test patches to a copy of the sources, runs the layout patch on the base, routes the changed nets on Metal1 to Metal3 with every other wire held, and writes the same final products as the full flow (run record *Metal-only change flow*); `make eco-synth`, `eco-test`, `eco-check-layout`, `eco-scan-flush` and the other targets here work the same way |
+| `make eco-check` | the patch checked against the base before routing |
+| `make eco-check-fault eco-layout-fault` | a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail |
 | `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
 | `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
@@ -99,14 +109,11 @@ check and the bad inputs of the base, patch and final layout checks. Other targe
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
 | `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
-| `make views` | release 1.2.1: the base layout from `eco/base/` with the patch named by `ECO_PATCH` (by default `eco/patches/overflow_count.tcl`), its changed nets routed on Metal1 to Metal3 with every other wire held, and the same final products as the full flow (run record *Metal-only change flow*); `make views ECO_PATCH=` builds the whole layout from the RTL |
-| `make eco-base`, `make eco-check` | the base layout unpacked and checked against its SHA-256, and the patch checked against the base before routing |
-| `make eco-base-fault eco-check-fault eco-layout-fault` | a base copy with a moved cell, a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail |
-| `make eco-base-pack` | the base files in `eco/base/` from a release's build (`ECO_RELEASE_BUILD`): its final DEF, floorplan DEF, slice report and scan stitch report with their SHA-256; a metal-only release passes on those of its own base |
-| `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks (about an hour) |
+| `make signoff` | clean builds of release 1.2 and release 1.2.1 to GDS, the base check, and for each release the whole sign-off run with its own configuration and the project's own checks (about two hours) |
 
-Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties its
-build folder first, so give it a `BUILD` of its own when `make ci` may run beside it.
+Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties both
+build folders first (`BUILD` and `ECO_BUILD`, by default `build/syenite_brx` and `build/overflow_count`), so give it
+a `BUILD` of its own when `make ci` may run beside it.
 
 ## Tools
 
@@ -126,7 +133,8 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the SRAM access power, the scan chain reader, the GDS merge and the pictures |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `eco/` | the record of release 1.2's base (`eco/base/`) and each change made by metal alone on it, one folder each (`eco/overflow_count/`) |
+| `signoff/` | the sign-off configurations of release 1.2 and of the change, the block's settings that both include, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's own tools |
