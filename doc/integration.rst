@@ -3,8 +3,9 @@ Syenite-BRX integration
 
 Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It runs ``core_clk`` at 117.5 MHz
 (8.51 ns) and sends its reports on the payload controller's ``link_clk`` at 50 MHz. The chip takes the block from this
-repository alone, by building the hand-off views with ``make views``. What each port does is specified in the
-Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX plan.
+repository alone, by building the hand-off views of release 1.2.1 with ``make eco-views``, or those of release 1.2 with
+``make views`` (Hand-off views). What each port does is specified in the Syenite-BRX interface, and the floorplan and
+budgets are derived in the Syenite-BRX plan.
 
 The figures come from the run ``release_1_2_1``, which is ``make signoff`` on a clean checkout of commit 6afe4f5.
 Release 1.2.1 is the base layout of release 1.2 (run ``release_1_2``, commit 35811df) changed by metal alone. Six
@@ -32,14 +33,15 @@ those of ``release_1_2`` within one in the last digit given here. Figures of rel
 Hand-off views
 --------------
 
-``make views`` builds the final database and writes every view into ``$(BUILD)/results``
-(``build/syenite_brx/results`` by default). For release 1.2.1 the final database comes from the metal-only change
-flow. The base layout in ``eco/base`` is unpacked and checked against its SHA-256, the patch that ``ECO_PATCH``
-names (release 1.2.1's by default) takes its spares, the changed nets are routed on Metal1 to Metal3 with every other
-wire held, and the final stage reads the routed DEF, writes the netlist, DEF and abstract, and saves the database as
-``13_finish.odb``. Every other view is made from that database or from the final stage's own output, as in a full
-build. ``make views ECO_PATCH=`` builds the whole flow from the RTL instead, which gives a new layout and not that of
-release 1.2.1.
+The repository's sources are those of release 1.2, the frozen design, and release 1.2.1 is the change in
+``eco/overflow_count`` made on its layout. ``make views`` builds release 1.2 from the sources through every layout
+stage and writes its views into ``build/syenite_brx/results``. ``make eco-views`` builds that layout first and checks
+its final DEF, floorplan DEF, slice report and stitch report against the SHA-256 of the release run ``release_1_2``
+(``eco/base``), since release 1.2.1's masks below Via3 are made from exactly that database. It then applies the change's
+RTL and test patches to a copy of the sources, the layout patch takes its spares on the rebuilt base, the changed nets
+are routed on Metal1 to Metal3 with every other wire held, and the final stage reads the routed DEF, writes the
+netlist, DEF and abstract, and saves the database as ``13_finish.odb`` in ``build/overflow_count/results``. Every other
+view is made from that database or from the final stage's own output, as in a full build.
 
 ==============  ==================================  ==============================================================
 View            File                                Made from
@@ -432,14 +434,13 @@ Spare                      Place (um)          Use
 Run ``release_1_2_1``, from the final DEF. The other 522 gates, buffers and flops stay on their ties: 85 inverters,
 87 ``nand2``, 88 ``nor2``, 86 ``a21oi`` and 44 each of ``xor2``, ``mux2``, flop and buffer.
 
-A later fix, for the chip or for a release, is made the same way. A patch in ``eco/patches`` names every spare that
-it takes and every connection that it makes, and ``make views ECO_PATCH=eco/patches/NAME.tcl`` builds it on the base
-in ``eco/base``, which holds release 1.2's final DEF, floorplan DEF, slice report and stitch report with the SHA-256
-of each. The patch check refuses a spare taken twice, taken as the wrong kind or already used in the base. The changed
-nets are routed on Metal1 to Metal3 with every other wire held, and the layout check fails on any change of a cell
-or of a layer above Via2. Sign-off then holds the result to the base with the frozen table
-(``signoff/syenite_brx.frozen.toml``), which keeps the ports, pins, outline and clock tree and every layer from Via3
-up.
+A later fix, for the chip or for a release, is made the same way, as a folder under ``eco/`` with its layout patch,
+the patches of the RTL and tests, and a sign-off configuration of its own. The layout patch names every spare that it
+takes and every connection that it makes, and ``make eco-views ECO_CHANGE=NAME`` builds it on the rebuilt base. The
+patch check refuses a spare taken twice, taken as the wrong kind or already used in the base. The changed nets are
+routed on Metal1 to Metal3 with every other wire held, and the layout check fails on any change of a cell or of a
+layer above Via2. Sign-off then holds the result to the base with the change's frozen table, which keeps the ports,
+pins, outline and clock tree and every layer from Via3 up.
 
 A spare's inputs leave the tie net for the functional nets, and its output drives the loads, which leave their old
 driver. The tie cells stay in place and serve as constants for the change. A spare flop takes ``core_clk`` from the
@@ -449,10 +450,10 @@ rebuilt in metal alone, so the change is timed with the tree as it stands, and t
 gates and ties are marked dont_touch in a full build's database, so a change made there by hand in the
 place-and-route tool must lift dont_touch on a spare before it connects it.
 
-The base in ``eco/base`` is that of release 1.2, and a patch on it does not carry release 1.2.1's change. A fix on
-top of release 1.2.1 must start from release 1.2.1's final DEF, in which the patch check also finds the six spares
-above in use. ``make eco-base-pack ECO_RELEASE_BUILD=...`` packs release 1.2.1's build as such a base: a metal-only
-build makes no floorplan DEF, slice report or stitch report of its own, so the target passes on those of its base.
+The base is release 1.2's, and a change on it does not carry release 1.2.1's. A fix on top of release 1.2.1 must
+start from release 1.2.1's final DEF, which ``make eco-views`` rebuilds and in which the patch check also finds the
+six spares above in use, and must carry release 1.2.1's patches as well. The flow builds one change on the frozen
+design and does not yet build a second change on the first.
 
 Views read back
 ---------------

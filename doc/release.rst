@@ -14,12 +14,29 @@ from a clean checkout (run record Release 1.2.1 sign-off run).
 
 What changed from release 1.2:
 
-- Specification, RTL, model, cases and testbench: the counter's new definition and a two-line change of
-  ``brx_cluster``. ``bins`` and ``rate400`` changed with it, and the other ten cases are unchanged.
-- Layout: the patch ``eco/patches/overflow_count.tcl`` takes six spare cells and reroutes 16 nets on Metal1 to Metal3,
-  Via1 and Via2, on the base kept in ``eco/base`` (run record Metal-only change flow). ``make views`` builds release
-  1.2.1 this way, and ``make views ECO_PATCH=`` builds a whole layout from the RTL instead.
-- Sign-off: the ``[frozen]`` table holds the layout to release 1.2's final DEF, and passes.
+- Specification: the counter's new definition. The interface specification gives both rules, each with its release.
+- RTL, model, cases and testbench: a two-line change of ``brx_cluster`` and the model, generator, bench and unit
+  bench that follow it. ``bins`` and ``rate400`` changed with it, and the other ten cases are unchanged.
+- Layout: the patch takes six spare cells and reroutes 16 nets on Metal1 to Metal3, Via1 and Via2 (run record
+  Metal-only change flow).
+- Sign-off: its own configuration, ``signoff/overflow_count.toml``, with the same limits, a ``[frozen]`` table that
+  holds the layout to release 1.2's final DEF, and goals of no cell added, removed, resized or moved and power within
+  18.0 mW.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The sources in ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``constraints/`` are release 1.2's, and the change is the
+folder ``eco/overflow_count``: the RTL and test patches, the cases that the copy's generator writes again, and the
+layout patch. ``make eco-views`` builds release 1.2's layout from the sources, checks it against the SHA-256 of
+``release_1_2``'s final DEF, floorplan DEF, slice report and stitch report (``eco/base``), applies the patches to a copy
+of the sources in ``build/overflow_count/source``, synthesizes the copy, and runs the layout patch on the rebuilt base.
+The views are written into ``build/overflow_count/results``. ``make signoff`` signs release 1.2 and then release 1.2.1,
+each with its own configuration.
+
+Release 1.2.1 was first built from commit 6afe4f5, where the change was made in the sources and the base was a
+committed copy of ``release_1_2``'s final DEF. ``make signoff`` on a clean checkout of that commit still builds it,
+and its run is ``release_1_2_1``. The final DEF and the synthesized netlist of the two forms are the same files.
 
 Status
 ~~~~~~
@@ -27,9 +44,6 @@ Status
 The block is not signed off. In ``release_1_2_1`` the sign-off command passed 29 checks, release 1.2's 28 and
 ``frozen``, and left the mutant draw over all modules open at 25 of 30 against 26. Every project check that ``make
 signoff`` runs after the sign-off command passed.
-
-Release 1.2 stays buildable: ``make signoff`` on a clean checkout of commit 35811df rebuilds it, and its run is
-``release_1_2``.
 
 Release 1.2
 -----------
@@ -47,7 +61,8 @@ What changed from release 1.1:
   9.57 mW, and release 1.1 reads 9.64 mW on the same basis.
 - Interface specification: the bounds for a report committed just before a core reset, as measured by the reset
   commit sweep.
-- The final DEF of ``release_1_2`` is kept in ``eco/base`` as the base of metal-only changes.
+- The SHA-256 of ``release_1_2``'s final DEF, floorplan DEF, slice report and stitch report are kept in ``eco/base``,
+  and make checks each rebuild of the base against them.
 
 Status
 ~~~~~~
@@ -55,6 +70,10 @@ Status
 The block is not signed off. In ``release_1_2`` the sign-off command passed the same 28 checks as in release 1.1 and
 left the mutant draw over all modules open at 25 of 30 against 26. Every project check that ``make signoff`` runs after
 the sign-off command passed.
+
+Release 1.2 is the frozen design of the repository: ``make views`` builds it from the sources, and ``make signoff``
+signs it with ``signoff/syenite_brx.toml`` before release 1.2.1. A clean checkout of commit 35811df builds it too, and
+its run is ``release_1_2``.
 
 Release 1.1 stays buildable: ``make signoff`` on a clean checkout of commit 71365d3 rebuilds it, and its run is
 ``release_1_1``.

@@ -220,3 +220,9 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   later RTL places its 44 groups in the same tiles whatever its logic density there.
 - The SRAM access power in `signoff/syenite_brx.sram.toml` was made from the run `release_1_1`; release 1.2.1 changes
   no memory access, and the file was not made again.
+- The flow builds one change on the frozen design. A fix on top of release 1.2.1 would need release 1.2.1's layout as
+  its base and would carry both changes' patches, which the flow does not build yet.
+- The base check compares whole files. They repeat exactly on this machine at 8 and at 4 threads, but a new version
+  of a tool or a kit file that alters one byte of the final DEF fails the check even where the layout is the same,
+  and the cause must then be found by comparing the DEFs.
+- CI runs the change's function groups without its mutant draw, which only `make signoff` runs.
