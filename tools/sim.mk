@@ -23,7 +23,9 @@ SIM_MODELS := -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g
   $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# The design description of a change is written into its build, so it is read only once it exists.
+read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); $(1)'))
+DESIGN_FILES = $(call read_design,print(" ".join(design["files"])))
 
 # Both runs start from unknown values. $(1) top, $(2) sources, $(3) work folder. The exit code is kept in the
 # folder, for the verdict to read with the log.
@@ -142,10 +144,9 @@ ACTIVITY_MODELS := $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/unit/clock_gate_model.sv
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>&1 | head -1)
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; \
-  print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"))')
+BENCH_TOP = $(call read_design,print(design["bench"]["top"]))
+BENCH_FILES = $(call read_design,print(" ".join(design["bench"]["files"])))
+BENCH_PERIOD = $(call read_design,print(next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk")))
 
 # The bench ends a failed run with $finish and exit code 0 as it ends a passed one, so the verdict reads its log.
 workload_verdict = grep -q '^BENCH PASS' $(1)
