@@ -32,6 +32,8 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `eco_flow`_ (eco_1_2_1)     metal-only change   +1.166    0.000    +0.103      --        0      1,109,113
 `release_1_2_1`_ (first)    sign-off, failed    +1.166    0.000    +0.103      --        0      1,109,113
 `release_1_2_1`_            sign-off            +1.166    0.000    +0.103      --        0      1,109,113
+`releases_rebuilt`_ (1.2)   sign-off            +1.166    0.000    +0.103      2         0      1,109,113
+`releases_rebuilt`_ (ECO)   sign-off            +1.166    0.000    +0.103      --        0      1,109,113
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -74,6 +76,10 @@ and placement. A metal-only change runs no global route, so it has no overflow f
 passed the sign-off command and stopped in the project's scan flush, which found no stitch report in a layout that has
 no stitch stage (run record Release 1.2.1 sign-off run).
 
+The run releases_rebuilt signs release 1.2, rebuilt from the frozen sources and checked against the SHA-256 of
+release_1_2's layout (row 1.2), and then release 1.2.1 as the change in eco/overflow_count on it (row ECO), each with
+its own configuration, from one clean checkout.
+
 .. _first_placement: first_placement.rst
 .. _eco_flow: eco_flow.rst
 .. _lanes: lanes.rst
@@ -92,6 +98,7 @@ no stitch stage (run record Release 1.2.1 sign-off run).
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
 .. _release_1_2_1: release_1_2_1.rst
+.. _releases_rebuilt: releases_rebuilt.rst
 .. _sram_access_power: sram_access_power.rst
 .. _reset_commit_sweep: reset_commit_sweep.rst
 .. _spares: spares.rst

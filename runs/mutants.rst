@@ -35,7 +35,9 @@ counter to saturation. The sign-off group ``mutants`` on commit 6e6c843 (run ``m
 mutants -j 6``) drew the same 52 mutants as ``release_1_2``, six of them two lines lower in ``brx_cluster.sv``, with
 the same verdicts: 25 of 30 over all modules, with survivors 0, 9, 10, 11 and 18, and 18 of 20 in control logic, with
 survivors 97 and 110. The changed line of ``brx_cluster.sv`` carries no drawn mutant, so no survivor is new and the
-verdicts below stand. The release run ``release_1_2_1`` gave the same counts and survivors.
+verdicts below stand. The release run ``release_1_2_1`` gave the same counts and survivors. In the run
+``releases_rebuilt`` the change's configuration draws them from the patched copy in ``build/overflow_count/source``,
+and the frozen design's from ``rtl/``. Both gave the same counts and survivors again.
 
 The reset commit sweep (run record Report committed before a core reset) fails on control survivor 110 with 611
 errors, since that change sends reports committed down to 20 ns before a core reset. The sweep is a unit bench, and
