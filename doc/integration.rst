@@ -7,7 +7,9 @@ repository alone, by building the hand-off views of release 1.2.1 with ``make ec
 ``make views`` (Hand-off views). What each port does is specified in the Syenite-BRX interface, and the floorplan and
 budgets are derived in the Syenite-BRX plan.
 
-The figures come from the run ``release_1_2_1``, which is ``make signoff`` on a clean checkout of commit 6afe4f5.
+The figures come from the run ``release_1_2_1``, which is ``make signoff`` on a clean checkout of commit 6afe4f5. The
+run ``releases_rebuilt`` at commit be4a274, where release 1.2.1 is a change kept apart from the frozen sources,
+built the same final DEF and netlist and gave the same sign-off figures.
 Release 1.2.1 is the base layout of release 1.2 (run ``release_1_2``, commit 35811df) changed by metal alone. Six
 spare cells are taken and 16 nets are routed again on Metal1 to Metal3, so that the dropped-detections counter also
 counts the candidates that find the list of sixteen full, as the Syenite-BRX interface (Counters) defines it. Every

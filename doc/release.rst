@@ -9,8 +9,8 @@ Release 1.2.1
 Release 1.2.1 of Syenite-BRX is release 1.2's layout changed by metal alone, so that the dropped-detections counter
 also counts each candidate that finds the list of sixteen full, saturating at 255 (the interface specification's
 Counters). Ports, pin plan, outline, clocks, cells and their places, and every mask from Via3 up are those of release
-1.2. Its figures come from the run ``release_1_2_1`` of the sign-off command at commit 6afe4f5, made by ``make signoff``
-from a clean checkout (run record Release 1.2.1 sign-off run).
+1.2. Its figures come from the run ``releases_rebuilt`` at commit be4a274, made by ``make signoff`` from a clean
+checkout, which signs release 1.2 and then release 1.2.1 (run record Release 1.2.1 as a change on the rebuilt base).
 
 What changed from release 1.2:
 
@@ -41,9 +41,10 @@ and its run is ``release_1_2_1``. The final DEF and the synthesized netlist of t
 Status
 ~~~~~~
 
-The block is not signed off. In ``release_1_2_1`` the sign-off command passed 29 checks, release 1.2's 28 and
-``frozen``, and left the mutant draw over all modules open at 25 of 30 against 26. Every project check that ``make
-signoff`` runs after the sign-off command passed.
+The block is not signed off. In ``releases_rebuilt`` the sign-off command passed 29 checks with the change's
+configuration, release 1.2's 28 and ``frozen``, with the same figures as in ``release_1_2_1``, and left the mutant draw
+over all modules open at 25 of 30 against 26. Every project check that ``make signoff`` runs after the sign-off command
+passed.
 
 Release 1.2
 -----------
@@ -69,7 +70,8 @@ Status
 
 The block is not signed off. In ``release_1_2`` the sign-off command passed the same 28 checks as in release 1.1 and
 left the mutant draw over all modules open at 25 of 30 against 26. Every project check that ``make signoff`` runs after
-the sign-off command passed.
+the sign-off command passed. The run ``releases_rebuilt`` (commit be4a274) rebuilt its layout with the same final
+DEF, floorplan DEF, slice report and stitch report, and gave the same checks and figures.
 
 Release 1.2 is the frozen design of the repository: ``make views`` builds it from the sources, and ``make signoff``
 signs it with ``signoff/syenite_brx.toml`` before release 1.2.1. A clean checkout of commit 35811df builds it too, and

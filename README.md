@@ -9,56 +9,61 @@ one time-tagged report per message on a second AXI4-Stream, on the payload contr
 
 ![Routed layout of syenite_brx](doc/images/readme.png)
 
-The picture shows the routed layout of release 1.2.1 (run `release_1_2_1`, drawn by `scripts/picture.tcl`): the transform
-memories at the west end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on
-the south edge, the input stream pins on the south edge and the output link on the north edge. The full-size routed
-picture is `doc/images/routed.png`. The placement alone (`doc/images/placed.png`) and the map of the global route's use
-(`doc/images/congestion.png`) are those of release 1.2's base layout (run `release_1_2`), which release 1.2.1 keeps.
+The picture shows the routed layout of release 1.2.1 (run `release_1_2_1`, drawn by `scripts/picture.tcl`, from the
+same final DEF that the run `releases_rebuilt` builds): the transform memories at the west end, the hit map,
+slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the input stream pins on
+the south edge and the output link on the north edge. The full-size routed picture is `doc/images/routed.png`. The
+placement alone (`doc/images/placed.png`) and the map of the global route's use (`doc/images/congestion.png`) are
+those of release 1.2's base layout (run `release_1_2`), which release 1.2.1 keeps.
 
-**Release 1.2.1, not signed off.** The figures below come from the run `release_1_2_1`: `make signoff` on a clean
-checkout of commit 6afe4f5 (run record *Release 1.2.1 sign-off run* and `runs/signoff.csv`). It ended SIGNOFF OPEN.
-29 checks pass, among them timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence,
-crossings, the bench, coverage, gate simulation, the power goal and the frozen check against release 1.2, and every
-project check after it passed. The one open item is the mutant draw over all modules, which catches 25 of 30 mutants
-against the 26 required (`signoff/pending`). Of the five survivors, three cannot change an output at the ports and two
-change one only where the interface specification leaves the outcome free (run record *Mutant check*).
+**Release 1.2.1, not signed off.** The figures below come from the run `releases_rebuilt`: `make signoff` on a clean
+checkout of commit be4a274 (run record *Release 1.2.1 as a change on the rebuilt base* and `runs/signoff.csv`), which
+signs release 1.2 and then release 1.2.1, each with its own configuration. Both ended SIGNOFF OPEN. Release 1.2.1
+passes 29 checks, among them timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence,
+crossings, the bench, coverage, gate simulation, its goals and the frozen check against release 1.2, and release 1.2
+passes the same checks but the frozen one. Every project check after each run passed. The one open item is the mutant
+draw over all modules, which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of the five
+survivors, three cannot change an output at the ports and two change one only where the interface specification
+leaves the outcome free (run record *Mutant check*).
 
-Release 1.2 put 704 spare cells in 44 groups into the base layout (the plan's Spare cells; run `release_1_2`, commit
-35811df). Release 1.2.1 is the first change made on it by metal alone: the dropped-detections counter now also counts
-each candidate that finds the list of sixteen full, and the layout is release 1.2's with six spares taken and 16 nets
-rerouted on Metal1 to Metal3, every cell and every mask from Via3 up unchanged (run record *Metal-only change flow*).
-The sign-off power figure now carries the SRAMs' access energy that the power engine leaves out, so release 1.2.1
-reads 9.57 mW where release 1.1 read 7.37 mW on the old basis and 9.64 mW on the new one (run record *SRAM access
-power*). What each release holds and where each view is built is in the *Releases* note, and what the chip needs from
-the block in the *Syenite-BRX integration* notes, both in `doc/`. Releases 1.2, 1.1 and 1.0 stay buildable from
-commits 35811df, 71365d3 and 42a188a (runs `release_1_2`, `release_1_1` and `release_1_0`).
+The repository's sources are those of release 1.2, the frozen design, which put 704 spare cells in 44 groups into the
+layout (the plan's Spare cells). make rebuilds its layout and checks it against the SHA-256 of the release run
+`release_1_2` (commit 35811df). Release 1.2.1 is the first change made on it by metal alone, kept as patches in
+`eco/overflow_count`: the dropped-detections counter now also counts each candidate that finds the list of sixteen
+full, and the layout is release 1.2's with six spares taken and 16 nets rerouted on Metal1 to Metal3, every cell and
+every mask from Via3 up unchanged (run record *Metal-only change flow*). The sign-off power figure carries the SRAMs'
+access energy that the power engine leaves out, so release 1.2.1 reads 9.57 mW where release 1.1 read 7.37 mW on the
+old basis and 9.64 mW on the new one (run record *SRAM access power*). What each release holds and how each is built
+is in the *Releases* note, and what the chip needs from the block in the *Syenite-BRX integration* notes, both in
+`doc/`. Release 1.2.1 was first built from commit 6afe4f5 (run `release_1_2_1`), and releases 1.1 and 1.0 stay
+buildable from commits 71365d3 and 42a188a (runs `release_1_1` and `release_1_0`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.166 ns (func), +14.613 ns (shift) | `release_1_2_1` | 6afe4f5 |
-| Hold, slow, typical and fast corners | no negative slack | +0.103 ns (fast) | `release_1_2_1` | 6afe4f5 |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `release_1_2_1` | 6afe4f5 |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `release_1_2_1` | 6afe4f5 |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `release_1_2_1` | 6afe4f5 |
-| Static IR drop | 3% per supply net | 0.043% (VDD), 0.023% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `release_1_2_1` | 6afe4f5 |
-| Supply current density | DC limits of the technology LEF | worst ratio 0.20 (Metal1, taken at minimum width) | `release_1_2_1` | 6afe4f5 |
-| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `release_1_2_1` | 6afe4f5 |
-| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.203 ns skew, 2.03 ns insertion (slow) | `release_1_2_1` | 6afe4f5 |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `release_1_2_1` | 6afe4f5 |
-| Size | about 32,000 placed cells (ceiling 64,000) | 34,143 placed at one lane, 704 of them spares | `release_1_2_1` | 6afe4f5 |
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.166 ns (func), +14.613 ns (shift) | `releases_rebuilt` | be4a274 |
+| Hold, slow, typical and fast corners | no negative slack | +0.103 ns (fast) | `releases_rebuilt` | be4a274 |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `releases_rebuilt` | be4a274 |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `releases_rebuilt` | be4a274 |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `releases_rebuilt` | be4a274 |
+| Static IR drop | 3% per supply net | 0.043% (VDD), 0.023% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `releases_rebuilt` | be4a274 |
+| Supply current density | DC limits of the technology LEF | worst ratio 0.20 (Metal1, taken at minimum width) | `releases_rebuilt` | be4a274 |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `releases_rebuilt` | be4a274 |
+| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.203 ns skew, 2.03 ns insertion (slow) | `releases_rebuilt` | be4a274 |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `releases_rebuilt` | be4a274 |
+| Size | about 32,000 placed cells (ceiling 64,000) | 34,143 placed at one lane, 704 of them spares | `releases_rebuilt` | be4a274 |
 | Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen with the second review's fixes | `release_1_0` | 42a188a |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.0% branches | `release_1_2_1` | 6afe4f5 |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `release_1_2_1` | 6afe4f5 |
-| Equivalence | proved | patched netlist equal to the new RTL's synthesis, every register proved; against the RTL, 128 of 18,230 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `release_1_2_1` | 6afe4f5 |
-| Crossings and structure | listed, clean | pass | `release_1_2_1` | 6afe4f5 |
-| DRC, LVS, routing and antennas | no violation | none | `release_1_2_1` | 6afe4f5 |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `release_1_2_1` | 6afe4f5 |
-| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `release_1_2_1` | 6afe4f5 |
-| Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 9.57 mW, typical corner, in the sign-off workload with the SRAMs' access power; `goals` passes | `release_1_2_1` | 6afe4f5 |
-| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic, none in the pin bands or slices | 44 groups of 16 cells (704), 7,983 um2, 1.38%; counted by group and kind in the layout check; 522 of the 528 spare gates free after release 1.2.1 | `release_1_2` and `release_1_2_1` | 6afe4f5 |
-| Metal-only change | base layers of release 1.2 kept, changes on Metal1 to Metal3 and Via1 to Via2 | Metal1, Metal2, Metal3, Via1 and Via2 changed; 6 spares taken, 16 nets rerouted, no cell added, removed, resized or moved; `frozen` passes against release 1.2's final DEF | `release_1_2_1` | 6afe4f5 |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.0% branches | `releases_rebuilt` | be4a274 |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `releases_rebuilt` | be4a274 |
+| Equivalence | proved | patched netlist equal to the patched copy's synthesis, every register proved; against the RTL, 128 of 18,230 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `releases_rebuilt` | be4a274 |
+| Crossings and structure | listed, clean | pass | `releases_rebuilt` | be4a274 |
+| DRC, LVS, routing and antennas | no violation | none | `releases_rebuilt` | be4a274 |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `releases_rebuilt` | be4a274 |
+| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `releases_rebuilt` | be4a274 |
+| Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 9.57 mW, typical corner, in the sign-off workload with the SRAMs' access power; `goals` passes | `releases_rebuilt` | be4a274 |
+| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic, none in the pin bands or slices | 44 groups of 16 cells (704), 7,983 um2, 1.38%; counted by group and kind in the layout check; 522 of the 528 spare gates free after release 1.2.1 | `releases_rebuilt` | be4a274 |
+| Metal-only change | base layers of release 1.2 kept, changes on Metal1 to Metal3 and Via1 to Via2 | Metal1, Metal2, Metal3, Via1 and Via2 changed; 6 spares taken, 16 nets rerouted, no cell added, removed, resized or moved; `frozen` passes against release 1.2's final DEF | `releases_rebuilt` | be4a274 |
 
 The starting utilization was set when the outline was frozen, before release 1.0, and the outline has not changed since.
 
