@@ -132,7 +132,12 @@ CI
 
 CI now builds the whole base, checks it and its bad input, and runs the change's tests, patch check and routed layout.
 The change's mutant draw takes about five minutes and is left to ``make signoff``. ``.ci/run`` with an empty HOME on
-a clean checkout of d8d6f68 passed in 21 minutes while the second half of this run used the machine beside it.
+a clean checkout of d8d6f68 passed in 21 minutes while the second half of this run used the machine beside it, and
+on a clean checkout of 54d6d16 in 19 minutes 53 seconds with the machine otherwise idle.
+
+Commit d8d6f68 came after the run. It changes only when the simulation include reads the change's ``design.json``:
+before the change's first build, make printed a Python error for each of four variables that no target of the change
+used, and the run's log shows them. No result depends on it.
 
 Not checked
 -----------
