@@ -11,6 +11,11 @@ release 1.2 base (run ``eco_1_2_1``).
 How the flow works
 ------------------
 
+This section gives the flow as release 1.2.1 was first built (commit 6afe4f5). Since then the base is rebuilt by make
+from the frozen sources and checked against the recorded SHA-256 instead of being unpacked, and the change is a folder
+of patches in ``eco/overflow_count`` with its own sign-off configuration (run record Release 1.2.1 as a change on the
+rebuilt base). The patch, its check, the route of the changed nets and the final stage are unchanged.
+
 The base is the release run's final DEF, kept in ``eco/base/`` as ``syenite_brx.def.xz`` with
 ``syenite_brx.def.sha256``, the SHA-256 of the DEF itself. It is committed rather than rebuilt, because a later kit or
 tool must not change the database that the masks came from, and because a patch can then be checked in minutes.
