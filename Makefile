@@ -109,10 +109,11 @@ $(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_globa
   $(RESULTS)/9_global_route.odb
 
 # FROZEN BASE
-# Release 1.2's masks were made from its final database, so a layout built from these sources must give that file
-# again. eco/base/release_1_2.sha256 holds the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch
-# report from the release run release_1_2 (commit 35811df), and base-check compares the build with them.
-BASE_SUMS := eco/base/release_1_2.sha256
+# A change by metal alone is made on the final database of a release, so a layout built from these sources must give
+# that file again. eco/base/release_1_3.sha256 is to hold the SHA-256 of release 1.3's final DEF, floorplan DEF, slice
+# report and scan stitch report, and base-check compares the build with them. Until that record is written the check
+# fails.
+BASE_SUMS := eco/base/release_1_3.sha256
 BASE_FILES := results/final.def results/1_floorplan.def reports/4_slices.rpt reports/6_scan_stitch.rpt
 BASE_FAULT_DIR := $(BUILD)/base_fault
 
@@ -146,31 +147,40 @@ base-check-fault: $(addprefix $(BUILD)/,$(BASE_FILES)) $(BASE_SUMS) scripts/chec
 # stages. The patch takes spares and moves pins, the patch check compares the result with the base, only the changed
 # nets are routed, on the layers in ECO_LAYERS, and the last stage writes the same products as the full flow.
 # From the frozen design's build, make eco-TARGET checks the base and makes TARGET for ECO_CHANGE in ECO_BUILD.
-ECO_CHANGE ?= overflow_count
+ECO_CHANGE ?=
 ECO_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/$(ECO_CHANGE)
 eco_make = $(MAKE) --no-print-directory ECO=$(ECO_CHANGE) BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
 
+ECO_DIR := $(BUILD)/eco
+ECO_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
+ECO_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)/eco_patch.def \
+  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
+
+# Without a change, the patch check and the layout check are tried on bad copies of this build's own final layout.
 ifeq ($(ECO),)
-eco-check eco-check-fault eco-layout-fault: base-check
+ECO_BASE := $(RESULTS)/final.def
+
+$(BASE_SUMS):
+	@echo "FAIL base: $@ is missing; the release's layout has no recorded checksums yet"; exit 1
+
+eco-check: base-check
+	@test -n '$(ECO_CHANGE)' || { echo "FAIL eco: name the change folder under eco/ with ECO_CHANGE"; exit 1; }
 	$(eco_make) $@
 
 eco-%: base-check
+	@test -n '$(ECO_CHANGE)' || { echo "FAIL eco: name the change folder under eco/ with ECO_CHANGE"; exit 1; }
 	$(eco_make) $*
 else
 ECO_SOURCE := eco/$(ECO)
 include $(ECO_SOURCE)/change.mk
 ECO_PATCH := $(ECO_SOURCE)/layout.tcl
 ECO_SOURCE_PATCHES := $(sort $(wildcard $(ECO_SOURCE)/*.patch))
-ECO_DIR := $(BUILD)/eco
 ECO_BASE := $(BASE_BUILD)/results/final.def
 ECO_BASE_FLOORPLAN := $(BASE_BUILD)/results/1_floorplan.def
 ECO_BASE_SLICES := $(BASE_BUILD)/reports/4_slices.rpt
 ECO_BASE_STITCH := $(BASE_BUILD)/reports/6_scan_stitch.rpt
-ECO_LAYERS := Metal1 Metal2 Metal3 Via1 Via2
-ECO_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-eco_check = python3 scripts/eco_check.py patch --base $(ECO_BASE) --patched $(1)/eco_patch.def \
-  --record $(1)/eco_patch.record --nets $(1)/eco_patch.nets --lef $(ECO_LEFS) --report $(2)
 
 # The base is only read here. make eco-TARGET builds it and checks it first.
 $(ECO_BASE) $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES) $(ECO_BASE_STITCH):
@@ -214,6 +224,29 @@ $(STAMPS)/eco_check: $(RESULTS)/eco_patch.def scripts/eco_check.py scripts/eco_d
 	$(call eco_check,$(RESULTS),$(REPORTS)/eco_check.rpt)
 	@touch $@
 
+# ROUTE AND FINAL STAGE
+# A changed net that reaches a held layer keeps its base wiring, trimmed off the pins it lost, and the others are
+# routed again whole. The route runs in a session of its own, and the changed nets' wiring is spliced into the patched
+# DEF. The final stage reads that, and its change report must show no cell changed and no layer outside ECO_LAYERS.
+$(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan &: $(STAMPS)/eco_check scripts/eco_trim.py scripts/eco_def.py
+	python3 scripts/eco_trim.py --base $(ECO_BASE) --patched $(RESULTS)/eco_patch.def --nets $(RESULTS)/eco_patch.nets \
+	  --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --out $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan
+
+$(RESULTS)/eco_route.def: $(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan flow/eco_route.tcl $(FLOW_COMMON) \
+  scripts/eco_splice.py scripts/eco_def.py
+	ECO_ROUTE_DEF=$(RESULTS)/eco_trim.def ECO_ROUTE_PLAN=$(RESULTS)/eco_route.plan \
+	  ECO_ROUTE_SCRATCH=$(RESULTS)/eco_route.scratch.def $(call run_stage,flow/eco_route.tcl,$(LOGS)/eco_route.log) \
+	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
+	python3 scripts/eco_splice.py --def $(RESULTS)/eco_patch.def --routed $(RESULTS)/eco_route.scratch.def \
+	  --trimmed $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan --out $@
+
+$(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON) scripts/eco_check.py
+	$(call run_stage,flow/eco_finish.tcl,$(LOGS)/13_finish.log) || { tail -20 $(LOGS)/13_finish.log; exit 1; }
+	python3 scripts/eco_check.py layout --base $(ECO_BASE) --final $(RESULTS)/final.def --layers $(ECO_LAYERS) \
+	  --lef $(ECO_LEFS) --report $(REPORTS)/13_finish.changes.rpt
+endif
+
+# BAD PATCH AND BAD LAYOUT
 # One patch with every fault that the check knows: a spare taken twice, a spare of another kind, a spare input taken
 # off its tie and left open, and a base cell moved, one added and one removed.
 ECO_FAULT_DIR := $(ECO_DIR)/check_fault
@@ -236,22 +269,6 @@ eco-check-fault: $(ECO_BASE) flow/eco_patch.tcl flow/eco_spares.tcl tests/eco/ba
 	  grep '^FAIL' $$report; exit 1; }
 	@grep '^FAIL' $(ECO_FAULT_DIR)/eco_check.rpt | sed 's/^/caught: /'
 
-# ROUTE AND FINAL STAGE
-# A changed net that reaches a held layer keeps its base wiring, trimmed off the pins it lost, and the others are
-# routed again whole. The route runs in a session of its own, and the changed nets' wiring is spliced into the patched
-# DEF. The final stage reads that, and its change report must show no cell changed and no layer outside ECO_LAYERS.
-$(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan &: $(STAMPS)/eco_check scripts/eco_trim.py scripts/eco_def.py
-	python3 scripts/eco_trim.py --base $(ECO_BASE) --patched $(RESULTS)/eco_patch.def --nets $(RESULTS)/eco_patch.nets \
-	  --layers $(ECO_LAYERS) --lef $(ECO_LEFS) --out $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan
-
-$(RESULTS)/eco_route.def: $(RESULTS)/eco_trim.def $(RESULTS)/eco_route.plan flow/eco_route.tcl $(FLOW_COMMON) \
-  scripts/eco_splice.py scripts/eco_def.py
-	ECO_ROUTE_DEF=$(RESULTS)/eco_trim.def ECO_ROUTE_PLAN=$(RESULTS)/eco_route.plan \
-	  ECO_ROUTE_SCRATCH=$(RESULTS)/eco_route.scratch.def $(call run_stage,flow/eco_route.tcl,$(LOGS)/eco_route.log) \
-	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
-	python3 scripts/eco_splice.py --def $(RESULTS)/eco_patch.def --routed $(RESULTS)/eco_route.scratch.def \
-	  --trimmed $(RESULTS)/eco_trim.def --plan $(RESULTS)/eco_route.plan --out $@
-
 # A copy of the final DEF with one Metal4 segment moved by a track and one inverter resized must fail on both.
 ECO_LAYOUT_FAULT := $(ECO_DIR)/layout_fault
 eco-layout-fault: $(RESULTS)/final.def $(ECO_BASE) scripts/eco_check.py scripts/eco_def.py
@@ -268,12 +285,6 @@ eco-layout-fault: $(RESULTS)/final.def $(ECO_BASE) scripts/eco_check.py scripts/
 	  grep -q '^FAIL eco layout check: 2 faults$$' $$report || \
 	  { echo "eco layout check: the bad copy failed for another reason"; grep '^FAIL' $$report; exit 1; }
 	@grep '^FAIL' $(ECO_LAYOUT_FAULT)/changes.rpt | sed 's/^/caught: /'
-
-$(RESULTS)/13_finish.odb: $(RESULTS)/eco_route.def flow/eco_finish.tcl $(FLOW_COMMON) scripts/eco_check.py
-	$(call run_stage,flow/eco_finish.tcl,$(LOGS)/13_finish.log) || { tail -20 $(LOGS)/13_finish.log; exit 1; }
-	python3 scripts/eco_check.py layout --base $(ECO_BASE) --final $(RESULTS)/final.def --layers $(ECO_LAYERS) \
-	  --lef $(ECO_LEFS) --report $(REPORTS)/13_finish.changes.rpt
-endif
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, from a copy of the constraints without the driving cell.
@@ -645,27 +656,23 @@ early: $(RESULTS)/placed.def
 # SIGN-OFF
 # A clean build to GDS and the views, the whole sign-off run, then the project's own checks: the scan flush and the
 # four-state reset run on the final netlist, the layout check, the clock skew, the check of the hand-off views, the
-# current density of the IR run, and the figures of the known risks and of the integration notes. The frozen design
-# (release 1.2) is built, checked against its recorded base and signed first, then the change on it (release 1.2.1)
-# with its own configuration. Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record
-# renews both configurations' rows of runs/signoff.csv.
+# current density of the IR run, the figures of the known risks and of the integration notes, and the bad inputs of
+# the metal-only change checks on the final layout. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews the configuration's rows of runs/signoff.csv.
 SIGNOFF_CONFIG := signoff/$(if $(ECO),$(ECO),$(DESIGN)).toml
 SIGNOFF_VARS := -D build=$(BUILD) $(if $(ECO),-D base=$(BASE_BUILD))
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 	$(MAKE) synth views
-	status=0; \
-	$(MAKE) base-check || status=1; \
-	$(MAKE) signoff-checks || status=1; \
-	{ $(eco_make) synth views && $(eco_make) signoff-checks; } || status=1; \
-	exit $$status
+	$(MAKE) signoff-checks
 
 signoff-checks:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) -k check-layout clock-skew check-views current-density risks integration chip-grid-trial || status=1; \
+	$(MAKE) -k check-layout clock-skew check-views current-density risks integration chip-grid-trial eco-check-fault \
+	  eco-layout-fault || status=1; \
 	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
@@ -705,15 +712,13 @@ test: $(DESIGN_JSON)
 endif
 
 # CONTINUOUS INTEGRATION
-# Everything that a landing must pass. For the frozen design: the tests, the whole layout with its checks and the
-# check of its base against release 1.2's, the equivalence of the placed netlist with the RTL, the early sign-off run
-# on the placed design, and the scan flush and four-state reset simulations of the placed netlist. For the change:
-# its tests on the patched copy, the patch check, its routed layout with the layout check, and the bad inputs of both.
+# Everything that a landing must pass: the tests, the layout through placement with the floorplan and scan check, the
+# equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the scan flush and
+# four-state reset simulations of the placed netlist. A change by metal alone runs its tests on the patched copy, the
+# patch check and its routed layout with the layout check, and the bad inputs of both.
 ifeq ($(ECO),)
-ci: test check-floorplan equivalence early scan-flush four-state base-check base-check-fault check-layout eco-ci
+ci: test check-floorplan equivalence early scan-flush four-state
 else
-# The change's mutant draw takes about five minutes, so CI leaves it to make signoff.
-ci: ECO_GROUPS := lock,design,bench,coverage
 ci: test eco-check-fault check-layout eco-layout-fault
 endif
 

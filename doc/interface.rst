@@ -128,8 +128,8 @@ Counter                Counts
 =====================  ===============================================================================
 dropped samples        sample words that found the sample buffer full
 dropped packets        discards by the packet decoder, including the one after each core reset
-dropped detections     detections that found no free tracker or slot, and from release 1.2.1 on also
-                       candidates that found the candidate list full (see Detections and allocation)
+dropped detections     detections that found no free tracker or slot, and also candidates that found the
+                       candidate list full (see Detections and allocation)
 =====================  ===============================================================================
 
 Sample buffer and sample windows
@@ -237,15 +237,16 @@ Bin ``k`` is a candidate in frame ``f`` when all of these hold (indices modulo 5
 Neighbours are taken modulo 512 here and in the hit-map updates, so bins 511 and 0 are neighbours like any other pair,
 and a carrier between them gives one candidate. The pass judges the bins in the order ``k = 1, 2, ..., 511, 0``, which
 is the candidates' order. The first 16 candidates of a pass are listed. A later candidate of that pass is not listed
-and takes no further part. How it is counted depends on the release:
+and takes no further part. It counts one dropped detection, when its bin is judged in the pass, so before the
+detections of that pass are allocated. The rule has changed between releases:
 
-=============  =====================================================================================================
-Release        A candidate that finds the list full
-=============  =====================================================================================================
-1.2 and older  is not counted
-1.2.1          counts one dropped detection, when its bin is judged in the pass, so before the detections of that
-               pass are allocated
-=============  =====================================================================================================
+==================================  ==========================================================================
+Release                             A candidate that finds the list full
+==================================  ==========================================================================
+1.2 and older                       is not counted
+1.2.1 (a change by metal alone)     counts one dropped detection
+1.3, and Syenite-BRX-16 1.0         counts one dropped detection, from the sources themselves
+==================================  ==========================================================================
 
 The 128 samples of a block are not windowed, so a strong carrier has sidelobes that peak about 6, 10, 14 bins away and
 that can be local maxima over the threshold. A candidate that lies under the sidelobe envelope of a stronger candidate is
@@ -270,7 +271,7 @@ busy tracker is ignored, but its candidate still masks the sidelobes of that bus
 - else it claims the lowest-numbered free slot that is enabled, or is dropped and counted if there is none.
 
 A pass's detections are allocated after the pass ends, within a few hundred cycles, and the next pass judges no bin
-until the next block's transform has run, so in release 1.2.1 a dropped detection never falls in the same cycle as an
+until the next block's transform has run, so a dropped detection never falls in the same cycle as an
 unlisted candidate (see Where requests meet).
 
 Whether a detection is strong is decided when its bin is judged in the pass, with the strong threshold of that moment.
@@ -502,7 +503,7 @@ A slot freed and a new claim                               the freed slot is cla
                                                            within a block, which the link's normal rate excludes
 Sample words and a full buffer                             the new sample is dropped and counted
 An unlisted candidate and a dropped detection              never in one cycle, because a pass's detections are
-(release 1.2.1)                                            allocated after the pass ends. If both came in one cycle,
+                                                           allocated after the pass ends. If both came in one cycle,
                                                            the dropped-detections counter would step once
 A thresholds packet during a threshold pass                bins judged before the packet use the old thresholds and
                                                            bins after it the new ones; which bin is the first to see the

@@ -653,6 +653,7 @@ class Receiver:
                 continue
             if len(listed) == CANDIDATE_LIMIT:
                 self.unlisted.append((block_number, k))
+                self.pending_claims.append((block_number + 2, "drop", 0, k))
                 continue
             listed.append((k, power[k] > self.config.strong_threshold))
 

@@ -265,7 +265,8 @@ def case_bins():
     # claims in the next pass. All bins are multiples of 4, so every block has the same spectrum, and the phases
     # keep the sum under 1,550 in each component.
     for centre_bin, phase in zip(comb_centres, comb_phases):
-        sources.append(Carrier(centre_bin, 220, on=comb_on, off=comb_off, phase=phase))
+        sources += [Carrier(centre_bin, 220, on=comb_on, off=comb_off, phase=phase),
+                    Carrier(centre_bin, 220, on=comb_off, off=comb_off + 128, reference=comb_off)]
         sources += [Carrier(centre_bin + offset, 205, on=comb_on + 128, off=comb_off, phase=phase + 0.31)
                     for offset in (-4, 4)]
     sources.append(Carrier(last_bin, 250, on=comb_on + 128, bits=bits_last, rate=BITS_8, data_start=last_start))
@@ -331,6 +332,10 @@ def case_bins():
             and len({r.position for r in late[:-1]}) == 1 and late[-1].words[1] == last_start,
             "comb slots must end together, followed by the beacon's message from the first sample of its slot")
     check_bits(late[-1], bits_last, "last candidate")
+    unlisted = len(receiver.unlisted)
+    require(unlisted == 3 and all(r.words[4] >> 8 & 0xFF == 0 for r in reports[:-len(late)])
+            and all(r.words[4] >> 8 & 0xFF == unlisted for r in late),
+            f"the reports after the full pass must count its {unlisted} unlisted candidates and the earlier ones none")
     return Case("bins", stimulus, receiver)
 
 
@@ -466,29 +471,54 @@ def case_rate400():
     # for its message to end after the count.
     sources = [Carrier(beacon_bin, 500, on=128 * beacon_block, bits=bits, rate=7311, data_start=start + 230),
                Carrier(crossing_bin, 500, on=128 * crossing_block, off=128 * (crossing_block + 3), phase=0.4)]
-    count = start + 2 * 2295 + 32
+    message_end = start + 2 * 2295 + 32
+
+    # After the beacon's report a comb of 32 tones, 16 bins apart, gives 32 candidates in each pass. The lowest
+    # claims slot 0 again, and every other one is dropped or unlisted, so nine passes drive the dropped-detection
+    # count past 255. The slot runs at 400 b/s and cannot end a bit before the run ends. Quadratic phases keep the
+    # comb inside the 12-bit input, and a time-sync mismatch after the last count reports the saturated counter.
+    comb_block = message_end // 128
+    comb_bins = list(range(4, 512, 16))
+    comb_passes = 9
+    comb_off = 128 * (comb_block + comb_passes + 2)
+    sources += [Carrier(k, 330, on=128 * comb_block, off=comb_off, reference=128 * comb_block,
+                        phase=index * index / (2 * len(comb_bins)) % 1)
+                for index, k in enumerate(comb_bins)]
+    sync_at = comb_off + 128 + 8
+    count = sync_at + 16
     # No gains packet: the run decodes with the reset gains, which the reset rate needs.
     setup = [thresholds(1_500_000, 0xFFFFFFFF, confirm=3, loss=1, interval=16, lock=6_000_000), enables(1)]
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=91), setup,
+                      {sync_at: [time_sync(sync_at + 1 + 5000)]})
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus)
 
     check_common(receiver)
     reports = message_reports(receiver)
-    require(len(reports) == 1 and receiver.claims == [(beacon_block + 2, beacon_bin, "slot", 0)],
-            f"expected one claim and one message, got {receiver.claims}")
+    require(len(reports) == 1 and receiver.claims == [(beacon_block + 2, beacon_bin, "slot", 0),
+                                                      (comb_block + 2, comb_bins[0], "slot", 0)],
+            f"expected a claim for the beacon and one for the comb, and one message, got {receiver.claims}")
     words = reports[0].words
     require(words[0] & 0x3FF == 2 and words[0] >> 17 & 1, "expected two bits ended by loss of lock")
-    require(receiver.slots[0].lock_sums[0] >= 6_000_000 > receiver.slots[0].lock_sums[1], "lock sums")
     check_bits(reports[0], bits, "beacon")
 
     # frame 128
     crossing_frames = [frame["frame"] for frame in receiver.frames if frame["over"][crossing_bin]]
     require(crossing_frames == [126, 127, 128], f"the crossing carrier must hit frames 126 to 128, got {crossing_frames}")
-    require(receiver.drops == [(127, crossing_bin, "slot")],
+    require([drop for drop in receiver.drops if drop[0] < comb_block] == [(127, crossing_bin, "slot")],
             f"the crossing carrier must be dropped once, in frame 128, got {receiver.drops}")
     require(words[4] >> 8 & 0xFF == 1, "the report must count the dropped detection")
     require(reports[0].position > 128 * 129 + 8, "the message must end after the drop is counted")
+
+    # saturation
+    counted = [event for event in receiver.counter_events if event[1] == 2]
+    syncs = [report for report in receiver.reports if report.kind == "time_sync"]
+    require(len(counted) > 255 and receiver.unlisted and all(event[2] > reports[0].position for event in counted[1:]),
+            f"the comb must count more than 255 dropped detections after the beacon's report, got {len(counted)}")
+    require(len(syncs) == 1 and syncs[0].words[3] >> 8 & 0xFF == 255 and syncs[0].position > counted[-1][3],
+            "the time-sync report after the comb must show the count saturated at 255")
+    require(receiver.slots[0].running and receiver.slots[0].bit_count == 0,
+            "the slot that the comb claims must not end a bit within the run")
     return Case("rate400", stimulus, receiver)
 
 

@@ -692,6 +692,19 @@ module syenite_brx_tb;
              lost_first);
   endfunction
 
+  // A wrong dropped-detections count is named on its own, because it is the counter that both the allocator's
+  // drops and the candidates beyond the sixteenth step.
+  function automatic void check_dropped_detections(bit sync, string kind, int number, int start);
+    int         index = sync ? 3 : 4;
+    logic [7:0] received;
+    logic [7:0] wanted;
+    if (report_words.size() <= index) return;
+    received = report_words[index][15:8];
+    wanted   = expected[start + index][15:8];
+    if (received !== wanted)
+      fail($sformatf("%s report %0d counts %0d dropped detections, expected %0d", kind, number, received, wanted));
+  endfunction
+
   function automatic void check_report();
     bit          sync    = (report_words[0][31:24] == 8'hA2);
     string       kind    = sync ? "time-sync" : "message";
@@ -749,6 +762,7 @@ module syenite_brx_tb;
         $display("%s report %0d differs from expected words %0d onwards:", kind, number, start);
         void'(words_match(start, length, lost_expected, 1'b1));
         show_report(start, length);
+        check_dropped_detections(sync, kind, number, start);
         fail($sformatf("%s report %0d differs from the expected report at word %0d", kind, number, start));
         return;
       end

@@ -172,6 +172,37 @@ def test_sixteen_candidates_can_leave_a_sidelobe_unmasked():
     assert (2, 400) in receiver.unlisted
 
 
+def test_unlisted_candidates_count_as_dropped_detections():
+    # Passes 2 and 3 leave 400, 406, 410 and 414 unlisted, and their counts land before blocks 4 and 5.
+    receiver = tones([100, 200, 300, 400])
+    assert not receiver.drops
+    assert [k for block, k in receiver.unlisted if block == 2] == [400, 406, 410, 414]
+    events = [(low, high) for _, which, low, high in receiver.counter_events if which == 2]
+    assert events == [(384, 512)] * 4 + [(512, 640)] * 4
+    assert receiver.counters[2] == 8
+
+
+def test_unlisted_and_dropped_detections_add_up(monkeypatch):
+    monkeypatch.setattr(model, "masked_candidates", no_masking)
+    receiver = tones([100, 200, 300, 400], count=640)
+    dropped = [drop for drop in receiver.drops if drop[0] == 2]
+    unlisted = [k for block, k in receiver.unlisted if block == 2]
+    assert dropped and unlisted
+    assert receiver.counters[2] == len(dropped) + len(unlisted)
+
+
+def test_dropped_detections_saturate_at_255():
+    sources = [Carrier(k, 250, phase=0.13 * i) for i, k in enumerate([100, 200, 300, 400])]
+    segment = cases.Segment(signals.synthesize(sources, 768, noise=8, seed=3), cases.standard_setup(detection=10_000))
+    stimulus, _ = cases.build([segment])
+    receiver = model.Receiver()
+    receiver.counters[2] = 250
+    for _, tlast, tdata in stimulus.beats:
+        receiver.accept(tdata, tlast)
+    assert len([event for event in receiver.counter_events if event[1] == 2]) == 8
+    assert receiver.counters[2] == 255
+
+
 def test_four_carriers_fill_the_slots_without_masking(monkeypatch):
     monkeypatch.setattr(model, "masked_candidates", no_masking)
     receiver = tones([100, 200, 300, 400])

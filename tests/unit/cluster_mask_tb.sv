@@ -153,6 +153,7 @@ module cluster_mask_tb;
         candidates_seen++;
         if (listed.size() == LIST) begin
           unlisted_seen++;
+          dropped = (dropped == 255) ? 255 : dropped + 1;
         end else begin
           listed.push_back(k);
           zero_seen += (k == 0);
