@@ -33,8 +33,20 @@ Port                    Dir    Width   Function
 ``scan_out``            out    8       scan chain outputs
 ======================  =====  ======  ==========================================================
 
-The parameter ``LANES`` (1 to 3, default 1) sets the number of demodulator lanes. Each lane serves 8 slots, so there are
-``8 * LANES`` slots, numbered from 0, and 8 at the default. Slot ``s`` belongs to lane ``s / 8`` and is its local slot ``s % 8``.
+The receiver comes as two products with these ports. Syenite-BRX (top ``syenite_brx``) has 8 slots, and
+Syenite-BRX-16 (top ``syenite_brx16``, which holds ``syenite_brx`` at two lanes) has 16. The parameter ``LANES`` (1 to
+3, default 1) of ``syenite_brx`` sets the number of demodulator lanes. Each lane serves 8 slots, so there are
+``8 * LANES`` slots, numbered from 0. Slot ``s`` belongs to lane ``s / 8`` and is its local slot ``s % 8``.
+
+==================  =======  =====  ==============  =======================
+Product             LANES    Slots  Lane 0 serves   Lane 1 serves
+==================  =======  =====  ==============  =======================
+Syenite-BRX         1        8      slots 0 to 7    (none)
+Syenite-BRX-16      2        16     slots 0 to 7    slots 8 to 15
+==================  =======  =====  ==============  =======================
+
+Everything in this note holds for both products. Where a rule depends on the number of slots, it is given for 8 and
+for 16 slots.
 
 Both streams follow AXI4-Stream: a beat transfers on a rising clock edge with ``tvalid`` and ``tready`` both high.
 ``m_axis_tvalid`` never falls, and ``m_axis_tdata`` and ``m_axis_tlast`` never change, while a beat waits for
@@ -84,7 +96,8 @@ Type   Packet          Payload  Payload beats (header bits 31:24 give the type, 
                                 4: lock threshold, 32-bit signed.
 0x02   loop gains      1        bits 3:0 lane proportional shift ``kp``, 11:8 lane integral shift ``ki``,
                                 19:16 canceller shift ``mu``, 27:24 bit timing shift ``kt``
-0x03   slot enables    1        bit ``s`` enables slot ``s`` for new claims; bits of slots that do not exist are ignored
+0x03   slot enables    1        bit ``s`` enables slot ``s`` for new claims (bits 7:0 at 8 slots, 15:0 at 16 slots);
+                                bits of slots that do not exist are ignored
 0x04   time load       1        new on-board time, 32-bit unsigned
 0x05   time sync       1        the front end's time, 32-bit unsigned
 0x06   bit rate        1        bits 22:0 bit-clock increment ``rate``
@@ -114,7 +127,7 @@ release level         8        4            a tracker is small when its amplitud
 ``ki``                4        15           lane integral shift
 ``mu``                4        6            canceller shift
 ``kt``                4        4            bit timing shift (0: no bit timing correction)
-slot enables          8*LANES  all ones     slots that may be claimed
+slot enables          8 or 16  all ones     slots that may be claimed, one bit per slot (``8 * LANES``)
 bit-clock ``rate``    23       7311         400 b/s at 917,968.75 samples/s
 ====================  =======  ===========  =====================================================================
 
@@ -268,7 +281,8 @@ busy tracker is ignored, but its candidate still masks the sidelobes of that bus
 
 - if ``P[k]`` is greater than the strong threshold, it claims the lowest-numbered free tracker, or is dropped and
   counted if both are busy,
-- else it claims the lowest-numbered free slot that is enabled, or is dropped and counted if there is none.
+- else it claims the lowest-numbered free slot that is enabled, of all 8 or 16 slots whatever their lane, or is
+  dropped and counted if there is none.
 
 A pass's detections are allocated after the pass ends, within a few hundred cycles, and the next pass judges no bin
 until the next block's transform has run, so a dropped detection never falls in the same cycle as an
@@ -379,8 +393,8 @@ Message report
 Word     Bits      Field
 =======  ========  ===================================================================================
 0        31:24     0xA1
-0        23:20     slot number, bits 3:0
-0        16        slot number, bit 4 (``LANES = 3`` only)
+0        23:20     slot number, bits 3:0 (0 to 7 at 8 slots, 0 to 15 at 16 slots)
+0        16        slot number, bit 4 (``LANES = 3`` only, else 0)
 0        19        fit skipped (fewer than two Doppler entries)
 0        18        reports lost (first report after a link reset)
 0        17        ended by loss of lock (0: ended at 512 bits)
@@ -420,7 +434,8 @@ Report order
 
 Message reports go out in the order in which their messages end. Messages that end on the same sample go out in the
 order of the lanes' slot windows: local slot 0 of lane 0, local slot 0 of lane 1, and so on up to local slot 7 of the
-last lane. Time-sync reports go out in the order of their packets. The order between a time-sync report and a message
+last lane. That is slot order at 8 slots, and slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots. Messages that
+end on different samples of one block go out in the order of their samples, whatever their lanes. Time-sync reports go out in the order of their packets. The order between a time-sync report and a message
 report is free: a checker compares each kind in order on its own. The counters in a report are sampled when its first
 word is written. That is within a few sample windows after the message ends or the time-sync packet is accepted, and
 later when fits are queued behind each other, so whether a counter event between the end of a message and the writing
@@ -478,17 +493,29 @@ apart                                                      were done one after t
 Ageing and an update of the same entry in one frame        the ageing comes first
 Two detections in one frame                                in bin order 1 to 511, then 0; the first claim is marked
                                                            before the second is judged
-Lane 0, lane 1 and a claim on the slot-state memory        lane 0 owns the even cycles, lane 1 the odd cycles; a claim
-                                                           is written by its lane in the slot's own window, so it
-                                                           never meets a write-back of that slot
-Lane writes and report or fit reads on the decoded-bits    lane writes take their cycle and a read waits; a slot's
-and Doppler memories                                       words are all written before its message ends, so a read
-                                                           never sees a partial slot
-Two lanes writing one shared memory                        lane ``2j`` writes on even cycles, lane ``2j + 1`` on odd
-                                                           cycles
+Lane 0, lane 1 and a claim on the slot-state memory        lane 0 owns the even cycles, lane 1 the odd cycles, so at
+                                                           16 slots the memory is used in every cycle and the lanes
+                                                           never meet; a claim is written by its lane in the slot's
+                                                           own window, so it never meets a write-back of that slot
+Lane writes and report or fit reads on the decoded-bits    lane writes take their cycle and the read waits one cycle;
+and Doppler memories                                       a slot's words and entries are all written before its
+                                                           message end is signalled, so a read never sees a partial
+                                                           slot, and no report changes
+Both lanes storing a decoded word or a Doppler entry in    each write takes a cycle of its lane's parity (lane 0 even,
+one sample, or for slots of the same local number          lane 1 odd), so both are stored and neither waits
 Report words and a full FIFO                               report assembly waits; no word is lost
 Empty FIFO and the link                                    ``m_axis_tvalid`` stays low
-Message ends on one sample                                 reported in slot-window order (see Report order)
+Message ends on one sample                                 reported in slot-window order, at 16 slots slots 0, 8, 1,
+                                                           9 ... 7, 15 (see Report order); two ends never fall in one
+                                                           cycle, because lane 1 runs one cycle behind lane 0
+Message ends on both lanes in one block                    fitted and reported in the order of their samples, then
+                                                           of the slot windows; each slot is freed by its own commit
+A claim and a message end, bin report or commit of a       the claim is judged on the table as it stood before that
+slot of the other lane, in one cycle                       cycle, and both take effect; they concern different slots,
+                                                           because a slot whose message has ended stays busy until
+                                                           it is freed
+Free enabled slots on both lanes                           the lowest-numbered is claimed, so slots 8 to 15 are claimed
+                                                           only while slots 0 to 7 are busy or disabled
 A time-sync report and a message report                    order free
 A second time-sync mismatch before the first is reported   the second replaces the first
 A slot-enables packet and the allocation after a pass      detections allocated before the packet use the old enables

@@ -8,6 +8,43 @@ decimator, and reports leave on the north long edge to the payload controller on
 is seen at the ports is specified in the Syenite-BRX interface. This note gives the units, the memories,
 the clocks, the floorplan and the budgets behind them.
 
+Products
+--------
+
+One set of sources makes two products. They differ only in the number of demodulator lanes, which the parameter
+``LANES`` of ``syenite_brx`` sets.
+
+================  ===================  =======  =====  =================================
+Product           Top                  LANES    Slots  Sign-off configuration
+================  ===================  =======  =====  =================================
+Syenite-BRX       ``syenite_brx``      1        8      ``signoff/syenite_brx.toml``
+Syenite-BRX-16    ``syenite_brx16``    2        16     ``signoff/syenite_brx16.toml``
+================  ===================  =======  =====  =================================
+
+``syenite_brx16`` holds ``syenite_brx`` with ``LANES`` = 2 (instance ``u_brx``) and nothing else, and has the same
+ports. ``LANES`` is 1 by default, so every bench, check and netlist of the 8-slot block stays at one lane. A change
+that two lanes need in a shared unit must keep the function at one lane, and both products freeze their RTL together
+and are laid out from the same sources.
+
+Ports, clocks, resets, packets, arithmetic, report formats and the link are the same in both. The rules below differ.
+
+=============================  =================================  ===============================================
+Rule                           Syenite-BRX                        Syenite-BRX-16
+=============================  =================================  ===============================================
+Slots and lanes                slots 0 to 7 on lane 0             slots 0 to 7 on lane 0, slots 8 to 15 on lane 1
+Slot-enable register           8 bits, payload bits 7:0           16 bits, payload bits 15:0
+Allocator                      lowest free enabled of 8 slots     lowest free enabled of 16 slots
+Slot-state memory              even cycles (lane 0)               every cycle, lane 0 even and lane 1 odd
+Decoded-bits and Doppler       lower half (slots 0 to 7),         whole memory, lane 0 writes on even cycles and
+memories                       lane 0 writes on even cycles       lane 1 on odd cycles
+Messages ending on one sample  in slot order                      slots 0, 8, 1, 9 ... 7, 15
+Outline and floorplan          frozen at 2,659.68 x 661.50 um     own outline, lanes region of about 0.32 of the
+                                                                  strip
+Limits                         ``syenite_brx.limits.toml``        ``syenite_brx16.limits.toml`` (88,000 cells, no
+                                                                  die-area goal until the outline is frozen)
+Power workload                 two beacons and a strong carrier   all 16 slots tracking and a strong carrier
+=============================  =================================  ===============================================
+
 Data flow
 ---------
 
@@ -77,12 +114,55 @@ Slot-state schedule
 A lane serves its eight slots in 16-cycle slot windows, so a sample takes 8 x 16 = 128 cycles, which is exactly one
 sample window. The lanes of a set share the slot-state memory by cycle parity: lane ``2j`` uses even cycles and lane
 ``2j + 1`` odd cycles. Each lane therefore has 8 memory cycles per slot window, which carry the four reads of the slot's
-state and the four write-backs. A slot's 16-word area (address ``slot * 16 + word``) uses four words. A claim is written
-by its lane in that slot's own window, so it can never meet a write-back of the same slot.
+state and the four write-backs. At one lane the odd cycles are unused, and at two lanes the memory is accessed in every
+cycle.
 
-The decoded-bits and Doppler memories use the same parity rule for lane writes. A slot writes one decoded word every 16
-bits and one Doppler entry every Doppler interval, so each lane needs at most two of its 64 own cycles per sample. The
-report and fit reads take every cycle in which the owning lane does not write.
+The canceller hands a sample to the lanes in window phase 15 (phase 0 being the cycle in which the sample leaves the
+buffer). Tick 0 of lane 0's first window is phase 16, and lane 1 runs one cycle behind, with tick 0 at phase 17. Tick
+``t`` of local slot ``l``'s window thus falls on phase ``16 + 16 l + t + L`` (modulo 128) for lane ``L``. A slot's
+window reads its words 0 to 3 on ticks 0, 2, 4 and 6. In the same window the slot before it writes back words 3, 1, 0
+and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local slot
+0 of the next sample. Every access is on an even tick, so on the lane's own parity.
+
+Each slot has a 16-word area of the memory, of which it uses words 0 to 3.
+
+===========================  =================================  =============================
+Memory                       Address of slot ``s``              Slots 0 to 7, slots 8 to 15
+===========================  =================================  =============================
+Slot state (256 x 64)        ``16 s + word``, word 0 to 3       0 to 127, 128 to 255
+Decoded bits (512 x 16)      ``32 s + word``, word 0 to 31      0 to 255, 256 to 511
+Doppler history (512 x 32)   ``32 s + entry``, entry 0 to 31    0 to 255, 256 to 511
+===========================  =================================  =============================
+
+Slot ``s`` is local slot ``s % 8`` of lane ``s / 8``, so the top address bit of each memory is the lane's parity, and
+lane 1's slots take the upper half. A claim is written by its lane in that slot's own window, so it never meets a
+write-back of the same slot. A claim that arrives in the cycle in which its lane starts the first sample of a block
+is taken at the next block, as one cycle later would be. Lane 1 starts each sample one cycle after lane 0.
+
+The decoded-bits and Doppler memories use the same parity rule for lane writes. A slot stores its decoded word and its
+Doppler entry on tick 2 of the window after its own, so each lane writes on its own parity, and two lanes never write
+one memory in the same cycle. A slot writes one decoded word every 16 bits and one Doppler entry every Doppler
+interval, so each lane needs at most two of its 64 own cycles per sample. The report and fit reads have no cycle of
+their own. They take any cycle in which no lane writes that memory, and a read that meets a lane write waits one
+cycle. Both of a slot's stores are made on tick 2 and its message end is signalled on tick 3, so the fit and the
+report never read a slot whose last entry or word is still to be written.
+
+Messages that end on one sample end in slot-window order. Local slot ``l`` of lane 1 ends one cycle after local slot
+``l`` of lane 0 and 15 cycles before local slot ``l + 1`` of lane 0. The end events never meet in one cycle, and the Doppler
+unit queues them in the order they arrive. Fits, and the reports after them, keep that order, so at two lanes the
+reports of one sample go out for slots 0, 8, 1, 9 and so on to 7, 15.
+
+Allocator at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator's table has a busy flag and a bin for each of the 16 slots and both trackers. A detection is compared
+with all 18 entries at once (the guard of 4 bins), and a slot claim takes the lowest-numbered slot that is free and
+enabled, with slots 8 to 15 only after slots 0 to 7. The claim goes to lane ``s / 8`` as its local slot ``s % 8``.
+Each lane sends its slots' bins once per sample and its message ends as they happen, on cycles of its own. The
+block end is taken from lane 0 on tick 6 of the window in which its local slot 7 writes back. Lane 1 has sent the bin
+and any end of its slot 7 by then, on ticks 1 and 3 of its own window, one cycle behind lane 0. A claim is made in the cycle after the
+guard, from the table as it stands, so an end, a bin report or a commit of another slot in the same cycle changes
+nothing in the claim. The slot being claimed is free, so no end or commit can concern it.
 
 Timing budgets
 --------------
