@@ -462,7 +462,9 @@ module syenite_brx #(
     localparam int EVEN = 2 * set;
     localparam int ODD = (2 * set + 1 < LANES) ? 2 * set + 1 : 2 * set;
 
-    logic        odd_cycle;
+    logic        state_odd;
+    logic        bits_odd;
+    logic        entry_odd;
     logic        state_enable_set;
     logic        state_write_set;
     logic [7:0]  state_address_set;
@@ -474,12 +476,39 @@ module syenite_brx #(
     logic [8:0]  entry_lane_address;
     logic [31:0] entry_lane_data;
 
-    assign odd_cycle = window_phase[0] && (ODD != EVEN);
+    // Each memory of a shared set selects its lane with a parity register of its own beside the macro, because the
+    // window counter sits in the front region, half the strip away. The registers load the next parity, so they
+    // equal window_phase[0] in every cycle.
+    if (ODD != EVEN) begin : g_parity
+      logic state_odd_q;
+      logic bits_odd_q;
+      logic entry_odd_q;
 
-    assign state_enable_set = odd_cycle ? state_enable[ODD] : state_enable[EVEN];
-    assign state_write_set = odd_cycle ? state_write[ODD] : state_write[EVEN];
-    assign state_address_set = odd_cycle ? {1'b1, state_address[ODD*7 +: 7]} : {1'b0, state_address[EVEN*7 +: 7]};
-    assign state_write_data_set = odd_cycle ? state_write_data[ODD*64 +: 64] : state_write_data[EVEN*64 +: 64];
+      always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          state_odd_q <= 1'b0;
+          bits_odd_q <= 1'b0;
+          entry_odd_q <= 1'b0;
+        end else begin
+          state_odd_q <= !window_phase[0];
+          bits_odd_q <= !window_phase[0];
+          entry_odd_q <= !window_phase[0];
+        end
+      end
+
+      assign state_odd = state_odd_q;
+      assign bits_odd = bits_odd_q;
+      assign entry_odd = entry_odd_q;
+    end else begin : g_parity_one
+      assign state_odd = 1'b0;
+      assign bits_odd = 1'b0;
+      assign entry_odd = 1'b0;
+    end
+
+    assign state_enable_set = state_odd ? state_enable[ODD] : state_enable[EVEN];
+    assign state_write_set = state_odd ? state_write[ODD] : state_write[EVEN];
+    assign state_address_set = state_odd ? {1'b1, state_address[ODD*7 +: 7]} : {1'b0, state_address[EVEN*7 +: 7]};
+    assign state_write_data_set = state_odd ? state_write_data[ODD*64 +: 64] : state_write_data[EVEN*64 +: 64];
 
     brx_sram_1p_256x64 u_state_mem (
       .clk        (core_clk),
@@ -490,9 +519,9 @@ module syenite_brx #(
       .read_data  (state_read_data[set*64 +: 64])
     );
 
-    assign bits_lane_write = odd_cycle ? bits_write[ODD] : bits_write[EVEN];
-    assign bits_lane_address = odd_cycle ? bits_address[ODD*9 +: 9] : bits_address[EVEN*9 +: 9];
-    assign bits_lane_data = odd_cycle ? bits_write_data[ODD*16 +: 16] : bits_write_data[EVEN*16 +: 16];
+    assign bits_lane_write = bits_odd ? bits_write[ODD] : bits_write[EVEN];
+    assign bits_lane_address = bits_odd ? bits_address[ODD*9 +: 9] : bits_address[EVEN*9 +: 9];
+    assign bits_lane_data = bits_odd ? bits_write_data[ODD*16 +: 16] : bits_write_data[EVEN*16 +: 16];
     assign bits_read_grant[set] = !bits_lane_write;
 
     brx_sram_1p_512x16 u_bits_mem (
@@ -504,9 +533,9 @@ module syenite_brx #(
       .read_data  (bits_read_data[set*16 +: 16])
     );
 
-    assign entry_lane_write = odd_cycle ? entry_write[ODD] : entry_write[EVEN];
-    assign entry_lane_address = odd_cycle ? entry_address[ODD*9 +: 9] : entry_address[EVEN*9 +: 9];
-    assign entry_lane_data = odd_cycle ? entry_write_data[ODD*32 +: 32] : entry_write_data[EVEN*32 +: 32];
+    assign entry_lane_write = entry_odd ? entry_write[ODD] : entry_write[EVEN];
+    assign entry_lane_address = entry_odd ? entry_address[ODD*9 +: 9] : entry_address[EVEN*9 +: 9];
+    assign entry_lane_data = entry_odd ? entry_write_data[ODD*32 +: 32] : entry_write_data[EVEN*32 +: 32];
     assign entry_read_grant[set] = !entry_lane_write;
 
     brx_sram_1p_512x32 u_doppler_mem (
