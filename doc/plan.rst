@@ -182,6 +182,10 @@ Twiddle and sine tables        address and data registered
 Hit-map forwarding             one cycle from the update register through the compare, select and saturating add
                                back to the update register
 Long buses                     a bus that crosses more than 0.3 of the strip has a register at each end
+Lane selects of a shared set   at two lanes each per-slot memory selects its lane by a parity register of its
+                               own beside the macro, which loads the next parity of the window counter
+Doppler queue to report        the head slot and its end record are copied into registers when a fit is taken,
+                               so no path runs from the queue through the record file into the report
 ``s_axis`` inputs              3.4 ns input delay (40% of the period), first flop at the south pins
 ``m_axis`` link                9.0 ns input and output delay on 20 ns (45%), flops at the north pins
 =============================  ==================================================================================
@@ -279,6 +283,7 @@ Gate                              Open when                                   Re
 ``u_out_fifo`` (32 gates)         a word is accepted into the row             that row
 ``u_doppler.u_queue_gate``        a message ends or the head is taken         the order queue, its pointers and count
 ``u_doppler`` (8 gates)           a message of the record's slot ends         that slot's end record
+``u_doppler.u_head_icg``          a fit is taken from the queue               the copy of the head slot and its record
 ``u_doppler.u_fit_icg``           a fit runs                                  the fit's control
 ``u_doppler`` (5 gates)           the fit is in the group's states            the fit's sums, terms and results
 ================================  ==========================================  ========================================

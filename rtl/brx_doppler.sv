@@ -126,14 +126,29 @@ module brx_doppler #(
   end
 
   // HEAD RECORD
+  // The head of the queue is copied once a fit is taken, and the fit and the report use the copy. Read straight
+  // through the queue and the record file, the head ran through two 16-way selects into the report's fetch
+  // control at two lanes. The copy stays valid until the pop, because a slot has one message waiting at most.
+  logic                 take;
+  logic                 head_clk;
   logic [SLOT_BITS-1:0] head_slot;
   logic [64:0]          head_record;
   logic [SET_BITS-1:0]  head_set;
   logic [5:0]           head_entries;
   logic                 head_short;
 
-  assign head_slot = order[read_pointer];
-  assign head_record = record[head_slot];
+  brx_icg u_head_icg (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_slot <= order[read_pointer];
+    head_record <= record[order[read_pointer]];
+  end
+
   assign head_entries = head_record[47:42];
   assign head_short = head_entries < 6'd2;
 
@@ -146,6 +161,7 @@ module brx_doppler #(
   // FIT SEQUENCE
   typedef enum logic [3:0] {
     IDLE,
+    TAKE,
     CLEAR,
     READ,
     WAIT,
@@ -167,6 +183,7 @@ module brx_doppler #(
   logic        read_granted;
   logic        division_last;
 
+  assign take = (state == IDLE) && (queued != '0);
   assign read_granted = entry_read_grant[head_set];
   assign division_last = (counter == 6'd26);
   assign pop = fit_valid && fit_ready;
@@ -179,9 +196,10 @@ module brx_doppler #(
       case (state)
         IDLE: begin
           if (queued != '0) begin
-            state <= head_short ? DONE : CLEAR;
+            state <= TAKE;
           end
         end
+        TAKE: state <= head_short ? DONE : CLEAR;
         CLEAR: state <= READ;
         READ: begin
           if (read_granted) begin
