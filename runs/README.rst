@@ -58,6 +58,8 @@ bench's activity, and calibrates the project's power estimate against the sign-o
 own.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
+The RTL at two lanes, for Syenite-BRX-16, was compared with the model and its lane-related paths were timed at
+synthesis in `lanes_two`_, which makes no layout.
 Where a report committed just before a core reset is sent or lost, over the phase of the two clocks, is measured on the
 FIFO's RTL in `reset_commit_sweep`_, which makes no layout.
 The design's known risks are measured on the layout of release_1_1, against release_1_0's, in `known_risks`_. Where the 22.58 mW of
@@ -83,6 +85,7 @@ its own configuration, from one clean checkout.
 .. _first_placement: first_placement.rst
 .. _eco_flow: eco_flow.rst
 .. _lanes: lanes.rst
+.. _lanes_two: lanes_two.rst
 .. _one_lane_placement: one_lane_placement.rst
 .. _mutants: mutants.rst
 .. _clock_tree: clock_tree.rst
