@@ -409,7 +409,8 @@ Word     Bits      Field
 5 ...    31:0      decoded bits, ``ceil(B / 32)`` words, first bit in bit 31 of word 5, zeros after the last bit
 =======  ========  ===================================================================================
 
-All bits not listed are 0. A report has 6 to 21 words.
+All bits not listed are 0. A report has 6 to 21 words. The header is the only place where a slot is named, and the
+counters in word 4 are those of the whole receiver.
 
 Time-sync report
 ~~~~~~~~~~~~~~~~

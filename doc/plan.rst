@@ -122,7 +122,8 @@ buffer). Tick 0 of lane 0's first window is phase 16, and lane 1 runs one cycle 
 ``t`` of local slot ``l``'s window thus falls on phase ``16 + 16 l + t + L`` (modulo 128) for lane ``L``. A slot's
 window reads its words 0 to 3 on ticks 0, 2, 4 and 6. In the same window the slot before it writes back words 3, 1, 0
 and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local slot
-0 of the next sample. Every access is on an even tick, so on the lane's own parity.
+0 of the next sample. Every access is on an even tick, so on the lane's own parity. A slot that is not running makes no access and its
+window's pipeline gates stay closed, so at two lanes the memory is used in every cycle only while all 16 slots run.
 
 Each slot has a 16-word area of the memory, of which it uses words 0 to 3.
 
@@ -137,7 +138,7 @@ Doppler history (512 x 32)   ``32 s + entry``, entry 0 to 31    0 to 255, 256 to
 Slot ``s`` is local slot ``s % 8`` of lane ``s / 8``, so the top address bit of each memory is the lane's parity, and
 lane 1's slots take the upper half. A claim is written by its lane in that slot's own window, so it never meets a
 write-back of the same slot. A claim that arrives in the cycle in which its lane starts the first sample of a block
-is taken at the next block, as one cycle later would be. Lane 1 starts each sample one cycle after lane 0.
+waits for the next block. Lane 1 starts each sample one cycle after lane 0.
 
 The decoded-bits and Doppler memories use the same parity rule for lane writes. A slot stores its decoded word and its
 Doppler entry on tick 2 of the window after its own, so each lane writes on its own parity, and two lanes never write
