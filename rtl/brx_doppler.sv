@@ -126,9 +126,9 @@ module brx_doppler #(
   end
 
   // HEAD RECORD
-  // The head of the queue is copied once a fit is taken, and the fit and the report use the copy. Read straight
-  // through the queue and the record file, the head ran through two 16-way selects into the report's fetch
-  // control at two lanes. The copy stays valid until the pop, because a slot has one message waiting at most.
+  // The fit and the report use a copy of the head taken when a fit starts, because reading it through the queue
+  // and the record file put two 16-way selects in front of the report's fetch control at two lanes. The copy holds
+  // until the pop, since a slot has at most one message waiting.
   logic                 take;
   logic                 head_clk;
   logic [SLOT_BITS-1:0] head_slot;
