@@ -10,27 +10,29 @@ made no layout.
 Function against the model
 --------------------------
 
-We ran the 8-slot testbench, with ``syenite_brx16`` in place of ``syenite_brx``, on seven cases made by the model at
+We ran the 8-slot testbench, with ``syenite_brx16`` in place of ``syenite_brx``, on eight cases made by the model at
 two lanes with the case generator's own stimulus helpers. The harness and the cases stayed in the build folder, since
 the derivative's own testbench and cases are written separately from the specification. The beacons run at 32
 samples per bit with carriers 32 bins apart, so that each one turns by whole cycles over another's half bit and the
 lock sums of one slot do not see its neighbours.
 
-================  ==================================================================  =======  ======
-Case              What it loads                                                       Reports  Result
-================  ==================================================================  =======  ======
-``fill16``        16 beacons claim slots 0 to 15 in one pass, and slots ``l`` and     16       pass
-                  ``l + 8`` end on one sample
-``same_end``      16 beacons, all ending on one sample on both lanes                  16       pass
-``stall16``       the same while the link stalls for 12,000 cycles, so that all 16    16       pass
-                  fits wait in the queue
-``over16``        17 carriers, the seventeenth unlisted and counted in two passes,    16       pass
-                  15 messages ending on one sample
-``enable_hi``     slot enables 0xFF05, so that four of six claims go to lane 1        6        pass
-``lane1_reuse``   lane 1 ends first, its slots are claimed again with slot 9          20       pass
-                  disabled, and one lane 1 carrier drifts
-``reset16``       core reset with all 16 slots running, then six new beacons          6        pass
-================  ==================================================================  =======  ======
+=================  ==================================================================  =======  ======
+Case               What it loads                                                       Reports  Result
+=================  ==================================================================  =======  ======
+``fill16``         16 beacons claim slots 0 to 15 in one pass, and slots ``l`` and     16       pass
+                   ``l + 8`` end on one sample
+``same_end``       16 beacons, all ending on one sample on both lanes                  16       pass
+``stall16``        the same while the link stalls for 12,000 cycles, so that all 16    16       pass
+                   fits wait in the queue
+``over16``         17 carriers, the seventeenth unlisted and counted in two passes,    16       pass
+                   15 messages ending on one sample
+``enable_hi``      slot enables 0xFF05, so that four of six claims go to lane 1        6        pass
+``lane1_reuse``    lane 1 ends first, its slots are claimed again with slot 9          20       pass
+                   disabled, and one lane 1 carrier drifts
+``reset16``        core reset with all 16 slots running, then six new beacons          6        pass
+``strong_sync16``  two strong carriers on both trackers beside 13 beacons, with        14       pass
+                   sidelobes masked or unlisted, and a time-sync mismatch
+=================  ==================================================================  =======  ======
 
 Every case passed on the RTL as it stood, and again after each change below, so no difference between the RTL and
 the model was found and neither had its function changed. The harness was seen to fail when the parity register of
@@ -105,12 +107,13 @@ Checks and what was not run
 After each RTL change the 8-slot sign-off groups lock, design and bench passed (bench 16 of 16, transform figure
 10,295 cycles, 44 to 49 s for the runs in all against 47 s before the changes), as did the unit benches and the model tests.
 The model tests gained a file for two lanes, each of whose tests was seen to fail on a model with the wrong report
-order or enable mask.
+order or enable mask. The 8-slot mutant group, run once on the final RTL (692 s), caught 25 of 30 of the all draw
+with the same five survivors as the run record Mutant check gives, and its control draw passed with survivors 97
+and 110, also as recorded there.
 
-Not run: any layout of either lane count, the equivalence check, gate-level and four-state simulation, coverage and
-the mutant draw, power, and the derivative's own testbench and sign-off configuration. The two-lane cases hold no
-link reset, time sync or strong carrier. The remaining lane-related paths are left to the layout, where three of them
-need care:
+Not run: any layout of either lane count, the equivalence check, gate-level and four-state simulation, coverage,
+the mutant draw at two lanes, power, and the derivative's own testbench and sign-off configuration. The two-lane
+cases hold no link reset. The remaining lane-related paths are left to the layout, where three of them need care:
 
 - every read bit of the slot-state memory now drives a capture register in each lane, and all 128 must stand in the
   memory's band, with lane 1's logic reading its register across the band,
