@@ -121,9 +121,10 @@ The canceller hands a sample to the lanes in window phase 15 (phase 0 being the 
 buffer). Tick 0 of lane 0's first window is phase 16, and lane 1 runs one cycle behind, with tick 0 at phase 17. Tick
 ``t`` of local slot ``l``'s window thus falls on phase ``16 + 16 l + t + L`` (modulo 128) for lane ``L``. A slot's
 window reads its words 0 to 3 on ticks 0, 2, 4 and 6. In the same window the slot before it writes back words 3, 1, 0
-and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local slot
-0 of the next sample. Every access is on an even tick, so on the lane's own parity. A slot that is not running makes no access and its
-window's pipeline gates stay closed, so at two lanes the memory is used in every cycle only while all 16 slots run.
+and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local slot 0
+of the next sample. Every access is on an even tick, so on the lane's own parity. A slot that is not running makes no
+access and its window's pipeline gates stay closed, so at two lanes the memory is used in every cycle only while all 16
+slots run.
 
 Each slot has a 16-word area of the memory, of which it uses words 0 to 3.
 
@@ -149,19 +150,19 @@ cycle. Both of a slot's stores are made on tick 2 and its message end is signall
 report never read a slot whose last entry or word is still to be written.
 
 Messages that end on one sample end in slot-window order. Local slot ``l`` of lane 1 ends one cycle after local slot
-``l`` of lane 0 and 15 cycles before local slot ``l + 1`` of lane 0. The end events never meet in one cycle, and the Doppler
-unit queues them in the order they arrive. Fits, and the reports after them, keep that order, so at two lanes the
-reports of one sample go out for slots 0, 8, 1, 9 and so on to 7, 15.
+``l`` of lane 0 and 15 cycles before local slot ``l + 1`` of lane 0. The end events never meet in one cycle, and the
+Doppler unit queues them in the order they arrive. Fits, and the reports after them, keep that order, so at two lanes
+the reports of one sample go out for slots 0, 8, 1, 9 and so on to 7, 15.
 
 Allocator at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The allocator's table has a busy flag and a bin for each of the 16 slots and both trackers. A detection is compared
-with all 18 entries at once (the guard of 4 bins), and a slot claim takes the lowest-numbered slot that is free and
-enabled, with slots 8 to 15 only after slots 0 to 7. The claim goes to lane ``s / 8`` as its local slot ``s % 8``.
-Each lane sends its slots' bins once per sample and its message ends as they happen, on cycles of its own. The
-block end is taken from lane 0 on tick 6 of the window in which its local slot 7 writes back. Lane 1 has sent the bin
-and any end of its slot 7 by then, on ticks 1 and 3 of its own window, one cycle behind lane 0. A claim is made in the cycle after the
+The allocator's table has a busy flag and a bin for each of the 16 slots and both trackers. A detection is compared with
+all 18 entries at once (the guard of 4 bins), and a slot claim takes the lowest-numbered slot that is free and enabled,
+with slots 8 to 15 only after slots 0 to 7. The claim goes to lane ``s / 8`` as its local slot ``s % 8``. Each lane
+sends its slots' bins once per sample and its message ends as they happen, on cycles of its own. The block end is taken
+from lane 0 on tick 6 of the window in which its local slot 7 writes back. Lane 1 has sent the bin and any end of its
+slot 7 by then, on ticks 1 and 3 of its own window, one cycle behind lane 0. A claim is made in the cycle after the
 guard, from the table as it stands, so an end, a bin report or a commit of another slot in the same cycle changes
 nothing in the claim. The slot being claimed is free, so no end or commit can concern it.
 

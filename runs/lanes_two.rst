@@ -104,12 +104,12 @@ and 3,444 um2, about 0.7% of the cell area of the frozen 8-slot outline.
 Checks and what was not run
 ---------------------------
 
-After each RTL change the 8-slot sign-off groups lock, design and bench passed (bench 16 of 16, transform figure
-10,295 cycles, 44 to 49 s for the runs in all against 47 s before the changes), as did the unit benches and the model tests.
-The model tests gained a file for two lanes, each of whose tests was seen to fail on a model with the wrong report
-order or enable mask. The 8-slot mutant group, run once on the final RTL (692 s), caught 25 of 30 of the all draw
-with the same five survivors as the run record Mutant check gives, and its control draw passed with survivors 97
-and 110, also as recorded there.
+After each RTL change the 8-slot sign-off groups lock, design and bench passed (bench 16 of 16, transform figure 10,295
+cycles, 44 to 49 s for the runs in all against 47 s before the changes), as did the unit benches and the model tests.
+The model tests gained a file for two lanes, each of whose tests was seen to fail on a model with the wrong report order
+or enable mask. The 8-slot mutant group, run once on the final RTL (692 s), caught 25 of 30 of the all draw with the
+same five survivors as the run record Mutant check gives, and its control draw passed with survivors 97 and 110, also as
+recorded there.
 
 Not run: any layout of either lane count, the equivalence check, gate-level and four-state simulation, coverage,
 the mutant draw at two lanes, power, and the derivative's own testbench and sign-off configuration. The two-lane
