@@ -435,12 +435,13 @@ Report order
 
 Message reports go out in the order in which their messages end. Messages that end on the same sample go out in the
 order of the lanes' slot windows: local slot 0 of lane 0, local slot 0 of lane 1, and so on up to local slot 7 of the
-last lane. That is slot order at 8 slots, and slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots. Messages that
-end on different samples of one block go out in the order of their samples, whatever their lanes. Time-sync reports go out in the order of their packets. The order between a time-sync report and a message
-report is free: a checker compares each kind in order on its own. The counters in a report are sampled when its first
-word is written. That is within a few sample windows after the message ends or the time-sync packet is accepted, and
-later when fits are queued behind each other, so whether a counter event between the end of a message and the writing
-of its report is included is free. The checks keep counter events away from that stretch.
+last lane. That is slot order at 8 slots, and slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots. Messages that end
+on different samples of one block go out in the order of their samples, whatever their lanes. Time-sync reports go out
+in the order of their packets. The order between a time-sync report and a message report is free: a checker compares
+each kind in order on its own. The counters in a report are sampled when its first word is written. That is within a few
+sample windows after the message ends or the time-sync packet is accepted, and later when fits are queued behind each
+other, so whether a counter event between the end of a message and the writing of its report is included is free. The
+checks keep counter events away from that stretch.
 
 Output FIFO and link
 ~~~~~~~~~~~~~~~~~~~~
@@ -498,10 +499,10 @@ Lane 0, lane 1 and a claim on the slot-state memory        lane 0 owns the even 
                                                            16 slots the memory is used in every cycle and the lanes
                                                            never meet; a claim is written by its lane in the slot's
                                                            own window, so it never meets a write-back of that slot
-Lane writes and report or fit reads on the decoded-bits    lane writes take their cycle and the read waits one cycle;
-and Doppler memories                                       a slot's words and entries are all written before its
-                                                           message end is signalled, so a read never sees a partial
-                                                           slot, and no report changes
+Lane writes and report or fit reads on the decoded-bits    lane writes take their cycle and the read waits, at most
+and Doppler memories                                       two cycles at 16 slots; a slot's words and entries are all
+                                                           written before its message end is signalled, so a read
+                                                           never sees a partial slot, and no report changes
 Both lanes storing a decoded word or a Doppler entry in    each write takes a cycle of its lane's parity (lane 0 even,
 one sample, or for slots of the same local number          lane 1 odd), so both are stored and neither waits
 Report words and a full FIFO                               report assembly waits; no word is lost

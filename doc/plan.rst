@@ -143,11 +143,12 @@ waits for the next block. Lane 1 starts each sample one cycle after lane 0.
 
 The decoded-bits and Doppler memories use the same parity rule for lane writes. A slot stores its decoded word and its
 Doppler entry on tick 2 of the window after its own, so each lane writes on its own parity, and two lanes never write
-one memory in the same cycle. A slot writes one decoded word every 16 bits and one Doppler entry every Doppler
-interval, so each lane needs at most two of its 64 own cycles per sample. The report and fit reads have no cycle of
-their own. They take any cycle in which no lane writes that memory, and a read that meets a lane write waits one
-cycle. Both of a slot's stores are made on tick 2 and its message end is signalled on tick 3, so the fit and the
-report never read a slot whose last entry or word is still to be written.
+one memory in the same cycle. A slot writes one decoded word every 16 bits and one Doppler entry every Doppler interval,
+so each lane needs at most two of its 64 own cycles per sample. The report and fit reads have no cycle of their own.
+They take any cycle in which no lane writes that memory, and a read that meets a lane write waits for the next free
+cycle, at most two cycles when lane 0 and lane 1 store in turn. Both of a slot's stores are made on tick 2 and its
+message end is signalled on tick 3, so the fit and the report never read a slot whose last entry or word is still to be
+written.
 
 Messages that end on one sample end in slot-window order. Local slot ``l`` of lane 1 ends one cycle after local slot
 ``l`` of lane 0 and 15 cycles before local slot ``l + 1`` of lane 0. The end events never meet in one cycle, and the
