@@ -37,7 +37,7 @@ endef
 
 define rtl_sim
 @mkdir -p $(3)
-timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) -G LANES=$(LANES) \
+timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) $(if $(LANES),-G LANES=$(LANES)) \
   $(2) $(SIM_MODELS) > $(3)/sim.log 2>&1; echo $$? > $(3)/status
 endef
 

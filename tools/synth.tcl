@@ -31,7 +31,12 @@ set_reset_inputs {core_rst_n link_rst_n}
 # DESIGN
 # Optimisation crosses the module borders, and every cell keeps the instance path of its unit in the flat netlist.
 set_keep_hierarchy -all -across
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# A top that sets LANES itself, as the derivative's does, takes no parameter from make.
+set parameters {}
+if {$::env(LANES) ne ""} {
+  lappend parameters -parameter LANES=$::env(LANES)
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 link_design
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
@@ -45,6 +50,8 @@ write_netlist -flat -paths $out_dir/synth.v
 
 # CELL COUNT BY UNIT
 # A unit is the instance path down to its first u_ level, so g_lane[1].u_lane and g_set[0].u_state_mem count apart.
+# The derivative's wrapper instance (INSTANCE_PREFIX) is not a unit, so its units are counted below it.
+set wrapper [string trimright [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}] .]
 set counts {}
 set areas {}
 foreach cell [get_cells *] {
@@ -52,7 +59,7 @@ foreach cell [get_cells *] {
   set path {}
   foreach level [split [get_full_name $cell] ./] {
     lappend path $level
-    if {[string match u_* $level]} {
+    if {[string match u_* $level] && $path ne [list $wrapper]} {
       set unit [join $path .]
       break
     }

@@ -3,8 +3,9 @@ SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1)
 run_synthesis = $(SYNTH_TOOL) tools/synth.tcl
 
-# Reference for the equivalence check: the RTL as word-level cells, without the scan outputs that the layout adds.
-run_reference = $(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) \
+# Reference for the equivalence check: the RTL as word-level cells, without the scan outputs that the layout adds. A
+# top without the LANES parameter gets none.
+run_reference = $(SYNTH_TOOL) ref --top $(DESIGN) $(if $(LANES),-G LANES=$(LANES)) \
   $(foreach lib,$(LIBERTY_SLOW),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
   --findings $(1).findings -o $(1) $(RTL_FILES)
 
