@@ -27,17 +27,20 @@ SIM_MODELS := -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); $(1)'))
 DESIGN_FILES = $(call read_design,print(" ".join(design["files"])))
 
+# The benches take the derivative's top and its instance paths with BRX16.
+SIM_DEFINES := $(if $(INSTANCE_PREFIX),-DBRX16)
+
 # Both runs start from unknown values. $(1) top, $(2) sources, $(3) work folder. The exit code is kept in the
 # folder, for the verdict to read with the log.
 define netlist_sim
 @mkdir -p $(3)
-timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DNETLIST --threads $(SIM_THREADS) --top $(1) \
+timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify -DFUNCTIONAL -DNETLIST $(SIM_DEFINES) --threads $(SIM_THREADS) --top $(1) \
   $(2) $(SIM_MODELS) > $(3)/sim.log 2>&1; echo $$? > $(3)/status
 endef
 
 define rtl_sim
 @mkdir -p $(3)
-timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) $(if $(LANES),-G LANES=$(LANES)) \
+timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -DFUNCTIONAL $(SIM_DEFINES) --threads $(SIM_THREADS) --top $(1) $(if $(LANES),-G LANES=$(LANES)) \
   $(2) $(SIM_MODELS) > $(3)/sim.log 2>&1; echo $$? > $(3)/status
 endef
 
