@@ -1,6 +1,19 @@
 DESIGN := syenite_brx
-LANES ?= 1
 THREADS ?= 8
+
+# LEVELS
+# The 8-slot block is syenite_brx at LANES = 1. The derivative's top syenite_brx16 sets LANES itself, and its
+# flattened netlist names every instance below u_brx. Its settings are read on top of the shared ones.
+ifeq ($(DESIGN),syenite_brx)
+LANES ?= 1
+LEVEL_JSON := design.json
+INSTANCE_PREFIX :=
+else
+LANES :=
+LEVEL_JSON := $(DESIGN).json
+INSTANCE_PREFIX := u_brx.
+endif
+export LEVEL_SETTINGS := $(wildcard flow/settings_$(DESIGN).tcl)
 
 # A change by metal alone (ECO) is built from a patched copy of the sources in a build of its own, on the frozen
 # design's layout in BASE_BUILD (see METAL-ONLY CHANGE).
@@ -8,7 +21,7 @@ ECO ?=
 ifeq ($(ECO),)
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-DESIGN_JSON := design.json
+DESIGN_JSON := $(LEVEL_JSON)
 else
 BUILD ?= build/$(ECO)
 BASE_BUILD ?= build/$(DESIGN)
@@ -17,6 +30,8 @@ RTL_FILES := $(addprefix $(ECO_COPY)/,$(sort $(wildcard rtl/*.sv)))
 DESIGN_JSON := $(ECO_COPY)/design.json
 endif
 SDC := constraints/$(DESIGN).sdc
+# The derivative's constraints source the shared ones.
+SDC_FILES := $(sort $(SDC) constraints/syenite_brx.sdc)
 MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x16_c2_bm_bist
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -38,14 +53,14 @@ STAMPS := $(BUILD)/stamps
 EQUIV_DIR := $(BUILD)/equivalence
 
 export DESIGN_TOP := $(DESIGN)
-export LANES THREADS MACROS RTL_FILES
+export LANES THREADS MACROS RTL_FILES INSTANCE_PREFIX
 export SDC_FILE := $(SDC)
 export SYNTH_DIR
 export NETLIST := $(SYNTH_DIR)/synth.v
 export RESULT_DIR := $(RESULTS)
 export REPORT_DIR := $(REPORTS)
 
-.PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew \
+.PHONY: all synth floorplan place cts route finish gds views pictures check-floorplan check-layout clock-skew placed-paths \
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault sram-power sram-power-fault reset-sweep reset-sweep-fault \
@@ -69,7 +84,7 @@ endef
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
 
-$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl $(SDC) tools/tools.mk FORCE
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) tools/tools.mk FORCE
 	$(update_stamp)
 
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth
@@ -81,7 +96,7 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth
 # Each stage reads the database of the one before and writes its own.
 STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_slices 5_global_place 6_scan_stitch 6b_spares 7_repair 8_cts \
   9_global_route 10_detailed_route 11_fill 12_eco 13_finish
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) tools/tools.mk $(FLOW_HOOKS) scripts/scale_spef.py
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILES) tools/tools.mk $(FLOW_HOOKS) scripts/scale_spef.py
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -318,10 +333,24 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/stream_gds.py
 	  || { tail -20 $(LOGS)/stream.log; exit 1; }
 
 # CHECKS AND PICTURE
+# The floorplan check reads the shared settings with the level's own, and holds the layout to the number of spare
+# groups that its spare stage placed.
+FLOORPLAN_OPTIONS = --settings flow/settings.tcl $(LEVEL_SETTINGS) --spares $(1)/reports/6b_spares.rpt
+
 check-floorplan: $(RESULTS)/placed.def $(RESULTS)/1_floorplan.def
-	python3 tests/check_floorplan/run.py $(RESULTS)/1_floorplan.def $(RESULTS)/placed.def $(REPORTS)/4_slices.rpt
+	python3 tests/check_floorplan/run.py $(RESULTS)/1_floorplan.def $(RESULTS)/placed.def $(REPORTS)/4_slices.rpt \
+	  $(call FLOORPLAN_OPTIONS,$(BUILD)) $(if $(INSTANCE_PREFIX),--prefix $(INSTANCE_PREFIX))
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def --placed $(RESULTS)/placed.def \
-	  --density $(REPORTS)/region_density.rpt --slices $(REPORTS)/4_slices.rpt
+	  --density $(REPORTS)/region_density.rpt --slices $(REPORTS)/4_slices.rpt $(call FLOORPLAN_OPTIONS,$(BUILD))
+
+# The worst placed paths of each group in the functional mode at the slow corner, which the RTL is held to before
+# layout.
+PATHS_COUNT ?= 20
+placed-paths: $(RESULTS)/7_repair.odb scripts/placed_paths.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	PATHS_REPORT=$(REPORTS)/placed_paths.rpt PATHS_COUNT=$(PATHS_COUNT) \
+	  $(call run_stage,scripts/placed_paths.tcl,$(LOGS)/placed_paths.log) || { tail -20 $(LOGS)/placed_paths.log; exit 1; }
+	@cat $(REPORTS)/placed_paths.rpt
 
 picture: $(BUILD)/placed.png
 # A metal-only change has no placement or global route of its own, so only its routed pictures are drawn.
@@ -355,11 +384,11 @@ $(BUILD)/congestion.png: $(RESULTS)/9_global_route.segments $(RESULTS)/9_global_
 ifeq ($(ECO),)
 check-layout: $(RESULTS)/final.def $(RESULTS)/1_floorplan.def
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/1_floorplan.def --placed $(RESULTS)/final.def \
-	  --slices $(REPORTS)/4_slices.rpt
+	  --slices $(REPORTS)/4_slices.rpt $(call FLOORPLAN_OPTIONS,$(BUILD))
 else
 check-layout: $(RESULTS)/final.def $(ECO_BASE_FLOORPLAN) $(ECO_BASE_SLICES)
 	python3 scripts/check_floorplan.py --floorplan $(ECO_BASE_FLOORPLAN) --placed $(RESULTS)/final.def \
-	  --slices $(ECO_BASE_SLICES) --taken $(RESULTS)/eco_patch.record
+	  --slices $(ECO_BASE_SLICES) --taken $(RESULTS)/eco_patch.record $(call FLOORPLAN_OPTIONS,$(BASE_BUILD))
 endif
 
 clock-skew: $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/clock_skew.$(corner).rpt) clock-skew-fault
@@ -489,11 +518,11 @@ $(REPORTS)/known_risks.rpt: $(foreach corner,$(RISKS_CORNERS),$(REPORTS)/known_r
 risks-fault: $(RISKS_LAYOUT)/13_finish.odb $(RISKS_LAYOUT)/final.slow.spef $(REPORTS)/known_risks.slow.rpt \
   $(REPORTS)/known_risks.fast.rpt $(REPORTS)/fft_schedule.log
 	@mkdir -p $(RISKS_FAULT_DIR) $(LOGS)
-	@if RISKS_LOOP='u_hitmap.update_q*' RISKS_DATABASE=$< RISKS_PARASITICS=$(RISKS_LAYOUT)/final.slow.spef \
+	@if RISKS_LOOP='$(INSTANCE_PREFIX)u_hitmap.update_q*' RISKS_DATABASE=$< RISKS_PARASITICS=$(RISKS_LAYOUT)/final.slow.spef \
 	  RISKS_CORNER=slow RISKS_REPORT=$(RISKS_FAULT_DIR)/loop.rpt \
 	  $(call run_stage,scripts/known_risks.tcl,$(LOGS)/known_risks_fault.log); then \
 	  echo "known risks: a loop pattern that matches nothing passed"; exit 1; fi
-	@grep -q '^FAIL hit map loop: u_hitmap.update_q\* matches no register' $(RISKS_FAULT_DIR)/loop.rpt || \
+	@grep -q '^FAIL hit map loop: $(INSTANCE_PREFIX)u_hitmap.update_q\* matches no register' $(RISKS_FAULT_DIR)/loop.rpt || \
 	  { echo "known risks: the loop pattern failed for another reason"; tail -3 $(RISKS_FAULT_DIR)/loop.rpt; exit 1; }
 	@echo "caught: $$(grep -m1 '^FAIL' $(RISKS_FAULT_DIR)/loop.rpt)"
 	@if $(SCHEDULE_BENCH) +limit=6 > $(RISKS_FAULT_DIR)/schedule.log 2>&1; then \
@@ -799,14 +828,14 @@ power-estimate-fault: $(POWER_DIR)/$(STAGE).def $(ACTIVITY_SAIF) scripts/power_e
 # priced at the typical Liberty energies, and what the engine gave the clock pins in the sign-off run POWER_RUN is
 # taken off. The rest goes to signoff/$(DESIGN).sram.toml as the macros' added power. POWER_RUN_NAME names that run
 # in the file (run record SRAM access power).
-SRAM_INSTANCES := u_fft.u_mem0.u_macro u_fft.u_mem1.u_macro u_hitmap.u_mem.u_macro g_set[0].u_state_mem.u_macro \
-  g_set[0].u_bits_mem.u_macro g_set[0].u_doppler_mem.u_macro
+SRAM_INSTANCES := $(addprefix $(INSTANCE_PREFIX),u_fft.u_mem0.u_macro u_fft.u_mem1.u_macro u_hitmap.u_mem.u_macro \
+  g_set[0].u_state_mem.u_macro g_set[0].u_bits_mem.u_macro g_set[0].u_doppler_mem.u_macro)
 LIBERTY_TYP_SRAM := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_RUN_NAME ?= $(POWER_RUN)
 SRAM_COUNTS := $(ACCESS_DIR)/counts.tsv
 SRAM_FAULT_DIR := $(ACCESS_DIR)/fault
-SRAM_FAULT_INSTANCE := u_fft.u_mem1.u_macro
-SRAM_FAULT_PIN := u_fft.u_mem0.u_macro.A_REN
+SRAM_FAULT_INSTANCE := $(INSTANCE_PREFIX)u_fft.u_mem1.u_macro
+SRAM_FAULT_PIN := $(INSTANCE_PREFIX)u_fft.u_mem0.u_macro.A_REN
 
 # $(1) counts, $(2) activity, $(3) TOML, $(4) report.
 sram_price = python3 scripts/sram_access.py price --counts $(1) --instances $(POWER_RUN)/power/instances.tsv \

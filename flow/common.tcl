@@ -1,6 +1,10 @@
 # SETTINGS
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A level's own settings, which make names in LEVEL_SETTINGS, go on top of the shared ones.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
@@ -294,19 +298,36 @@ proc check_supplies {stage} {
   }
 }
 
+# The number of spare groups that the spare stage placed, from its report.
+proc spare_group_count {} {
+  global report_dir
+  set path $report_dir/6b_spares.rpt
+  if {![file exists $path]} {
+    error "spares: no report $path from the spare stage"
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^spares: (\d+) groups,} $text -> count]} {
+    error "spares: $path gives no group count"
+  }
+  return $count
+}
+
 # Every spare group holds the settings' mix and its ties, every spare input sits on a tie of its own group, no tie
 # has more than spare_tie_fanout loads, and no output is connected. Gates and ties are dont_touch and flops are not,
 # and once legalized every spare is fixed.
 proc check_spares {stage {fixed 1}} {
-  global spare_mix spare_tie spare_tie_fanout spare_groups
+  global spare_mix spare_tie spare_tie_fanout
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^spare_(g\d+)_(\w+)_(\d+)$} [$inst getName] -> group kind]} {
       dict lappend groups $group $inst
     }
   }
-  if {[dict size $groups] != $spare_groups} {
-    error "$stage: [dict size $groups] spare groups, the settings have $spare_groups"
+  set expected [spare_group_count]
+  if {[dict size $groups] != $expected} {
+    error "$stage: [dict size $groups] spare groups, the spare stage placed $expected"
   }
   dict for {group cells} $groups {
     set counts {}

@@ -63,7 +63,14 @@ set macro_strap_offset 5.0
 # SLICES
 # Registers that the slice script places in bit order, found by name. The bit is the last index of the name.
 set butterfly_slices {u_fft.*pipe*}
+# The butterfly's slices fill the band between these two macros, south one first.
+set butterfly_memories {u_fft.u_mem0 u_fft.u_mem1}
 set mixer_slices {g_lane[*].u_lane.*mix*}
+# Each lane's mixer slices stand under a north macro: lane, the macro's wrapper, and the slices' x span in parts of
+# the macro's width from its west end.
+set mixer_plan {
+  {0 g_set[0].u_state_mem 0.0 0.5}
+}
 set slice_stagger 4
 # Rows of the pin band in front of each macro that its capture registers may take, nearest the macro first.
 set capture_rows 3
@@ -79,9 +86,10 @@ set scan_chains 8
 set scan_link_chain 7
 
 # SPARE CELLS
-# One group of the mix below stands in each listed tile of the grid, at the logic cell clear of macros, pin bands and
-# slices nearest the tile's centre, and the control units get further groups at the centres of their cells. Each spare input is tied
-# to a tie cell of its own group, at most spare_tie_fanout inputs to a tie, which is the kit's fanout limit.
+# One group of the mix below stands in each tile of the grid that holds at least spare_tile_cells placed logic cells
+# clear of macros, pin bands and slices, at the logic cell nearest the tile's centre, and the control units get
+# further groups at the centres of their cells. Each spare input is tied to a tie cell of its own group, at most
+# spare_tie_fanout inputs to a tie, which is the kit's fanout limit.
 set spare_mix {
   sg13g2_inv_1    2
   sg13g2_nand2_1  2
@@ -95,15 +103,10 @@ set spare_mix {
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set spare_pitch {150.0 132.3}
-# The grid tiles that hold a group are those that held at least 200 logic cells in release 1.2. They are fixed, so
-# that a later RTL, whose placement moves a little, gets the same 44 groups.
-set spare_tiles {
-  4,0 5,0 6,0 14,0 3,1 4,1 5,1 6,1 7,1 14,1 15,1 16,1 3,2 4,2 5,2 6,2 7,2 10,2 11,2 12,2 13,2 14,2 15,2 16,2
-  3,3 4,3 10,3 11,3 12,3 13,3 15,3 16,3 15,4 16,4
-}
+# The tiles are counted on each layout's own placement, so the number of groups follows the logic.
+set spare_tile_cells 200
 set spare_clearance 20.0
 set spare_units {u_cluster 3 u_report 2 g_lane 2 u_config 1 u_out_fifo 2}
-set spare_groups 44
 
 # REPAIR
 set max_wire_length 400
@@ -164,6 +167,18 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_setup_margin 0.02
+
+# KNOWN RISKS
+# Register patterns as the netlist names them. The table groups are the registers ahead of and behind each table,
+# and the loop is the hit map's update register, which feeds itself through the forward select.
+set risk_table_groups {
+  twiddle_address {u_fft.twiddle_address*}
+  twiddle_weight  {u_fft.pipe_weight_i* u_fft.pipe_weight_q*}
+  sine_index      {g_lane*.u_lane.table_index_q* g_lane*.u_lane.table_negative_q*}
+  sine_value      {g_lane*.u_lane.mix_sine_q* g_lane*.u_lane.mix_cosine_q*}
+}
+set risk_loop_registers {u_hitmap.write_data_q*}
+set risk_loop_unit {u_hitmap.*}
 
 # METAL-ONLY CHANGE
 # The changed nets are routed from Metal1 up, because from Metal2 up a pin under the held Metal2 wires of other nets

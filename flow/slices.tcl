@@ -91,12 +91,13 @@ set butterfly [slice_registers $butterfly_slices]
 if {![dict size $butterfly]} {
   error "slices: $butterfly_slices matches no register"
 }
-set south [macro_box u_fft.u_mem0]
-set north [macro_box u_fft.u_mem1]
+lassign $butterfly_memories south_memory north_memory
+set south [macro_box $south_memory]
+set north [macro_box $north_memory]
 place_slices butterfly $butterfly [$south xMin] [expr {[$south yMax] + $band}] [$south xMax] [expr {[$north yMin] - $band}]
 
-# Mixers: each lane under its half of its set's slot-state memory, from the pin band down to the south core edge or
-# the pin band of a south macro in the way.
+# Mixers: each lane in its span of the mixer plan, from the pin band of the north macro above down to the south core
+# edge or the pin band of a south macro in the way.
 set mixers [slice_registers $mixer_slices]
 if {![dict size $mixers]} {
   error "slices: $mixer_slices matches no register"
@@ -104,24 +105,34 @@ if {![dict size $mixers]} {
 set lanes {}
 dict for {bit registers} $mixers {
   foreach inst $registers {
-    regexp {^g_lane\[(\d+)\]} [plain_name $inst] -> lane
+    regexp {g_lane\[(\d+)\]} [plain_name $inst] -> lane
     dict set lanes $lane $bit [concat [expr {[dict exists $lanes $lane $bit] ? [dict get $lanes $lane $bit] : {}}] [list $inst]]
   }
 }
 dict for {lane slices} $lanes {
-  set state [macro_box "g_set\[[expr {$lane / 2}]\].u_state_mem"]
-  set half [expr {([$state xMax] - [$state xMin]) / 2}]
-  set x0 [expr {[$state xMin] + ($lane % 2) * $half}]
-  set x1 [expr {$x0 + $half}]
+  set entry [lsearch -inline -index 0 $mixer_plan $lane]
+  if {$entry eq ""} {
+    error "slices: lane $lane has no span in the mixer plan"
+  }
+  lassign $entry lane wrapper from to
+  set above [macro_box $wrapper]
+  set width [expr {[$above xMax] - [$above xMin]}]
+  set x0 [expr {[$above xMin] + int($from * $width)}]
+  set x1 [expr {[$above xMin] + int($to * $width)}]
   set y0 [$core yMin]
+  set y1 [$core yMax]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin] && [$box xMin] < $x1 && $x0 < [$box xMax]} {
+    if {[$box xMin] >= $x1 || $x0 >= [$box xMax]} continue
+    if {[$box yMin] == [$core yMin]} {
       set y0 [expr {max($y0, [$box yMax] + $band)}]
     }
+    if {[$box yMax] == [$core yMax]} {
+      set y1 [expr {min($y1, [$box yMin] - $band)}]
+    }
   }
-  place_slices "lane $lane mixer" $slices $x0 $y0 $x1 [expr {[$state yMin] - $band}]
+  place_slices "lane $lane mixer" $slices $x0 $y0 $x1 $y1
 }
 # CAPTURE REGISTERS
 # Each register that a macro's read bit drives goes into the band in front of the macro's pin edge, as near to its pin

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   if {[regexp $butterfly_regex $name]} {
     set label butterfly
   } elseif {[regexp $mixer_regex $name]} {
-    regexp {^g_lane\[(\d+)\]} $name -> lane
+    regexp {g_lane\[(\d+)\]} $name -> lane
     set label lane$lane
   } else {
     continue
@@ -99,12 +99,29 @@ proc nearest_free {cells x y} {
   return $best
 }
 
-# GROUP SITES
-# Each listed grid tile takes a group at the free logic cell nearest its centre, within the tile where it holds one.
-# Each control unit's cells are then cut into parts of equal count along x, and a group goes to the free cell of the
-# part nearest the part's centroid.
-set sites {}
+# GRID TILES
+# A tile takes a group where at least spare_tile_cells of this placement's logic cells lie in it clear of the
+# keep-out areas. Tiles are taken row by row from the south, west to east in each row.
 lassign [lmap pitch $spare_pitch {ord::microns_to_dbu $pitch}] pitch_x pitch_y
+set tile_counts {}
+foreach cell $logic {
+  lassign $cell name x y
+  if {![is_free $x $y]} continue
+  dict incr tile_counts [list [expr {($y - [$core yMin]) / $pitch_y}] [expr {($x - [$core xMin]) / $pitch_x}]]
+}
+set spare_tiles {}
+foreach tile [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $tile_counts]]] {
+  if {[dict get $tile_counts $tile] >= $spare_tile_cells} {
+    lassign $tile row column
+    lappend spare_tiles $column,$row
+  }
+}
+
+# GROUP SITES
+# Each such tile takes a group at the free logic cell nearest its centre, within the tile where it holds one. Each
+# control unit's cells are then cut into parts of equal count along x, and a group goes to the free cell of the part
+# nearest the part's centroid.
+set sites {}
 foreach tile $spare_tiles {
   lassign [split $tile ,] column row
   set x0 [expr {[$core xMin] + $column * $pitch_x}]
@@ -148,9 +165,6 @@ foreach {unit parts} $spare_units {
     }
     lappend sites [list "$unit [expr {$part + 1}]/$parts" {*}$site]
   }
-}
-if {[llength $sites] != $spare_groups} {
-  error "spares: the grid and the units give [llength $sites] groups, the settings expect $spare_groups"
 }
 
 # SPARE GROUPS

@@ -22,7 +22,6 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
-SPARE_GROUPS = 44
 SPARE_MIX = {"sg13g2_inv_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 2, "sg13g2_xor2_1": 1,
              "sg13g2_mux2_1": 1, "sg13g2_dfrbp_1": 1, "sg13g2_buf_2": 1}
 SPARE_TIE = "sg13g2_tielo"
@@ -34,9 +33,11 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The shared settings, with a level's own read on top."""
     tcl = tkinter.Tcl()
-    tcl.eval("source {%s}" % path)
+    for path in paths:
+        tcl.eval("source {%s}" % path)
 
     def value(name):
         return tcl.eval("set %s" % name)
@@ -57,7 +58,6 @@ def read_settings(path):
         "mixer_slices": value("mixer_slices"),
         "region_density_limit": float(value("region_density_limit")),
         "macro_plan": table("macro_plan"),
-        "spare_groups": int(value("spare_groups")),
         "spare_mix": {cell: int(count) for cell, count in zip(*[iter(tcl.splitlist(value("spare_mix")))] * 2)},
         "spare_tie": value("spare_tie"),
         "spare_tie_fanout": int(value("spare_tie_fanout")),
@@ -228,9 +228,9 @@ def check_settings(check, settings):
                  "settings: %d scan chains, the target is %d" % (settings["scan_chains"], SCAN_CHAINS))
     check.expect(settings["scan_link_chain"] == LINK_CHAIN,
                  "settings: link_clk chain %d, the target is %d" % (settings["scan_link_chain"], LINK_CHAIN))
-    check.expect(settings["spare_groups"] == SPARE_GROUPS and settings["spare_mix"] == SPARE_MIX and
-                 settings["spare_tie"] == SPARE_TIE and settings["spare_tie_fanout"] == SPARE_TIE_FANOUT,
-                 "settings: the spare groups, mix or ties differ from the plan")
+    check.expect(settings["spare_mix"] == SPARE_MIX and settings["spare_tie"] == SPARE_TIE and
+                 settings["spare_tie_fanout"] == SPARE_TIE_FANOUT,
+                 "settings: the spare mix or ties differ from the plan")
 
 
 def report_utilization(design, cells, core):
@@ -472,7 +472,7 @@ def slice_label(name, butterfly, mixer):
     if butterfly.match(name):
         return "butterfly"
     if mixer.match(name):
-        return "lane %s mixer" % re.match(r"^g_lane\[(\d+)\]", name).group(1)
+        return "lane %s mixer" % re.search(r"g_lane\[(\d+)\]", name).group(1)
     return None
 
 
@@ -520,7 +520,17 @@ def read_taken(path):
     return taken
 
 
-def check_spares(check, design, cells, settings, taken=frozenset()):
+def read_spare_groups(path):
+    """The number of groups that the spare stage placed, from its report."""
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^spares: (\d+) groups,", line)
+            if match:
+                return int(match.group(1))
+    raise SystemExit("FAIL %s gives no group count" % path)
+
+
+def check_spares(check, design, cells, settings, expected, taken=frozenset()):
     """Spare groups by kind against the plan, their ties, and their places clear of pin bands and slices. A spare
     that a metal-only change took keeps its kind and place, and is let off its tie and open output."""
     check.expect(all(name in design["components"] for name in taken),
@@ -531,7 +541,7 @@ def check_spares(check, design, cells, settings, taken=frozenset()):
         match = SPARE_NAME.match(name)
         if match:
             groups.setdefault(match.group(1), []).append(name)
-    check.expect(len(groups) == SPARE_GROUPS, "spares: %d groups, the plan has %d" % (len(groups), SPARE_GROUPS))
+    check.expect(len(groups) == expected, "spares: %d groups, the spare stage placed %d" % (len(groups), expected))
 
     drivers = {}
     loads = {}
@@ -686,9 +696,11 @@ def main():
                                      "scan targets, and reports the density of each region.")
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written after placement repair")
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    parser.add_argument("--settings", nargs="+", default=[os.path.join(os.path.dirname(__file__), "..", "flow",
+                        "settings.tcl")], help="the shared settings, then a level's own")
     parser.add_argument("--density", help="file for the region-density report")
     parser.add_argument("--slices", help="slice report of the slice stage; each sliced register is held to it")
+    parser.add_argument("--spares", help="report of the spare stage, whose group count the layout must have")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the kit's cells and SRAMs")
     parser.add_argument("--taken", help="change record of a metal-only change, whose taken spares leave their ties")
     args = parser.parse_args()
@@ -713,7 +725,9 @@ def main():
     check_pins(check, placed, settings)
     check_layers(check, placed)
     check_scan(check, placed, cells)
-    check_spares(check, placed, cells, settings, read_taken(args.taken) if args.taken else frozenset())
+    if check.expect(args.spares and os.path.exists(args.spares), "spares: no report of the spare stage (%s)" % args.spares):
+        check_spares(check, placed, cells, settings, read_spare_groups(args.spares),
+                     read_taken(args.taken) if args.taken else frozenset())
     if args.slices:
         check_slices(check, placed, cells, settings, args.slices)
 

@@ -9,11 +9,12 @@ set work_dir [file dirname $report_file]
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $block_lef
-set master [[ord::get_db] findMaster syenite_brx]
+set top $::env(DESIGN_TOP)
+set master [[ord::get_db] findMaster $top]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set stream [open $work_dir/trial_top.v w]
-puts $stream "module trial_top ();\n  syenite_brx u_block ();\nendmodule"
+puts $stream "module trial_top ();\n  $top u_block ();\nendmodule"
 close $stream
 read_verilog $work_dir/trial_top.v
 link_design trial_top

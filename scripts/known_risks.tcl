@@ -10,18 +10,12 @@ if {![string match *.spef $parasitics] || ![file exists $parasitics]} {
 }
 
 # GROUPS
-# Register patterns as the netlist names them. The table groups are the registers ahead of and behind each table,
-# and the loop is the hit map's update register, which feeds itself through the forward select.
-set table_groups {
-  twiddle_address {u_fft.twiddle_address*}
-  twiddle_weight  {u_fft.pipe_weight_i* u_fft.pipe_weight_q*}
-  sine_index      {g_lane*.u_lane.table_index_q* g_lane*.u_lane.table_negative_q*}
-  sine_value      {g_lane*.u_lane.mix_sine_q* g_lane*.u_lane.mix_cosine_q*}
-}
-# In these groups a cell that two registers with the same bit both drive is a select, which the fanout walk crosses.
+# The register patterns are the level's, from the settings. In these groups a cell that two registers with the same
+# bit both drive is a select, which the fanout walk crosses.
+set table_groups $risk_table_groups
 set select_groups {sine_value}
-set loop_registers [expr {[info exists ::env(RISKS_LOOP)] ? $::env(RISKS_LOOP) : {u_hitmap.write_data_q*}}]
-set loop_unit {u_hitmap.*}
+set loop_registers [expr {[info exists ::env(RISKS_LOOP)] ? $::env(RISKS_LOOP) : $risk_loop_registers}]
+set loop_unit $risk_loop_unit
 set loop_paths 20
 set sram_pins {^[AB]_(DOUT|ADDR|DIN|MEN|WEN|REN)(\[[0-9]+\])?$}
 # The read budget leaves room for a capture register within this distance of its pin, and no logic between.

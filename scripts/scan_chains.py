@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -45,8 +46,9 @@ def count_scan_flops(path):
         text = open(path).read()
     except OSError as error:
         fail("cannot read the netlist: %s" % error)
-    if not re.search(r"^module syenite_brx\b", text, re.MULTILINE):
-        fail("%s holds no module syenite_brx" % path)
+    top = os.environ.get("DESIGN_TOP", "syenite_brx")
+    if not re.search(r"^module %s\b" % re.escape(top), text, re.MULTILINE):
+        fail("%s holds no module %s" % (path, top))
     return len(SCAN_FLOP.findall(text))
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import os
 import re
 import subprocess
@@ -11,8 +12,12 @@ CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 CASES = os.path.join(ROOT, "tests", "cases", "check_floorplan")
 
 
+# Options that every run of the check takes: the settings and the spare stage's report of the layout under test.
+CHECK_OPTIONS = []
+
+
 def run_check(floorplan, placed, slices=None):
-    command = [sys.executable, CHECK, "--floorplan", floorplan, "--placed", placed]
+    command = [sys.executable, CHECK, "--floorplan", floorplan, "--placed", placed] + CHECK_OPTIONS
     if slices:
         command += ["--slices", slices]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -29,6 +34,17 @@ def expect_failure(label, floorplan, placed, message, clean_output="", slices=No
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Runs the floorplan check on layouts with known faults.")
+    parser.add_argument("layout", nargs="*", help="floorplan DEF, placed DEF and slice report of a build")
+    parser.add_argument("--settings", nargs="+", help="the shared settings, then the level's own")
+    parser.add_argument("--spares", help="report of the build's spare stage")
+    parser.add_argument("--prefix", default="", help="instance path of the block in the level's netlist")
+    arguments = parser.parse_args()
+    if arguments.settings:
+        CHECK_OPTIONS.extend(["--settings"] + arguments.settings)
+    if arguments.spares:
+        CHECK_OPTIONS.extend(["--spares", arguments.spares])
+    prefix = re.escape(arguments.prefix)
     results = []
 
     # A small hand-written layout with one input stream pin on the north edge.
@@ -38,22 +54,22 @@ def main():
 
     # Faults put one at a time into a placed layout, where one is given. Each must bring a failure that the layout
     # as it stands does not show.
-    if len(sys.argv) >= 3:
-        floorplan, placed = sys.argv[1], sys.argv[2]
-        slices = sys.argv[3] if len(sys.argv) > 3 else None
+    if len(arguments.layout) >= 2:
+        floorplan, placed = arguments.layout[:2]
+        slices = arguments.layout[2] if len(arguments.layout) > 2 else None
         _, clean_output = run_check(floorplan, placed, slices)
         with open(placed) as stream:
             text = stream.read()
         faults = [
             ("transform memory 0 turned to R0",
-             re.sub(r"(- u_fft\.u_mem0\.u_macro RM_\S+ \+ \w+ \( \d+ \d+ \)) FS", r"\1 N", text, count=1),
-             "macros: u_fft.u_mem0.u_macro has orientation N, the plan has MX"),
+             re.sub(r"(- %su_fft\.u_mem0\.u_macro RM_\S+ \+ \w+ \( \d+ \d+ \)) FS" % prefix, r"\1 N", text, count=1),
+             "macros: %su_fft.u_mem0.u_macro has orientation N, the plan has MX" % arguments.prefix),
             ("scan chain 3 cut behind its input pin",
              re.sub(r"(- scan_in\[3\] \( PIN scan_in\[3\] \)) \( \S+ \S+ \)", r"\1", text, count=1),
              "scan: chain 3 forks or breaks after 0 flops"),
         ]
         if slices:
-            moved = re.search(r"- (u_fft\.pipe\S*) sg13g2_sdf\S+ \+ FIXED \( (\d+) (\d+) \)", text)
+            moved = re.search(r"- (%su_fft\.pipe\S*) sg13g2_sdf\S+ \+ FIXED \( (\d+) (\d+) \)" % prefix, text)
             if moved:
                 name, x, y = moved.groups()
                 name = name.replace("\\", "")
@@ -67,12 +83,14 @@ def main():
         without = re.sub(r" \( %s \w+ \)" % missing, "", without)
         faults.append(("spare %s taken out" % missing, without,
                        "spares: group g05 holds 1 sg13g2_nand2_1, the plan has 2"))
-        capture = re.search(r"- g_lane\\\[0\\\]\.u_lane\.read_q\S+ sg13g2_sdf\S+ \+ FIXED \( (\d+) (\d+) \)", text)
+        capture = re.search(r"- %sg_lane\\\[0\\\]\.u_lane\.read_q\S+ sg13g2_sdf\S+ \+ FIXED \( (\d+) (\d+) \)" % prefix,
+                            text)
         spare = re.search(r"(- spare_g00_inv_1_0 sg13g2_inv_1 \+ FIXED \( )\d+ \d+( \))", text)
         if capture and spare:
             faults.append(("spare spare_g00_inv_1_0 moved into a pin band",
                            text.replace(spare.group(0), spare.group(1) + "%s %s" % capture.groups() + spare.group(2)),
-                           "spares: spare_g00_inv_1_0 lies in the pin band of g_set[0].u_state_mem.u_macro"))
+                           "spares: spare_g00_inv_1_0 lies in the pin band of %sg_set[0].u_state_mem.u_macro"
+                           % arguments.prefix))
         else:
             faults.append(("spare moved into a pin band", text, ""))
         with tempfile.TemporaryDirectory() as folder:

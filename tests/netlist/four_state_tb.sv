@@ -1,7 +1,18 @@
 `timescale 1ns/1ps
 
-// The memory arrays are those of the kit's functional SRAM models. A flat netlist names each macro by its RTL path.
+// The memory arrays are those of the kit's functional SRAM models. A flat netlist names each macro by its RTL path,
+// below u_brx in the derivative (BRX16).
+`ifdef BRX16
 `ifdef NETLIST
+  `define TRANSFORM_MEMORY_0 dut.\u_brx.u_fft.u_mem0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define TRANSFORM_MEMORY_1 dut.\u_brx.u_fft.u_mem1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define HIT_MAP_MEMORY dut.\u_brx.u_hitmap.u_mem.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
+`else
+  `define TRANSFORM_MEMORY_0 dut.u_brx.u_fft.u_mem0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define TRANSFORM_MEMORY_1 dut.u_brx.u_fft.u_mem1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define HIT_MAP_MEMORY dut.u_brx.u_hitmap.u_mem.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+`endif
+`elsif NETLIST
   `define TRANSFORM_MEMORY_0 dut.\u_fft.u_mem0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
   `define TRANSFORM_MEMORY_1 dut.\u_fft.u_mem1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
   `define HIT_MAP_MEMORY dut.\u_hitmap.u_mem.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
@@ -45,7 +56,9 @@ module four_state_tb #(
   wire         m_axis_tlast;
   wire  [7:0]  scan_out;
 
-`ifdef NETLIST
+`ifdef BRX16
+  syenite_brx16 dut (
+`elsif NETLIST
   syenite_brx dut (
 `else
   syenite_brx #(.LANES(LANES)) dut (

@@ -15,7 +15,11 @@ module scan_flush_tb;
   logic [7:0] scan_in  = '0;
   wire  [7:0] scan_out;
 
+`ifdef BRX16
+  syenite_brx16 dut (
+`else
   syenite_brx dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (1'b1),
     .link_clk      (link_clk),
