@@ -419,10 +419,11 @@ and its clock at rest.
 Count and places
 ~~~~~~~~~~~~~~~~
 
-The groups sit on a grid of 150 x 132.3 um tiles over the core (17 by 5). A tile takes a group if at least 200 placed
-logic cells lay in it outside the keep-out areas in release 1.2, and the group goes to the free logic cell nearest the
-tile centre. This gives 34 groups. The tiles are listed in the settings rather than found again in each layout, since
-the one-line RTL change of release 1.2.1 moved the placement enough that the rule gave 30 tiles. The keep-out areas
+The groups sit on a grid of 150 x 132.3 um tiles over the core (18 by 5 at one lane). A tile takes a group if at least
+200 placed logic cells lie in it outside the keep-out areas, and the group goes to the free logic cell nearest the
+tile centre. The spare stage counts the tiles on each layout's own placement, so the number of groups follows the
+logic. Release 1.2 had 34 tiles. On the sources that carry release 1.2.1's change the 8-slot block has 31 and the
+derivative 32 (run ``brx16_first_placement``). The keep-out areas
 are the macros, the pin bands and the slices of the butterfly and the lane's mixer, each widened by 20 um, which is
 half a group's width and room for legalization. At 8 um, legalization pushed seven spares of three groups into the
 slices. The pin bands belong to the capture registers and the hold buffers, and a sliced register must stay within two
