@@ -315,10 +315,12 @@ VIEWS := $(FINAL) $(RESULTS)/final.gds $(foreach mode,$(VIEW_MODES),$(RESULTS)/$
 gds: $(RESULTS)/final.gds
 views: $(VIEWS)
 
-$(RESULTS)/views.sdc: $(SDC)
+# A file that the constraints source beside themselves is copied in at its place, because the copy lies elsewhere.
+$(RESULTS)/views.sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	{ echo '# Generated from $(SDC) for the timing views, without set_driving_cell.'; \
-	  grep -v '^set_driving_cell' $<; } > $@
+	  perl -pe 's{^source \[file join \[file dirname \[info script\]\] (\S+)\]$$}{`cat $(dir $(SDC))$$1`}e' $(SDC) \
+	  | grep -v '^set_driving_cell'; } > $@
 
 $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/13_finish.odb $(RESULTS)/views.sdc flow/views.tcl
 	SDC_FILE=$(RESULTS)/views.sdc VIEW_CORNER=$* $(call run_stage,flow/views.tcl,$(LOGS)/views_$*.log) \

@@ -1,6 +1,7 @@
 # Syenite-BRX-16 is the receiver at two lanes: the top syenite_brx16 holds syenite_brx at LANES = 2 and nothing else,
-# so every register name carries the instance u_brx.
-include = ["signoff/syenite_brx16.limits.toml", "signoff/syenite_brx16.block.toml"]
+# so every register name carries the instance u_brx. The IR check's feed points are generated from its own routed DEF
+# (make DESIGN=syenite_brx16 chip-feeds).
+include = ["signoff/syenite_brx16.limits.toml", "signoff/syenite_brx16.power.toml", "signoff/syenite_brx16.block.toml"]
 design = "syenite_brx16.json"
 
 # Every tool time-out of the sign-off command is doubled for a block of this size.
