@@ -90,6 +90,7 @@ input, and the routed layout with the layout check and its bad input. Other targ
 | `make synth` | the synthesized netlist and the cell counts by unit |
 | `make place` | every layout stage through placement repair, each saving its own database |
 | `make check-floorplan` | the floorplan, pin, scan and slice check and the region densities |
+| `make placed-paths` | the worst placed paths of each group in the functional mode at the slow corner |
 | `make picture` | the placement picture |
 | `make equivalence` | the proof that the placed netlist equals the RTL |
 | `make early` | the early sign-off run on the placed DEF |
@@ -115,6 +116,11 @@ input, and the routed layout with the layout check and its bad input. Other targ
 | `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
 | `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
 | `make signoff` | clean builds of release 1.2 and release 1.2.1 to GDS, the base check, and for each release the whole sign-off run with its own configuration and the project's own checks (about two hours) |
+
+`make DESIGN=syenite_brx16 TARGET` builds the same targets for the derivative Syenite-BRX-16 (top `syenite_brx16`,
+design description `syenite_brx16.json`, `constraints/syenite_brx16.sdc` and `flow/settings_syenite_brx16.tcl` on
+top of the shared settings) in `build/syenite_brx16`. Its first placement is in the run record *First placement of
+Syenite-BRX-16*.
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties both
 build folders first (`BUILD` and `ECO_BUILD`, by default `build/syenite_brx` and `build/overflow_count`), so give it
