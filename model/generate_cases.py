@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import pathlib
 import random
 import sys
@@ -13,6 +14,7 @@ from signals import Burst, Carrier            # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+DERIVATIVE = "brx16"                          # folder of the 16-slot cases, made at two lanes
 
 NO_STALL = (1 << 64) - 1
 SAMPLE_SPACING = 128                          # core cycles
@@ -160,8 +162,8 @@ def build(segments):
     return stimulus, ends[:-1]
 
 
-def run_model(stimulus, event_beat=None, reset_core=False):
-    receiver = model.Receiver()
+def run_model(stimulus, event_beat=None, reset_core=False, lanes=1):
+    receiver = model.Receiver(lanes)
     words_before = None
     for index, (_, tlast, tdata) in enumerate(stimulus.beats):
         receiver.accept(tdata, tlast)
@@ -229,7 +231,7 @@ def slot_start(on_block, confirm=3):
 
 # CASES
 
-def case_bins():
+def case_bins(case_name="bins", lanes=1, base=0):
     centre, between, below, above = 128.0, 256.5, -0.4, 0.4
     loud, second = 374, 384
     start = slot_start(0)
@@ -273,9 +275,9 @@ def case_bins():
     count = start + 8 * (56 + 3) + 128
     count = max(count, above_start + 8 * (16 + 3) + 128, last_start + 8 * (16 + 3) + 64)
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=21),
-                      standard_setup(detection=360_000))
+                      standard_setup(detection=360_000, slots=0xFFFF & -(1 << base)))
     stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
+    receiver, _ = run_model(stimulus, lanes=lanes)
 
     check_common(receiver)
     require(len(claims_near(receiver, centre, "slot")) == 1, "carrier on a bin centre: not one claim")
@@ -310,8 +312,8 @@ def case_bins():
 
     # full candidate list
     comb_claims = [c for c in receiver.claims if c[0] >= comb_block]
-    require(comb_claims == [(comb_block + 2, k, "slot", slot) for slot, k in enumerate(comb_centres)]
-            + [(full_block + 1, last_bin, "slot", len(comb_centres))],
+    require(comb_claims == [(comb_block + 2, k, "slot", base + slot) for slot, k in enumerate(comb_centres)]
+            + [(full_block + 1, last_bin, "slot", base + len(comb_centres))],
             f"comb centres must claim in one pass and the beacon right after the comb, got {comb_claims}")
     listed = receiver.frames[full_block]["candidates"]
     require(len(listed) == model.CANDIDATE_LIMIT and all((full_block, k) in receiver.ignored for k in listed),
@@ -322,13 +324,13 @@ def case_bins():
     limit = model.CANDIDATE_LIMIT
     model.CANDIDATE_LIMIT = 32
     try:
-        open_list, _ = run_model(stimulus)
+        open_list, _ = run_model(stimulus, lanes=lanes)
     finally:
         model.CANDIDATE_LIMIT = limit
-    require((full_block, last_bin, "slot", len(comb_centres)) in open_list.claims,
+    require((full_block, last_bin, "slot", base + len(comb_centres)) in open_list.claims,
             "with a longer list the beacon must claim in the pass that leaves it unlisted")
     late = [r for r in reports if r.position > comb_on]
-    require([r.slot for r in late] == list(range(len(comb_centres) + 1))
+    require([r.slot for r in late] == list(range(base, base + len(comb_centres) + 1))
             and len({r.position for r in late[:-1]}) == 1 and late[-1].words[1] == last_start,
             "comb slots must end together, followed by the beacon's message from the first sample of its slot")
     check_bits(late[-1], bits_last, "last candidate")
@@ -336,10 +338,10 @@ def case_bins():
     require(unlisted == 3 and all(r.words[4] >> 8 & 0xFF == 0 for r in reports[:-len(late)])
             and all(r.words[4] >> 8 & 0xFF == unlisted for r in late),
             f"the reports after the full pass must count its {unlisted} unlisted candidates and the earlier ones none")
-    return Case("bins", stimulus, receiver)
+    return Case(case_name, stimulus, receiver)
 
 
-def case_strong():
+def case_strong(case_name="strong", lanes=1, slot=None):
     strong_bin, beacon_bin = 300, 44
     start = slot_start(0)
     bits = signals.random_bits(48, 31)
@@ -353,9 +355,9 @@ def case_strong():
     count = start + 32 * (48 + 3) + 128
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=32),
                       standard_setup(detection=2_500_000, strong=12_000_000, lock=100_000, kp=0, ki=15, kt=4,
-                                     rate=BITS_32))
+                                     rate=BITS_32, slots=0xFFFF if slot is None else 1 << slot))
     stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
+    receiver, _ = run_model(stimulus, lanes=lanes)
 
     check_common(receiver)
     strong_claims = claims_near(receiver, strong_bin)
@@ -372,7 +374,8 @@ def case_strong():
     controls = {control for control, _ in reports[0].timings[:STRONG_PULL_IN]}
     require({"advance", "retard", "slip"} <= controls, f"the bit timing must advance, retard and slip, got {controls}")
     require(receiver.canceller.trackers[0].active, "tracker released")
-    return Case("strong", stimulus, receiver)
+    require(slot is None or reports[0].slot == slot, f"the beacon must take slot {slot}")
+    return Case(case_name, stimulus, receiver)
 
 
 def case_workload():
@@ -410,7 +413,7 @@ def case_workload():
     return Case("workload", stimulus, receiver, flags=2)
 
 
-def case_short_fit():
+def case_short_fit(case_name="short_fit", lanes=1, slots=0xFFFF):
     bin_a, bin_b = 120, 248
     start = slot_start(0)
     bits_a, bits_b = signals.random_bits(10, 71), signals.random_bits(2, 72)
@@ -418,9 +421,9 @@ def case_short_fit():
                Carrier(bin_b + 0.3, 500, bits=bits_b, rate=BITS_8, data_start=start)]
     count = start + 8 * (10 + 3) + 128
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=73),
-                      standard_setup(detection=1_500_000))
+                      standard_setup(detection=1_500_000, slots=slots))
     stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
+    receiver, _ = run_model(stimulus, lanes=lanes)
 
     check_common(receiver)
     reports = message_reports(receiver)
@@ -433,19 +436,19 @@ def case_short_fit():
         require(words[4] & 0x3F == entries, f"expected {entries} Doppler entries")
         require(words[3] == 0, "drift must be zero when the fit is skipped")
         require(words[2] == model.wrap_signed(slot.frequency >> 8, 16) & model.MASK32, "last frequency expected")
-    return Case("short_fit", stimulus, receiver)
+    return Case(case_name, stimulus, receiver)
 
 
-def case_long_message():
+def case_long_message(case_name="long_message", lanes=1, slots=0xFFFF):
     beacon_bin = 150
     start = slot_start(0)
     bits = signals.random_bits(512, 81)
     sources = [Carrier(beacon_bin, 500, bits=bits, rate=BITS_2, data_start=start, drift=0.5 / 1024)]
     count = start + 2 * 512 + 64
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=82),
-                      standard_setup(detection=1_500_000, interval=16, lock=2500, rate=BITS_2))
+                      standard_setup(detection=1_500_000, interval=16, lock=2500, rate=BITS_2, slots=slots))
     stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
+    receiver, _ = run_model(stimulus, lanes=lanes)
 
     check_common(receiver)
     reports = message_reports(receiver)
@@ -454,7 +457,7 @@ def case_long_message():
     require(words[0] & 0x3FF == 512 and not words[0] >> 17 & 1, "message must end at 512 bits")
     require(len(words) == 21 and words[4] & 0x3F == 32, "expected 21 words and 32 Doppler entries")
     check_bits(reports[0], bits, "beacon")
-    return Case("long_message", stimulus, receiver)
+    return Case(case_name, stimulus, receiver)
 
 
 def case_rate400():
@@ -593,7 +596,7 @@ def case_slots_full():
     return Case("slots_full", stimulus, receiver, stall_word=stall_word, stall_length=stall_length)
 
 
-def case_core_reset():
+def case_core_reset(case_name="core_reset", lanes=1, base=0):
     bin_a, bin_b = 80, 208
     start = slot_start(0)
     bits_a, bits_b1, bits_b2 = (signals.random_bits(24, 111), signals.random_bits(80, 112),
@@ -601,7 +604,7 @@ def case_core_reset():
     before = [Carrier(bin_a, 500, bits=bits_a, rate=BITS_8, data_start=start),
               Carrier(bin_b, 500, bits=bits_b1, rate=BITS_8, data_start=start)]
     after = [Carrier(bin_b, 500, bits=bits_b2, rate=BITS_8, data_start=start)]
-    setup = standard_setup(detection=1_500_000, time=0x70000000)
+    setup = standard_setup(detection=1_500_000, slots=0xFFFF & -(1 << base), time=0x70000000)
     cut = thresholds(1_500_000, 0xFFFFFFFF, 3, 3, 8, 8000)
 
     # The packet is cut after its second payload beat. If the decoder took the third beat as a header after
@@ -612,12 +615,12 @@ def case_core_reset():
     second = Segment(signals.synthesize(after, start + 8 * 35 + 128, noise=8, seed=115),
                      standard_setup(detection=1_500_000, slots=None), {300: [time_sync(300 + 1 + 7)]}, lead=rest)
     stimulus, ends = build([first, second])
-    receiver, words_before = run_model(stimulus, ends[0], reset_core=True)
+    receiver, words_before = run_model(stimulus, ends[0], reset_core=True, lanes=lanes)
 
     check_common(receiver)
     reports = receiver.reports
-    require(receiver.running_at_event == [1], "slot 1 must be running at the reset")
-    require([(r.kind, r.epoch, r.slot) for r in reports] == [("message", 0, 0), ("time_sync", 1, -1),
+    require(receiver.running_at_event == [base + 1], f"slot {base + 1} must be running at the reset")
+    require([(r.kind, r.epoch, r.slot) for r in reports] == [("message", 0, base), ("time_sync", 1, -1),
                                                             ("message", 1, 0)], "unexpected report sequence")
     require(760 - reports[0].position >= 16, "the first report must be committed well before the reset")
     require(receiver.starts == [("slot", 0, bin_b, start, start + 7)], "carrier must take the full confirm count")
@@ -628,11 +631,11 @@ def case_core_reset():
     check_bits(reports[2], bits_b2, "after")
     stall_word = 3
     require(stall_word < len(reports[0].words) - 1, "the stall must fall inside the first report")
-    return Case("core_reset", stimulus, receiver, event_kind=1, event_beat=ends[0], event_length=50,
+    return Case(case_name, stimulus, receiver, event_kind=1, event_beat=ends[0], event_length=50,
                 stall_word=stall_word, stall_length=3000, words_before=words_before)
 
 
-def case_link_reset():
+def case_link_reset(case_name="link_reset", lanes=1, slots=0xFFFF):
     # in FIFO order: bin, block the carrier comes on, bits with the unlocked ones (seven 6-word reports, one of 7)
     beacons = ((32, 0, 12), (160, 0, 24), (288, 0, 28), (416, 0, 32),
                (96, 4, 20), (224, 4, 24), (352, 4, 28), (480, 4, 49))
@@ -652,10 +655,10 @@ def case_link_reset():
                for (b, block, _), bits, begin in zip(beacons, messages, starts)]
     count = max(begin + 8 * (total + 2) for begin, (_, _, total) in zip(starts, beacons)) + 128
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=124),
-                      standard_setup(detection=1_500_000, confirm=confirm, loss=loss))
+                      standard_setup(detection=1_500_000, confirm=confirm, loss=loss, slots=slots))
     stimulus = build([segment])[0]
     event_beat = stimulus.sample_beats[event_sample]
-    receiver, words_before = run_model(stimulus, event_beat)
+    receiver, words_before = run_model(stimulus, event_beat, lanes=lanes)
     require(receiver.samples_at_event == event_sample + 1, "event placed after the wrong beat")
 
     check_common(receiver)
@@ -678,7 +681,7 @@ def case_link_reset():
     require(held[5] <= 33 < held[6] == 34, f"the seventh report must wait for its last word, held {held}")
     early = sum(len(r.words) for r in reports if r.position <= event_sample - 128)
     require(early == words_before == sum(lengths[:7]), "the first seven reports must be made well before the reset")
-    return Case("link_reset", stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=reset_cycles,
+    return Case(case_name, stimulus, receiver, event_kind=2, event_beat=event_beat, event_length=reset_cycles,
                 stall_word=stall_word, stall_length=stall_length, flags=1, words_before=words_before, early_words=early)
 
 
@@ -713,7 +716,7 @@ def hitmap_sources(seed, with_bursts=True):
     return sources
 
 
-def case_hitmap():
+def case_hitmap(case_name="hitmap", lanes=1, slots=0xFFFF):
     beacon_early, beacon_late = 200, 330
     bits_early, bits_late = signals.random_bits(16, 131), signals.random_bits(24, 132)
     early_start, late_start = slot_start(5) - 256, slot_start(4)
@@ -725,9 +728,9 @@ def case_hitmap():
                     Carrier(beacon_late, 500, on=128 * 4, bits=bits_late, rate=BITS_8, data_start=late_start)]
         count = late_start + 8 * (24 + 3) + 128
         segment = Segment(signals.synthesize(sources, count, noise=2, seed=133),
-                          standard_setup(detection=1_000_000, strong=0xFFFFFFFF))
+                          standard_setup(detection=1_000_000, strong=0xFFFFFFFF, slots=slots))
         stimulus, _ = build([segment])
-        return stimulus, run_model(stimulus)[0]
+        return stimulus, run_model(stimulus, lanes=lanes)[0]
 
     for seed in range(1, 200):
         stimulus, receiver = run(seed)
@@ -753,15 +756,14 @@ def case_hitmap():
     reports = message_reports(receiver)
     check_bits(reports[0], bits_early, "early")
     check_bits(reports[1], bits_late, "late")
-    case = Case("hitmap", stimulus, receiver)
+    case = Case(case_name, stimulus, receiver)
     case.distances = distances
     return case
 
 
-def case_release():
+def case_release(case_name="release", lanes=1, beacon_slot=4):
     zero_bin, y_bin = 0, 228
     a_bin, b_bin, c_bin, d_bin, w_bin = 100, 356, 200, 486, 358
-    beacon_slot = 4
     start = slot_start(0, confirm=1)
     stop = start + 14
     y_on, w_on, c_on = 128 * 3, 128 * 6, 128 * 6
@@ -794,7 +796,7 @@ def case_release():
                                slots=1 << beacon_slot)
         segment = Segment(signals.synthesize(sources, count, noise=8, seed=143), setup, packets)
         stimulus, _ = build([segment])
-        return stimulus, run_model(stimulus)[0]
+        return stimulus, run_model(stimulus, lanes=lanes)[0]
 
     stimulus, receiver = run(release=5)
 
@@ -866,10 +868,10 @@ def case_release():
     syncs = [r for r in receiver.reports if r.kind == "time_sync"]
     require(len(syncs) == 1 and syncs[0].position > 128 * (released[0] + 3) + 8,
             "the time-sync report must follow the start of tracker 0's second claim")
-    return Case("release", stimulus, receiver)
+    return Case(case_name, stimulus, receiver)
 
 
-def case_time_sync():
+def case_time_sync(case_name="time_sync", lanes=1, slot=0):
     beacon_bin, one_second = 150, 917_969
     start = slot_start(0, confirm=1)
     bits = signals.random_bits(30, 42)
@@ -898,12 +900,13 @@ def case_time_sync():
     # 8 of its 16 entries puts the time one second ahead.
     reload_at = start + 8 * 16 + 4
     reload = {reload_at: [time_sync(1029 + reload_at - 220 + one_second)]}
-    setup = standard_setup(detection=1_500_000, confirm=1, interval=2, slots=None) + [time_load(0xFFFFFF00)]
+    enabled = None if slot == 0 else 1 << slot
+    setup = standard_setup(detection=1_500_000, confirm=1, interval=2, slots=enabled) + [time_load(0xFFFFFF00)]
 
     def run(extra):
         segment = Segment(signals.synthesize([beacon], count, noise=20, seed=41), setup, {**packets, **extra})
         stimulus, _ = build([segment])
-        return stimulus, run_model(stimulus)[0]
+        return stimulus, run_model(stimulus, lanes=lanes)[0]
 
     stimulus, receiver = run(reload)
     _, steady = run({})
@@ -920,14 +923,167 @@ def case_time_sync():
 
     # message across the reload
     words = messages[0].words
-    require(words[4] & 0x3F == 16 and len(receiver.slots[0].doppler) == 16, "expected 16 Doppler entries")
-    entries_before = [t for t, _ in receiver.slots[0].doppler if 128 * (start // 128) + 8 * t < reload_at]
+    require(words[4] & 0x3F == 16 and len(receiver.slots[slot].doppler) == 16, "expected 16 Doppler entries")
+    entries_before = [t for t, _ in receiver.slots[slot].doppler if 128 * (start // 128) + 8 * t < reload_at]
     require(len(entries_before) == 8, f"the reload must fall after 8 entries, found {len(entries_before)}")
     require(words[2:4] == message_reports(steady)[0].words[2:4] and words[3] != 0,
             "frequency and drift must not change with the reload")
     require(words[1] == receiver.starts[0][4] == 1028 + start - 220, "start tag must be the first sample's tag")
     check_bits(messages[0], bits, "beacon")
-    return Case("time_sync", stimulus, receiver)
+    return Case(case_name, stimulus, receiver)
+
+# SIXTEEN SLOTS
+# These cases run the model at two lanes and are written to tests/cases/brx16/. Lane 0 serves slots 0 to 7 and
+# lane 1 slots 8 to 15, and a claim takes the lowest free enabled slot, so the slot enables steer claims to lane 1.
+
+def lane_of(slot):
+    return slot // 8
+
+
+def beacon_for(receiver, bins, report):
+    """Index in `bins` of the carrier that the report's slot was claimed for."""
+    claimed = [c[1] for c in receiver.claims if c[2] == "slot" and c[3] == report.slot and c[0] * 128 < report.position]
+    return min(range(len(bins)), key=lambda i: model.bin_distance(bins[i], claimed[-1]))
+
+
+def case_brx16_workload():
+    strong_bin = 0
+    beacon_bins = [32 * i + 16 for i in range(16)]
+    strong_block, beacon_block, confirm = 0, 3, 2
+    start = slot_start(beacon_block, confirm)
+    lengths = [80 + 5 * i % 9 for i in range(16)]
+    messages = [signals.random_bits(count, 500 + i) for i, count in enumerate(lengths)]
+    loss = 3
+
+    # Sixteen beacons 32 bins apart at 32 samples per bit, so that every other beacon turns by whole cycles over
+    # a half bit in a slot's sums. The strong carrier is cancelled before the beacons are judged, because 17
+    # candidates in one pass would leave one unlisted. The beacons start in phase with their slots, and their
+    # modulated carriers stay under the detection threshold once the slots run.
+    sources = [Carrier(strong_bin, 300, on=128 * strong_block, phase=0.7)]
+    sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
+                for bin_index, bits in zip(beacon_bins, messages)]
+    count = start + 32 * (max(lengths) + loss) + 128
+    start_time = 0x40000000
+    packets = {n: [time_sync(start_time + n + 1)] for n in range(100, count - 200, 128)}
+    mismatch = count - 100
+    packets[mismatch] = [time_sync(start_time + mismatch + 1 + 5000)]
+    setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=4, lock=4000,
+                           rate=BITS_32, time=start_time)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=161), setup, packets)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus, lanes=2)
+
+    check_common(receiver)
+    require([c[2] for c in claims_near(receiver, strong_bin)] == ["tracker"], "strong carrier: not one tracker")
+    first = [c for c in receiver.claims if c[2] == "slot" and c[0] == beacon_block + confirm - 1]
+    require(sorted(c[3] for c in first) == list(range(16)), f"the beacons must claim all 16 slots in one pass, got {first}")
+    reports = message_reports(receiver)
+    require(len(reports) == 16, f"expected 16 messages, got {len(reports)}")
+    for report in reports:
+        index = beacon_for(receiver, beacon_bins, report)
+        check_bits(report, messages[index], f"slot {report.slot}")
+    busy = min(report.position for report in reports) - start
+    require(3 * busy >= 2 * count, f"all 16 slots must be busy for most of the run, {busy} of {count} samples")
+    together = {}
+    for report in reports:
+        together.setdefault(report.position, set()).add(lane_of(report.slot))
+    require(any(lanes == {0, 1} for lanes in together.values()), "messages must end on both lanes on one sample")
+    syncs = [report for report in receiver.reports if report.kind == "time_sync"]
+    require(len(syncs) == 1 and syncs[0].position > reports[-1].position, "expected one time-sync report at the end")
+    return Case(f"{DERIVATIVE}/workload", stimulus, receiver, flags=2)
+
+
+def case_brx16_slots_full():
+    beacon_bins = [32 * i + 16 for i in range(16)]
+    strong_bins = [64, 192, 320]
+    extra_bin = 256
+    confirm, beacon_block, extra_block = 2, 3, 6
+    start = slot_start(beacon_block, confirm)
+    data_bits = 16
+    loss = 2
+    stall_length = 4000
+    messages = [signals.random_bits(data_bits, 400 + i) for i in range(16)]
+
+    # Strong carriers A and B take both trackers and C is dropped, before the beacons come on. The beacons then
+    # claim all 16 slots in one pass, and a 17th carrier that comes on once their data has begun finds no free
+    # slot. The beacons stop together, so all 16 messages end on one sample.
+    sources = [Carrier(strong_bins[0], 300, phase=0.2), Carrier(strong_bins[1], 300, phase=0.5),
+               Carrier(strong_bins[2], 300, off=128 * 2, phase=0.8)]
+    sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
+                for bin_index, bits in zip(beacon_bins, messages)]
+    sources.append(Carrier(extra_bin, 100, on=128 * extra_block, off=128 * (extra_block + 2), phase=0.3))
+    end = start + 32 * (data_bits + loss)
+    dropped_at = end + 48
+    count = dropped_at + 128
+    setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=2, lock=4000,
+                           rate=BITS_32)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=171), setup, {dropped_at: [(0x07, [1, 2])]})
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus, lanes=2)
+
+    check_common(receiver)
+    trackers = [(c[1], c[3]) for c in receiver.claims if c[2] == "tracker"]
+    require(trackers == [(strong_bins[0], 0), (strong_bins[1], 1)], f"both trackers expected, got {trackers}")
+    slots = [c for c in receiver.claims if c[2] == "slot"]
+    require([c[3] for c in slots] == list(range(16)) and {c[0] for c in slots} == {beacon_block + confirm - 1},
+            f"the beacons must claim slots 0 to 15 in one pass, got {slots}")
+    require(receiver.drops == [(confirm - 1, strong_bins[2], "tracker"), (extra_block + confirm - 1, extra_bin, "slot")],
+            f"expected one dropped tracker and then the 17th slot detection dropped, got {receiver.drops}")
+    require(not receiver.unlisted, "no candidate may be unlisted")
+    reports = message_reports(receiver)
+    order = [report.slot for report in reports]
+    require(order == [lane * 8 + local for local in range(8) for lane in range(2)], f"report order {order}")
+    require({report.position for report in reports} == {end}, "all messages must end on one sample")
+    for report, slot in zip(reports, order):
+        check_bits(report, messages[slot], f"slot {slot}")
+    require(all(report.words[4] >> 8 & 0xFFFF == 0x0102 for report in reports),
+            "every report must count one dropped packet and two dropped detections")
+
+    # The word offered at the stall, 32 words in the FIFO and one waiting word are formed before the stall ends,
+    # so the last report's header is written and its counters taken before the packet is dropped.
+    last_header = sum(len(report.words) for report in reports[:-1])
+    stall_word = last_header - 32
+    stall_samples = stall_length * 20.0 / (SAMPLE_SPACING * 8.51)
+    require(dropped_at <= end + stall_samples - 8 and receiver.counters[1] == 2,
+            "the packet must be dropped inside the stall, well after the messages end")
+    return Case(f"{DERIVATIVE}/slots_full", stimulus, receiver, stall_word=stall_word, stall_length=stall_length)
+
+
+def case_brx16_memories():
+    tone_bins = [64 * i for i in range(1, 8)] + [0]
+    slots = [0, 1, 2, 3, 8, 9, 10, 11]
+    confirm = 1
+    start = slot_start(0, confirm)
+    loss = 2
+    stops = {0: 20, 8: 20, 1: 27, 9: 26, 2: 33, 10: 35, 3: 44, 11: 44}   # bits before each slot's tone stops
+
+    # Plain tones 64 bins apart turn by whole cycles over a bit at 8 samples per bit, so none disturbs another's
+    # sums. Only slots 0 to 3 and 8 to 11 are enabled, and the list order gives them the bins in turn. Every slot
+    # stores a Doppler entry at each of its first 32 bits, so the fits and reports of the first messages read the
+    # shared memories in the samples in which slots of both lanes write them.
+    sources = [Carrier(bin_index, 200, reference=start, off=start + 8 * stops[slot])
+               for bin_index, slot in zip(tone_bins, slots)]
+    count = start + 8 * (max(stops.values()) + loss) + 256
+    setup = standard_setup(detection=300_000, confirm=confirm, loss=loss, interval=1, lock=12_000,
+                           slots=sum(1 << slot for slot in slots))
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=181), setup)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus, lanes=2)
+
+    check_common(receiver)
+    claimed = [(c[1], c[3]) for c in receiver.claims]
+    require(claimed == list(zip(tone_bins, slots)), f"unexpected claims {claimed}")
+    reports = message_reports(receiver)
+    ends = {report.slot: (report.position, report.words[0] & 0x3FF) for report in reports}
+    require(all(ends[slot][1] == stops[slot] + loss for slot in slots), f"unexpected message lengths {ends}")
+    require([report.slot for report in reports] == [0, 8, 9, 1, 2, 10, 3, 11], "unexpected report order")
+
+    # entries stored by the slots still running, in the samples after each of the first ends
+    for report in reports[:4]:
+        writers = {lane_of(slot) for slot in slots if ends[slot][0] > report.position + 8
+                   and ends[slot][1] > (report.position - start) // 8 + 1 and (report.position - start) // 8 < 32}
+        require(writers == {0, 1}, f"slots of both lanes must store entries after the end of slot {report.slot}")
+    return Case(f"{DERIVATIVE}/memories", stimulus, receiver)
 
 
 CASE_BUILDERS = {
@@ -944,6 +1100,27 @@ CASE_BUILDERS = {
     "link_reset": case_link_reset,
     "release": case_release,
 }
+
+
+def derivative(builder, name, **settings):
+    return functools.partial(builder, f"{DERIVATIVE}/{name}", 2, **settings)
+
+
+# The 8-slot cases run again at two lanes, with their slots moved to lane 1 or spread over both lanes.
+CASE_BUILDERS.update({
+    f"{DERIVATIVE}/workload": case_brx16_workload,
+    f"{DERIVATIVE}/slots_full": case_brx16_slots_full,
+    f"{DERIVATIVE}/memories": case_brx16_memories,
+    f"{DERIVATIVE}/core_reset": derivative(case_core_reset, "core_reset", base=8),
+    f"{DERIVATIVE}/link_reset": derivative(case_link_reset, "link_reset", slots=0x0303),
+    f"{DERIVATIVE}/bins": derivative(case_bins, "bins", base=8),
+    f"{DERIVATIVE}/hitmap": derivative(case_hitmap, "hitmap", slots=0x8001),
+    f"{DERIVATIVE}/strong": derivative(case_strong, "strong", slot=12),
+    f"{DERIVATIVE}/short_fit": derivative(case_short_fit, "short_fit", slots=1 << 2 | 1 << 9),
+    f"{DERIVATIVE}/long_message": derivative(case_long_message, "long_message", slots=1 << 10),
+    f"{DERIVATIVE}/time_sync": derivative(case_time_sync, "time_sync", slot=15),
+    f"{DERIVATIVE}/release": derivative(case_release, "release", beacon_slot=12),
+})
 
 
 def main():
