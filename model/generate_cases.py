@@ -949,9 +949,9 @@ def beacon_for(receiver, bins, report):
 def case_brx16_workload():
     strong_bin = 0
     beacon_bins = [32 * i + 16 for i in range(16)]
-    strong_block, beacon_block, confirm = 0, 3, 2
+    strong_block, beacon_block, confirm = 0, 2, 2
     start = slot_start(beacon_block, confirm)
-    lengths = [80 + 5 * i % 9 for i in range(16)]
+    lengths = [64 + 5 * i % 9 for i in range(16)]
     messages = [signals.random_bits(count, 500 + i) for i, count in enumerate(lengths)]
     loss = 3
 
@@ -993,65 +993,119 @@ def case_brx16_workload():
     return Case(f"{DERIVATIVE}/workload", stimulus, receiver, flags=2)
 
 
+def run_with_late_commits(stimulus, lanes, slots, ended_block, commit_block):
+    """Model run in which the reports of `slots` whose messages end in `ended_block` are committed in `commit_block`.
+
+    The model frees a slot at the end of the block after its message ends, as if the report were committed at
+    once, so the slots are held until the first block end after the commit.
+    """
+    receiver = model.Receiver(lanes)
+    end_block = receiver.end_block
+
+    def hold_late_slots(block_number):
+        for slot in receiver.slots:
+            if slot.number in slots and slot.ended_block == ended_block:
+                slot.ended_block = commit_block - 1
+        end_block(block_number)
+
+    receiver.end_block = hold_late_slots
+    for _, tlast, tdata in stimulus.beats:
+        receiver.accept(tdata, tlast)
+    return receiver
+
+
 def case_brx16_slots_full():
     beacon_bins = [32 * i + 16 for i in range(16)]
     strong_bins = [64, 192, 320]
     extra_bin = 256
     confirm, beacon_block, extra_block = 2, 3, 6
-    start = slot_start(beacon_block, confirm)
-    data_bits = 16
-    loss = 2
-    stall_length = 4000
-    messages = [signals.random_bits(data_bits, 400 + i) for i in range(16)]
+    data_bits, last_bits, loss = 12, 4, 2
+    fifo_room = 33                                # words that the FIFO and the output register take in a stall
 
     # Strong carriers A and B take both trackers and C is dropped, before the beacons come on. The beacons then
     # claim all 16 slots in one pass, and a 17th carrier that comes on once their data has begun finds no free
-    # slot. The beacons stop together, so all 16 messages end on one sample.
+    # slot. The beacons stop together, so all 16 messages end on one sample. They come back twice and claim the
+    # slots again. A Doppler entry every 10 bits gives each message of the first two rounds one entry and the last
+    # round none, so every report carries the last frequency from its slot's end record.
+    starts = [slot_start(beacon_block, confirm)]
+    ends = [starts[0] + 32 * (data_bits + loss)]
+    starts.append(slot_start(ends[0] // 128 + 1, confirm))
+    ends.append(starts[1] + 32 * (data_bits + loss))
+    returning = ends[1] // 128 + 1
+    early_start = slot_start(returning, confirm)
+
+    # The link stalls from the first word of the second round's reports, so only the first five fit the FIFO. The
+    # other eleven slots stay busy until the first block end after their reports are committed, and their beacons,
+    # back in the meantime and within 4 bins of them, are ignored until then. The stall ends in mid-block, a block
+    # after the other five slots are freed and claimed.
+    order = [lane * 8 + local for local in range(8) for lane in range(2)]
+    committed = 5
+    late_slots = order[committed:]
+    stall_word = 16 * 6
+    commit_block = returning + 2
+    stall_start = ends[1] + 2
+    stall_samples = 128 * commit_block + 64 - stall_start
+    stall_length = round(stall_samples * SAMPLE_SPACING * 8.51 / 20.0)
+    late_start = slot_start(commit_block - 1, confirm)
+    count = late_start + 32 * (last_bits + loss) + 128
+
+    messages = [[signals.random_bits(data_bits, 400 + 20 * round_index + i) for i in range(16)]
+                for round_index in range(2)]
+    last = [signals.random_bits(last_bits, 440 + i) for i in range(16)]
     sources = [Carrier(strong_bins[0], 300, phase=0.2), Carrier(strong_bins[1], 300, phase=0.5),
                Carrier(strong_bins[2], 300, off=128 * 2, phase=0.8)]
-    sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
-                for bin_index, bits in zip(beacon_bins, messages)]
+    for round_index, on in enumerate((beacon_block, ends[0] // 128 + 1)):
+        sources += [Carrier(bin_index, 100, on=128 * on, bits=bits, rate=BITS_32, data_start=starts[round_index])
+                    for bin_index, bits in zip(beacon_bins, messages[round_index])]
+    sources += [Carrier(bin_index, 100, on=128 * returning, bits=bits, rate=BITS_32,
+                        data_start=late_start if slot in late_slots else early_start)
+                for slot, (bin_index, bits) in enumerate(zip(beacon_bins, last))]
     sources.append(Carrier(extra_bin, 100, on=128 * extra_block, off=128 * (extra_block + 2), phase=0.3))
-    end = start + 32 * (data_bits + loss)
-    dropped_at = end + 48
-    count = dropped_at + 128
-    setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=2, lock=4000,
+    setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=10, lock=4000,
                            rate=BITS_32)
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=171), setup, {dropped_at: [(0x07, [1, 2])]})
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=171), setup)
     stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus, lanes=2)
+    receiver = run_with_late_commits(stimulus, 2, late_slots, ends[1] // 128, commit_block)
 
     check_common(receiver)
     trackers = [(c[1], c[3]) for c in receiver.claims if c[2] == "tracker"]
     require(trackers == [(strong_bins[0], 0), (strong_bins[1], 1)], f"both trackers expected, got {trackers}")
     slots = [c for c in receiver.claims if c[2] == "slot"]
-    require([c[3] for c in slots] == list(range(16)) and {c[0] for c in slots} == {beacon_block + confirm - 1},
-            f"the beacons must claim slots 0 to 15 in one pass, got {slots}")
+    passes = [start // 128 - 2 for start in starts] + [returning + confirm - 1, commit_block]
+    expected = [(passes[0], slot) for slot in range(16)] + [(passes[1], slot) for slot in range(16)]
+    expected += [(passes[2], slot) for slot in sorted(order[:committed])]
+    expected += [(passes[3], slot) for slot in sorted(late_slots)]
+    require([(c[0], c[3], c[1]) for c in slots] == [(block, slot, beacon_bins[slot]) for block, slot in expected],
+            f"the beacons must claim slots 0 to 15 in one pass, again once they are free, and then in two passes "
+            f"around the late commits, got {slots}")
+    ignored = {k for block, k in receiver.ignored if passes[2] <= block < passes[3]}
+    require(ignored == {beacon_bins[slot] for slot in late_slots},
+            f"the returning beacons of the late slots must be ignored until they are freed, got {sorted(ignored)}")
     require(receiver.drops == [(confirm - 1, strong_bins[2], "tracker"), (extra_block + confirm - 1, extra_bin, "slot")],
             f"expected one dropped tracker and then the 17th slot detection dropped, got {receiver.drops}")
     require(not receiver.unlisted, "no candidate may be unlisted")
     reports = message_reports(receiver)
-    order = [report.slot for report in reports]
-    require(order == [lane * 8 + local for local in range(8) for lane in range(2)], f"report order {order}")
-    require({report.position for report in reports} == {end}, "all messages must end on one sample")
-    for report, slot in zip(reports, order):
-        check_bits(report, messages[slot], f"slot {slot}")
-    require(all(report.words[4] >> 8 & 0xFFFF == 0x0102 for report in reports),
-            "every report must count one dropped packet and two dropped detections")
-
-    # The word offered at the stall, 32 words in the FIFO and one waiting word are formed before the stall ends,
-    # so the last report's header is written and its counters taken before the packet is dropped.
-    last_header = sum(len(report.words) for report in reports[:-1])
-    stall_word = last_header - 32
-    stall_samples = stall_length * 20.0 / (SAMPLE_SPACING * 8.51)
-    require(dropped_at <= end + stall_samples - 8 and receiver.counters[1] == 2,
-            "the packet must be dropped inside the stall, well after the messages end")
+    require([report.slot for report in reports[:32]] == order * 2, "16 ends on one sample must go out in lane order")
+    require([report.position for report in reports[:32]] == [ends[0]] * 16 + [ends[1]] * 16,
+            "each of the first two rounds of messages must end on one sample")
+    for report in reports:
+        bits = last if report.position > ends[1] else messages[report.position > ends[0]]
+        check_bits(report, bits[report.slot], f"slot {report.slot}")
+        require(report.words[4] & 0x3F == int(report.position <= ends[1]) and report.words[0] >> 19 & 1,
+                "every fit must be skipped, with one entry in the first two rounds and none in the last")
+        require(report.words[4] >> 8 & 0xFFFF == 0x0102, "every report must count one dropped packet and two "
+                                                          "dropped detections")
+    held = [6 * (k + 1) for k in range(16)]
+    require(held[committed - 1] <= fifo_room < held[committed] - 1,
+            f"only the first {committed} reports of the second round may fit the FIFO in the stall")
+    require(16 <= (stall_start + stall_samples) % 128 <= 112 and len(reports) == 48, "the stall must end in mid-block")
     return Case(f"{DERIVATIVE}/slots_full", stimulus, receiver, stall_word=stall_word, stall_length=stall_length)
 
 
 def case_brx16_memories():
     tone_bins = [64 * i for i in range(1, 8)] + [0]
     slots = [0, 1, 2, 3, 8, 9, 10, 11]
+    edge_bin = 32
     confirm = 1
     start = slot_start(0, confirm)
     loss = 2
@@ -1061,18 +1115,31 @@ def case_brx16_memories():
     # sums. Only slots 0 to 3 and 8 to 11 are enabled, and the list order gives them the bins in turn. Every slot
     # stores a Doppler entry at each of its first 32 bits, so the fits and reports of the first messages read the
     # shared memories in the samples in which slots of both lanes write them.
-    sources = [Carrier(bin_index, 200, reference=start, off=start + 8 * stops[slot])
-               for bin_index, slot in zip(tone_bins, slots)]
-    count = start + 8 * (max(stops.values()) + loss) + 256
-    setup = standard_setup(detection=300_000, confirm=confirm, loss=loss, interval=1, lock=12_000,
-                           slots=sum(1 << slot for slot in slots))
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=181), setup)
-    stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus, lanes=2)
+    # A weaker tone at bin 32 in block 0 sets the detection threshold: its power equals it and is not over it. Its
+    # amplitude gives the threshold the most ones in its low 16 bits, so a threshold bit lost lets the tone claim.
+    def run(edge_amplitude, detection):
+        sources = [Carrier(bin_index, 200, reference=start, off=start + 8 * stops[slot])
+                   for bin_index, slot in zip(tone_bins, slots)]
+        sources.append(Carrier(edge_bin, edge_amplitude, off=128, phase=0.4))
+        count = start + 8 * (max(stops.values()) + loss) + 256
+        setup = standard_setup(detection=detection, confirm=confirm, loss=loss, interval=1, lock=12_000,
+                               slots=sum(1 << slot for slot in slots))
+        segment = Segment(signals.synthesize(sources, count, noise=8, seed=181), setup)
+        stimulus, _ = build([segment])
+        return stimulus, run_model(stimulus, lanes=2)[0]
+
+    def edge_power(edge_amplitude):
+        return run(edge_amplitude, 0xFFFFFFFF)[1].frames[0]["power"][edge_bin]
+
+    edge_amplitude = max(range(130, 150), key=lambda a: (bin(edge_power(a) & 0xFFFF).count("1"), -a))
+    threshold = edge_power(edge_amplitude)
+    stimulus, receiver = run(edge_amplitude, threshold)
 
     check_common(receiver)
     claimed = [(c[1], c[3]) for c in receiver.claims]
     require(claimed == list(zip(tone_bins, slots)), f"unexpected claims {claimed}")
+    lower = run(edge_amplitude, threshold - 1)[1]
+    require(lower.claims[0][1] == edge_bin, "with the threshold one lower the tone at the threshold must claim")
     reports = message_reports(receiver)
     ends = {report.slot: (report.position, report.words[0] & 0x3FF) for report in reports}
     require(all(ends[slot][1] == stops[slot] + loss for slot in slots), f"unexpected message lengths {ends}")
