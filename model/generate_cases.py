@@ -932,6 +932,7 @@ def case_time_sync(case_name="time_sync", lanes=1, slot=0):
     check_bits(messages[0], bits, "beacon")
     return Case(case_name, stimulus, receiver)
 
+
 # SIXTEEN SLOTS
 # These cases run the model at two lanes and are written to tests/cases/brx16/. Lane 0 serves slots 0 to 7 and
 # lane 1 slots 8 to 15, and a claim takes the lowest free enabled slot, so the slot enables steer claims to lane 1.
@@ -956,9 +957,10 @@ def case_brx16_workload():
     loss = 3
 
     # Sixteen beacons 32 bins apart at 32 samples per bit, so that every other beacon turns by whole cycles over
-    # a half bit in a slot's sums. The strong carrier is cancelled before the beacons are judged, because 17
-    # candidates in one pass would leave one unlisted. The beacons start in phase with their slots, and their
-    # modulated carriers stay under the detection threshold once the slots run.
+    # a half bit in a slot's sums. The strong carrier takes its tracker two passes before the beacons claim, since
+    # 17 detections in one pass would leave one unlisted. Its residue while the tracker settles is the 17th
+    # candidate of that pass and is counted. The beacons start in phase with their slots, and their modulated
+    # carriers stay under the detection threshold once the slots run.
     sources = [Carrier(strong_bin, 300, on=128 * strong_block, phase=0.7)]
     sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
                 for bin_index, bits in zip(beacon_bins, messages)]
@@ -976,7 +978,10 @@ def case_brx16_workload():
     check_common(receiver)
     require([c[2] for c in claims_near(receiver, strong_bin)] == ["tracker"], "strong carrier: not one tracker")
     first = [c for c in receiver.claims if c[2] == "slot" and c[0] == beacon_block + confirm - 1]
-    require(sorted(c[3] for c in first) == list(range(16)), f"the beacons must claim all 16 slots in one pass, got {first}")
+    require(sorted(c[3] for c in first) == list(range(16)),
+            f"the beacons must claim all 16 slots in one pass, got {first}")
+    require(receiver.unlisted == [(beacon_block + confirm - 1, strong_bin)] and not receiver.drops,
+            f"only the strong carrier's residue may go unlisted, got {receiver.unlisted} and drops {receiver.drops}")
     reports = message_reports(receiver)
     require(len(reports) == 16, f"expected 16 messages, got {len(reports)}")
     for report in reports:
@@ -1081,7 +1086,8 @@ def case_brx16_slots_full():
     ignored = {k for block, k in receiver.ignored if passes[2] <= block < passes[3]}
     require(ignored == {beacon_bins[slot] for slot in late_slots},
             f"the returning beacons of the late slots must be ignored until they are freed, got {sorted(ignored)}")
-    require(receiver.drops == [(confirm - 1, strong_bins[2], "tracker"), (extra_block + confirm - 1, extra_bin, "slot")],
+    drops = [(confirm - 1, strong_bins[2], "tracker"), (extra_block + confirm - 1, extra_bin, "slot")]
+    require(receiver.drops == drops,
             f"expected one dropped tracker and then the 17th slot detection dropped, got {receiver.drops}")
     require(not receiver.unlisted, "no candidate may be unlisted")
     reports = message_reports(receiver)
