@@ -35,6 +35,7 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `releases_rebuilt`_ (1.2)   sign-off            +1.166    0.000    +0.103      2         0      1,109,113
 `releases_rebuilt`_ (ECO)   sign-off            +1.166    0.000    +0.103      --        0      1,109,113
 `brx16_first_placement`_    placement repair    +0.748    0.000    -0.517      0.0983    --     1,243,556
+`brx16_first_placement`_    sign-off, failed    +1.075    0.000    +0.087      2         0      1,308,709
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -78,7 +79,8 @@ passed the sign-off command and stopped in the project's scan flush, which found
 no stitch stage (run record Release 1.2.1 sign-off run).
 
 The run brx16_first_placement is the derivative Syenite-BRX-16 (two lanes, top ``syenite_brx16``) on its own
-outline, taken on to global route.
+outline, taken on to global route, and then through a first whole sign-off run that fails only where the
+derivative's testbench and record are still missing.
 
 The run releases_rebuilt signs release 1.2, rebuilt from the frozen sources and checked against the SHA-256 of
 release_1_2's layout (row 1.2), and then release 1.2.1 as the change in eco/overflow_count on it (row ECO), each with

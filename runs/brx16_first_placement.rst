@@ -153,9 +153,38 @@ Checks on the placed design
 - The 8-slot flow, run on the same commit, gives the same databases as before through scan stitching. Its spare stage
   now finds 31 tiles and places 41 groups instead of release 1.2's fixed 44, and its floorplan check passes.
 
+First whole pass
+----------------
+
+The same layout was taken on to GDS and views on commit 05142ab (``make DESIGN=syenite_brx16 THREADS=8 views`` and
+``chip-feeds``), and signed off with ``signoff run signoff/syenite_brx16.toml -j 8 --out build/signoff-brx16`` in 53
+minutes. The verdict is SIGNOFF FAIL, with 21 groups passed. Every physical group passed: placement, structure,
+grid, antenna, crossings, equiv, rtl, macros, parasitics, electrical, slack, corners, clocks, sdc, constrained,
+exceptions, routing, lvs and drc (0 violations).
+
+=================================  ===========
+Figure                             Sign-off
+=================================  ===========
+Setup slack, slow, func (ns)       +1.075
+Hold slack, fast, func (ns)        +0.087
+Clock skew and latency (ns)        0.271 and 2.501
+Placed cells                       44,815
+Cell and macro area (um2)          1,308,709
+Wire length (mm)                   2,540.9
+Die area (mm2)                     2.1025
+=================================  ===========
+
+The failed groups all lack something that this build does not have yet. The derivative's testbench
+(``tb/syenite_brx16_tb.sv``) and its cases (``tests/cases/brx16``) are not on this branch, so bench, gatesim,
+coverage, mutants, power and ir stop with an error, design fails on the missing file and folder, and goals has no
+``power_mw`` or ``bench_transform_cycles`` to judge. The record group fails because ``runs/signoff.csv`` has no row
+for ``syenite_brx16``. The layout check passes on the final DEF, where the lanes region holds 64.4% of its free area
+after the tree and hold repair.
+
 Not checked
 -----------
 
 Synthesis still drops the crossing bound to the synchronizers' first stages (SDC-002 on ``get_pins``), at both
 levels, and reports -1.107 ns on ``u_out_fifo.commit_gray_q[0]`` to ``u_commit_sync.stage1_q[0]`` for that reason.
-Power, the derivative's own bench and its workload were not run here.
+The IR drop, the power figure, the bench and its workload, the clock skew and view checks of the project, the known
+risks and the integration figures were not run on the derivative.
