@@ -150,6 +150,8 @@ SIM_VERSION := $(shell $(SIM_TOOL) --version 2>&1 | head -1)
 BENCH_TOP = $(call read_design,print(design["bench"]["top"]))
 BENCH_FILES = $(call read_design,print(" ".join(design["bench"]["files"])))
 BENCH_PERIOD = $(call read_design,print(next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk")))
+BENCH_DATA = $(call read_design,print(" ".join(design["bench"]["data"])))
+ACTIVITY_CASE_FILES = $(foreach folder,$(BENCH_DATA),$(wildcard $(folder)/$(ACTIVITY_CASE)/*))
 
 # The bench ends a failed run with $finish and exit code 0 as it ends a passed one, so the verdict reads its log.
 workload_verdict = grep -q '^BENCH PASS' $(1)
@@ -174,7 +176,7 @@ endef
 workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
-$(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
+$(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
   tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
@@ -188,7 +190,7 @@ workload-activity-fault: $(ACTIVITY_SAIF)
 	  > $(ACTIVITY_DIR)/fault.log 2>&1
 	@if $(call workload_verdict,$(ACTIVITY_DIR)/fault.log); then \
 	  echo "workload activity: the verdict passed a bench run on a missing case"; exit 1; fi
-	@grep -q '^BENCH FAIL: cannot open tests/cases/no_such_case/control.hex' $(ACTIVITY_DIR)/fault.log \
+	@grep -q '^BENCH FAIL: cannot open $(firstword $(BENCH_DATA))/no_such_case/control.hex' $(ACTIVITY_DIR)/fault.log \
 	  || { tail -5 $(ACTIVITY_DIR)/fault.log; echo "workload activity: the missing case failed for another reason"; exit 1; }
 	@echo "caught: $$(grep -m1 '^BENCH FAIL' $(ACTIVITY_DIR)/fault.log)"
 
@@ -202,7 +204,7 @@ ACCESS_SCOPES = $(subst $(space),$(comma),$(foreach instance,$(SRAM_INSTANCES),$
 sram-access-trace: $(ACCESS_VCD)
 
 $(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
-$(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/$(ACTIVITY_CASE)/*) \
+$(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
   tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
