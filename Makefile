@@ -2,6 +2,9 @@ DESIGN := syenite_brx
 THREADS ?= 8
 
 # LEVELS
+# make builds one level, DESIGN, at a time. ci and signoff take both, side by side where they can.
+LEVELS := syenite_brx syenite_brx16
+
 # The 8-slot block is syenite_brx at LANES = 1. The derivative's top syenite_brx16 sets LANES itself, and its
 # flattened netlist names every instance below u_brx. Its settings are read on top of the shared ones.
 ifeq ($(DESIGN),syenite_brx)
@@ -18,8 +21,9 @@ export LEVEL_SETTINGS := $(wildcard flow/settings_$(DESIGN).tcl)
 # A change by metal alone (ECO) is built from a patched copy of the sources in a build of its own, on the frozen
 # design's layout in BASE_BUILD (see METAL-ONLY CHANGE).
 ECO ?=
+BUILD_ROOT ?= build
 ifeq ($(ECO),)
-BUILD ?= build/$(DESIGN)
+BUILD ?= $(BUILD_ROOT)/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DESIGN_JSON := $(LEVEL_JSON)
 else
@@ -65,7 +69,7 @@ export REPORT_DIR := $(REPORTS)
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault sram-power sram-power-fault reset-sweep reset-sweep-fault \
   base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks \
-  early equivalence test ci signoff clean FORCE
+  early equivalence test shared-tests ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -694,9 +698,19 @@ SIGNOFF_CONFIG := signoff/$(if $(ECO),$(ECO),$(DESIGN)).toml
 SIGNOFF_VARS := -D build=$(BUILD) $(if $(ECO),-D base=$(BASE_BUILD))
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) synth views
-	$(MAKE) signoff-checks
+	rm -rf $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level))
+	$(MAKE) -j2 $(foreach level,$(LEVELS),views-$(level))
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) DESIGN=$$level signoff-checks || status=1; done; \
+	$(MAKE) base-check || status=1; \
+	exit $$status
+
+# Both layouts are built side by side, the 8-slot block at the thread count that its base was recorded at and the
+# derivative on the cores left.
+views-syenite_brx: THREADS := 8
+views-syenite_brx16: THREADS := 7
+views-%:
+	$(MAKE) DESIGN=$* THREADS=$(THREADS) synth views
 
 signoff-checks:
 	status=0; \
@@ -726,14 +740,16 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/placed.v $(SY
 	$(file > $@,$(call equivalence_job,$(EQUIV_DIR)))
 
 # TESTS
-# The model's own tests, the unit tests, and the sign-off groups that need only the sources. A change runs them on
-# its patched copy, with its own configuration.
+# The model's own tests and the unit tests, which both levels share, run with the 8-slot block's, and each level runs
+# the sign-off groups that need only the sources. A change runs them on its patched copy, with its own configuration.
 ifeq ($(ECO),)
-test: reset-sweep-fault
-	python3 -m pytest -q tests/model
-	python3 tests/unit/run.py
+test: $(if $(filter syenite_brx,$(DESIGN)),shared-tests)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff-function
+
+shared-tests: reset-sweep-fault
+	python3 -m pytest -q -p no:cacheprovider tests/model
+	python3 tests/unit/run.py
 else
 ECO_GROUPS ?= lock,design,bench,coverage,mutants
 test: $(DESIGN_JSON)
@@ -743,12 +759,20 @@ test: $(DESIGN_JSON)
 endif
 
 # CONTINUOUS INTEGRATION
-# Everything that a landing must pass: the tests, the layout through placement with the floorplan and scan check, the
-# equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the scan flush and
-# four-state reset simulations of the placed netlist. A change by metal alone runs its tests on the patched copy, the
-# patch check and its routed layout with the layout check, and the bad inputs of both.
+# Everything that a landing must pass, for both levels side by side: the tests, and the layout through placement with
+# the floorplan and scan check, the equivalence of the placed netlist with the RTL, the early sign-off run on the
+# placed design, and the scan flush and four-state reset simulations of the placed netlist. The four parts run at
+# once, so each takes a share of the cores. A change by metal alone runs its tests on the patched copy, the patch
+# check and its routed layout with the layout check, and the bad inputs of both.
 ifeq ($(ECO),)
-ci: test check-floorplan equivalence early scan-flush four-state
+ci:
+	$(MAKE) -j4 $(foreach level,$(LEVELS),ci-function-$(level) ci-layout-$(level))
+
+ci-function-%:
+	$(MAKE) DESIGN=$* THREADS=4 test
+
+ci-layout-%:
+	$(MAKE) DESIGN=$* THREADS=3 SIM_THREADS=3 check-floorplan equivalence early scan-flush four-state
 else
 ci: test eco-check-fault check-layout eco-layout-fault
 endif

@@ -159,9 +159,16 @@ foreach {unit parts} $spare_units {
       set sum_x [expr {$sum_x + [lindex $cell 1]}]
       set sum_y [expr {$sum_y + [lindex $cell 2]}]
     }
-    set site [nearest_free $part_cells [expr {$sum_x / [llength $part_cells]}] [expr {$sum_y / [llength $part_cells]}]]
+    set centre_x [expr {$sum_x / [llength $part_cells]}]
+    set centre_y [expr {$sum_y / [llength $part_cells]}]
+    set site [nearest_free $part_cells $centre_x $centre_y]
+    # A lane's cells can all lie in its slices or their margins, so the group then takes the free logic cell nearest
+    # the part's centre.
     if {$site eq ""} {
-      error "spares: part $part of $unit holds no free cell"
+      set site [nearest_free $logic $centre_x $centre_y]
+    }
+    if {$site eq ""} {
+      error "spares: no free cell for part $part of $unit"
     }
     lappend sites [list "$unit [expr {$part + 1}]/$parts" {*}$site]
   }
