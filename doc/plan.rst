@@ -38,10 +38,10 @@ Slot-state memory              even cycles (lane 0)               every cycle, l
 Decoded-bits and Doppler       lower half (slots 0 to 7),         whole memory, lane 0 writes on even cycles and
 memories                       lane 0 writes on even cycles       lane 1 on odd cycles
 Messages ending on one sample  in slot order                      slots 0, 8, 1, 9 ... 7, 15
-Outline and floorplan          frozen at 2,659.68 x 661.50 um     own outline, lanes region of about 0.32 of the
-                                                                  strip
-Limits                         ``syenite_brx.limits.toml``        ``syenite_brx16.limits.toml`` (88,000 cells, no
-                                                                  die-area goal until the outline is frozen)
+Outline and floorplan          frozen at 2,659.68 x 661.50 um     frozen at 2,854.56 x 710.64 um, lanes region
+                                                                  0.440 to 0.740 of the strip
+Limits                         ``syenite_brx.limits.toml``        ``syenite_brx16.limits.toml`` (88,000 cells), and
+                                                                  a die-area goal of the configuration
 Power workload                 two beacons and a strong carrier   all 16 slots tracking and a strong carrier
 =============================  =================================  ===============================================
 
@@ -358,6 +358,17 @@ fixes of the second design review (R10 to R13) added 36,100 um2 of cells, which 
 the RTL was frozen again after them and the outline with it: 483,995 um2 of cells give 2,659.68 x 661.50 um of core at
 54.0%.
 
+Syenite-BRX-16 outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's core is computed the same way from its own synthesis. The plan's estimate was about 620,000 um2 of
+cells after synthesis, 42,500 placed cells and 900 spares, for a core of about 2,840 x 710 um. The first synthesis at
+two lanes gave 626,296 um2 and 35,383 cells, and 41,133 placed after repair with 704 spares (run record First
+placement of Syenite-BRX-16), so the total is within a tenth of the estimate. The units are not: the two lanes take
+191,520 um2 against the 300,000 um2 planned and the Doppler fit 93,893 um2 against 51,000 um2, and the spares are 22%
+fewer because no grid tile over the lanes qualifies (see Spare cells). The frozen RTL at two lanes gives 629,203 um2,
+so the outline is frozen at 2,854.56 x 710.64 um of core (54.0%), in a die of 2,874.72 x 733.32 um.
+
 Macros
 ~~~~~~
 
@@ -402,6 +413,15 @@ region, which then ended at 0.42 and 0.78. The detection region now reaches the 
 Doppler region takes the south half to 0.88 from the report region, which has room to spare. The candidate list of
 the second review's fixes nearly doubled the allocator, which put the detection region at 86%, so the detection and
 front regions now start at 0.19, where the transform region had room to give.
+
+The derivative keeps the edges, pin shares, macro orientations and capture bands, and changes the east half. The
+lanes region runs from 0.440 to 0.740 of the strip with only the slot-state memory over it: lane 0's mixer slices
+take the west 0.55 of the memory's width and lane 1's the rest and the 63 um east of it, so each lane has about the
+same free area. The Doppler memory (south) and the decoded-bits memory (north) start at 0.740, and the Doppler region
+takes the east end up to 0.54 of the core height above its memory, the report region the rest. At 0.32 of the strip
+for the lanes, the Doppler and report units would need about 375,000 um2 of free area east of them to stay under 60%,
+where 360,000 um2 are left, so the lanes region is 0.30 wide. It still holds them at 42% of its free area as planned
+and 59% as placed (run record First placement of Syenite-BRX-16).
 
 Pins
 ~~~~
@@ -546,6 +566,15 @@ stops on any change. The spare flops are not dont_touch, because the tree builde
 their fixed places and that check keep them. Their clock is tied, so the tree does not balance them and they draw no
 clock power, and they are added after stitching, so no scan chain holds them. The flow's constraint check would list
 their clock pins as unclocked, and takes exactly those pins off its report.
+
+RTL freeze
+----------
+
+The RTL of both products is frozen at the commit that carries this section, and both are laid out from it: the 8-slot
+block as release 1.3 at its frozen outline, with its spares on its own placement, and Syenite-BRX-16 as its release
+1.0 at its own frozen outline (2,854.56 x 710.64 um of core, die 2,874.72 x 733.32 um). A later change to a shared
+unit needs a reason from a report, a review or a failing test, and is then either a change by metal alone on both
+products or a new layout of both.
 
 Levels
 ------

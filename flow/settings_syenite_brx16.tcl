@@ -2,8 +2,9 @@
 set design_top syenite_brx16
 
 # FLOORPLAN
-# No frozen outline yet: the floorplan stage sizes the core from this level's synthesis.
-set frozen_core {}
+# The outline frozen at the joint RTL freeze, core width and height in um: 54% at 4:1 for the frozen RTL at two lanes
+# (die 2,874.72 x 733.32 um).
+set frozen_core {2854.56 710.64}
 
 # Macro plan as for the 8-slot block, with every wrapper below u_brx. The lanes take 0.440 to 0.740 of the strip with
 # only the slot-state memory over them, so the Doppler and decoded-bits memories start east of the lanes.

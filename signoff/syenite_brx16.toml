@@ -1,7 +1,9 @@
 # Syenite-BRX-16 is the receiver at two lanes: the top syenite_brx16 holds syenite_brx at LANES = 2 and nothing else,
 # so every register name carries the instance u_brx. The IR check's feed points are generated from its own routed DEF
-# (make DESIGN=syenite_brx16 chip-feeds).
-include = ["signoff/syenite_brx16.limits.toml", "signoff/syenite_brx16.power.toml", "signoff/syenite_brx16.block.toml"]
+# (make DESIGN=syenite_brx16 chip-feeds), and the SRAMs' access power that the power engine leaves out from its own
+# workload (make DESIGN=syenite_brx16 sram-power).
+include = ["signoff/syenite_brx16.limits.toml", "signoff/syenite_brx16.power.toml", "signoff/syenite_brx16.sram.toml",
+  "signoff/syenite_brx16.block.toml"]
 design = "syenite_brx16.json"
 
 # Every tool time-out of the sign-off command is doubled for a block of this size.
@@ -22,3 +24,10 @@ gds = "$build/results/final.gds"
 [[goal]]
 figure = "power_mw"
 max = 18.0
+
+# The outline frozen at the joint RTL freeze: 2,854.56 x 710.64 um of core at 54% starting utilization and 4:1, inside
+# a die of 2,874.72 x 733.32 um (2,108,069 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 2107500
+max = 2108500
