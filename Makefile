@@ -69,7 +69,7 @@ export REPORT_DIR := $(REPORTS)
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault sram-power sram-power-fault reset-sweep reset-sweep-fault \
   base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks \
-  early equivalence test shared-tests ci signoff clean FORCE
+  spef-connected spef-connected-fault early equivalence test shared-tests ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -421,6 +421,29 @@ $(REPORTS)/clock_skew.%.rpt: $(RESULTS)/13_finish.odb $(RESULTS)/final.%.spef sc
 	  $(call run_stage,scripts/clock_skew.tcl,$(LOGS)/clock_skew_$*.log) || { cat $@; exit 1; }
 	@tail -1 $@
 
+# CONNECTED PARASITICS
+# Every net of the final SPEF at each corner must join all of its pins in its resistor network, which shows that the
+# routed wiring reaches every pin as the extraction of the final database sees it. A copy of the slow SPEF without
+# the first resistor of its first net must fail on that net alone.
+SPEF_FAULT_DIR := $(REPORTS)/spef_connected_fault
+
+spef-connected: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final.$(corner).spef) scripts/spef_connected.py \
+  spef-connected-fault
+	python3 scripts/spef_connected.py $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final.$(corner).spef) \
+	  --report $(REPORTS)/spef_connected.rpt
+
+spef-connected-fault: $(RESULTS)/final.slow.spef scripts/spef_connected.py
+	@rm -rf $(SPEF_FAULT_DIR)
+	@mkdir -p $(SPEF_FAULT_DIR)
+	awk '!done && previous == "*RES" { done = 1; previous = $$0; next } { previous = $$0; print }' $< \
+	  > $(SPEF_FAULT_DIR)/cut.spef
+	@if python3 scripts/spef_connected.py $(SPEF_FAULT_DIR)/cut.spef --report $(SPEF_FAULT_DIR)/cut.rpt > /dev/null; then \
+	  echo "spef connected: a SPEF with a resistor cut out passed"; exit 1; fi
+	@grep -q '^FAIL spef connected: 1 split nets$$' $(SPEF_FAULT_DIR)/cut.rpt && \
+	  grep -q '^FAIL $(SPEF_FAULT_DIR)/cut.spef: net .* splits into 2 groups' $(SPEF_FAULT_DIR)/cut.rpt || \
+	  { echo "spef connected: the cut resistor failed for another reason"; grep '^FAIL' $(SPEF_FAULT_DIR)/cut.rpt; exit 1; }
+	@echo "caught: $$(grep -m1 '^FAIL .*splits' $(SPEF_FAULT_DIR)/cut.rpt)"
+
 # CHECKS OF THE HAND-OFF VIEWS
 # The abstract against the pin plan, the netlist's ports and the die, and each timing view against the block's own
 # timing at its corner, every one in a session of its own. The views are read where they lie and never remade from
@@ -717,7 +740,7 @@ signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-flush four-state NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) -k check-layout clock-skew check-views current-density risks integration chip-grid-trial eco-check-fault \
-	  eco-layout-fault || status=1; \
+	  eco-layout-fault spef-connected || status=1; \
 	exit $$status
 
 # EQUIVALENCE OF THE PLACED NETLIST
