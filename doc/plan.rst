@@ -365,9 +365,10 @@ The derivative's core is computed the same way from its own synthesis. The plan'
 cells after synthesis, 42,500 placed cells and 900 spares, for a core of about 2,840 x 710 um. The first synthesis at
 two lanes gave 626,296 um2 and 35,383 cells, and 41,133 placed after repair with 704 spares (run record First
 placement of Syenite-BRX-16), so the total is within a tenth of the estimate. The units are not: the two lanes take
-191,520 um2 against the 300,000 um2 planned and the Doppler fit 93,893 um2 against 51,000 um2, and the spares are 22%
+191,520 um2 against the 300,000 um2 planned and the Doppler fit 93,893 um2 against 51,000 um2, and the spares are
 fewer because no grid tile over the lanes qualifies (see Spare cells). The frozen RTL at two lanes gives 629,203 um2,
-so the outline is frozen at 2,854.56 x 710.64 um of core (54.0%), in a die of 2,874.72 x 733.32 um.
+so the outline is frozen at 2,854.56 x 710.64 um of core (54.0%), in a die of 2,874.72 x 733.32 um. Its layout in the
+run ``release_1_3`` holds 45,622 placed cells, 768 of them spares in 48 groups.
 
 Macros
 ~~~~~~
@@ -418,10 +419,13 @@ The derivative keeps the edges, pin shares, macro orientations and capture bands
 lanes region runs from 0.440 to 0.740 of the strip with only the slot-state memory over it: lane 0's mixer slices
 take the west 0.55 of the memory's width and lane 1's the rest and the 63 um east of it, so each lane has about the
 same free area. The Doppler memory (south) and the decoded-bits memory (north) start at 0.740, and the Doppler region
-takes the east end up to 0.54 of the core height above its memory, the report region the rest. At 0.32 of the strip
+takes the east end up to 0.58 of the core height above its memory, the report region the rest. At 0.32 of the strip
 for the lanes, the Doppler and report units would need about 375,000 um2 of free area east of them to stay under 60%,
-where 360,000 um2 are left, so the lanes region is 0.30 wide. It still holds them at 42% of its free area as planned
-and 59% as placed (run record First placement of Syenite-BRX-16).
+where 360,000 um2 are left, so the lanes region is 0.30 wide. It holds the lanes at 42% of its free area as planned
+and 59% as placed. The Doppler region first ended at 0.54 of the height, and the head registers of the freeze RTL took
+the Doppler unit to 62% of it, so it now reaches 0.58, where the Doppler unit is at 56% and the report units at 59%
+on the placement of the run ``release_1_3`` (run records First placement of Syenite-BRX-16 and Release 1.3 and
+Syenite-BRX-16 first sign-off).
 
 Pins
 ~~~~

@@ -17,14 +17,14 @@ set macro_plan {
   {u_brx.g_set[0].u_bits_mem     RM_IHPSG13_1P_512x16_c2_bm_bist north 0.740 R0}
 }
 
-# The Doppler fit is larger than planned, so its region reaches up to 0.54 of the height above the Doppler memory.
+# The Doppler fit is larger than planned, so its region reaches up to 0.58 of the height above the Doppler memory.
 set region_plan {
   {transform {u_brx.u_fft}                                                 {{0.000 0.190 0.0 1.0}}}
   {detection {u_brx.u_hitmap u_brx.u_cluster}                              {{0.190 0.440 0.5 1.0}}}
   {front     {u_brx.u_stream_in u_brx.u_config u_brx.u_time u_brx.u_canceller} {{0.190 0.440 0.0 0.5}}}
   {lanes     {u_brx.g_lane}                                                {{0.440 0.740 0.0 1.0}}}
-  {doppler   {u_brx.u_doppler}                                             {{0.740 1.000 0.0 0.54}}}
-  {report    {u_brx.u_report u_brx.u_out_fifo}                             {{0.740 1.000 0.54 1.0}}}
+  {doppler   {u_brx.u_doppler}                                             {{0.740 1.000 0.0 0.58}}}
+  {report    {u_brx.u_report u_brx.u_out_fifo}                             {{0.740 1.000 0.58 1.0}}}
 }
 
 # SLICES
