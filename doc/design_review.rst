@@ -131,3 +131,58 @@ now have model tests and parts of the bench runs ``bins`` and ``time_sync``.
        programmed, so it can be set above what the input noise leaves in a tracker.
      - Model test with ``mu = 8`` (fails with floor rounding) and the ``release`` bench run: both trackers are released,
        a third strong carrier takes one and a beacon at bin 102 is decoded.
+
+Review of Syenite-BRX-16
+------------------------
+
+The plan for release 1.3 and the derivative at two lanes was reviewed in the same way, from the requirements and the
+plan alone, and gave D1 to D4. Each was fixed in the plan before the derivative's RTL and layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Two lanes are about 18,000 cells (some 300,000 um2). Under the slot-state memory on a 2,840 x 710 um core,
+       0.440 to 0.725 of the strip leaves about 392,000 um2 free once the memory, its band and the Doppler memory are
+       out, so the lanes region would be 67 to 78% full.
+     - high
+     - The lanes region has no other macro over it, lane 1 continues east of the slot-state memory, and the Doppler
+       memory with the Doppler and report regions moves east of the lanes.
+     - The derivative's first placement (run record First placement of Syenite-BRX-16): every region under 60% in the
+       region-density script, the lanes region at 42% planned and 59% placed, and the congestion map and placement
+       picture at global route (``doc/images/brx16_congestion.png``, ``doc/images/brx16_placed.png``). The lanes
+       region is 0.30 of the strip, not 0.32, so that the Doppler and report regions stay under 60% too.
+   * - D2
+     - With ``LANES`` = 2 by default, every 8-slot bench, coverage, mutant and four-state run would build 16 slots, the
+       all-slots-busy run would see a ninth claim, and equivalence would compare an 8-slot netlist with 16-slot RTL.
+     - high
+     - ``LANES`` stays 1 by default, and ``syenite_brx16`` is the only place that sets 2.
+     - CI at every landing: the 8-slot bench with ``slots_full`` and the unchanged 8-slot cases, its coverage and mutant
+       draw, the model tests and unit benches, and the equivalence of the 8-slot placed netlist with the RTL at one
+       lane, beside the derivative's own.
+   * - D3
+     - If release 1.3 were laid out first and the derivative then changed shared units, a rebuild of release 1.3 from
+       the head would give another netlist, so a change by metal alone would act on a database that is not 1.3's masks.
+     - medium
+     - The counter change and the derivative's shared-unit changes went into the sources first, and both products
+       froze their RTL together and are laid out from the same sources.
+     - ``make signoff`` on a clean checkout of the freeze commit, which builds and signs both levels (run record Release
+       1.3 and Syenite-BRX-16 first sign-off), and the base check of release 1.3 against the checksums recorded from
+       that run.
+   * - D4
+     - At two lanes the slot-state memory can be accessed in every cycle, about 6.6 mW at the typical corner against
+       3.3 mW at one lane, and a workload with two beacons cannot show the budget.
+     - medium
+     - The derivative's workload has all 16 slots tracking and the strong carrier, a power figure is carried from the
+       first layout to the freeze, and an idle slot skips its state accesses and its lane work registers are gated in
+       that slot's window.
+     - The derivative's sign-off power figure on that workload with the SRAM access energy added. It is over the
+       budget, at 19.26 mW against 18.0 before the freeze, although idle slots already skip their accesses and are
+       gated, so the goal stays open in ``signoff/pending`` (run record Release 1.3 and Syenite-BRX-16 first sign-off).
+

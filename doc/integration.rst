@@ -2,10 +2,18 @@ Syenite-BRX integration
 =======================
 
 Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It runs ``core_clk`` at 117.5 MHz
-(8.51 ns) and sends its reports on the payload controller's ``link_clk`` at 50 MHz. The chip takes the block from this
-repository alone, by building the hand-off views of release 1.2.1 with ``make eco-views``, or those of release 1.2 with
-``make views`` (Hand-off views). What each port does is specified in the Syenite-BRX interface, and the floorplan and
-budgets are derived in the Syenite-BRX plan.
+(8.51 ns) and sends its reports on the payload controller's ``link_clk`` at 50 MHz. One set of sources makes two
+products: the 8-slot block, whose release 1.3 ``make views`` builds, and Syenite-BRX-16, the same RTL at two lanes
+(top ``syenite_brx16``), whose release 1.0 ``make DESIGN=syenite_brx16 views`` builds (Hand-off views). What each
+port does is specified in the Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX
+plan. Both products have the same ports, pin plan, clocks, resets and constraints. How the derivative differs is under
+Syenite-BRX-16 at the end of these notes.
+
+The tables up to Syenite-BRX-16 were measured on release 1.2.1 and have not been measured again on release 1.3, whose
+own sign-off figures are in the run record Release 1.3 and Syenite-BRX-16 first sign-off. Release 1.3 keeps the
+outline, pin plan, grid and clock plan of release 1.2.1, and its layout was made again from the frozen sources, so its
+cell counts, spare groups, chain lengths and clock figures differ from the tables below. Release 1.2.1 is built from
+commit 745dd61.
 
 The figures come from the run ``release_1_2_1``, which is ``make signoff`` on a clean checkout of commit 6afe4f5. The
 run ``releases_rebuilt`` at commit be4a274, where release 1.2.1 is a change kept apart from the frozen sources,
@@ -35,15 +43,12 @@ those of ``release_1_2`` within one in the last digit given here. Figures of rel
 Hand-off views
 --------------
 
-The repository's sources are those of release 1.2, the frozen design, and release 1.2.1 is the change in
-``eco/overflow_count`` made on its layout. ``make views`` builds release 1.2 from the sources through every layout
-stage and writes its views into ``build/syenite_brx/results``. ``make eco-views`` builds that layout first and checks
-its final DEF, floorplan DEF, slice report and stitch report against the SHA-256 of the release run ``release_1_2``
-(``eco/base``), since release 1.2.1's masks below Via3 are made from exactly that database. It then applies the change's
-RTL and test patches to a copy of the sources, the layout patch takes its spares on the rebuilt base, the changed nets
-are routed on Metal1 to Metal3 with every other wire held, and the final stage reads the routed DEF, writes the
-netlist, DEF and abstract, and saves the database as ``13_finish.odb`` in ``build/overflow_count/results``. Every other
-view is made from that database or from the final stage's own output, as in a full build.
+``make views`` builds the 8-slot block from the sources through every layout stage and writes its views into
+``build/syenite_brx/results``, and ``make DESIGN=syenite_brx16 views`` does the same for the derivative in
+``build/syenite_brx16/results``, with the derivative's own names (``syenite_brx16.lef`` and so on). A later change by
+metal alone is made on release 1.3's layout with ``make eco-views ECO_CHANGE=NAME``, which checks the rebuilt base
+against its recorded SHA-256 first (``eco/base``), and writes the views into ``build/NAME/results``. Every view is made
+from the final database or from the final stage's own output.
 
 ==============  ==================================  ==============================================================
 View            File                                Made from
@@ -417,24 +422,9 @@ The spares are found by name in the final database or DEF, for example ``get_cel
 metal-only change flow, ``spares_near`` lists the nearest free spares of a kind to an instance or a point, with their
 distance. A spare is free while its outputs are open and every input sits on its tie.
 
-Release 1.2.1 took the six spares below, the nearest free ones of their kinds to the allocator's candidate and
-list-count registers and to the enable of its dropped-detections counter, except that the nearest ``a21oi`` was
-passed over for a Metal1 spacing fault that the router left beside it (run record Metal-only change flow). The place
-is the cell's lower left corner in the DEF.
-
-=========================  ==================  ================================================================
-Spare                      Place (um)          Use
-=========================  ==================  ================================================================
-``spare_g13_nand2_1_1``    (672.96, 340.20)    NAND of ``candidate_valid_q`` and ``listed_q[4]``
-``spare_g13_inv_1_1``      (669.60, 340.20)    a candidate that finds the list of sixteen full
-``spare_g36_inv_1_1``      (1,155.84, 427.14)  inverts the first input of the counter enable's NOR
-``spare_g16_a21oi_1_1``    (1,131.36, 336.42)  new first input of that NOR
-``spare_g36_inv_1_0``      (1,151.52, 427.14)  inverts the second input of that NOR
-``spare_g36_a21oi_1_0``    (1,164.96, 427.14)  new second input of that NOR
-=========================  ==================  ================================================================
-
-Run ``release_1_2_1``, from the final DEF. The other 522 gates, buffers and flops stay on their ties: 85 inverters,
-87 ``nand2``, 88 ``nor2``, 86 ``a21oi`` and 44 each of ``xor2``, ``mux2``, flop and buffer.
+Release 1.2.1 took six spares of release 1.2's layout for its counter change (run record Metal-only change flow).
+Release 1.3 carries that change in its sources, and its spare groups are placed afresh on its own placement, so every
+spare of release 1.3 and of Syenite-BRX-16 is free.
 
 A later fix, for the chip or for a release, is made the same way, as a folder under ``eco/`` with its layout patch,
 the patches of the RTL and tests, and a sign-off configuration of its own. The layout patch names every spare that it
@@ -452,10 +442,9 @@ rebuilt in metal alone, so the change is timed with the tree as it stands, and t
 gates and ties are marked dont_touch in a full build's database, so a change made there by hand in the
 place-and-route tool must lift dont_touch on a spare before it connects it.
 
-The base is release 1.2's, and a change on it does not carry release 1.2.1's. A fix on top of release 1.2.1 must
-start from release 1.2.1's final DEF, which ``make eco-views`` rebuilds and in which the patch check also finds the
-six spares above in use, and must carry release 1.2.1's patches as well. The flow builds one change on the frozen
-design and does not yet build a second change on the first.
+The base of such a change is release 1.3, whose SHA-256 record the base check reads. The flow builds one change on
+the base and does not yet build a second change on the first. Syenite-BRX-16 has spares of its own, but the flow does
+not yet build a change on its layout.
 
 Views read back
 ---------------
@@ -505,3 +494,34 @@ Not checked
   release run at 6afe4f5 gave the same sign-off figures, and its scan flush and four-state runs of the final netlist
   passed.
 - The shifted chip grid was tried on ``release_1_0`` only (Chip grid over the block).
+
+Syenite-BRX-16
+--------------
+
+Syenite-BRX-16 is the same block at two lanes, under the top ``syenite_brx16``, which holds ``syenite_brx`` as
+``u_brx`` and nothing else, so every instance name of its netlist starts with ``u_brx.``. Its ports, their order, pin
+shares, layers and edges, the clocks, the resets, the modes and the constraints are those of the 8-slot block. Its
+views are named after its top (``syenite_brx16.lef``, ``syenite_brx16_slow.lib`` and so on). The figures below come
+from the run ``release_1_3`` at commit 06b4866.
+
+======================  ==========================================================================================
+Item                    Syenite-BRX-16 release 1.0
+======================  ==========================================================================================
+Die                     2,874.72 x 733.32 um, core 2,854.56 x 710.64 um, 94 signal pins
+Pins                    ``s_axis`` on the south edge from 808.32 to 1,031.52 um, ``m_axis``, ``link_clk`` and
+                        ``link_rst_n`` on the north edge from 2,476.32 to 2,755.68 um, the rest on the west edge
+Supply straps           38 VDD and 38 VSS on TopMetal1, 4 um wide at a 75 um pitch, the whole core height
+Chip grid               266 TopVia2 crossings of each net with the assumed TopMetal2 grid (the rows of Chip grid over the block)
+IR drop                 0.036% of the supply, 16.1 mA a net in the workload, at most 0.90 mA a strap
+Clock insertion, slow   core_clk 2.364 to 2.750 ns over 7,433 registers (skew 0.231 ns), link_clk 0.507 to 0.544 ns
+Clock gates             137, behind which 7,329 of the 7,433 core_clk registers stand
+Scan chains             seven core_clk chains of 1,061 or 1,062 flops and chain 7 of 70 link_clk flops
+Leakage, slow corner    0.057 mW
+Workload power          19.26 mW, typical corner, with all 16 slots tracking and the SRAMs' access energy, over the
+                        18.0 mW budget (``signoff/pending``)
+Spares                  48 groups of 16 cells (768)
+======================  ==========================================================================================
+
+The derivative is not signed off: beside its power, the sign-off crossings check finds structural paths from
+``link_rst_n`` into the core side of the output FIFO at two lanes (run record Release 1.3 and Syenite-BRX-16 first
+sign-off). The exceptions that the chip must keep are those of the 8-slot block with ``u_brx.`` before every name.

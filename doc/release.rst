@@ -1,7 +1,57 @@
 Releases
 ========
 
-This note lists each release of Syenite-BRX, the newest first.
+This note lists each release of Syenite-BRX and of Syenite-BRX-16, the newest first.
+
+Release 1.3
+-----------
+
+Release 1.3 of Syenite-BRX is the first layout made from the sources that both products share, at the joint RTL
+freeze (commit 06b4866, the plan's RTL freeze). Its figures come from the run ``release_1_3``, ``make signoff`` on a
+clean checkout of that commit, which builds and signs release 1.3 and Syenite-BRX-16 release 1.0 (run record Release
+1.3 and Syenite-BRX-16 first sign-off).
+
+What changed from release 1.2.1:
+
+- Sources: the counter rule of release 1.2.1 is in the RTL, model, cases and benches themselves, and the change
+  folder ``eco/overflow_count`` has left the repository. The interface specification gives the rule with its history.
+- RTL: the Doppler unit copies the slot at the head of its queue and that slot's end record into registers when a fit
+  starts, behind a clock gate of its own, so the fit and the report no longer read through two 16-way selects. Fits
+  start one cycle later, and no report changes (run record Two lanes at RTL and synthesis).
+- Layout: the whole flow from the new sources at the frozen outline of 2,659.68 x 661.50 um. The spare groups are
+  placed by the same rule on this layout's own placement (34 grid tiles and 10 unit groups, 704 cells), not in
+  release 1.2's fixed tiles.
+- Specification: the plan and the interface specification cover both products.
+
+Release 1.3 is the base of later changes by metal alone. Its layout's SHA-256 record is ``eco/base/release_1_3.sha256``.
+
+Status
+~~~~~~
+
+The block is not signed off. In ``release_1_3`` the sign-off command passed 27 checks and ended SIGNOFF FAIL on one
+group, parasitics, where its extraction finds one spare tie net split although the net is routed and LVS passes. That
+item is now listed with a reason that starts with 'tool:', and ``make spef-connected`` stands in for it. The mutant
+draw over all modules stays open at 25 of 30 against 26, with the survivors of release 1.2. Setup slack is +1.083 ns
+(func, slow), hold slack +0.095 ns (fast), and the workload power 9.79 mW.
+
+Syenite-BRX-16 release 1.0
+--------------------------
+
+Syenite-BRX-16 is the same RTL at two lanes (16 slots), with the top ``syenite_brx16`` and its own outline, frozen at
+the joint freeze at 2,854.56 x 710.64 um of core (die 2,874.72 x 733.32 um). It has its own testbench and cases, its
+own sign-off configuration ``signoff/syenite_brx16.toml`` and its own pending rows. ``make DESIGN=syenite_brx16
+views`` builds it, and ``make signoff`` signs it after release 1.3.
+
+Status
+~~~~~~
+
+Syenite-BRX-16 is not signed off. In ``release_1_3`` the sign-off command passed 27 checks, among them DRC, LVS,
+timing in both modes at every corner, IR drop, the bench, coverage and its mutant draw (27 of 30 and 14 of 20), and
+ended SIGNOFF FAIL. The crossings check finds 15 structural paths from ``link_rst_n`` into the core side's pointers,
+through a consensus term that synthesis kept in the reset synchronizer's scan bypass at two lanes, and the power goal
+is open at 19.26 mW against 18.0 mW with all 16 slots tracking. Both stand in ``signoff/pending``. Setup slack is
++0.945 ns (func, slow), hold slack +0.099 ns (fast), the transform takes 10,334 cycles, and the block holds 45,622
+placed cells, 768 of them spares.
 
 Release 1.2.1
 -------------
@@ -26,13 +76,11 @@ What changed from release 1.2:
 How it is built
 ~~~~~~~~~~~~~~~
 
-The sources in ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``constraints/`` are release 1.2's, and the change is the
-folder ``eco/overflow_count``: the RTL and test patches, the cases that the copy's generator writes again, and the
-layout patch. ``make eco-views`` builds release 1.2's layout from the sources, checks it against the SHA-256 of
-``release_1_2``'s final DEF, floorplan DEF, slice report and stitch report (``eco/base``), applies the patches to a copy
-of the sources in ``build/overflow_count/source``, synthesizes the copy, and runs the layout patch on the rebuilt base.
-The views are written into ``build/overflow_count/results``. ``make signoff`` signs release 1.2 and then release 1.2.1,
-each with its own configuration.
+Commit 745dd61 builds releases 1.2 and 1.2.1: its sources are release 1.2's, and the change is the folder
+``eco/overflow_count`` with the RTL and test patches, the cases that the copy's generator writes again, and the layout
+patch. There ``make eco-views`` builds release 1.2's layout, checks it against the SHA-256 of ``release_1_2``'s final
+DEF, floorplan DEF, slice report and stitch report, applies the patches to a copy of the sources, and runs the layout
+patch on the rebuilt base, and ``make signoff`` signs release 1.2 and then release 1.2.1 (run ``releases_rebuilt``).
 
 Release 1.2.1 was first built from commit 6afe4f5, where the change was made in the sources and the base was a
 committed copy of ``release_1_2``'s final DEF. ``make signoff`` on a clean checkout of that commit still builds it,
@@ -73,9 +121,8 @@ left the mutant draw over all modules open at 25 of 30 against 26. Every project
 the sign-off command passed. The run ``releases_rebuilt`` (commit be4a274) rebuilt its layout with the same final
 DEF, floorplan DEF, slice report and stitch report, and gave the same checks and figures.
 
-Release 1.2 is the frozen design of the repository: ``make views`` builds it from the sources, and ``make signoff``
-signs it with ``signoff/syenite_brx.toml`` before release 1.2.1. A clean checkout of commit 35811df builds it too, and
-its run is ``release_1_2``.
+Release 1.2 is built by a clean checkout of commit 35811df (run ``release_1_2``) or of commit 745dd61, where it is the
+frozen design under release 1.2.1 (run ``releases_rebuilt``).
 
 Release 1.1 stays buildable: ``make signoff`` on a clean checkout of commit 71365d3 rebuilds it, and its run is
 ``release_1_1``.

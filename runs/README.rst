@@ -36,6 +36,8 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 `releases_rebuilt`_ (ECO)   sign-off            +1.166    0.000    +0.103      --        0      1,109,113
 `brx16_first_placement`_    placement repair    +0.748    0.000    -0.517      0.0983    --     1,243,556
 `brx16_first_placement`_    sign-off, failed    +1.075    0.000    +0.087      2         0      1,308,709
+`release_1_3`_ (1.3)        sign-off, failed    +1.083    0.000    +0.095      1         0      1,118,981
+`release_1_3`_ (BRX-16)     sign-off, failed    +0.945    0.000    +0.099      2         0      1,320,122
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -88,6 +90,10 @@ The run releases_rebuilt signs release 1.2, rebuilt from the frozen sources and 
 release_1_2's layout (row 1.2), and then release 1.2.1 as the change in eco/overflow_count on it (row ECO), each with
 its own configuration, from one clean checkout.
 
+The run release_1_3 builds and signs both products from one clean checkout of the joint RTL freeze: release 1.3 of
+the 8-slot block (row 1.3) and Syenite-BRX-16 release 1.0 (row BRX-16). The derivative's power on the freeze RTL, from
+its layout before that run, is in the same record.
+
 .. _first_placement: first_placement.rst
 .. _eco_flow: eco_flow.rst
 .. _lanes: lanes.rst
@@ -112,3 +118,4 @@ its own configuration, from one clean checkout.
 .. _reset_commit_sweep: reset_commit_sweep.rst
 .. _spares: spares.rst
 .. _brx16_first_placement: brx16_first_placement.rst
+.. _release_1_3: release_1_3.rst

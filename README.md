@@ -3,69 +3,72 @@
 Syenite-BRX is the multi-slot beacon receiver of a satellite data-collection payload, hardened as one flat block
 (`syenite_brx`) on IHP SG13G2 at 117.5 MHz. It takes complex samples and configuration packets from the RF front end
 on a 32-bit AXI4-Stream, finds beacon carriers with a 512-point transform, cancels up to two strong carriers, locks a
-demodulator slot on each beacon (8 slots at the default `LANES = 1`), decodes its biphase-L bits, fits its Doppler line and sends
-one time-tagged report per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. It holds about
-34,100 placed cells, 704 of them spares, and six SRAM macros in a 4:1 strip of 2,659.7 x 661.5 um of core.
+demodulator slot on each beacon, decodes its biphase-L bits, fits its Doppler line and sends one time-tagged report
+per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. One set of sources makes two products:
 
-![Routed layout of syenite_brx](doc/images/readme.png)
+| Product | Top | Lanes | Slots | Core (um) | Placed cells | Release |
+|---|---|---|---|---|---|---|
+| Syenite-BRX | `syenite_brx` | 1 (`LANES` default) | 8 | 2,659.68 x 661.50 | 34,716, 704 of them spares | 1.3 |
+| Syenite-BRX-16 | `syenite_brx16` | 2 | 16 | 2,854.56 x 710.64 | 45,622, 768 of them spares | 1.0 |
 
-The picture shows the routed layout of release 1.2.1 (run `release_1_2_1`, drawn by `scripts/picture.tcl`, from the
-same final DEF that the run `releases_rebuilt` builds): the transform memories at the west end, the hit map,
-slot-state and decoded-bits memories on the north edge, the Doppler memory on the south edge, the input stream pins on
-the south edge and the output link on the north edge. The full-size routed picture is `doc/images/routed.png`. The
-placement alone (`doc/images/placed.png`) and the map of the global route's use (`doc/images/congestion.png`) are
-those of release 1.2's base layout (run `release_1_2`), which release 1.2.1 keeps.
+Each has six SRAM macros in a 4:1 strip with the same ports, pin plan, clocks and constraints.
 
-**Release 1.2.1, not signed off.** The figures below come from the run `releases_rebuilt`: `make signoff` on a clean
-checkout of commit be4a274 (run record *Release 1.2.1 as a change on the rebuilt base* and `runs/signoff.csv`), which
-signs release 1.2 and then release 1.2.1, each with its own configuration. Both ended SIGNOFF OPEN. Release 1.2.1
-passes 29 checks, among them timing in both modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence,
-crossings, the bench, coverage, gate simulation, its goals and the frozen check against release 1.2, and release 1.2
-passes the same checks but the frozen one. Every project check after each run passed. The one open item is the mutant
-draw over all modules, which catches 25 of 30 mutants against the 26 required (`signoff/pending`). Of the five
-survivors, three cannot change an output at the ports and two change one only where the interface specification
-leaves the outcome free (run record *Mutant check*).
+![Routed layout of syenite_brx, release 1.3](doc/images/readme.png)
 
-The repository's sources are those of release 1.2, the frozen design, which put 704 spare cells in 44 groups into the
-layout (the plan's Spare cells). make rebuilds its layout and checks it against the SHA-256 of the release run
-`release_1_2` (commit 35811df). Release 1.2.1 is the first change made on it by metal alone, kept as patches in
-`eco/overflow_count`: the dropped-detections counter now also counts each candidate that finds the list of sixteen
-full, and the layout is release 1.2's with six spares taken and 16 nets rerouted on Metal1 to Metal3, every cell and
-every mask from Via3 up unchanged (run record *Metal-only change flow*). The sign-off power figure carries the SRAMs'
-access energy that the power engine leaves out, so release 1.2.1 reads 9.57 mW where release 1.1 read 7.37 mW on the
-old basis and 9.64 mW on the new one (run record *SRAM access power*). What each release holds and how each is built
-is in the *Releases* note, and what the chip needs from the block in the *Syenite-BRX integration* notes, both in
-`doc/`. Release 1.2.1 was first built from commit 6afe4f5 (run `release_1_2_1`), and releases 1.1 and 1.0 stay
-buildable from commits 71365d3 and 42a188a (runs `release_1_1` and `release_1_0`).
+The picture shows the routed layout of release 1.3 (run `release_1_3`, drawn by `scripts/picture.tcl`): the transform
+memories at the west end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on
+the south edge, the input stream pins on the south edge and the output link on the north edge. The full-size picture
+is `doc/images/routed.png`, and the placement and the map of the global route's use are `doc/images/placed.png` and
+`doc/images/congestion.png`. The derivative's routed layout is `doc/images/brx16_routed.png`, with its placement and
+congestion map beside it.
+
+**Joint RTL freeze; neither product is signed off.** Both products were laid out and signed from one clean checkout of
+the freeze commit 06b4866 by `make signoff` (run `release_1_3`, run record *Release 1.3 and Syenite-BRX-16 first
+sign-off*, and `runs/signoff.csv`). Release 1.3 passed 27 checks of the sign-off command, among them timing in both
+modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence, crossings, the bench, coverage, gate
+simulation and its power goal, and ended SIGNOFF FAIL on the parasitics check alone. That check finds one spare tie
+net split in its extraction of the final DEF, which the place-and-route tool's extraction of the same DEF and the
+sign-off LVS both find connected, so it now stands in `signoff/pending` as a fault of the tool, with `make
+spef-connected` in its place. Its mutant draw over all modules stays open at 25 of 30 against 26. Syenite-BRX-16
+passed 27 checks, its bench, coverage and mutant draw among them, and ended SIGNOFF FAIL on the crossings check, which
+finds structural paths from `link_rst_n` into the core side of the output FIFO through a term that synthesis kept in
+the reset synchronizer's scan bypass at two lanes (listed in `signoff/pending`, to be fixed at the next layout of both
+levels). Its workload power is 19.26 mW against the 18.0 mW budget, also listed. What is open is listed below, and in `signoff/pending` with each figure. What each release holds is in the *Releases*
+note, and what the chip needs from the block in the *Syenite-BRX integration* notes, both in `doc/`.
+
+The RTL of both products is frozen at commit 06b4866 (the plan's RTL freeze), with the derivative's outline frozen at
+2,854.56 x 710.64 um of core in a die of 2,874.72 x 733.32 um, which its configuration holds as a die-area goal. A
+later change to a shared unit needs a reason from a report, a review or a failing test. Release 1.3 is the base of
+later changes by metal alone, and its layout's SHA-256 is recorded in `eco/base/`. Releases 1.2 and 1.2.1 are built
+from commit 745dd61 (run `releases_rebuilt`), and releases 1.1 and 1.0 from commits 71365d3 and 42a188a.
 
 ## Targets
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.166 ns (func), +14.613 ns (shift) | `releases_rebuilt` | be4a274 |
-| Hold, slow, typical and fast corners | no negative slack | +0.103 ns (fast) | `releases_rebuilt` | be4a274 |
-| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | `releases_rebuilt` | be4a274 |
-| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | `releases_rebuilt` | be4a274 |
-| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | `releases_rebuilt` | be4a274 |
-| Static IR drop | 3% per supply net | 0.043% (VDD), 0.023% (VSS), fed at the crossings of the chip's assumed TopMetal2 grid | `releases_rebuilt` | be4a274 |
-| Supply current density | DC limits of the technology LEF | worst ratio 0.20 (Metal1, taken at minimum width) | `releases_rebuilt` | be4a274 |
-| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | `releases_rebuilt` | be4a274 |
-| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.203 ns skew, 2.03 ns insertion (slow) | `releases_rebuilt` | be4a274 |
-| Transform throughput | at most 16,384 cycles | 10,295 cycles | bench `workload` in `releases_rebuilt` | be4a274 |
-| Size | about 32,000 placed cells (ceiling 64,000) | 34,143 placed at one lane, 704 of them spares | `releases_rebuilt` | be4a274 |
-| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen with the second review's fixes | `release_1_0` | 42a188a |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.0% branches | `releases_rebuilt` | be4a274 |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | `releases_rebuilt` | be4a274 |
-| Equivalence | proved | patched netlist equal to the patched copy's synthesis, every register proved; against the RTL, 128 of 18,230 compare points rest on random simulation (no difference in 64 runs of 20,000 cycles) | `releases_rebuilt` | be4a274 |
-| Crossings and structure | listed, clean | pass | `releases_rebuilt` | be4a274 |
-| DRC, LVS, routing and antennas | no violation | none | `releases_rebuilt` | be4a274 |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 808 or 809 and 70 flops, all flush | `releases_rebuilt` | be4a274 |
-| Hand-off views | GDS, LEF, Liberty at both corners and more | built, and read back against the block within 3 ps | `releases_rebuilt` | be4a274 |
-| Workload power | at most 18.0 mW, 20% below release 1.0's 22.58 mW (a goal of release 1.1) | 9.57 mW, typical corner, in the sign-off workload with the SRAMs' access power; `goals` passes | `releases_rebuilt` | be4a274 |
-| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic, none in the pin bands or slices | 44 groups of 16 cells (704), 7,983 um2, 1.38%; counted by group and kind in the layout check; 522 of the 528 spare gates free after release 1.2.1 | `releases_rebuilt` | be4a274 |
-| Metal-only change | base layers of release 1.2 kept, changes on Metal1 to Metal3 and Via1 to Via2 | Metal1, Metal2, Metal3, Via1 and Via2 changed; 6 spares taken, 16 nets rerouted, no cell added, removed, resized or moved; `frozen` passes against release 1.2's final DEF | `releases_rebuilt` | be4a274 |
+Measured in run `release_1_3` at commit 06b4866, unless the row says otherwise.
 
-The starting utilization was set when the outline was frozen, before release 1.0, and the outline has not changed since.
+| Target | Specification | Syenite-BRX 1.3 | Syenite-BRX-16 1.0 |
+|---|---|---|---|
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.083 ns (func), +14.655 ns (shift) | +0.945 ns (func), +14.235 ns (shift) |
+| Hold, slow, typical and fast corners | no negative slack | +0.095 ns (fast) | +0.099 ns (fast) |
+| Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | same constraints; `sdc` passes |
+| Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | same constraints; `sdc` and port skew pass |
+| Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | same constraints; `sdc` and port skew pass |
+| Static IR drop | 3% per supply net | 0.039%, fed at the crossings of the chip's assumed TopMetal2 grid | 0.036%, fed the same way |
+| Supply current density | DC limits of the technology LEF | worst ratio 0.22 (Metal1, taken at minimum width); `make current-density` passes | `make current-density` passes |
+| Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | 656 (432 butterfly and 112 in each lane's mixer), every one on its slice's rows |
+| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.219 ns skew (met); 2.32 ns insertion (slow, sign-off), over 2.11 ns: not met, cause not found | 0.237 ns skew, 2.52 ns insertion (slow, sign-off); no target of its own |
+| Transform throughput | at most 16,384 cycles | 10,295 cycles | 10,334 cycles, with all 16 slots tracking |
+| Size | about 32,000 placed cells (ceiling 64,000); derivative ceiling 88,000 | 34,716 placed | 45,622 placed |
+| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen before release 1.0 | 54.0%, 2,854.6 x 710.6 um core, frozen at the joint freeze |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.1% branches | pass, 99.6% lines and 99.1% branches, on its own bench |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | 27 of 30 and 14 of 20 (pass) |
+| Equivalence | proved | every register proved against synthesis; against the RTL, 128 of 18,434 compare points rest on random simulation | every register proved against synthesis; against the RTL, 162 of 23,552 compare points rest on random simulation |
+| Crossings and structure | listed, clean | pass | crossings fail: 15 structural paths from `link_rst_n` (pending); structure passes |
+| DRC, LVS, routing and antennas | no violation | none | none |
+| Parasitics | every loaded net annotated | one spare tie net split by the sign-off extraction (tool fault, pending); every net joined in the flow's extraction | every net annotated |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 818 or 819 and 70 flops, all flush | 7 x 1,061 or 1,062 and 70 flops, all flush |
+| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.79 mW, typical corner, two beacons and a strong carrier | 19.26 mW, all 16 slots tracking and a strong carrier (open) |
+| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic | 44 groups of 16 (704), 1.37%, on its own placement | 48 groups of 16 (768), 1.13%, none over the lanes region |
 
 ## Building and testing
 
@@ -73,20 +76,19 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs two parts. For release 1.2, the frozen design, it runs the reference model's tests, the unit tests, the
-sign-off groups that need only the sources (`signoff run signoff/syenite_brx.toml --only
-lock,design,bench,coverage,mutants`), synthesis and the whole layout, the floorplan and scan check on the placed
-design and the layout check on the routed one, the check of the rebuilt base against release 1.2's recorded SHA-256
-and its bad input, the equivalence of the placed netlist with the RTL, the early sign-off run on the placed design,
-and the scan flush and four-state reset runs of the placed netlist. For release 1.2.1, the change `overflow_count` on
-that base, it runs the patched copy's model tests and the unit benches of the changed module, the sign-off groups that
-need only the sources with the change's own configuration (`signoff run signoff/overflow_count.toml --only
-lock,design,bench,coverage`, its mutant draw being left to `make signoff` for time), the patch check and its bad
-input, and the routed layout with the layout check and its bad input. Other targets:
+It runs both levels side by side, each in two parts at once. The tests are the reference model's tests, the unit
+tests and the reset sweep's fault run, which both levels share, and for each level the sign-off groups that need only
+the sources (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`). The layout part is, for each
+level, synthesis and the layout through placement with the floorplan and scan check, the equivalence of the placed
+netlist with the RTL, the early sign-off run on the placed design, and the scan flush and four-state reset runs of the
+placed netlist. `make TARGET` builds the 8-slot block (`DESIGN=syenite_brx`, the default) and
+`make DESIGN=syenite_brx16 TARGET` the derivative, with its design description `syenite_brx16.json`, its constraints
+`constraints/syenite_brx16.sdc` and its settings `flow/settings_syenite_brx16.tcl` on top of the shared ones. Other
+targets:
 
 | Target | What it makes |
 |---|---|
-| `make test` | model tests, unit tests, the reset sweep's fault run and the sign-off function groups |
+| `make test` | the level's sign-off function groups, and for the 8-slot block also the model tests, unit tests and the reset sweep's fault run |
 | `make synth` | the synthesized netlist and the cell counts by unit |
 | `make place` | every layout stage through placement repair, each saving its own database |
 | `make check-floorplan` | the floorplan, pin, scan and slice check and the region densities |
@@ -94,37 +96,32 @@ input, and the routed layout with the layout check and its bad input. Other targ
 | `make picture` | the placement picture |
 | `make equivalence` | the proof that the placed netlist equals the RTL |
 | `make early` | the early sign-off run on the placed DEF |
-| `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database of release 1.2 |
-| `make views` | release 1.2's hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
-| `make base-check` | the rebuilt layout of release 1.2 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
+| `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
+| `make base-check` | the rebuilt layout of release 1.3 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
 | `make base-check-fault` | the same check on a copy with one cell moved, which must fail |
-| `make eco-TARGET` | release 1.2.1: the base built and checked, then `TARGET` for the change in `eco/overflow_count/`, built in `build/overflow_count`. `make eco-views` applies the RTL and test patches to a copy of the sources, runs the layout patch on the base, routes the changed nets on Metal1 to Metal3 with every other wire held, and writes the same final products as the full flow (run record *Metal-only change flow*); `make eco-synth`, `eco-test`, `eco-check-layout`, `eco-scan-flush` and the other targets here work the same way |
-| `make eco-check` | the patch checked against the base before routing |
-| `make eco-check-fault eco-layout-fault` | a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail |
+| `make eco-TARGET ECO_CHANGE=NAME` | a change by metal alone, kept in `eco/NAME/`, on the checked base: `TARGET` in `build/NAME`, for example `eco-views` (run record *Metal-only change flow*); no change is kept at present |
+| `make eco-check-fault eco-layout-fault` | a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail, on the level's own final layout |
 | `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
+| `make spef-connected` | every net of the final SPEF at each corner joins all of its pins, with a copy missing one resistor that must fail |
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
 | `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
 | `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
 | `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
 | `make integration` | the figures of the integration notes that the sign-off command does not give |
-| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default `build/syenite_brx/signoff`, `POWER_DATABASE`, default the final database, and `POWER_ADDED`, the SRAM access power that the run added, empty for a run without it) |
+| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default the level's `signoff` folder, `POWER_DATABASE`, default the final database, and `POWER_ADDED`, the SRAM access power that the run added, empty for a run without it) |
 | `make power-breakdown-fault` | the power breakdown on a power table with a row cut short and on an activity without a gate's enable, each of which must fail |
-| `make sram-power` | the SRAMs' reads and writes in the workload, priced at their typical Liberty energies less what the sign-off run `POWER_RUN` gave their clock pins, as the added power of each macro in `signoff/syenite_brx.sram.toml` (run record *SRAM access power*) |
+| `make sram-power` | the SRAMs' reads and writes in the workload, priced at their typical Liberty energies less what the sign-off run `POWER_RUN` gave their clock pins, as the added power of each macro in `signoff/LEVEL.sram.toml` (run record *SRAM access power*) |
 | `make sram-power-fault` | the SRAM access power on counts without one memory and on an activity without one read enable, each of which must fail |
 | `make power-estimate` | the workload's power by part and by unit at a layout stage (`STAGE=8_cts` by default, `STAGE=13_finish` for the final layout) from the RTL bench's activity, with a table by instance (run record *Power estimate at the clock tree*) |
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
 | `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
-| `make signoff` | clean builds of release 1.2 and release 1.2.1 to GDS, the base check, and for each release the whole sign-off run with its own configuration and the project's own checks (about two hours) |
+| `make signoff` | clean builds of both levels to GDS side by side, then for each level the whole sign-off run with its own configuration and the project's own checks, and the base check of release 1.3 (about an hour and three quarters) |
 
-`make DESIGN=syenite_brx16 TARGET` builds the same targets for the derivative Syenite-BRX-16 (top `syenite_brx16`,
-design description `syenite_brx16.json`, `constraints/syenite_brx16.sdc` and `flow/settings_syenite_brx16.tcl` on
-top of the shared settings) in `build/syenite_brx16`. Its first placement is in the run record *First placement of
-Syenite-BRX-16*.
-
-Every step reruns when the content of its inputs changes. Build output goes to `build/`. `make signoff` empties both
-build folders first (`BUILD` and `ECO_BUILD`, by default `build/syenite_brx` and `build/overflow_count`), so give it
-a `BUILD` of its own when `make ci` may run beside it.
+Every step reruns when the content of its inputs changes. Build output goes to `build/LEVEL` under `BUILD_ROOT`
+(default `build`). `make signoff` empties both levels' folders first, so give it a `BUILD_ROOT` of its own when
+`make ci` may run beside it.
 
 ## Tools
 
@@ -137,15 +134,15 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; `rtl/gen/` holds the generators of the sine and twiddle tables |
-| `tb/` | the self-checking testbench |
+| `rtl/` | the RTL, one module per file, with the derivative's top `syenite_brx16.sv`; `rtl/gen/` holds the generators of the sine and twiddle tables |
+| `tb/` | the self-checking testbenches of both levels |
 | `model/` | the bit-exact reference model and the generator of the test cases |
-| `tests/` | generated cases (`tests/cases/`), model tests, unit tests and the floorplan check's own test |
-| `constraints/` | the SDC for modes `func` and `shift` |
-| `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the SRAM access power, the scan chain reader, the GDS merge and the pictures |
-| `eco/` | the record of release 1.2's base (`eco/base/`) and each change made by metal alone on it, one folder each (`eco/overflow_count/`) |
-| `signoff/` | the sign-off configurations of release 1.2 and of the change, the block's settings that both include, the specification's limits and the pending list |
+| `tests/` | generated cases (`tests/cases/`, the derivative's in `tests/cases/brx16/`), model tests, unit tests and the floorplan check's own test |
+| `constraints/` | the SDC for modes `func` and `shift`, which the derivative's file sources |
+| `flow/` | the layout stages, their shared settings and the derivative's own |
+| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the connected-parasitics check, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the SRAM access power, the scan chain reader, the base check, the metal-only change checks, the GDS merge and the pictures |
+| `eco/` | the record of release 1.3's base (`eco/base/`) and each change made by metal alone on it, one folder each (none at present) |
+| `signoff/` | the sign-off configurations of both levels, their shared and own settings, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's own tools |
@@ -164,22 +161,22 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
-- The block holds 34,143 placed cells in release 1.2.1, 704 of them spares (33,530 in release 1.1 and 34,758 in
-  release 1.0), against the specification's estimate of about 32,000. The second review's fixes added about 2,400, most of them in the allocator's candidate list; one lane
-  stays the count nearest to the estimate.
+- The 8-slot block holds 34,716 placed cells in release 1.3, 704 of them spares (34,143 in release 1.2.1 and 34,758
+  in release 1.0), against the specification's estimate of about 32,000. The second review's fixes added about 2,400,
+  most of them in the allocator's candidate list; one lane stays the count nearest to the estimate.
 - The lanes' 28-bit sums wrap for bit rates below about 224 b/s with a full-scale signal.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
   leaves it as it is. Forwarding is shown only by the unit test, which drives updates of different frames back to back.
 - The reference model assumes that a report is committed within the block in which its message ends; the outcome of a
   later claim can depend on link timing otherwise (Syenite-BRX interface, Where requests meet).
 - At one lane the odd cycles of the slot-state memory are unused, and the report-order check reduces to slot order.
-  The sharing of a memory set by two lanes was tested only by the lane's own unit bench at two lanes.
+  The sharing of the memories by two lanes is tested only at the derivative's level, by its own bench.
 - At a link reset the testbench bounds the reports that may be lost by the FIFO's room and by what it has seen at the
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
-- The bench's twelve runs took 42.7 s in all in the sign-off group `bench` of `release_1_2_1` (56.0 s in its first attempt, beside another run), 42.3 s in
-  `release_1_2` and 39.7 s in `release_1_1`, over the 40 s past which the sign-off command notes that gate simulation
+- The 8-slot bench's twelve runs took 45.5 s in all in the sign-off group `bench` of `release_1_3` (42.7 s in
+  `release_1_2_1` and 39.7 s in `release_1_1`), over the 40 s past which the sign-off command notes that gate simulation
   and the mutant check become slow; the time varies with the machine's other work. `rate400` takes about half of it,
   because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number and, since release
   1.2.1, then fills the candidate list until the dropped-detections counter saturates. Most of the rest of a cycle's
@@ -224,16 +221,43 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   layers. A net of that kind that loses a pin keeps a dead end, which can leave a via from Metal4 with a bare landing;
   release 1.2.1's patch changes no such net's pins except by adding them. A change that needs a new cell, a diode
   against an antenna fault or a port's net cannot be made this way (run record *Metal-only change flow*).
-- The nearest free a21oi to release 1.2.1's change could not be routed to, because its A2 pin comes within Metal1
-  spacing of the tie wiring of the spare beside it; the patch took the next one, 21 um further. Other spares of the
-  same group may be as hard to reach.
-- The grid tiles that take spare groups are listed in the settings as release 1.2 found them, so a whole layout from a
-  later RTL places its 44 groups in the same tiles whatever its logic density there.
-- The SRAM access power in `signoff/syenite_brx.sram.toml` was made from the run `release_1_1`; release 1.2.1 changes
-  no memory access, and the file was not made again.
-- The flow builds one change on the frozen design. A fix on top of release 1.2.1 would need release 1.2.1's layout as
-  its base and would carry both changes' patches, which the flow does not build yet.
+- In release 1.2.1 the nearest free a21oi to the change could not be routed to, because its A2 pin came within Metal1
+  spacing of the tie wiring of the spare beside it. Spares of release 1.3, placed by the same stage, may be as hard to
+  reach.
+- The SRAM access power in `signoff/syenite_brx.sram.toml` was made from the run `release_1_1`. Release 1.3 changes no
+  memory access, and the file was not made again. The derivative's `signoff/syenite_brx16.sram.toml` was made from
+  the power run `so16-power` on the frozen RTL and outline, before the release run.
+- The flow builds one change by metal alone on release 1.3 and none on the derivative, whose layout has no recorded
+  base yet. A fix on top of a first change would need that change's layout as its base, which the flow does not build.
 - The base check compares whole files. They repeat exactly on this machine at 8 and at 4 threads, but a new version
   of a tool or a kit file that alters one byte of the final DEF fails the check even where the layout is the same,
   and the cause must then be found by comparing the DEFs.
-- CI runs the change's function groups without its mutant draw, which only `make signoff` runs.
+- CI lays out both levels through placement at three threads each, and `make signoff` at eight and seven. The stages
+  gave the same files at 8 and 4 threads on this machine, but CI's placed databases were not compared with the release
+  run's.
+- The parasitics check of the sign-off command fails release 1.3 on one spare tie net, `spare_g02_tielo_1_out`, which
+  its extraction of the final DEF splits at one via junction. The place-and-route tool's extraction of the same DEF
+  joins all seven pins and the sign-off LVS passes, so the row in `signoff/pending` starts with 'tool:' and
+  `make spef-connected` checks the flow's own SPEF at each corner instead. The flow writes the net's wiring in an order
+  that the sign-off's reader does not join, and nothing in the flow prevents that on another net.
+- Release 1.3's clock insertion delay is 2.283 ns mean and 2.535 ns max at the slow corner (project clock skew check;
+  2.32 ns in the sign-off figure), against release 1.2.1's 2.026 ns mean and the release 1.0 figure of 2.11 ns that the
+  project kept as its target. The skew (0.206 ns) is still inside release 1.0's 0.220 ns. The tree stage's balance
+  targets on the new placement are 2.54 to 2.78 ns at the gates, and the cause of the rise was not found.
+- The integration notes' tables were measured on release 1.2.1 and not again on release 1.3 or the derivative; the run
+  record of release 1.3 gives their sign-off figures. The derivative's own figures are in their last section.
+- The derivative's crossings fail on 15 structural paths from `link_rst_n` into the core side of the output FIFO. At
+  two lanes synthesis builds the reset synchronizer's scan bypass with a consensus term that the case analysis of
+  mode func does not cut, although it cannot change those registers there. The bypass must be built so that
+  `scan_mode` = 0 cuts it, which changes both levels' netlists and waits for their next layout.
+- Syenite-BRX-16 draws 19.26 mW in its workload with all 16 slots tracking, over the 18.0 mW budget. Idle slots
+  already skip their state accesses and their lane work registers are gated, and the slot-state memory alone is
+  accessed in 71% of the cycles, so a lower figure needs fewer state accesses for a running slot (run record
+  *Release 1.3 and Syenite-BRX-16 first sign-off*).
+- The derivative's bench has no 400 b/s run (`rate400` alone would take most of its 40 s), so the slow bit rate is
+  tested at one lane only. Its mutant draw catches 27 of 30 at the default draw, one more than needed, and 22 of 30
+  with `--seed 2`. Nine survivors of its first draws have no answering test, and each was only judged by reading the
+  RTL not to change a report (Syenite-BRX-16 testbench notes).
+- The derivative's lanes region is 0.30 of the strip, not the plan's 0.32, so that the Doppler and report regions
+  east of it stay under 60%. No grid tile over the lanes region takes a spare group, because the mixer slices fill it,
+  so the derivative has 768 spares where the plan estimated about 900, and its lanes have only their four unit groups.
