@@ -258,6 +258,9 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   tested at one lane only. Its mutant draw catches 27 of 30 at the default draw, one more than needed, and 22 of 30
   with `--seed 2`. Nine survivors of its first draws have no answering test, and each was only judged by reading the
   RTL not to change a report (Syenite-BRX-16 testbench notes).
+- The derivative's testbench repeats about 600 lines of the 8-slot bench, because a bench cannot set the design's
+  parameter and so each level has a top of its own. A shared body that both tops include would remove the copy, but
+  it would change the 8-slot bench, which the derivative's work had to leave as it was.
 - The derivative's lanes region is 0.30 of the strip, not the plan's 0.32, so that the Doppler and report regions
   east of it stay under 60%. No grid tile over the lanes region takes a spare group, because the mixer slices fill it,
   so the derivative has 768 spares where the plan estimated about 900, and its lanes have only their four unit groups.
