@@ -41,11 +41,12 @@ Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   O
 ==========================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
-over the adjusted capacity after the last global route (none of them over the real capacity). DRC is the count of
-the router's checker, and in sign-off that of the kit's deck. Area is the cell and macro area after the last stage
-reached. The runs first_placement, clock_tree and global_route are of the two-lane design, and the others of the
-one-lane design. The trial of second_freeze placed the RTL with the second review's fixes on the first outline, and
-the sign-off run is on the outline frozen again for it.
+over the adjusted capacity after the last global route (none of them over the real capacity). DRC is the count of the
+router's checker, and in sign-off that of the kit's deck. Area is the cell and macro area after the last stage
+reached. The runs first_placement, clock_tree and global_route are of the two-lane design before the lane count was
+chosen, brx16_first_placement and the row BRX-16 of release_1_3 are of Syenite-BRX-16, and the others of the one-lane
+design. The trial of second_freeze placed the RTL with the second review's fixes on the first outline, and the
+sign-off run is on the outline frozen again for it.
 
 The run release_1_0 is the same layout as second_freeze, built again from a clean checkout with the release's
 testbench, IR feed points and checks. Only the sign-off power group ran on front_gating, so its figures are the

@@ -109,7 +109,11 @@ bypass term but not the consensus term, so the structure keeps a path from the p
 ``stage2_q`` whatever ``link_rst_n`` does, so the design is unchanged in function, and at one lane synthesis built
 the same logic without the term. Listing the registers as a reset crossing was tried and refused, since they are no
 synchronizer. The fix is to build the bypass so that the case analysis cuts it, which changes the netlists of both
-levels and so waits for their next layout. The row ``syenite_brx16:crossings:unlisted/func`` in ``signoff/pending``
+levels and so waits for their next layout. At one lane synthesis had used a kit multiplexer there. A trial on a copy
+of commit 1a0c7f8, with the bypass written as an instance of ``sg13g2_mux2_1`` that synthesis must keep, laid out the
+derivative again (``make DESIGN=syenite_brx16 views``) and ran ``signoff run --only crossings,equiv`` on it: equiv
+passed, and crossings found no unlisted path, its one failure being the pending row that no longer fails. The trial
+did not run the bench, the mutant draw or the 8-slot block, and it was not taken into the sources. The row ``syenite_brx16:crossings:unlisted/func`` in ``signoff/pending``
 holds it.
 
 The region-density script read the Doppler unit at 62.1% of its region at 0.54 of the core height in this layout,
@@ -139,8 +143,8 @@ writing back only the words that changed, which is an RTL change for the next la
 What comes next
 ---------------
 
-- The derivative's crossing fault: build the reset synchronizer's bypass so that scan_mode = 0 cuts it, then lay out
-  and sign both levels again, and record release 1.3's base again.
+- The derivative's crossing fault: build the reset synchronizer's bypass as a kept kit multiplexer, as the trial
+  above did, then lay out and sign both levels again, and record release 1.3's base again.
 - The derivative's power: fewer slot-state writes for a running slot, judged by the same sign-off power figure.
 - The parasitics fault of the sign-off extraction on release 1.3: stays listed as a tool fault while
   ``make spef-connected`` stands in.

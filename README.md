@@ -249,7 +249,8 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The derivative's crossings fail on 15 structural paths from `link_rst_n` into the core side of the output FIFO. At
   two lanes synthesis builds the reset synchronizer's scan bypass with a consensus term that the case analysis of
   mode func does not cut, although it cannot change those registers there. The bypass must be built so that
-  `scan_mode` = 0 cuts it, which changes both levels' netlists and waits for their next layout.
+  `scan_mode` = 0 cuts it, which changes both levels' netlists and waits for their next layout. A trial with the
+  bypass as a kept kit multiplexer passed the crossings check on the derivative and was not taken into the sources.
 - Syenite-BRX-16 draws 19.26 mW in its workload with all 16 slots tracking, over the 18.0 mW budget. Idle slots
   already skip their state accesses and their lane work registers are gated, and the slot-state memory alone is
   accessed in 71% of the cycles, so a lower figure needs fewer state accesses for a running slot (run record
