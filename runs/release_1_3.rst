@@ -4,8 +4,9 @@ Release 1.3 and Syenite-BRX-16 first sign-off
 The run ``release_1_3`` is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 06b4866, the joint RTL
 freeze. It builds both products from the same sources, the 8-slot block at 8 threads and Syenite-BRX-16 at 7 threads
 side by side, then runs the whole sign-off of each in turn with its own configuration and the project's own checks,
-and last the base check of the 8-slot block. It took 104 minutes, and the make target ended with an error, because the derivative's sign-off failed and the base record did not exist yet. Release 1.3 is compared with release 1.2.1 as
-the run ``releases_rebuilt`` signed it (commit be4a274), and Syenite-BRX-16 with its first whole pass (run record First
+and last the base check of the 8-slot block. It took 104 minutes, and the make target ended with an error, because the
+derivative's sign-off failed and the base record did not exist yet. Release 1.3 is compared with release 1.2.1 as the
+run ``releases_rebuilt`` signed it (commit be4a274), and Syenite-BRX-16 with its first whole pass (run record First
 placement of Syenite-BRX-16, commit 05142ab).
 
 Release 1.3
@@ -31,7 +32,7 @@ Placed cells                        34,143               34,716
 Cell area (um2)                     642,982              652,850
 Setup slack, func, slow (ns)        +1.166               +1.083
 Hold slack, fast (ns)               +0.103               +0.095
-Clock skew, latency (ns, sign-off)  0.203, 2.08          0.219, 2.32
+Clock skew, mean insertion (ns)     0.203, 2.026         0.206, 2.283
 Timed endpoints                     27,866               28,140
 Wire length (mm)                    1,799.8              1,824.5
 Workload power (mW)                 9.57                 9.79
@@ -39,19 +40,20 @@ IR drop                             0.043%               0.039%
 Mutants, all and control            25 of 30, 18 of 20   25 of 30, 18 of 20
 ==================================  ===================  ===================
 
-The RTL adds the Doppler unit's head registers (68 flops and a clock gate at one lane), and the spare groups stand in
-34 grid tiles of this placement and at 10 unit centres, where release 1.2.1 kept release 1.2's fixed tiles. The
-mutant draw has the survivors of release 1.2 (0, 9, 10, 11 and 18).
+The clock figures are the project's skew check at the slow corner. The RTL adds the Doppler unit's head registers (68
+flops and a clock gate at one lane), and the spare groups stand in 34 grid tiles of this placement and at 10 unit
+centres, where release 1.2.1 kept release 1.2's fixed tiles. The mutant draw has the survivors of release 1.2 (0, 9,
+10, 11 and 18).
 
 The sign-off extraction splits the spare tie net ``spare_g02_tielo_1_out`` into the tie's output and the other six
 pins. Its resistor network has no resistor between the node at the via from Metal3 down to the Metal2 trunk and the
-trunk itself. The same final DEF, read and extracted with the same rules file in a session of the place-and-route tool,
-joins all seven pins, and so does the flow's own final SPEF. The sign-off LVS passes, so the wiring is connected, and
-the fault lies in the reader that the sign-off extraction uses. Ordering the net's wires in the layout tool before the
-DEF is written gave the same file. The row ``syenite_brx:parasitics:*`` in ``signoff/pending`` starts with 'tool:', and
-``make spef-connected``, which checks that every net of the flow's SPEF at each corner joins all of its pins, stands
-in and is part of ``make signoff`` from commit ae1ff61 on. It passes on the final SPEF of this run at every corner and
-fails on the sign-off extraction's SPEF of the same net.
+trunk itself. The same final DEF, read and extracted with the same rules file in a session of the place-and-route
+tool, joins all seven pins, and so does the flow's own final SPEF. The sign-off LVS passes, so the wiring is
+connected, and the fault lies in the reader that the sign-off extraction uses. Ordering the net's wires in the layout
+tool before the DEF is written gave the same file. The row ``syenite_brx:parasitics:*`` in ``signoff/pending`` starts
+with 'tool:', and ``make spef-connected``, which checks that every net of the flow's SPEF at each corner joins all of
+its pins, stands in and is part of ``make signoff`` from commit ae1ff61 on. It passes on the final SPEF of this run at
+every corner and fails on the sign-off extraction's SPEF of the same net.
 
 The clock insertion delay rose by a quarter of a nanosecond. The project's skew check gives 2.283 ns mean and 0.206 ns
 skew at the slow corner, against 2.026 ns and 0.203 ns in release 1.2.1, and the tree stage balanced the gates to
@@ -88,7 +90,7 @@ Placed cells                       44,815                          45,622
 Cell area (um2)                    842,578                         853,991
 Setup slack, func, slow (ns)       +1.075                          +0.945
 Hold slack, fast (ns)              +0.087                          +0.099
-Clock skew, latency (ns)           0.271, 2.50                     0.237, 2.52
+Skew, latency, sign-off (ns)       0.271, 2.50                     0.237, 2.52
 Wire length (mm)                   2,540.9                         2,515.2
 Workload power (mW)                not run                         19.26
 IR drop                            not run                         0.036%
@@ -102,24 +104,23 @@ spare stage found 36 grid tiles and 12 unit groups on this placement (768 spare 
 area).
 
 The crossings check found link_rst_n reaching the core side's write pointer, commit count and the first stage of the
-link-up synchronizer directly. At two lanes synthesis built the bypass of ``u_out_fifo.u_link_rst_core``
-(``scan_mode ? link_rst_n : stage2_q``), merged with the pointers' reset, as a hazard-free form that keeps the
-consensus term ``link_rst_n AND stage2_q``. The case analysis of mode func sets ``scan_mode`` to 0, which cuts the
-bypass term but not the consensus term, so the structure keeps a path from the port. In mode func the output follows
-``stage2_q`` whatever ``link_rst_n`` does, so the design is unchanged in function, and at one lane synthesis built
-the same logic without the term. Listing the registers as a reset crossing was tried and refused, since they are no
-synchronizer. The fix is to build the bypass so that the case analysis cuts it, which changes the netlists of both
-levels and so waits for their next layout. At one lane synthesis had used a kit multiplexer there. A trial on a copy
-of commit 1a0c7f8, with the bypass written as an instance of ``sg13g2_mux2_1`` that synthesis must keep, laid out the
-derivative again (``make DESIGN=syenite_brx16 views``) and ran ``signoff run --only crossings,equiv`` on it: equiv
-passed, and crossings found no unlisted path, its one failure being the pending row that no longer fails. The trial
-did not run the bench, the mutant draw or the 8-slot block, and it was not taken into the sources. The row ``syenite_brx16:crossings:unlisted/func`` in ``signoff/pending``
-holds it.
+link-up synchronizer directly. At two lanes synthesis built the bypass of ``u_out_fifo.u_link_rst_core`` (``scan_mode
+? link_rst_n : stage2_q``), merged with the pointers' reset, as a hazard-free form that keeps the consensus term
+``link_rst_n AND stage2_q``. The case analysis of mode func sets ``scan_mode`` to 0, which cuts the bypass term but
+not the consensus term, so the structure keeps a path from the port. In mode func the output follows ``stage2_q``
+whatever ``link_rst_n`` does, so the design is unchanged in function, and at one lane synthesis built the same logic
+without the term. Listing the registers as a reset crossing was tried and refused, since they are no synchronizer. The
+fix is to build the bypass so that the case analysis cuts it, which changes the netlists of both levels and so waits
+for their next layout. A trial on a copy of commit 1a0c7f8, with the bypass written as an instance of
+``sg13g2_mux2_1`` that synthesis must keep, laid out the derivative again (``make DESIGN=syenite_brx16 views``) and
+ran ``signoff run --only crossings,equiv`` on it: equiv passed, and crossings found no unlisted path, its one failure
+being the pending row that no longer fails. The trial did not run the bench, the mutant draw or the 8-slot block, and
+it was not taken into the sources. The row ``syenite_brx16:crossings:unlisted/func`` in ``signoff/pending`` holds it.
 
 The region-density script read the Doppler unit at 62.1% of its region at 0.54 of the core height in this layout,
-because the head registers grew it to 127,300 um2 after the first placement. The derivative's settings now let the region
-reach 0.58 of the height, which gives 56.3% for the Doppler unit and 58.6% for the report unit on this run's placed
-DEF. The budgets are only reported, and the placed densities are 41% and 50%.
+because the head registers grew it to 127,300 um2 after the first placement. The derivative's settings now let the
+region reach 0.58 of the height, which gives 56.3% for the Doppler unit and 58.6% for the report unit on this run's
+placed DEF. The budgets are only reported, and the placed densities are 41% and 50%.
 
 Power of the derivative
 -----------------------
