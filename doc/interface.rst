@@ -367,6 +367,70 @@ The sums ``D``, ``L``, ``R`` and ``M`` hold a full-scale signal over a bit only 
 224 b/s), or 4,233 while the bit timing retards a bit with ``kt = 4``.
 The reset gains suit the reset rate of 400 b/s. Faster rates are programmed with gains of their own.
 
+Slot state
+~~~~~~~~~~
+
+A lane keeps each slot's state in four 64-bit words of the slot-state memory, grouped by how often the fields change,
+and two fields of its own for each slot. Words 0 and 1 hold the fields that change in every sample. Word 2 holds the
+fields that change only while the bit clock is in the second half of a bit (``h = 1`` at the start of the sample), at a
+bit end, or on a claim, and word 3 those that change only at a bit end or on a claim. Unused bits are written as zero.
+
+======  =======  ==========================================
+Word    Bits     Field
+======  =======  ==========================================
+0       23:0     phase ``p``
+0       47:24    bit clock ``acc``
+0       63:48    lock sum ``L`` bits 15:0
+1       23:0     frequency ``f``
+1       51:24    data sum ``D``
+1       63:52    lock sum ``L`` bits 27:16
+2       20:0     timing sum ``R``
+2       40:21    centre sum ``M``
+2       50:41    bit count
+2       54:51    miss count
+2       60:55    Doppler entries
+3       31:0     start time tag
+3       47:32    pending bits
+3       57:48    unlocked-bit run
+======  =======  ==========================================
+
+The lane holds, for each of its slots, the timing control (2 bits) and a half flag, which is ``acc[23]`` as last written
+back. The timing control is kept in the lane because the bit-clock step reads it in every sample of a first half, and
+words 0 and 1 have no free bit.
+
+A slot's window reads and its tail window writes back on even ticks:
+
+=====  ==================================  =====================================================================
+Tick   Access                              Made when
+=====  ==================================  =====================================================================
+0      read word 0                         the slot runs and is not being claimed
+2      read word 2                         the slot's half flag is set, and it is not being claimed
+4      read word 1                         the slot runs and is not being claimed
+6      read word 3                         the bit ends in this sample, and it is not being claimed
+8      write word 3                        the bit ended in that sample, or the slot was claimed
+10     write word 1                        the slot ran
+12     write word 0                        the slot ran
+14     write word 2                        word 2 was read in that sample, or the slot was claimed
+=====  ==================================  =====================================================================
+
+The write-backs on ticks 8 to 14 are those of the slot before, in the window after its own. Whether a bit ends is
+decided on tick 5 from the bit clock read in word 0, the sample's ``rate`` and ``kt`` and the slot's timing control:
+the bit ends when ``h = 1`` and ``acc + rate`` (plus ``2**23`` when the control is ``slip`` and ``kt`` is not 0) is at
+least ``2**24``, which is exactly step 5 above. Both decisions come from registers and never from comparing a value
+with the one stored. Two flags, one for word 2 and one for word 3, go with the slot from its window to its write-back.
+
+These rules hold at every tick:
+
+- A claim reads nothing and writes all four words, with the start state given above and the claim's time tag.
+- No word is written back that was not read in the same sample, except on a claim.
+- A skipped access leaves its tick idle. No access moves to another tick, so every access stays on the lane's parity.
+- A skipped word's fields are never used. While ``h = 0``, ``R`` and ``M`` are zero in the memory and count as zero.
+- At a bit end ``R`` and ``M`` are written back as zero, and the timing control and the miss count take their new
+  values. A slip that is taken clears the timing control in the lane without a bit end.
+
+A running slot therefore makes two reads and two writes in a first-half sample, three of each in a second-half sample,
+and four of each in the sample in which its bit ends.
+
 Doppler fit
 ~~~~~~~~~~~
 

@@ -120,11 +120,11 @@ cycle.
 The canceller hands a sample to the lanes in window phase 15 (phase 0 being the cycle in which the sample leaves the
 buffer). Tick 0 of lane 0's first window is phase 16, and lane 1 runs one cycle behind, with tick 0 at phase 17. Tick
 ``t`` of local slot ``l``'s window thus falls on phase ``16 + 16 l + t + L`` (modulo 128) for lane ``L``. A slot's
-window reads its words 0 to 3 on ticks 0, 2, 4 and 6. In the same window the slot before it writes back words 3, 1, 0
-and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local slot 0
-of the next sample. Every access is on an even tick, so on the lane's own parity. A slot that is not running makes no
-access and its window's pipeline gates stay closed, so at two lanes the memory is used in every cycle only while all 16
-slots run.
+window reads its words 0, 2, 1 and 3 on ticks 0, 2, 4 and 6. In the same window the slot before it writes back words 3,
+1, 0 and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local
+slot 0 of the next sample. Every access is on an even tick, so on the lane's own parity. Words 2 and 3 are read and
+written only in the samples that the interface specification (Slot state) gives, and their ticks are otherwise idle. A
+slot that is not running makes no access and its window's pipeline gates stay closed.
 
 Each slot has a 16-word area of the memory, of which it uses words 0 to 3.
 

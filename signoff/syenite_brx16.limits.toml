@@ -59,3 +59,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_transform_cycles"   # FIGURE transform_cycles from the workload run
 max = 16384                         # one transform per 128-sample block
+
+# OUTLINE
+# Frozen at RTL freeze: 2,854.56 x 710.64 um of core at 54% starting utilization and 4:1, inside a die of
+# 2,874.72 x 733.32 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2107500
+max = 2108500

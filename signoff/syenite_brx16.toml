@@ -25,9 +25,3 @@ gds = "$build/results/final.gds"
 figure = "power_mw"
 max = 18.0
 
-# The outline frozen at the joint RTL freeze: 2,854.56 x 710.64 um of core at 54% starting utilization and 4:1, inside
-# a die of 2,874.72 x 733.32 um (2,108,069 um2).
-[[goal]]
-figure = "die_area_um2"
-min = 2107500
-max = 2108500
