@@ -19,6 +19,13 @@ module brx_rst_sync (
     end
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
+  // The bypass is one kept kit multiplexer, so that scan_mode = 0 cuts the port's path by case analysis. Built from
+  // logic, synthesis had folded the select into a consensus term that the case analysis left standing.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -11,7 +11,7 @@ BUILD = ROOT / "build" / "unit"
 BENCHES = {
     "hitmap_forward_tb": [
         "tests/unit/hitmap_rule_pkg.sv",
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "rtl/brx_icg.sv",
         "rtl/brx_sram_2p_512x16.sv",
         "rtl/brx_hitmap.sv",
@@ -19,7 +19,7 @@ BENCHES = {
     ],
     "hitmap_wrap_tb": [
         "tests/unit/hitmap_rule_pkg.sv",
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "rtl/brx_icg.sv",
         "rtl/brx_sram_2p_512x16.sv",
         "rtl/brx_hitmap.sv",
@@ -27,7 +27,7 @@ BENCHES = {
         "tests/unit/hitmap_wrap_tb.sv",
     ],
     "cluster_mask_tb": [
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "rtl/brx_icg.sv",
         "rtl/brx_sram_2p_512x16.sv",
         "rtl/brx_hitmap.sv",
@@ -35,7 +35,7 @@ BENCHES = {
         "tests/unit/cluster_mask_tb.sv",
     ],
     "out_fifo_tb": [
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "tests/unit/settling_sync.sv",
         "rtl/brx_rst_sync.sv",
         "rtl/brx_icg.sv",
@@ -43,7 +43,7 @@ BENCHES = {
         "tests/unit/out_fifo_tb.sv",
     ],
     "reset_commit_tb": [
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "rtl/brx_sync.sv",
         "rtl/brx_rst_sync.sv",
         "rtl/brx_icg.sv",
@@ -51,7 +51,7 @@ BENCHES = {
         "tests/unit/reset_commit_tb.sv",
     ],
     "fft_schedule_tb": [
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "rtl/brx_icg.sv",
         "rtl/brx_sram_1p_512x32.sv",
         "rtl/brx_twiddle_rom.sv",
