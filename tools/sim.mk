@@ -137,7 +137,7 @@ four-state-sweep-fault: $(DESIGN_JSON)
 # WORKLOAD ACTIVITY
 # The bench runs its workload case as sign-off runs it, compiled by the simulator's Verilator front end, and the
 # harness writes one SAIF of the design under test over the whole run. The SRAMs take the kit's functional views and
-# the clock gates the unit benches' model. The run is made again only when the content of the RTL, the bench, the
+# the kit cells the unit benches' models. The run is made again only when the content of the RTL, the bench, the
 # case or these commands changes.
 ACTIVITY_DIR := $(BUILD)/activity
 ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
@@ -145,7 +145,7 @@ ACTIVITY_CASE := workload
 ACTIVITY_SCOPE = $(BENCH_TOP).dut
 ACTIVITY_MODELS := $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/unit/clock_gate_model.sv
+  $(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/unit/kit_cell_models.sv
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>&1 | head -1)
 BENCH_TOP = $(call read_design,print(design["bench"]["top"]))
 BENCH_FILES = $(call read_design,print(" ".join(design["bench"]["files"])))
@@ -177,7 +177,7 @@ workload-activity: $(ACTIVITY_SAIF)
 
 $(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
 $(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
-  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
+  tests/unit/kit_cell_models.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
 $(ACTIVITY_SAIF): $(STAMPS)/workload_activity
@@ -205,7 +205,7 @@ sram-access-trace: $(ACCESS_VCD)
 
 $(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
 $(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
-  tests/unit/clock_gate_model.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
+  tests/unit/kit_cell_models.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
 $(ACCESS_VCD): $(STAMPS)/sram_access

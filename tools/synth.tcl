@@ -38,7 +38,7 @@ if {$::env(LANES) ne ""} {
 }
 read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 link_design
-set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1" *]
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # SYNTHESIS
