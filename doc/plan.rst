@@ -155,6 +155,36 @@ Messages that end on one sample end in slot-window order. Local slot ``l`` of la
 Doppler unit queues them in the order they arrive. Fits, and the reports after them, keep that order, so at two lanes
 the reports of one sample go out for slots 0, 8, 1, 9 and so on to 7, 15.
 
+Slot-state access power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives the slot-state macro 49.63 pJ for a read and 63.44 pJ for a write at the typical corner, so
+one access in each sample costs 46 uW (read) or 58 uW (write) for each running slot at 917,968.75 samples/s. The
+derivative's workload of run ``release_1_3`` read the memory 144,832 times and wrote it 144,896 times in 3,480 us,
+which is 4.71 mW at those energies, with 11.3 slots running on average.
+
+With four reads and four writes in every sample, a running slot costs 452 pJ a sample. The grouping of the interface
+specification (Slot state) reads and writes words 0 and 1 in every sample, word 2 in the second half of each bit and
+word 3 at bit ends only:
+
+==============================  ===============  ===============  ==================  =================
+Bit length                      Reads a sample   Writes a sample  Energy a sample     Power a slot
+==============================  ===============  ===============  ==================  =================
+any (all words every sample)    4                4                452 pJ              0.415 mW
+2,294.7 samples (400 b/s)       2.500            2.500            283 pJ              0.260 mW
+32 samples (derivative load)    2.531            2.531            286 pJ              0.263 mW
+==============================  ===============  ===============  ==================  =================
+
+A claim adds four writes once a message. In the derivative's workload the memory then takes 2.98 mW instead of 4.71
+mW, a saving of 1.73 mW. By part, run ``release_1_3`` gave 4.53 mW of clock tree (2.31 mW of it above the gates),
+4.41 mW of registers, 2.42 mW of logic, 4.11 mW of SRAMs in the power engine and 3.78 mW of SRAM access added, 19.26 mW
+in all. The grouping alone would leave about 17.5 mW, which is less than 0.75 mW under the budget of 18.0 mW, while
+two layouts of the same RTL have differed by 0.75 mW in the clock tree. We therefore aim at about 2.0 mW. The other
+levers, in order, are the clock tree above the gates (with the insertion delay, see Clocks and resets) and the
+registers clocked in a running slot's window. A new gate goes on a tap, never below another gate, because a gate
+below the work gate made the tree stage pad every other gate before (1.6 mW more and 0.617 ns less slack). Each
+attempt is judged by the sign-off power figure of a layout, with the SRAM access power made again from its own run.
+
 Allocator at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
