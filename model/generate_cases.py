@@ -1159,6 +1159,53 @@ def case_brx16_memories():
     return Case(f"{DERIVATIVE}/memories", stimulus, receiver)
 
 
+# ALL SLOTS
+# Not one of the bench's runs. It gives the 8-slot block's power with every slot tracking, beside the workload's.
+
+def case_all_slots():
+    strong_bin = 0
+    beacon_bins = [64 * i + 32 for i in range(8)]
+    strong_block, beacon_block, confirm = 0, 2, 2
+    start = slot_start(beacon_block, confirm)
+    lengths = [64 + 5 * i % 9 for i in range(8)]
+    messages = [signals.random_bits(count, 600 + i) for i, count in enumerate(lengths)]
+    loss = 3
+
+    # The derivative's workload at one lane: eight beacons 64 bins apart at 32 samples per bit, so that each turns
+    # by whole cycles against every other over a half bit in a slot's sums. The strong carrier takes its tracker
+    # two passes before the beacons claim all eight slots in one pass.
+    sources = [Carrier(strong_bin, 300, on=128 * strong_block, phase=0.7)]
+    sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
+                for bin_index, bits in zip(beacon_bins, messages)]
+    count = start + 32 * (max(lengths) + loss) + 128
+    start_time = 0x40000000
+    packets = {n: [time_sync(start_time + n + 1)] for n in range(100, count - 200, 128)}
+    mismatch = count - 100
+    packets[mismatch] = [time_sync(start_time + mismatch + 1 + 5000)]
+    setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=4, lock=4000,
+                           rate=BITS_32, time=start_time)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=191), setup, packets)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    check_common(receiver)
+    require([c[2] for c in claims_near(receiver, strong_bin)] == ["tracker"], "strong carrier: not one tracker")
+    first = [c for c in receiver.claims if c[2] == "slot" and c[0] == beacon_block + confirm - 1]
+    require(sorted(c[3] for c in first) == list(range(8)), f"the beacons must claim all 8 slots in one pass, got {first}")
+    require(len(receiver.claims) == 9 and not receiver.drops and not receiver.unlisted,
+            f"unexpected claims {receiver.claims}, drops {receiver.drops} or unlisted {receiver.unlisted}")
+    reports = message_reports(receiver)
+    require(len(reports) == 8, f"expected 8 messages, got {len(reports)}")
+    for report in reports:
+        index = beacon_for(receiver, beacon_bins, report)
+        check_bits(report, messages[index], f"slot {report.slot}")
+    busy = min(report.position for report in reports) - start
+    require(3 * busy >= 2 * count, f"all 8 slots must be busy for most of the run, {busy} of {count} samples")
+    syncs = [report for report in receiver.reports if report.kind == "time_sync"]
+    require(len(syncs) == 1 and syncs[0].position > reports[-1].position, "expected one time-sync report at the end")
+    return Case("all_slots", stimulus, receiver)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "bins": case_bins,
@@ -1172,6 +1219,7 @@ CASE_BUILDERS = {
     "hitmap": case_hitmap,
     "link_reset": case_link_reset,
     "release": case_release,
+    "all_slots": case_all_slots,
 }
 
 
