@@ -139,9 +139,11 @@ four-state-sweep-fault: $(DESIGN_JSON)
 # harness writes one SAIF of the design under test over the whole run. The SRAMs take the kit's functional views and
 # the kit cells the unit benches' models. The run is made again only when the content of the RTL, the bench, the
 # case or these commands changes.
-ACTIVITY_DIR := $(BUILD)/activity
-ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
 ACTIVITY_CASE := workload
+# Another case, for example ACTIVITY_CASE=all_slots, is traced into folders and stamps named after it.
+CASE_SUFFIX := $(if $(filter-out workload,$(ACTIVITY_CASE)),_$(ACTIVITY_CASE))
+ACTIVITY_DIR := $(BUILD)/activity$(CASE_SUFFIX)
+ACTIVITY_SAIF := $(ACTIVITY_DIR)/$(ACTIVITY_CASE).saif
 ACTIVITY_SCOPE = $(BENCH_TOP).dut
 ACTIVITY_MODELS := $(foreach macro,$(MACROS),$(KIT_SRAM_MODELS)/$(macro).v) \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -175,12 +177,12 @@ endef
 
 workload-activity: $(ACTIVITY_SAIF)
 
-$(STAMPS)/workload_activity: STAMP_SETTINGS += $(SIM_VERSION)
-$(STAMPS)/workload_activity: $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
+$(STAMPS)/workload_activity$(CASE_SUFFIX): STAMP_SETTINGS += $(SIM_VERSION)
+$(STAMPS)/workload_activity$(CASE_SUFFIX): $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
   tests/unit/kit_cell_models.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
-$(ACTIVITY_SAIF): $(STAMPS)/workload_activity
+$(ACTIVITY_SAIF): $(STAMPS)/workload_activity$(CASE_SUFFIX)
 	$(call workload_trace,saif,$(ACTIVITY_DIR),$(ACTIVITY_SCOPE),workload activity)
 
 # A run of the compiled bench on a case that does not exist must fail the verdict.
@@ -197,16 +199,16 @@ workload-activity-fault: $(ACTIVITY_SAIF)
 # SRAM ACCESS TRACE
 # The workload run once more, with a VCD of the SRAM macros' own pins in place of the SAIF, from which each memory's
 # reads and writes are counted. SRAM_INSTANCES names the macros below the design under test.
-ACCESS_DIR := $(BUILD)/sram_access
-ACCESS_VCD := $(ACCESS_DIR)/workload.vcd
+ACCESS_DIR := $(BUILD)/sram_access$(CASE_SUFFIX)
+ACCESS_VCD := $(ACCESS_DIR)/$(ACTIVITY_CASE).vcd
 ACCESS_SCOPES = $(subst $(space),$(comma),$(foreach instance,$(SRAM_INSTANCES),$(ACTIVITY_SCOPE).$(instance)))
 
 sram-access-trace: $(ACCESS_VCD)
 
-$(STAMPS)/sram_access: STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
-$(STAMPS)/sram_access: $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
+$(STAMPS)/sram_access$(CASE_SUFFIX): STAMP_SETTINGS += $(SIM_VERSION) $(SRAM_INSTANCES)
+$(STAMPS)/sram_access$(CASE_SUFFIX): $(DESIGN_FILES) $(BENCH_FILES) $(ACTIVITY_CASE_FILES) \
   tests/unit/kit_cell_models.sv tools/trace_bench.cpp tools/sim.mk $(DESIGN_JSON) FORCE
 	$(update_stamp)
 
-$(ACCESS_VCD): $(STAMPS)/sram_access
+$(ACCESS_VCD): $(STAMPS)/sram_access$(CASE_SUFFIX)
 	$(call workload_trace,vcd,$(ACCESS_DIR),$(ACCESS_SCOPES),sram access trace)
