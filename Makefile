@@ -68,7 +68,7 @@ export REPORT_DIR := $(REPORTS)
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault sram-power sram-power-fault reset-sweep reset-sweep-fault \
-  base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks \
+  base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks power-all-slots case-power \
   spef-connected spef-connected-fault early equivalence test shared-tests ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -921,3 +921,32 @@ sram-power-fault: $(SRAM_COUNTS)
 	  || { echo "sram power: the missing read enable failed for another reason"; \
 	  cat $(SRAM_FAULT_DIR)/no_read_enable.log; exit 1; }
 	@echo "caught: $$(cat $(SRAM_FAULT_DIR)/no_read_enable.log)"
+
+# ALL-SLOTS POWER
+# The sign-off power group on the layout in BUILD with the case all_slots in place of the workload, so that all eight
+# slots track beside the strong carrier. The case and its SRAM access power reach the run through the configuration's
+# [vars], and its own files and figures stay as they are. A first run without access power gives the case's activity
+# and what the engine gave the macros' clock pins, the case's reads and writes are priced against it into a build
+# file, and a second run adds that file. Each run takes about five minutes. The case's trace and the pricing run in a
+# make of their own, because the trace's folder follows ACTIVITY_CASE.
+CASE_POWER := $(BUILD)/power-$(subst _,-,$(ACTIVITY_CASE))
+CASE_ENGINE_RUN := $(CASE_POWER)-engine
+CASE_NO_ACCESS := $(ACCESS_DIR)/no_access.toml
+CASE_ACCESS := $(ACCESS_DIR)/$(ACTIVITY_CASE).sram.toml
+
+# $(1) access file, $(2) run folder.
+case_power_run = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -D workload=+test=$(ACTIVITY_CASE) \
+  -D sram_access=$(1) --only power -j $(THREADS) --out $(2)
+
+power-all-slots:
+	$(MAKE) --no-print-directory ACTIVITY_CASE=all_slots case-power
+
+case-power: POWER_RUN = $(CASE_ENGINE_RUN)
+case-power: $(SRAM_COUNTS) scripts/sram_access.py scripts/power_figures.py
+	@test -n '$(filter-out workload,$(ACTIVITY_CASE))' || { echo "case power: ACTIVITY_CASE must name another case"; exit 1; }
+	: > $(CASE_NO_ACCESS)
+	$(call case_power_run,$(CASE_NO_ACCESS),$(CASE_ENGINE_RUN))
+	python3 scripts/power_figures.py $(CASE_ENGINE_RUN)/report.json --label '$(ACTIVITY_CASE) without access power'
+	$(call sram_price,$(SRAM_COUNTS),$(CASE_ENGINE_RUN)/activity/activity.tcl,$(CASE_ACCESS),$(ACCESS_DIR)/sram_power.rpt)
+	$(call case_power_run,$(CASE_ACCESS),$(CASE_POWER))
+	python3 scripts/power_figures.py $(CASE_POWER)/report.json --label '$(ACTIVITY_CASE)'

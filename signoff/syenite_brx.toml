@@ -2,7 +2,7 @@
 # cross the block's TopMetal1 straps (make chip-feeds). The SRAMs' access power that the power engine leaves out is
 # generated from the workload's reads and writes (make sram-power). The block's modes, macros, scan and crossings
 # are shared with the configuration of each change by metal alone.
-include = ["signoff/syenite_brx.limits.toml", "signoff/syenite_brx.power.toml", "signoff/syenite_brx.sram.toml",
+include = ["signoff/syenite_brx.limits.toml", "signoff/syenite_brx.power.toml", "$sram_access",
   "signoff/syenite_brx.block.toml"]
 design = "design.json"
 
@@ -10,9 +10,16 @@ design = "design.json"
 # minutes. The mutant prover's own limit of 20 s of CPU a survivor is not changed by it.
 patience = 2
 
-# The build folder can be changed with -D build=FOLDER, for a layout built beside the main one.
+# The build folder can be changed with -D build=FOLDER, for a layout built beside the main one. The power group can
+# be given another case of the bench with -D workload=+test=NAME and that case's SRAM access power with
+# -D sram_access=FILE (make power-all-slots). An empty workload is the bench's run named after the workload.
 [vars]
 build = "build/syenite_brx"
+workload = ""
+sram_access = "signoff/syenite_brx.sram.toml"
+
+[power]
+workload = "$workload"
 
 [files]
 synth = "$build/synth/synth.v"
