@@ -340,6 +340,12 @@ that part the block draws 7.30 mW, against 7.37 mW in ``release_1_1`` on the sam
 leakage column is ``scripts/leakage.tcl`` on the final database at the slow corner (1.08 V, 125 C), where leakage is
 highest, and is the same as in ``release_1_1`` to within 0.001 mW.
 
+The power with all eight slots tracking beside the strong carrier is measured on the case ``all_slots``, the
+Syenite-BRX-16 workload at one lane, which is not one of the bench's runs. ``make power-all-slots`` runs the sign-off
+power group on that case in place of the workload, on the final netlist of the layout in its build, and adds the SRAM
+access power priced in the same way from the case's own reads and writes. The configuration's own figures stay those
+of the sign-off workload, which has at most two slots tracking at a time.
+
 Of the 5,659 ``core_clk`` registers, 5,573 (98.5%) sit behind one of the 104 clock gates. The 70 ``link_clk``
 registers are not gated, so 97.3% of all registers are gated (run ``release_1_2_1``, ``scripts/clock_gates.py`` on
 the final netlist, the same as in ``release_1_1``). The 44 spare flops, whose clocks are tied, are left out.
