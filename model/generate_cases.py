@@ -947,20 +947,24 @@ def beacon_for(receiver, bins, report):
     return min(range(len(bins)), key=lambda i: model.bin_distance(bins[i], claimed[-1]))
 
 
-def case_brx16_workload():
+def every_slot_tracking(lanes, message_seed, noise_seed):
+    """The strong carrier on a tracker and a beacon on every slot, with time-sync packets and a mismatch at the end.
+
+    Returns the stimulus, the model's run and the pass in which the beacons claim every slot.
+    """
+    slots = 8 * lanes
+    spacing = 512 // slots
     strong_bin = 0
-    beacon_bins = [32 * i + 16 for i in range(16)]
+    beacon_bins = [spacing * i + spacing // 2 for i in range(slots)]
     strong_block, beacon_block, confirm = 0, 2, 2
     start = slot_start(beacon_block, confirm)
-    lengths = [64 + 5 * i % 9 for i in range(16)]
-    messages = [signals.random_bits(count, 500 + i) for i, count in enumerate(lengths)]
+    lengths = [64 + 5 * i % 9 for i in range(slots)]
+    messages = [signals.random_bits(count, message_seed + i) for i, count in enumerate(lengths)]
     loss = 3
 
-    # Sixteen beacons 32 bins apart at 32 samples per bit, so that every other beacon turns by whole cycles over
-    # a half bit in a slot's sums. The strong carrier takes its tracker two passes before the beacons claim, since
-    # 17 detections in one pass would leave one unlisted. Its residue while the tracker settles is the 17th
-    # candidate of that pass and is counted. The beacons start in phase with their slots, and their modulated
-    # carriers stay under the detection threshold once the slots run.
+    # The beacons run at 32 samples per bit, evenly spread over the band. The strong carrier takes its tracker two
+    # passes before the beacons claim. The beacons start in phase with their slots, and their modulated carriers
+    # stay under the detection threshold once the slots run.
     sources = [Carrier(strong_bin, 300, on=128 * strong_block, phase=0.7)]
     sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
                 for bin_index, bits in zip(beacon_bins, messages)]
@@ -971,30 +975,40 @@ def case_brx16_workload():
     packets[mismatch] = [time_sync(start_time + mismatch + 1 + 5000)]
     setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=4, lock=4000,
                            rate=BITS_32, time=start_time)
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=161), setup, packets)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=noise_seed), setup, packets)
     stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus, lanes=2)
+    receiver, _ = run_model(stimulus, lanes=lanes)
 
     check_common(receiver)
     require([c[2] for c in claims_near(receiver, strong_bin)] == ["tracker"], "strong carrier: not one tracker")
-    first = [c for c in receiver.claims if c[2] == "slot" and c[0] == beacon_block + confirm - 1]
-    require(sorted(c[3] for c in first) == list(range(16)),
-            f"the beacons must claim all 16 slots in one pass, got {first}")
-    require(receiver.unlisted == [(beacon_block + confirm - 1, strong_bin)] and not receiver.drops,
-            f"only the strong carrier's residue may go unlisted, got {receiver.unlisted} and drops {receiver.drops}")
+    claim_pass = beacon_block + confirm - 1
+    first = [c for c in receiver.claims if c[2] == "slot" and c[0] == claim_pass]
+    require(sorted(c[3] for c in first) == list(range(slots)),
+            f"the beacons must claim all {slots} slots in one pass, got {first}")
     reports = message_reports(receiver)
-    require(len(reports) == 16, f"expected 16 messages, got {len(reports)}")
+    require(len(reports) == slots, f"expected {slots} messages, got {len(reports)}")
     for report in reports:
         index = beacon_for(receiver, beacon_bins, report)
         check_bits(report, messages[index], f"slot {report.slot}")
     busy = min(report.position for report in reports) - start
-    require(3 * busy >= 2 * count, f"all 16 slots must be busy for most of the run, {busy} of {count} samples")
-    together = {}
-    for report in reports:
-        together.setdefault(report.position, set()).add(lane_of(report.slot))
-    require(any(lanes == {0, 1} for lanes in together.values()), "messages must end on both lanes on one sample")
+    require(3 * busy >= 2 * count, f"all {slots} slots must be busy for most of the run, {busy} of {count} samples")
     syncs = [report for report in receiver.reports if report.kind == "time_sync"]
     require(len(syncs) == 1 and syncs[0].position > reports[-1].position, "expected one time-sync report at the end")
+    return stimulus, receiver, claim_pass
+
+
+def case_brx16_workload():
+    # Sixteen beacons 32 bins apart, so that every other beacon turns by whole cycles over a half bit in a slot's
+    # sums. The strong carrier takes its tracker two passes before the beacons claim, since 17 detections in one
+    # pass would leave one unlisted. Its residue while the tracker settles is the 17th candidate of that pass and
+    # is counted.
+    stimulus, receiver, claim_pass = every_slot_tracking(2, 500, 161)
+    require(receiver.unlisted == [(claim_pass, 0)] and not receiver.drops,
+            f"only the strong carrier's residue may go unlisted, got {receiver.unlisted} and drops {receiver.drops}")
+    together = {}
+    for report in message_reports(receiver):
+        together.setdefault(report.position, set()).add(lane_of(report.slot))
+    require(any(lanes == {0, 1} for lanes in together.values()), "messages must end on both lanes on one sample")
     return Case(f"{DERIVATIVE}/workload", stimulus, receiver, flags=2)
 
 
@@ -1163,46 +1177,10 @@ def case_brx16_memories():
 # Not one of the bench's runs. It gives the 8-slot block's power with every slot tracking, beside the workload's.
 
 def case_all_slots():
-    strong_bin = 0
-    beacon_bins = [64 * i + 32 for i in range(8)]
-    strong_block, beacon_block, confirm = 0, 2, 2
-    start = slot_start(beacon_block, confirm)
-    lengths = [64 + 5 * i % 9 for i in range(8)]
-    messages = [signals.random_bits(count, 600 + i) for i, count in enumerate(lengths)]
-    loss = 3
-
-    # The derivative's workload at one lane: eight beacons 64 bins apart at 32 samples per bit, so that each turns
-    # by whole cycles against every other over a half bit in a slot's sums. The strong carrier takes its tracker
-    # two passes before the beacons claim all eight slots in one pass.
-    sources = [Carrier(strong_bin, 300, on=128 * strong_block, phase=0.7)]
-    sources += [Carrier(bin_index, 100, on=128 * beacon_block, bits=bits, rate=BITS_32, data_start=start)
-                for bin_index, bits in zip(beacon_bins, messages)]
-    count = start + 32 * (max(lengths) + loss) + 128
-    start_time = 0x40000000
-    packets = {n: [time_sync(start_time + n + 1)] for n in range(100, count - 200, 128)}
-    mismatch = count - 100
-    packets[mismatch] = [time_sync(start_time + mismatch + 1 + 5000)]
-    setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=4, lock=4000,
-                           rate=BITS_32, time=start_time)
-    segment = Segment(signals.synthesize(sources, count, noise=8, seed=191), setup, packets)
-    stimulus, _ = build([segment])
-    receiver, _ = run_model(stimulus)
-
-    check_common(receiver)
-    require([c[2] for c in claims_near(receiver, strong_bin)] == ["tracker"], "strong carrier: not one tracker")
-    first = [c for c in receiver.claims if c[2] == "slot" and c[0] == beacon_block + confirm - 1]
-    require(sorted(c[3] for c in first) == list(range(8)), f"the beacons must claim all 8 slots in one pass, got {first}")
+    # Eight beacons 64 bins apart, so the beacons' pass lists nine candidates and none goes unlisted.
+    stimulus, receiver, _ = every_slot_tracking(1, 600, 191)
     require(len(receiver.claims) == 9 and not receiver.drops and not receiver.unlisted,
             f"unexpected claims {receiver.claims}, drops {receiver.drops} or unlisted {receiver.unlisted}")
-    reports = message_reports(receiver)
-    require(len(reports) == 8, f"expected 8 messages, got {len(reports)}")
-    for report in reports:
-        index = beacon_for(receiver, beacon_bins, report)
-        check_bits(report, messages[index], f"slot {report.slot}")
-    busy = min(report.position for report in reports) - start
-    require(3 * busy >= 2 * count, f"all 8 slots must be busy for most of the run, {busy} of {count} samples")
-    syncs = [report for report in receiver.reports if report.kind == "time_sync"]
-    require(len(syncs) == 1 and syncs[0].position > reports[-1].position, "expected one time-sync report at the end")
     return Case("all_slots", stimulus, receiver)
 
 
