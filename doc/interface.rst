@@ -394,6 +394,10 @@ Word    Bits     Field
 3       57:48    unlocked-bit run
 ======  =======  ==========================================
 
+The pending bits hold the bits of the word being decoded from bit 15 down, the first bit at bit 15 and zeros below
+the last, so that a last partial word is already left-aligned. The field is cleared when the first bit of a word is
+placed.
+
 The lane holds, for each of its slots, the timing control (2 bits) and a half flag, which is ``acc[23]`` as last written
 back. The timing control is kept in the lane because the bit-clock step reads it in every sample of a first half, and
 words 0 and 1 have no free bit.
