@@ -161,10 +161,21 @@ module brx_lane #(
   logic [2:0] head_slot_q;
   logic       tail_window_q;
   logic       tail_work_q;
+  logic       tail_claim_q;
+  logic       tail_word2_q;
+  logic       tail_word3_q;
   logic       tail_last_q;
   logic [2:0] tail_slot_q;
   logic [7:0] running_q;
   logic       message_end_q;
+
+  // Reads of words 2 and 3
+  logic       half;             // acc[23] of the head slot as last written back
+  logic       early_end_q;      // the head slot's bit ends in this sample
+  logic       word2_read;
+  logic       word3_read;
+  logic       word2_taken;      // read, or set to the start state by a claim
+  logic       word3_taken;
 
   assign boundary = start || (tick_q == 4'd15);
   assign next_slot = start ? 3'd0 : head_slot_q + 3'd1;
@@ -204,6 +215,9 @@ module brx_lane #(
       head_slot_q <= 3'd0;
       tail_window_q <= 1'b0;
       tail_work_q <= 1'b0;
+      tail_claim_q <= 1'b0;
+      tail_word2_q <= 1'b0;
+      tail_word3_q <= 1'b0;
       tail_last_q <= 1'b0;
       tail_slot_q <= 3'd0;
     end else if (boundary) begin
@@ -214,6 +228,9 @@ module brx_lane #(
       head_slot_q <= next_slot;
       tail_window_q <= head_window_q;
       tail_work_q <= head_work_q;
+      tail_claim_q <= head_claim_q;
+      tail_word2_q <= word2_read;
+      tail_word3_q <= word3_read;
       tail_last_q <= head_last_q;
       tail_slot_q <= head_slot_q;
     end
@@ -251,7 +268,27 @@ module brx_lane #(
     assign head_tick[t] = head_work_q && (tick_q == 4'(t));
   end
 
+  // SLOT FLAGS
+  // Each slot's half flag and timing control stay in the lane. The tail writes them back further down.
+  localparam logic [1:0] TIMING_NONE = 2'd0;
+  localparam logic [1:0] TIMING_ADVANCE = 2'd1;
+  localparam logic [1:0] TIMING_RETARD = 2'd2;
+  localparam logic [1:0] TIMING_SLIP = 2'd3;
+
+  logic [7:0]      half_q;
+  logic [7:0][1:0] timing_q;
+  logic [1:0]      timing;
+
+  assign timing = head_claim_q ? TIMING_NONE : timing_q[head_slot_q];
+  assign half = half_q[head_slot_q];
+  assign word2_read = head_work_q && !head_claim_q && half;
+  assign word3_read = head_work_q && !head_claim_q && early_end_q;
+  assign word2_taken = word2_read || head_claim_q;
+  assign word3_taken = word3_read || head_claim_q;
+
   // STATE MEMORY
+  // Word 2 is read only while the half flag is set and word 3 only when the bit ends. Each is written back only when
+  // it was read or on a claim, and a skipped access leaves its tick idle.
   logic        request_enable;
   logic        request_write;
   logic [6:0]  request_address;
@@ -275,14 +312,20 @@ module brx_lane #(
     if (boundary) begin
       request_enable = next_work && !next_claim;
       request_address = {next_slot, 4'd0};
-    end else if (tick_q == 4'd1 || tick_q == 4'd3 || tick_q == 4'd5) begin
+    end else if (tick_q == 4'd1) begin
+      request_enable = word2_read;
+      request_address = {head_slot_q, 4'd2};
+    end else if (tick_q == 4'd3) begin
       request_enable = head_work_q && !head_claim_q;
-      request_address = {head_slot_q, 2'd0, tick_q[2:1] + 2'd1};
+      request_address = {head_slot_q, 4'd1};
+    end else if (tick_q == 4'd5) begin
+      request_enable = word3_read;
+      request_address = {head_slot_q, 4'd3};
     end else if (tick_q == 4'd7 || tick_q == 4'd9 || tick_q == 4'd11 || tick_q == 4'd13) begin
       request_write = 1'b1;
       case (tick_q[2:1])
         2'd3: begin
-          request_enable = tail_work_q;
+          request_enable = tail_work_q && (tail_word3_q || tail_claim_q);
           request_address = {tail_slot_q, 4'd3};
           write_word = word3_next;
         end
@@ -297,7 +340,7 @@ module brx_lane #(
           write_word = word0_next;
         end
         default: begin
-          request_enable = tail_work_q;
+          request_enable = tail_work_q && (tail_word2_q || tail_claim_q);
           request_address = {tail_slot_q, 4'd2};
           write_word = word2_next;
         end
@@ -344,11 +387,11 @@ module brx_lane #(
     read_q <= state_read_data;
   end
 
-  // WORD 0: PHASE, FREQUENCY, PENDING BITS
+  // WORD 0: PHASE, BIT CLOCK, LOCK SUM LOW
   logic        word0_clk;
   logic [23:0] mix_phase_q;
-  logic [23:0] frequency_q;
-  logic [15:0] pending_q;
+  logic [23:0] clock_q;
+  logic [15:0] lock_low_q;
 
   brx_icg u_word0_icg (
     .clk       (clk),
@@ -360,95 +403,100 @@ module brx_lane #(
   always_ff @(posedge word0_clk) begin
     if (head_claim_q) begin
       mix_phase_q <= 24'd0;
-      frequency_q <= {claim_bin_q[head_slot_q], 15'd0};
-      pending_q <= 16'd0;
+      clock_q <= 24'd0;
+      lock_low_q <= 16'd0;
     end else begin
       mix_phase_q <= read_q[23:0];
-      frequency_q <= read_q[47:24];
-      pending_q <= read_q[63:48];
+      clock_q <= read_q[47:24];
+      lock_low_q <= read_q[63:48];
     end
   end
 
-  // WORD 1: BIT CLOCK, DATA SUM, BIT COUNT
-  logic        word1_clk;
-  logic [23:0] clock_q;
-  logic [27:0] data_sum_q;
-  logic [9:0]  count_q;
-
-  brx_icg u_word1_icg (
-    .clk       (clk),
-    .enable    (head_tick[4]),
-    .scan_en   (scan_en),
-    .gated_clk (word1_clk)
-  );
-
-  always_ff @(posedge word1_clk) begin
-    if (head_claim_q) begin
-      clock_q <= 24'd0;
-      data_sum_q <= 28'd0;
-      count_q <= 10'd0;
-    end else begin
-      clock_q <= read_q[23:0];
-      data_sum_q <= read_q[51:24];
-      count_q <= read_q[61:52];
-    end
-  end
-
-  // WORD 2: LOCK SUM, UNLOCKED RUN, DOPPLER ENTRIES, CENTRE SUM
+  // WORD 2: TIMING AND CENTRE SUMS, BIT COUNT, MISS COUNT, DOPPLER ENTRIES
+  // Without a read of word 2, read_q still holds word 0, so these registers load only when word 2 was read or on a
+  // claim. Otherwise they keep another slot's values, which are used only at a bit end.
   logic        word2_clk;
-  logic [27:0] lock_sum_q;
-  logic [9:0]  run_q;
-  logic [5:0]  entries_q;
+  logic [20:0] timing_sum_q;
   logic [19:0] centre_sum_q;
+  logic [9:0]  count_q;
+  logic [3:0]  miss_count_q;
+  logic [5:0]  entries_q;
 
   brx_icg u_word2_icg (
     .clk       (clk),
-    .enable    (head_tick[6]),
+    .enable    (head_tick[4] && word2_taken),
     .scan_en   (scan_en),
     .gated_clk (word2_clk)
   );
 
   always_ff @(posedge word2_clk) begin
     if (head_claim_q) begin
-      lock_sum_q <= 28'd0;
-      run_q <= 10'd0;
-      entries_q <= 6'd0;
+      timing_sum_q <= 21'd0;
       centre_sum_q <= 20'd0;
+      count_q <= 10'd0;
+      miss_count_q <= 4'd0;
+      entries_q <= 6'd0;
     end else begin
-      lock_sum_q <= read_q[27:0];
-      run_q <= read_q[37:28];
-      entries_q <= read_q[43:38];
-      centre_sum_q <= read_q[63:44];
+      timing_sum_q <= read_q[20:0];
+      centre_sum_q <= read_q[40:21];
+      count_q <= read_q[50:41];
+      miss_count_q <= read_q[54:51];
+      entries_q <= read_q[60:55];
     end
   end
 
-  // WORD 3: START TAG, TIMING SUM, TIMING CONTROL, MISS COUNT
-  // Only the tag has a register of its own. The other fields are used straight from read_q, which holds word 3 from
-  // tick 8 until the next slot's first read lands on tick 2.
-  localparam logic [1:0] TIMING_NONE = 2'd0;
-  localparam logic [1:0] TIMING_ADVANCE = 2'd1;
-  localparam logic [1:0] TIMING_RETARD = 2'd2;
-  localparam logic [1:0] TIMING_SLIP = 2'd3;
+  // WORD 1: FREQUENCY, DATA SUM, LOCK SUM HIGH
+  logic        word1_clk;
+  logic [23:0] frequency_q;
+  logic [27:0] data_sum_q;
+  logic [11:0] lock_high_q;
+  logic [27:0] lock_sum;
 
-  logic        tag_clk;
-  logic [31:0] tag_q;
-  logic [20:0] timing_sum;
-  logic [1:0]  timing;
-  logic [3:0]  miss_count;
-
-  assign timing_sum = head_claim_q ? 21'd0 : read_q[52:32];
-  assign timing = head_claim_q ? TIMING_NONE : read_q[54:53];
-  assign miss_count = head_claim_q ? 4'd0 : read_q[58:55];
-
-  brx_icg u_tag_icg (
+  brx_icg u_word1_icg (
     .clk       (clk),
-    .enable    (head_tick[8]),
+    .enable    (head_tick[6]),
     .scan_en   (scan_en),
-    .gated_clk (tag_clk)
+    .gated_clk (word1_clk)
   );
 
-  always_ff @(posedge tag_clk) begin
-    tag_q <= head_claim_q ? in_tag : read_q[31:0];
+  always_ff @(posedge word1_clk) begin
+    if (head_claim_q) begin
+      frequency_q <= {claim_bin_q[head_slot_q], 15'd0};
+      data_sum_q <= 28'd0;
+      lock_high_q <= 12'd0;
+    end else begin
+      frequency_q <= read_q[23:0];
+      data_sum_q <= read_q[51:24];
+      lock_high_q <= read_q[63:52];
+    end
+  end
+
+  assign lock_sum = {lock_high_q, lock_low_q};
+
+  // WORD 3: START TAG, PENDING BITS, UNLOCKED RUN
+  // Read only when the bit ends, so these registers too load only then or on a claim.
+  logic        word3_clk;
+  logic [31:0] tag_q;
+  logic [15:0] pending_q;
+  logic [9:0]  run_q;
+
+  brx_icg u_word3_icg (
+    .clk       (clk),
+    .enable    (head_tick[8] && word3_taken),
+    .scan_en   (scan_en),
+    .gated_clk (word3_clk)
+  );
+
+  always_ff @(posedge word3_clk) begin
+    if (head_claim_q) begin
+      tag_q <= in_tag;
+      pending_q <= 16'd0;
+      run_q <= 10'd0;
+    end else begin
+      tag_q <= read_q[31:0];
+      pending_q <= read_q[47:32];
+      run_q <= read_q[57:48];
+    end
   end
 
   // SINE TABLE
@@ -555,8 +603,9 @@ module brx_lane #(
   end
 
   // DATA, TIMING AND CENTRE SUMS
-  // One adder serves D on tick 10, R on tick 11 and M on tick 13. M is not formed before tick 13 because its register
-  // feeds the tail's word 2 write-back on that tick. Bits 27:21 of the adder carry D alone.
+  // One adder serves D on tick 10, M on tick 13 and R on tick 14. M and R are not formed earlier because their
+  // registers feed the tail's word 2 write-back, whose data loads on tick 13. While word 2 is skipped, M is formed
+  // from zero and R's register does not load. Bits 27:21 of the adder carry D alone.
   logic [2:0]  eighth;
   logic [15:0] scaled;        // zQ >>> 6
   logic [27:0] sum_operand;
@@ -565,6 +614,7 @@ module brx_lane #(
   logic [27:0] sum;
   logic        data_clk;
   logic [27:0] data_sum_next_q;
+  logic        timing_sum_clk;
   logic [20:0] timing_sum_next_q;
   logic [19:0] centre_sum_next_q;
 
@@ -579,13 +629,13 @@ module brx_lane #(
         sum_addend = mix_zq_q;
         sum_subtract = clock_q[23];
       end
-      4'd11: begin
-        sum_operand[20:0] = timing_sum;
+      4'd14: begin
+        sum_operand[20:0] = timing_sum_q;
         sum_addend = eighth[2] ? scaled : 16'd0;
         sum_subtract = eighth[2] && !eighth[1];
       end
       default: begin
-        sum_operand[20:0] = 21'($signed(centre_sum_q));
+        sum_operand[20:0] = word2_taken ? 21'($signed(centre_sum_q)) : 21'd0;
         sum_addend = (eighth == 3'd5 || eighth == 3'd6) ? scaled : 16'd0;
         sum_subtract = 1'b0;
       end
@@ -603,6 +653,17 @@ module brx_lane #(
 
   always_ff @(posedge data_clk) begin
     data_sum_next_q <= sum;
+  end
+
+  brx_icg u_timing_sum_icg (
+    .clk       (clk),
+    .enable    (head_tick[14] && word2_taken),
+    .scan_en   (scan_en),
+    .gated_clk (timing_sum_clk)
+  );
+
+  always_ff @(posedge timing_sum_clk) begin
+    timing_sum_next_q <= sum[20:0];
   end
 
   // LOOP FILTER
@@ -624,7 +685,6 @@ module brx_lane #(
   always_ff @(posedge frequency_clk) begin
     frequency_next_q <= frequency_q + 24'($signed(error) >>> ki_q);
     mix_zi_q <= mix_saturated;
-    timing_sum_next_q <= sum[20:0];
   end
 
   brx_icg u_phase_icg (
@@ -682,6 +742,15 @@ module brx_lane #(
     {clock_carry_q, clock_next_q} <= clock_operand + clock_addend + {24'd0, clock_carry_in};
   end
 
+  // The word 3 read is set up on tick 5, well before the clock adder runs. A bit ends only in a second half, where no
+  // advance or retard applies, so it ends exactly when acc[22:0] + rate carries into bit 23 (rate > ~acc[22:0]) or a
+  // slip is taken.
+  always_ff @(posedge work_clk) begin
+    if (head_tick[4]) begin
+      early_end_q <= clock_q[23] && ((rate_q > ~clock_q[22:0]) || (timing_enable && timing == TIMING_SLIP));
+    end
+  end
+
   // LOCK AND CENTRE SUMS
   logic        lock_clk;
   logic [27:0] lock_sum_next_q;
@@ -695,7 +764,7 @@ module brx_lane #(
   );
 
   always_ff @(posedge lock_clk) begin
-    lock_sum_next_q <= lock_sum_q + 28'($signed(mix_zi_q));
+    lock_sum_next_q <= lock_sum + 28'($signed(mix_zi_q));
     centre_sum_next_q <= sum[19:0];
   end
 
@@ -714,10 +783,10 @@ module brx_lane #(
   assign trial = {remainder_q, dividend_q[9]} - {2'b00, interval_q};
 
   always_ff @(posedge work_clk) begin
-    if (head_tick[4]) begin
-      dividend_q <= (head_claim_q ? 10'd0 : read_q[61:52]) + 10'd1;
+    if (head_tick[4] && word2_taken) begin
+      dividend_q <= (head_claim_q ? 10'd0 : read_q[50:41]) + 10'd1;
       remainder_q <= 9'd0;
-    end else if (head_work_q && tick_q >= 4'd5 && tick_q <= 4'd14) begin
+    end else if (head_work_q && word2_taken && tick_q >= 4'd5 && tick_q <= 4'd14) begin
       dividend_q <= {dividend_q[8:0], 1'b0};
       remainder_q <= trial[9] ? {remainder_q[7:0], dividend_q[9]} : trial[8:0];
     end
@@ -762,7 +831,7 @@ module brx_lane #(
 
   always_comb begin
     timing_next = (timing_enable && timing == TIMING_SLIP) ? TIMING_NONE : timing;
-    miss_next = miss_count;
+    miss_next = miss_count_q;
     if (bit_end && !timing_enable) begin
       timing_next = TIMING_NONE;
       miss_next = 4'd0;
@@ -775,12 +844,12 @@ module brx_lane #(
         timing_next = TIMING_RETARD;
       end
       if (!miss) begin
-        miss_next = (miss_count == 4'd0) ? 4'd0 : miss_count - 4'd1;
-      end else if (miss_count[3]) begin
+        miss_next = (miss_count_q == 4'd0) ? 4'd0 : miss_count_q - 4'd1;
+      end else if (miss_count_q[3]) begin
         miss_next = 4'd0;
         timing_next = TIMING_SLIP;
       end else begin
-        miss_next = miss_count + 4'd4;
+        miss_next = miss_count_q + 4'd4;
       end
     end
   end
@@ -817,18 +886,33 @@ module brx_lane #(
   end
 
   // WRITE-BACK WORDS
-  assign word0_next = {pending_next_q, frequency_next_q, phase_next_q};
-  assign word1_next = {2'b00, count_next_q, bit_end_q ? 28'd0 : data_sum_next_q, clock_next_q};
-  assign word2_next = {bit_end_q ? 20'd0 : centre_sum_next_q, entries_next_q, run_next_q,
-                       bit_end_q ? 28'd0 : lock_sum_next_q};
-  assign word3_next = {5'd0, miss_next_q, timing_next_q, bit_end_q ? 21'd0 : timing_sum_next_q, tag_q};
+  logic [27:0] lock_sum_written;
 
-  // STORES AND EVENTS OF THE TAIL SLOT
+  assign lock_sum_written = bit_end_q ? 28'd0 : lock_sum_next_q;
+  assign word0_next = {lock_sum_written[15:0], clock_next_q, phase_next_q};
+  assign word1_next = {lock_sum_written[27:16], bit_end_q ? 28'd0 : data_sum_next_q, frequency_next_q};
+  assign word2_next = {3'd0, entries_next_q, miss_next_q, count_next_q, bit_end_q ? 20'd0 : centre_sum_next_q,
+                       bit_end_q ? 21'd0 : timing_sum_next_q};
+  assign word3_next = {6'd0, run_next_q, pending_next_q, tag_q};
+
   logic tail_tick [16];
 
   for (genvar t = 0; t < 16; t++) begin : g_tail_tick
     assign tail_tick[t] = tail_work_q && (tick_q == 4'(t));
   end
+
+  // The slot flags are written back with the data of word 0, before the head reloads clock_next_q on tick 12.
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_q <= 8'h00;
+      timing_q <= {8{TIMING_NONE}};
+    end else if (tail_tick[11]) begin
+      half_q[tail_slot_q] <= clock_next_q[23];
+      timing_q[tail_slot_q] <= timing_next_q;
+    end
+  end
+
+  // STORES AND EVENTS OF THE TAIL SLOT
 
   // Each event is cleared on the next tick of the same tail window. The block end is marked in slot 7's window
   // whether that slot works or not.
