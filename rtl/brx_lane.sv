@@ -959,4 +959,48 @@ module brx_lane #(
   assign end_frequency = frequency_next_q[23:8];
   assign end_lost_lock = (count_next_q != 10'd512);
 
+  // CHECKS
+  // A write-back rewrites a word that its slot read in the window before: word 3 18 cycles earlier, word 1 22 cycles
+  // and words 0 and 2 28 cycles earlier.
+  logic       state_read;
+  logic [7:0] state_access;
+  logic [7:0] written_read;
+
+  assign state_read = state_enable && !state_write;
+  assign state_access = {state_read, state_address};
+  assign written_read = {1'b1, state_address};
+
+  parity_check: assert property (@(posedge clk) disable iff (!rst_n) state_enable |-> (window_phase[0] == OWN_PARITY))
+    else $error("brx_lane: slot-state access on the other lane's parity");
+
+  claim_read_check: assert property (@(posedge clk) disable iff (!rst_n) state_read |-> !head_claim_q)
+    else $error("brx_lane: a claim read its slot state");
+
+  claim_write_check: assert property (@(posedge clk) disable iff (!rst_n)
+    tail_work_q && tail_claim_q && (tick_q inside {4'd8, 4'd10, 4'd12, 4'd14}) |->
+      state_enable && state_write && (state_address[6:4] == tail_slot_q))
+    else $error("brx_lane: a claim left a word of its slot unwritten");
+
+  written_read_check: assert property (@(posedge clk) disable iff (!rst_n)
+    state_enable && state_write && !tail_claim_q |->
+      ((state_address[1:0] == 2'd3) && ($past(state_access, 18) == written_read))
+      || ((state_address[1:0] == 2'd1) && ($past(state_access, 22) == written_read))
+      || (!state_address[0] && ($past(state_access, 28) == written_read)))
+    else $error("brx_lane: a word was written back that its slot did not read");
+
+  half_read_check: assert property (@(posedge clk) disable iff (!rst_n)
+    state_read && (state_address[1:0] == 2'd2) |-> half_q[state_address[6:4]])
+    else $error("brx_lane: word 2 read in a first half");
+
+  bit_end_read_check: assert property (@(posedge clk) disable iff (!rst_n)
+    state_read && (state_address[1:0] == 2'd3) |-> early_end_q)
+    else $error("brx_lane: word 3 read in a sample without a bit end");
+
+  half_check: assert property (@(posedge clk) disable iff (!rst_n)
+    head_tick[3] && !head_claim_q |-> (half == clock_q[23]))
+    else $error("brx_lane: the half flag differs from the bit clock read");
+
+  early_end_check: assert property (@(posedge clk) disable iff (!rst_n) head_tick[15] |-> (early_end_q == bit_end))
+    else $error("brx_lane: the early bit end differs from the clock adder's");
+
 endmodule
