@@ -58,6 +58,13 @@ BENCHES = {
         "rtl/brx_fft.sv",
         "tests/unit/fft_schedule_tb.sv",
     ],
+    "lane_tb": [
+        "tests/unit/clock_gate_model.sv",
+        "rtl/brx_icg.sv",
+        "rtl/brx_sine_quarter.sv",
+        "rtl/brx_lane.sv",
+        "tests/unit/lane_tb.sv",
+    ],
 }
 
 SRAM_MODELS = [
@@ -65,12 +72,13 @@ SRAM_MODELS = [
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
-# Benches on other macros name their models here.
+# Benches on other macros name their models here, and a bench with no macro an empty list.
 BENCH_MODELS = {
     "fft_schedule_tb": [
         "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
         "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     ],
+    "lane_tb": [],
 }
 
 
