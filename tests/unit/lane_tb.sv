@@ -267,6 +267,23 @@ module lane_check #(
   int words_seen = 0;
   int entries_seen = 0;
 
+  function automatic string rule_name(int rule);
+    case (rule)
+      0: return "access off the lane's parity";
+      1: return "access with no slot window";
+      2: return "access to the wrong slot, word or direction";
+      3: return "skipped access made";
+      4: return "access missing";
+      5: return "word written with a wrong value";
+      6: return "decoded word";
+      7: return "Doppler entry";
+      8: return "end event";
+      9: return "store after its end event";
+      10: return "expected event never seen";
+      default: return "bit clock step";
+    endcase
+  endfunction
+
   // Only the first error of each rule is printed.
   function automatic void fail(int rule, string text);
     errors++;
@@ -524,7 +541,8 @@ module lane_check #(
 
     if (state_enable) begin
       if (window_phase[0] != 1'(LANE)) begin
-        fail(0, $sformatf("%s on phase %0d", access_text(state_write, slot, word), window_phase));
+        fail(0, $sformatf("%s on phase %0d, off the lane's parity", access_text(state_write, slot, word),
+                          window_phase));
       end
       if (!expected) begin
         fail(1, $sformatf("%s on phase %0d, in no slot window", access_text(state_write, slot, word),
@@ -584,10 +602,11 @@ module lane_check #(
     if (end_slot != 3'(expected.slot) || end_start_tag != expected.tag || end_bit_count != 10'(expected.bits)
         || end_entries != 6'(expected.entries) || end_frequency != expected.frequency
         || end_lost_lock != expected.lost) begin
-      fail(8, $sformatf({"sample %0d: end of slot %0d, tag %h, %0d bits, %0d entries, frequency %h, lost %0d; ",
-                         "expected slot %0d, tag %h, %0d bits, %0d entries, frequency %h, lost %0d%s"},
-                        expected.sample, end_slot, end_start_tag, end_bit_count, end_entries, end_frequency,
-                        end_lost_lock, expected.slot, expected.tag, expected.bits, expected.entries,
+      string seen;
+      seen = $sformatf("slot %0d, tag %h, %0d bits, %0d entries, frequency %h, lost %0d", end_slot, end_start_tag,
+                       end_bit_count, end_entries, end_frequency, end_lost_lock);
+      fail(8, $sformatf("sample %0d: end of %s, expected slot %0d, tag %h, %0d bits, %0d entries, frequency %h, lost %0d%s",
+                        expected.sample, seen, expected.slot, expected.tag, expected.bits, expected.entries,
                         expected.frequency, expected.lost, note_text(expected.note)));
     end
     foreach (words_expected[index]) begin
@@ -635,6 +654,28 @@ module lane_check #(
       claim_pending[l] = 1'b0;
     end
     sample = 0;
+  endfunction
+
+  // Prints the failed rules and the figures, and counts a delicate case that no run reaches as an error.
+  function automatic int summary();
+    int total;
+    total = errors;
+    for (int rule = 0; rule < RULES; rule++) begin
+      if (rule_errors[rule] != 0) begin
+        $display("lane %0d: %0d x %s", LANE, rule_errors[rule], rule_name(rule));
+      end
+    end
+    $display("lane %0d: reads %0d %0d %0d %0d, writes %0d %0d %0d %0d (words 0 to 3), %0d claims, %0d ends, %0d decoded words, %0d Doppler entries",
+             LANE, reads[0], reads[1], reads[2], reads[3], writes[0], writes[1], writes[2], writes[3], claims_taken,
+             ends_seen, words_seen, entries_seen);
+    $display("lane %0d: %0d claims after a 512-bit end (%0d ended), %0d slips in a first half, %0d bit ends on the first second-half sample (%0d after a slip)",
+             LANE, restart_claims, restart_ends, slips_first_half, early_ends, early_ends_after_slip);
+    if (restart_ends == 0 || slips_first_half == 0 || early_ends_after_slip == 0
+        || early_ends == early_ends_after_slip) begin
+      $display("FAIL lane %0d: the runs no longer reach every delicate case", LANE);
+      total++;
+    end
+    return total;
   endfunction
 
   bit was_reset = 1'b1;
@@ -719,55 +760,32 @@ module lane_tb;
   logic [1:0]  end_valid;
   logic [5:0]  end_slot;
 
-  lane_check #(
-    .LANE (0)
-  ) u_lane0 (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .window_phase     (window_phase),
-    .loop_kp          (loop_kp),
-    .loop_ki          (loop_ki),
-    .loop_kt          (loop_kt),
-    .bit_rate         (bit_rate),
-    .lock_threshold   (lock_threshold),
-    .loss_count       (loss_count),
-    .doppler_interval (doppler_interval),
-    .in_valid         (in_valid),
-    .in_i             (in_i),
-    .in_q             (in_q),
-    .in_tag           (in_tag),
-    .in_position      (in_position),
-    .claim_valid      (claim_valid),
-    .claim_slot       (claim_slot),
-    .claim_bin        (claim_bin),
-    .end_valid        (end_valid[0]),
-    .end_slot         (end_slot[2:0])
-  );
-
-  lane_check #(
-    .LANE (1)
-  ) u_lane1 (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .window_phase     (window_phase),
-    .loop_kp          (loop_kp),
-    .loop_ki          (loop_ki),
-    .loop_kt          (loop_kt),
-    .bit_rate         (bit_rate),
-    .lock_threshold   (lock_threshold),
-    .loss_count       (loss_count),
-    .doppler_interval (doppler_interval),
-    .in_valid         (in_valid),
-    .in_i             (in_i),
-    .in_q             (in_q),
-    .in_tag           (in_tag),
-    .in_position      (in_position),
-    .claim_valid      (claim_valid),
-    .claim_slot       (claim_slot),
-    .claim_bin        (claim_bin),
-    .end_valid        (end_valid[1]),
-    .end_slot         (end_slot[5:3])
-  );
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    lane_check #(
+      .LANE (lane)
+    ) u_check (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .window_phase     (window_phase),
+      .loop_kp          (loop_kp),
+      .loop_ki          (loop_ki),
+      .loop_kt          (loop_kt),
+      .bit_rate         (bit_rate),
+      .lock_threshold   (lock_threshold),
+      .loss_count       (loss_count),
+      .doppler_interval (doppler_interval),
+      .in_valid         (in_valid),
+      .in_i             (in_i),
+      .in_q             (in_q),
+      .in_tag           (in_tag),
+      .in_position      (in_position),
+      .claim_valid      (claim_valid),
+      .claim_slot       (claim_slot),
+      .claim_bin        (claim_bin),
+      .end_valid        (end_valid[lane]),
+      .end_slot         (end_slot[lane*3 +: 3])
+    );
+  end
 
   // CARRIERS
   // One carrier per slot, on the bin that slot is claimed for, with a phase step of +-1.1 rad every few samples
@@ -869,23 +887,6 @@ module lane_tb;
   endtask
 
   // RUNS
-  function automatic string rule_name(int rule);
-    case (rule)
-      0: return "access off the lane's parity";
-      1: return "access with no slot window";
-      2: return "access to the wrong slot, word or direction";
-      3: return "skipped access made";
-      4: return "access missing";
-      5: return "word written with a wrong value";
-      6: return "decoded word";
-      7: return "Doppler entry";
-      8: return "end event";
-      9: return "store after its end event";
-      10: return "expected event never seen";
-      default: return "bit clock step";
-    endcase
-  endfunction
-
   initial begin
     for (int c = 0; c < 8; c++) begin
       amplitude[c] = 0.0;
@@ -959,26 +960,7 @@ module lane_tb;
     // VERDICT
     begin
       int errors;
-      errors = 0;
-      for (int rule = 0; rule < u_lane0.RULES; rule++) begin
-        if (u_lane0.rule_errors[rule] + u_lane1.rule_errors[rule] != 0) begin
-          $display("%s: %0d in lane 0, %0d in lane 1", rule_name(rule), u_lane0.rule_errors[rule],
-                   u_lane1.rule_errors[rule]);
-        end
-      end
-      $display("lane 0: reads %0d %0d %0d %0d, writes %0d %0d %0d %0d (words 0 to 3), %0d claims, %0d ends, %0d decoded words, %0d Doppler entries",
-               u_lane0.reads[0], u_lane0.reads[1], u_lane0.reads[2], u_lane0.reads[3], u_lane0.writes[0],
-               u_lane0.writes[1], u_lane0.writes[2], u_lane0.writes[3], u_lane0.claims_taken, u_lane0.ends_seen,
-               u_lane0.words_seen, u_lane0.entries_seen);
-      $display("cases: %0d claims after a 512-bit end (%0d of them ended), %0d slips in a first half, %0d bit ends on the first second-half sample (%0d after a slip)",
-               u_lane0.restart_claims, u_lane0.restart_ends, u_lane0.slips_first_half, u_lane0.early_ends,
-               u_lane0.early_ends_after_slip);
-      errors = u_lane0.errors + u_lane1.errors;
-      if (u_lane0.restart_ends == 0 || u_lane0.slips_first_half == 0 || u_lane0.early_ends_after_slip == 0
-          || u_lane0.early_ends == u_lane0.early_ends_after_slip) begin
-        $display("FAIL lane: the runs no longer reach every delicate case");
-        errors++;
-      end
+      errors = g_lane[0].u_check.summary() + g_lane[1].u_check.summary();
       if (errors != 0) begin
         $display("FAIL lane: %0d errors", errors);
         $fatal(1);
