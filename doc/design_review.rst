@@ -185,4 +185,7 @@ plan alone, and gave D1 to D4. Each was fixed in the plan before the derivative'
      - The derivative's sign-off power figure on that workload with the SRAM access energy added. It is over the
        budget, at 19.26 mW against 18.0 before the freeze, although idle slots already skip their accesses and are
        gated, so the goal stays open in ``signoff/pending`` (run record Release 1.3 and Syenite-BRX-16 first sign-off).
+       The unit bench ``lane_tb`` runs a lane of each parity against a reference of the slot steps and checks every
+       slot-state access, tick by tick, against the rules of the interface specification (Slot state), with the
+       words written, the decoded words, Doppler entries and end events.
 
