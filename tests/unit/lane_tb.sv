@@ -1,8 +1,5 @@
 `timescale 1ns / 1ps
 
-// CHECKED LANE
-// One lane with a slot-state memory of its own and a reference of its eight slots, which is run at each sample and
-// schedules every access the lane must make, cycle by cycle.
 module lane_check #(
   parameter int LANE = 0
 ) (
@@ -190,6 +187,40 @@ module lane_check #(
       2: return {3'd0, 6'(slot.entries), 4'(slot.misses), 10'(slot.bits), 20'(slot.centre_sum), 21'(slot.timing_sum)};
       default: return {6'd0, 10'(slot.unlocked), 16'(slot.pending), slot.tag};
     endcase
+  endfunction
+
+  function automatic string field_differences(int word, logic [63:0] seen, logic [63:0] expected);
+    string text;
+    logic [63:0] difference;
+    difference = seen ^ expected;
+    text = "";
+    case (word)
+      0: begin
+        if (difference[23:0] != 0) text = {text, " phase"};
+        if (difference[47:24] != 0) text = {text, " bit-clock"};
+        if (difference[63:48] != 0) text = {text, " lock-sum"};
+      end
+      1: begin
+        if (difference[23:0] != 0) text = {text, " frequency"};
+        if (difference[51:24] != 0) text = {text, " data-sum"};
+        if (difference[63:52] != 0) text = {text, " lock-sum"};
+      end
+      2: begin
+        if (difference[20:0] != 0) text = {text, " timing-sum"};
+        if (difference[40:21] != 0) text = {text, " centre-sum"};
+        if (difference[50:41] != 0) text = {text, " bit-count"};
+        if (difference[54:51] != 0) text = {text, " miss-count"};
+        if (difference[60:55] != 0) text = {text, " entries"};
+        if (difference[63:61] != 0) text = {text, " unused"};
+      end
+      default: begin
+        if (difference[31:0] != 0) text = {text, " start-tag"};
+        if (difference[47:32] != 0) text = {text, " pending-bits"};
+        if (difference[57:48] != 0) text = {text, " unlocked-run"};
+        if (difference[63:58] != 0) text = {text, " unused"};
+      end
+    endcase
+    return text;
   endfunction
 
   // Notes that mark the three delicate cases in messages and figures.
@@ -563,8 +594,9 @@ module lane_check #(
                              24'(access.step), note_text(access.note)));
         end
         if (state_write && state_write_data != access.data) begin
-          fail(5, $sformatf("sample %0d: %s is %h, expected %h%s", access.sample, access_text(1'b1, slot, word),
-                            state_write_data, access.data, note_text(access.note)));
+          fail(5, $sformatf("sample %0d: %s is %h, expected %h (fields:%s)%s", access.sample,
+                            access_text(1'b1, slot, word), state_write_data, access.data,
+                            field_differences(word, state_write_data, access.data), note_text(access.note)));
         end
       end
       if (state_write) begin
@@ -605,9 +637,9 @@ module lane_check #(
       string seen;
       seen = $sformatf("slot %0d, tag %h, %0d bits, %0d entries, frequency %h, lost %0d", end_slot, end_start_tag,
                        end_bit_count, end_entries, end_frequency, end_lost_lock);
-      fail(8, $sformatf("sample %0d: end of %s, expected slot %0d, tag %h, %0d bits, %0d entries, frequency %h, lost %0d%s",
+      fail(8, $sformatf("sample %0d: end of %s, expected slot %0d, tag %h, %0d bits, %0d entries, %s%h, lost %0d%s",
                         expected.sample, seen, expected.slot, expected.tag, expected.bits, expected.entries,
-                        expected.frequency, expected.lost, note_text(expected.note)));
+                        "frequency ", expected.frequency, expected.lost, note_text(expected.note)));
     end
     foreach (words_expected[index]) begin
       if (words_expected[index].slot == expected.slot && words_expected[index].sample <= expected.sample) begin
@@ -665,11 +697,13 @@ module lane_check #(
         $display("lane %0d: %0d x %s", LANE, rule_errors[rule], rule_name(rule));
       end
     end
-    $display("lane %0d: reads %0d %0d %0d %0d, writes %0d %0d %0d %0d (words 0 to 3), %0d claims, %0d ends, %0d decoded words, %0d Doppler entries",
+    $display("lane %0d: reads %0d %0d %0d %0d, writes %0d %0d %0d %0d (words 0 to 3), %0d claims, %0d ends, %s",
              LANE, reads[0], reads[1], reads[2], reads[3], writes[0], writes[1], writes[2], writes[3], claims_taken,
-             ends_seen, words_seen, entries_seen);
-    $display("lane %0d: %0d claims after a 512-bit end (%0d ended), %0d slips in a first half, %0d bit ends on the first second-half sample (%0d after a slip)",
-             LANE, restart_claims, restart_ends, slips_first_half, early_ends, early_ends_after_slip);
+             ends_seen, $sformatf("%0d decoded words, %0d Doppler entries", words_seen, entries_seen));
+    $display("lane %0d: %0d claims after a 512-bit end (%0d ended), %0d slips in a first half, %s", LANE,
+             restart_claims, restart_ends, slips_first_half,
+             $sformatf("%0d bit ends on the first second-half sample (%0d after a slip)", early_ends,
+                       early_ends_after_slip));
     if (restart_ends == 0 || slips_first_half == 0 || early_ends_after_slip == 0
         || early_ends == early_ends_after_slip) begin
       $display("FAIL lane %0d: the runs no longer reach every delicate case", LANE);
