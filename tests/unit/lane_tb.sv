@@ -1005,7 +1005,7 @@ module lane_tb;
   end
 
   initial begin
-    #50ms;
+    #10ms;
     $display("FAIL lane: watchdog");
     $fatal(1);
   end
