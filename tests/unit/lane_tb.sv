@@ -180,12 +180,19 @@ module lane_check #(
     bit          previous_slip;
   } slot_t;
 
+  // The word being decoded sits from bit 15 down, zeros below its last bit.
+  function automatic logic [15:0] pending_field(slot_t slot);
+    int placed;
+    placed = (slot.bits == 0) ? 0 : (slot.bits - 1) % 16 + 1;
+    return 16'((slot.pending & ((64'd1 << placed) - 1)) << (16 - placed));
+  endfunction
+
   function automatic logic [63:0] word_value(slot_t slot, int word);
     case (word)
       0: return {16'(slot.lock_sum), 24'(slot.clock), 24'(slot.phase)};
       1: return {12'(slot.lock_sum >>> 16), 28'(slot.data_sum), 24'(slot.frequency)};
       2: return {3'd0, 6'(slot.entries), 4'(slot.misses), 10'(slot.bits), 20'(slot.centre_sum), 21'(slot.timing_sum)};
-      default: return {6'd0, 10'(slot.unlocked), 16'(slot.pending), slot.tag};
+      default: return {6'd0, 10'(slot.unlocked), pending_field(slot), slot.tag};
     endcase
   endfunction
 
