@@ -59,7 +59,7 @@ BENCHES = {
         "tests/unit/fft_schedule_tb.sv",
     ],
     "lane_tb": [
-        "tests/unit/clock_gate_model.sv",
+        "tests/unit/kit_cell_models.sv",
         "rtl/brx_icg.sv",
         "rtl/brx_sine_quarter.sv",
         "rtl/brx_lane.sv",
