@@ -775,7 +775,8 @@ module brx_lane #(
   end
 
   // DOPPLER INTERVAL TEST
-  // A restoring division of the next bit count by the interval, one quotient bit per tick from 5 to 14.
+  // A restoring division of the next bit count by the interval, one quotient bit per tick from 5 to 14. It runs only
+  // with word 2, which holds the bit count.
   logic [9:0]  dividend_q;
   logic [8:0]  remainder_q;
   logic [9:0]  trial;
