@@ -353,13 +353,14 @@ Unit                 Gate                         Open in                       
                      four more                    the job and peak levels, the candidate under test and the    55
                                                   compared entry, each on its own step
 ``brx_lane``         ``u_sample_icg``             a sample start                                               124
-                     ``u_schedule_gate``          a window boundary, a claim and a message end that frees a    29
+                     ``u_schedule_gate``          a window boundary, a claim and a message end that frees a    32
                                                   slot
-                     ``u_work_gate``              a window in which the head or the tail slot works            91
+                     ``u_work_gate``              a window in which the head or the tail slot works            116
                      ``g_claim[s].u_claim_icg``   a claim for slot ``s``                                       9 each
-                     thirteen more                the tick of the head's or the tail's window that loads the   696
+                     fourteen more                the tick of the head's or the tail's window that loads the   721
                                                   group (state words, products, loop and result registers,
-                                                  write-back data, read capture)
+                                                  write-back data, read capture), and for words 2 and 3 and
+                                                  the timing sum only in a sample that reads them
 ===================  ===========================  ===========================================================  =========
 
 The transform memories and the slot-state memory are enabled only for an access. Their address and data registers
