@@ -214,14 +214,46 @@ foreach inst [$block getInsts] {
   }
 }
 set tap_nets [lmap net [concat [dict get $clock_taps registers] [dict get $clock_taps gates]] {$net getName}]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets link_clk] -buf_list $tree_cells \
-  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
-  {*}[tool_options clock_tree_synthesis]
+proc build_trees {} {
+  global tap_nets gated_nets tree_cells tree_cluster_size tree_cluster_diameter
+  clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets link_clk] -buf_list $tree_cells \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+    {*}[tool_options clock_tree_synthesis]
+}
+build_trees
+
+# GATES ON THEIR FIRST BRANCH
+# The tree builder starts a gate's tree near the middle of the box around its registers, and where that lies far from
+# the gate it reaches the first branch through a run of single buffers, which adds a level to the gated group. The
+# balance then lifts every tap to that group. Each such gate moves to its first branch and the trees are built again.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set run 0
+  set net [[$inst findITerm GCLK] getNet]
+  while {[llength [set loads [loads_of $net]]] == 1} {
+    set load [[lindex $loads 0] getInst]
+    if {![string match clkbuf_* [$load getName]]} break
+    set branch $load
+    set net [[$load findITerm X] getNet]
+    incr run
+  }
+  if {$run < 2} continue
+  set box [$branch getBBox]
+  place_on_row $inst [$box xCenter] [$box yCenter]
+  incr moved_gates
+}
+if {$moved_gates} {
+  detailed_placement
+  build_trees
+}
+puts "cts: $moved_gates gates moved to the first branch of their trees"
 report_cts -out_file $report_dir/8_cts.cts.rpt
 
 # TAP FANOUT
-# The tree builder drives the gate taps' loads straight from the tap, so loads beyond the fanout limit are grouped
-# from west to east under buffers of their own.
+# The tree builder drives the taps' loads straight from the tap, so loads beyond the fanout limit are grouped from west
+# to east under buffers of their own. The loads whose registers the clock reaches last stay on the tap, because a
+# split buffer ahead of the latest gated group would raise the balance target of every tap by its delay.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -231,14 +263,28 @@ proc driver_of {net} {
   error "cts: net [$net getName] has no driver"
 }
 
+proc latest_below {iterm} {
+  set inst [$iterm getInst]
+  set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![is_clock_gate $inst]} {
+    return [get_property [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  tcl::mathfunc::max 0.0 {*}[lmap load [loads_of [$output getNet]] {latest_below $load}]
+}
 
 proc split_fanout {net limit} {
   global tree_split_cell trunk_cells
-  set loads [lsort -integer -index 1 [lmap iterm [loads_of $net] {list $iterm [[[$iterm getInst] getBBox] xCenter]}]]
+  set loads [loads_of $net]
   if {[llength $loads] <= $limit} return
-  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set groups [expr {int(ceil(([llength $loads] - $limit) / double($limit - 1)))}]
+  set ranked [lsort -real -decreasing -index 1 [lmap iterm $loads {list $iterm [latest_below $iterm]}]]
+  set moved [lrange $ranked [expr {max(0, $limit - $groups)}] end]
+  set moved [lsort -integer -index 1 [lmap entry $moved {
+    set iterm [lindex $entry 0]
+    list $iterm [[[$iterm getInst] getBBox] xCenter]
+  }]]
   for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set members [lrange $moved [expr {$group * [llength $moved] / $groups}] [expr {($group + 1) * [llength $moved] / $groups - 1}]]
     set x 0
     set y 0
     foreach member $members {
@@ -256,6 +302,8 @@ proc split_fanout {net limit} {
   }
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set trunk_cells {}
 foreach net [concat [dict get $clock_taps registers] [dict get $clock_taps gates]] {
   split_fanout $net $max_clock_fanout
@@ -268,7 +316,6 @@ set clock_trunk_cells [concat $clock_trunk_cells $trunk_cells]
 # Clock pins that the trees leave early get buffers ahead of them. First each gate, up to the latest gated group of
 # its quarter, then every tap, up to the latest group of registers on any tap, then each SRAM, up to the lead that its
 # read path is allowed against its capture registers. A buffer that overshoots is taken out again.
-set_propagated_clock [all_clocks]
 
 proc sinks_below {net} {
   set sinks {}
