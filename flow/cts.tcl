@@ -214,41 +214,45 @@ foreach inst [$block getInsts] {
   }
 }
 set tap_nets [lmap net [concat [dict get $clock_taps registers] [dict get $clock_taps gates]] {$net getName}]
-proc build_trees {} {
-  global tap_nets gated_nets tree_cells tree_cluster_size tree_cluster_diameter
-  clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets link_clk] -buf_list $tree_cells \
-    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
-    {*}[tool_options clock_tree_synthesis]
-}
-build_trees
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets link_clk] -buf_list $tree_cells \
+  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+  {*}[tool_options clock_tree_synthesis]
+report_cts -out_file $report_dir/8_cts.cts.rpt
 
 # GATES ON THEIR FIRST BRANCH
 # The tree builder starts a gate's tree near the middle of the box around its registers, and where that lies far from
 # the gate it reaches the first branch through a run of single buffers, which adds a level to the gated group. The
-# balance then lifts every tap to that group. Each such gate moves to its first branch and the trees are built again.
-set moved_gates 0
-foreach inst [$block getInsts] {
+# run is taken out but for its last buffer, and the gate moves next to that buffer, so that the distance lies in the
+# gate's input wire instead.
+set gates [lmap inst [$block getInsts] {
   if {![is_clock_gate $inst]} continue
-  set run 0
-  set net [[$inst findITerm GCLK] getNet]
+  set inst
+}]
+set moved_gates 0
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set run {}
+  set net $gated_net
   while {[llength [set loads [loads_of $net]]] == 1} {
     set load [[lindex $loads 0] getInst]
     if {![string match clkbuf_* [$load getName]]} break
-    set branch $load
+    lappend run $load
     set net [[$load findITerm X] getNet]
-    incr run
   }
-  if {$run < 2} continue
+  if {[llength $run] < 2} continue
+  set branch [lindex $run end]
+  [$branch findITerm A] disconnect
+  foreach buffer [lrange $run 0 end-1] {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  [$branch findITerm A] connect $gated_net
   set box [$branch getBBox]
-  place_on_row $inst [$box xCenter] [$box yCenter]
+  place_on_row $inst [$box xCenter] [expr {[$box yMax] + $row_height / 2}]
   incr moved_gates
 }
-if {$moved_gates} {
-  detailed_placement
-  build_trees
-}
 puts "cts: $moved_gates gates moved to the first branch of their trees"
-report_cts -out_file $report_dir/8_cts.cts.rpt
 
 # TAP FANOUT
 # The tree builder drives the taps' loads straight from the tap, so loads beyond the fanout limit are grouped from west
@@ -276,7 +280,7 @@ proc split_fanout {net limit} {
   global tree_split_cell trunk_cells
   set loads [loads_of $net]
   if {[llength $loads] <= $limit} return
-  set groups [expr {int(ceil(([llength $loads] - $limit) / double($limit - 1)))}]
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
   set ranked [lsort -real -decreasing -index 1 [lmap iterm $loads {list $iterm [latest_below $iterm]}]]
   set moved [lrange $ranked [expr {max(0, $limit - $groups)}] end]
   set moved [lsort -integer -index 1 [lmap entry $moved {
