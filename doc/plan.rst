@@ -213,6 +213,9 @@ points at 0.125, 0.375, 0.625 and 0.875 of the width, all at the same wire lengt
 two taps, one for its clock gates and one for every other sink, because gated registers sit a gate and a tree deeper
 than the others. Before the trunk is built, each clock gate moves to the centre of the registers that it clocks, so
 that its tree starts among them. The tree builder clusters leaves of up to 8 sinks within 150 um, from buf_2 to buf_8.
+Where it reaches a gate's first branch through a run of single buffers, the run is taken out but for its last buffer
+and the gate moves beside that buffer, and a tap with more than eight loads keeps its latest loads and puts the rest
+under split buffers (run record Clock insertion delay of release 1.3).
 After it, the branches are brought within 0.025 ns of each other: a gated group that arrives early gets delay cells
 and small buffers after its gate, where they switch only while the gate is open, rather than buffers ahead of it,
 which switched on every edge; the taps get buffers ahead of them; and each SRAM's clock is aimed 0.15 ns ahead of

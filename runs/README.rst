@@ -6,39 +6,41 @@ functional clocks. Before the clock tree it uses ideal clocks and the placement'
 repaired and is shown only for reference. From the clock tree on, the flow loads the slow and the fast corner
 together, and hold is the worse of the two. A routed run gives the sign-off command's figures.
 
-==========================  ==================  ========  =======  ==========  ========  =====  ==============
-Run                         Stage reached       WNS (ns)  TNS      Hold (ns)   Overflow  DRC    Area (um2)
-==========================  ==================  ========  =======  ==========  ========  =====  ==============
-`first_placement`_          placement repair    +0.109    0.000    -0.491      0.0996    --     1,185,441
-`lanes`_ (one lane)         placement repair    +0.907    0.000    -0.657      --        --     --
-`one_lane_placement`_       placement repair    +0.949    0.000    -0.663      --        --     1,014,791
-`clock_tree`_               clock tree          +0.443    0.000    +0.029      --        --     1,275,118
-`global_route`_             detailed route      +0.534    0.000    +0.029      5         0      not kept
-`first_route`_              sign-off            +0.850    0.000    +0.099      0         0      1,076,822
-`second_freeze`_ (trial)    placement repair    +0.409    0.000    -0.654      --        --     1,058,480
-`second_freeze`_            sign-off            +1.017    0.000    +0.089      7         0      1,122,429
-`release_1_0`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
-`power_1_0`_                release_1_0 read    --        --       --          --        --     --
-`power_estimate`_           clock tree, final   --        --       --          --        --     --
-`tree_trials`_ (t25)        ECO stage           +0.949    0.000    +0.084      --        --     --
-`front_gating`_             finish, power       +0.682    0.000    +0.084      1         0      1,131,981
-`release_1_1`_ (first)      sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
-`release_1_1`_              sign-off            +1.090    0.000    +0.097      2         0      1,102,746
-`sram_access_power`_        release_1_1 read    --        --       --          --        --     --
-`spares`_                   sign-off, partial   +1.166    0.000    +0.103      2         --     1,109,113
-`eco_flow`_ (eco_trial)     metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
-`eco_flow`_ (eco_trial2)    metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
-`release_1_2`_              sign-off            +1.166    0.000    +0.103      2         0      1,109,113
-`eco_flow`_ (eco_1_2_1)     metal-only change   +1.166    0.000    +0.103      --        0      1,109,113
-`release_1_2_1`_ (first)    sign-off, failed    +1.166    0.000    +0.103      --        0      1,109,113
-`release_1_2_1`_            sign-off            +1.166    0.000    +0.103      --        0      1,109,113
-`releases_rebuilt`_ (1.2)   sign-off            +1.166    0.000    +0.103      2         0      1,109,113
-`releases_rebuilt`_ (ECO)   sign-off            +1.166    0.000    +0.103      --        0      1,109,113
-`brx16_first_placement`_    placement repair    +0.748    0.000    -0.517      0.0983    --     1,243,556
-`brx16_first_placement`_    sign-off, failed    +1.075    0.000    +0.087      2         0      1,308,709
-`release_1_3`_ (1.3)        sign-off, failed    +1.083    0.000    +0.095      1         0      1,118,981
-`release_1_3`_ (BRX-16)     sign-off, failed    +0.945    0.000    +0.099      2         0      1,320,122
-==========================  ==================  ========  =======  ==========  ========  =====  ==============
+============================  ==================  ========  =======  ==========  ========  =====  ==============
+Run                           Stage reached       WNS (ns)  TNS      Hold (ns)   Overflow  DRC    Area (um2)
+============================  ==================  ========  =======  ==========  ========  =====  ==============
+`first_placement`_            placement repair    +0.109    0.000    -0.491      0.0996    --     1,185,441
+`lanes`_ (one lane)           placement repair    +0.907    0.000    -0.657      --        --     --
+`one_lane_placement`_         placement repair    +0.949    0.000    -0.663      --        --     1,014,791
+`clock_tree`_                 clock tree          +0.443    0.000    +0.029      --        --     1,275,118
+`global_route`_               detailed route      +0.534    0.000    +0.029      5         0      not kept
+`first_route`_                sign-off            +0.850    0.000    +0.099      0         0      1,076,822
+`second_freeze`_ (trial)      placement repair    +0.409    0.000    -0.654      --        --     1,058,480
+`second_freeze`_              sign-off            +1.017    0.000    +0.089      7         0      1,122,429
+`release_1_0`_                sign-off            +1.017    0.000    +0.089      7         0      1,122,429
+`power_1_0`_                  release_1_0 read    --        --       --          --        --     --
+`power_estimate`_             clock tree, final   --        --       --          --        --     --
+`tree_trials`_ (t25)          ECO stage           +0.949    0.000    +0.084      --        --     --
+`front_gating`_               finish, power       +0.682    0.000    +0.084      1         0      1,131,981
+`release_1_1`_ (first)        sign-off, failed    +1.046    0.000    +0.080      4         12     1,100,037
+`release_1_1`_                sign-off            +1.090    0.000    +0.097      2         0      1,102,746
+`sram_access_power`_          release_1_1 read    --        --       --          --        --     --
+`spares`_                     sign-off, partial   +1.166    0.000    +0.103      2         --     1,109,113
+`eco_flow`_ (eco_trial)       metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
+`eco_flow`_ (eco_trial2)      metal-only change   +0.803    0.000    +0.051      --        0      1,102,891
+`release_1_2`_                sign-off            +1.166    0.000    +0.103      2         0      1,109,113
+`eco_flow`_ (eco_1_2_1)       metal-only change   +1.166    0.000    +0.103      --        0      1,109,113
+`release_1_2_1`_ (first)      sign-off, failed    +1.166    0.000    +0.103      --        0      1,109,113
+`release_1_2_1`_              sign-off            +1.166    0.000    +0.103      --        0      1,109,113
+`releases_rebuilt`_ (1.2)     sign-off            +1.166    0.000    +0.103      2         0      1,109,113
+`releases_rebuilt`_ (ECO)     sign-off            +1.166    0.000    +0.103      --        0      1,109,113
+`brx16_first_placement`_      placement repair    +0.748    0.000    -0.517      0.0983    --     1,243,556
+`brx16_first_placement`_      sign-off, failed    +1.075    0.000    +0.087      2         0      1,308,709
+`release_1_3`_ (1.3)          sign-off, failed    +1.083    0.000    +0.095      1         0      1,118,981
+`release_1_3`_ (BRX-16)       sign-off, failed    +0.945    0.000    +0.099      2         0      1,320,122
+`insertion_delay`_ (1.3)      clock check         +0.855    0.000    +0.089      1         0      1,113,932
+`insertion_delay`_ (BRX-16)   clock check         +0.795    0.000    +0.082      1         0      1,317,963
+============================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
 over the adjusted capacity after the last global route (none of them over the real capacity). DRC is the count of the
@@ -95,6 +97,10 @@ The run release_1_3 builds and signs both products from one clean checkout of th
 the 8-slot block (row 1.3) and Syenite-BRX-16 release 1.0 (row BRX-16). The derivative's power on the freeze RTL, from
 its layout before that run, is in the same record.
 
+The run insertion_delay takes release 1.3's sources with the clock tree stage changed to the final stage of both
+levels and the project's clock skew check, without the sign-off command, so its figures are the flow's own with the
+router's checker for DRC.
+
 .. _first_placement: first_placement.rst
 .. _eco_flow: eco_flow.rst
 .. _lanes: lanes.rst
@@ -120,3 +126,4 @@ its layout before that run, is in the same record.
 .. _spares: spares.rst
 .. _brx16_first_placement: brx16_first_placement.rst
 .. _release_1_3: release_1_3.rst
+.. _insertion_delay: insertion_delay.rst

@@ -56,7 +56,7 @@ Measured in run `release_1_3` at commit 06b4866, unless the row says otherwise.
 | Static IR drop | 3% per supply net | 0.039%, fed at the crossings of the chip's assumed TopMetal2 grid | 0.036%, fed the same way |
 | Supply current density | DC limits of the technology LEF | worst ratio 0.22 (Metal1, taken at minimum width); `make current-density` passes | `make current-density` passes |
 | Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | 656 (432 butterfly and 112 in each lane's mixer), every one on its slice's rows |
-| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.219 ns skew (met); 2.32 ns insertion (slow, sign-off), over 2.11 ns: not met, cause not found | 0.237 ns skew, 2.52 ns insertion (slow, sign-off); no target of its own |
+| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.219 ns skew (met); 2.32 ns insertion (slow, sign-off), over 2.11 ns: not met. The tree stage is fixed for the next layout (a trial gave 2.015 ns and 0.221 ns skew in the project check) | 0.237 ns skew, 2.52 ns insertion (slow, sign-off); no target of its own |
 | Transform throughput | at most 16,384 cycles | 10,295 cycles | 10,334 cycles, with all 16 slots tracking |
 | Size | about 32,000 placed cells (ceiling 64,000); derivative ceiling 88,000 | 34,716 placed | 45,622 placed |
 | Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen before release 1.0 | 54.0%, 2,854.6 x 710.6 um core, frozen at the joint freeze |
@@ -243,7 +243,11 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - Release 1.3's clock insertion delay is 2.283 ns mean and 2.535 ns max at the slow corner (project clock skew check;
   2.32 ns in the sign-off figure), against release 1.2.1's 2.026 ns mean and the release 1.0 figure of 2.11 ns that the
   project kept as its target. The skew (0.206 ns) is still inside release 1.0's 0.220 ns. The tree stage's balance
-  targets on the new placement are 2.54 to 2.78 ns at the gates, and the cause of the rise was not found.
+  targets on the new placement are 2.54 to 2.78 ns at the gates. The latest gated tree, that of
+  `u_stream_in.u_decoder_gate`, had one buffer level more than in release 1.2, and every tap was balanced up to it.
+  The tree stage now takes such a run of single buffers out of a gate's tree and keeps the latest loads of a tap off
+  its split buffers. On release 1.3's sources the trial gave 2.015 ns mean and 0.221 ns skew at the slow corner, 1 ps over
+  release 1.0's skew (run record *Clock insertion delay of release 1.3*).
 - The integration notes' tables were measured on release 1.2.1 and not again on release 1.3 or the derivative; the run
   record of release 1.3 gives their sign-off figures. The derivative's own figures are in their last section.
 - The derivative's crossings fail on 15 structural paths from `link_rst_n` into the core side of the output FIFO. At
