@@ -244,9 +244,9 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   2.32 ns in the sign-off figure), against release 1.2.1's 2.026 ns mean and the release 1.0 figure of 2.11 ns that the
   project kept as its target. The skew (0.206 ns) is still inside release 1.0's 0.220 ns. The tree stage's balance
   targets on the new placement are 2.54 to 2.78 ns at the gates. The latest gated tree, that of
-  `u_stream_in.u_decoder_gate`, had one buffer level more than in release 1.2, and every tap was balanced up to it.
-  The tree stage now takes such a run of single buffers out of a gate's tree and keeps the latest loads of a tap off
-  its split buffers. On release 1.3's sources the trial gave 2.015 ns mean and 0.221 ns skew at the slow corner, 1 ps over
+  `u_stream_in.u_decoder_gate`, had one buffer level more than in release 1.2, and every tap was balanced up to it. The
+  tree stage now takes such a run of single buffers out of a gate's tree and keeps the latest loads of a tap off its
+  split buffers. On release 1.3's sources the trial gave 2.015 ns mean and 0.221 ns skew at the slow corner, 1 ps over
   release 1.0's skew (run record *Clock insertion delay of release 1.3*).
 - The integration notes' tables were measured on release 1.2.1 and not again on release 1.3 or the derivative; the run
   record of release 1.3 gives their sign-off figures. The derivative's own figures are in their last section.
