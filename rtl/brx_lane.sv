@@ -517,7 +517,18 @@ module brx_lane #(
 
   assign table_value = table_negative_q ? -{1'b0, table_magnitude} : {1'b0, table_magnitude};
 
-  always_ff @(posedge work_clk) begin
+  // The table registers load only on ticks 3 to 5 of a working head, so they have a gate of their own on clk and
+  // take no edge in the rest of the window.
+  logic table_clk;
+
+  brx_icg u_table_icg (
+    .clk       (clk),
+    .enable    (head_work_q && (tick_q >= 4'd3) && (tick_q <= 4'd5)),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (tick_q == 4'd3) begin
       table_index_q <= table_phase[8] ? ~table_phase[7:0] : table_phase[7:0];
       table_negative_q <= table_phase[9];
@@ -596,10 +607,17 @@ module brx_lane #(
     end
   end
 
-  always_ff @(posedge work_clk) begin
-    if (head_tick[9]) begin
-      mix_zq_q <= mix_saturated;
-    end
+  logic zq_clk;
+
+  brx_icg u_zq_icg (
+    .clk       (clk),
+    .enable    (head_tick[9]),
+    .scan_en   (scan_en),
+    .gated_clk (zq_clk)
+  );
+
+  always_ff @(posedge zq_clk) begin
+    mix_zq_q <= mix_saturated;
   end
 
   // DATA, TIMING AND CENTRE SUMS
@@ -745,8 +763,8 @@ module brx_lane #(
   // The word 3 read is set up on tick 5, well before the clock adder runs. A bit ends only in a second half, where no
   // advance or retard applies, so it ends exactly when acc[22:0] + rate carries into bit 23 (rate > ~acc[22:0]) or a
   // slip is taken.
-  always_ff @(posedge work_clk) begin
-    if (head_tick[4]) begin
+  always_ff @(posedge table_clk) begin
+    if (tick_q == 4'd4) begin
       early_end_q <= clock_q[23] && ((rate_q > ~clock_q[22:0]) || (timing_enable && timing == TIMING_SLIP));
     end
   end
@@ -902,8 +920,18 @@ module brx_lane #(
     assign tail_tick[t] = tail_work_q && (tick_q == 4'(t));
   end
 
-  // The slot flags are written back with the data of word 0, before the head reloads clock_next_q on tick 12.
-  always_ff @(posedge work_clk or negedge rst_n) begin
+  // The slot flags are written back with the data of word 0, before the head reloads clock_next_q on tick 12. Their
+  // gate stays open in reset, as the work gate does.
+  logic flag_clk;
+
+  brx_icg u_flag_icg (
+    .clk       (clk),
+    .enable    (tail_tick[11] || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_q <= 8'h00;
       timing_q <= {8{TIMING_NONE}};
@@ -939,11 +967,18 @@ module brx_lane #(
     end
   end
 
-  always_ff @(posedge work_clk) begin
-    if (tail_tick[0]) begin
-      bin_report_slot <= tail_slot_q;
-      bin_report_bin <= frequency_next_q[23:15] + {8'd0, frequency_next_q[14]};
-    end
+  logic bin_clk;
+
+  brx_icg u_bin_icg (
+    .clk       (clk),
+    .enable    (tail_tick[0]),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    bin_report_slot <= tail_slot_q;
+    bin_report_bin <= frequency_next_q[23:15] + {8'd0, frequency_next_q[14]};
   end
 
   // The store and end fields come straight from the pipeline registers, which still hold the tail slot's values when
