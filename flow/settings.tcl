@@ -166,7 +166,10 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_setup_margin 0.02
+# The routed repair keeps 0.8 ns of setup margin on the flow's own estimate, which reads about 0.1 to 0.3 ns below
+# sign-off. The regrouped lanes moved the slowest paths onto long wires that the earlier repairs leave on small
+# drivers while they meet timing, and the margin keeps setup where release 1.3 had it.
+set eco_setup_margin 0.8
 
 # KNOWN RISKS
 # Register patterns as the netlist names them. The table groups are the registers ahead of and behind each table,

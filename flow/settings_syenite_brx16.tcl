@@ -51,8 +51,3 @@ set risk_table_groups {
 }
 set risk_loop_registers {u_brx.u_hitmap.write_data_q*}
 set risk_loop_unit {u_brx.u_hitmap.*}
-
-# ECO
-# The regrouped lanes moved the slowest path to a clock gate's enable, whose long wires the earlier repairs leave on
-# small drivers while it meets timing. The routed repair keeps the derivative's setup slack where release 1.3 had it.
-set eco_setup_margin 0.8
