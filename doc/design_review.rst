@@ -189,3 +189,70 @@ plan alone, and gave D1 to D4. Each was fixed in the plan before the derivative'
        slot-state access, tick by tick, against the rules of the interface specification (Slot state), with the
        words written, the decoded words, Doppler entries and end events.
 
+
+Review of Syenite-BRX 1.4 and Syenite-BRX-16 1.1
+-------------------------------------------------
+
+The plan's subsection After the joint freeze was reviewed in the same way against the budgets, from the requirements,
+the plan and the project as it stood after run ``release_1_3``, and gave P1 to P5. Each was fixed in the plan and the
+specification before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every slot-state word held a field that changes in every sample (word 3's timing control feeds the bit-clock
+       adder in every sample), so writing back only changed words would save 0.33 to 1.18 mW against the 1.26 mW
+       needed. The memory's accesses are about 4.7 mW at their Liberty energies, not the 1.78 mW that the engine
+       leaves out.
+     - high
+     - The fields are grouped by how often they change (interface specification, Slot state). Words 0 and 1 are read
+       and written in every sample, word 2 in second halves and word 3 at bit ends. The timing control and a half
+       flag stay in the lane, because words 0 and 1 have no free bit. The levers were priced per access first (plan,
+       Slot-state access power).
+     - The access counts of the derivative's workload, which match the rule exactly (91,660 reads against 144,832),
+       and the derivative's sign-off power figure with the SRAM access power made from the same run, in the run
+       record Power of Syenite-BRX-16 and in the release run.
+   * - P2
+     - A skipped read leaves another word or another slot's data in the lane's read register, so the bit clock would
+       take its control from the centre sum's bits, and a slot claimed again after a 512-bit message without a
+       half-bit step would keep its old count, tag and entries.
+     - high
+     - Skips are decided from registers (the half flag, and the bit end computed on tick 4 from the bit clock, the
+       rate and the timing control). A claim writes every word. The registers of words 2 and 3 load only when their
+       word was read or on a claim, and two flags carry the reads to the write-back. A skipped access leaves its tick
+       idle.
+     - Eight labelled assertions in the lane, which both locked benches evaluate, and the lane unit bench in CI: a
+       claim in the sample after a 512-bit end, 53 slips taken in a first half and bit ends on the first sample of a
+       second half, against a reference of the specification's slot steps. It failed on the lane that reads every
+       word in every sample.
+   * - P3
+     - Two layouts of the same RTL differed by 0.75 mW in the clock tree, the SRAM access power was a fixed file, a
+       gate below the work gate made the tree stage pad every other gate, and the insertion delay and the buffers
+       above the gates come from the same balance targets.
+     - medium
+     - The plan aims at about 2.0 mW of saving. The access power is made again from each attempt's own run. New
+       gates go on taps. The tree stage's fix for the insertion delay applies to both levels, which are both checked
+       for skew and hold.
+     - The run records Power of Syenite-BRX-16 (each attempt with its breakdown and access power) and Clock insertion
+       delay of release 1.3, and the skew checks and hold figures of both levels in the release run.
+   * - P4
+     - A kit multiplexer instantiated in the reset synchronizer stops every simulation that compiles it without a
+       model, nothing stopped synthesis from rebuilding it, and the trial ran only crossings and equivalence.
+     - medium
+     - The unit benches and traces compile a behavioural model of the cell, synthesis keeps the instance under
+       dont_touch, and the reset nets after it are buffered by the layout as before.
+     - CI's unit benches and reset sweep, the workload and access traces, and the sign-off of both levels (run record
+       Reset synchronizer bypass and the release run).
+   * - P5
+     - Both benches hold twelve runs and the derivative's take about 37 s of 40 s, so a new case cannot become a run,
+       and a mutant that turns a skipped access back on changes only power and would survive.
+     - medium
+     - The access rules are checked by assertions in the lane and by the lane unit bench in CI.
+     - The derivative's mutant draw (three lane mutants drawn at both levels, all caught) and CI's lane unit bench.
