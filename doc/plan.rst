@@ -358,7 +358,11 @@ Unit                 Gate                         Open in                       
 ``brx_lane``         ``u_sample_icg``             a sample start                                               124
                      ``u_schedule_gate``          a window boundary, a claim and a message end that frees a    32
                                                   slot
-                     ``u_work_gate``              a window in which the head or the tail slot works            116
+                     ``u_work_gate``              a window in which the head or the tail slot works            26
+                     ``u_table_icg``              ticks 3 to 5 of a working head (sine table, early bit end)   38
+                     ``u_zq_icg``                 tick 9 of a working head                                     16
+                     ``u_flag_icg``               tick 11 of a working tail (half flags, timing controls)      24
+                     ``u_bin_icg``                tick 0 of a working tail (bin report)                        12
                      ``g_claim[s].u_claim_icg``   a claim for slot ``s``                                       9 each
                      fourteen more                the tick of the head's or the tail's window that loads the   721
                                                   group (state words, products, loop and result registers,
