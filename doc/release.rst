@@ -3,6 +3,39 @@ Releases
 
 This note lists each release of Syenite-BRX and of Syenite-BRX-16, the newest first.
 
+Release 1.4
+-----------
+
+Release 1.4 of Syenite-BRX and release 1.1 of Syenite-BRX-16 are laid out together from one set of sources, as
+release 1.3 and Syenite-BRX-16 1.0 were. Their figures come from the run ``release_1_4``, ``make signoff`` on a clean
+checkout of commit 3161ea0, which builds and signs both levels (run record Release 1.4 and Syenite-BRX-16 1.1).
+
+What changed from release 1.3 and Syenite-BRX-16 1.0, and why:
+
+- Reset synchronizers: the scan bypass of each synchronizer is one kit multiplexer that synthesis keeps, so that the
+  case analysis of mode ``func`` cuts the path from the reset port. At two lanes synthesis had built the bypass with a
+  term that the case analysis left standing, and the derivative failed its crossings check (run record Reset
+  synchronizer bypass).
+- Slot-state memory: the lanes keep each slot's fields in four words grouped by how often they change, and read and
+  write words 2 and 3 only in the samples that need them (the interface specification, Slot state). Nothing changes at
+  the ports. The derivative's workload power was 19.26 mW against its budget of 18.0 mW (run record Power of
+  Syenite-BRX-16).
+- Lane clock gates: the registers that the lane's work gate clocked in every tick of a working window and loaded on
+  one to three ticks have gates of their own, for the same reason.
+- Clock tree stage: a gate's tree no longer starts with a run of single buffers, and a tap's split keeps the latest
+  loads on the tap, which brings the 8-slot block's insertion delay back from 2.32 ns to about 2.0 ns (run record Clock
+  insertion delay of release 1.3).
+- Routed repair: 0.8 ns of setup margin, so that the regrouped lanes' slowest paths do not stay on small drivers.
+- Checks: assertions in the lane on the slot-state schedule, a lane unit bench in CI, the case ``all_slots`` and
+  ``make power-all-slots`` for the 8-slot block's power with all eight slots tracking, and ``make antenna-deck`` for
+  the kit's antenna deck on the final GDS.
+
+Release 1.4 is the base of later changes by metal alone. Its layout's SHA-256 record is ``eco/base/release_1_4.sha256``.
+
+The layouts of the run ``release_1_3`` stay recorded as release 1.3 and Syenite-BRX-16 1.0. Neither was signed off.
+Release 1.3 and Syenite-BRX-16 1.0 are built from commit 06b4866, releases 1.2 and 1.2.1 from commit 745dd61, release
+1.1 from commit 71365d3 and release 1.0 from commit 42a188a.
+
 Release 1.3
 -----------
 
@@ -23,7 +56,8 @@ What changed from release 1.2.1:
   release 1.2's fixed tiles.
 - Specification: the plan and the interface specification cover both products.
 
-Release 1.3 is the base of later changes by metal alone. Its layout's SHA-256 record is ``eco/base/release_1_3.sha256``.
+Release 1.3 was the base of changes by metal alone until release 1.4. Its SHA-256 record ``eco/base/release_1_3.sha256``
+is kept at commit d023bbe.
 
 Status
 ~~~~~~

@@ -40,6 +40,10 @@ Run                           Stage reached       WNS (ns)  TNS      Hold (ns)  
 `release_1_3`_ (BRX-16)       sign-off, failed    +0.945    0.000    +0.099      2         0      1,320,122
 `insertion_delay`_ (1.3)      clock check         +0.855    0.000    +0.089      1         0      1,113,932
 `insertion_delay`_ (BRX-16)   clock check         +0.795    0.000    +0.082      1         0      1,317,963
+`reset_bypass`_ (8-slot)      sign-off groups     +1.067    0.000    +0.091      --        --     --
+`reset_bypass`_ (BRX-16)      sign-off groups     +0.602    0.000    +0.082      --        --     --
+`derivative_power`_ (so-B)    sign-off groups     +0.538    0.000    +0.086      --        --     --
+`derivative_power`_ (so-C)    sign-off groups     +0.810    0.000    +0.086      --        --     --
 ============================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -63,6 +67,10 @@ attempt on the commit before failed DRC in the capture rows, and its record give
 The run power_estimate prices the layouts of release_1_0 at the clock tree and the final stage with the RTL
 bench's activity, and calibrates the project's power estimate against the sign-off figure. It makes no layout of its
 own.
+
+The rows of reset_bypass and derivative_power are the sign-off groups that each change touches, run on layouts of
+both levels before release 1.4 (runs so-A, so-B and so-C), without DRC, LVS or the function groups. Their timing is
+the sign-off command's, and their power is in the record of the derivative's power.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
 The RTL at two lanes, for Syenite-BRX-16, was compared with the model and its lane-related paths were timed at
@@ -127,3 +135,5 @@ router's checker for DRC.
 .. _brx16_first_placement: brx16_first_placement.rst
 .. _release_1_3: release_1_3.rst
 .. _insertion_delay: insertion_delay.rst
+.. _reset_bypass: reset_bypass.rst
+.. _derivative_power: derivative_power.rst
