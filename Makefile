@@ -122,10 +122,15 @@ $(RESULTS)/%.odb: $(STAMPS)/%
 	@mkdir -p $(LOGS)
 	$(call run_stage,$(call stage_script,$*),$(LOGS)/$*.log) || { tail -20 $(LOGS)/$*.log; exit 1; }
 
+# A stage writes these beside its database. Each rule has a recipe, because make takes a file without one as
+# unchanged after its stage runs, and a later run would then keep the products made from the old file.
 $(RESULTS)/placed.def $(RESULTS)/placed.v: $(RESULTS)/7_repair.odb
+	@test -f $@
 $(RESULTS)/1_floorplan.def: $(RESULTS)/1_floorplan.odb
+	@test -f $@
 $(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_global_route.segments: \
   $(RESULTS)/9_global_route.odb
+	@test -f $@
 
 # FROZEN BASE
 # A change by metal alone is made on the final database of a release, so a layout built from these sources must give
@@ -137,7 +142,9 @@ BASE_FILES := results/final.def results/1_floorplan.def reports/4_slices.rpt rep
 BASE_FAULT_DIR := $(BUILD)/base_fault
 
 $(REPORTS)/4_slices.rpt: $(RESULTS)/4_slices.odb
+	@test -f $@
 $(REPORTS)/6_scan_stitch.rpt: $(RESULTS)/6_scan_stitch.odb
+	@test -f $@
 
 base-check: $(addprefix $(BUILD)/,$(BASE_FILES)) $(BASE_SUMS) scripts/check_base.py
 	python3 scripts/check_base.py --sums $(BASE_SUMS) --build $(BUILD) --report $(REPORTS)/base_check.rpt
@@ -311,6 +318,7 @@ VIEW_CORNERS := slow typ fast
 FINAL := $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final.$(corner).spef)
 $(FINAL): $(RESULTS)/13_finish.odb
+	@test -f $@
 
 VIEW_MODES := func shift
 VIEWS := $(FINAL) $(RESULTS)/final.gds $(foreach mode,$(VIEW_MODES),$(RESULTS)/$(DESIGN)_$(mode).sdc) \
