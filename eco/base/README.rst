@@ -7,7 +7,9 @@ sources of its release commit together with Syenite-BRX-16 1.1. ``release_1_4.sh
 of the 8-slot build of its release run ``release_1_4``, named by their path in the build folder: the final DEF, the
 floorplan DEF, the slice report and the scan stitch report. It is written with ``sha256sum`` in that build folder.
 ``make base-check`` compares a build with them, and a change is built only on a base that passes. ``make
-base-check-fault`` moves one cell of the final DEF by a site in a copy, which must fail on that file alone.
+base-check-fault`` moves one cell of the final DEF by a site in a copy, which must fail on that file alone. A second
+build of the 8-slot layout at 8 threads, made apart from the release run from commit 7af4067, whose layout sources
+are those of the release commit, matched all four files, and the moved cell failed on the final DEF alone.
 
 The layout stages repeat exactly at a fixed thread count, so the check compares whole files. The thread count is
 pinned by ``THREADS`` (8) in the Makefile, and ``make signoff`` builds the 8-slot block at 8 threads.
