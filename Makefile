@@ -68,7 +68,7 @@ export REPORT_DIR := $(REPORTS)
   clock-skew-fault check-views check-views-fault picture risks risks-fault chip-feeds current-density \
   current-density-fault integration chip-grid-trial chip-grid-trial-fault power-breakdown power-breakdown-fault \
   power-estimate power-estimate-fault sram-power sram-power-fault reset-sweep reset-sweep-fault \
-  antenna-deck antenna-deck-fault base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks power-all-slots case-power \
+  antenna-deck antenna-deck-kit antenna-deck-strict antenna-deck-fault base-check base-check-fault eco-check eco-check-fault eco-layout-fault signoff-checks power-all-slots case-power \
   spef-connected spef-connected-fault early equivalence test shared-tests ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -605,44 +605,50 @@ current-density-fault:
 	@echo "current density: caught the segment at 1 A"
 
 # KIT ANTENNA DECK
-# The kit's KLayout antenna deck on the final GDS, once as the kit ships it and once in a stricter copy made at run
-# time (scripts/antenna_deck.py), which counts a gate's diodes only where Contact and Metal1 join them to it. Both
-# copies and their rule values stay in the build. Every item of either report is a violation. A copy with every
-# ratio at 0.001 must fail on the kit's inverter, whose input has no diode.
+# The kit's KLayout antenna deck on the final GDS, once with the kit's own rule values and once in a stricter form,
+# whose values are those less the router's antenna margin (antenna_margin, 10%), made at run time beside a copy of
+# the deck (scripts/antenna_deck.py). The copies stay in the build. Every item of either report is a violation. The
+# two runs take about half an hour each on the 8-slot block at two threads, so make -j2 runs them side by side. A copy
+# with every ratio cut to a two-hundred-thousandth must fail on the kit's inverter, whose input has no diode.
 KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_DRC_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 ANTENNA_DIR := $(BUILD)/antenna_deck
+ANTENNA_MARGIN := $(shell sed -n 's/^set antenna_margin //p' flow/settings.tcl)
 antenna_deck_run = (cd $(ANTENNA_DIR) && klayout -b -r $(1)/antenna.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
-  -rd report=$(abspath $(ANTENNA_DIR))/$(4).lyrdb -rd log=$(abspath $(ANTENNA_DIR))/$(4).log -rd run_mode=deep \
-  -rd threads=$(THREADS) -rd drc_json=$(KIT_DRC_VALUES) > $(4).out 2>&1)
+  -rd report=$(abspath $(ANTENNA_DIR))/$(1).lyrdb -rd log=$(abspath $(ANTENNA_DIR))/$(1).log -rd run_mode=deep \
+  -rd threads=$(THREADS) -rd drc_json=$(KIT_DRC_VALUES) > $(1).out 2>&1) || { tail -5 $(ANTENNA_DIR)/$(1).out; exit 1; }
 
-antenna-deck: $(RESULTS)/final.gds scripts/antenna_deck.py antenna-deck-fault
-	rm -rf $(ANTENNA_DIR)/kit $(ANTENNA_DIR)/strict
-	mkdir -p $(ANTENNA_DIR)/kit $(ANTENNA_DIR)/strict
-	cp $(KIT_DRC_DECKS)/antenna.drc $(KIT_DRC_DECKS)/sg13g2_tech_default.json $(ANTENNA_DIR)/kit/
-	cp $(KIT_DRC_DECKS)/sg13g2_tech_default.json $(ANTENNA_DIR)/strict/
-	python3 scripts/antenna_deck.py strict $(ANTENNA_DIR)/kit/antenna.drc $(ANTENNA_DIR)/strict/antenna.drc
-	$(call antenna_deck_run,kit,$<,$(DESIGN),kit) || { tail -5 $(ANTENNA_DIR)/kit.out; exit 1; }
-	$(call antenna_deck_run,strict,$<,$(DESIGN),strict) || { tail -5 $(ANTENNA_DIR)/strict.out; exit 1; }
+antenna-deck: antenna-deck-kit antenna-deck-strict antenna-deck-fault
 	@mkdir -p $(REPORTS)
 	python3 scripts/antenna_deck.py report --names "kit deck" "stricter deck" \
 	  --reports $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb --logs $(ANTENNA_DIR)/kit.log \
 	  $(ANTENNA_DIR)/strict.log --output $(REPORTS)/antenna_deck.rpt
 
+antenna-deck-kit: $(RESULTS)/final.gds
+	rm -rf $(ANTENNA_DIR)/kit
+	mkdir -p $(ANTENNA_DIR)/kit
+	cp $(KIT_DRC_DECKS)/antenna.drc $(KIT_DRC_DECKS)/sg13g2_tech_default.json $(ANTENNA_DIR)/kit/
+	$(call antenna_deck_run,kit,$<,$(DESIGN))
+
+antenna-deck-strict: $(RESULTS)/final.gds scripts/antenna_deck.py flow/settings.tcl
+	rm -rf $(ANTENNA_DIR)/strict
+	mkdir -p $(ANTENNA_DIR)/strict
+	cp $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/strict/
+	python3 scripts/antenna_deck.py strict $(KIT_DRC_DECKS)/sg13g2_tech_default.json \
+	  $(ANTENNA_DIR)/strict/sg13g2_tech_default.json --margin $(ANTENNA_MARGIN)
+	$(call antenna_deck_run,strict,$<,$(DESIGN))
+
 antenna-deck-fault: scripts/antenna_deck.py
 	rm -rf $(ANTENNA_DIR)/fault
 	mkdir -p $(ANTENNA_DIR)/fault
-	python3 scripts/antenna_deck.py strict $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/fault/antenna.drc
-	python3 -c 'import json, sys; values = json.load(open(sys.argv[1])); \
-	  values["drc_rules"].update({rule: 0.001 for rule in ("Ant_b", "Ant_d", "Ant_e", "Ant_f")}); \
-	  json.dump(values, open(sys.argv[2], "w"))' $(KIT_DRC_DECKS)/sg13g2_tech_default.json \
-	  $(ANTENNA_DIR)/fault/sg13g2_tech_default.json
-	$(call antenna_deck_run,fault,$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,sg13g2_inv_1,fault) \
-	  || { tail -5 $(ANTENNA_DIR)/fault.out; exit 1; }
+	cp $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/fault/
+	python3 scripts/antenna_deck.py strict $(KIT_DRC_DECKS)/sg13g2_tech_default.json \
+	  $(ANTENNA_DIR)/fault/sg13g2_tech_default.json --margin 99.9995
+	$(call antenna_deck_run,fault,$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,sg13g2_inv_1)
 	@if python3 scripts/antenna_deck.py report --names fault --reports $(ANTENNA_DIR)/fault.lyrdb \
 	  --logs $(ANTENNA_DIR)/fault.log --output $(ANTENNA_DIR)/fault.rpt > /dev/null; then \
-	  echo "antenna deck: ratios of 0.001 passed the inverter"; exit 1; fi
-	@grep -q '^FAIL fault: [1-9][0-9]* violations (Ant.b_Metal1' $(ANTENNA_DIR)/fault.rpt \
+	  echo "antenna deck: ratios of a two-hundred-thousandth passed the inverter"; exit 1; fi
+	@grep -q '^FAIL fault: [1-9][0-9]* violations (.*Ant.b_Metal1 ' $(ANTENNA_DIR)/fault.rpt \
 	  || { echo "antenna deck: the inverter failed for another reason"; cat $(ANTENNA_DIR)/fault.rpt; exit 1; }
 	@echo "caught: $$(head -1 $(ANTENNA_DIR)/fault.rpt)"
 

@@ -1,37 +1,33 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 import xml.etree.ElementTree as ET
 from collections import Counter
 
-DIODE_LINE = """diode_presence = evaluate_nets(gate, { 'd' => diode }, "put('has_diode', area(d) > 0.16 ? 1 : 0)")"""
-LOOP_LINE = "layers.each do |layer, ratio_name, var|"
-LOOP_END = "  previous = layer\n"
+RATIO_RULES = ("Ant_a", "Ant_b", "Ant_c", "Ant_d", "Ant_e", "Ant_f")
 
 
 class Failure(Exception):
     pass
 
 
-def replace_once(text, old, new, what):
-    count = text.count(old)
-    if count != 1:
-        raise Failure(f"the deck has {count} copies of {what}, not one")
-    return text.replace(old, new)
-
-
-# The kit's deck gives a gate the protection of any diffusion on its net, however high the layer that joins them. The
-# stricter copy counts a diffusion only where the gate reaches it through Contact and Metal1, so a net that meets its
-# diffusion on a higher layer is held to the ratios without a diode on every layer below.
+# The stricter copy keeps the deck and takes the router's antenna margin off every ratio that the deck holds, so that
+# a net passes only with the headroom that the layout's antenna repair aims at.
 def make_strict(arguments):
-    text = open(arguments.deck).read()
-    text = replace_once(text, DIODE_LINE + "\n", "", "the diode evaluation")
-    text = replace_once(text, LOOP_LINE, "diode_presence = nil\n" + LOOP_LINE, "the layer loop")
-    text = replace_once(text, LOOP_END, LOOP_END + "  " + DIODE_LINE + " if layer == :metal1_drw\n",
-                        "the end of the layer loop")
-    open(arguments.output, "w").write(text)
-    print(f"stricter deck: {arguments.output}, diodes counted at Metal1")
+    values = json.load(open(arguments.values))
+    rules = values.get("drc_rules", {})
+    missing = [rule for rule in RATIO_RULES if rule not in rules]
+    if missing:
+        raise Failure(f"{arguments.values} has no {', '.join(missing)}")
+    if not 0 < arguments.margin < 100:
+        raise Failure(f"a margin of {arguments.margin}% is not between 0 and 100")
+    for rule in RATIO_RULES:
+        rules[rule] = float(rules[rule]) * (1 - arguments.margin / 100)
+    json.dump(values, open(arguments.output, "w"), indent=1)
+    print(f"stricter values: {arguments.output}, " +
+          ", ".join(f"{rule} {rules[rule]:g}" for rule in RATIO_RULES))
 
 
 # Every item of a report is a violation. A report that cannot be read, or a run log without the deck's last rule,
@@ -41,7 +37,11 @@ def read_report(path, log):
         root = ET.parse(path).getroot()
     except (OSError, ET.ParseError) as error:
         raise Failure(f"{path}: {error}")
-    if not re.search(r"Executing rule Ant\.i\b", open(log).read()):
+    try:
+        text = open(log).read()
+    except OSError as error:
+        raise Failure(f"{log}: {error.strerror}")
+    if not re.search(r"Executing rule Ant\.i\b", text):
         raise Failure(f"{log}: the deck did not reach its last rule")
     categories = Counter()
     for item in root.iter("item"):
@@ -69,8 +69,9 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     strict = commands.add_parser("strict")
-    strict.add_argument("deck")
+    strict.add_argument("values")
     strict.add_argument("output")
+    strict.add_argument("--margin", type=float, required=True)
     counts = commands.add_parser("report")
     counts.add_argument("--names", nargs="+", required=True)
     counts.add_argument("--reports", nargs="+", required=True)
