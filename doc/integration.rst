@@ -241,7 +241,8 @@ Run ``release_1_4`` (commit 3161ea0), from the sign-off timing of each mode and 
 ``shift`` are those of ``func`` to 0.1 ps. The closest of all is the recovery of ``core_rst_n`` into the first stage
 of its synchronizer, +0.999 ns at the slow corner against +1.464 ns in ``release_1_2_1``. The synchronizer stands at
 x = 2,335 um beside the output FIFO, so the reset crosses most of the strip from its pin on the west edge, through 30
-buffers and 3.4 ns. This path is also the sign-off command's worst setup figure. In mode ``func`` the reset ports reach
+buffers and 3.4 ns. It stood at the same place in release 1.3, where the path had +1.680 ns, and the cause of the
+fall was not traced. This path is also the sign-off command's worst setup figure. In mode ``func`` the reset ports reach
 only the stages of their synchronizers, because the case analysis stops at each bypass multiplexer's select.
 
 By port group, the closest setup at the slow corner and hold at the fast corner in mode ``func`` are:
