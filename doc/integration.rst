@@ -572,28 +572,130 @@ Syenite-BRX-16
 
 Syenite-BRX-16 is the same block at two lanes, under the top ``syenite_brx16``, which holds ``syenite_brx`` as
 ``u_brx`` and nothing else, so every instance name of its netlist starts with ``u_brx.``. Its ports, their order, pin
-shares, layers and edges, the clocks, the resets, the modes and the constraints are those of the 8-slot block. Its
-views are named after its top (``syenite_brx16.lef``, ``syenite_brx16_slow.lib`` and so on). The figures below come
-from the run ``release_1_3`` at commit 06b4866.
+shares, layers and edges, the clocks, the resets, the modes and the constraints are those of the 8-slot block, and so
+are the exceptions that the chip must keep, with ``u_brx.`` before every name. Its views are named after its top
+(``syenite_brx16.lef``, ``syenite_brx16_slow.lib`` and so on). Release 1.1 of the derivative is laid out in the same
+run as release 1.4 of the 8-slot block, and the figures below come from that run, ``release_1_4`` at commit 3161ea0.
+Where a figure changed notably, the figure of release 1.0 (run ``release_1_3``, commit 06b4866) is given in brackets.
 
-======================  ==========================================================================================
-Item                    Syenite-BRX-16 release 1.0
-======================  ==========================================================================================
-Die                     2,874.72 x 733.32 um, core 2,854.56 x 710.64 um, 94 signal pins
+In ``release_1_4`` the derivative passed every check of the sign-off command (29), among them the crossings, which
+failed on release 1.0 and pass now that each reset synchronizer's bypass is a kept kit multiplexer, and the power
+goal. Every project check after it passed as well. The layout's repair sized the ``link_rst_n`` synchronizer up to
+``sg13g2_sdfrbpq_2`` stages and an ``sg13g2_mux2_2`` bypass, where the 8-slot block keeps the ``_1`` cells.
+
+======================  ===============================================================================================
+Item                    Syenite-BRX-16 release 1.1
+======================  ===============================================================================================
+Die                     2,874.72 x 733.32 um, core 2,854.56 x 710.64 um, 94 signal pins, as in release 1.0
 Pins                    ``s_axis`` on the south edge from 808.32 to 1,031.52 um, ``m_axis``, ``link_clk`` and
-                        ``link_rst_n`` on the north edge from 2,476.32 to 2,755.68 um, the rest on the west edge
+                        ``link_rst_n`` on the north edge from 2,476.32 to 2,755.68 um, the rest on the west edge from
+                        227.22 to 506.10 um, as in release 1.0
 Supply straps           38 VDD and 38 VSS on TopMetal1, 4 um wide at a 75 um pitch, the whole core height
-Chip grid               266 TopVia2 crossings of each net with the assumed TopMetal2 grid (the rows of Chip grid over the block)
-IR drop                 0.036% of the supply, 16.1 mA a net in the workload, at most 0.90 mA a strap
-Clock insertion, slow   core_clk 2.364 to 2.750 ns over 7,433 registers (skew 0.231 ns), link_clk 0.507 to 0.544 ns
-Clock gates             137, behind which 7,329 of the 7,433 core_clk registers stand
-Scan chains             seven core_clk chains of 1,061 or 1,062 flops and chain 7 of 70 link_clk flops
-Leakage, slow corner    0.057 mW
-Workload power          19.26 mW, typical corner, with all 16 slots tracking and the SRAMs' access energy, over the
-                        18.0 mW budget (``signoff/pending``)
-Spares                  48 groups of 16 cells (768)
-======================  ==========================================================================================
+Chip grid               266 TopVia2 arrays on each net, one on every pin strap from each TopMetal2 strap of its net
+                        (the grid of Chip grid over the block)
+Top layers              no shape on TopVia2 or TopMetal2 in the GDS
+IR drop                 0.293 mV on VDD (0.024%) and 0.368 mV on VSS (0.031%), 14.25 mA a net in the workload, at
+                        most 0.84 mA a strap (0.036%, 16.1 mA and 0.90 mA)
+Current density         worst ratio 0.277 on VSS and 0.146 on VDD, both on Metal1 taken at its minimum width, and
+                        0.091 at most on the other layers
+Setup and hold          +0.911 ns (slow) and +0.086 ns (fast) inside the block (+0.945 ns and +0.099 ns), the setup
+                        from the core reset synchronizer to the enable of the transform's block gate
+Clock gates             147, behind which 7,435 of the 7,539 ``core_clk`` registers stand (98.6%), every one on
+                        ``core_clk`` from the tree with ``scan_en`` on its test enable (137 and 7,329 of 7,433)
+Scan chains             seven ``core_clk`` chains of 1,077 flops and chain 7 of 70 ``link_clk`` flops, 7,609 in all
+                        (1,061 or 1,062 flops a ``core_clk`` chain)
+Scan flush              passed on all eight chains in 1,333 shifts at 40 ns
+Leakage, slow corner    0.058 mW
+Workload power          17.06 mW at the typical corner, with all 16 slots tracking and 3.74 mW of SRAM access power,
+                        under the 18.0 mW budget (19.26 mW), of which 4.35 mW is clock tree, 3.94 mW registers,
+                        2.54 mW logic and 6.23 mW SRAMs
+Spares                  46 groups of 16 cells (736), 34 in grid tiles and 12 among the units' cells, 8,346 um2 or
+                        0.97% of the final standard-cell area, none taken (48 groups, 768 cells)
+Views read back         every arc within 2.6 ps of the block's own timing at each corner
+GDS                     671 cells
+======================  ===============================================================================================
 
-The derivative is not signed off: beside its power, the sign-off crossings check finds structural paths from
-``link_rst_n`` into the core side of the output FIFO at two lanes (run record Release 1.3 and Syenite-BRX-16 first
-sign-off). The exceptions that the chip must keep are those of the 8-slot block with ``u_brx.`` before every name.
+Run ``release_1_4`` (commit 3161ea0). The SRAM access power is that of ``signoff/syenite_brx16.sram.toml``, made from
+run ``so-C`` as for the 8-slot block (run record Power of Syenite-BRX-16). The derivative's workload already has all
+16 slots tracking, so it needs no figure of its own with every slot busy.
+
+The boundary paths closest to their budgets, from the sign-off timing of each mode and corner:
+
+=====  ========  =========  =========  =========  ====================  =======================================
+Mode   Check     Slow (ns)  Typ (ns)   Fast (ns)  Port                  From or into
+=====  ========  =========  =========  =========  ====================  =======================================
+func   setup     +2.567     +3.493     +4.014     ``scan_out[0]``       ``u_brx.u_canceller.multiplier[5]``
+func   hold      +0.447     +0.256     +0.149     ``m_axis_tdata[30]``  ``u_brx.u_out_fifo.tdata_q[30]``
+func   recovery  +0.810     +2.387     +3.262     ``core_rst_n``        ``u_brx.u_core_rst_sync.stage2_q``
+func   removal   +0.769     +0.450     +0.283     ``link_rst_n``        ``u_brx.u_link_rst_sync.stage2_q``
+shift  setup     +13.063    +17.241    +19.518    ``core_rst_n``        the transform's block and engine gates
+shift  recovery  +13.736    +17.626    +19.756    ``core_rst_n``        transform register resets
+=====  ========  =========  =========  =========  ====================  =======================================
+
+Run ``release_1_4`` (commit 3161ea0). As in the 8-slot block, hold and removal in mode ``shift`` are those of
+``func``. The recovery of ``core_rst_n`` into its synchronizer's second stage is the sign-off command's worst setup
+figure, +0.810 ns against +1.921 ns in release 1.0. The synchronizer stands at x = 2,404 um, nearer the pin than in
+release 1.0 (x = 2,600 um), and the cause of the fall was not traced. By port group, the closest setup at the slow
+corner and hold at the fast corner in mode ``func`` are:
+
+===================  =========================  =========================
+Ports                Setup, slow (ns)           Hold, fast (ns)
+===================  =========================  =========================
+``s_axis_tdata``     +3.468 (+3.262)            +0.171 (+0.173)
+``s_axis_tvalid``    +3.116 (+3.282)            +0.162 (+0.230)
+``s_axis_tlast``     +3.542 (+3.319)            +0.195 (+0.275)
+``s_axis_tready``    +3.985 (+3.309)            +0.264 (+0.447)
+``m_axis_tready``    +7.341 (+6.420)            +0.173 (+0.162)
+``m_axis_tdata``     +9.610 (+9.534)            +0.149 (+0.154)
+``m_axis_tvalid``    +9.822 (+9.838)            +0.155 (+0.159)
+``m_axis_tlast``     +9.740 (+9.841)            +0.176 (+0.159)
+``scan_in``          +3.405 (+3.253)            +0.175 (+0.182)
+``scan_out``         +2.567 (+2.834)            +0.192 (+0.204)
+``core_rst_n``       +0.810 (+1.921)            +1.183 (+0.759)
+``link_rst_n``       +7.009 (+6.071)            +0.283 (+0.310)
+===================  =========================  =========================
+
+Run ``release_1_4`` (commit 3161ea0), with the figure of release 1.0 in brackets. The reset ports' figures are
+recovery and removal.
+
+Clock insertion delay and skew of Syenite-BRX-16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ======  ============  ==========  ==========  ==========  =========  ===================
+Clock       Corner  Sinks         Min (ns)    Mean (ns)   Max (ns)    Skew (ns)  Port registers (ns)
+==========  ======  ============  ==========  ==========  ==========  =========  ===================
+core_clk    slow    7,539 flops   2.228       2.325       2.586       0.212      2.380
+core_clk    typ     7,539 flops   1.383       1.442       1.604       0.127      1.506
+core_clk    fast    7,539 flops   0.902       0.949       1.057       0.095      1.021
+core_clk    slow    7 SRAM pins   2.202       2.243       2.419       0.086
+link_clk    slow    70 flops      0.488       0.492       0.527       0.008      0.497
+link_clk    typ     70 flops      0.297       0.301       0.322       0.005      0.308
+link_clk    fast    70 flops      0.192       0.195       0.209       0.004      0.203
+==========  ======  ============  ==========  ==========  ==========  =========  ===================
+
+Run ``release_1_4`` (commit 3161ea0), with the columns as for the 8-slot block. Against release 1.0 the mean
+insertion delay of the registers fell from 2.470 to 2.325 ns at the slow corner and the skew from 0.231 to 0.212 ns,
+as in the layouts of the run record Power of Syenite-BRX-16. The derivative's registers take their clock 0.39 ns
+later than the 8-slot block's at the slow corner. With the placement's wire estimate the tree stage aimed its taps at
+2.752 ns and its latest gates at 2.780 ns (the quarter of the allocator's pass gate, ``u_brx.u_cluster.u_pass_gate``),
+against 2.424 and 2.433 ns in the 8-slot block.
+
+Until now the derivative had no clock target of its own. The 8-slot block's target is release 1.0's own figures as the
+clock skew check measured them, with no margin added. These are 0.220 ns of skew and 2.111 ns of mean insertion delay at
+the slow corner (given as 2.11 ns), and release 1.0's figures at the other corners, within which release 1.1 was held at
+every corner (run record Release 1.1 sign-off run, Clock insertion delay and skew). The derivative's target is derived
+the same way from its release 1.1:
+
+=======  ==========  =====================
+Corner   Skew (ns)   Mean insertion (ns)
+=======  ==========  =====================
+slow     0.212       2.325
+typ      0.127       1.442
+fast     0.095       0.949
+=======  ==========  =====================
+
+These are the figures of the table above for the ``core_clk`` registers, with no margin. A later layout of the
+derivative meets its target when the clock skew check gives no more skew and no later mean arrival at each corner.
+
+The items under Not checked hold for the derivative as well, except the tie net split by the sign-off extraction,
+since the derivative's parasitics check passed at every corner.
