@@ -394,14 +394,15 @@ power group on that case in place of the workload, on the final netlist of the l
 access power priced in the same way from the case's own reads and writes. The configuration's own figures stay those
 of the sign-off workload, which has at most two slots tracking at a time.
 
-========================  =====================================================================
-Workload                  Total, typical (mW)
-========================  =====================================================================
-Sign-off workload         9.47
-All eight slots tracking  pending: ``make power-all-slots`` on the 8-slot build of ``release_1_4``
-========================  =====================================================================
+========================  ==========  =========  ==========  =======  ==================  ===========
+Workload                  Clock tree  Registers  Logic       SRAMs    SRAM access added   Total (mW)
+========================  ==========  =========  ==========  =======  ==================  ===========
+Sign-off workload         2.88        2.26       1.29        3.05     2.18                9.47
+All eight slots tracking  3.20        2.95       1.64        4.44     3.16                12.23
+========================  ==========  =========  ==========  =======  ==================  ===========
 
-Run ``release_1_4`` (commit 3161ea0).
+Run ``release_1_4`` (commit 3161ea0), at the typical corner. The SRAM column includes the access power beside it. The
+second row is ``make power-all-slots`` on the 8-slot build of that run (13.69 mW on release 1.3's layout).
 
 Of the 5,780 ``core_clk`` registers, 5,694 (98.5%) sit behind one of the 110 clock gates. The 70 ``link_clk``
 registers are not gated, so 97.3% of all registers are gated (run ``release_1_4``, commit 3161ea0,
@@ -542,9 +543,10 @@ hold arc removed) and fails unless each is caught.
 Not checked
 -----------
 
-- The kit's antenna deck, as shipped and in a stricter copy, is run by ``make antenna-deck``, and its results on
-  the GDS of release 1.4 are pending. The router's antenna check on the routed wires found nothing
-  (``release_1_4``).
+- The kit's antenna deck ran once on each release GDS (``make antenna-deck``), with the kit's rule values and in a
+  stricter form with every ratio cut by the router's antenna margin of 10%, and found nothing at either level. The
+  kit ships no stricter form, so that form is the project's reading (run record Release 1.4 and Syenite-BRX-16 1.1).
+  The router's antenna check on the routed wires also found nothing (``release_1_4``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
   chip's TopMetal2 and from its pads is the chip's, and adds to the block's.

@@ -36,6 +36,28 @@ The layouts of the run ``release_1_3`` stay recorded as release 1.3 and Syenite-
 Release 1.3 and Syenite-BRX-16 1.0 are built from commit 06b4866, releases 1.2 and 1.2.1 from commit 745dd61, release
 1.1 from commit 71365d3 and release 1.0 from commit 42a188a.
 
+Status of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is not signed off. In ``release_1_4`` the sign-off command passed 27 checks and ended SIGNOFF OPEN on two
+listed items: the mutant draw over all modules (25 of 30 against 26, with the survivors of every release since 1.0),
+and the parasitics check, whose extraction splits one spare tie net that the sign-off LVS and the flow's extraction
+find joined (a fault of the tool, with ``make spef-connected`` in its place). Setup slack is +0.999 ns (func, slow),
+hold slack +0.097 ns (fast), the workload power 9.47 mW and, with all eight slots tracking, 12.23 mW. The mean
+insertion delay is 1.940 ns at the slow corner, under the project's 2.11 ns again, and the skew 0.291 ns, over release
+1.0's 0.220 ns (README, Known weaknesses).
+
+Syenite-BRX-16 release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Syenite-BRX-16 release 1.1 is signed off. In ``release_1_4`` the sign-off command passed all 29 of its checks and
+ended SIGNOFF PASS, among them timing in both modes at every corner, DRC, LVS, crossings, IR drop, the bench, coverage,
+its mutant draw (27 of 30 and 14 of 20) and its goals. The workload power is 17.06 mW with all 16 slots tracking and
+the strong carrier, against the budget of 18.0 mW (19.26 mW in 1.0). Setup slack is +0.810 ns (func, slow), hold
+slack +0.086 ns (fast), the transform takes 10,334 cycles, and the block holds 45,246 placed cells, 736 of them spares.
+Its clock has 2.325 ns of mean insertion delay and 0.212 ns of skew at the slow corner, which are its own targets from
+this release (Syenite-BRX integration, Syenite-BRX-16). Every project check after the sign-off run passed.
+
 Release 1.3
 -----------
 

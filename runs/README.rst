@@ -44,6 +44,8 @@ Run                           Stage reached       WNS (ns)  TNS      Hold (ns)  
 `reset_bypass`_ (BRX-16)      sign-off groups     +0.602    0.000    +0.082      --        --     --
 `derivative_power`_ (so-B)    sign-off groups     +0.538    0.000    +0.086      --        --     --
 `derivative_power`_ (so-C)    sign-off groups     +0.810    0.000    +0.086      --        --     --
+`release_1_4`_ (1.4)          sign-off, open      +0.999    0.000    +0.097      1         0      1,119,129
+`release_1_4`_ (BRX-16 1.1)   sign-off, pass      +0.810    0.000    +0.086      11        0      1,323,802
 ============================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -137,3 +139,4 @@ router's checker for DRC.
 .. _insertion_delay: insertion_delay.rst
 .. _reset_bypass: reset_bypass.rst
 .. _derivative_power: derivative_power.rst
+.. _release_1_4: release_1_4.rst

@@ -8,67 +8,71 @@ per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. O
 
 | Product | Top | Lanes | Slots | Core (um) | Placed cells | Release |
 |---|---|---|---|---|---|---|
-| Syenite-BRX | `syenite_brx` | 1 (`LANES` default) | 8 | 2,659.68 x 661.50 | 34,716, 704 of them spares | 1.3 |
-| Syenite-BRX-16 | `syenite_brx16` | 2 | 16 | 2,854.56 x 710.64 | 45,622, 768 of them spares | 1.0 |
+| Syenite-BRX | `syenite_brx` | 1 (`LANES` default) | 8 | 2,659.68 x 661.50 | 34,590, 752 of them spares | 1.4 |
+| Syenite-BRX-16 | `syenite_brx16` | 2 | 16 | 2,854.56 x 710.64 | 45,246, 736 of them spares | 1.1 |
 
 Each has six SRAM macros in a 4:1 strip with the same ports, pin plan, clocks and constraints.
 
-![Routed layout of syenite_brx, release 1.3](doc/images/readme.png)
+![Routed layout of syenite_brx, release 1.4](doc/images/readme.png)
 
-The picture shows the routed layout of release 1.3 (run `release_1_3`, drawn by `scripts/picture.tcl`): the transform
+The picture shows the routed layout of release 1.4 (run `release_1_4`, drawn by `scripts/picture.tcl`): the transform
 memories at the west end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on
 the south edge, the input stream pins on the south edge and the output link on the north edge. The full-size picture
 is `doc/images/routed.png`, and the placement and the map of the global route's use are `doc/images/placed.png` and
 `doc/images/congestion.png`. The derivative's routed layout is `doc/images/brx16_routed.png`, with its placement and
 congestion map beside it.
 
-**Joint RTL freeze; neither product is signed off.** Both products were laid out and signed from one clean checkout of
-the freeze commit 06b4866 by `make signoff` (run `release_1_3`, run record *Release 1.3 and Syenite-BRX-16 first
-sign-off*, and `runs/signoff.csv`). Release 1.3 passed 27 checks of the sign-off command, among them timing in both
-modes at every corner, DRC, LVS, routing, antennas, IR drop, equivalence, crossings, the bench, coverage, gate
-simulation and its power goal, and ended SIGNOFF FAIL on the parasitics check alone. That check finds one spare tie
-net split in its extraction of the final DEF, which the place-and-route tool's extraction of the same DEF and the
-sign-off LVS both find connected, so it now stands in `signoff/pending` as a fault of the tool, with `make
-spef-connected` in its place. Its mutant draw over all modules stays open at 25 of 30 against 26. Syenite-BRX-16
-passed 27 checks, its bench, coverage and mutant draw among them, and ended SIGNOFF FAIL on the crossings check, which
-finds structural paths from `link_rst_n` into the core side of the output FIFO through a term that synthesis kept in
-the reset synchronizer's scan bypass at two lanes (listed in `signoff/pending`, to be fixed at the next layout of both
-levels). Its workload power is 19.26 mW against the 18.0 mW budget, also listed. What is open is listed below, and in `signoff/pending` with each figure. What each release holds is in the *Releases*
-note, and what the chip needs from the block in the *Syenite-BRX integration* notes, both in `doc/`.
+**Release 1.4 and Syenite-BRX-16 1.1.** Both products were laid out and signed from one clean checkout of commit
+3161ea0 by `make signoff` (run `release_1_4`, run record *Release 1.4 and Syenite-BRX-16 1.1*, and
+`runs/signoff.csv`). Syenite-BRX-16 1.1 is signed off: the sign-off command passed all 29 of its checks (SIGNOFF
+PASS), its power goal among them at 17.06 mW against 18.0 mW with all 16 slots tracking, and every project check
+passed. Release 1.4 passed 27 checks of the sign-off command, among them timing in both modes at every corner, DRC,
+LVS, routing, antennas, IR drop, equivalence, crossings, the bench, coverage, gate simulation and its power goal, and
+ended SIGNOFF OPEN: the two checks that failed are both listed in `signoff/pending`. Its mutant draw over all modules
+stays at 25 of 30 against 26, with the survivors of release 1.0, and the sign-off extraction splits one spare tie net
+that the place-and-route tool's extraction and the sign-off LVS find joined (a fault of the tool, with `make
+spef-connected` in its place). The 8-slot block is therefore not signed off. Every project check after both sign-off
+runs passed. The base check at the end failed, as it must until the record of a new base is written; the record was
+then made from this run, and a separate build matched it. What is open is listed below, and in `signoff/pending` with
+each figure. What each release holds is in the *Releases* note, and what the chip needs from the block in the
+*Syenite-BRX integration* notes, both in `doc/`.
 
-The RTL of both products is frozen at commit 06b4866 (the plan's RTL freeze), with the derivative's outline frozen at
-2,854.56 x 710.64 um of core in a die of 2,874.72 x 733.32 um, which its configuration holds as a die-area goal. A
-later change to a shared unit needs a reason from a report, a review or a failing test. Release 1.3 is the base of
-later changes by metal alone, and its layout's SHA-256 is recorded in `eco/base/`. Releases 1.2 and 1.2.1 are built
-from commit 745dd61 (run `releases_rebuilt`), and releases 1.1 and 1.0 from commits 71365d3 and 42a188a.
+Release 1.4 changes the sources shared by both products: the reset synchronizers' scan bypass is a kept kit
+multiplexer, the lanes group their slot-state words by how often the fields change and read and write two of them only
+when needed, the lanes' window registers take gates of their own, and the clock tree stage and the routed repair were
+fixed (the *Releases* note says why). The derivative's outline stays frozen at 2,854.56 x 710.64 um of core in a die
+of 2,874.72 x 733.32 um, which its locked limits hold as a goal. Release 1.4 is the base of later changes by metal
+alone, and its layout's SHA-256 is recorded in `eco/base/`. Release 1.3 and Syenite-BRX-16 1.0 are built from commit
+06b4866, releases 1.2 and 1.2.1 from commit 745dd61 (run `releases_rebuilt`), and releases 1.1 and 1.0 from commits
+71365d3 and 42a188a.
 
 ## Targets
 
-Measured in run `release_1_3` at commit 06b4866, unless the row says otherwise.
+Measured in run `release_1_4` at commit 3161ea0, unless the row says otherwise.
 
-| Target | Specification | Syenite-BRX 1.3 | Syenite-BRX-16 1.0 |
+| Target | Specification | Syenite-BRX 1.4 | Syenite-BRX-16 1.1 |
 |---|---|---|---|
-| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.083 ns (func), +14.655 ns (shift) | +0.945 ns (func), +14.235 ns (shift) |
-| Hold, slow, typical and fast corners | no negative slack | +0.095 ns (fast) | +0.099 ns (fast) |
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +0.999 ns (func), +14.679 ns (shift); below release 1.3's +1.083 ns, see *Known weaknesses* | +0.810 ns (func), +13.063 ns (shift) |
+| Hold, slow, typical and fast corners | no negative slack | +0.097 ns (fast) | +0.086 ns (fast) |
 | Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | same constraints; `sdc` passes |
 | Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | same constraints; `sdc` and port skew pass |
 | Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | same constraints; `sdc` and port skew pass |
-| Static IR drop | 3% per supply net | 0.039%, fed at the crossings of the chip's assumed TopMetal2 grid | 0.036%, fed the same way |
-| Supply current density | DC limits of the technology LEF | worst ratio 0.22 (Metal1, taken at minimum width); `make current-density` passes | `make current-density` passes |
+| Static IR drop | 3% per supply net | 0.037%, fed at the crossings of the chip's assumed TopMetal2 grid | 0.031%, fed the same way |
+| Supply current density | DC limits of the technology LEF | worst ratio 0.19 (Metal1, taken at minimum width); `make current-density` passes | `make current-density` passes |
 | Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | 656 (432 butterfly and 112 in each lane's mixer), every one on its slice's rows |
-| Clock skew and insertion delay | within release 1.0's 0.220 ns and 2.11 ns (slow) | 0.219 ns skew (met); 2.32 ns insertion (slow, sign-off), over 2.11 ns: not met. The tree stage is fixed for the next layout (a trial gave 2.015 ns and 0.221 ns skew in the project check) | 0.237 ns skew, 2.52 ns insertion (slow, sign-off); no target of its own |
+| Clock skew and insertion delay | 8-slot: within release 1.0's 0.220 ns and 2.11 ns (slow); derivative: its own, from this release (integration notes) | 1.940 ns mean insertion (met) and 0.291 ns skew (not met), project clock check at the slow corner; 1.978 ns and 0.321 ns in the sign-off figures | 2.325 ns mean insertion and 0.212 ns skew in the project clock check at the slow corner (2.380 ns and 0.239 ns in the sign-off figures), which are its own targets from this release (integration notes) |
 | Transform throughput | at most 16,384 cycles | 10,295 cycles | 10,334 cycles, with all 16 slots tracking |
-| Size | about 32,000 placed cells (ceiling 64,000); derivative ceiling 88,000 | 34,716 placed | 45,622 placed |
-| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen before release 1.0 | 54.0%, 2,854.6 x 710.6 um core, frozen at the joint freeze |
+| Size | about 32,000 placed cells (ceiling 64,000); derivative ceiling 88,000 | 34,590 placed | 45,246 placed |
+| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen before release 1.0 | 54.0%, 2,854.6 x 710.6 um core, frozen at the joint freeze, and the die area goal of its limits |
 | Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.1% branches | pass, 99.6% lines and 99.1% branches, on its own bench |
 | Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | 27 of 30 and 14 of 20 (pass) |
-| Equivalence | proved | every register proved against synthesis; against the RTL, 128 of 18,434 compare points rest on random simulation | every register proved against synthesis; against the RTL, 162 of 23,552 compare points rest on random simulation |
-| Crossings and structure | listed, clean | pass | crossings fail: 15 structural paths from `link_rst_n` (pending); structure passes |
-| DRC, LVS, routing and antennas | no violation | none | none |
+| Equivalence | proved | every register proved against synthesis; against the RTL, 129 of 18,593 compare points rest on random simulation | every register proved against synthesis; against the RTL, 164 of 23,870 compare points rest on random simulation |
+| Crossings and structure | listed, clean | pass | pass |
+| DRC, LVS, routing and antennas | no violation | none; the kit's antenna deck found nothing with the kit's values or in the stricter form (`make antenna-deck`) | none; the kit's antenna deck found nothing with the kit's values or in the stricter form |
 | Parasitics | every loaded net annotated | one spare tie net split by the sign-off extraction (tool fault, pending); every net joined in the flow's extraction | every net annotated |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 818 or 819 and 70 flops, all flush | 7 x 1,061 or 1,062 and 70 flops, all flush |
-| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.79 mW, typical corner, two beacons and a strong carrier | 19.26 mW, all 16 slots tracking and a strong carrier (open) |
-| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic | 44 groups of 16 (704), 1.37%, on its own placement | 48 groups of 16 (768), 1.13%, none over the lanes region |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 825 or 826 and 70 flops, all flush | 7 x 1,077 and 70 flops, all flush |
+| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.47 mW, typical corner, two beacons and a strong carrier; 12.23 mW with all eight slots tracking and a strong carrier (`make power-all-slots`) | 17.06 mW, all 16 slots tracking and a strong carrier |
+| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic | 47 groups of 16 (752), 1.45%, on its own placement | 46 groups of 16 (736), 1.08%, none over the lanes region |
 
 ## Building and testing
 
@@ -98,13 +102,15 @@ targets:
 | `make early` | the early sign-off run on the placed DEF |
 | `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
-| `make base-check` | the rebuilt layout of release 1.3 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
+| `make base-check` | the rebuilt layout of release 1.4 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
 | `make base-check-fault` | the same check on a copy with one cell moved, which must fail |
 | `make eco-TARGET ECO_CHANGE=NAME` | a change by metal alone, kept in `eco/NAME/`, on the checked base: `TARGET` in `build/NAME`, for example `eco-views` (run record *Metal-only change flow*); no change is kept at present |
 | `make eco-check-fault eco-layout-fault` | a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail, on the level's own final layout |
 | `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
 | `make spef-connected` | every net of the final SPEF at each corner joins all of its pins, with a copy missing one resistor that must fail |
 | `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
+| `make power-all-slots` | the 8-slot block's workload power with all eight slots tracking and the strong carrier, from the case `all_slots`, with that case's own SRAM access power (about ten minutes) |
+| `make antenna-deck` | the kit's antenna deck on the final GDS, with the kit's rule values and with every ratio less the router's antenna margin, in copies made at run time (about half an hour at two threads with `-j2`), and a copy with ratios near zero that must fail on the kit's inverter |
 | `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
 | `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
 | `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
@@ -117,7 +123,7 @@ targets:
 | `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
 | `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
 | `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
-| `make signoff` | clean builds of both levels to GDS side by side, then for each level the whole sign-off run with its own configuration and the project's own checks, and the base check of release 1.3 (about an hour and three quarters) |
+| `make signoff` | clean builds of both levels to GDS side by side, then for each level the whole sign-off run with its own configuration and the project's own checks, and the base check of release 1.4 (about an hour and three quarters, two hours with other work on the machine) |
 
 Every step reruns when the content of its inputs changes. Build output goes to `build/LEVEL` under `BUILD_ROOT`
 (default `build`). `make signoff` empties both levels' folders first, so give it a `BUILD_ROOT` of its own when
@@ -141,7 +147,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `constraints/` | the SDC for modes `func` and `shift`, which the derivative's file sources |
 | `flow/` | the layout stages, their shared settings and the derivative's own |
 | `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the connected-parasitics check, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the SRAM access power, the scan chain reader, the base check, the metal-only change checks, the GDS merge and the pictures |
-| `eco/` | the record of release 1.3's base (`eco/base/`) and each change made by metal alone on it, one folder each (none at present) |
+| `eco/` | the record of release 1.4's base (`eco/base/`) and each change made by metal alone on it, one folder each (none at present) |
 | `signoff/` | the sign-off configurations of both levels, their shared and own settings, the specification's limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -161,8 +167,8 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
-- The 8-slot block holds 34,716 placed cells in release 1.3, 704 of them spares (34,143 in release 1.2.1 and 34,758
-  in release 1.0), against the specification's estimate of about 32,000. The second review's fixes added about 2,400,
+- The 8-slot block holds 34,590 placed cells in release 1.4, 752 of them spares (34,716 in release 1.3, 34,143 in
+  release 1.2.1 and 34,758 in release 1.0), against the specification's estimate of about 32,000. The second review's fixes added about 2,400,
   most of them in the allocator's candidate list; one lane stays the count nearest to the estimate.
 - The lanes' 28-bit sums wrap for bit rates below about 224 b/s with a full-scale signal.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
@@ -175,8 +181,8 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
-- The 8-slot bench's twelve runs took 45.5 s in all in the sign-off group `bench` of `release_1_3` (42.7 s in
-  `release_1_2_1` and 39.7 s in `release_1_1`), over the 40 s past which the sign-off command notes that gate simulation
+- The 8-slot bench's twelve runs took 40 s in all in the sign-off group `bench` of `release_1_4` (45.5 s in
+  `release_1_3`, 42.7 s in `release_1_2_1` and 39.7 s in `release_1_1`), at the 40 s past which the sign-off command notes that gate simulation
   and the mutant check become slow; the time varies with the machine's other work. `rate400` takes about half of it,
   because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number and, since release
   1.2.1, then fills the candidate list until the dropped-detections counter saturates. Most of the rest of a cycle's
@@ -187,8 +193,11 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   Power grid), with every feed point held at the supply. The drop in TopVia2, in the chip's TopMetal2 and from its
   pads is the chip's, and adds to the block's. The chip must provide that grid or a denser one (the integration
   notes' Chip grid over the block).
-- The SRAMs have no fast view at -40 C, so the fast corner uses their -55 C view. The kit's stricter antenna deck was
-  not run.
+- The SRAMs have no fast view at -40 C, so the fast corner uses their -55 C view.
+- The kit's antenna deck has no stricter form of its own. `make antenna-deck` runs it with the kit's rule values and,
+  as the stricter form, with every ratio cut by the router's antenna margin of 10%, in copies made at run time. A form
+  that counts a gate's diodes only where Metal1 joins them was tried on release 1.3 and flagged 424 gates on every
+  net that reaches its driver above Metal1, which is how every routed net is joined, so it was not kept.
 - The clock tree is balanced on the placement's wire estimate; after routing the spread stays inside the limit, but
   nothing balances it again on extracted wires. The estimate reads about 0.4 ns more insertion delay than the routed
   layout has, and gated groups shift against each other by up to 0.1 ns (run record *Clock tree trials for release
@@ -224,10 +233,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - In release 1.2.1 the nearest free a21oi to the change could not be routed to, because its A2 pin came within Metal1
   spacing of the tie wiring of the spare beside it. Spares of release 1.3, placed by the same stage, may be as hard to
   reach.
-- The SRAM access power in `signoff/syenite_brx.sram.toml` was made from the run `release_1_1`. Release 1.3 changes no
-  memory access, and the file was not made again. The derivative's `signoff/syenite_brx16.sram.toml` was made from
-  the power run `so16-power` on the frozen RTL and outline, before the release run.
-- The flow builds one change by metal alone on release 1.3 and none on the derivative, whose layout has no recorded
+- The flow builds one change by metal alone on release 1.4 and none on the derivative, whose layout has no recorded
   base yet. A fix on top of a first change would need that change's layout as its base, which the flow does not build.
 - The base check compares whole files. They repeat exactly on this machine at 8 and at 4 threads, but a new version
   of a tool or a kit file that alters one byte of the final DEF fails the check even where the layout is the same,
@@ -235,30 +241,6 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - CI lays out both levels through placement at three threads each, and `make signoff` at eight and seven. The stages
   gave the same files at 8 and 4 threads on this machine, but CI's placed databases were not compared with the release
   run's.
-- The parasitics check of the sign-off command fails release 1.3 on one spare tie net, `spare_g02_tielo_1_out`, which
-  its extraction of the final DEF splits at one via junction. The place-and-route tool's extraction of the same DEF
-  joins all seven pins and the sign-off LVS passes, so the row in `signoff/pending` starts with 'tool:' and
-  `make spef-connected` checks the flow's own SPEF at each corner instead. The flow writes the net's wiring in an order
-  that the sign-off's reader does not join, and nothing in the flow prevents that on another net.
-- Release 1.3's clock insertion delay is 2.283 ns mean and 2.535 ns max at the slow corner (project clock skew check;
-  2.32 ns in the sign-off figure), against release 1.2.1's 2.026 ns mean and the release 1.0 figure of 2.11 ns that the
-  project kept as its target. The skew (0.206 ns) is still inside release 1.0's 0.220 ns. The tree stage's balance
-  targets on the new placement are 2.54 to 2.78 ns at the gates. The latest gated tree, that of
-  `u_stream_in.u_decoder_gate`, had one buffer level more than in release 1.2, and every tap was balanced up to it. The
-  tree stage now takes such a run of single buffers out of a gate's tree and keeps the latest loads of a tap off its
-  split buffers. On release 1.3's sources the trial gave 2.015 ns mean and 0.221 ns skew at the slow corner, 1 ps over
-  release 1.0's skew (run record *Clock insertion delay of release 1.3*).
-- The integration notes' tables were measured on release 1.2.1 and not again on release 1.3 or the derivative; the run
-  record of release 1.3 gives their sign-off figures. The derivative's own figures are in their last section.
-- The derivative's crossings fail on 15 structural paths from `link_rst_n` into the core side of the output FIFO. At
-  two lanes synthesis builds the reset synchronizer's scan bypass with a consensus term that the case analysis of
-  mode func does not cut, although it cannot change those registers there. The bypass must be built so that
-  `scan_mode` = 0 cuts it, which changes both levels' netlists and waits for their next layout. A trial with the
-  bypass as a kept kit multiplexer passed the crossings check on the derivative and was not taken into the sources.
-- Syenite-BRX-16 draws 19.26 mW in its workload with all 16 slots tracking, over the 18.0 mW budget. Idle slots
-  already skip their state accesses and their lane work registers are gated, and the slot-state memory alone is
-  accessed in 71% of the cycles, so a lower figure needs fewer state accesses for a running slot (run record
-  *Release 1.3 and Syenite-BRX-16 first sign-off*).
 - The derivative's bench has no 400 b/s run (`rate400` alone would take most of its 40 s), so the slow bit rate is
   tested at one lane only. Its mutant draw catches 27 of 30 at the default draw, one more than needed, and 22 of 30
   with `--seed 2`. Nine survivors of its first draws have no answering test, and each was only judged by reading the
@@ -268,4 +250,27 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   it would change the 8-slot bench, which the derivative's work had to leave as it was.
 - The derivative's lanes region is 0.30 of the strip, not the plan's 0.32, so that the Doppler and report regions
   east of it stay under 60%. No grid tile over the lanes region takes a spare group, because the mixer slices fill it,
-  so the derivative has 768 spares where the plan estimated about 900, and its lanes have only their four unit groups.
+  so the derivative has 736 spares in release 1.1 (768 in 1.0) where the plan estimated about 900, and its lanes have only their four unit groups.
+- The parasitics check of the sign-off command fails the 8-slot block on one spare tie net, which its extraction of
+  the final DEF splits at one via junction: `spare_g02_tielo_1_out` in release 1.3 and `spare_g28_tielo_2_out` in
+  release 1.4. The place-and-route tool's extraction of the same DEF joins all of its pins and the sign-off LVS passes,
+  so the row in `signoff/pending` starts with 'tool:' and `make spef-connected` checks the flow's own SPEF at each
+  corner instead. Nothing in the flow keeps the split off another net.
+- The 8-slot block's clock skew is 0.291 ns at the slow corner in the project's clock check, over release 1.0's
+  0.220 ns that the project keeps as its target, while the insertion delay fell to 1.940 ns. After routing the output
+  FIFO's gated groups arrive about 0.13 ns before the mean and the transform's about 0.15 ns after it. The tree stage
+  balances on the placement's wire estimate, and the spread was 0.206 ns on release 1.3's layout. The specification's
+  rule, every register within 0.3 ns of the mean, holds (0.160 ns at most). The cause of the larger spread on this
+  layout was not traced.
+- Setup slack fell from release 1.3's +1.083 ns to +0.999 ns at the 8-slot level, and from +0.945 ns to +0.810 ns at the derivative's. The worst paths are now
+  the reset port's paths into its synchronizer, whose capture clock arrives earlier since the insertion delay fell by
+  0.34 ns (0.14 ns at the derivative), and whose input budget is the constraints'. Every path from a register has at
+  least +1.09 ns at the 8-slot level and +0.91 ns at the derivative, where the slowest run from the reset synchronizer
+  into clock gates' enables. The derivative's hold slack fell from +0.099 ns to +0.086 ns, on a scan path from a claim
+  register into the input decoder's payload, which the hold repair leaves because it lies above its margin of
+  0.03 ns.
+- The lane's check that no word is written back that was not read in the same sample assumes that a write-back comes
+  18, 22 or 28 cycles after its read, which holds because slot windows run back to back on the 128-cycle sample grid.
+  A sample start that cut a window short would make it fire falsely; none did in any run.
+- `make power-all-slots` runs the workload trace and two sign-off power runs on every call (about ten minutes), and
+  serves the 8-slot block only.
