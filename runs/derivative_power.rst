@@ -64,6 +64,9 @@ The attempt took 1.08 mW off attempt 1: 0.54 mW of clock tree and 0.47 mW of reg
 fell. The figure is 0.94 mW under the budget, more than the 0.75 mW by which two layouts of the same RTL have
 differed. The 8-slot block went from 9.795 mW (``release_1_3``) to 9.460 mW in ``so-B`` and 9.426 mW in ``so-C``.
 
+The release run ``release_1_4`` built the same layout again from a clean checkout at the same thread count and gave
+17.059 mW, 4.35 mW of it clock tree, with the power goal passing (run record Release 1.4 and Syenite-BRX-16 1.1).
+
 The clock tree above the gates, the second lever, was not changed for power on its own. The tree stage's fix for the
 insertion delay applies to both levels, and the derivative's insertion delay fell from 2.52 ns to 2.38 ns with it.
 

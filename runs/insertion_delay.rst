@@ -137,3 +137,12 @@ Not checked
 - Moving a gate lengthens its enable and test enable wires, by up to 510 um for the decoder gate. The slack into
   each gate's enable was not compared, only the worst path of each group.
 - The balance still works on the placement's wire estimate, and nothing balances again after routing.
+
+In the release
+--------------
+
+The release run ``release_1_4`` carries the fix together with the new lane RTL. The project's clock check at the slow
+corner gives the 8-slot block 1.940 ns of mean insertion delay and 0.291 ns of skew, and the derivative 2.325 ns and
+0.212 ns (2.470 ns and 0.231 ns in release 1.3). The 8-slot insertion delay is under the project's 2.11 ns again, but
+its skew is over release 1.0's 0.220 ns: after routing the output FIFO's gated groups arrive about 0.13 ns before the
+registers' mean and the transform's about 0.15 ns after it, and that spread was not traced further.

@@ -56,8 +56,6 @@ Unit benches, at commit a21b2ac::
     largest interval lost 59.50 ns, smallest interval sent 40.50 ns, in 3240 trials
     PASS: lost below 40.00 ns and sent from 60.00 ns at every phase, in 3240 trials
 
-Not checked here
-----------------
-
-- The scan flush, four-state and gate simulation runs of the new netlists come from the release run, not from
-  ``so-A``.
+In the release run ``release_1_4`` both levels passed crossings, structure, equivalence, gate simulation, the scan
+flush of every chain and the four-state runs with the multiplexer in place (run record Release 1.4 and Syenite-BRX-16
+1.1).
