@@ -618,6 +618,12 @@ block as release 1.3 at its frozen outline, with its spares on its own placement
 unit needs a reason from a report, a review or a failing test, and is then either a change by metal alone on both
 products or a new layout of both.
 
+Release 1.4 and Syenite-BRX-16 1.1 are such a new layout of both. Their reasons are the derivative's crossings and
+power reports of run ``release_1_3``: the reset synchronizers' bypass became a kept kit multiplexer, the lanes'
+slot-state words were grouped by how often they change (interface specification, Slot state), and the lanes' window
+registers took gates of their own (run records Reset synchronizer bypass and Power of Syenite-BRX-16). The outlines
+stay frozen, and release 1.4 is the base of later changes by metal alone.
+
 Levels
 ------
 
