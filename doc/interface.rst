@@ -113,23 +113,23 @@ beat that ends it is accepted.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-====================  =======  ===========  =====================================================================
-Register              Bits     Reset value  Use
-====================  =======  ===========  =====================================================================
-detection threshold   32       0xFFFFFFFF   a bin is over the threshold when its power is greater than this
-strong threshold      32       0xFFFFFFFF   a detection whose power is greater than this claims a tracker
-confirm count         4        3            hit count that a bin needs to be a detection
-loss count            8        8            consecutive unlocked bits that end a message (0: only 512 bits end it)
-Doppler interval      8        16           bits between Doppler entries (0: no entries)
-lock threshold        32       0            a bit is locked when its lock sum is at least this
-release level         8        4            a tracker is small when its amplitude is below 16 times this
-``kp``                4        2            lane proportional shift
-``ki``                4        15           lane integral shift
-``mu``                4        6            canceller shift
-``kt``                4        4            bit timing shift (0: no bit timing correction)
-slot enables          8 or 16  all ones     slots that may be claimed, one bit per slot (``8 * LANES``)
-bit-clock ``rate``    23       7311         400 b/s at 917,968.75 samples/s
-====================  =======  ===========  =====================================================================
+====================  =============  ===========  =====================================================================
+Register              Bits           Reset value  Use
+====================  =============  ===========  =====================================================================
+detection threshold   32             0xFFFFFFFF   a bin is over the threshold when its power is greater than this
+strong threshold      32             0xFFFFFFFF   a detection whose power is greater than this claims a tracker
+confirm count         4              3            hit count that a bin needs to be a detection
+loss count            8              8            consecutive unlocked bits that end a message (0: only 512 bits end it)
+Doppler interval      8              16           bits between Doppler entries (0: no entries)
+lock threshold        32             0            a bit is locked when its lock sum is at least this
+release level         8              4            a tracker is small when its amplitude is below 16 times this
+``kp``                4              2            lane proportional shift
+``ki``                4              15           lane integral shift
+``mu``                4              6            canceller shift
+``kt``                4              4            bit timing shift (0: no bit timing correction)
+slot enables          ``8 * LANES``  all ones     slots that may be claimed, one bit per slot
+bit-clock ``rate``    23             7311         400 b/s at 917,968.75 samples/s
+====================  =============  ===========  =====================================================================
 
 Counters
 ~~~~~~~~
@@ -150,7 +150,8 @@ Sample buffer and sample windows
 
 An accepted sample word enters a two-entry buffer, or is dropped and counted if both entries are full. A free-running
 7-bit cycle counter divides time into windows of 128 core cycles. At the start of each window the oldest buffered sample,
-if any, is taken for processing. A window with an empty buffer processes nothing. Samples are numbered ``n = 0, 1, 2,
+if any, is taken for processing. A sample that enters the buffer in the cycle in which the oldest sample is taken finds
+room and is not dropped. A window with an empty buffer processes nothing. Samples are numbered ``n = 0, 1, 2,
 ...`` in the order they are processed after a core reset. Block ``b`` holds samples ``128 b`` to ``128 b + 127``. Frame
 number ``f`` of block ``b`` is ``(b + 1) % 4096``.
 
@@ -195,7 +196,8 @@ Here ``away(d, mu)`` divides ``d`` by ``2**mu`` and rounds away from zero: it is
 amplitude of a carrier that has ended decays to zero at every ``mu`` instead of stopping within ``2**mu`` of it.
 
 A tracker claimed for bin ``k`` starts with ``p = 0``, ``f = k * 32768`` and zero amplitude, and keeps a block age that
-starts at 0. At the end of every block each active tracker's age goes up by one (saturating at 7). A tracker whose age
+starts at 0. It becomes active, with its age at 0, at the first sample of the block in which its claim takes effect,
+and only from then on does its age go up by one at the end of every block (saturating at 7). A tracker whose age
 is then at least 4 and whose ``max(|aI|, |aQ|)`` is below 16 times the release level is released. It takes no part
 from the next sample on, and its bin leaves the allocator's table (see Detections and allocation). The release level is
 set above the amplitude that the input noise alone leaves in a tracker, which is about ``sigma * 2**(-mu/2)`` for a
@@ -493,7 +495,8 @@ Word     Bits      Field
 3        31:24     dropped samples
 3        23:16     dropped packets
 3        15:8      dropped detections
-4        15:0      longest transform since the core reset, in ``core_clk`` cycles (saturates at 65535)
+4        15:0      longest transform since the core reset, in ``core_clk`` cycles (saturates at 65535), and 0
+                   until the first transform after the core reset has ended
 =======  ========  ===================================================================================
 
 Word 4 depends on cycle timing and is not predicted by the reference model. A checker holds it to at most 16,384.
@@ -528,7 +531,9 @@ Core reset alone (``core_rst_n`` low, link running):
 
 - every core register returns to its reset value, ``s_axis_tready`` goes low, and the counters clear,
 - after the reset ends, a 512-cycle sweep writes zero to both transform memories and every hit-map entry, and
-  ``s_axis_tready`` stays low until it ends (the first beat can be accepted in the cycle after the sweep),
+  ``s_axis_tready`` stays low until it ends. It rises after the 515th rising edge of ``core_clk`` that follows the rise
+  of ``core_rst_n`` (two for the synchronizer, 512 for the sweep and one for the ready register), so the first beat can
+  be accepted at the 516th,
 - the link side keeps sending every report that was committed at least three ``link_clk`` cycles (60 ns) before the
   reset, with correct framing and ``tlast``. A commit reaches the link side at the third rising edge of ``link_clk``
   after it, so a report committed less than two cycles (40 ns) before the reset is always lost with the report being
@@ -587,7 +592,9 @@ slot of the other lane, in one cycle                       cycle, and both take 
 Free enabled slots on both lanes                           the lowest-numbered is claimed, so slots 8 to 15 are claimed
                                                            only while slots 0 to 7 are busy or disabled
 A time-sync report and a message report                    order free
-A second time-sync mismatch before the first is reported   the second replaces the first
+A second time-sync mismatch before the first is reported   the second replaces the first if it comes before the first
+                                                           word of the first one's report is written to the FIFO, and
+                                                           after that both are sent
 A slot-enables packet and the allocation after a pass      detections allocated before the packet use the old enables
                                                            and those after it the new ones; which detection is the
                                                            first to see the new enables is free

@@ -158,7 +158,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The bit timing correction is built for the reset gains, with which the carrier loop follows the modulation and
   the transitions show as pulses. At faster bit rates with gains that leave the modulation as levels it does not
   apply, and the cases that run there set `kt` to 0 and start their beacons in phase with the slot. At 400 b/s the
-  model pulls in by bit 34 at any phase; the bench follows the loop over many bits only at 64 samples per bit
+  model pulls in by bit 34 at any phase; the bench follows the loop over many bits only at 32 samples per bit
   (`strong`), since a bit at 400 b/s takes about 300,000 cycles.
 - The candidate list keeps the first 16 local maxima of a pass in bin order, so with more candidates a strong carrier
   at a high bin is neither claimed nor able to mask its sidelobes. Since release 1.2.1 each candidate left out of
