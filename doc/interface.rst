@@ -141,8 +141,8 @@ Counter                Counts
 =====================  ===============================================================================
 dropped samples        sample words that found the sample buffer full
 dropped packets        discards by the packet decoder, including the one after each core reset
-dropped detections     detections that found no free tracker or slot, and also candidates that found the
-                       candidate list full (see Detections and allocation)
+dropped detections     detections that found no free tracker or slot, and candidates that left the full
+                       candidate list or were refused by it (see Detections and allocation)
 =====================  ===============================================================================
 
 Sample buffer and sample windows
@@ -249,16 +249,25 @@ Bin ``k`` is a candidate in frame ``f`` when all of these hold (indices modulo 5
 
 Neighbours are taken modulo 512 here and in the hit-map updates, so bins 511 and 0 are neighbours like any other pair,
 and a carrier between them gives one candidate. The pass judges the bins in the order ``k = 1, 2, ..., 511, 0``, which
-is the candidates' order. The first 16 candidates of a pass are listed. A later candidate of that pass is not listed
-and takes no further part. It counts one dropped detection, when its bin is judged in the pass, so before the
-detections of that pass are allocated. The rule has changed between releases:
+is the candidates' order.
+
+A pass lists at most 16 candidates, the strongest of the pass, kept in the candidates' order. Of two candidates the one
+with the higher level ``L(P[k])`` (defined below) is the stronger, and of two equal levels the earlier one. While the
+list has room, every candidate is listed. A candidate that finds the list full takes the place of the weakest listed
+candidate if it is stronger than that one, and is refused otherwise. The candidate that leaves the list, or the one
+refused, is unlisted. It takes no further part and counts one dropped detection when the new candidate's bin is
+judged, so before the detections of that pass are allocated. A candidate is therefore listed only if every stronger
+candidate of the pass is listed too, so the sidelobes of a carrier are listed only when the carrier itself is. The rule
+has changed between releases:
 
 ==================================  ==========================================================================
 Release                             A candidate that finds the list full
 ==================================  ==========================================================================
-1.2 and older                       is not counted
-1.2.1 (a change by metal alone)     counts one dropped detection
-1.3, and Syenite-BRX-16 1.0         counts one dropped detection, from the sources themselves
+1.2 and older                       is not listed and not counted
+1.2.1 (a change by metal alone)     is not listed and counts one dropped detection
+1.3 and 1.4, Syenite-BRX-16 1.0     is not listed and counts one dropped detection, from the sources
+and 1.1                             themselves
+1.5, and Syenite-BRX-16 1.2         replaces the weakest listed candidate if it is stronger, as above
 ==================================  ==========================================================================
 
 The 128 samples of a block are not windowed, so a strong carrier has sidelobes that peak about 6, 10, 14 bins away and
@@ -275,9 +284,10 @@ That is a power ratio of about ``d**2 / 4``, which stays above the sidelobes of 
 ``1.71 / (d - 0.5)**2`` of its peak bin). A masked candidate also masks others. Two candidates are never neighbours, so
 ``d`` is at least 2. A real carrier is masked too when it is that much weaker than a stronger one near it.
 
-After the pass, the listed candidates that are not masked are the detections, taken in list order. The allocator keeps
-a table with a busy flag and a bin for every slot and both trackers. A detection within distance 4 of any busy slot or
-busy tracker is ignored, but its candidate still masks the sidelobes of that busy carrier. Otherwise:
+After the pass, the listed candidates that are not masked are the detections, taken in list order, which is the order
+of their bins from 1 to 511 and then 0, whatever their levels. The allocator keeps a table with a busy flag and a bin
+for every slot and both trackers. A detection within distance 4 of any busy slot or busy tracker is ignored, but its
+candidate still masks the sidelobes of that busy carrier. Otherwise:
 
 - if ``P[k]`` is greater than the strong threshold, it claims the lowest-numbered free tracker, or is dropped and
   counted if both are busy,
