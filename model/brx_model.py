@@ -301,6 +301,23 @@ def bin_distance(u, v):
 CANDIDATE_LIMIT = 16
 
 
+def candidate_list(candidates, power):
+    """Returns the strongest candidates of a pass in pass order, and those that left the list or found it full."""
+    listed, left = [], []
+    for k in candidates:
+        if len(listed) < CANDIDATE_LIMIT:
+            listed.append(k)
+            continue
+        levels = [level(power[j]) for j in listed]
+        weakest = max(place for place, value in enumerate(levels) if value == min(levels))
+        if level(power[k]) > levels[weakest]:
+            left.append(listed.pop(weakest))
+            listed.append(k)
+        else:
+            left.append(k)
+    return listed, left
+
+
 def masked_candidates(candidates, power):
     """Returns a flag for every listed candidate that lies under a stronger candidate's sidelobe envelope."""
     levels = [level(power[k]) for k in candidates]
@@ -645,17 +662,14 @@ class Receiver:
                             "accesses": accesses, "counts": counts})
 
         # candidates
-        listed = []
-        for k in list(range(1, 512)) + [0]:
-            if not over[k] or counts[k] < self.config.confirm_count:
-                continue
-            if not (power[k] >= power[(k + 1) % 512] and power[k] > power[(k - 1) % 512]):
-                continue
-            if len(listed) == CANDIDATE_LIMIT:
-                self.unlisted.append((block_number, k))
-                self.pending_claims.append((block_number + 2, "drop", 0, k))
-                continue
-            listed.append((k, power[k] > self.config.strong_threshold))
+        found = [k for k in list(range(1, 512)) + [0]
+                 if over[k] and counts[k] >= self.config.confirm_count
+                 and power[k] >= power[(k + 1) % 512] and power[k] > power[(k - 1) % 512]]
+        kept, left = candidate_list(found, power)
+        for k in left:
+            self.unlisted.append((block_number, k))
+            self.pending_claims.append((block_number + 2, "drop", 0, k))
+        listed = [(k, power[k] > self.config.strong_threshold) for k in kept]
 
         # masking and allocation
         masked = masked_candidates([k for k, _ in listed], power)

@@ -263,15 +263,15 @@ def case_bins(case_name="bins", lanes=1, base=0):
     # seven candidates, so a comb of weak tones fills the list. Once the slots above are free, six tones claim
     # slots. A block later each gets a tone 4 bins either side, at a phase that keeps the three separate maxima, and
     # these are ignored next to the claimed slots. In the pass of block 13 the comb gives 18 candidates, and the
-    # beacon on the highest bin comes last and goes unlisted. The comb stops when its slots start, and the beacon
-    # claims in the next pass. All bins are multiples of 4, so every block has the same spectrum, and the phases
-    # keep the sum under 1,550 in each component.
+    # beacon on the highest bin, weaker than all of them, comes last and goes unlisted. The comb stops when its
+    # slots start, and the beacon claims in the next pass. All bins are multiples of 4, so every block has the same
+    # spectrum, and the phases keep the sum under 1,550 in each component.
     for centre_bin, phase in zip(comb_centres, comb_phases):
         sources += [Carrier(centre_bin, 220, on=comb_on, off=comb_off, phase=phase),
                     Carrier(centre_bin, 220, on=comb_off, off=comb_off + 128, reference=comb_off)]
         sources += [Carrier(centre_bin + offset, 205, on=comb_on + 128, off=comb_off, phase=phase + 0.31)
                     for offset in (-4, 4)]
-    sources.append(Carrier(last_bin, 250, on=comb_on + 128, bits=bits_last, rate=BITS_8, data_start=last_start))
+    sources.append(Carrier(last_bin, 180, on=comb_on + 128, bits=bits_last, rate=BITS_8, data_start=last_start))
     count = start + 8 * (56 + 3) + 128
     count = max(count, above_start + 8 * (16 + 3) + 128, last_start + 8 * (16 + 3) + 64)
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=21),
@@ -318,6 +318,9 @@ def case_bins(case_name="bins", lanes=1, base=0):
     listed = receiver.frames[full_block]["candidates"]
     require(len(listed) == model.CANDIDATE_LIMIT and all((full_block, k) in receiver.ignored for k in listed),
             f"the comb must fill the list with candidates next to busy slots, got {listed}")
+    full_power = receiver.frames[full_block]["power"]
+    require(model.level(full_power[last_bin]) < min(model.level(full_power[k]) for k in listed),
+            "the beacon must be weaker than every listed comb candidate")
     overflow = {block for block, _ in receiver.unlisted}
     require(overflow == {full_block} and receiver.unlisted[-1] == (full_block, last_bin),
             f"the beacon must be the last unlisted candidate of block {full_block}, got {receiver.unlisted}")
@@ -947,7 +950,7 @@ def beacon_for(receiver, bins, report):
     return min(range(len(bins)), key=lambda i: model.bin_distance(bins[i], claimed[-1]))
 
 
-def every_slot_tracking(lanes, message_seed, noise_seed):
+def every_slot_tracking(lanes, message_seed, noise_seed, mu=6):
     """The strong carrier on a tracker and a beacon on every slot, with time-sync packets and a mismatch at the end.
 
     Returns the stimulus, the model's run and the pass in which the beacons claim every slot.
@@ -974,7 +977,7 @@ def every_slot_tracking(lanes, message_seed, noise_seed):
     mismatch = count - 100
     packets[mismatch] = [time_sync(start_time + mismatch + 1 + 5000)]
     setup = standard_setup(detection=120_000, strong=600_000, confirm=confirm, loss=loss, interval=4, lock=4000,
-                           rate=BITS_32, time=start_time)
+                           mu=mu, rate=BITS_32, time=start_time)
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=noise_seed), setup, packets)
     stimulus, _ = build([segment])
     receiver, _ = run_model(stimulus, lanes=lanes)
@@ -1000,11 +1003,12 @@ def every_slot_tracking(lanes, message_seed, noise_seed):
 def case_brx16_workload():
     # Sixteen beacons 32 bins apart, so that every other beacon turns by whole cycles over a half bit in a slot's
     # sums. The strong carrier takes its tracker two passes before the beacons claim, since 17 detections in one
-    # pass would leave one unlisted. Its residue while the tracker settles is the 17th candidate of that pass and
-    # is counted.
-    stimulus, receiver, claim_pass = every_slot_tracking(2, 500, 161)
-    require(receiver.unlisted == [(claim_pass, 0)] and not receiver.drops,
-            f"only the strong carrier's residue may go unlisted, got {receiver.unlisted} and drops {receiver.drops}")
+    # pass would leave one unlisted. At the reset canceller shift its residue in the pass that claims the slots is
+    # a candidate stronger than the beacons and would push one of them out of the list, so the tracker settles
+    # at a shift of 5.
+    stimulus, receiver, claim_pass = every_slot_tracking(2, 500, 161, mu=5)
+    require(not receiver.unlisted and not receiver.drops,
+            f"no candidate may go unlisted or be dropped, got {receiver.unlisted} and drops {receiver.drops}")
     together = {}
     for report in message_reports(receiver):
         together.setdefault(report.position, set()).add(lane_of(report.slot))

@@ -164,22 +164,47 @@ def test_four_carriers_do_not_fill_the_slots():
     assert len({claim[3] for claim in receiver.claims}) < 8
 
 
-def test_sixteen_candidates_can_leave_a_sidelobe_unmasked():
-    # The first pass lists 15 candidates around the first three carriers and the lower sidelobe at 394 as
-    # the sixteenth. Carrier 400 is not listed, so nothing masks 394.
+def test_sixteen_strongest_candidates_mask_every_sidelobe():
+    # The first pass has 20 candidates. The four carriers are the strongest, so they stay listed and mask every
+    # sidelobe, and the four weakest sidelobes leave the list.
     receiver = tones([100, 200, 300, 400])
-    assert first_pass_claims(receiver) == [100, 200, 300, 394]
-    assert (2, 400) in receiver.unlisted
+    assert first_pass_claims(receiver) == [100, 200, 300, 400]
+    assert sorted(k for block, k in receiver.unlisted if block == 2) == [86, 210, 290, 414]
 
 
 def test_unlisted_candidates_count_as_dropped_detections():
-    # Passes 2 and 3 leave 400, 406, 410 and 414 unlisted, and their counts land before blocks 4 and 5.
+    # Passes 2 and 3 each push four sidelobes out of the list, and their counts land before blocks 4 and 5.
     receiver = tones([100, 200, 300, 400])
     assert not receiver.drops
-    assert [k for block, k in receiver.unlisted if block == 2] == [400, 406, 410, 414]
+    assert [k for block, k in receiver.unlisted if block == 2] == [290, 210, 86, 414]
     events = [(low, high) for _, which, low, high in receiver.counter_events if which == 2]
     assert events == [(384, 512)] * 4 + [(512, 640)] * 4
     assert receiver.counters[2] == 8
+
+
+def test_full_list_keeps_the_strongest():
+    power = [0] * 512
+    bins = list(range(10, 10 + 4 * 20, 4))
+    for place, k in enumerate(bins):
+        power[k] = (1000 + place) << 8
+    power[bins[3]] = power[bins[9]] = 1 << 10
+    power[bins[17]] = 1 << 10
+    power[bins[18]] = (1 << 10) + 1
+    listed, left = model.candidate_list(bins, power)
+    assert len(listed) == model.CANDIDATE_LIMIT and listed == sorted(listed)
+    # Of the two weakest the later leaves first, and a candidate at the weakest level is refused.
+    assert left == [bins[9], bins[17], bins[18], bins[3]]
+    assert set(listed) == set(bins) - set(left)
+
+
+def test_full_list_refuses_a_weaker_candidate():
+    power = [0] * 512
+    bins = list(range(10, 10 + 4 * 17, 4))
+    for k in bins:
+        power[k] = 1 << 20
+    power[bins[-1]] = 1 << 19
+    listed, left = model.candidate_list(bins, power)
+    assert listed == bins[:16] and left == [bins[-1]]
 
 
 def test_unlisted_and_dropped_detections_add_up(monkeypatch):
