@@ -293,7 +293,7 @@ zero acts only on a clock edge.
 Every gate takes ``core_clk`` directly. A gate behind another gate puts its registers a gate and a tree later than the
 other groups, and the balance then delays every other group and tap of that quarter up to them. Without enable flops a
 write select costs a hold multiplexer for every bit, so a register file that is written an entry at a time keeps a gate
-per entry (the lane's claims) or shifts behind one gate (the allocator's candidate list).
+per entry (the lane's claims and the allocator's candidate list).
 
 The gates of the input, time, hit-map, report, FIFO and Doppler units are these:
 
@@ -349,10 +349,13 @@ Unit                 Gate                         Open in                       
                      ``g_mem[m].u_input_gate``    an access of memory ``m``                                    41 each
                      ``u_capture0_gate``,         a transform cycle in which memory 0 (1) is the work memory,  32 each
                      ``u_capture1_gate``          except after phase 3
-``brx_cluster``      ``u_pass_gate``              from the pass start until the last claim of the pass         224
+``brx_cluster``      ``u_pass_gate``              from the pass start until the last claim of the pass         226
                      ``u_table_gate``             a guard result, a release, a bin report, a message end, a    124
                                                   commit or a block end
-                     ``u_list_gate``              an append to the candidate list, which shifts                288
+                     ``u_list_gate``              an append to the candidate list or a replacement in it       18
+                                                  (place 0)
+                     ``g_place[e].u_place_gate``  an append, or a replacement that moves place ``e``           18 each
+                     ``u_search_gate``            the two steps of the search for the weakest entry            63
                      four more                    the job and peak levels, the candidate under test and the    55
                                                   compared entry, each on its own step
 ``brx_lane``         ``u_sample_icg``             a sample start                                               124

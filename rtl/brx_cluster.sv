@@ -322,10 +322,12 @@ module brx_cluster #(
   logic found;
   logic settled;
   logic zero_go;
+  logic searching;
 
   assign confirmed = result_valid && (result_count >= confirm_count);
   assign found = tag_peak_q[3] && confirmed;
-  assign settled = !wrap_pending_q && !job_valid_q && !update_valid_q && !(|tag_peak_q[3:1]) && !candidate_valid_q;
+  assign settled = !wrap_pending_q && !job_valid_q && !update_valid_q && !(|tag_peak_q[3:1]) && !candidate_valid_q &&
+                   !searching;
   assign zero_go = zero_pending_q && settled;
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
@@ -374,32 +376,56 @@ module brx_cluster #(
   end
 
   // CANDIDATE LIST
-  // Each append enters at place 0 and moves every entry down one place, so that the list needs one gate and no
-  // write select. The candidate listed k-th then stands at place listed_q - 1 - k. Entries are never cleared, and
-  // only the first listed_q of them are read.
+  // Each new entry enters at place 0 and moves the entries below it down one place, so that the list stays in
+  // judging order and needs no write select. The candidate listed k-th then stands at place listed_q - 1 - k. In a
+  // full list only the places up to the weakest entry move, which drops that entry, so every later place has a gate
+  // of its own. Entries are never cleared, and only the first listed_q of them are read.
   logic [17:0] list_entry [16];   // bin, level, strong
   logic [4:0]  listed_q;
   logic        append;
+  logic        replace;
   logic        overflow;
   logic        mask_start;
   logic        list_clk;
+  logic [7:0]  weakest_level_q;
+  logic [15:1] weakest_below_q;   // places up to the weakest entry
 
   assign append = candidate_valid_q && !listed_q[4];
-  assign overflow = candidate_valid_q && listed_q[4];   // a candidate past the sixteenth, counted as dropped
+  assign replace = candidate_valid_q && listed_q[4] && (candidate_level_q > weakest_level_q);
+  assign overflow = candidate_valid_q && listed_q[4];   // one candidate leaves, counted as dropped
   assign mask_start = closing_q && !zero_pending_q && settled;
 
   brx_icg u_list_gate (
     .clk       (clk),
-    .enable    (append),
+    .enable    (append || replace),
     .scan_en   (scan_en),
     .gated_clk (list_clk)
   );
 
+  logic [17:0] head_q;
+
   always_ff @(posedge list_clk) begin
-    list_entry[0] <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
-    for (int e = 1; e < 16; e++) begin
-      list_entry[e] <= list_entry[e - 1];
+    head_q <= {candidate_bin_q, candidate_level_q, candidate_strong_q};
+  end
+
+  assign list_entry[0] = head_q;
+
+  for (genvar e = 1; e < 16; e++) begin : g_place
+    logic        place_clk;
+    logic [17:0] entry_q;
+
+    brx_icg u_place_gate (
+      .clk       (clk),
+      .enable    (append || (replace && weakest_below_q[e])),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      entry_q <= list_entry[e - 1];
     end
+
+    assign list_entry[e] = entry_q;
   end
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
@@ -418,6 +444,75 @@ module brx_cluster #(
       end else if (mask_start || pass_start) begin
         closing_q <= 1'b0;
       end
+    end
+  end
+
+  // WEAKEST ENTRY
+  // The search runs in two registered steps after each change that leaves the list full, to keep its compares off
+  // the candidate's path. It is ready in time because candidates come at least three cycles apart and bin 0 waits
+  // for it (search_check). Of equal levels the lower place, the later candidate, is the weaker.
+  logic       search_group_q;
+  logic       search_merge_q;
+  logic       search_clk;
+  logic [7:0] group_level_q [4];
+  logic [1:0] group_place_q [4];
+
+  assign searching = search_group_q || search_merge_q;
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_group_q <= 1'b0;
+      search_merge_q <= 1'b0;
+    end else begin
+      search_group_q <= (append && listed_q == 5'd15) || replace;
+      search_merge_q <= search_group_q;
+    end
+  end
+
+  brx_icg u_search_gate (
+    .clk       (clk),
+    .enable    (searching),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  logic [7:0] group_level [4];
+  logic [1:0] group_place [4];
+  logic [7:0] merged_level;
+  logic [3:0] merged_place;
+
+  // four places each
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_level[g] = list_entry[4 * g][8:1];
+      group_place[g] = 2'd0;
+      for (int p = 1; p < 4; p++) begin
+        if (list_entry[4 * g + p][8:1] < group_level[g]) begin
+          group_level[g] = list_entry[4 * g + p][8:1];
+          group_place[g] = 2'(p);
+        end
+      end
+    end
+  end
+
+  // the four groups
+  always_comb begin
+    merged_level = group_level_q[0];
+    merged_place = {2'd0, group_place_q[0]};
+    for (int g = 1; g < 4; g++) begin
+      if (group_level_q[g] < merged_level) begin
+        merged_level = group_level_q[g];
+        merged_place = {2'(g), group_place_q[g]};
+      end
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    group_level_q <= group_level;
+    group_place_q <= group_place;
+    weakest_level_q <= merged_level;
+    for (int e = 1; e < 16; e++) begin
+      weakest_below_q[e] <= 4'(e) <= merged_place;
     end
   end
 
@@ -702,5 +797,8 @@ module brx_cluster #(
       end
     end
   end
+
+  search_check: assert property (@(posedge clk) disable iff (!rst_n) candidate_valid_q |-> !searching)
+    else $error("brx_cluster: a candidate came before the weakest entry was found");
 
 endmodule

@@ -122,6 +122,7 @@ module cluster_mask_tb;
   int          candidates_seen = 0;
   int          masked_seen = 0;
   int          unlisted_seen = 0;
+  int          replaced_seen = 0;
   int          guarded_seen = 0;
   int          dropped_seen = 0;
   int          strong_seen = 0;
@@ -152,8 +153,21 @@ module cluster_mask_tb;
       if (power[k] > THRESHOLD && power[k] >= power[(k + 1) % 512] && power[k] > power[(k + 511) % 512]) begin
         candidates_seen++;
         if (listed.size() == LIST) begin
+          int weakest;
+          weakest = 0;
+          foreach (listed[place]) begin
+            if (level(power[listed[place]]) <= level(power[listed[weakest]])) begin
+              weakest = place;
+            end
+          end
           unlisted_seen++;
           dropped = (dropped == 255) ? 255 : dropped + 1;
+          if (level(power[k]) > level(power[listed[weakest]])) begin
+            replaced_seen++;
+            listed.delete(weakest);
+            listed.push_back(k);
+            zero_seen += (k == 0);
+          end
         end else begin
           listed.push_back(k);
           zero_seen += (k == 0);
@@ -376,12 +390,12 @@ module cluster_mask_tb;
       end
     end
 
-    $display("candidates %0d, masked %0d (%0d by an equal level), unlisted %0d, full lists %0d", candidates_seen,
-             masked_seen, ties_seen, unlisted_seen, full_lists);
+    $display("candidates %0d, masked %0d (%0d by an equal level), unlisted %0d (%0d replaced), full lists %0d",
+             candidates_seen, masked_seen, ties_seen, unlisted_seen, replaced_seen, full_lists);
     $display("bin 0 listed %0d, guarded %0d, strong %0d, dropped %0d", zero_seen, guarded_seen, strong_seen,
              dropped_seen);
-    if (errors != 0 || masked_seen == 0 || ties_seen == 0 || unlisted_seen == 0 || zero_seen == 0 ||
-        guarded_seen == 0 || dropped_seen == 0) begin
+    if (errors != 0 || masked_seen == 0 || ties_seen == 0 || unlisted_seen == 0 || replaced_seen == 0 ||
+        zero_seen == 0 || guarded_seen == 0 || dropped_seen == 0) begin
       $display("FAIL cluster_mask: %0d errors", errors);
       $fatal(1);
     end
