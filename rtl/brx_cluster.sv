@@ -476,34 +476,53 @@ module brx_cluster #(
     .gated_clk (search_clk)
   );
 
+  logic [7:0] pair_level [4][2];
+  logic       pair_place [4][2];
   logic [7:0] group_level [4];
   logic [1:0] group_place [4];
+  logic [7:0] half_level [2];
+  logic [2:0] half_place [2];
   logic [7:0] merged_level;
   logic [3:0] merged_place;
 
-  // four places each
+  // Pairs first, then the pair winners. A higher place wins only with a strictly lower level.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      group_level[g] = list_entry[4 * g][8:1];
-      group_place[g] = 2'd0;
-      for (int p = 1; p < 4; p++) begin
-        if (list_entry[4 * g + p][8:1] < group_level[g]) begin
-          group_level[g] = list_entry[4 * g + p][8:1];
-          group_place[g] = 2'(p);
+      for (int h = 0; h < 2; h++) begin
+        if (list_entry[4 * g + 2 * h + 1][8:1] < list_entry[4 * g + 2 * h][8:1]) begin
+          pair_level[g][h] = list_entry[4 * g + 2 * h + 1][8:1];
+          pair_place[g][h] = 1'b1;
+        end else begin
+          pair_level[g][h] = list_entry[4 * g + 2 * h][8:1];
+          pair_place[g][h] = 1'b0;
         end
+      end
+      if (pair_level[g][1] < pair_level[g][0]) begin
+        group_level[g] = pair_level[g][1];
+        group_place[g] = {1'b1, pair_place[g][1]};
+      end else begin
+        group_level[g] = pair_level[g][0];
+        group_place[g] = {1'b0, pair_place[g][0]};
       end
     end
   end
 
-  // the four groups
   always_comb begin
-    merged_level = group_level_q[0];
-    merged_place = {2'd0, group_place_q[0]};
-    for (int g = 1; g < 4; g++) begin
-      if (group_level_q[g] < merged_level) begin
-        merged_level = group_level_q[g];
-        merged_place = {2'(g), group_place_q[g]};
+    for (int h = 0; h < 2; h++) begin
+      if (group_level_q[2 * h + 1] < group_level_q[2 * h]) begin
+        half_level[h] = group_level_q[2 * h + 1];
+        half_place[h] = {1'b1, group_place_q[2 * h + 1]};
+      end else begin
+        half_level[h] = group_level_q[2 * h];
+        half_place[h] = {1'b0, group_place_q[2 * h]};
       end
+    end
+    if (half_level[1] < half_level[0]) begin
+      merged_level = half_level[1];
+      merged_place = {1'b1, half_place[1]};
+    end else begin
+      merged_level = half_level[0];
+      merged_place = {1'b0, half_place[0]};
     end
   end
 
