@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// The project's own runs build the bench around a 3-lane top (tests/top) with these two macros.
+`ifndef BRX_TOP
+`define BRX_TOP syenite_brx
+`endif
+`ifndef BRX_LANES
+`define BRX_LANES 1
+`endif
+
 module syenite_brx_tb;
 
   localparam real LINK_PERIOD = 20.0;
@@ -14,6 +22,7 @@ module syenite_brx_tb;
   localparam int  TRANSFORM_LIMIT = 16384;
   localparam int  FIFO_WORDS = 32;
   localparam int  SETTLED_CYCLES = 3;      // link cycles after which the core side knows of the last read
+  localparam int  LANES = `BRX_LANES;
 
   // CLOCKS, RESETS AND PORTS
   real core_period;
@@ -32,7 +41,7 @@ module syenite_brx_tb;
   logic        m_axis_tlast;
   logic [7:0]  scan_out;
 
-  syenite_brx dut (
+  `BRX_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .link_clk      (link_clk),
@@ -630,7 +639,8 @@ module syenite_brx_tb;
     logic [31:0] header = report_words[0];
     logic [7:0]  dropped_samples;
     if (header[31:24] == 8'hA1) begin
-      if (header[16:10] != '0 || report_words[4][7:6] != '0) fail("message report: reserved bits set");
+      if (header[15:10] != '0 || (LANES < 3 && header[16]) || report_words[4][7:6] != '0)
+        fail("message report: reserved bits set");
       dropped_samples = report_words[4][31:24];
     end else begin
       if (header[23:19] != '0 || header[17:0] != '0 || report_words[3][7:0] != '0)
