@@ -819,8 +819,9 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/placed.v $(SY
 	$(file > $@,$(call equivalence_job,$(EQUIV_DIR)))
 
 # TESTS
-# The model's own tests and the unit tests, which both levels share, run with the 8-slot block's, and each level runs
-# the sign-off groups that need only the sources. A change runs them on its patched copy, with its own configuration.
+# The model's own tests, the unit tests and the project's top-level runs, which both levels share, run with the 8-slot
+# block's, and each level runs the sign-off groups that need only the sources. The top-level runner must first fail on
+# a missing case and a wrong expected stream. A change runs the tests on its patched copy, with its own configuration.
 ifeq ($(ECO),)
 test: $(if $(filter syenite_brx,$(DESIGN)),shared-tests)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -829,6 +830,8 @@ test: $(if $(filter syenite_brx,$(DESIGN)),shared-tests)
 shared-tests: reset-sweep-fault
 	python3 -m pytest -q -p no:cacheprovider tests/model
 	python3 tests/unit/run.py
+	python3 tests/top/run.py --fault
+	python3 tests/top/run.py
 else
 ECO_GROUPS ?= lock,design,bench,coverage,mutants
 test: $(DESIGN_JSON)
