@@ -176,10 +176,10 @@ def run_model(stimulus, event_beat=None, reset_core=False, lanes=1):
     return receiver, words_before
 
 
-def check_common(receiver):
+def check_common(receiver, late_config=False):
     require(not receiver.conflicts(), f"counter events too close to a report: {receiver.conflicts()}")
     require(not receiver.double_ends, "a message meets the 512-bit and the loss-of-lock end together")
-    require(receiver.config_positions == [0] * len(receiver.config_positions),
+    require(late_config or receiver.config_positions == [0] * len(receiver.config_positions),
             "configuration packets must come before the first sample")
     positions = receiver.mismatch_positions
     require(all(b - a >= 8 for a, b in zip(positions, positions[1:])), "time-sync mismatches too close")
@@ -1184,6 +1184,127 @@ def case_all_slots():
     return Case("all_slots", stimulus, receiver)
 
 
+# PROJECT RUNS
+# Cases of the project's own runner beside the sign-off runs. The 3-lane cases are written to tests/cases/lanes3/.
+
+LANES3 = "lanes3"
+FIT_BIN_TOLERANCE = 64                        # half a bin, in units of 2**8 NCO steps (a bin is 128)
+FIT_DRIFT_TOLERANCE = 256                     # half a bin over 64 bits, in 1/256 of that unit per bit
+
+
+def case_strong_sidelobes(case_name="strong_sidelobes", lanes=1):
+    carrier_bin, confirm, blocks = 364.07, 2, 8
+    strong = 8_000_000
+
+    # One loud steady carrier, 40 dB over the detection threshold and 9 dB over the strong one. Its sidelobes are
+    # over the detection threshold out to about 140 bins either side, so its first pass holds some 70 candidates.
+    sources = [Carrier(carrier_bin, 2000, phase=0.3)]
+    setup = [bit_rate(0x7FFFFF), thresholds(6400, strong, confirm, 1, 0, 0x7FFFFFFF),
+             enables((1 << 8 * lanes) - 1)]
+    segment = Segment(signals.synthesize(sources, 128 * blocks), setup)
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus, lanes=lanes)
+
+    peak = round(carrier_bin)
+    first = receiver.frames[confirm - 1]
+    require(first["power"][peak] > strong, "the carrier must be over the strong threshold")
+    far = [k for k in range(512) if first["over"][k] and model.bin_distance(k, peak) > 120]
+    require({k < peak for k in far} == {True, False},
+            "the sidelobes must be over the detection threshold more than 120 bins either side of the carrier")
+    claims = receiver.claims
+    require(claims == [(confirm - 1, peak, "tracker", 0)],
+            f"the carrier must claim tracker 0 in the pass of block {confirm - 1} and nothing else may claim, got "
+            f"{len(claims)} claims, the first {claims[:3]}")
+    require(not message_reports(receiver), "no slot may be claimed, so no message may be reported")
+    check_common(receiver)
+    return Case(case_name, stimulus, receiver)
+
+
+def case_fit_wrap(case_name, carrier_bin, drift=0.0, with_bits=True, loop_gains=None):
+    data_start, bit_count, confirm = 384, 60, 1
+    first = slot_start(0, confirm)
+    data_end = data_start + 32 * bit_count
+
+    # The thresholds packet that ends the message comes three quarters into a block, after that block's threshold
+    # pass, and in mid-bit, so neither a pass nor a lock decision can see it early or late.
+    ending = 128 * -(-data_end // 128) + 112
+    if with_bits:
+        carrier = Carrier(carrier_bin, 600, drift=drift, phase=0.25, bits=signals.random_bits(bit_count, 301),
+                          rate=BITS_32, data_start=data_start)
+    else:
+        carrier = Carrier(carrier_bin, 600, drift=drift, phase=0.25, reference=data_start)
+    count = ending + 32 * 3 + 128
+    setup = [thresholds(500_000, 0xFFFFFFFF, confirm, 2, 4, -100_000_000), bit_rate(BITS_32), enables(1)]
+    setup += [gains(*loop_gains)] if loop_gains else []
+    ended = thresholds(0xFFFFFFFF, 0xFFFFFFFF, confirm, 2, 4, 0x7FFFFFFF)
+    segment = Segment(signals.synthesize([carrier], count), setup, {ending: [ended]})
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus)
+
+    # The frequency is due at bit 0, the slot's first sample, and only modulo 2**16 since the carrier is near
+    # +-fs/2. One bin is 128 units, and a drift of one bin per bit is 128 * 256.
+    reports = message_reports(receiver)
+    require(len(reports) == 1 and [c[2:] for c in receiver.claims] == [("slot", 0)],
+            f"expected one claim of slot 0 and one message, got {receiver.claims}")
+    words = reports[0].words
+    require(words[0] >> 17 & 1 and (words[4] & 0x3F) >= 16, "the message must end by loss of lock after 16 entries")
+    wanted_frequency = (carrier_bin + drift * (first - data_start)) * 128
+    wanted_drift = drift * 32 * 128 * 256
+    frequency = model.wrap_signed(words[2], 32)
+    fitted_drift = model.wrap_signed(words[3], 32)
+    offset = (frequency - wanted_frequency + 32768) % 65536 - 32768
+    require(abs(offset) <= FIT_BIN_TOLERANCE and abs(fitted_drift - wanted_drift) <= FIT_DRIFT_TOLERANCE,
+            f"the fit gives frequency {frequency} and drift {fitted_drift}, where {wanted_frequency:.0f} modulo "
+            f"2**16 (within {FIT_BIN_TOLERANCE}) and {wanted_drift:.0f} (within {FIT_DRIFT_TOLERANCE}) are due")
+    check_common(receiver, late_config=True)
+    return Case(case_name, stimulus, receiver)
+
+
+def case_lanes3_report_order():
+    lanes, confirm, loss = 3, 2, 2
+    slots = 8 * lanes
+    rate = 1 << 18                              # 64 samples per bit, two bits a block
+    early_bins = [32 * i + 16 for i in range(16)]
+    late_bins = [64 * i for i in range(1, 8)] + [0]      # bin 0 is judged last
+    early_start = slot_start(0, confirm)
+    late_block = early_start // 128
+    late_start = slot_start(late_block, confirm)
+
+    # A pass lists 16 candidates, so 16 tones claim first and stop when their slots start, and 8 more come on then
+    # and claim the rest. The slots of both passes start on block boundaries and keep one bit clock. Every bit is
+    # locked until a thresholds packet sets the lock threshold out of reach, so all 24 messages end together after
+    # the loss count. The packet comes three quarters into a block, after its threshold pass, and in mid-bit. The
+    # bit timing is off (kt = 0), since it would move the bit clocks apart on noise.
+    ending = late_start + 2 * 128 + 112
+    sources = [Carrier(k, 120, off=early_start, phase=0.1 * i) for i, k in enumerate(early_bins)]
+    sources += [Carrier(k, 120, on=early_start, off=late_start, phase=0.1 * i) for i, k in enumerate(late_bins)]
+    count = ending + 64 * (loss + 1) + 128
+    setup = [thresholds(90_000, 0xFFFFFFFF, confirm, loss, 4, -100_000_000), gains(4, 10, 6, kt=0), bit_rate(rate),
+             enables((1 << slots) - 1)]
+    ended = thresholds(0xFFFFFFFF, 0xFFFFFFFF, confirm, loss, 4, 0x7FFFFFFF)
+    segment = Segment(signals.synthesize(sources, count, noise=8, seed=711), setup, {ending: [ended]})
+    stimulus, _ = build([segment])
+    receiver, _ = run_model(stimulus, lanes=lanes)
+
+    claims = [(c[0], c[1], c[2], c[3]) for c in receiver.claims]
+    wanted = [(confirm - 1, k, "slot", i) for i, k in enumerate(early_bins)]
+    wanted += [(late_block + confirm - 1, k, "slot", 16 + i) for i, k in enumerate(late_bins)]
+    require(claims == wanted and not receiver.drops and not receiver.unlisted,
+            f"each tone must claim one slot, got {claims}, drops {receiver.drops}, unlisted {receiver.unlisted}")
+    reports = message_reports(receiver)
+    require(len(reports) == slots and len({report.position for report in reports}) == 1,
+            "all 24 messages must end on one sample")
+    order = [lane * 8 + local for local in range(8) for lane in range(lanes)]
+    require([report.slot for report in reports] == order, "ends on one sample must go out in lane order")
+    for report in reports:
+        header = report.words[0]
+        named = (header >> 20 & 0xF) | (header >> 16 & 1) << 4
+        require(header >> 24 == 0xA1 and named == report.slot,
+                f"the report of slot {report.slot} names slot {named} in its header {header:08x}")
+    check_common(receiver, late_config=True)
+    return Case(f"{LANES3}/report_order", stimulus, receiver)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "bins": case_bins,
@@ -1219,6 +1340,17 @@ CASE_BUILDERS.update({
     f"{DERIVATIVE}/long_message": derivative(case_long_message, "long_message", slots=1 << 10),
     f"{DERIVATIVE}/time_sync": derivative(case_time_sync, "time_sync", slot=15),
     f"{DERIVATIVE}/release": derivative(case_release, "release", beacon_slot=12),
+})
+
+CASE_BUILDERS.update({
+    "strong_sidelobes": case_strong_sidelobes,
+    f"{DERIVATIVE}/strong_sidelobes": functools.partial(case_strong_sidelobes, f"{DERIVATIVE}/strong_sidelobes", 2),
+    f"{LANES3}/strong_sidelobes": functools.partial(case_strong_sidelobes, f"{LANES3}/strong_sidelobes", 3),
+    "fit_wrap_high": functools.partial(case_fit_wrap, "fit_wrap_high", 255.95),
+    "fit_wrap_low": functools.partial(case_fit_wrap, "fit_wrap_low", 256.05),
+    "fit_wrap_drift": functools.partial(case_fit_wrap, "fit_wrap_drift", 257.0, drift=-2 / 2048, with_bits=False,
+                                        loop_gains=(4, 10, 6, 0)),
+    f"{LANES3}/report_order": case_lanes3_report_order,
 })
 
 
