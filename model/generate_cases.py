@@ -525,6 +525,88 @@ def case_rate400():
     return Case("rate400", stimulus, receiver)
 
 
+def transmitted_bit_ends(carrier):
+    """Last sample of each transmitted bit, from the transmitter's own bit clock."""
+    accumulator = round(carrier.bit_phase * (1 << 24)) & 0xFFFFFF
+    ends = []
+    n = carrier.data_start
+    while len(ends) < len(carrier.bits):
+        second_half = accumulator >> 23
+        total = accumulator + carrier.rate
+        accumulator = total & 0xFFFFFF
+        if second_half and total >> 24:
+            ends.append(n)
+        n += 1
+    return ends
+
+
+def run_with_decisions(stimulus, slot):
+    """Runs the model at one lane and notes the sample of every bit decision of one slot, which starts once."""
+    receiver = model.Receiver()
+    decisions = []
+    for _, tlast, tdata in stimulus.beats:
+        receiver.accept(tdata, tlast)
+        if len(receiver.slots[slot].bits) > len(decisions):
+            decisions.append(receiver.sample_index - 1)
+    return receiver, decisions
+
+
+def case_rate400_phase(phase=0.453):
+    claim_bin, offset = 100, -0.49
+    rate = 7297                                # 0.2% below the reset rate of 7311
+    samples_per_bit = (1 << 24) / rate
+    checked_from, last_locked = 34, 35
+    start = slot_start(0, confirm=1)
+    bits = signals.random_bits(last_locked + 2, 401)
+
+    # The beacon's bits start 0.453 bit after the slot, about half a bit from where the bit timing settles, and the
+    # carrier is 0.49 bin below the claimed bin, with no noise.
+    beacon = Carrier(claim_bin + offset, 283, bits=bits, rate=rate, data_start=start + round(phase * samples_per_bit))
+    bit_ends = transmitted_bit_ends(beacon)
+    count = bit_ends[-1] + 3 * 128
+    samples = signals.synthesize([beacon], count)
+    setup = [thresholds(100_000, 0xFFFFFFFF, confirm=1, loss=0, interval=16, lock=0), enables(1)]
+
+    # The lock threshold goes up and the loss count to 1 once bit 35 is decided, so the message ends at bit 36.
+    # The first run finds the decisions, the packet goes in a block after bit 35 and the run ends a block after
+    # bit 36, before the carrier can be claimed again.
+    stimulus, _ = build([Segment(samples, setup)])
+    _, decisions = run_with_decisions(stimulus, 0)
+    require(len(decisions) > last_locked + 1, f"only {len(decisions)} bits decided in the first run")
+    raise_at = decisions[last_locked] + 128
+    ending = thresholds(100_000, 0xFFFFFFFF, confirm=1, loss=1, interval=16, lock=0x7FFFFFFF)
+    samples = samples[:decisions[last_locked + 1] + 129]
+    stimulus, _ = build([Segment(samples, setup, {raise_at: [ending]})])
+    receiver, decided_at = run_with_decisions(stimulus, 0)
+
+    require(not receiver.conflicts(), f"counter events too close to a report: {receiver.conflicts()}")
+    require(receiver.config_positions == [0, 0, raise_at], f"packets at {receiver.config_positions}")
+    require(receiver.starts == [("slot", 0, claim_bin, start, start)], f"unexpected starts {receiver.starts}")
+    require(not receiver.unlisted, f"unlisted candidates {receiver.unlisted}")
+    require(decided_at[:last_locked + 1] == decisions[:last_locked + 1], "the packet changed the earlier decisions")
+    reports = message_reports(receiver)
+    require(len(reports) == 1 and len(receiver.reports) == 1, "expected one report")
+    words = reports[0].words
+    require(words[0] & 0x3FF == last_locked + 2 and words[0] >> 17 & 1,
+            f"the message must end by loss of lock at bit {last_locked + 1}, got {words[0] & 0x3FF} bits")
+
+    # Each decision from bit 34 on must give the transmitted bit that its bit window mostly covers. The window runs
+    # from the previous decision, so a slip's short bit is judged like any other, and the check holds at any
+    # alignment that the bit timing may reach without depending on how it gets there.
+    decoded = reports[0].bits
+    bit_starts = [beacon.data_start] + [end + 1 for end in bit_ends[:-1]]
+    wrong = []
+    for k in range(checked_from, len(decoded)):
+        window = (decided_at[k - 1] + 1, decided_at[k] + 1)
+        cover = [max(0, min(window[1], end + 1) - max(window[0], begin)) for begin, end in zip(bit_starts, bit_ends)]
+        sent = cover.index(max(cover))
+        if decoded[k] != bits[sent]:
+            wrong.append((k, decoded[k], decided_at[k], sent, bits[sent]))
+    require(not wrong, f"decided bits differ from the transmitted bits from bit {checked_from} on "
+            f"(bit, decided, at sample, transmitted bit, sent): {wrong}")
+    return Case("rate400_phase", stimulus, receiver)
+
+
 def case_slots_full():
     positions = [8 + 16 * i for i in range(12)]
     strong_bins = [positions[3], positions[7], positions[10]]
@@ -1198,6 +1280,7 @@ CASE_BUILDERS = {
     "link_reset": case_link_reset,
     "release": case_release,
     "all_slots": case_all_slots,
+    "rate400_phase": case_rate400_phase,
 }
 
 
