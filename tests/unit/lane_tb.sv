@@ -849,11 +849,48 @@ module lane_tb;
     return hash[15] ? 1 : -1;
   endfunction
 
+  // BEACON
+  // A biphase-L beacon at a fractional bin, +-1.1 rad, whose own bit clock steps by beacon_rate from beacon_start on.
+  // It is off before beacon_on is set and after its last bit.
+  bit      beacon_on = 1'b0;
+  real     beacon_bin = 0.0;
+  real     beacon_amplitude = 0.0;
+  int      beacon_start = 0;
+  int      beacon_rate = 0;
+  bit      beacon_bits [$];
+  longint  beacon_clock = 0;
+  int      beacon_index = 0;
+  int      beacon_ends [$];          // last sample of each transmitted bit
+
+  function automatic real beacon_angle(int n);
+    real modulation;
+    bit  second_half;
+    longint total;
+    modulation = 0.0;
+    if (n >= beacon_start) begin
+      second_half = beacon_clock[23];
+      modulation = (beacon_bits[beacon_index] ^ second_half) ? 1.1 : -1.1;
+      total = beacon_clock + beacon_rate;
+      beacon_clock = total & 64'hff_ffff;
+      if (second_half && total[24]) begin
+        beacon_ends.push_back(n);
+        beacon_index++;
+      end
+    end
+    return 2.0 * 3.141592653589793 * beacon_bin * (n - beacon_start) / 512.0 + modulation;
+  endfunction
+
   task automatic next_input();
     real sum_i;
     real sum_q;
     sum_i = 0.0;
     sum_q = 0.0;
+    if (beacon_on && beacon_index < beacon_bits.size()) begin
+      real angle;
+      angle = beacon_angle(sample_count);
+      sum_i += beacon_amplitude * $cos(angle);
+      sum_q += beacon_amplitude * $sin(angle);
+    end
     for (int c = 0; c < 8; c++) begin
       if (amplitude[c] != 0.0) begin
         real angle;
@@ -927,7 +964,61 @@ module lane_tb;
     first_sample = sample_count;
   endtask
 
+  // DECISIONS OF LANE 0, SLOT 0
+  // Taken from the lane's result registers on the tail's store tick, with the sample in which the bit ended.
+  bit watch_decisions = 1'b0;
+  int decided_at [$];
+  bit decided [$];
+
+  always @(posedge clk) begin
+    if (watch_decisions && g_lane[0].u_check.dut.tail_work_q && g_lane[0].u_check.dut.tick_q == 4'd1
+        && g_lane[0].u_check.dut.tail_slot_q == 3'd0 && g_lane[0].u_check.dut.bit_end_q) begin
+      decided_at.push_back(sample_count - 1);
+      decided.push_back(g_lane[0].u_check.dut.pending_next_q[4'd15 - 4'(g_lane[0].u_check.dut.count_next_q - 10'd1)]);
+    end
+  end
+
+  // Each decision from bit first on must give the transmitted bit that its bit window mostly covers. The window runs
+  // from the previous decision, so the check holds at any alignment of the bit clock, slipped or not.
+  function automatic int check_beacon(int first, int bits);
+    int errors;
+    int window_start;
+    int window_end;
+    int bit_start;
+    int overlap;
+    int best;
+    int sent;
+    errors = 0;
+    if (decided.size() != bits) begin
+      $display("lane beacon: %0d bits decided, expected %0d", decided.size(), bits);
+      errors++;
+    end
+    for (int k = first; k < decided.size(); k++) begin
+      window_start = decided_at[k - 1] + 1;
+      window_end = decided_at[k] + 1;
+      best = -1;
+      sent = -1;
+      for (int j = 0; j < beacon_ends.size(); j++) begin
+        bit_start = (j == 0) ? beacon_start : beacon_ends[j - 1] + 1;
+        overlap = ((window_end < beacon_ends[j] + 1) ? window_end : beacon_ends[j] + 1)
+              - ((window_start > bit_start) ? window_start : bit_start);
+        if (overlap > best) begin
+          best = overlap;
+          sent = j;
+        end
+      end
+      if (sent < 0 || decided[k] != beacon_bits[sent]) begin
+        $display("lane beacon: bit %0d decided %0d at sample %0d, transmitted bit %0d was %0d", k, decided[k],
+                 decided_at[k], sent, (sent < 0) ? 0 : beacon_bits[sent]);
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
   // RUNS
+  int beacon_errors = 0;
+
   initial begin
     for (int c = 0; c < 8; c++) begin
       amplitude[c] = 0.0;
@@ -996,12 +1087,49 @@ module lane_tb;
       end
     join
     gap = 0;
+
+    // A 400 b/s beacon at the reset gains, rate and kt, 0.2% slow (rate 7297 against 7311), 0.49 bin below the
+    // claimed bin and starting 0.453 bit after the slot. The lock threshold goes up and the loss count to 1 once
+    // bit 35 is decided, so the message ends at bit 36, and bits 34 to 36 are checked against the transmitter.
+    restart();
+    bit_rate = 23'd7311;
+    loop_kt = 4'd4;
+    loop_kp = 4'd2;
+    loop_ki = 4'd15;
+    loss_count = 8'd0;
+    lock_threshold = 32'h0;
+    doppler_interval = 8'd16;
+    symbol_length = '{0, 0, 0, 0, 0, 0, 0, 0};
+    beacon_bits = '{0, 0, 0, 1, 1, 0, 1, 1, 1, 1, 0, 0, 1, 0, 0, 0, 1, 1, 1, 0, 0, 0, 1, 1, 1, 1, 0, 1, 1, 0, 1, 0,
+                    1, 1, 0, 1, 1};
+    beacon_bin = 99.51;
+    beacon_amplitude = 4079.0;
+    beacon_rate = 7297;
+    beacon_start = sample_count + int'(0.453 * 16777216.0 / 7297.0 + 0.5);
+    beacon_clock = 0;
+    beacon_index = 0;
+    beacon_ends.delete();
+    claim(0, 100);
+    amplitude[0] = 0.0;
+    beacon_on = 1'b1;
+    watch_decisions = 1'b1;
+    fork
+      play(88000);
+      begin
+        wait (decided.size() == 36);
+        lock_threshold = 32'h7fff_ffff;
+        loss_count = 8'd1;
+      end
+    join
+    watch_decisions = 1'b0;
+    beacon_on = 1'b0;
+    beacon_errors = check_beacon(34, 37);
     restart();
 
     // VERDICT
     begin
       int errors;
-      errors = g_lane[0].u_check.summary() + g_lane[1].u_check.summary();
+      errors = g_lane[0].u_check.summary() + g_lane[1].u_check.summary() + beacon_errors;
       if (errors != 0) begin
         $display("FAIL lane: %0d errors", errors);
         $fatal(1);
@@ -1012,7 +1140,7 @@ module lane_tb;
   end
 
   initial begin
-    #10ms;
+    #150ms;
     $display("FAIL lane: watchdog");
     $fatal(1);
   end
