@@ -86,9 +86,10 @@ module syenite_brx_tb;
   int beat_count;
   int word_count;
   int drain_cycles;
-  int event_kind;          // 0 none, 1 core reset, 2 link reset
+  int event_kind;          // 0 none, 1 core reset, 2 link reset, 3 core reset and then link reset
   int event_beat;
   int event_length;
+  int link_reset_length;   // link cycles of the link reset of event 3
   int stall_word;          // -1 when there is no stall
   int stall_length;
   int ready_low_percent;
@@ -225,7 +226,7 @@ module syenite_brx_tb;
         return;
       end
     end
-    for (int i = 12; i < 16; i++) begin
+    for (int i = 13; i < 16; i++) begin
       if (control[i] != '0) begin
         fail($sformatf("control.hex line %0d: reserved line not zero", i));
         return;
@@ -245,9 +246,11 @@ module syenite_brx_tb;
     workload            = control[9][1];
     pre_event_words     = int'(control[10]);
     early_words         = int'(control[11]);
+    link_reset_length   = int'(control[12]);
 
     if (control[6][63:32] != '0 && control[6] != '1) fail("control.hex line 6: stall index out of range");
-    if (event_kind > 2) fail($sformatf("control.hex: unknown event kind %0d", event_kind));
+    if (event_kind > 3) fail($sformatf("control.hex: unknown event kind %0d", event_kind));
+    if ((event_kind == 3) != (link_reset_length != 0)) fail("control.hex: line 12 must hold the link reset length of event 3 and be zero otherwise");
     if (event_kind != 0 && event_beat >= beat_count) fail("control.hex: event beat past the stimulus");
     if (event_kind != 0 && event_length < 1) fail("control.hex: event length zero");
     if (ready_low_percent > 100) fail("control.hex: ready-low percentage over 100");
@@ -255,7 +258,7 @@ module syenite_brx_tb;
     if (stall_word >= word_count) fail("control.hex: stall index past the expected words");
     if (pre_event_words > word_count) fail("control.hex: more words before the event than expected");
     if (event_kind == 0 && pre_event_words != 0) fail("control.hex: words before an event in a run without one");
-    if (reports_may_be_lost && event_kind != 2) fail("control.hex: reports may be lost but there is no link reset");
+    if (reports_may_be_lost && event_kind < 2) fail("control.hex: reports may be lost but there is no link reset");
     if (early_words > pre_event_words) fail("control.hex: more early words than words before the event");
     if (!reports_may_be_lost && early_words != 0) fail("control.hex: early words in a run without a link reset");
 
@@ -424,14 +427,35 @@ module syenite_brx_tb;
     link_rst_n = 1'b1;
   endtask
 
+  // The link reset of event 3 falls 500 ps after the fourth link_clk rise that follows the core reset's release,
+  // where the link side acknowledges the restart, and must come before the next core_clk rise. This is the one
+  // input that does not change on a falling edge.
+  task automatic link_reset_after_core_reset(int cycles);
+    longint cycle_at_edge;
+    repeat (4) @(posedge link_clk);
+    cycle_at_edge = core_cycle;
+    #500ps;
+    if (core_cycle != cycle_at_edge) fail("event 3: core_clk rose before the link reset fell, so it misses its window");
+    if (reports_may_be_lost) plan_link_reset(m_axis_tvalid === 1'b1, held_cycles >= SETTLED_CYCLES);
+    link_rst_n = 1'b0;
+    $display("link reset at %0.3f ns, %0d link cycles", $realtime, cycles);
+    repeat (cycles) link_tick();
+    link_rst_n = 1'b1;
+  endtask
+
   task automatic apply_event();
-    if (event_kind == 1) begin
+    if (event_kind == 1 || event_kind == 3) begin
       event_started = 1'b1;
       $display("core reset at %0.3f ns after beat %0d, %0d cycles", $realtime, event_beat, event_length);
       core_rst_n = 1'b0;
       clear_buffer_bound();
       repeat (event_length) core_tick();
       core_rst_n = 1'b1;
+      if (event_kind == 3) begin
+        fork
+          link_reset_after_core_reset(link_reset_length);
+        join_none
+      end
     end else begin
       fork
         link_reset(event_length);
@@ -519,7 +543,7 @@ module syenite_brx_tb;
       // first cycle of s_axis_tready.
       if (event_kind != 0 && beat == event_beat) begin
         apply_event();
-        if (event_kind == 1) offer_at_once = 1'b1;
+        if (event_kind != 2) offer_at_once = 1'b1;
       end
     end
 
