@@ -114,6 +114,7 @@ class Case:
     words_before: int = 0
     early_words: int = 0
     drain: int = 3000
+    link_reset_length: int = 0                 # event 3 only
 
     def expected(self):
         lines = []
@@ -125,7 +126,7 @@ class Case:
     def control(self):
         values = [len(self.stimulus.beats), len(self.expected()), self.drain, self.event_kind,
                   self.event_beat, self.event_length, self.stall_word, self.stall_length,
-                  self.ready_low_percent, self.flags, self.words_before, self.early_words]
+                  self.ready_low_percent, self.flags, self.words_before, self.early_words, self.link_reset_length]
         return values + [0] * (16 - len(values))
 
     def write(self):
@@ -767,6 +768,29 @@ def case_link_reset(case_name="link_reset", lanes=1, slots=0xFFFF):
                 stall_word=stall_word, stall_length=stall_length, flags=1, words_before=words_before, early_words=early)
 
 
+def case_restart_ack(core_cycles=2, link_cycles=4):
+    # A time-sync report, then a core reset and a link reset that falls as the link side acknowledges the
+    # restart (event 3), then time-sync mismatches whose reports must come out, the first with the reports-lost
+    # bit. No carrier is over the detection threshold.
+    setup = standard_setup(detection=1_500_000, time=0x2000)
+    first = Segment(signals.synthesize([], 200, noise=8, seed=131), setup, {100: [time_sync(0x2000 + 100 + 1 + 9)]})
+    second = Segment(signals.synthesize([], 900, noise=8, seed=132), standard_setup(detection=1_500_000, slots=None),
+                     {300: [time_sync(300 + 1 + 3)], 600: [time_sync(600 + 1 - 40)]})
+    stimulus, ends = build([first, second])
+    receiver, words_before = run_model(stimulus, ends[0], reset_core=True)
+
+    check_common(receiver)
+    reports = receiver.reports
+    require([(r.kind, r.epoch) for r in reports] == [("time_sync", 0), ("time_sync", 1), ("time_sync", 1)],
+            f"unexpected reports {[(r.kind, r.epoch) for r in reports]}")
+    require(not receiver.claims, f"unexpected claims {receiver.claims}")
+    require(words_before == 5 and 200 - reports[0].position >= 64, "the first report must be made well before the reset")
+    case = Case("restart_ack", stimulus, receiver, event_kind=3, event_beat=ends[0], event_length=core_cycles,
+                flags=1, words_before=words_before, early_words=words_before)
+    case.link_reset_length = link_cycles
+    return case
+
+
 def access_distances(frame):
     """Distance, in hit-map accesses, between consecutive accesses to one entry: {distance: (entry, frame)}."""
     last_seen = {}
@@ -1281,6 +1305,7 @@ CASE_BUILDERS = {
     "release": case_release,
     "all_slots": case_all_slots,
     "rate400_phase": case_rate400_phase,
+    "restart_ack": case_restart_ack,
 }
 
 
