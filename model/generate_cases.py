@@ -1304,7 +1304,6 @@ CASE_BUILDERS = {
     "link_reset": case_link_reset,
     "release": case_release,
     "all_slots": case_all_slots,
-    "rate400_phase": case_rate400_phase,
     "restart_ack": case_restart_ack,
 }
 
@@ -1328,6 +1327,9 @@ CASE_BUILDERS.update({
     f"{DERIVATIVE}/time_sync": derivative(case_time_sync, "time_sync", slot=15),
     f"{DERIVATIVE}/release": derivative(case_release, "release", beacon_slot=12),
 })
+
+# Last, so that a run over all cases writes the others before this one's check can stop it.
+CASE_BUILDERS["rate400_phase"] = case_rate400_phase
 
 
 def main():

@@ -862,6 +862,7 @@ module lane_tb;
   int      beacon_index = 0;
   int      beacon_ends [$];          // last sample of each transmitted bit
 
+  // Advances the transmitter by one sample.
   function automatic real beacon_angle(int n);
     real modulation;
     bit  second_half;
@@ -978,8 +979,8 @@ module lane_tb;
     end
   end
 
-  // Each decision from bit first on must give the transmitted bit that its bit window mostly covers. The window runs
-  // from the previous decision, so the check holds at any alignment of the bit clock, slipped or not.
+  // Each decision from the given bit on must give the transmitted bit that its bit window mostly covers. The window
+  // runs from the previous decision, so the check holds at any alignment of the bit clock, slipped or not.
   function automatic int check_beacon(int first, int bits);
     int errors;
     int window_start;
@@ -1090,7 +1091,8 @@ module lane_tb;
 
     // A 400 b/s beacon at the reset gains, rate and kt, 0.2% slow (rate 7297 against 7311), 0.49 bin below the
     // claimed bin and starting 0.453 bit after the slot. The lock threshold goes up and the loss count to 1 once
-    // bit 35 is decided, so the message ends at bit 36, and bits 34 to 36 are checked against the transmitter.
+    // bit 35 is decided, so the message ends at bit 36, and bits 34 to 36 are checked against the transmitter. The
+    // bits are those of the top-level case rate400_phase.
     restart();
     bit_rate = 23'd7311;
     loop_kt = 4'd4;
