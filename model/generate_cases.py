@@ -784,7 +784,8 @@ def case_restart_ack(core_cycles=2, link_cycles=4):
     require([(r.kind, r.epoch) for r in reports] == [("time_sync", 0), ("time_sync", 1), ("time_sync", 1)],
             f"unexpected reports {[(r.kind, r.epoch) for r in reports]}")
     require(not receiver.claims, f"unexpected claims {receiver.claims}")
-    require(words_before == 5 and 200 - reports[0].position >= 64, "the first report must be made well before the reset")
+    require(words_before == 5 and 200 - reports[0].position >= 64,
+            "the first report must be made well before the reset")
     case = Case("restart_ack", stimulus, receiver, event_kind=3, event_beat=ends[0], event_length=core_cycles,
                 flags=1, words_before=words_before, early_words=words_before)
     case.link_reset_length = link_cycles

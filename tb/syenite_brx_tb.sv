@@ -250,7 +250,8 @@ module syenite_brx_tb;
 
     if (control[6][63:32] != '0 && control[6] != '1) fail("control.hex line 6: stall index out of range");
     if (event_kind > 3) fail($sformatf("control.hex: unknown event kind %0d", event_kind));
-    if ((event_kind == 3) != (link_reset_length != 0)) fail("control.hex: line 12 must hold the link reset length of event 3 and be zero otherwise");
+    if ((event_kind == 3) != (link_reset_length != 0))
+      fail("control.hex: line 12 must hold the link reset length of event 3 and be zero otherwise");
     if (event_kind != 0 && event_beat >= beat_count) fail("control.hex: event beat past the stimulus");
     if (event_kind != 0 && event_length < 1) fail("control.hex: event length zero");
     if (ready_low_percent > 100) fail("control.hex: ready-low percentage over 100");

@@ -224,8 +224,8 @@ module out_fifo_tb;
     if (fall < window) in_window++;
     else past_window++;
     if (!flowed) begin
-      $display("ERROR trial %0d: no report after a link reset %0.2f ns after the acknowledge (window %0.2f ns, %0d and %0d reset cycles)",
-               trial, fall, window, core_hold, link_hold);
+      $display("ERROR trial %0d: no report after a link reset %0.2f ns after the acknowledge (window %0.2f ns, %0d %s",
+               trial, fall, window, core_hold, $sformatf("core and %0d link reset cycles)", link_hold));
       if (fall < window) sweep_errors++;
       else past_errors++;
     end
