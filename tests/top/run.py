@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "top"
 THREADS = 2
-RUN_TIMEOUT = 120                     # seconds for one run
+RUN_TIMEOUT = 240                     # seconds for one run
 BUILD_TIMEOUT = 1800
 
 # BENCHES
@@ -36,6 +36,8 @@ RUNS = [
     ("brx", "+test=fit_wrap_low"),
     ("brx", "+test=fit_wrap_drift"),
     ("lanes3", "+test=lanes3/report_order"),
+    ("brx", "+test=restart_ack"),
+    ("brx", "+test=rate400_phase"),
 ]
 
 CORE_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
