@@ -438,16 +438,22 @@ and four of each in the sample in which its bit ends.
 Doppler fit
 ~~~~~~~~~~~
 
-For a message with ``N`` Doppler entries ``(t_i, F_i)``, the fit forms exactly ``St = sum(t)``, ``Stt = sum(t**2)``,
-``Sf = sum(F)`` and ``Stf = sum(t * F)``, then ``den = N * Stt - St**2``. With ``N >= 2``:
+For a message with ``N`` Doppler entries ``(t_i, F_i)``, in the order stored from ``i = 1``, the fit takes every
+entry as its offset from the first, ``d_i = wrap16(F_i - F_1)``, where ``wrap16(v)`` is ``v`` modulo ``2**16`` as a
+16-bit signed value (-32768 to 32767). It forms exactly ``St = sum(t)``, ``Stt = sum(t**2)``, ``Sd = sum(d)`` and
+``Std = sum(t * d)``, then ``den = N * Stt - St**2``. With ``N >= 2``:
 
-- drift ``= trunc((N * Stf - St * Sf) * 256 / den)``,
-- frequency ``= trunc((Sf * Stt - St * Stf) / den)``,
+- drift ``= trunc((N * Std - St * Sd) * 256 / den)``,
+- frequency ``= wrap16(F_1 + trunc((Sd * Stt - St * Std) / den))``,
 
-where ``trunc`` rounds toward zero. Both are reported as 32-bit signed values. The frequency is the least-squares
-carrier frequency at bit 0 in units of ``2**8`` NCO steps (fs / 65536, about 14.0 Hz), and the drift is in 1/256 of
-that unit per bit. With ``N < 2`` the fit is skipped, the report is flagged, the drift is 0 and the frequency is the
-slot's last ``f[23:8]``, sign-extended.
+where ``trunc`` rounds toward zero. Both are reported as 32-bit signed values, the frequency sign-extended from 16 bits.
+The frequency is the least-squares carrier frequency at bit 0 in units of ``2**8`` NCO steps (fs / 65536, about 14.0
+Hz), and the drift is in 1/256 of that unit per bit. Like the NCO, the frequency wraps modulo fs, so a carrier close to
+fs/2 in either direction is reported near 32767 or near -32768. Its loop frequency may cross fs/2 during a message, once
+or with every bit, and the fit still gives one straight line. Offsets are taken modulo ``2**16``, so the fit holds while
+every entry lies within half the band (32,768 units) of the first entry, far more than a carrier moves in a message.
+With ``N < 2`` the fit is skipped, the report is flagged, the drift is 0 and the frequency is the slot's last
+``f[23:8]``, sign-extended.
 
 Reports
 -------

@@ -321,7 +321,8 @@ Gate                              Open when                                   Re
 ``u_doppler`` (8 gates)           a message of the record's slot ends         that slot's end record
 ``u_doppler.u_head_icg``          a fit is taken from the queue               the copy of the head slot and its record
 ``u_doppler.u_fit_icg``           a fit runs                                  the fit's control
-``u_doppler`` (5 gates)           the fit is in the group's states            the fit's sums, terms and results
+``u_doppler`` (6 gates)           the fit is in the group's states            the fit's sums, terms, first entry and
+                                                                              results
 ================================  ==========================================  ========================================
 
 The memories of these units are enabled only for an access. The hit map's addresses and write data come from

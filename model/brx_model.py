@@ -450,13 +450,15 @@ def doppler_fit(entries, last_frequency):
     n = len(entries)
     if n < 2:
         return wrap_signed(last_frequency >> 8, 16), 0, True
-    st = sum(t for t, _ in entries)
-    stt = sum(t * t for t, _ in entries)
-    sf = sum(f for _, f in entries)
-    stf = sum(t * f for t, f in entries)
+    first = entries[0][1]
+    offsets = [(t, wrap_signed(f - first, 16)) for t, f in entries]
+    st = sum(t for t, _ in offsets)
+    stt = sum(t * t for t, _ in offsets)
+    sd = sum(d for _, d in offsets)
+    std = sum(t * d for t, d in offsets)
     den = n * stt - st * st
-    drift = trunc_div((n * stf - st * sf) * 256, den)
-    frequency = trunc_div(sf * stt - st * stf, den)
+    drift = trunc_div((n * std - st * sd) * 256, den)
+    frequency = wrap_signed(first + trunc_div(sd * stt - st * std, den), 16)
     return frequency, drift, False
 
 

@@ -359,18 +359,38 @@ module brx_doppler #(
   end
 
   // SUMS OVER THE ENTRIES
-  // Products t * t and t * F are formed one bit of t per cycle.
+  // Products t * t and t * d are formed one bit of t per cycle. Each entry's F enters as its offset d from the first
+  // entry's F, modulo 2**16, so that a loop frequency that crosses fs/2 adds no step of 2**16 to the sums. The offset
+  // is added to Sd in the first product cycle, from shifted_f, to keep the subtraction out of the adder's path.
   logic [14:0] sum_t;
   logic [20:0] sum_f;
   logic [23:0] sum_tt;
   logic [29:0] sum_tf;
   logic [18:0] shifted_t;
   logic [24:0] shifted_f;
+  logic [15:0] reference;
+  logic [15:0] offset;
   logic        take_entry;
+  logic        take_first;
+  logic        take_offset;
   logic        take_bit;
+  logic        reference_clk;
 
   assign take_entry = (state == LOAD);
   assign take_bit = (state == ENTRY_MULTIPLY) && entry_multiplier[0];
+  assign take_first = take_entry && (counter == 6'd0);
+  assign offset = take_first ? 16'd0 : entry[25:10] - reference;
+
+  brx_icg u_reference_icg (
+    .clk       (clk),
+    .enable    (take_first),
+    .scan_en   (scan_en),
+    .gated_clk (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference <= entry[25:10];
+  end
 
   always_ff @(posedge entry_clk) begin
     if (state == CLEAR) begin
@@ -380,15 +400,17 @@ module brx_doppler #(
       sum_tf <= 30'd0;
     end else begin
       sum_t <= sum_t + (take_entry ? 15'(entry[9:0]) : 15'd0);
-      sum_f <= sum_f + (take_entry ? 21'($signed(entry[25:10])) : 21'd0);
+      sum_f <= sum_f + (take_offset ? shifted_f[20:0] : 21'd0);
       sum_tt <= sum_tt + (take_bit ? 24'(shifted_t) : 24'd0);
       sum_tf <= sum_tf + (take_bit ? 30'($signed(shifted_f)) : 30'd0);
     end
 
+    take_offset <= take_entry;
+
     if (take_entry) begin
       entry_multiplier <= entry[9:0];
       shifted_t <= 19'(entry[9:0]);
-      shifted_f <= 25'($signed(entry[25:10]));
+      shifted_f <= 25'($signed(offset));
     end else begin
       entry_multiplier <= entry_multiplier >> 1;
       shifted_t <= shifted_t << 1;
@@ -397,8 +419,8 @@ module brx_doppler #(
   end
 
   // NUMERATORS, DENOMINATOR AND DIVISION
-  // Terms 0 and 1 give N * Stt - St * St, terms 2 and 3 give 256 * (N * Stf - St * Sf), and terms 4 and 5 give
-  // Sf * Stt - St * Stf. The factor 256 is taken into the multipliers. Both quotients stay below 2**26 in magnitude
+  // Terms 0 and 1 give N * Stt - St * St, terms 2 and 3 give 256 * (N * Std - St * Sd), and terms 4 and 5 give
+  // Sd * Stt - St * Std. The factor 256 is taken into the multipliers. Both quotients stay below 2**26 in magnitude
   // for t up to 512, so the division runs 27 steps on the magnitude and the sign is put back afterwards.
   logic [44:0] multiplicand;
   logic [54:0] accumulator;      // remainder in 54:27 and quotient in 26:0 while dividing
@@ -445,10 +467,12 @@ module brx_doppler #(
     end
   end
 
-  // One adder serves the products and both negations, with the carry taken in below bit 0.
+  // One adder serves the products and both negations, with the carry taken in below bit 0. The last sign step also
+  // adds the first entry's F to the frequency quotient.
   assign subtract = (state == TERM_MULTIPLY) && term[0];
   assign invert = ((state == MAGNITUDE) && accumulator[54]) || ((state == SIGN) && negative);
-  assign addend = ((state == TERM_MULTIPLY) && term_multiplier[0]) ? 55'($signed(multiplicand)) : 55'd0;
+  assign addend = ((state == TERM_MULTIPLY) && term_multiplier[0]) ? 55'($signed(multiplicand))
+                : ((state == SIGN) && (term == 3'd5)) ? 55'($signed(reference)) : 55'd0;
   assign sum = {invert ? ~accumulator : accumulator, 1'b1} + {subtract ? ~addend : addend, subtract || invert};
   assign difference = {1'b0, accumulator[53:26]} - {2'b00, denominator};
 
@@ -477,6 +501,9 @@ module brx_doppler #(
   end
 
   // RESULT
+  // The frequency wraps modulo 2**16.
+  logic [15:0] frequency;
+
   assign fit_valid = (state == DONE);
   assign fit_slot = head_slot;
   assign fit_start_tag = head_record[31:0];
@@ -484,7 +511,8 @@ module brx_doppler #(
   assign fit_entries = head_entries;
   assign fit_lost_lock = head_record[64];
   assign fit_skipped = head_short;
-  assign fit_frequency = head_short ? 32'($signed(head_record[63:48])) : 32'($signed(accumulator[26:0]));
+  assign frequency = head_short ? head_record[63:48] : accumulator[15:0];
+  assign fit_frequency = 32'($signed(frequency));
   assign fit_drift = head_short ? 32'd0 : 32'($signed(drift));
 
 endmodule

@@ -410,8 +410,37 @@ def test_fit_on_a_known_line():
     assert model.doppler_fit(entries, 0) == (1000, 768, False)
 
 
-def test_fit_truncates_toward_zero():
-    assert model.doppler_fit([(8, -7), (16, -9), (24, -12)], 0) == (-4, -80, False)
+def test_fit_truncates_the_offset_from_the_first_entry_toward_zero():
+    # The offset at bit 0 is 2.67 above the first entry's -7, so -5 and not the -4.33 of the plain line.
+    assert model.doppler_fit([(8, -7), (16, -9), (24, -12)], 0) == (-5, -80, False)
+
+
+def line(start, slope, times):
+    """Entries of a carrier at `start` units at bit 0 that moves by `slope` units a bit, as 16-bit F."""
+    return [(t, model.wrap_signed(start + slope * t, 16)) for t in times]
+
+
+@pytest.mark.parametrize("start, slope", [
+    (32700, 2),           # below +fs/2, crosses it at bit 34
+    (-32700, -2),         # above -fs/2, crosses it at bit 34
+    (32760, 0),           # on +fs/2, just below
+    (-32766, 0),          # on -fs/2, just above
+    (-32770, 2),          # line crosses into the negative half before the first entry, bit 0 wraps
+    (32000, 60),          # drifts a third of the band across +fs/2 in 32 entries
+])
+def test_fit_follows_a_carrier_across_half_the_sample_rate(start, slope):
+    entries = line(start, slope, range(4, 132, 4))
+    assert model.doppler_fit(entries, 0) == (model.wrap_signed(start, 16), 256 * slope, False)
+
+
+def test_fit_of_entries_that_jump_across_half_the_sample_rate():
+    # A modulated carrier at bin 255.95: the loop frequency steps either side of +fs/2 from entry to entry.
+    values = [32762, -32770, 32760, -32772, 32764, -32768, 32761, -32771]
+    entries = [(8 * (i + 1), model.wrap_signed(v, 16)) for i, v in enumerate(values)]
+    frequency, drift, skipped = model.doppler_fit(entries, 0)
+    assert not skipped
+    assert model.wrap_signed(frequency - 32766, 16) in range(-8, 9)
+    assert abs(drift) < 256
 
 
 @pytest.mark.parametrize("entries", [[], [(16, 300)]])
