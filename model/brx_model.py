@@ -472,7 +472,8 @@ def counter_word(counters):
 def message_report(slot, end_kind, counters):
     frequency, drift, skipped = doppler_fit(slot.doppler, slot.frequency)
     count = slot.bit_count
-    header = (0xA1 << 24) | (slot.number << 20) | (skipped << 19) | ((end_kind == "loss") << 17) | count
+    number = ((slot.number & 0xF) << 20) | ((slot.number >> 4) << 16)
+    header = (0xA1 << 24) | number | (skipped << 19) | ((end_kind == "loss") << 17) | count
     words = [header, slot.start_tag, frequency & MASK32, drift & MASK32,
              counter_word(counters) | len(slot.doppler)]
     halves = slot.words + [0]

@@ -77,6 +77,21 @@ def test_ends_on_one_sample_are_reported_in_slot_window_order():
     assert [report.words[1] for report in receiver.reports] == [1000 + number for number in order]
 
 
+def test_ends_on_one_sample_at_three_lanes_take_lane_order_within_each_local_slot():
+    receiver = Receiver(lanes=3)
+    receiver.accept(0, 1)
+    running_at_last_bit(receiver, range(24))
+    receiver.sample_index = 5
+    receiver.process_sample(0, 0, 0)
+
+    order = [report.slot for report in receiver.reports]
+    assert order == [local + 8 * lane for local in range(8) for lane in range(3)]
+    headers = [report.words[0] for report in receiver.reports]
+    assert [(word >> 20 & 0xF) | (word >> 16 & 1) << 4 for word in headers] == order
+    assert all(word >> 24 == 0xA1 for word in headers)
+    assert headers[2] == 0xA1090200       # slot 16 (bit 4 in header bit 16), fit skipped, 512 bits
+
+
 def test_ends_on_one_lane_keep_slot_order():
     receiver = two_lanes()
     running_at_last_bit(receiver, [13, 9, 11])
