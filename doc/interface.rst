@@ -509,13 +509,14 @@ Report order
 
 Message reports go out in the order in which their messages end. Messages that end on the same sample go out in the
 order of the lanes' slot windows: local slot 0 of lane 0, local slot 0 of lane 1, and so on up to local slot 7 of the
-last lane. That is slot order at 8 slots, and slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots. Messages that end
-on different samples of one block go out in the order of their samples, whatever their lanes. Time-sync reports go out
-in the order of their packets. The order between a time-sync report and a message report is free: a checker compares
-each kind in order on its own. The counters in a report are sampled when its first word is written. That is within a few
-sample windows after the message ends or the time-sync packet is accepted, and later when fits are queued behind each
-other, so whether a counter event between the end of a message and the writing of its report is included is free. The
-checks keep counter events away from that stretch.
+last lane. That is slot order at 8 slots, slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots, and slots 0, 8, 16, 1,
+9, 17 and so on to 7, 15, 23 at 24 slots (``LANES = 3``). Messages that end on different samples of one block go out in
+the order of their samples, whatever their lanes. Time-sync reports go out in the order of their packets. The order
+between a time-sync report and a message report is free: a checker compares each kind in order on its own. The counters
+in a report are sampled when its first word is written. That is within a few sample windows after the message ends or
+the time-sync packet is accepted, and later when fits are queued behind each other, so whether a counter event between
+the end of a message and the writing of its report is included is free. The checks keep counter events away from that
+stretch.
 
 Output FIFO and link
 ~~~~~~~~~~~~~~~~~~~~
@@ -583,7 +584,7 @@ Report words and a full FIFO                               report assembly waits
 Empty FIFO and the link                                    ``m_axis_tvalid`` stays low
 Message ends on one sample                                 reported in slot-window order, at 16 slots slots 0, 8, 1,
                                                            9 ... 7, 15 (see Report order); two ends never fall in one
-                                                           cycle, because lane 1 runs one cycle behind lane 0
+                                                           cycle, because lane ``L`` runs ``L`` cycles behind lane 0
 Message ends on both lanes in one block                    fitted and reported in the order of their samples, then
                                                            of the slot windows; each slot is freed by its own commit
 A claim and a message end, bin report or commit of a       the claim is judged on the table as it stood before that

@@ -118,13 +118,14 @@ state and the four write-backs. At one lane the odd cycles are unused, and at tw
 cycle.
 
 The canceller hands a sample to the lanes in window phase 15 (phase 0 being the cycle in which the sample leaves the
-buffer). Tick 0 of lane 0's first window is phase 16, and lane 1 runs one cycle behind, with tick 0 at phase 17. Tick
-``t`` of local slot ``l``'s window thus falls on phase ``16 + 16 l + t + L`` (modulo 128) for lane ``L``. A slot's
-window reads its words 0, 2, 1 and 3 on ticks 0, 2, 4 and 6. In the same window the slot before it writes back words 3,
-1, 0 and 2 on ticks 8, 10, 12 and 14, and local slot 7 writes back in the window that follows it, which overlaps local
-slot 0 of the next sample. Every access is on an even tick, so on the lane's own parity. Words 2 and 3 are read and
-written only in the samples that the interface specification (Slot state) gives, and their ticks are otherwise idle. A
-slot that is not running makes no access and its window's pipeline gates stay closed.
+buffer). Tick 0 of lane 0's first window is phase 16, and lane ``L`` runs ``L`` cycles behind it, with tick 0 at phase
+``16 + L``. Tick ``t`` of local slot ``l``'s window thus falls on phase ``16 + 16 l + t + L`` (modulo 128), and the even
+ticks of lane ``L`` fall on the parity of ``L``. A slot's window reads its words 0, 2, 1 and 3 on ticks 0, 2, 4 and 6.
+In the same window the slot before it writes back words 3, 1, 0 and 2 on ticks 8, 10, 12 and 14, and local slot 7
+writes back in the window that follows it, which overlaps local slot 0 of the next sample. Every access is on an even
+tick, so on the lane's own parity. Words 2 and 3 are read and written only in the samples that the interface
+specification (Slot state) gives, and their ticks are otherwise idle. A slot that is not running makes no access and
+its window's pipeline gates stay closed.
 
 Each slot has a 16-word area of the memory, of which it uses words 0 to 3.
 
@@ -139,7 +140,7 @@ Doppler history (512 x 32)   ``32 s + entry``, entry 0 to 31    0 to 255, 256 to
 Slot ``s`` is local slot ``s % 8`` of lane ``s / 8``, so the top address bit of each memory is the lane's parity, and
 lane 1's slots take the upper half. A claim is written by its lane in that slot's own window, so it never meets a
 write-back of the same slot. A claim that arrives in the cycle in which its lane starts the first sample of a block
-waits for the next block. Lane 1 starts each sample one cycle after lane 0.
+waits for the next block. Lane ``L`` starts each sample ``L`` cycles after lane 0.
 
 The decoded-bits and Doppler memories use the same parity rule for lane writes. A slot stores its decoded word and its
 Doppler entry on tick 2 of the window after its own, so each lane writes on its own parity, and two lanes never write
@@ -150,10 +151,11 @@ cycle, at most two cycles when lane 0 and lane 1 store in turn. Both of a slot's
 message end is signalled on tick 3, so the fit and the report never read a slot whose last entry or word is still to be
 written.
 
-Messages that end on one sample end in slot-window order. Local slot ``l`` of lane 1 ends one cycle after local slot
-``l`` of lane 0 and 15 cycles before local slot ``l + 1`` of lane 0. The end events never meet in one cycle, and the
-Doppler unit queues them in the order they arrive. Fits, and the reports after them, keep that order, so at two lanes
-the reports of one sample go out for slots 0, 8, 1, 9 and so on to 7, 15.
+Messages that end on one sample end in slot-window order. Local slot ``l`` of lane ``L`` ends ``L`` cycles after
+local slot ``l`` of lane 0, and so at least 14 cycles before local slot ``l + 1`` of lane 0. The end events never meet
+in one cycle, and the Doppler unit queues them in the order they arrive. Fits, and the reports after them, keep that
+order, so the reports of one sample go out for slots 0, 8, 1, 9 and so on to 7, 15 at two lanes, and for slots 0, 8,
+16, 1, 9, 17 and so on to 7, 15, 23 at three.
 
 Slot-state access power
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,10 +194,10 @@ The allocator's table has a busy flag and a bin for each of the 16 slots and bot
 all 18 entries at once (the guard of 4 bins), and a slot claim takes the lowest-numbered slot that is free and enabled,
 with slots 8 to 15 only after slots 0 to 7. The claim goes to lane ``s / 8`` as its local slot ``s % 8``. Each lane
 sends its slots' bins once per sample and its message ends as they happen, on cycles of its own. The block end is taken
-from lane 0 on tick 6 of the window in which its local slot 7 writes back. Lane 1 has sent the bin and any end of its
-slot 7 by then, on ticks 1 and 3 of its own window, one cycle behind lane 0. A claim is made in the cycle after the
-guard, from the table as it stands, so an end, a bin report or a commit of another slot in the same cycle changes
-nothing in the claim. The slot being claimed is free, so no end or commit can concern it.
+from lane 0 on tick 6 of the window in which its local slot 7 writes back. The other lanes have sent the bin and any
+end of their slot 7 by then, on ticks 1 and 3 of their own windows, one or two cycles behind lane 0. A claim is made in
+the cycle after the guard, from the table as it stands, so an end, a bin report or a commit of another slot in the same
+cycle changes nothing in the claim. The slot being claimed is free, so no end or commit can concern it.
 
 Timing budgets
 --------------

@@ -59,19 +59,24 @@ module brx_lane #(
 
   // SAMPLE START
   // Slot windows are 16 cycles long, and a slot touches memory only on even ticks, which are this lane's own
-  // cycles. The first read of a sample is set up in the cycle of in_valid or the next, whichever has the other parity.
-  logic in_valid_q;
-  logic start;
+  // cycles. Each lane starts a sample one cycle after the lane before it, so that no two lanes signal a message end
+  // in the same cycle. The first read is set up LANE cycles after in_valid or one cycle later, whichever has the
+  // other parity.
+  logic [LANE:0]   valid_q;
+  logic [LANE+1:0] valid_delay;      // in_valid delayed by 0 to LANE + 1 cycles
+  logic            start;
+
+  assign valid_delay = {valid_q, in_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid_q <= 1'b0;
+      valid_q <= '0;
     end else begin
-      in_valid_q <= in_valid;
+      valid_q <= valid_delay[LANE:0];
     end
   end
 
-  assign start = (in_valid || in_valid_q) && (window_phase[0] != OWN_PARITY);
+  assign start = (valid_delay[LANE] || valid_delay[LANE+1]) && (window_phase[0] != OWN_PARITY);
 
   // Sample and configuration, held for the whole sample
   // The configuration is sampled with the sample, so that a packet that arrives while a sample is being processed
