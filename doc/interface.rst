@@ -450,16 +450,22 @@ and four of each in the sample in which its bit ends.
 Doppler fit
 ~~~~~~~~~~~
 
-For a message with ``N`` Doppler entries ``(t_i, F_i)``, the fit forms exactly ``St = sum(t)``, ``Stt = sum(t**2)``,
-``Sf = sum(F)`` and ``Stf = sum(t * F)``, then ``den = N * Stt - St**2``. With ``N >= 2``:
+For a message with ``N`` Doppler entries ``(t_i, F_i)``, in the order stored from ``i = 1``, the fit takes every
+entry as its offset from the first, ``d_i = wrap16(F_i - F_1)``, where ``wrap16(v)`` is ``v`` modulo ``2**16`` as a
+16-bit signed value (-32768 to 32767). It forms exactly ``St = sum(t)``, ``Stt = sum(t**2)``, ``Sd = sum(d)`` and
+``Std = sum(t * d)``, then ``den = N * Stt - St**2``. With ``N >= 2``:
 
-- drift ``= trunc((N * Stf - St * Sf) * 256 / den)``,
-- frequency ``= trunc((Sf * Stt - St * Stf) / den)``,
+- drift ``= trunc((N * Std - St * Sd) * 256 / den)``,
+- frequency ``= wrap16(F_1 + trunc((Sd * Stt - St * Std) / den))``,
 
-where ``trunc`` rounds toward zero. Both are reported as 32-bit signed values. The frequency is the least-squares
-carrier frequency at bit 0 in units of ``2**8`` NCO steps (fs / 65536, about 14.0 Hz), and the drift is in 1/256 of
-that unit per bit. With ``N < 2`` the fit is skipped, the report is flagged, the drift is 0 and the frequency is the
-slot's last ``f[23:8]``, sign-extended.
+where ``trunc`` rounds toward zero. Both are reported as 32-bit signed values, the frequency sign-extended from 16 bits.
+The frequency is the least-squares carrier frequency at bit 0 in units of ``2**8`` NCO steps (fs / 65536, about 14.0
+Hz), and the drift is in 1/256 of that unit per bit. Like the NCO, the frequency wraps modulo fs, so a carrier close to
+fs/2 in either direction is reported near 32767 or near -32768. Its loop frequency may cross fs/2 during a message, once
+or with every bit, and the fit still gives one straight line. Offsets are taken modulo ``2**16``, so the fit holds while
+every entry lies within half the band (32,768 units) of the first entry, far more than a carrier moves in a message.
+With ``N < 2`` the fit is skipped, the report is flagged, the drift is 0 and the frequency is the slot's last
+``f[23:8]``, sign-extended.
 
 Reports
 -------
@@ -516,13 +522,14 @@ Report order
 
 Message reports go out in the order in which their messages end. Messages that end on the same sample go out in the
 order of the lanes' slot windows: local slot 0 of lane 0, local slot 0 of lane 1, and so on up to local slot 7 of the
-last lane. That is slot order at 8 slots, and slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots. Messages that end
-on different samples of one block go out in the order of their samples, whatever their lanes. Time-sync reports go out
-in the order of their packets. The order between a time-sync report and a message report is free: a checker compares
-each kind in order on its own. The counters in a report are sampled when its first word is written. That is within a few
-sample windows after the message ends or the time-sync packet is accepted, and later when fits are queued behind each
-other, so whether a counter event between the end of a message and the writing of its report is included is free. The
-checks keep counter events away from that stretch.
+last lane. That is slot order at 8 slots, slots 0, 8, 1, 9, 2, 10 and so on to 7, 15 at 16 slots, and slots 0, 8, 16, 1,
+9, 17 and so on to 7, 15, 23 at 24 slots (``LANES = 3``). Messages that end on different samples of one block go out in
+the order of their samples, whatever their lanes. Time-sync reports go out in the order of their packets. The order
+between a time-sync report and a message report is free: a checker compares each kind in order on its own. The counters
+in a report are sampled when its first word is written. That is within a few sample windows after the message ends or
+the time-sync packet is accepted, and later when fits are queued behind each other, so whether a counter event between
+the end of a message and the writing of its report is included is free. The checks keep counter events away from that
+stretch.
 
 Output FIFO and link
 ~~~~~~~~~~~~~~~~~~~~
@@ -592,7 +599,7 @@ Report words and a full FIFO                               report assembly waits
 Empty FIFO and the link                                    ``m_axis_tvalid`` stays low
 Message ends on one sample                                 reported in slot-window order, at 16 slots slots 0, 8, 1,
                                                            9 ... 7, 15 (see Report order); two ends never fall in one
-                                                           cycle, because lane 1 runs one cycle behind lane 0
+                                                           cycle, because lane ``L`` runs ``L`` cycles behind lane 0
 Message ends on both lanes in one block                    fitted and reported in the order of their samples, then
                                                            of the slot windows; each slot is freed by its own commit
 A claim and a message end, bin report or commit of a       the claim is judged on the table as it stood before that

@@ -467,13 +467,15 @@ def doppler_fit(entries, last_frequency):
     n = len(entries)
     if n < 2:
         return wrap_signed(last_frequency >> 8, 16), 0, True
-    st = sum(t for t, _ in entries)
-    stt = sum(t * t for t, _ in entries)
-    sf = sum(f for _, f in entries)
-    stf = sum(t * f for t, f in entries)
+    first = entries[0][1]
+    offsets = [(t, wrap_signed(f - first, 16)) for t, f in entries]
+    st = sum(t for t, _ in offsets)
+    stt = sum(t * t for t, _ in offsets)
+    sd = sum(d for _, d in offsets)
+    std = sum(t * d for t, d in offsets)
     den = n * stt - st * st
-    drift = trunc_div((n * stf - st * sf) * 256, den)
-    frequency = trunc_div(sf * stt - st * stf, den)
+    drift = trunc_div((n * std - st * sd) * 256, den)
+    frequency = wrap_signed(first + trunc_div(sd * stt - st * std, den), 16)
     return frequency, drift, False
 
 
@@ -487,7 +489,8 @@ def counter_word(counters):
 def message_report(slot, end_kind, counters):
     frequency, drift, skipped = doppler_fit(slot.doppler, slot.frequency)
     count = slot.bit_count
-    header = (0xA1 << 24) | (slot.number << 20) | (skipped << 19) | ((end_kind == "loss") << 17) | count
+    number = ((slot.number & 0xF) << 20) | ((slot.number >> 4) << 16)
+    header = (0xA1 << 24) | number | (skipped << 19) | ((end_kind == "loss") << 17) | count
     words = [header, slot.start_tag, frequency & MASK32, drift & MASK32,
              counter_word(counters) | len(slot.doppler)]
     halves = slot.words + [0]
