@@ -105,13 +105,13 @@ set_output_delay {*}$link_outside -max $link_other_budget [get_ports {scan_out[7
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CLOCK DOMAIN CROSSINGS
-# The committed-report count, the read pointer and the restart request and acknowledge enter the other domain only at
-# a synchronizer's first stage.
+# The committed-report count, the read pointer and the restart handshake's follow and acknowledge levels enter the
+# other domain only at a synchronizer's first stage.
 # The bound keeps the wire to that stage short, and hold is meaningless between unrelated clocks. The link-up
 # synchronizer is left out: it resamples a core_clk register, so it keeps its ordinary checks, and the asynchronous
 # assertion that reaches it from link_rst_n is bounded with the reset ports below.
 set first_stages [get_pins -hierarchical {*u_read_sync.stage1_q*/D *u_acknowledge_sync.stage1_q*/D
-  *u_commit_sync.stage1_q*/D *u_request_sync.stage1_q*/D}]
+  *u_commit_sync.stage1_q*/D *u_follow_sync.stage1_q*/D}]
 set_max_delay -ignore_clock_latency $core_period -to $first_stages
 set_false_path -hold -to $first_stages
 
@@ -121,12 +121,9 @@ set fifo_storage [get_cells -hierarchical {*storage_q*}]
 set_max_delay -ignore_clock_latency $core_period -from $fifo_storage -to [get_clocks link_clk]
 set_false_path -hold -from $fifo_storage -to [get_clocks link_clk]
 
-# Each reset port also reaches the other domain's reset synchronizer, and in scan mode its bypass. Assertion is
+# link_rst_n also reaches the core domain's copy of its reset synchronizer, and in scan mode its bypass. Assertion is
 # asynchronous and release is resynchronized there, so only the delay is bounded: the port's own budget plus one
-# period of the capturing clock.
-set_max_delay -ignore_clock_latency [expr {$core_budget + $link_period}] -from [get_ports core_rst_n] \
-  -to [get_clocks link_clk]
-set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks link_clk]
+# period of the capturing clock. The core reset reaches the link side only through the follow level above.
 set_max_delay -ignore_clock_latency [expr {$link_other_budget + $core_period}] -from [get_ports link_rst_n] \
   -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports link_rst_n] -to [get_clocks core_clk]

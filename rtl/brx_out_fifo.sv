@@ -4,7 +4,6 @@ module brx_out_fifo (
   input  logic        core_rst_n,
   input  logic        link_clk,
   input  logic        link_rst_n,
-  input  logic        core_rst_raw_n,
   input  logic        link_rst_raw_n,
   input  logic        scan_mode,
   input  logic        scan_en,
@@ -49,9 +48,8 @@ module brx_out_fifo (
     return value;
   endfunction
 
-  // OTHER DOMAIN'S RESETS
-  logic core_link_rst_n;                  // link reset seen on core_clk
-  logic link_core_rst_n;                  // core reset seen on link_clk
+  // LINK RESET ON CORE_CLK
+  logic core_link_rst_n;
 
   brx_rst_sync u_link_rst_core (
     .clk       (core_clk),
@@ -60,18 +58,11 @@ module brx_out_fifo (
     .rst_n_out (core_link_rst_n)
   );
 
-  brx_rst_sync u_core_rst_link (
-    .clk       (link_clk),
-    .rst_n_in  (core_rst_raw_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (link_core_rst_n)
-  );
-
   // CORE SIDE CROSSINGS
   // The link side learns of whole reports from a count of committed reports. A write pointer would jump by a whole
   // report at each commit, and a synchronizer that samples a jump of several Gray bits can see a value beyond both.
   logic [3:0] commit_gray_q;
-  logic       request_q;
+  logic       follow_q;                   // the link side may follow the count
   logic [5:0] read_gray_q;
   logic       acknowledge_q;
   logic [5:0] read_gray_core;
@@ -94,8 +85,8 @@ module brx_out_fifo (
     .sync_out (acknowledge_core)
   );
 
-  // The link reset reaches the pointers asynchronously. Its level is resampled here before it gates ready and
-  // forms the restart pulse, so that no report register sees an edge that is not aligned to core_clk.
+  // The link reset acts on the core side only through this resampled level, so that no report register sees an
+  // edge that is not aligned to core_clk.
   brx_sync u_link_up_sync (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
@@ -109,28 +100,31 @@ module brx_out_fifo (
   logic [5:0] read_ptr_core_q;
   logic [5:0] used;
   logic       running_q;
+  logic       wrote_q;                    // a word was accepted since running_q rose
   logic       link_up_prev_q;
   logic       accept;
-  logic       pointer_rst_n;
+  logic       clear;
+  logic       link_restarted;
   logic       write_clk;
 
-  assign pointer_rst_n = core_rst_n && core_link_rst_n;
   assign used = write_ptr_q - read_ptr_core_q;
   assign ready = running_q && link_up && used < 6'd32;
   assign accept = write && ready;
-  assign restart = link_up_prev_q && !link_up;
+  assign clear = !follow_q && acknowledge_core && link_up;
+  assign link_restarted = running_q && acknowledge_core;
+  assign restart = (link_up_prev_q && !link_up) || (link_restarted && wrote_q);
 
-  // The pointers' gate opens for each accepted word. It also stays open in reset, because in two-state simulation a
-  // reset that is low from time zero acts only on a clock edge.
   brx_icg u_write_gate (
     .clk       (core_clk),
-    .enable    (accept || !pointer_rst_n),
+    .enable    (accept || clear),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
-  always_ff @(posedge write_clk or negedge pointer_rst_n) begin
-    if (!pointer_rst_n) begin
+  // The core reset leaves the pointers and the count alone, because the link side may still be following the count.
+  // They are cleared only once the acknowledge shows that the link side has stopped.
+  always_ff @(posedge write_clk) begin
+    if (clear) begin
       write_ptr_q <= '0;
       commit_count_q <= '0;
       commit_gray_q <= '0;
@@ -143,24 +137,29 @@ module brx_out_fifo (
     end
   end
 
-  // After a core reset the core side asks the link side to finish its committed words, and writes nothing until the
-  // acknowledge shows that both pointers are back at zero.
+  // RESTART HANDSHAKE
+  // After a reset of either side, follow_q falls and the core side waits for the acknowledge, which the link side
+  // raises once it has stopped following, sent what it had seen and cleared its pointers. The core side then clears
+  // its own, raises follow_q and writes from the cycle after the acknowledge falls. An acknowledge while running means
+  // that the link side has restarted on its own, so the core side starts over.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_ptr_core_q <= '0;
       running_q <= 1'b0;
-      request_q <= 1'b0;
+      follow_q <= 1'b0;
+      wrote_q <= 1'b0;
       link_up_prev_q <= 1'b0;
     end else begin
       read_ptr_core_q <= from_gray(read_gray_core);
       link_up_prev_q <= link_up;
-      if (!running_q) begin
-        if (request_q && acknowledge_core) begin
-          request_q <= 1'b0;
-          running_q <= 1'b1;
-        end else begin
-          request_q <= 1'b1;
-        end
+      wrote_q <= running_q && (wrote_q || accept);
+      if (!link_up || link_restarted) begin
+        running_q <= 1'b0;
+        follow_q <= 1'b0;
+      end else if (!follow_q) begin
+        follow_q <= acknowledge_core;
+      end else if (!acknowledge_core) begin
+        running_q <= 1'b1;
       end
     end
   end
@@ -189,7 +188,7 @@ module brx_out_fifo (
 
   // LINK SIDE CROSSINGS
   logic [3:0] commit_gray_link;
-  logic       request_link;
+  logic       follow_link;
 
   brx_sync #(
     .WIDTH (4)
@@ -200,22 +199,44 @@ module brx_out_fifo (
     .sync_out (commit_gray_link)
   );
 
-  brx_sync u_request_sync (
+  brx_sync u_follow_sync (
     .clk      (link_clk),
     .rst_n    (link_rst_n),
-    .async_in (request_q),
-    .sync_out (request_link)
+    .async_in (follow_q),
+    .sync_out (follow_link)
   );
+
+  // The count and follow_q take two more stages before use. A commit then reaches the link side on the fifth
+  // link_clk edge, three after follow_link can stop the link side, which sets which reports a core reset loses.
+  // Both are delayed alike, so that a follow_q seen here comes with a count sampled on the same edge, never with the
+  // zeros that the link reset leaves in the stages.
+  logic [4:0] delay1_q;
+  logic [4:0] delay2_q;
+  logic [3:0] commit_gray_late;
+  logic       follow_late;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      delay1_q <= '0;
+      delay2_q <= '0;
+    end else begin
+      delay1_q <= {follow_link, commit_gray_link};
+      delay2_q <= delay1_q;
+    end
+  end
+
+  assign {follow_late, commit_gray_late} = delay2_q;
 
   // LINK SIDE CONTROL
   logic [5:0] read_ptr_q;
   logic [3:0] commit_view_q;              // committed reports as the link side uses them
   logic [3:0] sent_q;                     // reports whose last word has been loaded
   logic       tracking_q;
+  logic       following;
+  logic       resume;
   logic       drained;
   logic       load;
   logic       load_last;
-  logic       acknowledge_rst_n;
   logic       tvalid_q;
   logic       tlast_q;
   logic [31:0] tdata_q;
@@ -223,24 +244,24 @@ module brx_out_fifo (
   assign drained = sent_q == commit_view_q;
   assign load = !drained && (!tvalid_q || m_axis_tready);
   assign load_last = storage[read_ptr_q[4:0]][32];
-  assign acknowledge_rst_n = link_rst_n && link_core_rst_n;
+  assign following = tracking_q && follow_link;
 
-  // A core reset stops the link side from following the core's pointer, which that reset has cleared. The link side
-  // sends the reports up to the count that it last saw, then restarts at zero when the core side asks.
-  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
-    if (!link_core_rst_n) begin
+  // A zero count cannot be a mixture of an older count and zero, because the core side writes nothing until the
+  // acknowledge falls.
+  assign resume = acknowledge_q && follow_link && follow_late && commit_gray_late == 4'd0;
+
+  // Following, then draining what was seen, then acknowledging with cleared pointers. The link reset starts in the
+  // acknowledge.
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       tracking_q <= 1'b0;
-    end else if (request_link && drained) begin
+      acknowledge_q <= 1'b1;
+    end else if (resume) begin
       tracking_q <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge link_clk or negedge acknowledge_rst_n) begin
-    if (!acknowledge_rst_n) begin
       acknowledge_q <= 1'b0;
-    end else if (!request_link) begin
-      acknowledge_q <= 1'b0;
-    end else if (!tracking_q && drained) begin
+    end else if (tracking_q) begin
+      tracking_q <= follow_link;
+    end else if (drained) begin
       acknowledge_q <= 1'b1;
     end
   end
@@ -251,14 +272,14 @@ module brx_out_fifo (
       read_gray_q <= '0;
       commit_view_q <= '0;
       sent_q <= '0;
-    end else if (!tracking_q && request_link && drained) begin
+    end else if (!tracking_q && !acknowledge_q && drained) begin
       read_ptr_q <= '0;
       read_gray_q <= '0;
       commit_view_q <= '0;
       sent_q <= '0;
     end else begin
-      if (tracking_q) begin
-        commit_view_q <= count_from_gray(commit_gray_link);
+      if (following) begin
+        commit_view_q <= count_from_gray(commit_gray_late);
       end
       if (load) begin
         read_ptr_q <= read_ptr_q + 6'd1;
@@ -286,9 +307,9 @@ module brx_out_fifo (
   end
 
   // CHECKS
-  commit_step_check: assert property (@(posedge core_clk) disable iff (!pointer_rst_n)
-    $countones(commit_gray_q ^ $past(commit_gray_q)) <= 1)
-    else $error("brx_out_fifo: committed-report count changed more than one bit");
+  commit_step_check: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    $past(follow_q) |-> $countones(commit_gray_q ^ $past(commit_gray_q)) <= 1)
+    else $error("brx_out_fifo: committed-report count changed more than one bit while the link side may follow it");
 
   // The read pointer returns to zero only in the restart, while the core side waits for the acknowledge.
   read_step_check: assert property (@(posedge link_clk) disable iff (!link_rst_n)

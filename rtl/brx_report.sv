@@ -50,8 +50,9 @@ module brx_report #(
     SYNC
   } report_kind_t;
 
-  // A link reset that begins just before the last word is taken drops that word, and its restart pulse can follow up
-  // to four cycles later. The report is held for four more cycles (settle_q counts down to zero) before it is released.
+  // A report whose last word is taken just after a link reset begins is lost with the FIFO, and the restart pulse can
+  // follow up to four cycles later. The report is held for four more cycles (settle_q counts down to zero) before it
+  // is released.
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
   // REPORT CONTROL

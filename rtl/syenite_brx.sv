@@ -441,7 +441,6 @@ module syenite_brx #(
     .core_rst_n    (core_rst_sync_n),
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_sync_n),
-    .core_rst_raw_n(core_rst_n),
     .link_rst_raw_n(link_rst_n),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),

@@ -35,15 +35,8 @@ reason = "the layout swaps every register for its scan twin and stitches the cha
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_brx.u_out_fifo.acknowledge_q", "u_brx.u_out_fifo.commit_gray_q", "u_brx.u_out_fifo.read_gray_q", "u_brx.u_out_fifo.request_q"]
-reason = "the committed-report count and the read pointer, in Gray code and stepping by one, and the restart request and acknowledge, each through a two-stage brx_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_brx.u_out_fifo.u_core_rst_link.stage1_q", "u_brx.u_out_fifo.u_core_rst_link.stage2_q"]
-modes = ["func"]
-reason = "core_rst_n is asserted asynchronously in the link domain and released through that domain's brx_rst_sync"
+from = ["u_brx.u_out_fifo.acknowledge_q", "u_brx.u_out_fifo.commit_gray_q", "u_brx.u_out_fifo.follow_q", "u_brx.u_out_fifo.read_gray_q"]
+reason = "the committed-report count and the read pointer, in Gray code and stepping by one, and the restart handshake's follow and acknowledge levels, each through a two-stage brx_sync"
 
 [[crossing]]
 scheme = "reset"

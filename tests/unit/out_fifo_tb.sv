@@ -43,7 +43,6 @@ module out_fifo_tb;
     .core_rst_n     (core_rst_sync_n),
     .link_clk       (link_clk),
     .link_rst_n     (link_rst_sync_n),
-    .core_rst_raw_n (core_rst_n),
     .link_rst_raw_n (link_rst_n),
     .scan_mode      (1'b0),
     .scan_en        (1'b0),
