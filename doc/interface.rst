@@ -464,7 +464,7 @@ Word     Bits      Field
 0        23:20     slot number, bits 3:0 (0 to 7 at 8 slots, 0 to 15 at 16 slots)
 0        16        slot number, bit 4 (``LANES = 3`` only, else 0)
 0        19        fit skipped (fewer than two Doppler entries)
-0        18        reports lost (first report after a link reset)
+0        18        reports lost (first report after a link reset, see Resets)
 0        17        ended by loss of lock (0: ended at 512 bits)
 0        9:0       bit count ``B`` (1 to 512)
 1        31:0      start time tag
@@ -487,7 +487,7 @@ Time-sync report
 Word     Bits      Field
 =======  ========  ===================================================================================
 0        31:24     0xA2
-0        18        reports lost (first report after a link reset)
+0        18        reports lost (first report after a link reset, see Resets)
 1        31:0      on-board time plus the offset, ``T + 1``
 2        31:0      time in the packet, ``V``
 3        31:24     dropped samples
@@ -522,21 +522,26 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. In scan mode the
-synchronizers are bypassed.
+synchronizers are bypassed. Outside those synchronizers, neither reset changes a register of the other clock domain
+directly. The other side sees it only as a level resampled on its own clock.
+
+After a reset of either side the output FIFO restarts by a handshake. The link side stops following the count of
+committed reports, sends the reports it has already seen, clears its pointers and acknowledges. The core side then
+clears its write pointer and count, and writes no report word until the link side follows again. A reset of either
+side at any moment of this handshake, or of the traffic, starts it over, and it completes after the last reset ends.
 
 Core reset alone (``core_rst_n`` low, link running):
 
-- every core register returns to its reset value, ``s_axis_tready`` goes low, and the counters clear,
+- every core register returns to its reset value, except the output FIFO's write pointer and count, which the restart
+  clears. ``s_axis_tready`` goes low, and the counters clear,
 - after the reset ends, a 512-cycle sweep writes zero to both transform memories and every hit-map entry, and
-  ``s_axis_tready`` stays low until it ends (the first beat can be accepted in the cycle after the sweep),
-- the link side keeps sending every report that was committed at least three ``link_clk`` cycles (60 ns) before the
-  reset, with correct framing and ``tlast``. A commit reaches the link side at the third rising edge of ``link_clk``
-  after it, so a report committed less than two cycles (40 ns) before the reset is always lost with the report being
-  built. A report committed two to three cycles (40 to 60 ns) before the reset is either sent whole or lost, depending
-  on the phase of the two clocks,
+  ``s_axis_tready`` stays low until it ends. It rises at the 515th rising edge of ``core_clk`` after ``core_rst_n``
+  rises (two for the synchronizer, 512 for the sweep and one for the ready register), so the first beat can be
+  accepted in the cycle after the sweep,
+- a report is sent whole, with correct framing and ``tlast``, if at least three rising edges of ``link_clk`` fall
+  between its commit and the reset, and is lost otherwise. That holds for every report committed 60 ns or more before the reset and for none
+  committed less than 40 ns before it. Between the two the outcome depends on the phase of the two clocks,
 - the report that was being built at the reset is lost, and so are queued message ends, claims and running slots,
-- when the link side has sent the last committed word, both sides restart their pointers at zero by a request and an
-  acknowledge, and the core side writes no report word until the acknowledge,
 - the packet decoder discards beats up to and including the next beat with ``s_axis_tlast`` high (a packet cut by the
   reset is never read as a header, and changes no register).
 
@@ -544,9 +549,16 @@ Link reset alone (``link_rst_n`` low, core running):
 
 - ``m_axis_tvalid`` goes low at once and stays low in reset, and the FIFO is empty when the reset ends,
 - committed reports still in the FIFO are lost,
-- the core side drops the words that it has not committed, restarts the report it was building from its first word,
-  and sets the reports-lost flag in the next report that it writes,
+- the core side drops the words that it has not committed and restarts the report it was building from its first word,
+- report assembly waits while the link reset is held and during the restart after it. The core side can accept its
+  next report word from the 20th or 21st rising edge of ``core_clk`` after ``link_rst_n`` rises, depending on the
+  phase of the two clocks. Messages that end and time-sync mismatches in that time are reported afterwards, as when
+  the FIFO is full,
 - no count crosses between the domains, and core processing goes on undisturbed.
+
+Reports-lost flag: the next report written after a link reset has the flag set. A core reset clears the flag. A link
+reset that begins while ``core_rst_n`` is low, or before the third rising edge of ``core_clk`` after ``core_rst_n``
+rises, does not set it.
 
 First access after a reset: the first beat on ``s_axis`` is accepted in the first cycle in which ``s_axis_tready`` is
 high after the core reset and sweep, and the first report word is offered on ``m_axis`` no earlier than the first

@@ -262,22 +262,88 @@ tap a quarter, and placement repair buffers below its taps.
 ``link_clk`` enters on the north edge near the output FIFO and clocks only the FIFO's read side and the AXI4-Stream
 master, through a small tree of its own at the east end. The two clocks are asynchronous.
 
-The crossings are the FIFO's committed-report count and read pointer, and the reset requests and acknowledges, each
+The crossings are the FIFO's committed-report count and read pointer and the two levels of its restart handshake, each
 through ``brx_sync``, and the FIFO storage that the link side reads. Both counts are in Gray code and step by one, so a
 synchronizer that samples a change sees the old or the new value and never a third. The core side therefore sends a
 count of committed reports rather than its write pointer, which would jump by a whole report at each commit. The link
 side sends words while it has sent fewer reports than were committed, and counts a report sent at the word with
 ``m_axis_tlast``. That read is qualified by the synchronized report count, because a report is written before the count
-that exposes it moves, and its words are held until the read pointer frees them. The counts jump only in a reset and in
-the restart after it, when the other side ignores them: a core reset stops the link side from following the count at
-once, through the asynchronous assertion of its reset synchronizer, and the core side writes nothing until the
-restart's acknowledge. Every crossing is bounded by
-a maximum delay of one core period without clock latency and has no hold check. A reset port that reaches the other
-domain's reset synchronizer is bounded by its own input budget plus one period of the capturing clock. No clock groups
+that exposes it moves, and its words are held until the read pointer frees them. The counts jump only in the restart
+after a reset, while the other side ignores them (see FIFO resets). Every crossing is bounded by a maximum delay of one
+core period without clock latency and has no hold check. The port ``link_rst_n`` also reaches the core domain's copy of
+its reset synchronizer, and that path is bounded by the port's own input budget plus one core period. No clock groups
 and no blanket false paths are used.
 
 Each reset is asserted asynchronously and released through ``brx_rst_sync``. In ``scan_mode`` the synchronizers are
 bypassed, so the reset ports control the registers directly.
+
+FIFO resets
+~~~~~~~~~~~
+
+Neither reset acts on a register of the other domain except through a level resampled on that domain's clock. The core
+side sees the link reset as ``link_up``, resampled from the core domain's copy of the link reset synchronizer. The link
+side sees the core reset as the fall of ``follow_q``, which the core reset clears. The FIFO restarts after either reset
+by a handshake of two levels:
+
+=================  ======  ========================================================================================
+Register           Domain  High while
+=================  ======  ========================================================================================
+``follow_q``       core    the core side's pointers are valid and the link side may follow the count. Cleared by the
+                           core reset and while ``link_up`` is low, set when the acknowledge is seen
+``acknowledge_q``  link    the link side has stopped following, sent what it had seen and cleared its pointers. Set
+                           by the link reset, cleared when the link side follows again
+=================  ======  ========================================================================================
+
+==================  ================================  ==================================================================
+State               Registers                         Leaves when
+==================  ================================  ==================================================================
+link, following     ``tracking_q`` 1, ack 0           ``follow_q`` is seen low. No count is taken from that edge on
+link, draining      ``tracking_q`` 0, ack 0           every report of its view is sent. The pointers clear and the
+                                                      acknowledge rises
+link, acknowledged  ``tracking_q`` 0, ack 1           ``follow_q`` and its delayed copy are high and the delayed count
+                                                      is zero
+core, waiting       ``follow_q`` 0, ``running_q`` 0   the acknowledge is seen. The pointers and count clear and
+                                                      ``follow_q`` rises
+core, resuming      ``follow_q`` 1, ``running_q`` 0   the acknowledge is seen low. Writing starts
+core, running       ``follow_q`` 1, ``running_q`` 1   ``link_up`` falls or the acknowledge rises, back to waiting, with
+                                                      a restart pulse to the report unit if a word was written while
+                                                      running
+==================  ================================  ==================================================================
+
+The core reset leaves the pointers and the count alone, so the count never jumps while the link side follows it. The
+count and ``follow_q`` pass two more stages on the link side. A commit then reaches the link side's view on the fifth
+rising edge of ``link_clk`` after it, and the core reset stops the view from the third edge on, which keeps the loss
+bounds of 40 and 60 ns of the Interface specification (Resets). Both are delayed alike, so a high delayed
+``follow_q`` comes with a count sampled on the same edge and never with the zeros that the link reset leaves in the
+stages. The unit bench ``reset_commit_tb`` measures the bounds.
+
+We checked the handshake against every order of the two resets and the handshake's states:
+
+- The count changes by more than one step only in the core side's clear, which follows a sampled acknowledge. The
+  acknowledge rises only after the link side has stopped following, and the link side follows again only on a high
+  ``follow_q``. If it follows on a ``follow_q`` sampled just before a core reset, the count that it follows was cleared
+  on the edge that raised ``follow_q`` and nothing has been written since, so the next clear leaves it at zero.
+- The link side follows again only on a zero count, and the core side writes nothing until it sees the acknowledge
+  fall, which happens only then. A count that reads zero after a mixture of the old count and zero is zero in every
+  bit and stays zero.
+- A core reset at any moment holds ``follow_q`` low until the core side sees an acknowledge. The link side reaches the
+  acknowledged state from every state (a draining link side needs ``m_axis_tready`` to send its view), and the core
+  side then clears, raises ``follow_q`` and runs once the link side follows.
+- A link reset at any moment puts the link side in the acknowledged state with cleared pointers. The core side sees
+  ``link_up`` fall, because the level stays low until two ``core_clk`` edges after the reset ends, and proceeds from
+  waiting when ``link_up`` returns.
+- Both resets, in any order or overlap, leave each side in its own reset state or in one of the cases above, and the
+  handshake completes after the later reset ends. A link reset just after the link side follows again, before the
+  core side has seen the acknowledge fall, is one of these: the link side is back in the acknowledged state, and the
+  core side returns to waiting from resuming on ``link_up`` or from running on the acknowledge.
+- A core reset that begins just after the core side raised ``follow_q`` can let the link side follow on samples taken
+  before that reset and then drain again, so the core side may run while the link side acknowledges once more. The
+  acknowledge while running sends the core side back to waiting. Nothing has been written in that time, since the
+  sweep holds the input for 512 cycles, so no restart pulse is given and the reports-lost flag stays clear.
+
+The only timing assumption is that a two-flop synchronizer samples a level that is held for two edges of its clock.
+Each reset level is held that long by its reset synchronizer, and each handshake level is held until the other side
+answers.
 
 Clock gates
 ~~~~~~~~~~~
@@ -315,7 +381,7 @@ Gate                              Open when                                   Re
 ``u_report.u_fetch_gate``         the report is a message                     the decoded-bits reader and its capture
 ``u_report`` (two gates)          a sync report starts, a report header is    the sync values and the counters
                                   formed
-``u_out_fifo.u_write_gate``       a word is accepted                          the write pointer and the commit count
+``u_out_fifo.u_write_gate``       a word is accepted, or the restart clears   the write pointer and the commit count
 ``u_out_fifo`` (32 gates)         a word is accepted into the row             that row
 ``u_doppler.u_queue_gate``        a message ends or the head is taken         the order queue, its pointers and count
 ``u_doppler`` (8 gates)           a message of the record's slot ends         that slot's end record
