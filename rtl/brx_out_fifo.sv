@@ -101,6 +101,7 @@ module brx_out_fifo (
   logic [5:0] used;
   logic       running_q;
   logic       wrote_q;                    // a word was accepted since running_q rose
+  logic       start_over_q;
   logic       link_up_prev_q;
   logic       accept;
   logic       clear;
@@ -112,7 +113,7 @@ module brx_out_fifo (
   assign accept = write && ready;
   assign clear = !follow_q && acknowledge_core && link_up;
   assign link_restarted = running_q && acknowledge_core;
-  assign restart = (link_up_prev_q && !link_up) || (link_restarted && wrote_q);
+  assign restart = (link_up_prev_q && !link_up) || start_over_q;
 
   brx_icg u_write_gate (
     .clk       (core_clk),
@@ -141,18 +142,21 @@ module brx_out_fifo (
   // After a reset of either side, follow_q falls and the core side waits for the acknowledge, which the link side
   // raises once it has stopped following, sent what it had seen and cleared its pointers. The core side then clears
   // its own, raises follow_q and writes from the cycle after the acknowledge falls. An acknowledge while running means
-  // that the link side has restarted on its own, so the core side starts over.
+  // that the link side has restarted on its own, so the core side starts over, and restarts its report one cycle
+  // later if it had written a word.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_ptr_core_q <= '0;
       running_q <= 1'b0;
       follow_q <= 1'b0;
       wrote_q <= 1'b0;
+      start_over_q <= 1'b0;
       link_up_prev_q <= 1'b0;
     end else begin
       read_ptr_core_q <= from_gray(read_gray_core);
       link_up_prev_q <= link_up;
       wrote_q <= running_q && (wrote_q || accept);
+      start_over_q <= link_restarted && wrote_q;
       if (!link_up || link_restarted) begin
         running_q <= 1'b0;
         follow_q <= 1'b0;
