@@ -210,10 +210,10 @@ module brx_out_fifo (
     .sync_out (follow_link)
   );
 
-  // The count and follow_q take two more stages before use. A commit then reaches the link side on the fifth
-  // link_clk edge, three after follow_link can stop the link side, which sets which reports a core reset loses.
-  // Both are delayed alike, so that a follow_q seen here comes with a count sampled on the same edge, never with the
-  // zeros that the link reset leaves in the stages.
+  // The count and follow_q take two more stages before use. A commit then reaches the view on the fifth link_clk
+  // edge after it, while a core reset stops the view from the third edge after the reset, which keeps the specified
+  // loss bounds of the core reset. Both are delayed alike, so that a high follow_late comes with a count sampled on
+  // the same edge, never with the zeros that the link reset leaves in the stages.
   logic [4:0] delay1_q;
   logic [4:0] delay2_q;
   logic [3:0] commit_gray_late;
