@@ -237,7 +237,7 @@ module out_fifo_tb;
   int mid_errors = 0;
 
   string core_names [10] = '{"ready", "restart", "used", "write_ptr_q", "commit_count_q", "commit_gray_q",
-                              "read_ptr_core_q", "running_q", "request_q", "link_up_prev_q"};
+                              "read_ptr_core_q", "running_q", "follow_q", "link_up_prev_q"};
   int    core_widths [10] = '{1, 1, 6, 6, 4, 4, 6, 1, 1, 1};
   string link_names [8] = '{"m_axis_tvalid", "m_axis_tlast", "tracking_q", "acknowledge_q", "commit_view_q",
                             "read_ptr_q", "read_gray_q", "sent_q"};
@@ -245,7 +245,7 @@ module out_fifo_tb;
 
   function automatic logic [63:0] core_view();
     return {dut.ready, dut.restart, dut.used, dut.write_ptr_q, dut.commit_count_q, dut.commit_gray_q,
-            dut.read_ptr_core_q, dut.running_q, dut.request_q, dut.link_up_prev_q};
+            dut.read_ptr_core_q, dut.running_q, dut.follow_q, dut.link_up_prev_q};
   endfunction
 
   function automatic logic [63:0] link_view();
