@@ -326,9 +326,12 @@ that sample. For every sample ``(yI, yQ)`` of the canceller, every running slot 
 
    - the timing error is ``t = R`` if ``D >= 0``, else ``-R``; the control becomes ``advance`` if ``t > 0``,
      ``retard`` if ``t < 0`` and ``none`` if ``t = 0``,
-   - a bit whose centre sum has the sign of its decision (``M >= 0`` and ``D >= 0``, or ``M < 0`` and ``D < 0``) is a
-     miss. On a miss the miss count (0 to 11) goes up by 4, or, if it is already 8 or more, returns to 0 and the
-     control becomes ``slip``. On any other bit the miss count goes down by 1 unless it is 0,
+   - the bit is classed by its second half. Here ``|x|`` is the ones' complement magnitude (``x`` if ``x >= 0``, else
+     ``-1 - x``), ``a = |D|``, and ``c`` is the centre sum against the decision (``-1 - M`` if ``D >= 0``, else
+     ``M``). The bit is a miss if ``c <= a >> 9`` and ``|R| <= a >> 9``. It is centred if it is not a miss and
+     ``c >= a >> 7``,
+   - on a miss the miss count (0 to 8) becomes 8 if it is 0. Otherwise it returns to 0 and the control becomes
+     ``slip``. On a centred bit the miss count goes down by 1 unless it is 0. Any other bit leaves it unchanged,
    - when ``kt`` is 0, the control becomes ``none`` and the miss count 0 instead.
 
    ``D``, ``L``, ``R`` and ``M`` return to 0.
@@ -349,13 +352,26 @@ ahead, where the mid-bit pulse lies at three quarters of the bit.
 The bit clock starts at the slot's first sample, at an arbitrary point of the transmitter's bits. The timing correction
 keeps the mid-bit pulse between the eighths 4 to 5 and 6 to 7 of ``R``: a pulse in the earlier pair makes ``t``
 positive, and the next bit's first half is then shortened by about ``2**-(kt + 1)`` bit, or lengthened for a pulse in
-the later pair. With the bit clock half a bit off the pulses change places: the mid-bit pulses fall in the first half, the
-decisions fail, and ``M`` holds a pulse only for the half of the bits that repeat the one before. On the others ``M``
-has no pulse and its sign is that of the integral path's slow offset, so about a quarter of all bits are misses, and
-the miss count reaches the slip, which shifts the bit clock by half a bit and makes one bit of half length. With the
-reset settings (``kt = 4``, about 1/32 bit per bit) the bits are decided right from bit 34 on at any starting phase, for
-carrier amplitudes of 1,000 to 20,000 in ``zQ``, a carrier up to half a bin off the slot's bin, and bit rates up to
-0.5% off, which the message's preamble allows for. The loop follows a rate error of up to 3%.
+the later pair.
+
+A pulse has the same area at any carrier amplitude, the 2.2 rad step over the proportional gain: about 92,000 in
+``zQ`` at ``kp = 2``, or about 1,430 in ``v``. ``D`` holds one pulse when the next bit differs and two when it
+repeats, so ``a >> 9`` is an eighth or a quarter of a pulse in ``v`` and ``a >> 7`` a half or a whole pulse. Because
+``e >>> ki`` rounds down, the carrier loop settles in frequency with a steady ``zQ`` of 0 to 127, which adds up to
+about 575 to ``M`` in every bit at 400 b/s and nothing to ``R``.
+
+With the bit clock in the right half, every bit has its mid-bit pulse in the eighths 4 to 7, against the decision. Near
+the centre it is in ``M``, which leaves ``c`` at 850 or more, and off the centre it is in ``R``, so no bit is a miss.
+With the bit clock half a bit off the pulses change places: the mid-bit pulses fall in the first half and the decisions
+fail. A bit has a pulse in its second half only when the next bit repeats it, and a bit without one is a miss if it is
+decided 1 (``c`` is at most 0) and also if it is decided 0 while the offset is small. The second miss therefore comes
+within a few bits, and the slip shifts the bit clock by half a bit into the right half and makes one bit of half
+length. A run of equal bits gives the same waveform in either half, so those bits are centred in the wrong half as
+well, and a miss is forgotten after 8 centred bits.
+
+With the reset settings (``kt = 4``, about 1/32 bit per bit) the bits are decided right from bit 34 on at any starting
+phase, for carrier amplitudes of 1,000 to 20,000 in ``zQ``, a carrier up to half a bin off the slot's bin, and bit
+rates up to 0.5% off, which the message's preamble allows for. The loop follows a rate error of up to 3%.
 
 The carrier loop follows the modulation only while it settles in a small part of a half bit. At faster bit rates with
 gains of their own that leave the modulation in ``zQ`` as levels, this correction does not apply and ``kt`` is set

@@ -30,6 +30,10 @@ def trunc_div(numerator, denominator):
     return quotient if (numerator >= 0) == (denominator > 0) else -quotient
 
 
+def ones_magnitude(value):
+    return value if value >= 0 else -1 - value
+
+
 def away(value, shift):
     return value >> shift if value < 0 else -((-value) >> shift)
 
@@ -331,7 +335,7 @@ class Slot:
     timing_sum: int = 0
     centre_sum: int = 0
     timing: str = "none"             # none, advance, retard or slip
-    miss_count: int = 0
+    miss_count: int = 0              # 0 to 8
     bit_count: int = 0
     pending_bits: int = 0
     unlocked_run: int = 0
@@ -410,14 +414,16 @@ class Slot:
         if config.kt:
             error = self.timing_sum if self.data_sum >= 0 else -self.timing_sum
             self.timing = "advance" if error > 0 else "retard" if error < 0 else "none"
-            if (self.centre_sum >= 0) == (self.data_sum >= 0):
-                if self.miss_count >= 8:
+            level = ones_magnitude(self.data_sum)
+            against = -1 - self.centre_sum if self.data_sum >= 0 else self.centre_sum
+            if against <= level >> 9 and ones_magnitude(self.timing_sum) <= level >> 9:
+                if self.miss_count:
                     self.miss_count = 0
                     self.timing = "slip"
                 else:
-                    self.miss_count += 4
-            else:
-                self.miss_count = max(self.miss_count - 1, 0)
+                    self.miss_count = 8
+            elif against >= level >> 7 and self.miss_count:
+                self.miss_count -= 1
         else:
             self.timing = "none"
             self.miss_count = 0

@@ -310,28 +310,44 @@ def end_bit(data, timing_sum, centre_sum, miss_count=0, kt=4):
     (5, 0, "none"), (-5, 0, "none"),
 ])
 def test_timing_error_takes_the_sign_of_the_decision(data, timing_sum, timing):
-    centre_sum = -1 if data >= 0 else 1
+    centre_sum = -2 if data >= 0 else 1
     assert end_bit(data, timing_sum, centre_sum).timings == [(timing, 0)]
 
 
-@pytest.mark.parametrize("data, centre_sum, miss", [
-    (5, 1, True), (5, 0, True), (5, -1, False), (0, 0, True), (-5, -1, True), (-5, 0, False), (-5, 1, False),
-])
-def test_a_centre_sum_with_the_sign_of_the_decision_is_a_miss(data, centre_sum, miss):
-    assert end_bit(data, 3, centre_sum, miss_count=2).miss_count == (6 if miss else 1)
+# D = 65536 (or -65537, whose ones' complement magnitude is the same) gives the limits 128 for a miss and 512 for a
+# centred bit. The centre sum counts against a decision of 1 as -1 - M and against a 0 as M.
+LEVEL = 1 << 16
 
 
-@pytest.mark.parametrize("before, miss, after, timing", [
-    (0, True, 4, "advance"), (4, True, 8, "advance"), (7, True, 11, "advance"), (8, True, 0, "slip"),
-    (11, True, 0, "slip"), (11, False, 10, "advance"), (1, False, 0, "advance"), (0, False, 0, "advance"),
+@pytest.mark.parametrize("data, timing_sum, centre_sum, kind", [
+    (LEVEL, 0, -129, "miss"), (LEVEL, 128, -129, "miss"), (LEVEL, -129, -129, "miss"), (LEVEL, 0, 1000, "miss"),
+    (LEVEL, 129, -129, "other"), (LEVEL, -130, -129, "other"), (LEVEL, 0, -130, "other"), (LEVEL, 0, -512, "other"),
+    (LEVEL, 0, -513, "centred"), (LEVEL, 5000, -513, "centred"),
+    (-LEVEL - 1, 0, 128, "miss"), (-LEVEL - 1, -128, -1000, "miss"), (-LEVEL - 1, 0, 129, "other"),
+    (-LEVEL - 1, 0, 511, "other"), (-LEVEL - 1, 0, 512, "centred"),
+    (0, 0, -1, "miss"), (0, 1, -1, "centred"), (0, 1, 0, "other"), (0, 0, -2, "centred"), (-1, 0, 0, "miss"),
+    (-1, 0, 1, "centred"),
 ])
-def test_miss_count_rises_by_4_and_slips_from_8(before, miss, after, timing):
-    slot = end_bit(5, 3, 1 if miss else -1, miss_count=before)
+def test_a_bit_without_a_pulse_against_its_decision_in_the_second_half_is_a_miss(data, timing_sum, centre_sum,
+                                                                                 kind):
+    error = timing_sum if data >= 0 else -timing_sum
+    timing = "slip" if kind == "miss" else "advance" if error > 0 else "retard" if error < 0 else "none"
+    after = {"miss": 0, "other": 3, "centred": 2}[kind]
+    assert end_bit(data, timing_sum, centre_sum, miss_count=3).timings == [(timing, after)]
+
+
+@pytest.mark.parametrize("before, kind, after, timing", [
+    (0, "miss", 8, "retard"), (1, "miss", 0, "slip"), (8, "miss", 0, "slip"), (8, "centred", 7, "retard"),
+    (1, "centred", 0, "retard"), (0, "centred", 0, "retard"), (8, "other", 8, "retard"), (0, "other", 0, "retard"),
+])
+def test_a_miss_sets_the_count_to_8_and_a_second_miss_slips(before, kind, after, timing):
+    centre_sum = {"miss": 0, "centred": -1000, "other": -300}[kind]
+    slot = end_bit(LEVEL, -1, centre_sum, miss_count=before)
     assert slot.timings == [(timing, after)]
 
 
 def test_kt_0_clears_the_control_and_the_miss_count():
-    assert end_bit(5, 3, 1, miss_count=8, kt=0).timings == [("none", 0)]
+    assert end_bit(5, 0, 1, miss_count=8, kt=0).timings == [("none", 0)]
 
 
 @pytest.mark.parametrize("timing", ["advance", "retard", "slip"])
@@ -386,11 +402,11 @@ def test_slip_makes_one_bit_of_half_length():
     assert slot.bits == [1, 1, 0, 0, 0]
 
 
-def test_every_bit_a_miss_slips_every_third_bit():
+def test_every_bit_a_miss_slips_every_second_bit():
     slot, ends = run_bits([0] * 48)
-    assert [miss for _, miss in slot.timings] == [4, 8, 0, 4, 8, 0, 4]
-    assert [timing for timing, _ in slot.timings] == ["none", "none", "slip"] * 2 + ["none"]
-    assert ends == [7, 15, 23, 27, 35, 43, 47]
+    assert [miss for _, miss in slot.timings] == [8, 0] * 3 + [8]
+    assert [timing for timing, _ in slot.timings] == ["none", "slip"] * 3 + ["none"]
+    assert ends == [7, 15, 19, 27, 31, 39, 43]
 
 
 def test_message_word_packing():
