@@ -845,8 +845,19 @@ module brx_lane #(
   assign entry_store = bit_end && (interval_q != 8'd0) && (remainder_q == 9'd0) && !entries_q[5];
 
   // BIT TIMING CORRECTION
-  // While kt is 0 a pending slip is not taken and stays in the control until the bit ends, which clears it.
-  assign miss = (centre_sum_next_q[19] == data_sum_next_q[27]);
+  // While kt is 0 a pending slip is not taken and stays in the control until the bit ends, which clears it. The
+  // magnitudes are ones' complement, so no sum needs an incrementer.
+  logic [26:0] data_level;
+  logic [19:0] centre_against;
+  logic [19:0] timing_level;
+  logic        centred;
+
+  assign data_level = data_sum_next_q[26:0] ^ {27{data_sum_next_q[27]}};
+  assign centre_against = centre_sum_next_q ^ {20{!data_sum_next_q[27]}};
+  assign timing_level = timing_sum_next_q[19:0] ^ {20{timing_sum_next_q[20]}};
+  assign miss = ($signed({centre_against[19], centre_against}) <= $signed({3'd0, data_level[26:9]}))
+             && (timing_level <= {2'd0, data_level[26:9]});
+  assign centred = $signed({centre_against[19], centre_against}) >= $signed({1'b0, data_level[26:7]});
 
   always_comb begin
     timing_next = (timing_enable && timing == TIMING_SLIP) ? TIMING_NONE : timing;
@@ -862,13 +873,13 @@ module brx_lane #(
       end else begin
         timing_next = TIMING_RETARD;
       end
-      if (!miss) begin
-        miss_next = (miss_count_q == 4'd0) ? 4'd0 : miss_count_q - 4'd1;
-      end else if (miss_count_q[3]) begin
+      if (miss && miss_count_q == 4'd0) begin
+        miss_next = 4'd8;
+      end else if (miss) begin
         miss_next = 4'd0;
         timing_next = TIMING_SLIP;
-      end else begin
-        miss_next = miss_count_q + 4'd4;
+      end else if (centred && miss_count_q != 4'd0) begin
+        miss_next = miss_count_q - 4'd1;
       end
     end
   end

@@ -156,6 +156,10 @@ module lane_check #(
     return low[bits - 1] ? low - (longint'(1) <<< bits) : low;
   endfunction
 
+  function automatic longint ones_magnitude(longint value);
+    return (value >= 0) ? value : -1 - value;
+  endfunction
+
   // REFERENCE SLOTS
   typedef struct {
     bit          running;
@@ -471,6 +475,9 @@ module lane_check #(
         if (bit_end) begin
           bit     decision;
           bit     miss;
+          bit     centred;
+          longint level;
+          longint against;
           longint timing_error;
           decision = slot.data_sum >= 0;
           slot.bits++;
@@ -479,13 +486,16 @@ module lane_check #(
           if (loop_kt != 4'd0) begin
             timing_error = decision ? slot.timing_sum : -slot.timing_sum;
             slot.control = (timing_error > 0) ? ADVANCE : (timing_error < 0) ? RETARD : NONE;
-            miss = (slot.centre_sum >= 0) == decision;
-            if (miss && slot.misses >= 8) begin
+            level = ones_magnitude(slot.data_sum);
+            against = decision ? -1 - slot.centre_sum : slot.centre_sum;
+            miss = against <= (level >> 9) && ones_magnitude(slot.timing_sum) <= (level >> 9);
+            centred = !miss && against >= (level >> 7);
+            if (miss && slot.misses == 0) begin
+              slot.misses = 8;
+            end else if (miss) begin
               slot.misses = 0;
               slot.control = SLIP;
-            end else if (miss) begin
-              slot.misses += 4;
-            end else if (slot.misses > 0) begin
+            end else if (centred && slot.misses > 0) begin
               slot.misses--;
             end
           end else begin
@@ -968,8 +978,8 @@ module lane_tb;
     join
 
     // Bit timing on (kt = 4) at about three samples a bit. The plain carriers give misses, so their bit clocks
-    // slip every third bit, and some slips make the next bit end on the first sample of its second half. Every
-    // message ends after three unlocked bits at the end.
+    // slip at every second miss, and some slips make the next bit end on the first sample of its second half.
+    // Every message ends after three unlocked bits at the end.
     restart();
     bit_rate = 23'd5242880;
     loop_kt = 4'd4;
