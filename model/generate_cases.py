@@ -22,7 +22,7 @@ BITS_8 = 1 << 21                              # bit-clock increment for 8 sample
 BITS_4 = 1 << 22
 BITS_32 = 1 << 19
 BITS_2 = (1 << 23) - 1                        # the largest rate, a bit every two samples
-STRONG_PULL_IN = 24                           # the strong case's beacon, which slips after about 13 bits
+STRONG_PULL_IN = 24                           # the strong case's beacon, which slips after 4 bits
 
 
 class CaseError(Exception):
@@ -348,7 +348,7 @@ def case_strong(case_name="strong", lanes=1, slot=None):
 
     # The beacon runs at 32 samples per bit with gains under which the carrier loop follows the modulation, so
     # the lane sees pulses at the transitions. Its bits start a quarter bit before the slot's, which is half a
-    # bit from where the bit timing settles, so the decisions fail until the bit clock slips after about 13 bits.
+    # bit from where the bit timing settles, so the decisions fail until the bit clock slips after 4 bits.
     # Its bits are checked from bit 24 on, which leaves the run short.
     sources = [Carrier(strong_bin, 1200, phase=0.1),
                Carrier(beacon_bin, 550, bits=bits, rate=BITS_32, data_start=start, bit_phase=0.25)]
