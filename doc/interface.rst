@@ -355,10 +355,10 @@ positive, and the next bit's first half is then shortened by about ``2**-(kt + 1
 the later pair.
 
 A pulse has the same area at any carrier amplitude, the 2.2 rad step over the proportional gain: about 92,000 in
-``zQ`` at ``kp = 2``, or about 1,430 in ``v``. ``D`` holds one pulse when the next bit differs and two when it
-repeats, so ``a >> 9`` is an eighth or a quarter of a pulse in ``v`` and ``a >> 7`` a half or a whole pulse. Because
-``e >>> ki`` rounds down, the carrier loop settles in frequency with a steady ``zQ`` of 0 to 127, which adds up to
-about 575 to ``M`` in every bit at 400 b/s and nothing to ``R``.
+``zQ`` at ``kp = 2``, or about 1,430 in ``v``. ``D`` holds one pulse, or two when a repeated bit adds its pulse at
+the bit boundary, so ``a >> 9`` is an eighth or a quarter of a pulse in ``v`` and ``a >> 7`` a half or a whole pulse.
+Because ``e >>> ki`` rounds down, the carrier loop settles in frequency with a steady ``zQ`` of 0 to 127, which adds
+up to about 575 to ``M`` in every bit at 400 b/s and nothing to ``R``.
 
 With the bit clock in the right half, every bit has its mid-bit pulse in the eighths 4 to 7, against the decision. Near
 the centre it is in ``M``, which leaves ``c`` at 850 or more, and off the centre it is in ``R``, so no bit is a miss.
