@@ -772,8 +772,8 @@ def case_link_reset(case_name="link_reset", lanes=1, slots=0xFFFF):
 
 
 def case_restart_ack(core_cycles=2, link_cycles=4):
-    # A time-sync report, then a core reset and a link reset that falls as the link side acknowledges the
-    # restart (event 3), then time-sync mismatches whose reports must come out, the first with the reports-lost
+    # A time-sync report, then a core reset and a link reset that falls while the output FIFO restarts after it
+    # (event 3), then time-sync mismatches whose reports must come out, the first with the reports-lost
     # bit. No carrier is over the detection threshold.
     setup = standard_setup(detection=1_500_000, time=0x2000)
     first = Segment(signals.synthesize([], 200, noise=8, seed=131), setup, {100: [time_sync(0x2000 + 100 + 1 + 9)]})

@@ -438,7 +438,7 @@ module syenite_brx_tb;
   endtask
 
   // The link reset of event 3 falls 500 ps after the fourth link_clk rise that follows the core reset's release,
-  // where the link side acknowledges the restart, and must come before the next core_clk rise. This is the one
+  // while the output FIFO restarts, and must come before the next core_clk rise. This is the one
   // input that does not change on a falling edge.
   task automatic link_reset_after_core_reset(int cycles);
     longint cycle_at_edge;
