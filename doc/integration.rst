@@ -304,21 +304,23 @@ Resets and scan
 ---------------
 
 Each reset port is asserted asynchronously and released through a two-flop synchronizer of the clock that it resets.
-Each port also resets part of the output FIFO in the other domain, through a synchronizer of that domain, so every
-domain is released on its own clock's second rising edge after the port rises. Both clocks must therefore run for a
-release to take effect. The behaviour at the ports, including which reports committed just before a core reset are
-still sent, is given in the Syenite-BRX interface (Resets).
+The link reset also reaches the core side of the output FIFO, through a reset synchronizer on ``core_clk`` whose output
+is resampled once more, and the core reset reaches the link side only as the FIFO's follow level through a data
+synchronizer. Neither reset changes a register of the other domain off that domain's clock. After a reset of either
+side the FIFO restarts by a handshake between the two clocks, so both clocks must run before reports flow again. The
+behaviour at the ports, including which reports committed just before a core reset are still sent, is given in the
+Syenite-BRX interface (Resets).
 
 ==============  ========  =====================================  =========================================
 Port            Domain    Synchronizer                           What it resets
 ==============  ========  =====================================  =========================================
-``core_rst_n``  core_clk  ``u_core_rst_sync``                    every core register, then a 512-cycle
-                                                                 memory sweep with ``s_axis_tready`` low
-``core_rst_n``  link_clk  ``u_out_fifo.u_core_rst_link``         the link side's tracking of the core's
-                                                                 count and its restart acknowledge
+``core_rst_n``  core_clk  ``u_core_rst_sync``                    every core register except the FIFO's
+                                                                 write pointer and count, which the restart
+                                                                 clears, then a 512-cycle memory sweep
+                                                                 with ``s_axis_tready`` low
 ``link_rst_n``  link_clk  ``u_link_rst_sync``                    the link side of the FIFO and ``m_axis``
-``link_rst_n``  core_clk  ``u_out_fifo.u_link_rst_core``         the core side's write pointer and
-                                                                 committed-report count
+``link_rst_n``  core_clk  ``u_out_fifo.u_link_rst_core``, then   the core side's writing: uncommitted words
+                          ``u_out_fifo.u_link_up_sync``          are dropped and the report is restarted
 ==============  ========  =====================================  =========================================
 
 ``scan_mode`` is held at 1 throughout test, in shift and in capture. Each synchronizer has a bypass multiplexer
