@@ -247,6 +247,12 @@ def case_bins(case_name="bins", lanes=1, base=0):
     full_block = comb_block + 3
     last_bin, last_start = 496, comb_off + 256
     bits_last = signals.random_bits(16, 15)
+    graded_block, graded_bins = 18, [20 + 24 * k for k in range(21)]
+    graded_amplitudes = [160, 235, 217, 187, 173, 251, 208, 179, 217, 244, 226,
+                         251, 208, 235, 217, 187, 226, 251, 208, 235, 187]
+    graded_pass = graded_block + 2
+    graded_start = slot_start(graded_block)
+    graded_claimed = [graded_bins[k] for k in (1, 2, 3, 5, 6, 8, 9, 10)]
 
     # The carrier below 0 Hz stops before the one above it begins, and the second takes over the slot of the
     # first in the pass after its message ends, because their hits on bins 511, 0 and 1 continue. The loud tone
@@ -273,8 +279,23 @@ def case_bins(case_name="bins", lanes=1, base=0):
         sources += [Carrier(centre_bin + offset, 205, on=comb_on + 128, off=comb_off, phase=phase + 0.31)
                     for offset in (-4, 4)]
     sources.append(Carrier(last_bin, 180, on=comb_on + 128, bits=bits_last, rate=BITS_8, data_start=last_start))
-    count = start + 8 * (56 + 3) + 128
-    count = max(count, above_start + 8 * (16 + 3) + 128, last_start + 8 * (16 + 3) + 64)
+
+    # Once every slot is free again, 21 tones 24 bins apart on levels 148 to 159 become candidates in one pass, so
+    # that four replacements and a refusal decide which eight of them claim the slots. In candidate order (from 0)
+    # tones 16, 17 and 18 take the places of tones 0, 4 and 7, at the far end of the list and 3 and 5 places from
+    # it, and tone 19 that of tone 15, the later of the two weakest on equal levels (tones 3 and 15). Tone 20 has
+    # their level and is refused.
+    # Tones 0, 4 and 7 lie below the eighth claim, so each would claim a slot had it stayed. The claimed tones
+    # go on for the first block of their slots, in phase with them, and the others stop after three blocks.
+    # Quadratic phases keep the sum near 1,260 in each component.
+    for k, (tone_bin, amplitude) in enumerate(zip(graded_bins, graded_amplitudes)):
+        claimed = tone_bin in graded_claimed
+        sources.append(Carrier(tone_bin, amplitude, on=128 * graded_block,
+                               off=graded_start if claimed else 128 * (graded_block + 3), phase=k * k / 42))
+        if claimed:
+            sources.append(Carrier(tone_bin, amplitude, on=graded_start, off=graded_start + 128,
+                                   reference=graded_start))
+    count = graded_start + 128 + 8 * 3 + 64
     segment = Segment(signals.synthesize(sources, count, noise=8, seed=21),
                       standard_setup(detection=360_000, slots=0xFFFF & -(1 << base)))
     stimulus, _ = build([segment])
@@ -293,8 +314,9 @@ def case_bins(case_name="bins", lanes=1, base=0):
     masked = {k for block, k in receiver.masked if model.bin_distance(k, loud) <= 16}
     require({loud - 10, loud - 6, loud + 6} <= masked, f"loud tone sidelobes must be masked, got {sorted(masked)}")
     require(len([c for c in receiver.claims if c[0] < comb_block]) == 6, f"expected six claims, got {receiver.claims}")
-    require(not receiver.drops, "unexpected dropped detection")
-    reports = message_reports(receiver)
+    require(not [d for d in receiver.drops if d[0] < graded_block], "unexpected dropped detection")
+    every_report = message_reports(receiver)
+    reports = [r for r in every_report if r.position < 128 * graded_block]
     require(len([r for r in reports if r.position < comb_on]) == 6, "expected six message reports")
     between_bin = [c[1] for c in receiver.claims if c[1] in (256, 257)][0]
     expected = {(128, start): (bits_a, "centre"), (between_bin, start): (bits_b, "between"),
@@ -312,7 +334,7 @@ def case_bins(case_name="bins", lanes=1, base=0):
     require(all(report.end_kind == "loss" for report in reports), "messages must end by loss of lock")
 
     # full candidate list
-    comb_claims = [c for c in receiver.claims if c[0] >= comb_block]
+    comb_claims = [c for c in receiver.claims if comb_block <= c[0] < graded_block]
     require(comb_claims == [(comb_block + 2, k, "slot", base + slot) for slot, k in enumerate(comb_centres)]
             + [(full_block + 1, last_bin, "slot", base + len(comb_centres))],
             f"comb centres must claim in one pass and the beacon right after the comb, got {comb_claims}")
@@ -322,9 +344,9 @@ def case_bins(case_name="bins", lanes=1, base=0):
     full_power = receiver.frames[full_block]["power"]
     require(model.level(full_power[last_bin]) < min(model.level(full_power[k]) for k in listed),
             "the beacon must be weaker than every listed comb candidate")
-    overflow = {block for block, _ in receiver.unlisted}
-    require(overflow == {full_block} and receiver.unlisted[-1] == (full_block, last_bin),
-            f"the beacon must be the last unlisted candidate of block {full_block}, got {receiver.unlisted}")
+    comb_unlisted = [(block, k) for block, k in receiver.unlisted if block < graded_block]
+    require({block for block, _ in comb_unlisted} == {full_block} and comb_unlisted[-1] == (full_block, last_bin),
+            f"the beacon must be the last unlisted candidate of block {full_block}, got {comb_unlisted}")
     limit = model.CANDIDATE_LIMIT
     model.CANDIDATE_LIMIT = 32
     try:
@@ -338,10 +360,49 @@ def case_bins(case_name="bins", lanes=1, base=0):
             and len({r.position for r in late[:-1]}) == 1 and late[-1].words[1] == last_start,
             "comb slots must end together, followed by the beacon's message from the first sample of its slot")
     check_bits(late[-1], bits_last, "last candidate")
-    unlisted = len(receiver.unlisted)
+    unlisted = len(comb_unlisted)
     require(unlisted == 3 and all(r.words[4] >> 8 & 0xFF == 0 for r in reports[:-len(late)])
             and all(r.words[4] >> 8 & 0xFF == unlisted for r in late),
             f"the reports after the full pass must count its {unlisted} unlisted candidates and the earlier ones none")
+
+    # graded list
+    graded_power = receiver.frames[graded_pass]["power"]
+    levels = [model.level(graded_power[k]) for k in graded_bins]
+    found = sorted(receiver.frames[graded_pass]["candidates"] + [k for block, k in receiver.unlisted
+                                                                  if block == graded_pass])
+    require(found == graded_bins, f"the graded tones must be the only candidates of block {graded_pass}, got {found}")
+    strongest = sorted(sorted(range(len(graded_bins)), key=lambda k: (-levels[k], k))[:model.CANDIDATE_LIMIT])
+    require(receiver.frames[graded_pass]["candidates"] == [graded_bins[k] for k in strongest],
+            f"block {graded_pass} must list the 16 strongest graded tones, levels {levels}")
+    places, leaving, partners = [], [], []
+    for k in range(len(graded_bins)):
+        if len(places) == model.CANDIDATE_LIMIT:
+            weakest = min(range(len(places)), key=lambda n: (levels[places[n]], -n))
+            tied = [n for n in range(len(places)) if levels[places[n]] == levels[places[weakest]]]
+            tied_places = [len(places) - 1 - n for n in tied]
+            if levels[k] <= levels[places[weakest]]:
+                leaving.append((k, None, tied_places))
+                partners.append([graded_bins[places[n]] for n in tied])
+                continue
+            partners.append([graded_bins[places[n]] for n in tied if n != weakest])
+            leaving.append((places.pop(weakest), len(places) - weakest, tied_places))
+        places.append(k)
+    require(leaving == [(0, 15, [15]), (4, 12, [12]), (7, 10, [10]), (15, 3, [13, 3]), (20, None, [13])],
+            f"graded tones must leave from places 15, 12, 10 and 3 (tied with 13), and a tie be refused: {leaving}")
+    graded_claims = [c for c in receiver.claims if c[0] == graded_pass]
+    require(graded_claims == [(graded_pass, k, "slot", base + slot) for slot, k in enumerate(graded_claimed)]
+            and graded_claimed == [graded_bins[k] for k in strongest[:len(graded_claimed)]]
+            and [d[1] for d in receiver.drops] == [graded_bins[k] for k in strongest[len(graded_claimed):]],
+            f"the first eight listed tones must claim the slots and the others be dropped, got {graded_claims}")
+    require(all(graded_bins[k] < graded_claimed[-1] or set(tied) & set(graded_claimed)
+                for (k, _, _), tied in zip(leaving, partners))
+            and all(levels[graded_bins.index(k)] == levels[leaving[-1][0]] for k in partners[-1]),
+            "every tone that leaves or is refused must lie below the last claim or tie with a claimed tone")
+    graded_reports = [r for r in every_report if r.position > 128 * graded_block]
+    counted = unlisted + len(graded_bins) - len(graded_claimed)
+    require([r.slot for r in sorted(graded_reports, key=lambda r: r.slot)] == list(range(base, base + 8))
+            and all(r.words[1] == graded_start and r.words[4] >> 8 & 0xFF == counted for r in graded_reports),
+            f"the graded slots must report from their first sample and count {counted} dropped detections")
     return Case(case_name, stimulus, receiver)
 
 
