@@ -18,6 +18,8 @@ Second review's fixes, cases rebuilt      23            17
 ``rate400`` across frame 128              25            18
 Release 1.1 clock gates                   25            18
 Release 1.2.1 unlisted candidates         25            18
+Strongest-16 list, before its case        23            19
+``bins`` with graded tones                26            19
 ========================================  ============  ============
 
 Keeping each FIFO row in its own register let the prover model the design at all, since the 33-bit memory with 32
@@ -25,6 +27,41 @@ write clocks had stopped it. The ``release`` case caught five survivors: a track
 entry that guards the wrong bin, a slot freed at the wrong block end, a threshold-pass job that never ends, and bin 0
 judged without its threshold test. The stalled link in ``slots_full`` caught an end record overwritten after its
 message ended and counters sampled live instead of at the report header.
+
+Strongest-16 candidate list
+---------------------------
+
+The list that keeps the 16 strongest candidates of a pass brought three survivors into the all draw of the merged RTL
+(23 of 30, control 19 of 20):
+
+- 13: the clock gate of place 12 (``g_place[12].u_place_gate``) passes every edge, so the entry at place 12 becomes
+  a copy of place 11 whenever the list holds.
+- 22: bit 222 of the flattened ``list_entry`` array, which is level bit 5 of place 3, held at 1 where the first search
+  step picks place 3 over place 2.
+- 26: the group step of places 8 to 11 always keeps the pair of places 8 and 9.
+
+The only full list of the cases was the comb of ``bins``, whose candidates all lie next to busy slots and are ignored,
+so no choice of the list reached a port. ``bins`` now ends with 21 tones on levels 148 to 159 that become candidates
+in one pass once every slot is free. Their weakest entries leave from places 15, 12, 10 and 3, the last tied with
+place 13, and a tone on the tied level is refused (Testbench cases, section Cases). The first eight listed tones claim
+the eight slots, so each wrong choice changes a claim and most of them the dropped-detections count too.
+
+=================  ==========  ==========  ==============  ======
+Draw               all         control     all survivors   time s
+=================  ==========  ==========  ==============  ======
+syenite_brx        26 of 30    19 of 20    0, 9, 10, 11    296
+syenite_brx16      28 of 30    15 of 20    19, 23          362
+=================  ==========  ==========  ==============  ======
+
+The three mutants fail ``bins`` in the first report of the graded pass, 22 and 26 with a count of 17 dropped
+detections where 16 are expected. The survivors are the pass gate (0), the link reset synchronizer (9), the release
+level (10) and the Doppler read enable (11), with the verdicts given for release 1.1 below, so the row of
+``signoff/pending`` is gone. The derivative's draw holds no mutant of the list. ``bins`` grew from 0.29 to 0.39 million
+cycles, and the twelve runs took 24.9 s together (``rtl_simulation_s``).
+
+The graded pass still leaves some of the list unreached. With eight free slots an entry that leaves from places 0 to
+7 shows at no port, and a tie shows only as the last replacement on its level, so the compare steps of places 0 to 7
+and the ties within a pair or a group are not tested.
 
 Release 1.2.1
 -------------
