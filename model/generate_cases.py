@@ -282,12 +282,11 @@ def case_bins(case_name="bins", lanes=1, base=0):
 
     # Once every slot is free again, 21 tones 24 bins apart on levels 148 to 159 become candidates in one pass, so
     # that four replacements and a refusal decide which eight of them claim the slots. In candidate order (from 0)
-    # tones 16, 17 and 18 take the places of tones 0, 4 and 7, at the far end of the list and 3 and 5 places from
-    # it, and tone 19 that of tone 15, the later of the two weakest on equal levels (tones 3 and 15). Tone 20 has
-    # their level and is refused.
-    # Tones 0, 4 and 7 lie below the eighth claim, so each would claim a slot had it stayed. The claimed tones
-    # go on for the first block of their slots, in phase with them, and the others stop after three blocks.
-    # Quadratic phases keep the sum near 1,260 in each component.
+    # tones 16, 17 and 18 take the places of tones 0, 4 and 7 (places 15, 12 and 10), and tone 19 that of tone 15
+    # (place 3), the later of the two weakest on equal levels (tones 3 and 15). Tone 20 has their level and is
+    # refused. Tones 0, 4 and 7 lie below the eighth claim, so each would claim a slot had it stayed, and tone 3
+    # claims one. The claimed tones go on for the first block of their slots, in phase with them, and the others
+    # stop after three blocks. Quadratic phases keep the sum near 1,260 in each component.
     for k, (tone_bin, amplitude) in enumerate(zip(graded_bins, graded_amplitudes)):
         claimed = tone_bin in graded_claimed
         sources.append(Carrier(tone_bin, amplitude, on=128 * graded_block,
