@@ -158,12 +158,16 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The bit timing correction is built for the reset gains, with which the carrier loop follows the modulation and
   the transitions show as pulses. At faster bit rates with gains that leave the modulation as levels it does not
   apply, and the cases that run there set `kt` to 0 and start their beacons in phase with the slot. At 400 b/s the
-  model pulls in by bit 34 at any phase; the bench follows the loop over many bits only at 32 samples per bit
-  (`strong`), since a bit at 400 b/s takes about 300,000 cycles.
-- The candidate list keeps the first 16 local maxima of a pass in bin order, so with more candidates a strong carrier
-  at a high bin is neither claimed nor able to mask its sidelobes. Since release 1.2.1 each candidate left out of
-  the list counts as a dropped detection, so the payload controller sees that a pass lost carriers, but not which.
-  A real carrier that is weaker than about `d**2 / 4` of a stronger one at `d` bins is masked with the sidelobes.
+  model's sweep of clean beacons over the specified envelope decides every bit right from bit 34 on (600 beacons, the
+  last slip at bit 19), but noisy beacons are not swept, and a long run of equal bits delays the slip. The RTL runs one
+  such beacon over 11 million cycles, in the project runner (`rate400_phase`), outside the sign-off bench.
+- The candidate list keeps the 16 strongest local maxima of a pass, and each candidate that leaves it or is refused
+  counts as a dropped detection, so the payload controller sees that a pass lost carriers, but not which. Detections
+  are allocated in bin order, so a weaker detection at a lower bin can take the last free slot ahead of a stronger
+  one. A candidate beside a busy tracker or slot, such as a tracker's residue, still takes a place in the list and
+  can push out a weaker usable detection, which then claims a pass later. A real carrier that is weaker than about
+  `d**2 / 4` of a stronger one at `d` bins is masked with the sidelobes. The bench reaches list places 8 to 15 and
+  the last tie of a level only; an entry that leaves from places 0 to 7 with eight free slots shows at no port.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
@@ -176,7 +180,14 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The reference model assumes that a report is committed within the block in which its message ends; the outcome of a
   later claim can depend on link timing otherwise (Syenite-BRX interface, Where requests meet).
 - At one lane the odd cycles of the slot-state memory are unused, and the report-order check reduces to slot order.
-  The sharing of the memories by two lanes is tested only at the derivative's level, by its own bench.
+  The sharing of the memories by two lanes is tested only at the derivative's level, by its own bench. Three lanes
+  are no product: they are built and run only in the project runner, on two cases.
+- The output FIFO's write pointer and count have no reset, because the link side may still follow the count while the
+  core is in reset. The restart after the reset clears them, so they are unknown in a four-state simulation until
+  then. After a link reset the core side takes its next report word only from the 20th or 21st `core_clk` edge.
+- Three cases have small margins: in `bins` the refused beacon is about 1.1 dB below the weakest listed candidate,
+  and in `brx16/workload` the strong carrier's residue before its tracker settles is 1.4 dB under the detection
+  threshold, for which that case runs the canceller at a shift of 5.
 - At a link reset the testbench bounds the reports that may be lost by the FIFO's room and by what it has seen at the
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
@@ -205,9 +216,10 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The clock tree stage aims each SRAM's clock 0.15 ns ahead of its own capture registers but can only delay it, and
   in release 1.1 no SRAM clock leads its worst capture register after routing (-0.065 to -0.122 ns in the timing
   check). The read paths keep at least 1.07 ns without the lead (run record *Known risks on the final layout*).
-- A clock gate held open changes no output: every gated register holds by its own logic or is read only with a valid
-  bit. The bench therefore cannot see a fault that only opens a gate, which would show only as power; survivor 0 of
-  release 1.1's mutant draw is such a fault (run record *Mutant check*).
+- Most clock gates held open change no output, because their registers hold by their own logic or are read only
+  with a valid bit, so the bench cannot see such a fault, which shows only as power. Survivor 0 of the mutant draw is
+  one (run record *Mutant check*). The candidate list's place gates are the exception: a place that loads when it
+  should hold corrupts the list, which `bins` shows for place 12.
 - Every clock gate takes `core_clk` directly, and none is on `link_clk`: the clock tree stage balances gates on the
   taps of `core_clk` only, and a gate below a gate or on `link_clk` put its registers far off the others' arrival in
   trials. Gates above finer ones, which would stop more of the tree, were left out for that reason.
