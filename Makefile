@@ -134,10 +134,9 @@ $(RESULTS)/9_global_route.def $(RESULTS)/9_global_route.guide $(RESULTS)/9_globa
 
 # FROZEN BASE
 # A change by metal alone is made on the final database of a release, so a layout built from these sources must give
-# that file again. eco/base/release_1_4.sha256 is to hold the SHA-256 of release 1.4's final DEF, floorplan DEF, slice
-# report and scan stitch report, and base-check compares the build with them. Until that record is written the check
-# fails.
-BASE_SUMS := eco/base/release_1_4.sha256
+# that file again. eco/base/release_1_5.sha256 holds the SHA-256 of release 1.5's final DEF, floorplan DEF, slice
+# report and scan stitch report, and base-check compares the build with them. Without the record the check fails.
+BASE_SUMS := eco/base/release_1_5.sha256
 BASE_FILES := results/final.def results/1_floorplan.def reports/4_slices.rpt reports/6_scan_stitch.rpt
 BASE_FAULT_DIR := $(BUILD)/base_fault
 

@@ -102,7 +102,7 @@ targets:
 | `make early` | the early sign-off run on the placed DEF |
 | `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
-| `make base-check` | the rebuilt layout of release 1.4 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
+| `make base-check` | the rebuilt layout of release 1.5 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
 | `make base-check-fault` | the same check on a copy with one cell moved, which must fail |
 | `make eco-TARGET ECO_CHANGE=NAME` | a change by metal alone, kept in `eco/NAME/`, on the checked base: `TARGET` in `build/NAME`, for example `eco-views` (run record *Metal-only change flow*); no change is kept at present |
 | `make eco-check-fault eco-layout-fault` | a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail, on the level's own final layout |
