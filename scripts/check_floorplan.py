@@ -57,6 +57,7 @@ def read_settings(paths):
         "butterfly_slices": value("butterfly_slices"),
         "mixer_slices": value("mixer_slices"),
         "region_density_limit": float(value("region_density_limit")),
+        "frozen_core": [float(size) for size in tcl.splitlist(value("frozen_core"))],
         "macro_plan": table("macro_plan"),
         "spare_mix": {cell: int(count) for cell, count in zip(*[iter(tcl.splitlist(value("spare_mix")))] * 2)},
         "spare_tie": value("spare_tie"),
@@ -257,8 +258,18 @@ def check_outline(check, floorplan, cells, settings):
         size = cells[component["master"]]["size"]
         area += size[0] * size[1]
     utilization = area / (width * height)
-    check.expect(abs(utilization - UTILIZATION) <= 0.005,
-                 "floorplan: utilization %.2f%%, the target is %.0f%%" % (100 * utilization, 100 * UTILIZATION))
+    # Once the outline is frozen it no longer follows the netlist, so the core is held to the frozen outline and the
+    # utilization that the RTL now gives in it is reported against the 54% that sized it.
+    frozen = settings["frozen_core"]
+    if frozen:
+        check.expect(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                     "floorplan: core %.2f x %.2f um, the frozen outline is %.2f x %.2f um" % (
+                         width, height, frozen[0], frozen[1]))
+        print("note: utilization %.2f%% in the frozen outline, which was sized for %.0f%%" % (
+            100 * utilization, 100 * UTILIZATION))
+    else:
+        check.expect(abs(utilization - UTILIZATION) <= 0.005,
+                     "floorplan: utilization %.2f%%, the target is %.0f%%" % (100 * utilization, 100 * UTILIZATION))
     check.expect(abs(width / height - ASPECT) <= 0.02 * ASPECT,
                  "floorplan: core %.1f x %.1f um has aspect %.2f, the target is %.1f:1" % (
                      width, height, width / height, ASPECT))

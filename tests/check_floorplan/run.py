@@ -94,6 +94,21 @@ def main():
         else:
             faults.append(("spare moved into a pin band", text, ""))
         with tempfile.TemporaryDirectory() as folder:
+            # The floorplan without its top row, whose core is then one row short of the frozen outline.
+            with open(floorplan) as stream:
+                floorplan_text = stream.read()
+            rows = re.findall(r"^ROW .*;\n", floorplan_text, flags=re.MULTILINE)
+            top = max(int(row.split()[4]) for row in rows) if rows else None
+            if top is not None:
+                short = os.path.join(folder, "short.def")
+                with open(short, "w") as stream:
+                    stream.write("".join(line for line in floorplan_text.splitlines(keepends=True)
+                                         if not (line.startswith("ROW ") and int(line.split()[4]) == top)))
+                results.append(expect_failure("floorplan one row short of the frozen outline", short, placed,
+                                              "floorplan: core", clean_output, slices))
+            else:
+                print("MISSED floorplan one row short: no rows in %s" % floorplan)
+                results.append(False)
             for label, faulty, message in faults:
                 if faulty == text:
                     print("MISSED %s: the fault could not be put in" % label)
