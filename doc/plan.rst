@@ -693,8 +693,13 @@ products or a new layout of both.
 Release 1.4 and Syenite-BRX-16 1.1 are such a new layout of both. Their reasons are the derivative's crossings and
 power reports of run ``release_1_3``: the reset synchronizers' bypass became a kept kit multiplexer, the lanes'
 slot-state words were grouped by how often they change (interface specification, Slot state), and the lanes' window
-registers took gates of their own (run records Reset synchronizer bypass and Power of Syenite-BRX-16). The outlines
-stay frozen, and release 1.4 is the base of later changes by metal alone.
+registers took gates of their own (run records Reset synchronizer bypass and Power of Syenite-BRX-16).
+
+Release 1.5 and Syenite-BRX-16 1.2 are the next new layout of both. Their reasons are six faults in the shared RTL,
+each shown by a failing case first: the candidate list, the bit timing at 400 b/s, the Doppler fit near +-fs/2, the
+output FIFO's restart after resets, reset edges reaching the other clock domain, and the lanes' start cycles at three
+lanes (run record Six faults of the shared RTL). A change by metal alone could not serve, because the candidate list
+and the FIFO gained registers. The outlines stay frozen, and release 1.5 is the base of later changes by metal alone.
 
 Levels
 ------

@@ -3,6 +3,38 @@ Releases
 
 This note lists each release of Syenite-BRX and of Syenite-BRX-16, the newest first.
 
+Release 1.5
+-----------
+
+Release 1.5 of Syenite-BRX and release 1.2 of Syenite-BRX-16 are laid out together from one set of sources at their
+frozen outlines. Their figures come from the run ``release_1_5``, ``make signoff`` on a clean checkout of commit
+2773f4b, which builds and signs both levels (run record Release 1.5 and Syenite-BRX-16 1.2).
+
+What changed from release 1.4 and Syenite-BRX-16 1.1, and why (run record Six faults of the shared RTL):
+
+- Candidate list: a pass lists its 16 strongest candidates, not its first 16, so a strong carrier at any bin is
+  listed, masks its sidelobes and claims a tracker. Before, a carrier 40 dB over the detection threshold at a high bin
+  was never listed, and its sidelobes claimed every slot.
+- Bit timing: a miss is a bit with no pulse against its decision in its second half, and the second miss slips the
+  bit clock. At 400 b/s with the reset settings the bits are now right from bit 34 on over the specified envelope,
+  where the clock could stay half a bit off well past it.
+- Doppler fit: each entry enters the sums as its offset from the first entry, so a carrier near +-fs/2 is fitted
+  right, and the frequency wraps modulo fs.
+- Output FIFO: the restart after a reset of either side is a handshake of two levels that any reset starts over, so
+  a link reset during the restart after a core reset no longer stops every report, and neither reset reaches a
+  register of the other domain except through a synchronizer of that domain.
+- Lanes: lane ``L`` starts ``L`` cycles after lane 0, so at three lanes messages that end on one sample are reported
+  in lane order. One and two lanes are unchanged.
+- Interface specification: the rules above, and seven rules that the text had left to the reader (the reports-lost
+  flag, a second time-sync mismatch, report assembly during a link reset, the cycle of ``s_axis_tready`` after a
+  core reset, time-sync word 4 before the first transform, a tracker's first block and the sample buffer's room).
+- Checks: the project runner of top-level runs (``tests/top/run.py``) with nine runs, among them three lanes and a
+  400 b/s beacon of 11 million cycles, new unit-bench cases for the lane and the FIFO, the model's sweep of 400 b/s
+  beacons, and a graded list in the case ``bins`` that reaches the list's weakest-entry search.
+
+Release 1.5 is the base of later changes by metal alone. Its layout's SHA-256 record is ``eco/base/release_1_5.sha256``.
+Release 1.4 and Syenite-BRX-16 1.1 are built from commit 3161ea0.
+
 Release 1.4
 -----------
 
@@ -30,7 +62,8 @@ What changed from release 1.3 and Syenite-BRX-16 1.0, and why:
   ``make power-all-slots`` for the 8-slot block's power with all eight slots tracking, and ``make antenna-deck`` for
   the kit's antenna deck on the final GDS.
 
-Release 1.4 is the base of later changes by metal alone. Its layout's SHA-256 record is ``eco/base/release_1_4.sha256``.
+Release 1.4 was the base of changes by metal alone until release 1.5. Its SHA-256 record
+``eco/base/release_1_4.sha256`` is kept at commit 13c5f69.
 
 The layouts of the run ``release_1_3`` stay recorded as release 1.3 and Syenite-BRX-16 1.0. Neither was signed off.
 Release 1.3 and Syenite-BRX-16 1.0 are built from commit 06b4866, releases 1.2 and 1.2.1 from commit 745dd61, release

@@ -81,7 +81,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs both levels side by side, each in two parts at once. The tests are the reference model's tests, the unit
-tests and the reset sweep's fault run, which both levels share, and for each level the sign-off groups that need only
+tests, the reset sweep's fault run and the project runner of top-level runs that do not fit the sign-off bench, which
+both levels share, and for each level the sign-off groups that need only
 the sources (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`). The layout part is, for each
 level, synthesis and the layout through placement with the floorplan and scan check, the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, and the scan flush and four-state reset runs of the
@@ -92,7 +93,7 @@ targets:
 
 | Target | What it makes |
 |---|---|
-| `make test` | the level's sign-off function groups, and for the 8-slot block also the model tests, unit tests and the reset sweep's fault run |
+| `make test` | the level's sign-off function groups, and for the 8-slot block also the model tests, unit tests, the reset sweep's fault run and the project runner of top-level runs (`tests/top/run.py`, both levels and three lanes) with its own fault check |
 | `make synth` | the synthesized netlist and the cell counts by unit |
 | `make place` | every layout stage through placement repair, each saving its own database |
 | `make check-floorplan` | the floorplan, pin, scan and slice check and the region densities |
