@@ -8,151 +8,67 @@ per message on a second AXI4-Stream, on the payload controller's 50 MHz clock. O
 
 | Product | Top | Lanes | Slots | Core (um) | Placed cells | Release |
 |---|---|---|---|---|---|---|
-| Syenite-BRX | `syenite_brx` | 1 (`LANES` default) | 8 | 2,659.68 x 661.50 | 34,590, 752 of them spares | 1.4 |
-| Syenite-BRX-16 | `syenite_brx16` | 2 | 16 | 2,854.56 x 710.64 | 45,246, 736 of them spares | 1.1 |
+| Syenite-BRX | `syenite_brx` | 1 (`LANES` default) | 8 | 2,659.68 x 661.50 | 35,717, 752 of them spares | 1.5 |
+| Syenite-BRX-16 | `syenite_brx16` | 2 | 16 | 2,854.56 x 710.64 | 46,745, 768 of them spares | 1.2 |
 
 Each has six SRAM macros in a 4:1 strip with the same ports, pin plan, clocks and constraints.
 
-![Routed layout of syenite_brx, release 1.4](doc/images/readme.png)
+![Routed layout of syenite_brx, release 1.5](doc/images/readme.png)
 
-The picture shows the routed layout of release 1.4 (run `release_1_4`, drawn by `scripts/picture.tcl`): the transform
+The picture shows the routed layout of release 1.5 (run `release_1_5`, drawn by `scripts/picture.tcl`): the transform
 memories at the west end, the hit map, slot-state and decoded-bits memories on the north edge, the Doppler memory on
 the south edge, the input stream pins on the south edge and the output link on the north edge. The full-size picture
 is `doc/images/routed.png`, and the placement and the map of the global route's use are `doc/images/placed.png` and
 `doc/images/congestion.png`. The derivative's routed layout is `doc/images/brx16_routed.png`, with its placement and
 congestion map beside it.
 
-**Release 1.4 and Syenite-BRX-16 1.1.** Both products were laid out and signed from one clean checkout of commit
-3161ea0 by `make signoff` (run `release_1_4`, run record *Release 1.4 and Syenite-BRX-16 1.1*, and
-`runs/signoff.csv`). Syenite-BRX-16 1.1 is signed off: the sign-off command passed all 29 of its checks (SIGNOFF
-PASS), its power goal among them at 17.06 mW against 18.0 mW with all 16 slots tracking, and every project check
-passed. Release 1.4 passed 27 checks of the sign-off command, among them timing in both modes at every corner, DRC,
-LVS, routing, antennas, IR drop, equivalence, crossings, the bench, coverage, gate simulation and its power goal, and
-ended SIGNOFF OPEN: the two checks that failed are both listed in `signoff/pending`. Its mutant draw over all modules
-stays at 25 of 30 against 26, with the survivors of release 1.0, and the sign-off extraction splits one spare tie net
-that the place-and-route tool's extraction and the sign-off LVS find joined (a fault of the tool, with `make
-spef-connected` in its place). The 8-slot block is therefore not signed off. Every project check after both sign-off
-runs passed. The base check at the end failed, as it must until the record of a new base is written; the record was
-then made from this run, and a separate build matched it. What is open is listed below, and in `signoff/pending` with
-each figure. What each release holds is in the *Releases* note, and what the chip needs from the block in the
-*Syenite-BRX integration* notes, both in `doc/`.
+**Release 1.5 and Syenite-BRX-16 1.2.** Both products were laid out and signed from one clean checkout of commit
+515b2dc by `make signoff` (run `release_1_5`, run record *Release 1.5 and Syenite-BRX-16 1.2*, and
+`runs/signoff.csv`). Both are signed off: the sign-off command passed all 29 checks of each level (SIGNOFF PASS),
+among them timing in both modes at every corner, DRC, LVS, routing, antennas, parasitics, IR drop, equivalence,
+crossings, the bench, coverage, gate simulation, the mutant draws and the power goals, and every project check after
+both runs and the base check passed. `signoff/pending` is empty. What each release holds is in the *Releases* note,
+and what the chip needs from the block in the *Syenite-BRX integration* notes, both in `doc/`. The project's own
+targets that are not met are listed below, with the known weaknesses.
 
-Release 1.4 changes the sources shared by both products: the reset synchronizers' scan bypass is a kept kit
-multiplexer, the lanes group their slot-state words by how often the fields change and read and write two of them only
-when needed, the lanes' window registers take gates of their own, and the clock tree stage and the routed repair were
-fixed (the *Releases* note says why). The derivative's outline stays frozen at 2,854.56 x 710.64 um of core in a die
-of 2,874.72 x 733.32 um, which its locked limits hold as a goal. Release 1.4 is the base of later changes by metal
-alone, and its layout's SHA-256 is recorded in `eco/base/`. Release 1.3 and Syenite-BRX-16 1.0 are built from commit
-06b4866, releases 1.2 and 1.2.1 from commit 745dd61 (run `releases_rebuilt`), and releases 1.1 and 1.0 from commits
-71365d3 and 42a188a.
+Release 1.5 changes the sources shared by both products to mend six faults, each first shown by a failing case (run
+record *Six faults of the shared RTL*): the candidate list keeps the 16 strongest candidates of a pass, the bit timing
+slips on the second bit without a pulse in its second half, the Doppler fit takes its entries from the first entry,
+the output FIFO restarts by a handshake that any reset starts over and that no reset reaches across the domains, and
+lane `L` starts `L` cycles after lane 0. Both outlines stay frozen, the derivative's at 2,854.56 x 710.64 um of core in
+a die of 2,874.72 x 733.32 um, which its locked limits hold as a goal. Release 1.5 is the base of later changes by metal
+alone, and its layout's SHA-256 is recorded in `eco/base/`. Release 1.4 and Syenite-BRX-16 1.1 are built from commit
+3161ea0, release 1.3 and Syenite-BRX-16 1.0 from commit 06b4866, releases 1.2 and 1.2.1 from commit 745dd61 (run
+`releases_rebuilt`), and releases 1.1 and 1.0 from commits 71365d3 and 42a188a.
 
 ## Targets
 
-Measured in run `release_1_4` at commit 3161ea0, unless the row says otherwise.
+Measured in run `release_1_5` at commit 515b2dc, unless the row says otherwise.
 
-| Target | Specification | Syenite-BRX 1.4 | Syenite-BRX-16 1.1 |
+| Target | Specification | Syenite-BRX 1.5 | Syenite-BRX-16 1.2 |
 |---|---|---|---|
-| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +0.999 ns (func), +14.679 ns (shift); below release 1.3's +1.083 ns, see *Known weaknesses* | +0.810 ns (func), +13.063 ns (shift) |
-| Hold, slow, typical and fast corners | no negative slack | +0.097 ns (fast) | +0.086 ns (fast) |
+| Setup, slow corner with OCV | 8.51 ns (`core_clk`) and 20 ns (`link_clk`), no negative slack | +1.057 ns (func), +16.898 ns (shift) | +0.818 ns (func), +16.736 ns (shift) |
+| Hold, slow, typical and fast corners | no negative slack | +0.088 ns (fast) | +0.096 ns (fast) |
 | Clock uncertainty | 0.26 ns core, 0.6 ns link setup, 0.05 ns hold | in the constraints; `sdc` passes | same constraints; `sdc` passes |
 | Input stream budget | 3.4 ns input delay | in the constraints; `sdc` and port skew pass | same constraints; `sdc` and port skew pass |
 | Output link budget | 9.0 ns input and output delay | in the constraints; `sdc` and port skew pass | same constraints; `sdc` and port skew pass |
-| Static IR drop | 3% per supply net | 0.037%, fed at the crossings of the chip's assumed TopMetal2 grid | 0.031%, fed the same way |
+| Static IR drop | 3% per supply net | 0.032%, fed at the crossings of the chip's assumed TopMetal2 grid | 0.029%, fed the same way |
 | Supply current density | DC limits of the technology LEF | worst ratio 0.19 (Metal1, taken at minimum width); `make current-density` passes | `make current-density` passes |
 | Sliced registers after routing | within two rows of their slice | 432, every one on its slice's rows | 656 (432 butterfly and 112 in each lane's mixer), every one on its slice's rows |
-| Clock skew and insertion delay | 8-slot: within release 1.0's 0.220 ns and 2.11 ns (slow); derivative: its own, from this release (integration notes) | 1.940 ns mean insertion (met) and 0.291 ns skew (not met), project clock check at the slow corner; 1.978 ns and 0.321 ns in the sign-off figures | 2.325 ns mean insertion and 0.212 ns skew in the project clock check at the slow corner (2.380 ns and 0.239 ns in the sign-off figures), which are its own targets from this release (integration notes) |
+| Clock skew and insertion delay | 8-slot: within release 1.0's 0.220 ns and 2.11 ns (slow); derivative: its own from release 1.1, 0.212 ns and 2.325 ns (integration notes) | 2.047 ns mean insertion (met) and 0.222 ns skew (not met, by 2 ps), project clock check at the slow corner; 2.081 ns and 0.227 ns in the sign-off figures | 2.366 ns mean insertion and 0.242 ns skew in the project clock check at the slow corner, both not met (2.410 ns and 0.249 ns in the sign-off figures); the specification's 0.3 ns from the mean holds at both levels |
 | Transform throughput | at most 16,384 cycles | 10,295 cycles | 10,334 cycles, with all 16 slots tracking |
-| Size | about 32,000 placed cells (ceiling 64,000); derivative ceiling 88,000 | 34,590 placed | 45,246 placed |
-| Starting utilization | 54% at 4:1 | 54.0%, 2,659.7 x 661.5 um core, frozen before release 1.0 | 54.0%, 2,854.6 x 710.6 um core, frozen at the joint freeze, and the die area goal of its limits |
-| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.6% lines and 99.1% branches | pass, 99.6% lines and 99.1% branches, on its own bench |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (open), 18 of 20 | 27 of 30 and 14 of 20 (pass) |
-| Equivalence | proved | every register proved against synthesis; against the RTL, 129 of 18,593 compare points rest on random simulation | every register proved against synthesis; against the RTL, 164 of 23,870 compare points rest on random simulation |
+| Size | about 32,000 placed cells (ceiling 64,000); derivative ceiling 88,000 | 35,717 placed | 46,745 placed |
+| Starting utilization | 54% at 4:1 | 2,659.7 x 661.5 um core, frozen before release 1.0 at 54%; the release 1.5 RTL fills 54.94% of it at the floorplan (not met, outline frozen) | 2,854.6 x 710.6 um core, frozen at the joint freeze at 54%, and the die area goal of its limits; 55.20% at the floorplan (not met, outline frozen) |
+| Testbench, coverage, gate simulation | all runs pass, 90% lines and branches | pass, 99.5% lines and 99.1% branches | pass, 99.5% lines and 99.0% branches, on its own bench |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 (pass) | 28 of 30 and 15 of 20 (pass) |
+| Equivalence | proved | every register proved against synthesis; against the RTL, 128 of 18,869 compare points rest on random simulation | every register proved against synthesis; against the RTL, 157 of 24,149 compare points rest on random simulation |
 | Crossings and structure | listed, clean | pass | pass |
-| DRC, LVS, routing and antennas | no violation | none; the kit's antenna deck found nothing with the kit's values or in the stricter form (`make antenna-deck`) | none; the kit's antenna deck found nothing with the kit's values or in the stricter form |
-| Parasitics | every loaded net annotated | one spare tie net split by the sign-off extraction (tool fault, pending); every net joined in the flow's extraction | every net annotated |
-| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 825 or 826 and 70 flops, all flush | 7 x 1,077 and 70 flops, all flush |
-| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.47 mW, typical corner, two beacons and a strong carrier; 12.23 mW with all eight slots tracking and a strong carrier (`make power-all-slots`) | 17.06 mW, all 16 slots tracking and a strong carrier |
-| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic | 47 groups of 16 (752), 1.45%, on its own placement | 46 groups of 16 (736), 1.08%, none over the lanes region |
+| DRC, LVS, routing and antennas | no violation | none | none |
+| Parasitics | every loaded net annotated | every net annotated; the extraction's fault on a spare tie net stands on release 1.4's layout but not on this one | every net annotated |
+| Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 837 or 838 and 78 flops, all flush | 7 x 1,089 or 1,090 and 78 flops, all flush |
+| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.65 mW, typical corner, two beacons and a strong carrier | 17.10 mW, all 16 slots tracking and a strong carrier |
+| Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic | 47 groups of 16 (752), 1.27% of the sign-off cell area, on its own placement | 48 groups of 16 (768), 1.00%, none over the lanes region |
 
-## Building and testing
-
-The test command, which continuous integration runs, is
-
-    make ci
-
-It runs both levels side by side, each in two parts at once. The tests are the reference model's tests, the unit
-tests, the reset sweep's fault run and the project runner of top-level runs that do not fit the sign-off bench, which
-both levels share, and for each level the sign-off groups that need only
-the sources (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`). The layout part is, for each
-level, synthesis and the layout through placement with the floorplan and scan check, the equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed design, and the scan flush and four-state reset runs of the
-placed netlist. `make TARGET` builds the 8-slot block (`DESIGN=syenite_brx`, the default) and
-`make DESIGN=syenite_brx16 TARGET` the derivative, with its design description `syenite_brx16.json`, its constraints
-`constraints/syenite_brx16.sdc` and its settings `flow/settings_syenite_brx16.tcl` on top of the shared ones. Other
-targets:
-
-| Target | What it makes |
-|---|---|
-| `make test` | the level's sign-off function groups, and for the 8-slot block also the model tests, unit tests, the reset sweep's fault run and the project runner of top-level runs (`tests/top/run.py`, both levels and three lanes) with its own fault check |
-| `make synth` | the synthesized netlist and the cell counts by unit |
-| `make place` | every layout stage through placement repair, each saving its own database |
-| `make check-floorplan` | the floorplan, pin, scan and slice check and the region densities |
-| `make placed-paths` | the worst placed paths of each group in the functional mode at the slow corner |
-| `make picture` | the placement picture |
-| `make equivalence` | the proof that the placed netlist equals the RTL |
-| `make early` | the early sign-off run on the placed DEF |
-| `make route`, `make finish` | the clock tree, global and detailed routing, fill, the ECO stage and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for each mode |
-| `make base-check` | the rebuilt layout of release 1.5 against the SHA-256 of its final DEF, floorplan DEF, slice report and scan stitch report in `eco/base/` |
-| `make base-check-fault` | the same check on a copy with one cell moved, which must fail |
-| `make eco-TARGET ECO_CHANGE=NAME` | a change by metal alone, kept in `eco/NAME/`, on the checked base: `TARGET` in `build/NAME`, for example `eco-views` (run record *Metal-only change flow*); no change is kept at present |
-| `make eco-check-fault eco-layout-fault` | a patch with every fault that the patch check knows, and a final DEF with a Metal4 segment moved and an inverter resized, each of which must fail, on the level's own final layout |
-| `make check-views` | the views read back: the abstract against the pin plan and the die, each Liberty view against the block's own timing |
-| `make spef-connected` | every net of the final SPEF at each corner joins all of its pins, with a copy missing one resistor that must fail |
-| `make scan-flush four-state` | the scan flush and the four-state reset simulation of a netlist |
-| `make power-all-slots` | the 8-slot block's workload power with all eight slots tracking and the strong carrier, from the case `all_slots`, with that case's own SRAM access power (about ten minutes) |
-| `make antenna-deck` | the kit's antenna deck on the final GDS, with the kit's rule values and with every ratio less the router's antenna margin, in copies made at run time (about half an hour at two threads with `-j2`), and a copy with ratios near zero that must fail on the kit's inverter |
-| `make current-density` | the supply currents of the sign-off IR run against the technology LEF's DC limits |
-| `make chip-feeds` | the IR check's feed points, where the chip's assumed TopMetal2 straps cross the block's TopMetal1 straps |
-| `make risks` | the design's known risks measured on the routed layout (run record *Known risks on the final layout*) |
-| `make integration` | the figures of the integration notes that the sign-off command does not give |
-| `make power-breakdown` | where a sign-off run's workload power goes, by part, unit, clock gate, register, clock tree role and SRAM (`POWER_RUN`, default the level's `signoff` folder, `POWER_DATABASE`, default the final database, and `POWER_ADDED`, the SRAM access power that the run added, empty for a run without it) |
-| `make power-breakdown-fault` | the power breakdown on a power table with a row cut short and on an activity without a gate's enable, each of which must fail |
-| `make sram-power` | the SRAMs' reads and writes in the workload, priced at their typical Liberty energies less what the sign-off run `POWER_RUN` gave their clock pins, as the added power of each macro in `signoff/LEVEL.sram.toml` (run record *SRAM access power*) |
-| `make sram-power-fault` | the SRAM access power on counts without one memory and on an activity without one read enable, each of which must fail |
-| `make power-estimate` | the workload's power by part and by unit at a layout stage (`STAGE=8_cts` by default, `STAGE=13_finish` for the final layout) from the RTL bench's activity, with a table by instance (run record *Power estimate at the clock tree*) |
-| `make power-estimate-fault` | the power estimate on two bad activity files, one without the bits of 128 registers and one of clocks at half their rate, and the workload run's verdict on a bench run that fails, each of which must fail |
-| `make reset-sweep` | the FIFO's outcome for a report committed 30 to 70 ns before a core reset at every phase of `link_clk`, against the bounds of 40 and 60 ns (run record *Report committed before a core reset*) |
-| `make reset-sweep-fault` | the same sweep against the former bound of 60 ns below which every report is lost, which must fail |
-| `make signoff` | clean builds of both levels to GDS side by side, then for each level the whole sign-off run with its own configuration and the project's own checks, and the base check of release 1.4 (about an hour and three quarters, two hours with other work on the machine) |
-
-Every step reruns when the content of its inputs changes. Build output goes to `build/LEVEL` under `BUILD_ROOT`
-(default `build`). `make signoff` empties both levels' folders first, so give it a `BUILD_ROOT` of its own when
-`make ci` may run beside it.
-
-## Tools
-
-The project needs the sign-off command `signoff`, which judges what the project builds, and the team's synthesis,
-place-and-route, simulation and equivalence tools, which the *Tools* note in `tools/` names with their versions and steps.
-It also uses Verilator, OpenROAD and ImageMagick (for the pictures), KLayout's Python module (for the GDS merge),
-Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | the RTL, one module per file, with the derivative's top `syenite_brx16.sv`; `rtl/gen/` holds the generators of the sine and twiddle tables |
-| `tb/` | the self-checking testbenches of both levels |
-| `model/` | the bit-exact reference model and the generator of the test cases |
-| `tests/` | generated cases (`tests/cases/`, the derivative's in `tests/cases/brx16/`), model tests, unit tests and the floorplan check's own test |
-| `constraints/` | the SDC for modes `func` and `shift`, which the derivative's file sources |
-| `flow/` | the layout stages, their shared settings and the derivative's own |
-| `scripts/` | the floorplan and layout check, the clock skew check, the views read-back, the connected-parasitics check, the IR feed points and current density check, the known risks, the figures of the integration notes, the clock network table and power breakdown, the SRAM access power, the scan chain reader, the base check, the metal-only change checks, the GDS merge and the pictures |
-| `eco/` | the record of release 1.4's base (`eco/base/`) and each change made by metal alone on it, one folder each (none at present) |
-| `signoff/` | the sign-off configurations of both levels, their shared and own settings, the specification's limits and the pending list |
-| `doc/` | the plan, the interface specification, the design review, the integration notes and the release note |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `tools/` | everything that names the team's own tools |
 
 ## Known weaknesses
 
@@ -172,9 +88,10 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The release level must be set above what the input noise leaves in an idle tracker. Rounding away from zero keeps
   that amplitude moving by at least one a sample, so at large canceller shifts it stays above the estimate that the
   specification gives.
-- The 8-slot block holds 34,590 placed cells in release 1.4, 752 of them spares (34,716 in release 1.3, 34,143 in
-  release 1.2.1 and 34,758 in release 1.0), against the specification's estimate of about 32,000. The second review's fixes added about 2,400,
-  most of them in the allocator's candidate list; one lane stays the count nearest to the estimate.
+- The 8-slot block holds 35,717 placed cells in release 1.5, 752 of them spares (34,590 in release 1.4, 34,143 in
+  release 1.2.1 and 34,758 in release 1.0), against the specification's estimate of about 32,000. The second review's
+  fixes added about 2,400, most of them in the allocator's candidate list, and the list of the 16 strongest candidates
+  about 700 more at synthesis. One lane stays the count nearest to the estimate.
 - The lanes' 28-bit sums wrap for bit rates below about 224 b/s with a full-scale signal.
 - The hit-map forwarding cannot change any output at the ports, because a second update of an entry in one frame
   leaves it as it is. Forwarding is shown only by the unit test, which drives updates of different frames back to back.
@@ -193,9 +110,10 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   port, and `link_reset` makes a report wait for room so that it must be sent again. A report made less than a block
   before the reset may still go missing unseen, because at the ports it looks like one committed just before the
   reset, and the rule needs the reports made before the reset to be of one kind (Syenite-BRX testbench, Link reset runs).
-- The 8-slot bench's twelve runs took 40 s in all in the sign-off group `bench` of `release_1_4` (45.5 s in
-  `release_1_3`, 42.7 s in `release_1_2_1` and 39.7 s in `release_1_1`), at the 40 s past which the sign-off command notes that gate simulation
-  and the mutant check become slow; the time varies with the machine's other work. `rate400` takes about half of it,
+- The 8-slot bench's twelve runs took 27.2 s in all in the sign-off group `bench` of `release_1_5` (40 s in
+  `release_1_4` and 45.5 s in `release_1_3` on the machine of those runs), under the 40 s past which the sign-off
+  command notes that gate simulation and the mutant check become slow; the time varies with the machine and its
+  other work. `rate400` takes about half of it,
   because it must run past frame 128 (2.1 million cycles) to catch a fault in the frame number and, since release
   1.2.1, then fills the candidate list until the dropped-detections counter saturates. Most of the rest of a cycle's
   cost lies in the simulator's evaluation of the 104 gated clocks.
@@ -246,7 +164,7 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - In release 1.2.1 the nearest free a21oi to the change could not be routed to, because its A2 pin came within Metal1
   spacing of the tie wiring of the spare beside it. Spares of release 1.3, placed by the same stage, may be as hard to
   reach.
-- The flow builds one change by metal alone on release 1.4 and none on the derivative, whose layout has no recorded
+- The flow builds one change by metal alone on release 1.5 and none on the derivative, whose layout has no recorded
   base yet. A fix on top of a first change would need that change's layout as its base, which the flow does not build.
 - The base check compares whole files. They repeat exactly on this machine at 8 and at 4 threads, but a new version
   of a tool or a kit file that alters one byte of the final DEF fails the check even where the layout is the same,
@@ -255,33 +173,30 @@ Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
   gave the same files at 8 and 4 threads on this machine, but CI's placed databases were not compared with the release
   run's.
 - The derivative's bench has no 400 b/s run (`rate400` alone would take most of its 40 s), so the slow bit rate is
-  tested at one lane only. Its mutant draw catches 27 of 30 at the default draw, one more than needed, and 22 of 30
-  with `--seed 2`. Nine survivors of its first draws have no answering test, and each was only judged by reading the
+  tested at one lane only. Its mutant draw catches 28 of 30 at the default draw in release 1.2, two more than
+  needed; with `--seed 2` it caught 22 of 30 in an earlier release, and that draw was not run again. Nine survivors of its first draws have no answering test, and each was only judged by reading the
   RTL not to change a report (Syenite-BRX-16 testbench notes).
 - The derivative's testbench repeats about 600 lines of the 8-slot bench, because a bench cannot set the design's
   parameter and so each level has a top of its own. A shared body that both tops include would remove the copy, but
   it would change the 8-slot bench, which the derivative's work had to leave as it was.
 - The derivative's lanes region is 0.30 of the strip, not the plan's 0.32, so that the Doppler and report regions
   east of it stay under 60%. No grid tile over the lanes region takes a spare group, because the mixer slices fill it,
-  so the derivative has 736 spares in release 1.1 (768 in 1.0) where the plan estimated about 900, and its lanes have only their four unit groups.
-- The parasitics check of the sign-off command fails the 8-slot block on one spare tie net, which its extraction of
-  the final DEF splits at one via junction: `spare_g02_tielo_1_out` in release 1.3 and `spare_g28_tielo_2_out` in
-  release 1.4. The place-and-route tool's extraction of the same DEF joins all of its pins and the sign-off LVS passes,
-  so the row in `signoff/pending` starts with 'tool:' and `make spef-connected` checks the flow's own SPEF at each
-  corner instead. Nothing in the flow keeps the split off another net.
-- The 8-slot block's clock skew is 0.291 ns at the slow corner in the project's clock check, over release 1.0's
-  0.220 ns that the project keeps as its target, while the insertion delay fell to 1.940 ns. After routing the output
-  FIFO's gated groups arrive about 0.13 ns before the mean and the transform's about 0.15 ns after it. The tree stage
-  balances on the placement's wire estimate, and the spread was 0.206 ns on release 1.3's layout. The specification's
-  rule, every register within 0.3 ns of the mean, holds (0.160 ns at most). The cause of the larger spread on this
-  layout was not traced.
-- Setup slack fell from release 1.3's +1.083 ns to +0.999 ns at the 8-slot level, and from +0.945 ns to +0.810 ns at the derivative's. The worst paths are now
-  the reset port's paths into its synchronizer, whose capture clock arrives earlier since the insertion delay fell by
-  0.34 ns (0.14 ns at the derivative), and whose input budget is the constraints'. Every path from a register has at
-  least +1.09 ns at the 8-slot level and +0.91 ns at the derivative, where the slowest run from the reset synchronizer
-  into clock gates' enables. The derivative's hold slack fell from +0.099 ns to +0.086 ns, on a scan path from a claim
-  register into the input decoder's payload, which the hold repair leaves because it lies above its margin of
-  0.03 ns.
+  so the derivative has 768 spares in release 1.2 (736 in 1.1) where the plan estimated about 900, and its lanes have only their four unit groups.
+- The sign-off command's extraction of the final DEF can split a spare tie net at one via junction. It did so in
+  release 1.3 and release 1.4 (`spare_g28_tielo_2_out`, again on release 1.4's layout built on this machine), while
+  the place-and-route tool's extraction joined all pins and the sign-off LVS passed. Release 1.5's layout has no such
+  junction and its parasitics check passes at both levels, but nothing in the flow keeps the split off a later layout.
+  `make spef-connected` still checks the flow's own SPEF at each corner.
+- The project's clock targets are not met. At the 8-slot level the skew is 0.222 ns at the slow corner in the project's
+  clock check, 2 ps over release 1.0's 0.220 ns, with 2.047 ns of mean insertion delay (under 2.11 ns). At the
+  derivative the mean insertion delay is 2.366 ns and the skew 0.242 ns, over its own targets from release 1.1 (2.325
+  and 0.212 ns). The tree stage balances on the placement's wire estimate, and nothing balances it again on extracted
+  wires. The specification's rule, every register within 0.3 ns of the mean, holds (0.120 and 0.132 ns at most). The
+  cause of the derivative's rise was not traced.
+- Setup slack is +1.057 ns at the 8-slot level, on a transform memory's read path, and +0.818 ns at the derivative,
+  from the Doppler unit's state into the fit's sum, which the fit's offset from the first entry lengthened. Hold slack
+  is +0.088 ns at the 8-slot level (+0.097 ns in release 1.4), on a scan input into a transform capture register at
+  the fast corner, above the hold repair's margin of 0.03 ns, so the repair leaves it.
 - The lane's check that no word is written back that was not read in the same sample assumes that a write-back comes
   18, 22 or 28 cycles after its read, which holds because slot windows run back to back on the 128-cycle sample grid.
   A sample start that cut a window short would make it fire falsely; none did in any run.
