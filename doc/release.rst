@@ -8,7 +8,7 @@ Release 1.5
 
 Release 1.5 of Syenite-BRX and release 1.2 of Syenite-BRX-16 are laid out together from one set of sources at their
 frozen outlines. Their figures come from the run ``release_1_5``, ``make signoff`` on a clean checkout of commit
-2773f4b, which builds and signs both levels (run record Release 1.5 and Syenite-BRX-16 1.2).
+515b2dc, which builds and signs both levels (run record Release 1.5 and Syenite-BRX-16 1.2).
 
 What changed from release 1.4 and Syenite-BRX-16 1.1, and why (run record Six faults of the shared RTL):
 
@@ -32,8 +32,31 @@ What changed from release 1.4 and Syenite-BRX-16 1.1, and why (run record Six fa
   400 b/s beacon of 11 million cycles, new unit-bench cases for the lane and the FIFO, the model's sweep of 400 b/s
   beacons, and a graded list in the case ``bins`` that reaches the list's weakest-entry search.
 
+- Floorplan check: the outlines stay frozen, so the check holds the core to the frozen outline and reports the
+  utilization, which the new RTL raises to 54.94% (8-slot) and 55.20% (derivative) against the 54% that sized them.
+
 Release 1.5 is the base of later changes by metal alone. Its layout's SHA-256 record is ``eco/base/release_1_5.sha256``.
 Release 1.4 and Syenite-BRX-16 1.1 are built from commit 3161ea0.
+
+Status of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is signed off, the first release of the 8-slot block to be. In ``release_1_5`` the sign-off command passed
+all 29 of its checks and ended SIGNOFF PASS: the mutant draw over all modules catches 26 of 30, and the parasitics
+check finds every net annotated. Setup slack is +1.057 ns (func, slow), hold slack +0.088 ns (fast), and the workload
+power 9.65 mW. The mean insertion delay is 2.047 ns at the slow corner, under the project's 2.11 ns, and the skew
+0.222 ns, 2 ps over release 1.0's 0.220 ns (README, Known weaknesses). Every project check after the sign-off run
+passed, and the rebuilt layout matched the base record.
+
+Syenite-BRX-16 release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Syenite-BRX-16 release 1.2 is signed off. In ``release_1_5`` the sign-off command passed all 29 of its checks and
+ended SIGNOFF PASS, among them its mutant draw (28 of 30 and 15 of 20) and its power goal at 17.10 mW against 18.0 mW
+with all 16 slots tracking. Setup slack is +0.818 ns (func, slow), hold slack +0.096 ns (fast), the transform takes
+10,334 cycles, and the block holds 46,745 placed cells, 768 of them spares. Its clock has 2.366 ns of mean insertion
+delay and 0.242 ns of skew at the slow corner, over its own targets from release 1.1 (2.325 and 0.212 ns). Every
+project check after the sign-off run passed.
 
 Release 1.4
 -----------

@@ -46,6 +46,8 @@ Run                           Stage reached       WNS (ns)  TNS      Hold (ns)  
 `derivative_power`_ (so-C)    sign-off groups     +0.810    0.000    +0.086      --        --     --
 `release_1_4`_ (1.4)          sign-off, open      +0.999    0.000    +0.097      1         0      1,119,129
 `release_1_4`_ (BRX-16 1.1)   sign-off, pass      +0.810    0.000    +0.086      11        0      1,323,802
+`release_1_5`_ (1.5)          sign-off, pass      +1.057    0.000    +0.088      2         0      1,138,619
+`release_1_5`_ (BRX-16 1.2)   sign-off, pass      +0.818    0.000    +0.096      6         0      1,340,732
 ============================  ==================  ========  =======  ==========  ========  =====  ==============
 
 Overflow is the global placer's final density overflow at placement, and for a routed run the number of gcell edges
@@ -73,6 +75,10 @@ own.
 The rows of reset_bypass and derivative_power are the sign-off groups that each change touches, run on layouts of
 both levels before release 1.4 (runs so-A, so-B and so-C), without DRC, LVS or the function groups. Their timing is
 the sign-off command's, and their power is in the record of the derivative's power.
+
+The six faults that release 1.5 mends, each with its case on the release 1.4 RTL and on the mended RTL, are in
+`shared_rtl_faults`_. The trial layouts ``tr15-brx`` and ``tr15-brx16`` of that RTL gave the same figures as
+release_1_5 and are described in its record.
 
 The lane count was chosen in `lanes`_, and the runs of the sign-off command's mutant check are recorded in `mutants`_.
 The RTL at two lanes, for Syenite-BRX-16, was compared with the model and its lane-related paths were timed at
@@ -140,3 +146,5 @@ router's checker for DRC.
 .. _reset_bypass: reset_bypass.rst
 .. _derivative_power: derivative_power.rst
 .. _release_1_4: release_1_4.rst
+.. _release_1_5: release_1_5.rst
+.. _shared_rtl_faults: shared_rtl_faults.rst
