@@ -3,16 +3,16 @@ Syenite-BRX integration
 
 Syenite-BRX is hardened as one flat block, ``syenite_brx``, on IHP SG13G2. It runs ``core_clk`` at 117.5 MHz
 (8.51 ns) and sends its reports on the payload controller's ``link_clk`` at 50 MHz. One set of sources makes two
-products: the 8-slot block, whose release 1.4 ``make views`` builds, and Syenite-BRX-16, the same RTL at two lanes
-(top ``syenite_brx16``), whose release 1.1 ``make DESIGN=syenite_brx16 views`` builds (Hand-off views). What each
+products: the 8-slot block, whose release 1.5 ``make views`` builds, and Syenite-BRX-16, the same RTL at two lanes
+(top ``syenite_brx16``), whose release 1.2 ``make DESIGN=syenite_brx16 views`` builds (Hand-off views). What each
 port does is specified in the Syenite-BRX interface, and the floorplan and budgets are derived in the Syenite-BRX
 plan. Both products have the same ports, pin plan, clocks, resets and constraints. How the derivative differs is under
 Syenite-BRX-16 at the end of these notes.
 
-The figures come from the run ``release_1_4``, which is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
-commit 3161ea0. Its layout sources are those of commit 137f486, and the later commits change only the pending list
-and add the antenna deck target. The run lays out both products from the same sources, runs the whole sign-off of
-each with its own configuration, and then the project's own checks on each result, among them:
+The figures come from the run ``release_1_5``, which is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 515b2dc. Its layout sources are those of commit e8be07e, and the later commits add only the base record of
+release 1.5 and change the floorplan check. The run lays out both products from the same sources, runs the whole
+sign-off of each with its own configuration, and then the project's own checks on each result, among them:
 
 - the scan flush and the four-state reset runs of the final netlist (``make scan-flush four-state``),
 - the layout check of the floorplan, pins, scan chains, slices and spare groups (``make check-layout``),
@@ -23,17 +23,17 @@ each with its own configuration, and then the project's own checks on each resul
   (``make integration``: ``scripts/leakage.tcl``, ``abstract_pins.py``, ``clock_gates.py``, ``top_layers.py``,
   ``supply_current.py``).
 
-Every table up to Syenite-BRX-16 was measured again in ``release_1_4``. The tables were last measured on release
-1.2.1 (run ``release_1_2_1``, commit 6afe4f5). Where a figure is the same as there, the text says so, and where it
-changed notably, the figure of ``release_1_2_1`` is given beside the new one. Release 1.4 keeps the outline, pin plan,
-grid and clock plan of release 1.2.1, and its layout is made afresh from the sources, so its cell counts, spare
-groups, chain lengths and clock figures differ. Since release 1.2.1 the Doppler unit has gained its head registers
-(release 1.3), each reset synchronizer's scan bypass is a kit multiplexer that synthesis keeps (run record Reset
-synchronizer bypass), the lanes read and write their slot-state words only when needed and several lane registers
-have clock gates of their own (run record Power of Syenite-BRX-16), the clock tree stage takes out runs of single
-buffers ahead of a gate's first branch (run record Clock insertion delay of release 1.3), and the routed repair keeps
-0.8 ns of setup margin. Release 1.3's own sign-off figures are in the run record Release 1.3 and Syenite-BRX-16 first
-sign-off. Figures of release 1.0 (run ``release_1_0``, commit 42a188a) remain only where the text compares releases or
+Every table up to Syenite-BRX-16 was measured again in ``release_1_5``. The tables were last measured on release
+1.4 (run ``release_1_4``, commit 3161ea0). Where a figure is the same as there, the text says so, and where it
+changed notably, the figure of ``release_1_4`` is given beside the new one. Release 1.5 keeps the outline, pin plan,
+grid, clock plan and limits of release 1.4, which are frozen, and its layout is made afresh from the sources, so its
+cell counts, spare places, chain lengths and clock figures differ. Since release 1.4 the candidate list keeps the 16
+strongest candidates, with more allocator registers and 16 list-place clock gates, the lane's bit timing has a new miss
+rule, the Doppler fit takes its entries relative to the first entry, and the output FIFO restarts by a new handshake
+(Resets and scan). With that handshake the core reset no longer reaches the link side through a reset synchronizer,
+the constraints no longer bound ``core_rst_n`` to ``link_clk``, and the committed-report count and the follow level
+take two more ``link_clk`` stages. Release 1.4's own figures are in the run record Release 1.4 and Syenite-BRX-16 1.1.
+Figures of release 1.0 (run ``release_1_0``, commit 42a188a) remain only where the text compares releases or
 where no later run repeated a trial.
 
 Hand-off views
@@ -42,7 +42,7 @@ Hand-off views
 ``make views`` builds the 8-slot block from the sources through every layout stage and writes its views into
 ``build/syenite_brx/results``, and ``make DESIGN=syenite_brx16 views`` does the same for the derivative in
 ``build/syenite_brx16/results``, with the derivative's own names (``syenite_brx16.lef`` and so on). A later change by
-metal alone is made on release 1.4's layout with ``make eco-views ECO_CHANGE=NAME``, which checks the rebuilt base
+metal alone is made on release 1.5's layout with ``make eco-views ECO_CHANGE=NAME``, which checks the rebuilt base
 against its recorded SHA-256 first (``eco/base``), and writes the views into ``build/NAME/results``. Every view is made
 from the final database or from the final stage's own output.
 
@@ -83,12 +83,12 @@ Note the following about the views.
   arcs and scan shift cannot be timed on the models. The timing-model writer also warns that it leaves out path
   exceptions given with ``-through`` or ``-to``, so a model can be tighter than the block.
 - The stream log has one warning, for the DEF's placement blockages, which have no GDS layer. In run
-  ``release_1_4`` (commit 3161ea0) the GDS holds 666 cells, against 665 in ``release_1_2_1``.
+  ``release_1_5`` (commit 515b2dc) the GDS holds 667 cells, against 666 in ``release_1_4``.
 
 Abstract
 --------
 
-In run ``release_1_4`` (commit 3161ea0) the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower
+In run ``release_1_5`` (commit 515b2dc) the die is 2,679.84 x 684.18 um, with a core of 2,659.68 x 661.50 um whose lower
 left corner is at (10.08, 11.34). Positions below are measured from the die's lower left corner, along x on the south
 and north edges and along y on the west edge. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, on Metal2
 on the long edges and on Metal3 on the west edge. Within a bus, bit 0 is nearest the die's lower left corner.
@@ -114,9 +114,9 @@ Group                   Dir     Edge   Layer   Pins  Position (um)          Pitc
 ``link_rst_n``          input   north  Metal2  1     2,568.96
 ======================  ======  =====  ======  ====  ====================  ==============
 
-Run ``release_1_4`` (commit 3161ea0), printed by ``scripts/abstract_pins.py`` from the LEF, and the same as in
-``release_1_2_1``. Pins
-are spread evenly over their span and then put on the layer's tracks, which is why the pitch varies by one track.
+Run ``release_1_5`` (commit 515b2dc), printed by ``scripts/abstract_pins.py`` from the LEF, and the same as in
+``release_1_4``. Pins are spread evenly over their span and then put on the layer's tracks, which is why the pitch
+varies by one track.
 
 The supply pins are the TopMetal1 straps of the block's grid. They run north to south over the whole core, VDD and VSS
 alternating 37.5 um apart, and every strap is a pin.
@@ -128,12 +128,12 @@ VDD   TopMetal1  35      4.00        75.00       67.58 to 2,617.58   11.12 to 67
 VSS   TopMetal1  36      4.00        75.00       30.08 to 2,655.08   10.71 to 673.06
 ====  =========  ======  ==========  ==========  ==================  ===============
 
-Run ``release_1_4`` (commit 3161ea0), from the LEF as above, and the same as in ``release_1_2_1``.
+Run ``release_1_5`` (commit 515b2dc), from the LEF as above, and the same as in ``release_1_4``.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole die, with one rectangle a layer, so the chip routes nothing
 across the block below TopMetal2 and reaches the signal pins only from outside the die edge. TopMetal2 is left to the
-chip. In run ``release_1_4`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
-(``scripts/top_layers.py``), as in ``release_1_2_1``.
+chip. In run ``release_1_5`` the merged GDS, with the SRAMs and kit cells, has no shape on TopVia2 or TopMetal2
+(``scripts/top_layers.py``), as in ``release_1_4``.
 
 Chip grid over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +150,7 @@ only for a chip grid like the one below. The chip must provide the following ove
 
 The abstract obstructs TopMetal1 over the whole die, pin straps included. ``make chip-grid-trial`` places the abstract
 alone in a top of its size, builds this grid over it with the power grid generator and counts the TopVia2 arrays. In run
-``release_1_4`` (commit 3161ea0), as in ``release_1_2_1``, every TopMetal1 pin strap took one from each TopMetal2 strap
+``release_1_5`` (commit 515b2dc), as in ``release_1_4``, every TopMetal1 pin strap took one from each TopMetal2 strap
 of its net (245 on VDD, 216 on VSS), so the obstruction does not keep the grid off the pins. The same trial with the VDD
 pins moved to Metal5 stops with PDN-0006 (VDD on Metal5 is blocked by obstructions on TopMetal1), which the target
 checks first.
@@ -158,8 +158,8 @@ checks first.
 The sign-off IR check feeds each net at these crossings alone, held at the supply. Where the block lands on the chip's
 grid is not known yet. On the layout of ``release_1_0``, a grid shifted by 50 um, with VDD and VSS swapped, gave
 0.53 mV and 0.99 mV in a trial run, against 0.52 mV and 0.99 mV with the grid above. The trial was not repeated on
-a later release. The drop of ``release_1_4`` with the grid above is 0.44 mV on VDD and 0.36 mV on VSS, against
-0.52 mV and 0.28 mV in ``release_1_2_1``.
+a later release. The drop of ``release_1_5`` with the grid above is 0.38 mV on VDD and 0.30 mV on VSS, against
+0.44 mV and 0.36 mV in ``release_1_4``.
 
 Timing at the boundary
 ----------------------
@@ -196,27 +196,29 @@ the sign-off command counts the port budgets, and which the chip should match at
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
 Clock       Corner  Sinks         Min (ns)    Mean (ns)   Max (ns)    Skew (ns)  Port registers (ns)
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
-core_clk    slow    5,780 flops   1.808       1.940       2.226       0.291      1.978
-core_clk    typ     5,780 flops   1.123       1.205       1.385       0.181      1.259
-core_clk    fast    5,780 flops   0.742       0.792       0.914       0.117      0.856
-core_clk    slow    7 SRAM pins   1.848       1.898       2.038       0.079
-link_clk    slow    70 flops      0.548       0.552       0.592       0.009      0.564
-link_clk    typ     70 flops      0.334       0.336       0.361       0.005      0.349
-link_clk    fast    70 flops      0.212       0.214       0.230       0.004      0.227
+core_clk    slow    5,864 flops   1.945       2.047       2.297       0.222      2.081
+core_clk    typ     5,864 flops   1.206       1.270       1.421       0.131      1.319
+core_clk    fast    5,864 flops   0.792       0.835       0.931       0.086      0.893
+core_clk    slow    7 SRAM pins   1.905       1.938       2.114       0.095
+link_clk    slow    78 flops      0.562       0.567       0.607       0.011      0.581
+link_clk    typ     78 flops      0.342       0.345       0.371       0.007      0.362
+link_clk    fast    78 flops      0.217       0.220       0.236       0.005      0.238
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
 
-Run ``release_1_4`` (commit 3161ea0). The columns up to the skew are the clock skew check's reports, which passed at
-every corner, and the last column is the sign-off clocks check's mean arrival. The mean insertion delay at the slow
-corner is 1.940 ns, against 2.026 ns in ``release_1_2_1`` and 2.283 ns in release 1.3, so the clock tree stage's fix
-holds on this layout. The skew at the slow corner rose to 0.291 ns, from 0.203 ns in ``release_1_2_1``, and is over
-release 1.0's 0.220 ns, which the project keeps as its target. In the sign-off timing the earliest registers are the
-core side of the output FIFO (its write pointer and committed-report count) and the latest are the transform's
-pipeline registers. The check's own rule, every register within 300 ps of the mean, holds with 0.160 ns at most. The
-cause of the rise was not traced. ``link_clk`` arrives later than in ``release_1_2_1``, at 0.552 ns against 0.383 ns
-mean at the slow corner, and the port registers' mean arrival of ``core_clk`` fell from 2.081 to 1.978 ns.
+Run ``release_1_5`` (commit 515b2dc). The columns up to the skew are the clock skew check's reports, which passed at
+every corner, and the last column is the sign-off clocks check's mean arrival. The RTL of this release adds 84
+``core_clk`` registers and 8 ``link_clk`` registers (two more stages on the FIFO's count and follow level, less the
+core reset's synchronizer on the link side). At the slow corner the mean insertion delay is 2.047 ns, against
+1.940 ns in ``release_1_4``, and is within release 1.0's 2.111 ns. The skew at the slow corner fell to 0.222 ns, from
+0.291 ns, and is still 2 ps over release 1.0's 0.220 ns, which the project keeps as its target. At the typical and fast
+corners the skew fell from 0.181 and 0.117 ns to 0.131 and 0.086 ns. In the sign-off timing the earliest registers are
+the lane's entry registers and counters and the latest are the stream input's payload registers. The check's own rule,
+every register within 300 ps of the mean, holds with 0.120 ns at most (0.160 ns). The cause of these changes was not
+traced. ``link_clk`` arrives at 0.567 ns mean at the slow corner (0.552 ns), and the port registers' mean arrival of
+``core_clk`` rose from 1.978 to 2.081 ns.
 
 The spare flops are not sinks, because their clock pins are tied. At the slow corner the SRAMs take their clock
-0.04 ns ahead of the registers' mean (0.09 ns in ``release_1_2_1``), because the clock tree stage sets each SRAM's
+0.11 ns ahead of the registers' mean (0.04 ns in ``release_1_4``), because the clock tree stage sets each SRAM's
 clock against its own capture registers rather than against all registers (Syenite-BRX plan, Clocks and resets). How
 far each SRAM's clock is ahead of its capture registers is in the run record Known risks on the final layout.
 
@@ -226,49 +228,54 @@ Closest paths
 In the same run every timing check passed in both modes at every corner. The sign-off timing report keeps the worst
 path into each endpoint, and of these the boundary paths closest to their budgets are the following.
 
-=====  ========  =========  =========  =========  ====================  ==================================
-Mode   Check     Slow (ns)  Typ (ns)   Fast (ns)  Port                  Into
-=====  ========  =========  =========  =========  ====================  ==================================
-func   setup     +2.703     +3.560     +4.025     ``s_axis_tvalid``     ``u_stream_in.u_beat_gate`` enable
-func   hold      +0.397     +0.207     +0.113     ``s_axis_tdata[23]``  ``u_stream_in.beat_data_q[23]``
-func   recovery  +0.999     +2.441     +3.222     ``core_rst_n``        ``u_core_rst_sync.stage1_q``
-func   removal   +0.633     +0.365     +0.225     ``link_rst_n``        ``u_link_rst_sync.stage1_q``
-shift  setup     +14.679    +18.163    +20.088    ``core_rst_n``        ``u_config.u_rate_icg`` enable
-shift  recovery  +15.547    +18.632    +20.334    ``core_rst_n``        ``u_out_fifo.write_ptr_q[0]``
-=====  ========  =========  =========  =========  ====================  ==================================
+=====  ========  =========  =========  =========  ====================  =============================================
+Mode   Check     Slow (ns)  Typ (ns)   Fast (ns)  Port                  From or into
+=====  ========  =========  =========  =========  ====================  =============================================
+func   setup     +3.316     +3.938     +4.286     ``scan_out[0]``       ``u_cluster.group_level_q[3][6]``
+func   hold      +0.318     +0.172     +0.088     ``scan_in[5]``        ``u_fft.capture1[0]``, scan input
+func   recovery  +3.562     +4.063     +4.347     ``core_rst_n``        ``u_core_rst_sync.stage1_q``
+func   removal   +0.701     +0.394     +0.219     ``core_rst_n``        ``u_core_rst_sync.stage2_q``
+shift  setup     +16.898    +19.537    +21.007    ``core_rst_n``        ``u_stream_in.u_entry1_gate`` enable
+shift  recovery  +17.663    +20.003    +21.308    ``core_rst_n``        ``u_stream_in.sample_word_q[22]``
+=====  ========  =========  =========  =========  ====================  =============================================
 
-Run ``release_1_4`` (commit 3161ea0), from the sign-off timing of each mode and corner. Hold and removal in mode
-``shift`` are those of ``func`` to 0.1 ps. The closest of all is the recovery of ``core_rst_n`` into the first stage
-of its synchronizer, +0.999 ns at the slow corner against +1.464 ns in ``release_1_2_1``. The synchronizer stands at
-x = 2,335 um beside the output FIFO, so the reset crosses most of the strip from its pin on the west edge, through 30
-buffers and 3.4 ns. It stood at the same place in release 1.3, where the path had +1.680 ns, and the cause of the
-fall was not traced. This path is also the sign-off command's worst setup figure. In mode ``func`` the reset ports reach
-only the stages of their synchronizers, because the case analysis stops at each bypass multiplexer's select.
+Run ``release_1_5`` (commit 515b2dc), from the sign-off timing of each mode and corner. Each row follows the path
+closest at the slow corner (setup and recovery) or at the fast corner (hold and removal) through the other corners.
+Hold and removal in mode ``shift`` are those of ``func`` to 0.1 ps. The closest of all is the hold of ``scan_in[5]``
+into a scan input of the transform's capture registers, +0.088 ns at the fast corner, which is also the sign-off
+command's worst hold figure. The recovery of ``core_rst_n`` into the first stage of its synchronizer, the closest path
+of ``release_1_4`` at +0.999 ns, now has +3.562 ns at the slow corner. The synchronizer now stands at x = 54 um,
+beside its pin on the west edge, where in ``release_1_4`` it stood at x = 2,335 um beside the output FIFO. Its
+removal fell for the same reason, from +1.246 to +0.219 ns at the fast corner. The sign-off command's worst setup
+figure is now an internal path (below). In mode ``func`` the reset ports reach only the stages of their synchronizers,
+because the case analysis stops at each bypass multiplexer's select.
 
 By port group, the closest setup at the slow corner and hold at the fast corner in mode ``func`` are:
 
 ===================  =========================  =========================
 Ports                Setup, slow (ns)           Hold, fast (ns)
 ===================  =========================  =========================
-``s_axis_tdata``     +3.488 (+3.425)            +0.113 (+0.178)
-``s_axis_tvalid``    +2.703 (+3.441)            +0.127 (+0.198)
-``s_axis_tlast``     +3.709 (+3.479)            +0.155 (+0.254)
-``s_axis_tready``    +3.958 (+4.096)            +0.272 (+0.212)
-``m_axis_tready``    +6.744 (+7.649)            +0.149 (+0.164)
-``m_axis_tdata``     +9.501 (+9.742)            +0.146 (+0.156)
-``m_axis_tvalid``    +9.830 (+9.795)            +0.156 (+0.161)
-``m_axis_tlast``     +9.695 (+9.803)            +0.190 (+0.159)
-``scan_in``          +2.890 (+3.317)            +0.126 (+0.171)
-``scan_out``         +3.325 (+3.109)            +0.262 (+0.228)
-``core_rst_n``       +0.999 (+1.464)            +1.246 (+0.958)
-``link_rst_n``       +7.080 (+7.256)            +0.225 (+0.119)
+``s_axis_tdata``     +3.370 (+3.488)            +0.151 (+0.113)
+``s_axis_tvalid``    +3.650 (+2.703)            +0.159 (+0.127)
+``s_axis_tlast``     +3.504 (+3.709)            +0.241 (+0.155)
+``s_axis_tready``    +4.114 (+3.958)            +0.208 (+0.272)
+``m_axis_tready``    +7.518 (+6.744)            +0.175 (+0.149)
+``m_axis_tdata``     +9.445 (+9.501)            +0.165 (+0.146)
+``m_axis_tvalid``    +9.790 (+9.830)            +0.164 (+0.156)
+``m_axis_tlast``     +9.731 (+9.695)            +0.180 (+0.190)
+``scan_in``          +3.443 (+2.890)            +0.088 (+0.126)
+``scan_out``         +3.316 (+3.325)            +0.169 (+0.262)
+``core_rst_n``       +3.562 (+0.999)            +0.219 (+1.246)
+``link_rst_n``       +6.743 (+7.080)            +0.333 (+0.225)
 ===================  =========================  =========================
 
-Run ``release_1_4`` (commit 3161ea0), with the figure of ``release_1_2_1`` in brackets. The reset ports' figures are
-recovery and removal. At the slow corner the ``s_axis_tvalid`` path into the beat gate's enable is kept in this run,
-where ``release_1_2_1`` kept a path from the core reset synchronizer into it (+2.712 ns). The worst internal slacks are
-+1.092 ns of setup (slow), on a read of the hit map memory, and +0.097 ns of hold (fast), into a scan input of the
-transform's capture registers, against +1.166 ns and +0.103 ns in ``release_1_2_1``.
+Run ``release_1_5`` (commit 515b2dc), with the figure of ``release_1_4`` in brackets. The reset ports' figures are
+recovery and removal. At the slow corner the beat gate's enable keeps a path from the core reset synchronizer
+(+3.008 ns), as in ``release_1_2_1``, so the ``s_axis_tvalid`` figure is its path into ``u_stream_in.beat_valid_q``.
+The ``link_rst_n`` recovery is now into the core side's copy of its synchronizer (``u_out_fifo.u_link_rst_core``).
+The worst internal slacks are +1.057 ns of setup (slow), on a read of the transform's second memory
+(``u_fft.u_mem1``) into its capture registers, and +0.100 ns of hold (fast), into a scan input of the stream input's
+entry registers, against +1.092 ns and +0.097 ns in ``release_1_4``.
 
 Exceptions that the chip must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,22 +290,21 @@ From                                               To                           
 =================================================  ===========================  ==========  =======================
 any                                                first stage of the read,     8.51        synchronizer inputs
                                                    acknowledge, commit and
-                                                   request synchronizers of
+                                                   follow synchronizers of
                                                    ``u_out_fifo``
 FIFO storage (``u_out_fifo.g_row[*].storage_q``)   ``link_clk``                 8.51        read qualified by the
                                                                                             synchronized count
-``core_rst_n``                                     ``link_clk``                 23.404      reset port budget plus
-                                                                                            one ``link_clk`` period
 ``link_rst_n``                                     ``core_clk``                 16.51       reset port budget plus
                                                                                             one ``core_clk`` period
 =================================================  ===========================  ==========  =======================
 
-With the Liberty models the first two rows lie inside the block. The reset rows do not, because the models give
-``core_rst_n`` setup and hold arcs against ``link_clk`` and ``link_rst_n`` arcs against ``core_clk``. The chip must
-bound these as in the table rather than time them as synchronous paths. The modes are set by case analysis
-(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_4`` (commit 3161ea0) the
-constraints hold 12 exceptions over 248 endpoints, as in ``release_1_2_1``, and the sign-off exceptions and
-constrained checks passed.
+With the Liberty models the first two rows lie inside the block. The reset row does not, because the models give
+``link_rst_n`` setup and hold arcs against ``core_clk``. The chip must bound these as in the table rather than time
+them as synchronous paths. ``core_rst_n`` reaches the link side only through the FIFO's follow level, so it has no
+arcs against ``link_clk`` and needs no bound of its own. The modes are set by case analysis
+(``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``). In run ``release_1_5`` (commit 515b2dc) the
+constraints hold 10 exceptions over 206 endpoints, against 12 over 248 in ``release_1_4``, because the bound from
+``core_rst_n`` to ``link_clk`` and its hold exception are gone. The sign-off exceptions and constrained checks passed.
 
 Resets and scan
 ---------------
@@ -336,25 +342,26 @@ any chain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain
 =====  ========  =====
 Chain  Clock     Flops
 =====  ========  =====
-0      core_clk  825
-1      core_clk  826
-2      core_clk  826
-3      core_clk  825
-4      core_clk  826
-5      core_clk  826
-6      core_clk  826
-7      link_clk  70
+0      core_clk  837
+1      core_clk  838
+2      core_clk  838
+3      core_clk  837
+4      core_clk  838
+5      core_clk  838
+6      core_clk  838
+7      link_clk  78
 =====  ========  =====
 
-Run ``release_1_4`` (commit 3161ea0), traced through the final DEF by the layout check. The 5,850 flops equal the
-final netlist's scan flops, against 5,729 in ``release_1_2_1``, whose core chains held 808 or 809 flops. A change by
-metal alone stitches nothing, so its netlist keeps the chains of release 1.4, whose stitch report is one of the files
-that the base check compares.
+Run ``release_1_5`` (commit 515b2dc), traced through the final DEF by the layout check. The 5,942 flops equal the
+final netlist's scan flops, against 5,850 in ``release_1_4``, whose core chains held 825 or 826 flops and whose
+``link_clk`` chain held 70. A change by metal alone stitches nothing, so its netlist keeps the chains of release 1.5,
+whose stitch report is one of the files that the base check compares.
 
-Shift runs both clocks at 25 MHz (40 ns), so a full load of 826 bits takes 33.0 us. In run ``release_1_4`` mode
-``shift`` met setup with +14.679 ns (slow, ``core_rst_n`` to the enable of the configuration unit's rate gate) and
-hold with +0.097 ns (fast), against +14.613 ns and +0.103 ns in ``release_1_2_1``. The scan flush of the final
-netlist passed on all eight chains in 1,082 shifts at 40 ns, and caught a swapped pair of scan inputs in chain 3. The
+Shift runs both clocks at 25 MHz (40 ns), so a full load of 838 bits takes 33.5 us. In run ``release_1_5`` mode
+``shift`` met setup with +16.898 ns (slow, ``core_rst_n`` to the enable of one of the stream input's entry gates) and
+hold with +0.088 ns (fast, ``scan_in[5]`` into the transform's capture registers), against +14.679 ns and +0.097 ns in
+``release_1_4``. The scan flush of the final netlist passed on all eight chains in 1,094 shifts at 40 ns, and caught a
+swapped pair of scan inputs in chain 3. The
 four-state reset run passed on the RTL and on the final netlist, and caught both planted faults.
 
 The SRAMs are not on the chains, and their test inputs do not reach the block's ports. Each wrapper ties the BIST
@@ -370,25 +377,26 @@ The power is that of the sign-off workload run on the final netlist with extract
 activity comes from a simulation without cell delays. The power engine counts far fewer SRAM accesses than the
 memories make, so the sign-off power group adds each macro's access power from the workload's reads and writes at
 their Liberty energies, through ``power.macro_mw`` in ``signoff/syenite_brx.sram.toml`` (run record SRAM access
-power). That adds 2.18 mW over the six instances, against 2.27 mW in ``release_1_2_1``, because the lanes now read
-and write fewer slot-state words.
+power). That adds 2.18 mW over the six instances, as in ``release_1_4``, because the 8-slot access figures made
+from the trial run ``tr15-brx`` of this release's RTL are those of release 1.4.
 
 ==============  ==========================  =======================
 Part            Workload, typical (mW)      Leakage, slow (mW)
 ==============  ==========================  =======================
-Clock tree      2.88                        0.005
-Registers       2.26                        0.019
-Logic           1.29                        0.014
+Clock tree      3.08                        0.006
+Registers       2.29                        0.019
+Logic           1.24                        0.014
 SRAMs (six)     3.05                        0.007
-Total           9.47                        0.045
+Total           9.65                        0.046
 ==============  ==========================  =======================
 
-Run ``release_1_4`` (commit 3161ea0). The workload column is the sign-off power group's, over 2.147 ms of workload,
-and includes 0.009 mW of leakage at the typical corner and the 2.18 mW of SRAM access power, all of it in the SRAM
-row. The total is 9.47 mW against 9.57 mW in ``release_1_2_1``. Without the access power the block draws 7.30 mW, as
-in ``release_1_2_1``, and every other row is within 0.04 mW of it. The leakage column is ``scripts/leakage.tcl`` on the
-final database at the slow corner (1.08 V, 125 C), where leakage is highest, and is within 0.001 mW of
-``release_1_2_1``.
+Run ``release_1_5`` (commit 515b2dc). The workload column is the sign-off power group's, over 2.147 ms of workload,
+and includes 0.010 mW of leakage at the typical corner and the 2.18 mW of SRAM access power, all of it in the SRAM
+row. The total is 9.65 mW against 9.47 mW in ``release_1_4``, and 7.48 mW without the access power (7.30 mW). Most of
+the rise is in the clock tree (3.08 mW against 2.88 mW), whose new sinks include the 16 list-place clock gates and the
+further allocator registers of the strongest-16 candidate list. The registers and the SRAMs are within 0.03 mW of
+``release_1_4`` and the logic draws 0.05 mW less. The leakage column is ``scripts/leakage.tcl`` on the final database
+at the slow corner (1.08 V, 125 C), where leakage is highest, and is within 0.001 mW of ``release_1_4``.
 
 The power with all eight slots tracking beside the strong carrier is measured on the case ``all_slots``, the
 Syenite-BRX-16 workload at one lane, which is not one of the bench's runs. ``make power-all-slots`` runs the sign-off
@@ -399,40 +407,41 @@ of the sign-off workload, which has at most two slots tracking at a time.
 ========================  ==========  =========  ==========  =======  ==================  ===========
 Workload                  Clock tree  Registers  Logic       SRAMs    SRAM access added   Total (mW)
 ========================  ==========  =========  ==========  =======  ==================  ===========
-Sign-off workload         2.88        2.26       1.29        3.05     2.18                9.47
-All eight slots tracking  3.20        2.95       1.64        4.44     3.16                12.23
+Sign-off workload         3.08        2.29       1.24        3.05     2.18                9.65
+All eight slots tracking  3.40        2.99       1.59        4.44     3.16                12.42
 ========================  ==========  =========  ==========  =======  ==================  ===========
 
-Run ``release_1_4`` (commit 3161ea0), at the typical corner. The SRAM column includes the access power beside it. The
-second row is ``make power-all-slots`` on the 8-slot build of that run (13.69 mW on release 1.3's layout).
+Run ``release_1_5`` (commit 515b2dc), at the typical corner. The SRAM column includes the access power beside it. The
+second row is ``make power-all-slots`` on the 8-slot build of that run, against 12.23 mW in ``release_1_4``, with the
+clock tree again 0.20 mW higher.
 
-Of the 5,780 ``core_clk`` registers, 5,694 (98.5%) sit behind one of the 110 clock gates. The 70 ``link_clk``
-registers are not gated, so 97.3% of all registers are gated (run ``release_1_4``, commit 3161ea0,
-``scripts/clock_gates.py`` on the final netlist). The shares are those of ``release_1_2_1``, which had 104 gates over
-5,659 ``core_clk`` registers. The 47 spare flops, whose clocks are tied, are left out.
+Of the 5,864 ``core_clk`` registers, 5,776 (98.5%) sit behind one of the 127 clock gates. The 78 ``link_clk``
+registers are not gated, so 97.2% of all registers are gated (run ``release_1_5``, commit 515b2dc,
+``scripts/clock_gates.py`` on the final netlist). ``release_1_4`` had 110 gates over 5,780 ``core_clk`` registers,
+with the same share of these (97.3% of all registers). The 47 spare flops, whose clocks are tied, are left out.
 
-Every one of the 110 gates is an ``sg13g2_slgcp_1`` that takes ``core_clk`` from the tree directly, so no gate sits
+Every one of the 127 gates is an ``sg13g2_slgcp_1`` that takes ``core_clk`` from the tree directly, so no gate sits
 below another and none is on ``link_clk``. Each has ``scan_en`` on its test enable, so shift opens every gate and the
 tester needs no other control for them. Without the SRAM access power, which the figure of ``release_1_0`` also
-leaves out, the block draws 7.30 mW in the workload against 22.58 mW in ``release_1_0``. Because a gate opens only in
+leaves out, the block draws 7.48 mW in the workload against 22.58 mW in ``release_1_0``. Because a gate opens only in
 the cycles in which its registers change, the current follows the traffic more closely than it did, and these
 figures hold for the sign-off workload.
 
 ==============  ===========  ======  =============  ========================  =================
 Net             Current      Straps  Mean a strap   Most on one strap         Static drop
 ==============  ===========  ======  =============  ========================  =================
-VDD             7.91 mA      35      0.226 mA       0.792 mA (x = 217.58 um)  0.442 mV (0.037%)
-VSS             7.92 mA      36      0.220 mA       0.733 mA (x = 330.08 um)  0.357 mV (0.030%)
+VDD             8.06 mA      35      0.230 mA       0.803 mA (x = 217.58 um)  0.379 mV (0.032%)
+VSS             8.07 mA      36      0.224 mA       0.734 mA (x = 330.08 um)  0.303 mV (0.025%)
 ==============  ===========  ======  =============  ========================  =================
 
-Run ``release_1_4`` (commit 3161ea0). The current is the sign-off IR check's, summed over the vias under each TopMetal1
+Run ``release_1_5`` (commit 515b2dc). The current is the sign-off IR check's, summed over the vias under each TopMetal1
 strap by ``scripts/supply_current.py``, and it is close to the workload power with the SRAM access part over 1.20 V
-(7.89 mA). It was 8.00 mA on each net in ``release_1_2_1``. The drop is the IR check's, fed at the crossings of the
+(8.04 mA). It was 7.91 and 7.92 mA in ``release_1_4``. The drop is the IR check's, fed at the crossings of the
 assumed TopMetal2 grid (Chip grid over the block) held at the supply, against the 3% limit. The drop is local. The worst
-point on VDD is the root buffer of the clock trunk (``clock_trunk_root``, at (16.08, 241.41) um), which switches on
-every edge and sits west of the first VDD strap, and on VSS a balance buffer ahead of a clock tap
-(``clock_balance_tap0_2``, at (344.12, 351.24) um). In ``release_1_2_1`` the drop was 0.521 mV on VDD, at the same root
-buffer, and 0.280 mV on VSS, at another balance buffer ahead of the same tap (``clock_balance_tap0_0``).
+point on VDD is a balance buffer ahead of a clock tap (``clock_balance_tap1_0``, at (332.12, 348.21) um), and on VSS
+a repair buffer beside it (``rebuffer2811``, at (302.85, 351.75) um). In ``release_1_4`` the drop was 0.442 mV on
+VDD, at the root buffer of the clock trunk, and 0.357 mV on VSS, at a balance buffer ahead of another tap
+(``clock_balance_tap0_2``).
 
 ``make current-density`` compares the current of every supply segment and via in the IR check's output with the DC
 limits of the kit's technology LEF (mA per um of width on a metal, mA per cut on a via), and fails if any ratio is
@@ -441,21 +450,21 @@ over 1.
 ==========  ============  =========  =========
 Layer       Limit         VDD        VSS
 ==========  ============  =========  =========
-Metal1      1 mA/um       0.187      0.185
-Via1 to 4   0.4 mA/cut    0.010      0.010
+Metal1      1 mA/um       0.186      0.191
+Via1 to 4   0.4 mA/cut    0.008      0.010
 Metal4      2 mA/um       0.069      0.041
 Metal5      2 mA/um       0.004      0.004
-TopVia1     1.4 mA/cut    0.007      0.005
+TopVia1     1.4 mA/cut    0.006      0.005
 TopMetal1   15 mA/um      0.002      0.002
 ==========  ============  =========  =========
 
-Run ``release_1_4`` (commit 3161ea0), as the worst ratio of current to limit on each layer, where ``release_1_2_1`` had
-0.199 and 0.163 on Metal1 and was within 0.003 of these figures on every other layer. The check takes widths and cut
-counts from the DEF's supply wires and vias. Segments with no supply shape there (cell pins on Metal1, the SRAMs' Metal4
-pins) are taken at the layer's minimum width, which can only overstate their ratio, and the Metal1 and Metal4 figures
-are such bounds. The VSS figure for Via1 to 4 is one Via1 cut at (30.08, 207.90) um that the DEF does not hold, so it is
-taken at one cut. TopVia2 and TopMetal2 are the chip's. The block's whole current of 8 mA is about a twelfth of what one
-2 x 5 TopVia2 array may carry (10 mA a cut). The LEF states no temperature for its limits.
+Run ``release_1_5`` (commit 515b2dc), as the worst ratio of current to limit on each layer, and within 0.006 of
+``release_1_4`` on every layer. The check takes widths and cut counts from the DEF's supply wires and vias. Segments
+with no supply shape there (cell pins on Metal1, the SRAMs' Metal4 pins) are taken at the layer's minimum width,
+which can only overstate their ratio, and the Metal1 and Metal4 figures are such bounds. The VSS figure for Via1 to 4
+is one Via1 cut at (30.08, 207.90) um that the DEF does not hold, so it is taken at one cut. TopVia2 and TopMetal2
+are the chip's. The block's whole current of 8 mA is about a twelfth of what one 2 x 5 TopVia2 array may carry (10 mA
+a cut). The LEF states no temperature for its limits.
 
 Spare cells
 -----------
@@ -482,18 +491,18 @@ Cell                 Count  Instance name
 Groups are numbered ``g00`` to ``g46``: the grid's first, row by row from the south and west to east in a row, then
 the units'. Every spare input is tied low by a tie cell of its own group, on the net ``spare_gNN_tielo_K_out``, and
 every output is open. The spare flop has its clock, data and reset tied low, so it holds 0, takes no clock and is on
-no scan chain. In run ``release_1_4`` (commit 3161ea0) 37 groups stand in grid tiles and 10 among the units' cells
+no scan chain. In run ``release_1_5`` (commit 515b2dc) 37 groups stand in grid tiles and 10 among the units' cells
 (three in the allocator, two each in the report unit, the lane and the output FIFO, and one in the configuration
-unit). The 752 spare cells take 8,528 um2, 1.31% of the final standard-cell area, and the layout check counts them
-by group and kind. ``release_1_2_1`` had 44 groups, 704 cells and 1.24%.
+unit), as in ``release_1_4``. The 752 spare cells take 8,528 um2, 1.27% of the final standard-cell area
+(672,487 um2 of 35,717 placed cells, 1.31% in ``release_1_4``), and the layout check counts them by group and kind.
 
 The spares are found by name in the final database or DEF, for example ``get_cells spare_g07_*`` for one group or
 ``get_cells spare_*_nand2_1_*`` for every spare of one kind, with their place from the DEF. In a patch of the
 metal-only change flow, ``spares_near`` lists the nearest free spares of a kind to an instance or a point, with their
 distance. A spare is free while its outputs are open and every input sits on its tie.
 
-The spare groups of release 1.4 are placed afresh on its own placement, and the layout check finds none taken, so
-every spare of release 1.4 is free. Release 1.2.1's counter change, which took six spares of release 1.2's layout
+The spare groups of release 1.5 are placed afresh on its own placement, and the layout check finds none taken, so
+every spare of release 1.5 is free. Release 1.2.1's counter change, which took six spares of release 1.2's layout
 (run record Metal-only change flow), is in the sources since release 1.3.
 
 A later fix, for the chip or for a release, is made the same way, as a folder under ``eco/`` with its layout patch,
@@ -512,8 +521,9 @@ rebuilt in metal alone, so the change is timed with the tree as it stands, and t
 gates and ties are marked dont_touch in a full build's database, so a change made there by hand in the
 place-and-route tool must lift dont_touch on a spare before it connects it.
 
-The base of such a change is release 1.4, whose SHA-256 record (``eco/base/release_1_4.sha256``), taken from the
-8-slot build of run ``release_1_4``, the base check reads. The flow builds one change on
+The base of such a change is release 1.5, whose SHA-256 record (``eco/base/release_1_5.sha256``) the base check
+reads. The record was taken from a clean 8-slot build of the release's layout sources, and release 1.4's record stays
+in commit 13c5f69. The flow builds one change on
 the base and does not yet build a second change on the first. Syenite-BRX-16 has spares of its own, but the flow does
 not yet build a change on its layout.
 
@@ -531,14 +541,15 @@ corner's SPEF, each in its own session with the views' constraints, and every ar
 =======  ======  =============  ============  ===========================  ===========================
 Corner   Arcs    Setup (ps)     Hold (ps)     Clock-to-output, late (ps)   Clock-to-output, early (ps)
 =======  ======  =============  ============  ===========================  ===========================
-slow     352     +0.01          -0.01         +7.09 (``scan_out[7]``)      -1.88 (``scan_out[7]``)
-typ      352     +0.01          -0.01         +2.08 (``scan_out[7]``)      -0.93 (``scan_out[7]``)
-fast     352     +0.01          -0.01         +1.15 (``scan_out[7]``)      -0.44 (``scan_out[3]``)
+slow     350     +0.01          +0.01         +7.05 (``scan_out[7]``)      -1.89 (``scan_out[7]``)
+typ      350     +0.01          +0.01         +2.07 (``scan_out[7]``)      -0.94 (``scan_out[7]``)
+fast     350     +0.01          +0.01         +1.41 (``scan_out[7]``)      -0.62 (``scan_out[7]``)
 =======  ======  =============  ============  ===========================  ===========================
 
-Run ``release_1_4`` (commit 3161ea0), as the largest difference of view minus block at each corner. The late
-clock-to-output of ``scan_out[7]`` at the slow corner differs by 7.09 ps, against 2.72 ps in ``release_1_2_1``, and
-stays inside the 10 ps tolerance. Every other row is within 0.3 ps of ``release_1_2_1``. A target of its own,
+Run ``release_1_5`` (commit 515b2dc), as the largest difference of view minus block at each corner. The views have
+350 arcs against 352 in ``release_1_4``, because ``core_rst_n`` no longer has setup and hold arcs against
+``link_clk``. The late clock-to-output of ``scan_out[7]`` at the slow corner differs by 7.05 ps (7.09 ps) and stays
+inside the 10 ps tolerance. Every other figure is within 0.3 ps of ``release_1_4``. A target of its own,
 ``check-views-fault``, runs the check on three bad copies (a pin moved to another layer, setup arcs shifted by 50 ps, a
 hold arc removed) and fails unless each is caught.
 
@@ -548,7 +559,8 @@ Not checked
 - The kit's antenna deck ran once on each release GDS (``make antenna-deck``), with the kit's rule values and in a
   stricter form with every ratio cut by the router's antenna margin of 10%, and found nothing at either level. The
   kit ships no stricter form, so that form is the project's reading (run record Release 1.4 and Syenite-BRX-16 1.1).
-  The router's antenna check on the routed wires also found nothing (``release_1_4``).
+  The deck was not run on the GDS of ``release_1_5``. The router's antenna check on the routed wires found nothing
+  (``release_1_5``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
   chip's TopMetal2 and from its pads is the chip's, and adds to the block's.
@@ -560,15 +572,13 @@ Not checked
 - The workload power leaves out glitches and was taken at the typical corner only. Power in shift, where
   ``scan_en`` holds every clock gate open, was not estimated.
 - The SRAM access power is a fixed figure for each macro, made from the workload's reads and writes on the RTL of
-  release 1.4 less what the power engine gave the SRAM clock pins in run ``so-C``, a layout of the same RTL before
-  the release run. It was not made again from ``release_1_4``. It is shared evenly over the three instances of the
-  512x32 macro, so by unit the Doppler memory reads high and the transform memories low (run record SRAM access
-  power).
+  release 1.5 less what the power engine gave the SRAM clock pins in the trial sign-off runs ``tr15-brx`` and
+  ``tr15-brx16``, layouts of the same RTL before the release run. The 8-slot figures are those of release 1.4, and
+  the derivative's dual-port figure moved from 0.01161 to 0.01157 mW. They were not made again from ``release_1_5``.
+  Each 512x32 figure is shared evenly over the three instances of that macro, so by unit the Doppler memory reads high
+  and the transform memories low (run record SRAM access power).
 - The clock tree was balanced on the placement's wire estimate and not again on extracted wires, so the skew above is
   what the routed tree gives.
-- The sign-off command's own extraction of the final DEF splits one spare tie net, ``spare_g28_tielo_2_out``, at
-  every corner. The row stands in the pending list as a fault of the tool, as on release 1.3, because LVS passes and
-  the flow's SPEF at each corner, which the views carry, joins every net (``make spef-connected``).
 - The shifted chip grid was tried on ``release_1_0`` only (Chip grid over the block).
 
 Syenite-BRX-16
