@@ -245,8 +245,8 @@ Hold and removal in mode ``shift`` are those of ``func`` to 0.1 ps. The closest 
 into a scan input of the transform's capture registers, +0.088 ns at the fast corner, which is also the sign-off
 command's worst hold figure. The recovery of ``core_rst_n`` into the first stage of its synchronizer, the closest path
 of ``release_1_4`` at +0.999 ns, now has +3.562 ns at the slow corner. The synchronizer now stands at x = 54 um,
-beside its pin on the west edge, where in ``release_1_4`` it stood at x = 2,335 um beside the output FIFO. Its
-removal fell for the same reason, from +1.246 to +0.219 ns at the fast corner. The sign-off command's worst setup
+beside its pin on the west edge, where in ``release_1_4`` it stood at x = 2,335 um beside the output FIFO. The
+removal of the now short path fell from +1.246 to +0.219 ns at the fast corner. The sign-off command's worst setup
 figure is now an internal path (below). In mode ``func`` the reset ports reach only the stages of their synchronizers,
 because the case analysis stops at each bypass multiplexer's select.
 
@@ -588,89 +588,94 @@ Syenite-BRX-16 is the same block at two lanes, under the top ``syenite_brx16``, 
 ``u_brx`` and nothing else, so every instance name of its netlist starts with ``u_brx.``. Its ports, their order, pin
 shares, layers and edges, the clocks, the resets, the modes and the constraints are those of the 8-slot block, and so
 are the exceptions that the chip must keep, with ``u_brx.`` before every name. Its views are named after its top
-(``syenite_brx16.lef``, ``syenite_brx16_slow.lib`` and so on). Release 1.1 of the derivative is laid out in the same
-run as release 1.4 of the 8-slot block, and the figures below come from that run, ``release_1_4`` at commit 3161ea0.
-Where a figure changed notably, the figure of release 1.0 (run ``release_1_3``, commit 06b4866) is given in brackets.
+(``syenite_brx16.lef``, ``syenite_brx16_slow.lib`` and so on). Release 1.2 of the derivative is laid out in the same
+run as release 1.5 of the 8-slot block, and the figures below come from that run, ``release_1_5`` at commit 515b2dc.
+Where a figure changed notably, the figure of release 1.1 (run ``release_1_4``, commit 3161ea0) is given in brackets.
 
-In ``release_1_4`` the derivative passed every check of the sign-off command (29), among them the crossings, which
-failed on release 1.0 and pass now that each reset synchronizer's bypass is a kept kit multiplexer, and the power
-goal. Every project check after it passed as well. The layout's repair sized the ``link_rst_n`` synchronizer up to
-``sg13g2_sdfrbpq_2`` stages and an ``sg13g2_mux2_2`` bypass, where the 8-slot block keeps the ``_1`` cells.
+In ``release_1_5`` the derivative passed every check of the sign-off command (29), the crossings and the power goal
+among them, and every project check after it. The layout's repair sized the ``link_rst_n`` synchronizer's stages up to
+``sg13g2_sdfrbpq_2`` and kept an ``sg13g2_mux2_1`` bypass (``sg13g2_mux2_2`` in release 1.1), where the 8-slot block
+keeps the ``_1`` cells.
 
 ======================  ===============================================================================================
-Item                    Syenite-BRX-16 release 1.1
+Item                    Syenite-BRX-16 release 1.2
 ======================  ===============================================================================================
-Die                     2,874.72 x 733.32 um, core 2,854.56 x 710.64 um, 94 signal pins, as in release 1.0
+Die                     2,874.72 x 733.32 um, core 2,854.56 x 710.64 um, 94 signal pins, as in release 1.1
 Pins                    ``s_axis`` on the south edge from 808.32 to 1,031.52 um, ``m_axis``, ``link_clk`` and
                         ``link_rst_n`` on the north edge from 2,476.32 to 2,755.68 um, the rest on the west edge from
-                        227.22 to 506.10 um, as in release 1.0
+                        227.22 to 506.10 um, as in release 1.1
 Supply straps           38 VDD and 38 VSS on TopMetal1, 4 um wide at a 75 um pitch, the whole core height
 Chip grid               266 TopVia2 arrays on each net, one on every pin strap from each TopMetal2 strap of its net
                         (the grid of Chip grid over the block)
 Top layers              no shape on TopVia2 or TopMetal2 in the GDS
-IR drop                 0.293 mV on VDD (0.024%) and 0.368 mV on VSS (0.031%), 14.25 mA a net in the workload, at
-                        most 0.84 mA a strap (0.036%, 16.1 mA and 0.90 mA)
-Current density         worst ratio 0.277 on VSS and 0.146 on VDD, both on Metal1 taken at its minimum width, and
+IR drop                 0.341 mV on VDD (0.028%) and 0.342 mV on VSS (0.029%), 14.29 and 14.28 mA in the workload,
+                        at most 0.83 mA a strap (0.293 and 0.368 mV)
+Current density         worst ratio 0.274 on VSS and 0.134 on VDD, both on Metal1 taken at its minimum width, and
                         0.091 at most on the other layers
-Setup and hold          +0.911 ns (slow) and +0.086 ns (fast) inside the block (+0.945 ns and +0.099 ns), the setup
-                        from the core reset synchronizer to the enable of the transform's block gate
-Clock gates             147, behind which 7,435 of the 7,539 ``core_clk`` registers stand (98.6%), every one on
-                        ``core_clk`` from the tree with ``scan_en`` on its test enable (137 and 7,329 of 7,433)
-Scan chains             seven ``core_clk`` chains of 1,077 flops and chain 7 of 70 ``link_clk`` flops, 7,609 in all
-                        (1,061 or 1,062 flops a ``core_clk`` chain)
-Scan flush              passed on all eight chains in 1,333 shifts at 40 ns
-Leakage, slow corner    0.058 mW
-Workload power          17.06 mW at the typical corner, with all 16 slots tracking and 3.74 mW of SRAM access power,
-                        under the 18.0 mW budget (19.26 mW), of which 4.35 mW is clock tree, 3.94 mW registers,
-                        2.54 mW logic and 6.23 mW SRAMs
-Spares                  46 groups of 16 cells (736), 34 in grid tiles and 12 among the units' cells, 8,346 um2 or
-                        0.97% of the final standard-cell area, none taken (48 groups, 768 cells)
-Views read back         every arc within 2.6 ps of the block's own timing at each corner
-GDS                     671 cells
+Setup and hold          +0.818 ns (slow) and +0.096 ns (fast) inside the block (+0.911 ns and +0.086 ns), the setup
+                        into the Doppler fit's sums (``u_brx.u_doppler.sum_tf``), whose logic this release changed
+Clock gates             164, behind which 7,517 of the 7,624 ``core_clk`` registers stand (98.6%), every one on
+                        ``core_clk`` from the tree with ``scan_en`` on its test enable (147 and 7,435 of 7,539)
+Scan chains             seven ``core_clk`` chains of 1,089 or 1,090 flops and chain 7 of 78 ``link_clk`` flops, 7,702
+                        in all (1,077 and 70 flops)
+Scan flush              passed on all eight chains in 1,346 shifts at 40 ns
+Leakage, slow corner    0.058 mW, as in release 1.1
+Workload power          17.10 mW at the typical corner, with all 16 slots tracking and 3.74 mW of SRAM access power,
+                        under the 18.0 mW budget (17.06 mW), of which 4.44 mW is clock tree, 3.96 mW registers,
+                        2.47 mW logic and 6.23 mW SRAMs
+Spares                  48 groups of 16 cells (768), 36 in grid tiles and 12 among the units' cells, 8,709 um2 or
+                        1.00% of the final standard-cell area (874,601 um2 of 46,745 placed cells), none taken
+                        (46 groups, 736 cells)
+Views read back         350 arcs, every one within 2.6 ps of the block's own timing at each corner
+GDS                     669 cells
 ======================  ===============================================================================================
 
-Run ``release_1_4`` (commit 3161ea0). The SRAM access power is that of ``signoff/syenite_brx16.sram.toml``, made from
-run ``so-C`` as for the 8-slot block (run record Power of Syenite-BRX-16). The derivative's workload already has all
+Run ``release_1_5`` (commit 515b2dc). The SRAM access power is that of ``signoff/syenite_brx16.sram.toml``, made from
+the trial run ``tr15-brx16`` of this release's RTL (run record Power of Syenite-BRX-16). Its dual-port figure moved
+from 0.01161 to 0.01157 mW, and the sum over the instances stays 3.74 mW. The derivative's workload already has all
 16 slots tracking, so it needs no figure of its own with every slot busy.
 
 The boundary paths closest to their budgets, from the sign-off timing of each mode and corner:
 
-=====  ========  =========  =========  =========  ====================  =======================================
+=====  ========  =========  =========  =========  ====================  =============================================
 Mode   Check     Slow (ns)  Typ (ns)   Fast (ns)  Port                  From or into
-=====  ========  =========  =========  =========  ====================  =======================================
-func   setup     +2.567     +3.493     +4.014     ``scan_out[0]``       ``u_brx.u_canceller.multiplier[5]``
-func   hold      +0.447     +0.256     +0.149     ``m_axis_tdata[30]``  ``u_brx.u_out_fifo.tdata_q[30]``
-func   recovery  +0.810     +2.387     +3.262     ``core_rst_n``        ``u_brx.u_core_rst_sync.stage2_q``
-func   removal   +0.769     +0.450     +0.283     ``link_rst_n``        ``u_brx.u_link_rst_sync.stage2_q``
-shift  setup     +13.063    +17.241    +19.518    ``core_rst_n``        the transform's block and engine gates
-shift  recovery  +13.736    +17.626    +19.756    ``core_rst_n``        transform register resets
-=====  ========  =========  =========  =========  ====================  =======================================
+=====  ========  =========  =========  =========  ====================  =============================================
+func   setup     +2.298     +3.280     +3.825     ``s_axis_tvalid``     ``u_brx.u_stream_in.u_beat_gate`` enable
+func   hold      +0.376     +0.196     +0.100     ``scan_in[5]``        ``u_brx.u_fft.capture1[0]``, scan input
+func   recovery  +3.702     +4.151     +4.412     ``core_rst_n``        ``u_brx.u_core_rst_sync.stage2_q``
+func   removal   +0.518     +0.279     +0.136     ``core_rst_n``        ``u_brx.u_core_rst_sync.stage1_q``
+shift  setup     +16.736    +19.469    +20.995    ``core_rst_n``        ``u_brx.g_lane[0].u_lane.u_sample_icg`` enable
+shift  recovery  +17.394    +19.827    +21.193    ``core_rst_n``        ``u_brx.u_stream_in.dropped_samples_q[1]``
+=====  ========  =========  =========  =========  ====================  =============================================
 
-Run ``release_1_4`` (commit 3161ea0). As in the 8-slot block, hold and removal in mode ``shift`` are those of
-``func``. The recovery of ``core_rst_n`` into its synchronizer's second stage is the sign-off command's worst setup
-figure, +0.810 ns against +1.921 ns in release 1.0. The synchronizer stands at x = 2,404 um, nearer the pin than in
-release 1.0 (x = 2,600 um), and the cause of the fall was not traced. By port group, the closest setup at the slow
-corner and hold at the fast corner in mode ``func`` are:
+Run ``release_1_5`` (commit 515b2dc), with each row read as for the 8-slot block. As there, hold and removal in mode
+``shift`` are those of ``func``. The recovery of ``core_rst_n`` into its synchronizer, +0.810 ns in ``release_1_4`` and
+then the sign-off command's worst setup figure, is now +3.702 ns. The synchronizer stands at x = 61 um beside its pin,
+where in ``release_1_4`` it stood at x = 2,404 um, and the removal of the now short path fell from +1.183 to
++0.136 ns at the fast corner. By port group, the closest setup at the slow corner and hold at the fast corner in mode
+``func`` are:
 
 ===================  =========================  =========================
 Ports                Setup, slow (ns)           Hold, fast (ns)
 ===================  =========================  =========================
-``s_axis_tdata``     +3.468 (+3.262)            +0.171 (+0.173)
-``s_axis_tvalid``    +3.116 (+3.282)            +0.162 (+0.230)
-``s_axis_tlast``     +3.542 (+3.319)            +0.195 (+0.275)
-``s_axis_tready``    +3.985 (+3.309)            +0.264 (+0.447)
-``m_axis_tready``    +7.341 (+6.420)            +0.173 (+0.162)
-``m_axis_tdata``     +9.610 (+9.534)            +0.149 (+0.154)
-``m_axis_tvalid``    +9.822 (+9.838)            +0.155 (+0.159)
-``m_axis_tlast``     +9.740 (+9.841)            +0.176 (+0.159)
-``scan_in``          +3.405 (+3.253)            +0.175 (+0.182)
-``scan_out``         +2.567 (+2.834)            +0.192 (+0.204)
-``core_rst_n``       +0.810 (+1.921)            +1.183 (+0.759)
-``link_rst_n``       +7.009 (+6.071)            +0.283 (+0.310)
+``s_axis_tdata``     +3.447 (+3.468)            +0.108 (+0.171)
+``s_axis_tvalid``    +2.298 (+3.116)            +0.197 (+0.162)
+``s_axis_tlast``     +3.575 (+3.542)            +0.202 (+0.195)
+``s_axis_tready``    +3.978 (+3.985)            +0.268 (+0.264)
+``m_axis_tready``    +6.534 (+7.341)            +0.157 (+0.173)
+``m_axis_tdata``     +9.637 (+9.610)            +0.155 (+0.149)
+``m_axis_tvalid``    +9.835 (+9.822)            +0.158 (+0.155)
+``m_axis_tlast``     +9.836 (+9.740)            +0.158 (+0.176)
+``scan_in``          +3.102 (+3.405)            +0.100 (+0.175)
+``scan_out``         +3.237 (+2.567)            +0.265 (+0.192)
+``core_rst_n``       +3.702 (+0.810)            +0.136 (+1.183)
+``link_rst_n``       +7.322 (+7.009)            +0.146 (+0.283)
 ===================  =========================  =========================
 
-Run ``release_1_4`` (commit 3161ea0), with the figure of release 1.0 in brackets. The reset ports' figures are
-recovery and removal.
+Run ``release_1_5`` (commit 515b2dc), with the figure of release 1.1 (``release_1_4``) in brackets. The reset ports'
+figures are recovery and removal. The ``s_axis_tvalid`` setup at the slow corner is into the beat gate's enable, as
+in the 8-slot block of ``release_1_4``, and the ``link_rst_n`` recovery is into the core side's copy of its
+synchronizer (``u_brx.u_out_fifo.u_link_rst_core``).
 
 Clock insertion delay and skew of Syenite-BRX-16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -678,27 +683,29 @@ Clock insertion delay and skew of Syenite-BRX-16
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
 Clock       Corner  Sinks         Min (ns)    Mean (ns)   Max (ns)    Skew (ns)  Port registers (ns)
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
-core_clk    slow    7,539 flops   2.228       2.325       2.586       0.212      2.380
-core_clk    typ     7,539 flops   1.383       1.442       1.604       0.127      1.506
-core_clk    fast    7,539 flops   0.902       0.949       1.057       0.095      1.021
-core_clk    slow    7 SRAM pins   2.202       2.243       2.419       0.086
-link_clk    slow    70 flops      0.488       0.492       0.527       0.008      0.497
-link_clk    typ     70 flops      0.297       0.301       0.322       0.005      0.308
-link_clk    fast    70 flops      0.192       0.195       0.209       0.004      0.203
+core_clk    slow    7,624 flops   2.255       2.366       2.642       0.242      2.410
+core_clk    typ     7,624 flops   1.406       1.469       1.650       0.152      1.524
+core_clk    fast    7,624 flops   0.932       0.970       1.116       0.121      1.033
+core_clk    slow    7 SRAM pins   2.272       2.322       2.584       0.171
+link_clk    slow    78 flops      0.520       0.523       0.559       0.007      0.531
+link_clk    typ     78 flops      0.317       0.318       0.340       0.003      0.327
+link_clk    fast    78 flops      0.203       0.204       0.218       0.002      0.214
 ==========  ======  ============  ==========  ==========  ==========  =========  ===================
 
-Run ``release_1_4`` (commit 3161ea0), with the columns as for the 8-slot block. Against release 1.0 the mean
-insertion delay of the registers fell from 2.470 to 2.325 ns at the slow corner and the skew from 0.231 to 0.212 ns,
-as in the layouts of the run record Power of Syenite-BRX-16. The derivative's registers take their clock 0.39 ns
-later than the 8-slot block's at the slow corner. With the placement's wire estimate the tree stage aimed its taps at
-2.752 ns and its latest gates at 2.780 ns (the quarter of the allocator's pass gate, ``u_brx.u_cluster.u_pass_gate``),
-against 2.424 and 2.433 ns in the 8-slot block.
+Run ``release_1_5`` (commit 515b2dc), with the columns as for the 8-slot block. Against ``release_1_4`` the mean
+insertion delay of the registers rose from 2.325 to 2.366 ns at the slow corner and the skew from 0.212 to 0.242 ns,
+and both rose at the other corners too. The cause was not traced. In the sign-off timing the earliest registers are
+the report unit's word registers and the latest are the canceller's tracker registers, and the check's own rule
+holds with 0.132 ns at most. The derivative's registers take their clock 0.32 ns later than the 8-slot block's at the
+slow corner (0.39 ns in ``release_1_4``). With the placement's wire estimate the tree stage aimed its taps at 2.806 ns
+and its latest gates at 2.826 ns (the allocator's pass gate, ``u_brx.u_cluster.u_pass_gate``), against 2.519 and
+2.547 ns in the 8-slot block (2.752 and 2.780 ns, and 2.424 and 2.433 ns, in ``release_1_4``).
 
-Until now the derivative had no clock target of its own. The 8-slot block's target is release 1.0's own figures as the
-clock skew check measured them, with no margin added. These are 0.220 ns of skew and 2.111 ns of mean insertion delay at
-the slow corner (given as 2.11 ns), and release 1.0's figures at the other corners, within which release 1.1 was held at
-every corner (run record Release 1.1 sign-off run, Clock insertion delay and skew). The derivative's target is derived
-the same way from its release 1.1:
+The 8-slot block's clock target is release 1.0's own figures as the clock skew check measured them, with no margin
+added. These are 0.220 ns of skew and 2.111 ns of mean insertion delay at the slow corner (given as 2.11 ns), and
+release 1.0's figures at the other corners, within which release 1.1 was held at every corner (run record Release 1.1
+sign-off run, Clock insertion delay and skew). The derivative's target is derived the same way from its release 1.1
+(run ``release_1_4``):
 
 =======  ==========  =====================
 Corner   Skew (ns)   Mean insertion (ns)
@@ -708,8 +715,8 @@ typ      0.127       1.442
 fast     0.095       0.949
 =======  ==========  =====================
 
-These are the figures of the table above for the ``core_clk`` registers, with no margin. A later layout of the
-derivative meets its target when the clock skew check gives no more skew and no later mean arrival at each corner.
+These are release 1.1's figures for the ``core_clk`` registers, with no margin. A later layout of the derivative meets
+its target when the clock skew check gives no more skew and no later mean arrival at each corner. Release 1.2 does
+not meet it, since both its skew and its mean insertion delay are over the target at every corner (table above).
 
-The items under Not checked hold for the derivative as well, except the tie net split by the sign-off extraction,
-since the derivative's parasitics check passed at every corner.
+The items under Not checked hold for the derivative as well.
