@@ -66,7 +66,7 @@ Measured in run `release_1_5` at commit 515b2dc, unless the row says otherwise.
 | DRC, LVS, routing and antennas | no violation | none | none |
 | Parasitics | every loaded net annotated | every net annotated; the extraction's fault on a spare tie net stands on release 1.4's layout but not on this one | every net annotated |
 | Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 837 or 838 and 78 flops, all flush | 7 x 1,089 or 1,090 and 78 flops, all flush |
-| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.65 mW, typical corner, two beacons and a strong carrier | 17.10 mW, all 16 slots tracking and a strong carrier |
+| Workload power | at most 18.0 mW with the SRAMs' access energy | 9.65 mW, typical corner, two beacons and a strong carrier; 12.42 mW with all eight slots tracking and a strong carrier (`make power-all-slots`) | 17.10 mW, all 16 slots tracking and a strong carrier |
 | Spare cells | about 1 to 2% of the standard-cell area, in groups over the logic | 47 groups of 16 (752), 1.27% of the sign-off cell area, on its own placement | 48 groups of 16 (768), 1.00%, none over the lanes region |
 
 
