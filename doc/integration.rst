@@ -556,11 +556,11 @@ hold arc removed) and fails unless each is caught.
 Not checked
 -----------
 
-- The kit's antenna deck ran once on each release GDS (``make antenna-deck``), with the kit's rule values and in a
-  stricter form with every ratio cut by the router's antenna margin of 10%, and found nothing at either level. The
-  kit ships no stricter form, so that form is the project's reading (run record Release 1.4 and Syenite-BRX-16 1.1).
-  The deck was not run on the GDS of ``release_1_5``. The router's antenna check on the routed wires found nothing
-  (``release_1_5``).
+- The kit's antenna deck ran once on each GDS of ``release_1_5`` (``make antenna-deck``), with the kit's rule values
+  and in a stricter form with every ratio cut by the router's antenna margin of 10%, and found nothing at either
+  level, while its copy with ratios near zero failed on the kit's inverter. The kit ships no stricter form, so that
+  form is the project's reading. The sign-off command does not run this deck. The router's antenna check on the
+  routed wires also found nothing (``release_1_5``).
 - The SRAMs have no fast view at -40 C, so the fast corner, and with it the hold figures, uses their -55 C view.
 - The IR drop is fed at the crossings of an assumed TopMetal2 grid, held at the supply. The drop in TopVia2, in the
   chip's TopMetal2 and from its pads is the chip's, and adds to the block's.

@@ -107,8 +107,10 @@ the floorplan and 55.20% of the derivative's, against the 54% that sized both ou
 figure to 54% within half a point, which no frozen outline can keep as the RTL changes. It now holds the core to the
 frozen outline and reports the utilization, and its own test takes the floorplan's top row off, which must fail.
 
-Not run
--------
+After the run
+-------------
 
-The kit's antenna deck (``make antenna-deck``) runs on both release GDS after the release run, and the power with all
-eight slots tracking (``make power-all-slots``) on the 8-slot layout; their results are in the integration notes.
+The kit's antenna deck (``make antenna-deck``) ran on both release GDS after the run, with the kit's values and in the
+stricter form with every ratio cut by 10%, and found no violation at either level; its copy with ratios near zero
+failed on the kit's inverter with 18 violations, as it must. ``make power-all-slots`` on the 8-slot layout gives
+12.42 mW with all eight slots tracking and the strong carrier (12.23 mW on release 1.4's layout).

@@ -63,7 +63,7 @@ Measured in run `release_1_5` at commit 515b2dc, unless the row says otherwise.
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 19 of 20 (pass) | 28 of 30 and 15 of 20 (pass) |
 | Equivalence | proved | every register proved against synthesis; against the RTL, 128 of 18,869 compare points rest on random simulation | every register proved against synthesis; against the RTL, 157 of 24,149 compare points rest on random simulation |
 | Crossings and structure | listed, clean | pass | pass |
-| DRC, LVS, routing and antennas | no violation | none | none |
+| DRC, LVS, routing and antennas | no violation | none; the kit's antenna deck found nothing with the kit's values or in the stricter form (`make antenna-deck`) | none; the kit's antenna deck found nothing with the kit's values or in the stricter form |
 | Parasitics | every loaded net annotated | every net annotated; the extraction's fault on a spare tie net stands on release 1.4's layout but not on this one | every net annotated |
 | Scan chains | 8 chains, chain 7 on `link_clk`, every chain flushes | 7 x 837 or 838 and 78 flops, all flush | 7 x 1,089 or 1,090 and 78 flops, all flush |
 | Workload power | at most 18.0 mW with the SRAMs' access energy | 9.65 mW, typical corner, two beacons and a strong carrier; 12.42 mW with all eight slots tracking and a strong carrier (`make power-all-slots`) | 17.10 mW, all 16 slots tracking and a strong carrier |
