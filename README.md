@@ -33,13 +33,13 @@ targets that are not met are listed below, with the known weaknesses.
 
 Release 1.5 changes the sources shared by both products to mend six faults, each first shown by a failing case (run
 record *Six faults of the shared RTL*): the candidate list keeps the 16 strongest candidates of a pass, the bit timing
-slips on the second bit without a pulse in its second half, the Doppler fit takes each entry as its offset from the first entry,
-the output FIFO restarts by a handshake that any reset starts over and that no reset reaches across the domains, and
-lane `L` starts `L` cycles after lane 0. Both outlines stay frozen, the derivative's at 2,854.56 x 710.64 um of core in
-a die of 2,874.72 x 733.32 um, which its locked limits hold as a goal. Release 1.5 is the base of later changes by metal
-alone, and its layout's SHA-256 is recorded in `eco/base/`. Release 1.4 and Syenite-BRX-16 1.1 are built from commit
-3161ea0, release 1.3 and Syenite-BRX-16 1.0 from commit 06b4866, releases 1.2 and 1.2.1 from commit 745dd61 (run
-`releases_rebuilt`), and releases 1.1 and 1.0 from commits 71365d3 and 42a188a.
+slips on the second bit without a pulse in its second half, the Doppler fit takes each entry as its offset from the
+first entry, the output FIFO restarts by a handshake that any reset starts over and that no reset reaches across the
+domains, and lane `L` starts `L` cycles after lane 0. Both outlines stay frozen, the derivative's at 2,854.56 x 710.64
+um of core in a die of 2,874.72 x 733.32 um, which its locked limits hold as a goal. Release 1.5 is the base of later
+changes by metal alone, and its layout's SHA-256 is recorded in `eco/base/`. Release 1.4 and Syenite-BRX-16 1.1 are
+built from commit 3161ea0, release 1.3 and Syenite-BRX-16 1.0 from commit 06b4866, releases 1.2 and 1.2.1 from commit
+745dd61 (run `releases_rebuilt`), and releases 1.1 and 1.0 from commits 71365d3 and 42a188a.
 
 ## Targets
 
